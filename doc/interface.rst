@@ -1,0 +1,656 @@
+Padauk-RXE interface
+====================
+
+Padauk-RXE takes C2HData PDUs of NVMe/TCP on four payload streams, one per
+100GbE port, checks the protection information (PI) of every extended
+logical block, strips the metadata where the command asks for it, and
+writes the data into host pages through one AXI4 write master. Each
+command ends with one entry on the completion stream. This document gives
+what you see at the ports of ``rxe_top`` and ``rxe_slice`` and in the
+registers, fully enough to build a testbench from it.
+
+All ports are sampled and driven on the rising edge of ``clk_core``,
+except the AXI4-Lite slave, which runs on ``clk_cfg``. Multi-byte fields
+in a data word are little-endian by byte lane: byte *i* of a word is bits
+``8*i+7 : 8*i``, and byte 0 is the first byte of the stream. The PI fields
+inside a block are big-endian, as the NVMe specification defines them.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clk_core``
+     - in
+     - 1.0 GHz core clock. In scan shift it runs at 100 MHz.
+   * - ``rst_core_n``
+     - in
+     - Core reset, asynchronous assertion, active low. Resets the slices,
+       the context arbiter, the page-frame list port, the merge (except the
+       AXI4 write port, see below), the completion unit and the clock
+       divider.
+   * - ``rst_cfg_n``
+     - in
+     - Register reset, asynchronous assertion, active low. Resets the
+       AXI4-Lite slave and every register to its default.
+   * - ``rst_dma_n``
+     - in
+     - Reset of the AXI4 write channel, asynchronous assertion, active low.
+       Assert it together with the DMA's own reset (at power-on). It alone
+       clears the write port's valid, payload, burst-beat and
+       outstanding-write registers.
+   * - ``cfg_phase``
+     - out
+     - High in the ``clk_core`` cycle that ends on a rising edge of
+       ``clk_cfg``. Low while the core is in reset.
+
+``clk_cfg`` is ``clk_core`` divided by two inside ``rxe_top`` by a clock
+gate that passes every other edge. The AXI4-Lite master must use
+``cfg_phase`` to find the edges on which the slave samples.
+
+Every reset input is synchronized on ``clk_core`` and released
+synchronously. Each reset must be held for at least 8 ``clk_core`` cycles.
+
+What a reset does
+~~~~~~~~~~~~~~~~~
+
+Core reset alone
+  The datapath stops at once. ``payN_ready`` and ``cpl_valid`` are low
+  from the first cycle of the reset until the per-connection state sweep
+  after it has ended (256 cycles after the release). On the AXI4 write
+  channel no new AW is issued. An AW or W that is offered and not yet
+  accepted stays offered, unchanged, until accepted. Beats of an accepted
+  burst that have not been offered are sent with all strobes 0. B
+  responses are accepted until no write is outstanding. The core leaves
+  reset only after that drain, so the release can come later than
+  ``rst_core_n``. Every PDU in flight, every held partial block and every
+  pending completion is lost. The registers keep their values. The
+  context and page-frame memories keep their contents. AXI4-Lite
+  accesses to the context and page-frame windows made during a core reset
+  return ``SLVERR`` on reads and are dropped on writes, with ``SLVERR``.
+
+Register reset alone
+  Every register returns to its default, an AXI4-Lite transfer in
+  progress is abandoned (its response is not given), and the slave
+  accepts nothing until the reset has ended and two ``clk_cfg`` edges have
+  passed. The datapath runs on. The context and page-frame memories keep
+  their contents.
+
+Both resets
+  Both of the above. A register reset that falls inside a core reset, or
+  is released with it, still resets the registers.
+
+DMA reset
+  Clears the AXI4 write port at once (no drain). Assert it only with the
+  DMA's reset and with the core reset.
+
+Payload streams
+---------------
+
+``rxe_top`` has four payload streams, ``pay0_`` to ``pay3_``. Stream *N*
+feeds slice *N*. Each slice has the same stream as ``pay_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``payN_valid``
+     - in
+     - 1
+     - A word is offered.
+   * - ``payN_ready``
+     - out
+     - 1
+     - The word is taken in a cycle with valid and ready both high.
+   * - ``payN_data``
+     - in
+     - 128
+     - Sixteen bytes of the PDU, byte 0 first.
+   * - ``payN_conn``
+     - in
+     - 8
+     - Connection number (0 to 255). Constant through a PDU.
+   * - ``payN_first``
+     - in
+     - 1
+     - First word of a PDU.
+   * - ``payN_last``
+     - in
+     - 1
+     - Last word of a PDU.
+   * - ``payN_bytes``
+     - in
+     - 5
+     - Valid bytes in the word, 1 to 16. Every word but the last carries
+       16.
+
+The TCP offload engine delivers each PDU whole and contiguous, with its
+digests already checked. PDUs of different connections interleave only
+at PDU boundaries. ``payN_valid`` may fall between words of a PDU. A word
+must stay unchanged while it is offered and not taken.
+
+PDU format
+~~~~~~~~~~
+
+The slice reads the common header and the C2HData header of the first 24
+bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - use
+   * - 0
+     - PDU-type
+     - 0x07 is C2HData. Any other type is consumed whole and counted.
+   * - 1
+     - FLAGS
+     - bit 0 HDGSTF, bit 1 DDGSTF, bit 2 LAST_PDU, bit 3 SUCCESS
+   * - 2
+     - HLEN
+     - not used (24 for C2HData)
+   * - 3
+     - PDO
+     - offset of the first data byte from the start of the PDU
+   * - 4 to 7
+     - PLEN
+     - not used; the PDU ends at ``payN_last``
+   * - 8 to 9
+     - CCCID
+     - bits 8 to 0 are the command tag (context entry); bits 15 to 9 are
+       ignored
+   * - 12 to 15
+     - DATAO
+     - offset of the first data byte within the command's transfer, in
+       bytes of extended blocks (data and metadata)
+   * - 16 to 19
+     - DATAL
+     - data bytes in this PDU
+
+The data occupies bytes PDO to PDO+DATAL-1 of the PDU. The header digest,
+the padding before PDO and the data digest are skipped. A C2HData PDU
+with HLEN, PDO, DATAL or PLEN inconsistent with the word count is not
+detected, because the TOE has already checked the PDU.
+
+Command rules
+~~~~~~~~~~~~~
+
+The data of one command arrives on one connection, in order of DATAO,
+without gaps. A PDU may end anywhere inside a block. The slice then holds
+the partial block of that connection (up to 15 bytes, its CRC state and
+the owning command) until the next PDU of the connection.
+
+* A PDU of the owning command continues the held block. Its DATAO must
+  equal the position after the held bytes, else the PDU ends with status
+  ``OFFSET``.
+* A PDU of another command on a connection that holds a partial block
+  ends the held block: the owning command gets status ``OFFSET`` in a
+  done event of its own, and the new PDU is processed as if nothing were
+  held.
+* A PDU that finds no partial block held must start on a block boundary
+  (DATAO a multiple of the extended block size), else it ends with status
+  ``OFFSET``.
+
+A PDU that ends with ``OFFSET``, ``INVALID_PI`` or ``INVALID_CTX`` writes
+nothing to the host. Data written before a PI error is found stays
+written. The completion reports the error.
+
+Protection information
+~~~~~~~~~~~~~~~~~~~~~~
+
+The extended block is 520 (512+8), 4104 (4096+8) or 4160 (4096+64)
+bytes, as the command's format field says. The 8-byte PI is the first 8
+bytes of the metadata, or the last 8 when ``pi_last`` is set. For 8-byte
+metadata both are the same. The PI holds the guard (bytes 0 to 1), the
+application tag (bytes 2 to 3) and the reference tag (bytes 4 to 7),
+each big-endian.
+
+* Guard: CRC-16 T10-DIF (polynomial 0x8BB7, seed 0, no reflection, no
+  final XOR) over the logical block data, and also over the metadata bytes
+  ahead of the PI when the PI sits last. The check value for the ASCII
+  string ``123456789`` is 0xD0DB.
+* Application tag: ``(tag ^ lbat) & lbatm`` must be 0.
+* Reference tag: for Types 1 and 2 the expected tag of block *k* of the
+  command is ``ilbrt + k`` (mod 2^32), where block 0 starts at DATAO 0.
+  Type 3 compares no reference tag.
+* ``prchk`` bit 2 enables the guard check, bit 1 the application tag
+  check, bit 0 the reference tag check.
+* Escape: for Types 1 and 2 an application tag of 0xFFFF disables every
+  check of that block. For Type 3 an application tag of 0xFFFF together
+  with a reference tag of 0xFFFFFFFF does. Each escaped block pulses
+  ``esc_valid`` of its slice.
+* A Type 3 command with ``prchk`` bit 0 set is invalid: each of its PDUs
+  ends with status ``INVALID_PI`` and writes nothing.
+* ``pi_type`` 0 means no PI: nothing is checked, no escape is taken.
+
+The first error of a block is reported in the order guard, application
+tag, reference tag. A PDU reports the first error that it found. A block
+that spans two PDUs is checked, and reported, in the PDU that completes
+it.
+
+Host writes
+~~~~~~~~~~~
+
+When ``strip`` is set the host gets the logical block data alone, 512 or
+4096 bytes a block. Otherwise it gets the whole extended block. Host byte
+*h* of a command (counted from 0 over the bytes that go to the host) is
+written at position ``p = page_offset + h``. Its address is
+
+``{ADDR_HI[12:0], PFL[(page_ptr + p[31:12]) mod 2048][38:0], p[11:0]}``
+
+where ``PFL`` is the page-frame list and ``ADDR_HI`` a register.
+
+Command context
+---------------
+
+The context holds 512 entries of 256 bits, one for each command tag.
+Entries with an even tag are in bank 0 and those with an odd tag in
+bank 1. Software writes an entry before the command's first PDU can
+arrive and must not write it while PDUs of the command can arrive. A
+register write to an entry that a slice is reading in the same cycle is
+ordered after the read: the slice sees the old entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 0
+     - ``valid``
+     - 0: every PDU of this tag ends with status ``INVALID_CTX``
+   * - 1
+     - ``strip``
+     - 1: the host gets the data without metadata
+   * - 3:2
+     - ``format``
+     - 0: 512+8, 1: 4096+8, 2: 4096+64, 3: reserved (``INVALID_CTX``)
+   * - 4
+     - ``pi_last``
+     - PI in the last 8 bytes of the metadata
+   * - 6:5
+     - ``pi_type``
+     - 0: no PI, 1: Type 1, 2: Type 2, 3: Type 3
+   * - 9:7
+     - ``prchk``
+     - bit 9 guard, bit 8 application tag, bit 7 reference tag
+   * - 31:16
+     - ``lbat``
+     - expected application tag
+   * - 47:32
+     - ``lbatm``
+     - application tag mask (1: compared)
+   * - 79:48
+     - ``ilbrt``
+     - reference tag of block 0
+   * - 90:80
+     - ``page_ptr``
+     - page-frame list index of the page that holds host byte 0
+   * - 107:96
+     - ``page_offset``
+     - position of host byte 0 within its page
+   * - 255:108 and others
+     - reserved
+     - stored and read back, not used
+
+Status codes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - ``OK``
+     - no error
+   * - 1
+     - ``GUARD``
+     - guard check failed
+   * - 2
+     - ``APPTAG``
+     - application tag check failed
+   * - 3
+     - ``REFTAG``
+     - reference tag check failed
+   * - 4
+     - ``INVALID_PI``
+     - Type 3 with ``prchk`` bit 0 set
+   * - 5
+     - ``INVALID_CTX``
+     - context entry not valid, or reserved format
+   * - 6
+     - ``OFFSET``
+     - DATAO does not continue the command, or its partial block was lost
+   * - 7
+     - ``WRITE``
+     - an AXI4 write of the command returned SLVERR or DECERR
+   * - 15
+     - ``OTHER``
+     - a PDU that is not C2HData (slice done events only)
+
+AXI4 write master
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - 1
+     - address handshake
+   * - ``m_axi_awid``
+     - out
+     - 2
+     - slice number
+   * - ``m_axi_awaddr``
+     - out
+     - 64
+     - 64-byte aligned start address
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - beats minus 1, at most ``SKID_DEPTH`` - 1
+   * - ``m_axi_awsize``
+     - out
+     - 3
+     - always 6 (64 bytes)
+   * - ``m_axi_awburst``
+     - out
+     - 2
+     - always 1 (INCR)
+   * - ``m_axi_wvalid``, ``m_axi_wready``
+     - out, in
+     - 1
+     - data handshake
+   * - ``m_axi_wdata``
+     - out
+     - 512
+     - beat data
+   * - ``m_axi_wstrb``
+     - out
+     - 64
+     - byte strobes
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - last beat of a burst
+   * - ``m_axi_bvalid``, ``m_axi_bready``
+     - in, out
+     - 1
+     - response handshake
+   * - ``m_axi_bid``
+     - in
+     - 2
+     - slice number
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - 0 OKAY, 2 SLVERR, 3 DECERR
+
+A burst holds the beats of one slice, is at most ``SKID_DEPTH`` beats
+long, never crosses a 4 KiB boundary and is issued only when all its
+beats are held. W data follows AW order. B responses of one ID return in
+order. The order of writes of different slices is free. Two writes to the
+same 64 bytes can occur where a PDU ends inside a beat; their strobes do
+not overlap.
+
+Completion stream
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - 1
+     - handshake
+   * - ``cpl_data``
+     - out
+     - 64
+     - completion entry
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - command tag
+   * - 10:9
+     - slice
+   * - 11
+     - SUCCESS flag of the command's last PDU
+   * - 15:12
+     - status: the first error of any PDU of the command
+   * - 63:16
+     - reserved, 0
+
+A command completes after its PDU with LAST_PDU has been processed and
+every AXI4 write of the command has its B response. Completions of
+different slices are in any order; those of one slice are in the order of
+their last PDUs.
+
+AXI4-Lite slave
+---------------
+
+``s_axil_awvalid``, ``awready``, ``awaddr[11:0]``, ``wvalid``, ``wready``,
+``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``,
+``arvalid``, ``arready``, ``araddr[11:0]``, ``rvalid``, ``rready``,
+``rdata[31:0]``, ``rresp[1:0]``, all on ``clk_cfg``. One read and one
+write can be in progress at once. Addresses are byte addresses of 32-bit
+registers. A write with ``wstrb`` other than 0xF writes only the strobed
+bytes. An unmapped address reads 0 and returns ``OKAY``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - default
+     - description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52584500
+     - block identity and stepping (bits 7:0, 0 for A0)
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000000F
+     - bits 3:0 enable slices 0 to 3 (a disabled slice holds
+       ``payN_ready`` low at the next PDU boundary)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bits 3:0 reserved, read 0
+   * - 0x00C
+     - ``ADDR_HI``
+     - RW
+     - 0
+     - bits 12:0 are AXI address bits 63:51
+   * - 0x010 + 4N
+     - ``ESC_COUNT[N]``
+     - RO
+     - 0
+     - escaped blocks of slice N, wraps
+   * - 0x020 + 4N
+     - ``PDU_COUNT[N]``
+     - RO
+     - 0
+     - C2HData PDUs of slice N, wraps
+   * - 0x030 + 4N
+     - ``OTHER_COUNT[N]``
+     - RO
+     - 0
+     - PDUs of other types of slice N, wraps
+   * - 0x040 + 4N
+     - ``ERROR_COUNT[N]``
+     - RO
+     - 0
+     - done events with a status other than ``OK`` of slice N, wraps
+   * - 0x100
+     - ``CTX_INDEX``
+     - RW
+     - 0
+     - bits 8:0 context entry for the window
+   * - 0x104
+     - ``CTX_COMMAND``
+     - RW
+     - 0
+     - write 1: read the entry into ``CTX_DATA``; write 2: write
+       ``CTX_DATA`` into the entry. Reads bit 31 busy.
+   * - 0x120 + 4K
+     - ``CTX_DATA[K]``
+     - RW
+     - 0
+     - bits ``32K+31 : 32K`` of the entry, K = 0 to 7
+   * - 0x200
+     - ``PFL_INDEX``
+     - RW
+     - 0
+     - bits 10:0 page-frame list index
+   * - 0x204
+     - ``PFL_COMMAND``
+     - RW
+     - 0
+     - write 1: read; write 2: write. Reads bit 31 busy.
+   * - 0x208
+     - ``PFL_DATA_LO``
+     - RW
+     - 0
+     - frame bits 31:0
+   * - 0x20C
+     - ``PFL_DATA_HI``
+     - RW
+     - 0
+     - frame bits 38:32 in bits 6:0
+
+Counters are cleared by the register reset and count on through a core
+reset. A command write while busy is ignored. Busy clears at most 16
+``clk_cfg`` cycles after the command, or when the core leaves reset.
+
+Slice ports
+-----------
+
+``rxe_slice`` is hardened once and placed four times. Every slice port is
+driven or received by a flop at the slice edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     - clock; registered synchronous core reset from the top, active low
+   * - ``pay_*``
+     - 
+     - 
+     - payload stream, as ``payN_*`` above
+   * - ``ctx_req_valid``
+     - out
+     - 1
+     - context lookup, one cycle; no new request before the response
+   * - ``ctx_req_tag``
+     - out
+     - 9
+     - command tag
+   * - ``ctx_rsp_valid``
+     - in
+     - 1
+     - response, one cycle
+   * - ``ctx_rsp_data``
+     - in
+     - 128
+     - bits 127:0 of the entry
+   * - ``hw_valid``
+     - out
+     - 1
+     - host-write word
+   * - ``hw_data``
+     - out
+     - 128
+     - bytes of the 16-byte aligned host word
+   * - ``hw_strb``
+     - out
+     - 16
+     - byte strobes
+   * - ``hw_page``
+     - out
+     - 11
+     - page-frame list index
+   * - ``hw_word``
+     - out
+     - 8
+     - word within the page (address bits 11:4)
+   * - ``hw_end``
+     - out
+     - 1
+     - last word of a PDU, or the last word before a page edge
+   * - ``hw_skid_level``
+     - in
+     - 5
+     - words held for this slice in the merge (4 per skid entry plus the
+       words in the beat assembler)
+   * - ``done_valid``
+     - out
+     - 1
+     - end of a PDU, or the loss of a partial block
+   * - ``done_tag``
+     - out
+     - 9
+     - command tag
+   * - ``done_status``
+     - out
+     - 4
+     - status code
+   * - ``done_last``
+     - out
+     - 1
+     - the PDU had LAST_PDU: the command ends
+   * - ``done_success``
+     - out
+     - 1
+     - the PDU had SUCCESS
+   * - ``esc_valid``
+     - out
+     - 1
+     - one block's checks were skipped by an escape
+   * - ``cfg_enable``
+     - in
+     - 1
+     - slice enable from ``CONTROL``
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - in, in, in, out
+     - 1
+     - scan
+
+A done event is given in the same cycle as the PDU's last host-write
+word, or later, and before the first host-write word of the next PDU.
+
+The slice emits no host-write word while ``hw_skid_level`` is above
+``HW_HOLD_LEVEL`` (``rxe_pkg``), and the merge always has room for the
+words that the slice emits under that rule.
