@@ -1,0 +1,215 @@
+Padauk-RXE design plan
+======================
+
+Padauk-RXE is the receive engine of a four-port 100GbE NVMe/TCP initiator
+NIC. The TCP offload engine (TOE) hands it C2HData PDUs on four 128-bit
+streams. Each stream is served by one slice, which parses the PDUs,
+aligns the extended blocks to words, checks their protection information,
+strips the metadata and splits the data at 4 KiB host page edges. The top
+merges the four slices onto one 512-bit AXI4 write master towards the
+PCIe DMA and reports each command on a 64-bit completion stream. The
+ports and registers are specified in the interface document. This
+document gives the structure, the timing plan and the budgets. The kit is
+ASAP7, and every figure is at SS, 0.63 V, 100 C unless stated.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - placed
+     - planned cells
+     - SRAMs
+   * - slice
+     - ``rxe_slice``
+     - 4 times, ``u_slice0`` to ``u_slice3``
+     - 24,000 each
+     - ``fakeram_256x128`` carry, ``fakeram_256x64`` state
+   * - top
+     - ``rxe_top``
+     - once
+     - 14,000 own
+     - 2 x ``fakeram7_256x256`` context, ``fakeram7_2048x39`` page frames
+
+``SKID_DEPTH`` in ``rxe_pkg`` sets the host-write skid entries of each
+slice in the merge. At 1 entry a slice loses a cycle at every page edge,
+and each 4104-byte block puts 4096 bytes into the host and so crosses one
+edge, which gives 258 cycles a block against the goal of 257. The usable
+range is therefore 2 to 4. The value is chosen from the first synthesis
+of both levels so that the placed total comes nearest 110,000 cells.
+
+Throughput
+----------
+
+A slice takes one 16-byte word a cycle. Blocks leave the aligner starting
+on a word, so a 4104-byte block takes 256 full words and one word of 8
+bytes, 257 cycles. The input carries 256.5 words a block, so the aligner
+drops ``pay_ready`` for one cycle every second block of 4104 bytes. The
+512+8 format takes 33 cycles a block and the 4096+64 format 260.
+
+Slice pipeline
+--------------
+
+The slice is one pipeline with a single hold. A stage holds when the
+merge reports that it has no room (``hw_skid_level`` above
+``HW_HOLD_LEVEL``), when a PDU start waits for its context, or when the
+aligner takes no word. The hold is registered and fans out to every
+stage, SRAM read registers and the context response register included,
+so that no word in flight is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - work
+   * - 1
+     - edge
+     - input register
+   * - 2
+     - parser
+     - header fields of the first word, state read and context request
+       issued, data byte range of each word
+   * - 3 to 4
+     - state
+     - SRAM data, registered; DATAO divided by the block size
+   * - 5 to 6
+     - context
+     - context response (3 cycles after the request, uncontended)
+   * - 6 to 7
+     - aligner
+     - carry merge, 16-byte rotation, block-aligned words
+   * - 8 to 9
+     - guard, tag check
+     - CRC-16 over 16 bytes a cycle, PI compare, escapes
+   * - 10 to 11
+     - compactor
+     - metadata strip, host alignment, page split
+   * - 12
+     - edge
+     - output register
+
+The latency from an input word to the output word that holds its last
+byte is at most 12 cycles without contention.
+
+Position of a PDU
+~~~~~~~~~~~~~~~~~
+
+DATAO counts bytes of extended blocks. The slice divides it by the block
+size (520, 4104 or 4160) with a pipelined constant division, which gives
+the block number *q* and the byte within the block *r*. The reference tag
+of the PDU's first block is ``ilbrt + q``. The host position of the PDU's
+first host byte is DATAO when the metadata is not stripped, and
+``q * 512 + min(r, 512)`` or ``q * 4096 + min(r, 4096)`` when it is. The
+slice keeps no per-command position, so PDUs of different commands may
+interleave on a connection at block boundaries.
+
+Connection state
+~~~~~~~~~~~~~~~~
+
+A connection's partial block is kept between PDUs in two SRAMs addressed
+by the connection number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - bits
+     - field
+   * - carry 256x128
+     - 119:0
+     - carry bytes, byte 0 first
+   * -
+     - 123:120
+     - carry byte count (0 to 15)
+   * - state 256x64
+     - 15:0
+     - CRC state of the partial block
+   * -
+     - 24:16
+     - owning command tag
+   * -
+     - 25
+     - valid (a partial block is held)
+   * -
+     - 57:26
+     - DATAO that continues the held block
+
+Both SRAMs are read when a PDU's first word is parsed and written by one
+write-back buffer when the PDU's end leaves the guard. The buffer writes
+in a cycle with no read, and reads come at most every other cycle because
+a C2HData PDU has at least two words.
+
+The state of a PDU's end exists only late: the carry at the aligner and
+the CRC at the guard. A later PDU of the same connection can be read
+before that state is written back, and other PDUs can pass between them.
+The aligner and the guard therefore each keep a history of the end states
+of the last PDUs that passed them, each entry marked with its connection.
+At a PDU's start each unit takes the newest entry of its connection, and
+the SRAM data only when there is none. The history is deep enough to
+cover every PDU end that can lie between a read and the write of the same
+connection, derived from the stage numbers above and the two-word minimum
+PDU, and a testbench assertion checks that a history miss never meets a
+pending write of the same connection.
+
+Compactor
+~~~~~~~~~
+
+Aligned words are either all data or all metadata, because data sizes are
+multiples of 16 bytes and blocks start on a word. Stripping therefore
+drops whole words. The compactor rotates the remaining bytes to the host
+alignment, ``(page_offset + h) mod 16``, and keeps the bytes that spill
+into the next host word. The rotation and the spill depend on the
+previous word, so the byte network and this carry close in one cycle. A
+host word is emitted when it is full, at the last word of a PDU and at a
+page edge, with ``hw_end`` at the last two.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work
+   * - clocks and resets
+     - ``rxe_clkrst``
+     - divider gate, ``cfg_phase``, reset synchronizers, reset fan-out
+   * - registers
+     - ``rxe_regs``
+     - AXI4-Lite slave on ``clk_cfg``, counters, context and page-frame
+       windows
+   * - command context
+     - ``rxe_ctx``
+     - two 256x256 banks by tag bit 0, slice lookups and register
+       accesses
+   * - page-frame list
+     - ``rxe_pfl``
+     - 2048x39 frame numbers, looked up by the merge at each new page
+   * - merge
+     - ``rxe_merge``
+     - beat assembler and ``SKID_DEPTH`` entries a slice, round-robin onto
+       the AXI4 write master, drain on core reset
+   * - completion
+     - ``rxe_cpl``
+     - first error of each command, completion after the command's B
+       responses
+
+Clocks and resets
+-----------------
+
+``clk_core`` is the only clock input. ``clk_cfg`` is made by a clock gate
+on ``clk_core`` that a toggle flop enables every other cycle, so the two
+clocks are synchronous and share no synchronizer. In scan shift
+``test_mode`` forces the gate open, so every flop shifts on ``clk_core``.
+
+Every flop has a synchronous reset, because ASAP7 scan flops have none.
+``rst_cfg_n`` is synchronized on ``clk_core`` by flops that no reset
+touches, and the cfg-domain reset is held until two ``clk_cfg`` edges have
+passed while the divider runs. The AXI4 write port's valid, payload,
+beat and outstanding registers are reset by ``rst_dma_n`` alone, so a
+register reset during the drain of a core reset cannot cut a burst.
