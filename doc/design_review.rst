@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and a second set of cases was raised against
+the plan later. Each row gives the failing case, its severity, the fix
+that the plan now carries (or the reason for none) and the test or run
+that covers it. Bench runs are named as ``bench:RUN`` for the top bench
+and ``slice:RUN`` for the slice bench (see the verification document).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Back-to-back PDUs of one connection. The next PDU reads its state
+       before the previous PDU's carry, CRC and reference tag exist, so
+       good data fails the checks. Stalling costs about 8 cycles a PDU.
+     - high
+     - End-state histories in the aligner and guard, keyed by connection;
+       the SRAM serves only on a miss (plan, "Connection state").
+     - ``slice:b2b``, ``bench:b2b``, history assertion in the RTL
+   * - R2
+     - Backpressure by payload ready alone loses about 10 words that are
+       already in the pipeline when the skid fills.
+     - high
+     - The merge reports ``hw_skid_level``; the slice holds every stage
+       while the level is above ``HW_HOLD_LEVEL``.
+     - ``bench:stalls``, ``slice:hold``
+   * - R3
+     - ``SKID_DEPTH`` chosen by cell count alone can be 1, which gives 258
+       cycles a 4104-byte block.
+     - high
+     - The usable range is 2 to 4; cell count chooses among those.
+     - first-synthesis record in the runs log, ``bench:workload``
+   * - R4
+     - The latency goal locked at the top cannot be seen at the top ports.
+     - high
+     - The goal is the slice's, printed at the slice ports.
+     - ``slice:latency``
+   * - R5
+     - ``block_cycles`` as a whole-run mean counts header and digest
+       words.
+     - medium
+     - Measured between first words of blocks inside PDUs of at least 32
+       blocks, worst slice, AXI always ready.
+     - ``bench:workload``
+   * - R6
+     - A long burst started with two beats held keeps the W channel for
+       about 248 cycles and starves the other slices.
+     - medium
+     - A burst is issued only when all its beats are held, at most
+       ``SKID_DEPTH`` beats, never across 4 KiB.
+     - burst assertion in every top bench run, ``bench:workload``
+   * - R7
+     - Both resets released together never reset the register flops,
+       because the cfg synchronizer had no ``clk_cfg`` edge.
+     - high
+     - ``rst_cfg_n`` synchronized on ``clk_core`` outside every reset, and
+       held until two ``clk_cfg`` edges have passed.
+     - ``bench:reset_both``, four-state reset simulation
+   * - R8
+     - A core reset in mid-burst leaves the DMA expecting the old burst's
+       beats, and stale B responses complete new commands.
+     - high
+     - Drain on core reset: offered transfers held, remaining beats with
+       zero strobes, B responses taken; the core leaves reset after it.
+     - ``bench:reset_core``
+   * - R9
+     - Type 3 with PRCHK bit 0 set completed as success or as a reference
+       tag error.
+     - high
+     - Decoded at each PDU's start: status ``INVALID_PI``, nothing written.
+     - ``bench:invalid``, ``slice:invalid``
+   * - R10
+     - Another command's PDU on a connection that holds a partial block
+       could not be detected.
+     - medium
+     - The owning tag and a valid bit are kept with the partial block;
+       the owner gets ``OFFSET`` in a done event of its own.
+     - ``bench:b2b``, ``slice:b2b``
+   * - R11
+     - The locked ``cells`` settings are twice the planned sizes.
+     - medium
+     - None. The setting only catches runaway synthesis; the size target
+       is the placed total against 110,000 cells, reported by the
+       project's own count.
+     - cell counts in the runs log
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A PDU of connection 1 ends inside a block, a three-word PDU of
+       connection 2 follows, then connection 1 continues. The units'
+       own registers then hold connection 2's state, and the SRAM is not
+       yet written.
+     - high
+     - The histories hold several PDU ends, each marked with its
+       connection; the newest match wins.
+     - ``slice:b2b``, ``bench:b2b``
+   * - S2
+     - A PI error in a command's earlier PDU is lost when a later PDU of
+       the command is clean, because errors were reported only at the
+       command's end.
+     - high
+     - A done event with status for every PDU; the completion unit keeps
+       the first error of each command.
+     - ``bench:checks``
+   * - S3
+     - Two commands interleave at block boundaries on one connection. The
+       connection's single reference tag and host position belong to the
+       wrong command.
+     - high
+     - Block number and host position come from each PDU's DATAO by a
+       constant division; the slice keeps no per-command position.
+     - ``bench:b2b``, ``slice:b2b``
+   * - S4
+     - A register reset during the drain of a core reset cleared the
+       burst and outstanding counters, and the core left reset with a
+       beat owed to the DMA.
+     - high
+     - The write port's registers are reset by ``rst_dma_n`` alone.
+     - ``bench:reset_both``
+   * - S5
+     - A core reset withdrew an AW or W that was offered and not yet
+       accepted.
+     - high
+     - Offered transfers are held unchanged until accepted; zero strobes
+       only for beats not yet offered.
+     - ``bench:reset_core``
+   * - S6
+     - Respin change A drops ready at a page edge while one skid entry is
+       held, which can cost a cycle a block against the 257-cycle goal.
+     - medium
+     - Open. The workload must be run with change A applied and
+       unaligned host buffers before RTL freeze.
+     - open
