@@ -150,6 +150,112 @@ Second review
      - Respin change A drops ready at a page edge while one skid entry is
        held, which can cost a cycle a block against the 257-cycle goal.
      - medium
-     - Open. The workload must be run with change A applied and
-       unaligned host buffers before RTL freeze.
+     - Open. The cycle model of the revised plan confirms one lost
+       cycle a page at depth 2 when beats wait in the skid. The merge
+       therefore issues a granted beat straight from its assembler, so
+       that the skid is empty in steady state; the workload must still be
+       run with change A applied before RTL freeze.
      - open
+
+Review of the revised plan
+--------------------------
+
+The plan was changed for the second review's cases (position from DATAO,
+end-state histories, a done event per PDU, a separate reset for the write
+port) and reviewed again by a reviewer who had no part in it. The
+reviewer worked the cases below and checked the merge flow control with a
+cycle model of four slices on one W channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A single hold that also stops the aligner deadlocks when the
+       aligner stalls its own input, and a one-cycle context response can
+       meet a held register and be lost.
+     - high
+     - An output hold to every stage and an input hold to the stages
+       ahead of the aligner; response and SRAM registers always capture.
+     - ``slice:ctx_slow``, ``slice:hold``, ``bench:workload``
+   * - T2
+     - Valid, owner and the continuing DATAO were not forwarded, so a
+       back-to-back PDU of the same command read a stale invalid state
+       and ended with ``OFFSET``.
+     - high
+     - The aligner's history entry holds them, and the aligner decides
+       ownership and ``OFFSET``.
+     - ``slice:b2b``
+   * - T3
+     - Bursts that wait for ``SKID_DEPTH`` beats push the level above
+       ``HW_HOLD_LEVEL`` before every burst (289 cycles a block in the
+       cycle model), and a page-frame lookup started at the page's first
+       beat costs a cycle a page.
+     - high
+     - A granted slice's burst takes the beats it holds for one page, so
+       a burst starts with one beat held; the lookup starts at the page's
+       first word.
+     - ``bench:workload``
+   * - T4
+     - The interface promised ``SLVERR`` on window accesses during a core
+       reset, but the core reset stops ``clk_cfg``.
+     - high
+     - The interface now says that ``clk_cfg`` and ``cfg_phase`` stop and
+       the slave takes nothing until the core leaves reset.
+     - ``bench:reset_core``
+   * - T5
+     - The latency figure, counted from any input word to the output word
+       with its last byte, is 14 cycles with PDO 24 and a page offset of
+       12, because a host word can wait for a later input word.
+     - medium
+     - Latency is counted from the input word that carried the host
+       word's newest byte.
+     - ``slice:latency``
+   * - T6
+     - A command whose last PDU leaves a partial block kept it held, and
+       a later reuse of the tag met a stale owner.
+     - medium
+     - LAST_PDU with a partial block ends with ``OFFSET`` and clears it;
+       every owner error clears it; other PDU types leave it.
+     - ``bench:invalid``
+   * - T7
+     - The done port has no ready, so completions held back by
+       ``cpl_ready`` can overflow any queue.
+     - medium
+     - The top raises ``hw_skid_level`` while its completion queue is
+       short of room, which holds the slice.
+     - ``bench:stalls``
+   * - T8
+     - The reset latency was not stated, so words are taken for several
+       cycles that the interface called reset.
+     - medium
+     - At most 6 cycles from the input falling to the ports' reset state.
+     - ``bench:reset_core``
+   * - T9
+     - ``rst_dma_n`` had no outcome alone and no release order.
+     - medium
+     - It acts as a core reset without drain, and the core leaves reset
+       after both inputs are released.
+     - ``bench:reset_core``
+   * - T10
+     - Order not stated for a write error against a later PDU error, a
+       page-frame write against a lookup, and a register reset during a
+       window write.
+     - medium
+     - Each is now stated in the interface document.
+     - ``bench:checks``
+   * - T11
+     - The plan gave no floorplan, channel widths or port budgets.
+     - medium
+     - Added to the plan with the first placed floorplans.
+     - floorplan check in CI
+   * - T12
+     - ``ERROR_COUNT`` counted PDUs of other types.
+     - low
+     - ``OTHER`` is left out of ``ERROR_COUNT``.
+     - ``bench:invalid``

@@ -54,39 +54,48 @@ gate that passes every other edge. The AXI4-Lite master must use
 
 Every reset input is synchronized on ``clk_core`` and released
 synchronously. Each reset must be held for at least 8 ``clk_core`` cycles.
+A reset takes effect at the ports at most 6 ``clk_core`` cycles after its
+input falls, and what is said below holds from then on.
 
 What a reset does
 ~~~~~~~~~~~~~~~~~
 
 Core reset alone
-  The datapath stops at once. ``payN_ready`` and ``cpl_valid`` are low
-  from the first cycle of the reset until the per-connection state sweep
-  after it has ended (256 cycles after the release). On the AXI4 write
-  channel no new AW is issued. An AW or W that is offered and not yet
-  accepted stays offered, unchanged, until accepted. Beats of an accepted
-  burst that have not been offered are sent with all strobes 0. B
-  responses are accepted until no write is outstanding. The core leaves
-  reset only after that drain, so the release can come later than
-  ``rst_core_n``. Every PDU in flight, every held partial block and every
-  pending completion is lost. The registers keep their values. The
-  context and page-frame memories keep their contents. AXI4-Lite
-  accesses to the context and page-frame windows made during a core reset
-  return ``SLVERR`` on reads and are dropped on writes, with ``SLVERR``.
+  The datapath stops. ``payN_ready`` and ``cpl_valid`` are low until the
+  per-connection state sweep after the reset has ended (256 cycles after
+  the release). On the AXI4 write channel no new AW is issued. An AW or W
+  that is offered and not yet accepted stays offered, unchanged, until
+  accepted. Beats of an accepted burst that have not been offered are sent
+  with all strobes 0. B responses are accepted until no write is
+  outstanding. The core leaves reset only after that drain, so the
+  release can come later than ``rst_core_n``. Every PDU in flight, every
+  held partial block and every pending completion is lost. The clock
+  divider is in the core domain, so ``clk_cfg`` stops and ``cfg_phase``
+  stays low until the core leaves reset. The AXI4-Lite slave then takes
+  no transfer, and a response that is pending is given after the reset.
+  A window command that was pending is dropped and its busy bit clears.
+  The registers keep their values. The context and page-frame memories
+  keep their contents.
 
 Register reset alone
   Every register returns to its default, an AXI4-Lite transfer in
   progress is abandoned (its response is not given), and the slave
   accepts nothing until the reset has ended and two ``clk_cfg`` edges have
-  passed. The datapath runs on. The context and page-frame memories keep
-  their contents.
+  passed. The datapath runs on with the default ``CONTROL`` and
+  ``ADDR_HI``, so writes still in flight go to the default high address
+  bits. A window write in progress leaves the entry with either its old
+  or its new value. The context and page-frame memories keep their
+  contents.
 
 Both resets
   Both of the above. A register reset that falls inside a core reset, or
   is released with it, still resets the registers.
 
 DMA reset
-  Clears the AXI4 write port at once (no drain). Assert it only with the
-  DMA's reset and with the core reset.
+  Acts as a core reset without the drain: the AXI4 write port is cleared
+  at once, and the core stays in reset until both ``rst_dma_n`` and
+  ``rst_core_n`` are released. Assert it together with the DMA's own
+  reset.
 
 Payload streams
 ---------------
@@ -199,9 +208,16 @@ the owning command) until the next PDU of the connection.
   (DATAO a multiple of the extended block size), else it ends with status
   ``OFFSET``.
 
+* A PDU with LAST_PDU that leaves a partial block ends with ``OFFSET``.
+
 A PDU that ends with ``OFFSET``, ``INVALID_PI`` or ``INVALID_CTX`` writes
-nothing to the host. Data written before a PI error is found stays
-written. The completion reports the error.
+nothing to the host and leaves no partial block held on its connection.
+A PDU of another type leaves the held block as it is. Data written before
+a PI error is found stays written. The completion reports the error. A
+command that ends without a PDU with LAST_PDU can leave a partial block,
+which the connection's next PDU then ends with an ``OFFSET`` done event
+for the old tag. Writing a context entry through the window clears the
+stored first error of that tag.
 
 Protection information
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -403,7 +419,9 @@ AXI4 write master
 
 A burst holds the beats of one slice, is at most ``SKID_DEPTH`` beats
 long, never crosses a 4 KiB boundary and is issued only when all its
-beats are held. W data follows AW order. B responses of one ID return in
+beats are held. The merge grants the slices round robin, and a granted
+slice's burst takes every beat that it holds for one page, so that a
+burst starts as soon as one beat is held. W data follows AW order. B responses of one ID return in
 order. The order of writes of different slices is free. Two writes to the
 same 64 bytes can occur where a PDU ends inside a beat; their strobes do
 not overlap.
@@ -439,7 +457,8 @@ Completion stream
    * - 11
      - SUCCESS flag of the command's last PDU
    * - 15:12
-     - status: the first error of any PDU of the command
+     - status: the first error that reached the completion unit, a PDU's
+       at its done event and ``WRITE`` at the B response
    * - 63:16
      - reserved, 0
 
@@ -497,7 +516,8 @@ bytes. An unmapped address reads 0 and returns ``OKAY``.
      - ``PDU_COUNT[N]``
      - RO
      - 0
-     - C2HData PDUs of slice N, wraps
+     - done events of slice N other than ``OTHER`` (one for each C2HData
+       PDU and one for each lost partial block), wraps
    * - 0x030 + 4N
      - ``OTHER_COUNT[N]``
      - RO
@@ -507,7 +527,8 @@ bytes. An unmapped address reads 0 and returns ``OKAY``.
      - ``ERROR_COUNT[N]``
      - RO
      - 0
-     - done events with a status other than ``OK`` of slice N, wraps
+     - done events of slice N with a status other than ``OK`` and
+       ``OTHER``, wraps
    * - 0x100
      - ``CTX_INDEX``
      - RW
@@ -650,6 +671,12 @@ driven or received by a flop at the slice edge.
 
 A done event is given in the same cycle as the PDU's last host-write
 word, or later, and before the first host-write word of the next PDU.
+The done port has no ready. The top raises ``hw_skid_level`` above
+``HW_HOLD_LEVEL`` while its completion queue for the slice has less room
+than the done events that can still arrive, and so holds the slice.
+
+A page-frame write in the same cycle as a lookup of the same index is
+ordered after the lookup.
 
 The slice emits no host-write word while ``hw_skid_level`` is above
 ``HW_HOLD_LEVEL`` (``rxe_pkg``), and the merge always has room for the

@@ -53,12 +53,15 @@ drops ``pay_ready`` for one cycle every second block of 4104 bytes. The
 Slice pipeline
 --------------
 
-The slice is one pipeline with a single hold. A stage holds when the
-merge reports that it has no room (``hw_skid_level`` above
-``HW_HOLD_LEVEL``), when a PDU start waits for its context, or when the
-aligner takes no word. The hold is registered and fans out to every
-stage, SRAM read registers and the context response register included,
-so that no word in flight is lost.
+The slice is one pipeline with two holds, both registered. The output
+hold comes from the merge (``hw_skid_level`` above ``HW_HOLD_LEVEL``) and
+stops every stage. The input hold comes from a PDU start that waits for
+its context and from the aligner when its carry is full, and stops only
+the stages ahead of the aligner. The aligner predicts its own stall one
+cycle early from the carry count, so that it keeps emitting while its
+input is held. The SRAM read and context response registers always
+capture what arrives and only stop handing it on while held, so that no
+word or response in flight is lost.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +95,8 @@ so that no word in flight is lost.
      - edge
      - output register
 
-The latency from an input word to the output word that holds its last
-byte is at most 12 cycles without contention.
+The latency of a host-write word is counted from the input word that
+carried its newest byte. It is at most 12 cycles without contention.
 
 Position of a PDU
 ~~~~~~~~~~~~~~~~~
@@ -148,6 +151,9 @@ the CRC at the guard. A later PDU of the same connection can be read
 before that state is written back, and other PDUs can pass between them.
 The aligner and the guard therefore each keep a history of the end states
 of the last PDUs that passed them, each entry marked with its connection.
+An aligner entry holds the carry bytes and count, the valid bit, the
+owning tag and the DATAO that continues the block, and the aligner decides
+ownership and ``OFFSET`` from it. A guard entry holds the CRC state.
 At a PDU's start each unit takes the newest entry of its connection, and
 the SRAM data only when there is none. The history is deep enough to
 cover every PDU end that can lie between a read and the write of the same
