@@ -1,0 +1,26 @@
+// Single-port SRAM model fakeram_256x128
+
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input  wire [7:0] addr_in,
+  input  wire        we_in,
+  input  wire [127:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // Read the old word and replace it
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      // Drive an unknown word while disabled, as the macro does
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule

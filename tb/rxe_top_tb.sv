@@ -1,0 +1,1059 @@
+// Padauk-RXE top testbench
+
+module rxe_top_tb;
+
+  import rxe_pkg::*;
+
+  localparam int CPL_MAX = 4096;
+  localparam int HOST_MAX = 1 << 18;
+  localparam int BLOCKS_MAX = 4096;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int RESET_REACH = 6;
+
+  // Sweep end is measured from the first cfg_phase after the release, which can lag the release by two cycles
+  localparam int SWEEP_SEEN = SWEEP_CYCLES - 4;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ADDR_HI = 12'h00C;
+  localparam logic [11:0] REG_COUNTERS = 12'h010;
+  localparam logic [11:0] REG_CTX_INDEX = 12'h100;
+  localparam logic [11:0] REG_CTX_COMMAND = 12'h104;
+  localparam logic [11:0] REG_CTX_DATA = 12'h120;
+  localparam logic [11:0] REG_PFL_INDEX = 12'h200;
+  localparam logic [11:0] REG_PFL_COMMAND = 12'h204;
+  localparam logic [11:0] REG_PFL_DATA_LO = 12'h208;
+  localparam logic [11:0] REG_PFL_DATA_HI = 12'h20C;
+  localparam logic [31:0] ID_A0 = 32'h52584500;
+
+  // Clock and resets
+  logic clk_core = 0;
+  logic rst_core_n = 0;
+  logic rst_cfg_n = 0;
+  logic rst_dma_n = 0;
+  real period_ns = 1.0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // Design ports
+  logic         cfg_phase;
+  logic         pay_valid [4];
+  logic         pay_ready [4];
+  logic [127:0] pay_data [4];
+  logic [7:0]   pay_conn [4];
+  logic         pay_first [4];
+  logic         pay_last [4];
+  logic [4:0]   pay_bytes [4];
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [1:0]   m_axi_awid;
+  logic [63:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [511:0] m_axi_wdata;
+  logic [63:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [1:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         cpl_valid;
+  logic         cpl_ready = 0;
+  logic [63:0]  cpl_data;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         scan_out;
+
+  rxe_top dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .rst_dma_n      (rst_dma_n),
+    .cfg_phase      (cfg_phase),
+    .pay0_valid     (pay_valid[0]),
+    .pay0_ready     (pay_ready[0]),
+    .pay0_data      (pay_data[0]),
+    .pay0_conn      (pay_conn[0]),
+    .pay0_first     (pay_first[0]),
+    .pay0_last      (pay_last[0]),
+    .pay0_bytes     (pay_bytes[0]),
+    .pay1_valid     (pay_valid[1]),
+    .pay1_ready     (pay_ready[1]),
+    .pay1_data      (pay_data[1]),
+    .pay1_conn      (pay_conn[1]),
+    .pay1_first     (pay_first[1]),
+    .pay1_last      (pay_last[1]),
+    .pay1_bytes     (pay_bytes[1]),
+    .pay2_valid     (pay_valid[2]),
+    .pay2_ready     (pay_ready[2]),
+    .pay2_data      (pay_data[2]),
+    .pay2_conn      (pay_conn[2]),
+    .pay2_first     (pay_first[2]),
+    .pay2_last      (pay_last[2]),
+    .pay2_bytes     (pay_bytes[2]),
+    .pay3_valid     (pay_valid[3]),
+    .pay3_ready     (pay_ready[3]),
+    .pay3_data      (pay_data[3]),
+    .pay3_conn      (pay_conn[3]),
+    .pay3_first     (pay_first[3]),
+    .pay3_last      (pay_last[3]),
+    .pay3_bytes     (pay_bytes[3]),
+    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_awready  (m_axi_awready),
+    .m_axi_awid     (m_axi_awid),
+    .m_axi_awaddr   (m_axi_awaddr),
+    .m_axi_awlen    (m_axi_awlen),
+    .m_axi_awsize   (m_axi_awsize),
+    .m_axi_awburst  (m_axi_awburst),
+    .m_axi_wvalid   (m_axi_wvalid),
+    .m_axi_wready   (m_axi_wready),
+    .m_axi_wdata    (m_axi_wdata),
+    .m_axi_wstrb    (m_axi_wstrb),
+    .m_axi_wlast    (m_axi_wlast),
+    .m_axi_bvalid   (m_axi_bvalid),
+    .m_axi_bready   (m_axi_bready),
+    .m_axi_bid      (m_axi_bid),
+    .m_axi_bresp    (m_axi_bresp),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_data       (cpl_data),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .scan_in        (1'b0),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_out       (scan_out)
+  );
+
+  // Payload drivers
+  rxe_tb_payload u_pay0 (
+    .clk(clk_core), .cycle(cycle), .valid(pay_valid[0]), .ready(pay_ready[0]), .data(pay_data[0]),
+    .conn(pay_conn[0]), .first(pay_first[0]), .last(pay_last[0]), .bytes(pay_bytes[0]));
+  rxe_tb_payload u_pay1 (
+    .clk(clk_core), .cycle(cycle), .valid(pay_valid[1]), .ready(pay_ready[1]), .data(pay_data[1]),
+    .conn(pay_conn[1]), .first(pay_first[1]), .last(pay_last[1]), .bytes(pay_bytes[1]));
+  rxe_tb_payload u_pay2 (
+    .clk(clk_core), .cycle(cycle), .valid(pay_valid[2]), .ready(pay_ready[2]), .data(pay_data[2]),
+    .conn(pay_conn[2]), .first(pay_first[2]), .last(pay_last[2]), .bytes(pay_bytes[2]));
+  rxe_tb_payload u_pay3 (
+    .clk(clk_core), .cycle(cycle), .valid(pay_valid[3]), .ready(pay_ready[3]), .data(pay_data[3]),
+    .conn(pay_conn[3]), .first(pay_first[3]), .last(pay_last[3]), .bytes(pay_bytes[3]));
+
+  // Host memory on the AXI4 write master
+  rxe_tb_host u_host (
+    .clk(clk_core), .cycle(cycle), .rst_core_n(rst_core_n),
+    .awvalid(m_axi_awvalid), .awready(m_axi_awready), .awid(m_axi_awid), .awaddr(m_axi_awaddr),
+    .awlen(m_axi_awlen), .awsize(m_axi_awsize), .awburst(m_axi_awburst),
+    .wvalid(m_axi_wvalid), .wready(m_axi_wready), .wdata(m_axi_wdata), .wstrb(m_axi_wstrb), .wlast(m_axi_wlast),
+    .bvalid(m_axi_bvalid), .bready(m_axi_bready), .bid(m_axi_bid), .bresp(m_axi_bresp));
+
+  // Register master
+  rxe_tb_lite u_lite (
+    .clk(clk_core), .cycle(cycle), .cfg_phase(cfg_phase), .rst_cfg_n(rst_cfg_n), .rst_core_n(rst_core_n),
+    .awvalid(s_axil_awvalid), .awready(s_axil_awready), .awaddr(s_axil_awaddr),
+    .wvalid(s_axil_wvalid), .wready(s_axil_wready), .wdata(s_axil_wdata), .wstrb(s_axil_wstrb),
+    .bvalid(s_axil_bvalid), .bready(s_axil_bready), .bresp(s_axil_bresp),
+    .arvalid(s_axil_arvalid), .arready(s_axil_arready), .araddr(s_axil_araddr),
+    .rvalid(s_axil_rvalid), .rready(s_axil_rready), .rdata(s_axil_rdata), .rresp(s_axil_rresp));
+
+  // Run settings
+  string test = "workload";
+  int seed = 1;
+  int errors = 0;
+  longint watchdog_cycles = 200000;
+
+  // Case contents
+  string case_name;
+  logic [31:0] meta [64];
+  logic [63:0] cpl_expected [4 * CPL_MAX];
+  logic [207:0] host_expected [HOST_MAX];
+  logic [255:0] ctx_image [512];
+  bit ctx_listed [512];
+  logic [38:0] pfl_image [2048];
+  bit pfl_listed [2048];
+  logic [31:0] blocks [BLOCKS_MAX];
+  logic [31:0] counter_base [16];
+  int pay_lines [4];
+  int cpl_lines [4];
+  int host_lines = 0;
+
+  // Completion and reset state
+  int cpl_seen [4] = '{0, 0, 0, 0};
+  int cpl_ready_percent = 100;
+  bit cpl_checking = 0;
+  bit core_held = 1;
+  longint core_out_at = 0;
+  int reset_edges = 0;
+  bit cpl_waiting_q = 0;
+  bit held_read_done = 0;
+  logic [63:0] cpl_data_q;
+
+  function automatic void error(input string text);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR at cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_host.errors + u_lite.errors;
+  endfunction
+
+  // Completions, checked in order per slice
+  always @(posedge clk_core) begin
+    if (cpl_valid && cpl_ready && cpl_checking) begin
+      automatic int slice = int'(cpl_data[10:9]);
+      if (cpl_seen[slice] >= cpl_lines[slice])
+        error($sformatf("unexpected completion %h from slice %0d", cpl_data, slice));
+      else if (cpl_data !== cpl_expected[slice * CPL_MAX + cpl_seen[slice]])
+        error($sformatf("completion %0d of slice %0d is %h, expected %h", cpl_seen[slice], slice, cpl_data,
+                        cpl_expected[slice * CPL_MAX + cpl_seen[slice]]));
+      cpl_seen[slice] <= cpl_seen[slice] + 1;
+    end
+    cpl_ready <= $urandom_range(99) < cpl_ready_percent;
+  end
+
+  // Core reset, drain and sweep
+  always @(posedge clk_core) begin
+    automatic bit in_reset = !rst_core_n;
+    automatic bit quiet;
+    reset_edges = in_reset ? reset_edges + 1 : 0;
+    if (in_reset)
+      core_held = 1;
+    if (core_held && rst_core_n && cfg_phase) begin
+      core_held = 0;
+      core_out_at = cycle;
+      if (!u_host.idle())
+        error($sformatf("core left reset with %0d writes outstanding and %0d bursts open", u_host.outstanding,
+                        u_host.bursts.size()));
+      $display("cycle %0d: core out of reset", cycle);
+    end
+
+    // A reset reaches the ports within RESET_REACH cycles of its input falling
+    quiet = reset_edges > RESET_REACH || (core_held && !in_reset) || (!core_held && cycle < core_out_at + SWEEP_SEEN);
+    if (quiet) begin
+      for (int slice = 0; slice < 4; slice++)
+        if (pay_ready[slice])
+          error($sformatf("pay%0d_ready high during core reset or sweep", slice));
+      if (cpl_valid)
+        error("cpl_valid high during core reset or sweep");
+    end
+
+    // A completion is held until taken
+    if (cpl_waiting_q && reset_edges == 0 && (!cpl_valid || cpl_data != cpl_data_q))
+      error("completion withdrawn or changed before cpl_ready");
+    cpl_waiting_q <= cpl_valid && !cpl_ready;
+    cpl_data_q <= cpl_data;
+    if (cpl_valid && cpl_data[63:16] != '0)
+      error($sformatf("completion %h has reserved bits set", cpl_data));
+  end
+
+  // Watchdog and progress
+  always @(posedge clk_core) begin
+    if (cycle > watchdog_cycles) begin
+      error($sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (cycle % 10000 == 0 && cycle > 0)
+      $display("cycle %0d: words %0d %0d %0d %0d, completions %0d %0d %0d %0d, bursts %0d", cycle, u_pay0.next,
+               u_pay1.next, u_pay2.next, u_pay3.next, cpl_seen[0], cpl_seen[1], cpl_seen[2], cpl_seen[3],
+               u_host.bursts_taken);
+  end
+
+  // Register access
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] resp;
+    bit aborted;
+    u_lite.write(address, data, 4'hF, resp, aborted);
+    if (aborted)
+      error($sformatf("register write to %h abandoned", address));
+    else if (resp != 2'b00)
+      error($sformatf("register write to %h answered %0d", address, resp));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    bit aborted;
+    u_lite.read(address, data, resp, aborted);
+    if (aborted)
+      error($sformatf("register read of %h abandoned", address));
+    else if (resp != 2'b00)
+      error($sformatf("register read of %h answered %0d", address, resp));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value)
+      error($sformatf("%s: register %h reads %h, expected %h", what, address, data, value));
+  endtask
+
+  // Wait until a window command has finished
+  task automatic wait_window(input logic [11:0] command);
+    logic [31:0] data;
+    for (int tries = 0; tries < 64; tries++) begin
+      reg_read(command, data);
+      if (!data[31])
+        return;
+    end
+    error($sformatf("window command register %h stays busy", command));
+  endtask
+
+  task automatic ctx_write(input int tag, input logic [255:0] entry);
+    wait_window(REG_CTX_COMMAND);
+    for (int part = 0; part < 8; part++)
+      reg_write(REG_CTX_DATA + 12'(4 * part), entry[32 * part +: 32]);
+    reg_write(REG_CTX_INDEX, 32'(tag));
+    reg_write(REG_CTX_COMMAND, 32'd2);
+  endtask
+
+  task automatic ctx_read(input int tag, output logic [255:0] entry);
+    wait_window(REG_CTX_COMMAND);
+    reg_write(REG_CTX_INDEX, 32'(tag));
+    reg_write(REG_CTX_COMMAND, 32'd1);
+    wait_window(REG_CTX_COMMAND);
+    for (int part = 0; part < 8; part++)
+      reg_read(REG_CTX_DATA + 12'(4 * part), entry[32 * part +: 32]);
+  endtask
+
+  task automatic pfl_write(input int index, input logic [38:0] frame);
+    wait_window(REG_PFL_COMMAND);
+    reg_write(REG_PFL_DATA_LO, frame[31:0]);
+    reg_write(REG_PFL_DATA_HI, {25'd0, frame[38:32]});
+    reg_write(REG_PFL_INDEX, 32'(index));
+    reg_write(REG_PFL_COMMAND, 32'd2);
+  endtask
+
+  task automatic pfl_read(input int index, output logic [38:0] frame);
+    logic [31:0] low;
+    logic [31:0] high;
+    wait_window(REG_PFL_COMMAND);
+    reg_write(REG_PFL_INDEX, 32'(index));
+    reg_write(REG_PFL_COMMAND, 32'd1);
+    wait_window(REG_PFL_COMMAND);
+    reg_read(REG_PFL_DATA_LO, low);
+    reg_read(REG_PFL_DATA_HI, high);
+    frame = {high[6:0], low};
+  endtask
+
+  // Read a case from tests/cases
+  function automatic bit readable(input string path);
+    int handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder = {"tests/cases/", name, "/"};
+    logic [255:0] ctx_other [512];
+    logic [38:0] pfl_other [2048];
+    case_name = name;
+    if (!readable({folder, "meta.hex"})) begin
+      error($sformatf("case %s not found under tests/cases", name));
+      return;
+    end
+    $readmemh({folder, "meta.hex"}, meta, 0, 38);
+
+    // Payload streams
+    for (int slice = 0; slice < 4; slice++) begin
+      string path = $sformatf("%spay%0d.hex", folder, slice);
+      pay_lines[slice] = int'(meta[slice]);
+      if (pay_lines[slice] > 0 && !readable(path))
+        error($sformatf("%s missing", path));
+    end
+    u_pay0.load({folder, "pay0.hex"}, pay_lines[0]);
+    u_pay1.load({folder, "pay1.hex"}, pay_lines[1]);
+    u_pay2.load({folder, "pay2.hex"}, pay_lines[2]);
+    u_pay3.load({folder, "pay3.hex"}, pay_lines[3]);
+
+    // Completions per slice
+    for (int slice = 0; slice < 4; slice++) begin
+      cpl_lines[slice] = int'(meta[12 + slice]);
+      if (cpl_lines[slice] > CPL_MAX)
+        error($sformatf("slice %0d has %0d completions, the bench holds %0d", slice, cpl_lines[slice], CPL_MAX));
+      if (cpl_lines[slice] > 0)
+        $readmemh($sformatf("%scpl%0d.hex", folder, slice), cpl_expected, slice * CPL_MAX,
+                  slice * CPL_MAX + cpl_lines[slice] - 1);
+    end
+
+    // Host image
+    host_lines = int'(meta[16]);
+    if (host_lines > HOST_MAX)
+      error($sformatf("host image has %0d lines, the bench holds %0d", host_lines, HOST_MAX));
+    if (host_lines > 0)
+      $readmemh({folder, "host.hex"}, host_expected, 0, host_lines - 1);
+
+    // Context and page frames, read twice over different fills to find the listed entries
+    for (int tag = 0; tag < 512; tag++) begin
+      ctx_image[tag] = '0;
+      ctx_other[tag] = '1;
+    end
+    for (int index = 0; index < 2048; index++) begin
+      pfl_image[index] = '0;
+      pfl_other[index] = '1;
+    end
+    if (readable({folder, "ctx.hex"})) begin
+      $readmemh({folder, "ctx.hex"}, ctx_image);
+      $readmemh({folder, "ctx.hex"}, ctx_other);
+    end
+    if (readable({folder, "pfl.hex"})) begin
+      $readmemh({folder, "pfl.hex"}, pfl_image);
+      $readmemh({folder, "pfl.hex"}, pfl_other);
+    end
+    for (int tag = 0; tag < 512; tag++)
+      ctx_listed[tag] = ctx_image[tag] == ctx_other[tag];
+    for (int index = 0; index < 2048; index++)
+      pfl_listed[index] = pfl_image[index] == pfl_other[index];
+    $display("case %s: payload words %0d %0d %0d %0d, completions %0d %0d %0d %0d, host words %0d", name,
+             pay_lines[0], pay_lines[1], pay_lines[2], pay_lines[3], cpl_lines[0], cpl_lines[1], cpl_lines[2],
+             cpl_lines[3], host_lines);
+  endtask
+
+  function automatic logic [142:0] pay_word(input int slice, input int line);
+    case (slice)
+      0: return u_pay0.words[line];
+      1: return u_pay1.words[line];
+      2: return u_pay2.words[line];
+      default: return u_pay3.words[line];
+    endcase
+  endfunction
+
+  function automatic longint pay_accepted(input int slice, input int line);
+    case (slice)
+      0: return u_pay0.accepted_at[line];
+      1: return u_pay1.accepted_at[line];
+      2: return u_pay2.accepted_at[line];
+      default: return u_pay3.accepted_at[line];
+    endcase
+  endfunction
+
+  // Program registers, context entries and page frames of the case
+  task automatic program_case(input bit read_back);
+    bit used [512];
+    int entries = 0;
+    reg_write(REG_ADDR_HI, meta[17]);
+    reg_write(REG_CONTROL, meta[18]);
+
+    // Clear the entries that PDUs name and the case leaves out, since the memory starts unknown
+    for (int tag = 0; tag < 512; tag++)
+      used[tag] = 0;
+    for (int slice = 0; slice < 4; slice++)
+      for (int line = 0; line < pay_lines[slice]; line++) begin
+        logic [142:0] word = pay_word(slice, line);
+        if (word[142] && word[7:0] == PDU_C2H_DATA)
+          used[int'(word[72:64])] = 1;
+      end
+    for (int tag = 0; tag < 512; tag++) begin
+      if (ctx_listed[tag]) begin
+        ctx_write(tag, ctx_image[tag]);
+        entries++;
+      end else if (used[tag]) begin
+        ctx_write(tag, '0);
+        entries++;
+      end
+    end
+    for (int index = 0; index < 2048; index++)
+      if (pfl_listed[index]) begin
+        pfl_write(index, pfl_image[index]);
+        entries++;
+      end
+    $display("cycle %0d: %0d context and page-frame entries written", cycle, entries);
+
+    // Read the windows back
+    if (read_back) begin
+      for (int tag = 0; tag < 512; tag++)
+        if (ctx_listed[tag]) begin
+          logic [255:0] entry;
+          ctx_read(tag, entry);
+          if (entry !== ctx_image[tag])
+            error($sformatf("context entry %0d reads back %h, written %h", tag, entry, ctx_image[tag]));
+        end
+      for (int index = 0; index < 2048; index++)
+        if (pfl_listed[index]) begin
+          logic [38:0] frame;
+          pfl_read(index, frame);
+          if (frame !== pfl_image[index])
+            error($sformatf("page frame %0d reads back %h, written %h", index, frame, pfl_image[index]));
+        end
+      $display("cycle %0d: windows read back", cycle);
+    end
+  endtask
+
+  task automatic read_counters(output logic [31:0] values [16]);
+    for (int index = 0; index < 16; index++)
+      reg_read(REG_COUNTERS + 12'(4 * index), values[index]);
+  endtask
+
+  // Compare counters with the case, counted from a base
+  task automatic check_counters(input bit exact);
+    logic [31:0] values [16];
+    string names [4] = '{"ESC_COUNT", "PDU_COUNT", "OTHER_COUNT", "ERROR_COUNT"};
+    read_counters(values);
+    for (int index = 0; index < 16; index++) begin
+      logic [31:0] counted = values[index] - counter_base[index];
+      if (exact ? counted != meta[19 + index] : counted > meta[19 + index])
+        error($sformatf("%s[%0d] counted %0d, expected %s%0d", names[index / 4], index % 4, counted,
+                        exact ? "" : "at most ", meta[19 + index]));
+    end
+  endtask
+
+  // Compare the host memory with the case's image
+  task automatic check_host();
+    bit expected_keys [longint];
+    int matched = 0;
+    int extra = 0;
+    for (int line = 0; line < host_lines; line++) begin
+      logic [63:0] address = host_expected[line][207:144];
+      logic [15:0] strobe = host_expected[line][143:128];
+      logic [127:0] data = host_expected[line][127:0];
+      longint key = u_host.mask_high ? longint'(address[50:4]) : longint'(address[63:4]);
+      expected_keys[key] = 1;
+      if (!u_host.memory_strb.exists(key)) begin
+        error($sformatf("host word %h was never written", address));
+        continue;
+      end
+      if (u_host.memory_strb[key] != strobe) begin
+        error($sformatf("host word %h written under strobes %h, expected %h", address, u_host.memory_strb[key],
+                        strobe));
+        continue;
+      end
+      for (int lane = 0; lane < 16; lane++)
+        if (strobe[lane] && u_host.memory_data[key][8 * lane +: 8] != data[8 * lane +: 8]) begin
+          error($sformatf("host word %h holds %h, expected %h (strobes %h)", address, u_host.memory_data[key],
+                          data, strobe));
+          break;
+        end
+      matched++;
+    end
+    foreach (u_host.memory_strb[key])
+      if (!expected_keys.exists(key)) begin
+        extra++;
+        if (extra <= 5)
+          error($sformatf("host word %h written outside the expected image", key << 4));
+      end
+    $display("cycle %0d: host image %0d of %0d words match, %0d written outside", cycle, matched, host_lines, extra);
+  endtask
+
+  // Traffic settings
+  task automatic set_payload(input int gap_percent, input int long_gap_per_mille);
+    u_pay0.gap_percent = gap_percent;
+    u_pay1.gap_percent = gap_percent;
+    u_pay2.gap_percent = gap_percent;
+    u_pay3.gap_percent = gap_percent;
+    u_pay0.long_gap_per_mille = long_gap_per_mille;
+    u_pay1.long_gap_per_mille = long_gap_per_mille;
+    u_pay2.long_gap_per_mille = long_gap_per_mille;
+    u_pay3.long_gap_per_mille = long_gap_per_mille;
+  endtask
+
+  task automatic set_axi(input int ready_percent, input int stall_per_mille, input int stall_max, input int b_delay_max,
+                         input int cpl_percent);
+    u_host.aw_ready_percent = ready_percent;
+    u_host.w_ready_percent = ready_percent;
+    u_host.stall_per_mille = stall_per_mille;
+    u_host.stall_max = stall_max;
+    u_host.b_delay_min = 1;
+    u_host.b_delay_max = b_delay_max;
+    cpl_ready_percent = cpl_percent;
+  endtask
+
+  task automatic enable_payload(input bit on);
+    @(negedge clk_core);
+    u_pay0.enabled = on;
+    u_pay1.enabled = on;
+    u_pay2.enabled = on;
+    u_pay3.enabled = on;
+  endtask
+
+  function automatic bit payload_done();
+    return u_pay0.finished() && u_pay1.finished() && u_pay2.finished() && u_pay3.finished();
+  endfunction
+
+  function automatic bit completions_done();
+    for (int slice = 0; slice < 4; slice++)
+      if (cpl_seen[slice] < cpl_lines[slice])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int words_total();
+    return pay_lines[0] + pay_lines[1] + pay_lines[2] + pay_lines[3];
+  endfunction
+
+  function automatic int words_taken();
+    return u_pay0.next + u_pay1.next + u_pay2.next + u_pay3.next;
+  endfunction
+
+  // Wait until every word is taken, every completion given and the write channel idle
+  task automatic wait_case_done(input longint budget);
+    longint start = cycle;
+    while (!(payload_done() && completions_done() && u_host.idle() && cycle - u_host.last_activity > 200)) begin
+      @(negedge clk_core);
+      if (cycle - start > budget) begin
+        error($sformatf("case %s not finished after %0d cycles: words %0d of %0d, completions %0d %0d %0d %0d",
+                        case_name, budget, words_taken(), words_total(), cpl_seen[0], cpl_seen[1], cpl_seen[2],
+                        cpl_seen[3]));
+        return;
+      end
+    end
+    $display("cycle %0d: case %s finished in %0d cycles", cycle, case_name, cycle - start);
+  endtask
+
+  // Start checking a case from a clean host memory and counter base
+  task automatic arm_case();
+    u_host.clear();
+    for (int slice = 0; slice < 4; slice++)
+      cpl_seen[slice] = 0;
+    cpl_checking = 1;
+    read_counters(counter_base);
+  endtask
+
+  task automatic check_case(input bit exact_counters);
+    check_counters(exact_counters);
+    check_host();
+  endtask
+
+  // Run a whole case with the current settings
+  task automatic run_case(input string name, input bit read_back);
+    load_case(name);
+    if (total_errors() > 0)
+      return;
+    program_case(read_back);
+    arm_case();
+    enable_payload(1);
+    wait_case_done(watchdog_cycles);
+    enable_payload(0);
+    check_case(1);
+  endtask
+
+  // Power-up with every reset released together
+  task automatic power_up();
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    rst_dma_n = 0;
+    repeat (16) @(negedge clk_core);
+    rst_dma_n = 1;
+    rst_core_n = 1;
+    rst_cfg_n = 1;
+    wait_core_out();
+    $display("cycle %0d: resets released", cycle);
+  endtask
+
+  task automatic wait_core_out();
+    longint start = cycle;
+    while (core_held) begin
+      @(negedge clk_core);
+      if (cycle - start > 5000) begin
+        error("core did not leave reset within 5000 cycles");
+        return;
+      end
+    end
+  endtask
+
+  task automatic assert_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    u_pay0.enabled = 0;
+    u_pay1.enabled = 0;
+    u_pay2.enabled = 0;
+    u_pay3.enabled = 0;
+    cpl_checking = 0;
+    $display("cycle %0d: core reset asserted, %0d writes outstanding, %0d bursts open, AW %s, W %s", cycle,
+             u_host.outstanding, u_host.bursts.size(), m_axi_awvalid ? "offered" : "idle",
+             m_axi_wvalid ? "offered" : "idle");
+  endtask
+
+  // Finish the drain checks once the core is out of reset
+  task automatic end_drain();
+    wait_core_out();
+    u_host.draining = 0;
+    $display("cycle %0d: drain sent %0d beats with zero strobes", cycle, u_host.drain_zero_beats);
+  endtask
+
+  // Register defaults after a register reset
+  task automatic check_defaults(input string what);
+    reg_expect(REG_ID, ID_A0, what);
+    reg_expect(REG_CONTROL, 32'h0000000F, what);
+    reg_expect(REG_STATUS, 32'h0, what);
+    reg_expect(REG_ADDR_HI, 32'h0, what);
+    reg_expect(REG_CTX_INDEX, 32'h0, what);
+    reg_expect(REG_CTX_COMMAND, 32'h0, what);
+    for (int part = 0; part < 8; part++)
+      reg_expect(REG_CTX_DATA + 12'(4 * part), 32'h0, what);
+    reg_expect(REG_PFL_INDEX, 32'h0, what);
+    reg_expect(REG_PFL_COMMAND, 32'h0, what);
+    reg_expect(REG_PFL_DATA_LO, 32'h0, what);
+    reg_expect(REG_PFL_DATA_HI, 32'h0, what);
+  endtask
+
+  task automatic write_nondefault();
+    reg_write(REG_CONTROL, 32'h5);
+    reg_write(REG_ADDR_HI, 32'h1ABC);
+    reg_write(REG_CTX_INDEX, 32'h155);
+    for (int part = 0; part < 8; part++)
+      reg_write(REG_CTX_DATA + 12'(4 * part), 32'hC0DE0000 + 32'(part));
+    reg_write(REG_PFL_INDEX, 32'h2AA);
+    reg_write(REG_PFL_DATA_LO, 32'h13579BDF);
+    reg_write(REG_PFL_DATA_HI, 32'h55);
+  endtask
+
+  // Read a register from the first clk_cfg edge after a reset
+  task automatic first_access(input string what);
+    logic [31:0] data;
+    u_lite.first_accept_after_reset = -1;
+    reg_read(REG_ID, data);
+    if (data !== ID_A0)
+      error($sformatf("%s: first read of ID gives %h", what, data));
+    $display("cycle %0d: %s, first register read accepted at cycle %0d", cycle, what,
+             u_lite.first_accept_after_reset);
+  endtask
+
+  // Sustained throughput with the write channel always ready
+  task automatic test_workload();
+    real worst = 0;
+    set_payload(0, 0);
+    set_axi(100, 0, 0, 16, 100);
+    run_case("workload", 0);
+
+    // Mean cycles between first words of blocks, per slice over its long PDUs
+    for (int slice = 0; slice < 4; slice++) begin
+      int count = int'(meta[35 + slice]);
+      longint span = 0;
+      longint steps = 0;
+      int group_start = 0;
+      int pdu_of_previous = -1;
+      if (count < 2)
+        continue;
+      $readmemh($sformatf("tests/cases/workload/blocks%0d.hex", slice), blocks, 0, count - 1);
+      for (int index = 0; index <= count; index++) begin
+        int pdu = -1;
+        if (index < count)
+          for (int line = int'(blocks[index]); line >= 0; line--)
+            if (pay_word(slice, line)[142]) begin
+              pdu = line;
+              break;
+            end
+        if (index == count || (index > 0 && pdu != pdu_of_previous)) begin
+          int last = index - 1;
+          if (last > group_start) begin
+            longint group_span = pay_accepted(slice, int'(blocks[last])) - pay_accepted(slice, int'(blocks[group_start]));
+            $display("slice %0d PDU at word %0d: %0d blocks, %.2f cycles a block", slice, pdu_of_previous,
+                     last - group_start + 1, real'(group_span) / real'(last - group_start));
+            span += group_span;
+            steps += last - group_start;
+          end
+          group_start = index;
+        end
+        pdu_of_previous = pdu;
+      end
+      if (steps > 0 && real'(span) / real'(steps) > worst)
+        worst = real'(span) / real'(steps);
+    end
+    if (worst == 0)
+      error("no block spans to measure");
+    $display("FIGURE block_cycles %.2f", worst);
+  endtask
+
+  // Directed case with random gaps and backpressure
+  task automatic test_case(input string name);
+    set_payload(20, 2);
+    set_axi(70, 2, 100, 40, 70);
+    run_case(name, name == "formats" || name == "pages");
+  endtask
+
+  // Long and random stalls on the write channel with all slices loaded
+  task automatic test_stalls();
+    set_payload(5, 0);
+    set_axi(60, 6, 400, 120, 50);
+    run_case("workload", 0);
+    $display("cycle %0d: %0d bursts, %0d beats", cycle, u_host.bursts_taken, u_host.beats_taken);
+  endtask
+
+  // Core reset with a burst open, writes outstanding and offers waiting
+  task automatic test_reset_core();
+    bit aw_waiting;
+    logic [31:0] value;
+    string name = "formats";
+    set_payload(0, 0);
+    set_axi(100, 0, 0, 20, 100);
+    load_case(name);
+    program_case(0);
+    arm_case();
+    enable_payload(1);
+
+    // Hold write responses, then stop the W channel after the first beat of a two-beat burst
+    while (u_host.bursts_taken < 8 && cycle < watchdog_cycles / 2)
+      @(negedge clk_core);
+    u_host.hold_b = 1;
+    repeat (20) @(negedge clk_core);
+    u_host.trap_armed = 1;
+    for (int wait_cycles = 0; !u_host.trapped && wait_cycles < 20000; wait_cycles++)
+      @(negedge clk_core);
+    if (!u_host.trapped)
+      error("no burst of two or more beats to stop in the middle");
+    aw_waiting = 0;
+    for (int wait_cycles = 0; wait_cycles < 400 && !(aw_waiting && m_axi_wvalid); wait_cycles++) begin
+      @(negedge clk_core);
+      aw_waiting = m_axi_awvalid;
+    end
+    if (!m_axi_wvalid)
+      error("second beat of the stopped burst not offered");
+    if (!m_axi_awvalid)
+      $display("note: no AW offered while W was stopped; the reset falls with only W waiting");
+    if (u_host.outstanding < 2)
+      error($sformatf("only %0d writes outstanding at the reset", u_host.outstanding));
+
+    // Reset with readies low, release the channel, then the reset, then the responses
+    assert_core_reset();
+    repeat (12) @(negedge clk_core);
+    u_host.aw_ready_percent = 50;
+    u_host.w_ready_percent = 50;
+    u_host.hold_aw = 0;
+    u_host.hold_w = 0;
+    repeat (8) @(negedge clk_core);
+    rst_core_n = 1;
+    $display("cycle %0d: core reset released with write responses held", cycle);
+    u_pay0.load({"tests/cases/", name, "/pay0.hex"}, pay_lines[0]);
+    u_pay1.load({"tests/cases/", name, "/pay1.hex"}, pay_lines[1]);
+    u_pay2.load({"tests/cases/", name, "/pay2.hex"}, pay_lines[2]);
+    u_pay3.load({"tests/cases/", name, "/pay3.hex"}, pay_lines[3]);
+    u_pay0.enabled = 1;
+    u_pay1.enabled = 1;
+    u_pay2.enabled = 1;
+    u_pay3.enabled = 1;
+    repeat (60) @(negedge clk_core);
+    if (!core_held)
+      error("core left reset with write responses still held");
+    u_host.hold_b = 0;
+    u_host.b_delay_max = 10;
+
+    // Read from the first clk_cfg edge, then check that registers kept their values
+    first_access("after core reset");
+    end_drain();
+    u_host.clear();
+    for (int slice = 0; slice < 4; slice++)
+      cpl_seen[slice] = 0;
+    cpl_checking = 1;
+    reg_expect(REG_ADDR_HI, meta[17], "after core reset");
+    reg_expect(REG_CONTROL, meta[18], "after core reset");
+    read_counters(counter_base);
+
+    // Fresh traffic against the kept context and page frames
+    set_payload(10, 1);
+    set_axi(70, 2, 100, 40, 70);
+    wait_case_done(watchdog_cycles);
+    enable_payload(0);
+    check_case(1);
+  endtask
+
+  // Register reset alone in mid-traffic
+  task automatic test_reset_cfg();
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit aborted;
+    logic [12:0] high = meta[17] != 0 ? 13'(meta[17]) : 13'h0ABC;
+    string name = "formats";
+    set_payload(15, 1);
+    set_axi(70, 2, 60, 30, 70);
+    load_case(name);
+    program_case(0);
+    reg_write(REG_ADDR_HI, 32'(high));
+    u_host.mask_high = 1;
+    u_host.addr_hi = high;
+    write_nondefault_windows();
+    arm_case();
+    enable_payload(1);
+    while (words_taken() < words_total() / 3)
+      @(negedge clk_core);
+
+    // Cut a register write with the reset, keep a read offered through it
+    fork
+      u_lite.write(REG_CTX_DATA, 32'hFEEDF00D, 4'hF, resp, aborted);
+    join_none
+    repeat (3) @(negedge clk_core);
+    rst_cfg_n = 0;
+    u_lite.abort = 1;
+    $display("cycle %0d: register reset asserted at word %0d of %0d", cycle, words_taken(), words_total());
+    repeat (4) @(negedge clk_core);
+    u_lite.abort = 0;
+    u_lite.first_accept_after_reset = -1;
+    held_read_done = 0;
+    fork
+      begin
+        reg_expect(REG_CONTROL, 32'hF, "read held through the register reset");
+        held_read_done = 1;
+      end
+    join_none
+    repeat (10) @(negedge clk_core);
+    rst_cfg_n = 1;
+    $display("cycle %0d: register reset released", cycle);
+    while (!held_read_done)
+      @(negedge clk_core);
+    $display("cycle %0d: first read accepted at cycle %0d", cycle, u_lite.first_accept_after_reset);
+
+    // Defaults, then the case's settings again
+    check_defaults("after register reset");
+    reg_write(REG_ADDR_HI, 32'(high));
+    reg_write(REG_CONTROL, meta[18]);
+    for (int index = 0; index < 16; index++)
+      counter_base[index] = '0;
+    wait_case_done(watchdog_cycles);
+    enable_payload(0);
+    check_case(0);
+
+    // Run the case again to count exactly
+    $display("cycle %0d: second pass", cycle);
+    arm_case();
+    u_pay0.load({"tests/cases/", name, "/pay0.hex"}, pay_lines[0]);
+    u_pay1.load({"tests/cases/", name, "/pay1.hex"}, pay_lines[1]);
+    u_pay2.load({"tests/cases/", name, "/pay2.hex"}, pay_lines[2]);
+    u_pay3.load({"tests/cases/", name, "/pay3.hex"}, pay_lines[3]);
+    enable_payload(1);
+    wait_case_done(watchdog_cycles);
+    enable_payload(0);
+    check_case(1);
+  endtask
+
+  task automatic write_nondefault_windows();
+    reg_write(REG_CTX_INDEX, 32'h1A5);
+    for (int part = 0; part < 8; part++)
+      reg_write(REG_CTX_DATA + 12'(4 * part), 32'hA5A50000 + 32'(part));
+    reg_write(REG_PFL_INDEX, 32'h3C3);
+    reg_write(REG_PFL_DATA_LO, 32'h2468ACE0);
+    reg_write(REG_PFL_DATA_HI, 32'h2A);
+  endtask
+
+  // Both resets in the orders that a power-up and a cfg reset inside a core reset give
+  task automatic test_reset_both();
+    logic [31:0] values [16];
+    first_access("after power-up");
+    check_defaults("after power-up");
+
+    // Register reset inside a core reset
+    write_nondefault();
+    assert_core_reset();
+    repeat (6) @(negedge clk_core);
+    rst_cfg_n = 0;
+    repeat (10) @(negedge clk_core);
+    rst_cfg_n = 1;
+    repeat (10) @(negedge clk_core);
+    rst_core_n = 1;
+    $display("cycle %0d: register reset inside a core reset done", cycle);
+    first_access("after a register reset inside a core reset");
+    end_drain();
+    check_defaults("after a register reset inside a core reset");
+
+    // Register reset released ahead of the core reset
+    write_nondefault();
+    assert_core_reset();
+    rst_cfg_n = 0;
+    repeat (10) @(negedge clk_core);
+    rst_cfg_n = 1;
+    repeat (20) @(negedge clk_core);
+    rst_core_n = 1;
+    $display("cycle %0d: register reset released ahead of the core reset", cycle);
+    first_access("after a register reset released first");
+    end_drain();
+    check_defaults("after a register reset released first");
+
+    // Both released together
+    write_nondefault();
+    assert_core_reset();
+    rst_cfg_n = 0;
+    repeat (12) @(negedge clk_core);
+    rst_cfg_n = 1;
+    rst_core_n = 1;
+    $display("cycle %0d: both resets released together", cycle);
+    first_access("after both resets released together");
+    end_drain();
+    check_defaults("after both resets released together");
+    read_counters(values);
+    foreach (values[index])
+      if (values[index] != 0)
+        error($sformatf("counter %0d reads %0d after the register reset", index, values[index]));
+
+    // Traffic afterwards
+    set_payload(10, 1);
+    set_axi(80, 1, 60, 20, 80);
+    run_case("formats", 0);
+  endtask
+
+  // Random mix with random stalls
+  task automatic test_random();
+    set_payload(15, 2);
+    set_axi(60, 4, 200, 60, 60);
+    run_case("random", 0);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, SKID_DEPTH %0d", test, seed, SKID_DEPTH);
+    power_up();
+
+    case (test)
+      "workload": test_workload();
+      "formats", "checks", "invalid", "b2b", "pages": test_case(test);
+      "stalls": test_stalls();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_both": test_reset_both();
+      "random": test_random();
+      default: error($sformatf("unknown test %s", test));
+    endcase
+
+    $display("cycle %0d: %0d errors (bench %0d, host %0d, registers %0d), %0d bursts", cycle, total_errors(), errors,
+             u_host.errors, u_lite.errors, u_host.bursts_taken);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
