@@ -14,6 +14,7 @@ from rxe_model import (  # noqa: E402
     FLAG_HDGST,
     FLAG_LAST_PDU,
     FLAG_SUCCESS,
+    FORMATS,
     PAGE_FRAMES,
     WORD_BYTES,
     Context,
@@ -50,8 +51,13 @@ class Command:
 
     def good_apptag(self):
         rng = self.case.rng
+        expected = self.ctx.lbat & self.ctx.lbatm
+
+        # Allow 0xFFFF only where the expected tag is 0xFFFF under a full mask
+        if expected == 0xFFFF:
+            return expected
         while True:
-            apptag = (self.ctx.lbat & self.ctx.lbatm) | (rng.getrandbits(16) & ~self.ctx.lbatm & 0xFFFF)
+            apptag = expected | (rng.getrandbits(16) & ~self.ctx.lbatm & 0xFFFF)
             if apptag != 0xFFFF:
                 return apptag
 
@@ -293,9 +299,318 @@ def case_formats():
     return case
 
 
+# PI checks and escapes
+def case_checks():
+    case = Case("checks")
+    plain = dict(format=0, pi_type=1, prchk=7, strip=1)
+
+    # Fail each check in a command of its own
+    guard = case.command(0x021, 3, **plain)
+    guard.break_guard(1)
+    case.send_all(0, 1, guard.pdus([3 * 520]))
+
+    apptag = case.command(0x022, 2, format=1, pi_type=2, prchk=7, strip=1, lbatm=0xFFFF)
+    apptag.break_apptag(1)
+    case.send_all(0, 1, apptag.pdus([4104, 4104]))
+
+    hidden = case.command(0x023, 2, format=0, pi_type=1, prchk=7, strip=0, lbat=0x3C00, lbatm=0x00FF)
+    for index in range(2):
+        hidden.set_pi(index, apptag=0xA500)
+    case.send_all(0, 2, hidden.pdus([1040], hdgst=True))
+
+    reftag = case.command(0x024, 2, format=2, pi_last=1, pi_type=1, prchk=7, strip=1)
+    reftag.break_reftag(1)
+    case.send_all(1, 3, reftag.pdus([8320], ddgst=True))
+
+    reftag_first = case.command(0x025, 2, format=2, pi_last=0, pi_type=2, prchk=7, strip=0)
+    reftag_first.break_reftag(0)
+    case.send_all(1, 3, reftag_first.pdus([4160, 4160]))
+
+    # Turn each check off in turn
+    for number, (prchk, fault) in enumerate([(3, "guard"), (5, "apptag"), (6, "reftag")]):
+        command = case.command(0x030 + number, 2, prchk=prchk, format=0, pi_type=1, strip=1)
+        getattr(command, "break_" + fault)(0)
+        case.send_all(1, 4, command.pdus([1040]))
+
+    # Take the escapes
+    escape1 = case.command(0x041, 3, **plain)
+    escape1.escape(1)
+    escape1.break_guard(1)
+    case.send_all(2, 5, escape1.pdus([1560]))
+
+    escape2 = case.command(0x042, 2, format=1, pi_type=2, prchk=7, strip=1)
+    escape2.escape(0, reftag=0x12345678)
+    escape2.break_guard(0)
+    case.send_all(2, 5, escape2.pdus([8208]))
+
+    escape3 = case.command(0x043, 2, format=1, pi_type=3, prchk=6, strip=0, lbat=0x0F0F, lbatm=0xFFFF)
+    escape3.escape(1, reftag=0xFFFFFFFF)
+    escape3.break_guard(1)
+    case.send_all(2, 6, escape3.pdus([4104, 4104]))
+
+    near_miss = case.command(0x044, 2, format=0, pi_type=3, prchk=6, strip=1, lbat=0xFFFF, lbatm=0xFFFF)
+    for index in range(2):
+        near_miss.set_pi(index, apptag=0xFFFF, reftag=0xFFFFFFFE)
+    near_miss.break_guard(1)
+    case.send_all(2, 6, near_miss.pdus([1040]))
+
+    unchecked_escape = case.command(0x045, 1, format=0, pi_type=1, prchk=0, strip=1)
+    unchecked_escape.escape(0)
+    case.send_all(2, 5, unchecked_escape.pdus([520]))
+
+    no_pi = case.command(0x046, 2, format=0, pi_type=0, prchk=7, strip=0)
+    for index in range(2):
+        no_pi.stream[index * 520 + 512:index * 520 + 520] = bytes(8)[:2] + b"\xff" * 6
+    case.send_all(2, 5, no_pi.pdus([1040]))
+
+    # Report errors by PDU
+    early = case.command(0x051, 6, **plain)
+    early.break_reftag(0)
+    case.send_all(3, 7, early.pdus([1040, 1040, 1040], hdgst=True, ddgst=True))
+
+    two_errors = case.command(0x052, 3, **plain)
+    two_errors.break_reftag(1)
+    two_errors.break_guard(2)
+    case.send_all(3, 7, two_errors.pdus([1560]))
+
+    both = case.command(0x053, 1, **plain)
+    both.break_apptag(0)
+    both.break_guard(0)
+    case.send_all(3, 8, both.pdus([520]))
+
+    spanning = case.command(0x054, 3, **plain)
+    spanning.break_guard(1)
+    case.send_all(3, 8, [spanning.pdu(0, 700), spanning.pdu(700, 1560, last=True)])
+
+    spanning_pi_first = case.command(0x055, 2, format=2, pi_last=0, pi_type=1, prchk=7, strip=1)
+    spanning_pi_first.break_apptag(0)
+    case.send_all(3, 9, [spanning_pi_first.pdu(0, 4120), spanning_pi_first.pdu(4120, 8320, last=True)])
+    return case
+
+
+# Invalid commands and PDUs
+def case_invalid():
+    case = Case("invalid")
+    plain = dict(format=0, pi_type=1, prchk=7, strip=1)
+
+    type3 = case.command(0x061, 2, format=1, pi_type=3, prchk=7, strip=1)
+    case.send_all(0, 1, type3.pdus([4104, 4104]))
+
+    disabled = case.command(0x062, 2, valid=0, **plain)
+    case.send_all(0, 1, disabled.pdus([520, 520]))
+
+    reserved = case.command(0x063, 1, format=3, pi_type=1, prchk=7, strip=1)
+    case.send_all(0, 2, reserved.pdus([520], success=False))
+
+    after = case.command(0x064, 2, **plain)
+    case.send_all(0, 1, after.pdus([1040]))
+
+    # Pass another PDU type through a held block of tag 0
+    tag0 = case.command(0x000, 2, **plain)
+    case.send_all(1, 3, [tag0.pdu(0, 600)])
+    case.send(1, 3, capsule_resp(case.rng))
+    case.send(1, 3, capsule_resp(case.rng, hdgst=True))
+    case.send_all(1, 3, [tag0.pdu(600, 1040, last=True)])
+
+    # Break the DATAO sequence
+    skip = case.command(0x065, 3, **plain)
+    case.send_all(2, 4, [skip.pdu(0, 600), skip.pdu(616, 1000, datao=616), skip.pdu(1000, 1560, last=True)])
+
+    unaligned = case.command(0x066, 2, **plain)
+    case.send_all(2, 5, [unaligned.pdu(64, 1040, last=True)])
+
+    restart = case.command(0x067, 2, **plain)
+    case.send_all(2, 4, [restart.pdu(0, 600), restart.pdu(0, 1040, last=True)])
+
+    partial = case.command(0x068, 2, format=1, pi_type=1, prchk=7, strip=1)
+    case.send_all(3, 6, [partial.pdu(0, 4104), partial.pdu(4104, 6000, last=True)])
+
+    # Hand a held block to an invalid context
+    owner = case.command(0x069, 2, **plain)
+    stranger = case.command(0x06A, 1, valid=0, **plain)
+    case.send_all(3, 7, [owner.pdu(0, 300)])
+    case.send_all(3, 7, stranger.pdus([520]))
+    case.send_all(3, 7, [owner.pdu(300, 1040, last=True)])
+
+    clean = case.command(0x06B, 1, **plain)
+    case.send_all(3, 7, clean.pdus([520]))
+    return case
+
+
+# Back-to-back PDUs
+def case_b2b():
+    case = Case("b2b")
+    variants = [dict(format=0), dict(format=1), dict(format=2, pi_last=1)]
+    splits = {0: [700, 333, 5, 1100, 16, 1486], 1: [4000, 104, 4111, 1, 4088, 8], 2: [4150, 10, 4170, 8, 4142]}
+
+    # Split blocks across PDUs, directly and around a short PDU
+    for slice_number, variant in enumerate(variants):
+        sizes = splits[variant["format"]]
+        blocks = sum(sizes) // sum(FORMATS[variant["format"]])
+        direct = case.command(0x080 + slice_number, blocks, pi_type=1, prchk=7, strip=1, **variant)
+        case.send_all(slice_number, 10, direct.pdus(sizes, hdgst=slice_number == 1))
+
+        between = case.command(0x090 + slice_number, blocks, pi_type=2, prchk=7, strip=slice_number != 2, **variant)
+        short = case.command(0x0A0 + slice_number, 1, format=0, pi_type=1, prchk=7, strip=1)
+        begin = 0
+        short_begin = 0
+        for number, size in enumerate(sizes):
+            last = number == len(sizes) - 1
+            case.send(slice_number, 11, between.pdu(begin, begin + size, last=last))
+            begin += size
+            if not last:
+                case.send(slice_number, 12, short.pdu(short_begin, short_begin + 16))
+                short_begin += 16
+        case.send(slice_number, 12, short.pdu(short_begin, 520, last=True))
+
+    # Interleave two commands at block boundaries
+    first = case.command(0x0B0, 16, format=0, pi_type=1, prchk=7, strip=1)
+    second = case.command(0x0B1, 8, format=0, pi_type=1, prchk=7, strip=0)
+    case.send_all(3, 20, [first.pdu(0, 8 * 520)])
+    case.send_all(3, 20, second.pdus([8 * 520]))
+    case.send_all(3, 20, [first.pdu(8 * 520, 16 * 520, last=True)])
+
+    # Take over a held partial block
+    owner = case.command(0x0B2, 2, format=1, pi_type=1, prchk=7, strip=1)
+    intruder = case.command(0x0B3, 1, format=0, pi_type=1, prchk=7, strip=1)
+    case.send_all(3, 21, [owner.pdu(0, 2000)])
+    case.send_all(3, 21, intruder.pdus([520]))
+    case.send_all(3, 21, [owner.pdu(2000, 8208, last=True)])
+
+    # Mix many short PDUs of several connections
+    rng = case.rng
+    queues = []
+    for number in range(4):
+        command = case.command(0x0C0 + number, 2, format=0, pi_type=1 + number % 3, prchk=6 if number % 3 == 2 else 7,
+                               strip=number % 2, page_offset=rng.randrange(4096))
+        cuts = sorted(rng.sample(range(1, 1040), 14))
+        sizes = [b - a for a, b in zip([0] + cuts, cuts + [1040])]
+        queues.append((30 + number, command.pdus(sizes)))
+    while any(pdus for _, pdus in queues):
+        for conn, pdus in queues:
+            if pdus:
+                case.send(3, conn, pdus.pop(0))
+    return case
+
+
+# Page edges
+def case_pages():
+    case = Case("pages")
+
+    # Start near a page end
+    for number, offset in enumerate([0xFF0, 0xFFC, 0xFE8, 0xFF9]):
+        command = case.command(0x100 + number, 3, format=0, pi_type=1, prchk=7, strip=number % 2,
+                               page_offset=offset)
+        case.send_all(0, 1 + number, command.pdus([520, 1040]))
+
+    # End PDUs on a page edge
+    exact = case.command(0x110, 3, format=1, pi_type=1, prchk=7, strip=1, page_offset=0)
+    case.send_all(1, 5, exact.pdus([4104, 4104, 4104]))
+
+    exact_mid = case.command(0x111, 2, format=1, pi_type=2, prchk=7, strip=1, page_offset=0x800)
+    case.send_all(1, 6, [exact_mid.pdu(0, 2048), exact_mid.pdu(2048, 6144), exact_mid.pdu(6144, 8208, last=True)])
+
+    # Cross pages with metadata kept
+    kept = case.command(0x120, 12, format=0, pi_type=1, prchk=7, strip=0, page_offset=4096 - 7 * 520)
+    case.send_all(2, 7, kept.pdus([7 * 520, 5 * 520]))
+
+    kept_split = case.command(0x121, 9, format=0, pi_type=3, prchk=6, strip=0, page_offset=0x123)
+    case.send_all(2, 8, kept_split.pdus([1000, 2000, 1680]))
+
+    # Wrap the page-frame index
+    wrap = case.command(0x130, 2, format=1, pi_type=1, prchk=7, strip=1, page_ptr=2047, page_offset=0xFF8)
+    case.send_all(3, 9, wrap.pdus([4104, 4104], hdgst=True, ddgst=True))
+
+    wrap_kept = case.command(0x131, 2, format=2, pi_last=1, pi_type=1, prchk=7, strip=0, page_ptr=2044,
+                             page_offset=0xF00)
+    case.send_all(3, 10, [wrap_kept.pdu(0, 5000), wrap_kept.pdu(5000, 8320, last=True)])
+    return case
+
+
+# Seeded random mix
+def case_random():
+    case = Case("random", addr_hi=0x1ABC)
+    rng = case.rng
+    tag = 0x140
+    faults = ["guard", "apptag", "reftag", "escape", "invalid_ctx", "invalid_pi", "offset", "last_partial",
+              "takeover", "other"]
+    for slice_number in range(4):
+        queues = []
+        drawn = rng.sample(faults, 7) + ["none"] * 3
+        rng.shuffle(drawn)
+        for fault in drawn:
+            block_format = rng.choice([0, 0, 0, 0, 1, 2])
+            pi_type = rng.randrange(4)
+            fields = dict(format=block_format, pi_last=rng.randrange(2), pi_type=pi_type,
+                          prchk=rng.choice([7, 7, 6, 5, 3]) if pi_type != 3 else rng.choice([6, 6, 4, 2]),
+                          strip=rng.randrange(2), lbatm=rng.choice([0xFFFF, 0xFF00, 0x00FF, 0]),
+                          page_offset=rng.randrange(4096), reserved=rng.getrandbits(256))
+            if fault == "invalid_ctx":
+                fields.update(rng.choice([dict(valid=0), dict(format=3)]))
+            if fault == "invalid_pi":
+                fields.update(pi_type=3, prchk=7)
+            if fault in ("guard", "apptag", "reftag", "escape"):
+                pi_type = rng.randrange(1, 4) if fault != "reftag" else rng.randrange(1, 3)
+                fields.update(pi_type=pi_type, prchk=6 if pi_type == 3 else 7, lbatm=0xFFFF)
+            blocks = rng.randrange(3, 11) if block_format == 0 else rng.randrange(1, 4)
+            command = case.command(tag, blocks, **fields)
+            tag += 1
+
+            # Break one block
+            index = rng.randrange(blocks)
+            if fault in ("guard", "apptag", "reftag"):
+                getattr(command, "break_" + fault)(index)
+            if fault == "escape":
+                command.escape(index, reftag=0xFFFFFFFF)
+                command.break_guard(index)
+
+            # Cut the transfer into PDUs
+            cuts = sorted(rng.sample(range(1, command.length), rng.randrange(1 if fault == "takeover" else 0, 4)))
+            bounds = list(zip([0] + cuts, cuts + [command.length]))
+            options = dict(hdgst=rng.random() < 0.3, ddgst=rng.random() < 0.3, pad=rng.choice([0, 0, 4, 8]))
+            success = rng.random() < 0.8
+            pdus = []
+            for position, (begin, end) in enumerate(bounds):
+                last = position == len(bounds) - 1
+                datao = begin
+                if fault == "offset" and position == len(bounds) - 1 and len(bounds) > 1:
+                    datao = begin + 16
+                if fault == "last_partial" and last:
+                    end -= rng.randrange(1, 200)
+                pdus.append(command.pdu(begin, end, last=last, success=success and last, datao=datao, **options))
+            queues.append([command, pdus, fault, 0])
+
+        # Interleave commands by PDU, one connection each
+        conn = 40 + 20 * slice_number
+        connections = {}
+        while queues:
+            entry = rng.choice(queues)
+            command, pdus, fault, sent = entry
+            if command.tag not in connections:
+                conn += 1
+                connections[command.tag] = conn
+            if fault == "other" and rng.random() < 0.5:
+                case.send(slice_number, connections[command.tag], capsule_resp(rng, rng.random() < 0.5))
+            if fault == "takeover" and sent:
+                intruder = case.command(tag, 1, format=0, pi_type=1, prchk=7, strip=1)
+                tag += 1
+                case.send_all(slice_number, connections[command.tag], intruder.pdus([520]))
+                entry[2] = "none"
+            case.send(slice_number, connections[command.tag], pdus.pop(0))
+            entry[3] += 1
+            if not pdus:
+                queues.remove(entry)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "formats": case_formats,
+    "checks": case_checks,
+    "invalid": case_invalid,
+    "b2b": case_b2b,
+    "pages": case_pages,
+    "random": case_random,
 }
 
 

@@ -328,28 +328,38 @@ def test_host_words_follow_the_emission_rules():
 
 
 # Whole cases against the plain transfer data
-@pytest.mark.parametrize("name", [name for name in gen_cases.CASES if name != "workload"])
-def test_clean_commands_land_in_host_memory(name):
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_host_image_matches_the_transfers(name):
     case = gen_cases.CASES[name]()
     top = case.run()
     image = {address: (strb, data) for address, strb, data in top.host_image()}
-    clean = {c.tag for cpls in top.completions for c in cpls if c.status == OK}
-    print(f"checking {len(clean)} commands of {name}")
+    status = {c.tag: c.status for cpls in top.completions for c in cpls}
+    print(f"checking the host image of {name}: {len(image)} words, {len(case.commands)} commands")
+
+    found = 0
     for command in case.commands:
-        if command.tag not in clean:
-            continue
         ctx = command.ctx
+        if not ctx.usable:
+            continue
         if ctx.strip:
             host = b"".join(command.stream[i * command.size:i * command.size + ctx.data_size]
                             for i in range(command.blocks))
         else:
             host = bytes(command.stream)
-        for h in range(0, len(host)):
+        whole = status.get(command.tag) in (OK, GUARD, APPTAG, REFTAG)
+        for h in range(len(host)):
             p = ctx.page_offset + h
             page = (ctx.page_ptr + (p >> 12)) % 2048
             address = (case.addr_hi << 51) | (case.pfl[page] << 12) | (p & 0xFF0)
-            strb, data = image[address]
-            assert strb >> (p & 15) & 1 and data[p & 15] == host[h]
+            strb, data = image.get(address, (0, b""))
+            if strb >> (p & 15) & 1:
+                assert data[p & 15] == host[h]
+                found += 1
+            else:
+                assert not whole, f"command {command.tag:#x} misses host byte {h}"
+
+    # Allow no write outside the transfers
+    assert found == sum(bin(strb).count("1") for strb, _ in image.values())
 
 
 # Generated vectors
