@@ -53,11 +53,14 @@ byte of the run and on every word with ``hw_word`` equal to 255. The
 ``src`` field of a host word is the line of the input word that completes
 the newest aligned word that the host word draws from. An aligned word
 leaves the aligner only when it is whole, so this is the earliest input
-word after which the slice can emit the host word. When carried bytes are
-involved, ``src`` can lie later than the line of the newest host byte.
+word after which the slice can emit the host word. ``src`` is therefore
+one line later than the newest host byte when that byte's aligned word
+straddles two input words, and it lies in the later PDU when the host word
+holds only bytes carried from an earlier one.
 
 The top collects the done events of each slice in order. A done event with
-a status other than ``OK`` records the first error of its tag, and a done
+a status other than ``OK`` and ``OTHER`` records the first error of its
+tag, and a done
 event with ``last`` set produces a completion with that status and the
 event's ``success`` flag, and clears the tag. The host image is built from
 every host-write word through the page-frame list and ``ADDR_HI``. The
@@ -79,19 +82,16 @@ therefore every vector, follows these rules.
      - The takeover of another command's partial block comes first. Then
        ``INVALID_CTX``, then ``INVALID_PI``, then ``OFFSET``. Each of the
        last three ends the PDU with that status.
-   * - ``OFFSET`` conditions
-     - The PDU's DATAO differs from the held position, or nothing is held
-       and DATAO is not a multiple of the block size, or the PDU has
-       LAST_PDU and DATAO+DATAL is not a multiple of the block size. All
-       three follow from the header, so such a PDU writes nothing.
+   * - LAST_PDU with a partial block
+     - The slice finds it from DATAO+DATAL in the header, so the PDU
+       writes nothing, like every other ``OFFSET`` PDU.
    * - Flags of an ended PDU
      - A PDU that ends with ``OFFSET``, ``INVALID_CTX`` or ``INVALID_PI``
        reports its own LAST_PDU and SUCCESS flags in ``done_last`` and
        ``done_success``. Its command therefore still completes.
-   * - State after an ended PDU
-     - A PDU that ends with ``OFFSET``, ``INVALID_CTX`` or ``INVALID_PI``
-       leaves nothing held on its connection, even when the held block
-       belonged to its own command.
+   * - Wrong DATAO of the owner
+     - The PDU ends with ``OFFSET`` and its own partial block is dropped
+       with it, without a separate done event.
    * - Takeover of a partial block
      - Any C2HData PDU with another tag ends the held block, also one whose
        context is invalid. The owner's done event carries the owner's tag,
@@ -100,8 +100,7 @@ therefore every vector, follows these rules.
        last PDU arrives.
    * - PDU of another type
      - Its done event carries tag 0, ``OTHER``, ``last`` 0 and ``success``
-       0. It leaves the connection's partial block as it is. The
-       completion unit ignores ``OTHER`` events, so they never mark
+       0. The completion unit ignores ``OTHER`` events, so they never mark
        command 0.
    * - Writes around a PI error
      - A guard, application tag or reference tag error changes no write.
@@ -118,11 +117,6 @@ therefore every vector, follows these rules.
      - An escape is taken and counted whatever ``prchk`` holds, as the NVMe
        specification defines it. A command with ``pi_type`` 0 or one that
        ends with ``INVALID_PI`` counts no escape.
-   * - ``ERROR_COUNT``
-     - Counts every done event whose status is not ``OK``, which includes
-       ``OTHER`` events and the takeover ``OFFSET`` events.
-   * - ``PDU_COUNT``
-     - Counts every C2HData PDU, with or without an error.
    * - Host words at a PDU end
      - The last host word of a PDU is emitted even when it is partial. The
        next PDU of the command starts a new host word at the same address,

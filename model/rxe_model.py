@@ -289,15 +289,17 @@ class Slice:
 
     def report(self, tag, status, last, success):
         self.done.append(Done(tag, status, last, success))
+        if status == OTHER:
+            self.other_count += 1
+            return
+        self.pdu_count += 1
         if status != OK:
             self.error_count += 1
 
     def process(self, pdu):
         if pdu.pdu_type != C2H_DATA:
-            self.other_count += 1
             self.report(0, OTHER, 0, 0)
             return
-        self.pdu_count += 1
 
         # Drop another command's partial block
         held = self.held.get(pdu.conn)

@@ -239,7 +239,7 @@ def test_other_command_takes_over_a_partial_block():
     top, unit = run_slice(case)
     assert statuses(unit) == [(7, OK, 0, 0), (7, OFFSET, 0, 0), (8, OK, 1, 1), (7, OFFSET, 1, 1)]
     assert [(c.tag, c.status) for c in top.completions[0]] == [(8, OK), (7, OFFSET)]
-    assert unit.error_count == 2
+    assert unit.error_count == 2 and unit.pdu_count == 4
 
 
 def test_last_pdu_leaving_a_partial_block_writes_nothing():
@@ -271,7 +271,7 @@ def test_connections_hold_their_own_blocks():
     case.send_all(0, 1, [first.pdu(5000, 8208, last=True)])
     top, unit = run_slice(case)
     assert statuses(unit) == [(12, OK, 0, 0), (13, OK, 0, 0), (0, OTHER, 0, 0), (13, OK, 1, 1), (12, OK, 1, 1)]
-    assert unit.other_count == 1 and unit.pdu_count == 4 and unit.error_count == 1
+    assert unit.other_count == 1 and unit.pdu_count == 4 and unit.error_count == 0
 
 
 def test_block_across_pdus_reports_in_the_completing_pdu():
