@@ -219,6 +219,30 @@ which the connection's next PDU then ends with an ``OFFSET`` done event
 for the old tag. Writing a context entry through the window clears the
 stored first error of that tag.
 
+Checks at a PDU's start are made in this order: the takeover of another
+command's held block, then ``INVALID_CTX``, then ``INVALID_PI``, then
+``OFFSET``. The rules in detail:
+
+* A PDU that ends with ``OFFSET``, ``INVALID_CTX`` or ``INVALID_PI``
+  reports its own LAST_PDU and SUCCESS flags, so that the command still
+  completes.
+* Any C2HData PDU with another tag takes over a held block, even one
+  whose context is not valid. The owner's done event is (owner tag,
+  ``OFFSET``, last 0, success 0) and comes before the new PDU's.
+* A wrong DATAO from the owning command gives a single ``OFFSET`` done
+  event and drops the held block.
+* A PDU with LAST_PDU that would leave a partial block is found from
+  DATAO + DATAL in its header, so it writes nothing.
+* PI errors change no writes: the PDU writes all its host bytes and keeps
+  its partial block.
+* A done event of another PDU type is (tag 0, ``OTHER``, last 0,
+  success 0). The completion unit ignores it.
+* The last host word of a PDU is emitted even when it is partial. The
+  next PDU of the command starts a new word at the same address with the
+  other strobes.
+* A PDU that completes no aligned block word emits no host word, only
+  its done event.
+
 Protection information
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -240,7 +264,7 @@ each big-endian.
 * ``prchk`` bit 2 enables the guard check, bit 1 the application tag
   check, bit 0 the reference tag check.
 * Escape: for Types 1 and 2 an application tag of 0xFFFF disables every
-  check of that block. For Type 3 an application tag of 0xFFFF together
+  check of that block, whatever ``prchk`` holds. For Type 3 an application tag of 0xFFFF together
   with a reference tag of 0xFFFFFFFF does. Each escaped block pulses
   ``esc_valid`` of its slice.
 * A Type 3 command with ``prchk`` bit 0 set is invalid: each of its PDUs
@@ -248,9 +272,9 @@ each big-endian.
 * ``pi_type`` 0 means no PI: nothing is checked, no escape is taken.
 
 The first error of a block is reported in the order guard, application
-tag, reference tag. A PDU reports the first error that it found. A block
-that spans two PDUs is checked, and reported, in the PDU that completes
-it.
+tag, reference tag. A PDU reports the error of its first failing block.
+A block is checked, and its escape counted, in the PDU that holds its
+last byte, also where metadata follows a PI that sits first.
 
 Host writes
 ~~~~~~~~~~~

@@ -96,7 +96,9 @@ word or response in flight is lost.
      - output register
 
 The latency of a host-write word is counted from the input word that
-carried its newest byte. It is at most 12 cycles without contention.
+completed the newest aligned block word that it takes bytes from, because
+an aligned word leaves the aligner only when it is whole. It is at most 12
+cycles without contention.
 
 Position of a PDU
 ~~~~~~~~~~~~~~~~~
