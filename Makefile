@@ -1,0 +1,91 @@
+# Padauk-RXE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+FLOW := build/flow
+THREADS ?= 4
+YOSYS := yosys
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -threads $(THREADS)
+STAMP := python3 flow/stamp.py
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+.PHONY: all slice top slice-synth top-synth early FORCE
+all: slice top
+
+# Physical flow, synthesis through placement
+slice: $(FLOW)/rxe_slice/6_views.done
+top: $(FLOW)/rxe_top/5_place.odb
+slice-synth: $(FLOW)/rxe_slice/1_synth.odb
+top-synth: $(FLOW)/rxe_top/1_synth.odb
+
+# Stages of one level
+# Each stage runs when the key of its inputs changes: its scripts, its section of the
+# level's settings and the key of the stage before it.
+define level_flow
+$(1)_DIR := $(FLOW)/$(1)
+$(1)_RUN = LEVEL=$(1) TOP=$(1) OUT_DIR=$(FLOW)/$(1) BLOCK_DIR=$(FLOW) DESIGN_JSON=designs/$(1).json
+
+$(FLOW)/$(1)/1_synth.key: FORCE
+	@mkdir -p $$(@D)/logs
+	@$(STAMP) $$@ flow/synth.tcl flow/synth_db.tcl flow/platform.tcl flow/settings/$(1).tcl:Synthesis \
+	  designs/$(1).json $$(call design_files,$(1)) $(2)
+
+$(FLOW)/$(1)/1_synth.odb: $(FLOW)/$(1)/1_synth.key | $(3)
+	$$($(1)_RUN) $(YOSYS) -c flow/synth.tcl > $$(@D)/logs/1_synth.log
+	$$($(1)_RUN) $(OPENROAD) flow/synth_db.tcl 2>&1 | tee -a $$(@D)/logs/1_synth.log | grep '^Synthesized'
+
+$(FLOW)/$(1)/2_floorplan.key: $(FLOW)/$(1)/1_synth.key FORCE
+	@$(STAMP) $$@ $$< flow/floorplan/$(1).py flow/floorplan/layout.py flow/settings/$(1).tcl:Floorplan
+
+$(FLOW)/$(1)/2_floorplan.odb: $(FLOW)/$(1)/2_floorplan.key | $(FLOW)/$(1)/1_synth.odb
+	$$($(1)_RUN) $(OPENROAD_PYTHON) flow/floorplan/$(1).py > $$(@D)/logs/2_floorplan.log 2>&1
+	@grep -E '^(Cells|Slice|Top) ' $$(@D)/logs/2_floorplan.log
+
+$(FLOW)/$(1)/3_scan.key: $(FLOW)/$(1)/2_floorplan.key FORCE
+	@$(STAMP) $$@ $$< flow/scan.py flow/floorplan/layout.py
+
+$(FLOW)/$(1)/3_scan.odb: $(FLOW)/$(1)/3_scan.key | $(FLOW)/$(1)/2_floorplan.odb
+	$$($(1)_RUN) $(OPENROAD_PYTHON) flow/scan.py > $$(@D)/logs/3_scan.log 2>&1
+	@grep -E '^Scan flops' $$(@D)/logs/3_scan.log
+
+$(FLOW)/$(1)/4_pdn.key: $(FLOW)/$(1)/3_scan.key FORCE
+	@$(STAMP) $$@ $$< flow/pdn.tcl flow/grid/$(1).tcl flow/settings/$(1).tcl:Power\ grid
+
+$(FLOW)/$(1)/4_pdn.odb: $(FLOW)/$(1)/4_pdn.key | $(FLOW)/$(1)/3_scan.odb
+	$$($(1)_RUN) $(OPENROAD) flow/pdn.tcl > $$(@D)/logs/4_pdn.log 2>&1
+
+$(FLOW)/$(1)/5_place.key: $(FLOW)/$(1)/4_pdn.key FORCE
+	@$(STAMP) $$@ $$< flow/place.tcl flow/load.tcl flow/report.tcl \
+	  flow/settings/$(1).tcl:Placement constraints/$(1)_func.sdc $(2)
+
+$(FLOW)/$(1)/5_place.odb: $(FLOW)/$(1)/5_place.key | $(FLOW)/$(1)/4_pdn.odb $(3)
+	$$($(1)_RUN) $(OPENROAD) flow/place.tcl > $$(@D)/logs/5_place.log 2>&1
+	@cat $$(@D)/5_place.txt
+endef
+
+# The top reads the slice's abstract and timing views, so their key is among its inputs.
+$(eval $(call level_flow,rxe_slice,,))
+$(eval $(call level_flow,rxe_top,$(FLOW)/rxe_slice/6_views.key,$(FLOW)/rxe_slice/6_views.done))
+
+# Views of the placed slice for the top
+$(FLOW)/rxe_slice/6_views.key: $(FLOW)/rxe_slice/5_place.key FORCE
+	@$(STAMP) $@ $< flow/views.tcl flow/load.tcl constraints/rxe_slice_func.sdc
+
+$(FLOW)/rxe_slice/6_views.done: $(FLOW)/rxe_slice/6_views.key | $(FLOW)/rxe_slice/5_place.odb
+	for corner in ss ff; do \
+	  $(rxe_slice_RUN) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(@D)/logs/6_views_$$corner.log 2>&1; \
+	done
+	touch $@
+
+# Constraints and taps of the placed levels
+early: $(FLOW)/rxe_slice/5_place.odb
+	signoff run signoff/rxe_slice.toml --early $<
+
+FORCE:

@@ -1,0 +1,131 @@
+# Top floorplan
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(__file__))
+from layout import (open_design, tcl, number, ports, macros, cell_area_um2, scan_twin,
+                    place_pin_row, snap, snap_up)
+
+out_dir = os.environ["OUT_DIR"]
+design = open_design(f"{out_dir}/1_synth.odb")
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+margin = number(design, "core_margin")
+gap = number(design, "block_gap")
+halo = number(design, "macro_halo")
+utilization = number(design, "target_utilization")
+
+# Measure the slices and the top's own logic and SRAMs
+slices = macros(block, "rxe_slice")
+slice_width = slices[0].getMaster().getWidth() / dbu
+slice_height = slices[0].getMaster().getHeight() / dbu
+srams = macros(block, "fakeram.*")
+sram_area = sum((inst.getMaster().getWidth() / dbu + 2 * halo) * (inst.getMaster().getHeight() / dbu + 2 * halo)
+                for inst in srams)
+top_area = cell_area_um2(design, scan_twin) + sram_area
+
+
+def own_area(half_width, half_height):
+    """Core of the L outline less the slices and the channels around them."""
+    core = 3 * half_width * half_height - 2 * margin * (3 * half_width + 3 * half_height) / 2
+    return core - 4 * (slice_width + gap) * (slice_height + gap)
+
+
+# Size the L from the slices, then widen it evenly until the top's own area fits
+half_width = snap_up(2 * margin + gap + slice_width, 1.08)
+half_height = snap_up(2 * margin + 3 * gap + 2 * slice_height, 1.08)
+while own_area(half_width, half_height) * utilization < top_area:
+    half_width += 1.08
+    half_height += 1.08
+half_width = round(half_width, 3)
+half_height = round(half_height, 3)
+width = 2 * half_width
+height = 2 * half_height
+print(f"Top logic and SRAMs {top_area:.0f} um2, slices {slice_width:.2f} x {slice_height:.2f} um, "
+      f"L outline {width:.2f} x {height:.2f} um with a {half_width:.2f} x {half_height:.2f} um notch")
+
+# Create the L outline around the north-east notch
+die = [(0, 0), (width, 0), (width, half_height), (half_width, half_height), (half_width, height), (0, height)]
+core = [(margin, margin), (width - margin, margin), (width - margin, half_height - margin),
+        (half_width - margin, half_height - margin), (half_width - margin, height - margin), (margin, height - margin)]
+polygon = lambda points: " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
+tcl(design, f"initialize_floorplan -site $site -die_area {{{polygon(die)}}} -core_area {{{polygon(core)}}}")
+tcl(design, "source $platform_dir/openRoad/make_tracks.tcl")
+
+
+def place(inst, x, y, orientation="R0"):
+    tcl(design, f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} "
+                f"-orientation {orientation}")
+    inst.setPlacementStatus("FIRM")
+
+
+# Stack slices 0 and 1 against the notch's west edge, slices 2 and 3 under its south edge
+by_name = {inst.getName(): inst for inst in slices}
+west_arm_x = half_width - margin - gap - slice_width
+place(by_name["u_slice0"], west_arm_x, height - margin - gap - slice_height)
+place(by_name["u_slice1"], west_arm_x, height - margin - 2 * gap - 2 * slice_height)
+east_arm_x = width - margin - gap - slice_width
+place(by_name["u_slice2"], east_arm_x, half_height - margin - gap - slice_height)
+place(by_name["u_slice3"], east_arm_x, half_height - margin - 2 * gap - 2 * slice_height)
+
+# Stack the context banks at the east side of the south-west quadrant, pins facing west
+banks = macros(block, "fakeram7_256x256")
+bank_width = banks[0].getMaster().getWidth() / dbu
+bank_height = banks[0].getMaster().getHeight() / dbu
+bank_x = half_width - margin - gap - bank_width
+bank_top = half_height - gap
+for index, bank in enumerate(banks):
+    place(bank, bank_x, bank_top - (index + 1) * bank_height - index * 2 * halo)
+
+# Put the page-frame list west of the context lane, pins facing west towards the merge and registers
+frames = macros(block, "fakeram7_2048x39")[0]
+frames_width = frames.getMaster().getWidth() / dbu
+frames_height = frames.getMaster().getHeight() / dbu
+lane = number(design, "context_lane")
+place(frames, bank_x - lane - frames_width, bank_top - frames_height)
+
+# Place the AXI4-Lite, clock, reset and scan pins on the west edge of the south-west quadrant
+pitch = number(design, "pin_pitch")
+west = (ports(block, r"s_axil_(aw|w|b|ar|r)valid") + ports(block, r"s_axil_.*ready")
+        + ports(block, r"s_axil_.*addr.*") + ports(block, r"s_axil_wdata.*") + ports(block, r"s_axil_wstrb.*")
+        + ports(block, r"s_axil_rdata.*") + ports(block, r"s_axil_.resp.*")
+        + ports(block, r"clk_core|rst_core_n|rst_cfg_n|rst_dma_n|cfg_phase")
+        + ports(block, r"scan_in|scan_en|test_mode|scan_out"))
+west_start = snap(half_height / 2 + pitch * len(west) / 2, 0.048) + 0.016
+place_pin_row(design, west, "M4", "y", 0, west_start, -pitch)
+
+# Place the AXI4 write master and completion pins on the south edge of the south-west quadrant
+south = (ports(block, r"m_axi_aw.*") + ports(block, r"m_axi_w(valid|ready|last)") + ports(block, r"m_axi_wstrb.*")
+         + ports(block, r"m_axi_wdata.*") + ports(block, r"m_axi_b.*") + ports(block, r"cpl_.*"))
+south_pitch = min(pitch, int((half_width - 2 * margin) / len(south) / 0.048) * 0.048)
+south_start = snap(half_width / 2 - south_pitch * len(south) / 2, 0.048) + 0.012
+place_pin_row(design, south, "M5", "x", 0, south_start, south_pitch)
+
+# Place each payload stream beside its slice's payload pins: 0 and 1 on the notch's west edge
+for index in (0, 1):
+    slice_top = block.findInst(f"u_slice{index}").getBBox().yMax() / dbu
+    names = (ports(block, rf"pay{index}_(valid|ready|first|last)") + ports(block, rf"pay{index}_bytes.*")
+             + ports(block, rf"pay{index}_conn.*") + ports(block, rf"pay{index}_data.*"))
+    place_pin_row(design, names, "M4", "y", half_width, snap(slice_top - 2.0, 0.048) + 0.012, -pitch)
+
+# Streams 2 and 3 on the notch's south edge, 2 nearest the east
+stream_length = 146 * pitch
+for index, offset in ((2, 1), (3, 2)):
+    names = (ports(block, rf"pay{index}_(valid|ready|first|last)") + ports(block, rf"pay{index}_bytes.*")
+             + ports(block, rf"pay{index}_conn.*") + ports(block, rf"pay{index}_data.*"))
+    start = snap(width - margin - gap - offset * (stream_length + 2.0), 0.048) + 0.012
+    place_pin_row(design, names, "M5", "x", half_height, start, pitch)
+
+unplaced = [term.getName() for term in block.getBTerms()
+            if term.getSigType() not in ("POWER", "GROUND") and not term.getBPins()]
+if unplaced:
+    raise SystemExit(f"Pins without a place in the floorplan: {' '.join(unplaced)}")
+
+# Insert taps and end caps, with rows cut back around the slices and SRAMs
+tcl(design, f"tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell "
+            f"-halo_width_x {halo} -halo_width_y {halo}")
+
+design.writeDb(f"{out_dir}/2_floorplan.odb")
+print(f"Top die {width:.2f} x {height:.2f} um (L), {len(west)} west pins, {len(south)} south pins")

@@ -1,0 +1,30 @@
+# Design with timing views
+
+source flow/platform.tcl
+source flow/settings/$::env(LEVEL).tcl
+set out_dir $::env(OUT_DIR)
+set block_dir $::env(BLOCK_DIR)
+
+source $platform_dir/liberty_suppressions.tcl
+
+# Read Liberty for the slow and fast corners, or for the one that a stage names
+# The standard cells go first, so that the session's units are theirs (ps, fF).
+if {![info exists corners]} {
+  set corners {ss ff}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [stdcell_libs [string toupper $corner]] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner [macro_lib $macro]
+  }
+  foreach block $hardened_blocks {
+    read_liberty -corner $corner $block_dir/$block/${block}_$corner.lib
+  }
+}
+
+# Read the previous stage and set wire parasitics per layer
+read_db $out_dir/$stage_in.odb
+source $platform_dir/setRC.tcl

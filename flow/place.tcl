@@ -1,0 +1,35 @@
+# Placement
+
+set stage_in 4_pdn
+source flow/load.tcl
+read_sdc constraints/$::env(LEVEL)_func.sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+# Buffer the ports, so that each port drives or loads one cell
+# buffer_ports skips inputs under case analysis, so those get their buffer by name.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+foreach port {scan_en test_mode} {
+  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Place globally, driven by timing
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+puts "Global placement: WNS [format %.1f [sta::worst_slack -max -corner ss]] ps"
+write_db $out_dir/5_1_global_place.odb
+
+# Repair slew, capacitance and fanout, then setup
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement
+estimate_parasitics -placement
+
+set stage 5_place
+source flow/report.tcl
+write_db $out_dir/5_place.odb

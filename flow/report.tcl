@@ -1,0 +1,47 @@
+# Stage report
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+# Count placed cells and their area, taps and fill aside
+set cells 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+
+# Time at the slow corner
+set wns [sta::worst_slack -max -corner ss]
+set tns [sta::total_negative_slack -max -corner ss]
+set hold [sta::worst_slack -min]
+set die [$block getDieArea]
+
+set summary [open $out_dir/$stage.txt w]
+foreach handle [list stdout $summary] {
+  puts $handle [format "Die %.2f x %.2f um, core utilization %.1f%%" \
+    [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $utilization]
+  puts $handle [format "Cells %d (SLVT %.1f%%), cell area %.0f um2" $cells [expr {100.0 * $slvt / $cells}] $cell_area]
+  puts $handle [format "Slow corner: WNS %.1f ps, TNS %.1f ps; worst hold %.1f ps" $wns $tns $hold]
+}
+close $summary
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $out_dir/${stage}_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${stage}_electrical.rpt

@@ -1,0 +1,43 @@
+# Padauk-RXE slice sign-off
+
+include = "signoff/rxe_slice.limits.toml"
+design = "designs/rxe_slice.json"
+
+[files]
+synth = "build/flow/rxe_slice/1_synth.v"
+odb = "build/flow/rxe_slice/5_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan ports in shift
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# First boundary budget, outside share of the cycle
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace the plain flops after floorplan, and the chain is stitched by location after global placement"

@@ -1,0 +1,51 @@
+# Padauk-RXE top sign-off
+
+include = "signoff/rxe_top.limits.toml"
+design = "designs/rxe_top.json"
+
+[files]
+synth = "build/flow/rxe_top/1_synth.v"
+odb = "build/flow/rxe_top/5_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "rxe_slice"
+lef = "build/flow/rxe_slice/rxe_slice.lef"
+lib = { slow = "build/flow/rxe_slice/rxe_slice_ss.lib", fast = "build/flow/rxe_slice/rxe_slice_ff.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_dma_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each sampled by a two-flop synchronizer in rxe_clkrst"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_dma_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer flops take their scan input, and the resets are held inactive by the tester"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace the plain flops after floorplan, and the chains are stitched by location after global placement"
