@@ -16,7 +16,7 @@ STAMP := python3 flow/stamp.py
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-.PHONY: all slice top slice-synth top-synth early FORCE
+.PHONY: all slice top slice-synth top-synth early early-slice early-top FORCE
 all: slice top
 
 # Physical flow, synthesis through placement
@@ -85,7 +85,10 @@ $(FLOW)/rxe_slice/6_views.done: $(FLOW)/rxe_slice/6_views.key | $(FLOW)/rxe_slic
 	touch $@
 
 # Constraints and taps of the placed levels
-early: $(FLOW)/rxe_slice/5_place.odb
-	signoff run signoff/rxe_slice.toml --early $<
+early: early-slice early-top
+early-slice: $(FLOW)/rxe_slice/5_place.odb
+	signoff run signoff/rxe_slice.toml --early $< --out $(FLOW)/signoff/rxe_slice_early -j $(THREADS)
+early-top: $(FLOW)/rxe_top/5_place.odb
+	signoff run signoff/rxe_top.toml --early $< --out $(FLOW)/signoff/rxe_top_early -j $(THREADS)
 
 FORCE:

@@ -6,13 +6,12 @@ read_sdc constraints/$::env(LEVEL)_func.sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
+# Free the scan enable and test mode, which the functional constraints hold at 0,
+# so that repair buffers their nets, which reach every scan flop and clock gate
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # Buffer the ports, so that each port drives or loads one cell
-# buffer_ports skips inputs under case analysis, so those get their buffer by name.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-foreach port {scan_en test_mode} {
-  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
 
 # Place globally, driven by timing
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1

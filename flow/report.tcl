@@ -34,14 +34,19 @@ set tns [sta::total_negative_slack -max -corner ss]
 set hold [sta::worst_slack -min]
 set die [$block getDieArea]
 
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $out_dir/${stage}_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${stage}_electrical.rpt
+set handle [open $out_dir/${stage}_electrical.rpt]
+set electrical [regexp -all {VIOLATED} [read $handle]]
+close $handle
+
 set summary [open $out_dir/$stage.txt w]
 foreach handle [list stdout $summary] {
   puts $handle [format "Die %.2f x %.2f um, core utilization %.1f%%" \
     [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $utilization]
   puts $handle [format "Cells %d (SLVT %.1f%%), cell area %.0f um2" $cells [expr {100.0 * $slvt / $cells}] $cell_area]
   puts $handle [format "Slow corner: WNS %.1f ps, TNS %.1f ps; worst hold %.1f ps" $wns $tns $hold]
+  puts $handle "Slew, capacitance and fanout violations: $electrical"
 }
 close $summary
-report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
-  -fields {fanout cap slew} -digits 1 > $out_dir/${stage}_setup.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${stage}_electrical.rpt

@@ -20,3 +20,9 @@ set context_lane 16.2
 
 # Power grid
 set strap_pitch 5.4
+
+# Placement
+set top_routing_layer M7
+set place_density 0.60
+set setup_margin 10
+set max_utilization 70

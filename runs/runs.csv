@@ -1,0 +1,5 @@
+run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),cells
+001_first_synthesis,2026-12-19,rxe_slice,synthesis,,,,,,3636,30093
+001_first_synthesis,2026-12-19,rxe_top,synthesis,,,,,,8178,51183
+002_slice_scan_enable,2026-12-19,rxe_slice,placement,91.4,0.0,-10.7,,,3887,29006
+003_slice_place,2026-12-19,rxe_slice,placement,86.9,0.0,-10.5,,,3935,29271
