@@ -64,6 +64,9 @@ module rxe_tb_host
   int errors = 0;
   longint bursts_taken = 0;
   longint beats_taken = 0;
+  longint w_offered_cycles = 0;
+  longint partial_beats = 0;
+  longint aw_offered_cycles = 0;
   longint last_activity = 0;
 
   // Offers seen at the previous edge
@@ -125,11 +128,11 @@ module rxe_tb_host
     end
   endfunction
 
-  function automatic bit waiting_response();
+  function automatic int responses_queued();
+    int count = 0;
     for (int id = 0; id < 4; id++)
-      if (responses[id].size() > 0)
-        return 1;
-    return 0;
+      count += responses[id].size();
+    return count;
   endfunction
 
   always @(posedge clk) begin
@@ -141,6 +144,10 @@ module rxe_tb_host
 
     if (awvalid || wvalid || bvalid)
       last_activity <= cycle;
+    if (wvalid)
+      w_offered_cycles++;
+    if (awvalid)
+      aw_offered_cycles++;
 
     // Check that offers are held until taken
     if (aw_waiting_q && !awvalid)
@@ -190,6 +197,8 @@ module rxe_tb_host
     if (w_take) begin
       beats_waiting.push_back(w_offer);
       beats_taken++;
+      if (wstrb != '1)
+        partial_beats++;
     end
     while (beats_waiting.size() > 0 && bursts.size() > 0) begin
       automatic logic [576:0] beat = beats_waiting.pop_front();
@@ -202,7 +211,6 @@ module rxe_tb_host
         trap_armed = 0;
         trapped = 1;
         hold_w = 1;
-        hold_aw = 1;
       end
       bursts[0].received++;
       if (final_beat) begin

@@ -65,30 +65,78 @@ module rxe_tb_lite (
     end while (!cfg_phase);
   endtask
 
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobes;
+    int          ticket;
+  } request_t;
+
+  typedef struct {
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          aborted;
+  } result_t;
+
+  request_t write_queue [$];
+  request_t read_queue [$];
+  result_t write_results [int];
+  result_t read_results [int];
+  int write_tickets = 0;
+  int read_tickets = 0;
+
   // Write one register, wait for its response
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                        output logic [1:0] resp, output bit aborted);
-    automatic bit address_done = 0;
-    automatic bit data_done = 0;
-    automatic bit timed_out;
-    aborted = 0;
-    resp = 2'b00;
+    automatic int ticket = write_tickets++;
+    write_queue.push_back('{address, data, strobes, ticket});
+    while (!write_results.exists(ticket))
+      @(negedge clk);
+    resp = write_results[ticket].resp;
+    aborted = write_results[ticket].aborted;
+    write_results.delete(ticket);
+  endtask
 
-    // Offer from the cycle after a clk_cfg edge, driving at the falling clk_core edge
+  // Read one register, wait for its data
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
+                      output bit aborted);
+    automatic int ticket = read_tickets++;
+    read_queue.push_back('{address, 32'd0, 4'h0, ticket});
+    while (!read_results.exists(ticket))
+      @(negedge clk);
+    data = read_results[ticket].data;
+    resp = read_results[ticket].resp;
+    aborted = read_results[ticket].aborted;
+    read_results.delete(ticket);
+  endtask
+
+  // Serve writes one at a time, driving at the falling clk_core edge after a clk_cfg edge
+  initial forever begin
+    automatic request_t request;
+    automatic result_t result;
+    automatic bit address_done;
+    automatic bit data_done;
+    automatic bit timed_out;
+    while (write_queue.size() == 0)
+      @(negedge clk);
+    request = write_queue.pop_front();
+    result = '{32'd0, 2'b00, 0};
+    address_done = 0;
+    data_done = 0;
     cfg_edge(timed_out);
     @(negedge clk);
     awvalid = 1;
-    awaddr = address;
+    awaddr = request.address;
     wvalid = 1;
-    wdata = data;
-    wstrb = strobes;
+    wdata = request.data;
+    wstrb = request.strobes;
     bready = 1;
     forever begin
       cfg_edge(timed_out);
       if (timed_out || abort) begin
         if (timed_out)
-          error($sformatf("write to %h got no response", address));
-        aborted = 1;
+          error($sformatf("write to %h got no response", request.address));
+        result.aborted = 1;
         break;
       end
       if (awvalid && awready)
@@ -96,7 +144,7 @@ module rxe_tb_lite (
       if (wvalid && wready)
         data_done = 1;
       if (bvalid && bready) begin
-        resp = bresp;
+        result.resp = bresp;
         break;
       end
       @(negedge clk);
@@ -109,34 +157,38 @@ module rxe_tb_lite (
     awvalid = 0;
     wvalid = 0;
     bready = 0;
-  endtask
+    write_results[request.ticket] = result;
+  end
 
-  // Read one register, wait for its data
-  task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
-                      output bit aborted);
-    automatic bit address_done = 0;
+  // Serve reads one at a time
+  initial forever begin
+    automatic request_t request;
+    automatic result_t result;
+    automatic bit address_done;
     automatic bit timed_out;
-    aborted = 0;
-    data = '0;
-    resp = 2'b00;
+    while (read_queue.size() == 0)
+      @(negedge clk);
+    request = read_queue.pop_front();
+    result = '{32'd0, 2'b00, 0};
+    address_done = 0;
     cfg_edge(timed_out);
     @(negedge clk);
     arvalid = 1;
-    araddr = address;
+    araddr = request.address;
     rready = 1;
     forever begin
       cfg_edge(timed_out);
       if (timed_out || abort) begin
         if (timed_out)
-          error($sformatf("read of %h got no response", address));
-        aborted = 1;
+          error($sformatf("read of %h got no response", request.address));
+        result.aborted = 1;
         break;
       end
       if (arvalid && arready)
         address_done = 1;
       if (rvalid && rready) begin
-        data = rdata;
-        resp = rresp;
+        result.data = rdata;
+        result.resp = rresp;
         break;
       end
       @(negedge clk);
@@ -146,7 +198,8 @@ module rxe_tb_lite (
     @(negedge clk);
     arvalid = 0;
     rready = 0;
-  endtask
+    read_results[request.ticket] = result;
+  end
 
   // Slave rules, checked at every clk_core edge
   bit phase_q = 0;

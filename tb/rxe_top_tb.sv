@@ -202,7 +202,7 @@ module rxe_top_tb;
   string test = "workload";
   int seed = 1;
   int errors = 0;
-  longint watchdog_cycles = 200000;
+  longint watchdog_cycles = 1000000;
 
   // Case contents
   string case_name;
@@ -227,7 +227,6 @@ module rxe_top_tb;
   longint core_out_at = 0;
   int reset_edges = 0;
   bit cpl_waiting_q = 0;
-  bit held_read_done = 0;
   logic [63:0] cpl_data_q;
 
   function automatic void error(input string text);
@@ -250,6 +249,8 @@ module rxe_top_tb;
         error($sformatf("completion %0d of slice %0d is %h, expected %h", cpl_seen[slice], slice, cpl_data,
                         cpl_expected[slice * CPL_MAX + cpl_seen[slice]]));
       cpl_seen[slice] <= cpl_seen[slice] + 1;
+      $display("cycle %0d: completion of tag %0d from slice %0d, status %0d, success %0d", cycle, cpl_data[8:0],
+               slice, cpl_data[15:12], cpl_data[11]);
     end
     cpl_ready <= $urandom_range(99) < cpl_ready_percent;
   end
@@ -267,6 +268,7 @@ module rxe_top_tb;
       if (!u_host.idle())
         error($sformatf("core left reset with %0d writes outstanding and %0d bursts open", u_host.outstanding,
                         u_host.bursts.size()));
+      u_host.draining = 0;
       $display("cycle %0d: core out of reset", cycle);
     end
 
@@ -302,81 +304,110 @@ module rxe_top_tb;
                u_host.bursts_taken);
   end
 
-  // Register access
-  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
-    logic [1:0] resp;
-    bit aborted;
-    u_lite.write(address, data, 4'hF, resp, aborted);
-    if (aborted)
-      error($sformatf("register write to %h abandoned", address));
-    else if (resp != 2'b00)
-      error($sformatf("register write to %h answered %0d", address, resp));
+  // Register operations, queued by the bench and run in order by one process
+  typedef enum int {OP_WRITE, OP_EXPECT, OP_READ, OP_WAIT_IDLE} operation_kind_t;
+
+  typedef struct {
+    operation_kind_t kind;
+    logic [11:0]     address;
+    logic [31:0]     value;
+    string           what;
+  } operation_t;
+
+  operation_t operations [$];
+  logic [31:0] readings [$];
+  bit operating = 0;
+
+  function automatic void reg_write(input logic [11:0] address, input logic [31:0] data);
+    operations.push_back('{OP_WRITE, address, data, ""});
+  endfunction
+
+  function automatic void reg_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+    operations.push_back('{OP_EXPECT, address, value, what});
+  endfunction
+
+  function automatic void reg_read(input logic [11:0] address);
+    operations.push_back('{OP_READ, address, 32'd0, ""});
+  endfunction
+
+  function automatic void wait_window(input logic [11:0] command);
+    operations.push_back('{OP_WAIT_IDLE, command, 32'd0, ""});
+  endfunction
+
+  task automatic registers_done();
+    while (operations.size() > 0 || operating)
+      @(negedge clk_core);
   endtask
 
-  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
-    logic [1:0] resp;
-    bit aborted;
-    u_lite.read(address, data, resp, aborted);
-    if (aborted)
-      error($sformatf("register read of %h abandoned", address));
-    else if (resp != 2'b00)
-      error($sformatf("register read of %h answered %0d", address, resp));
-  endtask
+  initial forever begin
+    automatic operation_t operation;
+    automatic logic [31:0] data;
+    automatic logic [1:0] resp;
+    automatic bit aborted;
+    while (operations.size() == 0)
+      @(negedge clk_core);
+    operating = 1;
+    operation = operations.pop_front();
 
-  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value, input string what);
-    logic [31:0] data;
-    reg_read(address, data);
-    if (data !== value)
-      error($sformatf("%s: register %h reads %h, expected %h", what, address, data, value));
-  endtask
-
-  // Wait until a window command has finished
-  task automatic wait_window(input logic [11:0] command);
-    logic [31:0] data;
-    for (int tries = 0; tries < 64; tries++) begin
-      reg_read(command, data);
-      if (!data[31])
-        return;
+    // Write, or read until a window command is no longer busy
+    if (operation.kind == OP_WRITE) begin
+      u_lite.write(operation.address, operation.value, 4'hF, resp, aborted);
+    end else begin
+      for (int tries = 0; tries < 64; tries++) begin
+        u_lite.read(operation.address, data, resp, aborted);
+        if (aborted || resp != 2'b00 || operation.kind != OP_WAIT_IDLE || !data[31])
+          break;
+      end
     end
-    error($sformatf("window command register %h stays busy", command));
-  endtask
 
-  task automatic ctx_write(input int tag, input logic [255:0] entry);
+    // Check the answer
+    if (aborted)
+      error($sformatf("register access to %h abandoned", operation.address));
+    else if (resp != 2'b00)
+      error($sformatf("register access to %h answered %0d", operation.address, resp));
+    else if (operation.kind == OP_WAIT_IDLE && data[31])
+      error($sformatf("window command register %h stays busy", operation.address));
+    else if (operation.kind == OP_EXPECT && data !== operation.value)
+      error($sformatf("%s: register %h reads %h, expected %h", operation.what, operation.address, data,
+                      operation.value));
+    if (operation.kind == OP_READ)
+      readings.push_back(data);
+    operating = 0;
+  end
+
+  function automatic void ctx_write(input int tag, input logic [255:0] entry);
     wait_window(REG_CTX_COMMAND);
     for (int part = 0; part < 8; part++)
       reg_write(REG_CTX_DATA + 12'(4 * part), entry[32 * part +: 32]);
     reg_write(REG_CTX_INDEX, 32'(tag));
     reg_write(REG_CTX_COMMAND, 32'd2);
-  endtask
+  endfunction
 
-  task automatic ctx_read(input int tag, output logic [255:0] entry);
+  function automatic void ctx_read(input int tag);
     wait_window(REG_CTX_COMMAND);
     reg_write(REG_CTX_INDEX, 32'(tag));
     reg_write(REG_CTX_COMMAND, 32'd1);
     wait_window(REG_CTX_COMMAND);
     for (int part = 0; part < 8; part++)
-      reg_read(REG_CTX_DATA + 12'(4 * part), entry[32 * part +: 32]);
-  endtask
+      reg_read(REG_CTX_DATA + 12'(4 * part));
+  endfunction
 
-  task automatic pfl_write(input int index, input logic [38:0] frame);
+  function automatic void pfl_write(input int index, input logic [38:0] frame);
     wait_window(REG_PFL_COMMAND);
     reg_write(REG_PFL_DATA_LO, frame[31:0]);
     reg_write(REG_PFL_DATA_HI, {25'd0, frame[38:32]});
     reg_write(REG_PFL_INDEX, 32'(index));
     reg_write(REG_PFL_COMMAND, 32'd2);
-  endtask
+  endfunction
 
-  task automatic pfl_read(input int index, output logic [38:0] frame);
-    logic [31:0] low;
-    logic [31:0] high;
+  function automatic void pfl_read(input int index);
     wait_window(REG_PFL_COMMAND);
     reg_write(REG_PFL_INDEX, 32'(index));
     reg_write(REG_PFL_COMMAND, 32'd1);
     wait_window(REG_PFL_COMMAND);
-    reg_read(REG_PFL_DATA_LO, low);
-    reg_read(REG_PFL_DATA_HI, high);
-    frame = {high[6:0], low};
-  endtask
+    reg_read(REG_PFL_DATA_LO);
+    reg_read(REG_PFL_DATA_HI);
+  endfunction
 
   // Read a case from tests/cases
   function automatic bit readable(input string path);
@@ -487,35 +518,42 @@ module rxe_top_tb;
         if (word[142] && word[7:0] == PDU_C2H_DATA)
           used[int'(word[72:64])] = 1;
       end
-    for (int tag = 0; tag < 512; tag++) begin
-      if (ctx_listed[tag]) begin
-        ctx_write(tag, ctx_image[tag]);
-        entries++;
-      end else if (used[tag]) begin
-        ctx_write(tag, '0);
+    for (int tag = 0; tag < 512; tag++)
+      if (ctx_listed[tag] || used[tag]) begin
+        ctx_write(tag, ctx_listed[tag] ? ctx_image[tag] : '0);
         entries++;
       end
-    end
     for (int index = 0; index < 2048; index++)
       if (pfl_listed[index]) begin
         pfl_write(index, pfl_image[index]);
         entries++;
       end
+    registers_done();
     $display("cycle %0d: %0d context and page-frame entries written", cycle, entries);
 
     // Read the windows back
     if (read_back) begin
+      readings.delete();
+      for (int tag = 0; tag < 512; tag++)
+        if (ctx_listed[tag])
+          ctx_read(tag);
+      for (int index = 0; index < 2048; index++)
+        if (pfl_listed[index])
+          pfl_read(index);
+      registers_done();
       for (int tag = 0; tag < 512; tag++)
         if (ctx_listed[tag]) begin
           logic [255:0] entry;
-          ctx_read(tag, entry);
+          for (int part = 0; part < 8; part++)
+            entry[32 * part +: 32] = readings.pop_front();
           if (entry !== ctx_image[tag])
             error($sformatf("context entry %0d reads back %h, written %h", tag, entry, ctx_image[tag]));
         end
       for (int index = 0; index < 2048; index++)
         if (pfl_listed[index]) begin
           logic [38:0] frame;
-          pfl_read(index, frame);
+          frame[31:0] = readings.pop_front();
+          frame[38:32] = readings.pop_front()[6:0];
           if (frame !== pfl_image[index])
             error($sformatf("page frame %0d reads back %h, written %h", index, frame, pfl_image[index]));
         end
@@ -524,8 +562,12 @@ module rxe_top_tb;
   endtask
 
   task automatic read_counters(output logic [31:0] values [16]);
+    readings.delete();
     for (int index = 0; index < 16; index++)
-      reg_read(REG_COUNTERS + 12'(4 * index), values[index]);
+      reg_read(REG_COUNTERS + 12'(4 * index));
+    registers_done();
+    for (int index = 0; index < 16; index++)
+      values[index] = readings.pop_front();
   endtask
 
   // Compare counters with the case, counted from a base
@@ -637,6 +679,12 @@ module rxe_top_tb;
         error($sformatf("case %s not finished after %0d cycles: words %0d of %0d, completions %0d %0d %0d %0d",
                         case_name, budget, words_taken(), words_total(), cpl_seen[0], cpl_seen[1], cpl_seen[2],
                         cpl_seen[3]));
+        for (int slice = 0; slice < 4; slice++)
+          if (cpl_seen[slice] < cpl_lines[slice])
+            $display("slice %0d waits for completion %h, ready %0d", slice,
+                     cpl_expected[slice * CPL_MAX + cpl_seen[slice]], pay_ready[slice]);
+        $display("write channel: %0d outstanding, %0d bursts open, %0d responses queued, cpl_valid %0d, last activity at cycle %0d",
+                 u_host.outstanding, u_host.bursts.size(), u_host.responses_queued(), cpl_valid, u_host.last_activity);
         return;
       end
     end
@@ -665,10 +713,15 @@ module rxe_top_tb;
     program_case(read_back);
     arm_case();
     enable_payload(1);
-    wait_case_done(watchdog_cycles);
+    wait_case_done(case_budget());
     enable_payload(0);
     check_case(1);
   endtask
+
+  // Allow the slowest settings several times the payload, and keep the rest of the watchdog for the checks
+  function automatic longint case_budget();
+    return longint'(words_total()) * 6 + 30000;
+  endfunction
 
   // Power-up with every reset released together
   task automatic power_up();
@@ -710,54 +763,50 @@ module rxe_top_tb;
   // Finish the drain checks once the core is out of reset
   task automatic end_drain();
     wait_core_out();
-    u_host.draining = 0;
     $display("cycle %0d: drain sent %0d beats with zero strobes", cycle, u_host.drain_zero_beats);
   endtask
 
-  // Register defaults after a register reset
+  // Registers that a register reset returns to their defaults
+  localparam int RESET_REGS = 18;
+  localparam logic [11:0] RESET_ADDRESS [RESET_REGS] = '{
+    REG_ID, REG_CONTROL, REG_STATUS, REG_ADDR_HI, REG_CTX_INDEX, REG_CTX_COMMAND,
+    12'h120, 12'h124, 12'h128, 12'h12C, 12'h130, 12'h134, 12'h138, 12'h13C,
+    REG_PFL_INDEX, REG_PFL_COMMAND, REG_PFL_DATA_LO, REG_PFL_DATA_HI};
+  localparam logic [31:0] RESET_VALUE [RESET_REGS] = '{
+    ID_A0, 32'hF, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0};
+
   task automatic check_defaults(input string what);
-    reg_expect(REG_ID, ID_A0, what);
-    reg_expect(REG_CONTROL, 32'h0000000F, what);
-    reg_expect(REG_STATUS, 32'h0, what);
-    reg_expect(REG_ADDR_HI, 32'h0, what);
-    reg_expect(REG_CTX_INDEX, 32'h0, what);
-    reg_expect(REG_CTX_COMMAND, 32'h0, what);
-    for (int part = 0; part < 8; part++)
-      reg_expect(REG_CTX_DATA + 12'(4 * part), 32'h0, what);
-    reg_expect(REG_PFL_INDEX, 32'h0, what);
-    reg_expect(REG_PFL_COMMAND, 32'h0, what);
-    reg_expect(REG_PFL_DATA_LO, 32'h0, what);
-    reg_expect(REG_PFL_DATA_HI, 32'h0, what);
+    for (int index = 0; index < RESET_REGS; index++)
+      reg_expect(RESET_ADDRESS[index], RESET_VALUE[index], what);
+    registers_done();
   endtask
 
-  task automatic write_nondefault();
-    reg_write(REG_CONTROL, 32'h5);
-    reg_write(REG_ADDR_HI, 32'h1ABC);
-    reg_write(REG_CTX_INDEX, 32'h155);
-    for (int part = 0; part < 8; part++)
-      reg_write(REG_CTX_DATA + 12'(4 * part), 32'hC0DE0000 + 32'(part));
-    reg_write(REG_PFL_INDEX, 32'h2AA);
-    reg_write(REG_PFL_DATA_LO, 32'h13579BDF);
-    reg_write(REG_PFL_DATA_HI, 32'h55);
+  // Write other values into the registers that hold data, CONTROL and ADDR_HI only when asked
+  task automatic write_nondefault(input bit control);
+    for (int index = 1; index < RESET_REGS; index++) begin
+      logic [11:0] address = RESET_ADDRESS[index];
+      if (address == REG_STATUS || address == REG_CTX_COMMAND || address == REG_PFL_COMMAND)
+        continue;
+      if (!control && (address == REG_CONTROL || address == REG_ADDR_HI))
+        continue;
+      reg_write(address, address == REG_CONTROL ? 32'h5 : 32'h5A5A0000 | 32'(address));
+    end
+    registers_done();
   endtask
 
   // Read a register from the first clk_cfg edge after a reset
   task automatic first_access(input string what);
-    logic [31:0] data;
     u_lite.first_accept_after_reset = -1;
-    reg_read(REG_ID, data);
-    if (data !== ID_A0)
-      error($sformatf("%s: first read of ID gives %h", what, data));
+    reg_expect(REG_ID, ID_A0, {what, ", first read"});
+    registers_done();
     $display("cycle %0d: %s, first register read accepted at cycle %0d", cycle, what,
              u_lite.first_accept_after_reset);
   endtask
 
   // Sustained throughput with the write channel always ready
-  task automatic test_workload();
+  task automatic report_block_cycles();
     real worst = 0;
-    set_payload(0, 0);
-    set_axi(100, 0, 0, 16, 100);
-    run_case("workload", 0);
 
     // Mean cycles between first words of blocks, per slice over its long PDUs
     for (int slice = 0; slice < 4; slice++) begin
@@ -798,25 +847,10 @@ module rxe_top_tb;
     $display("FIGURE block_cycles %.2f", worst);
   endtask
 
-  // Directed case with random gaps and backpressure
-  task automatic test_case(input string name);
-    set_payload(20, 2);
-    set_axi(70, 2, 100, 40, 70);
-    run_case(name, name == "formats" || name == "pages");
-  endtask
-
-  // Long and random stalls on the write channel with all slices loaded
-  task automatic test_stalls();
-    set_payload(5, 0);
-    set_axi(60, 6, 400, 120, 50);
-    run_case("workload", 0);
-    $display("cycle %0d: %0d bursts, %0d beats", cycle, u_host.bursts_taken, u_host.beats_taken);
-  endtask
-
   // Core reset with a burst open, writes outstanding and offers waiting
   task automatic test_reset_core();
-    bit aw_waiting;
-    logic [31:0] value;
+    logic [1:0] write_resp = 2'b11;
+    bit write_aborted;
     string name = "formats";
     set_payload(0, 0);
     set_axi(100, 0, 0, 20, 100);
@@ -828,6 +862,7 @@ module rxe_top_tb;
     // Hold write responses, then stop the W channel after the first beat of a two-beat burst
     while (u_host.bursts_taken < 8 && cycle < watchdog_cycles / 2)
       @(negedge clk_core);
+    u_host.w_ready_percent = 40;
     u_host.hold_b = 1;
     repeat (20) @(negedge clk_core);
     u_host.trap_armed = 1;
@@ -835,19 +870,28 @@ module rxe_top_tb;
       @(negedge clk_core);
     if (!u_host.trapped)
       error("no burst of two or more beats to stop in the middle");
-    aw_waiting = 0;
-    for (int wait_cycles = 0; wait_cycles < 400 && !(aw_waiting && m_axi_wvalid); wait_cycles++) begin
+
+    // Take further addresses while W waits, then leave one offered
+    u_host.aw_ready_percent = 100;
+    for (int wait_cycles = 0; wait_cycles < 300 && u_host.bursts.size() < 2; wait_cycles++)
       @(negedge clk_core);
-      aw_waiting = m_axi_awvalid;
-    end
+    u_host.hold_aw = 1;
+    for (int wait_cycles = 0; wait_cycles < 300 && !m_axi_awvalid; wait_cycles++)
+      @(negedge clk_core);
     if (!m_axi_wvalid)
       error("second beat of the stopped burst not offered");
+    if (u_host.bursts.size() < 2)
+      $display("note: no address taken ahead of its data, so no beat is left unoffered at the reset");
     if (!m_axi_awvalid)
-      $display("note: no AW offered while W was stopped; the reset falls with only W waiting");
+      $display("note: no AW offered while W was stopped");
     if (u_host.outstanding < 2)
       error($sformatf("only %0d writes outstanding at the reset", u_host.outstanding));
 
-    // Reset with readies low, release the channel, then the reset, then the responses
+    // Reset with readies low and a register write in flight, release the channel, the reset, then the responses
+    fork
+      u_lite.write(REG_ADDR_HI, meta[17], 4'hF, write_resp, write_aborted);
+    join_none
+    repeat (2) @(negedge clk_core);
     assert_core_reset();
     repeat (12) @(negedge clk_core);
     u_host.aw_ready_percent = 50;
@@ -881,30 +925,32 @@ module rxe_top_tb;
     reg_expect(REG_ADDR_HI, meta[17], "after core reset");
     reg_expect(REG_CONTROL, meta[18], "after core reset");
     read_counters(counter_base);
+    if (write_resp != 2'b00)
+      error($sformatf("register write in flight at the core reset answered %0d", write_resp));
 
     // Fresh traffic against the kept context and page frames
     set_payload(10, 1);
     set_axi(70, 2, 100, 40, 70);
-    wait_case_done(watchdog_cycles);
+    wait_case_done(case_budget());
     enable_payload(0);
     check_case(1);
   endtask
 
   // Register reset alone in mid-traffic
   task automatic test_reset_cfg();
-    logic [31:0] value;
     logic [1:0] resp;
     bit aborted;
-    logic [12:0] high = meta[17] != 0 ? 13'(meta[17]) : 13'h0ABC;
+    logic [12:0] high;
     string name = "formats";
     set_payload(15, 1);
     set_axi(70, 2, 60, 30, 70);
     load_case(name);
+    high = meta[17] != 0 ? 13'(meta[17]) : 13'h0ABC;
     program_case(0);
     reg_write(REG_ADDR_HI, 32'(high));
     u_host.mask_high = 1;
     u_host.addr_hi = high;
-    write_nondefault_windows();
+    write_nondefault(0);
     arm_case();
     enable_payload(1);
     while (words_taken() < words_total() / 3)
@@ -921,27 +967,21 @@ module rxe_top_tb;
     repeat (4) @(negedge clk_core);
     u_lite.abort = 0;
     u_lite.first_accept_after_reset = -1;
-    held_read_done = 0;
-    fork
-      begin
-        reg_expect(REG_CONTROL, 32'hF, "read held through the register reset");
-        held_read_done = 1;
-      end
-    join_none
+    reg_expect(REG_CONTROL, 32'hF, "read held through the register reset");
     repeat (10) @(negedge clk_core);
     rst_cfg_n = 1;
     $display("cycle %0d: register reset released", cycle);
-    while (!held_read_done)
-      @(negedge clk_core);
+    registers_done();
     $display("cycle %0d: first read accepted at cycle %0d", cycle, u_lite.first_accept_after_reset);
 
     // Defaults, then the case's settings again
     check_defaults("after register reset");
     reg_write(REG_ADDR_HI, 32'(high));
     reg_write(REG_CONTROL, meta[18]);
+    registers_done();
     for (int index = 0; index < 16; index++)
       counter_base[index] = '0;
-    wait_case_done(watchdog_cycles);
+    wait_case_done(case_budget());
     enable_payload(0);
     check_case(0);
 
@@ -953,18 +993,9 @@ module rxe_top_tb;
     u_pay2.load({"tests/cases/", name, "/pay2.hex"}, pay_lines[2]);
     u_pay3.load({"tests/cases/", name, "/pay3.hex"}, pay_lines[3]);
     enable_payload(1);
-    wait_case_done(watchdog_cycles);
+    wait_case_done(case_budget());
     enable_payload(0);
     check_case(1);
-  endtask
-
-  task automatic write_nondefault_windows();
-    reg_write(REG_CTX_INDEX, 32'h1A5);
-    for (int part = 0; part < 8; part++)
-      reg_write(REG_CTX_DATA + 12'(4 * part), 32'hA5A50000 + 32'(part));
-    reg_write(REG_PFL_INDEX, 32'h3C3);
-    reg_write(REG_PFL_DATA_LO, 32'h2468ACE0);
-    reg_write(REG_PFL_DATA_HI, 32'h2A);
   endtask
 
   // Both resets in the orders that a power-up and a cfg reset inside a core reset give
@@ -973,60 +1004,32 @@ module rxe_top_tb;
     first_access("after power-up");
     check_defaults("after power-up");
 
-    // Register reset inside a core reset
-    write_nondefault();
-    assert_core_reset();
-    repeat (6) @(negedge clk_core);
-    rst_cfg_n = 0;
-    repeat (10) @(negedge clk_core);
-    rst_cfg_n = 1;
-    repeat (10) @(negedge clk_core);
-    rst_core_n = 1;
-    $display("cycle %0d: register reset inside a core reset done", cycle);
-    first_access("after a register reset inside a core reset");
-    end_drain();
-    check_defaults("after a register reset inside a core reset");
-
-    // Register reset released ahead of the core reset
-    write_nondefault();
-    assert_core_reset();
-    rst_cfg_n = 0;
-    repeat (10) @(negedge clk_core);
-    rst_cfg_n = 1;
-    repeat (20) @(negedge clk_core);
-    rst_core_n = 1;
-    $display("cycle %0d: register reset released ahead of the core reset", cycle);
-    first_access("after a register reset released first");
-    end_drain();
-    check_defaults("after a register reset released first");
-
-    // Both released together
-    write_nondefault();
-    assert_core_reset();
-    rst_cfg_n = 0;
-    repeat (12) @(negedge clk_core);
-    rst_cfg_n = 1;
-    rst_core_n = 1;
-    $display("cycle %0d: both resets released together", cycle);
-    first_access("after both resets released together");
-    end_drain();
-    check_defaults("after both resets released together");
+    // Register reset inside a core reset, released ahead of it, and released with it
+    for (int order = 0; order < 3; order++) begin
+      string what = order == 0 ? "a register reset inside a core reset"
+                  : order == 1 ? "a register reset released ahead of the core reset"
+                  : "both resets released together";
+      write_nondefault(1);
+      assert_core_reset();
+      if (order == 0)
+        repeat (6) @(negedge clk_core);
+      rst_cfg_n = 0;
+      repeat (order == 2 ? 12 : 10) @(negedge clk_core);
+      if (order != 2) begin
+        rst_cfg_n = 1;
+        repeat (order == 0 ? 10 : 20) @(negedge clk_core);
+      end
+      rst_cfg_n = 1;
+      rst_core_n = 1;
+      $display("cycle %0d: %s", cycle, what);
+      first_access({"after ", what});
+      end_drain();
+      check_defaults({"after ", what});
+    end
     read_counters(values);
     foreach (values[index])
       if (values[index] != 0)
         error($sformatf("counter %0d reads %0d after the register reset", index, values[index]));
-
-    // Traffic afterwards
-    set_payload(10, 1);
-    set_axi(80, 1, 60, 20, 80);
-    run_case("formats", 0);
-  endtask
-
-  // Random mix with random stalls
-  task automatic test_random();
-    set_payload(15, 2);
-    set_axi(60, 4, 200, 60, 60);
-    run_case("random", 0);
   endtask
 
   initial begin
@@ -1036,16 +1039,46 @@ module rxe_top_tb;
     $display("test %s, seed %0d, SKID_DEPTH %0d", test, seed, SKID_DEPTH);
     power_up();
 
+    // Settings of each run; the resets run their own traffic
     case (test)
-      "workload": test_workload();
-      "formats", "checks", "invalid", "b2b", "pages": test_case(test);
-      "stalls": test_stalls();
+      "workload": begin
+        set_payload(0, 0);
+        set_axi(100, 0, 0, 16, 100);
+      end
+      "formats", "checks", "invalid", "b2b", "pages": begin
+        set_payload(20, 2);
+        set_axi(70, 2, 100, 40, 70);
+      end
+      "stalls": begin
+        set_payload(5, 0);
+        set_axi(60, 6, 400, 120, 50);
+      end
+      "random": begin
+        set_payload(15, 2);
+        set_axi(60, 4, 200, 60, 60);
+      end
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
-      "reset_both": test_reset_both();
-      "random": test_random();
+      "reset_both": begin
+        test_reset_both();
+        set_payload(10, 1);
+        set_axi(80, 1, 60, 20, 80);
+      end
       default: error($sformatf("unknown test %s", test));
     endcase
+
+    // Whole case with every check
+    if (test != "reset_core" && test != "reset_cfg" && total_errors() == 0)
+      run_case(test == "stalls" ? "workload" : test == "reset_both" ? "formats" : test,
+               test == "formats" || test == "pages");
+    if (test == "workload") begin
+      $display("write channel: %0d beats (%0d partial) in %0d bursts, W offered in %0d cycles, AW in %0d",
+               u_host.beats_taken, u_host.partial_beats, u_host.bursts_taken, u_host.w_offered_cycles,
+               u_host.aw_offered_cycles);
+      report_block_cycles();
+    end
+    if (test == "stalls")
+      $display("cycle %0d: %0d bursts, %0d beats", cycle, u_host.bursts_taken, u_host.beats_taken);
 
     $display("cycle %0d: %0d errors (bench %0d, host %0d, registers %0d), %0d bursts", cycle, total_errors(), errors,
              u_host.errors, u_lite.errors, u_host.bursts_taken);
