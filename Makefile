@@ -92,3 +92,21 @@ early-top: $(FLOW)/rxe_top/5_place.odb
 	signoff run signoff/rxe_top.toml --early $< --out $(FLOW)/signoff/rxe_top_early -j $(THREADS)
 
 FORCE:
+
+# Own checks
+CHECK_PYTHON := openroad -python -threads 2
+
+.PHONY: check-floorplan check-xreset check-faults
+
+# Hold the placed slice, and the top once it is placed, to the floorplan and scan targets
+check-floorplan: $(FLOW)/rxe_slice/5_place.odb
+	$(if $(wildcard $(FLOW)/rxe_top/5_place.odb),,@echo "rxe_top: not placed, skipped")
+	$(CHECK_PYTHON) scripts/check_floorplan.py $< $(wildcard $(FLOW)/rxe_top/5_place.odb)
+
+# Simulate the top from unknown state through reset
+check-xreset:
+	scripts/xreset.sh
+
+# Plant each fault of tests/faults in a copy and expect its check to fail
+check-faults: $(FLOW)/rxe_slice/1_synth.odb
+	scripts/check_faults.sh

@@ -304,3 +304,147 @@ generated vectors against the plain transfer data.
        line widths and counts agree with ``meta.hex``
 
 With Python 3.11 and pytest 9, the 32 tests pass in about 16 seconds.
+
+Project checks
+--------------
+
+Two scripts of the project cover targets that the ``signoff`` command does
+not measure. Each prints one line for each item as it runs, closes with a
+line of the form ``N passed, N failed``, and exits with a non-zero status
+on any failure. A missing tool, file or setting, an unreadable database and
+a time-out count as failures.
+
+Floorplan and scan targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` runs in the OpenROAD shell on one or more
+databases. It finds the level from the database's top block and reads that
+level's flow settings and locked limits. ``make check-floorplan`` runs it on
+the placed slice, and on the placed top once its database exists. Otherwise
+it prints ``rxe_top: not placed, skipped``. To check another stage or level,
+call it directly:
+
+.. code-block:: sh
+
+   openroad -python -threads 2 scripts/check_floorplan.py build/flow/rxe_slice/3_scan.odb
+
+Pass ``--settings`` and ``--limits`` once for each database to read other
+files than ``flow/settings/LEVEL.tcl`` and ``signoff/LEVEL.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - utilization
+     - Standard cells, taps and macros over the core area lie within
+       ``target_utilization``, give or take ``utilization_tolerance`` points
+       (1 point where the settings set none). The top's figure is reported
+       without a bound, because its target covers only its own logic.
+   * - keep-outs
+     - No row and no placed cell lies within ``macro_halo`` of a macro or
+       hardened block. The flow makes the keep-out by cutting the rows.
+   * - pin sides
+     - In the slice, ``pay_`` pins sit on the east edge in its north half,
+       and ``hw_``, ``ctx_``, ``done_`` and ``esc_`` pins on the south edge.
+       In the top, ``pay0_`` and ``pay1_`` sit on the notch's west edge,
+       ``pay2_`` and ``pay3_`` on the notch's south edge, ``m_axi_`` and
+       ``cpl_`` on the south edge and ``s_axil_`` on the west edge. The
+       notch is taken from the die outline in the database.
+   * - macro orientation
+     - The signal pins of each SRAM, read from its LEF through the placed
+       orientation, sit on one side with more than two halos of clear space
+       in front of them. Once cells are placed, most cells wired to those
+       pins lie in front of that side.
+   * - scan flops
+     - Every flop is a scan flop (``SDFH``).
+   * - scan chains
+     - Each ``scan_in`` reaches its ``scan_out`` through every scan flop
+       exactly once, passing buffers, inverters and hardened blocks. While no
+       scan input is connected the item is skipped as "not stitched yet",
+       unless the settings set ``scan_chains``.
+   * - routing layer setting
+     - ``top_routing_layer`` in the settings equals ``top_layer`` of the
+       limits' ``[routing]`` table (M5 in the slice, M7 in the top).
+   * - signal layers
+     - No signal wire, via or pin lies above that layer.
+   * - channels (top only)
+     - Every channel is at most 12 um wide.
+
+A channel is the clear distance between facing edges of two adjacent
+blocks, or of a block and the die outline, with nothing between them. The
+blocks are the SRAMs and the hardened slices. A strip 24 um or wider, or
+shorter than it is wide, is taken as placement area of the top's own logic
+and is not a channel. The item lists every channel with its width and
+length, so that you can judge that rule on the floorplan at hand.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/xreset.sh`` (``make check-xreset``) turns the RTL of ``rxe_top``,
+with the file list of its design file, into plain Verilog with yosys. Only
+``proc`` runs after ``read_slang``, so no optimization can resolve an
+unknown that the RTL keeps. Initial values are dropped and bitwise muxes
+are mapped bit by bit. The kit SRAMs and the clock gate stay as instances
+and are simulated with the models in ``tb/models``. Icarus
+(``iverilog -g2012``) then runs the bench ``tb/rxe_xreset_tb.sv``. The
+outputs go to ``build/checks/xreset``.
+
+The bench starts with every flop and memory unknown and holds every input
+at an idle value, with every ready low so that no handshake can clear an
+unknown valid. It holds ``rst_core_n``, ``rst_cfg_n`` and ``rst_dma_n`` low
+together for 16 cycles and releases them together. From 400 to 500 cycles
+after the release, which is past the synchronizers, the drain and the
+256-cycle state sweep, it checks on every clock edge that none of these
+outputs is unknown or floating:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outputs
+   * - payload streams
+     - ``pay0_ready`` to ``pay3_ready``
+   * - AXI4 write master
+     - ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_wlast``, ``m_axi_bready``
+   * - completion stream
+     - ``cpl_valid``
+   * - AXI4-Lite slave
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_bresp``, ``s_axil_arready``, ``s_axil_rvalid``,
+       ``s_axil_rresp``
+   * - phase and scan
+     - ``cfg_phase``, ``scan_out``
+
+The window counts only after the core has left reset, so the bench also
+fails when ``cfg_phase`` never rises or a ``payN_ready`` never rises. It
+prints each output's value at the end of the reset and after the sweep.
+
+Deliberate faults
+~~~~~~~~~~~~~~~~~
+
+``make check-faults`` (``scripts/check_faults.sh``) shows that each check
+can fail. For each patch in ``tests/faults`` it copies the sources to
+``build/checks/faults/NAME/tree``, applies the patch there, runs the check
+on the copy and expects it to fail with its message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - what it breaks
+     - check run on the copy
+     - expected message
+   * - ``payload_pins_west``
+     - the slice's payload pins move to the west edge
+     - slice floorplan and scan swap from the built synthesis database,
+       then ``check_floorplan.py`` on the new ``3_scan.odb``
+     - ``pins not on the east edge``
+   * - ``cpl_valid_unreset``
+     - ``cpl_valid`` loses its reset
+     - ``scripts/xreset.sh``
+     - ``FAIL cpl_valid unknown``
+
+``check-floorplan`` takes a few seconds for each level once the database is
+built. ``check-xreset`` takes about 25 seconds, most of it in yosys and the
+Icarus compile, and ``check-faults`` about 30 seconds.

@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Deliberate faults in the project's own checks
+
+set -uo pipefail
+
+root=$(pwd)
+work=build/checks/faults
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+openroad_python="openroad -python -threads 2"
+passed=0
+failed=0
+
+result() {
+  echo "$1 $2: $3"
+  if [[ $1 == PASS ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+
+# Copy the sources that the checks read and plant one fault in the copy
+plant() {
+  local name=$1 patch=$2
+  rm -rf "$work/$name"
+  mkdir -p "$work/$name/tree"
+  cp -r rtl tb designs flow constraints scripts signoff "$work/$name/tree/"
+  patch -d "$work/$name/tree" -p1 --batch --forward < "$patch" > "$work/$name/patch.log" 2>&1
+}
+
+# Run a check on the faulty copy and expect it to fail with its message
+expect_failure() {
+  local name=$1 says=$2 status=$3
+  local log=$work/$name/check.log
+  if [[ $status -eq 0 ]]; then
+    result FAIL "$name" "the check passed on the faulty copy, see $log"
+  elif ! grep -q -F -- "$says" "$log"; then
+    result FAIL "$name" "the check failed without saying '$says', see $log"
+  else
+    result PASS "$name" "failed as expected: $(grep -m 1 -F -- "$says" "$log")"
+  fi
+}
+
+# Payload pins on the slice's west edge
+name=payload_pins_west
+echo "Planting $name"
+if plant $name tests/faults/$name.patch; then
+  out=$root/$work/$name/rxe_slice
+  mkdir -p "$out"
+  synth=build/flow/rxe_slice/1_synth.odb
+  if [[ ! -f $synth ]]; then
+    result FAIL $name "$synth is missing, run make slice-synth first"
+  else
+    ln -sf "$root/$synth" "$out/1_synth.odb"
+    echo "Floorplanning the faulty slice in $work/$name"
+    (
+      cd "$work/$name/tree" &&
+      LEVEL=rxe_slice OUT_DIR=$out timeout 900 $openroad_python flow/floorplan/rxe_slice.py &&
+      LEVEL=rxe_slice OUT_DIR=$out timeout 900 $openroad_python flow/scan.py &&
+      timeout 600 $openroad_python scripts/check_floorplan.py "$out/3_scan.odb"
+    ) > "$work/$name/check.log" 2>&1
+    expect_failure $name "pins not on the east edge" $?
+  fi
+else
+  result FAIL $name "the patch does not apply, see $work/$name/patch.log"
+fi
+
+# Completion valid without its reset
+name=cpl_valid_unreset
+echo "Planting $name"
+if plant $name tests/faults/$name.patch; then
+  echo "Simulating the faulty RTL in $work/$name"
+  (
+    cd "$work/$name/tree" &&
+    XRESET_DIR=$root/$work/$name/xreset scripts/xreset.sh
+  ) > "$work/$name/check.log" 2>&1
+  expect_failure $name "FAIL cpl_valid unknown" $?
+else
+  result FAIL $name "the patch does not apply, see $work/$name/patch.log"
+fi
+
+echo "faults: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
