@@ -1,0 +1,433 @@
+// Receive slice
+
+module rxe_slice
+  import rxe_pkg::*;
+  import rxe_slice_pkg::*;
+(
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+
+  input  logic         pay_valid,
+  output logic         pay_ready,
+  input  logic [127:0] pay_data,
+  input  logic [7:0]   pay_conn,
+  input  logic         pay_first,
+  input  logic         pay_last,
+  input  logic [4:0]   pay_bytes,
+
+  output logic         ctx_req_valid,
+  output logic [8:0]   ctx_req_tag,
+  input  logic         ctx_rsp_valid,
+  input  logic [127:0] ctx_rsp_data,
+
+  output logic         hw_valid,
+  output logic [127:0] hw_data,
+  output logic [15:0]  hw_strb,
+  output logic [10:0]  hw_page,
+  output logic [7:0]   hw_word,
+  output logic         hw_end,
+  input  logic [4:0]   hw_skid_level,
+
+  output logic         done_valid,
+  output logic [8:0]   done_tag,
+  output logic [3:0]   done_status,
+  output logic         done_last,
+  output logic         done_success,
+
+  output logic         esc_valid,
+
+  input  logic         cfg_enable,
+
+  input  logic         scan_in,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  output logic         scan_out
+);
+
+  // Scan chains are stitched after placement
+  assign scan_out = 1'b0;
+
+  // Edge registers
+
+  logic reset_n;
+  logic reset;
+  logic [4:0] level;
+  logic enable;
+
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_core_n;
+  end
+
+  assign reset = !reset_n;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      level <= '0;
+      enable <= 1'b0;
+    end else begin
+      level <= hw_skid_level;
+      enable <= cfg_enable;
+    end
+  end
+
+  // Holds: the output hold stops every stage, the input hold the stages ahead of the aligner
+
+  logic hold_back;
+  logic hold_front;
+  logic hold_back_next;
+  logic hold_front_next;
+  logic input_hold_next;
+  logic swept;
+
+  assign hold_back_next = level > 5'(HW_HOLD_LEVEL);
+  assign hold_front_next = hold_back_next || input_hold_next;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      hold_back <= 1'b0;
+      hold_front <= 1'b0;
+    end else begin
+      hold_back <= hold_back_next;
+      hold_front <= hold_front_next;
+    end
+  end
+
+  // Input register
+
+  front_word_t in_word;
+  logic in_valid;
+  logic in_first;
+  logic in_last;
+  logic [7:0] in_conn;
+  logic [127:0] in_data;
+
+  always_ff @(posedge clk_core) begin
+    if (reset)
+      in_valid <= 1'b0;
+    else if (pay_ready)
+      in_valid <= pay_valid;
+    else if (!hold_front)
+      in_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (pay_ready) begin
+      in_first <= pay_first;
+      in_last <= pay_last;
+      in_conn <= pay_conn;
+      in_data <= pay_data;
+    end
+  end
+
+  always_comb begin
+    in_word = '0;
+    in_word.valid = in_valid;
+    in_word.first = in_first;
+    in_word.last = in_last;
+    in_word.conn = in_conn;
+    in_word.data = in_data;
+  end
+
+  // Ready: a disabled slice takes words only inside a PDU, one every other
+  // cycle, so that it learns of the PDU's last word before taking another.
+
+  logic fresh;
+  logic pdu_open;
+  logic pdu_open_now;
+  logic ready_next;
+
+  assign pdu_open_now = (fresh && in_word.valid) ? !in_word.last : pdu_open;
+  assign ready_next = rst_core_n && swept && !hold_front_next && (enable || (pdu_open_now && !pay_ready));
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      fresh <= 1'b0;
+      pdu_open <= 1'b0;
+      pay_ready <= 1'b0;
+    end else begin
+      fresh <= pay_ready;
+      pdu_open <= pdu_open_now;
+      pay_ready <= ready_next;
+    end
+  end
+
+  // Parser and connection table
+
+  logic table_push;
+  logic [7:0] table_conn;
+  logic [8:0] table_tag;
+  slot_t table_next;
+  logic lookup_hit;
+  slot_t lookup_source;
+  logic [8:0] lookup_tag;
+  logic [31:0] lookup_datao;
+  logic end_valid;
+  slot_t end_slot;
+  logic [32:0] end_datao;
+  front_word_t parsed_word;
+
+  rxe_parser u_parser (
+    .clk           (clk_core),
+    .reset         (reset),
+    .hold          (hold_front),
+    .in_word       (in_word),
+    .table_push    (table_push),
+    .table_conn    (table_conn),
+    .table_tag     (table_tag),
+    .table_next    (table_next),
+    .lookup_hit    (lookup_hit),
+    .lookup_source (lookup_source),
+    .lookup_tag    (lookup_tag),
+    .lookup_datao  (lookup_datao),
+    .end_valid     (end_valid),
+    .end_slot      (end_slot),
+    .end_datao     (end_datao),
+    .out_word      (parsed_word)
+  );
+
+  // Position
+
+  front_word_t sum_word;
+  front_word_t base_word;
+  front_word_t aligner_word;
+  logic divisible_valid;
+  slot_t divisible_slot;
+  logic [2:0] divisible;
+
+  rxe_position u_position (
+    .clk             (clk_core),
+    .reset           (reset),
+    .hold            (hold_front),
+    .in_word         (parsed_word),
+    .sum_word        (sum_word),
+    .base_word       (base_word),
+    .out_word        (aligner_word),
+    .end_valid       (end_valid),
+    .end_slot        (end_slot),
+    .end_datao       (end_datao),
+    .divisible_valid (divisible_valid),
+    .divisible_slot  (divisible_slot),
+    .divisible       (divisible)
+  );
+
+  // Context requests, one in flight, issued in header order
+
+  logic [8:0] request_queue [4];
+  logic [1:0] request_head;
+  logic [2:0] request_count;
+  logic request_busy;
+  logic request_issue;
+  logic [8:0] request_tag;
+  logic join_now;
+  logic response_valid;
+  logic response_full;
+  ctx_entry_t response;
+  logic ctx_avail;
+
+  logic request_store;
+  logic request_take;
+
+  assign request_issue = (request_count != 3'd0 || table_push) && (!request_busy || join_now);
+  assign request_tag = request_count != 3'd0 ? request_queue[request_head] : table_tag;
+  assign request_take = request_issue && request_count != 3'd0;
+  assign request_store = table_push && (request_count != 3'd0 || !request_issue);
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      request_head <= '0;
+      request_count <= '0;
+      request_busy <= 1'b0;
+      ctx_req_valid <= 1'b0;
+      ctx_req_tag <= '0;
+    end else begin
+      request_count <= request_count + {2'b0, request_store} - {2'b0, request_take};
+      request_head <= request_head + {1'b0, request_take};
+      request_busy <= request_issue || (request_busy && !join_now);
+      ctx_req_valid <= request_issue;
+      if (request_issue)
+        ctx_req_tag <= request_tag;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (request_store)
+      request_queue[request_head + request_count[1:0]] <= table_tag;
+  end
+
+  // The response register takes a response whenever one arrives
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      response_valid <= 1'b0;
+      response_full <= 1'b0;
+    end else begin
+      response_valid <= ctx_rsp_valid;
+      response_full <= !join_now && (response_full || response_valid);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (ctx_rsp_valid)
+      response <= ctx_entry_t'(ctx_rsp_data);
+  end
+
+  assign ctx_avail = response_valid || response_full;
+
+  // Connection state
+
+  slot_t table_slot;
+  logic [31:0] table_datao;
+  logic [2:0] table_divisible;
+  logic park_now;
+  logic park_join;
+  carry_word_t stored_carry;
+  state_word_t stored_state;
+  logic stored_tag_match;
+  logic stored_datao_match;
+  logic end_load;
+  logic end_valid_guard;
+  slot_t end_load_slot;
+  logic [15:0] end_crc;
+  logic [2:0] end_result;
+  held_t end_held;
+
+  rxe_connstate u_connstate (
+    .clk                (clk_core),
+    .reset              (reset),
+    .hold               (hold_front),
+    .push               (table_push),
+    .push_conn          (table_conn),
+    .push_tag           (table_tag),
+    .next_slot          (table_next),
+    .lookup_hit         (lookup_hit),
+    .lookup_source      (lookup_source),
+    .lookup_tag         (lookup_tag),
+    .lookup_datao       (lookup_datao),
+    .end_valid          (end_valid),
+    .end_slot           (end_slot),
+    .end_datao          (end_datao),
+    .divisible_valid    (divisible_valid),
+    .divisible_slot     (divisible_slot),
+    .divisible          (divisible),
+    .entry_slot         (table_slot),
+    .entry_datao        (table_datao),
+    .entry_divisible    (table_divisible),
+    .key_word           (parsed_word),
+    .read_word          (sum_word),
+    .wait_word          (base_word),
+    .park_now           (park_now),
+    .park_join          (park_join),
+    .stored_carry       (stored_carry),
+    .stored_state       (stored_state),
+    .stored_tag_match   (stored_tag_match),
+    .stored_datao_match (stored_datao_match),
+    .end_load           (end_load),
+    .end_held           (end_held),
+    .end_crc            (end_crc),
+    .end_result         (end_result),
+    .swept              (swept)
+  );
+
+  // Aligner
+
+  beat_t aligned;
+  head_control_t aligned_control;
+
+  rxe_aligner u_aligner (
+    .clk                (clk_core),
+    .reset              (reset),
+    .hold_back          (hold_back),
+    .hold_front         (hold_front),
+    .word               (aligner_word),
+    .ctx_avail          (ctx_avail),
+    .ctx                (response),
+    .stored_carry       (stored_carry),
+    .stored_state       (stored_state),
+    .stored_tag_match   (stored_tag_match),
+    .stored_datao_match (stored_datao_match),
+    .table_slot         (table_slot),
+    .table_datao        (table_datao),
+    .table_divisible    (table_divisible),
+    .end_slot           (end_load_slot),
+    .end_held           (end_held),
+    .beat               (aligned),
+    .control            (aligned_control),
+    .input_hold_next    (input_hold_next),
+    .join_now           (join_now),
+    .park_now           (park_now),
+    .park_join          (park_join)
+  );
+
+  // Guard and tag check
+
+  beat_t guarded;
+  logic guard_ok;
+  logic [3:0] tail_status;
+  logic escape;
+
+  rxe_guard u_guard (
+    .clk        (clk_core),
+    .reset      (reset),
+    .hold       (hold_back),
+    .in_beat    (aligned),
+    .in_control (aligned_control),
+    .beat       (guarded),
+    .guard_ok   (guard_ok),
+    .end_valid  (end_valid_guard),
+    .end_slot   (end_load_slot),
+    .end_crc    (end_crc)
+  );
+
+  assign end_load = !hold_back && end_valid_guard;
+
+  rxe_tagcheck u_tagcheck (
+    .clk         (clk_core),
+    .reset       (reset),
+    .hold        (hold_back),
+    .in_beat     (aligned),
+    .in_control  (aligned_control),
+    .beat        (guarded),
+    .guard_ok    (guard_ok),
+    .tail_status (tail_status),
+    .escape      (escape),
+    .end_result  (end_result)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (reset)
+      esc_valid <= 1'b0;
+    else
+      esc_valid <= escape;
+  end
+
+  // Compactor and output registers
+
+  rxe_compactor u_compactor (
+    .clk          (clk_core),
+    .reset        (reset),
+    .hold         (hold_back),
+    .head_beat    (aligned),
+    .head_control (aligned_control),
+    .beat         (guarded),
+    .tail_status  (tail_status),
+    .hw_valid     (hw_valid),
+    .hw_data      (hw_data),
+    .hw_strb      (hw_strb),
+    .hw_page      (hw_page),
+    .hw_word      (hw_word),
+    .hw_end       (hw_end),
+    .done_valid   (done_valid),
+    .done_tag     (done_tag),
+    .done_status  (done_status),
+    .done_last    (done_last),
+    .done_success (done_success)
+  );
+
+  // The request queue holds every header that waits for its request
+  always_ff @(posedge clk_core) begin
+    if (!reset) begin
+      assert (!(request_store && request_count == 3'd4));
+      assert (!(join_now && !ctx_avail));
+    end
+  end
+
+endmodule
