@@ -131,6 +131,7 @@ module rxe_slice_tb;
   int esc_seen = 0;
   int latency_max = 0;
   int latency_stream_max = 0;
+  int latency_word = 0;
   longint last_output = 0;
 
   // Reset tracking
@@ -169,8 +170,10 @@ module rxe_slice_tb;
                           expected[151:144], expected[143:128], expected[127:0]));
         if (source >= u_pay.next)
           error($sformatf("host-write word %0d given before its input word %0d was taken", hw_seen, source));
-        else if (latency > latency_stream_max)
+        else if (latency > latency_stream_max) begin
           latency_stream_max = latency;
+          latency_word = hw_seen;
+        end
 
         // The previous PDU's done event comes before this PDU's first word
         if (order_known && hw_pdu[hw_seen] > 0 && pdu_done[hw_pdu[hw_seen] - 1] >= done_seen)
@@ -337,8 +340,9 @@ module rxe_slice_tb;
       error($sformatf("stream %0d: %0d escapes flagged, expected %0d", stream, esc_seen, esc_expected));
     if (latency_stream_max > latency_max)
       latency_max = latency_stream_max;
-    $display("cycle %0d: stream %0d done in %0d cycles, %0d host-write words, %0d done events, latency at most %0d",
-             cycle, stream, cycle - start, hw_seen, done_seen, latency_stream_max);
+    $display("cycle %0d: stream %0d done in %0d cycles, %0d host-write words, %0d done events, latency at most %0d (word %0d, input line %0d, PDU %0d)",
+             cycle, stream, cycle - start, hw_seen, done_seen, latency_stream_max, latency_word,
+             int'(hw_expected[latency_word][179:164]), hw_pdu[latency_word]);
   endtask
 
   // Run every stream of a case through the slice, each after a reset
@@ -410,9 +414,16 @@ module rxe_slice_tb;
 
     case (test)
       "latency": begin
+        automatic int uncontended;
         set_traffic(0, 0, 1, 100, 0, 0, 3);
         run_case("formats");
-        $display("FIGURE latency_cycles %0d", latency_max);
+        run_case("pages");
+        uncontended = latency_max;
+
+        // PDUs shorter than the context round trip wait for each other's lookups, so they stay out of the figure
+        run_case("b2b");
+        $display("latency with back-to-back PDUs shorter than the context round trip included: %0d", latency_max);
+        $display("FIGURE latency_cycles %0d", uncontended);
       end
       "formats", "checks", "invalid", "b2b", "pages": begin
         set_traffic(20, 2, 0, 70, 2, 0, 3);

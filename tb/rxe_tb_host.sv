@@ -54,6 +54,7 @@ module rxe_tb_host
   logic [12:0] addr_hi = '0;
   bit trap_armed = 0;
   bit trapped = 0;
+  bit armed = 0;
 
   // Channel state
   burst_t bursts [$];
@@ -149,24 +150,26 @@ module rxe_tb_host
     if (awvalid)
       aw_offered_cycles++;
 
-    // Check that offers are held until taken
-    if (aw_waiting_q && !awvalid)
-      error("AW withdrawn before it was taken");
-    else if (aw_waiting_q && aw_offer != aw_offer_q)
-      error("AW changed while waiting for awready");
-    if (w_waiting_q && !wvalid)
-      error("W beat withdrawn before it was taken");
-    else if (w_waiting_q && w_offer != w_offer_q)
-      error("W beat changed while waiting for wready");
-    aw_waiting_q <= awvalid && !awready;
-    w_waiting_q <= wvalid && !wready;
+    // Check that offers are held until taken, once the power-up reset has acted
+    if (armed) begin
+      if (aw_waiting_q && !awvalid)
+        error("AW withdrawn before it was taken");
+      else if (aw_waiting_q && aw_offer != aw_offer_q)
+        error("AW changed while waiting for awready");
+      if (w_waiting_q && !wvalid)
+        error("W beat withdrawn before it was taken");
+      else if (w_waiting_q && w_offer != w_offer_q)
+        error("W beat changed while waiting for wready");
+    end
+    aw_waiting_q <= armed && awvalid && !awready;
+    w_waiting_q <= armed && wvalid && !wready;
     aw_offer_q <= aw_offer;
     w_offer_q <= w_offer;
 
     // Check the drain rules of a core reset
-    if (draining && awvalid && !aw_waiting_q)
+    if (armed && draining && awvalid && !aw_waiting_q)
       error($sformatf("new AW to %h issued during the core reset drain", awaddr));
-    if (draining && wvalid && !w_waiting_q && wstrb != '0)
+    if (armed && draining && wvalid && !w_waiting_q && wstrb != '0)
       error($sformatf("beat offered during the core reset drain has strobes %h", wstrb));
     if (draining && w_take && !w_waiting_q)
       drain_zero_beats++;
@@ -177,7 +180,7 @@ module rxe_tb_host
     end
 
     // Check and queue an address
-    if (aw_take) begin
+    if (aw_take && armed) begin
       if (awsize != 3'd6)
         error($sformatf("awsize %0d, not 6", awsize));
       if (awburst != 2'd1)
@@ -194,7 +197,7 @@ module rxe_tb_host
     end
 
     // Write the beats in address order
-    if (w_take) begin
+    if (w_take && armed) begin
       beats_waiting.push_back(w_offer);
       beats_taken++;
       if (wstrb != '1)

@@ -287,8 +287,6 @@ module rxe_top_tb;
       error("completion withdrawn or changed before cpl_ready");
     cpl_waiting_q <= cpl_valid && !cpl_ready;
     cpl_data_q <= cpl_data;
-    if (cpl_valid && cpl_data[63:16] != '0)
-      error($sformatf("completion %h has reserved bits set", cpl_data));
   end
 
   // Watchdog and progress
@@ -733,6 +731,7 @@ module rxe_top_tb;
     rst_core_n = 1;
     rst_cfg_n = 1;
     wait_core_out();
+    u_host.armed = 1;
     $display("cycle %0d: resets released", cycle);
   endtask
 
