@@ -448,3 +448,223 @@ on the copy and expects it to fail with its message.
 ``check-floorplan`` takes a few seconds for each level once the database is
 built. ``check-xreset`` takes about 25 seconds, most of it in yosys and the
 Icarus compile, and ``check-faults`` about 30 seconds.
+
+Testbenches
+-----------
+
+Two self-checking testbenches run the RTL under Verilator. The top bench
+(``tb/rxe_top_tb.sv``) drives ``rxe_top`` with all four payload streams
+loaded at once, and the slice bench (``tb/rxe_slice_tb.sv``) drives one
+``rxe_slice`` at its own ports. Both read a case from ``tests/cases/`` and
+compare everything that the interface specification makes visible at their
+ports. Each run is chosen by ``+test=NAME``, reports its progress as it
+runs, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run
+that stops making progress.
+
+Building and running
+~~~~~~~~~~~~~~~~~~~~
+
+Build from the repository root. ``RTL`` stands for the RTL files in the
+order of ``designs/rxe_top.json`` (``rtl/rxe_pkg.sv`` and
+``rtl/rxe_slice_pkg.sv`` first).
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+     --x-initial unique --x-assign unique -j 4 \
+     -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+     --Mdir build/tb/top --top-module rxe_top_tb -o bench $RTL tb/models/*.v \
+     tb/rxe_tb_payload.sv tb/rxe_tb_host.sv tb/rxe_tb_lite.sv tb/rxe_top_tb.sv
+   build/tb/top/bench +test=workload
+
+The slice bench builds the same way with ``--top-module rxe_slice_tb``, the
+slice's RTL files, and ``tb/rxe_tb_payload.sv tb/rxe_tb_context.sv
+tb/rxe_tb_merge.sv tb/rxe_slice_tb.sv``. Add ``+seed=N`` to draw other
+gaps and stalls. The top build takes about 30 seconds and the slice build
+about 15.
+
+``tb/models/`` holds behavioural models of the four kit SRAM macros and of
+the clock gate cell for these local runs. A write there replaces the
+addressed word, where the kit's model ORs it into the old one, and a
+disabled macro returns an unknown word. Sign-off brings its own models, so
+the bench's file list in ``designs/*.json`` leaves ``tb/models/`` out.
+
+Top bench
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - file
+     - behaviour
+   * - payload drivers
+     - ``tb/rxe_tb_payload.sv``
+     - one for each stream; offers the words of ``payN.hex`` in order,
+       holds a word until it is taken, and leaves random gaps of 1 to 3
+       cycles and now and then of 20 to 200 cycles
+   * - host memory
+     - ``tb/rxe_tb_host.sv``
+     - AXI4 write slave with random ``awready`` and ``wready``, long
+       stalls of up to 400 cycles, and B responses after a random delay,
+       in order within an ID and in random order across IDs; merges every
+       beat into a memory of 16-byte words
+   * - register master
+     - ``tb/rxe_tb_lite.sv``
+     - AXI4-Lite master that finds the ``clk_cfg`` edges from
+       ``cfg_phase`` and drives on the falling ``clk_core`` edge after one;
+       one process runs the bench's accesses in order
+   * - bench
+     - ``tb/rxe_top_tb.sv``
+     - writes ``ADDR_HI``, ``CONTROL``, the context entries and the page
+       frames through the windows, runs the case and checks the outcome
+
+Every context entry that a PDU names and the case leaves out is written as
+0, because the context memory starts unknown. The following checks run in
+every top run:
+
+* AW and W offers stay unchanged until they are taken. Every burst has
+  ``awsize`` 6, INCR, a 64-byte aligned address, at most ``SKID_DEPTH``
+  beats, no 4 KiB crossing, and ``wlast`` on its last beat alone.
+* Completions are compared in order for each slice with ``cplN.hex`` and
+  are held until ``cpl_ready``.
+* ``payN_ready`` and ``cpl_valid`` stay low from 6 cycles after
+  ``rst_core_n`` falls until 252 cycles after ``cfg_phase`` resumes, which
+  allows for the two cycles between the core's release and its first
+  ``cfg_phase``.
+* The AXI4-Lite slave gives a response only for an accepted request and
+  holds it until it is taken. Its outputs change only on ``clk_cfg``
+  edges, and it accepts nothing before two ``clk_cfg`` edges have passed
+  after a register reset.
+* At the end of a case every strobed host byte is compared with
+  ``host.hex``, and a write outside it fails. The counters are read
+  through AXI4-Lite and compared with ``meta.hex``, counted from their
+  values before the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - stimulus
+     - checks beyond those above
+   * - ``workload``
+     - ``workload``
+     - no payload gaps, write channel and completions always ready
+     - prints ``FIGURE block_cycles`` and the write channel's beats,
+       partial beats and bursts
+   * - ``formats``, ``checks``, ``invalid``, ``b2b``, ``pages``
+     - same name
+     - gaps, 70% ready on AW, W and completions, stalls up to 100 cycles,
+       B delay up to 40 cycles
+     - ``formats`` and ``pages`` read every context entry and page frame
+       back through the windows
+   * - ``stalls``
+     - ``workload``
+     - 60% ready, stalls up to 400 cycles, B delay up to 120 cycles,
+       completions 50% ready
+     - every host byte under long write backpressure
+   * - ``reset_core``
+     - ``formats``
+     - B responses held; W stopped after the first beat of a two-beat
+       burst; later addresses taken, then AW held; a register write in
+       flight; core reset with ``awready`` and ``wready`` low, released
+       while the responses are still held
+     - no new AW and only zero-strobe beats that were not offered before
+       the reset, ``cfg_phase`` low until every response is taken, a read
+       from the first ``clk_cfg`` edge, ``ADDR_HI`` and ``CONTROL`` kept,
+       the register write answered, then the whole case again against the
+       context and page frames written before the reset
+   * - ``reset_cfg``
+     - ``formats``
+     - register reset at a third of the payload, cutting a register write,
+       with a read offered through it
+     - the read accepted after the reset, every register at its default,
+       writes in flight with the default high address bits, all traffic
+       correct; a second pass checks the counters exactly
+   * - ``reset_both``
+     - ``formats``
+     - register reset inside a core reset, released ahead of it, and
+       released with it, each after other values were written
+     - defaults after each, counters at 0, a read from the first
+       ``clk_cfg`` edge, then the whole case
+   * - ``random``
+     - ``random``
+     - gaps, 60% ready, stalls up to 200 cycles, B delay up to 60 cycles
+     - every check with ``+seed`` drawing the timing
+
+``reset_core`` prints a note when the design never takes an address ahead
+of its data or never offers AW while W is stopped, because the reset then
+meets fewer of the offers that it is meant to meet.
+
+Slice bench
+~~~~~~~~~~~
+
+The slice bench runs each of a case's four streams through the slice in
+turn, with a core reset and its sweep between them. Its parts are the
+payload driver of the top bench, a context responder
+(``tb/rxe_tb_context.sv``) that answers from ``ctx.hex`` 3 cycles after a
+request by default, and a merge model (``tb/rxe_tb_merge.sv``). The merge
+model takes each host-write word into an input register and then into
+64-byte lines, drains a whole line at a time at a random rate with random
+stalls, reports the words held on ``hw_skid_level``, and now and then
+reports more than it holds.
+
+Every slice run checks the host-write words in order (``hw_end``, page,
+word, strobes and the strobed bytes), the done events in order, and the
+number of ``esc_valid`` pulses against ``ESC_COUNT`` of the stream. Each
+PDU's done event must come no earlier than its last host-write word and
+before the next PDU's first one. Done events that are not a PDU's own are
+taken as ownership losses and must carry ``OFFSET``. The merge model fails
+a run when it holds more than ``HW_ROOM`` words, or when the slice gives
+more than ``HW_IN_FLIGHT`` - 1 words while the level it shows stays above
+``HW_HOLD_LEVEL``. The slice may request a new context only after the
+previous response. ``pay_ready`` must stay low during a reset and for 256
+cycles after its release, and no output may be valid during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+     - stimulus
+   * - ``latency``
+     - ``formats``, ``pages``, then ``b2b``
+     - no gaps, ``hw_skid_level`` 0, context 3 cycles after the request;
+       prints ``FIGURE latency_cycles``
+   * - ``formats``, ``checks``, ``invalid``, ``b2b``, ``pages``
+     - same name
+     - gaps, merge draining at 70% with stalls up to 100 cycles
+   * - ``hold``
+     - ``formats``
+     - merge draining at 35% with stalls up to 100 cycles and the level
+       raised above the words held; prints the most words held
+   * - ``ctx_slow``
+     - ``b2b``
+     - context responses 3 to 40 cycles after the request
+   * - ``reset``
+     - ``formats``
+     - core reset in mid-stream on streams 0 and 2, then the stream again
+       from its first word; prints when ``pay_ready`` rose
+   * - ``random``
+     - ``random``
+     - gaps, context delays up to 20 cycles, merge stalls and raised levels
+
+Figures
+~~~~~~~
+
+``block_cycles`` comes from the top's ``workload`` run. For every PDU of
+at least 32 blocks it takes the cycles between the acceptance of the input
+words that carry the first bytes of the PDU's first and last blocks
+(``blocksN.hex``), and divides them by the number of blocks between. Each
+slice's spans and block counts are summed, and the worst slice is
+reported.
+
+``latency_cycles`` comes from the slice's ``latency`` run. A host-write
+word's latency is the cycle in which it leaves the slice less the cycle in
+which the slice accepted its ``src`` input word, and the figure is the
+largest over the ``formats`` and ``pages`` streams. The ``b2b`` streams are
+run after them, and the largest latency over all three cases is printed
+beside the figure but is not part of it. A PDU start waits for its context,
+and the slice may have one request outstanding, so a PDU that follows
+PDUs shorter than the context round trip waits for their lookups.
