@@ -592,6 +592,13 @@ every top run:
      - ``random``
      - gaps, 60% ready, stalls up to 200 cycles, B delay up to 60 cycles
      - every check with ``+seed`` drawing the timing
+   * - ``write_error``
+     - ``formats``
+     - as ``formats``, with ``SLVERR`` on every write into the first page
+       frame of slice 0's first command, a frame that no other command
+       uses
+     - that command completes with ``WRITE`` and every other completion
+       is unchanged
 
 ``reset_core`` prints a note when the design never takes an address ahead
 of its data or never offers AW while W is stopped, because the reset then
@@ -668,3 +675,64 @@ run after them, and the largest latency over all three cases is printed
 beside the figure but is not part of it. A PDU start waits for its context,
 and the slice may have one request outstanding, so a PDU that follows
 PDUs shorter than the context round trip waits for their lookups.
+
+Results
+~~~~~~~
+
+The table gives the last run of every bench run on the RTL. A failing run
+stays in the benches and is listed with its cause in ``tb/pending``. The
+CPU time is Verilator's own count for one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - run
+     - result
+     - CPU (s)
+     - figure or cause
+   * - top
+     - ``workload``
+     - pass
+     - 2.1
+     - ``block_cycles`` 375.16 against the goal of 257; 24,003 beats of
+       which 15,237 partial, where 16,385 whole beats carry the data
+   * - top
+     - ``checks``, ``invalid``, ``b2b``, ``pages``
+     - pass
+     - 0.1 to 0.3
+     -
+   * - top
+     - ``formats``, ``reset_core``, ``reset_both``
+     - fail
+     - 0.6 to 0.9
+     - the last completion of some slices never comes
+   * - top
+     - ``reset_cfg``
+     - fail
+     - 0.9
+     - the completions held back in the first pass come out in the second
+   * - top
+     - ``random``
+     - fail
+     - 0.8
+     - completions stop and the held slices stop taking payload
+   * - top
+     - ``stalls``
+     - fail
+     - 3.5
+     - three host words never written, two completions missing
+   * - top
+     - ``write_error``
+     - fail
+     - 0.7
+     - ``WRITE`` also reaches the next command of the slice
+   * - slice
+     - all ten runs
+     - pass
+     - 1.1 in all
+     - ``latency_cycles`` 11; 17 with the ``b2b`` streams included
+
+The top runs take 11 seconds of CPU time together and the slice runs 1
+second. Sign-off's own bench, coverage, mutant and gate-level checks have
+not been run on these benches yet.

@@ -55,6 +55,9 @@ module rxe_tb_host
   bit trap_armed = 0;
   bit trapped = 0;
   bit armed = 0;
+  bit error_armed = 0;
+  logic [38:0] error_frame = '0;
+  int errors_answered = 0;
 
   // Channel state
   burst_t bursts [$];
@@ -217,7 +220,10 @@ module rxe_tb_host
       end
       bursts[0].received++;
       if (final_beat) begin
-        responses[bursts[0].id].push_back('{2'd0, cycle + longint'($urandom_range(b_delay_max, b_delay_min))});
+        automatic bit failing = error_armed && bursts[0].addr[50:12] == error_frame;
+        errors_answered += failing;
+        responses[bursts[0].id].push_back('{failing ? 2'd2 : 2'd0,
+                                            cycle + longint'($urandom_range(b_delay_max, b_delay_min))});
         void'(bursts.pop_front());
       end
     end

@@ -302,7 +302,7 @@ module rxe_top_tb;
                u_host.bursts_taken);
   end
 
-  // Register operations, queued by the bench and run in order by one process
+  // Register operations
   typedef enum int {OP_WRITE, OP_EXPECT, OP_READ, OP_WAIT_IDLE} operation_kind_t;
 
   typedef struct {
@@ -347,7 +347,7 @@ module rxe_top_tb;
     operating = 1;
     operation = operations.pop_front();
 
-    // Write, or read until a window command is no longer busy
+    // Run one access or poll
     if (operation.kind == OP_WRITE) begin
       u_lite.write(operation.address, operation.value, 4'hF, resp, aborted);
     end else begin
@@ -456,7 +456,7 @@ module rxe_top_tb;
     if (host_lines > 0)
       $readmemh({folder, "host.hex"}, host_expected, 0, host_lines - 1);
 
-    // Context and page frames, read twice over different fills to find the listed entries
+    // Find listed entries by reading over two fills
     for (int tag = 0; tag < 512; tag++) begin
       ctx_image[tag] = '0;
       ctx_other[tag] = '1;
@@ -671,11 +671,19 @@ module rxe_top_tb;
   // Wait until every word is taken, every completion given and the write channel idle
   task automatic wait_case_done(input longint budget);
     longint start = cycle;
+    longint moved = cycle;
+    int progress = 0;
     while (!(payload_done() && completions_done() && u_host.idle() && cycle - u_host.last_activity > 200)) begin
       @(negedge clk_core);
-      if (cycle - start > budget) begin
+
+      // Give up after the budget, or after 20000 cycles without a word, a beat or a completion
+      if (words_taken() + int'(u_host.beats_taken) + cpl_seen[0] + cpl_seen[1] + cpl_seen[2] + cpl_seen[3] != progress) begin
+        progress = words_taken() + int'(u_host.beats_taken) + cpl_seen[0] + cpl_seen[1] + cpl_seen[2] + cpl_seen[3];
+        moved = cycle;
+      end
+      if (cycle - start > budget || cycle - moved > 20000) begin
         error($sformatf("case %s not finished after %0d cycles: words %0d of %0d, completions %0d %0d %0d %0d",
-                        case_name, budget, words_taken(), words_total(), cpl_seen[0], cpl_seen[1], cpl_seen[2],
+                        case_name, cycle - start, words_taken(), words_total(), cpl_seen[0], cpl_seen[1], cpl_seen[2],
                         cpl_seen[3]));
         for (int slice = 0; slice < 4; slice++)
           if (cpl_seen[slice] < cpl_lines[slice])
@@ -708,6 +716,8 @@ module rxe_top_tb;
     load_case(name);
     if (total_errors() > 0)
       return;
+    if (test == "write_error")
+      fail_first_frame();
     program_case(read_back);
     arm_case();
     enable_payload(1);
@@ -716,7 +726,19 @@ module rxe_top_tb;
     check_case(1);
   endtask
 
-  // Allow the slowest settings several times the payload, and keep the rest of the watchdog for the checks
+  // Answer SLVERR in the first page frame of slice 0's first command, which then completes with WRITE
+  function automatic void fail_first_frame();
+    logic [63:0] completion = cpl_expected[0];
+    logic [255:0] entry = ctx_image[completion[8:0]];
+    u_host.error_frame = pfl_image[entry[90:80]];
+    u_host.error_armed = 1;
+    if (completion[15:12] == ST_OK)
+      cpl_expected[0][15:12] = ST_WRITE;
+    $display("write responses to frame %h answer SLVERR, tag %0d expects status %0d", u_host.error_frame,
+             completion[8:0], cpl_expected[0][15:12]);
+  endfunction
+
+  // Allow six cycles a word
   function automatic longint case_budget();
     return longint'(words_total()) * 6 + 30000;
   endfunction
@@ -858,7 +880,7 @@ module rxe_top_tb;
     arm_case();
     enable_payload(1);
 
-    // Hold write responses, then stop the W channel after the first beat of a two-beat burst
+    // Stop W inside a two-beat burst
     while (u_host.bursts_taken < 8 && cycle < watchdog_cycles / 2)
       @(negedge clk_core);
     u_host.w_ready_percent = 40;
@@ -870,7 +892,7 @@ module rxe_top_tb;
     if (!u_host.trapped)
       error("no burst of two or more beats to stop in the middle");
 
-    // Take further addresses while W waits, then leave one offered
+    // Take addresses ahead, then hold one
     u_host.aw_ready_percent = 100;
     for (int wait_cycles = 0; wait_cycles < 300 && u_host.bursts.size() < 2; wait_cycles++)
       @(negedge clk_core);
@@ -886,13 +908,15 @@ module rxe_top_tb;
     if (u_host.outstanding < 2)
       error($sformatf("only %0d writes outstanding at the reset", u_host.outstanding));
 
-    // Reset with readies low and a register write in flight, release the channel, the reset, then the responses
+    // Reset with offers waiting and a register write in flight
     fork
       u_lite.write(REG_ADDR_HI, meta[17], 4'hF, write_resp, write_aborted);
     join_none
     repeat (2) @(negedge clk_core);
     assert_core_reset();
     repeat (12) @(negedge clk_core);
+
+    // Release the channel, then the reset, then the responses
     u_host.aw_ready_percent = 50;
     u_host.w_ready_percent = 50;
     u_host.hold_aw = 0;
@@ -914,7 +938,7 @@ module rxe_top_tb;
     u_host.hold_b = 0;
     u_host.b_delay_max = 10;
 
-    // Read from the first clk_cfg edge, then check that registers kept their values
+    // Read from the first clk_cfg edge
     first_access("after core reset");
     end_drain();
     u_host.clear();
@@ -927,7 +951,7 @@ module rxe_top_tb;
     if (write_resp != 2'b00)
       error($sformatf("register write in flight at the core reset answered %0d", write_resp));
 
-    // Fresh traffic against the kept context and page frames
+    // Run the case on the kept memories
     set_payload(10, 1);
     set_axi(70, 2, 100, 40, 70);
     wait_case_done(case_budget());
@@ -955,7 +979,7 @@ module rxe_top_tb;
     while (words_taken() < words_total() / 3)
       @(negedge clk_core);
 
-    // Cut a register write with the reset, keep a read offered through it
+    // Cut a write, hold a read
     fork
       u_lite.write(REG_CTX_DATA, 32'hFEEDF00D, 4'hF, resp, aborted);
     join_none
@@ -973,7 +997,7 @@ module rxe_top_tb;
     registers_done();
     $display("cycle %0d: first read accepted at cycle %0d", cycle, u_lite.first_accept_after_reset);
 
-    // Defaults, then the case's settings again
+    // Check defaults, program again
     check_defaults("after register reset");
     reg_write(REG_ADDR_HI, 32'(high));
     reg_write(REG_CONTROL, meta[18]);
@@ -997,7 +1021,7 @@ module rxe_top_tb;
     check_case(1);
   endtask
 
-  // Both resets in the orders that a power-up and a cfg reset inside a core reset give
+  // Both resets in three orders
   task automatic test_reset_both();
     logic [31:0] values [16];
     first_access("after power-up");
@@ -1038,13 +1062,13 @@ module rxe_top_tb;
     $display("test %s, seed %0d, SKID_DEPTH %0d", test, seed, SKID_DEPTH);
     power_up();
 
-    // Settings of each run; the resets run their own traffic
+    // Set each run's traffic
     case (test)
       "workload": begin
         set_payload(0, 0);
         set_axi(100, 0, 0, 16, 100);
       end
-      "formats", "checks", "invalid", "b2b", "pages": begin
+      "formats", "checks", "invalid", "b2b", "pages", "write_error": begin
         set_payload(20, 2);
         set_axi(70, 2, 100, 40, 70);
       end
@@ -1068,8 +1092,10 @@ module rxe_top_tb;
 
     // Whole case with every check
     if (test != "reset_core" && test != "reset_cfg" && total_errors() == 0)
-      run_case(test == "stalls" ? "workload" : test == "reset_both" ? "formats" : test,
+      run_case(test == "stalls" ? "workload" : test == "reset_both" || test == "write_error" ? "formats" : test,
                test == "formats" || test == "pages");
+    if (test == "write_error")
+      $display("cycle %0d: %0d bursts answered SLVERR", cycle, u_host.errors_answered);
     if (test == "workload") begin
       $display("write channel: %0d beats (%0d partial) in %0d bursts, W offered in %0d cycles, AW in %0d",
                u_host.beats_taken, u_host.partial_beats, u_host.bursts_taken, u_host.w_offered_cycles,
