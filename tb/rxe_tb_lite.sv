@@ -29,7 +29,6 @@ module rxe_tb_lite (
 
   int errors = 0;
   bit abort = 0;
-  longint cfg_edges = 0;
   int edges_since_reset = 1000;
   longint first_accept_after_reset = -1;
 
@@ -236,7 +235,6 @@ module rxe_tb_lite (
       b_waiting_q <= 0;
       r_waiting_q <= 0;
     end else if (cfg_phase) begin
-      cfg_edges++;
       edges_since_reset++;
       if (accepts && edges_since_reset <= 2)
         error($sformatf("transfer accepted %0d clk_cfg edges after the register reset", edges_since_reset));
