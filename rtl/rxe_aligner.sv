@@ -466,8 +466,10 @@ module rxe_aligner
     ending.bytes = carry_next[119:0];
   end
 
+  // Write at the PDU's last word, and again at a stall beat that ends it,
+  // so the write enable does not wait for the stall prediction
   always_ff @(posedge clk) begin
-    if (active && tail_now)
+    if (active && (tail_word || (stall && tail_pending)))
       history[slot] <= ending;
   end
 
