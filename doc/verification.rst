@@ -566,15 +566,18 @@ every top run:
      - every host byte under long write backpressure
    * - ``reset_core``
      - ``formats``
-     - B responses held; W stopped after the first beat of a two-beat
-       burst; later addresses taken, then AW held; a register write in
-       flight; core reset with ``awready`` and ``wready`` low, released
-       while the responses are still held
+     - two core resets with B responses held and a register write in
+       flight; the first stops W after the first beat of a two-beat
+       burst, takes later addresses, then holds AW; the second slows W and
+       holds both channels as a burst ends, so that the next burst of two
+       beats waits untaken; each reset comes with ``awready`` and
+       ``wready`` low and is released while the responses are still held
      - no new AW and only zero-strobe beats that were not offered before
-       the reset, ``cfg_phase`` low until every response is taken, a read
-       from the first ``clk_cfg`` edge, ``ADDR_HI`` and ``CONTROL`` kept,
-       the register write answered, then the whole case again against the
-       context and page frames written before the reset
+       the reset (at least one after the second reset), ``cfg_phase`` low
+       until every response is taken, a read from the first ``clk_cfg``
+       edge, ``ADDR_HI`` and ``CONTROL`` kept, the register write
+       answered, then the whole case against the context and page frames
+       written before the reset
    * - ``reset_cfg``
      - ``formats``
      - register reset at a third of the payload, cutting a register write,
@@ -600,9 +603,10 @@ every top run:
      - that command completes with ``WRITE`` and every other completion
        is unchanged
 
-``reset_core`` prints a note when the design never takes an address ahead
-of its data or never offers AW while W is stopped, because the reset then
-meets fewer of the offers that it is meant to meet.
+The first ``reset_core`` round prints a note when the design never takes
+an address ahead of its data or never offers AW while W is stopped,
+because that reset then meets fewer offers. The second round leaves a
+burst unoffered whatever the merge does.
 
 Slice bench
 ~~~~~~~~~~~
@@ -694,33 +698,33 @@ CPU time is Verilator's own count for one run.
    * - top
      - ``workload``
      - pass
-     - 2.1
+     - 1.2
      - ``block_cycles`` 375.16 against the goal of 257; 24,003 beats of
        which 15,237 partial, where 16,385 whole beats carry the data
    * - top
      - ``checks``, ``invalid``, ``b2b``, ``pages``
      - pass
-     - 0.1 to 0.3
+     - 0.1 to 0.2
      -
    * - top
      - ``formats``, ``reset_core``, ``reset_both``
      - fail
-     - 0.6 to 0.9
+     - 0.5 to 1.4
      - the last completion of some slices never comes
    * - top
      - ``reset_cfg``
      - fail
-     - 0.9
+     - 0.6
      - the completions held back in the first pass come out in the second
    * - top
      - ``random``
      - fail
-     - 0.8
+     - 0.7
      - completions stop and the held slices stop taking payload
    * - top
      - ``stalls``
      - fail
-     - 3.5
+     - 2.1
      - three host words never written, two completions missing
    * - top
      - ``write_error``
@@ -733,6 +737,6 @@ CPU time is Verilator's own count for one run.
      - 1.1 in all
      - ``latency_cycles`` 11; 17 with the ``b2b`` streams included
 
-The top runs take 11 seconds of CPU time together and the slice runs 1
-second. Sign-off's own bench, coverage, mutant and gate-level checks have
+The top runs take 8.4 seconds of CPU time together and the slice runs
+1.1 seconds. Sign-off's own bench, coverage, mutant and gate-level checks have
 not been run on these benches yet.

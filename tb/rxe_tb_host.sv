@@ -53,6 +53,7 @@ module rxe_tb_host
   bit mask_high = 0;
   logic [12:0] addr_hi = '0;
   bit trap_armed = 0;
+  bit last_trap_armed = 0;
   bit trapped = 0;
   bit armed = 0;
   bit error_armed = 0;
@@ -174,7 +175,7 @@ module rxe_tb_host
       error($sformatf("new AW to %h issued during the core reset drain", awaddr));
     if (armed && draining && wvalid && !w_waiting_q && wstrb != '0)
       error($sformatf("beat offered during the core reset drain has strobes %h", wstrb));
-    if (draining && w_take && !w_waiting_q)
+    if (armed && draining && wvalid && !w_waiting_q)
       drain_zero_beats++;
     reset_edges = rst_core_n ? 0 : reset_edges + 1;
     if (reset_edges == RESET_REACH) begin
@@ -219,6 +220,12 @@ module rxe_tb_host
         hold_w = 1;
       end
       bursts[0].received++;
+      if (last_trap_armed && w_take && final_beat) begin
+        last_trap_armed = 0;
+        trapped = 1;
+        hold_w = 1;
+        hold_aw = 1;
+      end
       if (final_beat) begin
         automatic bit failing = error_armed && bursts[0].addr[50:12] == error_frame;
         errors_answered += failing;

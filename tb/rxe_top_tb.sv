@@ -870,93 +870,128 @@ module rxe_top_tb;
 
   // Core reset with a burst open, writes outstanding and offers waiting
   task automatic test_reset_core();
-    logic [1:0] write_resp = 2'b11;
+    logic [1:0] write_resp;
     bit write_aborted;
     string name = "formats";
-    set_payload(0, 0);
-    set_axi(100, 0, 0, 20, 100);
     load_case(name);
     program_case(0);
-    arm_case();
-    enable_payload(1);
 
-    // Stop W inside a two-beat burst
-    while (u_host.bursts_taken < 8 && cycle < watchdog_cycles / 2)
-      @(negedge clk_core);
-    u_host.w_ready_percent = 40;
-    u_host.hold_b = 1;
-    repeat (20) @(negedge clk_core);
-    u_host.trap_armed = 1;
-    for (int wait_cycles = 0; !u_host.trapped && wait_cycles < 20000; wait_cycles++)
-      @(negedge clk_core);
-    if (!u_host.trapped)
-      error("no burst of two or more beats to stop in the middle");
+    // Round 0 stops W inside a burst; round 1 resets with a whole burst offered and not taken
+    for (int round = 0; round < 2; round++) begin
+      longint bursts_before;
+      set_payload(0, 0);
+      set_axi(100, 0, 0, 20, 100);
+      if (round == 1) begin
+        u_pay0.load({"tests/cases/", name, "/pay0.hex"}, pay_lines[0]);
+        u_pay1.load({"tests/cases/", name, "/pay1.hex"}, pay_lines[1]);
+        u_pay2.load({"tests/cases/", name, "/pay2.hex"}, pay_lines[2]);
+        u_pay3.load({"tests/cases/", name, "/pay3.hex"}, pay_lines[3]);
+      end
+      arm_case();
+      enable_payload(1);
+      bursts_before = u_host.bursts_taken;
+      for (int wait_cycles = 0; wait_cycles < 20000 && u_host.bursts_taken < bursts_before + 8; wait_cycles++)
+        @(negedge clk_core);
+      u_host.hold_b = 1;
+      repeat (20) @(negedge clk_core);
 
-    // Take addresses ahead, then hold one
-    u_host.aw_ready_percent = 100;
-    for (int wait_cycles = 0; wait_cycles < 300 && u_host.bursts.size() < 2; wait_cycles++)
-      @(negedge clk_core);
-    u_host.hold_aw = 1;
-    for (int wait_cycles = 0; wait_cycles < 300 && !m_axi_awvalid; wait_cycles++)
-      @(negedge clk_core);
-    if (!m_axi_wvalid)
-      error("second beat of the stopped burst not offered");
-    if (u_host.bursts.size() < 2)
-      $display("note: no address taken ahead of its data, so no beat is left unoffered at the reset");
-    if (!m_axi_awvalid)
-      $display("note: no AW offered while W was stopped");
-    if (u_host.outstanding < 2)
-      error($sformatf("only %0d writes outstanding at the reset", u_host.outstanding));
+      // Stop W inside a two-beat burst
+      if (round == 0) begin
+        u_host.w_ready_percent = 40;
+        u_host.trap_armed = 1;
+        for (int wait_cycles = 0; !u_host.trapped && wait_cycles < 20000; wait_cycles++)
+          @(negedge clk_core);
+        if (!u_host.trapped)
+          error("no burst of two or more beats to stop in the middle");
 
-    // Reset with offers waiting and a register write in flight
-    fork
-      u_lite.write(REG_ADDR_HI, meta[17], 4'hF, write_resp, write_aborted);
-    join_none
-    repeat (2) @(negedge clk_core);
-    assert_core_reset();
-    repeat (12) @(negedge clk_core);
+        // Take addresses ahead, then hold one
+        u_host.aw_ready_percent = 100;
+        for (int wait_cycles = 0; wait_cycles < 300 && u_host.bursts.size() < 2; wait_cycles++)
+          @(negedge clk_core);
+        u_host.hold_aw = 1;
+        for (int wait_cycles = 0; wait_cycles < 300 && !m_axi_awvalid; wait_cycles++)
+          @(negedge clk_core);
+        if (!m_axi_wvalid)
+          error("second beat of the stopped burst not offered");
+        if (u_host.bursts.size() < 2)
+          $display("note: no address taken ahead of its data, so no beat is left unoffered at the reset");
+        if (!m_axi_awvalid)
+          $display("note: no AW offered while W was stopped");
+      end
 
-    // Release the channel, then the reset, then the responses
-    u_host.aw_ready_percent = 50;
-    u_host.w_ready_percent = 50;
-    u_host.hold_aw = 0;
-    u_host.hold_w = 0;
-    repeat (8) @(negedge clk_core);
-    rst_core_n = 1;
-    $display("cycle %0d: core reset released with write responses held", cycle);
-    u_pay0.load({"tests/cases/", name, "/pay0.hex"}, pay_lines[0]);
-    u_pay1.load({"tests/cases/", name, "/pay1.hex"}, pay_lines[1]);
-    u_pay2.load({"tests/cases/", name, "/pay2.hex"}, pay_lines[2]);
-    u_pay3.load({"tests/cases/", name, "/pay3.hex"}, pay_lines[3]);
-    u_pay0.enabled = 1;
-    u_pay1.enabled = 1;
-    u_pay2.enabled = 1;
-    u_pay3.enabled = 1;
-    repeat (60) @(negedge clk_core);
-    if (!core_held)
-      error("core left reset with write responses still held");
-    u_host.hold_b = 0;
-    u_host.b_delay_max = 10;
+      // Slow W so that beats pile up, then hold both channels as a burst ends
+      if (round == 1) begin
+        bit found = 0;
+        u_host.w_ready_percent = 20;
+        for (int tries = 0; tries < 50 && !found; tries++) begin
+          u_host.trapped = 0;
+          u_host.last_trap_armed = 1;
+          for (int wait_cycles = 0; wait_cycles < 2000 && !(u_host.trapped && m_axi_awvalid); wait_cycles++)
+            @(negedge clk_core);
+          found = m_axi_awvalid && m_axi_awlen != 0;
+          u_host.last_trap_armed = 0;
+          u_host.hold_aw = found;
+          u_host.hold_w = found;
+        end
+        if (!found)
+          error("no burst of two or more beats offered while the channel was held");
+      end
+      if (u_host.outstanding < 2)
+        error($sformatf("only %0d writes outstanding at the reset", u_host.outstanding));
 
-    // Read from the first clk_cfg edge
-    first_access("after core reset");
-    end_drain();
-    u_host.clear();
-    for (int slice = 0; slice < 4; slice++)
-      cpl_seen[slice] = 0;
-    cpl_checking = 1;
-    reg_expect(REG_ADDR_HI, meta[17], "after core reset");
-    reg_expect(REG_CONTROL, meta[18], "after core reset");
-    read_counters(counter_base);
-    if (write_resp != 2'b00)
-      error($sformatf("register write in flight at the core reset answered %0d", write_resp));
+      // Reset with offers waiting and a register write in flight
+      write_resp = 2'b11;
+      fork
+        u_lite.write(REG_ADDR_HI, meta[17], 4'hF, write_resp, write_aborted);
+      join_none
+      repeat (2) @(negedge clk_core);
+      assert_core_reset();
+      repeat (12) @(negedge clk_core);
 
-    // Run the case on the kept memories
-    set_payload(10, 1);
-    set_axi(70, 2, 100, 40, 70);
-    wait_case_done(case_budget());
-    enable_payload(0);
-    check_case(1);
+      // Release the channel, then the reset, then the responses
+      u_host.aw_ready_percent = 50;
+      u_host.w_ready_percent = 50;
+      u_host.hold_aw = 0;
+      u_host.hold_w = 0;
+      repeat (8) @(negedge clk_core);
+      rst_core_n = 1;
+      $display("cycle %0d: core reset released with write responses held", cycle);
+      u_pay0.load({"tests/cases/", name, "/pay0.hex"}, pay_lines[0]);
+      u_pay1.load({"tests/cases/", name, "/pay1.hex"}, pay_lines[1]);
+      u_pay2.load({"tests/cases/", name, "/pay2.hex"}, pay_lines[2]);
+      u_pay3.load({"tests/cases/", name, "/pay3.hex"}, pay_lines[3]);
+      u_pay0.enabled = 1;
+      u_pay1.enabled = 1;
+      u_pay2.enabled = 1;
+      u_pay3.enabled = 1;
+      repeat (60) @(negedge clk_core);
+      if (!core_held)
+        error("core left reset with write responses still held");
+      u_host.hold_b = 0;
+      u_host.b_delay_max = 10;
+
+      // Read from the first clk_cfg edge
+      first_access("after core reset");
+      end_drain();
+      if (round == 1 && u_host.drain_zero_beats == 0)
+        error("the drain sent no beat with zero strobes for the burst left unoffered");
+      u_host.clear();
+      for (int slice = 0; slice < 4; slice++)
+        cpl_seen[slice] = 0;
+      cpl_checking = 1;
+      reg_expect(REG_ADDR_HI, meta[17], "after core reset");
+      reg_expect(REG_CONTROL, meta[18], "after core reset");
+      read_counters(counter_base);
+      if (write_resp != 2'b00)
+        error($sformatf("register write in flight at the core reset answered %0d", write_resp));
+
+      // Run the case on the kept memories
+      set_payload(10, 1);
+      set_axi(70, 2, 100, 40, 70);
+      wait_case_done(case_budget());
+      enable_payload(0);
+      check_case(1);
+    end
   endtask
 
   // Register reset alone in mid-traffic
