@@ -32,12 +32,12 @@ define level_flow
 $(1)_DIR := $(FLOW)/$(1)
 $(1)_RUN = LEVEL=$(1) TOP=$(1) OUT_DIR=$(FLOW)/$(1) BLOCK_DIR=$(FLOW) DESIGN_JSON=designs/$(1).json
 
-$(FLOW)/$(1)/1_synth.key: FORCE
+$(FLOW)/$(1)/1_synth.key: $(4) FORCE
 	@mkdir -p $$(@D)/logs
 	@$(STAMP) $$@ flow/synth.tcl flow/synth_db.tcl flow/platform.tcl flow/settings/$(1).tcl:Synthesis \
 	  designs/$(1).json $$(call design_files,$(1)) $(2)
 
-$(FLOW)/$(1)/1_synth.odb: $(FLOW)/$(1)/1_synth.key | $(3)
+$(FLOW)/$(1)/1_synth.odb: $(FLOW)/$(1)/1_synth.key
 	$$($(1)_RUN) $(YOSYS) -c flow/synth.tcl > $$(@D)/logs/1_synth.log
 	$$($(1)_RUN) $(OPENROAD) flow/synth_db.tcl 2>&1 | tee -a $$(@D)/logs/1_synth.log | grep '^Synthesized'
 
@@ -61,20 +61,25 @@ $(FLOW)/$(1)/4_pdn.key: $(FLOW)/$(1)/3_scan.key FORCE
 $(FLOW)/$(1)/4_pdn.odb: $(FLOW)/$(1)/4_pdn.key | $(FLOW)/$(1)/3_scan.odb
 	$$($(1)_RUN) $(OPENROAD) flow/pdn.tcl > $$(@D)/logs/4_pdn.log 2>&1
 
-$(FLOW)/$(1)/5_place.key: $(FLOW)/$(1)/4_pdn.key FORCE
+$(FLOW)/$(1)/5_place.key: $(FLOW)/$(1)/4_pdn.key $(4) FORCE
 	@$(STAMP) $$@ $$< flow/place.tcl flow/load.tcl flow/report.tcl \
-	  flow/settings/$(1).tcl:Placement constraints/$(1)_func.sdc $(2)
+	  flow/settings/$(1).tcl:Placement constraints/$(1)_func.sdc $(3)
 
-$(FLOW)/$(1)/5_place.odb: $(FLOW)/$(1)/5_place.key | $(FLOW)/$(1)/4_pdn.odb $(3)
+$(FLOW)/$(1)/5_place.odb: $(FLOW)/$(1)/5_place.key | $(FLOW)/$(1)/4_pdn.odb
 	$$($(1)_RUN) $(OPENROAD) flow/place.tcl > $$(@D)/logs/5_place.log 2>&1
 	@cat $$(@D)/5_place.txt
 endef
 
-# The top reads the slice's abstract and timing views, so their key is among its inputs.
-$(eval $(call level_flow,rxe_slice,,))
-$(eval $(call level_flow,rxe_top,$(FLOW)/rxe_slice/6_views.key,$(FLOW)/rxe_slice/6_views.done))
+SLICE_ABSTRACT := $(FLOW)/rxe_slice/rxe_slice.lef
+SLICE_TIMING := $(FLOW)/rxe_slice/rxe_slice_ss.lib $(FLOW)/rxe_slice/rxe_slice_ff.lib
+
+# The top reads the slice's abstract from synthesis on and its timing views in placement,
+# so their content is among the inputs of those stages.
+$(eval $(call level_flow,rxe_slice,,,))
+$(eval $(call level_flow,rxe_top,$(SLICE_ABSTRACT),$(SLICE_TIMING),$(FLOW)/rxe_slice/6_views.done))
 
 # Views of the placed slice for the top
+
 $(FLOW)/rxe_slice/6_views.key: $(FLOW)/rxe_slice/5_place.key FORCE
 	@$(STAMP) $@ $< flow/views.tcl flow/load.tcl constraints/rxe_slice_func.sdc
 

@@ -3,3 +3,4 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 001_first_synthesis,2026-12-19,rxe_top,synthesis,,,,,,8178,51183
 002_slice_scan_enable,2026-12-19,rxe_slice,placement,91.4,0.0,-10.7,,,3887,29006
 003_slice_place,2026-12-19,rxe_slice,placement,86.9,0.0,-10.5,,,3935,29271
+004_top_slice_clock_model,2026-12-19,rxe_top,placement,-2127.9,-2936323.2,-2383.4,,,10083,56385

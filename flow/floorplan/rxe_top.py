@@ -33,11 +33,12 @@ def own_area(half_width, half_height):
     return core - 4 * (slice_width + gap) * (slice_height + gap)
 
 
-# Size the L from the slices, then widen it evenly until the top's own area fits
+# Size the L from the slices, then heighten it until the top's own area fits
+# Only the height grows, so that the channel between the context banks and slices 2 and 3
+# stays within 12 um; the extra rows open under slice 1 and under slice 3.
 half_width = snap_up(2 * margin + gap + slice_width, 1.08)
 half_height = snap_up(2 * margin + 3 * gap + 2 * slice_height, 1.08)
 while own_area(half_width, half_height) * utilization < top_area:
-    half_width += 1.08
     half_height += 1.08
 half_width = round(half_width, 3)
 half_height = round(half_height, 3)
@@ -70,12 +71,12 @@ east_arm_x = width - margin - gap - slice_width
 place(by_name["u_slice2"], east_arm_x, half_height - margin - gap - slice_height)
 place(by_name["u_slice3"], east_arm_x, half_height - margin - 2 * gap - 2 * slice_height)
 
-# Stack the context banks at the east side of the south-west quadrant, pins facing west
+# Stack the context banks under slice 1, pins facing west, one channel from slice 1
 banks = macros(block, "fakeram7_256x256")
 bank_width = banks[0].getMaster().getWidth() / dbu
 bank_height = banks[0].getMaster().getHeight() / dbu
 bank_x = half_width - margin - gap - bank_width
-bank_top = half_height - gap
+bank_top = by_name["u_slice1"].getBBox().yMin() / dbu - gap
 for index, bank in enumerate(banks):
     place(bank, bank_x, bank_top - (index + 1) * bank_height - index * 2 * halo)
 

@@ -16,7 +16,7 @@ set macro_halo 2.0
 set target_utilization 0.55
 set pin_pitch 0.144
 # Room for the context arbiter between the page-frame list and the context banks
-set context_lane 16.2
+set context_lane 10.8
 
 # Power grid
 set strap_pitch 5.4
