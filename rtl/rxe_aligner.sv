@@ -177,6 +177,11 @@ module rxe_aligner
   assign start_fill = (held && admit) ? source_count : 4'd0;
   assign start_position = start_offset[12:4];
 
+  // Rotation of the first data word, chosen with the ownership decision
+  logic [3:0] start_rotation;
+
+  assign start_rotation = (held && admit) ? source_count - head.fields.lane : 4'd0 - head.fields.lane;
+
   // Data words: rotate onto the carry and emit aligned chunks
 
   logic [4:0] count;
@@ -280,8 +285,15 @@ module rxe_aligner
       end
     end
 
-    // A tail waits for the chunk that the carry still completes
-    stall_next = pdu_active_next && !drop_next && at_pi_next && fill_next[3];
+    // A tail waits for the chunk that the carry still completes. A PDU end
+    // at the PI word always leaves fewer than 8 carry bytes, so a PDU never
+    // starts in a stall, and a join needs no prediction.
+    if (data_now)
+      stall_next = !drop_next && at_pi_next && fill_next[3];
+    else if (head_now || stall)
+      stall_next = 1'b0;
+    else
+      stall_next = stall;
     tail_now = (tail_word && !stall_next) || (stall && tail_pending);
     tail_pending_next = (tail_word && stall_next) || (tail_pending && !stall);
     if (tail_now)
@@ -411,7 +423,7 @@ module rxe_aligner
       tail_pending <= tail_pending_next;
       fill <= fill_next;
       fill_mask <= lanes_below(fill_next);
-      rotation <= fill_next - (first_pending_next ? (head_now ? head.fields.lane : lane) : 4'd0);
+      rotation <= head_now ? start_rotation : fill_next - (first_pending_next ? lane : 4'd0);
       first_pending <= first_pending_next;
       position <= position_next;
       at_pi <= at_pi_next;
@@ -479,6 +491,7 @@ module rxe_aligner
       assert (!(stall && !hold_front));
       assert (!(park_valid && !hold_front));
       assert (!(join_now && pdu_active));
+      assert (!(join_now && at_pi_next && fill_next[3]));
     end
   end
 
