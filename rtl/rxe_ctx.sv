@@ -1,0 +1,195 @@
+// Command context
+
+module rxe_ctx
+  import rxe_pkg::*;
+(
+  input  logic                     clk_core,
+  input  logic                     core_reset,
+  input  logic                     cfg_phase,
+  input  logic                     core_restarted,
+  input  logic                     test_mode,
+
+  // Lookups of the slices
+  input  logic [SLICES-1:0]        request_valid,
+  input  logic [SLICES-1:0][8:0]   request_tag,
+  output logic [SLICES-1:0]        response_valid,
+  output logic [SLICES-1:0][127:0] response_data,
+
+  // Register window
+  input  logic                     command_valid,
+  input  logic                     command_write,
+  input  logic [8:0]               window_index,
+  input  logic [255:0]             window_write_data,
+  output logic                     window_done,
+  output logic                     window_load,
+  output logic [255:0]             window_read_data,
+  output logic                     clear_valid,
+  output logic [8:0]               clear_tag
+);
+
+  localparam int BANKS = 2;
+
+  logic [SLICES-1:0] pending;
+  logic [SLICES-1:0][8:0] pending_tag;
+  logic [SLICES-1:0] pending_next;
+  logic [SLICES-1:0][8:0] pending_tag_next;
+  logic [SLICES-1:0] granted;
+  logic window_pending;
+  logic window_write;
+  logic window_take;
+  logic window_bank;
+  logic [SLICES-1:0] window_blockers;
+  logic [BANKS-1:0] window_go;
+  logic [BANKS-1:0][SLICES-1:0] bank_requests;
+  logic [BANKS-1:0][SLICES-1:0] bank_grant;
+  logic [BANKS-1:0][1:0] bank_slice;
+  logic [BANKS-1:0] bank_read;
+  logic [BANKS-1:0] bank_enable;
+  logic [BANKS-1:0][7:0] bank_address;
+  logic [BANKS-1:0][255:0] bank_data;
+  logic [BANKS-1:0] read_valid;
+  logic [BANKS-1:0][1:0] read_slice;
+  logic [BANKS-1:0][127:0] answer;
+  logic [SLICES-1:0] answer_bank;
+  logic window_read_bank;
+
+  // Take a window command once in its clk_cfg cycle
+  assign window_take = command_valid && cfg_phase && !core_restarted && !window_pending;
+  assign window_bank = window_index[0];
+
+  // Order the window access
+  // A window access waits for the lookups that were pending when it came, so that a slice reading the entry
+  // in the same cycle sees the old value. It starts only in a cycle whose successor ends on a clk_cfg edge,
+  // where the registers take its data.
+  always_comb
+    for (int bank = 0; bank < BANKS; bank++)
+      window_go[bank] = window_pending && window_bank == 1'(bank) && window_blockers == '0 && !cfg_phase;
+
+  // Arbitrate each bank among the slices
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    always_comb
+      for (int slice = 0; slice < SLICES; slice++)
+        bank_requests[bank][slice] = pending[slice] && pending_tag[slice][0] == 1'(bank) && !window_go[bank];
+
+    rxe_arbiter u_arbiter (
+      .clk         (clk_core),
+      .reset       (core_reset),
+      .requests    (bank_requests[bank]),
+      .advance     (bank_read[bank]),
+      .grant       (bank_grant[bank]),
+      .grant_index (bank_slice[bank]),
+      .grant_valid (bank_read[bank])
+    );
+
+    assign bank_enable[bank] = window_go[bank] || bank_read[bank];
+    assign bank_address[bank] = window_go[bank] ? window_index[8:1] : pending_tag[bank_slice[bank]][8:1];
+
+    rxe_sram_context u_bank (
+      .clk        (clk_core),
+      .enable     (bank_enable[bank]),
+      .write      (window_go[bank] && window_write),
+      .address    (bank_address[bank]),
+      .write_data (window_write_data),
+      .read_data  (bank_data[bank])
+    );
+  end
+
+  // Keep one request per slice
+  assign granted = bank_grant[0] | bank_grant[1];
+
+  always_comb
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pending_next[slice] = (pending[slice] && !granted[slice]) || request_valid[slice];
+      pending_tag_next[slice] = request_valid[slice] ? request_tag[slice] : pending_tag[slice];
+    end
+
+  always_ff @(posedge clk_core)
+    if (core_reset)
+      pending <= '0;
+    else
+      pending <= pending_next;
+
+  always_ff @(posedge clk_core)
+    pending_tag <= pending_tag_next;
+
+  // Note the lookups of the window's bank that are pending or arrive with it
+  always_ff @(posedge clk_core)
+    if (core_reset) begin
+      window_pending <= 1'b0;
+      window_blockers <= '0;
+    end else if (window_take) begin
+      window_pending <= 1'b1;
+      for (int slice = 0; slice < SLICES; slice++)
+        window_blockers[slice] <= pending_next[slice] && pending_tag_next[slice][0] == window_bank;
+    end else begin
+      if (window_go != '0)
+        window_pending <= 1'b0;
+      window_blockers <= window_blockers & ~granted;
+    end
+
+  always_ff @(posedge clk_core)
+    if (window_take)
+      window_write <= command_write;
+
+  // Report the window access on the next cycle, which ends on a clk_cfg edge
+  always_ff @(posedge clk_core)
+    if (core_reset) begin
+      window_done <= 1'b0;
+      window_load <= 1'b0;
+      clear_valid <= 1'b0;
+    end else begin
+      window_done <= window_go != '0;
+      window_load <= window_go != '0 && !window_write;
+      clear_valid <= window_go != '0 && window_write;
+    end
+
+  always_ff @(posedge clk_core)
+    if (window_go != '0) begin
+      window_read_bank <= window_bank;
+      clear_tag <= window_index;
+    end
+
+  assign window_read_data = bank_data[window_read_bank];
+
+  // Register each bank's answer
+  always_ff @(posedge clk_core)
+    if (core_reset)
+      read_valid <= '0;
+    else
+      read_valid <= bank_read;
+
+  always_ff @(posedge clk_core)
+    read_slice <= bank_slice;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_answer
+    logic answer_clock;
+
+    rxe_clock_gate u_answer_gate (
+      .clk         (clk_core),
+      .enable      (read_valid[bank]),
+      .test_enable (test_mode),
+      .gated_clk   (answer_clock)
+    );
+
+    always_ff @(posedge answer_clock)
+      answer[bank] <= bank_data[bank][127:0];
+  end
+
+  // Hand each slice its bank's answer
+  always_ff @(posedge clk_core)
+    for (int slice = 0; slice < SLICES; slice++)
+      if (core_reset)
+        response_valid[slice] <= 1'b0;
+      else
+        response_valid[slice] <= (read_valid[0] && read_slice[0] == 2'(slice))
+                                 || (read_valid[1] && read_slice[1] == 2'(slice));
+
+  always_ff @(posedge clk_core)
+    for (int slice = 0; slice < SLICES; slice++)
+      answer_bank[slice] <= read_valid[1] && read_slice[1] == 2'(slice);
+
+  always_comb
+    for (int slice = 0; slice < SLICES; slice++)
+      response_data[slice] = answer[answer_bank[slice]];
+
+endmodule

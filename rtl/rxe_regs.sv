@@ -1,0 +1,303 @@
+// Registers
+
+module rxe_regs
+  import rxe_pkg::*;
+(
+  input  logic              clk_cfg,
+  input  logic              clk_core,
+  input  logic              cfg_reset,
+  input  logic              core_restarted,
+
+  // AXI4-Lite slave
+  input  logic              s_axil_awvalid,
+  output logic              s_axil_awready,
+  input  logic [11:0]       s_axil_awaddr,
+  input  logic              s_axil_wvalid,
+  output logic              s_axil_wready,
+  input  logic [31:0]       s_axil_wdata,
+  input  logic [3:0]        s_axil_wstrb,
+  output logic              s_axil_bvalid,
+  input  logic              s_axil_bready,
+  output logic [1:0]        s_axil_bresp,
+  input  logic              s_axil_arvalid,
+  output logic              s_axil_arready,
+  input  logic [11:0]       s_axil_araddr,
+  output logic              s_axil_rvalid,
+  input  logic              s_axil_rready,
+  output logic [31:0]       s_axil_rdata,
+  output logic [1:0]        s_axil_rresp,
+
+  // Settings
+  output logic [SLICES-1:0] slice_enable,
+  output logic [12:0]       addr_hi,
+
+  // Context window
+  output logic              ctx_command_valid,
+  output logic              ctx_command_write,
+  output logic [8:0]        ctx_index,
+  output logic [255:0]      ctx_data,
+  input  logic              ctx_window_done,
+  input  logic              ctx_window_load,
+  input  logic [255:0]      ctx_window_data,
+
+  // Page-frame window
+  output logic              pfl_command_valid,
+  output logic              pfl_command_write,
+  output logic [10:0]       pfl_index,
+  output logic [38:0]       pfl_data,
+  input  logic              pfl_window_done,
+  input  logic              pfl_window_load,
+  input  logic [38:0]       pfl_window_data,
+
+  // Events
+  input  logic [SLICES-1:0] esc_valid,
+  input  logic [SLICES-1:0] pdu_event,
+  input  logic [SLICES-1:0] other_event,
+  input  logic [SLICES-1:0] error_event
+);
+
+  // Word addresses
+  localparam logic [9:0] ADDRESS_ID = 10'h000;
+  localparam logic [9:0] ADDRESS_CONTROL = 10'h001;
+  localparam logic [9:0] ADDRESS_STATUS = 10'h002;
+  localparam logic [9:0] ADDRESS_ADDR_HI = 10'h003;
+  localparam logic [9:0] ADDRESS_COUNTERS = 10'h004;
+  localparam logic [9:0] ADDRESS_CTX_INDEX = 10'h040;
+  localparam logic [9:0] ADDRESS_CTX_COMMAND = 10'h041;
+  localparam logic [9:0] ADDRESS_CTX_DATA = 10'h048;
+  localparam logic [9:0] ADDRESS_PFL_INDEX = 10'h080;
+  localparam logic [9:0] ADDRESS_PFL_COMMAND = 10'h081;
+  localparam logic [9:0] ADDRESS_PFL_DATA_LO = 10'h082;
+  localparam logic [9:0] ADDRESS_PFL_DATA_HI = 10'h083;
+
+  localparam logic [31:0] IDENTITY = 32'h52584500;
+  localparam int COUNTERS = 4 * SLICES;
+
+  logic alive;
+  logic address_held;
+  logic data_held;
+  logic [9:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
+  logic address_take;
+  logic data_take;
+  logic write_now;
+  logic address_held_next;
+  logic data_held_next;
+  logic read_held;
+  logic [9:0] read_address;
+  logic read_take;
+  logic read_now;
+  logic read_held_next;
+  logic read_valid_next;
+  logic [31:0] read_value;
+  logic [SLICES-1:0] status_escape;
+  logic ctx_busy;
+  logic pfl_busy;
+  logic ctx_start;
+  logic pfl_start;
+  logic [7:0] command_code;
+  logic [SLICES-1:0] esc_seen;
+  logic [COUNTERS-1:0] counter_event;
+  logic [31:0] counter [COUNTERS];
+
+  assign s_axil_bresp = 2'b00;
+  assign s_axil_rresp = 2'b00;
+
+  // Accept transfers two clk_cfg edges after the register reset
+  always_ff @(posedge clk_cfg)
+    if (cfg_reset)
+      alive <= 1'b0;
+    else
+      alive <= 1'b1;
+
+  // Hold a write's address and data until both are in
+  assign address_take = s_axil_awvalid && s_axil_awready;
+  assign data_take = s_axil_wvalid && s_axil_wready;
+  assign write_now = address_held && data_held && !s_axil_bvalid;
+  assign address_held_next = (address_held && !write_now) || address_take;
+  assign data_held_next = (data_held && !write_now) || data_take;
+
+  always_ff @(posedge clk_cfg)
+    if (cfg_reset) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+    end else begin
+      address_held <= address_held_next;
+      data_held <= data_held_next;
+      s_axil_awready <= alive && !address_held_next;
+      s_axil_wready <= alive && !data_held_next;
+      s_axil_bvalid <= write_now || (s_axil_bvalid && !s_axil_bready);
+    end
+
+  always_ff @(posedge clk_cfg) begin
+    if (address_take)
+      write_address <= s_axil_awaddr[11:2];
+    if (data_take) begin
+      write_data <= s_axil_wdata;
+      write_strobe <= s_axil_wstrb;
+    end
+  end
+
+  // Write the strobed bytes
+  always_ff @(posedge clk_cfg)
+    if (cfg_reset) begin
+      slice_enable <= '1;
+      addr_hi <= '0;
+      ctx_index <= '0;
+      pfl_index <= '0;
+    end else if (write_now) begin
+      if (write_address == ADDRESS_CONTROL && write_strobe[0])
+        slice_enable <= write_data[SLICES-1:0];
+      if (write_address == ADDRESS_ADDR_HI && write_strobe[0])
+        addr_hi[7:0] <= write_data[7:0];
+      if (write_address == ADDRESS_ADDR_HI && write_strobe[1])
+        addr_hi[12:8] <= write_data[12:8];
+      if (write_address == ADDRESS_CTX_INDEX && write_strobe[0])
+        ctx_index[7:0] <= write_data[7:0];
+      if (write_address == ADDRESS_CTX_INDEX && write_strobe[1])
+        ctx_index[8] <= write_data[8];
+      if (write_address == ADDRESS_PFL_INDEX && write_strobe[0])
+        pfl_index[7:0] <= write_data[7:0];
+      if (write_address == ADDRESS_PFL_INDEX && write_strobe[1])
+        pfl_index[10:8] <= write_data[10:8];
+    end
+
+  // Fill the data registers from the bus or from a window read
+  always_ff @(posedge clk_cfg)
+    if (cfg_reset)
+      ctx_data <= '0;
+    else if (ctx_window_load)
+      ctx_data <= ctx_window_data;
+    else if (write_now && write_address[9:3] == ADDRESS_CTX_DATA[9:3])
+      for (int lane = 0; lane < 4; lane++)
+        if (write_strobe[lane])
+          ctx_data[32 * write_address[2:0] + 8 * lane +: 8] <= write_data[8 * lane +: 8];
+
+  always_ff @(posedge clk_cfg)
+    if (cfg_reset) begin
+      pfl_data <= '0;
+    end else if (pfl_window_load) begin
+      pfl_data <= pfl_window_data;
+    end else if (write_now && write_address == ADDRESS_PFL_DATA_LO) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (write_strobe[lane])
+          pfl_data[8 * lane +: 8] <= write_data[8 * lane +: 8];
+    end else if (write_now && write_address == ADDRESS_PFL_DATA_HI && write_strobe[0]) begin
+      pfl_data[38:32] <= write_data[6:0];
+    end
+
+  // Start window commands
+  assign command_code = write_data[7:0];
+  assign ctx_start = write_now && write_address == ADDRESS_CTX_COMMAND && write_strobe[0] && !ctx_busy
+                     && (command_code == 8'd1 || command_code == 8'd2);
+  assign pfl_start = write_now && write_address == ADDRESS_PFL_COMMAND && write_strobe[0] && !pfl_busy
+                     && (command_code == 8'd1 || command_code == 8'd2);
+
+  always_ff @(posedge clk_cfg)
+    if (cfg_reset) begin
+      ctx_command_valid <= 1'b0;
+      pfl_command_valid <= 1'b0;
+    end else begin
+      ctx_command_valid <= ctx_start;
+      pfl_command_valid <= pfl_start;
+    end
+
+  always_ff @(posedge clk_cfg) begin
+    if (ctx_start)
+      ctx_command_write <= command_code[1];
+    if (pfl_start)
+      pfl_command_write <= command_code[1];
+  end
+
+  // Clear busy when the command is done or the core has been reset
+  always_ff @(posedge clk_cfg)
+    if (cfg_reset)
+      ctx_busy <= 1'b0;
+    else if (ctx_start)
+      ctx_busy <= 1'b1;
+    else if (ctx_window_done || core_restarted)
+      ctx_busy <= 1'b0;
+
+  always_ff @(posedge clk_cfg)
+    if (cfg_reset)
+      pfl_busy <= 1'b0;
+    else if (pfl_start)
+      pfl_busy <= 1'b1;
+    else if (pfl_window_done || core_restarted)
+      pfl_busy <= 1'b0;
+
+  // Hold a read until its data has been taken
+  assign read_take = s_axil_arvalid && s_axil_arready;
+  assign read_now = read_held && !s_axil_rvalid;
+  assign read_held_next = (read_held && !read_now) || read_take;
+  assign read_valid_next = read_now || (s_axil_rvalid && !s_axil_rready);
+
+  always_ff @(posedge clk_cfg)
+    if (cfg_reset) begin
+      read_held <= 1'b0;
+      s_axil_arready <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end else begin
+      read_held <= read_held_next;
+      s_axil_arready <= alive && !read_held_next && !read_valid_next;
+      s_axil_rvalid <= read_valid_next;
+    end
+
+  always_ff @(posedge clk_cfg) begin
+    if (read_take)
+      read_address <= s_axil_araddr[11:2];
+    if (read_now)
+      s_axil_rdata <= read_value;
+  end
+
+  // Read the reserved escape bits of STATUS as 0
+  assign status_escape = '0;
+
+  // Select the read data
+  always_comb begin
+    read_value = '0;
+    if (read_address == ADDRESS_ID)
+      read_value = IDENTITY;
+    if (read_address == ADDRESS_CONTROL)
+      read_value[SLICES-1:0] = slice_enable;
+    if (read_address == ADDRESS_STATUS)
+      read_value[SLICES-1:0] = status_escape;
+    if (read_address == ADDRESS_ADDR_HI)
+      read_value[12:0] = addr_hi;
+    for (int index = 0; index < COUNTERS; index++)
+      if (read_address == ADDRESS_COUNTERS + 10'(index))
+        read_value = counter[index];
+    if (read_address == ADDRESS_CTX_INDEX)
+      read_value[8:0] = ctx_index;
+    if (read_address == ADDRESS_CTX_COMMAND)
+      read_value[31] = ctx_busy;
+    if (read_address[9:3] == ADDRESS_CTX_DATA[9:3])
+      read_value = ctx_data[32 * read_address[2:0] +: 32];
+    if (read_address == ADDRESS_PFL_INDEX)
+      read_value[10:0] = pfl_index;
+    if (read_address == ADDRESS_PFL_COMMAND)
+      read_value[31] = pfl_busy;
+    if (read_address == ADDRESS_PFL_DATA_LO)
+      read_value = pfl_data[31:0];
+    if (read_address == ADDRESS_PFL_DATA_HI)
+      read_value[6:0] = pfl_data[38:32];
+  end
+
+  // Count events on clk_core so that no pulse is missed
+  always_ff @(posedge clk_core)
+    esc_seen <= esc_valid;
+
+  assign counter_event = {error_event, other_event, pdu_event, esc_seen};
+
+  always_ff @(posedge clk_core)
+    for (int index = 0; index < COUNTERS; index++)
+      if (cfg_reset)
+        counter[index] <= '0;
+      else if (counter_event[index])
+        counter[index] <= counter[index] + 32'd1;
+
+endmodule
