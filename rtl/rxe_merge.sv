@@ -1,0 +1,262 @@
+// Write merge
+
+module rxe_merge
+  import rxe_pkg::*;
+(
+  input  logic                     clk_core,
+  input  logic                     core_reset,
+  input  logic                     dma_reset,
+  input  logic                     test_mode,
+  input  logic [12:0]              addr_hi,
+
+  // Host-write words of the slices
+  input  logic [SLICES-1:0]        hw_valid,
+  input  logic [SLICES-1:0][127:0] hw_data,
+  input  logic [SLICES-1:0][15:0]  hw_strb,
+  input  logic [SLICES-1:0][10:0]  hw_page,
+  input  logic [SLICES-1:0][7:0]   hw_word,
+  input  logic [SLICES-1:0]        hw_end,
+  output logic [SLICES-1:0][4:0]   hw_skid_level,
+  input  logic [SLICES-1:0]        done_hold,
+  output logic [SLICES-1:0]        beat_opened,
+
+  // Page-frame lookups
+  output logic [SLICES-1:0]        lookup_valid,
+  output logic [SLICES-1:0][10:0]  lookup_page,
+  input  logic [SLICES-1:0]        lookup_grant,
+  input  logic [SLICES-1:0]        lookup_response,
+  input  logic [38:0]              lookup_frame,
+  input  logic                     frames_changed,
+
+  // Bursts and write responses for the completion unit
+  output logic                     issue_valid,
+  output logic [1:0]               issue_slice,
+  output logic [1:0]               issue_length,
+  input  logic [SLICES-1:0]        issue_room,
+  output logic                     response_valid,
+  output logic [1:0]               response_slice,
+  output logic                     response_error,
+  output logic                     drain_busy,
+
+  // AXI4 write master
+  output logic                     m_axi_awvalid,
+  input  logic                     m_axi_awready,
+  output logic [1:0]               m_axi_awid,
+  output logic [63:0]              m_axi_awaddr,
+  output logic [7:0]               m_axi_awlen,
+  output logic [2:0]               m_axi_awsize,
+  output logic [1:0]               m_axi_awburst,
+  output logic                     m_axi_wvalid,
+  input  logic                     m_axi_wready,
+  output logic [511:0]             m_axi_wdata,
+  output logic [63:0]              m_axi_wstrb,
+  output logic                     m_axi_wlast,
+  input  logic                     m_axi_bvalid,
+  output logic                     m_axi_bready,
+  input  logic [1:0]               m_axi_bid,
+  input  logic [1:0]               m_axi_bresp
+);
+
+  localparam int OUTSTANDING_BITS = 8;
+
+  typedef struct packed {
+    logic [57:0] address;
+    logic [1:0]  length;
+    logic [1:0]  id;
+  } burst_t;
+
+  logic [SLICES-1:0] head_ready;
+  logic [SLICES-1:0][1:0] head_length;
+  logic [SLICES-1:0][38:0] head_frame;
+  logic [SLICES-1:0][5:0] head_beat;
+  logic [SLICES-1:0][SKID_DEPTH:0] head_select;
+  logic [SLICES-1:0][SKID_DEPTH:0][511:0] slot_data;
+  logic [SLICES-1:0][SKID_DEPTH:0][63:0] slot_strb;
+  logic [SLICES-1:0][SKID_DEPTH:0][3:0] slot_lanes;
+  logic [SLICES-1:0] head_pop;
+  logic [SLICES-1:0][SKID_DEPTH:0] beat_select;
+  logic [511:0] beat_data;
+  logic [63:0] beat_strb;
+  logic [3:0] beat_lanes;
+
+  logic [SLICES-1:0] burst_requests;
+  logic [1:0] grant_slice;
+  logic grant_valid;
+  logic continuing;
+  logic [1:0] source_slice;
+  logic beat_free;
+  logic beat_load;
+  logic burst_start;
+  logic beat_clock;
+  logic [1:0] beats_left;
+  logic [1:0] beat_slice;
+
+  burst_t burst_new;
+  burst_t burst_spare;
+  burst_t burst_offered;
+  logic spare_valid;
+  logic address_free;
+  logic offer_load;
+  logic spare_load;
+
+  logic response_take;
+  logic [OUTSTANDING_BITS-1:0] outstanding;
+
+  // Assemble and hold the beats of each slice
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    rxe_skid u_skid (
+      .clk_core        (clk_core),
+      .core_reset      (core_reset),
+      .test_mode       (test_mode),
+      .hw_valid        (hw_valid[slice]),
+      .hw_data         (hw_data[slice]),
+      .hw_strb         (hw_strb[slice]),
+      .hw_page         (hw_page[slice]),
+      .hw_word         (hw_word[slice]),
+      .hw_end          (hw_end[slice]),
+      .done_hold       (done_hold[slice]),
+      .hw_skid_level   (hw_skid_level[slice]),
+      .beat_opened     (beat_opened[slice]),
+      .lookup_valid    (lookup_valid[slice]),
+      .lookup_page     (lookup_page[slice]),
+      .lookup_grant    (lookup_grant[slice]),
+      .lookup_response (lookup_response[slice]),
+      .lookup_frame    (lookup_frame),
+      .frames_changed  (frames_changed),
+      .head_ready      (head_ready[slice]),
+      .head_length     (head_length[slice]),
+      .head_frame      (head_frame[slice]),
+      .head_beat       (head_beat[slice]),
+      .head_select     (head_select[slice]),
+      .slot_data       (slot_data[slice]),
+      .slot_strb       (slot_strb[slice]),
+      .slot_lanes      (slot_lanes[slice]),
+      .head_pop        (head_pop[slice])
+    );
+  end
+
+  // Grant a slice whose head beat is held, between bursts and with the address spare free
+  assign continuing = beats_left != '0;
+  assign burst_requests = head_ready & issue_room & {SLICES{!core_reset && !continuing && !spare_valid}};
+
+  rxe_arbiter u_arbiter (
+    .clk         (clk_core),
+    .reset       (core_reset),
+    .requests    (burst_requests),
+    .advance     (burst_start),
+    .grant       (),
+    .grant_index (grant_slice),
+    .grant_valid (grant_valid)
+  );
+
+  // Load the next beat when the W register is free
+  // The grant and the beat select come from registers alone, so that wready reaches only the load enable.
+  assign source_slice = continuing ? beat_slice : grant_slice;
+  assign beat_free = !m_axi_wvalid || m_axi_wready;
+  assign beat_load = beat_free && (continuing || grant_valid);
+  assign burst_start = beat_load && !continuing;
+
+  always_comb
+    for (int slice = 0; slice < SLICES; slice++)
+      head_pop[slice] = beat_load && !core_reset && source_slice == 2'(slice);
+
+  // Select the head beat of the source slice by one-hot AND-OR
+  always_comb begin
+    beat_data = '0;
+    beat_strb = '0;
+    beat_lanes = '0;
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int slot = 0; slot <= SKID_DEPTH; slot++) begin
+        beat_select[slice][slot] = source_slice == 2'(slice) && head_select[slice][slot];
+        beat_data = beat_data | ({512{beat_select[slice][slot]}} & slot_data[slice][slot]);
+        beat_strb = beat_strb | ({64{beat_select[slice][slot]}} & slot_strb[slice][slot]);
+        beat_lanes = beat_lanes | ({4{beat_select[slice][slot]}} & slot_lanes[slice][slot]);
+      end
+  end
+
+  // Register the beat
+  // An accepted burst whose beats a core reset has cleared is finished with empty strobes.
+  rxe_clock_gate u_beat_gate (
+    .clk         (clk_core),
+    .enable      (beat_load || dma_reset),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock)
+    m_axi_wdata <= beat_data;
+
+  always_ff @(posedge beat_clock)
+    if (dma_reset) begin
+      m_axi_wstrb <= '0;
+      m_axi_wlast <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++)
+        m_axi_wstrb[16 * lane +: 16] <= beat_strb[16 * lane +: 16] & {16{beat_lanes[lane] && !core_reset}};
+      m_axi_wlast <= continuing ? beats_left == 2'd1 : head_length[grant_slice] == '0;
+    end
+
+  always_ff @(posedge clk_core)
+    if (dma_reset) begin
+      m_axi_wvalid <= 1'b0;
+      beats_left <= '0;
+      beat_slice <= '0;
+    end else begin
+      m_axi_wvalid <= beat_load || (m_axi_wvalid && !m_axi_wready);
+      if (beat_load)
+        beats_left <= continuing ? beats_left - 2'd1 : head_length[grant_slice];
+      if (burst_start)
+        beat_slice <= grant_slice;
+    end
+
+  // Offer the address from a register with one spare behind it
+  assign burst_new = {addr_hi, head_frame[grant_slice], head_beat[grant_slice], head_length[grant_slice],
+                      grant_slice};
+  assign address_free = !m_axi_awvalid || m_axi_awready;
+  assign offer_load = address_free && (spare_valid || burst_start);
+  assign spare_load = burst_start && !address_free;
+
+  always_ff @(posedge clk_core)
+    if (dma_reset) begin
+      m_axi_awvalid <= 1'b0;
+      spare_valid <= 1'b0;
+      burst_offered <= '0;
+    end else begin
+      m_axi_awvalid <= offer_load || (m_axi_awvalid && !m_axi_awready);
+      spare_valid <= spare_load || (spare_valid && !address_free);
+      if (offer_load)
+        burst_offered <= spare_valid ? burst_spare : burst_new;
+    end
+
+  always_ff @(posedge clk_core)
+    if (spare_load)
+      burst_spare <= burst_new;
+
+  assign m_axi_awaddr = {burst_offered.address, 6'd0};
+  assign m_axi_awlen = {6'd0, burst_offered.length};
+  assign m_axi_awid = burst_offered.id;
+  assign m_axi_awsize = 3'd6;
+  assign m_axi_awburst = 2'd1;
+
+  // Take every write response and count the writes still open
+  assign response_take = m_axi_bvalid && m_axi_bready;
+
+  always_ff @(posedge clk_core)
+    if (dma_reset) begin
+      m_axi_bready <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      outstanding <= outstanding + OUTSTANDING_BITS'(burst_start) - OUTSTANDING_BITS'(response_take);
+    end
+
+  assign drain_busy = outstanding != '0 || m_axi_wvalid || continuing;
+
+  assign issue_valid = burst_start;
+  assign issue_slice = grant_slice;
+  assign issue_length = head_length[grant_slice];
+  assign response_valid = response_take;
+  assign response_slice = m_axi_bid;
+  assign response_error = m_axi_bresp[1];
+
+endmodule

@@ -1,0 +1,399 @@
+// Beat assembler and skid
+
+module rxe_skid
+  import rxe_pkg::*;
+(
+  input  logic         clk_core,
+  input  logic         core_reset,
+  input  logic         test_mode,
+
+  // Host-write words of the slice
+  input  logic         hw_valid,
+  input  logic [127:0] hw_data,
+  input  logic [15:0]  hw_strb,
+  input  logic [10:0]  hw_page,
+  input  logic [7:0]   hw_word,
+  input  logic         hw_end,
+  input  logic         done_hold,
+  output logic [4:0]   hw_skid_level,
+  output logic         beat_opened,
+
+  // Page-frame lookup
+  output logic         lookup_valid,
+  output logic [10:0]  lookup_page,
+  input  logic         lookup_grant,
+  input  logic         lookup_response,
+  input  logic [38:0]  lookup_frame,
+  input  logic         frames_changed,
+
+  // Oldest beats
+  output logic                          head_ready,
+  output logic [1:0]                    head_length,
+  output logic [38:0]                   head_frame,
+  output logic [5:0]                    head_beat,
+  output logic [SKID_DEPTH:0]           head_select,
+  output logic [SKID_DEPTH:0][511:0]    slot_data,
+  output logic [SKID_DEPTH:0][63:0]     slot_strb,
+  output logic [SKID_DEPTH:0][3:0]      slot_lanes,
+  input  logic                          head_pop
+);
+
+  // A beat is assembled in place, so the slots serve as both the skid entries and the assembler.
+  localparam int SLOTS = SKID_DEPTH + 1;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
+  // Words that find no free slot wait here. Every word still in flight after a level report can open a
+  // beat of its own, and one of them always finds the last free slot.
+  localparam int WAITING = HW_IN_FLIGHT - 1;
+  localparam int WAIT_BITS = $clog2(WAITING);
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  strb;
+    logic [10:0]  page;
+    logic [7:0]   word;
+    logic         last;
+  } word_t;
+
+  function automatic logic [SLOT_BITS-1:0] slot_step(input logic [SLOT_BITS-1:0] index, input int step);
+    int sum;
+    sum = int'(index) + step;
+    if (sum >= SLOTS)
+      sum = sum - SLOTS;
+    return SLOT_BITS'(sum);
+  endfunction
+
+  function automatic logic [SLOT_BITS:0] slot_offset(input logic [SLOT_BITS-1:0] index,
+                                                     input logic [SLOT_BITS-1:0] base);
+    int difference;
+    difference = int'(index) - int'(base);
+    if (difference < 0)
+      difference = difference + SLOTS;
+    return (SLOT_BITS + 1)'(difference);
+  endfunction
+
+  function automatic logic [WAIT_BITS-1:0] wait_step(input logic [WAIT_BITS-1:0] index, input int step);
+    int sum;
+    sum = int'(index) + step;
+    if (sum >= WAITING)
+      sum = sum - WAITING;
+    return WAIT_BITS'(sum);
+  endfunction
+
+  logic incoming_valid;
+  word_t incoming;
+  logic received_open;
+  logic [10:0] received_page;
+  logic [5:0] received_beat;
+
+  word_t waiting [WAITING];
+  logic [WAITING-1:0] wait_select;
+  logic [WAIT_BITS-1:0] wait_head;
+  logic [WAIT_BITS:0] wait_count;
+  logic [WAIT_BITS:0] wait_count_next;
+  logic [WAIT_BITS-1:0] wait_tail;
+  logic wait_push;
+  logic wait_pop;
+
+  word_t candidate;
+  logic candidate_valid;
+  logic candidate_waited;
+  logic [1:0] candidate_lane;
+  logic candidate_closes;
+
+  logic [SLOT_BITS-1:0] slot_head;
+  logic [SLOT_BITS:0] slot_count;
+  logic [SLOT_BITS:0] slot_count_next;
+  logic [SLOT_BITS-1:0] slot_newest;
+  logic [SLOT_BITS-1:0] slot_free;
+  logic open_valid;
+  logic open_valid_next;
+  logic [2:0] open_words;
+  logic [2:0] open_words_next;
+  logic same_beat;
+  logic has_room;
+  logic place_same;
+  logic place_new;
+  logic placed;
+  logic [SLOT_BITS-1:0] target;
+  logic [SLOT_BITS:0] closed_count;
+  logic [SLOT_BITS:0] closed_next;
+  logic [5:0] level_next;
+
+  logic [SLOTS-1:0] slot_used;
+  logic [10:0] slot_page [SLOTS];
+  logic [5:0] slot_beat [SLOTS];
+  logic [38:0] slot_frame [SLOTS];
+  logic [SLOTS-1:0] slot_frame_ok;
+  logic [SLOTS-1:0] slot_missing;
+  logic [SLOTS-1:0] slot_filled;
+
+  logic cache_valid;
+  logic [10:0] cache_page;
+  logic [38:0] cache_frame;
+  logic cache_hit;
+  logic lookup_flight;
+  logic lookup_busy;
+  logic response_match;
+  logic missing_any;
+  logic [10:0] missing_page;
+  logic [SKID_DEPTH-1:0] joined;
+
+  // Register the slice's words
+  always_ff @(posedge clk_core)
+    if (core_reset)
+      incoming_valid <= 1'b0;
+    else
+      incoming_valid <= hw_valid;
+
+  always_ff @(posedge clk_core)
+    incoming <= {hw_data, hw_strb, hw_page, hw_word, hw_end};
+
+  // Count beats in arrival order for the completion unit
+  assign beat_opened = incoming_valid && !(received_open && incoming.page == received_page
+                                          && incoming.word[7:2] == received_beat);
+
+  always_ff @(posedge clk_core)
+    if (core_reset)
+      received_open <= 1'b0;
+    else if (incoming_valid)
+      received_open <= incoming.word[1:0] != 2'd3 && !incoming.last;
+
+  always_ff @(posedge clk_core)
+    if (incoming_valid) begin
+      received_page <= incoming.page;
+      received_beat <= incoming.word[7:2];
+    end
+
+  // Take the oldest word, from the waiting words first
+  assign candidate_waited = wait_count != '0;
+  assign candidate_valid = candidate_waited || incoming_valid;
+
+  always_comb begin
+    candidate = candidate_waited ? '0 : incoming;
+    for (int entry = 0; entry < WAITING; entry++)
+      candidate = candidate | ({$bits(word_t){wait_select[entry]}} & waiting[entry]);
+  end
+  assign candidate_lane = candidate.word[1:0];
+  assign candidate_closes = candidate_lane == 2'd3 || candidate.last;
+
+  // Place it in the open beat or in a free slot
+  assign slot_free = slot_step(slot_head, int'(slot_count));
+  assign slot_newest = slot_free == '0 ? SLOT_BITS'(SLOTS - 1) : slot_free - SLOT_BITS'(1);
+  assign same_beat = open_valid && candidate.page == slot_page[slot_newest]
+                     && candidate.word[7:2] == slot_beat[slot_newest];
+  assign has_room = slot_count != (SLOT_BITS + 1)'(SLOTS);
+  assign place_same = candidate_valid && same_beat;
+  assign place_new = candidate_valid && !same_beat && has_room;
+  assign placed = place_same || place_new;
+  assign target = place_same ? slot_newest : slot_free;
+
+  // Queue the word that could not be placed, or that arrived behind waiting words
+  assign wait_pop = candidate_waited && placed;
+  assign wait_push = incoming_valid && (candidate_waited || !placed);
+  assign wait_tail = wait_step(wait_head, int'(wait_count));
+
+  always_comb
+    for (int entry = 0; entry < WAITING; entry++)
+      wait_select[entry] = candidate_waited && wait_head == WAIT_BITS'(entry);
+
+  assign wait_count_next = wait_count + (WAIT_BITS + 1)'(wait_push) - (WAIT_BITS + 1)'(wait_pop);
+
+  for (genvar entry = 0; entry < WAITING; entry++) begin : g_waiting
+    logic wait_clock;
+    word_t stored;
+
+    rxe_clock_gate u_wait_gate (
+      .clk         (clk_core),
+      .enable      (wait_push && wait_tail == WAIT_BITS'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (wait_clock)
+    );
+
+    always_ff @(posedge wait_clock)
+      stored <= incoming;
+
+    assign waiting[entry] = stored;
+  end
+
+  always_ff @(posedge clk_core)
+    if (core_reset) begin
+      wait_head <= '0;
+      wait_count <= '0;
+    end else begin
+      wait_count <= wait_count_next;
+      if (wait_pop)
+        wait_head <= wait_step(wait_head, 1);
+    end
+
+  // Track the ring of slots and its open beat
+  assign slot_count_next = slot_count + (SLOT_BITS + 1)'(place_new) - (SLOT_BITS + 1)'(head_pop);
+
+  always_comb begin
+    open_valid_next = open_valid;
+    open_words_next = open_words;
+    if (placed)
+      open_valid_next = !candidate_closes;
+    else if (candidate_valid)
+      open_valid_next = 1'b0;
+    if (place_new)
+      open_words_next = 3'd1;
+    else if (place_same)
+      open_words_next = open_words + 3'd1;
+  end
+
+  always_ff @(posedge clk_core)
+    if (core_reset) begin
+      slot_head <= '0;
+      slot_count <= '0;
+      open_valid <= 1'b0;
+      open_words <= '0;
+    end else begin
+      slot_count <= slot_count_next;
+      open_valid <= open_valid_next;
+      open_words <= open_words_next;
+      if (head_pop)
+        slot_head <= slot_step(slot_head, 1);
+    end
+
+  // Report four words a closed beat or a waiting word, and the words of the open beat
+  assign closed_next = slot_count_next - (SLOT_BITS + 1)'(open_valid_next);
+  assign level_next = 6'(4 * int'(closed_next)) + 6'(4 * int'(wait_count_next))
+                      + (open_valid_next ? 6'(open_words_next) : 6'd0);
+
+  always_ff @(posedge clk_core)
+    if (core_reset)
+      hw_skid_level <= '0;
+    else if (done_hold || level_next > 6'd31)
+      hw_skid_level <= 5'd31;
+    else
+      hw_skid_level <= level_next[4:0];
+
+  // Write the word into its lane
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic lane_clock;
+      logic [127:0] stored_data;
+      logic [15:0] stored_strb;
+
+      rxe_clock_gate u_lane_gate (
+        .clk         (clk_core),
+        .enable      (placed && target == SLOT_BITS'(slot) && candidate_lane == 2'(lane)),
+        .test_enable (test_mode),
+        .gated_clk   (lane_clock)
+      );
+
+      always_ff @(posedge lane_clock) begin
+        stored_data <= candidate.data;
+        stored_strb <= candidate.strb;
+      end
+
+      assign slot_data[slot][128 * lane +: 128] = stored_data;
+      assign slot_strb[slot][16 * lane +: 16] = stored_strb;
+    end
+
+    assign slot_used[slot] = slot_offset(SLOT_BITS'(slot), slot_head) < slot_count;
+    assign slot_missing[slot] = slot_used[slot] && !slot_frame_ok[slot];
+    assign slot_filled[slot] = response_match && slot_missing[slot] && slot_page[slot] == lookup_page;
+
+    // Open a beat, add lanes to it, and fill in its frame
+    always_ff @(posedge clk_core)
+      if (place_new && slot_free == SLOT_BITS'(slot)) begin
+        slot_page[slot] <= candidate.page;
+        slot_beat[slot] <= candidate.word[7:2];
+        slot_lanes[slot] <= 4'b0001 << candidate_lane;
+      end else if (place_same && slot_newest == SLOT_BITS'(slot)) begin
+        slot_lanes[slot] <= slot_lanes[slot] | (4'b0001 << candidate_lane);
+      end
+
+    always_ff @(posedge clk_core)
+      if (place_new && slot_free == SLOT_BITS'(slot)) begin
+        slot_frame[slot] <= cache_hit ? cache_frame : lookup_frame;
+        slot_frame_ok[slot] <= cache_hit || (response_match && lookup_page == candidate.page);
+      end else if (slot_filled[slot]) begin
+        slot_frame[slot] <= lookup_frame;
+        slot_frame_ok[slot] <= 1'b1;
+      end
+  end
+
+  // Keep the last frame looked up
+  assign cache_hit = cache_valid && cache_page == candidate.page;
+  assign response_match = lookup_response && lookup_flight;
+
+  always_ff @(posedge clk_core)
+    if (core_reset || frames_changed)
+      cache_valid <= 1'b0;
+    else if (response_match)
+      cache_valid <= 1'b1;
+
+  always_ff @(posedge clk_core)
+    if (response_match) begin
+      cache_page <= lookup_page;
+      cache_frame <= lookup_frame;
+    end
+
+  // Look up the oldest missing frame, or a new page at its first word
+  always_comb begin
+    missing_any = 1'b0;
+    missing_page = slot_page[slot_head];
+    for (int step = 0; step < SLOTS; step++)
+      if (slot_missing[slot_step(slot_head, step)] && !missing_any) begin
+        missing_any = 1'b1;
+        missing_page = slot_page[slot_step(slot_head, step)];
+      end
+  end
+
+  assign lookup_busy = lookup_valid || lookup_flight;
+
+  always_ff @(posedge clk_core)
+    if (core_reset) begin
+      lookup_valid <= 1'b0;
+      lookup_flight <= 1'b0;
+    end else begin
+      if (!lookup_busy && (missing_any || (place_new && !cache_hit)))
+        lookup_valid <= 1'b1;
+      else if (lookup_grant)
+        lookup_valid <= 1'b0;
+      if (lookup_grant)
+        lookup_flight <= 1'b1;
+      else if (lookup_response)
+        lookup_flight <= 1'b0;
+    end
+
+  always_ff @(posedge clk_core)
+    if (!lookup_busy && missing_any)
+      lookup_page <= missing_page;
+    else if (!lookup_busy && place_new && !cache_hit)
+      lookup_page <= candidate.page;
+
+  // Gather the closed beats at the head that continue it in its page
+  assign closed_count = slot_count - (SLOT_BITS + 1)'(open_valid);
+  assign head_ready = closed_count != '0 && slot_frame_ok[slot_head];
+
+  always_comb begin
+    joined = '0;
+    joined[0] = 1'b1;
+    for (int step = 1; step < SKID_DEPTH; step++) begin
+      logic [SLOT_BITS-1:0] index;
+      index = slot_step(slot_head, step);
+      joined[step] = joined[step - 1] && step < int'(closed_count) && slot_frame_ok[index]
+                     && slot_page[index] == slot_page[slot_head]
+                     && {1'b0, slot_beat[index]} == {1'b0, slot_beat[slot_head]} + 7'(step);
+    end
+  end
+
+  always_comb begin
+    head_length = '0;
+    for (int step = 1; step < SKID_DEPTH; step++)
+      if (joined[step])
+        head_length = 2'(step);
+  end
+
+  assign head_frame = slot_frame[slot_head];
+  assign head_beat = slot_beat[slot_head];
+
+  always_comb
+    for (int slot = 0; slot < SLOTS; slot++)
+      head_select[slot] = slot_head == SLOT_BITS'(slot);
+
+endmodule
