@@ -66,39 +66,39 @@ word or response in flight is lost.
 .. list-table::
    :header-rows: 1
 
-   * - cycle
+   * - register
      - unit
      - work
    * - 1
      - edge
      - input register
-   * - 2
+   * - 2 to 3
      - parser
-     - header fields of the first word, state read and context request
-       issued, data byte range of each word
-   * - 3 to 4
-     - state
-     - SRAM data, registered; DATAO divided by the block size
-   * - 5 to 6
-     - context
-     - context response (3 cycles after the request, uncontended)
-   * - 6 to 7
+     - header fields, data byte range of each word, connection table
+       lookup, state SRAM read issued
+   * - 4 to 6
+     - position
+     - DATAO and DATAO + DATAL divided by the block size
+   * - 6
+     - state, context
+     - SRAM data captured, context joined (3 cycles after the request)
+   * - 7
      - aligner
      - carry merge, 16-byte rotation, block-aligned words
    * - 8 to 9
      - guard, tag check
-     - CRC-16 over 16 bytes a cycle, PI compare, escapes
-   * - 10 to 11
-     - compactor
-     - metadata strip, host alignment, page split
-   * - 12
-     - edge
-     - output register
+     - CRC-16 over 16 bytes a cycle, PI compare, escapes; compactor
+       rotation beside them
+   * - 10
+     - compactor, edge
+     - spill merge, page split, block results and done events; output
+       register
 
 The latency of a host-write word is counted from the input word that
 completed the newest aligned block word that it takes bytes from, because
 an aligned word leaves the aligner only when it is whole. It is at most 12
-cycles without contention.
+cycles without contention: 10 normally, 11 after an aligner stall and 12
+for a PDU's last partial word right after a stalled PI.
 
 Position of a PDU
 ~~~~~~~~~~~~~~~~~
@@ -142,6 +142,10 @@ by the connection number.
    * -
      - 57:26
      - DATAO that continues the held block
+   * -
+     - 60:58
+     - check result of a block whose PI has passed but whose end has not
+       (4096+64 with the PI first)
 
 Both SRAMs are read when a PDU's first word is parsed and written by one
 write-back buffer when the PDU's end leaves the guard. The buffer writes
@@ -152,7 +156,9 @@ The state of a PDU's end exists only late: the carry at the aligner and
 the CRC at the guard. A later PDU of the same connection can be read
 before that state is written back, and other PDUs can pass between them.
 The aligner and the guard therefore each keep a history of the end states
-of the last PDUs that passed them, each entry marked with its connection.
+of the last four PDUs that passed them, each entry marked with its
+connection. At most three PDU ends can be unwritten when a later PDU reads
+the SRAM, and a fourth entry keeps each entry until its last reader.
 An aligner entry holds the carry bytes and count, the valid bit, the
 owning tag and the DATAO that continues the block, and the aligner decides
 ownership and ``OFFSET`` from it. A guard entry holds the CRC state.

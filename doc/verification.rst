@@ -142,14 +142,14 @@ the four slices.
      - completions (with error)
      - size
    * - ``workload``
-     - Each slice receives one command of 64 blocks of 4096+8 (Type 1,
-       ``prchk`` 7, ``strip``) in two PDUs of 32 blocks with both digests.
+     - Each slice receives one command of 66 blocks of 4096+8 (Type 1,
+       ``prchk`` 7, ``strip``) in two PDUs of 33 blocks with both digests.
        The page offsets are 0x1A4, 0x58C, 0x974 and 0xD5C. All PI is
        correct, and ``blocksN.hex`` is written.
-     - 65,680
-     - 65,544
+     - 67,736
+     - 67,592
      - 4 (0)
-     - 8.9 MB
+     - 9.2 MB
    * - ``formats``
      - Sixteen commands cover 512+8, 4096+8 and 4096+64 with the PI first
        and last, each with Types 0 to 3, ``strip`` on and off, several
@@ -212,8 +212,11 @@ the four slices.
      - 42 (21)
      - 1.4 MB
 
-The workload's size follows from the case itself. Eight PDUs of 32 blocks
-carry 1.05 MB of payload, and each byte appears in hex in the payload
+The workload's size follows from the case itself. Each PDU holds 33
+blocks, so that its span covers 32 block intervals. The aligner drops
+``pay_ready`` once every second 4104-byte block, and an odd number of
+intervals would count one stall more or less than the mean. Eight PDUs of
+33 blocks carry 1.08 MB of payload, and each byte appears in hex in the payload
 file, the host-write file and the host image.
 
 Vector format

@@ -255,9 +255,12 @@ class Case:
 def case_workload():
     case = Case("workload", blocks=True)
     for slice_number in range(4):
-        command = case.command(0x40 + 5 * slice_number, 64, strip=1, format=1, pi_type=1, prchk=7,
+        command = case.command(0x40 + 5 * slice_number, 66, strip=1, format=1, pi_type=1, prchk=7,
                                lbatm=0xFFFF, page_offset=0x1A4 + 0x3E8 * slice_number)
-        half = 32 * command.size
+
+        # Use 33 blocks a PDU, so that each span covers 32 block intervals, a whole
+        # number of the aligner's two-block stall period.
+        half = 33 * command.size
         case.send_all(slice_number, 8 + slice_number, command.pdus([half, half], hdgst=True, ddgst=True))
     return case
 
