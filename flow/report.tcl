@@ -2,20 +2,33 @@
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+# Measure the core polygon, which is an L at the top
+set points [[$block getCoreAreaPolygon] getPoints]
+set count [$points size]
+set twice_area 0.0
+for {set index 0} {$index < $count} {incr index} {
+  set here [$points get $index]
+  set next [$points get [expr {($index + 1) % $count}]]
+  set twice_area [expr {$twice_area + double([$here getX]) * [$next getY] - double([$next getX]) * [$here getY]}]
+}
+set core_area [expr {abs($twice_area) / 2 / $dbu / $dbu}]
 
 # Count placed cells and their area, taps and fill aside
 set cells 0
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set block_area 0.0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] in $hardened_blocks} {
+      set block_area [expr {$block_area + $area}]
+    }
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
   } else {
@@ -27,6 +40,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+set own_utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area - $block_area) / ($core_area - $block_area)}]
 
 # Time at the slow corner
 set wns [sta::worst_slack -max -corner ss]
@@ -43,8 +57,8 @@ close $handle
 
 set summary [open $out_dir/$stage.txt w]
 foreach handle [list stdout $summary] {
-  puts $handle [format "Die %.2f x %.2f um, core utilization %.1f%%" \
-    [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $utilization]
+  puts $handle [format "Die %.2f x %.2f um, core utilization %.1f%% (%.1f%% outside hardened blocks)" \
+    [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $utilization $own_utilization]
   puts $handle [format "Cells %d (SLVT %.1f%%), cell area %.0f um2" $cells [expr {100.0 * $slvt / $cells}] $cell_area]
   puts $handle [format "Slow corner: WNS %.1f ps, TNS %.1f ps; worst hold %.1f ps" $wns $tns $hold]
   puts $handle "Slew, capacitance and fanout violations: $electrical"
