@@ -45,6 +45,20 @@ module rxe_cpl
     logic [8:0] tag;
   } completion_t;
 
+  // An update of the first-error table: a released event or the clear of a tag
+  typedef struct packed {
+    logic       valid;
+    logic       clear;
+    logic       last;
+    logic       success;
+    logic [1:0] slice;
+    logic [8:0] tag;
+    logic [2:0] code;
+  } update_t;
+
+  localparam int ROW_ENTRIES = 8;
+  localparam int ROWS = COMMANDS / ROW_ENTRIES;
+
   logic [SLICES-1:0] head_ready;
   logic [SLICES-1:0][8:0] head_tag;
   logic [SLICES-1:0][2:0] head_code;
@@ -56,26 +70,24 @@ module rxe_cpl
   logic [SLICES-1:0] release_grant;
   logic [1:0] release_slice;
   logic release_valid;
-  logic [8:0] release_tag;
-  logic [2:0] stored_code;
-  logic [2:0] first_code;
-  logic release_last;
+  logic completion_pending;
 
-  localparam int ROW_ENTRIES = 8;
-  localparam int ROWS = COMMANDS / ROW_ENTRIES;
-
+  update_t update_read;
+  update_t update_write;
   logic [3 * ROW_ENTRIES-1:0] row_value [ROWS];
   logic [3 * ROW_ENTRIES-1:0] row_read;
+  logic [3 * ROW_ENTRIES-1:0] row_held;
   logic [3 * ROW_ENTRIES-1:0] row_write;
+  logic [2:0] stored_code;
+  logic [2:0] first_code;
+  logic table_write;
   logic sweeping;
   logic [5:0] sweep_row;
-  logic table_write;
-  logic [8:0] table_index;
-  logic [2:0] table_value;
 
   completion_t completion_new;
   completion_t completion_spare;
   completion_t completion_offered;
+  logic completion_write;
   logic spare_valid;
   logic offer_free;
   logic offer_load;
@@ -111,8 +123,14 @@ module rxe_cpl
     );
   end
 
-  // Release one event a cycle while the table port and a completion slot are free
-  assign release_requests = head_ready & {SLICES{!sweeping && !clear_valid && !spare_valid}};
+  // Release one event a cycle; a command's end waits until no other completion is on its way
+  assign completion_pending = spare_valid || (update_read.valid && update_read.last)
+                              || (update_write.valid && update_write.last);
+
+  always_comb
+    for (int slice = 0; slice < SLICES; slice++)
+      release_requests[slice] = head_ready[slice] && !sweeping && !clear_valid
+                                && !(head_last[slice] && completion_pending);
 
   rxe_arbiter u_arbiter (
     .clk         (clk_core),
@@ -126,24 +144,41 @@ module rxe_cpl
 
   assign head_pop = release_grant;
 
-  // Keep the first error of every command
-  assign release_tag = head_tag[release_slice];
-  assign release_last = release_valid && head_last[release_slice];
-  assign table_index = clear_valid ? clear_tag : release_tag;
-  assign row_read = row_value[table_index[8:3]];
-  assign stored_code = row_read[3 * table_index[2:0] +: 3];
-  assign first_code = stored_code != '0 ? stored_code : head_code[release_slice];
+  // Update the first-error table in three steps: release, read the row, write it back
+  always_ff @(posedge clk_core)
+    if (core_reset) begin
+      update_read <= '0;
+      update_write <= '0;
+    end else begin
+      update_read <= '{valid: release_valid || clear_valid, clear: clear_valid,
+                       last: release_valid && head_last[release_slice], success: head_success[release_slice],
+                       slice: release_slice, tag: clear_valid ? clear_tag : head_tag[release_slice],
+                       code: head_code[release_slice]};
+      update_write <= update_read;
+    end
 
-  // Rewrite one row of eight entries a cycle
-  assign table_write = sweeping || clear_valid || release_valid;
-  assign table_value = clear_valid || release_last ? '0 : first_code;
+  // Take the row being written when the next update reads the same row
+  assign row_read = update_write.valid && update_write.tag[8:3] == update_read.tag[8:3] ? row_write
+                    : row_value[update_read.tag[8:3]];
+
+  always_ff @(posedge clk_core)
+    row_held <= row_read;
+
+  // Keep the first error of every command
+  assign stored_code = row_held[3 * update_write.tag[2:0] +: 3];
+  assign first_code = stored_code != '0 ? stored_code : update_write.code;
 
   always_comb begin
-    row_write = row_read;
-    row_write[3 * table_index[2:0] +: 3] = table_value;
+    row_write = row_held;
+    if (update_write.clear || update_write.last)
+      row_write[3 * update_write.tag[2:0] +: 3] = '0;
+    else
+      row_write[3 * update_write.tag[2:0] +: 3] = first_code;
     if (sweeping)
       row_write = '0;
   end
+
+  assign table_write = sweeping || update_write.valid;
 
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     logic row_clock;
@@ -151,7 +186,7 @@ module rxe_cpl
 
     rxe_clock_gate u_row_gate (
       .clk         (clk_core),
-      .enable      (table_write && (sweeping ? sweep_row : table_index[8:3]) == 6'(row)),
+      .enable      (table_write && (sweeping ? sweep_row : update_write.tag[8:3]) == 6'(row)),
       .test_enable (test_mode),
       .gated_clk   (row_clock)
     );
@@ -174,11 +209,12 @@ module rxe_cpl
     end
 
   // Offer completions from a register with one spare behind it
-  assign completion_new = '{status: {1'b0, first_code}, success: head_success[release_slice],
-                            slice: release_slice, tag: release_tag};
+  assign completion_write = update_write.valid && update_write.last && !update_write.clear;
+  assign completion_new = '{status: {1'b0, first_code}, success: update_write.success, slice: update_write.slice,
+                            tag: update_write.tag};
   assign offer_free = !cpl_valid || cpl_ready;
-  assign offer_load = offer_free && (spare_valid || release_last);
-  assign spare_load = release_last && !offer_free;
+  assign offer_load = offer_free && (spare_valid || completion_write);
+  assign spare_load = completion_write && !offer_free;
 
   always_ff @(posedge clk_core)
     if (core_reset) begin

@@ -121,7 +121,8 @@ module rxe_done
     end
 
   // Keep the length of every burst until its response
-  assign issue_room = burst_count != (BURST_BITS + 1)'(BURSTS);
+  // Room is kept for the two bursts that the merge can start before a new one reaches the count.
+  assign issue_room = int'(burst_count) < BURSTS - 2;
   assign response_finish = acked + 8'(burst_length[burst_head]) + 8'd1;
 
   always_ff @(posedge clk_core)

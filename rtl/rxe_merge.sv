@@ -65,7 +65,7 @@ module rxe_merge
     logic [1:0]  id;
   } burst_t;
 
-  logic [SLICES-1:0] head_ready;
+  logic [SLICES-1:0] head_ready_next;
   logic [SLICES-1:0][1:0] head_length;
   logic [SLICES-1:0][38:0] head_frame;
   logic [SLICES-1:0][5:0] head_beat;
@@ -74,6 +74,7 @@ module rxe_merge
   logic [SLICES-1:0][SKID_DEPTH:0][63:0] slot_strb;
   logic [SLICES-1:0][SKID_DEPTH:0][3:0] slot_lanes;
   logic [SLICES-1:0] head_pop;
+  logic [SLICES-1:0] pop_assumed;
   logic [SLICES-1:0][SKID_DEPTH:0] beat_select;
   logic [511:0] beat_data;
   logic [63:0] beat_strb;
@@ -82,14 +83,16 @@ module rxe_merge
   logic [SLICES-1:0] burst_requests;
   logic [1:0] grant_slice;
   logic grant_valid;
+  logic select_valid;
+  logic [1:0] select_slice;
+  logic select_update;
   logic continuing;
-  logic [1:0] source_slice;
   logic beat_free;
   logic beat_load;
   logic burst_start;
   logic beat_clock;
   logic [1:0] beats_left;
-  logic [1:0] beat_slice;
+  logic [1:0] beats_left_after;
 
   burst_t burst_new;
   burst_t burst_spare;
@@ -123,7 +126,7 @@ module rxe_merge
       .lookup_response (lookup_response[slice]),
       .lookup_frame    (lookup_frame),
       .frames_changed  (frames_changed),
-      .head_ready      (head_ready[slice]),
+      .head_ready_next (head_ready_next[slice]),
       .head_length     (head_length[slice]),
       .head_frame      (head_frame[slice]),
       .head_beat       (head_beat[slice]),
@@ -131,34 +134,48 @@ module rxe_merge
       .slot_data       (slot_data[slice]),
       .slot_strb       (slot_strb[slice]),
       .slot_lanes      (slot_lanes[slice]),
-      .head_pop        (head_pop[slice])
+      .head_pop        (head_pop[slice]),
+      .pop_assumed     (pop_assumed[slice])
     );
   end
 
-  // Grant a slice whose head beat is held, between bursts and with the address spare free
+  // Load the on-deck beat when the W register is free, and a first beat only with room for its address
   assign continuing = beats_left != '0;
-  assign burst_requests = head_ready & issue_room & {SLICES{!core_reset && !continuing && !spare_valid}};
+  assign beat_free = !m_axi_wvalid || m_axi_wready;
+  assign address_free = !m_axi_awvalid || m_axi_awready;
+  assign beat_load = beat_free && (continuing || (select_valid && (!spare_valid || address_free)));
+  assign burst_start = beat_load && !continuing;
+
+  always_comb
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pop_assumed[slice] = select_valid && select_slice == 2'(slice);
+      head_pop[slice] = beat_load && !core_reset && pop_assumed[slice];
+    end
+
+  // Choose the next beat a cycle ahead
+  // The on-deck slice is a register, so the beat select that fans out to the W register needs no arbitration.
+  assign burst_requests = head_ready_next & issue_room & {SLICES{!core_reset}};
+  assign beats_left_after = !beat_load ? beats_left : continuing ? beats_left - 2'd1 : head_length[select_slice];
+  assign select_update = beat_load || !select_valid;
 
   rxe_arbiter u_arbiter (
     .clk         (clk_core),
     .reset       (core_reset),
     .requests    (burst_requests),
-    .advance     (burst_start),
+    .advance     (select_update && beats_left_after == '0 && grant_valid),
     .grant       (),
     .grant_index (grant_slice),
     .grant_valid (grant_valid)
   );
 
-  // Load the next beat when the W register is free
-  // The grant and the beat select come from registers alone, so that wready reaches only the load enable.
-  assign source_slice = continuing ? beat_slice : grant_slice;
-  assign beat_free = !m_axi_wvalid || m_axi_wready;
-  assign beat_load = beat_free && (continuing || grant_valid);
-  assign burst_start = beat_load && !continuing;
-
-  always_comb
-    for (int slice = 0; slice < SLICES; slice++)
-      head_pop[slice] = beat_load && !core_reset && source_slice == 2'(slice);
+  always_ff @(posedge clk_core)
+    if (core_reset) begin
+      select_valid <= 1'b0;
+      select_slice <= '0;
+    end else if (select_update && beats_left_after == '0) begin
+      select_valid <= grant_valid;
+      select_slice <= grant_slice;
+    end
 
   // Select the head beat of the source slice by one-hot AND-OR
   always_comb begin
@@ -167,7 +184,7 @@ module rxe_merge
     beat_lanes = '0;
     for (int slice = 0; slice < SLICES; slice++)
       for (int slot = 0; slot <= SKID_DEPTH; slot++) begin
-        beat_select[slice][slot] = source_slice == 2'(slice) && head_select[slice][slot];
+        beat_select[slice][slot] = select_slice == 2'(slice) && head_select[slice][slot];
         beat_data = beat_data | ({512{beat_select[slice][slot]}} & slot_data[slice][slot]);
         beat_strb = beat_strb | ({64{beat_select[slice][slot]}} & slot_strb[slice][slot]);
         beat_lanes = beat_lanes | ({4{beat_select[slice][slot]}} & slot_lanes[slice][slot]);
@@ -193,28 +210,23 @@ module rxe_merge
     end else begin
       for (int lane = 0; lane < 4; lane++)
         m_axi_wstrb[16 * lane +: 16] <= beat_strb[16 * lane +: 16] & {16{beat_lanes[lane] && !core_reset}};
-      m_axi_wlast <= continuing ? beats_left == 2'd1 : head_length[grant_slice] == '0;
+      m_axi_wlast <= continuing ? beats_left == 2'd1 : head_length[select_slice] == '0;
     end
 
   always_ff @(posedge clk_core)
     if (dma_reset) begin
       m_axi_wvalid <= 1'b0;
       beats_left <= '0;
-      beat_slice <= '0;
     end else begin
       m_axi_wvalid <= beat_load || (m_axi_wvalid && !m_axi_wready);
-      if (beat_load)
-        beats_left <= continuing ? beats_left - 2'd1 : head_length[grant_slice];
-      if (burst_start)
-        beat_slice <= grant_slice;
+      beats_left <= beats_left_after;
     end
 
   // Offer the address from a register with one spare behind it
-  assign burst_new = {addr_hi, head_frame[grant_slice], head_beat[grant_slice], head_length[grant_slice],
-                      grant_slice};
-  assign address_free = !m_axi_awvalid || m_axi_awready;
+  assign burst_new = {addr_hi, head_frame[select_slice], head_beat[select_slice], head_length[select_slice],
+                      select_slice};
   assign offer_load = address_free && (spare_valid || burst_start);
-  assign spare_load = burst_start && !address_free;
+  assign spare_load = burst_start && (spare_valid || !address_free);
 
   always_ff @(posedge clk_core)
     if (dma_reset) begin
@@ -252,11 +264,21 @@ module rxe_merge
 
   assign drain_busy = outstanding != '0 || m_axi_wvalid || continuing;
 
-  assign issue_valid = burst_start;
-  assign issue_slice = grant_slice;
-  assign issue_length = head_length[grant_slice];
-  assign response_valid = response_take;
-  assign response_slice = m_axi_bid;
-  assign response_error = m_axi_bresp[1];
+  // Tell the completion unit of bursts and responses a cycle later
+  always_ff @(posedge clk_core)
+    if (core_reset) begin
+      issue_valid <= 1'b0;
+      response_valid <= 1'b0;
+    end else begin
+      issue_valid <= burst_start;
+      response_valid <= response_take;
+    end
+
+  always_ff @(posedge clk_core) begin
+    issue_slice <= select_slice;
+    issue_length <= head_length[select_slice];
+    response_slice <= m_axi_bid;
+    response_error <= m_axi_bresp[1];
+  end
 
 endmodule

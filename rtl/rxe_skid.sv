@@ -27,7 +27,7 @@ module rxe_skid
   input  logic         frames_changed,
 
   // Oldest beats
-  output logic                          head_ready,
+  output logic                          head_ready_next,
   output logic [1:0]                    head_length,
   output logic [38:0]                   head_frame,
   output logic [5:0]                    head_beat,
@@ -35,7 +35,8 @@ module rxe_skid
   output logic [SKID_DEPTH:0][511:0]    slot_data,
   output logic [SKID_DEPTH:0][63:0]     slot_strb,
   output logic [SKID_DEPTH:0][3:0]      slot_lanes,
-  input  logic                          head_pop
+  input  logic                          head_pop,
+  input  logic                          pop_assumed
 );
 
   // A beat is assembled in place, so the slots serve as both the skid entries and the assembler.
@@ -103,7 +104,9 @@ module rxe_skid
 
   logic [SLOT_BITS-1:0] slot_head;
   logic [SLOT_BITS:0] slot_count;
-  logic [SLOT_BITS:0] slot_count_next;
+  logic [SLOT_BITS:0] slot_count_stay;
+  logic [SLOT_BITS:0] slot_count_assumed;
+  logic [SLOT_BITS-1:0] head_assumed;
   logic [SLOT_BITS-1:0] slot_newest;
   logic [SLOT_BITS-1:0] slot_free;
   logic open_valid;
@@ -117,14 +120,17 @@ module rxe_skid
   logic placed;
   logic [SLOT_BITS-1:0] target;
   logic [SLOT_BITS:0] closed_count;
-  logic [SLOT_BITS:0] closed_next;
-  logic [5:0] level_next;
+  logic [SLOT_BITS:0] closed_stay;
+  logic [SLOT_BITS:0] closed_assumed;
+  logic [5:0] level_stay;
+  logic [5:0] level_popped;
 
   logic [SLOTS-1:0] slot_used;
   logic [10:0] slot_page [SLOTS];
   logic [5:0] slot_beat [SLOTS];
   logic [38:0] slot_frame [SLOTS];
   logic [SLOTS-1:0] slot_frame_ok;
+  logic [SLOTS-1:0] frame_ok_next;
   logic [SLOTS-1:0] slot_missing;
   logic [SLOTS-1:0] slot_filled;
 
@@ -227,7 +233,7 @@ module rxe_skid
     end
 
   // Track the ring of slots and its open beat
-  assign slot_count_next = slot_count + (SLOT_BITS + 1)'(place_new) - (SLOT_BITS + 1)'(head_pop);
+  assign slot_count_stay = slot_count + (SLOT_BITS + 1)'(place_new);
 
   always_comb begin
     open_valid_next = open_valid;
@@ -249,7 +255,7 @@ module rxe_skid
       open_valid <= 1'b0;
       open_words <= '0;
     end else begin
-      slot_count <= slot_count_next;
+      slot_count <= slot_count_stay - (SLOT_BITS + 1)'(head_pop);
       open_valid <= open_valid_next;
       open_words <= open_words_next;
       if (head_pop)
@@ -257,17 +263,21 @@ module rxe_skid
     end
 
   // Report four words a closed beat or a waiting word, and the words of the open beat
-  assign closed_next = slot_count_next - (SLOT_BITS + 1)'(open_valid_next);
-  assign level_next = 6'(4 * int'(closed_next)) + 6'(4 * int'(wait_count_next))
+  // The head pop follows wready, so it selects between two levels at the end.
+  assign closed_stay = slot_count_stay - (SLOT_BITS + 1)'(open_valid_next);
+  assign level_stay = 6'(4 * int'(closed_stay)) + 6'(4 * int'(wait_count_next))
                       + (open_valid_next ? 6'(open_words_next) : 6'd0);
+  assign level_popped = level_stay - 6'd4;
 
   always_ff @(posedge clk_core)
     if (core_reset)
       hw_skid_level <= '0;
-    else if (done_hold || level_next > 6'd31)
+    else if (done_hold)
       hw_skid_level <= 5'd31;
+    else if (head_pop)
+      hw_skid_level <= level_popped > 6'd31 ? 5'd31 : level_popped[4:0];
     else
-      hw_skid_level <= level_next[4:0];
+      hw_skid_level <= level_stay > 6'd31 ? 5'd31 : level_stay[4:0];
 
   // Write the word into its lane
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
@@ -306,14 +316,20 @@ module rxe_skid
         slot_lanes[slot] <= slot_lanes[slot] | (4'b0001 << candidate_lane);
       end
 
+    always_comb
+      if (place_new && slot_free == SLOT_BITS'(slot))
+        frame_ok_next[slot] = cache_hit || (response_match && lookup_page == candidate.page);
+      else
+        frame_ok_next[slot] = slot_frame_ok[slot] || slot_filled[slot];
+
     always_ff @(posedge clk_core)
-      if (place_new && slot_free == SLOT_BITS'(slot)) begin
+      slot_frame_ok[slot] <= frame_ok_next[slot];
+
+    always_ff @(posedge clk_core)
+      if (place_new && slot_free == SLOT_BITS'(slot))
         slot_frame[slot] <= cache_hit ? cache_frame : lookup_frame;
-        slot_frame_ok[slot] <= cache_hit || (response_match && lookup_page == candidate.page);
-      end else if (slot_filled[slot]) begin
+      else if (slot_filled[slot])
         slot_frame[slot] <= lookup_frame;
-        slot_frame_ok[slot] <= 1'b1;
-      end
   end
 
   // Keep the last frame looked up
@@ -366,9 +382,14 @@ module rxe_skid
     else if (!lookup_busy && place_new && !cache_hit)
       lookup_page <= candidate.page;
 
+  // Tell the merge whether a closed beat with its frame will be at the head, the on-deck one popped
+  assign slot_count_assumed = slot_count_stay - (SLOT_BITS + 1)'(pop_assumed);
+  assign closed_assumed = slot_count_assumed - (SLOT_BITS + 1)'(open_valid_next);
+  assign head_assumed = pop_assumed ? slot_step(slot_head, 1) : slot_head;
+  assign head_ready_next = closed_assumed != '0 && frame_ok_next[head_assumed];
+
   // Gather the closed beats at the head that continue it in its page
   assign closed_count = slot_count - (SLOT_BITS + 1)'(open_valid);
-  assign head_ready = closed_count != '0 && slot_frame_ok[slot_head];
 
   always_comb begin
     joined = '0;
