@@ -27,7 +27,8 @@ top-synth: $(FLOW)/rxe_top/1_synth.odb
 
 # Stages of one level
 # Each stage runs when the key of its inputs changes: its scripts, its section of the
-# level's settings and the key of the stage before it.
+# level's settings and the key of the stage before it. Synthesis takes the RTL files that
+# the level's design file lists, but not the bench entries beside them.
 define level_flow
 $(1)_DIR := $(FLOW)/$(1)
 $(1)_RUN = LEVEL=$(1) TOP=$(1) OUT_DIR=$(FLOW)/$(1) BLOCK_DIR=$(FLOW) DESIGN_JSON=designs/$(1).json
@@ -35,7 +36,7 @@ $(1)_RUN = LEVEL=$(1) TOP=$(1) OUT_DIR=$(FLOW)/$(1) BLOCK_DIR=$(FLOW) DESIGN_JSO
 $(FLOW)/$(1)/1_synth.key: $(4) FORCE
 	@mkdir -p $$(@D)/logs
 	@$(STAMP) $$@ flow/synth.tcl flow/synth_db.tcl flow/platform.tcl flow/settings/$(1).tcl:Synthesis \
-	  designs/$(1).json $$(call design_files,$(1)) $(2)
+	  $$(call design_files,$(1)) $(2)
 
 $(FLOW)/$(1)/1_synth.odb: $(FLOW)/$(1)/1_synth.key
 	$$($(1)_RUN) $(YOSYS) -c flow/synth.tcl > $$(@D)/logs/1_synth.log

@@ -51,6 +51,30 @@ set die [$block getDieArea]
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $out_dir/${stage}_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${stage}_electrical.rpt
+# List the worst endpoints with their depth in logic cells and in buffers and inverters
+set paths [open $out_dir/${stage}_paths.txt w]
+puts $paths "slack (ps)  logic  buffers  startpoint -> endpoint"
+set path_ends [find_timing_paths -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint -sort_by_slack]
+foreach path_end [lrange $path_ends 0 19] {
+  set path [$path_end path]
+  set start [[$path start_path] pin]
+  set logic 0
+  set buffers 0
+  foreach pin [$path pins] {
+    set inst [$pin instance]
+    if {[get_property $pin direction] ne "output" || $inst eq "NULL" || $pin eq $start} continue
+    if {[regexp {^(BUF|INV)} [get_property $inst ref_name]]} {
+      incr buffers
+    } else {
+      incr logic
+    }
+  }
+  puts $paths [format "%10.1f  %5d  %7d  %s -> %s" [sta::time_sta_ui [$path_end slack]] $logic $buffers \
+    [get_full_name $start] [get_full_name [$path_end pin]]]
+}
+close $paths
+
 set handle [open $out_dir/${stage}_electrical.rpt]
 set electrical [regexp -all {VIOLATED} [read $handle]]
 close $handle
