@@ -78,7 +78,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=random"
+      "+test=random",
+      "+test=write_error"
     ]
   },
   "spec": "doc/plan.rst",
