@@ -103,6 +103,8 @@ module rxe_merge
   logic spare_load;
 
   logic response_take;
+  logic started;
+  logic answered;
   logic [OUTSTANDING_BITS-1:0] outstanding;
 
   // Assemble and hold the beats of each slice
@@ -139,11 +141,10 @@ module rxe_merge
     );
   end
 
-  // Load the on-deck beat when the W register is free, and a first beat only with room for its address
+  // Load the on-deck beat when the W register is free, and a first beat only while the address spare is free
   assign continuing = beats_left != '0;
   assign beat_free = !m_axi_wvalid || m_axi_wready;
-  assign address_free = !m_axi_awvalid || m_axi_awready;
-  assign beat_load = beat_free && (continuing || (select_valid && (!spare_valid || address_free)));
+  assign beat_load = beat_free && (continuing || (select_valid && !spare_valid));
   assign burst_start = beat_load && !continuing;
 
   always_comb
@@ -225,8 +226,9 @@ module rxe_merge
   // Offer the address from a register with one spare behind it
   assign burst_new = {addr_hi, head_frame[select_slice], head_beat[select_slice], head_length[select_slice],
                       select_slice};
+  assign address_free = !m_axi_awvalid || m_axi_awready;
   assign offer_load = address_free && (spare_valid || burst_start);
-  assign spare_load = burst_start && (spare_valid || !address_free);
+  assign spare_load = burst_start && !address_free;
 
   always_ff @(posedge clk_core)
     if (dma_reset) begin
@@ -250,19 +252,23 @@ module rxe_merge
   assign m_axi_awsize = 3'd6;
   assign m_axi_awburst = 2'd1;
 
-  // Take every write response and count the writes still open
+  // Take every write response and count the writes still open, a cycle late to keep the handshakes off the adder
   assign response_take = m_axi_bvalid && m_axi_bready;
 
   always_ff @(posedge clk_core)
     if (dma_reset) begin
       m_axi_bready <= 1'b0;
+      started <= 1'b0;
+      answered <= 1'b0;
       outstanding <= '0;
     end else begin
       m_axi_bready <= 1'b1;
-      outstanding <= outstanding + OUTSTANDING_BITS'(burst_start) - OUTSTANDING_BITS'(response_take);
+      started <= burst_start;
+      answered <= response_take;
+      outstanding <= outstanding + OUTSTANDING_BITS'(started) - OUTSTANDING_BITS'(answered);
     end
 
-  assign drain_busy = outstanding != '0 || m_axi_wvalid || continuing;
+  assign drain_busy = outstanding != '0 || started || m_axi_wvalid || continuing;
 
   // Tell the completion unit of bursts and responses a cycle later
   always_ff @(posedge clk_core)

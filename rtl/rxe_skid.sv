@@ -124,6 +124,8 @@ module rxe_skid
   logic [SLOT_BITS:0] closed_assumed;
   logic [5:0] level_stay;
   logic [5:0] level_popped;
+  logic [4:0] report_stay;
+  logic [4:0] report_popped;
 
   logic [SLOTS-1:0] slot_used;
   logic [10:0] slot_page [SLOTS];
@@ -255,7 +257,7 @@ module rxe_skid
       open_valid <= 1'b0;
       open_words <= '0;
     end else begin
-      slot_count <= slot_count_stay - (SLOT_BITS + 1)'(head_pop);
+      slot_count <= head_pop ? slot_count_stay - (SLOT_BITS + 1)'(1) : slot_count_stay;
       open_valid <= open_valid_next;
       open_words <= open_words_next;
       if (head_pop)
@@ -268,16 +270,14 @@ module rxe_skid
   assign level_stay = 6'(4 * int'(closed_stay)) + 6'(4 * int'(wait_count_next))
                       + (open_valid_next ? 6'(open_words_next) : 6'd0);
   assign level_popped = level_stay - 6'd4;
+  assign report_stay = done_hold || level_stay > 6'd31 ? 5'd31 : level_stay[4:0];
+  assign report_popped = done_hold || level_popped > 6'd31 ? 5'd31 : level_popped[4:0];
 
   always_ff @(posedge clk_core)
     if (core_reset)
       hw_skid_level <= '0;
-    else if (done_hold)
-      hw_skid_level <= 5'd31;
-    else if (head_pop)
-      hw_skid_level <= level_popped > 6'd31 ? 5'd31 : level_popped[4:0];
     else
-      hw_skid_level <= level_stay > 6'd31 ? 5'd31 : level_stay[4:0];
+      hw_skid_level <= ({5{head_pop}} & report_popped) | ({5{!head_pop}} & report_stay);
 
   // Write the word into its lane
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
