@@ -85,7 +85,7 @@ $(FLOW)/rxe_slice/6_views.key: $(FLOW)/rxe_slice/5_place.key FORCE
 	@$(STAMP) $@ $< flow/views.tcl flow/load.tcl constraints/rxe_slice_func.sdc
 
 $(FLOW)/rxe_slice/6_views.done: $(FLOW)/rxe_slice/6_views.key | $(FLOW)/rxe_slice/5_place.odb
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  $(rxe_slice_RUN) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(@D)/logs/6_views_$$corner.log 2>&1; \
 	done
 	touch $@

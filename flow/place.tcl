@@ -23,6 +23,9 @@ write_db $out_dir/5_1_global_place.odb
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 
+# Mend the slew and load limits again, since setup repair can leave a net over them
+repair_design
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -30,7 +30,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "rxe_slice"
 lef = "build/flow/rxe_slice/rxe_slice.lef"
-lib = { slow = "build/flow/rxe_slice/rxe_slice_ss.lib", fast = "build/flow/rxe_slice/rxe_slice_ff.lib" }
+lib = { slow = "build/flow/rxe_slice/rxe_slice_ss.lib", typical = "build/flow/rxe_slice/rxe_slice_tt.lib", fast = "build/flow/rxe_slice/rxe_slice_ff.lib" }
 
 [[crossing]]
 scheme = "reset"
