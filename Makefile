@@ -116,3 +116,8 @@ check-xreset:
 # Plant each fault of tests/faults in a copy and expect its check to fail
 check-faults: $(FLOW)/rxe_slice/1_synth.odb
 	scripts/check_faults.sh
+
+# Continuous integration
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
