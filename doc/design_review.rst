@@ -138,7 +138,7 @@ Second review
        beat owed to the DMA.
      - high
      - The write port's registers are reset by ``rst_dma_n`` alone.
-     - ``bench:reset_both``
+     - ``bench:reset_core`` (third round)
    * - S5
      - A core reset withdrew an AW or W that was offered and not yet
        accepted.

@@ -573,14 +573,17 @@ every top run:
        flight; the first stops W after the first beat of a two-beat
        burst, takes later addresses, then holds AW; the second slows W and
        holds both channels as a burst ends, so that the next burst of two
-       beats waits untaken; each reset comes with ``awready`` and
-       ``wready`` low and is released while the responses are still held
+       beats waits untaken; the third repeats the first with a register
+       reset asserted and released while the drain still owes a beat and
+       its responses; each reset comes with ``awready`` and ``wready`` low
+       and is released while the responses are still held
      - no new AW and only zero-strobe beats that were not offered before
        the reset (at least one after the second reset), ``cfg_phase`` low
        until every response is taken, a read from the first ``clk_cfg``
        edge, ``ADDR_HI`` and ``CONTROL`` kept, the register write
-       answered, then the whole case against the context and page frames
-       written before the reset
+       answered (registers at their defaults after the third), then the
+       whole case against the context and page frames written before the
+       reset
    * - ``reset_cfg``
      - ``formats``
      - register reset at a third of the payload, cutting a register write,

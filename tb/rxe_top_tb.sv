@@ -876,12 +876,13 @@ module rxe_top_tb;
     load_case(name);
     program_case(0);
 
-    // Round 0 stops W inside a burst; round 1 resets with a whole burst offered and not taken
-    for (int round = 0; round < 2; round++) begin
+    // Round 0 stops W inside a burst; round 1 resets with a whole burst offered and not taken;
+    // round 2 stops W inside a burst and adds a register reset during the drain
+    for (int round = 0; round < 3; round++) begin
       longint bursts_before;
       set_payload(0, 0);
       set_axi(100, 0, 0, 20, 100);
-      if (round == 1) begin
+      if (round != 0) begin
         u_pay0.load({"tests/cases/", name, "/pay0.hex"}, pay_lines[0]);
         u_pay1.load({"tests/cases/", name, "/pay1.hex"}, pay_lines[1]);
         u_pay2.load({"tests/cases/", name, "/pay2.hex"}, pay_lines[2]);
@@ -896,8 +897,9 @@ module rxe_top_tb;
       repeat (20) @(negedge clk_core);
 
       // Stop W inside a two-beat burst
-      if (round == 0) begin
+      if (round != 1) begin
         u_host.w_ready_percent = 40;
+        u_host.trapped = 0;
         u_host.trap_armed = 1;
         for (int wait_cycles = 0; !u_host.trapped && wait_cycles < 20000; wait_cycles++)
           @(negedge clk_core);
@@ -941,12 +943,23 @@ module rxe_top_tb;
 
       // Reset with offers waiting and a register write in flight
       write_resp = 2'b11;
-      fork
-        u_lite.write(REG_ADDR_HI, meta[17], 4'hF, write_resp, write_aborted);
-      join_none
+      if (round != 2)
+        fork
+          u_lite.write(REG_ADDR_HI, meta[17], 4'hF, write_resp, write_aborted);
+        join_none
+      else
+        write_resp = 2'b00;
       repeat (2) @(negedge clk_core);
       assert_core_reset();
       repeat (12) @(negedge clk_core);
+
+      // Assert the register reset while the drain still owes beats and responses
+      if (round == 2) begin
+        rst_cfg_n = 0;
+        repeat (10) @(negedge clk_core);
+        rst_cfg_n = 1;
+        $display("cycle %0d: register reset during the drain", cycle);
+      end
 
       // Release the channel, then the reset, then the responses
       u_host.aw_ready_percent = 50;
@@ -960,10 +973,10 @@ module rxe_top_tb;
       u_pay1.load({"tests/cases/", name, "/pay1.hex"}, pay_lines[1]);
       u_pay2.load({"tests/cases/", name, "/pay2.hex"}, pay_lines[2]);
       u_pay3.load({"tests/cases/", name, "/pay3.hex"}, pay_lines[3]);
-      u_pay0.enabled = 1;
-      u_pay1.enabled = 1;
-      u_pay2.enabled = 1;
-      u_pay3.enabled = 1;
+      u_pay0.enabled = round != 2;
+      u_pay1.enabled = round != 2;
+      u_pay2.enabled = round != 2;
+      u_pay3.enabled = round != 2;
       repeat (60) @(negedge clk_core);
       if (!core_held)
         error("core left reset with write responses still held");
@@ -979,9 +992,18 @@ module rxe_top_tb;
       for (int slice = 0; slice < 4; slice++)
         cpl_seen[slice] = 0;
       cpl_checking = 1;
+      // Program the registers again before the traffic, since the register reset cleared them
+      if (round == 2) begin
+        check_defaults("after a register reset during the drain");
+        program_case(0);
+      end
       reg_expect(REG_ADDR_HI, meta[17], "after core reset");
       reg_expect(REG_CONTROL, meta[18], "after core reset");
       read_counters(counter_base);
+      u_pay0.enabled = 1;
+      u_pay1.enabled = 1;
+      u_pay2.enabled = 1;
+      u_pay3.enabled = 1;
       if (write_resp != 2'b00)
         error($sformatf("register write in flight at the core reset answered %0d", write_resp));
 
