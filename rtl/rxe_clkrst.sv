@@ -22,6 +22,8 @@ module rxe_clkrst
   logic cfg_input_n;
   logic dma_input_n;
   logic core_reset_next;
+  logic core_reset_last;
+  logic cfg_phase_last;
   logic [1:0] cfg_edges;
 
   // Synchronize the reset inputs
@@ -66,12 +68,18 @@ module rxe_clkrst
     .gated_clk   (clk_cfg)
   );
 
-  // Flag a core reset until the first clk_cfg edge after it
+  // Keep clk_cfg inputs steady
+  // Change the flops below only on core edges that clk_cfg does not pass. A simulation without delays may
+  // raise the gated clock after the core flops have updated, and a clk_cfg flop would then take the new value.
+  always_ff @(posedge clk_core) begin
+    core_reset_last <= core_reset;
+    cfg_phase_last <= cfg_phase;
+  end
+
+  // Flag a core reset until a clk_cfg edge has seen it
   always_ff @(posedge clk_core)
-    if (core_reset)
-      core_restarted <= 1'b1;
-    else if (cfg_phase)
-      core_restarted <= 1'b0;
+    if (!cfg_phase)
+      core_restarted <= core_reset || core_reset_last || (core_restarted && !cfg_phase_last);
 
   // Hold the register reset for two clk_cfg edges after its release
   always_ff @(posedge clk_core)
@@ -81,6 +89,7 @@ module rxe_clkrst
       cfg_edges <= cfg_edges + 2'd1;
 
   always_ff @(posedge clk_core)
-    cfg_reset <= !cfg_input_n || cfg_edges != 2'd2;
+    if (!cfg_phase)
+      cfg_reset <= !cfg_input_n || cfg_edges != 2'd2;
 
 endmodule

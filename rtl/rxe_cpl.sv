@@ -5,7 +5,6 @@ module rxe_cpl
 (
   input  logic                   clk_core,
   input  logic                   core_reset,
-  input  logic                   test_mode,
 
   // Done events of the slices
   input  logic [SLICES-1:0]      done_valid,
@@ -81,6 +80,7 @@ module rxe_cpl
   logic [2:0] stored_code;
   logic [2:0] first_code;
   logic table_write;
+  logic [5:0] table_row;
   logic sweeping;
   logic [5:0] sweep_row;
 
@@ -98,7 +98,6 @@ module rxe_cpl
     rxe_done u_done (
       .clk_core       (clk_core),
       .core_reset     (core_reset),
-      .test_mode      (test_mode),
       .done_valid     (done_valid[slice]),
       .done_tag       (done_tag[slice]),
       .done_status    (done_status[slice]),
@@ -168,31 +167,24 @@ module rxe_cpl
   assign stored_code = row_held[3 * update_write.tag[2:0] +: 3];
   assign first_code = stored_code != '0 ? stored_code : update_write.code;
 
-  always_comb begin
-    row_write = row_held;
-    if (update_write.clear || update_write.last)
-      row_write[3 * update_write.tag[2:0] +: 3] = '0;
-    else
-      row_write[3 * update_write.tag[2:0] +: 3] = first_code;
-    if (sweeping)
-      row_write = '0;
-  end
+  always_comb
+    for (int entry = 0; entry < ROW_ENTRIES; entry++)
+      if (sweeping || (update_write.tag[2:0] == 3'(entry) && (update_write.clear || update_write.last)))
+        row_write[3 * entry +: 3] = '0;
+      else if (update_write.tag[2:0] == 3'(entry))
+        row_write[3 * entry +: 3] = first_code;
+      else
+        row_write[3 * entry +: 3] = row_held[3 * entry +: 3];
 
   assign table_write = sweeping || update_write.valid;
+  assign table_row = sweeping ? sweep_row : update_write.tag[8:3];
 
   for (genvar row = 0; row < ROWS; row++) begin : g_row
-    logic row_clock;
     logic [3 * ROW_ENTRIES-1:0] stored;
 
-    rxe_clock_gate u_row_gate (
-      .clk         (clk_core),
-      .enable      (table_write && (sweeping ? sweep_row : update_write.tag[8:3]) == 6'(row)),
-      .test_enable (test_mode),
-      .gated_clk   (row_clock)
-    );
-
-    always_ff @(posedge row_clock)
-      stored <= row_write;
+    always_ff @(posedge clk_core)
+      if (table_write && table_row == 6'(row))
+        stored <= row_write;
 
     assign row_value[row] = stored;
   end

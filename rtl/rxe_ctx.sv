@@ -7,7 +7,6 @@ module rxe_ctx
   input  logic                     core_reset,
   input  logic                     cfg_phase,
   input  logic                     core_restarted,
-  input  logic                     test_mode,
 
   // Lookups of the slices
   input  logic [SLICES-1:0]        request_valid,
@@ -40,6 +39,8 @@ module rxe_ctx
   logic window_bank;
   logic [SLICES-1:0] window_blockers;
   logic [BANKS-1:0] window_go;
+  logic [BANKS-1:0] window_again;
+  logic [BANKS-1:0] window_access;
   logic [BANKS-1:0][SLICES-1:0] bank_requests;
   logic [BANKS-1:0][SLICES-1:0] bank_grant;
   logic [BANKS-1:0][1:0] bank_slice;
@@ -54,7 +55,9 @@ module rxe_ctx
   logic window_read_bank;
 
   // Take a window command once in its clk_cfg cycle
-  assign window_take = command_valid && cfg_phase && !core_restarted && !window_pending;
+  // It is taken in the first core cycle, which ends on an edge that clk_cfg does not pass, so that the command
+  // and the register it comes from never change on the same edge.
+  assign window_take = command_valid && !cfg_phase && !core_restarted && !window_pending;
   assign window_bank = window_index[0];
 
   // Order the window access
@@ -69,7 +72,7 @@ module rxe_ctx
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     always_comb
       for (int slice = 0; slice < SLICES; slice++)
-        bank_requests[bank][slice] = pending[slice] && pending_tag[slice][0] == 1'(bank) && !window_go[bank];
+        bank_requests[bank][slice] = pending[slice] && pending_tag[slice][0] == 1'(bank) && !window_access[bank];
 
     rxe_arbiter u_arbiter (
       .clk         (clk_core),
@@ -81,8 +84,10 @@ module rxe_ctx
       .grant_valid (bank_read[bank])
     );
 
-    assign bank_enable[bank] = window_go[bank] || bank_read[bank];
-    assign bank_address[bank] = window_go[bank] ? window_index[8:1] : pending_tag[bank_slice[bank]][8:1];
+    assign window_access[bank] = window_go[bank] || window_again[bank];
+    assign bank_enable[bank] = window_access[bank] || bank_read[bank];
+    assign bank_address[bank] = window_go[bank] ? window_index[8:1]
+                                : window_again[bank] ? clear_tag[8:1] : pending_tag[bank_slice[bank]][8:1];
 
     rxe_sram_context u_bank (
       .clk        (clk_core),
@@ -132,16 +137,31 @@ module rxe_ctx
       window_write <= command_write;
 
   // Report the window access on the next cycle, which ends on a clk_cfg edge
+  // The report and the read word stay until the core edge after that clk_cfg edge: the bank reads the same
+  // entry again in place of a lookup. In a zero-delay simulation the gated clock may rise after the core flops
+  // and the bank have updated, so the registers would otherwise see the next value.
   always_ff @(posedge clk_core)
-    if (core_reset) begin
-      window_done <= 1'b0;
-      window_load <= 1'b0;
+    if (core_reset)
       clear_valid <= 1'b0;
-    end else begin
-      window_done <= window_go != '0;
-      window_load <= window_go != '0 && !window_write;
+    else
       clear_valid <= window_go != '0 && window_write;
+
+  always_ff @(posedge clk_core)
+    if (!cfg_phase) begin
+      if (core_reset) begin
+        window_done <= 1'b0;
+        window_load <= 1'b0;
+      end else begin
+        window_done <= window_go != '0;
+        window_load <= window_go != '0 && !window_write;
+      end
     end
+
+  always_ff @(posedge clk_core)
+    if (core_reset)
+      window_again <= '0;
+    else
+      window_again <= window_go & {BANKS{!window_write}};
 
   always_ff @(posedge clk_core)
     if (window_go != '0) begin
@@ -161,19 +181,10 @@ module rxe_ctx
   always_ff @(posedge clk_core)
     read_slice <= bank_slice;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_answer
-    logic answer_clock;
-
-    rxe_clock_gate u_answer_gate (
-      .clk         (clk_core),
-      .enable      (read_valid[bank]),
-      .test_enable (test_mode),
-      .gated_clk   (answer_clock)
-    );
-
-    always_ff @(posedge answer_clock)
-      answer[bank] <= bank_data[bank][127:0];
-  end
+  always_ff @(posedge clk_core)
+    for (int bank = 0; bank < BANKS; bank++)
+      if (read_valid[bank])
+        answer[bank] <= bank_data[bank][127:0];
 
   // Hand each slice its bank's answer
   always_ff @(posedge clk_core)

@@ -5,7 +5,6 @@ module rxe_done
 (
   input  logic       clk_core,
   input  logic       core_reset,
-  input  logic       test_mode,
 
   // Done events of the slice
   input  logic       done_valid,
@@ -167,23 +166,10 @@ module rxe_done
   assign entry_tail = EVENT_BITS'(entry_head + EVENT_BITS'(entry_count));
   assign entry_count_next = entry_count + (EVENT_BITS + 1)'(event_push) - (EVENT_BITS + 1)'(head_pop);
 
-  for (genvar index = 0; index < EVENTS; index++) begin : g_entry
-    logic entry_clock;
-    event_t stored;
-
-    rxe_clock_gate u_entry_gate (
-      .clk         (clk_core),
-      .enable      (event_push && entry_tail == EVENT_BITS'(index)),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock)
-      stored <= '{tag: event_tag, status: event_status[2:0], last: event_last, success: event_success,
-                  finish: event_finish, failed_first: event_failed_first};
-
-    assign entry[index] = stored;
-  end
+  always_ff @(posedge clk_core)
+    if (event_push)
+      entry[entry_tail] <= '{tag: event_tag, status: event_status[2:0], last: event_last, success: event_success,
+                             finish: event_finish, failed_first: event_failed_first};
 
   always_ff @(posedge clk_core)
     if (core_reset) begin

@@ -6,7 +6,6 @@ module rxe_merge
   input  logic                     clk_core,
   input  logic                     core_reset,
   input  logic                     dma_reset,
-  input  logic                     test_mode,
   input  logic [12:0]              addr_hi,
 
   // Host-write words of the slices
@@ -90,7 +89,6 @@ module rxe_merge
   logic beat_free;
   logic beat_load;
   logic burst_start;
-  logic beat_clock;
   logic [1:0] beats_left;
   logic [1:0] beats_left_after;
 
@@ -112,7 +110,6 @@ module rxe_merge
     rxe_skid u_skid (
       .clk_core        (clk_core),
       .core_reset      (core_reset),
-      .test_mode       (test_mode),
       .hw_valid        (hw_valid[slice]),
       .hw_data         (hw_data[slice]),
       .hw_strb         (hw_strb[slice]),
@@ -194,21 +191,15 @@ module rxe_merge
 
   // Register the beat
   // An accepted burst whose beats a core reset has cleared is finished with empty strobes.
-  rxe_clock_gate u_beat_gate (
-    .clk         (clk_core),
-    .enable      (beat_load || dma_reset),
-    .test_enable (test_mode),
-    .gated_clk   (beat_clock)
-  );
+  always_ff @(posedge clk_core)
+    if (beat_load)
+      m_axi_wdata <= beat_data;
 
-  always_ff @(posedge beat_clock)
-    m_axi_wdata <= beat_data;
-
-  always_ff @(posedge beat_clock)
+  always_ff @(posedge clk_core)
     if (dma_reset) begin
       m_axi_wstrb <= '0;
       m_axi_wlast <= 1'b0;
-    end else begin
+    end else if (beat_load) begin
       for (int lane = 0; lane < 4; lane++)
         m_axi_wstrb[16 * lane +: 16] <= beat_strb[16 * lane +: 16] & {16{beat_lanes[lane] && !core_reset}};
       m_axi_wlast <= continuing ? beats_left == 2'd1 : head_length[select_slice] == '0;

@@ -30,6 +30,9 @@ module rxe_pfl
   logic window_write;
   logic window_take;
   logic window_go;
+  logic window_again;
+  logic window_access;
+  logic [10:0] window_address;
   logic [SLICES-1:0] window_blockers;
   logic [SLICES-1:0] requests;
   logic [1:0] grant_slice;
@@ -37,13 +40,16 @@ module rxe_pfl
   logic [38:0] read_data;
 
   // Take a window command once in its clk_cfg cycle
-  assign window_take = command_valid && cfg_phase && !core_restarted && !window_pending;
+  // It is taken in the first core cycle, which ends on an edge that clk_cfg does not pass, so that the command
+  // and the register it comes from never change on the same edge.
+  assign window_take = command_valid && !cfg_phase && !core_restarted && !window_pending;
 
   // Order the window access
   // A window access waits for the lookups that were pending when it came, and starts only in a cycle whose
   // successor ends on a clk_cfg edge, where the registers take its data.
   assign window_go = window_pending && window_blockers == '0 && !cfg_phase;
-  assign requests = lookup_valid & {SLICES{!window_go}};
+  assign window_access = window_go || window_again;
+  assign requests = lookup_valid & {SLICES{!window_access}};
 
   rxe_arbiter u_arbiter (
     .clk         (clk_core),
@@ -57,9 +63,9 @@ module rxe_pfl
 
   rxe_sram_frames u_frames (
     .clk        (clk_core),
-    .enable     (window_go || grant_valid),
+    .enable     (window_access || grant_valid),
     .write      (window_go && window_write),
-    .address    (window_go ? window_index : lookup_page[grant_slice]),
+    .address    (window_go ? window_index : window_again ? window_address : lookup_page[grant_slice]),
     .write_data (window_write_data),
     .read_data  (read_data)
   );
@@ -92,15 +98,34 @@ module rxe_pfl
       window_write <= command_write;
 
   // Report the window access on the next cycle, which ends on a clk_cfg edge
+  // The report and the read word stay until the core edge after that clk_cfg edge: the memory reads the same
+  // entry again in place of a lookup. In a zero-delay simulation the gated clock may rise after the core flops
+  // and the memory have updated, so the registers would otherwise see the next value.
   always_ff @(posedge clk_core)
-    if (core_reset) begin
-      window_done <= 1'b0;
-      window_load <= 1'b0;
+    if (core_reset)
       frames_changed <= 1'b0;
-    end else begin
-      window_done <= window_go;
-      window_load <= window_go && !window_write;
+    else
       frames_changed <= window_go && window_write;
+
+  always_ff @(posedge clk_core)
+    if (!cfg_phase) begin
+      if (core_reset) begin
+        window_done <= 1'b0;
+        window_load <= 1'b0;
+      end else begin
+        window_done <= window_go;
+        window_load <= window_go && !window_write;
+      end
     end
+
+  always_ff @(posedge clk_core)
+    if (core_reset)
+      window_again <= 1'b0;
+    else
+      window_again <= window_go && !window_write;
+
+  always_ff @(posedge clk_core)
+    if (window_go)
+      window_address <= window_index;
 
 endmodule

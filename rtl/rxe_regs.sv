@@ -6,6 +6,7 @@ module rxe_regs
   input  logic              clk_cfg,
   input  logic              clk_core,
   input  logic              cfg_reset,
+  input  logic              cfg_phase,
   input  logic              core_restarted,
 
   // AXI4-Lite slave
@@ -74,6 +75,8 @@ module rxe_regs
   localparam int COUNTERS = 4 * SLICES;
 
   logic alive;
+  logic [SLICES-1:0] enable_setting;
+  logic [12:0] addr_hi_setting;
   logic address_held;
   logic data_held;
   logic [9:0] write_address;
@@ -99,6 +102,7 @@ module rxe_regs
   logic [7:0] command_code;
   logic [SLICES-1:0] esc_seen;
   logic [COUNTERS-1:0] counter_event;
+  logic [COUNTERS-1:0] counter_parked;
   logic [31:0] counter [COUNTERS];
 
   assign s_axil_bresp = 2'b00;
@@ -145,17 +149,17 @@ module rxe_regs
   // Write the strobed bytes
   always_ff @(posedge clk_cfg)
     if (cfg_reset) begin
-      slice_enable <= '1;
-      addr_hi <= '0;
+      enable_setting <= '1;
+      addr_hi_setting <= '0;
       ctx_index <= '0;
       pfl_index <= '0;
     end else if (write_now) begin
       if (write_address == ADDRESS_CONTROL && write_strobe[0])
-        slice_enable <= write_data[SLICES-1:0];
+        enable_setting <= write_data[SLICES-1:0];
       if (write_address == ADDRESS_ADDR_HI && write_strobe[0])
-        addr_hi[7:0] <= write_data[7:0];
+        addr_hi_setting[7:0] <= write_data[7:0];
       if (write_address == ADDRESS_ADDR_HI && write_strobe[1])
-        addr_hi[12:8] <= write_data[12:8];
+        addr_hi_setting[12:8] <= write_data[12:8];
       if (write_address == ADDRESS_CTX_INDEX && write_strobe[0])
         ctx_index[7:0] <= write_data[7:0];
       if (write_address == ADDRESS_CTX_INDEX && write_strobe[1])
@@ -166,6 +170,13 @@ module rxe_regs
         pfl_index[10:8] <= write_data[10:8];
     end
 
+  // Hand the settings to the core on edges that clk_cfg does not pass
+  always_ff @(posedge clk_core)
+    if (!cfg_phase) begin
+      slice_enable <= enable_setting;
+      addr_hi <= addr_hi_setting;
+    end
+
   // Fill the data registers from the bus or from a window read
   always_ff @(posedge clk_cfg)
     if (cfg_reset)
@@ -173,9 +184,10 @@ module rxe_regs
     else if (ctx_window_load)
       ctx_data <= ctx_window_data;
     else if (write_now && write_address[9:3] == ADDRESS_CTX_DATA[9:3])
-      for (int lane = 0; lane < 4; lane++)
-        if (write_strobe[lane])
-          ctx_data[32 * write_address[2:0] + 8 * lane +: 8] <= write_data[8 * lane +: 8];
+      for (int word = 0; word < 8; word++)
+        for (int lane = 0; lane < 4; lane++)
+          if (write_address[2:0] == 3'(word) && write_strobe[lane])
+            ctx_data[32 * word + 8 * lane +: 8] <= write_data[8 * lane +: 8];
 
   always_ff @(posedge clk_cfg)
     if (cfg_reset) begin
@@ -263,11 +275,11 @@ module rxe_regs
     if (read_address == ADDRESS_ID)
       read_value = IDENTITY;
     if (read_address == ADDRESS_CONTROL)
-      read_value[SLICES-1:0] = slice_enable;
+      read_value[SLICES-1:0] = enable_setting;
     if (read_address == ADDRESS_STATUS)
       read_value[SLICES-1:0] = status_escape;
     if (read_address == ADDRESS_ADDR_HI)
-      read_value[12:0] = addr_hi;
+      read_value[12:0] = addr_hi_setting;
     for (int index = 0; index < COUNTERS; index++)
       if (read_address == ADDRESS_COUNTERS + 10'(index))
         read_value = counter[index];
@@ -293,11 +305,19 @@ module rxe_regs
 
   assign counter_event = {error_event, other_event, pdu_event, esc_seen};
 
+  // Add the events of a clk_cfg cycle on the core edge after it
+  // The counters then change only on core edges that clk_cfg does not pass, so a read on clk_cfg takes a
+  // settled value in any simulator.
+  always_ff @(posedge clk_core)
+    counter_parked <= counter_event & {COUNTERS{cfg_phase}};
+
   always_ff @(posedge clk_core)
     for (int index = 0; index < COUNTERS; index++)
-      if (cfg_reset)
-        counter[index] <= '0;
-      else if (counter_event[index])
-        counter[index] <= counter[index] + 32'd1;
+      if (!cfg_phase) begin
+        if (cfg_reset)
+          counter[index] <= '0;
+        else
+          counter[index] <= counter[index] + 32'(counter_event[index]) + 32'(counter_parked[index]);
+      end
 
 endmodule

@@ -5,7 +5,6 @@ module rxe_skid
 (
   input  logic         clk_core,
   input  logic         core_reset,
-  input  logic         test_mode,
 
   // Host-write words of the slice
   input  logic         hw_valid,
@@ -207,22 +206,9 @@ module rxe_skid
 
   assign wait_count_next = wait_count + (WAIT_BITS + 1)'(wait_push) - (WAIT_BITS + 1)'(wait_pop);
 
-  for (genvar entry = 0; entry < WAITING; entry++) begin : g_waiting
-    logic wait_clock;
-    word_t stored;
-
-    rxe_clock_gate u_wait_gate (
-      .clk         (clk_core),
-      .enable      (wait_push && wait_tail == WAIT_BITS'(entry)),
-      .test_enable (test_mode),
-      .gated_clk   (wait_clock)
-    );
-
-    always_ff @(posedge wait_clock)
-      stored <= incoming;
-
-    assign waiting[entry] = stored;
-  end
+  always_ff @(posedge clk_core)
+    if (wait_push)
+      waiting[wait_tail] <= incoming;
 
   always_ff @(posedge clk_core)
     if (core_reset) begin
@@ -282,21 +268,14 @@ module rxe_skid
   // Write the word into its lane
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-      logic lane_clock;
       logic [127:0] stored_data;
       logic [15:0] stored_strb;
 
-      rxe_clock_gate u_lane_gate (
-        .clk         (clk_core),
-        .enable      (placed && target == SLOT_BITS'(slot) && candidate_lane == 2'(lane)),
-        .test_enable (test_mode),
-        .gated_clk   (lane_clock)
-      );
-
-      always_ff @(posedge lane_clock) begin
-        stored_data <= candidate.data;
-        stored_strb <= candidate.strb;
-      end
+      always_ff @(posedge clk_core)
+        if (placed && target == SLOT_BITS'(slot) && candidate_lane == 2'(lane)) begin
+          stored_data <= candidate.data;
+          stored_strb <= candidate.strb;
+        end
 
       assign slot_data[slot][128 * lane +: 128] = stored_data;
       assign slot_strb[slot][16 * lane +: 16] = stored_strb;
