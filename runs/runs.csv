@@ -6,3 +6,6 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 004_top_slice_clock_model,2026-12-19,rxe_top,placement,-2127.9,-2936323.2,-2383.4,,,10083,56385
 005_slice_place_rtl,2026-12-19,rxe_slice,placement,123.3,0.0,-6.8,,,4006,29850
 006_top_global_placement,2026-12-20,rxe_top,placement,-211.2,-427377.6,-12.9,,,9886,54715
+007_top_place,2026-12-20,rxe_top,placement,-56.2,-1596.4,-13.5,,,9809,54462
+007_top_place,2026-12-20,rxe_top,placement,7.1,0.0,-11.1,,,9810,54394
+007_top_place,2026-12-20,rxe_slice,placement,131.8,0.0,-6.6,,,4033,30168

@@ -32,6 +32,38 @@ name = "rxe_slice"
 lef = "build/flow/rxe_slice/rxe_slice.lef"
 lib = { slow = "build/flow/rxe_slice/rxe_slice_ss.lib", typical = "build/flow/rxe_slice/rxe_slice_tt.lib", fast = "build/flow/rxe_slice/rxe_slice_ff.lib" }
 
+# Divider phase, and the scan ports while idle, with the completion stream's budget
+[[timing.port]]
+name = ["cfg_phase", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Functional ports keep their functional budgets in scan shift
+[[timing.port]]
+name = "pay*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["cpl_*", "cfg_phase"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "rst_dma_n"]
