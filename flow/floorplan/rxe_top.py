@@ -71,6 +71,20 @@ east_arm_x = width - margin - gap - slice_width
 place(by_name["u_slice2"], east_arm_x, half_height - margin - gap - slice_height)
 place(by_name["u_slice3"], east_arm_x, half_height - margin - 2 * gap - 2 * slice_height)
 
+# Block the rows between the slices and the die edges that carry no pin
+# Logic of the south-west quadrant strays into these strips and drags its nets past the slices.
+# The strips along the notch stay open for the payload port buffers.
+west_arm = [by_name["u_slice0"].getBBox(), by_name["u_slice1"].getBBox()]
+east_arm = [by_name["u_slice2"].getBBox(), by_name["u_slice3"].getBBox()]
+strips = [
+    (margin, west_arm[0].yMax() / dbu, half_width - margin, height - margin),
+    (margin, west_arm[1].yMin() / dbu, west_arm[0].xMin() / dbu, height - margin),
+    (east_arm[0].xMax() / dbu, east_arm[1].yMin() / dbu, width - margin, half_height - margin),
+]
+for x0, y0, x1, y1 in strips:
+    if x1 - x0 > 0.01 and y1 - y0 > 0.01:
+        tcl(design, f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}")
+
 # Stack the context banks under slice 1, pins facing west, one channel from slice 1
 banks = macros(block, "fakeram7_256x256")
 bank_width = banks[0].getMaster().getWidth() / dbu
