@@ -99,6 +99,8 @@ early-top: $(FLOW)/rxe_top/5_place.odb
 
 FORCE:
 
+include flow/backend.mk
+
 # Own checks
 CHECK_PYTHON := openroad -python -threads 2
 

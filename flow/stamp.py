@@ -4,7 +4,8 @@ import hashlib
 import sys
 
 
-SECTIONS = ("Synthesis", "Floorplan", "Scan", "Power grid", "Placement", "Views")
+SECTIONS = ("Synthesis", "Floorplan", "Scan", "Power grid", "Placement", "Views",
+            "Spare cells", "Scan chains", "Clock tree", "Routing", "Finish")
 
 
 def section(path, title):

@@ -25,3 +25,45 @@ set top_routing_layer M5
 set place_density 0.62
 set setup_margin 10
 set max_utilization 70
+# Spare cells
+# A group of gates and one scan flop, tied low, stands at each point of a grid over the core.
+# The share counts every instance of the placed slice and leaves room for the tree and hold
+# buffers that come later, since the specification's 2% holds for the final count.
+set spare_share 0.025
+set spare_group {
+  NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 INVx1_ASAP7_75t_R 3
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_L 1
+}
+
+# Scan chains
+# One chain at 100 MHz shift. Flops are taken in horizontal bands, west half upwards and
+# east half downwards, so that the chain leaves and returns at the scan pins.
+set scan_chains 1
+set scan_band_height 3.24
+set scan_port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set cts_setup_margin 10
+set cts_hold_margin 10
+
+# Routing
+set layer_adjustment 0.25
+set antenna_iterations 5
+
+# Global route reads setup some 20 ps better and hold some 6 ps better than the extracted route,
+# so its repair aims wider. A hold margin of 20 ps there took 3,155 scan and data endpoints, so
+# it stays near the tree's, and the last hold repair runs on extracted parasitics.
+set global_route_setup_margin 40
+set global_route_hold_margin 12
+set route_hold_margin 8
+
+# Finish
+# The filler takes each gap's threshold flavour from its neighbours, so every flavour needs fill.
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -1,0 +1,117 @@
+# Slice back end
+
+SLICE_DIR := $(FLOW)/rxe_slice
+SLICE_HARDENED := $(SLICE_DIR)/hardened
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SLICE_SIGNOFF ?= $(FLOW)/signoff/rxe_slice
+
+# Each stage appends its run time to its log
+TIMED = /usr/bin/time -f 'Stage took %e s' -a -o
+
+.PHONY: slice-route slice-hardened slice-signoff
+
+# Routed slice, and its GDS, abstract and timing views for the top
+slice-route: $(SLICE_DIR)/13_final.odb
+slice-hardened: $(SLICE_HARDENED)/rxe_slice.gds $(SLICE_DIR)/15_views.done
+
+# Spare cells, after the pins are drawn inside the die
+$(SLICE_DIR)/7_spares.key: $(SLICE_DIR)/5_place.key FORCE
+	@$(STAMP) $@ $< flow/pins.py flow/spares.py flow/floorplan/layout.py \
+	  flow/settings/rxe_slice.tcl:Spare\ cells
+
+$(SLICE_DIR)/7_spares.odb: $(SLICE_DIR)/7_spares.key | $(SLICE_DIR)/5_place.odb
+	$(rxe_slice_RUN) $(OPENROAD_PYTHON) flow/pins.py > $(@D)/logs/7_spares.log 2>&1
+	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/7_spares.log $(OPENROAD_PYTHON) flow/spares.py >> $(@D)/logs/7_spares.log 2>&1
+	@grep -E '^(Pins|Spare cells)' $(@D)/logs/7_spares.log
+
+# Scan chain
+$(SLICE_DIR)/8_stitch.key: $(SLICE_DIR)/7_spares.key FORCE
+	@$(STAMP) $@ $< flow/stitch.py flow/settings/rxe_slice.tcl:Scan\ chains
+
+$(SLICE_DIR)/8_stitch.odb: $(SLICE_DIR)/8_stitch.key | $(SLICE_DIR)/7_spares.odb
+	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/8_stitch.log $(OPENROAD_PYTHON) flow/stitch.py > $(@D)/logs/8_stitch.log 2>&1
+	@grep -E '^(Scan chain|Chain walked)' $(@D)/logs/8_stitch.log
+
+# Clock tree and repair at both corners
+$(SLICE_DIR)/9_cts.key: $(SLICE_DIR)/8_stitch.key FORCE
+	@$(STAMP) $@ $< flow/cts.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	  flow/settings/rxe_slice.tcl:Clock\ tree constraints/rxe_slice_func.sdc
+
+$(SLICE_DIR)/9_cts.odb: $(SLICE_DIR)/9_cts.key | $(SLICE_DIR)/8_stitch.odb
+	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/9_cts.log $(OPENROAD) flow/cts.tcl > $(@D)/logs/9_cts.log 2>&1
+	@cat $(@D)/9_cts.txt
+
+# Global route and repair on its parasitics
+$(SLICE_DIR)/10_grt.key: $(SLICE_DIR)/9_cts.key FORCE
+	@$(STAMP) $@ $< flow/global_route.tcl flow/settings/rxe_slice.tcl:Routing
+
+$(SLICE_DIR)/10_grt.odb: $(SLICE_DIR)/10_grt.key | $(SLICE_DIR)/9_cts.odb
+	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/10_grt.log $(OPENROAD) flow/global_route.tcl > $(@D)/logs/10_grt.log 2>&1
+	@grep -A9 'Final congestion report' $(@D)/logs/10_grt.log | tail -n 3
+	@cat $(@D)/10_grt.txt
+
+# Detailed route
+$(SLICE_DIR)/11_route.key: $(SLICE_DIR)/10_grt.key FORCE
+	@$(STAMP) $@ $< flow/route.tcl flow/settings/rxe_slice.tcl:Routing
+
+$(SLICE_DIR)/11_route.odb: $(SLICE_DIR)/11_route.key | $(SLICE_DIR)/10_grt.odb
+	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/11_route.log $(OPENROAD) flow/route.tcl > $(@D)/logs/11_route.log 2>&1
+	@cat $(@D)/11_route.txt
+
+# Hold repair on the extracted route, and the touched nets routed again
+$(SLICE_DIR)/12_hold.key: $(SLICE_DIR)/11_route.key FORCE
+	@$(STAMP) $@ $< flow/hold.tcl flow/settings/rxe_slice.tcl:Routing
+
+$(SLICE_DIR)/12_hold.odb: $(SLICE_DIR)/12_hold.key | $(SLICE_DIR)/11_route.odb
+	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/12_hold.log $(OPENROAD) flow/hold.tcl > $(@D)/logs/12_hold.log 2>&1
+	@grep -E '^(Routed|Hold repair)' $(@D)/logs/12_hold.log
+
+# Fill, final database, netlist and parasitics
+$(SLICE_DIR)/13_final.key: $(SLICE_DIR)/12_hold.key FORCE
+	@$(STAMP) $@ $< flow/finish.tcl flow/settings/rxe_slice.tcl:Finish
+
+$(SLICE_DIR)/13_final.odb: $(SLICE_DIR)/13_final.key | $(SLICE_DIR)/12_hold.odb
+	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/13_final.log $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1
+	@cat $(@D)/13_final.txt
+
+# GDS
+$(SLICE_DIR)/14_gds.key: $(SLICE_DIR)/13_final.key FORCE
+	@$(STAMP) $@ $< flow/gds.py
+
+$(SLICE_HARDENED)/rxe_slice.gds: $(SLICE_DIR)/14_gds.key | $(SLICE_DIR)/13_final.odb
+	@mkdir -p $(@D)
+	$(rxe_slice_RUN) $(TIMED) $(SLICE_DIR)/logs/14_gds.log $(KLAYOUT_PYTHON) flow/gds.py $@ > $(SLICE_DIR)/logs/14_gds.log 2>&1
+	@grep -E '^Wrote' $(SLICE_DIR)/logs/14_gds.log
+
+# Abstract and timing views, one session a corner
+$(SLICE_DIR)/15_views.key: $(SLICE_DIR)/13_final.key FORCE
+	@$(STAMP) $@ $< flow/abstract.tcl flow/load.tcl constraints/rxe_slice_func.sdc
+
+$(SLICE_DIR)/15_views.done: $(SLICE_DIR)/15_views.key | $(SLICE_DIR)/13_final.odb
+	for corner in ss ff; do \
+	  $(rxe_slice_RUN) CORNER=$$corner $(TIMED) $(@D)/logs/15_views_$$corner.log \
+	    $(OPENROAD) flow/abstract.tcl > $(@D)/logs/15_views_$$corner.log 2>&1; \
+	done
+	touch $@
+
+# Sign-off of the routed slice
+slice-signoff: $(SLICE_DIR)/13_final.odb $(SLICE_HARDENED)/rxe_slice.gds
+	signoff run signoff/rxe_slice.toml --out $(SLICE_SIGNOFF) -j $(THREADS)
+
+# Flush the routed slice's chain in a zero-delay simulation of its netlist
+.PHONY: check-scan
+check-scan: $(SLICE_DIR)/13_final.odb
+	@mkdir -p $(SLICE_DIR)/scan_flush
+	NETLIST=$(SLICE_DIR)/13_final.v FLAT=$(SLICE_DIR)/scan_flush/rxe_slice_flat.v \
+	  $(YOSYS) -q -c scripts/scan_flush.tcl > $(SLICE_DIR)/scan_flush/yosys.log 2>&1
+	iverilog -g2012 -o $(SLICE_DIR)/scan_flush/bench scripts/scan_flush_tb.sv \
+	  $(SLICE_DIR)/scan_flush/rxe_slice_flat.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+	  2> $(SLICE_DIR)/scan_flush/iverilog.log
+	vvp -n $(SLICE_DIR)/scan_flush/bench +length=$$(grep -cE '^ *SDF[HL]x' $(SLICE_DIR)/13_final.v) \
+	  | tee $(SLICE_DIR)/scan_flush/flush.log
+	grep -q '^PASS' $(SLICE_DIR)/scan_flush/flush.log
+
+# Picture of the routed slice
+doc/rxe_slice_layout.png: $(SLICE_HARDENED)/rxe_slice.gds
+	klayout -zz -r flow/picture.py -rd gds=$< -rd png=$@ -rd width=900 -rd height=650 \
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp

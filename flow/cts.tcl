@@ -1,0 +1,94 @@
+# Clock tree
+
+set stage_in 8_stitch
+source flow/load.tcl
+read_sdc constraints/$::env(LEVEL)_func.sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set block [ord::get_db_block]
+
+# Estimate clock wires on the layer that carries them
+# The platform's clock estimate is 51 ohm/um, the trunk layer has 19.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would give them a macro tree of their own, clocked well ahead of the flops.
+# They join the register tree's nearest leaf once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks $iterm
+    $iterm disconnect
+  }
+}
+puts "Took [llength $sram_clocks] SRAM clock pins off the tree"
+
+# Build the tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+repair_clock_nets
+
+# Hang each SRAM on the register tree, one level above the nearest leaf
+# The SRAM's clock pin loads like some 40 flops, so it gets a buffer of its own beside the pin,
+# driven by the net that drives the nearest leaf buffer. Its clock then arrives with the flops'.
+set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
+foreach iterm $sram_clocks {
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set parent_net [[$best findITerm A] getNet]
+  set name [string map {/ _ . _} [[$iterm getInst] getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "Clocked [[$iterm getInst] getName] by [$buffer getName] from [$parent_net getName]"
+}
+
+# Legalize the tree's buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again on the built tree
+# The port delays now count from the register nearest the mean clock arrival at each corner.
+set ::clock_tree_built 1
+read_sdc constraints/$::env(LEVEL)_func.sdc
+set_propagated_clock [all_clocks]
+
+# Free the scan enable and test mode, so that shift paths get hold repair too
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+puts "Tree built: WNS [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# Repair slew and capacitance, then setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+estimate_parasitics -placement
+
+set stage 9_cts
+source flow/report.tcl
+source flow/clock_report.tcl
+write_db $out_dir/9_cts.odb

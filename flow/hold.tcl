@@ -1,0 +1,64 @@
+# Hold repair on extracted parasitics
+
+set stage_in 11_route
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$::env(LEVEL)_func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/11_route.spef
+}
+set block [ord::get_db_block]
+puts "Routed: WNS [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps at ff"
+
+# Note where every cell stands, and lock it
+# The legalizer would otherwise move and unmirror routed cells, whose wires then no longer meet
+# their pins. Only the new buffers move.
+set before {}
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Repair hold and legalize the new buffers
+global_route -start_incremental
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement
+global_connect
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net of a new or moved cell, so that the router joins them again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Hold repair touched [dict size $touched] nets"
+
+# Route the touched nets again
+global_route -end_incremental -congestion_report_file $out_dir/12_congestion.rpt
+if {[dict size $touched]} {
+  detailed_route -output_drc $out_dir/12_route_drc.rpt -verbose 1
+}
+
+write_db $out_dir/12_hold.odb

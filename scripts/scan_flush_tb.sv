@@ -1,0 +1,55 @@
+// Scan flush bench
+
+`timescale 1ns / 1ps
+
+module rxe_scan_flush_tb;
+
+  logic clk_core = 1'b0;
+  logic scan_in = 1'b0;
+  wire scan_out;
+  int length;
+  int compared;
+  int errors;
+  int seed = 17;
+  logic sent[$];
+
+  rxe_slice dut (
+    .clk_core(clk_core),
+    .scan_en(1'b1),
+    .test_mode(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Shift at 100 MHz
+  always #5 clk_core = ~clk_core;
+
+  // Send random bits and expect each one back after length shifts, not inverted
+  initial begin
+    if (!$value$plusargs("length=%d", length)) begin
+      $display("FAIL: give the chain's length as +length=N");
+      $finish;
+    end
+    for (int cycle = 0; cycle < length + 256; cycle++) begin
+      @(negedge clk_core);
+      if (cycle >= length) begin
+        compared++;
+        if (scan_out !== sent[cycle - length]) begin
+          errors++;
+          if (errors <= 5) begin
+            $display("Shift %0d: scan_out %b, expected %b", cycle, scan_out, sent[cycle - length]);
+          end
+        end
+      end
+      scan_in = 1'($urandom(seed));
+      sent.push_back(scan_in);
+    end
+    if (errors == 0 && compared > 0) begin
+      $display("PASS: %0d bits through a chain of %0d flops", compared, length);
+    end else begin
+      $display("FAIL: %0d of %0d bits wrong through a chain of %0d flops", errors, compared, length);
+    end
+    $finish;
+  end
+
+endmodule
