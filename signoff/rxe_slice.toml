@@ -5,7 +5,8 @@ design = "designs/rxe_slice.json"
 
 [files]
 synth = "build/flow/rxe_slice/1_synth.v"
-odb = "build/flow/rxe_slice/5_place.odb"
+odb = "build/flow/rxe_slice/13_final.odb"
+gds = "build/flow/rxe_slice/hardened/rxe_slice.gds"
 
 [[mode]]
 name = "func"
