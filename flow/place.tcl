@@ -26,8 +26,9 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 # Mend the slew and load limits again, since setup repair can leave a net over them
 repair_design
 
-# Legalize
-detailed_placement
+# Legalize, reaching twice the default distance
+# A cell that global placement leaves in the top's notch is 26 um or more from the nearest row.
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement
 estimate_parasitics -placement
