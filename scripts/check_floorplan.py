@@ -553,6 +553,14 @@ def check_scan_chains(level, report):
     stitched = [inst for inst in scan_flops.values()
                 if inst.findITerm("SI") is not None and inst.findITerm("SI").getNet() is not None]
     claimed = level.settings.get("scan_chains")
+
+    # Judge chains only on databases from the stitch stage (8) on, since the flow stitches after placement
+    stage = re.match(r"(\d+)_", os.path.basename(level.path))
+    if not stitched and stage is not None and int(stage.group(1)) < 8:
+        report.item("SKIP", "scan chains",
+                    f"stage {stage.group(1)} is before the scan stitch stage: no scan input of "
+                    f"{len(scan_flops)} flops is connected yet")
+        return
     if not stitched:
         if claimed:
             report.item("FAIL", "scan chains",

@@ -1,4 +1,4 @@
-# Floorplan helpers on OpenDB
+# Floorplan procedures on OpenDB
 
 import os
 import re

@@ -15,7 +15,7 @@ page-frame list. The design is SystemVerilog, implemented on ASAP7 at
 ## Targets and results
 
 Figures are from the runs named in `runs/` (their records give the tool's
-lines) and from the CI run of commit 2e56d72. Timing at placement is at
+lines) and from the CI run of commit 36c8e88. Timing at placement is at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates, the 30 ps setup
 uncertainty and ideal clocks; nothing is routed or signed off yet.
 
@@ -25,11 +25,12 @@ uncertainty and ideal clocks; nothing is routed or signed off yet.
 | top clock, placed | 1.0 GHz | WNS +7.1 ps, TNS 0 (top RTL of 54d7559) | run 007, top |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench `latency` |
+| slice after clock tree and global route | 1.0 GHz; hold at SS and FF | WNS +91.8 ps; hold +34.4 ps (SS), +11.6 ps (FF) | `10_grt.txt` of the back-end stages of e657e02, not yet in `runs/` |
 | slice utilization | 52% | 51.8% placed | run 007 |
 | top channels | at most 12 um | 2.8 to 10.8 um, except 20.56 um between slice 3 and the south edge (open) | `make check-floorplan` on run 007's top |
 | SLVT share | at most 25% of cells | slice 17.4%, top 6.9% | run 007 |
 | routing layers | slice M1 to M5, top M1 to M7 | set in the flow; no routing yet checked | flow settings |
-| spare cells | at least 2% of instances | not yet placed | |
+| spare cells | at least 2% of instances | slice 960 cells, 2.76% of instances; top not yet | `10_grt.txt` of e657e02 |
 | cells, 4 x slice + top | about 110,000 | 175,066 placed (4 x 30,168 + 54,394, top RTL of 54d7559) | run 007 |
 | top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | about 73,200 logic cells at 0c1f3e0 | `signoff/pending` |
 | static IR drop | slice 1.0%, top 2.0% | not measured | |
@@ -58,9 +59,14 @@ Open, each listed in `signoff/pending` or below:
 - The top has not been placed from its latest RTL (0c1f3e0), and its
   placed floorplan leaves a 20.56 um strip between slice 3 and the south
   edge against the 12 um channel limit.
-- Scan stitching, spares, clock tree, routing, GDS, the hardened views
-  for the top and a full `signoff run` are under way for the slice and not
-  yet committed. No level is signed off: no `SIGNOFF PASS` has been given.
+- The slice's back-end stages (spares, scan stitching, clock tree, global
+  and detailed route, hold repair, fill, GDS, views) are committed and have
+  run through global route. Detailed routing, the GDS, the scan flush and
+  a full `signoff run` of the slice had not finished at this commit, and
+  the top has no back end yet. On the stitched slice (stage 8) the
+  project's floorplan check walks all 4,372 scan flops but does not reach
+  `scan_out`: the chain ends on a net inside the compactor. No level is
+  signed off: no `SIGNOFF PASS` has been given.
 - The metal-only respin (changes A and B) has not started, and the
   throughput of change A is an open review item (S6 in the design review).
 - The flow does not yet stop by itself on an unconnected supply pin
