@@ -9,3 +9,5 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 007_top_place,2026-12-20,rxe_top,placement,-56.2,-1596.4,-13.5,,,9809,54462
 007_top_place,2026-12-20,rxe_top,placement,7.1,0.0,-11.1,,,9810,54394
 007_top_place,2026-12-20,rxe_slice,placement,131.8,0.0,-6.6,,,4033,30168
+008_top_enables,2026-12-20,rxe_top,placement,-86.6,-72592.3,-17.6,,,12609,83085
+008_top_enables,2026-12-20,rxe_slice,placement,131.8,0.0,-6.6,,,4033,30168
