@@ -67,9 +67,9 @@ Result
 
 Both levels were rebuilt from a clean copy of the tree with ``make top
 THREADS=8``. The slice came out unchanged (132.19 x 93.96 um, 51.8%,
-30,168 cells, WNS +131.8 ps). The top's lines::
+30,168 cells, WNS +131.8 ps). Before legalization, 106 cells of the top
+were moved out of the notch. The top's lines::
 
-  Moved ... out of a placement blockage (106 cells)
   [WARNING GPL-0999] Revert to iter:  375 overflow: 0.191 HPWL: 807131159
   Global placement: WNS -264.9 ps
   Die 282.96 x 460.08 um, core utilization 75.7% (48.8% outside hardened blocks)
