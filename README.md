@@ -56,8 +56,10 @@ Open, each listed in `signoff/pending` or below:
   far above the planned 110,000. The merge's beat storage for four slices,
   the W select and the first-error table dominate, and the data enables
   that replaced RTL clock gates added about 21,000 cells.
-- The top has not been placed from its latest RTL (0c1f3e0), and its
-  placed floorplan leaves a 20.56 um strip between slice 3 and the south
+- Placed from its latest RTL (run 008, with a placement change that was
+  taken back afterwards because CI had not run it), the top misses timing
+  by 86.6 ps (TNS -72.6 ns) in `rxe_cpl` and `rxe_merge` paths, with
+  83,085 placed cells. The placed floorplan of run 007 also leaves a 20.56 um strip between slice 3 and the south
   edge against the 12 um channel limit.
 - The slice's back-end stages (spares, scan stitching, clock tree, global
   and detailed route, hold repair, fill, GDS, views) are committed and have
