@@ -26,12 +26,37 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 # Mend the slew and load limits again, since setup repair can leave a net over them
 repair_design
 
-# Legalize, reaching twice the default distance
-# A cell that global placement leaves in the top's notch is 26 um or more from the nearest row.
-detailed_placement -max_displacement {1000 200}
+# Bring back cells that global placement left inside a placement blockage
+# Legalization searches 27 um only, and a cell in the top's notch can lie farther from any row.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    set moves {}
+    if {[$box xMin] > [$die xMin]} { lappend moves [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - [$cell getDX]}] [$cell yMin]] }
+    if {[$box xMax] < [$die xMax]} { lappend moves [list [expr {[$box xMax] - $x}] [$box xMax] [$cell yMin]] }
+    if {[$box yMin] > [$die yMin]} { lappend moves [list [expr {$y - [$box yMin]}] [$cell xMin] [expr {[$box yMin] - [$cell getDY]}]] }
+    if {[$box yMax] < [$die yMax]} { lappend moves [list [expr {[$box yMax] - $y}] [$cell xMin] [$box yMax]] }
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance new_x new_y
+    $inst setLocation $new_x $new_y
+    puts "Moved [$inst getName] out of a placement blockage"
+  }
+}
+
+# Legalize
+detailed_placement
 optimize_mirroring
 check_placement
 estimate_parasitics -placement
+
+# Join the supply pins of the buffers that repair added
+global_connect
 
 set stage 5_place
 source flow/report.tcl

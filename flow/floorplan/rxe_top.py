@@ -71,25 +71,6 @@ east_arm_x = width - margin - gap - slice_width
 place(by_name["u_slice2"], east_arm_x, half_height - margin - gap - slice_height)
 place(by_name["u_slice3"], east_arm_x, half_height - margin - 2 * gap - 2 * slice_height)
 
-# Block the rows between the slices and the die edges, except beside the slices' payload pins
-# Logic of the south-west quadrant strays into these strips and drags its nets past the slices.
-# The strips along the notch and the rows beside the payload pins stay open for their buffers.
-payload_low = min(box.yMin() for mterm in slices[0].getMaster().getMTerms()
-                  if mterm.getName().startswith("pay_")
-                  for mpin in mterm.getMPins() for box in mpin.getGeometry()) / dbu
-west_arm = [by_name["u_slice0"].getBBox(), by_name["u_slice1"].getBBox()]
-east_arm = [by_name["u_slice2"].getBBox(), by_name["u_slice3"].getBBox()]
-east_strip = east_arm[0].xMax() / dbu
-strips = [
-    (margin, west_arm[0].yMax() / dbu, half_width - margin, height - margin),
-    (margin, west_arm[1].yMin() / dbu, west_arm[0].xMin() / dbu, height - margin),
-    (east_strip, east_arm[1].yMin() / dbu, width - margin, east_arm[1].yMin() / dbu + payload_low - 2.0),
-    (east_strip, east_arm[1].yMax() / dbu, width - margin, east_arm[0].yMin() / dbu + payload_low - 2.0),
-]
-for x0, y0, x1, y1 in strips:
-    if x1 - x0 > 0.01 and y1 - y0 > 0.01:
-        tcl(design, f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}")
-
 # Stack the context banks under slice 1, pins facing west, one channel from slice 1
 banks = macros(block, "fakeram7_256x256")
 bank_width = banks[0].getMaster().getWidth() / dbu
