@@ -20,8 +20,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 all: slice top
 
 # Physical flow, synthesis through placement
-slice: $(FLOW)/rxe_slice/6_views.done
-top: $(FLOW)/rxe_top/5_place.odb
+slice: $(FLOW)/rxe_slice/6_views.done $(FLOW)/rxe_slice/5_supply.txt
+top: $(FLOW)/rxe_top/5_place.odb $(FLOW)/rxe_top/5_supply.txt
 slice-synth: $(FLOW)/rxe_slice/1_synth.odb
 top-synth: $(FLOW)/rxe_top/1_synth.odb
 
@@ -69,6 +69,11 @@ $(FLOW)/$(1)/5_place.key: $(FLOW)/$(1)/4_pdn.key $(4) FORCE
 $(FLOW)/$(1)/5_place.odb: $(FLOW)/$(1)/5_place.key | $(FLOW)/$(1)/4_pdn.odb
 	$$($(1)_RUN) $(OPENROAD) flow/place.tcl > $$(@D)/logs/5_place.log 2>&1
 	@cat $$(@D)/5_place.txt
+
+# Stop on a supply pin that is off its net or off the grid
+$(FLOW)/$(1)/5_supply.txt: $(FLOW)/$(1)/5_place.odb flow/supply.tcl
+	DB=$$< $(OPENROAD) flow/supply.tcl > $$@.log 2>&1 || { tail -n 15 $$@.log; exit 1; }
+	grep -E '^Supply' $$@.log | tee $$@
 endef
 
 SLICE_ABSTRACT := $(FLOW)/rxe_slice/rxe_slice.lef
@@ -100,6 +105,7 @@ early-top: $(FLOW)/rxe_top/5_place.odb
 FORCE:
 
 include flow/backend.mk
+-include flow/signoff.mk
 
 # Own checks
 CHECK_PYTHON := openroad -python -threads 2
@@ -116,7 +122,7 @@ check-xreset:
 	scripts/xreset.sh
 
 # Plant each fault of tests/faults in a copy and expect its check to fail
-check-faults: $(FLOW)/rxe_slice/1_synth.odb
+check-faults: $(FLOW)/rxe_slice/3_scan.odb
 	scripts/check_faults.sh
 
 # Continuous integration

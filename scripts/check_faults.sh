@@ -79,5 +79,28 @@ else
   result FAIL $name "the patch does not apply, see $work/$name/patch.log"
 fi
 
+# Ground pins left off their net
+name=vss_pattern
+echo "Planting $name"
+if plant $name tests/faults/$name.patch; then
+  out=$root/$work/$name/rxe_slice
+  mkdir -p "$out"
+  scan=build/flow/rxe_slice/3_scan.odb
+  if [[ ! -f $scan ]]; then
+    result FAIL $name "$scan is missing, run make slice first"
+  else
+    ln -sf "$root/$scan" "$out/3_scan.odb"
+    echo "Building the faulty slice grid in $work/$name"
+    (
+      cd "$work/$name/tree" &&
+      LEVEL=rxe_slice OUT_DIR=$out timeout 900 openroad -exit -no_init -threads 2 flow/pdn.tcl &&
+      DB=$out/4_pdn.odb timeout 600 openroad -exit -no_init -threads 2 flow/supply.tcl
+    ) > "$work/$name/check.log" 2>&1
+    expect_failure $name "Supply check FAIL" $?
+  fi
+else
+  result FAIL $name "the patch does not apply, see $work/$name/patch.log"
+fi
+
 echo "faults: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
