@@ -227,3 +227,125 @@ touches, and the cfg-domain reset is held until two ``clk_cfg`` edges have
 passed while the divider runs. The AXI4 write port's valid, payload,
 beat and outstanding registers are reset by ``rst_dma_n`` alone, so a
 register reset during the drain of a core reset cannot cut a burst.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle whose height is set by the 84 um carry SRAM and
+a band of rows below it (340 rows of 0.27 um, a 91.80 um core). Its
+width follows from the 52% utilization target, counted as standard
+cells, taps and SRAMs over the core. The carry SRAM stands against the
+west edge and the state SRAM beside it, both with their pins facing the
+logic. The payload pins are on the east edge near the north-east corner,
+and the ``hw_``, ``ctx_``, ``done_`` and ``esc_`` pins are on the south
+edge, towards the merge. The slice routes on M1 to M5. M1 and M2 carry
+the rails and M5 carries straps at a 2.976 um pitch, which are also the
+slice's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - outline
+     - 132.19 x 93.96 um
+     - run 008
+   * - utilization
+     - 51.8%
+     - run 008
+   * - placed cells
+     - 30,168
+     - run 008
+
+Top
+~~~
+
+The top's outline is an L whose north-east notch is exactly a quarter of
+its bounding box (W/2 x H/2). Slices 0 and 1 stand against the notch's
+west edge and slices 2 and 3 under its south edge, all in R0, 4.32 um
+from each other and from the core edge. The payload pins of slices 0 and
+1 are on the notch's west edge and those of slices 2 and 3 on its south
+edge, each beside its slice's own payload pins. The two context banks
+are stacked under slice 1 with their pins facing west, and the
+page-frame list stands west of them beyond a 10.8 um lane for the
+context arbiter. The AXI4-Lite, clock, reset and scan pins are on the
+west edge and the AXI4 write and completion pins on the south edge.
+
+The width is the smallest that holds one slice and its channels in each
+arm. The height then grows in steps of 1.08 um until the area left for
+the top's own logic and SRAMs, at 55% utilization, holds them. Only the
+height grows, so that the channel between the context banks and slices 2
+and 3 stays within 12 um. The top routes on M1 to M7 and carries
+payload and slice outputs over the slices on M6 and M7. Its grid has
+rails on M1 and M2, straps on M5 and M6 at 5.4 um and on M7 at 10.8 um,
+and the M7 straps are its supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - outline
+     - 282.96 x 460.08 um, notch 141.48 x 230.04 um
+     - run 008
+   * - top logic and SRAMs
+     - 22,827 um2
+     - run 008
+   * - utilization outside the slices
+     - 48.8%
+     - run 008
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Every path is timed at the slow corner with a 1000 ps ``clk_core``
+period, 5% OCV, 30 ps of setup uncertainty and 8 ps of hold uncertainty,
+and hold is also met at the fast corner. ``clk_cfg`` has a 2000 ps
+period, and scan shift runs at 100 MHz. The top's port budgets are the
+requirements' external delays, counted from the mean clock arrival at
+the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - left inside
+   * - payload (``pay*``)
+     - 400 ps each way
+     - 600 ps
+   * - AXI4 write (``m_axi_*``)
+     - 550 ps each way
+     - 450 ps
+   * - completions (``cpl_*``)
+     - 500 ps each way
+     - 500 ps
+   * - AXI4-Lite (``s_axil_*``), on ``clk_cfg``
+     - 900 ps each way
+     - 1100 ps
+
+The inside share is what is left of the period for the path between the
+port and its register, before setup, uncertainty and OCV.
+
+Every slice port is driven or received by a flop at the slice edge. The
+slice's first boundary budget gives 550 ps outside to its inputs and
+600 ps outside to its outputs, so a top wire between a slice and the
+merge or the context banks has at least 400 ps after the clock-to-output
+delay. These budgets are refined from the placed top.
+
+Power and area
+~~~~~~~~~~~~~~
+
+The static IR-drop limit of 3% per rail is shared as 1.0% inside the
+slice and 2.0% at the top. The SRAMs count as 5 mW per 256x128, 3 mW
+per 256x64, 9 mW per 256x256 and 7 mW for the 2048x39. SLVT cells may
+make up at most 25% of each level's cells, and spare cells at least 2%
+of each level's instances, counted on the final database.
