@@ -69,7 +69,8 @@ Core reset alone
   with all strobes 0. B responses are accepted until no write is
   outstanding. The core leaves reset only after that drain, so the
   release can come later than ``rst_core_n``. Every PDU in flight, every
-  held partial block and every pending completion is lost. The clock
+  held partial block, every pending completion and every stored first
+  error is lost. The clock
   divider is in the core domain, so ``clk_cfg`` stops and ``cfg_phase``
   stays low until the core leaves reset. The AXI4-Lite slave then takes
   no transfer, and a response that is pending is given after the reset.
@@ -520,7 +521,8 @@ bytes. An unmapped address reads 0 and returns ``OKAY``.
      - RW
      - 0x0000000F
      - bits 3:0 enable slices 0 to 3 (a disabled slice holds
-       ``payN_ready`` low at the next PDU boundary)
+       ``payN_ready`` low at the next PDU boundary, from at most 16
+       ``clk_core`` cycles after the write response)
    * - 0x008
      - ``STATUS``
      - RO

@@ -211,6 +211,29 @@ the four slices.
      - 9,410
      - 42 (21)
      - 1.4 MB
+   * - ``errors``
+     - Two commands in each of the 64 rows of eight tags that the
+       completion unit keeps first errors in, so that every tag bit 2:0
+       and every row is used. The first command of a row fails a guard,
+       application tag or reference tag check in the first of its two
+       PDUs, and a quarter of them fail another check in the last PDU.
+       The second fails the same check with that check turned off in
+       ``prchk``, and some fail the guard in their last PDU. Each stream
+       sends the opening PDUs of its 32 commands first and then the closing
+       PDUs in a shuffled order. PDO padding of up to 10 bytes, odd sizes
+       included, moves the first data byte across the byte lanes, and the
+       context entries carry random reserved bits.
+     - 11,017
+     - 10,554
+     - 128 (85)
+     - 1.5 MB
+   * - ``errors_end``
+     - The closing PDUs of ``errors`` alone, as they arrive after a core
+       reset has dropped the stored first errors.
+     - 4,474
+     - 4,247
+     - 128 (37)
+     - 0.6 MB
 
 The workload's size follows from the case itself. Each PDU holds 33
 blocks, so that its span covers 32 block intervals. The aligner drops
@@ -306,7 +329,13 @@ generated vectors against the plain transfer data.
        written, two generations and the committed files are identical, and
        line widths and counts agree with ``meta.hex``
 
-With Python 3.11 and pytest 9, the 32 tests pass in about 16 seconds.
+A test of its own checks that in every row of the first-error table some
+completion of ``errors`` carries an error that an earlier PDU found, and
+so differs from the completion of the same tag in ``errors_end``. The host
+image test takes the commands of ``errors_end`` as partly written, since
+their opening PDUs are not sent.
+
+With Python 3.11 and pytest 9, the 35 tests pass in about 19 seconds.
 
 Project checks
 --------------
@@ -556,34 +585,51 @@ every top run:
      - no payload gaps, write channel and completions always ready
      - prints ``FIGURE block_cycles`` and the write channel's beats,
        partial beats and bursts
-   * - ``formats``, ``checks``, ``invalid``, ``b2b``, ``pages``
+   * - ``formats``, ``invalid``, ``pages``
      - same name
      - gaps, 70% ready on AW, W and completions, stalls up to 100 cycles,
        B delay up to 40 cycles
      - ``formats`` and ``pages`` read every context entry and page frame
        back through the windows
+   * - ``checks``
+     - ``checks``, then ``errors``
+     - as ``formats``
+     - every context entry and page frame of ``errors`` read back through
+       the windows, and a first error kept in each row of the completion
+       unit's table
+   * - ``b2b``
+     - ``b2b``
+     - as ``formats``, and four times ``CONTROL`` written to 0 while one
+       slice (0 to 3 in turn) has at least 40 words of a PDU left, then
+       to 0xF again 4,000 cycles later
+     - each disabled slice takes the rest of the PDU it is in and no first
+       word of another PDU from 16 cycles after the write response
    * - ``stalls``
      - ``workload``
      - 60% ready, stalls up to 400 cycles, B delay up to 120 cycles,
        completions 50% ready
      - every host byte under long write backpressure
    * - ``reset_core``
-     - ``formats``
-     - two core resets with B responses held and a register write in
+     - ``formats``, then ``errors`` and ``errors_end``
+     - three core resets with B responses held and a register write in
        flight; the first stops W after the first beat of a two-beat
        burst, takes later addresses, then holds AW; the second slows W and
        holds both channels as a burst ends, so that the next burst of two
        beats waits untaken; the third repeats the first with a register
        reset asserted and released while the drain still owes a beat and
        its responses; each reset comes with ``awready`` and ``wready`` low
-       and is released while the responses are still held
+       and is released while the responses are still held; a fourth
+       reset comes after the opening PDUs of ``errors`` have been written
+       and answered
      - no new AW and only zero-strobe beats that were not offered before
        the reset (at least one after the second reset), ``cfg_phase`` low
        until every response is taken, a read from the first ``clk_cfg``
        edge, ``ADDR_HI`` and ``CONTROL`` kept, the register write
        answered (registers at their defaults after the third), then the
        whole case against the context and page frames written before the
-       reset
+       reset; after the fourth, ``errors_end`` with the contexts left as
+       they are, so that each command completes with the status of its
+       closing PDU alone
    * - ``reset_cfg``
      - ``formats``
      - register reset at a third of the payload, cutting a register write,
@@ -593,10 +639,13 @@ every top run:
        correct; a second pass checks the counters exactly
    * - ``reset_both``
      - ``formats``
-     - register reset inside a core reset, released ahead of it, and
-       released with it, each after other values were written
-     - defaults after each, counters at 0, a read from the first
-       ``clk_cfg`` edge, then the whole case
+     - the data registers written in increasing and in decreasing address
+       order and then with partial strobes; register reset inside a core
+       reset, released ahead of it, and released with it, each after other
+       values were written
+     - every data register reads back its own written bytes after each
+       pass; defaults after each reset, counters at 0, a read from the
+       first ``clk_cfg`` edge, then the whole case
    * - ``random``
      - ``random``
      - gaps, 60% ready, stalls up to 200 cycles, B delay up to 60 cycles
@@ -613,6 +662,21 @@ The first ``reset_core`` round prints a note when the design never takes
 an address ahead of its data or never offers AW while W is stopped,
 because that reset then meets fewer offers. The second round leaves a
 burst unoffered whatever the merge does.
+
+The fourth ``reset_core`` reset tests the sweep of the first-error table.
+A core reset loses every pending completion, so a command whose first
+error was stored before the reset completes with the status of the PDUs
+that arrive after it. The bench stops each stream of ``errors`` at its
+first PDU with LAST_PDU and resets the core once every write has its
+response and the streams have been quiet for 400 cycles. It then plays
+``errors_end`` without writing the context entries, because a window
+write clears the stored first error of its tag and would hide a row that
+the sweep missed.
+
+The interface document gives no delay for a ``CONTROL`` write to reach
+the slices. The ``b2b`` run allows 16 cycles after the write response
+before a disabled slice must refuse a PDU's first word, and 4,000 cycles
+for every slice to finish the PDU that it is in.
 
 Slice bench
 ~~~~~~~~~~~
@@ -689,9 +753,11 @@ PDUs shorter than the context round trip waits for their lookups.
 Results
 ~~~~~~~
 
-The table gives the last run of every bench run on the RTL. A failing run
-stays in the benches and is listed with its cause in ``tb/pending``. The
-CPU time is Verilator's own count for one run.
+The figures come from ``signoff run --only bench``, ``--only mutants`` and
+``--only coverage`` of each level on the RTL of commit a0aec64, with the
+benches and cases described above. A failing run stays in the benches and
+is listed with its cause in ``signoff/pending``. The CPU time is Verilator's own
+count for one run.
 
 .. list-table::
    :header-rows: 1
@@ -700,49 +766,75 @@ CPU time is Verilator's own count for one run.
      - run
      - result
      - CPU (s)
-     - figure or cause
+     - figure
    * - top
      - ``workload``
      - pass
-     - 1.2
-     - ``block_cycles`` 375.16 against the goal of 257; 24,003 beats of
-       which 15,237 partial, where 16,385 whole beats carry the data
-   * - top
-     - ``checks``, ``invalid``, ``b2b``, ``pages``
-     - pass
-     - 0.1 to 0.2
-     -
-   * - top
-     - ``formats``, ``reset_core``, ``reset_both``
-     - fail
-     - 0.5 to 1.4
-     - the last completion of some slices never comes
-   * - top
-     - ``reset_cfg``
-     - fail
-     - 0.6
-     - the completions held back in the first pass come out in the second
-   * - top
-     - ``random``
-     - fail
-     - 0.7
-     - completions stop and the held slices stop taking payload
+     - 1.4
+     - ``block_cycles`` 256.98; 16,904 beats in 16,904 bursts, 16 of
+       them partial
    * - top
      - ``stalls``
-     - fail
-     - 2.1
-     - three host words never written, two completions missing
+     - pass
+     - 2.5
+     -
    * - top
-     - ``write_error``
-     - fail
-     - 0.7
-     - ``WRITE`` also reaches the next command of the slice
+     - ``checks``, ``reset_core``
+     - pass
+     - 0.8, 1.1
+     -
+   * - top
+     - ``formats``, ``invalid``, ``b2b``, ``pages``, ``reset_cfg``,
+       ``reset_both``, ``random``, ``write_error``
+     - pass
+     - 0.1 to 0.4
+     -
    * - slice
      - all ten runs
      - pass
-     - 1.1 in all
+     - 0.02 to 0.22
      - ``latency_cycles`` 11; 17 with the ``b2b`` streams included
 
-The top runs take 8.4 seconds of CPU time together and the slice runs
-1.1 seconds. Sign-off's own bench, coverage, mutant and gate-level checks have
-not been run on these benches yet.
+The top runs take 8.0 seconds of CPU time together and the slice runs
+1.2 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - result
+     - figure
+   * - top
+     - mutants
+     - pass
+     - 28 of 30 caught (bar 26), 19 of 20 in control logic (bar 14)
+   * - top
+     - coverage
+     - pass
+     - lines 99.57% (1,618 of 1,625), branches 99.46% (731 of 735)
+   * - slice
+     - mutants
+     - pass
+     - 26 of 30 caught, 18 of 20 in control logic
+   * - slice
+     - coverage
+     - pass
+     - lines 99.28% (968 of 975), branches 99.05% (418 of 422)
+
+Three mutants of the top survive. A reading of the RTL, which is not a
+proof, finds no behaviour at the ports that they change:
+
+* ``rxe_aligner`` line 417, ``second_seen`` of slice 1 set in every cycle.
+  The flag is read only at a PDU's last word, and every C2HData PDU has
+  passed its second word by then.
+* ``rxe_skid`` line 236, the word count of slice 2's open beat counting
+  on while the beat waits for its next word. It changes only the level
+  that holds slice 2 and so when the slice stalls. Data and completions
+  stay the same, and ``block_cycles`` of the ``workload`` run stays at
+  256.98 with this mutant.
+* ``rxe_tagcheck`` line 197, the result history of slice 2 written while
+  the stage is held. The value written then is the one that the next
+  active cycle writes, because every input of it is held as well.
+
+Gate-level simulation of these runs has not been done yet.

@@ -162,6 +162,7 @@ class Case:
         self.next_page = 16
         self.streams = [[] for _ in range(4)]
         self.commands = []
+        self.sent_whole = True
 
     def command(self, tag, blocks, page_ptr=None, **fields):
         if tag in self.contexts:
@@ -606,6 +607,64 @@ def case_random():
     return case
 
 
+# First errors in every row of the completion unit's table
+def error_rows(name, first_pdus=True):
+    case = Case("errors")
+    rng = case.rng
+    faults = ["guard", "apptag", "reftag"]
+    pads = [0, 1, 2, 3, 5, 6, 7, 10]
+    opening = [[] for _ in range(4)]
+    closing = [[] for _ in range(4)]
+    for row in range(64):
+        slice_number = row % 4
+        entry = 3 * row % 8
+        other = (entry + 1 + row % 7) % 8
+        fault = faults[row % 3]
+        plain = dict(format=0, pi_type=1 + row % 2, lbatm=0xFFFF, reserved=rng.getrandbits(256))
+        options = dict(pad=pads[row % 8], hdgst=row % 5 == 0, ddgst=row % 3 == 0)
+
+        # Store the error in the first PDU, in block 0 or block 1
+        owner = case.command(8 * row + entry, 3, prchk=7, strip=row % 2, page_offset=rng.randrange(4096),
+                             **plain)
+        getattr(owner, "break_" + fault)(row // 4 % 2)
+        if row % 4 == 3:
+            getattr(owner, "break_" + faults[(row + 1) % 3])(2)
+
+        # Share the row with a command whose own PDUs decide its status
+        disabled = {"guard": 3, "apptag": 5, "reftag": 6}[fault]
+        neighbour = case.command(8 * row + other, 2, prchk=disabled, strip=1 - row % 2,
+                                 page_offset=rng.randrange(4096), **plain)
+        getattr(neighbour, "break_" + fault)(0)
+        if row % 3 == 2:
+            neighbour.break_guard(1)
+
+        success = row % 5 != 1
+        owner_pdus = owner.pdus([1040, 520], success=success, **options)
+        neighbour_pdus = neighbour.pdus([520, 520], **options)
+        opening[slice_number] += [(64 + row, owner_pdus[0]), (128 + row, neighbour_pdus[0])]
+        closing[slice_number] += [(64 + row, owner_pdus[1]), (128 + row, neighbour_pdus[1])]
+
+    # End the commands in another order than they started
+    for slice_number in range(4):
+        rng.shuffle(closing[slice_number])
+        if first_pdus:
+            for conn, pdu in opening[slice_number]:
+                case.send(slice_number, conn, pdu)
+        for conn, pdu in closing[slice_number]:
+            case.send(slice_number, conn, pdu)
+    case.name = name
+    case.sent_whole = first_pdus
+    return case
+
+
+def case_errors():
+    return error_rows("errors")
+
+
+def case_errors_end():
+    return error_rows("errors_end", first_pdus=False)
+
+
 CASES = {
     "workload": case_workload,
     "formats": case_formats,
@@ -614,6 +673,8 @@ CASES = {
     "b2b": case_b2b,
     "pages": case_pages,
     "random": case_random,
+    "errors": case_errors,
+    "errors_end": case_errors_end,
 }
 
 

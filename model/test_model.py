@@ -327,6 +327,22 @@ def test_host_words_follow_the_emission_rules():
                     assert write.end
 
 
+# First errors held across PDUs
+def test_errors_case_holds_a_first_error_in_every_row():
+    whole = gen_cases.CASES["errors"]().run()
+    ending = gen_cases.CASES["errors_end"]().run()
+    final = {c.tag: c.status for cpls in whole.completions for c in cpls}
+    alone = {c.tag: c.status for cpls in ending.completions for c in cpls}
+    assert sorted(final) == sorted(alone)
+
+    # A first error held by a PDU without LAST_PDU changes the completion in every row
+    carried = {tag >> 3 for tag in final if final[tag] != OK and alone[tag] != final[tag]}
+    print(f"rows whose completion carries an earlier PDU's error: {len(carried)}")
+    assert carried == set(range(64))
+    assert {tag & 7 for tag in final} == set(range(8))
+    assert {final[tag] for tag in final} == {OK, GUARD, APPTAG, REFTAG}
+
+
 # Whole cases against the plain transfer data
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
 def test_host_image_matches_the_transfers(name):
@@ -346,7 +362,7 @@ def test_host_image_matches_the_transfers(name):
                             for i in range(command.blocks))
         else:
             host = bytes(command.stream)
-        whole = status.get(command.tag) in (OK, GUARD, APPTAG, REFTAG)
+        whole = case.sent_whole and status.get(command.tag) in (OK, GUARD, APPTAG, REFTAG)
         for h in range(len(host)):
             p = ctx.page_offset + h
             page = (ctx.page_ptr + (p >> 12)) % 2048

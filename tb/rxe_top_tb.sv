@@ -491,6 +491,15 @@ module rxe_top_tb;
     endcase
   endfunction
 
+  function automatic int pay_next(input int slice);
+    case (slice)
+      0: return u_pay0.next;
+      1: return u_pay1.next;
+      2: return u_pay2.next;
+      default: return u_pay3.next;
+    endcase
+  endfunction
+
   function automatic longint pay_accepted(input int slice, input int line);
     case (slice)
       0: return u_pay0.accepted_at[line];
@@ -721,9 +730,74 @@ module rxe_top_tb;
     program_case(read_back);
     arm_case();
     enable_payload(1);
+    if (test == "b2b")
+      for (int slice = 0; slice < 4; slice++)
+        pause_slices(slice);
     wait_case_done(case_budget());
     enable_payload(0);
     check_case(1);
+  endtask
+
+  // Slice enables in mid-traffic
+  localparam int ENABLE_REACH = 16;
+  localparam int PAUSE_CYCLES = 4000;
+  bit pausing = 0;
+  longint pause_from = 0;
+
+  // Refuse new PDUs while disabled
+  always @(posedge clk_core)
+    if (pausing && cycle > pause_from)
+      for (int slice = 0; slice < 4; slice++)
+        if (pay_valid[slice] && pay_ready[slice] && pay_first[slice])
+          error($sformatf("slice %0d took the first word of a PDU while disabled", slice));
+
+  // Words left in the PDU that the slice is inside, 0 between PDUs
+  function automatic int words_left(input int slice);
+    int next = pay_next(slice);
+    int left = 0;
+    if (next == 0 || next >= pay_lines[slice] || pay_word(slice, next - 1)[141])
+      return 0;
+    for (int line = next; line < pay_lines[slice]; line++) begin
+      left++;
+      if (pay_word(slice, line)[141])
+        break;
+    end
+    return left;
+  endfunction
+
+  // Disable every slice while one of them is inside a long PDU, then enable them again
+  task automatic pause_slices(input int target);
+    int start_at = words_total() * (target + 1) / 5;
+    bit found = 0;
+    while (words_taken() < start_at && !payload_done())
+      @(negedge clk_core);
+
+    // Wait for the target slice to be well inside a PDU
+    for (int wait_cycles = 0; wait_cycles < 5000 && !found; wait_cycles++) begin
+      found = words_left(target) >= 40;
+      if (!found)
+        @(negedge clk_core);
+    end
+    if (!found)
+      $display("note: slice %0d was never found inside a PDU of 40 words or more", target);
+
+    // Disable and let every PDU in progress end
+    reg_write(REG_CONTROL, 32'h0);
+    registers_done();
+    pause_from = cycle + ENABLE_REACH;
+    pausing = 1;
+    $display("cycle %0d: slices disabled, slice %0d at word %0d with %0d words of its PDU left", cycle, target,
+             pay_next(target), words_left(target));
+    repeat (PAUSE_CYCLES) @(negedge clk_core);
+    for (int slice = 0; slice < 4; slice++)
+      if (words_left(slice) != 0)
+        error($sformatf("disabled slice %0d stopped inside a PDU, %0d words before its end", slice,
+                        words_left(slice)));
+    pausing = 0;
+    reg_write(REG_CONTROL, meta[18]);
+    registers_done();
+    $display("cycle %0d: slices enabled again at words %0d %0d %0d %0d", cycle, pay_next(0), pay_next(1), pay_next(2),
+             pay_next(3));
   endtask
 
   // Answer SLVERR in the first page frame of slice 0's first command, which then completes with WRITE
@@ -1014,6 +1088,60 @@ module rxe_top_tb;
       enable_payload(0);
       check_case(1);
     end
+    if (total_errors() == 0)
+      sweep_errors();
+  endtask
+
+  // Line of the first PDU with LAST_PDU, where the errors case starts to end its commands
+  function automatic int closing_line(input int slice);
+    for (int line = 0; line < pay_lines[slice]; line++) begin
+      logic [142:0] word = pay_word(slice, line);
+      if (word[142] && word[7:0] == PDU_C2H_DATA && word[10])
+        return line;
+    end
+    return pay_lines[slice];
+  endfunction
+
+  // Store a first error in every row, reset the core, then end the commands with their clean PDUs
+  task automatic sweep_errors();
+    longint quiet_from;
+    load_case("errors");
+    program_case(0);
+    arm_case();
+    u_pay0.stop_at = closing_line(0);
+    u_pay1.stop_at = closing_line(1);
+    u_pay2.stop_at = closing_line(2);
+    u_pay3.stop_at = closing_line(3);
+    set_payload(10, 1);
+    set_axi(70, 2, 100, 40, 70);
+    enable_payload(1);
+
+    // Wait for the opening PDUs and their write responses
+    quiet_from = cycle;
+    for (int wait_cycles = 0; wait_cycles < 60000 && cycle - quiet_from < 400; wait_cycles++) begin
+      @(negedge clk_core);
+      if (!(u_pay0.next == u_pay0.stop_at && u_pay1.next == u_pay1.stop_at && u_pay2.next == u_pay2.stop_at
+            && u_pay3.next == u_pay3.stop_at && u_host.idle()))
+        quiet_from = cycle;
+    end
+    if (cycle - quiet_from < 400)
+      error("opening PDUs of the errors case not taken and written");
+    if (cpl_seen[0] + cpl_seen[1] + cpl_seen[2] + cpl_seen[3] != 0)
+      error("completion given before any PDU with LAST_PDU");
+    $display("cycle %0d: first errors stored, words %0d %0d %0d %0d", cycle, u_pay0.next, u_pay1.next, u_pay2.next,
+             u_pay3.next);
+
+    // Reset the core and leave the contexts alone, since a window write clears the stored error of its tag
+    assert_core_reset();
+    repeat (12) @(negedge clk_core);
+    rst_core_n = 1;
+    end_drain();
+    load_case("errors_end");
+    arm_case();
+    enable_payload(1);
+    wait_case_done(case_budget());
+    enable_payload(0);
+    check_case(1);
   endtask
 
   // Register reset alone in mid-traffic
@@ -1078,11 +1206,48 @@ module rxe_top_tb;
     check_case(1);
   endtask
 
+  // Data registers with their writable bits
+  localparam int DATA_REGS = 13;
+  localparam logic [11:0] DATA_ADDRESS [DATA_REGS] = '{
+    12'h120, 12'h124, 12'h128, 12'h12C, 12'h130, 12'h134, 12'h138, 12'h13C,
+    REG_PFL_DATA_LO, REG_PFL_DATA_HI, REG_CTX_INDEX, REG_PFL_INDEX, REG_ADDR_HI};
+  localparam logic [31:0] DATA_MASK [DATA_REGS] = '{
+    '1, '1, '1, '1, '1, '1, '1, '1, '1, 32'h7F, 32'h1FF, 32'h7FF, 32'h1FFF};
+
+  // Write the data registers in both orders and with partial strobes, reading all of them after each pass
+  task automatic check_register_writes();
+    logic [31:0] expected [DATA_REGS];
+    logic [1:0] resp;
+    bit aborted;
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int step = 0; step < DATA_REGS; step++) begin
+        int index;
+        logic [31:0] value;
+        logic [3:0] strobes;
+        index = pass == 1 ? DATA_REGS - 1 - step : step;
+        value = $urandom();
+        strobes = pass == 2 ? 4'(index % 15 + 1) : 4'hF;
+        u_lite.write(DATA_ADDRESS[index], value, strobes, resp, aborted);
+        if (aborted || resp != 2'b00)
+          error($sformatf("write to register %h failed", DATA_ADDRESS[index]));
+        for (int lane = 0; lane < 4; lane++)
+          if (strobes[lane])
+            expected[index][8 * lane +: 8] = value[8 * lane +: 8];
+      end
+      for (int index = 0; index < DATA_REGS; index++)
+        reg_expect(DATA_ADDRESS[index], expected[index] & DATA_MASK[index],
+                   $sformatf("register writes, pass %0d", pass));
+      registers_done();
+    end
+    $display("cycle %0d: data registers written and read back in three passes", cycle);
+  endtask
+
   // Both resets in three orders
   task automatic test_reset_both();
     logic [31:0] values [16];
     first_access("after power-up");
     check_defaults("after power-up");
+    check_register_writes();
 
     // Register reset inside a core reset, released ahead of it, and released with it
     for (int order = 0; order < 3; order++) begin
@@ -1151,6 +1316,8 @@ module rxe_top_tb;
     if (test != "reset_core" && test != "reset_cfg" && total_errors() == 0)
       run_case(test == "stalls" ? "workload" : test == "reset_both" || test == "write_error" ? "formats" : test,
                test == "formats" || test == "pages");
+    if (test == "checks" && total_errors() == 0)
+      run_case("errors", 1);
     if (test == "write_error")
       $display("cycle %0d: %0d bursts answered SLVERR", cycle, u_host.errors_answered);
     if (test == "workload") begin

@@ -34,7 +34,7 @@ uncertainty and ideal clocks; nothing is routed or signed off yet.
 | cells, 4 x slice + top | about 110,000 | 175,066 placed (4 x 30,168 + 54,394, top RTL of 54d7559) | run 007 |
 | top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | about 73,200 logic cells at 0c1f3e0 | `signoff/pending` |
 | static IR drop | slice 1.0%, top 2.0% | not measured | |
-| mutants | 26 of 30 and 14 of 20 | slice passes; top 25 of 30 and 15 of 20 | CI |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 18; top 28 and 19 (RTL of a0aec64) | CI |
 | coverage | 90% of lines and branches | both levels pass | CI |
 
 
@@ -50,7 +50,6 @@ with scan flops in. CI (`make ci`) runs all of these that it can in about
 
 Open, each listed in `signoff/pending` or below:
 
-- The top's mutants check catches 25 of 30 against 26.
 - The top's synthesized size is above the ceiling that the locked
   `cells` setting gives, and the total of about 175,000 placed cells is
   far above the planned 110,000. The merge's beat storage for four slices,
