@@ -279,7 +279,9 @@ The width is the smallest that holds one slice and its channels in each
 arm. The height then grows in steps of 1.08 um until the area left for
 the top's own logic and SRAMs, at 55% utilization, holds them. Only the
 height grows, so that the channel between the context banks and slices 2
-and 3 stays within 12 um. The top routes on M1 to M7 and carries
+and 3 stays within 12 um. The rows that this adds to the east arm are
+shared among the gaps above, between and below slices 2 and 3, so that
+each stays a channel of at most 12 um. The top routes on M1 to M7 and carries
 payload and slice outputs over the slices on M6 and M7. Its grid has
 rails on M1 and M2, straps on M5 and M6 at 5.4 um and on M7 at 10.8 um,
 and the M7 straps are its supply pins.

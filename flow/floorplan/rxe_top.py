@@ -1,5 +1,6 @@
 # Top floorplan
 
+import math
 import os
 import sys
 
@@ -16,6 +17,7 @@ margin = number(design, "core_margin")
 gap = number(design, "block_gap")
 halo = number(design, "macro_halo")
 utilization = number(design, "target_utilization")
+CHANNEL_LIMIT = 12.0
 
 # Measure the slices and the top's own logic and SRAMs
 slices = macros(block, "rxe_slice")
@@ -67,9 +69,17 @@ by_name = {inst.getName(): inst for inst in slices}
 west_arm_x = half_width - margin - gap - slice_width
 place(by_name["u_slice0"], west_arm_x, height - margin - gap - slice_height)
 place(by_name["u_slice1"], west_arm_x, height - margin - 2 * gap - 2 * slice_height)
+# Spread the rows that the height added over the east arm's three gaps while each stays a
+# channel, so that no strip between 12 and 24 um opens under slice 3.
 east_arm_x = width - margin - gap - slice_width
-place(by_name["u_slice2"], east_arm_x, half_height - margin - gap - slice_height)
-place(by_name["u_slice3"], east_arm_x, half_height - margin - 2 * gap - 2 * slice_height)
+east_extra = half_height - 2 * margin - 3 * gap - 2 * slice_height
+share = math.floor(east_extra / 3 / 0.54) * 0.54
+if margin + gap + share > CHANNEL_LIMIT - 0.5:
+    share = 0.0
+slice2_y = half_height - margin - gap - share - slice_height
+place(by_name["u_slice2"], east_arm_x, slice2_y)
+place(by_name["u_slice3"], east_arm_x, slice2_y - gap - share - slice_height)
+print(f"Slices 2 and 3 moved {share:.2f} um apart and from the notch, {east_extra - 2 * share:.2f} um added under slice 3")
 
 # Stack the context banks under slice 1, pins facing west, one channel from slice 1
 banks = macros(block, "fakeram7_256x256")
