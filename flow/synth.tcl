@@ -50,6 +50,13 @@ delete t:\$print
 yosys rename -wire t:*DFF*
 opt -purge
 
+# Gate the clocks of enabled flops, where the level asks for it
+# The test pin is tied low here and joined to the scan enable in the database. The clock and reset unit
+# keeps plain flops, so that its synchronizers stay as the crossing check expects them.
+if {[info exists clock_gate_cell]} {
+  clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops rxe_clkrst* %n
+}
+
 # Map flops, then logic across all flavours
 set dont_use_args {}
 foreach pattern $dont_use_cells {

@@ -23,6 +23,32 @@ suppress_message ORD 2011
 read_verilog $out_dir/1_synth.v
 link_design $::env(TOP)
 
+# Join the test pins of the inferred clock gates to scan_en
+# Joined at the link so that every later stage sees the gates wired, and to scan_en so that captures keep their enables.
+if {[info exists clock_gate_cell]} {
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set test_pin [$inst findITerm SE]
+    set tie_net [$test_pin getNet]
+    set driver [$tie_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+    set tie_cell [$driver getInst]
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr joined
+
+    # Remove a tie cell that has nothing left to drive
+    if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie_cell
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  puts "Clock gates joined to scan_en: $joined"
+}
+
 # Count cells by kind
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cells 0

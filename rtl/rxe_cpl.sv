@@ -71,9 +71,12 @@ module rxe_cpl
   logic release_valid;
   logic completion_pending;
 
+  logic [8:0] update_tag;
   update_t update_read;
   update_t update_write;
+  logic [ROWS-1:0] read_row;
   logic [3 * ROW_ENTRIES-1:0] row_value [ROWS];
+  logic [3 * ROW_ENTRIES-1:0] row_selected;
   logic [3 * ROW_ENTRIES-1:0] row_read;
   logic [3 * ROW_ENTRIES-1:0] row_held;
   logic [3 * ROW_ENTRIES-1:0] row_write;
@@ -144,6 +147,8 @@ module rxe_cpl
   assign head_pop = release_grant;
 
   // Update the first-error table in three steps: release, read the row, write it back
+  assign update_tag = clear_valid ? clear_tag : head_tag[release_slice];
+
   always_ff @(posedge clk_core)
     if (core_reset) begin
       update_read <= '0;
@@ -151,14 +156,24 @@ module rxe_cpl
     end else begin
       update_read <= '{valid: release_valid || clear_valid, clear: clear_valid,
                        last: release_valid && head_last[release_slice], success: head_success[release_slice],
-                       slice: release_slice, tag: clear_valid ? clear_tag : head_tag[release_slice],
-                       code: head_code[release_slice]};
+                       slice: release_slice, tag: update_tag, code: head_code[release_slice]};
       update_write <= update_read;
     end
 
+  // Decode the row with the update, so that the read is a one-hot AND-OR
+  always_ff @(posedge clk_core)
+    for (int row = 0; row < ROWS; row++)
+      read_row[row] <= update_tag[8:3] == 6'(row);
+
+  always_comb begin
+    row_selected = '0;
+    for (int row = 0; row < ROWS; row++)
+      row_selected = row_selected | ({3 * ROW_ENTRIES{read_row[row]}} & row_value[row]);
+  end
+
   // Take the row being written when the next update reads the same row
   assign row_read = update_write.valid && update_write.tag[8:3] == update_read.tag[8:3] ? row_write
-                    : row_value[update_read.tag[8:3]];
+                    : row_selected;
 
   always_ff @(posedge clk_core)
     row_held <= row_read;

@@ -51,7 +51,7 @@ module rxe_ctx
   logic [BANKS-1:0] read_valid;
   logic [BANKS-1:0][1:0] read_slice;
   logic [BANKS-1:0][127:0] answer;
-  logic [SLICES-1:0] answer_bank;
+  logic [SLICES-1:0][BANKS-1:0] answer_from;
   logic window_read_bank;
 
   // Take a window command once in its clk_cfg cycle
@@ -195,12 +195,16 @@ module rxe_ctx
         response_valid[slice] <= (read_valid[0] && read_slice[0] == 2'(slice))
                                  || (read_valid[1] && read_slice[1] == 2'(slice));
 
+  // Choose each slice's bank by one-hot AND-OR
+  // A slice without an answer in this cycle sees zeros, which it does not take because its valid is low.
   always_ff @(posedge clk_core)
     for (int slice = 0; slice < SLICES; slice++)
-      answer_bank[slice] <= read_valid[1] && read_slice[1] == 2'(slice);
+      for (int bank = 0; bank < BANKS; bank++)
+        answer_from[slice][bank] <= read_valid[bank] && read_slice[bank] == 2'(slice);
 
   always_comb
     for (int slice = 0; slice < SLICES; slice++)
-      response_data[slice] = answer[answer_bank[slice]];
+      response_data[slice] = ({128{answer_from[slice][0]}} & answer[0])
+                             | ({128{answer_from[slice][1]}} & answer[1]);
 
 endmodule

@@ -76,6 +76,8 @@ module rxe_merge
   logic [SLICES-1:0] pop_assumed;
   logic [SLICES-1:0][SKID_DEPTH:0] beat_select;
   logic [511:0] beat_data;
+  logic [511:0] wdata_inverted;
+  logic [63:0] wstrb_inverted;
   logic [63:0] beat_strb;
   logic [3:0] beat_lanes;
 
@@ -191,19 +193,26 @@ module rxe_merge
 
   // Register the beat
   // An accepted burst whose beats a core reset has cleared is finished with empty strobes.
+  // The W data and strobes are held inverted, so that the flops' inverted outputs drive the ports directly.
+  // The strobes take their reset inside the load, so that synthesis can gate their clock with it.
   always_ff @(posedge clk_core)
     if (beat_load)
-      m_axi_wdata <= beat_data;
+      wdata_inverted <= ~beat_data;
 
   always_ff @(posedge clk_core)
-    if (dma_reset) begin
-      m_axi_wstrb <= '0;
-      m_axi_wlast <= 1'b0;
-    end else if (beat_load) begin
+    if (dma_reset || beat_load)
       for (int lane = 0; lane < 4; lane++)
-        m_axi_wstrb[16 * lane +: 16] <= beat_strb[16 * lane +: 16] & {16{beat_lanes[lane] && !core_reset}};
+        wstrb_inverted[16 * lane +: 16] <= dma_reset ? '1
+                                           : ~(beat_strb[16 * lane +: 16] & {16{beat_lanes[lane] && !core_reset}});
+
+  always_ff @(posedge clk_core)
+    if (dma_reset)
+      m_axi_wlast <= 1'b0;
+    else if (beat_load)
       m_axi_wlast <= continuing ? beats_left == 2'd1 : head_length[select_slice] == '0;
-    end
+
+  assign m_axi_wdata = ~wdata_inverted;
+  assign m_axi_wstrb = ~wstrb_inverted;
 
   always_ff @(posedge clk_core)
     if (dma_reset) begin
@@ -225,13 +234,14 @@ module rxe_merge
     if (dma_reset) begin
       m_axi_awvalid <= 1'b0;
       spare_valid <= 1'b0;
-      burst_offered <= '0;
     end else begin
       m_axi_awvalid <= offer_load || (m_axi_awvalid && !m_axi_awready);
       spare_valid <= spare_load || (spare_valid && !address_free);
-      if (offer_load)
-        burst_offered <= spare_valid ? burst_spare : burst_new;
     end
+
+  always_ff @(posedge clk_core)
+    if (dma_reset || offer_load)
+      burst_offered <= dma_reset ? '0 : spare_valid ? burst_spare : burst_new;
 
   always_ff @(posedge clk_core)
     if (spare_load)

@@ -60,7 +60,6 @@ module rxe_regs
   // Word addresses
   localparam logic [9:0] ADDRESS_ID = 10'h000;
   localparam logic [9:0] ADDRESS_CONTROL = 10'h001;
-  localparam logic [9:0] ADDRESS_STATUS = 10'h002;
   localparam logic [9:0] ADDRESS_ADDR_HI = 10'h003;
   localparam logic [9:0] ADDRESS_COUNTERS = 10'h004;
   localparam logic [9:0] ADDRESS_CTX_INDEX = 10'h040;
@@ -73,6 +72,20 @@ module rxe_regs
 
   localparam logic [31:0] IDENTITY = 32'h52584500;
   localparam int COUNTERS = 4 * SLICES;
+
+  // Registers that a read selects, one bit each
+  localparam int READ_ID = 0;
+  localparam int READ_CONTROL = 1;
+  localparam int READ_ADDR_HI = 2;
+  localparam int READ_CTX_INDEX = 3;
+  localparam int READ_CTX_COMMAND = 4;
+  localparam int READ_PFL_INDEX = 5;
+  localparam int READ_PFL_COMMAND = 6;
+  localparam int READ_PFL_DATA_LO = 7;
+  localparam int READ_PFL_DATA_HI = 8;
+  localparam int READ_COUNTER = 9;
+  localparam int READ_CTX_DATA = READ_COUNTER + COUNTERS;
+  localparam int READ_SOURCES = READ_CTX_DATA + 8;
 
   logic alive;
   logic [SLICES-1:0] enable_setting;
@@ -88,18 +101,20 @@ module rxe_regs
   logic address_held_next;
   logic data_held_next;
   logic read_held;
-  logic [9:0] read_address;
+  logic [READ_SOURCES-1:0] read_select;
+  logic [READ_SOURCES-1:0] read_decoded;
   logic read_take;
   logic read_now;
   logic read_held_next;
   logic read_valid_next;
   logic [31:0] read_value;
-  logic [SLICES-1:0] status_escape;
   logic ctx_busy;
   logic pfl_busy;
   logic ctx_start;
   logic pfl_start;
   logic [7:0] command_code;
+  logic [31:0] ctx_byte_write;
+  logic [4:0] pfl_byte_write;
   logic [SLICES-1:0] esc_seen;
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_parked;
@@ -178,29 +193,35 @@ module rxe_regs
     end
 
   // Fill the data registers from the bus or from a window read
-  always_ff @(posedge clk_cfg)
-    if (cfg_reset)
-      ctx_data <= '0;
-    else if (ctx_window_load)
-      ctx_data <= ctx_window_data;
-    else if (write_now && write_address[9:3] == ADDRESS_CTX_DATA[9:3])
-      for (int word = 0; word < 8; word++)
-        for (int lane = 0; lane < 4; lane++)
-          if (write_address[2:0] == 3'(word) && write_strobe[lane])
-            ctx_data[32 * word + 8 * lane +: 8] <= write_data[8 * lane +: 8];
+  // Each byte takes its reset inside its load, so that synthesis can gate the byte's clock with it.
+  always_comb
+    for (int word = 0; word < 8; word++)
+      for (int lane = 0; lane < 4; lane++)
+        ctx_byte_write[4 * word + lane] = write_now && write_address == ADDRESS_CTX_DATA + 10'(word)
+                                          && write_strobe[lane];
 
   always_ff @(posedge clk_cfg)
-    if (cfg_reset) begin
-      pfl_data <= '0;
-    end else if (pfl_window_load) begin
-      pfl_data <= pfl_window_data;
-    end else if (write_now && write_address == ADDRESS_PFL_DATA_LO) begin
-      for (int lane = 0; lane < 4; lane++)
-        if (write_strobe[lane])
-          pfl_data[8 * lane +: 8] <= write_data[8 * lane +: 8];
-    end else if (write_now && write_address == ADDRESS_PFL_DATA_HI && write_strobe[0]) begin
-      pfl_data[38:32] <= write_data[6:0];
-    end
+    for (int index = 0; index < 32; index++)
+      if (cfg_reset || ctx_window_load || ctx_byte_write[index])
+        ctx_data[8 * index +: 8] <= cfg_reset ? '0
+                                    : ctx_window_load ? ctx_window_data[8 * index +: 8]
+                                    : write_data[8 * (index % 4) +: 8];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++)
+      pfl_byte_write[lane] = write_now && write_address == ADDRESS_PFL_DATA_LO && write_strobe[lane];
+    pfl_byte_write[4] = write_now && write_address == ADDRESS_PFL_DATA_HI && write_strobe[0];
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    for (int lane = 0; lane < 4; lane++)
+      if (cfg_reset || pfl_window_load || pfl_byte_write[lane])
+        pfl_data[8 * lane +: 8] <= cfg_reset ? '0
+                                   : pfl_window_load ? pfl_window_data[8 * lane +: 8]
+                                   : write_data[8 * lane +: 8];
+    if (cfg_reset || pfl_window_load || pfl_byte_write[4])
+      pfl_data[38:32] <= cfg_reset ? '0 : pfl_window_load ? pfl_window_data[38:32] : write_data[6:0];
+  end
 
   // Start window commands
   assign command_code = write_data[7:0];
@@ -259,44 +280,50 @@ module rxe_regs
       s_axil_rvalid <= read_valid_next;
     end
 
+  // Decode the read address as it is taken, so that the data is chosen by a one-hot AND-OR
+  // STATUS (0x008) has no select, because its escape bits are reserved in this stepping and read 0.
+  always_comb begin
+    logic [9:0] word;
+    word = s_axil_araddr[11:2];
+    read_decoded = '0;
+    read_decoded[READ_ID] = word == ADDRESS_ID;
+    read_decoded[READ_CONTROL] = word == ADDRESS_CONTROL;
+    read_decoded[READ_ADDR_HI] = word == ADDRESS_ADDR_HI;
+    read_decoded[READ_CTX_INDEX] = word == ADDRESS_CTX_INDEX;
+    read_decoded[READ_CTX_COMMAND] = word == ADDRESS_CTX_COMMAND;
+    read_decoded[READ_PFL_INDEX] = word == ADDRESS_PFL_INDEX;
+    read_decoded[READ_PFL_COMMAND] = word == ADDRESS_PFL_COMMAND;
+    read_decoded[READ_PFL_DATA_LO] = word == ADDRESS_PFL_DATA_LO;
+    read_decoded[READ_PFL_DATA_HI] = word == ADDRESS_PFL_DATA_HI;
+    for (int index = 0; index < COUNTERS; index++)
+      read_decoded[READ_COUNTER + index] = word == ADDRESS_COUNTERS + 10'(index);
+    for (int index = 0; index < 8; index++)
+      read_decoded[READ_CTX_DATA + index] = word == ADDRESS_CTX_DATA + 10'(index);
+  end
+
   always_ff @(posedge clk_cfg) begin
     if (read_take)
-      read_address <= s_axil_araddr[11:2];
+      read_select <= read_decoded;
     if (read_now)
       s_axil_rdata <= read_value;
   end
 
-  // Read the reserved escape bits of STATUS as 0
-  assign status_escape = '0;
-
   // Select the read data
   always_comb begin
     read_value = '0;
-    if (read_address == ADDRESS_ID)
-      read_value = IDENTITY;
-    if (read_address == ADDRESS_CONTROL)
-      read_value[SLICES-1:0] = enable_setting;
-    if (read_address == ADDRESS_STATUS)
-      read_value[SLICES-1:0] = status_escape;
-    if (read_address == ADDRESS_ADDR_HI)
-      read_value[12:0] = addr_hi_setting;
+    read_value |= {32{read_select[READ_ID]}} & IDENTITY;
+    read_value[SLICES-1:0] |= {SLICES{read_select[READ_CONTROL]}} & enable_setting;
+    read_value[12:0] |= {13{read_select[READ_ADDR_HI]}} & addr_hi_setting;
+    read_value[8:0] |= {9{read_select[READ_CTX_INDEX]}} & ctx_index;
+    read_value[31] |= read_select[READ_CTX_COMMAND] & ctx_busy;
+    read_value[10:0] |= {11{read_select[READ_PFL_INDEX]}} & pfl_index;
+    read_value[31] |= read_select[READ_PFL_COMMAND] & pfl_busy;
+    read_value |= {32{read_select[READ_PFL_DATA_LO]}} & pfl_data[31:0];
+    read_value[6:0] |= {7{read_select[READ_PFL_DATA_HI]}} & pfl_data[38:32];
     for (int index = 0; index < COUNTERS; index++)
-      if (read_address == ADDRESS_COUNTERS + 10'(index))
-        read_value = counter[index];
-    if (read_address == ADDRESS_CTX_INDEX)
-      read_value[8:0] = ctx_index;
-    if (read_address == ADDRESS_CTX_COMMAND)
-      read_value[31] = ctx_busy;
-    if (read_address[9:3] == ADDRESS_CTX_DATA[9:3])
-      read_value = ctx_data[32 * read_address[2:0] +: 32];
-    if (read_address == ADDRESS_PFL_INDEX)
-      read_value[10:0] = pfl_index;
-    if (read_address == ADDRESS_PFL_COMMAND)
-      read_value[31] = pfl_busy;
-    if (read_address == ADDRESS_PFL_DATA_LO)
-      read_value = pfl_data[31:0];
-    if (read_address == ADDRESS_PFL_DATA_HI)
-      read_value[6:0] = pfl_data[38:32];
+      read_value |= {32{read_select[READ_COUNTER + index]}} & counter[index];
+    for (int index = 0; index < 8; index++)
+      read_value |= {32{read_select[READ_CTX_DATA + index]}} & ctx_data[32 * index +: 32];
   end
 
   // Count events on clk_core so that no pulse is missed

@@ -87,6 +87,7 @@ module rxe_skid
   logic [5:0] received_beat;
 
   word_t waiting [WAITING];
+  word_t waiting_inverted [WAITING];
   logic [WAITING-1:0] wait_select;
   logic [WAIT_BITS-1:0] wait_head;
   logic [WAIT_BITS:0] wait_count;
@@ -176,6 +177,11 @@ module rxe_skid
   assign candidate_waited = wait_count != '0;
   assign candidate_valid = candidate_waited || incoming_valid;
 
+  // The waiting words are held inverted, so that they load from the inverted outputs of the input flops.
+  always_comb
+    for (int entry = 0; entry < WAITING; entry++)
+      waiting[entry] = ~waiting_inverted[entry];
+
   always_comb begin
     candidate = candidate_waited ? '0 : incoming;
     for (int entry = 0; entry < WAITING; entry++)
@@ -208,7 +214,7 @@ module rxe_skid
 
   always_ff @(posedge clk_core)
     if (wait_push)
-      waiting[wait_tail] <= incoming;
+      waiting_inverted[wait_tail] <= ~incoming;
 
   always_ff @(posedge clk_core)
     if (core_reset) begin

@@ -11,3 +11,6 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 007_top_place,2026-12-20,rxe_slice,placement,131.8,0.0,-6.6,,,4033,30168
 008_top_enables,2026-12-20,rxe_top,placement,-86.6,-72592.3,-17.6,,,12609,83085
 008_top_enables,2026-12-20,rxe_slice,placement,131.8,0.0,-6.6,,,4033,30168
+009_top_paths,2026-12-20,rxe_top,placement,16.7,0.0,-10.1,,,9711,53233
+009_top_paths,2026-12-20,rxe_top,placement,11.4,0.0,-10.6,,,9324,46453
+009_top_paths,2026-12-20,rxe_top,placement,10.3,0.0,-7.0,,,9388,46971

@@ -7,6 +7,9 @@ set hardened_blocks {rxe_slice}
 set macros {fakeram7_256x256 fakeram7_2048x39}
 # SRAMs inside the slice, read only so that its RTL elaborates
 set block_macros {fakeram_256x128 fakeram_256x64}
+# Enabled flops share a clock gate in groups of at least this size
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_flops 2
 
 # Floorplan
 # The slices stand against the notch, 4.32 um from each other and from the top's core edge.
