@@ -539,7 +539,8 @@ Top bench
      - ``tb/rxe_tb_host.sv``
      - AXI4 write slave with random ``awready`` and ``wready``, long
        stalls of up to 400 cycles, and B responses after a random delay,
-       in order within an ID and in random order across IDs; merges every
+       in order within an ID and in random order across IDs; answers
+       ``SLVERR`` to bursts into a chosen set of page frames; merges every
        beat into a memory of 16-byte words
    * - register master
      - ``tb/rxe_tb_lite.sv``
@@ -651,12 +652,14 @@ every top run:
      - gaps, 60% ready, stalls up to 200 cycles, B delay up to 60 cycles
      - every check with ``+seed`` drawing the timing
    * - ``write_error``
-     - ``formats``
+     - ``formats``, then ``b2b``
      - as ``formats``, with ``SLVERR`` on every write into the first page
-       frame of slice 0's first command, a frame that no other command
-       uses
-     - that command completes with ``WRITE`` and every other completion
-       is unchanged
+       frame of each slice's first command. Then ``b2b`` with ``SLVERR``
+       on every page frame of commands 0x090 to 0x092 and ``cpl_ready``
+       held low until words, beats and responses have stopped for 500
+       cycles
+     - the commands with failing writes complete with ``WRITE`` and every
+       other completion is unchanged
 
 The first ``reset_core`` round prints a note when the design never takes
 an address ahead of its data or never offers AW while W is stopped,
@@ -672,6 +675,17 @@ response and the streams have been quiet for 400 cycles. It then plays
 ``errors_end`` without writing the context entries, because a window
 write clears the stored first error of its tag and would hide a row that
 the sweep missed.
+
+In ``b2b``, commands 0x090 to 0x092 send their PDUs alternately with
+the short PDUs of commands 0x0A0 to 0x0A2 on slices 0 to 2, and each
+command has page frames of its own. The ``write_error`` run fails every
+write of the first group and holds the completion stream, so that the
+slices queue done events of failing and clean commands together and every
+write response arrives before the first of them is released. The short
+commands must still complete with ``OK``, because none of their writes
+failed. The frames of a command are found from its ``page_ptr`` as the
+run of listed page-frame entries that follows it, since the generator
+leaves one entry unused between commands.
 
 The interface document gives no delay for a ``CONTROL`` write to reach
 the slices. The ``b2b`` run allows 16 cycles after the write response
@@ -753,11 +767,12 @@ PDUs shorter than the context round trip waits for their lookups.
 Results
 ~~~~~~~
 
-The figures come from ``signoff run --only bench``, ``--only mutants`` and
-``--only coverage`` of each level on the RTL of commit a0aec64, with the
-benches and cases described above. A failing run stays in the benches and
-is listed with its cause in ``signoff/pending``. The CPU time is Verilator's own
-count for one run.
+The bench figures come from ``signoff run --only bench`` of each level on
+the RTL of commit bbd5d52, with the benches and cases described above.
+Coverage and the slice's mutants were last run on commit a0aec64 and have
+not been repeated on this RTL. A failing run stays in the benches and is
+listed with its cause in ``signoff/pending``. The CPU time is Verilator's
+own count for one run.
 
 .. list-table::
    :header-rows: 1
@@ -770,69 +785,115 @@ count for one run.
    * - top
      - ``workload``
      - pass
-     - 1.4
+     - 1.30
      - ``block_cycles`` 256.98; 16,904 beats in 16,904 bursts, 16 of
        them partial
    * - top
-     - ``stalls``
+     - ``stalls``, ``reset_core``
      - pass
-     - 2.5
+     - 1.86, 1.69
      -
    * - top
-     - ``checks``, ``reset_core``
+     - ``checks``
      - pass
-     - 0.8, 1.1
+     - 0.91
      -
+   * - top
+     - ``write_error``
+     - fail
+     - 0.46
+     - 585 bursts answered ``SLVERR``
    * - top
      - ``formats``, ``invalid``, ``b2b``, ``pages``, ``reset_cfg``,
-       ``reset_both``, ``random``, ``write_error``
+       ``reset_both``, ``random``
      - pass
-     - 0.1 to 0.4
+     - 0.07 to 0.42
      -
    * - slice
      - all ten runs
      - pass
-     - 0.02 to 0.22
+     - 0.03 to 0.23
      - ``latency_cycles`` 11; 17 with the ``b2b`` streams included
 
-The top runs take 8.0 seconds of CPU time together and the slice runs
-1.2 seconds.
+The top runs take 8.2 seconds of CPU time together and the slice runs
+1.1 seconds.
+
+Design fault in the completion status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``b2b`` part of ``write_error`` fails on this RTL. Commands 0x0A1 on
+slice 1 and 0x0A2 on slice 2 write only into frames that answer
+``OKAY``, yet they complete with ``WRITE``:
+
+.. code-block:: text
+
+   ERROR at cycle 15781: completion 2 of slice 1 is 0000000000007aa1, expected 0000000000000aa1
+   ERROR at cycle 15907: completion 2 of slice 2 is 0000000000007ca2, expected 0000000000000ca2
+
+The commands around them, 0x091 and 0x092, complete with ``WRITE`` as
+they must, and the host image matches. ``rxe_done`` keeps a single span
+of failed beats for each slice. When a second error response arrives
+while a done event that the span reaches is still queued, the span is
+widened from its first failed beat to the new one, so the clean beats of
+the short commands between them count as failed. The queue waits like
+this whenever the completion stream holds a command end back. Slice 0
+does not show the fault in this run.
+
+Mutants
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - check
+   * - RTL
+     - bench
      - result
      - figure
-   * - top
-     - mutants
+   * - a0aec64
+     - as of a0aec64
      - pass
      - 28 of 30 caught (bar 26), 19 of 20 in control logic (bar 14)
-   * - top
-     - coverage
+   * - bbd5d52
+     - as of a0aec64
      - pass
-     - lines 99.57% (1,618 of 1,625), branches 99.46% (731 of 735)
-   * - slice
-     - mutants
-     - pass
-     - 26 of 30 caught, 18 of 20 in control logic
-   * - slice
-     - coverage
-     - pass
-     - lines 99.28% (968 of 975), branches 99.05% (418 of 422)
+     - 27 of 30 caught, 18 of 20 in control logic
+   * - bbd5d52
+     - this bench
+     - not scored
+     - ``write_error`` fails with no mutant on, so the check stops
 
-Three mutants of the top survive. A reading of the RTL, which is not a
-proof, finds no behaviour at the ports that they change:
+Until the fault above is fixed, ``--only mutants`` of the top cannot give a
+score. The survivors of the draw on bbd5d52 are listed below. A reading of
+the RTL, which is not a proof, finds no behaviour at the top's ports that
+the last four change:
 
+* ``rxe_done`` line 171, ``queue_pop`` of slice 1 stuck at 1 where
+  ``kept_from`` is formed. The old ``write_error`` run failed writes on
+  slice 0 alone, so slice 1 never saw an error response. The run now
+  answers ``SLVERR`` in the first page frame of every slice's first
+  command. With this mutant its ``formats`` part fails, because
+  completions 2 and 3 of slice 1 report ``WRITE`` instead of ``OK``.
 * ``rxe_aligner`` line 417, ``second_seen`` of slice 1 set in every cycle.
   The flag is read only at a PDU's last word, and every C2HData PDU has
   passed its second word by then.
-* ``rxe_skid`` line 236, the word count of slice 2's open beat counting
-  on while the beat waits for its next word. It changes only the level
-  that holds slice 2 and so when the slice stalls. Data and completions
-  stay the same, and ``block_cycles`` of the ``workload`` run stays at
-  256.98 with this mutant.
+* ``rxe_skid`` line 242 (line 236 before bbd5d52), the word count of
+  slice 2's open beat counting on while the beat waits for its next word.
+  It only raises the level that holds slice 2, and the raised level
+  matters only while a closed beat or a waiting word is also held, that is
+  while the write channel is slower than the slice. With the channel always
+  ready, the ``workload`` run ends in the same cycle and ``block_cycles``
+  stays at 256.98. Under backpressure the cases take longer (``stalls``
+  66,122 cycles against 63,714, ``random`` 9,067 against 8,495), but the
+  interface document bounds no throughput there, and the data and
+  completions stay the same. The count can also wrap and report too
+  little, but a true level above ``HW_HOLD_LEVEL`` needs at least two
+  closed beats or waiting words, which alone report 8, so the merge never
+  overfills.
+* ``rxe_compactor`` line 128, ``page_edge`` of slice 2 stuck at 0, which
+  drops ``hw_end`` from word 255 of a page. In the top, ``hw_end`` only
+  closes the open beat of the slice's skid, and word 255 sits in lane 3,
+  which closes the beat anyway. The slice bench compares ``hw_end`` at the
+  slice's own ports.
 * ``rxe_tagcheck`` line 197, the result history of slice 2 written while
   the stage is held. The value written then is the one that the next
   active cycle writes, because every input of it is held as well.

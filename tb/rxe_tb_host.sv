@@ -56,8 +56,7 @@ module rxe_tb_host
   bit last_trap_armed = 0;
   bit trapped = 0;
   bit armed = 0;
-  bit error_armed = 0;
-  logic [38:0] error_frame = '0;
+  bit error_frames [logic [38:0]];
   int errors_answered = 0;
 
   // Channel state
@@ -227,7 +226,7 @@ module rxe_tb_host
         hold_aw = 1;
       end
       if (final_beat) begin
-        automatic bit failing = error_armed && bursts[0].addr[50:12] == error_frame;
+        automatic bit failing = error_frames.exists(bursts[0].addr[50:12]);
         errors_answered += failing;
         responses[bursts[0].id].push_back('{failing ? 2'd2 : 2'd0,
                                             cycle + longint'($urandom_range(b_delay_max, b_delay_min))});

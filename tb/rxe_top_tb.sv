@@ -223,6 +223,7 @@ module rxe_top_tb;
   int cpl_seen [4] = '{0, 0, 0, 0};
   int cpl_ready_percent = 100;
   bit cpl_checking = 0;
+  bit cpl_hold = 0;
   bit core_held = 1;
   longint core_out_at = 0;
   int reset_edges = 0;
@@ -252,7 +253,7 @@ module rxe_top_tb;
       $display("cycle %0d: completion of tag %0d from slice %0d, status %0d, success %0d", cycle, cpl_data[8:0],
                slice, cpl_data[15:12], cpl_data[11]);
     end
-    cpl_ready <= $urandom_range(99) < cpl_ready_percent;
+    cpl_ready <= !cpl_hold && $urandom_range(99) < cpl_ready_percent;
   end
 
   // Core reset, drain and sweep
@@ -726,7 +727,7 @@ module rxe_top_tb;
     if (total_errors() > 0)
       return;
     if (test == "write_error")
-      fail_first_frame();
+      fail_first_frames();
     program_case(read_back);
     arm_case();
     enable_payload(1);
@@ -800,17 +801,71 @@ module rxe_top_tb;
              pay_next(3));
   endtask
 
-  // Answer SLVERR in the first page frame of slice 0's first command, which then completes with WRITE
-  function automatic void fail_first_frame();
-    logic [63:0] completion = cpl_expected[0];
-    logic [255:0] entry = ctx_image[completion[8:0]];
-    u_host.error_frame = pfl_image[entry[90:80]];
-    u_host.error_armed = 1;
-    if (completion[15:12] == ST_OK)
-      cpl_expected[0][15:12] = ST_WRITE;
-    $display("write responses to frame %h answer SLVERR, tag %0d expects status %0d", u_host.error_frame,
-             completion[8:0], cpl_expected[0][15:12]);
+  // Answer SLVERR for every write into a page frame of a command, which then completes with WRITE
+  function automatic void fail_frames(input int tag, input bit every_page);
+    int index = int'(ctx_image[tag][90:80]);
+    int pages = 0;
+    do begin
+      u_host.error_frames[pfl_image[index]] = 1;
+      index = (index + 1) % 2048;
+      pages++;
+    end while (every_page && pfl_listed[index]);
+
+    for (int slice = 0; slice < 4; slice++)
+      for (int line = 0; line < cpl_lines[slice]; line++)
+        if (cpl_expected[slice * CPL_MAX + line][8:0] == 9'(tag)
+            && cpl_expected[slice * CPL_MAX + line][15:12] == ST_OK)
+          cpl_expected[slice * CPL_MAX + line][15:12] = ST_WRITE;
+    $display("write responses to %0d page frames of tag %0d answer SLVERR", pages, tag);
   endfunction
+
+  // Fail the first page frame of each slice's first command
+  function automatic void fail_first_frames();
+    u_host.error_frames.delete();
+    for (int slice = 0; slice < 4; slice++)
+      if (cpl_lines[slice] > 0)
+        fail_frames(int'(cpl_expected[slice * CPL_MAX][8:0]), 0);
+  endfunction
+
+  // Commands of b2b whose PDUs alternate with the short PDUs of another command on the same slice
+  localparam int FAILING_TAGS = 3;
+  localparam int FAILING_TAG [FAILING_TAGS] = '{'h090, 'h091, 'h092};
+
+  // Fail every write of the alternating commands while completions are held back
+  // The slices then queue done events of failing and clean commands together, and every response comes
+  // in before the first of them is released.
+  task automatic test_held_errors();
+    longint still_from;
+    int progress = -1;
+    load_case("b2b");
+    if (total_errors() > 0)
+      return;
+    u_host.error_frames.delete();
+    foreach (FAILING_TAG[index])
+      fail_frames(FAILING_TAG[index], 1);
+    program_case(0);
+    arm_case();
+    cpl_hold = 1;
+    enable_payload(1);
+
+    // Wait until words, beats and responses have stopped for 500 cycles
+    still_from = cycle;
+    for (int wait_cycles = 0; wait_cycles < 40000 && cycle - still_from < 500; wait_cycles++) begin
+      @(negedge clk_core);
+      if (words_taken() + int'(u_host.beats_taken) + u_host.outstanding != progress || !u_host.idle()) begin
+        progress = words_taken() + int'(u_host.beats_taken) + u_host.outstanding;
+        still_from = cycle;
+      end
+    end
+    $display("cycle %0d: completions released with words %0d %0d %0d %0d taken, cpl_valid %0d", cycle,
+             u_pay0.next, u_pay1.next, u_pay2.next, u_pay3.next, cpl_valid);
+    cpl_hold = 0;
+
+    wait_case_done(case_budget());
+    enable_payload(0);
+    check_case(1);
+    $display("cycle %0d: %0d bursts answered SLVERR in both cases", cycle, u_host.errors_answered);
+  endtask
 
   // Allow six cycles a word
   function automatic longint case_budget();
@@ -1318,8 +1373,11 @@ module rxe_top_tb;
                test == "formats" || test == "pages");
     if (test == "checks" && total_errors() == 0)
       run_case("errors", 1);
-    if (test == "write_error")
+    if (test == "write_error") begin
       $display("cycle %0d: %0d bursts answered SLVERR", cycle, u_host.errors_answered);
+      if (total_errors() == 0)
+        test_held_errors();
+    end
     if (test == "workload") begin
       $display("write channel: %0d beats (%0d partial) in %0d bursts, W offered in %0d cycles, AW in %0d",
                u_host.beats_taken, u_host.partial_beats, u_host.bursts_taken, u_host.w_offered_cycles,
