@@ -452,6 +452,119 @@ The window counts only after the core has left reset, so the bench also
 fails when ``cfg_phase`` never rises or a ``payN_ready`` never rises. It
 prints each output's value at the end of the reset and after the sweep.
 
+Supply connections
+~~~~~~~~~~~~~~~~~~
+
+``flow/supply.tcl`` runs after each level's placement (``make slice`` and
+``make top`` build ``5_supply.txt``) and stops the flow when a supply pin
+of any instance is off its net or when ``check_power_grid`` fails on
+``VDD`` or ``VSS``. ``check_power_grid`` alone looks only at the pins that
+a supply net already has, so it passed a placed slice whose 1,400 repair
+buffers had no supply pins connected.
+
+Final databases
+~~~~~~~~~~~~~~~
+
+``scripts/check_final.py`` runs in the OpenROAD shell on the final
+database of each level (``13_final.odb``) and reads the parasitics beside
+it (``13_final.spef``). ``make check-final`` runs it on the slice and on
+the top. A level whose final database does not exist fails with ``no
+database``. To check another database, call it directly:
+
+.. code-block:: sh
+
+   openroad -python -threads 2 scripts/check_final.py build/flow/rxe_slice/13_final.odb
+
+Pass ``--spef`` once for each database to read other parasitics, and
+``--only`` with ``slvt``, ``spares``, ``floorplan`` or ``clock`` to run a
+part of the items. The clock items run ``scripts/final_clock.tcl`` in a
+session of its own for each corner, with the functional constraints and
+propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - SLVT share
+     - At most 25% of the standard cells are SLVT (``_SL``). Taps, fill
+       and macros are not counted.
+   * - spare share
+     - Spare cells make up at least 2% of the instances, fill aside. They
+       are found by the names that ``flow/spares.py`` gives them
+       (``spare_N_KIND_M``), and their tie cells are not counted. Spare
+       cells that already drive logic are listed.
+   * - spare flops
+     - Every spare flop is a scan flop, is clocked from ``clk_core``
+       through at least one tree buffer, has a scan enable and lies on a
+       chain walked from ``scan_in``.
+   * - utilization
+     - The floorplan check's item on the same database, taken over
+       unchanged.
+   * - channels (top only)
+     - The floorplan check's item on the same database, taken over
+       unchanged.
+   * - parasitics
+     - Extracted parasitics lie beside the database. Without them the
+       clock figures below are placement estimates, and this item fails.
+   * - insertion delay, per corner
+     - A propagated clock reaches every register, macros aside. The
+       earliest, latest and mean arrival of each clock are reported.
+   * - port registers, per clock and corner
+     - Every register on a port path is clocked within 10 ps of the mean
+       arrival of its clock's registers.
+
+The port registers are the registers in the fan-out of the inputs and in
+the fan-in of the outputs, with ``scan_en`` and ``test_mode`` left out.
+Each arrival is taken midway between early and late, as the constraints'
+``at_mean_arrival`` takes it. The specification gives no bar for the
+offset from the mean. The port budgets count from the mean arrival, so an
+offset moves the window at the other side of the port by the same amount,
+and neither level's timing sees that. The bar is therefore the
+specification's hold uncertainty of 8 ps, rounded up to 10 ps.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` times the whole hierarchy in OpenSTA. It reads
+the top's final netlist and parasitics, and for each instance of a
+hardened block (``u_slice0`` to ``u_slice3``) the block's final netlist in
+place of its timing view and its parasitics with ``read_spef -path``. It
+then reads the top's constraints of one mode, propagates the clocks and
+reports setup and hold. Each session loads one corner. ``make check-flat``
+runs the functional and scan shift modes at the slow and the fast corner.
+To run one session by hand:
+
+.. code-block:: sh
+
+   FLOW=build/flow MODE=func CORNER=ss sta -no_init -exit scripts/flat_timing.tcl
+
+A session fails when a level has no final netlist or parasitics, when a
+loaded net has no parasitics, or when setup or hold slack is negative.
+Nets without a load, such as the outputs of spare cells and of the tree's
+dummy loads, are not counted. ``LEVEL``, ``STAGE`` and ``BLOCK_STAGE``
+select another level or stage. ``make check-flat FLAT_LEVEL=rxe_slice``
+times the slice alone. On the placed top with four slices a session takes
+about six minutes.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make signoff`` builds the slice through its GDS and views
+(``slice-hardened``), runs ``signoff run signoff/rxe_slice.toml``, builds
+the top's back end, runs ``signoff run signoff/rxe_top.toml`` and then
+``make own-checks``. Each sign-off run writes to its own folder under
+``build/flow/signoff/``. A sign-off step passes only on ``SIGNOFF PASS``.
+Every step runs even when an earlier one fails, and
+``build/flow/signoff/summary.txt`` gives the result of each. Until the top
+has a ``top-hardened`` target, its build step fails with ``no back end
+yet``.
+
+``make own-checks`` runs the project's own checks on what is built and
+rebuilds no stage: the scan flush, the four-state reset simulation, the
+floorplan check, the final database check and flat timing. The logs and
+``summary.txt`` are written to ``build/flow/signoff/own``.
+
 Deliberate faults
 ~~~~~~~~~~~~~~~~~
 
@@ -476,6 +589,40 @@ on the copy and expects it to fail with its message.
      - ``cpl_valid`` loses its reset
      - ``scripts/xreset.sh``
      - ``FAIL cpl_valid unknown``
+   * - ``vss_pattern``
+     - the ground connection's pin pattern matches no pin
+     - slice power grid from the built scan database, then
+       ``flow/supply.tcl`` on the new ``4_pdn.odb``
+     - ``Supply check FAIL``
+
+The faults of the final-database checks and of flat timing patch the
+finish stage, so they need a routed slice and are not part of
+``check-faults``. Each was planted in a copy of the routed slice
+(``11_route.odb`` standing in for ``12_repair.odb``), the finish stage was
+run again and the check failed as listed below, while the same copy
+without the patch passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - check run on the copy
+     - expected message
+   * - ``final_slvt_swap``
+     - ``check_final.py --only slvt``
+     - ``FAIL SLVT share`` (75.8%)
+   * - ``final_spares_removed``
+     - ``check_final.py --only spares``
+     - ``FAIL spare share`` (0.88%)
+   * - ``final_spare_flops_unclocked``
+     - ``check_final.py --only spares``
+     - ``FAIL spare flops`` (0 of 60)
+   * - ``final_port_register_early``
+     - ``check_final.py --only clock``
+     - ``FAIL port registers clk_core`` (-168.5 ps)
+   * - ``flat_slice_rvt``
+     - ``make check-flat FLAT_LEVEL=rxe_slice``
+     - ``FAIL flat rxe_slice func ss`` (-109.3 ps)
 
 ``check-floorplan`` takes a few seconds for each level once the database is
 built. ``check-xreset`` takes about 25 seconds, most of it in yosys and the
