@@ -58,19 +58,19 @@ $(SLICE_DIR)/11_route.odb: $(SLICE_DIR)/11_route.key | $(SLICE_DIR)/10_grt.odb
 	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/11_route.log $(OPENROAD) flow/route.tcl > $(@D)/logs/11_route.log 2>&1
 	@cat $(@D)/11_route.txt
 
-# Hold repair on the extracted route, and the touched nets routed again
-$(SLICE_DIR)/12_hold.key: $(SLICE_DIR)/11_route.key FORCE
-	@$(STAMP) $@ $< flow/hold.tcl flow/settings/rxe_slice.tcl:Routing
+# Repair on the extracted route, and the touched nets routed again
+$(SLICE_DIR)/12_repair.key: $(SLICE_DIR)/11_route.key FORCE
+	@$(STAMP) $@ $< flow/repair.tcl flow/settings/rxe_slice.tcl:Repair
 
-$(SLICE_DIR)/12_hold.odb: $(SLICE_DIR)/12_hold.key | $(SLICE_DIR)/11_route.odb
-	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/12_hold.log $(OPENROAD) flow/hold.tcl > $(@D)/logs/12_hold.log 2>&1
-	@grep -E '^(Routed|Hold repair)' $(@D)/logs/12_hold.log
+$(SLICE_DIR)/12_repair.odb: $(SLICE_DIR)/12_repair.key | $(SLICE_DIR)/11_route.odb
+	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/12_repair.log $(OPENROAD) flow/repair.tcl > $(@D)/logs/12_repair.log 2>&1
+	@grep -E '^(Routed|Repair touched)' $(@D)/logs/12_repair.log
 
 # Fill, final database, netlist and parasitics
-$(SLICE_DIR)/13_final.key: $(SLICE_DIR)/12_hold.key FORCE
+$(SLICE_DIR)/13_final.key: $(SLICE_DIR)/12_repair.key FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/settings/rxe_slice.tcl:Finish
 
-$(SLICE_DIR)/13_final.odb: $(SLICE_DIR)/13_final.key | $(SLICE_DIR)/12_hold.odb
+$(SLICE_DIR)/13_final.odb: $(SLICE_DIR)/13_final.key | $(SLICE_DIR)/12_repair.odb
 	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/13_final.log $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1
 	@cat $(@D)/13_final.txt
 
@@ -99,19 +99,24 @@ slice-signoff: $(SLICE_DIR)/13_final.odb $(SLICE_HARDENED)/rxe_slice.gds
 	signoff run signoff/rxe_slice.toml --out $(SLICE_SIGNOFF) -j $(THREADS)
 
 # Flush the routed slice's chain in a zero-delay simulation of its netlist
-.PHONY: check-scan
+SCAN_NETLIST ?= $(SLICE_DIR)/13_final.v
+SCAN_DIR ?= $(SLICE_DIR)/scan_flush
+
+.PHONY: check-scan scan-flush
 check-scan: $(SLICE_DIR)/13_final.odb
-	@mkdir -p $(SLICE_DIR)/scan_flush
-	NETLIST=$(SLICE_DIR)/13_final.v FLAT=$(SLICE_DIR)/scan_flush/rxe_slice_flat.v \
-	  $(YOSYS) -q -c scripts/scan_flush.tcl > $(SLICE_DIR)/scan_flush/yosys.log 2>&1
-	iverilog -g2012 -o $(SLICE_DIR)/scan_flush/bench scripts/scan_flush_tb.sv \
-	  $(SLICE_DIR)/scan_flush/rxe_slice_flat.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
-	  2> $(SLICE_DIR)/scan_flush/iverilog.log
-	vvp -n $(SLICE_DIR)/scan_flush/bench +length=$$(grep -cE '^ *SDF[HL]x' $(SLICE_DIR)/13_final.v) \
-	  | tee $(SLICE_DIR)/scan_flush/flush.log
-	grep -q '^PASS' $(SLICE_DIR)/scan_flush/flush.log
+	$(MAKE) --no-print-directory scan-flush
+
+# Flush a netlist as it stands, so that a damaged copy can be run without rebuilding it
+scan-flush:
+	@mkdir -p $(SCAN_DIR)
+	NETLIST=$(SCAN_NETLIST) FLAT=$(SCAN_DIR)/rxe_slice_flat.v \
+	  $(YOSYS) -q -c scripts/scan_flush.tcl > $(SCAN_DIR)/yosys.log 2>&1
+	iverilog -g2012 -o $(SCAN_DIR)/bench scripts/scan_flush_tb.sv \
+	  $(SCAN_DIR)/rxe_slice_flat.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+	  2> $(SCAN_DIR)/iverilog.log
+	vvp -n $(SCAN_DIR)/bench +length=$$(grep -cE '^ *SDF[HL]x' $(SCAN_NETLIST)) | tee $(SCAN_DIR)/flush.log
+	grep -q '^PASS' $(SCAN_DIR)/flush.log
 
 # Picture of the routed slice
 doc/rxe_slice_layout.png: $(SLICE_HARDENED)/rxe_slice.gds
-	klayout -zz -r flow/picture.py -rd gds=$< -rd png=$@ -rd width=900 -rd height=650 \
-	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+	klayout -zz -r flow/picture.py -rd gds=$< -rd png=$@ -rd width=900 -rd height=650

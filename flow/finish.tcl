@@ -1,6 +1,6 @@
 # Fill and final database
 
-set stage_in 12_hold
+set stage_in 12_repair
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_func.sdc

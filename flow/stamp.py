@@ -5,7 +5,7 @@ import sys
 
 
 SECTIONS = ("Synthesis", "Floorplan", "Scan", "Power grid", "Placement", "Views",
-            "Spare cells", "Scan chains", "Clock tree", "Routing", "Finish")
+            "Spare cells", "Scan chains", "Clock tree", "Routing", "Repair", "Finish")
 
 
 def section(path, title):

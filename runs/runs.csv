@@ -14,3 +14,7 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 009_top_paths,2026-12-20,rxe_top,placement,16.7,0.0,-10.1,,,9711,53233
 009_top_paths,2026-12-20,rxe_top,placement,11.4,0.0,-10.6,,,9324,46453
 009_top_paths,2026-12-20,rxe_top,placement,10.3,0.0,-7.0,,,9388,46971
+010_slice_route,2026-12-20,rxe_slice,clock tree,113.3,0.0,9.4,,,4373,33210
+010_slice_route,2026-12-20,rxe_slice,global route,91.8,0.0,11.6,0,,4390,33437
+010_slice_route,2026-12-20,rxe_slice,detailed route,79.3,0.0,6.8,0,0,4390,33437
+010_slice_route,2026-12-20,rxe_slice,sign-off,79.1,0.0,9.1,0,0,4390,33440

@@ -548,6 +548,21 @@ def chain_successors(net, scan_flops, hardened, depth=0):
     return reached
 
 
+def reaches_port(net, name, depth=0):
+    """Whether a net drives the named port, directly or through buffers and inverters."""
+    if any(term.getName() == name for term in net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.getIoType() != "INPUT" or not PASS_THROUGH.match(inst.getMaster().getName()) or depth >= 8:
+            continue
+        for output in inst.getITerms():
+            if output.getIoType() == "OUTPUT" and output.getNet() is not None \
+                    and reaches_port(output.getNet(), name, depth + 1):
+                return True
+    return False
+
+
 def check_scan_chains(level, report):
     scan_flops = {inst.getName(): inst for inst in level.cells if SCAN_FLOP.match(inst.getMaster().getName())}
     stitched = [inst for inst in scan_flops.values()
@@ -594,6 +609,9 @@ def check_scan_chains(level, report):
                 ending = output_name
                 break
             successors = chain_successors(net, scan_flops, level.hardened)
+            if not successors and reaches_port(net, output_name):
+                ending = output_name
+                break
             if len(successors) != 1:
                 ending = f"{len(successors)} scan inputs on net {net.getName()}"
                 break

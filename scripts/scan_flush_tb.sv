@@ -30,8 +30,12 @@ module rxe_scan_flush_tb;
       $display("FAIL: give the chain's length as +length=N");
       $finish;
     end
+    $display("Shifting %0d random bits into a chain of %0d flops", length + 256, length);
     for (int cycle = 0; cycle < length + 256; cycle++) begin
       @(negedge clk_core);
+      if (cycle == length) begin
+        $display("Chain filled after %0d shifts, comparing scan_out", cycle);
+      end
       if (cycle >= length) begin
         compared++;
         if (scan_out !== sent[cycle - length]) begin

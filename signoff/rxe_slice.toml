@@ -42,3 +42,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan, and the chain is stitched by location after global placement"
+
+# Inputs that the slice's logic never reads
+[[allow]]
+what = "unread_input"
+names = ["pay_bytes"]
+reason = "the parser finds each word's data bytes from the PDU header (PDO, DATAL), so the stream's valid-byte count is not needed"
+
+[[allow]]
+what = "unread_input"
+names = ["hw_skid_level[0]", "hw_skid_level[1]", "hw_skid_level[2]"]
+reason = "the hold compares hw_skid_level with HW_HOLD_LEVEL, which is 7 at SKID_DEPTH 2, so only bits 4 and 3 decide it"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no clock gate or test mux, and it keeps the port because every level declares the same scan ports"

@@ -56,10 +56,13 @@ set antenna_iterations 5
 
 # Global route reads setup some 20 ps better and hold some 6 ps better than the extracted route,
 # so its repair aims wider. A hold margin of 20 ps there took 3,155 scan and data endpoints, so
-# it stays near the tree's, and the last hold repair runs on extracted parasitics.
+# it stays near the tree's, and the last repair runs on extracted parasitics.
 set global_route_setup_margin 40
 set global_route_hold_margin 12
+
+# Repair
 set route_hold_margin 8
+set route_slew_margin 5
 
 # Finish
 # The filler takes each gap's threshold flavour from its neighbours, so every flavour needs fill.

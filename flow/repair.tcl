@@ -1,4 +1,4 @@
-# Hold repair on extracted parasitics
+# Repair on extracted parasitics
 
 set stage_in 11_route
 source flow/load.tcl
@@ -16,20 +16,30 @@ puts "Routed: WNS [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [for
 
 # Note where every cell stands, and lock it
 # The legalizer would otherwise move and unmirror routed cells, whose wires then no longer meet
-# their pins. Only the new buffers move.
+# their pins. Only new and resized cells move.
 set before {}
 set locked {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 
-# Repair hold and legalize the new buffers
+# Repair slew and capacitance, then hold, and legalize the new buffers
+# Extraction finds slews over the limit on the aligner's wide nets that global route's
+# estimate left a little under it.
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
+
+# Free the resized cells too, so that the legalizer can make room for them
+foreach inst $locked {
+  if {[lindex [dict get $before [$inst getName]] 2] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 check_placement
 global_connect
@@ -37,11 +47,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off every net of a new or moved cell, so that the router joins them again
+# Take the wires off every net of a new, moved or resized cell, so that the router joins them again
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -53,7 +63,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "Hold repair touched [dict size $touched] nets"
+puts "Repair touched [dict size $touched] nets"
 
 # Route the touched nets again
 global_route -end_incremental -congestion_report_file $out_dir/12_congestion.rpt
@@ -61,4 +71,4 @@ if {[dict size $touched]} {
   detailed_route -output_drc $out_dir/12_route_drc.rpt -verbose 1
 }
 
-write_db $out_dir/12_hold.odb
+write_db $out_dir/12_repair.odb
