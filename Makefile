@@ -105,6 +105,7 @@ early-top: $(FLOW)/rxe_top/5_place.odb
 FORCE:
 
 include flow/backend.mk
+include flow/top.mk
 -include flow/signoff.mk
 
 # Own checks

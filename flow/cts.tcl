@@ -16,7 +16,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # They join the register tree's nearest leaf once it is built.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in $macros} {
     set iterm [$inst findITerm clk]
     lappend sram_clocks $iterm
     $iterm disconnect
@@ -25,21 +25,102 @@ foreach inst [$block getInsts] {
 puts "Took [llength $sram_clocks] SRAM clock pins off the tree"
 
 # Build the tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 repair_clock_nets
+
+# Take out the delay buffers that the builder strings around the gates the settings name
+# It balances such a gate as a macro of no insertion delay, and at the top it put about 470 ps
+# ahead of the divider's gate and 90 ps behind it, so the clk_cfg flops came 600 ps late.
+foreach gate_name $clock_unchain_gates {
+  set gate [$block findInst $gate_name]
+  set removed 0
+
+  # Ahead of the gate
+  set clock_pin [$gate findITerm CLK]
+  while {1} {
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *delaybuf_* [[$driver getInst] getName]]} break
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    $clock_pin disconnect
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    $clock_pin connect $upstream
+    incr removed
+  }
+
+  # Behind the gate, while a delay buffer is the output's only load
+  set output_net [[$gate findITerm GCLK] getNet]
+  while {1} {
+    set sinks {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1} break
+    set buffer [[lindex $sinks 0] getInst]
+    if {![string match *delaybuf_* [$buffer getName]]} break
+    set downstream [[$buffer findITerm Y] getNet]
+    set moved {}
+    foreach iterm [$downstream getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend moved $iterm
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+    odb::dbNet_destroy $downstream
+    incr removed
+  }
+  puts "Took $removed delay buffers from around $gate_name"
+}
 
 # Hang each SRAM on the register tree, one level above the nearest leaf
 # The SRAM's clock pin loads like some 40 flops, so it gets a buffer of its own beside the pin,
 # driven by the net that drives the nearest leaf buffer. Its clock then arrives with the flops'.
 set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
+
+# Find the leaf buffers of the ungated tree, those that drive flop clock pins
+# The builder's names tell leaves apart only when it clusters the sinks. A leaf behind a clock
+# gate would stop the SRAM's clock with the gate's enable.
+set clock_port_net [[$block findBTerm clk_core] getNet]
+proc ungated {inst port_net} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne $port_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  if {![ungated $inst $clock_port_net]} continue
+  set net [[$inst findITerm Y] getNet]
+  foreach load [$net getITerms] {
+    if {[string match {*DF*} [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+
 foreach iterm $sram_clocks {
   set pin [$iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  foreach inst $leaves {
     set box [$inst getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {

@@ -42,10 +42,14 @@ set spare_group {
 set scan_chains 1
 set scan_band_height 3.24
 set scan_port_buffer BUFx4_ASAP7_75t_R
+set scan_group_gates {}
+set scan_chain_end {}
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_tree_options {-sink_clustering_enable}
+set clock_unchain_gates {}
 set clock_wire_layer M5
 set cts_setup_margin 10
 set cts_hold_margin 10

@@ -29,3 +29,46 @@ set top_routing_layer M7
 set place_density 0.60
 set setup_margin 10
 set max_utilization 70
+
+# Spare cells
+# The same group as the slice's, on a grid over the L's core clear of the slices and SRAMs
+set spare_share 0.025
+set spare_group {
+  NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 INVx1_ASAP7_75t_R 3
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_L 1
+}
+
+# Scan chains
+# The top's flops shift ahead of the slices, which the RTL chains from slice 0 to slice 3 and
+# on to scan_out. The clk_cfg flops go first.
+set scan_chains 1
+set scan_band_height 6.48
+set scan_port_buffer BUFx4_ASAP7_75t_R
+set scan_group_gates {u_clkrst/u_cfg_gate.u_icg}
+set scan_chain_end u_slice0/scan_in
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_tree_options {-sink_clustering_enable}
+set clock_unchain_gates {u_clkrst/u_cfg_gate.u_icg}
+set clock_wire_layer M5
+set cts_setup_margin 10
+set cts_hold_margin 10
+
+# Routing
+set layer_adjustment 0.25
+set antenna_iterations 5
+set global_route_setup_margin 40
+set global_route_hold_margin 12
+
+# Repair
+set route_hold_margin 8
+set route_slew_margin 5
+
+# Finish
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

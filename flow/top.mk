@@ -1,0 +1,76 @@
+# Top back end
+
+TOP_DIR := $(FLOW)/rxe_top
+ROUTED_VIEWS := $(FLOW)/routed_views
+ROUTED_TIMING := $(SLICE_HARDENED)/rxe_slice_ss.lib $(SLICE_HARDENED)/rxe_slice_ff.lib
+
+# From the clock tree on, the top times the slices by the views of the routed slice
+# load.tcl finds a block's views under BLOCK_DIR, so that folder holds links to them.
+rxe_top_STAGE = LEVEL=rxe_top TOP=rxe_top OUT_DIR=$(TOP_DIR) BLOCK_DIR=$(ROUTED_VIEWS) \
+  DESIGN_JSON=designs/rxe_top.json $(TIMED) $(TOP_DIR)/logs/$(1).log
+
+$(ROUTED_VIEWS)/rxe_slice/rxe_slice_ss.lib: $(SLICE_DIR)/15_views.done
+	mkdir -p $(@D)
+	for corner in ss ff; do ln -sfn $(abspath $(SLICE_HARDENED))/rxe_slice_$$corner.lib $(@D)/rxe_slice_$$corner.lib; done
+
+.PHONY: top-route top-grt
+
+top-grt: $(TOP_DIR)/10_grt.odb
+top-route: $(TOP_DIR)/13_final.odb
+
+# Pins on tracks and spare cells
+$(TOP_DIR)/7_spares.key: $(TOP_DIR)/5_place.key FORCE
+	@$(STAMP) $@ $< flow/pins.py flow/spares.py flow/floorplan/layout.py \
+	  flow/settings/rxe_top.tcl:Spare\ cells
+
+$(TOP_DIR)/7_spares.odb: $(TOP_DIR)/7_spares.key | $(TOP_DIR)/5_place.odb
+	$(rxe_top_RUN) $(OPENROAD_PYTHON) flow/pins.py > $(@D)/logs/7_spares.log 2>&1
+	$(call rxe_top_STAGE,7_spares) $(OPENROAD_PYTHON) flow/spares.py >> $(@D)/logs/7_spares.log 2>&1
+	@grep -E '^(Pins|Spare cells)' $(@D)/logs/7_spares.log
+
+# Scan chain ahead of the slices'
+$(TOP_DIR)/8_stitch.key: $(TOP_DIR)/7_spares.key FORCE
+	@$(STAMP) $@ $< flow/stitch.py flow/settings/rxe_top.tcl:Scan\ chains
+
+$(TOP_DIR)/8_stitch.odb: $(TOP_DIR)/8_stitch.key | $(TOP_DIR)/7_spares.odb
+	$(call rxe_top_STAGE,8_stitch) $(OPENROAD_PYTHON) flow/stitch.py > $(@D)/logs/8_stitch.log 2>&1
+	@grep -E '^(Scan chain|Chain walked|Lockup)' $(@D)/logs/8_stitch.log
+
+# Clock tree, with the slices as sinks at their own insertion delay
+$(TOP_DIR)/9_cts.key: $(TOP_DIR)/8_stitch.key $(ROUTED_VIEWS)/rxe_slice/rxe_slice_ss.lib FORCE
+	@$(STAMP) $@ $< $(ROUTED_TIMING) flow/cts.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	  flow/settings/rxe_top.tcl:Clock\ tree constraints/rxe_top_func.sdc
+
+$(TOP_DIR)/9_cts.odb: $(TOP_DIR)/9_cts.key | $(TOP_DIR)/8_stitch.odb
+	$(call rxe_top_STAGE,9_cts) $(OPENROAD) flow/cts.tcl > $(@D)/logs/9_cts.log 2>&1
+	@cat $(@D)/9_cts.txt
+
+# Global route and repair on its parasitics
+$(TOP_DIR)/10_grt.key: $(TOP_DIR)/9_cts.key FORCE
+	@$(STAMP) $@ $< flow/global_route.tcl flow/settings/rxe_top.tcl:Routing
+
+$(TOP_DIR)/10_grt.odb: $(TOP_DIR)/10_grt.key | $(TOP_DIR)/9_cts.odb
+	$(call rxe_top_STAGE,10_grt) $(OPENROAD) flow/global_route.tcl > $(@D)/logs/10_grt.log 2>&1
+	@grep -A9 'Final congestion report' $(@D)/logs/10_grt.log | tail -n 3
+	@cat $(@D)/10_grt.txt
+
+# Detailed route, repair and fill
+$(TOP_DIR)/11_route.key: $(TOP_DIR)/10_grt.key FORCE
+	@$(STAMP) $@ $< flow/route.tcl flow/settings/rxe_top.tcl:Routing
+
+$(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.key | $(TOP_DIR)/10_grt.odb
+	$(call rxe_top_STAGE,11_route) $(OPENROAD) flow/route.tcl > $(@D)/logs/11_route.log 2>&1
+	@cat $(@D)/11_route.txt
+
+$(TOP_DIR)/12_repair.key: $(TOP_DIR)/11_route.key FORCE
+	@$(STAMP) $@ $< flow/repair.tcl flow/settings/rxe_top.tcl:Repair
+
+$(TOP_DIR)/12_repair.odb: $(TOP_DIR)/12_repair.key | $(TOP_DIR)/11_route.odb
+	$(call rxe_top_STAGE,12_repair) $(OPENROAD) flow/repair.tcl > $(@D)/logs/12_repair.log 2>&1
+
+$(TOP_DIR)/13_final.key: $(TOP_DIR)/12_repair.key FORCE
+	@$(STAMP) $@ $< flow/finish.tcl flow/settings/rxe_top.tcl:Finish
+
+$(TOP_DIR)/13_final.odb: $(TOP_DIR)/13_final.key | $(TOP_DIR)/12_repair.odb
+	$(call rxe_top_STAGE,13_final) $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1
+	@cat $(@D)/13_final.txt
