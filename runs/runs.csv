@@ -18,3 +18,4 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 010_slice_route,2026-12-20,rxe_slice,global route,91.8,0.0,11.6,0,,4390,33437
 010_slice_route,2026-12-20,rxe_slice,detailed route,79.3,0.0,6.8,0,0,4390,33437
 010_slice_route,2026-12-20,rxe_slice,sign-off,79.1,0.0,9.1,0,0,4390,33440
+012_top_clock_tree,2026-12-20,rxe_top,clock tree (not repaired),-553.5,,,,,,
