@@ -557,8 +557,8 @@ the top's back end, runs ``signoff run signoff/rxe_top.toml`` and then
 ``build/flow/signoff/``. A sign-off step passes only on ``SIGNOFF PASS``.
 Every step runs even when an earlier one fails, and
 ``build/flow/signoff/summary.txt`` gives the result of each. Until the top
-has a ``top-hardened`` target, its build step fails with ``no back end
-yet``.
+has a ``top-hardened`` target, which streams it and writes its views, its
+build step fails.
 
 ``make own-checks`` runs the project's own checks on what is built and
 rebuilds no stage: the scan flush, the four-state reset simulation, the

@@ -34,7 +34,7 @@ signoff_level = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(THR
 top-backend:
 	@status=0; $(MAKE) --no-print-directory -q top-hardened > /dev/null 2>&1 || status=$$?; \
 	if [[ $$status -eq 2 ]]; then \
-	  echo "rxe_top: no back end yet, there is no target top-hardened to build its clock tree, route, GDS and views"; \
+	  echo "rxe_top: no target top-hardened yet; the back end (make top-route) has no GDS or views stage"; \
 	  exit 1; \
 	fi
 	$(MAKE) --no-print-directory top-hardened

@@ -12,68 +12,68 @@ and has AXI4-Lite registers with windows into the command context and the
 page-frame list. The design is SystemVerilog, implemented on ASAP7 at
 1.0 GHz with the project's own OpenROAD stages under make.
 
+![The routed slice, 132 x 94 um, with the carry SRAM on the west edge and the state SRAM in the south-east corner](doc/rxe_slice_layout.png)
+
 ## Targets and results
 
-Figures are from the runs named in `runs/` (their records give the tool's
-lines) and from the CI run of commit 36c8e88. Timing at placement is at
-the slow corner (SS, 0.63 V, 100 C) with 5% derates, the 30 ps setup
-uncertainty and ideal clocks; nothing is routed or signed off yet.
+Figures come from the runs named in `runs/`, whose records quote the
+tools' lines. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates and the 30 ps setup uncertainty, and hold is also taken at the
+fast corner. The slice is routed and signed off; the top is placed, and
+its back end has not got past the clock tree.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice clock, placed | 1.0 GHz | WNS +131.8 ps, TNS 0 | run 007, slice |
-| top clock, placed | 1.0 GHz | WNS +7.1 ps, TNS 0 (top RTL of 54d7559) | run 007, top |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed | run 010, `make slice-signoff` |
+| slice clock, routed | 1.0 GHz; hold at SS and FF | WNS +79.1 ps, TNS 0; hold +31.9 ps (SS), +9.1 ps (FF) | run 010 |
+| top clock, placed | 1.0 GHz | WNS +10.3 ps, TNS 0, hold -7.0 ps before the tree | run 009, run C |
+| top clock tree | 1.0 GHz | clock-gate enables miss by up to 311 ps; not repaired | run 012 |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload` |
-| slice latency, uncontended | at most 12 cycles | 11 | slice bench `latency` |
-| slice after clock tree and global route | 1.0 GHz; hold at SS and FF | WNS +91.8 ps; hold +34.4 ps (SS), +11.6 ps (FF) | `10_grt.txt` of the back-end stages of e657e02, not yet in `runs/` |
-| slice utilization | 52% | 51.8% placed | run 007 |
-| top channels | at most 12 um | 2.8 to 10.8 um, except 20.56 um between slice 3 and the south edge (open) | `make check-floorplan` on run 007's top |
-| SLVT share | at most 25% of cells | slice 17.4%, top 6.9% | run 007 |
-| routing layers | slice M1 to M5, top M1 to M7 | set in the flow; no routing yet checked | flow settings |
-| spare cells | at least 2% of instances | slice 960 cells, 2.76% of instances; top not yet | `10_grt.txt` of e657e02 |
-| cells, 4 x slice + top | about 110,000 | 175,066 placed (4 x 30,168 + 54,394, top RTL of 54d7559) | run 007 |
-| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | about 73,200 logic cells at 0c1f3e0 | `signoff/pending` |
-| static IR drop | slice 1.0%, top 2.0% | not measured | |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 18; top 28 and 19 (RTL of a0aec64) | CI |
-| coverage | 90% of lines and branches | both levels pass | CI |
-
+| slice latency, uncontended | at most 12 cycles | 11 | slice bench |
+| slice utilization | 52% | 51.8% placed, 54.7% final | runs 007 and 010 |
+| top channels | at most 12 um | widest 10.81 um (slice 3 to the south edge) | `make check-floorplan` on the top synthesized at 08:21 |
+| SLVT share | at most 25% of cells | slice 15.7% final; top 9.3% placed | runs 010 and 009 |
+| spare cells | at least 2% of instances | slice 960 cells, 2.76%; top 2.76% in a trial | runs 010 and 012 |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.18%; top not measured | run 010 |
+| routing layers | slice M1 to M5, top M1 to M7 | slice routed on M1 to M5; top not routed | run 010 |
+| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 40,928 logic cells | run 009 |
+| cells, 4 x slice + top | about 110,000 | about 181,000 (4 x 33,440 routed + 46,971 placed) | runs 009 and 010 |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 18; top not scored while `write_error` fails | CI |
+| coverage | 90% of lines and branches | slice 99.28% and 99.05%; top 99.57% and 99.46% | CI |
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, the reference model with its
-vectors, the full-size RTL of both levels, both testbenches (10 slice runs
-and 12 top runs, all passing), coverage, the slice's mutants, the SDC of
+Closed: the specification with the floorplan and budgets, the reference
+model and its vectors, the full-size RTL of both levels, the slice
+testbench (10 runs) and the top testbench (12 runs), coverage, the SDC of
 both modes and levels, and the flow through placement of both levels on
-their designed floorplans (an L-shaped top die around the north-east notch)
-with scan flops in. CI (`make ci`) runs all of these that it can in about
-20 minutes.
+their floorplans (an L-shaped top die around the north-east notch). The
+top meets timing at placement and is under its size ceiling. The slice is
+routed, streamed and signed off (`SIGNOFF PASS`), and its scan chain
+flushes. The project's own checks (supply connections, floorplan and scan
+targets, four-state reset, final databases, flat timing, scan flush) run
+and each has been seen to fail on a planted fault. CI (`make ci`) runs all
+that it can in about 25 minutes.
 
 Open, each listed in `signoff/pending` or below:
 
-- The top's synthesized size is above the ceiling that the locked
-  `cells` setting gives, and the total of about 175,000 placed cells is
-  far above the planned 110,000. The merge's beat storage for four slices,
-  the W select and the first-error table dominate, and the data enables
-  that replaced RTL clock gates added about 21,000 cells.
-- Placed from its latest RTL (run 008, with a placement change that was
-  taken back afterwards because CI had not run it), the top misses timing
-  by 86.6 ps (TNS -72.6 ns) in `rxe_cpl` and `rxe_merge` paths, with
-  83,085 placed cells. The placed floorplan of run 007 also leaves a 20.56 um strip between slice 3 and the south
-  edge against the 12 um channel limit.
-- The slice's back-end stages (spares, scan stitching, clock tree, global
-  and detailed route, hold repair, fill, GDS, views) are committed and have
-  run through global route. Detailed routing, the GDS, the scan flush and
-  a full `signoff run` of the slice had not finished at this commit, and
-  the top has no back end yet. On the stitched slice (stage 8) the
-  project's floorplan check walks all 4,372 scan flops but does not reach
-  `scan_out`: the chain ends on a net inside the compactor. No level is
-  signed off: no `SIGNOFF PASS` has been given.
+- The top bench's `write_error` run fails: a clean command whose PDUs lie
+  between those of a failing command completes with status WRITE, because
+  `rxe_done` keeps one span of failed beats a slice. The top's mutants
+  cannot be scored while a run fails unmutated.
+- The top's back end stops at its clock tree. The clock gates that
+  synthesis infers sit about 260 ps earlier in the tree than the flops that
+  start their enables, and the merge's gate enables miss by up to 311 ps
+  (run 012). The top is not routed, streamed or signed off, so flat timing
+  of the hierarchy and the top's final checks cannot run and fail.
+- The slice's final utilization is 54.7% against the 52% it is sized for at
+  placement. The clock tree, hold buffers and spares add the difference.
+- The placed total of about 181,000 cells is far above the requirement's
+  estimate of 110,000, since the plan's 14,000-cell top did not count four
+  512-bit beat paths.
 - The metal-only respin (changes A and B) has not started, and the
   throughput of change A is an open review item (S6 in the design review).
-- The flow does not yet stop by itself on an unconnected supply pin
-  (`signoff run --early` covers unconstrained endpoints and constraints
-  that match nothing).
-
+- No RTL freeze has been declared.
 
 ## Layout of the repository
 
@@ -109,10 +109,14 @@ Run the tests that CI runs:
 This checks the model (pytest), runs `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, places the slice,
 synthesizes the top, runs `signoff run --early` on both levels, and runs
-the project's floorplan and four-state reset checks. It prints
-`ci: N passed, N failed` at the end.
+the project's floorplan, four-state reset and planted-fault checks. It
+prints `ci: N passed, N failed` at the end. A verdict of `SIGNOFF OPEN`
+passes there, since it leaves only items of `signoff/pending` failing.
 
-Build the levels through placement with `make slice top`. The stages keep
+Build the levels through placement with `make slice top`, the slice to
+its GDS and views with `make slice-hardened`, and the top's back end as
+far as it goes with `make top-route`. `make signoff` rebuilds every level
+and runs the sign-off and the project's own checks; it takes hours. The stages keep
 their databases under `build/flow/LEVEL/` and rerun only when the content
 of their inputs changes. Make `build/` a link to a folder of your own under
 `/var/cache` to keep large results out of the checkout.
