@@ -197,6 +197,8 @@ while not any(term.getName() == "scan_out" for term in net.getBTerms()):
     loads = [iterm for iterm in inputs if iterm.getMTerm().getName() in ("SI", "scan_in")
 ]
     if not loads:
+        loads = [iterm for iterm in inputs if iterm.getInst() in (port_buffer, driver)]
+    if not loads:
         loads = [iterm for iterm in inputs if iterm.getInst().getMaster().getName().startswith(("BUF", "INV"))]
     if len(loads) != 1 or loads[0].getInst().getName() in seen:
         raise SystemExit(f"The chain breaks at net {net.getName()}")
