@@ -92,11 +92,19 @@ setup repair at -168.7 ps, on a skid level flop, and its hold repair began
 with 20,240 failing endpoints, most of them scan inputs, before it was
 stopped too.
 
+A further tree-only run delayed each gate whose flops arrived earlier than
+the mean of the ungated flops (509 ps), one 24 ps buffer a step. It added
+21 buffers, narrowed the flops to 461 to 565 ps and moved the worst enable
+only from -310.9 to -287.7 ps. The gates' flops were already near the
+mean, so the miss lies in the enable logic itself, about 900 ps from the
+skid's counters to the gate, against the gate's clock that comes a subtree
+(about 150 ps) ahead of its own flops. That script was not kept.
+
 What follows
 ------------
 
-The enables need either a tree that clocks each gate no earlier than the
-flops that drive its enable, less the gate's own subtree, or enables that
-come from a register. The top's back end stays open at the clock tree, and
+The skid lanes' enables must come from a register, or be computed a cycle
+ahead, or those lanes must be left out of clock gating at some cost in
+size. The top's back end stays open at the clock tree, and
 the slice's is unchanged by these scripts apart from the names of the
 settings it reads.
