@@ -915,11 +915,11 @@ Results
 ~~~~~~~
 
 The bench figures come from ``signoff run --only bench`` of each level on
-the RTL of commit bbd5d52, with the benches and cases described above.
-Coverage and the slice's mutants were last run on commit a0aec64 and have
-not been repeated on this RTL. A failing run stays in the benches and is
-listed with its cause in ``signoff/pending``. The CPU time is Verilator's
-own count for one run.
+the RTL with ``rxe_done`` as fixed in run 011, with the benches and cases
+described above. The slice's coverage and mutants were last run on commit
+a0aec64, whose slice RTL is unchanged since. A failing run stays in the
+benches and is listed with its cause in ``signoff/pending``. The CPU time
+is Verilator's own count for one run.
 
 .. list-table::
    :header-rows: 1
@@ -947,7 +947,7 @@ own count for one run.
      -
    * - top
      - ``write_error``
-     - fail
+     - pass (failed on bbd5d52, see below)
      - 0.46
      - 585 bursts answered ``SLVERR``
    * - top
@@ -968,7 +968,7 @@ The top runs take 8.2 seconds of CPU time together and the slice runs
 Design fault in the completion status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``b2b`` part of ``write_error`` fails on this RTL. Commands 0x0A1 on
+The ``b2b`` part of ``write_error`` failed on the RTL of bbd5d52. Commands 0x0A1 on
 slice 1 and 0x0A2 on slice 2 write only into frames that answer
 ``OKAY``, yet they complete with ``WRITE``:
 
@@ -978,13 +978,13 @@ slice 1 and 0x0A2 on slice 2 write only into frames that answer
    ERROR at cycle 15907: completion 2 of slice 2 is 0000000000007ca2, expected 0000000000000ca2
 
 The commands around them, 0x091 and 0x092, complete with ``WRITE`` as
-they must, and the host image matches. ``rxe_done`` keeps a single span
+they must, and the host image matches. ``rxe_done`` kept a single span
 of failed beats for each slice. When a second error response arrives
 while a done event that the span reaches is still queued, the span is
 widened from its first failed beat to the new one, so the clean beats of
-the short commands between them count as failed. The queue waits like
-this whenever the completion stream holds a command end back. Slice 0
-does not show the fault in this run.
+the short commands between them counted as failed. The queue waits like
+this whenever the completion stream holds a command end back. Run 011
+gives each queued event its own failed flag, and the run now passes.
 
 Mutants
 ~~~~~~~
@@ -1007,19 +1007,21 @@ Mutants
    * - bbd5d52
      - this bench
      - not scored
-     - ``write_error`` fails with no mutant on, so the check stops
+     - ``write_error`` failed with no mutant on, so the check stopped
+   * - run 011
+     - this bench
+     - pass
+     - 28 of 30 caught, 18 of 20 in control logic
 
-Until the fault above is fixed, ``--only mutants`` of the top cannot give a
-score. The survivors of the draw on bbd5d52 are listed below. A reading of
-the RTL, which is not a proof, finds no behaviour at the top's ports that
-the last four change:
+On the RTL of bbd5d52, the mutant of ``rxe_done`` line 171 (``queue_pop``
+of slice 1 stuck at 1 where ``kept_from`` was formed) survived the bench
+of a0aec64, because that ``write_error`` failed writes on slice 0 alone.
+The run now answers ``SLVERR`` in the first page frame of every slice's
+first command, and run 011 replaced that logic. Both mutants drawn in the
+new ``rxe_done`` are caught. The four survivors of run 011's draw are
+below. A reading of the RTL, which is not a proof, finds no behaviour at
+the top's ports that they change:
 
-* ``rxe_done`` line 171, ``queue_pop`` of slice 1 stuck at 1 where
-  ``kept_from`` is formed. The old ``write_error`` run failed writes on
-  slice 0 alone, so slice 1 never saw an error response. The run now
-  answers ``SLVERR`` in the first page frame of every slice's first
-  command. With this mutant its ``formats`` part fails, because
-  completions 2 and 3 of slice 1 report ``WRITE`` instead of ``OK``.
 * ``rxe_aligner`` line 417, ``second_seen`` of slice 1 set in every cycle.
   The flag is read only at a PDU's last word, and every C2HData PDU has
   passed its second word by then.

@@ -38,6 +38,7 @@ module rxe_done
   localparam int EVENT_BITS = $clog2(EVENTS);
   localparam int BURSTS = 32;
   localparam int BURST_BITS = $clog2(BURSTS);
+  localparam int LENGTH_BITS = $clog2(SKID_DEPTH);
 
   // An event owns the beats that arrived after the previous event, up to its finish.
   typedef struct packed {
@@ -45,7 +46,6 @@ module rxe_done
     logic [2:0] status;
     logic       last;
     logic       success;
-    logic [7:0] finish;
     logic       failed_first;
   } event_t;
 
@@ -65,20 +65,32 @@ module rxe_done
   logic [7:0] received;
   logic [7:0] received_next;
   logic [7:0] event_finish;
-  logic [7:0] queued_finish;
-  logic failed_before;
-  logic failed_reached;
-  logic event_failed_first;
+  logic opened;
+  logic event_empty;
+  logic event_settled;
+  logic event_failed;
 
   logic issued;
-  logic [1:0] issued_length;
-  logic [1:0] burst_length [BURSTS];
+  logic [LENGTH_BITS-1:0] issued_length;
+  logic [LENGTH_BITS-1:0] burst_length [BURSTS];
   logic [BURST_BITS-1:0] burst_head;
   logic [BURST_BITS:0] burst_count;
   logic [7:0] acked;
+  logic [LENGTH_BITS-1:0] response_length;
+  logic [7:0] acked_next;
   logic [7:0] response_finish;
+  logic response_failed;
 
   event_t entry [EVENTS];
+  logic [7:0] entry_finish [EVENTS];
+  logic [EVENTS-1:0] entry_empty;
+  logic [EVENTS-1:0] entry_settled;
+  logic [EVENTS-1:0] entry_failed;
+  logic [7:0] burst_beat [SKID_DEPTH];
+  logic [EVENTS-1:0] response_reaches;
+  logic [EVENTS-1:0] response_beyond;
+  logic [EVENTS-1:0] response_hits;
+  logic [EVENTS-1:0] entry_write;
   event_t oldest;
   logic oldest_ready;
   logic oldest_failed;
@@ -89,12 +101,8 @@ module rxe_done
   logic [EVENT_BITS:0] entry_count;
   logic [EVENT_BITS:0] entry_count_next;
   logic [EVENT_BITS-1:0] entry_tail;
-
-  logic failed_valid;
-  logic [7:0] failed_from;
-  logic [7:0] failed_to;
-  logic kept_valid;
-  logic [7:0] kept_from;
+  logic [EVENT_BITS-1:0] entry_newest;
+  logic failed_ahead;
 
   // Register the done events
   always_ff @(posedge clk_core)
@@ -122,14 +130,19 @@ module rxe_done
   assign event_finish = beat_opened ? received_next : received;
 
   always_ff @(posedge clk_core)
-    if (core_reset) begin
+    if (core_reset)
       received <= '0;
-      queued_finish <= '0;
-    end else begin
+    else
       received <= event_finish;
-      if (event_push)
-        queued_finish <= event_finish;
-    end
+
+  // Note whether any beat arrived since the last event
+  always_ff @(posedge clk_core)
+    if (core_reset)
+      opened <= 1'b0;
+    else
+      opened <= !event_push && (opened || beat_opened);
+
+  assign event_empty = !(opened || beat_opened);
 
   // Take the bursts of the slice into a register beside the queue
   // The merge's issue report reaches all four queues, so each takes its own copy before writing its 32 entries.
@@ -140,13 +153,17 @@ module rxe_done
     else
       issued <= issue_valid;
 
+  // A burst holds at most SKID_DEPTH beats, so only the low bits of its length are kept.
   always_ff @(posedge clk_core)
-    issued_length <= issue_length;
+    issued_length <= issue_length[LENGTH_BITS-1:0];
 
   // Keep the length of every burst until its response
   // Room is kept for the three bursts that the merge can start before a new one reaches the count.
   assign issue_room = int'(burst_count) < BURSTS - 3;
-  assign response_finish = acked + 8'(burst_length[burst_head]) + 8'd1;
+  assign response_length = burst_length[burst_head];
+  assign response_finish = acked + 8'(response_length) + 8'd1;
+  assign response_failed = response_valid && response_error;
+  assign acked_next = response_valid ? response_finish : acked;
 
   always_ff @(posedge clk_core)
     if (issued)
@@ -165,28 +182,6 @@ module rxe_done
       end
     end
 
-  // Keep the span of beats whose writes failed and that no offered event has claimed yet
-  assign oldest_failed = failed_valid && !earlier(oldest.finish, failed_from);
-  assign kept_valid = failed_valid && !(queue_pop && oldest_failed && !earlier(oldest.finish, failed_to));
-  assign kept_from = queue_pop && oldest_failed ? oldest.finish + 8'd1 : failed_from;
-
-  always_ff @(posedge clk_core)
-    if (core_reset) begin
-      failed_valid <= 1'b0;
-    end else if (response_valid && response_error) begin
-      failed_valid <= 1'b1;
-      failed_from <= kept_valid ? kept_from : acked + 8'd1;
-      failed_to <= response_finish;
-    end else begin
-      failed_valid <= kept_valid;
-      failed_from <= kept_from;
-    end
-
-  // A failed write whose response came before the event counts ahead of the event's own status.
-  assign failed_before = failed_valid && earlier(queued_finish, failed_to);
-  assign failed_reached = beat_opened ? !earlier(received_next, failed_from) : !earlier(received, failed_from);
-  assign event_failed_first = failed_before && failed_reached;
-
   // Queue the events
   assign entry_tail = EVENT_BITS'(entry_head + EVENT_BITS'(entry_count));
   assign entry_count_next = entry_count + (EVENT_BITS + 1)'(event_push) - (EVENT_BITS + 1)'(queue_pop);
@@ -194,7 +189,7 @@ module rxe_done
   always_ff @(posedge clk_core)
     if (event_push)
       entry[entry_tail] <= '{tag: event_tag, status: event_status[2:0], last: event_last, success: event_success,
-                             finish: event_finish, failed_first: event_failed_first};
+                             failed_first: failed_ahead};
 
   always_ff @(posedge clk_core)
     if (core_reset) begin
@@ -209,6 +204,71 @@ module rxe_done
       end
     end
 
+  // Find where each response ends against the queued events
+  // A settled entry has every beat answered, and its finish may lie any distance behind, so its compare is
+  // not used. An unsettled entry finishes on one of the head burst's beats or after them.
+  for (genvar step = 0; step < SKID_DEPTH; step++) begin : g_step
+    assign burst_beat[step] = acked + 8'(step + 1);
+  end
+
+  always_comb
+    for (int index = 0; index < EVENTS; index++) begin
+      response_reaches[index] = 1'b0;
+      response_beyond[index] = entry_settled[index];
+      for (int step = 0; step < SKID_DEPTH; step++)
+        if (entry_finish[index] == burst_beat[step]) begin
+          response_reaches[index] = response_valid && step <= int'(response_length);
+          response_beyond[index] = entry_settled[index] || (response_valid && step < int'(response_length));
+        end
+    end
+
+  // Fail an entry when the response holds one of its own beats
+  // The oldest entry's predecessor has left the queue, so its beats have all been answered.
+  always_comb
+    for (int index = 0; index < EVENTS; index++)
+      response_hits[index] = response_failed && !entry_settled[index] && !entry_empty[index]
+                             && (head_onehot[index] || response_beyond[(index + EVENTS - 1) % EVENTS]);
+
+  // Keep one flag for failed beats after the newest queued event
+  // A response answers only beats that have been counted, and the next event takes every counted beat, so all
+  // these beats belong to that one event. The assertion below holds the merge to this order.
+  assign entry_newest = entry_tail - EVENT_BITS'(1);
+  assign event_failed = response_failed && response_beyond[entry_newest];
+  assign event_settled = acked_next == event_finish;
+
+  always_ff @(posedge clk_core)
+    if (core_reset)
+      failed_ahead <= 1'b0;
+    else
+      failed_ahead <= !event_push && (failed_ahead || event_failed);
+
+  always_ff @(posedge clk_core)
+    if (!core_reset && response_valid)
+      assert (!earlier(received, response_finish));
+
+  // Settle and fail the entries as the responses come
+  always_comb
+    for (int index = 0; index < EVENTS; index++)
+      entry_write[index] = event_push && entry_tail == EVENT_BITS'(index);
+
+  always_ff @(posedge clk_core)
+    if (core_reset)
+      entry_settled <= '1;
+    else
+      for (int index = 0; index < EVENTS; index++)
+        entry_settled[index] <= entry_write[index] ? event_settled
+                                : entry_settled[index] || response_reaches[index];
+
+  always_ff @(posedge clk_core)
+    for (int index = 0; index < EVENTS; index++)
+      if (entry_write[index]) begin
+        entry_finish[index] <= event_finish;
+        entry_empty[index] <= event_empty;
+        entry_failed[index] <= event_failed;
+      end else if (response_hits[index]) begin
+        entry_failed[index] <= 1'b1;
+      end
+
   // Hold the slice while the done events that can still arrive would not fit
   // The count leaves this cycle's pop out, so the hold can start a cycle early but never late.
   assign done_hold = int'(entry_count) + int'(event_push) > EVENTS - HW_IN_FLIGHT;
@@ -220,8 +280,10 @@ module rxe_done
     for (int index = 0; index < EVENTS; index++)
       oldest = oldest | ({$bits(event_t){head_onehot[index]}} & entry[index]);
   end
-  assign oldest_ready = entry_count != '0 && !earlier(acked, oldest.finish);
+  assign oldest_ready = entry_count != '0 && (head_onehot & entry_settled) != '0;
+  assign oldest_failed = (head_onehot & entry_failed) != '0;
 
+  // A failed write whose response came before the event counts ahead of the event's own status.
   always_comb
     if (oldest.failed_first)
       oldest_code = ST_WRITE[2:0];

@@ -26,7 +26,7 @@ its back end has not got past the clock tree.
 |---|---|---|---|
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed | run 010, `make slice-signoff` |
 | slice clock, routed | 1.0 GHz; hold at SS and FF | WNS +79.1 ps, TNS 0; hold +31.9 ps (SS), +9.1 ps (FF) | run 010 |
-| top clock, placed | 1.0 GHz | WNS +10.3 ps, TNS 0, hold -7.0 ps before the tree | run 009, run C |
+| top clock, placed | 1.0 GHz | WNS +11.1 ps, TNS 0, hold -14.3 ps before the tree | run 011 |
 | top clock tree | 1.0 GHz | clock-gate enables miss by up to 311 ps; not repaired | run 012 |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
@@ -36,16 +36,17 @@ its back end has not got past the clock tree.
 | spare cells | at least 2% of instances | slice 960 cells, 2.76%; top 2.76% in a trial | runs 010 and 012 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.18%; top not measured | run 010 |
 | routing layers | slice M1 to M5, top M1 to M7 | slice routed on M1 to M5; top not routed | run 010 |
-| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 40,928 logic cells | run 009 |
-| cells, 4 x slice + top | about 110,000 | about 181,000 (4 x 33,440 routed + 46,971 placed) | runs 009 and 010 |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 18; top not scored while `write_error` fails | CI |
-| coverage | 90% of lines and branches | slice 99.28% and 99.05%; top 99.57% and 99.46% | CI |
+| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 41,494 logic cells | run 011 |
+| cells, 4 x slice + top | about 110,000 | about 181,000 (4 x 33,440 routed + 47,474 placed) | runs 010 and 011 |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 18; top 28 and 18 | CI |
+| coverage | 90% of lines and branches | slice 99.28% and 99.05%; top 99.8% and 99.9% | CI |
 
 ## What is closed and what is open
 
 Closed: the specification with the floorplan and budgets, the reference
 model and its vectors, the full-size RTL of both levels, the slice
-testbench (10 runs) and the top testbench (12 runs), coverage, the SDC of
+testbench (10 runs) and the top testbench (12 runs, which found and now
+pass a completion status fault of `rxe_done`), coverage, mutants, the SDC of
 both modes and levels, and the flow through placement of both levels on
 their floorplans (an L-shaped top die around the north-east notch). The
 top meets timing at placement and is under its size ceiling. The slice is
@@ -57,10 +58,6 @@ that it can in about 25 minutes.
 
 Open, each listed in `signoff/pending` or below:
 
-- The top bench's `write_error` run fails: a clean command whose PDUs lie
-  between those of a failing command completes with status WRITE, because
-  `rxe_done` keeps one span of failed beats a slice. The top's mutants
-  cannot be scored while a run fails unmutated.
 - The top's back end stops at its clock tree. The clock gates that
   synthesis infers sit about 260 ps earlier in the tree than the flops that
   start their enables, and the merge's gate enables miss by up to 311 ps
