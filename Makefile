@@ -110,8 +110,14 @@ include flow/top.mk
 
 # Own checks
 CHECK_PYTHON := openroad -python -threads 2
+CHECK_OPENROAD := openroad -exit -no_init -threads 2
 
-.PHONY: check-floorplan check-xreset check-faults
+.PHONY: check-floorplan check-xreset check-faults check-supply
+
+# Check the supply connections of any database, the placed slice by default
+SUPPLY_DB ?= $(FLOW)/rxe_slice/5_place.odb
+check-supply:
+	DB=$(SUPPLY_DB) $(CHECK_OPENROAD) flow/supply.tcl
 
 # Hold the placed slice, and the top once it is placed, to the floorplan and scan targets
 check-floorplan: $(FLOW)/rxe_slice/5_place.odb

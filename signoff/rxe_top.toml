@@ -81,3 +81,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan, and the chains are stitched by location after global placement"
+
+# Faults of the project's own checks
+[[fault]]
+patch = "tests/faults/cpl_valid_unreset.patch"
+command = "scripts/xreset.sh"
+says = "FAIL cpl_valid unknown"
