@@ -1025,7 +1025,7 @@ the top's ports that they change:
 * ``rxe_aligner`` line 417, ``second_seen`` of slice 1 set in every cycle.
   The flag is read only at a PDU's last word, and every C2HData PDU has
   passed its second word by then.
-* ``rxe_skid`` line 242 (line 236 before bbd5d52), the word count of
+* ``rxe_skid`` line 260 (242 at bbd5d52, 236 before it), the word count of
   slice 2's open beat counting on while the beat waits for its next word.
   It only raises the level that holds slice 2, and the raised level
   matters only while a closed beat or a waiting word is also held, that is

@@ -195,9 +195,13 @@ module rxe_merge
   // An accepted burst whose beats a core reset has cleared is finished with empty strobes.
   // The W data and strobes are held inverted, so that the flops' inverted outputs drive the ports directly.
   // The strobes take their reset inside the load, so that synthesis can gate their clock with it.
-  always_ff @(posedge clk_core)
-    if (beat_load)
-      wdata_inverted <= ~beat_data;
+  // The data loads only in the lanes that the beat holds, each lane under a gate of its own. A lane
+  // without strobes keeps its previous data.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_wlane
+    always_ff @(posedge clk_core)
+      if (beat_load && beat_lanes[lane])
+        wdata_inverted[128 * lane +: 128] <= ~beat_data[128 * lane +: 128];
+  end
 
   always_ff @(posedge clk_core)
     if (dma_reset || beat_load)

@@ -95,6 +95,7 @@ module rxe_skid
   logic [WAIT_BITS-1:0] wait_tail;
   logic wait_push;
   logic wait_pop;
+  logic wait_any;
 
   word_t candidate;
   logic candidate_valid;
@@ -105,10 +106,13 @@ module rxe_skid
   logic [SLOT_BITS-1:0] slot_head;
   logic [SLOT_BITS:0] slot_count;
   logic [SLOT_BITS:0] slot_count_stay;
+  logic [SLOT_BITS:0] slot_count_next;
   logic [SLOT_BITS:0] slot_count_assumed;
   logic [SLOT_BITS-1:0] head_assumed;
-  logic [SLOT_BITS-1:0] slot_newest;
-  logic [SLOT_BITS-1:0] slot_free;
+  logic [SLOTS-1:0] free_select;
+  logic [SLOTS-1:0] newest_select;
+  logic [10:0] newest_page;
+  logic [5:0] newest_beat;
   logic open_valid;
   logic open_valid_next;
   logic [2:0] open_words;
@@ -118,7 +122,6 @@ module rxe_skid
   logic place_same;
   logic place_new;
   logic placed;
-  logic [SLOT_BITS-1:0] target;
   logic [SLOT_BITS:0] closed_count;
   logic [SLOT_BITS:0] closed_stay;
   logic [SLOT_BITS:0] closed_assumed;
@@ -127,6 +130,8 @@ module rxe_skid
   logic [4:0] report_stay;
   logic [4:0] report_popped;
 
+  logic [SLOTS-1:0] opening;
+  logic [SLOTS-1:0][3:0] lane_write;
   logic [SLOTS-1:0] slot_used;
   logic [10:0] slot_page [SLOTS];
   logic [5:0] slot_beat [SLOTS];
@@ -174,7 +179,7 @@ module rxe_skid
     end
 
   // Take the oldest word, from the waiting words first
-  assign candidate_waited = wait_count != '0;
+  assign candidate_waited = wait_any;
   assign candidate_valid = candidate_waited || incoming_valid;
 
   // The waiting words are held inverted, so that they load from the inverted outputs of the input flops.
@@ -191,15 +196,20 @@ module rxe_skid
   assign candidate_closes = candidate_lane == 2'd3 || candidate.last;
 
   // Place it in the open beat or in a free slot
-  assign slot_free = slot_step(slot_head, int'(slot_count));
-  assign slot_newest = slot_free == '0 ? SLOT_BITS'(SLOTS - 1) : slot_free - SLOT_BITS'(1);
-  assign same_beat = open_valid && candidate.page == slot_page[slot_newest]
-                     && candidate.word[7:2] == slot_beat[slot_newest];
-  assign has_room = slot_count != (SLOT_BITS + 1)'(SLOTS);
+  always_comb begin
+    newest_page = '0;
+    newest_beat = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      newest_select[slot] = free_select[slot_step(SLOT_BITS'(slot), 1)];
+      newest_page = newest_page | ({11{newest_select[slot]}} & slot_page[slot]);
+      newest_beat = newest_beat | ({6{newest_select[slot]}} & slot_beat[slot]);
+    end
+  end
+
+  assign same_beat = open_valid && candidate.page == newest_page && candidate.word[7:2] == newest_beat;
   assign place_same = candidate_valid && same_beat;
   assign place_new = candidate_valid && !same_beat && has_room;
   assign placed = place_same || place_new;
-  assign target = place_same ? slot_newest : slot_free;
 
   // Queue the word that could not be placed, or that arrived behind waiting words
   assign wait_pop = candidate_waited && placed;
@@ -212,22 +222,30 @@ module rxe_skid
 
   assign wait_count_next = wait_count + (WAIT_BITS + 1)'(wait_push) - (WAIT_BITS + 1)'(wait_pop);
 
+  // Write every incoming word into the tail entry
+  // Only a pushed word is counted, and the tail entry is free unless the queue is full, when the word is pushed
+  // in any case. The entries' clock gates then need not wait for the placement.
   always_ff @(posedge clk_core)
-    if (wait_push)
+    if (incoming_valid)
       waiting_inverted[wait_tail] <= ~incoming;
 
   always_ff @(posedge clk_core)
     if (core_reset) begin
       wait_head <= '0;
       wait_count <= '0;
+      wait_any <= 1'b0;
     end else begin
       wait_count <= wait_count_next;
+      wait_any <= wait_count_next != '0;
       if (wait_pop)
         wait_head <= wait_step(wait_head, 1);
     end
 
   // Track the ring of slots and its open beat
+  // The free slot and the room are kept as registers for the lane enables. The free slot moves only when a
+  // beat opens, because a pop moves the head and the count together.
   assign slot_count_stay = slot_count + (SLOT_BITS + 1)'(place_new);
+  assign slot_count_next = head_pop ? slot_count_stay - (SLOT_BITS + 1)'(1) : slot_count_stay;
 
   always_comb begin
     open_valid_next = open_valid;
@@ -246,10 +264,16 @@ module rxe_skid
     if (core_reset) begin
       slot_head <= '0;
       slot_count <= '0;
+      free_select <= SLOTS'(1);
+      has_room <= 1'b1;
       open_valid <= 1'b0;
       open_words <= '0;
     end else begin
-      slot_count <= head_pop ? slot_count_stay - (SLOT_BITS + 1)'(1) : slot_count_stay;
+      slot_count <= slot_count_next;
+      has_room <= head_pop ? slot_count_stay != (SLOT_BITS + 1)'(SLOTS + 1)
+                           : slot_count_stay != (SLOT_BITS + 1)'(SLOTS);
+      if (place_new)
+        free_select <= {free_select[SLOTS-2:0], free_select[SLOTS-1]};
       open_valid <= open_valid_next;
       open_words <= open_words_next;
       if (head_pop)
@@ -272,13 +296,22 @@ module rxe_skid
       hw_skid_level <= ({5{head_pop}} & report_popped) | ({5{!head_pop}} & report_stay);
 
   // Write the word into its lane
+  // The word goes to the free slot and to its empty lane of the open beat before the page compare decides.
+  // A free slot is not read, and a lane that the compare does not give to the open beat stays unmarked,
+  // so the enables of these clock gates come from registers and the lane select alone.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    assign opening[slot] = candidate_valid && has_room && free_select[slot];
+
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       logic [127:0] stored_data;
       logic [15:0] stored_strb;
 
+      assign lane_write[slot][lane] = candidate_lane == 2'(lane)
+                                      && (opening[slot] || candidate_valid && open_valid && newest_select[slot]
+                                          && !slot_lanes[slot][lane]);
+
       always_ff @(posedge clk_core)
-        if (placed && target == SLOT_BITS'(slot) && candidate_lane == 2'(lane)) begin
+        if (lane_write[slot][lane]) begin
           stored_data <= candidate.data;
           stored_strb <= candidate.strb;
         end
@@ -292,17 +325,21 @@ module rxe_skid
     assign slot_filled[slot] = response_match && slot_missing[slot] && slot_page[slot] == lookup_page;
 
     // Open a beat, add lanes to it, and fill in its frame
+    // A lane of the open beat is marked only when the page compare places the word there.
     always_ff @(posedge clk_core)
-      if (place_new && slot_free == SLOT_BITS'(slot)) begin
+      if (opening[slot]) begin
         slot_page[slot] <= candidate.page;
         slot_beat[slot] <= candidate.word[7:2];
-        slot_lanes[slot] <= 4'b0001 << candidate_lane;
-      end else if (place_same && slot_newest == SLOT_BITS'(slot)) begin
-        slot_lanes[slot] <= slot_lanes[slot] | (4'b0001 << candidate_lane);
       end
 
+    for (genvar lane = 0; lane < 4; lane++) begin : g_mark
+      always_ff @(posedge clk_core)
+        if (lane_write[slot][lane] || opening[slot])
+          slot_lanes[slot][lane] <= opening[slot] ? candidate_lane == 2'(lane) : same_beat;
+    end
+
     always_comb
-      if (place_new && slot_free == SLOT_BITS'(slot))
+      if (place_new && free_select[slot])
         frame_ok_next[slot] = cache_hit || (response_match && lookup_page == candidate.page);
       else
         frame_ok_next[slot] = slot_frame_ok[slot] || slot_filled[slot];
@@ -311,7 +348,7 @@ module rxe_skid
       slot_frame_ok[slot] <= frame_ok_next[slot];
 
     always_ff @(posedge clk_core)
-      if (place_new && slot_free == SLOT_BITS'(slot))
+      if (opening[slot])
         slot_frame[slot] <= cache_hit ? cache_frame : lookup_frame;
       else if (slot_filled[slot])
         slot_frame[slot] <= lookup_frame;
@@ -361,10 +398,12 @@ module rxe_skid
         lookup_flight <= 1'b0;
     end
 
+  // Load the page whenever no lookup is open
+  // The page is only read with a request, and a request is raised in the same cycle as the load that it needs.
   always_ff @(posedge clk_core)
     if (!lookup_busy && missing_any)
       lookup_page <= missing_page;
-    else if (!lookup_busy && place_new && !cache_hit)
+    else if (!lookup_busy && candidate_valid)
       lookup_page <= candidate.page;
 
   // Tell the merge whether a closed beat with its frame will be at the head, the on-deck one popped

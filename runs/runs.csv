@@ -20,3 +20,7 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 010_slice_route,2026-12-20,rxe_slice,sign-off,79.1,0.0,9.1,0,0,4390,33440
 012_top_clock_tree,2026-12-20,rxe_top,clock tree (not repaired),-553.5,,,,,,
 011_done_status,2026-12-20,rxe_top,placement,11.1,0.0,-14.3,,,9358,47474
+013_gate_enables,2026-12-20,rxe_top,placement,20.3,0.0,-9.2,,,9368,47001
+013_gate_enables,2026-12-20,rxe_top,clock tree (not repaired),-387.3,,-256.6,,,,
+013_gate_enables,2026-12-20,rxe_top,placement,11.3,0.0,-9.1,,,9306,46712
+013_gate_enables,2026-12-20,rxe_top,clock tree (not repaired),-593.4,-3060.0,-224.3,,,,

@@ -26,8 +26,8 @@ its back end has not got past the clock tree.
 |---|---|---|---|
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed | run 010, `make slice-signoff` |
 | slice clock, routed | 1.0 GHz; hold at SS and FF | WNS +79.1 ps, TNS 0; hold +31.9 ps (SS), +9.1 ps (FF) | run 010 |
-| top clock, placed | 1.0 GHz | WNS +11.1 ps, TNS 0, hold -14.3 ps before the tree | run 011 |
-| top clock tree | 1.0 GHz | clock-gate enables miss by up to 311 ps; not repaired | run 012 |
+| top clock, placed | 1.0 GHz | WNS +11.3 ps, TNS 0, hold -9.1 ps before the tree | run 013 |
+| top clock tree | 1.0 GHz | seven gate enables behind `m_axi_wready` miss by up to 229.6 ps (56.0 ps after setup repair); hold not repaired | runs 012 and 013 |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
 | slice utilization | 52% | 51.8% placed, 54.7% final | runs 007 and 010 |
@@ -36,8 +36,8 @@ its back end has not got past the clock tree.
 | spare cells | at least 2% of instances | slice 960 cells, 2.76%; top 2.76% in a trial | runs 010 and 012 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.18%; top not measured | run 010 |
 | routing layers | slice M1 to M5, top M1 to M7 | slice routed on M1 to M5; top not routed | run 010 |
-| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 41,494 logic cells | run 011 |
-| cells, 4 x slice + top | about 110,000 | about 181,000 (4 x 33,440 routed + 47,474 placed) | runs 010 and 011 |
+| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 41,080 logic cells (41,494 in run 011; syntheses vary by about 540) | run 013 |
+| cells, 4 x slice + top | about 110,000 | about 181,000 (4 x 33,440 routed + 46,712 placed) | runs 010 and 013 |
 | mutants | 26 of 30 and 14 of 20 | slice 26 and 18; top 28 and 18 | CI |
 | coverage | 90% of lines and branches | slice 99.28% and 99.05%; top 99.8% and 99.9% | CI |
 
@@ -58,11 +58,13 @@ that it can in about 25 minutes.
 
 Open, each listed in `signoff/pending` or below:
 
-- The top's back end stops at its clock tree. The clock gates that
-  synthesis infers sit about 260 ps earlier in the tree than the flops that
-  start their enables, and the merge's gate enables miss by up to 311 ps
-  (run 012). The top is not routed, streamed or signed off, so flat timing
-  of the hierarchy and the top's final checks cannot run and fail.
+- The top's back end stops at its clock tree. The tree clocks each gate
+  that synthesis infers about 220 ps ahead of its flops. Run 013 moved the
+  skid lanes' enables onto registers (+1.5 ps), but seven enables behind
+  `m_axi_wready`, which arrives 550 ps into the cycle, still miss by up to
+  229.6 ps (W data lanes, W strobes, AW). The top is not routed, streamed
+  or signed off, so flat timing of the hierarchy and the top's final
+  checks cannot run and fail.
 - The slice's final utilization is 54.7% against the 52% it is sized for at
   placement. The clock tree, hold buffers and spares add the difference.
 - The placed total of about 181,000 cells is far above the requirement's
