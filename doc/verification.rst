@@ -597,7 +597,10 @@ on the copy and expects it to fail with its message.
 
 The faults of the final-database checks and of flat timing patch the
 finish stage, so they need a routed slice and are not part of
-``check-faults``. Each was planted in a copy of the routed slice
+``check-faults``. ``signoff/rxe_slice.toml`` lists them, with the
+floorplan and supply faults, as ``[[fault]]`` entries, and the sign-off's
+``faults`` check plants each in a copy (7 of 7 in run 014).
+``signoff/rxe_top.toml`` lists the four-state reset fault. Each was planted in a copy of the routed slice
 (``11_route.odb`` standing in for ``12_repair.odb``), the finish stage was
 run again and the check failed as listed below, while the same copy
 without the patch passed.

@@ -24,3 +24,4 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 013_gate_enables,2026-12-20,rxe_top,clock tree (not repaired),-387.3,,-256.6,,,,
 013_gate_enables,2026-12-20,rxe_top,placement,11.3,0.0,-9.1,,,9306,46712
 013_gate_enables,2026-12-20,rxe_top,clock tree (not repaired),-593.4,-3060.0,-224.3,,,,
+014_slice_rebuild,2026-12-20,rxe_slice,sign-off,91.1,0.0,9.1,0,0,4391,33442

@@ -58,3 +58,51 @@ reason = "the hold compares hw_skid_level with HW_HOLD_LEVEL, which is 7 at SKID
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no clock gate or test mux, and it keeps the port because every level declares the same scan ports"
+
+# Faults of the project's own checks
+[[fault]]
+patch = "tests/faults/payload_pins_west.patch"
+build = "make build/flow/rxe_slice/3_scan.odb"
+command = "openroad -python -threads 2 scripts/check_floorplan.py build/flow/rxe_slice/3_scan.odb"
+says = "pins not on the east edge"
+
+[[fault]]
+patch = "tests/faults/vss_pattern.patch"
+build = "make build/flow/rxe_slice/4_pdn.odb"
+command = "make check-supply SUPPLY_DB=build/flow/rxe_slice/4_pdn.odb"
+says = "Supply check FAIL"
+
+[[fault]]
+patch = "tests/faults/final_slvt_swap.patch"
+build = "LEVEL=rxe_slice TOP=rxe_slice OUT_DIR=build/flow/rxe_slice BLOCK_DIR=build/flow openroad -exit -no_init -threads 2 flow/finish.tcl"
+needs = ["build/flow/rxe_slice/12_repair.odb"]
+command = "openroad -python -threads 2 scripts/check_final.py --only slvt build/flow/rxe_slice/13_final.odb"
+says = "FAIL SLVT share"
+
+[[fault]]
+patch = "tests/faults/final_spares_removed.patch"
+build = "LEVEL=rxe_slice TOP=rxe_slice OUT_DIR=build/flow/rxe_slice BLOCK_DIR=build/flow openroad -exit -no_init -threads 2 flow/finish.tcl"
+needs = ["build/flow/rxe_slice/12_repair.odb"]
+command = "openroad -python -threads 2 scripts/check_final.py --only spares build/flow/rxe_slice/13_final.odb"
+says = "FAIL spare share"
+
+[[fault]]
+patch = "tests/faults/final_spare_flops_unclocked.patch"
+build = "LEVEL=rxe_slice TOP=rxe_slice OUT_DIR=build/flow/rxe_slice BLOCK_DIR=build/flow openroad -exit -no_init -threads 2 flow/finish.tcl"
+needs = ["build/flow/rxe_slice/12_repair.odb"]
+command = "openroad -python -threads 2 scripts/check_final.py --only spares build/flow/rxe_slice/13_final.odb"
+says = "FAIL spare flops"
+
+[[fault]]
+patch = "tests/faults/final_port_register_early.patch"
+build = "LEVEL=rxe_slice TOP=rxe_slice OUT_DIR=build/flow/rxe_slice BLOCK_DIR=build/flow openroad -exit -no_init -threads 2 flow/finish.tcl"
+needs = ["build/flow/rxe_slice/12_repair.odb"]
+command = "openroad -python -threads 2 scripts/check_final.py --only clock build/flow/rxe_slice/13_final.odb"
+says = "FAIL port registers clk_core"
+
+[[fault]]
+patch = "tests/faults/flat_slice_rvt.patch"
+build = "LEVEL=rxe_slice TOP=rxe_slice OUT_DIR=build/flow/rxe_slice BLOCK_DIR=build/flow openroad -exit -no_init -threads 2 flow/finish.tcl"
+needs = ["build/flow/rxe_slice/12_repair.odb"]
+command = "make check-flat FLAT_LEVEL=rxe_slice FLAT_MODES=func FLAT_CORNERS=ss"
+says = "FAIL flat rxe_slice func ss"

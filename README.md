@@ -17,20 +17,21 @@ page-frame list. The design is SystemVerilog, implemented on ASAP7 at
 ## Targets and results
 
 Figures come from the runs named in `runs/`, whose records quote the
-tools' lines. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+tools' lines, made on commits up to 00b1d64; CI passed on 00b1d64 in a
+clean clone (10 passed, 0 failed). Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and the 30 ps setup uncertainty, and hold is also taken at the
 fast corner. The slice is routed and signed off; the top is placed, and
 its back end has not got past the clock tree.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed | run 010, `make slice-signoff` |
-| slice clock, routed | 1.0 GHz; hold at SS and FF | WNS +79.1 ps, TNS 0; hold +31.9 ps (SS), +9.1 ps (FF) | run 010 |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed; planted faults 7 of 7 | run 014, `make slice-signoff` at 00b1d64 |
+| slice clock, routed | 1.0 GHz; hold at SS and FF | WNS +91.1 ps, TNS 0; hold +31.8 ps (SS), +9.1 ps (FF) | run 014 (run 010: +79.1 ps) |
 | top clock, placed | 1.0 GHz | WNS +11.3 ps, TNS 0, hold -9.1 ps before the tree | run 013 |
 | top clock tree | 1.0 GHz | seven gate enables behind `m_axi_wready` miss by up to 229.6 ps (56.0 ps after setup repair); hold not repaired | runs 012 and 013 |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
-| slice utilization | 52% | 51.8% placed, 54.7% final | runs 007 and 010 |
+| slice utilization | 52% | 51.8% placed, 54.8% final | runs 007 and 014 |
 | top channels | at most 12 um | widest 10.81 um (slice 3 to the south edge) | `make check-floorplan` on the top synthesized at 08:21 |
 | SLVT share | at most 25% of cells | slice 15.7% final; top 9.3% placed | runs 010 and 009 |
 | spare cells | at least 2% of instances | slice 960 cells, 2.76%; top 2.76% in a trial | runs 010 and 012 |
