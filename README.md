@@ -66,7 +66,7 @@ Open, each listed in `signoff/pending` or below:
   229.6 ps (W data lanes, W strobes, AW). The top is not routed, streamed
   or signed off, so flat timing of the hierarchy and the top's final
   checks cannot run and fail.
-- The slice's final utilization is 54.7% against the 52% it is sized for at
+- The slice's final utilization is 54.8% against the 52% it is sized for at
   placement. The clock tree, hold buffers and spares add the difference.
 - The placed total of about 181,000 cells is far above the requirement's
   estimate of 110,000, since the plan's 14,000-cell top did not count four
