@@ -100,7 +100,7 @@ early: early-slice early-top
 early-slice: $(FLOW)/rxe_slice/5_place.odb
 	signoff run signoff/rxe_slice.toml --early $< --out $(FLOW)/signoff/rxe_slice_early -j $(THREADS)
 early-top: $(FLOW)/rxe_top/5_place.odb
-	signoff run signoff/rxe_top.toml --early $< --out $(FLOW)/signoff/rxe_top_early -j $(THREADS)
+	signoff run signoff/rxe_top.toml --early $< --out $(FLOW)/signoff/rxe_top_early -j $(THREADS) -D slice_views=$(FLOW)/rxe_slice
 
 FORCE:
 

@@ -16,13 +16,12 @@ slice-hardened: $(SLICE_HARDENED)/rxe_slice.gds $(SLICE_DIR)/15_views.done
 
 # Spare cells, after the pins are drawn inside the die
 $(SLICE_DIR)/7_spares.key: $(SLICE_DIR)/5_place.key FORCE
-	@$(STAMP) $@ $< flow/pins.py flow/spares.py flow/floorplan/layout.py \
+	@$(STAMP) $@ $< flow/spares.py flow/floorplan/layout.py \
 	  flow/settings/rxe_slice.tcl:Spare\ cells
 
 $(SLICE_DIR)/7_spares.odb: $(SLICE_DIR)/7_spares.key | $(SLICE_DIR)/5_place.odb
-	$(rxe_slice_RUN) $(OPENROAD_PYTHON) flow/pins.py > $(@D)/logs/7_spares.log 2>&1
-	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/7_spares.log $(OPENROAD_PYTHON) flow/spares.py >> $(@D)/logs/7_spares.log 2>&1
-	@grep -E '^(Pins|Spare cells)' $(@D)/logs/7_spares.log
+	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/7_spares.log $(OPENROAD_PYTHON) flow/spares.py > $(@D)/logs/7_spares.log 2>&1
+	@grep -E '^Spare cells' $(@D)/logs/7_spares.log
 
 # Scan chain
 $(SLICE_DIR)/8_stitch.key: $(SLICE_DIR)/7_spares.key FORCE

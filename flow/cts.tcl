@@ -160,6 +160,12 @@ puts "Tree built: WNS [format %.1f [sta::worst_slack -max -corner ss]] ps, hold 
 # Repair slew and capacitance, then setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
+
+# Clock the gates whose enables still miss later, at a level that allows it
+if {[info exists gate_delay_buffers]} {
+  source flow/late_gates.tcl
+}
+
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization
 
 # Legalize

@@ -26,6 +26,9 @@ foreach lef $stdcell_lefs {
 foreach macro $macros {
   puts $handle [macro_lef $macro]
 }
+foreach block $hardened_blocks {
+  puts $handle [file normalize $block_dir/$block/$block.lef]
+}
 close $handle
 
 # Extract, and read the parasitics back into each corner, since extraction annotates only the first

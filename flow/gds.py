@@ -30,6 +30,27 @@ for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
 
+# Merge the hardened blocks' streams
+# A block's stream brings its own copies of the standard cells, which are cleared again, so that
+# each standard cell is read once from its library below. A via that both levels name must be
+# the same via.
+block_names = set()
+for block_stream in sys.argv[2:]:
+    block_layout = kdb.Layout()
+    block_layout.read(block_stream)
+    block_names.add(block_layout.top_cell().name)
+    for cell in block_layout.each_cell():
+        if cell.name.startswith("VIA_") and layout.has_cell(cell.name):
+            ours = layout.cell(cell.name).bbox().to_s()
+            theirs = cell.bbox().to_s()
+            if ours != theirs:
+                raise SystemExit(f"Via {cell.name} differs between {top} ({ours}) and {block_stream} ({theirs})")
+    layout.read(block_stream)
+    print(f"Merged {block_stream}")
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_") and cell.name not in block_names:
+        cell.clear()
+
 # Merge the cells' layouts, one library a threshold flavour
 for lef in lefs:
     match = re.fullmatch(r"(.*)/lef/(asap7sc7p5t_28_\w+)_1x_(\d+a)\.lef", lef)

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "floorplan"))
 from layout import open_design, tcl, number, setting
 
 out_dir = os.environ["OUT_DIR"]
-design = open_design(f"{out_dir}/7_pins.odb")
+design = open_design(f"{out_dir}/5_place.odb")
 block = design.getBlock()
 db = design.getDb()
 dbu = block.getDbUnitsPerMicron()

@@ -71,18 +71,53 @@ def band(inst):
     return min(bands - 1, int((centre(inst)[1] - core.yMin()) / band_height))
 
 
+# Keep the flops behind each other clock gate together
+# A gate's branch of the tree can arrive 80 ps apart from its neighbours' at the fast corner,
+# so a chain that crossed between branches at every link would need hold buffers on most of them.
+def nearest_gate(inst):
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.getIoType() == "OUTPUT"]
+        if not drivers:
+            return None
+        if drivers[0].getMaster().getName().startswith("ICG"):
+            return drivers[0].getName()
+        clock_input = drivers[0].findITerm("A")
+        net = clock_input.getNet() if clock_input else None
+    return None
+
+
+units = {}
+for inst in banded_flops:
+    units.setdefault(nearest_gate(inst) or inst.getName(), []).append(inst)
+unit_list = []
+for members in units.values():
+    x = sum(centre(inst)[0] for inst in members) // len(members)
+    y = sum(centre(inst)[1] for inst in members) // len(members)
+    members = sorted(members, key=lambda inst: (band(inst), centre(inst)[0] * (1 if band(inst) % 2 else -1)))
+    unit_list.append(((x, y), members))
+groups = sum(1 for _, members in unit_list if len(members) > 1)
+print(f"Scan units {len(unit_list)}, of which {groups} are groups behind a clock gate")
+
+
+def unit_band(unit):
+    return min(bands - 1, int((unit[0][1] - core.yMin()) / band_height))
+
+
 # Order the west half upwards and the east half downwards
 # Even bands run towards the scan pins' x and odd bands away from it, so both halves meet
 # near that x at the bottom and at the top.
-west = [inst for inst in banded_flops if centre(inst)[0] < scan_x]
-east = [inst for inst in banded_flops if centre(inst)[0] >= scan_x]
+west = [unit for unit in unit_list if unit[0][0] < scan_x]
+east = [unit for unit in unit_list if unit[0][0] >= scan_x]
 order = []
 for index in range(bands):
-    members = sorted((inst for inst in west if band(inst) == index), key=lambda inst: centre(inst)[0])
-    order += members[::-1] if index % 2 == 0 else members
+    members = sorted((unit for unit in west if unit_band(unit) == index), key=lambda unit: unit[0][0])
+    for unit in (members[::-1] if index % 2 == 0 else members):
+        order += unit[1]
 for index in reversed(range(bands)):
-    members = sorted((inst for inst in east if band(inst) == index), key=lambda inst: centre(inst)[0])
-    order += members[::-1] if index % 2 == 0 else members
+    members = sorted((unit for unit in east if unit_band(unit) == index), key=lambda unit: unit[0][0])
+    for unit in (members[::-1] if index % 2 == 0 else members):
+        order += unit[1]
 
 
 # Keep a flop that a port feeds directly off the end of the chain

@@ -11,22 +11,24 @@ rxe_top_STAGE = LEVEL=rxe_top TOP=rxe_top OUT_DIR=$(TOP_DIR) BLOCK_DIR=$(ROUTED_
 
 $(ROUTED_VIEWS)/rxe_slice/rxe_slice_ss.lib: $(SLICE_DIR)/15_views.done
 	mkdir -p $(@D)
-	for corner in ss ff; do ln -sfn $(abspath $(SLICE_HARDENED))/rxe_slice_$$corner.lib $(@D)/rxe_slice_$$corner.lib; done
+	for view in rxe_slice_ss.lib rxe_slice_ff.lib rxe_slice.lef; do ln -sfn $(abspath $(SLICE_HARDENED))/$$view $(@D)/$$view; done
 
-.PHONY: top-route top-grt
+TOP_HARDENED := $(TOP_DIR)/hardened
+
+.PHONY: top-route top-grt top-hardened
 
 top-grt: $(TOP_DIR)/10_grt.odb
 top-route: $(TOP_DIR)/13_final.odb
+top-hardened: $(TOP_HARDENED)/rxe_top.gds $(TOP_DIR)/15_views.done
 
-# Pins on tracks and spare cells
+# Spare cells
 $(TOP_DIR)/7_spares.key: $(TOP_DIR)/5_place.key FORCE
-	@$(STAMP) $@ $< flow/pins.py flow/spares.py flow/floorplan/layout.py \
+	@$(STAMP) $@ $< flow/spares.py flow/floorplan/layout.py \
 	  flow/settings/rxe_top.tcl:Spare\ cells
 
 $(TOP_DIR)/7_spares.odb: $(TOP_DIR)/7_spares.key | $(TOP_DIR)/5_place.odb
-	$(rxe_top_RUN) $(OPENROAD_PYTHON) flow/pins.py > $(@D)/logs/7_spares.log 2>&1
-	$(call rxe_top_STAGE,7_spares) $(OPENROAD_PYTHON) flow/spares.py >> $(@D)/logs/7_spares.log 2>&1
-	@grep -E '^(Pins|Spare cells)' $(@D)/logs/7_spares.log
+	$(call rxe_top_STAGE,7_spares) $(OPENROAD_PYTHON) flow/spares.py > $(@D)/logs/7_spares.log 2>&1
+	@grep -E '^Spare cells' $(@D)/logs/7_spares.log
 
 # Scan chain ahead of the slices'
 $(TOP_DIR)/8_stitch.key: $(TOP_DIR)/7_spares.key FORCE
@@ -38,7 +40,7 @@ $(TOP_DIR)/8_stitch.odb: $(TOP_DIR)/8_stitch.key | $(TOP_DIR)/7_spares.odb
 
 # Clock tree, with the slices as sinks at their own insertion delay
 $(TOP_DIR)/9_cts.key: $(TOP_DIR)/8_stitch.key $(ROUTED_VIEWS)/rxe_slice/rxe_slice_ss.lib FORCE
-	@$(STAMP) $@ $< $(ROUTED_TIMING) flow/cts.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	@$(STAMP) $@ $< $(ROUTED_TIMING) flow/cts.tcl flow/late_gates.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Clock\ tree constraints/rxe_top_func.sdc
 
 $(TOP_DIR)/9_cts.odb: $(TOP_DIR)/9_cts.key | $(TOP_DIR)/8_stitch.odb
@@ -74,3 +76,24 @@ $(TOP_DIR)/13_final.key: $(TOP_DIR)/12_repair.key FORCE
 $(TOP_DIR)/13_final.odb: $(TOP_DIR)/13_final.key | $(TOP_DIR)/12_repair.odb
 	$(call rxe_top_STAGE,13_final) $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1
 	@cat $(@D)/13_final.txt
+
+# GDS with the routed slice's stream
+$(TOP_DIR)/14_gds.key: $(TOP_DIR)/13_final.key $(SLICE_HARDENED)/rxe_slice.gds FORCE
+	@$(STAMP) $@ $< flow/gds.py $(SLICE_HARDENED)/rxe_slice.gds
+
+$(TOP_HARDENED)/rxe_top.gds: $(TOP_DIR)/14_gds.key | $(TOP_DIR)/13_final.odb
+	@mkdir -p $(@D)
+	$(rxe_top_RUN) $(TIMED) $(TOP_DIR)/logs/14_gds.log $(KLAYOUT_PYTHON) flow/gds.py $@ $(SLICE_HARDENED)/rxe_slice.gds \
+	  > $(TOP_DIR)/logs/14_gds.log 2>&1
+	@grep -E '^(Merged|Wrote)' $(TOP_DIR)/logs/14_gds.log
+
+# Abstract and timing views for integration, one session a corner
+$(TOP_DIR)/15_views.key: $(TOP_DIR)/13_final.key FORCE
+	@$(STAMP) $@ $< flow/abstract.tcl flow/load.tcl constraints/rxe_top_func.sdc
+
+$(TOP_DIR)/15_views.done: $(TOP_DIR)/15_views.key | $(TOP_DIR)/13_final.odb
+	for corner in ss ff; do \
+	  LEVEL=rxe_top TOP=rxe_top OUT_DIR=$(TOP_DIR) BLOCK_DIR=$(ROUTED_VIEWS) DESIGN_JSON=designs/rxe_top.json CORNER=$$corner \
+	    $(TIMED) $(@D)/logs/15_views_$$corner.log $(OPENROAD) flow/abstract.tcl > $(@D)/logs/15_views_$$corner.log 2>&1; \
+	done
+	touch $@

@@ -38,7 +38,8 @@ signoff_function() {
 
 signoff_early() {
   local level=$1 database=$2
-  signoff run "signoff/$level.toml" --early "$database" --out "$out/${level}_early" -j "$threads" \
+  shift 2
+  signoff run "signoff/$level.toml" --early "$database" --out "$out/${level}_early" -j "$threads" "$@" \
     | tee "$out/${level}_early.txt"
   verdict "$out/${level}_early.txt"
 }
@@ -55,7 +56,7 @@ function_checks=$!
 step slice_flow make slice THREADS="$threads"
 step top_synthesis make top-synth THREADS="$threads"
 step slice_early signoff_early rxe_slice build/flow/rxe_slice/5_place.odb
-step top_early signoff_early rxe_top build/flow/rxe_top/1_synth.v
+step top_early signoff_early rxe_top build/flow/rxe_top/1_synth.v -D slice_views=build/flow/rxe_slice
 step floorplan make check-floorplan
 step xreset make check-xreset
 step faults make check-faults

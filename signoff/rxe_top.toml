@@ -3,9 +3,14 @@
 include = "signoff/rxe_top.limits.toml"
 design = "designs/rxe_top.json"
 
+# Views of the routed slice; an early run before the slice is routed reads those of its placement
+[vars]
+slice_views = "build/flow/rxe_slice/hardened"
+
 [files]
 synth = "build/flow/rxe_top/1_synth.v"
-odb = "build/flow/rxe_top/5_place.odb"
+odb = "build/flow/rxe_top/13_final.odb"
+gds = "build/flow/rxe_top/hardened/rxe_top.gds"
 
 [[mode]]
 name = "func"
@@ -29,8 +34,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "rxe_slice"
-lef = "build/flow/rxe_slice/rxe_slice.lef"
-lib = { slow = "build/flow/rxe_slice/rxe_slice_ss.lib", typical = "build/flow/rxe_slice/rxe_slice_tt.lib", fast = "build/flow/rxe_slice/rxe_slice_ff.lib" }
+lef = "$slice_views/rxe_slice.lef"
+gds = "build/flow/rxe_slice/hardened/rxe_slice.gds"
+lib = { slow = "$slice_views/rxe_slice_ss.lib", fast = "$slice_views/rxe_slice_ff.lib" }
 
 # Divider phase, and the scan ports while idle, with the completion stream's budget
 [[timing.port]]

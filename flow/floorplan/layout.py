@@ -3,6 +3,7 @@
 import os
 import re
 
+import odb
 from openroad import Design, Tech
 
 
@@ -98,6 +99,40 @@ def place_pin_row(design, names, layer, along, edge_at, start, pitch):
                     f"-pin_size {{{size[0]:.3f} {size[1]:.3f}}}")
         position += pitch
     return position
+
+
+def pins_inside_die(block):
+    """Shift each pin shape inside the die and centre it on a track, and return the count moved."""
+    # place_pin centres a shape on the location that it is given, and the routing check wants every
+    # pin inside the die. The router reached the east pins, which lay between M4 tracks, only while
+    # they stuck out of the die. A hardened block's abstract is written from its placement for the
+    # top, so the pins must take their last place here.
+    die = block.getDieArea()
+    moved = 0
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in term.getBPins():
+            for box in list(pin.getBoxes()):
+                layer = box.getTechLayer()
+                grid = block.findTrackGrid(layer)
+                dx = max(0, die.xMin() - box.xMin()) - max(0, box.xMax() - die.xMax())
+                dy = max(0, die.yMin() - box.yMin()) - max(0, box.yMax() - die.yMax())
+                centre_x = (box.xMin() + box.xMax()) // 2
+                centre_y = (box.yMin() + box.yMax()) // 2
+                if layer.getDirection() == "HORIZONTAL":
+                    dy += min(grid.getGridY(), key=lambda line: abs(line - centre_y)) - centre_y
+                else:
+                    dx += min(grid.getGridX(), key=lambda line: abs(line - centre_x)) - centre_x
+                if dx == 0 and dy == 0:
+                    continue
+                corners = (box.xMin() + dx, box.yMin() + dy, box.xMax() + dx, box.yMax() + dy)
+                status = pin.getPlacementStatus()
+                odb.dbBox_destroy(box)
+                odb.dbBox_create(pin, layer, *corners)
+                pin.setPlacementStatus(status)
+                moved += 1
+    return moved
 
 
 def snap(value, grid):

@@ -5,7 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(__file__))
 from layout import (open_design, tcl, number, setting, ports, macros, cell_area_um2,
-                    macro_area_um2, scan_twin, place_pin_row, snap, snap_up)
+                    macro_area_um2, scan_twin, place_pin_row, pins_inside_die, snap, snap_up)
 
 out_dir = os.environ["OUT_DIR"]
 design = open_design(f"{out_dir}/1_synth.odb")
@@ -73,6 +73,9 @@ unplaced = [term.getName() for term in block.getBTerms()
             if term.getSigType() not in ("POWER", "GROUND") and not term.getBPins()]
 if unplaced:
     raise SystemExit(f"Pins without a place in the floorplan: {' '.join(unplaced)}")
+
+# Move the pins inside the die and onto tracks
+print(f"Pins moved inside the die and onto tracks: {pins_inside_die(block)}")
 
 # Insert taps and end caps, with rows cut back around the SRAMs
 tcl(design, f"tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell "

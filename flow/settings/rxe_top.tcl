@@ -56,6 +56,9 @@ set clock_unchain_gates {u_clkrst/u_cfg_gate.u_icg}
 set clock_wire_layer M5
 set cts_setup_margin 10
 set cts_hold_margin 10
+# Clock buffers at most ahead of a gate whose enable misses, while its flops' paths keep this much
+set gate_delay_buffers 8
+set gate_delay_reserve 50
 
 # Routing
 set layer_adjustment 0.25
