@@ -112,7 +112,7 @@ include flow/top.mk
 CHECK_PYTHON := openroad -python -threads 2
 CHECK_OPENROAD := openroad -exit -no_init -threads 2
 
-.PHONY: check-floorplan check-xreset check-faults check-supply
+.PHONY: check-floorplan check-xreset check-faults check-supply check-done
 
 # Check the supply connections of any database, the placed slice by default
 SUPPLY_DB ?= $(FLOW)/rxe_slice/5_place.odb
@@ -127,6 +127,10 @@ check-floorplan: $(FLOW)/rxe_slice/5_place.odb
 # Simulate the top from unknown state through reset
 check-xreset:
 	scripts/xreset.sh
+
+# Run the done queue's unit testbench
+check-done:
+	scripts/check_done.sh
 
 # Plant each fault of tests/faults in a copy and expect its check to fail
 check-faults: $(FLOW)/rxe_slice/3_scan.odb

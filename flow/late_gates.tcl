@@ -6,6 +6,9 @@
 # clock pin, one at a time, while the paths that start at its flops keep their margin.
 proc gated_flops {net} {
   set flops {}
+  if {$net eq "NULL"} {
+    return $flops
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]

@@ -102,5 +102,19 @@ else
   result FAIL $name "the patch does not apply, see $work/$name/patch.log"
 fi
 
+# Done queue released by its answered beat count
+name=done_settle_by_count
+echo "Planting $name"
+if plant $name tests/faults/$name.patch; then
+  echo "Simulating the faulty done queue in $work/$name"
+  (
+    cd "$work/$name/tree" &&
+    DONE_DIR=$root/$work/$name/done scripts/check_done.sh
+  ) > "$work/$name/check.log" 2>&1
+  expect_failure $name "answered but not released" $?
+else
+  result FAIL $name "the patch does not apply, see $work/$name/patch.log"
+fi
+
 echo "faults: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]

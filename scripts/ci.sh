@@ -59,6 +59,7 @@ step slice_early signoff_early rxe_slice build/flow/rxe_slice/5_place.odb
 step top_early signoff_early rxe_top build/flow/rxe_top/1_synth.v -D slice_views=build/flow/rxe_slice
 step floorplan make check-floorplan
 step xreset make check-xreset
+step done make check-done
 step faults make check-faults
 wait "$function_checks"
 
