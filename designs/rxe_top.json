@@ -15,6 +15,7 @@
     "rtl/rxe_sram_frames.sv",
     "rtl/rxe_merge.sv",
     "rtl/rxe_skid.sv",
+    "rtl/rxe_late_select.sv",
     "rtl/rxe_cpl.sv",
     "rtl/rxe_done.sv",
     "rtl/rxe_slice.sv",

@@ -119,6 +119,7 @@ module rxe_skid
   logic [2:0] open_words_next;
   logic same_beat;
   logic has_room;
+  logic has_room_next;
   logic place_same;
   logic place_new;
   logic placed;
@@ -129,6 +130,7 @@ module rxe_skid
   logic [5:0] level_popped;
   logic [4:0] report_stay;
   logic [4:0] report_popped;
+  logic [4:0] report_next;
 
   logic [SLOTS-1:0] opening;
   logic [SLOTS-1:0][3:0] lane_write;
@@ -245,7 +247,6 @@ module rxe_skid
   // The free slot and the room are kept as registers for the lane enables. The free slot moves only when a
   // beat opens, because a pop moves the head and the count together.
   assign slot_count_stay = slot_count + (SLOT_BITS + 1)'(place_new);
-  assign slot_count_next = head_pop ? slot_count_stay - (SLOT_BITS + 1)'(1) : slot_count_stay;
 
   always_comb begin
     open_valid_next = open_valid;
@@ -270,8 +271,7 @@ module rxe_skid
       open_words <= '0;
     end else begin
       slot_count <= slot_count_next;
-      has_room <= head_pop ? slot_count_stay != (SLOT_BITS + 1)'(SLOTS + 1)
-                           : slot_count_stay != (SLOT_BITS + 1)'(SLOTS);
+      has_room <= has_room_next;
       if (place_new)
         free_select <= {free_select[SLOTS-2:0], free_select[SLOTS-1]};
       open_valid <= open_valid_next;
@@ -293,7 +293,20 @@ module rxe_skid
     if (core_reset)
       hw_skid_level <= '0;
     else
-      hw_skid_level <= ({5{head_pop}} & report_popped) | ({5{!head_pop}} & report_stay);
+      hw_skid_level <= report_next;
+
+  // Select the count, room and level by the head pop in a module of their own
+  // The pop follows m_axi_wready, which arrives late in the cycle. Synthesis keeps the module, so the
+  // pop stays at the last gate instead of being merged into the count and level arithmetic.
+  rxe_late_select #(
+    .WIDTH (SLOT_BITS + 7)
+  ) u_pop_select (
+    .select     (head_pop),
+    .when_set   ({slot_count_stay - (SLOT_BITS + 1)'(1), slot_count_stay != (SLOT_BITS + 1)'(SLOTS + 1),
+                  report_popped}),
+    .when_clear ({slot_count_stay, slot_count_stay != (SLOT_BITS + 1)'(SLOTS), report_stay}),
+    .result     ({slot_count_next, has_room_next, report_next})
+  );
 
   // Write the word into its lane
   // The word goes to the free slot and to its empty lane of the open beat before the page compare decides.

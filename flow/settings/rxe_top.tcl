@@ -2,7 +2,7 @@
 
 # Synthesis
 set clock_period_ps 1000
-set synth_keep_modules {rxe_clkrst rxe_regs rxe_ctx rxe_pfl rxe_merge rxe_cpl}
+set synth_keep_modules {rxe_clkrst rxe_regs rxe_ctx rxe_pfl rxe_merge rxe_cpl rxe_late_select}
 set hardened_blocks {rxe_slice}
 set macros {fakeram7_256x256 fakeram7_2048x39}
 # SRAMs inside the slice, read only so that its RTL elaborates
