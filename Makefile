@@ -106,6 +106,7 @@ FORCE:
 
 include flow/backend.mk
 include flow/top.mk
+include flow/scan_flush.mk
 -include flow/signoff.mk
 
 # Own checks

@@ -97,25 +97,6 @@ $(SLICE_DIR)/15_views.done: $(SLICE_DIR)/15_views.key | $(SLICE_DIR)/13_final.od
 slice-signoff: $(SLICE_DIR)/13_final.odb $(SLICE_HARDENED)/rxe_slice.gds
 	signoff run signoff/rxe_slice.toml --out $(SLICE_SIGNOFF) -j $(THREADS)
 
-# Flush the routed slice's chain in a zero-delay simulation of its netlist
-SCAN_NETLIST ?= $(SLICE_DIR)/13_final.v
-SCAN_DIR ?= $(SLICE_DIR)/scan_flush
-
-.PHONY: check-scan scan-flush
-check-scan: $(SLICE_DIR)/13_final.odb
-	$(MAKE) --no-print-directory scan-flush
-
-# Flush a netlist as it stands, so that a damaged copy can be run without rebuilding it
-scan-flush:
-	@mkdir -p $(SCAN_DIR)
-	NETLIST=$(SCAN_NETLIST) FLAT=$(SCAN_DIR)/rxe_slice_flat.v \
-	  $(YOSYS) -q -c scripts/scan_flush.tcl > $(SCAN_DIR)/yosys.log 2>&1
-	iverilog -g2012 -o $(SCAN_DIR)/bench scripts/scan_flush_tb.sv \
-	  $(SCAN_DIR)/rxe_slice_flat.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
-	  2> $(SCAN_DIR)/iverilog.log
-	vvp -n $(SCAN_DIR)/bench +length=$$(grep -cE '^ *SDF[HL]x' $(SCAN_NETLIST)) | tee $(SCAN_DIR)/flush.log
-	grep -q '^PASS' $(SCAN_DIR)/flush.log
-
 # Picture of the routed slice
 doc/rxe_slice_layout.png: $(SLICE_HARDENED)/rxe_slice.gds
 	klayout -zz -r flow/picture.py -rd gds=$< -rd png=$@ -rd width=900 -rd height=650

@@ -57,6 +57,7 @@ own-checks:
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_SUMMARY)
 	$(call step,$(OWN_SUMMARY),$(OWN_DIR),scan-flush,$(MAKE) --no-print-directory scan-flush)
+	$(call step,$(OWN_SUMMARY),$(OWN_DIR),scan-flush-top,$(MAKE) --no-print-directory scan-flush-top)
 	$(call step,$(OWN_SUMMARY),$(OWN_DIR),xreset,XRESET_DIR=$(OWN_DIR)/xreset $(MAKE) --no-print-directory check-xreset)
 	$(call step,$(OWN_SUMMARY),$(OWN_DIR),floorplan,$(MAKE) --no-print-directory -o $(FLOW)/rxe_slice/5_place.odb \
 	  -o $(FLOW)/rxe_top/5_place.odb check-floorplan)

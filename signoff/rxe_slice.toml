@@ -106,3 +106,10 @@ build = "LEVEL=rxe_slice TOP=rxe_slice OUT_DIR=build/flow/rxe_slice BLOCK_DIR=bu
 needs = ["build/flow/rxe_slice/12_repair.odb"]
 command = "make check-flat FLAT_LEVEL=rxe_slice FLAT_MODES=func FLAT_CORNERS=ss"
 says = "FAIL flat rxe_slice func ss"
+
+[[fault]]
+patch = "tests/faults/final_scan_link_cut.patch"
+build = "LEVEL=rxe_slice TOP=rxe_slice OUT_DIR=build/flow/rxe_slice BLOCK_DIR=build/flow openroad -exit -no_init -threads 2 flow/finish.tcl"
+needs = ["build/flow/rxe_slice/12_repair.odb"]
+command = "make scan-flush"
+says = "bits wrong through a chain"
