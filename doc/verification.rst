@@ -547,6 +547,62 @@ select another level or stage. ``make check-flat FLAT_LEVEL=rxe_slice``
 times the slice alone. On the placed top with four slices a session takes
 about six minutes.
 
+Scan flush
+~~~~~~~~~~
+
+``make scan-flush`` and ``make scan-flush-top`` shift a pseudo-random
+pattern through the chain of each level's final netlist in a zero-delay
+simulation and expect every bit back at ``scan_out``, not inverted, after
+as many shifts as the chain has flops. ``scripts/scan_flush.tcl`` flattens
+the netlist in Yosys with each cell modelled from its Liberty function.
+The clock gate and the SRAMs keep the models in ``tb/models``. At the top,
+each hardened slice is simulated by the slice's final netlist, so the
+flush passes through the top's flops and then through the four slices.
+``scripts/scan_flush.sh`` counts the expected length from the netlists
+(the level's scan flops, plus each block's scan flops times its
+instances), stops on any flop that is not a scan flop, and builds and runs
+``scripts/scan_flush_tb.sv`` under Verilator. It shifts the length plus
+256 bits at 100 MHz and compares the last 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - netlists (variables)
+     - chain
+     - run time
+   * - ``scan-flush``
+     - ``SCAN_NETLIST`` (the slice's ``13_final.v``)
+     - 4,372 flops
+     - about 2 minutes
+   * - ``scan-flush-top``
+     - ``SCAN_TOP_NETLIST`` (the top's ``13_final.v``) and ``SCAN_NETLIST``
+     - 34,043 flops (16,555 at the top)
+     - about 5.5 minutes
+
+A missing netlist or tool, a crash, a time-out, a lost flop or a missing
+``PASS`` line fails the flush. ``scripts/scan_flush_cut.sh`` copies a
+netlist with the scan input of its middle scan flop left open. On the
+top's stitched netlist such a cut failed the flush with 134 of 256 bits
+wrong, and a cut in the slice netlist under the top with 122 of 256.
+Verilator has no unknown state, so an open scan input reads as 0, which
+the random pattern shows as wrong bits and not as an unknown.
+
+Done queue testbench
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-done`` (``scripts/check_done.sh``) builds the unit
+testbench ``tb/rxe_done_tb.sv`` under Verilator and runs it. A reference
+model in the bench follows each done event's beats, counted from the
+previous event to the event's push cycle, and the write responses that
+answer them. The bench checks the released tag, code, last and success
+flags, the release order, that no event leaves before its beats are
+answered, and ``done_hold`` and ``issue_room``. Directed cases place a
+push in the same cycle as an error response (96 cases) and hold an event
+while 129 to 600 beats pass (21 cases). Four random seeds of 3,000 events
+each follow. The bench ends with ``PASS rxe_done`` or ``FAIL rxe_done`` and
+takes under a minute with its build.
+
 Sign-off run
 ~~~~~~~~~~~~
 
@@ -556,9 +612,9 @@ the top's back end, runs ``signoff run signoff/rxe_top.toml`` and then
 ``make own-checks``. Each sign-off run writes to its own folder under
 ``build/flow/signoff/``. A sign-off step passes only on ``SIGNOFF PASS``.
 Every step runs even when an earlier one fails, and
-``build/flow/signoff/summary.txt`` gives the result of each. Until the top
-has a ``top-hardened`` target, which streams it and writes its views, its
-build step fails.
+``build/flow/signoff/summary.txt`` gives the result of each. The top's
+build step runs ``make top-hardened``, which routes the top, streams it
+with the routed slice's GDS and writes its views.
 
 ``make own-checks`` runs the project's own checks on what is built and
 rebuilds no stage: the scan flush, the four-state reset simulation, the
@@ -594,12 +650,18 @@ on the copy and expects it to fail with its message.
      - slice power grid from the built scan database, then
        ``flow/supply.tcl`` on the new ``4_pdn.odb``
      - ``Supply check FAIL``
+   * - ``done_settle_by_count``
+     - the done queue releases its oldest event by the answered beat count
+       instead of its settled flag
+     - ``scripts/check_done.sh``
+     - ``answered but not released``
 
 The faults of the final-database checks and of flat timing patch the
 finish stage, so they need a routed slice and are not part of
 ``check-faults``. ``signoff/rxe_slice.toml`` lists them, with the
 floorplan and supply faults, as ``[[fault]]`` entries, and the sign-off's
-``faults`` check plants each in a copy (7 of 7 in run 014).
+``faults`` check plants each in a copy (7 of 7 in run 014, before the
+scan link cut was added).
 ``signoff/rxe_top.toml`` lists the four-state reset fault. Each was planted in a copy of the routed slice
 (``11_route.odb`` standing in for ``12_repair.odb``), the finish stage was
 run again and the check failed as listed below, while the same copy
@@ -626,10 +688,13 @@ without the patch passed.
    * - ``flat_slice_rvt``
      - ``make check-flat FLAT_LEVEL=rxe_slice``
      - ``FAIL flat rxe_slice func ss`` (-109.3 ps)
+   * - ``final_scan_link_cut``
+     - ``make scan-flush``
+     - ``bits wrong through a chain`` (134 of 256)
 
 ``check-floorplan`` takes a few seconds for each level once the database is
 built. ``check-xreset`` takes about 25 seconds, most of it in yosys and the
-Icarus compile, and ``check-faults`` about 30 seconds.
+Icarus compile, and ``check-faults`` about a minute and a half.
 
 Testbenches
 -----------

@@ -61,7 +61,8 @@ set gate_delay_buffers 8
 set gate_delay_reserve 50
 
 # Routing
-set layer_adjustment 0.25
+# A quarter of each layer held back overflowed 185 times beside the context banks (run 015)
+set layer_adjustment 0.10
 set antenna_iterations 5
 set global_route_setup_margin 40
 set global_route_hold_margin 12
