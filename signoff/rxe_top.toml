@@ -36,6 +36,7 @@ name = "fakeram_256x64"
 name = "rxe_slice"
 lef = "$slice_views/rxe_slice.lef"
 gds = "build/flow/rxe_slice/hardened/rxe_slice.gds"
+report = "build/flow/signoff/rxe_slice/report.json"
 lib = { slow = "$slice_views/rxe_slice_ss.lib", fast = "$slice_views/rxe_slice_ff.lib" }
 
 # Divider phase, and the scan ports while idle, with the completion stream's budget
