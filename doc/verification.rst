@@ -982,11 +982,13 @@ PDUs shorter than the context round trip waits for their lookups.
 Results
 ~~~~~~~
 
-The bench figures come from ``signoff run --only bench`` of each level on
-the RTL with ``rxe_done`` as fixed in run 011, with the benches and cases
-described above. The slice's coverage and mutants were last run on commit
-a0aec64, whose slice RTL is unchanged since. A failing run stays in the
-benches and is listed with its cause in ``signoff/pending``. The CPU time
+Every figure in this section, and in the coverage and mutant sections
+below, comes from ``signoff run --only lock,design,bench,mutants,coverage``
+at commit 213655e, run once for ``signoff/rxe_slice.toml`` and once for
+``signoff/rxe_top.toml``. Both runs end with ``SIGNOFF PARTIAL``, because
+the other checks were left out, and every check that ran passed. A failing
+run stays in the benches and is listed with its cause in
+``signoff/pending``, which holds no bench row at this commit. The CPU time
 is Verilator's own count for one run.
 
 .. list-table::
@@ -1000,29 +1002,29 @@ is Verilator's own count for one run.
    * - top
      - ``workload``
      - pass
-     - 1.30
+     - 1.52
      - ``block_cycles`` 256.98; 16,904 beats in 16,904 bursts, 16 of
        them partial
    * - top
      - ``stalls``, ``reset_core``
      - pass
-     - 1.86, 1.69
+     - 1.62, 1.16
      -
    * - top
      - ``checks``
      - pass
-     - 0.91
+     - 0.66
      -
    * - top
      - ``write_error``
      - pass (failed on bbd5d52, see below)
-     - 0.46
+     - 0.41
      - 585 bursts answered ``SLVERR``
    * - top
      - ``formats``, ``invalid``, ``b2b``, ``pages``, ``reset_cfg``,
        ``reset_both``, ``random``
      - pass
-     - 0.07 to 0.42
+     - 0.04 to 0.48
      -
    * - slice
      - all ten runs
@@ -1030,8 +1032,11 @@ is Verilator's own count for one run.
      - 0.03 to 0.23
      - ``latency_cycles`` 11; 17 with the ``b2b`` streams included
 
-The top runs take 8.2 seconds of CPU time together and the slice runs
-1.1 seconds.
+The top runs take 7.3 seconds of CPU time together and the slice runs
+1.1 seconds. On the same commit ``make check-done`` passed with 121 cases
+and 12,105 released events, and ``make check-xreset`` passed 23 of 23.
+Neither unit bench is an extra bench of a sign-off configuration, so the
+done queue testbench counts for neither coverage nor mutants.
 
 Design fault in the completion status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1054,58 +1059,91 @@ the short commands between them counted as failed. The queue waits like
 this whenever the completion stream holds a command end back. Run 011
 gives each queued event its own failed flag, and the run now passes.
 
-Mutants
-~~~~~~~
+Coverage
+~~~~~~~~
+
+All runs of a bench together must reach 90% of the RTL's lines and of its
+branches. Both levels pass with a wide margin.
 
 .. list-table::
    :header-rows: 1
 
-   * - RTL
-     - bench
-     - result
-     - figure
-   * - a0aec64
-     - as of a0aec64
-     - pass
-     - 28 of 30 caught (bar 26), 19 of 20 in control logic (bar 14)
-   * - bbd5d52
-     - as of a0aec64
-     - pass
-     - 27 of 30 caught, 18 of 20 in control logic
-   * - bbd5d52
-     - this bench
-     - not scored
-     - ``write_error`` failed with no mutant on, so the check stopped
-   * - run 011
-     - this bench
-     - pass
-     - 28 of 30 caught, 18 of 20 in control logic
+   * - level
+     - lines
+     - branches
+     - not reached
+   * - slice
+     - 968 of 975 (99.3%)
+     - 418 of 422 (99.1%)
+     - ``rxe_compactor`` lines 319 to 338, its done queue holding an
+       event
+   * - top
+     - 1,709 of 1,712 (99.8%)
+     - 742 of 743 (99.9%)
+     - ``rxe_compactor`` lines 336 to 341, the done queue holding two
+       events
+
+Seven points of the slice and three of the top lie in constant functions
+or in code that parameters switch off, and are not counted. No exclusion
+is used.
+
+Mutants
+~~~~~~~
+
+The benches must catch 26 of the 30 mutants drawn over all modules and 14
+of the 20 drawn in control logic. A run that hangs counts as caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - proved equivalent and replaced
+   * - slice
+     - 26 of 30
+     - 18 of 20
+     - 1
+   * - top
+     - 27 of 30 (2 of them hung)
+     - 18 of 20 (1 of them hung)
+     - 3
+
+The slice meets its bar for all modules exactly, so one more survivor in a
+later draw will fail the check. The slice sign-off of run 010 gave the same
+figures. The draw of the top moved with ``rxe_late_select``, and one of its
+survivors is new. Run 011 caught 28 of 30 and 18 of 20 in the top.
 
 On the RTL of bbd5d52, the mutant of ``rxe_done`` line 171 (``queue_pop``
-of slice 1 stuck at 1 where ``kept_from`` was formed) survived the bench
-of a0aec64, because that ``write_error`` failed writes on slice 0 alone.
-The run now answers ``SLVERR`` in the first page frame of every slice's
-first command, and run 011 replaced that logic. Both mutants drawn in the
-new ``rxe_done`` are caught. The four survivors of run 011's draw are
-below. A reading of the RTL, which is not a proof, finds no behaviour at
-the top's ports that they change:
+of slice 1 stuck at 1 where ``kept_from`` was formed) survived a bench
+whose ``write_error`` failed writes on slice 0 alone. The run now answers
+``SLVERR`` in the first page frame of every slice's first command, and run
+011 replaced that logic.
+
+The five survivors of the top are below. A reading of the RTL, which is
+not a proof, finds no behaviour at the top's ports that they change. The
+check's proofs did not show them equivalent.
 
 * ``rxe_aligner`` line 417, ``second_seen`` of slice 1 set in every cycle.
   The flag is read only at a PDU's last word, and every C2HData PDU has
   passed its second word by then.
-* ``rxe_skid`` line 260 (242 at bbd5d52, 236 before it), the word count of
-  slice 2's open beat counting on while the beat waits for its next word.
-  It only raises the level that holds slice 2, and the raised level
+* ``rxe_skid`` line 261 (260 before ``rxe_late_select``), the word count
+  of slice 2's open beat counting on while the beat waits for its next
+  word. It only raises the level that holds slice 2, and the raised level
   matters only while a closed beat or a waiting word is also held, that is
   while the write channel is slower than the slice. With the channel always
   ready, the ``workload`` run ends in the same cycle and ``block_cycles``
   stays at 256.98. Under backpressure the cases take longer (``stalls``
-  66,122 cycles against 63,714, ``random`` 9,067 against 8,495), but the
-  interface document bounds no throughput there, and the data and
-  completions stay the same. The count can also wrap and report too
-  little, but a true level above ``HW_HOLD_LEVEL`` needs at least two
-  closed beats or waiting words, which alone report 8, so the merge never
-  overfills.
+  66,122 cycles against 63,714, ``random`` 9,067 against 8,495, measured
+  on an earlier commit), but the interface document bounds no throughput
+  there, and the data and completions stay the same. The count can also
+  wrap and report too little, but a true level above ``HW_HOLD_LEVEL``
+  needs at least two closed beats or waiting words, which alone report 8,
+  so the merge never overfills.
+* ``rxe_late_select`` line 12, bit 1 of the level that slice 3's skid
+  reports after a pop, inverted. The slice compares ``hw_skid_level`` with
+  ``HW_HOLD_LEVEL`` (7), which reads bits 4 and 3 alone, and nothing else
+  reads the level.
 * ``rxe_compactor`` line 128, ``page_edge`` of slice 2 stuck at 0, which
   drops ``hw_end`` from word 255 of a page. In the top, ``hw_end`` only
   closes the open beat of the slice's skid, and word 255 sits in lane 3,
@@ -1114,5 +1152,39 @@ the top's ports that they change:
 * ``rxe_tagcheck`` line 197, the result history of slice 2 written while
   the stage is held. The value written then is the one that the next
   active cycle writes, because every input of it is held as well.
+
+The slice has six survivors, four over all modules and two in control
+logic. Two of them are gaps in the cases, and the other four have not been
+analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module and line
+     - change
+     - reading
+   * - ``rxe_sram_state`` line 12
+     - address bit 7 of the state SRAM stuck at 1
+     - No slice case uses a connection above 127, so every connection
+       still has an entry of its own. Two connections that differ in bit
+       7 alone, one holding a partial block while the other starts a PDU,
+       would show it.
+   * - ``rxe_aligner`` line 110
+     - ``last`` inverted in ``other_now``
+     - Every PDU of another type in the cases is two words long, so the
+       ``OTHER`` done event moves one word earlier and no check sees it.
+       A PDU of another type of one word or of three or more would show it.
+   * - ``rxe_aligner`` line 417
+     - ``pdu_active`` written while the stage is held
+     - not analysed
+   * - ``rxe_aligner`` line 294
+     - a stall kept while no data word arrives
+     - not analysed
+   * - ``rxe_tagcheck`` line 133
+     - ``check_tail`` stuck at 1
+     - not analysed
+   * - ``rxe_aligner`` line 113
+     - ``park_join`` taken while the stage is held
+     - not analysed
 
 Gate-level simulation of these runs has not been done yet.
