@@ -211,6 +211,20 @@ the four slices.
      - 9,410
      - 42 (21)
      - 1.4 MB
+   * - ``connections``
+     - Each slice receives six commands of three 512+8 blocks on three
+       pairs of connections that differ in bit 7 alone, 24 connections in
+       all, 0x00, 0x7F, 0x80 and 0xFF among them. Each block comes in two
+       PDUs of 1 to 8 data bytes and a third that ends the block with the
+       whole PI in its last word. The PDUs follow a fixed rotation over
+       the six connections, so that every PDU start misses the four
+       newest PDUs and reads the state SRAM while the other connection of
+       its pair holds a partial block. Eleven PDUs of other types a slice,
+       of 1, 2, 3, 4, 5, 8 and 10 words, pass between them.
+     - 2,933
+     - 2,393
+     - 24 (0)
+     - 0.35 MB
    * - ``errors``
      - Two commands in each of the 64 rows of eight tags that the
        completion unit keeps first errors in, so that every tag bit 2:0
@@ -322,12 +336,15 @@ generated vectors against the plain transfer data.
      - wrong DATAO, takeover, LAST_PDU with a partial block, interleaving
        at block boundaries, connections holding their own blocks, a block
        reported by the PDU that completes it, invalid contexts that still
-       complete, another PDU type next to command 0
+       complete, another PDU type next to command 0, PDUs of other types
+       from 1 to 10 words passing a held block
    * - vectors
      - every written host byte equals the command's data, commands without
        ``OFFSET`` or an invalid status are written whole, nothing else is
-       written, two generations and the committed files are identical, and
-       line widths and counts agree with ``meta.hex``
+       written, two generations and the committed files are identical,
+       line widths and counts agree with ``meta.hex``, and every connection
+       of ``connections`` starts PDUs while the connection that differs
+       from it in bit 7 holds a partial block
 
 A test of its own checks that in every row of the first-error table some
 completion of ``errors`` carries an error that an earlier PDU found, and
@@ -335,7 +352,7 @@ so differs from the completion of the same tag in ``errors_end``. The host
 image test takes the commands of ``errors_end`` as partly written, since
 their opening PDUs are not sent.
 
-With Python 3.11 and pytest 9, the 35 tests pass in about 19 seconds.
+With Python 3.11 and pytest 9, the 38 tests pass in about 18 seconds.
 
 Project checks
 --------------
@@ -802,7 +819,7 @@ every top run:
      - prints ``FIGURE block_cycles`` and the write channel's beats,
        partial beats and bursts
    * - ``formats``, ``invalid``, ``pages``
-     - same name
+     - same name, and ``connections`` after ``invalid``
      - gaps, 70% ready on AW, W and completions, stalls up to 100 cycles,
        B delay up to 40 cycles
      - ``formats`` and ``pages`` read every context entry and page frame
@@ -932,6 +949,20 @@ more than ``HW_IN_FLIGHT`` - 1 words while the level it shows stays above
 previous response. ``pay_ready`` must stay low during a reset and for 256
 cycles after its release, and no output may be valid during a reset.
 
+The ``latency`` run also holds the slice to the input pace of the
+specification, one 16-byte word a cycle, which is 33 cycles a 512+8 block,
+257 a 4104-byte block and 260 a 4160-byte block. For each C2HData PDU with
+a usable context the bench finds the input words that carry the first
+byte of each block. From the first of these words that is taken after the
+PDU's context response to the last one, at most *N* block times and one
+cycle may pass, where *N* is the number of blocks between them. The extra
+cycle allows for block starts that lie anywhere in their words. The PDU's
+own wait for its context is left out, because a PDU start may wait for
+it. The run prints the number of spans checked and the largest excess
+over *N* block times. An aligner that holds its input for a second cycle
+at each PI stall (the mutant of ``rxe_aligner`` line 294 below) fails the
+check.
+
 .. list-table::
    :header-rows: 1
 
@@ -941,16 +972,19 @@ cycles after its release, and no output may be valid during a reset.
    * - ``latency``
      - ``formats``, ``pages``, then ``b2b``
      - no gaps, ``hw_skid_level`` 0, context 3 cycles after the request;
-       prints ``FIGURE latency_cycles``
+       prints ``FIGURE latency_cycles`` and checks the input pace
    * - ``formats``, ``checks``, ``invalid``, ``b2b``, ``pages``
      - same name
      - gaps, merge draining at 70% with stalls up to 100 cycles
    * - ``hold``
-     - ``formats``
+     - ``formats``, then ``connections``
      - merge draining at 35% with stalls up to 100 cycles and the level
-       raised above the words held; prints the most words held
+       raised above the words held; prints the most words held. Then the
+       level raised for 3 cycles at a time on about 40% of the cycles,
+       the merge draining at 90% and context delays up to 12 cycles, so
+       that holds meet PDU ends and PDU starts that wait for their context
    * - ``ctx_slow``
-     - ``b2b``
+     - ``b2b``, then ``connections``
      - context responses 3 to 40 cycles after the request
    * - ``reset``
      - ``formats``
@@ -982,14 +1016,18 @@ PDUs shorter than the context round trip waits for their lookups.
 Results
 ~~~~~~~
 
-Every figure in this section, and in the coverage and mutant sections
-below, comes from ``signoff run --only lock,design,bench,mutants,coverage``
-at commit 213655e, run once for ``signoff/rxe_slice.toml`` and once for
-``signoff/rxe_top.toml``. Both runs end with ``SIGNOFF PARTIAL``, because
-the other checks were left out, and every check that ran passed. A failing
-run stays in the benches and is listed with its cause in
-``signoff/pending``, which holds no bench row at this commit. The CPU time
-is Verilator's own count for one run.
+The bench figures in this section, and the slice's coverage and mutant
+figures below, come from two sign-off runs on the RTL of commit c5be62a
+with the ``connections`` case, the input pace check and the new parts of
+the ``hold``, ``ctx_slow`` and top ``invalid`` runs in place:
+``signoff run signoff/rxe_slice.toml --only
+lock,design,bench,mutants,coverage`` and ``signoff run
+signoff/rxe_top.toml --only lock,design,bench``. Both end with ``SIGNOFF
+PARTIAL``, because the other checks were left out, and every check that
+ran passed. The top's coverage and mutant figures were not repeated with
+the new case and come from the run at commit 213655e. A failing run stays
+in the benches and is listed with its cause in ``signoff/pending``, which
+holds no bench row. The CPU time is Verilator's own count for one run.
 
 .. list-table::
    :header-rows: 1
@@ -1002,38 +1040,39 @@ is Verilator's own count for one run.
    * - top
      - ``workload``
      - pass
-     - 1.52
+     - 1.48
      - ``block_cycles`` 256.98; 16,904 beats in 16,904 bursts, 16 of
        them partial
    * - top
      - ``stalls``, ``reset_core``
      - pass
-     - 1.62, 1.16
+     - 2.07, 1.37
      -
    * - top
      - ``checks``
      - pass
-     - 0.66
+     - 1.04
      -
    * - top
      - ``write_error``
      - pass (failed on bbd5d52, see below)
-     - 0.41
+     - 0.48
      - 585 bursts answered ``SLVERR``
    * - top
      - ``formats``, ``invalid``, ``b2b``, ``pages``, ``reset_cfg``,
        ``reset_both``, ``random``
      - pass
-     - 0.04 to 0.48
+     - 0.18 to 0.45
      -
    * - slice
      - all ten runs
      - pass
-     - 0.03 to 0.23
-     - ``latency_cycles`` 11; 17 with the ``b2b`` streams included
+     - 0.02 to 0.23
+     - ``latency_cycles`` 11; 17 with the ``b2b`` streams included; 21
+       PDU spans within their block times
 
-The top runs take 7.3 seconds of CPU time together and the slice runs
-1.1 seconds. On the same commit ``make check-done`` passed with 121 cases
+The top runs take 8.7 seconds of CPU time together and the slice runs
+1.2 seconds. On commit 213655e ``make check-done`` passed with 121 cases
 and 12,105 released events, and ``make check-xreset`` passed 23 of 23.
 Neither unit bench is an extra bench of a sign-off configuration, so the
 done queue testbench counts for neither coverage nor mutants.
@@ -1085,7 +1124,8 @@ branches. Both levels pass with a wide margin.
 
 Seven points of the slice and three of the top lie in constant functions
 or in code that parameters switch off, and are not counted. No exclusion
-is used.
+is used. The top's figures come from commit 213655e, before the
+``connections`` case was added to its ``invalid`` run.
 
 Mutants
 ~~~~~~~
@@ -1101,18 +1141,18 @@ of the 20 drawn in control logic. A run that hangs counts as caught.
      - control logic
      - proved equivalent and replaced
    * - slice
-     - 26 of 30
-     - 18 of 20
+     - 30 of 30
+     - 19 of 20
      - 1
-   * - top
+   * - top (commit 213655e)
      - 27 of 30 (2 of them hung)
      - 18 of 20 (1 of them hung)
      - 3
 
-The slice meets its bar for all modules exactly, so one more survivor in a
-later draw will fail the check. The slice sign-off of run 010 gave the same
-figures. The draw of the top moved with ``rxe_late_select``, and one of its
-survivors is new. Run 011 caught 28 of 30 and 18 of 20 in the top.
+The slice's draw is the same as at commit c5be62a, where the benches
+caught 26 of 30 and 18 of 20. The draw of the top moved with
+``rxe_late_select``, and one of its survivors is new. Run 011 caught 28 of
+30 and 18 of 20 in the top.
 
 On the RTL of bbd5d52, the mutant of ``rxe_done`` line 171 (``queue_pop``
 of slice 1 stuck at 1 where ``kept_from`` was formed) survived a bench
@@ -1153,9 +1193,9 @@ check's proofs did not show them equivalent.
   the stage is held. The value written then is the one that the next
   active cycle writes, because every input of it is held as well.
 
-The slice has six survivors, four over all modules and two in control
-logic. Two of them are gaps in the cases, and the other four have not been
-analysed.
+At commit c5be62a the slice had six survivors, four over all modules and
+two in control logic. Five now fail a run of the bench, and the sixth is
+not visible at the slice's ports.
 
 .. list-table::
    :header-rows: 1
@@ -1163,28 +1203,68 @@ analysed.
    * - module and line
      - change
      - reading
+     - caught by
    * - ``rxe_sram_state`` line 12
      - address bit 7 of the state SRAM stuck at 1
-     - No slice case uses a connection above 127, so every connection
-       still has an entry of its own. Two connections that differ in bit
-       7 alone, one holding a partial block while the other starts a PDU,
-       would show it.
+     - Connections *c* and *c* + 128 share one state entry, and no slice
+       case used a connection above 127. In ``connections`` a PDU start on
+       one connection of a pair finds the partial block of the other, so
+       that done events carry ``OFFSET`` where the commands have none.
+     - ``hold`` and ``ctx_slow``, done events
    * - ``rxe_aligner`` line 110
      - ``last`` inverted in ``other_now``
-     - Every PDU of another type in the cases is two words long, so the
-       ``OTHER`` done event moves one word earlier and no check sees it.
-       A PDU of another type of one word or of three or more would show it.
+     - The ``OTHER`` beat is given at every word of a PDU of another type
+       but its last. A two-word PDU, the only length in the earlier cases,
+       gives it one word early, which no check sees. The one-word PDUs of
+       ``connections`` give no done event and the longer ones give several.
+     - ``hold`` and ``ctx_slow``, done events
    * - ``rxe_aligner`` line 417
-     - ``pdu_active`` written while the stage is held
-     - not analysed
+     - ``pdu_active`` written while the output hold stops the aligner
+     - The flag changes under a hold in two cases. A header that waits for
+       its context gets it, which sets the flag early and changes nothing
+       else. A PDU whose last word left the whole PI in the carry ends at
+       the stall beat that follows, and the flag then falls while that
+       beat is still owed, so the PI chunk and the PDU's done event are
+       lost. The hold must start in the cycle after the last word. The
+       ``hold`` run now raises the level in pulses of 3 cycles over the 72
+       such PDU ends of ``connections``.
+     - ``hold``, host-write words and done events
    * - ``rxe_aligner`` line 294
-     - a stall kept while no data word arrives
-     - not analysed
-   * - ``rxe_tagcheck`` line 133
-     - ``check_tail`` stuck at 1
-     - not analysed
+     - the predicted stall kept for a cycle with no data word
+     - The input hold of each PI stall lasts two cycles, so 512+8 and
+       4104-byte blocks take half a cycle more each than the
+       specification's 33 and 257. Data, order and latency stay the same.
+       The ``latency`` run now checks the input pace.
+     - ``latency``, input pace
    * - ``rxe_aligner`` line 113
-     - ``park_join`` taken while the stage is held
-     - not analysed
+     - ``park_join`` taken while the output hold stops the aligner
+     - The header behind one that waits for its context reads its state
+       SRAM entry as soon as the context arrives, even under a hold, and
+       overwrites the SRAM copy of the waiting header before it joins. It
+       needs a two-word PDU that waits for its context with the next
+       C2HData header right behind it, both missing the four newest PDUs
+       and reading partial blocks from the SRAM, and a hold when the
+       context arrives. ``connections`` has such PDUs throughout, and the
+       ``hold`` run raises the level in pulses with context delays of up
+       to 12 cycles.
+     - ``hold``, host-write data
+   * - ``rxe_tagcheck`` line 133
+     - ``check_tail`` stuck at 1, so that each beat writes the result
+       history of its slot, not only a PDU's tail
+     - A reading of the RTL, which is not a proof, finds no change at the
+       ports. A slot's entry is read only at the head of a later PDU of the
+       same connection whose lookup found the slot. Between the owner's
+       tail and that head the only beats that carry the slot number are
+       those of PDUs of other types, and they write the result that the
+       tail left. A PDU that takes the slot over is pushed after every PDU
+       that can still find the old owner, so its own head reads the entry
+       before its beats write it. The extra writes are never read, and no
+       test can show them. The check's proof did not show it equivalent.
+     - survives
+
+The two mutants of line 417 and line 113 need a hold to meet an event
+inside the aligner. In a local Verilator build with each mutant written
+into the RTL, the ``hold`` run failed with each of the seeds 1 to 12, every
+time in the first stream of ``connections``.
 
 Gate-level simulation of these runs has not been done yet.

@@ -14,6 +14,7 @@ sys.path.insert(0, str(HERE))
 import gen_cases  # noqa: E402
 from rxe_model import (  # noqa: E402
     APPTAG,
+    C2H_DATA,
     GUARD,
     INVALID_CTX,
     INVALID_PI,
@@ -26,6 +27,7 @@ from rxe_model import (  # noqa: E402
     Top,
     check_block,
     crc16_t10dif,
+    split_pdus,
 )
 
 
@@ -312,8 +314,47 @@ def test_other_pdu_does_not_touch_tag_zero():
     assert top.completions[2][0].bits() == 0x0C00
 
 
+def test_other_pdus_of_any_length_keep_the_held_block():
+    case = make_case()
+    command = case.command(0, 2, format=0, pi_type=1, prchk=7, strip=1)
+    case.send_all(1, 0x80, [command.pdu(0, 300)])
+    lengths = [8, 12, 24, 40, 60, 72, 128, 152]
+    for length in lengths:
+        case.send(1, 0x80, gen_cases.other_pdu(case.rng, gen_cases.C2H_TERM_REQ, length))
+    case.send_all(1, 0x80, [command.pdu(300, 1040, last=True)])
+    top, unit = run_slice(case, 1)
+    print(f"payload words of the other PDUs: {[-(-length // 16) for length in lengths]}")
+    assert statuses(unit) == [(0, OK, 0, 0)] + [(0, OTHER, 0, 0)] * len(lengths) + [(0, OK, 1, 1)]
+    assert unit.other_count == len(lengths) and unit.pdu_count == 2
+    assert [(c.tag, c.status) for c in top.completions[1]] == [(0, OK)]
+
+
+def test_connections_case_pairs_every_connection_with_its_bit_7_twin():
+    case = gen_cases.CASES["connections"]()
+    for number, stream in enumerate(case.streams):
+        conns = {word.conn for word in stream}
+        print(f"slice {number}: connections {sorted(conns)}")
+        assert {conn ^ 0x80 for conn in conns} == conns
+
+        # Count the PDU starts that find the twin holding a partial block
+        held = set()
+        meets = dict.fromkeys(conns, 0)
+        for pdu in split_pdus(stream):
+            pdu.parse()
+            if pdu.pdu_type != C2H_DATA:
+                continue
+            meets[pdu.conn] += pdu.conn ^ 0x80 in held
+            if (pdu.datao + pdu.datal) % 520:
+                held.add(pdu.conn)
+            else:
+                held.discard(pdu.conn)
+        assert min(meets.values()) >= 3
+    other = [len(pdu.data) for stream in case.streams for pdu in split_pdus(stream) if pdu.data[0] != C2H_DATA]
+    assert {-(-length // 16) for length in other} >= {1, 2, 3, 4, 5, 8}
+
+
 def test_host_words_follow_the_emission_rules():
-    for name in ("formats", "pages", "b2b", "random"):
+    for name in ("formats", "pages", "b2b", "random", "connections"):
         if name not in gen_cases.CASES:
             continue
         case = gen_cases.CASES[name]()

@@ -124,6 +124,17 @@ module rxe_slice_tb;
   int hw_pdu [WORDS_MAX];
   bit order_known = 0;
 
+  // Block starts of each C2HData PDU, and the context response that it waits for
+  int span_offset [PDU_MAX];
+  int span_size [PDU_MAX];
+  int span_blocks [PDU_MAX];
+  int pdu_request [PDU_MAX];
+  longint response_at [PDU_MAX];
+  int responses = 0;
+  bit pace_check = 0;
+  int pace_spans = 0;
+  longint pace_excess = 0;
+
   // Progress of the stream
   bit checking = 0;
   int hw_seen = 0;
@@ -199,6 +210,11 @@ module rxe_slice_tb;
     end
     if (esc_valid && checking)
       esc_seen++;
+    if (ctx_rsp_valid && checking) begin
+      if (responses < PDU_MAX)
+        response_at[responses] = cycle;
+      responses++;
+    end
   end
 
   // Nothing taken or given from a reset reaching the ports to the end of the sweep
@@ -255,6 +271,7 @@ module rxe_slice_tb;
     string folder = {"tests/cases/", case_name, "/"};
     int pdu;
     int done_index;
+    int request;
     stream = slice;
     pay_lines = int'(meta[slice]);
     hw_lines = int'(meta[4 + slice]);
@@ -303,6 +320,30 @@ module rxe_slice_tb;
     order_known = pdu == pdu_count;
     if (!order_known)
       error($sformatf("stream %0d: done events cannot be matched to its %0d PDUs", slice, pdu_count));
+
+    // Find the block starts of every C2HData PDU with a usable context
+    request = 0;
+    for (pdu = 0; pdu < pdu_count && pdu < PDU_MAX; pdu++) begin
+      automatic int line = pdu_first_line[pdu];
+      automatic logic [142:0] head = u_pay.words[line];
+      automatic logic [255:0] entry = u_context.entries[head[72:64]];
+      span_blocks[pdu] = 0;
+      pdu_request[pdu] = -1;
+      if (head[7:0] == PDU_C2H_DATA && !head[141]) begin
+        pdu_request[pdu] = request++;
+        if (entry[0] && entry[3:2] != 2'd3) begin
+          automatic longint size = entry[3:2] == 2'd0 ? 520 : entry[3:2] == 2'd1 ? 4104 : 4160;
+          automatic longint datao = longint'(head[127:96]);
+          automatic longint datal = longint'(u_pay.words[line + 1][31:0]);
+          automatic longint start = (datao + size - 1) / size * size;
+          if (start < datao + datal) begin
+            span_offset[pdu] = int'(longint'(head[31:24]) + start - datao);
+            span_size[pdu] = int'(size);
+            span_blocks[pdu] = int'((datao + datal - 1 - start) / size);
+          end
+        end
+      end
+    end
     $display("case %s stream %0d: %0d words, %0d PDUs, %0d host-write words, %0d done events", case_name, slice,
              pay_lines, pdu_count, hw_lines, done_lines);
   endtask
@@ -321,6 +362,7 @@ module rxe_slice_tb;
     hw_seen = 0;
     done_seen = 0;
     esc_seen = 0;
+    responses = 0;
     latency_stream_max = 0;
     checking = 1;
   endtask
@@ -338,6 +380,30 @@ module rxe_slice_tb;
     end
     if (esc_seen != esc_expected)
       error($sformatf("stream %0d: %0d escapes flagged, expected %0d", stream, esc_seen, esc_expected));
+
+    // Hold every PDU to one word a cycle between its block starts once its context has arrived. A block
+    // start can lie anywhere in its word, so a span of whole blocks is allowed one cycle more.
+    if (pace_check)
+      for (int pdu = 0; pdu < pdu_count && pdu < PDU_MAX; pdu++)
+        if (span_blocks[pdu] > 0 && pdu_request[pdu] < responses) begin
+          automatic int words = (span_size[pdu] + 15) / 16;
+          automatic int last_line = pdu_first_line[pdu] + (span_offset[pdu] + span_blocks[pdu] * span_size[pdu]) / 16;
+          for (int block = 0; block < span_blocks[pdu]; block++) begin
+            automatic int line = pdu_first_line[pdu] + (span_offset[pdu] + block * span_size[pdu]) / 16;
+            if (u_pay.accepted_at[line] > response_at[pdu_request[pdu]]) begin
+              automatic longint taken = u_pay.accepted_at[last_line] - u_pay.accepted_at[line];
+              automatic longint allowed = longint'(span_blocks[pdu] - block) * words;
+              pace_spans++;
+              if (taken - allowed > pace_excess)
+                pace_excess = taken - allowed;
+              if (taken > allowed + 1)
+                error($sformatf("PDU %0d took %0d cycles for %0d blocks of %0d bytes, allowed %0d", pdu, taken,
+                                span_blocks[pdu] - block, span_size[pdu], allowed + 1));
+              break;
+            end
+          end
+        end
+
     if (latency_stream_max > latency_max)
       latency_max = latency_stream_max;
     $display("cycle %0d: stream %0d done in %0d cycles, %0d host-write words, %0d done events, latency at most %0d (word %0d, input line %0d, PDU %0d)",
@@ -412,10 +478,14 @@ module rxe_slice_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, HW_HOLD_LEVEL %0d, HW_ROOM %0d", test, seed, HW_HOLD_LEVEL, HW_ROOM);
 
+    // Apply the settings after the models' own initial values
+    @(negedge clk_core);
+
     case (test)
       "latency": begin
         automatic int uncontended;
         set_traffic(0, 0, 1, 100, 0, 0, 3);
+        pace_check = 1;
         run_case("formats");
         run_case("pages");
         uncontended = latency_max;
@@ -423,6 +493,8 @@ module rxe_slice_tb;
         // PDUs shorter than the context round trip wait for each other's lookups, so they stay out of the figure
         run_case("b2b");
         $display("latency with back-to-back PDUs shorter than the context round trip included: %0d", latency_max);
+        $display("%0d PDU spans taken at one word a cycle, at most %0d cycles over the block allowance", pace_spans,
+                 pace_excess);
         $display("FIGURE latency_cycles %0d", uncontended);
       end
       "formats", "checks", "invalid", "b2b", "pages": begin
@@ -434,10 +506,17 @@ module rxe_slice_tb;
         run_case("formats");
         $display("merge held at most %0d words, level above %0d for %0d cycles", u_merge.stored_max, HW_HOLD_LEVEL,
                  u_merge.held_cycles);
+
+        // Raise the level in pulses of 3 cycles, so that holds meet PDU ends and context waits
+        set_traffic(0, 0, 0, 90, 0, 250, 12);
+        u_merge.raise_max = 3;
+        run_case("connections");
+        $display("level above %0d for %0d cycles in all", HW_HOLD_LEVEL, u_merge.held_cycles);
       end
       "ctx_slow": begin
         set_traffic(10, 1, 0, 80, 1, 0, 40);
         run_case("b2b");
+        run_case("connections");
       end
       "reset": begin
         set_traffic(10, 1, 0, 80, 1, 0, 3);

@@ -1373,6 +1373,8 @@ module rxe_top_tb;
                test == "formats" || test == "pages");
     if (test == "checks" && total_errors() == 0)
       run_case("errors", 1);
+    if (test == "invalid" && total_errors() == 0)
+      run_case("connections", 0);
     if (test == "write_error") begin
       $display("cycle %0d: %0d bursts answered SLVERR", cycle, u_host.errors_answered);
       if (total_errors() == 0)
