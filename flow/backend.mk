@@ -87,7 +87,7 @@ $(SLICE_DIR)/15_views.key: $(SLICE_DIR)/13_final.key FORCE
 	@$(STAMP) $@ $< flow/abstract.tcl flow/load.tcl constraints/rxe_slice_func.sdc
 
 $(SLICE_DIR)/15_views.done: $(SLICE_DIR)/15_views.key | $(SLICE_DIR)/13_final.odb
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  $(rxe_slice_RUN) CORNER=$$corner $(TIMED) $(@D)/logs/15_views_$$corner.log \
 	    $(OPENROAD) flow/abstract.tcl > $(@D)/logs/15_views_$$corner.log 2>&1; \
 	done

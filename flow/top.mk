@@ -92,7 +92,7 @@ $(TOP_DIR)/15_views.key: $(TOP_DIR)/13_final.key FORCE
 	@$(STAMP) $@ $< flow/abstract.tcl flow/load.tcl constraints/rxe_top_func.sdc
 
 $(TOP_DIR)/15_views.done: $(TOP_DIR)/15_views.key | $(TOP_DIR)/13_final.odb
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  LEVEL=rxe_top TOP=rxe_top OUT_DIR=$(TOP_DIR) BLOCK_DIR=$(ROUTED_VIEWS) DESIGN_JSON=designs/rxe_top.json CORNER=$$corner \
 	    $(TIMED) $(@D)/logs/15_views_$$corner.log $(OPENROAD) flow/abstract.tcl > $(@D)/logs/15_views_$$corner.log 2>&1; \
 	done

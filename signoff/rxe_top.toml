@@ -37,7 +37,7 @@ name = "rxe_slice"
 lef = "$slice_views/rxe_slice.lef"
 gds = "build/flow/rxe_slice/hardened/rxe_slice.gds"
 report = "build/flow/signoff/rxe_slice/report.json"
-lib = { slow = "$slice_views/rxe_slice_ss.lib", fast = "$slice_views/rxe_slice_ff.lib" }
+lib = { slow = "$slice_views/rxe_slice_ss.lib", typical = "$slice_views/rxe_slice_tt.lib", fast = "$slice_views/rxe_slice_ff.lib" }
 
 # Divider phase, and the scan ports while idle, with the completion stream's budget
 [[timing.port]]
