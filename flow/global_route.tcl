@@ -21,10 +21,20 @@ puts "Global route: WNS [format %.1f [sta::worst_slack -max -corner ss]] ps, hol
 # Repair on global route parasitics
 repair_design
 repair_timing -setup -setup_margin $global_route_setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $global_route_hold_margin -max_utilization $max_utilization
+
+# Repair hold, on placement parasitics where the settings ask for it
+# On global route parasitics every hold buffer makes the router find pin access again around it,
+# and at the top 1,410 failing endpoints took over 17 minutes without ending a pass.
+if {[info exists global_route_hold_parasitics] && $global_route_hold_parasitics eq "placement"} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $global_route_hold_margin -max_utilization $max_utilization
+} else {
+  repair_timing -hold -hold_margin $global_route_hold_margin -max_utilization $max_utilization
+  global_route -start_incremental
+}
 
 # Legalize the repairs and route their nets again
-global_route -start_incremental
 detailed_placement
 optimize_mirroring
 check_placement

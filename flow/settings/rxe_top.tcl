@@ -66,6 +66,8 @@ set layer_adjustment 0.10
 set antenna_iterations 5
 set global_route_setup_margin 40
 set global_route_hold_margin 12
+# Hold repair on global route parasitics stalled at the top (run 016)
+set global_route_hold_parasitics placement
 
 # Repair
 set route_hold_margin 8
