@@ -97,3 +97,7 @@ $(TOP_DIR)/15_views.done: $(TOP_DIR)/15_views.key | $(TOP_DIR)/13_final.odb
 	    $(TIMED) $(@D)/logs/15_views_$$corner.log $(OPENROAD) flow/abstract.tcl > $(@D)/logs/15_views_$$corner.log 2>&1; \
 	done
 	touch $@
+
+# Picture of the routed top
+doc/rxe_top_layout.png: $(TOP_HARDENED)/rxe_top.gds
+	klayout -zz -r flow/picture.py -rd gds=$< -rd png=$@ -rd width=700 -rd height=1000
