@@ -25,3 +25,13 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 013_gate_enables,2026-12-20,rxe_top,placement,11.3,0.0,-9.1,,,9306,46712
 013_gate_enables,2026-12-20,rxe_top,clock tree (not repaired),-593.4,-3060.0,-224.3,,,,
 014_slice_rebuild,2026-12-20,rxe_slice,sign-off,91.1,0.0,9.1,0,0,4391,33442
+015_top_tree_and_route,2026-12-20,rxe_top,placement (trial),12.0,,,,,,46693
+015_top_tree_and_route,2026-12-20,rxe_top,global route (trial),-51.7,,,0,,,
+016_first_full_pass,2026-12-20,rxe_slice,placement,137.9,0.0,-6.7,,,4031,30151
+016_first_full_pass,2026-12-20,rxe_slice,clock tree,123.9,0.0,9.3,,,4372,33199
+016_first_full_pass,2026-12-20,rxe_slice,global route,108.1,0.0,12.0,0,,4386,33390
+016_first_full_pass,2026-12-20,rxe_slice,detailed route,116.4,0.0,4.3,0,,4386,33390
+016_first_full_pass,2026-12-20,rxe_slice,sign-off,116.5,0.0,9.1,0,0,4386,33391
+016_first_full_pass,2026-12-20,rxe_top,placement,15.9,0.0,7.4,,,9376,47424
+016_first_full_pass,2026-12-20,rxe_top,clock tree,-78.2,-3460.1,5.3,,,10754,58634
+016_first_full_pass,2026-12-20,rxe_top,global route,-74.6,-3994.7,-18.6,0,,11030,62326

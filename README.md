@@ -17,63 +17,77 @@ page-frame list. The design is SystemVerilog, implemented on ASAP7 at
 ## Targets and results
 
 Figures come from the runs named in `runs/`, whose records quote the
-tools' lines, made on commits up to 00b1d64; CI passed on 00b1d64 in a
-clean clone (10 passed, 0 failed). Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
-derates and the 30 ps setup uncertainty, and hold is also taken at the
-fast corner. The slice is routed and signed off; the top is placed, and
-its back end has not got past the clock tree.
+tools' lines. Run 016 rebuilt both levels in an empty build folder from
+commit 213655e, with the top's global route again at 4584927 (the stage
+change of that commit leaves the slice as it was). Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and the 30 ps setup
+uncertainty, and hold is also taken at the fast corner. The slice is
+routed and signed off. The top has been through global routing, and its
+detailed routing had not finished when these figures were written. CI
+passed on b430194 in a clean clone (11 passed, 0 failed).
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed; planted faults 7 of 7 | run 014, `make slice-signoff` at 00b1d64 |
-| slice clock, routed | 1.0 GHz; hold at SS and FF | WNS +91.1 ps, TNS 0; hold +31.8 ps (SS), +9.1 ps (FF) | run 014 (run 010: +79.1 ps) |
-| top clock, placed | 1.0 GHz | WNS +11.3 ps, TNS 0, hold -9.1 ps before the tree | run 013 |
-| top clock tree | 1.0 GHz | seven gate enables behind `m_axi_wready` miss by up to 229.6 ps (56.0 ps after setup repair); hold not repaired | runs 012 and 013 |
-| throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload` |
-| slice latency, uncontended | at most 12 cycles | 11 | slice bench |
-| slice utilization | 52% | 51.8% placed, 54.8% final | runs 007 and 014 |
-| top channels | at most 12 um | widest 10.81 um (slice 3 to the south edge) | `make check-floorplan` on the top synthesized at 08:21 |
-| SLVT share | at most 25% of cells | slice 15.7% final; top 9.3% placed | runs 010 and 009 |
-| spare cells | at least 2% of instances | slice 960 cells, 2.76%; top 2.76% in a trial | runs 010 and 012 |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.18%; top not measured | run 010 |
-| routing layers | slice M1 to M5, top M1 to M7 | slice routed on M1 to M5; top not routed | run 010 |
-| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 41,080 logic cells (41,494 in run 011; syntheses vary by about 540) | run 013 |
-| cells, 4 x slice + top | about 110,000 | about 181,000 (4 x 33,440 routed + 46,712 placed) | runs 010 and 013 |
-| mutants | 26 of 30 and 14 of 20 | slice 26 and 18; top 28 and 18 | CI |
-| coverage | 90% of lines and branches | slice 99.28% and 99.05%; top 99.8% and 99.9% | CI |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed, planted faults 8 of 8 | run 016, `signoff run signoff/rxe_slice.toml` at 064e390 |
+| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +116.5 ps, TNS 0, hold +31.6 ps (SS) and +9.1 ps (FF) | run 016 sign-off |
+| slice port skew and clock slew | 50 ps, 60 ps | 4.9 ps (SS), 15.8 ps (TT) | run 016 sign-off |
+| top clock, placed | 1.0 GHz | WNS +15.9 ps, TNS 0 | run 016 |
+| top clock, global route | 1.0 GHz, hold at SS and FF | WNS -74.6 ps, TNS -3,995 ps, hold -18.6 ps (SS) and -14.1 ps (FF) | run 016 |
+| top port skew | 50 ps | 116.9 ps (SS), 68.5 ps (FF) after global route | run 016 |
+| top clock pin slew | 60 ps at TT | 209.2 ps (SS) after the tree, 122.2 ps (SS) after global route | run 016 |
+| throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload` at c5be62a |
+| slice latency, uncontended | at most 12 cycles | 11 | slice bench at c5be62a |
+| slice utilization | 52% | 51.7% placed, 54.7% final | run 016 |
+| top channels | at most 12 um | widest 10.80 um (context bank 0 to the page-frame SRAM) | run 016, `make check-floorplan` on the placed top |
+| SLVT share | at most 25% of cells | slice 15.8% final; top 8.1% after global route | run 016 |
+| spare cells | at least 2% of instances | slice 960 cells, 2.77%; top 1,488 cells, 2.10% after global route | run 016 |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.13%; top not measured | run 016 sign-off |
+| routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top routed globally on M2 to M7 | run 016 |
+| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 41,522 logic cells, buffers and ties aside | run 016, sign-off `size` check |
+| cells, 4 x slice + top | about 110,000 | about 196,000 (4 x 33,391 routed + 62,326 after global route) | run 016 |
+| mutants | 26 of 30 and 14 of 20 | slice 30 and 19 (c5be62a with the connections case); top 27 and 18 (213655e) | `signoff run --only` runs named in the verification guide |
+| coverage | 90% of lines and branches | slice 99.28% and 99.05%; top 99.82% and 99.87% | same runs |
 
 ## What is closed and what is open
 
 Closed: the specification with the floorplan and budgets, the reference
 model and its vectors, the full-size RTL of both levels, the slice
-testbench (10 runs) and the top testbench (12 runs, which found and now
-pass a completion status fault of `rxe_done`), coverage, mutants, the SDC of
-both modes and levels, and the flow through placement of both levels on
-their floorplans (an L-shaped top die around the north-east notch). The
-top meets timing at placement and is under its size ceiling. The slice is
-routed, streamed and signed off (`SIGNOFF PASS`), and its scan chain
-flushes. The project's own checks (supply connections, floorplan and scan
-targets, four-state reset, final databases, flat timing, scan flush) run
-and each has been seen to fail on a planted fault. CI (`make ci`) runs all
-that it can in about 25 minutes.
+testbench (10 runs) and the top testbench (12 runs), coverage, mutants,
+the SDC of both modes and levels, and the whole flow of the slice from
+synthesis to GDS and views. The slice is signed off (`SIGNOFF PASS`) and
+its routed scan chain flushes. The top's stages run from synthesis
+through global routing with no overflow, and its logic is under the size
+ceiling. The project's own checks (supply connections, floorplan and scan
+targets, four-state reset, done queue, final databases, flat timing, scan
+flush) run and each has been seen to fail on a planted fault. CI (`make
+ci`) runs all that it can in about 25 minutes.
 
 Open, each listed in `signoff/pending` or below:
 
-- The top's back end stops at its clock tree. The tree clocks each gate
-  that synthesis infers about 220 ps ahead of its flops. Run 013 moved the
-  skid lanes' enables onto registers (+1.5 ps), but seven enables behind
-  `m_axi_wready`, which arrives 550 ps into the cycle, still miss by up to
-  229.6 ps (W data lanes, W strobes, AW). The top is not routed, streamed
-  or signed off, so flat timing of the hierarchy and the top's final
-  checks cannot run and fail.
-- The slice's final utilization is 54.8% against the 52% it is sized for at
-  placement. The clock tree, hold buffers and spares add the difference.
-- The placed total of about 181,000 cells is far above the requirement's
+- The top is not yet routed in detail, streamed or signed off. Its
+  detailed routing is slow (17,851 violations halfway through the first
+  iteration in run 016), so flat timing of the hierarchy, the top's scan
+  flush on its routed netlist and the top's final checks have not run.
+- The top misses setup by 74.6 ps after global routing. `cpl_ready`
+  reaches `rxe_cpl` through 10 to 11 buffers, and `m_axi_wready` reaches
+  the four skids' level, count and room registers through 6 logic levels
+  and 6 to 7 buffers. Both inputs arrive late in the cycle by their
+  budgets (0.5 and 0.55 ns).
+- The top's port registers spread up to 116.9 ps from their mean clock
+  arrival, against 50 ps. The W data and AW registers are clocked late,
+  because their gates get late clock buffers so that the enables from
+  `m_axi_wready` meet timing. The slice's clock pin slew after the tree
+  is 209.2 ps at SS, against 60 ps at the typical corner.
+- The slice's final utilization is 54.7% against the 52% it is sized for
+  at placement. The clock tree, hold buffers and spares add the
+  difference.
+- The total of about 196,000 cells is far above the requirement's
   estimate of 110,000, since the plan's 14,000-cell top did not count four
   512-bit beat paths.
+- No RTL freeze has been declared. The top's timing misses above call for
+  RTL changes at the W and completion interfaces first.
 - The metal-only respin (changes A and B) has not started, and the
   throughput of change A is an open review item (S6 in the design review).
-- No RTL freeze has been declared.
 
 ## Layout of the repository
 
