@@ -12,7 +12,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Route globally on M2 to the slice's top layer, the clock from M4
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer $layer_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment M2-$top_routing_layer $layer_adjustment
+}
 pin_access
 global_route -congestion_report_file $out_dir/10_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -27,6 +33,7 @@ repair_timing -setup -setup_margin $global_route_setup_margin -max_utilization $
 # and at the top 1,410 failing endpoints took over 17 minutes without ending a pass.
 if {[info exists global_route_hold_parasitics] && $global_route_hold_parasitics eq "placement"} {
   global_route -start_incremental
+  set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $global_route_hold_margin -max_utilization $max_utilization
 } else {

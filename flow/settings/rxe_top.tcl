@@ -61,8 +61,10 @@ set gate_delay_buffers 8
 set gate_delay_reserve 50
 
 # Routing
-# A quarter of each layer held back overflowed 185 times beside the context banks (run 015)
-set layer_adjustment 0.10
+# A quarter of each layer held back overflowed 185 times beside the context banks (run 015).
+# With a tenth on every layer, M2 and M3 guides filled the south strip and the context lane,
+# and detailed routing had 26,000 violations late in its first pass (run 016).
+set layer_adjustments {M2 0.30 M3 0.30 M4-M5 0.10 M6-M7 0.05}
 set antenna_iterations 5
 set global_route_setup_margin 40
 set global_route_hold_margin 12
