@@ -134,11 +134,123 @@ late too. The slowest clock pin slew after the tree was 209.2 ps at
 ``u_slice3/clk_core`` (SS), and 122.2 ps after global routing at a skid
 flop. The limit is 60 ps at the typical corner.
 
+Trial of a step for the clock limits
+------------------------------------
+
+A step after the late gates was tried on a scratch copy of this top's
+tree stage, on slice views written from the slice's global route, with
+one corner loaded a session. It put a BUFx12 beside each group of clock
+pins whose slew at SS was over 40 ps, and then moved late port-register
+groups higher in their branch, gave gates back late buffers where their
+enables kept their slack, and delayed early groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the step
+     - buffers for slew only
+     - window rounds only
+   * - slice clock pin slew at SS (slices 0, 2, 3)
+     - 179.6, 50.1, 223.1 ps
+     - 20.9, 18.0, 22.2 ps
+     - not changed
+   * - port registers from the mean at SS
+     - -27.9 to +120.8 ps
+     - -36.5 to +146.4 ps
+     - -20.2 to +111.4 ps
+   * - port registers from the mean at FF
+     - -7.1 to +74.6 ps
+     - -18.2 to +89.9 ps
+     - -7.4 to +65.9 ps
+
+The slew buffers fix the clock pin slew but add a level ahead of gated
+leaves, and the rounds stalled after the first. The late registers are
+the W data and strobes (+87 to +121 ps at SS) behind gates with five or
+six late buffers, the AW register (+40 ps), and the completion registers
+in the south-east corner (+50 ps), whose branch has a 140 um net that
+costs 116 ps. Each W gate must be clocked about 26 ps ahead of the mean
+for its enable, and the gate and one buffer level behind it add 96 ps, so
+the late gates and the 50 ps window cannot both be met with this gate
+structure. The step was not committed. The fix belongs where the W and AW
+gates are clocked, or in their enables.
+
+Diagnosis at global route
+-------------------------
+
+The global-route database was read again in separate sessions, and
+edits were tried on scratch copies.
+
+* The ``cpl_ready`` paths are over-repaired for hold. Of the 9 hold
+  buffers on the worst path (301 ps of its 452 ps), 4 came from the tree
+  stage and 5 from the global-route stage. That stage estimated the clock
+  wires at the platform's 51 ohm/um, since ``flow/global_route.tcl`` did
+  not repeat the tree stage's ``set_wire_rc -clock -layer M5``. The far
+  registers then looked late. With the 16 buffers of that stage removed
+  from these paths, setup was +80.1 ps and hold at FF +13.9 ps.
+* The ``m_axi_wready`` paths are mostly wire. The pin is on the south
+  edge at x 29.9 um, its input buffer was placed 124 um away, and the 72
+  endpoints spread 15 to 207 um from it. Buffers and wire take 223 ps
+  (61%) of the path and 6 logic cells 145 ps. Moving the input buffer to
+  the pin gave +27 ps.
+* The port-register spread comes from the W and AW gates. The W data
+  registers (512) are clocked 94.5 to 116.9 ps after the mean at SS, the
+  W strobes 77.9 to 93.1 ps and the AW registers 47.2 to 51.8 ps. All
+  other port registers lie within -29.6 and +18 ps. The late clocks also
+  cost 3,171 of the 8,919 hold buffers, in the fan-in of these registers.
+  The enables travel about 220 um from the pin to the gates, and the
+  gates need 67 to 79 ps of setup at SS.
+* The guides of global route fill M2 and M3 in the south strip (W
+  registers, their hold buffers and the AXI pins) and in the lane between
+  the page-frame list and the context banks, where the 95th percentile of
+  M3 guides over tracks is 1.14. A global route with 0.30 held back on M2
+  and M3, 0.10 on M4 and M5 and 0.05 above had no overflow.
+
+Commit ecf443d repeats the clock wire setting in the top's hold repair
+at global route and sets those layer adjustments. The global route stage
+was then run again on the same tree, at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 4584927
+     - ecf443d
+   * - overflow
+     - 0
+     - 0
+   * - WNS before repair (ps)
+     - -134.0
+     - -90.0
+   * - hold buffers of the stage
+     - 3,651
+     - 1,007
+   * - WNS, TNS after the stage (ps)
+     - -74.6, -3,995
+     - -55.1, -2,419
+   * - hold after the stage, SS and FF (ps)
+     - -18.6, -14.1
+     - -37.5, -33.6
+   * - cells
+     - 62,326
+     - 59,691
+   * - M2, M3 and M5 use
+     - 29.1%, 41.0%, 24.4%
+     - 31.7%, 44.1%, 30.4%
+
+The ``cpl_ready`` paths left the worst list, and every path of the
+first hundred now starts at ``m_axi_wready`` (-55.1 ps, 6 logic cells
+and 7 buffers). With fewer hold buffers, the hold left for the repair
+after detailed routing is larger. The W and AW gates and the
+``m_axi_wready`` input need changes of the netlist or of placement, and
+are left for the next run.
+
 Not checked
 -----------
 
-Detailed routing of the top was still in its first iteration when this
-record was written (40% after 26 minutes, 17,851 violations), so the
-top has no routed database, GDS, views or sign-off run from this pass.
-The project's flat timing and the top's scan flush on a routed netlist
-could not run.
+Detailed routing of the first global route was stopped in its first
+iteration after about 90 minutes (80% done, 26,099 violations, 26.5 GB
+of memory), once the diagnosis above had changed the global route. The
+top therefore has no routed database, GDS, views or sign-off run from
+this pass. The project's flat timing and the top's scan flush on a routed
+netlist could not run.

@@ -35,3 +35,4 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 016_first_full_pass,2026-12-20,rxe_top,placement,15.9,0.0,7.4,,,9376,47424
 016_first_full_pass,2026-12-20,rxe_top,clock tree,-78.2,-3460.1,5.3,,,10754,58634
 016_first_full_pass,2026-12-20,rxe_top,global route,-74.6,-3994.7,-18.6,0,,11030,62326
+016_first_full_pass,2026-12-20,rxe_top,global route,-55.1,-2419.3,-37.5,0,,10838,59691

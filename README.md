@@ -18,8 +18,8 @@ page-frame list. The design is SystemVerilog, implemented on ASAP7 at
 
 Figures come from the runs named in `runs/`, whose records quote the
 tools' lines. Run 016 rebuilt both levels in an empty build folder from
-commit 213655e, with the top's global route again at 4584927 (the stage
-change of that commit leaves the slice as it was). Timing is at the slow
+commit 213655e, with the top's global route again at ecf443d (the stage
+changes since leave the slice as it was). Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and the 30 ps setup
 uncertainty, and hold is also taken at the fast corner. The slice is
 routed and signed off. The top has been through global routing, and its
@@ -32,19 +32,19 @@ passed on b430194 in a clean clone (11 passed, 0 failed).
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +116.5 ps, TNS 0, hold +31.6 ps (SS) and +9.1 ps (FF) | run 016 sign-off |
 | slice port skew and clock slew | 50 ps, 60 ps | 4.9 ps (SS), 15.8 ps (TT) | run 016 sign-off |
 | top clock, placed | 1.0 GHz | WNS +15.9 ps, TNS 0 | run 016 |
-| top clock, global route | 1.0 GHz, hold at SS and FF | WNS -74.6 ps, TNS -3,995 ps, hold -18.6 ps (SS) and -14.1 ps (FF) | run 016 |
-| top port skew | 50 ps | 116.9 ps (SS), 68.5 ps (FF) after global route | run 016 |
-| top clock pin slew | 60 ps at TT | 209.2 ps (SS) after the tree, 122.2 ps (SS) after global route | run 016 |
+| top clock, global route | 1.0 GHz, hold at SS and FF | WNS -55.1 ps, TNS -2,419 ps, hold -37.5 ps (SS) and -33.6 ps (FF) before the repair after routing | run 016 at ecf443d |
+| top port skew | 50 ps | 116.4 ps (SS), 67.8 ps (FF) after global route | run 016 at ecf443d |
+| top clock pin slew | 60 ps at TT | 209.2 ps (SS) after the tree, 122.1 ps (SS) after global route | run 016 |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload` at c5be62a |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench at c5be62a |
 | slice utilization | 52% | 51.7% placed, 54.7% final | run 016 |
 | top channels | at most 12 um | widest 10.80 um (context bank 0 to the page-frame SRAM) | run 016, `make check-floorplan` on the placed top |
-| SLVT share | at most 25% of cells | slice 15.8% final; top 8.1% after global route | run 016 |
-| spare cells | at least 2% of instances | slice 960 cells, 2.77%; top 1,488 cells, 2.10% after global route | run 016 |
+| SLVT share | at most 25% of cells | slice 15.8% final; top 8.4% after global route | run 016 |
+| spare cells | at least 2% of instances | slice 960 cells, 2.77%; top 1,488 cells, 2.18% after global route | run 016 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.13%; top not measured | run 016 sign-off |
 | routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top routed globally on M2 to M7 | run 016 |
 | top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 41,522 logic cells, buffers and ties aside | run 016, sign-off `size` check |
-| cells, 4 x slice + top | about 110,000 | about 196,000 (4 x 33,391 routed + 62,326 after global route) | run 016 |
+| cells, 4 x slice + top | about 110,000 | about 193,000 (4 x 33,391 routed + 59,691 after global route) | run 016 |
 | mutants | 26 of 30 and 14 of 20 | slice 30 and 19 (c5be62a with the connections case); top 27 and 18 (213655e) | `signoff run --only` runs named in the verification guide |
 | coverage | 90% of lines and branches | slice 99.28% and 99.05%; top 99.82% and 99.87% | same runs |
 
@@ -65,15 +65,16 @@ ci`) runs all that it can in about 25 minutes.
 Open, each listed in `signoff/pending` or below:
 
 - The top is not yet routed in detail, streamed or signed off. Its
-  detailed routing is slow (17,851 violations halfway through the first
-  iteration in run 016), so flat timing of the hierarchy, the top's scan
+  detailed routing on the first global route was slow (26,099 violations
+  at 80% of the first iteration after 90 minutes in run 016), and the
+  global route was then changed, so flat timing of the hierarchy, the top's scan
   flush on its routed netlist and the top's final checks have not run.
-- The top misses setup by 74.6 ps after global routing. `cpl_ready`
-  reaches `rxe_cpl` through 10 to 11 buffers, and `m_axi_wready` reaches
-  the four skids' level, count and room registers through 6 logic levels
-  and 6 to 7 buffers. Both inputs arrive late in the cycle by their
-  budgets (0.5 and 0.55 ns).
-- The top's port registers spread up to 116.9 ps from their mean clock
+- The top misses setup by 55.1 ps after global routing, and hold by
+  37.5 ps before the repair after routing. `m_axi_wready`, which arrives
+  0.55 ns into the cycle by its budget, reaches the four skids' level,
+  count and room registers through 6 logic cells and 7 buffers, most of
+  it wire from a pin on the south edge.
+- The top's port registers spread up to 116.4 ps from their mean clock
   arrival, against 50 ps. The W data and AW registers are clocked late,
   because their gates get late clock buffers so that the enables from
   `m_axi_wready` meet timing. The slice's clock pin slew after the tree
@@ -81,7 +82,7 @@ Open, each listed in `signoff/pending` or below:
 - The slice's final utilization is 54.7% against the 52% it is sized for
   at placement. The clock tree, hold buffers and spares add the
   difference.
-- The total of about 196,000 cells is far above the requirement's
+- The total of about 193,000 cells is far above the requirement's
   estimate of 110,000, since the plan's 14,000-cell top did not count four
   512-bit beat paths.
 - No RTL freeze has been declared. The top's timing misses above call for
