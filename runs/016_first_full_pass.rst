@@ -254,3 +254,20 @@ of memory), once the diagnosis above had changed the global route. The
 top therefore has no routed database, GDS, views or sign-off run from
 this pass. The project's flat timing and the top's scan flush on a routed
 netlist could not run.
+
+A detailed route on the global route of ecf443d was started at 10
+threads. Its first iteration went faster and with fewer violations than
+the first attempt's, but it had not ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first iteration
+     - global route of 4584927
+     - global route of ecf443d
+   * - 20% done
+     - 10,716 violations, 9.97 min
+     - 8,656 violations, 6.67 min
+   * - 30% done
+     - 10,900 violations, 16.8 min
+     - 8,800 violations, 11.1 min

@@ -24,7 +24,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates and the 30 ps setup
 uncertainty, and hold is also taken at the fast corner. The slice is
 routed and signed off. The top has been through global routing, and its
 detailed routing had not finished when these figures were written. CI
-passed on b430194 in a clean clone (11 passed, 0 failed).
+passed on 467d201 in a clean clone (11 passed, 0 failed).
 
 | target | specification | measured | where |
 |---|---|---|---|
