@@ -245,6 +245,16 @@ after detailed routing is larger. The W and AW gates and the
 ``m_axi_wready`` input need changes of the netlist or of placement, and
 are left for the next run.
 
+A scratch session on the tree's database (placement parasitics, clock
+wires on M5) then moved the input buffers of ``m_axi_wready`` and
+``m_axi_awready`` beside their pins, from (19.9, 114.8) um and (24.2,
+5.1) um. The worst path, into a skid level register, went from -90.1 ps
+to -66.0 ps. The same trial also put one or two clock buffers ahead of
+registers whose inputs still missed, but its search for them found only
+registers whose names have no brackets, so the skid registers were not
+reached, and hold fell to -15.0 ps before repair. Neither step was
+committed.
+
 Not checked
 -----------
 
