@@ -267,7 +267,8 @@ netlist could not run.
 
 A detailed route on the global route of ecf443d was started at 10
 threads. Its first iteration went faster and with fewer violations than
-the first attempt's, but it had not ended when this record was written:
+the first attempt's. The later iterations had not ended when this record
+was written:
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +282,6 @@ the first attempt's, but it had not ended when this record was written:
    * - 30% done
      - 10,900 violations, 16.8 min
      - 8,800 violations, 11.1 min
+   * - end of the first iteration
+     - not reached in 90 min (26,099 violations at 80%)
+     - 29,244 violations, 53.3 min, 29.0 GB at its peak
