@@ -86,9 +86,15 @@ module rxe_merge
   logic grant_valid;
   logic select_valid;
   logic [1:0] select_slice;
-  logic select_update;
+  logic select_idle;
+  logic select_advance;
   logic continuing;
-  logic beat_free;
+  logic beat_wanted;
+  logic start_wanted;
+  logic [SLICES-1:0] pop_wanted;
+  logic beat_last;
+  logic [SLICES+2:0] ready_terms;
+  logic [SLICES+2:0] stall_terms;
   logic beat_load;
   logic burst_start;
   logic [1:0] beats_left;
@@ -142,27 +148,46 @@ module rxe_merge
 
   // Load the on-deck beat when the W register is free, and a first beat only while the address spare is free
   assign continuing = beats_left != '0;
-  assign beat_free = !m_axi_wvalid || m_axi_wready;
-  assign beat_load = beat_free && (continuing || (select_valid && !spare_valid));
-  assign burst_start = beat_load && !continuing;
+  assign beat_wanted = continuing || (select_valid && !spare_valid);
+  assign start_wanted = !continuing && select_valid && !spare_valid;
 
   always_comb
     for (int slice = 0; slice < SLICES; slice++) begin
       pop_assumed[slice] = select_valid && select_slice == 2'(slice);
-      head_pop[slice] = beat_load && !core_reset && pop_assumed[slice];
+      pop_wanted[slice] = pop_assumed[slice] && (continuing || !spare_valid) && !core_reset;
     end
+
+  // Move to the next choice after the last beat of a burst, or while nothing is on deck
+  assign beat_last = continuing ? beats_left == 2'd1 : head_length[select_slice] == '0;
+  assign select_idle = !select_valid && !continuing;
+
+  // Select the pops, loads and the next choice by m_axi_wready in a module of their own
+  // The ready arrives late in the cycle. Each term is formed from registers twice, for the ready high and
+  // for the ready low, when only an empty W register takes a beat. Synthesis keeps the module, so the
+  // ready stays at the last gate.
+  assign ready_terms = {pop_wanted, beat_wanted, start_wanted, beat_wanted ? beat_last : select_idle};
+  assign stall_terms = {pop_wanted & {SLICES{!m_axi_wvalid}}, beat_wanted && !m_axi_wvalid,
+                        start_wanted && !m_axi_wvalid, beat_wanted && !m_axi_wvalid ? beat_last : select_idle};
+
+  rxe_late_select #(
+    .WIDTH (SLICES + 3)
+  ) u_ready_select (
+    .select     (m_axi_wready),
+    .when_set   (ready_terms),
+    .when_clear (stall_terms),
+    .result     ({head_pop, beat_load, burst_start, select_advance})
+  );
 
   // Choose the next beat a cycle ahead
   // The on-deck slice is a register, so the beat select that fans out to the W register needs no arbitration.
   assign burst_requests = head_ready_next & issue_room & {SLICES{!core_reset}};
   assign beats_left_after = !beat_load ? beats_left : continuing ? beats_left - 2'd1 : head_length[select_slice];
-  assign select_update = beat_load || !select_valid;
 
   rxe_arbiter u_arbiter (
     .clk         (clk_core),
     .reset       (core_reset),
     .requests    (burst_requests),
-    .advance     (select_update && beats_left_after == '0 && grant_valid),
+    .advance     (select_advance && grant_valid),
     .grant       (),
     .grant_index (grant_slice),
     .grant_valid (grant_valid)
@@ -172,7 +197,7 @@ module rxe_merge
     if (core_reset) begin
       select_valid <= 1'b0;
       select_slice <= '0;
-    end else if (select_update && beats_left_after == '0) begin
+    end else if (select_advance) begin
       select_valid <= grant_valid;
       select_slice <= grant_slice;
     end
@@ -213,7 +238,7 @@ module rxe_merge
     if (dma_reset)
       m_axi_wlast <= 1'b0;
     else if (beat_load)
-      m_axi_wlast <= continuing ? beats_left == 2'd1 : head_length[select_slice] == '0;
+      m_axi_wlast <= beat_last;
 
   assign m_axi_wdata = ~wdata_inverted;
   assign m_axi_wstrb = ~wstrb_inverted;

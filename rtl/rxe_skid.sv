@@ -47,6 +47,8 @@ module rxe_skid
   localparam int WAITING = HW_IN_FLIGHT - 1;
   localparam int WAIT_BITS = $clog2(WAITING);
 
+  localparam logic [2 * SLOT_BITS + 6:0] RING_RESET = {(2 * SLOT_BITS + 1)'(0), 1'b1, 5'd0};
+
   typedef struct packed {
     logic [127:0] data;
     logic [15:0]  strb;
@@ -131,6 +133,9 @@ module rxe_skid
   logic [4:0] report_stay;
   logic [4:0] report_popped;
   logic [4:0] report_next;
+  logic [SLOT_BITS-1:0] head_next;
+  logic [2 * SLOT_BITS + 6:0] ring_stay;
+  logic [2 * SLOT_BITS + 6:0] ring_popped;
 
   logic [SLOTS-1:0] opening;
   logic [SLOTS-1:0][3:0] lane_write;
@@ -263,21 +268,14 @@ module rxe_skid
 
   always_ff @(posedge clk_core)
     if (core_reset) begin
-      slot_head <= '0;
-      slot_count <= '0;
       free_select <= SLOTS'(1);
-      has_room <= 1'b1;
       open_valid <= 1'b0;
       open_words <= '0;
     end else begin
-      slot_count <= slot_count_next;
-      has_room <= has_room_next;
       if (place_new)
         free_select <= {free_select[SLOTS-2:0], free_select[SLOTS-1]};
       open_valid <= open_valid_next;
       open_words <= open_words_next;
-      if (head_pop)
-        slot_head <= slot_step(slot_head, 1);
     end
 
   // Report four words a closed beat or a waiting word, and the words of the open beat
@@ -289,24 +287,31 @@ module rxe_skid
   assign report_stay = done_hold || level_stay > 6'd31 ? 5'd31 : level_stay[4:0];
   assign report_popped = done_hold || level_popped > 6'd31 ? 5'd31 : level_popped[4:0];
 
-  always_ff @(posedge clk_core)
-    if (core_reset)
-      hw_skid_level <= '0;
-    else
-      hw_skid_level <= report_next;
-
-  // Select the count, room and level by the head pop in a module of their own
+  // Select the head, count, room and level by the head pop in a module of their own
   // The pop follows m_axi_wready, which arrives late in the cycle. Synthesis keeps the module, so the
-  // pop stays at the last gate instead of being merged into the count and level arithmetic.
+  // pop stays at the last gate instead of being merged into the count and level arithmetic. The reset
+  // values enter both inputs, so that no reset gate follows the select.
+  assign ring_stay = core_reset ? RING_RESET
+                     : {slot_head, slot_count_stay, slot_count_stay != (SLOT_BITS + 1)'(SLOTS), report_stay};
+  assign ring_popped = core_reset ? RING_RESET
+                       : {slot_step(slot_head, 1), slot_count_stay - (SLOT_BITS + 1)'(1),
+                          slot_count_stay != (SLOT_BITS + 1)'(SLOTS + 1), report_popped};
+
   rxe_late_select #(
-    .WIDTH (SLOT_BITS + 7)
+    .WIDTH (2 * SLOT_BITS + 7)
   ) u_pop_select (
     .select     (head_pop),
-    .when_set   ({slot_count_stay - (SLOT_BITS + 1)'(1), slot_count_stay != (SLOT_BITS + 1)'(SLOTS + 1),
-                  report_popped}),
-    .when_clear ({slot_count_stay, slot_count_stay != (SLOT_BITS + 1)'(SLOTS), report_stay}),
-    .result     ({slot_count_next, has_room_next, report_next})
+    .when_set   (ring_popped),
+    .when_clear (ring_stay),
+    .result     ({head_next, slot_count_next, has_room_next, report_next})
   );
+
+  always_ff @(posedge clk_core) begin
+    slot_head <= head_next;
+    slot_count <= slot_count_next;
+    has_room <= has_room_next;
+    hw_skid_level <= report_next;
+  end
 
   // Write the word into its lane
   // The word goes to the free slot and to its empty lane of the open beat before the page compare decides.
