@@ -1124,8 +1124,9 @@ branches. Both levels pass with a wide margin.
 
 Seven points of the slice and three of the top lie in constant functions
 or in code that parameters switch off, and are not counted. No exclusion
-is used. The top's figures come from commit 213655e, before the
-``connections`` case was added to its ``invalid`` run.
+is used. The top's figures come from commit e2701bb, with the
+``connections`` case in its ``invalid`` run, and equal those of commit
+213655e.
 
 Mutants
 ~~~~~~~
@@ -1144,15 +1145,18 @@ of the 20 drawn in control logic. A run that hangs counts as caught.
      - 30 of 30
      - 19 of 20
      - 1
-   * - top (commit 213655e)
-     - 27 of 30 (2 of them hung)
+   * - top (commit e2701bb)
+     - 28 of 30 (2 of them hung)
      - 18 of 20 (1 of them hung)
      - 3
 
 The slice's draw is the same as at commit c5be62a, where the benches
-caught 26 of 30 and 18 of 20. The draw of the top moved with
-``rxe_late_select``, and one of its survivors is new. Run 011 caught 28 of
-30 and 18 of 20 in the top.
+caught 26 of 30 and 18 of 20. The draw of the top moved with each change
+of ``rxe_late_select`` and its users. At commit 213655e the top caught 27
+of 30 and 18 of 20, and run 011 caught 28 of 30 and 18 of 20. The top's
+figures of commit e2701bb come from ``signoff run signoff/rxe_top.toml
+--only lock,design,bench,mutants,coverage`` on that RTL, which ended with
+``SIGNOFF PARTIAL`` and every check that ran passing.
 
 On the RTL of bbd5d52, the mutant of ``rxe_done`` line 171 (``queue_pop``
 of slice 1 stuck at 1 where ``kept_from`` was formed) survived a bench
@@ -1160,14 +1164,16 @@ whose ``write_error`` failed writes on slice 0 alone. The run now answers
 ``SLVERR`` in the first page frame of every slice's first command, and run
 011 replaced that logic.
 
-The five survivors of the top are below. A reading of the RTL, which is
-not a proof, finds no behaviour at the top's ports that they change. The
-check's proofs did not show them equivalent.
+The four survivors of the top at commit e2701bb are below. A reading of
+the RTL, which is not a proof, finds no behaviour at the top's ports that
+they change. The check's proofs did not show them equivalent. The
+survivor of ``rxe_skid`` line 261 at commit 213655e is not in the new
+draw, and its note is kept for that commit.
 
 * ``rxe_aligner`` line 417, ``second_seen`` of slice 1 set in every cycle.
   The flag is read only at a PDU's last word, and every C2HData PDU has
   passed its second word by then.
-* ``rxe_skid`` line 261 (260 before ``rxe_late_select``), the word count
+* ``rxe_skid`` line 261 at commit 213655e (260 before ``rxe_late_select``), the word count
   of slice 2's open beat counting on while the beat waits for its next
   word. It only raises the level that holds slice 2, and the raised level
   matters only while a closed beat or a waiting word is also held, that is
