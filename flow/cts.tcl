@@ -24,6 +24,11 @@ foreach inst [$block getInsts] {
 }
 puts "Took [llength $sram_clocks] SRAM clock pins off the tree"
 
+# Split the gates of port registers, at the top
+if {[info exists gate_clone_flops]} {
+  source flow/gate_clones.tcl
+}
+
 # Build the tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 repair_clock_nets
@@ -141,6 +146,21 @@ foreach iterm $sram_clocks {
   puts "Clocked [[$iterm getInst] getName] by [$buffer getName] from [$parent_net getName]"
 }
 
+# Drive each hardened block's clock pin from a buffer beside it, at the top
+# The builder drove a slice's clock pin over a long leaf wire, 209 ps of slew at SS.
+if {[info exists block_clock_buffer]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hardened_blocks} continue
+    set iterm [$inst findITerm clk_core]
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell $block_clock_buffer -load_pins [get_pins [$inst getName]/clk_core] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name clkbuf_[$inst getName]
+    [$iterm getNet] setSigType CLOCK
+    puts "Clocked [$inst getName] by a buffer beside its pin"
+  }
+}
+
 # Legalize the tree's buffers
 detailed_placement
 estimate_parasitics -placement
@@ -164,6 +184,9 @@ repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utili
 # Clock the gates whose enables still miss later, at a level that allows it
 if {[info exists gate_delay_buffers]} {
   source flow/late_gates.tcl
+}
+if {[info exists flop_delay_buffers]} {
+  source flow/late_flops.tcl
 }
 
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization

@@ -21,6 +21,9 @@ proc gated_flops {net} {
   return $flops
 }
 set gate_buffer [lindex $clock_buffers 0]
+
+# Keep the gated registers within the late limit from the mean clock arrival
+source flow/clock_offsets.tcl
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $clock_unchain_gates} continue
   set enable [get_pins [$gate getName]/ENA]
@@ -35,11 +38,20 @@ foreach gate [$block getInsts] {
   }
   if {$outputs eq {}} continue
   set start [get_property $enable slack_max]
+  set offsets [clock_offsets clk_core]
+  set latest -1e9
+  foreach flop [gated_flops [[$gate findITerm GCLK] getNet]] {
+    set clock_iterm [$flop findITerm CLK]
+    if {$clock_iterm ne "NULL" && [dict exists $offsets $clock_iterm]} {
+      set latest [expr {max($latest, [dict get $offsets $clock_iterm])}]
+    }
+  }
   set added 0
   while {$added < $gate_delay_buffers} {
     set enable_slack [get_property $enable slack_max]
     set output_slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
     if {$enable_slack >= $cts_setup_margin || $output_slack < $enable_slack + $gate_delay_reserve} break
+    if {$latest + ($added + 1) * $clock_buffer_delay > $late_clock_limit} break
     set clock_pin [$gate findITerm CLK]
     set box [$clock_pin getBBox]
     incr added
@@ -49,7 +61,7 @@ foreach gate [$block getInsts] {
     [$clock_pin getNet] setSigType CLOCK
     estimate_parasitics -placement
   }
-  puts [format "Gate %s: enable %.1f to %.1f ps with %d clock buffers ahead, flop outputs %.1f ps" \
-    [$gate getName] $start [get_property $enable slack_max] $added \
+  puts [format "Gate %s: enable %.1f to %.1f ps with %d clock buffers ahead, latest flop %.1f ps from the mean, flop outputs %.1f ps" \
+    [$gate getName] $start [get_property $enable slack_max] $added $latest \
     [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]]
 }

@@ -19,6 +19,26 @@ estimate_parasitics -placement
 puts "Global placement: WNS [format %.1f [sta::worst_slack -max -corner ss]] ps"
 write_db $out_dir/5_1_global_place.odb
 
+# Move the buffers of late inputs beside their pins
+# The placer left the m_axi_wready buffer 124 um from its pin at the top, so that the port's
+# driver saw the whole wire unbuffered. Repair then buffers the fanout from the pin.
+set block [ord::get_db_block]
+if {[info exists pin_buffer_ports]} {
+  set core [$block getCoreArea]
+  foreach port_name $pin_buffer_ports {
+    set port [$block findBTerm $port_name]
+    set pin [lindex [$port getBPins] 0]
+    set box [$pin getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    foreach iterm [[$port getNet] getITerms] {
+      [$iterm getInst] setLocation $x $y
+      puts "Moved [[$iterm getInst] getName] beside $port_name"
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # Repair slew, capacitance and fanout, then setup
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
@@ -28,7 +48,6 @@ repair_design
 
 # Bring back cells that global placement left inside a placement blockage
 # Legalization searches 27 um only, and a cell in the top's notch can lie farther from any row.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]

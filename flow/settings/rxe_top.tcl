@@ -29,6 +29,8 @@ set top_routing_layer M7
 set place_density 0.60
 set setup_margin 10
 set max_utilization 70
+# Inputs whose buffer stands at the pin
+set pin_buffer_ports {m_axi_wready m_axi_awready}
 
 # Spare cells
 # The same group as the slice's, on a grid over the L's core clear of the slices and SRAMs
@@ -54,11 +56,21 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_tree_options {-sink_clustering_enable}
 set clock_unchain_gates {u_clkrst/u_cfg_gate.u_icg}
 set clock_wire_layer M5
+set block_clock_buffer BUFx12_ASAP7_75t_L
 set cts_setup_margin 10
 set cts_hold_margin 10
 # Clock buffers at most ahead of a gate whose enable misses, while its flops' paths keep this much
 set gate_delay_buffers 8
 set gate_delay_reserve 50
+# Gates of port registers split into clones of this many flops at most
+set gate_clone_flops 20
+set gate_clone_cell ICGx4_ASAP7_75t_SL
+# Clock buffers at most ahead of a register whose input misses, while its outputs keep this much
+set flop_delay_buffers 3
+set flop_delay_reserve 50
+# Latest clock for a delayed gate or register, from the mean, against the 50 ps of the port window
+set late_clock_limit 40
+set clock_buffer_delay 20
 
 # Routing
 # A quarter of each layer held back overflowed 185 times beside the context banks (run 015).
