@@ -67,8 +67,12 @@ puts "Repair touched [dict size $touched] nets"
 
 # Route the touched nets again
 global_route -end_incremental -congestion_report_file $out_dir/12_congestion.rpt
+set route_passes {}
+if {[info exists ::env(ROUTE_PASSES)]} {
+  set route_passes [list -droute_end_iter $::env(ROUTE_PASSES)]
+}
 if {[dict size $touched]} {
-  detailed_route -output_drc $out_dir/12_route_drc.rpt -verbose 1
+  detailed_route -output_drc $out_dir/12_route_drc.rpt -verbose 1 {*}$route_passes
 }
 
 write_db $out_dir/12_repair.odb

@@ -7,16 +7,24 @@ read_sdc constraints/$::env(LEVEL)_func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
+# Stop the router after a given number of passes, when the run asks for it
+# A first pass through every stage accepts the violations left, so that sign-off can list them.
+set route_passes {}
+if {[info exists ::env(ROUTE_PASSES)]} {
+  set route_passes [list -droute_end_iter $::env(ROUTE_PASSES)]
+  puts "Detailed route stops after $::env(ROUTE_PASSES) passes"
+}
+
 # Route on the global guides
 detailed_route -output_drc $out_dir/11_route_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 {*}$route_passes
 
 # Repair antennas and route again, none on this kit's rules
 set iteration 0
 while {[check_antennas] && $iteration < $antenna_iterations} {
   repair_antennas
   detailed_route -output_drc $out_dir/11_route_drc.rpt \
-    -verbose 1
+    -verbose 1 {*}$route_passes
   incr iteration
 }
 

@@ -40,10 +40,11 @@ top-backend:
 	$(MAKE) --no-print-directory top-hardened
 
 # Build every level, sign each off, then run the own checks
+# The top's front end, which needs only the placed slice, runs beside the slice's back end.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_SUMMARY)
-	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_slice.build,$(MAKE) --no-print-directory slice-hardened)
+	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_slice.build,$(MAKE) --no-print-directory -j2 slice-hardened $(FLOW)/rxe_top/8_stitch.odb)
 	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_slice.signoff,$(call signoff_level,rxe_slice))
 	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_top.build,$(MAKE) --no-print-directory top-backend)
 	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_top.signoff,$(call signoff_level,rxe_top))
