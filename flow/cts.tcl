@@ -33,6 +33,54 @@ if {[info exists gate_clone_flops]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 repair_clock_nets
 
+# Drive the flops of each gate clone straight from the clone
+# The builder still put a buffer level and dummy loads behind each clone, and clocked the clone
+# about 70 ps ahead of the mean to make up for them, which took that much from its enable. A
+# clone alone drives its 16 to 20 flops within a few microns, and the late gates step can then
+# clock it later.
+if {[info exists clone_gates]} {
+  set removed 0
+  foreach clone $clone_gates {
+    set output_net [[$clone findITerm GCLK] getNet]
+    set sinks {}
+    set buffers {}
+    set pending [list $output_net]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match clkload* [$inst getName]]} {
+          lappend buffers $inst
+        } elseif {[$master findMTerm Y] ne "NULL" && [string match *BUF* [$master getName]]} {
+          lappend buffers $inst
+          lappend pending [[$inst findITerm Y] getNet]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    foreach iterm $sinks {
+      if {[$iterm getNet] ne $output_net} {
+        $iterm disconnect
+        $iterm connect $output_net
+      }
+    }
+    foreach inst $buffers {
+      set output [$inst findITerm Y]
+      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  puts "Took $removed buffers and dummy loads from behind [llength $clone_gates] gate clones"
+}
+
 # Take out the delay buffers that the builder strings around the gates the settings name
 # It balances such a gate as a macro of no insertion delay, and at the top it put about 470 ps
 # ahead of the divider's gate and 90 ps behind it, so the clk_cfg flops came 600 ps late.

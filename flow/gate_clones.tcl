@@ -37,6 +37,7 @@ proc flop_groups {flops limit} {
 }
 
 set clone_master [[ord::get_db] findMaster $gate_clone_cell]
+set clone_gates {}
 set cloned_gates 0
 set clones 0
 foreach gate [$block getInsts] {
@@ -94,6 +95,7 @@ foreach gate [$block getInsts] {
     }
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
+    lappend clone_gates $clone
     incr number
   }
   incr cloned_gates
