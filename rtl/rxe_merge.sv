@@ -93,8 +93,11 @@ module rxe_merge
   logic start_wanted;
   logic [SLICES-1:0] pop_wanted;
   logic beat_last;
-  logic [SLICES+2:0] ready_terms;
-  logic [SLICES+2:0] stall_terms;
+  logic [3:0] lane_wanted;
+  logic [3:0] lane_load;
+  logic strobe_load;
+  logic [SLICES+7:0] ready_terms;
+  logic [SLICES+7:0] stall_terms;
   logic beat_load;
   logic burst_start;
   logic [1:0] beats_left;
@@ -165,17 +168,21 @@ module rxe_merge
   // The ready arrives late in the cycle. Each term is formed from registers twice, for the ready high and
   // for the ready low, when only an empty W register takes a beat. Synthesis keeps the module, so the
   // ready stays at the last gate.
-  assign ready_terms = {pop_wanted, beat_wanted, start_wanted, beat_wanted ? beat_last : select_idle};
+  // The W data lanes and strobes load under clock gates, whose enables come from the same select.
+  assign lane_wanted = {4{beat_wanted}} & beat_lanes;
+  assign ready_terms = {pop_wanted, beat_wanted, start_wanted, beat_wanted ? beat_last : select_idle,
+                        lane_wanted, beat_wanted || dma_reset};
   assign stall_terms = {pop_wanted & {SLICES{!m_axi_wvalid}}, beat_wanted && !m_axi_wvalid,
-                        start_wanted && !m_axi_wvalid, beat_wanted && !m_axi_wvalid ? beat_last : select_idle};
+                        start_wanted && !m_axi_wvalid, beat_wanted && !m_axi_wvalid ? beat_last : select_idle,
+                        lane_wanted & {4{!m_axi_wvalid}}, beat_wanted && !m_axi_wvalid || dma_reset};
 
   rxe_late_select #(
-    .WIDTH (SLICES + 3)
+    .WIDTH (SLICES + 8)
   ) u_ready_select (
     .select     (m_axi_wready),
     .when_set   (ready_terms),
     .when_clear (stall_terms),
-    .result     ({head_pop, beat_load, burst_start, select_advance})
+    .result     ({head_pop, beat_load, burst_start, select_advance, lane_load, strobe_load})
   );
 
   // Choose the next beat a cycle ahead
@@ -224,12 +231,12 @@ module rxe_merge
   // without strobes keeps its previous data.
   for (genvar lane = 0; lane < 4; lane++) begin : g_wlane
     always_ff @(posedge clk_core)
-      if (beat_load && beat_lanes[lane])
+      if (lane_load[lane])
         wdata_inverted[128 * lane +: 128] <= ~beat_data[128 * lane +: 128];
   end
 
   always_ff @(posedge clk_core)
-    if (dma_reset || beat_load)
+    if (strobe_load)
       for (int lane = 0; lane < 4; lane++)
         wstrb_inverted[16 * lane +: 16] <= dma_reset ? '1
                                            : ~(beat_strb[16 * lane +: 16] & {16{beat_lanes[lane] && !core_reset}});
