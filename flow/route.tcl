@@ -9,9 +9,10 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 # Stop the router after a given number of passes, when the run asks for it
 # A first pass through every stage accepts the violations left, so that sign-off can list them.
+# The router counts its end iteration in, so -droute_end_iter 1 ran two passes.
 set route_passes {}
 if {[info exists ::env(ROUTE_PASSES)]} {
-  set route_passes [list -droute_end_iter $::env(ROUTE_PASSES)]
+  set route_passes [list -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}]]
   puts "Detailed route stops after $::env(ROUTE_PASSES) passes"
 }
 
