@@ -1145,7 +1145,7 @@ of the 20 drawn in control logic. A run that hangs counts as caught.
      - 30 of 30
      - 19 of 20
      - 1
-   * - top (commit e2701bb)
+   * - top (commits e2701bb and 39710f4)
      - 28 of 30 (2 of them hung)
      - 18 of 20 (1 of them hung)
      - 3
@@ -1154,9 +1154,10 @@ The slice's draw is the same as at commit c5be62a, where the benches
 caught 26 of 30 and 18 of 20. The draw of the top moved with each change
 of ``rxe_late_select`` and its users. At commit 213655e the top caught 27
 of 30 and 18 of 20, and run 011 caught 28 of 30 and 18 of 20. The top's
-figures of commit e2701bb come from ``signoff run signoff/rxe_top.toml
---only lock,design,bench,mutants,coverage`` on that RTL, which ended with
-``SIGNOFF PARTIAL`` and every check that ran passing.
+figures of commits e2701bb and 39710f4 come from ``signoff run
+signoff/rxe_top.toml --only lock,design,bench,mutants,coverage`` on each
+RTL, which ended with ``SIGNOFF PARTIAL`` and every check that ran
+passing. Both draws left the same four survivors.
 
 On the RTL of bbd5d52, the mutant of ``rxe_done`` line 171 (``queue_pop``
 of slice 1 stuck at 1 where ``kept_from`` was formed) survived a bench

@@ -36,3 +36,12 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 016_first_full_pass,2026-12-20,rxe_top,clock tree,-78.2,-3460.1,5.3,,,10754,58634
 016_first_full_pass,2026-12-20,rxe_top,global route,-74.6,-3994.7,-18.6,0,,11030,62326
 016_first_full_pass,2026-12-20,rxe_top,global route,-55.1,-2419.3,-37.5,0,,10838,59691
+017_write_channel_timing,2026-12-21,rxe_top,"placement (e2701bb, b28d806)",26.9,0.0,8.0,,,9325,46603
+017_write_channel_timing,2026-12-21,rxe_top,"clock tree (e2701bb, b28d806)",-46.1,-715.0,6.7,,,10580,56061
+017_write_channel_timing,2026-12-21,rxe_top,"global route (e2701bb, b28d806)",-52.9,-1081.8,-7.5,0,,10638,56828
+017_write_channel_timing,2026-12-21,rxe_top,"clock tree (e2701bb, c045849)",-22.0,-101.2,6.7,,,10542,55844
+017_write_channel_timing,2026-12-21,rxe_top,"global route (e2701bb, c045849)",-45.8,-790.8,-9.6,0,,10605,56659
+017_write_channel_timing,2026-12-21,rxe_top,"detailed route (e2701bb, b28d806 through 0773f3c; first pass, stopped in the second)",,,,,28556,,
+017_write_channel_timing,2026-12-21,rxe_top,"placement (39710f4, c045849)",39.4,0.0,9.3,,,9327,46681
+017_write_channel_timing,2026-12-21,rxe_top,"clock tree (39710f4, c045849)",9.4,0.0,5.7,,,10473,55152
+017_write_channel_timing,2026-12-21,rxe_top,"global route (39710f4, c045849)",14.5,0.0,-22.1,0,,10537,55986

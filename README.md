@@ -17,35 +17,40 @@ page-frame list. The design is SystemVerilog, implemented on ASAP7 at
 ## Targets and results
 
 Figures come from the runs named in `runs/`, whose records quote the
-tools' lines. Run 016 rebuilt both levels in an empty build folder from
-commit 213655e, with the top's global route again at ecf443d (the stage
-changes since leave the slice as it was). Timing is at the slow
-corner (SS, 0.63 V, 100 C) with 5% derates and the 30 ps setup
-uncertainty, and hold is also taken at the fast corner. The slice is
-routed and signed off. The top has been through global routing, and its
-detailed routing had not finished when these figures were written. CI
-passed on 467d201 in a clean clone (11 passed, 0 failed).
+tools' lines. The slice's figures come from run 016, which rebuilt it in
+an empty build folder from commit 213655e; its stages have not changed
+since, apart from steps that only the top's settings turn on. The top's
+figures come from run 017, in which the RTL of 39710f4 went through
+the top's stages of c045849 to global routing, and the RTL of e2701bb
+through one pass of detailed routing. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and the 30 ps setup uncertainty, and hold
+is also taken at the fast corner. The slice is routed and signed off.
+The top has been through global routing; its detailed routing has not
+ended in any run. CI passed on 39710f4 in a clean clone (11 passed, 0
+failed).
 
 | target | specification | measured | where |
 |---|---|---|---|
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed, planted faults 8 of 8 | run 016, `signoff run signoff/rxe_slice.toml` at 064e390 |
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +116.5 ps, TNS 0, hold +31.6 ps (SS) and +9.1 ps (FF) | run 016 sign-off |
 | slice port skew and clock slew | 50 ps, 60 ps | 4.9 ps (SS), 15.8 ps (TT) | run 016 sign-off |
-| top clock, placed | 1.0 GHz | WNS +15.9 ps, TNS 0 | run 016 |
-| top clock, global route | 1.0 GHz, hold at SS and FF | WNS -55.1 ps, TNS -2,419 ps, hold -37.5 ps (SS) and -33.6 ps (FF) before the repair after routing | run 016 at ecf443d |
-| top port skew | 50 ps | 116.4 ps (SS), 67.8 ps (FF) after global route | run 016 at ecf443d |
-| top clock pin slew | 60 ps at TT | 209.2 ps (SS) after the tree, 122.1 ps (SS) after global route | run 016 |
+| top clock, placed | 1.0 GHz | WNS +39.4 ps, TNS 0 | run 017, RTL of 39710f4 |
+| top clock, clock tree | 1.0 GHz, hold at SS and FF | WNS +9.4 ps, TNS 0, hold +9.7 ps (SS) and +5.7 ps (FF) | run 017, RTL of 39710f4 |
+| top clock, global route | 1.0 GHz, hold at SS and FF | WNS +14.5 ps, TNS 0; hold -22.1 ps (SS) and -16.7 ps (FF), left for the repair after detailed routing | run 017, RTL of 39710f4 |
+| top port skew | 50 ps | 50.7 ps (SS), 27.4 ps (FF) after global route; 46.3 ps and 24.5 ps after the tree | run 017, RTL of 39710f4 |
+| top clock pin slew | 60 ps at TT | 256.2 ps (SS) at a skid flop after the tree, 173.2 ps after global route | run 017, RTL of 39710f4 |
+| top detailed route | no violations | first pass 88 minutes, 28,556 violations, not finished | run 017, RTL of e2701bb |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload` at c5be62a |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench at c5be62a |
 | slice utilization | 52% | 51.7% placed, 54.7% final | run 016 |
 | top channels | at most 12 um | widest 10.80 um (context bank 0 to the page-frame SRAM) | run 016, `make check-floorplan` on the placed top |
-| SLVT share | at most 25% of cells | slice 15.8% final; top 8.4% after global route | run 016 |
-| spare cells | at least 2% of instances | slice 960 cells, 2.77%; top 1,488 cells, 2.18% after global route | run 016 |
+| SLVT share | at most 25% of cells | slice 15.8% final; top 9.4% after global route | runs 016 and 017 |
+| spare cells | at least 2% of instances | slice 960 cells, 2.77%; top 1,488 cells, 2.30% after global route | runs 016 and 017 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.13%; top not measured | run 016 sign-off |
-| routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top routed globally on M2 to M7 | run 016 |
-| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 41,522 logic cells, buffers and ties aside | run 016, sign-off `size` check |
-| cells, 4 x slice + top | about 110,000 | about 193,000 (4 x 33,391 routed + 59,691 after global route) | run 016 |
-| mutants | 26 of 30 and 14 of 20 | slice 30 and 19 (c5be62a with the connections case); top 27 and 18 (213655e) | `signoff run --only` runs named in the verification guide |
+| routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top routed globally on M2 to M7 | runs 016 and 017 |
+| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 40,821 logic cells, buffers and ties aside | run 017, sign-off `size` check on the RTL of 39710f4 |
+| cells, 4 x slice + top | about 110,000 | about 190,000 (4 x 33,391 routed + 55,986 after global route) | runs 016 and 017 |
+| mutants | 26 of 30 and 14 of 20 | slice 30 and 19 (c5be62a with the connections case); top 28 and 18 (e2701bb and 39710f4) | `signoff run --only` runs named in the verification guide |
 | coverage | 90% of lines and branches | slice 99.28% and 99.05%; top 99.82% and 99.87% | same runs |
 
 ## What is closed and what is open
@@ -56,37 +61,41 @@ testbench (10 runs) and the top testbench (12 runs), coverage, mutants,
 the SDC of both modes and levels, and the whole flow of the slice from
 synthesis to GDS and views. The slice is signed off (`SIGNOFF PASS`) and
 its routed scan chain flushes. The top's stages run from synthesis
-through global routing with no overflow, and its logic is under the size
-ceiling. The project's own checks (supply connections, floorplan and scan
-targets, four-state reset, done queue, final databases, flat timing, scan
-flush) run and each has been seen to fail on a planted fault. CI (`make
-ci`) runs all that it can in about 25 minutes.
+through global routing with no overflow, and on the RTL of 39710f4 setup
+is met after global routing (WNS +14.5 ps). The project's own checks
+(supply connections, floorplan and scan targets, four-state reset, done
+queue, final databases, flat timing, scan flush) run and each has been
+seen to fail on a planted fault. CI (`make ci`) runs all that it can in
+about 25 minutes.
+
+RTL freeze is declared at commit 39710f4 (run 017). From then on an RTL
+change needs a reason from a report, a review or a failing test, written
+in its commit.
+
+| level | cells | `SKID_DEPTH` | area | utilization |
+|---|---|---|---|---|
+| slice | 31,170 synthesized, 33,391 routed (run 016; its RTL has not changed since) | 2 | 132.19 x 93.96 um, 4,390 um2 of cells | 51.7% placed, 54.7% final |
+| top | 44,963 synthesized (40,821 logic cells), 55,986 after global route | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch, 10,537 um2 of own cells | 78.0% of the core, 50.2% outside the slices, after global route |
 
 Open, each listed in `signoff/pending` or below:
 
-- The top is not yet routed in detail, streamed or signed off. Its
-  detailed routing on the first global route was slow (26,099 violations
-  at 80% of the first iteration after 90 minutes in run 016), and the
-  global route was then changed, so flat timing of the hierarchy, the top's scan
-  flush on its routed netlist and the top's final checks have not run.
-- The top misses setup by 55.1 ps after global routing, and hold by
-  37.5 ps before the repair after routing. `m_axi_wready`, which arrives
-  0.55 ns into the cycle by its budget, reaches the four skids' level,
-  count and room registers through 6 logic cells and 7 buffers, most of
-  it wire from a pin on the south edge.
-- The top's port registers spread up to 116.4 ps from their mean clock
-  arrival, against 50 ps. The W data and AW registers are clocked late,
-  because their gates get late clock buffers so that the enables from
-  `m_axi_wready` meet timing. The slice's clock pin slew after the tree
-  is 209.2 ps at SS, against 60 ps at the typical corner.
+- The top is not routed in detail, streamed or signed off. The first
+  pass of its detailed routing takes about 90 minutes and leaves some
+  28,000 violations, half of them on M2, and the passes after it are
+  slower (run 017). Flat timing of the hierarchy, the top's scan flush on
+  its routed netlist and the top's final checks have not run.
+- Clock pin slew at the top's leaf flops is 256.2 ps at SS after the tree
+  (a skid flop), against 60 ps at the typical corner.
+- The top's port registers lie 50.7 ps from their mean clock arrival at SS
+  after global routing, against 50 ps (27.4 ps at FF). Hold misses by 22.1
+  ps at SS after global routing, which is left to the repair after
+  detailed routing.
 - The slice's final utilization is 54.7% against the 52% it is sized for
   at placement. The clock tree, hold buffers and spares add the
   difference.
-- The total of about 193,000 cells is far above the requirement's
+- The total of about 190,000 cells is far above the requirement's
   estimate of 110,000, since the plan's 14,000-cell top did not count four
   512-bit beat paths.
-- No RTL freeze has been declared. The top's timing misses above call for
-  RTL changes at the W and completion interfaces first.
 - The metal-only respin (changes A and B) has not started, and the
   throughput of change A is an open review item (S6 in the design review).
 
@@ -131,7 +140,10 @@ passes there, since it leaves only items of `signoff/pending` failing.
 Build the levels through placement with `make slice top`, the slice to
 its GDS and views with `make slice-hardened`, and the top's back end as
 far as it goes with `make top-route`. `make signoff` rebuilds every level
-and runs the sign-off and the project's own checks; it takes hours. The stages keep
+and runs the sign-off and the project's own checks; it takes hours.
+`ROUTE_PASSES=N` in the environment stops each detailed route after N
+passes and leaves out the repair after routing, for a first pass whose
+violations go to sign-off. The stages keep
 their databases under `build/flow/LEVEL/` and rerun only when the content
 of their inputs changes. Make `build/` a link to a folder of your own under
 `/var/cache` to keep large results out of the checkout.
