@@ -51,7 +51,7 @@ $(SLICE_DIR)/10_grt.odb: $(SLICE_DIR)/10_grt.key | $(SLICE_DIR)/9_cts.odb
 
 # Detailed route
 $(SLICE_DIR)/11_route.key: $(SLICE_DIR)/10_grt.key FORCE
-	@$(STAMP) $@ $< flow/route.tcl flow/settings/rxe_slice.tcl:Routing
+	@$(STAMP) $@ $< flow/route.tcl flow/settings/rxe_slice.tcl:Routing env:ROUTE_PASSES
 
 $(SLICE_DIR)/11_route.odb: $(SLICE_DIR)/11_route.key | $(SLICE_DIR)/10_grt.odb
 	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/11_route.log $(OPENROAD) flow/route.tcl > $(@D)/logs/11_route.log 2>&1

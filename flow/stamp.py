@@ -1,6 +1,7 @@
 # Stage key from the content of its inputs
 
 import hashlib
+import os
 import sys
 
 
@@ -25,6 +26,12 @@ def section(path, title):
 key_file, inputs = sys.argv[1], sys.argv[2:]
 digest = hashlib.sha256()
 for item in inputs:
+    # Count an environment variable in only when it is set, so that keys stay as they were without it
+    if item.startswith("env:"):
+        value = os.environ.get(item[4:])
+        if value is not None:
+            digest.update(item.encode() + b"=" + value.encode() + b"\0")
+        continue
     path, _, title = item.partition(":")
     data = section(path, title) if title else open(path, "rb").read()
     digest.update(item.encode() + b"\0" + hashlib.sha256(data).digest())

@@ -58,7 +58,7 @@ $(TOP_DIR)/10_grt.odb: $(TOP_DIR)/10_grt.key | $(TOP_DIR)/9_cts.odb
 
 # Detailed route, repair and fill
 $(TOP_DIR)/11_route.key: $(TOP_DIR)/10_grt.key FORCE
-	@$(STAMP) $@ $< flow/route.tcl flow/settings/rxe_top.tcl:Routing
+	@$(STAMP) $@ $< flow/route.tcl flow/settings/rxe_top.tcl:Routing env:ROUTE_PASSES
 
 $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.key | $(TOP_DIR)/10_grt.odb
 	$(call rxe_top_STAGE,11_route) $(OPENROAD) flow/route.tcl > $(@D)/logs/11_route.log 2>&1

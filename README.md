@@ -143,7 +143,8 @@ far as it goes with `make top-route`. `make signoff` rebuilds every level
 and runs the sign-off and the project's own checks; it takes hours.
 `ROUTE_PASSES=N` in the environment stops each detailed route after N
 passes and leaves out the repair after routing, for a first pass whose
-violations go to sign-off. The stages keep
+violations go to sign-off. The variable counts in the route stage's key,
+so a later run without it routes again. The stages keep
 their databases under `build/flow/LEVEL/` and rerun only when the content
 of their inputs changes. Make `build/` a link to a folder of your own under
 `/var/cache` to keep large results out of the checkout.
