@@ -19,15 +19,16 @@ page-frame list. The design is SystemVerilog, implemented on ASAP7 at
 Figures come from the runs named in `runs/`, whose records quote the
 tools' lines. The slice's figures come from run 016, which rebuilt it in
 an empty build folder from commit 213655e; its stages have not changed
-since, apart from steps that only the top's settings turn on. The top's
+since, apart from steps that only the top's settings or the
+`ROUTE_PASSES` variable turn on. The top's
 figures come from run 017, in which the RTL of 39710f4 went through
 the top's stages of c045849 to global routing, and the RTL of e2701bb
 through one pass of detailed routing. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and the 30 ps setup uncertainty, and hold
 is also taken at the fast corner. The slice is routed and signed off.
 The top has been through global routing; its detailed routing has not
-ended in any run. CI passed on 39710f4 in a clean clone (11 passed, 0
-failed).
+ended in any run. CI passed in a clean clone on 39710f4 and on 333cf05
+(11 passed, 0 failed).
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -83,7 +84,9 @@ Open, each listed in `signoff/pending` or below:
   pass of its detailed routing takes about 90 minutes and leaves some
   28,000 violations, half of them on M2, and the passes after it are
   slower (run 017). Flat timing of the hierarchy, the top's scan flush on
-  its routed netlist and the top's final checks have not run.
+  its routed netlist and the top's final checks have not run, and no
+  `make signoff` has yet carried both levels through from a clean
+  checkout.
 - Clock pin slew at the top's leaf flops is 256.2 ps at SS after the tree
   (a skid flop), against 60 ps at the typical corner.
 - The top's port registers lie 50.7 ps from their mean clock arrival at SS
