@@ -977,12 +977,13 @@ check.
      - same name
      - gaps, merge draining at 70% with stalls up to 100 cycles
    * - ``hold``
-     - ``formats``, then ``connections``
+     - ``formats``, then ``connections`` and ``checks``
      - merge draining at 35% with stalls up to 100 cycles and the level
        raised above the words held; prints the most words held. Then the
        level raised for 3 cycles at a time on about 40% of the cycles,
        the merge draining at 90% and context delays up to 12 cycles, so
-       that holds meet PDU ends and PDU starts that wait for their context
+       that holds meet PDU ends, PDU starts that wait for their context
+       and PDU ends whose block result is still pending
    * - ``ctx_slow``
      - ``b2b``, then ``connections``
      - context responses 3 to 40 cycles after the request
@@ -1165,11 +1166,12 @@ whose ``write_error`` failed writes on slice 0 alone. The run now answers
 ``SLVERR`` in the first page frame of every slice's first command, and run
 011 replaced that logic.
 
-The four survivors of the top at commit e2701bb are below. A reading of
-the RTL, which is not a proof, finds no behaviour at the top's ports that
-they change. The check's proofs did not show them equivalent. The
-survivor of ``rxe_skid`` line 261 at commit 213655e is not in the new
-draw, and its note is kept for that commit.
+The four survivors of the top on the RTL of 39710f4 are below. A reading
+of the RTL, which is not a proof, finds no behaviour at the top's ports
+that they change, and the check's proofs did not show them equivalent.
+Each now has a white-box checker, which is described after the list.
+The survivor of ``rxe_skid`` line 261 at commit 213655e is not in
+the new draw, and its note is kept for that commit.
 
 * ``rxe_aligner`` line 417, ``second_seen`` of slice 1 set in every cycle.
   The flag is read only at a PDU's last word, and every C2HData PDU has
@@ -1199,6 +1201,109 @@ draw, and its note is kept for that commit.
 * ``rxe_tagcheck`` line 197, the result history of slice 2 written while
   the stage is held. The value written then is the one that the next
   active cycle writes, because every input of it is held as well.
+
+A testbench that reaches inside the design fails the sign-off design
+check (``bench/inside``), so the checkers are kept in
+``tb/rxe_tb_checks.sv``, which neither bench's file list names. Each
+checker is bound into the module that holds the signal and compares the
+signal with its meaning in the design documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - checker
+     - bound to
+     - requires
+     - survivor
+   * - ``rxe_tb_second_check``
+     - ``rxe_aligner``
+     - ``second_seen`` is clear from a PDU's head until a data word marked
+       as the PDU's second is taken
+     - ``rxe_aligner`` line 417
+   * - ``rxe_tb_level_check``
+     - ``rxe_skid``
+     - ``hw_skid_level`` is 4 words for each closed beat and waiting word
+       plus the words of the open beat, at most 31, 31 under the
+       completion hold and 0 after a core reset
+     - ``rxe_late_select`` line 12
+   * - ``rxe_tb_page_end_check``
+     - ``rxe_slice``, ports only
+     - every host-write word 255 of a page carries ``hw_end``
+     - ``rxe_compactor`` line 128
+   * - ``rxe_tb_history_check``
+     - ``rxe_tagcheck``
+     - a result history entry changes only at a PDU's tail in a cycle
+       without the output hold, with the tail staged from the incoming
+       beat
+     - ``rxe_tagcheck`` lines 197 and 133
+
+Run ``make check-checkers``, which CI also runs. It calls
+``tb/run_checkers.sh``, which builds both benches with the checkers and
+the models of ``tb/models/`` and runs every run that ``designs/*.json``
+lists. The planted fault ``aligner_second_always`` of ``make
+check-faults`` sets the flag in every cycle of every slice and expects
+the checker's message. ``CHECKERS_DIR`` sets its output folder (``build/checks/checkers``
+by default), ``CHECKERS_RTL`` another RTL folder and ``THREADS`` the build
+jobs. It passed all 22 runs on the RTL of 39710f4. With each mutant
+written into a copy of the RTL, for the mutant's own instance, it failed
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - failed runs
+     - first failure
+   * - ``rxe_aligner`` line 417
+     - all 12 top runs
+     - the cycle after the reset, since the flag is set with no PDU
+   * - ``rxe_late_select`` line 12
+     - all 12 top runs
+     - the first pop of slice 3's skid (level 1 where 3 is due in
+       ``workload``)
+   * - ``rxe_compactor`` line 128
+     - all 12 top runs
+     - word 255 of slice 2's first page edge
+   * - ``rxe_tagcheck`` line 133 (slice)
+     - slice ``checks``, ``hold`` and ``random``
+     - a PI beat that writes its result ahead of the PDU's tail
+       (``REFTAG`` of tag 0x025 on stream 1 of ``checks``)
+   * - ``rxe_tagcheck`` line 197
+     - none
+     - see below
+
+Every result that slice 2 writes into its history in the top's cases
+is 0, because its only 4096+64 command with the PI first (tag 0x11E of
+``formats``) has no failed check or escape. A write under the hold then
+leaves the entry as it was, and the checker cannot fail in the top. The
+slice bench's ``hold`` run now ends with the ``checks`` case under the
+same level pulses, so that holds meet PDU ends whose block result is
+still pending. With the history written under the hold in the slice, the
+``hold`` run failed with seeds 1, 5 and 6 of 1 to 8, each time at the
+tail of tag 0x055 on stream 3, whose PI check fails before its block
+ends.
+
+The checkers are not part of any sign-off run, and the mutant check
+simulates a flattened copy of the mutated RTL, in which a bind to a
+submodule finds nothing. These five mutants therefore still count as
+survivors. With the ``checks`` part of the slice's ``hold`` run in place,
+``signoff run signoff/rxe_top.toml --only
+lock,design,bench,mutants,coverage`` and the same run of
+``signoff/rxe_slice.toml`` on the RTL of 39710f4 ended with ``SIGNOFF
+PARTIAL`` and every check that ran passing. They gave the figures of the
+table above again, with the same survivors. The top kept ``block_cycles``
+at 256.98 and covered 1,709 of 1,712 lines and 742 of 743 branches, and
+the slice covered 968 of 975 lines and 418 of 422 branches.
+
+Two weaknesses were found while the checkers were written, and neither
+is mended. Started from random flop values instead of unknowns, the top
+bench stops at the first clock edge on the RTL's own assertion at
+``rxe_connstate`` line 276, before the reset has acted. With those
+assertions removed in a scratch copy, the register model ``rxe_tb_lite``
+reports ``bvalid`` without an accepted write at cycle 20. The slice
+bench passes all ten runs from random and from all-ones starts. The
+four-state reset check (``make check-xreset``) starts from unknowns and
+passes. Gate-level simulation has not been run.
 
 At commit c5be62a the slice had six survivors, four over all modules and
 two in control logic. Five now fail a run of the bench, and the sixth is
@@ -1267,7 +1372,8 @@ not visible at the slice's ports.
        that can still find the old owner, so its own head reads the entry
        before its beats write it. The extra writes are never read, and no
        test can show them. The check's proof did not show it equivalent.
-     - survives
+     - survives at the ports; ``rxe_tb_history_check`` fails
+       ``checks``, ``hold`` and ``random``
 
 The two mutants of line 417 and line 113 need a hold to meet an event
 inside the aligner. In a local Verilator build with each mutant written

@@ -116,5 +116,19 @@ else
   result FAIL $name "the patch does not apply, see $work/$name/patch.log"
 fi
 
+# Aligner flag set in every cycle, seen only by the white-box checkers
+name=aligner_second_always
+echo "Planting $name"
+if plant $name tests/faults/$name.patch; then
+  echo "Running the checkers on the faulty RTL in $work/$name"
+  (
+    cd "$work/$name/tree" &&
+    CHECKERS_DIR=$root/$work/$name/checkers tb/run_checkers.sh
+  ) > "$work/$name/check.log" 2>&1
+  expect_failure $name "second_seen is 1, expected 0" $?
+else
+  result FAIL $name "the patch does not apply, see $work/$name/patch.log"
+fi
+
 echo "faults: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]

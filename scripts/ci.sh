@@ -60,6 +60,7 @@ step top_early signoff_early rxe_top build/flow/rxe_top/1_synth.v -D slice_views
 step floorplan make check-floorplan
 step xreset make check-xreset
 step done make check-done
+step checkers make check-checkers
 step faults make check-faults
 wait "$function_checks"
 

@@ -511,6 +511,9 @@ module rxe_slice_tb;
         set_traffic(0, 0, 0, 90, 0, 250, 12);
         u_merge.raise_max = 3;
         run_case("connections");
+
+        // Hold the tag check at PDU ends whose block result is still pending
+        run_case("checks");
         $display("level above %0d for %0d cycles in all", HW_HOLD_LEVEL, u_merge.held_cycles);
       end
       "ctx_slow": begin
