@@ -26,8 +26,8 @@ foreach lef $stdcell_lefs {
 foreach macro $macros {
   puts $handle [macro_lef $macro]
 }
-foreach block $hardened_blocks {
-  puts $handle [file normalize $block_dir/$block/$block.lef]
+foreach hardened $hardened_blocks {
+  puts $handle [file normalize $block_dir/$hardened/$hardened.lef]
 }
 close $handle
 

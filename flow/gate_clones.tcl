@@ -80,7 +80,7 @@ foreach gate [$block getInsts] {
       foreach pin {CLK ENA SE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block ${base}_clone_$number]
+      set net [odb::dbNet_create $block ${base}_clone_${number}_clock]
       $net setSigType CLOCK
       [$clone findITerm GCLK] connect $net
       foreach flop $group {
