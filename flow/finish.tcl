@@ -12,6 +12,17 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
+# Rename nets that share an instance's name
+# A netlist reader takes such a net for a second object of the same name and stops.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that had an instance's name"
+
 # Write the database and DEF before extraction, which drops the router's patches
 write_db $out_dir/13_final.odb
 write_def $out_dir/13_final.def

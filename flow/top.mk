@@ -13,6 +13,11 @@ $(ROUTED_VIEWS)/rxe_slice/rxe_slice_ss.lib: $(SLICE_DIR)/15_views.done
 	mkdir -p $(@D)
 	for view in rxe_slice_ss.lib rxe_slice_ff.lib rxe_slice.lef; do ln -sfn $(abspath $(SLICE_HARDENED))/$$view $(@D)/$$view; done
 
+# The top's typical view reads the slice's typical view
+$(ROUTED_VIEWS)/rxe_slice/rxe_slice_tt.lib: $(SLICE_DIR)/15_views.done
+	mkdir -p $(@D)
+	ln -sfn $(abspath $(SLICE_HARDENED))/rxe_slice_tt.lib $@
+
 TOP_HARDENED := $(TOP_DIR)/hardened
 
 .PHONY: top-route top-grt top-hardened
@@ -91,7 +96,7 @@ $(TOP_HARDENED)/rxe_top.gds: $(TOP_DIR)/14_gds.key | $(TOP_DIR)/13_final.odb
 $(TOP_DIR)/15_views.key: $(TOP_DIR)/13_final.key FORCE
 	@$(STAMP) $@ $< flow/abstract.tcl flow/load.tcl constraints/rxe_top_func.sdc
 
-$(TOP_DIR)/15_views.done: $(TOP_DIR)/15_views.key | $(TOP_DIR)/13_final.odb
+$(TOP_DIR)/15_views.done: $(TOP_DIR)/15_views.key | $(TOP_DIR)/13_final.odb $(ROUTED_VIEWS)/rxe_slice/rxe_slice_tt.lib
 	for corner in ss tt ff; do \
 	  LEVEL=rxe_top TOP=rxe_top OUT_DIR=$(TOP_DIR) BLOCK_DIR=$(ROUTED_VIEWS) DESIGN_JSON=designs/rxe_top.json CORNER=$$corner \
 	    $(TIMED) $(@D)/logs/15_views_$$corner.log $(OPENROAD) flow/abstract.tcl > $(@D)/logs/15_views_$$corner.log 2>&1; \
