@@ -88,19 +88,27 @@ foreach gate_name $clock_unchain_gates {
   set gate [$block findInst $gate_name]
   set removed 0
 
-  # Ahead of the gate
+  # Ahead of the gate, with every other load of each delay buffer
+  # A delay buffer can drive other gates too (a context gate at the top), which would otherwise
+  # be left without a clock.
   set clock_pin [$gate findITerm CLK]
   while {1} {
     set net [$clock_pin getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match *delaybuf_* [[$driver getInst] getName]]} break
     set upstream [[[$driver getInst] findITerm A] getNet]
-    odb::dbInst_destroy [$driver getInst]
-    $clock_pin disconnect
-    if {[llength [$net getITerms]] == 0} {
-      odb::dbNet_destroy $net
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne [$driver getInst]} {
+        lappend loads $iterm
+      }
     }
-    $clock_pin connect $upstream
+    odb::dbInst_destroy [$driver getInst]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+    odb::dbNet_destroy $net
     incr removed
   }
 
@@ -207,6 +215,62 @@ if {[info exists block_clock_buffer]} {
     [$iterm getNet] setSigType CLOCK
     puts "Clocked [$inst getName] by a buffer beside its pin"
   }
+}
+
+# Move leaf buffers that stand far from their flops beside them
+# Where a gated tree's branch points fell on an SRAM, the builder's buffers were moved to the
+# SRAM's edge, and a leaf there drove 20 flops 80 um away (256 ps of slew at SS). A leaf goes
+# to the flop nearest its flops' centroid, with its dummy loads, so that it lands on a row and
+# its parent drives the long wire alone.
+if {[info exists clock_leaf_distance]} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm Y] eq "NULL" || ![string match BUF* [$master getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set sink [$iterm getInst]
+      if {[string match clkload* [$sink getName]]} {
+        lappend dummies $sink
+        continue
+      }
+      if {[[$sink getMaster] isBlock] || [[$sink getMaster] findMTerm Y] ne "NULL"} {
+        set sinks {}
+        break
+      }
+      lappend sinks $sink
+    }
+    if {[llength $sinks] < 2} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [$sink getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    lassign [$inst getLocation] x y
+    if {hypot($x - $centre_x, $y - $centre_y) < [ord::microns_to_dbu $clock_leaf_distance]} continue
+    set nearest ""
+    foreach sink $sinks {
+      lassign [$sink getLocation] sink_x sink_y
+      set distance [expr {hypot($sink_x - $centre_x, $sink_y - $centre_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $sink
+        set nearest_distance $distance
+      }
+    }
+    foreach cell [concat $inst $dummies] {
+      $cell setLocation {*}[$nearest getLocation]
+    }
+    incr moved
+  }
+  puts "Moved $moved leaf clock buffers beside their flops"
 }
 
 # Legalize the tree's buffers

@@ -71,6 +71,8 @@ set flop_delay_reserve 50
 # Latest clock for a delayed gate or register, from the mean, against the 50 ps of the port window
 set late_clock_limit 40
 set clock_buffer_delay 20
+# Leaf buffers farther than this from their flops' centroid move beside them (um)
+set clock_leaf_distance 15
 
 # Routing
 # A quarter of each layer held back overflowed 185 times beside the context banks (run 015).
