@@ -30,6 +30,13 @@ read_slang {*}$slang_args {*}[dict get $design files]
 setattr -unset init
 hierarchy -check -top $top
 
+# Map register arrays to flops
+# Yosys otherwise widens arrays such as entry_finish into 32-bit words named entry_finish[0] and
+# entry_finish[1], and the RTL compare then pairs entry 1 by name with the word that holds entries 4 to 7.
+# Tcl's own proc shadows the Yosys pass here, hence the yosys prefix.
+yosys proc
+memory -nowiden
+
 # Run the coarse steps before the hierarchy is chosen
 synth -top $top -run :fine
 

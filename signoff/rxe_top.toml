@@ -77,17 +77,37 @@ from = ["rst_core_n", "rst_cfg_n", "rst_dma_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each sampled by a two-flop synchronizer in rxe_clkrst"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n", "rst_dma_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops take their scan input, and the resets are held inactive by the tester"
+# Outputs that the interface fixes, and inputs that it leaves unread
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[15]", "cpl_data[16]", "cpl_data[17]", "cpl_data[18]", "cpl_data[19]", "cpl_data[20]", "cpl_data[21]", "cpl_data[22]", "cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]", "cpl_data[32]", "cpl_data[33]", "cpl_data[34]", "cpl_data[35]", "cpl_data[36]", "cpl_data[37]", "cpl_data[38]", "cpl_data[39]", "cpl_data[40]", "cpl_data[41]", "cpl_data[42]", "cpl_data[43]", "cpl_data[44]", "cpl_data[45]", "cpl_data[46]", "cpl_data[47]", "cpl_data[48]", "cpl_data[49]", "cpl_data[50]", "cpl_data[51]", "cpl_data[52]", "cpl_data[53]", "cpl_data[54]", "cpl_data[55]", "cpl_data[56]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]", "cpl_data[61]", "cpl_data[62]", "cpl_data[63]"]
+reason = "completion entry bits 63:16 are reserved and 0, and the status codes in bits 15:12 reach 7 at most, so bit 15 is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_awsize", "m_axi_awburst"]
+reason = "bursts start on 64-byte boundaries, hold at most SKID_DEPTH (2) beats of 64 bytes, and are always INCR"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the register slave answers OKAY to every access, an unmapped address included"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]"]
+reason = "SLVERR and DECERR both fail the write, so bit 1 alone tells an error from OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32 bits wide at byte addresses, so the two low address bits select nothing"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice0/scan_in" = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "scan flops replace the plain flops after floorplan, and the chains are stitched by location after global placement"
+reason = "scan flops replace the plain flops after floorplan, and the chains are stitched by location after global placement, so the top's flops now stand between scan_in and slice 0's scan input, which the slice reads only in shift"
 
 # Faults of the project's own checks
 [[fault]]
