@@ -79,6 +79,15 @@ set_input_delay {*}$cfg_outside -min 0 $lite_inputs
 set_output_delay {*}$cfg_outside -max 900 $lite_outputs
 set_output_delay {*}$cfg_outside -min 0 $lite_outputs
 
+# Register reset mask on the handshake outputs
+# handshake_off in rxe_regs is a clk_core flop that changes only on clk_cfg edges or while clk_cfg is stopped,
+# so its paths to the five ports get the whole clk_cfg period, counted from the launching core edge. The
+# assertion on handshake_off in rxe_regs checks that a core edge with cfg_phase low follows every change.
+set handshake_mask [get_cells u_regs/handshake_off*]
+set handshake_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
+set_multicycle_path -setup -start 2 -from $handshake_mask -to $handshake_outputs
+set_multicycle_path -hold -start 1 -from $handshake_mask -to $handshake_outputs
+
 # Scan ports, idle in this mode, with the completion stream's budget
 set_input_delay {*}$core_outside -max 500 [get_ports scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in]

@@ -82,15 +82,18 @@ Register reset alone
   Every register returns to its default, an AXI4-Lite transfer in
   progress is abandoned (its response is not given), and the slave
   accepts nothing until the reset has ended and two ``clk_cfg`` edges have
-  passed. The datapath runs on with the default ``CONTROL`` and
-  ``ADDR_HI``, so writes still in flight go to the default high address
-  bits. A window write in progress leaves the entry with either its old
-  or its new value. The context and page-frame memories keep their
-  contents.
+  passed. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+  ``s_axil_arready`` and ``s_axil_rvalid`` are low until then. The
+  datapath runs on with the default ``CONTROL`` and ``ADDR_HI``, so
+  writes still in flight go to the default high address bits. A window
+  write in progress leaves the entry with either its old or its new
+  value. The context and page-frame memories keep their contents.
 
 Both resets
   Both of the above. A register reset that falls inside a core reset, or
-  is released with it, still resets the registers.
+  is released with it, still resets the registers. The five AXI4-Lite
+  handshake outputs go low although ``clk_cfg`` is stopped, so a response
+  that the core reset left pending is withdrawn and never given.
 
 DMA reset
   Acts as a core reset without the drain: the AXI4 write port is cleared

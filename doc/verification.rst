@@ -801,6 +801,9 @@ every top run:
   holds it until it is taken. Its outputs change only on ``clk_cfg``
   edges, and it accepts nothing before two ``clk_cfg`` edges have passed
   after a register reset.
+* ``s_axil_awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid``
+  stay low from 6 cycles after ``rst_cfg_n`` falls until it rises, also
+  while a core reset has stopped ``clk_cfg``.
 * At the end of a case every strobed host byte is compared with
   ``host.hex``, and a write outside it fails. The counters are read
   through AXI4-Lite and compared with ``meta.hex``, counted from their
@@ -875,10 +878,13 @@ every top run:
      - the data registers written in increasing and in decreasing address
        order and then with partial strobes; register reset inside a core
        reset, released ahead of it, and released with it, each after other
-       values were written
+       values were written; then a write whose response is held by
+       ``bready`` low, a core reset, and a register reset 8 cycles into it
      - every data register reads back its own written bytes after each
        pass; defaults after each reset, counters at 0, a read from the
-       first ``clk_cfg`` edge, then the whole case
+       first ``clk_cfg`` edge, then the whole case; the held response
+       stays offered through the core reset alone and is never given
+       after the register reset
    * - ``random``
      - ``random``
      - gaps, 60% ready, stalls up to 200 cycles, B delay up to 60 cycles
@@ -1295,15 +1301,59 @@ table above again, with the same survivors. The top kept ``block_cycles``
 at 256.98 and covered 1,709 of 1,712 lines and 742 of 743 branches, and
 the slice covered 968 of 975 lines and 418 of 422 branches.
 
-Two weaknesses were found while the checkers were written, and neither
-is mended. Started from random flop values instead of unknowns, the top
-bench stops at the first clock edge on the RTL's own assertion at
-``rxe_connstate`` line 276, before the reset has acted. With those
-assertions removed in a scratch copy, the register model ``rxe_tb_lite``
-reports ``bvalid`` without an accepted write at cycle 20. The slice
-bench passes all ten runs from random and from all-ones starts. The
-four-state reset check (``make check-xreset``) starts from unknowns and
-passes. Gate-level simulation has not been run.
+Started from random flop values, as the gate-level check starts it, the
+top bench failed on the RTL of 39710f4 for two reasons, and both are now
+mended. The assertions in ``rxe_connstate``, ``rxe_compactor``,
+``rxe_aligner``, ``rxe_slice`` and ``rxe_done`` fired at the first clock
+edge, because their reset guard reads a reset flop that itself starts
+random. Each of these modules now arms its checks after its reset has been
+high for eight cycles. The register block resets on ``clk_cfg``, which is
+stopped in a core reset, so the five AXI4-Lite handshake outputs kept
+their power-up values through the whole reset. A ``clk_core`` flop in
+``rxe_regs`` (``handshake_off``) now holds them low from the register
+reset on. Its paths to the ports have a two-cycle multicycle in the
+functional constraints, and an assertion in ``rxe_regs`` checks that a
+core edge with ``cfg_phase`` low follows every change of the flop. In a
+scratch copy that updates the flop on the wrong edges the assertion
+failed at cycle 27 of ``workload``.
+
+The bench now checks the handshake outputs through every register reset,
+and ``reset_both`` ends with a held write response. In scratch copies with
+``handshake_off`` stuck at 0, or not updated in a core reset,
+``reset_both`` failed from a start of zeros. The table gives the top
+bench's twelve runs from zeros, from random starts with seeds 1 to 3 and
+from all ones, built by Verilator with ``--x-initial unique``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - zeros
+     - seeds 1 to 3
+     - all ones
+   * - 39710f4
+     - 10 of 12 (``reset_core`` and ``reset_both`` fail the new check)
+     - 0 of 36 (RTL assertion at the first edge)
+     - 10 of 12
+   * - with the fix
+     - 12 of 12
+     - 36 of 36
+     - 12 of 12
+
+With the fix, seeds 4 to 13 of ``reset_both``, ``reset_cfg``,
+``reset_core``, ``workload``, ``formats`` and ``random`` passed 60 of 60.
+``signoff run signoff/rxe_top.toml --only
+lock,design,bench,mutants,coverage`` and the same run of
+``signoff/rxe_slice.toml`` on the fixed RTL ended with ``SIGNOFF
+PARTIAL`` and every check that ran passing. The top kept ``block_cycles``
+at 256.98, caught 28 of 30 and 18 of 20 mutants with the same four
+survivors, and covered 1,739 of 1,742 lines and 756 of 757 branches. The
+slice kept ``latency_cycles`` at 11, caught 30 of 30 and 19 of 20, and
+covered 984 of 991 lines and 426 of 430 branches. ``make check-xreset``
+passed 23 of 23, ``make check-checkers`` 22 of 22, and ``make
+check-done`` passed with 121 cases and 12,105 released events.
+Gate-level simulation has not been run, because there is no netlist of
+the fixed RTL yet.
 
 At commit c5be62a the slice had six survivors, four over all modules and
 two in control logic. Five now fail a run of the bench, and the sixth is

@@ -485,9 +485,18 @@ module rxe_aligner
       history[slot] <= ending;
   end
 
+  // Arm the checks after a full reset
+  // The reset flop itself powers up unknown, so the checks wait until it has been high for eight cycles, the
+  // shortest reset that the interface allows.
+  bit [3:0] reset_cycles = '0;
+
+  always_ff @(posedge clk)
+    if (reset && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+
   // The input hold covers every cycle in which the aligner takes no word
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_cycles == 4'd8) begin
       assert (!(stall && !hold_front));
       assert (!(park_valid && !hold_front));
       assert (!(join_now && pdu_active));

@@ -424,10 +424,19 @@ module rxe_compactor
     end
   end
 
+  // Arm the checks after a full reset
+  // The reset flop itself powers up unknown, so the checks wait until it has been high for eight cycles, the
+  // shortest reset that the interface allows.
+  bit [3:0] reset_cycles = '0;
+
+  always_ff @(posedge clk)
+    if (reset && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+
   // A flush has no chunk beside it, the queue never overflows, and every
   // event is out before the next PDU's first chunk
   always_ff @(posedge clk) begin
-    if (!reset && active) begin
+    if (!reset && reset_cycles == 4'd8 && active) begin
       assert (!(flush_pending && host_chunk));
       assert ({1'b0, queued} + {1'b0, arrived} <= 3'd3);
       assert (!(stage_chunk && (queued != 2'd0 || deferred_valid)));

@@ -268,9 +268,18 @@ module rxe_connstate
     end
   end
 
+  // Arm the checks after a full reset
+  // The reset flop itself powers up unknown, so the checks wait until it has been high for eight cycles, the
+  // shortest reset that the interface allows.
+  bit [3:0] reset_cycles = '0;
+
+  always_ff @(posedge clk)
+    if (reset && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+
   // Reads, writes and the sweep never meet, and the buffer never overflows
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_cycles == 4'd8) begin
       assert (!(read_now && sweeping));
       assert (!(end_load && buffer_valid && !write_now));
       assert (!(read_pending && !hold));
@@ -304,7 +313,7 @@ module rxe_connstate
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && read_now) begin
+    if (!reset && reset_cycles == 4'd8 && read_now) begin
       assert (8'(reads_seen - writes_seen) <= 8'(HISTORY));
       assert (read_hit || !buffer_valid || buffer_conn != read_conn);
     end

@@ -242,8 +242,17 @@ module rxe_done
     else
       failed_ahead <= !event_push && (failed_ahead || event_failed);
 
+  // Arm the checks after a full reset
+  // The reset flop itself powers up unknown, so the checks wait until it has been high for eight cycles, the
+  // shortest reset that the interface allows.
+  bit [3:0] reset_cycles = '0;
+
   always_ff @(posedge clk_core)
-    if (!core_reset && response_valid)
+    if (core_reset && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+
+  always_ff @(posedge clk_core)
+    if (!core_reset && reset_cycles == 4'd8 && response_valid)
       assert (!earlier(received, response_finish));
 
   // Settle and fail the entries as the responses come

@@ -6,6 +6,7 @@ module rxe_regs
   input  logic              clk_cfg,
   input  logic              clk_core,
   input  logic              cfg_reset,
+  input  logic              core_reset,
   input  logic              cfg_phase,
   input  logic              core_restarted,
 
@@ -88,6 +89,12 @@ module rxe_regs
   localparam int READ_SOURCES = READ_CTX_DATA + 8;
 
   logic alive;
+  logic handshake_off;
+  logic address_ready;
+  logic data_ready;
+  logic write_valid;
+  logic read_ready;
+  logic read_valid;
   logic [SLICES-1:0] enable_setting;
   logic [12:0] addr_hi_setting;
   logic address_held;
@@ -123,6 +130,36 @@ module rxe_regs
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
 
+  // Hold the handshake outputs low through a register reset
+  // clk_cfg is stopped while the core is in reset, so the clk_cfg flops below would keep their power-up values
+  // until after the release. This core flop masks the ports instead. It changes only on clk_cfg edges or in a
+  // core reset, so the ports still hold for a whole clk_cfg cycle, which the two-cycle path in the constraints
+  // relies on.
+  always_ff @(posedge clk_core)
+    if (cfg_phase || core_reset)
+      handshake_off <= cfg_reset;
+
+  // Check the mask's two-cycle path
+  // Every change of handshake_off must be followed by a core edge without a clk_cfg edge, that is with
+  // cfg_phase low. The first edge is skipped because the copy starts unknown.
+  bit handshake_armed = 1'b0;
+  logic handshake_last;
+
+  always_ff @(posedge clk_core) begin
+    handshake_armed <= 1'b1;
+    handshake_last <= handshake_off;
+  end
+
+  always_ff @(posedge clk_core)
+    if (handshake_armed)
+      assert (handshake_off == handshake_last || !cfg_phase);
+
+  assign s_axil_awready = address_ready && !handshake_off;
+  assign s_axil_wready = data_ready && !handshake_off;
+  assign s_axil_bvalid = write_valid && !handshake_off;
+  assign s_axil_arready = read_ready && !handshake_off;
+  assign s_axil_rvalid = read_valid && !handshake_off;
+
   // Accept transfers two clk_cfg edges after the register reset
   always_ff @(posedge clk_cfg)
     if (cfg_reset)
@@ -131,9 +168,9 @@ module rxe_regs
       alive <= 1'b1;
 
   // Hold a write's address and data until both are in
-  assign address_take = s_axil_awvalid && s_axil_awready;
-  assign data_take = s_axil_wvalid && s_axil_wready;
-  assign write_now = address_held && data_held && !s_axil_bvalid;
+  assign address_take = s_axil_awvalid && address_ready;
+  assign data_take = s_axil_wvalid && data_ready;
+  assign write_now = address_held && data_held && !write_valid;
   assign address_held_next = (address_held && !write_now) || address_take;
   assign data_held_next = (data_held && !write_now) || data_take;
 
@@ -141,15 +178,15 @@ module rxe_regs
     if (cfg_reset) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      address_ready <= 1'b0;
+      data_ready <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
-      s_axil_awready <= alive && !address_held_next;
-      s_axil_wready <= alive && !data_held_next;
-      s_axil_bvalid <= write_now || (s_axil_bvalid && !s_axil_bready);
+      address_ready <= alive && !address_held_next;
+      data_ready <= alive && !data_held_next;
+      write_valid <= write_now || (write_valid && !s_axil_bready);
     end
 
   always_ff @(posedge clk_cfg) begin
@@ -264,20 +301,20 @@ module rxe_regs
       pfl_busy <= 1'b0;
 
   // Hold a read until its data has been taken
-  assign read_take = s_axil_arvalid && s_axil_arready;
-  assign read_now = read_held && !s_axil_rvalid;
+  assign read_take = s_axil_arvalid && read_ready;
+  assign read_now = read_held && !read_valid;
   assign read_held_next = (read_held && !read_now) || read_take;
-  assign read_valid_next = read_now || (s_axil_rvalid && !s_axil_rready);
+  assign read_valid_next = read_now || (read_valid && !s_axil_rready);
 
   always_ff @(posedge clk_cfg)
     if (cfg_reset) begin
       read_held <= 1'b0;
-      s_axil_arready <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      read_ready <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
       read_held <= read_held_next;
-      s_axil_arready <= alive && !read_held_next && !read_valid_next;
-      s_axil_rvalid <= read_valid_next;
+      read_ready <= alive && !read_held_next && !read_valid_next;
+      read_valid <= read_valid_next;
     end
 
   // Decode the read address as it is taken, so that the data is chosen by a one-hot AND-OR

@@ -422,9 +422,18 @@ module rxe_slice
     .done_success (done_success)
   );
 
+  // Arm the checks after a full reset
+  // The reset flop itself powers up unknown, so the checks wait until it has been high for eight cycles, the
+  // shortest reset that the interface allows.
+  bit [3:0] reset_cycles = '0;
+
+  always_ff @(posedge clk_core)
+    if (reset && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+
   // The request queue holds every header that waits for its request
   always_ff @(posedge clk_core) begin
-    if (!reset) begin
+    if (!reset && reset_cycles == 4'd8) begin
       assert (!(request_store && request_count == 3'd4));
       assert (!(join_now && !ctx_avail));
     end

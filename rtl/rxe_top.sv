@@ -342,6 +342,7 @@ module rxe_top
     .clk_cfg           (clk_cfg),
     .clk_core          (clk_core),
     .cfg_reset         (cfg_reset),
+    .core_reset        (core_reset),
     .cfg_phase         (cfg_phase),
     .core_restarted    (core_restarted),
     .s_axil_awvalid    (s_axil_awvalid),

@@ -26,9 +26,11 @@ module rxe_tb_lite (
 );
 
   localparam int WAIT_MAX = 20000;
+  localparam int RESET_REACH = 6;
 
   int errors = 0;
   bit abort = 0;
+  bit hold_b = 0;
   int edges_since_reset = 1000;
   longint first_accept_after_reset = -1;
 
@@ -129,7 +131,7 @@ module rxe_tb_lite (
     wvalid = 1;
     wdata = request.data;
     wstrb = request.strobes;
-    bready = 1;
+    bready = !hold_b;
     forever begin
       cfg_edge(timed_out);
       if (timed_out || abort) begin
@@ -151,6 +153,7 @@ module rxe_tb_lite (
         awvalid = 0;
       if (data_done)
         wvalid = 0;
+      bready = !hold_b;
     end
     @(negedge clk);
     awvalid = 0;
@@ -212,6 +215,15 @@ module rxe_tb_lite (
   bit r_waiting_q = 0;
   logic [1:0] bresp_q;
   logic [33:0] read_q;
+  int cfg_reset_edges = 0;
+
+  // Check the handshake outputs through a register reset, also with clk_cfg stopped
+  always @(posedge clk) begin
+    cfg_reset_edges = rst_cfg_n ? 0 : cfg_reset_edges + 1;
+    if (cfg_reset_edges > RESET_REACH && {awready, wready, bvalid, arready, rvalid} != '0)
+      error($sformatf("handshake outputs %b (awready wready bvalid arready rvalid) %0d cycles into the register reset",
+                      {awready, wready, bvalid, arready, rvalid}, cfg_reset_edges));
+  end
 
   always @(posedge clk) begin
     automatic logic [37:0] outputs = {awready, wready, bvalid, bresp, arready, rvalid, rdata};

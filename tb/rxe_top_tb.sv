@@ -227,6 +227,7 @@ module rxe_top_tb;
   bit core_held = 1;
   longint core_out_at = 0;
   int reset_edges = 0;
+  bit write_pending = 0;
   bit cpl_waiting_q = 0;
   logic [63:0] cpl_data_q;
 
@@ -1297,9 +1298,11 @@ module rxe_top_tb;
     $display("cycle %0d: data registers written and read back in three passes", cycle);
   endtask
 
-  // Both resets in three orders
+  // Both resets in three orders, then with a write response pending
   task automatic test_reset_both();
     logic [31:0] values [16];
+    logic [1:0] pending_resp;
+    bit pending_aborted;
     first_access("after power-up");
     check_defaults("after power-up");
     check_register_writes();
@@ -1326,6 +1329,40 @@ module rxe_top_tb;
       end_drain();
       check_defaults({"after ", what});
     end
+
+    // Hold a write response, stop clk_cfg with a core reset, then add the register reset
+    write_nondefault(1);
+    u_lite.hold_b = 1;
+    write_pending = 1;
+    fork
+      begin
+        u_lite.write(REG_ADDR_HI, 32'h0000_1234, 4'hF, pending_resp, pending_aborted);
+        write_pending = 0;
+      end
+    join_none
+    for (int wait_cycles = 0; wait_cycles < 200 && !s_axil_bvalid; wait_cycles++)
+      @(negedge clk_core);
+    if (!s_axil_bvalid)
+      error("no write response offered while bready was held");
+    assert_core_reset();
+    repeat (8) @(negedge clk_core);
+    if (!s_axil_bvalid)
+      error("write response withdrawn by a core reset alone");
+    rst_cfg_n = 0;
+    u_lite.abort = 1;
+    repeat (12) @(negedge clk_core);
+    rst_cfg_n = 1;
+    rst_core_n = 1;
+    $display("cycle %0d: both resets with a write response pending", cycle);
+    for (int wait_cycles = 0; wait_cycles < 200 && write_pending; wait_cycles++)
+      @(negedge clk_core);
+    if (write_pending || !pending_aborted)
+      error("write response pending at the register reset was given after it");
+    u_lite.abort = 0;
+    u_lite.hold_b = 0;
+    first_access("after both resets with a write response pending");
+    end_drain();
+    check_defaults("after both resets with a write response pending");
     read_counters(values);
     foreach (values[index])
       if (values[index] != 0)
