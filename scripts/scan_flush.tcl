@@ -11,10 +11,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x256 fakeram7_2048x39}
   read_liberty -lib [macro_lib $macro]
 }
 
-# Keep the clock gate as a black box
+# Keep the clock gates as black boxes
 # read_liberty skips it because its Liberty gives the latch no function, so the bench
 # compiles the gate's model beside the flat netlist.
-read_verilog -lib tb/models/ICGx1_ASAP7_75t_R.v
+read_verilog -lib tb/models/ICGx1_ASAP7_75t_R.v tb/models/ICGx4_ASAP7_75t_SL.v
 
 # Read the level and the hardened blocks that it places
 set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "rxe_slice"}]
