@@ -7,7 +7,8 @@ read_sdc constraints/$::env(LEVEL)_func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Fill every free site
+# Fill every free site, the gaps that legalization kept beside cells too
+set_placement_padding -global -left 0 -right 0
 filler_placement $fill_cells
 check_placement
 global_connect

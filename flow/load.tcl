@@ -28,3 +28,9 @@ foreach corner $corners {
 # Read the previous stage and set wire parasitics per layer
 read_db $out_dir/$stage_in.odb
 source $platform_dir/setRC.tcl
+
+# Keep a gap beside each cell in legalization, where the settings ask for one
+# The router's first pass at the top left most of its violations on M2 at pin access.
+if {[info exists detail_padding]} {
+  set_placement_padding -global -left $detail_padding -right $detail_padding
+}

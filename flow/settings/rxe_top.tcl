@@ -26,7 +26,9 @@ set strap_pitch 5.4
 
 # Placement
 set top_routing_layer M7
-set place_density 0.60
+set place_density 0.55
+# Sites left free on each side of a cell in legalization
+set detail_padding 1
 set setup_margin 10
 set max_utilization 70
 # Inputs whose buffer stands at the pin
@@ -78,7 +80,7 @@ set clock_leaf_distance 15
 # A quarter of each layer held back overflowed 185 times beside the context banks (run 015).
 # With a tenth on every layer, M2 and M3 guides filled the south strip and the context lane,
 # and detailed routing had 26,000 violations late in its first pass (run 016).
-set layer_adjustments {M2 0.30 M3 0.30 M4-M5 0.10 M6-M7 0.05}
+set layer_adjustments {M2 0.55 M3 0.45 M4 0.25 M5 0.15 M6-M7 0.05}
 set antenna_iterations 5
 set global_route_setup_margin 40
 set global_route_hold_margin 12
