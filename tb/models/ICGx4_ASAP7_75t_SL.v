@@ -7,13 +7,12 @@ module ICGx4_ASAP7_75t_SL (
   input  wire CLK
 );
 
-  reg enable_low;
-
-  // Latch the enable while the clock is low
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_low = ENA | SE;
-
-  assign GCLK = CLK & enable_low;
+  // Behave as the ICGx1, which differs only in drive and threshold
+  ICGx1_ASAP7_75t_R u_gate (
+    .GCLK (GCLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .CLK  (CLK)
+  );
 
 endmodule
