@@ -45,3 +45,9 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 017_write_channel_timing,2026-12-21,rxe_top,"placement (39710f4, c045849)",39.4,0.0,9.3,,,9327,46681
 017_write_channel_timing,2026-12-21,rxe_top,"clock tree (39710f4, c045849)",9.4,0.0,5.7,,,10473,55152
 017_write_channel_timing,2026-12-21,rxe_top,"global route (39710f4, c045849)",14.5,0.0,-22.1,0,,10537,55986
+018_first_top_signoff,2026-12-21,rxe_top,"detailed route, one pass (39710f4, c045849; checkout c727d8f)",3.6,0.0,-44.5,,30201,10537,55986
+018_first_top_signoff,2026-12-21,rxe_top,"final, GDS and views (39710f4, c045849; 4b04ba6)",5.4,0.0,-44.5,,,10537,55986
+018_first_top_signoff,2026-12-21,rxe_top,"sign-off of the final database, in three partial runs",-2.3,,-119.2,,,10537,55986
+018_first_top_signoff,2026-12-21,rxe_top,"placement (39710f4, trial: density 0.55, one free site)",16.5,0.0,7.0,,,9338,46873
+018_first_top_signoff,2026-12-21,rxe_top,"clock tree (39710f4, trial with 13243a5)",5.9,0.0,8.2,,,10523,55693
+018_first_top_signoff,2026-12-21,rxe_top,"global route (39710f4, trial with layer adjustments)",13.2,0.0,-8.3,0,,10600,56687
