@@ -260,6 +260,18 @@ resources that the adjustments leave (194,428 and 399,137 against
 written, with 9,674 violations at 50% of the pass against 13,552 in the
 pass above.
 
+Sources after this run
+----------------------
+
+Commit 9bfa8b2 changed the RTL after the freeze, for the random-start
+failures above, and 816df67 changed synthesis. On the sources of 99039d1
+the sign-off ``size`` check counts 41,579 logic cells at the top (ceiling
+42,000; 40,821 before) with 16,435 registers, and 28,870 in the slice
+with 4,308 registers. CI's build of 99039d1 places the slice on a
+132.62 x 93.96 um die (132.19 before) at 51.8%, with WNS +120.8 ps, and
+its early run of the top's constraints matched the new two-cycle path
+of the register slave's handshake mask to real paths.
+
 Open after this run
 -------------------
 

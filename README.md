@@ -53,7 +53,7 @@ and run records only.
 | spare cells | at least 2% of instances | slice 960 cells, 2.77%; top 1,488 cells, 2.30% | runs 016 and 018 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.13%; top not measured (the workload fails on run 018's netlist) | run 016 sign-off, run 018 |
 | routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top on M2 to M7 | runs 016 and 018 |
-| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 40,821 logic cells, buffers and ties aside | run 017, RTL of 39710f4 |
+| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | 41,579 logic cells, buffers and ties aside (40,821 on 39710f4 with the old synthesis) | sign-off `size` check on the synthesis of 99039d1 (run 018) |
 | cells, 4 x slice + top | about 110,000 | about 190,000 (4 x 33,391 + 55,986) | runs 016 and 018 |
 | mutants | 26 of 30 and 14 of 20 | slice 30 and 19; top 28 and 18 | `signoff run --only` at 9bfa8b2, named in the verification guide |
 | coverage | 90% of lines and branches | slice 99.29% and 99.07%; top 99.83% and 99.87% | same runs |
@@ -79,7 +79,11 @@ RTL freeze was declared at commit 39710f4 (run 017). Commit 9bfa8b2
 changed the RTL after it, for the reason written in its commit: the top
 bench and sign-off's gate-level check failed from random power-up
 states. From then on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit.
+review or a failing test, written in its commit. On the sources of
+99039d1 synthesis gives the slice 31,333 cells (28,870 logic cells,
+4,308 registers) and the top 45,446 (41,579 logic cells, 16,435
+registers), and the slice places on a 132.62 x 93.96 um die at 51.8%
+(CI's build of 99039d1); the table below is of the layouts.
 
 | level | cells | `SKID_DEPTH` | area | utilization |
 |---|---|---|---|---|
