@@ -270,7 +270,9 @@ the sign-off ``size`` check counts 41,579 logic cells at the top (ceiling
 with 4,308 registers. CI's build of 99039d1 places the slice on a
 132.62 x 93.96 um die (132.19 before) at 51.8%, with WNS +120.8 ps, and
 its early run of the top's constraints matched the new two-cycle path
-of the register slave's handshake mask to real paths.
+of the register slave's handshake mask to real paths. The top of these
+sources, placed beside the held slice of run 016, reached WNS +19.1 ps
+with 47,836 cells (47.4% outside the slices).
 
 Open after this run
 -------------------
