@@ -255,10 +255,28 @@ Global routing had no overflow, with M2 at 39.4% and M3 at 49.1% of the
 resources that the adjustments leave (194,428 and 399,137 against
 221,736 and 440,502 in run 017) and 1,108,935 um of wire against
 1,030,221. The port registers at FF moved from 27.4 to 50.4 ps, over the
-50 ps window, and were not studied. A first routing pass of this trial
-(``ROUTE_PASSES=1``, 8 threads) was running when this record was
-written, with 9,674 violations at 50% of the pass against 13,552 in the
-pass above.
+50 ps window, and were not studied.
+
+A first routing pass of this trial (``ROUTE_PASSES=1``, 8 threads) took
+89 minutes (11.1 CPU hours, 27.6 GB peak) and left 24,237 violations,
+20% fewer than the 30,201 above::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    303      0    783      0     68      0     32      0
+  EOL                  0    678      0    134      0    201      0     74      0     10      0      2
+  Metal Spacing      164    676      0   1070      0    758      0    744      0    101      0     35
+  Recheck             35   3737      0   2518      0   1102      0    326      0     62      0      9
+  Short                0   1275     69    695     43    568    111    643     17    187      8     13
+  eolKeepOut           0   5106      0    537      0   1007      0    261      0     66      0      9
+
+M2 fell from 15,049 to 11,472 and M3 from 7,222 to 4,954, while M5 and
+the V4 cuts rose. The map is much the same: 61% west of the page-frame
+SRAM, 22% south of the context banks, and the densest bins again at x
+95 to 100 um, y 15 to 35 um (339 at most), where the completion unit's
+gated-tree roots stand. The spreading settings do not reach those
+buffers, which the tree stage places after legalization would have kept
+them apart, so the next step is to spread the roots of the gated trees
+there.
 
 Sources after this run
 ----------------------
@@ -281,6 +299,8 @@ Open after this run
   pass, so it fails hold, routing, LVS and DRC and cannot be signed off.
   A new run from the tree stage with 13243a5 is needed.
 * Detailed routing of the top still does not fit a session with sign-off.
+  With 99039d1's settings the first pass left 24,237 violations in 89
+  minutes, and the later passes have not been measured.
 * The top's clock pin slew (144.0 ps at TT) and the own port register
   check (45.9 ps against 10 ps) fail.
 * No ``make signoff`` from a clean checkout has run.

@@ -104,8 +104,9 @@ Open, each listed in `signoff/pending` or below:
   them at pin access in the dense logic west of the page-frame SRAM.
   Commit 99039d1 spreads the top's logic (placement density 0.55, one
   free site beside each cell) and holds back more of M2 and M3 in global
-  routing; run 018 measured it to global routing, and its first
-  routing pass had not ended.
+  routing. Its first routing pass left 24,237 violations in 89 minutes
+  at 8 threads (run 018), 20% fewer, with the densest spot still where
+  the completion unit's gated-tree roots stand.
 - Clock pin slew at the top (144.0 ps at TT) is over the 60 ps limit;
   moving far leaf buffers beside their flops brought the worst after the
   tree from 256.2 to 92.2 ps at SS in a trial.
