@@ -68,12 +68,15 @@ Flow faults found
   typical view beside the routed LEF (4b04ba6).
 * The tree stage removes the delay buffers that the tree builder strings
   ahead of the clk_cfg gate, and moved only the gate upstream. One of
-  them also clocked a context clock gate (``u_ctx/_2747_``), whose CLK
-  was then left undriven, so 11 context registers (``clear_tag`` and
-  ``window_done``) had no clock. Sign-off found it in five checks, and the
-  workload bench failed on the final netlist (``window command register
-  104 stays busy``). Every load of a removed buffer now moves to its input
-  net (13243a5). This run's database keeps the fault.
+  them also clocked two context clock gates (``u_ctx/_2747_`` and
+  ``_2750_``), whose CLK pins were then left undriven, so 11 context
+  registers (``clear_tag`` and ``window_done``) had no clock. Sign-off
+  found it in five checks, and the workload bench failed on the final
+  netlist (``window command register 104 stays busy``). Every load of a
+  removed buffer now moves to its input net (13243a5). A scan of every
+  CLK pin finds these two without a driver in this run's tree database
+  and none in the trial's below, which has the fix. This run's database
+  keeps the fault.
 
 Sign-off
 --------
