@@ -293,7 +293,12 @@ with 4,308 registers. CI's build of 99039d1 places the slice on a
 its early run of the top's constraints matched the new two-cycle path
 of the register slave's handshake mask to real paths. The top of these
 sources, placed beside the held slice of run 016, reached WNS +19.1 ps
-with 47,836 cells (47.4% outside the slices).
+with 47,836 cells (47.4% outside the slices). After its tree stage
+(24 delay buffers taken from around the clk_cfg gate, 39 leaf buffers
+moved) every CLK pin has a driver, and it reached WNS +0.6 ps, hold
++18.6 and +5.7 ps, port registers within 35.1 and 28.6 ps of the mean
+and a slowest clock pin slew of 108.2 ps at SS, with 56,732 cells. Its
+global route was running when this record was written.
 
 Open after this run
 -------------------

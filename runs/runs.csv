@@ -53,3 +53,4 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 018_first_top_signoff,2026-12-21,rxe_top,"global route (39710f4, trial with layer adjustments)",13.2,0.0,-8.3,0,,10600,56687
 018_first_top_signoff,2026-12-21,rxe_top,"placement (checkout e17dbbf, slice of run 016 held)",19.1,0.0,7.0,,,9435,47836
 018_first_top_signoff,2026-12-21,rxe_top,"detailed route, one pass (39710f4, trial with 13243a5 and 99039d1 settings)",,,,,24237,10600,56687
+018_first_top_signoff,2026-12-21,rxe_top,"clock tree (checkout e17dbbf, slice of run 016 held)",0.6,0.0,5.7,,,10621,56732
