@@ -43,7 +43,7 @@ and run records only.
 | top clock, global route | 1.0 GHz | WNS +14.5 ps, TNS 0 | run 017, RTL of 39710f4 |
 | top detailed route | no violations | one pass, 88 minutes at 10 threads, 30,201 violations; LVS 1,195 shorts; DRC 19 of 22 rule items fail on the 256 of 1,276 windows that the deck ran | run 018 |
 | top port skew | 50 ps | passes in sign-off; 45.9 ps (SS), 25.6 ps (FF) from the mean in the final stage | run 018 |
-| top clock pin slew | 60 ps at TT | 144.0 ps at TT, 212 of 16,536 pins over; 92.2 ps at SS after the tree with leaf buffers moved (13243a5, trial) | run 018 |
+| top clock pin slew | 60 ps at TT | 144.0 ps at TT, 212 of 16,536 pins over; after the tree on the current sources 108.2 ps at SS | run 018 |
 | flat timing, top with slices | met in both modes | func: setup -7.1 ps (SS), hold -53.0 ps (SS) and -41.5 ps (FF); shift: hold -13.0 ps (FF), SS met | run 018, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload`, sign-off bench check at 9bfa8b2 |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench, same run |
