@@ -29,9 +29,9 @@ one pass, streamed and run through sign-off, which it fails (run 018).
 The RTL changed after both layouts, at 9bfa8b2 (reset behaviour of the
 register slave's handshake outputs, and assertions), and synthesis
 changed at 816df67, so neither level's layout is of the current
-sources. CI passed in a clean clone on 9bfa8b2 and on 99039d1 (12 passed, 0
-failed); the commits after 99039d1 change the scan flush model, documents
-and run records only.
+sources. CI passed in a clean clone on 9bfa8b2, 99039d1 and bf79dfb (12
+passed, 0 failed); the commits after bf79dfb change run records and the
+README only.
 
 | target | specification | measured | where |
 |---|---|---|---|
