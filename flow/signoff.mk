@@ -27,7 +27,8 @@ endef
 
 # Run signoff on one level and pass only on its PASS verdict
 # An OPEN verdict leaves the level unsigned, so it fails here too.
-signoff_level = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(THREADS) | tee $(SIGNOFF_DIR)/$(1).txt; \
+SIGNOFF_JOBS ?= $(THREADS)
+signoff_level = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_DIR)/$(1).txt; \
   tail -n 1 $(SIGNOFF_DIR)/$(1).txt | grep -q '^SIGNOFF PASS'
 
 # Stop until the top has back-end targets
@@ -40,17 +41,30 @@ top-backend:
 	$(MAKE) --no-print-directory top-hardened
 
 # Build every level, sign each off, then run the own checks
-# The top's front end, which needs only the placed slice, runs beside the slice's back end.
+# The top's front end, which needs only the placed slice, runs beside the slice's back end, the
+# slice's sign-off beside the top's back end, which needs only the slice's GDS and views, and the
+# own checks beside the top's sign-off.
+.PHONY: signoff-slice-level signoff-top-build signoff-top-level signoff-own
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_slice.build,$(MAKE) --no-print-directory -j2 slice-hardened $(FLOW)/rxe_top/8_stitch.odb)
-	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_slice.signoff,$(call signoff_level,rxe_slice))
-	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_top.build,$(MAKE) --no-print-directory top-backend)
-	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_top.signoff,$(call signoff_level,rxe_top))
-	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),own-checks,$(MAKE) --no-print-directory own-checks)
+	@$(MAKE) --no-print-directory -j2 signoff-slice-level signoff-top-build
+	@$(MAKE) --no-print-directory -j2 signoff-top-level signoff-own
 	@echo "signoff: $$(grep -c '^PASS' $(SIGNOFF_SUMMARY)) passed, $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+signoff-slice-level:
+	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_slice.signoff,$(call signoff_level,rxe_slice))
+
+signoff-top-build:
+	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_top.build,$(MAKE) --no-print-directory top-backend)
+
+signoff-top-level:
+	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_top.signoff,$(call signoff_level,rxe_top))
+
+signoff-own:
+	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),own-checks,$(MAKE) --no-print-directory own-checks)
 
 # Own checks on what is built
 # Each stage database is named old (-o), so that no stage is rebuilt here.

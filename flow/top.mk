@@ -45,7 +45,8 @@ $(TOP_DIR)/8_stitch.odb: $(TOP_DIR)/8_stitch.key | $(TOP_DIR)/7_spares.odb
 
 # Clock tree, with the slices as sinks at their own insertion delay
 $(TOP_DIR)/9_cts.key: $(TOP_DIR)/8_stitch.key $(ROUTED_VIEWS)/rxe_slice/rxe_slice_ss.lib FORCE
-	@$(STAMP) $@ $< $(ROUTED_TIMING) flow/cts.tcl flow/late_gates.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	@$(STAMP) $@ $< $(ROUTED_TIMING) flow/cts.tcl flow/gate_clones.tcl flow/late_gates.tcl flow/late_flops.tcl \
+	  flow/clock_offsets.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Clock\ tree constraints/rxe_top_func.sdc
 
 $(TOP_DIR)/9_cts.odb: $(TOP_DIR)/9_cts.key | $(TOP_DIR)/8_stitch.odb
@@ -54,7 +55,8 @@ $(TOP_DIR)/9_cts.odb: $(TOP_DIR)/9_cts.key | $(TOP_DIR)/8_stitch.odb
 
 # Global route and repair on its parasitics
 $(TOP_DIR)/10_grt.key: $(TOP_DIR)/9_cts.key FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/settings/rxe_top.tcl:Routing
+	@$(STAMP) $@ $< flow/global_route.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	  flow/settings/rxe_top.tcl:Routing
 
 $(TOP_DIR)/10_grt.odb: $(TOP_DIR)/10_grt.key | $(TOP_DIR)/9_cts.odb
 	$(call rxe_top_STAGE,10_grt) $(OPENROAD) flow/global_route.tcl > $(@D)/logs/10_grt.log 2>&1
@@ -62,21 +64,30 @@ $(TOP_DIR)/10_grt.odb: $(TOP_DIR)/10_grt.key | $(TOP_DIR)/9_cts.odb
 	@cat $(@D)/10_grt.txt
 
 # Detailed route, repair and fill
+# The top's router stops after TOP_ROUTE_PASSES passes, and the repair after routing, which routes
+# the whole block again, is then left out: one pass took 89 to 104 minutes at 8 to 10 threads and
+# left 24,000 to 30,000 violations (run 018), so the router's own count of passes does not fit a
+# run with sign-off. An empty TOP_ROUTE_PASSES routes and repairs in full.
+TOP_ROUTE_PASSES ?= $(or $(ROUTE_PASSES),1)
+TOP_ROUTE_ENV := $(if $(TOP_ROUTE_PASSES),ROUTE_PASSES=$(TOP_ROUTE_PASSES))
+
 $(TOP_DIR)/11_route.key: $(TOP_DIR)/10_grt.key FORCE
-	@$(STAMP) $@ $< flow/route.tcl flow/settings/rxe_top.tcl:Routing env:ROUTE_PASSES
+	@$(TOP_ROUTE_ENV) $(STAMP) $@ $< flow/route.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	  flow/settings/rxe_top.tcl:Routing env:ROUTE_PASSES
 
 $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.key | $(TOP_DIR)/10_grt.odb
-	$(call rxe_top_STAGE,11_route) $(OPENROAD) flow/route.tcl > $(@D)/logs/11_route.log 2>&1
+	$(TOP_ROUTE_ENV) $(call rxe_top_STAGE,11_route) $(OPENROAD) flow/route.tcl > $(@D)/logs/11_route.log 2>&1
 	@cat $(@D)/11_route.txt
 
 $(TOP_DIR)/12_repair.key: $(TOP_DIR)/11_route.key FORCE
-	@$(STAMP) $@ $< flow/repair.tcl flow/settings/rxe_top.tcl:Repair
+	@$(STAMP) $@ $< flow/repair.tcl flow/load.tcl flow/settings/rxe_top.tcl:Repair
 
 $(TOP_DIR)/12_repair.odb: $(TOP_DIR)/12_repair.key | $(TOP_DIR)/11_route.odb
-	$(call rxe_top_STAGE,12_repair) $(OPENROAD) flow/repair.tcl > $(@D)/logs/12_repair.log 2>&1
+	$(TOP_ROUTE_ENV) $(call rxe_top_STAGE,12_repair) $(OPENROAD) flow/repair.tcl > $(@D)/logs/12_repair.log 2>&1
 
 $(TOP_DIR)/13_final.key: $(TOP_DIR)/12_repair.key FORCE
-	@$(STAMP) $@ $< flow/finish.tcl flow/settings/rxe_top.tcl:Finish
+	@$(STAMP) $@ $< flow/finish.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	  flow/settings/rxe_top.tcl:Finish
 
 $(TOP_DIR)/13_final.odb: $(TOP_DIR)/13_final.key | $(TOP_DIR)/12_repair.odb
 	$(call rxe_top_STAGE,13_final) $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1

@@ -80,7 +80,9 @@ set clock_leaf_distance 15
 # A quarter of each layer held back overflowed 185 times beside the context banks (run 015).
 # With a tenth on every layer, M2 and M3 guides filled the south strip and the context lane,
 # and detailed routing had 26,000 violations late in its first pass (run 016).
-set layer_adjustments {M2 0.55 M3 0.45 M4 0.25 M5 0.15 M6-M7 0.05}
+# With 0.55 on M2 and 0.05 on M6 and M7, the placement of the current sources kept 3 overflows
+# after 15 extra iterations (1 on M2, 2 on M6), all in the channel between slices 2 and 3.
+set layer_adjustments {M2 0.5 M3 0.45 M4 0.25 M5 0.15 M6-M7 0}
 set antenna_iterations 5
 set global_route_setup_margin 40
 set global_route_hold_margin 12

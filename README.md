@@ -169,7 +169,13 @@ and runs the sign-off and the project's own checks; it takes hours.
 `ROUTE_PASSES=N` in the environment stops each detailed route after N
 passes and leaves out the repair after routing, for a first pass whose
 violations go to sign-off. The variable counts in the route stage's key,
-so a later run without it routes again. The stages keep
+so a later run without it routes again. The top's route stops after
+`TOP_ROUTE_PASSES` passes (1 unless set, or `ROUTE_PASSES` where that is
+set), since one pass takes about 90 minutes there; `TOP_ROUTE_PASSES=`
+(empty) routes and repairs it in full. In `make signoff` the slice's
+sign-off runs beside the top's back end and the own checks beside the
+top's sign-off; `THREADS` sets each stage's threads and `SIGNOFF_JOBS`
+(default `THREADS`) the jobs of each `signoff run`. The stages keep
 their databases under `build/flow/LEVEL/` and rerun only when the content
 of their inputs changes. Make `build/` a link to a folder of your own under
 `/var/cache` to keep large results out of the checkout.
