@@ -468,6 +468,10 @@ outputs is unknown or floating:
 The window counts only after the core has left reset, so the bench also
 fails when ``cfg_phase`` never rises or a ``payN_ready`` never rises. It
 prints each output's value at the end of the reset and after the sweep.
+It also fails when any output of the table is unknown at the end of the
+reset, except ``s_axil_bresp`` and ``s_axil_rresp``, which are read only
+with their valid and have no specified value while a core reset stops
+``clk_cfg``.
 
 Supply connections
 ~~~~~~~~~~~~~~~~~~
@@ -662,6 +666,11 @@ on the copy and expects it to fail with its message.
      - ``cpl_valid`` loses its reset
      - ``scripts/xreset.sh``
      - ``FAIL cpl_valid unknown``
+   * - ``handshake_unmasked``
+     - the five AXI4-Lite handshake outputs lose the mask that holds them
+       low through the reset
+     - ``scripts/xreset.sh``
+     - ``FAIL s_axil_awready unknown at the end of the reset``
    * - ``vss_pattern``
      - the ground connection's pin pattern matches no pin
      - slice power grid from the built scan database, then

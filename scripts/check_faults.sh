@@ -79,6 +79,20 @@ else
   result FAIL $name "the patch does not apply, see $work/$name/patch.log"
 fi
 
+# Register handshake outputs without their reset mask
+name=handshake_unmasked
+echo "Planting $name"
+if plant $name tests/faults/$name.patch; then
+  echo "Simulating the faulty RTL in $work/$name"
+  (
+    cd "$work/$name/tree" &&
+    XRESET_DIR=$root/$work/$name/xreset scripts/xreset.sh
+  ) > "$work/$name/check.log" 2>&1
+  expect_failure $name "FAIL s_axil_awready unknown at the end of the reset" $?
+else
+  result FAIL $name "the patch does not apply, see $work/$name/patch.log"
+fi
+
 # Ground pins left off their net
 name=vss_pattern
 echo "Planting $name"

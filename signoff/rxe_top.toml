@@ -114,3 +114,8 @@ reason = "scan flops replace the plain flops after floorplan, and the chains are
 patch = "tests/faults/cpl_valid_unreset.patch"
 command = "scripts/xreset.sh"
 says = "FAIL cpl_valid unknown"
+
+[[fault]]
+patch = "tests/faults/handshake_unmasked.patch"
+command = "scripts/xreset.sh"
+says = "FAIL s_axil_awready unknown at the end of the reset"

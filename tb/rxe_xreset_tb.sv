@@ -178,6 +178,11 @@ module rxe_xreset_tb;
   assign controls[16] = {1'b0, cfg_phase};
   assign controls[17] = {1'b0, scan_out};
 
+  // Outputs judged at the end of the reset hold
+  // The response codes are left out, because AXI4-Lite reads them only with their valid, and the specification
+  // gives them no value while a core reset stops clk_cfg.
+  bit held_known [CONTROLS] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 1, 1, 0, 1, 1};
+
   function automatic bit unknown(input logic [1:0] value, input int width);
     for (int bit_index = 0; bit_index < width; bit_index++)
       if (value[bit_index] !== 1'b0 && value[bit_index] !== 1'b1)
@@ -193,6 +198,9 @@ module rxe_xreset_tb;
 
   // Record the first unknown cycle of each output in the window
   int first_unknown [CONTROLS];
+  bit unknown_in_reset [CONTROLS];
+  int held_checks = 0;
+  int held_unknown = 0;
   int released_at = -1;
   int phase_seen = -1;
   int ready_seen [4];
@@ -233,6 +241,15 @@ module rxe_xreset_tb;
       @(negedge clk_core);
     print_controls("at the end of the reset");
 
+    // Judge the outputs that the reset must define
+    for (int i = 0; i < CONTROLS; i++)
+      if (held_known[i]) begin
+        unknown_in_reset[i] = unknown(controls[i], widths[i]);
+        held_checks++;
+        held_unknown += unknown_in_reset[i];
+      end
+    $display("Checked %0d outputs at the end of the reset, %0d unknown", held_checks, held_unknown);
+
     // Release the resets together
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
@@ -257,6 +274,11 @@ module rxe_xreset_tb;
 
     failures = 0;
     for (int i = 0; i < CONTROLS; i++)
+      if (unknown_in_reset[i]) begin
+        $display("FAIL %s unknown at the end of the reset", names[i]);
+        failures++;
+      end
+    for (int i = 0; i < CONTROLS; i++)
       if (first_unknown[i] >= 0) begin
         $display("FAIL %s unknown %0d cycles after the release", names[i], first_unknown[i]);
         failures++;
@@ -273,7 +295,8 @@ module rxe_xreset_tb;
         failures++;
       end
 
-    $display("%s: %0d passed, %0d failed", failures == 0 ? "PASS" : "FAIL", CONTROLS + 5 - failures, failures);
+    $display("%s: %0d passed, %0d failed", failures == 0 ? "PASS" : "FAIL", held_checks + CONTROLS + 5 - failures,
+             failures);
     $finish(0);
   end
 
