@@ -648,7 +648,11 @@ Deliberate faults
 ``make check-faults`` (``scripts/check_faults.sh``) shows that each check
 can fail. For each patch in ``tests/faults`` it copies the sources to
 ``build/checks/faults/NAME/tree``, applies the patch there, runs the check
-on the copy and expects it to fail with its message.
+on the copy and expects it to fail with its message. It first checks that
+every patch in ``tests/faults`` still applies to the current sources,
+those that only sign-off plants included, since six of them had gone stale
+after the finish stage changed and showed only in sign-off's ``faults``
+check (run 019).
 
 .. list-table::
    :header-rows: 1
@@ -688,7 +692,7 @@ finish stage, so they need a routed slice and are not part of
 floorplan and supply faults, as ``[[fault]]`` entries, and the sign-off's
 ``faults`` check plants each in a copy (7 of 7 in run 014, before the
 scan link cut was added).
-``signoff/rxe_top.toml`` lists the four-state reset fault. Each was planted in a copy of the routed slice
+``signoff/rxe_top.toml`` lists the two four-state reset faults. Each was planted in a copy of the routed slice
 (``11_route.odb`` standing in for ``12_repair.odb``), the finish stage was
 run again and the check failed as listed below, while the same copy
 without the patch passed.

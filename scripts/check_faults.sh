@@ -28,6 +28,17 @@ plant() {
   patch -d "$work/$name/tree" -p1 --batch --forward < "$patch" > "$work/$name/patch.log" 2>&1
 }
 
+# Check that every planted fault still applies to the current sources
+# The faults that sign-off plants on built layouts are not run here, and a stale one showed
+# only at sign-off.
+for patch in tests/faults/*.patch; do
+  if patch -p1 --dry-run --batch --forward < "$patch" > /dev/null 2>&1; then
+    result PASS "applies $(basename "$patch" .patch)" "the patch applies"
+  else
+    result FAIL "applies $(basename "$patch" .patch)" "the patch does not apply to the current sources"
+  fi
+done
+
 # Run a check on the faulty copy and expect it to fail with its message
 expect_failure() {
   local name=$1 says=$2 status=$3
