@@ -471,7 +471,9 @@ prints each output's value at the end of the reset and after the sweep.
 It also fails when any output of the table is unknown at the end of the
 reset, except ``s_axil_bresp`` and ``s_axil_rresp``, which are read only
 with their valid and have no specified value while a core reset stops
-``clk_cfg``.
+``clk_cfg``. That check takes one sample, on the last cycle of the hold,
+so an output that is unknown earlier in the hold and known by its end
+passes it; this is a known weakness of the bench.
 
 Supply connections
 ~~~~~~~~~~~~~~~~~~
@@ -669,7 +671,9 @@ check (run 019).
    * - ``cpl_valid_unreset``
      - ``cpl_valid`` loses its reset
      - ``scripts/xreset.sh``
-     - ``FAIL cpl_valid unknown``
+     - ``FAIL cpl_valid unknown 400 cycles after the release`` (the
+       window check's line; the end-of-reset line fires too, and the
+       ``handshake_unmasked`` fault shows that line alone)
    * - ``handshake_unmasked``
      - the five AXI4-Lite handshake outputs lose the mask that holds them
        low through the reset

@@ -54,3 +54,9 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 018_first_top_signoff,2026-12-21,rxe_top,"placement (checkout e17dbbf, slice of run 016 held)",19.1,0.0,7.0,,,9435,47836
 018_first_top_signoff,2026-12-21,rxe_top,"detailed route, one pass (39710f4, trial with 13243a5 and 99039d1 settings)",,,,,24237,10600,56687
 018_first_top_signoff,2026-12-21,rxe_top,"clock tree (checkout e17dbbf, slice of run 016 held)",0.6,0.0,5.7,,,10621,56732
+019_current_sources,2026-12-21,rxe_slice,"placement (3d38735; RTL 9bfa8b2, synthesis 816df67)",120.8,0.0,,,,,
+019_current_sources,2026-12-21,rxe_slice,"final, GDS and views, sign-off PASS at 3c6c3db",95.0,0.0,8.6,,0,4421,33665
+019_current_sources,2026-12-21,rxe_top,"placement (3d38735)",13.7,,,,,,47836
+019_current_sources,2026-12-21,rxe_top,"clock tree (2aa4f87)",6.8,,4.6,,,,56018
+019_current_sources,2026-12-21,rxe_top,"global route (2aa4f87)",16.4,,-5.7,0,,,57119
+019_current_sources,2026-12-21,rxe_top,"detailed route, one pass, stopped at 90% by a machine stop",,,,,18830,,57119

@@ -85,7 +85,7 @@ if plant $name tests/faults/$name.patch; then
     cd "$work/$name/tree" &&
     XRESET_DIR=$root/$work/$name/xreset scripts/xreset.sh
   ) > "$work/$name/check.log" 2>&1
-  expect_failure $name "FAIL cpl_valid unknown" $?
+  expect_failure $name "FAIL cpl_valid unknown 400 cycles after the release" $?
 else
   result FAIL $name "the patch does not apply, see $work/$name/patch.log"
 fi

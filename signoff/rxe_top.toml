@@ -113,7 +113,7 @@ reason = "scan flops replace the plain flops after floorplan, and the chains are
 [[fault]]
 patch = "tests/faults/cpl_valid_unreset.patch"
 command = "scripts/xreset.sh"
-says = "FAIL cpl_valid unknown"
+says = "FAIL cpl_valid unknown 400 cycles after the release"
 
 [[fault]]
 patch = "tests/faults/handshake_unmasked.patch"
