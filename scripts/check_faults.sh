@@ -76,33 +76,27 @@ else
   result FAIL $name "the patch does not apply, see $work/$name/patch.log"
 fi
 
-# Completion valid without its reset
-name=cpl_valid_unreset
-echo "Planting $name"
-if plant $name tests/faults/$name.patch; then
-  echo "Simulating the faulty RTL in $work/$name"
-  (
-    cd "$work/$name/tree" &&
-    XRESET_DIR=$root/$work/$name/xreset scripts/xreset.sh
-  ) > "$work/$name/check.log" 2>&1
-  expect_failure $name "FAIL cpl_valid unknown 400 cycles after the release" $?
-else
-  result FAIL $name "the patch does not apply, see $work/$name/patch.log"
-fi
+# Run the four-state reset bench on a faulty copy
+xreset_fault() {
+  local name=$1 says=$2
+  echo "Planting $name"
+  if plant $name tests/faults/$name.patch; then
+    echo "Simulating the faulty RTL in $work/$name"
+    (
+      cd "$work/$name/tree" &&
+      XRESET_DIR=$root/$work/$name/xreset scripts/xreset.sh
+    ) > "$work/$name/check.log" 2>&1
+    expect_failure $name "$says" $?
+  else
+    result FAIL $name "the patch does not apply, see $work/$name/patch.log"
+  fi
+}
 
-# Register handshake outputs without their reset mask
-name=handshake_unmasked
-echo "Planting $name"
-if plant $name tests/faults/$name.patch; then
-  echo "Simulating the faulty RTL in $work/$name"
-  (
-    cd "$work/$name/tree" &&
-    XRESET_DIR=$root/$work/$name/xreset scripts/xreset.sh
-  ) > "$work/$name/check.log" 2>&1
-  expect_failure $name "FAIL s_axil_awready unknown at the end of the reset" $?
-else
-  result FAIL $name "the patch does not apply, see $work/$name/patch.log"
-fi
+# Completion valid without its reset, seen in the window after the release
+xreset_fault cpl_valid_unreset "FAIL cpl_valid unknown 400 cycles after the release"
+
+# Register handshake outputs without their reset mask, seen at the end of the reset
+xreset_fault handshake_unmasked "FAIL s_axil_awready unknown at the end of the reset"
 
 # Ground pins left off their net
 name=vss_pattern
