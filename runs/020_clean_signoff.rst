@@ -1,0 +1,190 @@
+One ``make signoff`` from an empty build folder
+================================================
+
+This run is the first whole ``make signoff`` from a clean checkout: a
+fresh clone of 180c328 (RTL of 9bfa8b2, the frozen RTL with its one
+recorded change; synthesis of 816df67) with ``build/`` a link to an
+empty folder, started at 14:07 with::
+
+  make signoff THREADS=9 SIGNOFF_JOBS=6
+
+It built the slice to its GDS and views beside the top's front end, ran
+the slice's sign-off beside the top's back end, and then the top's
+sign-off beside the project's own checks. The top's detailed route ran
+one pass (``TOP_ROUTE_PASSES`` unset, so 1), as the README describes,
+and no repair after it.
+
+Slice
+-----
+
+Every stage gave the figures of run 019 again, to the tenth of a
+picosecond, so the slice's flow repeats on the same inputs at a pinned
+thread count (here 9 threads against 6 in run 019).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - hold SS / FF (ps)
+     - cells
+     - utilization
+     - time
+   * - synthesis
+     -
+     -
+     - 31,333 (4,308 flops, SLVT 20.7%)
+     -
+     -
+   * - placement
+     - +120.8
+     - -6.8 (before the tree)
+     - 30,327
+     - 51.8%
+     -
+   * - clock tree
+     - +94.8
+     - +28.3 / +9.4
+     - 33,445
+     - 54.7%
+     - 2.3 min
+   * - global route
+     - +71.5
+     - +32.8 / +12.0
+     - 33,665
+     - 54.8%
+     - 6.0 min
+   * - detailed route
+     - +95.0
+     - +31.5 / +8.6
+     - 33,665
+     - 54.8%
+     - 38.4 min, 0 violations
+   * - final
+     - +95.0
+     - +31.5 / +8.6
+     - 33,665, 4,421 um2
+     - 54.8%
+     - 1.6 min
+
+From the final stage's report::
+
+  Clock at ss: latency 173.8 to 184.7 ps, mean 179.8 ps; port registers within 4.7 ps of the mean
+  Clock at ff: latency 104.6 to 112.3 ps, mean 108.0 ps; port registers within 4.2 ps of the mean
+  Clock pin slew at the slow corner at most 28.7 ps (u_connstate/u_state.u_ram/clk)
+  Spare cells 960, 2.75% of 34963 instances
+
+The slice's sign-off (``build/flow/signoff/rxe_slice.txt``) passed::
+
+  PASS  faults       8 of 8 items passed, 475 s
+  PASS  record       15 of 15 items passed, 0 s
+  figures: bench_latency_cycles=11 synth_cells=31333 die_area_um2=12461 core_area_um2=11977
+    cell_area_um2=4421 wire_length_um=1.6471e+05 power_mw=30.587 period_ns=1
+    setup_slack_ns=0.095002 hold_slack_ns=0.008554 timed_endpoints=18150 exceptions=4
+    excepted_endpoints=0
+  SIGNOFF PASS rxe_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with these notes among others: the deck ran on 36 of the die's 140
+windows, 15,410 markers lie in 13 rules that stock blocks break too and
+are not judged, mutant 91 (``u_tagcheck.check_tail`` stuck at 1)
+survives, and 29 of 13,236 compare points of the RTL check rest on
+20,000 random cycles rather than a proof.
+
+Top
+---
+
+The top's front end and tree gave run 019's figures again. Its single
+detailed-route pass is the first of this RTL to finish.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - hold SS / FF (ps)
+     - cells
+     - utilization (outside the slices)
+     - time
+   * - synthesis
+     -
+     -
+     - 45,444 (16,435 flops, SLVT 15.2%), 7,879 um2
+     -
+     -
+   * - placement
+     - +13.7
+     - +7.0
+     - 47,836, 9,424 um2
+     - 76.9% (47.6%)
+     -
+   * - clock tree
+     - +6.8
+     - +8.9 / +4.6
+     - 56,018, 10,562 um2
+     - 78.2% (50.5%)
+     - 40.0 min
+   * - global route
+     - +16.4
+     - +2.3 / -5.7
+     - 57,119, 10,647 um2
+     - 78.3% (50.7%)
+     - 11.7 min, no overflow
+   * - detailed route, one pass
+     - +34.5
+     - -3.1 / -12.5 (TNS -881.3 ps at FF)
+     - 57,119
+     - 78.3% (50.7%)
+     - 87.6 min (82 in the router), 26,934 violations
+   * - final, GDS and views
+     - +34.5
+     - -3.1 / -12.5
+     - 57,119
+     - 78.3% (50.7%)
+     - 4.2 min final, 0.6 min GDS, 4.5 min views
+
+The repair after routing is left out after a single pass
+(``Repair left out after a detailed route of 1 passes``). From the final
+stage's report::
+
+  Slew, capacitance and fanout violations: 203
+  Clock at ss: latency 412.0 to 552.7 ps, mean 480.8 ps; port registers within 39.7 ps of the mean
+  Clock at ff: latency 245.2 to 359.4 ps, mean 288.7 ps; port registers within 27.5 ps of the mean
+  Clock pin slew at the slow corner at most 117.7 ps (u_merge/g_slice[3].u_skid.waiting_inverted[0][158]$_DFFE_PP_/CLK)
+  Spare cells 1488, 2.26% of 65721 instances
+
+The router's count after its pass, by layer::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    349      0    828      0    169      0     92      0
+  EOL                  0    878      0    132      0    208      0     81      0     21      0     12
+  Metal Spacing      161    702      0   1068      0    778      0    745      0    189      0     55
+  Recheck             27   3859      0   2383      0   1108      0    455      0    151      0     18
+  Short                0   1472     94    691     31    610    135    768     38    361     19     80
+  eolKeepOut           0   5952      0    563      0   1099      0    405      0    108      0     39
+
+A count of ``11_route_drc.rpt`` in 20 um bins (by the centre of each
+marker) puts nearly all of them in the top's own logic, south-west of
+the notch (x 0 to 140 um, y 0 to 220 um), with 200 to 1,130 a bin there
+and the most at x 80 to 120 um, y 20 to 40 um (1,130 and 907), where the
+completion unit's register file and its gated trees stand, and at x 20
+to 40 um, y 60 to 80 um (1,065). The strip east of the north-west slices
+(x 120 to 140 um) holds 40 to 200 a bin, the channel between slices 2
+and 3 about 100 to 260, and the slices' own areas almost none.
+
+Clock slew at the top
+---------------------
+
+A read of the tree database (``9_cts.odb``, one corner a session, wires
+estimated from placement) at TT finds 20 of 16,535 clock pins over the
+60 ps limit. The worst are behind a few tree buffers of the merge unit's
+gated trees whose nets span 33 x 97 um or 109 x 26 um with six to nine
+loads (up to 107.8 ps at one far flop each), and the clock pin of slice
+0 (79.6 ps). The buffer that drives slice 0's clock pin is placed at the
+pin and legalized 68 um east to x 137 um, since the 4.3 um channel
+between slices 0 and 1 has no rows; the 8.1 um channel between slices 2
+and 3 has rows, and slice 2's buffer stands 2.5 um from its pin.
+``repair_clock_nets -max_wire_length 40`` on the tree database, as a
+trial outside the flow, left one pin over 60 ps at TT (slice 0's) but
+spread the latency at SS from 499 to 724 ps to 484 to 884 ps and moved
+the port registers from 43 to 135 ps off the mean; it was not taken
+into the flow.
