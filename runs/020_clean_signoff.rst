@@ -188,3 +188,112 @@ trial outside the flow, left one pin over 60 ps at TT (slice 0's) but
 spread the latency at SS from 499 to 724 ps to 484 to 884 ps and moved
 the port registers from 43 to 135 ps off the mean; it was not taken
 into the flow.
+
+The top's sign-off
+------------------
+
+``signoff run signoff/rxe_top.toml`` (``build/flow/signoff/rxe_top.txt``)
+on the final database, item by item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, placement, design, coverage, bench, grid, parasitics,
+       corners, macros, exceptions, sdc, mutants
+     - pass
+   * - structure, crossings, equiv, rtl, power, ir, gatesim, constrained
+     - pass, and fail only because their rows of run 018 were still in
+       ``signoff/pending`` (``nothing fails under the pending row``); the
+       rows are removed. The tree-stage fault of run 018 (fixed in
+       13243a5) is gone: structure no longer finds an undriven clock
+       pin, and gatesim passes every item but the stale row.
+   * - ir
+     - 1.07% (VDD) and 1.04% (VSS) against 2%
+   * - electrical (open)
+     - slew over 0.32 ns on 184 pins at SS (worst 0.444 ns), 1 at TT, 20
+       at FF, in both modes: no repair after the single route pass
+   * - slack (open)
+     - setup met in both modes at every corner; hold misses at every
+       corner: func -177.5 ps at SS (325 endpoints, worst ``scan_in`` to
+       the first scan flop, a clk_cfg register), -116.8 ps at TT, -96.2
+       ps at FF (547); output hold -105.0 ps on the five AXI4-Lite
+       handshake outputs; shift -212.1 ps at SS (410), -128.8 ps at FF
+       (632)
+   * - clocks (open)
+     - clock pin slew 112.6 ps at TT on a skid waiting-word flop, 9 of
+       16,528 pins over 60 ps
+   * - lvs (open)
+     - 1,077 shorts
+   * - routing (open)
+     - 39 of 43 rule items fail, 16,444 markers (M2 end-of-line keep-out
+       5,892, shorts on M2 to M6 3,703)
+
+The mutant survivors it names are 1 (``u_slice1.u_aligner.second_seen_next``
+stuck at 1), 23 (a pop select bit of a skid inverted), 101
+(``u_slice2.u_compactor.page_edge`` term stuck at 0) and 105
+(``u_slice2.u_tagcheck.active`` stuck at 1).
+
+The own checks (``build/flow/signoff/own/summary.txt``)::
+
+  PASS scan-flush
+  PASS scan-flush-top
+  PASS xreset
+  PASS floorplan
+  FAIL final
+  FAIL flat
+
+The top's scan flush passes through all of its and its slices' flops,
+where run 018's failed with 122 of 256 bits wrong. ``check-final`` fails
+the slice's utilization (54.8% against 52% within one point) and the
+top's port registers (39.7 ps on clk_core and 41.5 ps on clk_cfg at SS,
+27.5 and 24.2 ps at FF, against the project's 10 ps) and passes the rest:
+SLVT 14.5% and 9.0%, spares 2.75% and 2.26%, spare flops on the tree and
+chain, the top's channels (widest 10.80 um) and the insertion delays.
+Flat timing::
+
+  Flat rxe_top func ss: setup WNS 3.3 ps, TNS 0.0 ps; hold WNS -170.0 ps, TNS -18470.9 ps
+  Flat rxe_top func ff: setup WNS 158.7 ps, TNS 0.0 ps; hold WNS -96.2 ps, TNS -8479.9 ps
+  Flat rxe_top shift ss: setup WNS 903.2 ps, TNS 0.0 ps; hold WNS 15.9 ps, TNS 0.0 ps
+  Flat rxe_top shift ff: setup WNS 950.8 ps, TNS 0.0 ps; hold WNS -6.5 ps, TNS -27.1 ps
+
+Hold into clk_cfg: the flow against sign-off
+--------------------------------------------
+
+The flow's route stage read hold as -3.1 ps (SS) and -12.5 ps (FF);
+sign-off read -177.5 ps and -96.2 ps. The flow's stages load both
+corners in one session. In the route stage's hold report, the root
+buffer of clk_cfg's tree (``clkbuf_0_clk_cfg``) stands at 271.5 ps on
+one path's launch side and at 516.8 ps on a capture side, and at 538 ps
+in sign-off's report at SS: the generated clock's latency up to its gate
+mixes the corners. The project's load script with only one corner
+loaded, the final database and the route stage's SPEF
+(``analysis`` session, not a flow stage) read::
+
+  ONE CORNER ss: hold worst -177.5 ps, setup worst 19.7 ps
+  ONE CORNER ff: hold worst -96.2 ps, setup worst 169.2 ps
+
+the same as sign-off, on the same paths (``scan_in`` to
+``u_regs/ctx_data[4]``, and ``u_pfl/window_done`` to
+``u_regs/pfl_busy``). So the flow's hold repair, in the tree and route
+stages, never sees these misses.
+
+A trial outside the flow repaired hold one corner a session on the tree
+database (``9_cts.odb``, placement parasitics, scan enable and test
+mode free as in the tree stage, ``-hold_margin 10 -max_utilization
+70``)::
+
+  BEFORE ss: hold -168.8 ps, TNS -9713.4 ps, setup -91.8 ps
+  Inserted 530 hold buffers.
+  AFTER ss: hold 5.6 ps, TNS 0.0 ps, setup -90.2 ps
+  BEFORE ff: hold -67.6 ps, TNS -18986.5 ps, setup 142.4 ps
+  Inserted 1960 hold buffers.
+  AFTER ff: hold 9.2 ps, TNS 0.0 ps, setup 80.5 ps
+
+and the slow corner then read setup -258.6 ps with the functional case
+analysis in place, since the fast corner's session does not see the
+slow corner's setup. With one corner loaded the tree database also reads
+setup -91.8 ps at SS where the tree stage's two-corner report read
++6.8 ps; the routed database reads +19.7 ps with one corner. The fix
+for the flow is not settled by this trial and is not made.

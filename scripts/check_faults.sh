@@ -76,15 +76,17 @@ else
   result FAIL $name "the patch does not apply, see $work/$name/patch.log"
 fi
 
-# Run the four-state reset bench on a faulty copy
-xreset_fault() {
-  local name=$1 says=$2
+# Run a script of the copied tree on a faulty copy and expect it to fail with its message
+# Arguments: fault name, expected message, the variable that names the script's output
+# folder, that folder's name under the fault's work folder, and the script.
+tree_fault() {
+  local name=$1 says=$2 variable=$3 folder=$4 script=$5
   echo "Planting $name"
   if plant $name tests/faults/$name.patch; then
-    echo "Simulating the faulty RTL in $work/$name"
+    echo "Running $script on the faulty copy in $work/$name"
     (
       cd "$work/$name/tree" &&
-      XRESET_DIR=$root/$work/$name/xreset scripts/xreset.sh
+      env "$variable=$root/$work/$name/$folder" "$script"
     ) > "$work/$name/check.log" 2>&1
     expect_failure $name "$says" $?
   else
@@ -93,10 +95,10 @@ xreset_fault() {
 }
 
 # Completion valid without its reset, seen in the window after the release
-xreset_fault cpl_valid_unreset "FAIL cpl_valid unknown 400 cycles after the release"
+tree_fault cpl_valid_unreset "FAIL cpl_valid unknown 400 cycles after the release" XRESET_DIR xreset scripts/xreset.sh
 
 # Register handshake outputs without their reset mask, seen at the end of the reset
-xreset_fault handshake_unmasked "FAIL s_axil_awready unknown at the end of the reset"
+tree_fault handshake_unmasked "FAIL s_axil_awready unknown at the end of the reset" XRESET_DIR xreset scripts/xreset.sh
 
 # Ground pins left off their net
 name=vss_pattern
@@ -122,32 +124,10 @@ else
 fi
 
 # Done queue released by its answered beat count
-name=done_settle_by_count
-echo "Planting $name"
-if plant $name tests/faults/$name.patch; then
-  echo "Simulating the faulty done queue in $work/$name"
-  (
-    cd "$work/$name/tree" &&
-    DONE_DIR=$root/$work/$name/done scripts/check_done.sh
-  ) > "$work/$name/check.log" 2>&1
-  expect_failure $name "answered but not released" $?
-else
-  result FAIL $name "the patch does not apply, see $work/$name/patch.log"
-fi
+tree_fault done_settle_by_count "answered but not released" DONE_DIR done scripts/check_done.sh
 
 # Aligner flag set in every cycle, seen only by the white-box checkers
-name=aligner_second_always
-echo "Planting $name"
-if plant $name tests/faults/$name.patch; then
-  echo "Running the checkers on the faulty RTL in $work/$name"
-  (
-    cd "$work/$name/tree" &&
-    CHECKERS_DIR=$root/$work/$name/checkers tb/run_checkers.sh
-  ) > "$work/$name/check.log" 2>&1
-  expect_failure $name "second_seen is 1, expected 0" $?
-else
-  result FAIL $name "the patch does not apply, see $work/$name/patch.log"
-fi
+tree_fault aligner_second_always "second_seen is 1, expected 0" CHECKERS_DIR checkers tb/run_checkers.sh
 
 echo "faults: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]

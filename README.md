@@ -29,7 +29,30 @@ at the fast corner. The slice is routed and signed off. The top is
 routed with one pass of detailed routing and no repair after it,
 streamed and run through sign-off, which it fails.
 
-@@TABLE@@
+| target | specification | measured | where |
+|---|---|---|---|
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed, planted faults 8 of 8 | run 020, `make signoff` |
+| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +95.0 ps, TNS 0, hold +31.5 ps (SS) and +8.6 ps (FF) | run 020 |
+| slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.7 ps (SS) and 4.2 ps (FF) of the mean; clock pin slew at most 28.7 ps at SS | run 020, final stage |
+| top sign-off | `SIGNOFF PASS` | fails: @@TOPFAILS@@ | run 020, `make signoff` |
+| top clock, routed (one pass, no repair) | 1.0 GHz, hold at SS and FF | setup met in both modes at every corner; hold -177.5 ps (func SS, 325 endpoints), -96.2 ps (func FF), -212.1 ps (shift SS) | run 020 sign-off |
+| top clock, global route | 1.0 GHz | WNS +16.4 ps, TNS 0, no overflow | run 020 |
+| top detailed route | no violations | one pass, 82 minutes in the router at 9 threads, 26,934 violations; sign-off's routing check 16,444 markers, LVS 1,077 shorts | run 020 |
+| top port skew | 50 ps | passes in sign-off; 39.7 ps (SS), 27.5 ps (FF) from the mean in the final stage | run 020 |
+| top clock pin slew | 60 ps at TT | 112.6 ps at TT, 9 of 16,528 pins over | run 020 sign-off |
+| flat timing, top with slices | met in both modes | func: setup +3.3 ps (SS), hold -170.0 ps (SS) and -96.2 ps (FF); shift: hold +15.9 ps (SS), -6.5 ps (FF) | run 020, `make check-flat` |
+| throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload`, sign-off bench check |
+| slice latency, uncontended | at most 12 cycles | 11 | slice bench, sign-off of run 020 |
+| slice utilization | 52% | 51.8% placed, 54.8% final | run 020 |
+| top channels | at most 12 um | widest 10.80 um (context bank 0 to the page-frame SRAM) | run 020, `make check-final` |
+| SLVT share | at most 25% of cells | slice 14.5%; top 9.0% | run 020, `make check-final` |
+| spare cells | at least 2% of instances | slice 960 cells, 2.75%; top 1,488 cells, 2.26% | run 020, `make check-final` |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.17% (VDD) and 0.13% (VSS); top 1.07% and 1.04% | run 020 sign-off, `ir` |
+| routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top on M2 to M7 | run 020 |
+| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | passes sign-off's `size` check; 45,444 cells with buffers, ties and 16,435 flops | run 020 |
+| cells, 4 x slice + top | about 110,000 | about 192,000 (4 x 33,665 + 57,119) | run 020 |
+| mutants | 26 of 30 and 14 of 20 | pass at both levels in sign-off; survivors named in its notes | run 020 |
+| coverage | 90% of lines and branches | passes at both levels in sign-off | run 020 |
 
 ![The top after one pass of detailed routing (run 020), 283 x 434 um: slices 0 and 1 in the north-west arm, 2 and 3 in the south-east arm, and the context banks and page-frame SRAM between them](doc/rxe_top_layout.png)
 
@@ -63,7 +86,41 @@ measures as follows in run 020:
 
 Open, each listed in `signoff/pending` or below:
 
-@@OPEN@@
+- The top's routed database of run 020 has had one routing pass and no
+  repair after it. It fails sign-off in routing, LVS, DRC, slack (hold),
+  electrical and clocks, and in the record of a passing run; each failure
+  is a row of `signoff/pending` with its figure and cause. Setup is met
+  in both modes at every corner.
+- Detailed routing of the top does not converge in one pass: 82 minutes
+  at 9 threads leave 26,934 violations, nearly all in the top's own logic
+  south-west of the notch and most where the completion unit's register
+  file and its gated trees stand. Further passes have not been run.
+- Hold into the clk_cfg registers: the flow's stages load the slow and
+  fast corners in one session, where clk_cfg's latency up to its gate
+  mixes the corners, so the flow read hold as -3.1 ps (SS) on the routed
+  top while sign-off and the same scripts with one corner loaded read
+  -177.5 ps. The flow's hold repair therefore leaves these misses. A
+  trial outside the flow that repaired hold one corner a session on the
+  tree database met hold at SS with 530 buffers and then at FF with 1,960
+  more, but the FF session, which sees no slow corner, cost the slow
+  corner's setup (run 020's record); the flow has not been changed yet.
+- Clock pin slew at the top (112.6 ps at TT, 9 pins) is over the 60 ps
+  limit: long nets in the merge unit's gated trees, and slice 0's clock
+  buffer, which legalization puts 68 um from its pin because the channel
+  between slices 0 and 1 has no rows.
+- The project's own port register check allows 10 ps and the top's port
+  registers lie 39.7 ps (clk_core) and 41.5 ps (clk_cfg) from the mean at
+  SS.
+- Flat timing misses hold in the functional mode (-170.0 ps at SS) and,
+  by 6.5 ps, in shift at FF.
+- The slice's final utilization is 54.8% against the 52% it is sized for
+  at placement. The clock tree, hold buffers and spares add the
+  difference.
+- The total of about 192,000 cells is far above the requirement's
+  estimate of 110,000, since the plan's 14,000-cell top did not count four
+  512-bit beat paths.
+- The metal-only respin (changes A and B) has not started, and the
+  throughput of change A is an open review item (S6 in the design review).
 
 ## Layout of the repository
 
