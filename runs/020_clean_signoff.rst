@@ -163,13 +163,14 @@ The router's count after its pass, by layer::
   eolKeepOut           0   5952      0    563      0   1099      0    405      0    108      0     39
 
 A count of ``11_route_drc.rpt`` in 20 um bins (by the centre of each
-marker) puts nearly all of them in the top's own logic, south-west of
-the notch (x 0 to 140 um, y 0 to 220 um), with 200 to 1,130 a bin there
-and the most at x 80 to 120 um, y 20 to 40 um (1,130 and 907), where the
-completion unit's register file and its gated trees stand, and at x 20
-to 40 um, y 60 to 80 um (1,065). The strip east of the north-west slices
-(x 120 to 140 um) holds 40 to 200 a bin, the channel between slices 2
-and 3 about 100 to 260, and the slices' own areas almost none.
+marker) puts 23,303 of them (87%) in the top's own logic, south-west of
+the notch (x 0 to 140 um, y 0 to 220 um), with up to 1,130 a bin there.
+The densest bins are at x 80 to 120 um, y 20 to 40 um (1,130 and 907),
+where the completion unit's register file and its gated trees stand,
+and at x 20 to 40 um, y 60 to 80 um (1,065). The strip east of the
+north-west slices (x 120 to 140 um) holds up to 206 a bin, the channel
+between slices 2 and 3 (y 100 to 120 um) 52 to 260, and the slices' own
+areas almost none.
 
 Clock slew at the top
 ---------------------
@@ -229,6 +230,33 @@ on the final database, item by item:
    * - routing (open)
      - 39 of 43 rule items fail, 16,444 markers (M2 end-of-line keep-out
        5,892, shorts on M2 to M6 3,703)
+   * - drc (open)
+     - the deck ran on 256 of the die's 1,276 windows in 90 minutes; 18
+       of 21 items fail with 1,814 judged markers (M4 bends 425, V4
+       spacing 393, M4 spacing 346 and 290), 462 of them at x 80 to 120
+       um, y 0 to 50 um, around the completion unit's register file;
+       93,173 markers in 15 rules that stock blocks break too are not
+       judged
+   * - levels, goals, faults
+     - pass (faults 2 of 2: the two four-state reset faults)
+   * - record (open)
+     - ``runs/signoff.csv`` has no row for the top, since no top run
+       has passed
+
+The run ended::
+
+  SIGNOFF FAIL rxe_top (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, power, ir, constrained; open: routing, drc, lvs, slack, clocks, electrical,
+    record; not applicable: frozen, antenna, rebuilt
+
+and ``make signoff`` took 302 minutes (14:07 to 19:09) and ended with
+its summary::
+
+  PASS rxe_slice.build
+  PASS rxe_slice.signoff
+  PASS rxe_top.build
+  FAIL own-checks, see build/flow/signoff/own-checks.log
+  FAIL rxe_top.signoff, see build/flow/signoff/rxe_top.signoff.log
 
 The mutant survivors it names are 1 (``u_slice1.u_aligner.second_seen_next``
 stuck at 1), 23 (a pop select bit of a skid inverted), 101
@@ -297,3 +325,37 @@ slow corner's setup. With one corner loaded the tree database also reads
 setup -91.8 ps at SS where the tree stage's two-corner report read
 +6.8 ps; the routed database reads +19.7 ps with one corner. The fix
 for the flow is not settled by this trial and is not made.
+
+RTL freeze, measured
+--------------------
+
+The RTL frozen at 39710f4 (run 017), with the one change of 9bfa8b2
+whose reason is in its commit, measures in this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - routed cells
+     - ``SKID_DEPTH``
+     - area
+     - utilization
+   * - slice
+     - 31,333 (4,308 flops)
+     - 33,665
+     - 2
+     - die 132.62 x 93.96 um (12,461 um2), core 11,977 um2, 4,421 um2 of
+       cells
+     - 51.8% placed, 54.8% final
+   * - top
+     - 45,444 (16,435 flops)
+     - 57,119
+     - 2
+     - L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch
+       (92,138 um2; bounding box 122,850 um2), core 89,058 um2, 10,647
+       um2 of own cells
+     - 78.3% of the core, 50.7% outside the slices
+
+Four slices and the top hold about 192,000 placed cells (4 x 33,665 +
+57,119).

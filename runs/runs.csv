@@ -60,3 +60,12 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 019_current_sources,2026-12-21,rxe_top,"clock tree (2aa4f87)",6.8,,4.6,,,,56018
 019_current_sources,2026-12-21,rxe_top,"global route (2aa4f87)",16.4,,-5.7,0,,,57119
 019_current_sources,2026-12-21,rxe_top,"detailed route, one pass, stopped at 90% by a machine stop",,,,,18830,,57119
+020_clean_signoff,2026-12-21,rxe_slice,"placement (make signoff, clone of 180c328)",120.8,0.0,-6.8,,,4063,30327
+020_clean_signoff,2026-12-21,rxe_slice,"clock tree",94.8,0.0,9.4,,,4405,33445
+020_clean_signoff,2026-12-21,rxe_slice,"global route",71.5,0.0,12.0,0,,4421,33665
+020_clean_signoff,2026-12-21,rxe_slice,"final, GDS and views; SIGNOFF PASS",95.0,0.0,8.6,,0,4421,33665
+020_clean_signoff,2026-12-21,rxe_top,"placement (make signoff, clone of 180c328)",13.7,0.0,7.0,,,9424,47836
+020_clean_signoff,2026-12-21,rxe_top,"clock tree",6.8,0.0,4.6,,,10562,56018
+020_clean_signoff,2026-12-21,rxe_top,"global route",16.4,0.0,-5.7,0,,10647,57119
+020_clean_signoff,2026-12-21,rxe_top,"detailed route, one pass, no repair",34.5,0.0,-12.5,,26934,10647,57119
+020_clean_signoff,2026-12-21,rxe_top,"sign-off of the final database (SIGNOFF FAIL)",19.7,0.0,-212.1,,1814,10647,57119

@@ -34,7 +34,7 @@ streamed and run through sign-off, which it fails.
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed, planted faults 8 of 8 | run 020, `make signoff` |
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +95.0 ps, TNS 0, hold +31.5 ps (SS) and +8.6 ps (FF) | run 020 |
 | slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.7 ps (SS) and 4.2 ps (FF) of the mean; clock pin slew at most 28.7 ps at SS | run 020, final stage |
-| top sign-off | `SIGNOFF PASS` | fails: @@TOPFAILS@@ | run 020, `make signoff` |
+| top sign-off | `SIGNOFF PASS` | fails (`SIGNOFF FAIL`, 16 checks passed): routing, drc, lvs, slack (hold), clocks, electrical and record are open, each listed in `signoff/pending`; eight more failed only on stale rows of `signoff/pending`, since removed | run 020, `make signoff` |
 | top clock, routed (one pass, no repair) | 1.0 GHz, hold at SS and FF | setup met in both modes at every corner; hold -177.5 ps (func SS, 325 endpoints), -96.2 ps (func FF), -212.1 ps (shift SS) | run 020 sign-off |
 | top clock, global route | 1.0 GHz | WNS +16.4 ps, TNS 0, no overflow | run 020 |
 | top detailed route | no violations | one pass, 82 minutes in the router at 9 threads, 26,934 violations; sign-off's routing check 16,444 markers, LVS 1,077 shorts | run 020 |
@@ -63,14 +63,15 @@ model and its vectors, the full-size RTL of both levels, the slice
 testbench (10 runs) and the top testbench (12 runs), white-box checkers
 for the surviving mutants, coverage, mutants, the SDC of both modes and
 levels, and the whole flow of both levels from synthesis to GDS and
-views. The slice is signed off (`SIGNOFF PASS`, run 020) and its routed
-scan chain flushes. One `make signoff` from an empty build folder has
+views. The slice is signed off (`SIGNOFF PASS`, run 020), and the
+routed scan chains of the slice and of the top with its four slices
+flush (run 020). One `make signoff` from an empty build folder has
 carried both levels to GDS and through both sign-offs and the project's
 own checks (run 020). The project's own checks (supply connections,
 floorplan and scan targets, four-state reset, done queue, white-box
 checkers, final databases, flat timing, scan flush) run and each has
 been seen to fail on a planted fault. CI (`make ci`) runs all that it
-can in about 25 minutes.
+can in about 25 minutes; @@CILINE@@
 
 RTL freeze was declared at commit 39710f4 (run 017). Commit 9bfa8b2
 changed the RTL after it, for the reason written in its commit: the top
@@ -92,9 +93,9 @@ Open, each listed in `signoff/pending` or below:
   is a row of `signoff/pending` with its figure and cause. Setup is met
   in both modes at every corner.
 - Detailed routing of the top does not converge in one pass: 82 minutes
-  at 9 threads leave 26,934 violations, nearly all in the top's own logic
-  south-west of the notch and most where the completion unit's register
-  file and its gated trees stand. Further passes have not been run.
+  at 9 threads leave 26,934 violations, 87% of them in the top's own logic
+  south-west of the notch and the densest where the completion unit's
+  register file and its gated trees stand. Further passes have not been run.
 - Hold into the clk_cfg registers: the flow's stages load the slow and
   fast corners in one session, where clk_cfg's latency up to its gate
   mixes the corners, so the flow read hold as -3.1 ps (SS) on the routed
