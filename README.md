@@ -71,7 +71,9 @@ own checks (run 020). The project's own checks (supply connections,
 floorplan and scan targets, four-state reset, done queue, white-box
 checkers, final databases, flat timing, scan flush) run and each has
 been seen to fail on a planted fault. CI (`make ci`) runs all that it
-can in about 25 minutes; @@CILINE@@
+can in about 25 minutes; it passed in a clean clone on 00b7066 (12 passed,
+0 failed), and the commits after it change the README, the run records
+and the wording of `signoff/pending` rows only.
 
 RTL freeze was declared at commit 39710f4 (run 017). Commit 9bfa8b2
 changed the RTL after it, for the reason written in its commit: the top
