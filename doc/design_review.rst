@@ -259,3 +259,123 @@ cycle model of four slices on one W channel.
      - low
      - ``OTHER`` is left out of ``ERROR_COUNT``.
      - ``bench:invalid``
+
+Review of the first full pass
+-----------------------------
+
+The repository was read again after the first ``make signoff`` from a
+clean checkout (run 020), in which the slice was signed off and the top
+went through sign-off after one routing pass. Every case below is open.
+The fix column says what is planned, and the last column names the run
+that is to cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The top's functional constraints drop hold between ``clk_core``
+       and ``clk_cfg`` in every session with more than one corner
+       loaded, and every flow stage loads two. On the routed top the
+       flow read hold -3.1 ps where sign-off read -177.5 ps (325
+       endpoints), so the flow's hold repair never saw these paths.
+     - high
+     - Open. The exception is to be removed so that every session reads
+       the same constraints. If the timer's two-corner figure is shown
+       wrong on a small case, that becomes a ``tool:`` row and the flow
+       times one corner a session.
+     - not yet run: the flow and sign-off reading the same hold on one
+       database
+   * - L2
+     - ``clk_cfg``'s tree starts at about 538 ps at SS, and its registers
+       average 712.6 ps against 480.8 ps for ``clk_core``'s (run 020),
+       because the tree stage
+       removes the delay buffers around the divider gate and gives the
+       gated branch no target. This skew causes the hold misses between
+       the clocks and -105.0 ps of output hold on the AXI4-Lite
+       handshakes.
+     - high
+     - Open. The plan now derives the budget (plan, "Clock skew between
+       clk_core and clk_cfg": 12 ps at FF without hold buffers). Both
+       trees are to be built to it and the skew reported at each stage.
+     - not yet run: clock report of the tree and final stages, sign-off
+       ``slack``
+   * - L3
+     - Scan shift is neither timed nor repaired in the flow, which reads
+       the functional constraints only and makes the slice's views from
+       them alone. Shift hold is -212.1 ps at SS on 410 endpoints.
+     - high
+     - Open. Both modes are to be timed and repaired, the slice given
+       views for shift, and the chain ordered to limit crossings between
+       clock branches.
+     - not yet run: sign-off ``slack`` in shift, flat timing in shift at
+       both corners
+   * - L4
+     - The 4.32 um channel between slices 0 and 1 loses both 2.0 um
+       halos and holds no rows, so slice 0's clock buffer is legalized
+       68 um from its pin, with 79.6 ps of slew at TT against 60 ps.
+     - medium
+     - Open. The channel is to be widened within 12 um so that it holds
+       rows, and each slice's clock buffer placed by its pin.
+     - not yet run: sign-off ``clocks``
+   * - L5
+     - About 740 AXI4 write and completion pins stand on M5 alone at
+       0.144 um under the routing hot spot, the top's units have no
+       regions, and the completion unit's 64 x 24 flop table with its
+       64-to-1 select sits in the same place. One routing pass left
+       26,934 violations, 87% of them south-west of the notch.
+     - high
+     - Open. The pins are to be spread over two layers and more of the
+       south edge, the units given regions from the data flow, and the
+       table spread and kept off the pin field.
+     - not yet run: the top's detailed route to zero violations, sign-off
+       ``routing``, ``drc`` and ``lvs``
+   * - L6
+     - Change A cannot be built from what the base holds. No flop in the
+       slice samples bits 2 to 0 of ``hw_skid_level``, and the page edge
+       exists only in the compactor. S6 (change A's throughput) was not
+       run before the RTL freeze.
+     - high
+     - Open. Change A's workload is to run before the base's sign-off,
+       with a gate list for the ECO, and the base is to carry what keeps
+       the change within 30 spare gates. An architecture change made for
+       it is reviewed again.
+     - not yet run: top workload with change A applied, ECO dry run on
+       the routed slice
+   * - L7
+     - Change B needs a STATUS read select that does not exist, set and
+       clear logic and four sticky flops, and every spare flop is on
+       ``clk_core``. The escape path that it counts is thinly tested:
+       mutant 105 survives, and slice 2's 4096+64 PI-first command has
+       no escape.
+     - high
+     - Open. A gate list for the ECO is planned, the base is to carry
+       what keeps the change within 30 spare gates, and escape cases are
+       to be added on every slice and format. An architecture change
+       made for it is reviewed again.
+     - not yet run: ECO dry run on the routed top, mutant 105 killed
+   * - L8
+     - Stage figures in the runs table and the README come from the
+       two-corner sessions of L1 (setup +6.8 ps at the tree stage, where
+       one corner reads -91.8 ps).
+     - medium
+     - Open. The runs table now names the timing session of every row,
+       and the records of runs 015 to 020 say which of their figures
+       come from two-corner sessions. Figures that time as sign-off does
+       are to replace them once L1 is fixed.
+     - not yet run: runs table after the fix of L1
+   * - L9
+     - The placed total is about 192,000 cells against the estimate of
+       110,000, and the plan still gave 24,000 and 14,000.
+     - medium
+     - Open. The plan now gives the measured counts of run 020 with the
+       reason (the merge's four 512-bit beat assemblers and skids), with
+       no padding and no function cut. Any architecture change made for
+       L6 or L7 is reviewed again.
+     - not yet run: the plan's sizes against the cell counts of the next
+       sign-off run

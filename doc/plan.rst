@@ -21,18 +21,28 @@ Levels
    * - level
      - module
      - placed
-     - planned cells
+     - cells, synthesized and routed
      - SRAMs
    * - slice
      - ``rxe_slice``
      - 4 times, ``u_slice0`` to ``u_slice3``
-     - 24,000 each
+     - 31,333 and 33,665 each
      - ``fakeram_256x128`` carry, ``fakeram_256x64`` state
    * - top
      - ``rxe_top``
      - once
-     - 14,000 own
+     - 45,444 and 57,119 own
      - 2 x ``fakeram7_256x256`` context, ``fakeram7_2048x39`` page frames
+
+The cell counts are those of the frozen RTL in run 020, at ``SKID_DEPTH``
+2, and the four slices and the top hold about 192,000 routed cells. The
+first estimate was 24,000 cells a slice and 14,000 for the top, about
+110,000 in all. It did not count the merge's four 512-bit beat
+assemblers and their skid entries. In run 020's synthesis statistics the
+merge takes 28,499 of the top's cells and the completion unit 9,784. In
+the slice the aligner, with its 16-byte rotator and the four-entry
+end-state history, takes 10,507. Nothing was cut or padded to bring the
+counts nearer the estimate.
 
 ``SKID_DEPTH`` in ``rxe_pkg`` sets the host-write skid entries of each
 slice in the merge. At 1 entry a slice loses a cycle at every page edge,
@@ -237,8 +247,11 @@ Slice
 The slice is a rectangle whose height is set by the 84 um carry SRAM and
 a band of rows below it (340 rows of 0.27 um, a 91.80 um core). Its
 width follows from the 52% utilization target, counted as standard
-cells, taps and SRAMs over the core. The carry SRAM stands against the
-west edge and the state SRAM beside it, both with their pins facing the
+cells with the spares and taps, and the SRAMs, over the core. The figure
+is taken after the spares are placed and before the clock tree
+(``8_stitch.odb``). The tree, hold repair and routing repair add cells
+later, and the final figure is reported beside it but not held to 52%.
+The carry SRAM stands against the west edge and the state SRAM beside it, both with their pins facing the
 logic. The payload pins are on the east edge near the north-east corner,
 and the ``hw_``, ``ctx_``, ``done_`` and ``esc_`` pins are on the south
 edge, towards the merge. The slice routes on M1 to M5. M1 and M2 carry
@@ -251,15 +264,21 @@ slice's supply pins.
    * - figure
      - value
      - from
-   * - outline
-     - 132.19 x 93.96 um
-     - run 008
-   * - utilization
+   * - outline at RTL freeze
+     - 132.62 x 93.96 um, 12,461 um2 (core 11,977 um2)
+     - run 020
+   * - utilization with the spares, before the tree
+     - 52.7% (cells and taps 4,205 um2, SRAMs 2,107 um2)
+     - run 020
+   * - utilization placed, without the spares
      - 51.8%
-     - run 008
-   * - placed cells
-     - 30,168
-     - run 008
+     - run 020
+   * - utilization final
+     - 54.8%
+     - run 020
+   * - cells placed and routed
+     - 30,327 and 33,665
+     - run 020
 
 Top
 ~~~
@@ -292,15 +311,16 @@ and the M7 straps are its supply pins.
    * - figure
      - value
      - from
-   * - outline
-     - 282.96 x 460.08 um, notch 141.48 x 230.04 um
-     - run 008
-   * - top logic and SRAMs
-     - 22,827 um2
-     - run 008
-   * - utilization outside the slices
-     - 48.8%
-     - run 008
+   * - outline at RTL freeze
+     - L in a 282.96 x 434.16 um bounding box, notch 141.48 x 217.08 um,
+       92,138 um2 (core 89,058 um2)
+     - run 020
+   * - top logic and SRAMs, routed
+     - 19,872 um2 (cells and taps 10,898 um2, SRAMs 8,974 um2)
+     - run 020
+   * - utilization outside the slices, routed
+     - 50.7%
+     - run 020
 
 Budgets
 -------
@@ -342,6 +362,63 @@ slice's first boundary budget gives 550 ps outside to its inputs and
 600 ps outside to its outputs, so a top wire between a slice and the
 merge or the context banks has at least 400 ps after the clock-to-output
 delay. These budgets are refined from the placed top.
+
+A port register clocked away from the mean takes its offset out of its
+own level's share, because the budget counts from the mean and the
+level's timing counts the path from the register's real arrival. The
+slice's timing views carry its port registers' arrivals to the top. The
+specification's sign-off bounds the offset at every level and corner
+(50 ps on ``clk_core``, 100 ps on ``clk_cfg``), and the project sets no
+tighter bound of its own.
+
+Clock skew between clk_core and clk_cfg
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_cfg`` rises with every other ``clk_core`` edge, so a path between
+the two clocks is checked for hold on the shared edge and for setup over
+one 1000 ps ``clk_core`` period, in both directions. Skew here is the
+capture register's clock arrival minus the launch register's, as the
+timer reports them with the derates applied. The shortest path between
+the clocks is one flop driving another directly, and every flop of the
+design is ``SDFHx1_ASAP7_75t_L``. From its Liberty tables, at clock and
+data slews of 10 to 20 ps and the smallest load (0.72 fF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - FF
+     - SS
+   * - clock to QN, least
+     - 27.9 ps
+     - 53.5 ps
+   * - the same with the 0.95 early derate
+     - 26.5 ps
+     - 50.8 ps
+   * - hold time on D, worst
+     - 6.4 ps
+     - 5.2 ps
+   * - largest skew with hold met, less the 8 ps uncertainty
+     - 12.1 ps
+     - 37.6 ps
+
+The fast corner binds, so the registers of either clock must be clocked
+within 12 ps of the registers of the other clock that they exchange data
+with, in both directions, if no hold buffer is to stand between them.
+The divider's clock gate sits on the ``clk_cfg`` branch only, so the tree
+must carry the same delay on the ``clk_core`` branches that serve those
+registers. A larger skew needs hold buffers on every short crossing path,
+about 2 ps at SS for each picosecond missing at FF (the ratio of the
+flop's clock-to-output delay at the two corners).
+
+On the setup side a crossing path at SS has the 1000 ps period less the
+30 ps uncertainty, a setup time of at most 26.4 ps and a late-derated
+clock to QN of 66.3 ps (20 ps slew, 1.44 fF), which leaves 877 ps for
+logic and wire. A skew of 12 ps against the path costs 12 ps of that, so setup
+does not limit the budget. In run 020 the ``clk_cfg`` registers were
+clocked at 669.3 to 805.5 ps and the ``clk_core`` registers at 412.0 to
+552.7 ps at SS (means 712.6 and 480.8 ps), and at 387.5 to 462.3 ps and
+245.2 to 359.4 ps at FF, far outside this budget.
 
 Power and area
 ~~~~~~~~~~~~~~

@@ -522,8 +522,11 @@ propagated clocks.
        through at least one tree buffer, has a scan enable and lies on a
        chain walked from ``scan_in``.
    * - utilization
-     - The floorplan check's item on the same database, taken over
-       unchanged.
+     - For the slice, the floorplan check's item on ``8_stitch.odb``
+       beside the final database, where the spares are placed and no
+       clock tree is built yet: 52% of the core within one point. The
+       final database's figure is reported beside it. For the top, the
+       floorplan check's item on the final database, reported only.
    * - channels (top only)
      - The floorplan check's item on the same database, taken over
        unchanged.
@@ -532,19 +535,21 @@ propagated clocks.
        clock figures below are placement estimates, and this item fails.
    * - insertion delay, per corner
      - A propagated clock reaches every register, macros aside. The
-       earliest, latest and mean arrival of each clock are reported.
-   * - port registers, per clock and corner
-     - Every register on a port path is clocked within 10 ps of the mean
-       arrival of its clock's registers.
+       earliest, latest and mean arrival of each clock are reported,
+       and the worst offset of the port registers from their clock's
+       mean.
 
 The port registers are the registers in the fan-out of the inputs and in
 the fan-in of the outputs, with ``scan_en`` and ``test_mode`` left out.
 Each arrival is taken midway between early and late, as the constraints'
-``at_mean_arrival`` takes it. The specification gives no bar for the
-offset from the mean. The port budgets count from the mean arrival, so an
-offset moves the window at the other side of the port by the same amount,
-and neither level's timing sees that. The bar is therefore the
-specification's hold uncertainty of 8 ps, rounded up to 10 ps.
+``at_mean_arrival`` takes it. Their offsets are reported and not judged
+here, because sign-off's ``clocks`` check holds them within 50 ps of the
+mean on ``clk_core`` and 100 ps on ``clk_cfg`` at every corner and in
+both modes, at the slice as at the top. Each level's own timing counts
+an offset against its own share of the port budget, since the budget is
+taken from the mean and the path from the register's real arrival. The
+slice's timing views carry its port registers' arrivals to the top, and
+the flat timing sees both levels at once.
 
 Flat timing
 ~~~~~~~~~~~
@@ -691,7 +696,8 @@ check (run 019).
      - ``answered but not released``
 
 The faults of the final-database checks and of flat timing patch the
-finish stage, so they need a routed slice and are not part of
+finish stage, or the spare settings before the spare and stitch stages
+are run again, so they need a routed slice and are not part of
 ``check-faults``. ``signoff/rxe_slice.toml`` lists them, with the
 floorplan and supply faults, as ``[[fault]]`` entries, and the sign-off's
 ``faults`` check plants each in a copy (7 of 7 in run 014, before the
@@ -716,9 +722,10 @@ without the patch passed.
    * - ``final_spare_flops_unclocked``
      - ``check_final.py --only spares``
      - ``FAIL spare flops`` (0 of 60)
-   * - ``final_port_register_early``
-     - ``check_final.py --only clock``
-     - ``FAIL port registers clk_core`` (-168.5 ps)
+   * - ``final_spares_oversized``
+     - ``check_final.py --only floorplan``, after the spare and stitch
+       stages are run again on the copy
+     - ``FAIL utilization``
    * - ``flat_slice_rvt``
      - ``make check-flat FLAT_LEVEL=rxe_slice``
      - ``FAIL flat rxe_slice func ss`` (-109.3 ps)

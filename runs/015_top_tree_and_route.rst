@@ -90,6 +90,17 @@ With 0.10 it had no overflow, and setup repair took the slow corner from
    * - WNS at global route, before and after repair
      - -57.7 ps, -51.7 ps (old skid)
 
+Timing sessions
+---------------
+
+Every stage figure of this run comes from a session that loads the slow
+and the fast corner together, as every flow stage does, where sign-off
+loads one corner a session. With both corners loaded, ``clk_cfg`` takes
+the slow corner's latency up to the divider gate at the fast corner too,
+and from 213655e on these sessions leave out hold between ``clk_core``
+and ``clk_cfg``. The figures are therefore not those sign-off would
+read, and the runs table marks them.
+
 Not checked
 -----------
 

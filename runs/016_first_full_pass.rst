@@ -255,6 +255,17 @@ registers whose names have no brackets, so the skid registers were not
 reached, and hold fell to -15.0 ps before repair. Neither step was
 committed.
 
+Timing sessions
+---------------
+
+The stage figures of both levels (placement, tree, global route and
+detailed route) come from sessions that load the slow and the fast corner
+together, where sign-off loads one corner a session. The top's sessions
+also leave out hold between ``clk_core`` and ``clk_cfg`` (213655e), and
+give ``clk_cfg`` the slow corner's latency up to its gate at the fast
+corner too. Only the slice's sign-off row is a one-corner figure. The
+runs table marks the others.
+
 Not checked
 -----------
 

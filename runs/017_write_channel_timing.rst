@@ -249,6 +249,15 @@ areas below.
 ``SKID_DEPTH`` stays at 2. The four slices and the top come to about
 190,000 cells.
 
+Timing sessions
+---------------
+
+The placement, tree and global route figures of this run come from
+sessions that load the slow and the fast corner together and leave out
+hold between ``clk_core`` and ``clk_cfg`` (213655e). Sign-off loads one
+corner a session and checks those paths, so these are not sign-off
+figures, and the runs table marks them.
+
 Open after this run
 -------------------
 

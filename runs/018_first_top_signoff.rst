@@ -300,6 +300,16 @@ moved) every CLK pin has a driver, and it reached WNS +0.6 ps, hold
 and a slowest clock pin slew of 108.2 ps at SS, with 56,732 cells. Its
 global route was running when this record was written.
 
+Timing sessions
+---------------
+
+The stage figures of this run (the route, final, placement, tree and
+global route rows of the runs table) come from sessions that load the
+slow and the fast corner together and leave out hold between
+``clk_core`` and ``clk_cfg`` (213655e). The final stage read hold as
+-44.5 ps where sign-off read -119.2 ps on the same database. Only the
+sign-off row is a one-corner figure, and the runs table marks the others.
+
 Open after this run
 -------------------
 

@@ -120,3 +120,13 @@ The crowded spot (x 90 to 100 um, y 10 to 40 um) is the completion
 unit's register file: 51 row gates of 24 flops each interleaved over
 about 27 x 45 um, each gate and its BUFx12 root at the centre of its
 flops. The tree there has 2,271 BUFx12, 401 BUFx8 and 1,155 dummy loads.
+
+Timing sessions
+---------------
+
+The stage figures of this run come from sessions that load the slow and
+the fast corner together. The top's also leave out hold between
+``clk_core`` and ``clk_cfg`` (213655e), so its tree and global route
+figures (+6.8 and +16.4 ps setup, +4.6 and -5.7 ps hold) are not what
+sign-off would read on those databases. The slice's final figures equal
+those of its sign-off. The runs table marks every stage figure.

@@ -67,6 +67,10 @@ thread count (here 9 threads against 6 in run 019).
      - 54.8%
      - 1.6 min
 
+The stage figures come from flow sessions that load the slow and the
+fast corner together, where sign-off loads one corner a session. The
+final row equals the slice's sign-off figures.
+
 From the final stage's report::
 
   Clock at ss: latency 173.8 to 184.7 ps, mean 179.8 ps; port registers within 4.7 ps of the mean
@@ -141,6 +145,12 @@ detailed-route pass is the first of this RTL to finish.
      - 57,119
      - 78.3% (50.7%)
      - 4.2 min final, 0.6 min GDS, 4.5 min views
+
+The stage figures come from flow sessions that load the slow and the
+fast corner together and leave out hold between ``clk_core`` and
+``clk_cfg``, so they are not sign-off figures. Read one corner a
+session, the tree database gives setup -91.8 ps at SS and the routed
+database hold -177.5 ps (see the last sections).
 
 The repair after routing is left out after a single pass
 (``Repair left out after a detailed route of 1 passes``). From the final

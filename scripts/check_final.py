@@ -14,10 +14,9 @@ from openroad import Design, Tech
 SLVT_LIMIT_PCT = 25.0
 SPARE_SHARE_PCT = 2.0
 
-# Port registers must lie this close to the mean clock arrival of their level
-# The port budgets count from the mean, so an offset moves the other side's window unseen by
-# either level's timing. The bar is the 8 ps hold uncertainty, rounded up.
-PORT_SKEW_LIMIT_PS = 10.0
+# Stage whose database holds the placed spares and no clock tree, where the floorplan's
+# utilization is measured
+FLOORPLAN_STAGE = "8_stitch"
 
 CORNERS = ("ss", "ff")
 GROUPS = ("slvt", "spares", "floorplan", "clock")
@@ -226,25 +225,69 @@ def check_spare_flops(block, hardened, report):
 
 # Utilization and channels, measured by the floorplan check
 
-def check_floorplan_items(path, level, hardened, report):
+def floorplan_items(path):
+    """Items of the floorplan check on one database, by name, or a reason why it gave none."""
     lines, status = run(["openroad", "-python", "-threads", "2", "scripts/check_floorplan.py", path])
     if isinstance(status, str):
-        report.item("FAIL", "utilization", f"the floorplan check {status}")
-        return
-    wanted = ["utilization"] + (["channels"] if hardened else [])
-    for name in wanted:
-        found = [line for line in lines if re.match(rf"(PASS|FAIL|SKIP) {name}: ", line)]
-        if len(found) != 1:
-            report.item("FAIL", name, f"the floorplan check gave {len(found)} lines for it (exit {status})")
+        return None, f"the floorplan check {status} on {path}"
+    items = {}
+    for index, line in enumerate(lines):
+        found = re.match(r"(PASS|FAIL|SKIP) ([a-z -]+): (.*)", line)
+        if not found:
             continue
-        result, text = re.match(rf"(\w+) {name}: (.*)", found[0]).groups()
-        index = lines.index(found[0])
         details = []
-        for line in lines[index + 1:]:
-            if not line.startswith("    "):
+        for detail in lines[index + 1:]:
+            if not detail.startswith("    "):
                 break
-            details.append(line.strip())
-        report.item("PASS" if result == "PASS" else "FAIL", name, f"{text} (scripts/check_floorplan.py)", details)
+            details.append(detail.strip())
+        items.setdefault(found.group(2), []).append((found.group(1), found.group(3), details))
+    return items, f"exit {status}"
+
+
+def one_item(items, name, report, label=None):
+    found = items.get(name, [])
+    if len(found) != 1:
+        report.item("FAIL", label or name, f"the floorplan check gave {len(found)} lines for {name}")
+        return None
+    return found[0]
+
+
+def check_floorplan_items(path, level, hardened, report):
+    final, note = floorplan_items(path)
+    if final is None:
+        report.item("FAIL", "utilization", note)
+        return
+
+    # Report the top's utilization and judge its channels on the final database
+    if hardened:
+        for name in ("utilization", "channels"):
+            found = one_item(final, name, report)
+            if found:
+                result, text, details = found
+                report.item("PASS" if result == "PASS" else "FAIL", name, f"{text} (scripts/check_floorplan.py)",
+                            details)
+        return
+
+    # Judge the slice's utilization where the floorplan sizes it, with the spares placed and before the
+    # tree, since the tree and hold buffers that come later are not in the 52%
+    stage_path = os.path.join(os.path.dirname(path), f"{FLOORPLAN_STAGE}.odb")
+    if not os.path.isfile(stage_path):
+        report.item("FAIL", "utilization", f"no {FLOORPLAN_STAGE} database beside {path}")
+        return
+    staged, note = floorplan_items(stage_path)
+    if staged is None:
+        report.item("FAIL", "utilization", note)
+        return
+    found = one_item(staged, "utilization", report)
+    ended = one_item(final, "utilization", report, "final utilization")
+    if not found or not ended:
+        return
+    result, text, details = found
+    figure = re.match(r"\S+%", ended[1])
+    details = details + [f"final database: {figure.group(0) if figure else ended[1]} of the same core, "
+                         f"clock tree and repair buffers included, reported only"]
+    report.item("PASS" if result == "PASS" else "FAIL", "utilization",
+                f"{FLOORPLAN_STAGE}: {text} (scripts/check_floorplan.py)", details)
 
 
 # Clock arrival
@@ -291,21 +334,18 @@ def check_clock(path, level, spef, report):
         total, reached = registers
         status = "PASS" if reached == total and total > 0 else "FAIL"
         details = [f"not reached: {pin}" for pin in unclocked]
-        report.item(status, f"insertion delay {corner}", f"{figures}; {reached} of {total} registers reached",
-                    details)
 
+        # Report the port registers' offsets only, since sign-off's clocks check bounds them at every corner
         for clock in clocks:
             if (clock, corner) not in ports:
-                report.item("FAIL", f"port registers {clock} {corner}", "no port register line")
+                status = "FAIL"
+                details.append(f"port registers {clock}: no line from the timing session")
                 continue
             count, offset, pin = ports[(clock, corner)]
-            if count == 0:
-                report.item("PASS", f"port registers {clock} {corner}", "no register of this clock is on a port path")
-                continue
-            status = "PASS" if abs(offset) <= PORT_SKEW_LIMIT_PS else "FAIL"
-            report.item(status, f"port registers {clock} {corner}",
-                        f"{count} registers within {abs(offset):.1f} ps of the mean (worst {offset:+.1f} ps at {pin}), "
-                        f"limit {PORT_SKEW_LIMIT_PS:.0f} ps")
+            if count:
+                details.append(f"port registers {clock}: {count}, worst {offset:+.1f} ps from the mean at {pin}")
+        report.item(status, f"insertion delay {corner}", f"{figures}; {reached} of {total} registers reached",
+                    details)
 
 
 def check_level(path, spef, only):

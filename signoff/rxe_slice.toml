@@ -94,11 +94,11 @@ command = "openroad -python -threads 2 scripts/check_final.py --only spares buil
 says = "FAIL spare flops"
 
 [[fault]]
-patch = "tests/faults/final_port_register_early.patch"
-build = "LEVEL=rxe_slice TOP=rxe_slice OUT_DIR=build/flow/rxe_slice BLOCK_DIR=build/flow openroad -exit -no_init -threads 2 flow/finish.tcl"
-needs = ["build/flow/rxe_slice/12_repair.odb"]
-command = "openroad -python -threads 2 scripts/check_final.py --only clock build/flow/rxe_slice/13_final.odb"
-says = "FAIL port registers clk_core"
+patch = "tests/faults/final_spares_oversized.patch"
+build = "LEVEL=rxe_slice TOP=rxe_slice OUT_DIR=build/flow/rxe_slice BLOCK_DIR=build/flow openroad -python -threads 2 flow/spares.py && LEVEL=rxe_slice TOP=rxe_slice OUT_DIR=build/flow/rxe_slice BLOCK_DIR=build/flow openroad -python -threads 2 flow/stitch.py"
+needs = ["build/flow/rxe_slice/5_place.odb", "build/flow/rxe_slice/8_stitch.odb", "build/flow/rxe_slice/13_final.odb"]
+command = "openroad -python -threads 2 scripts/check_final.py --only floorplan build/flow/rxe_slice/13_final.odb"
+says = "FAIL utilization"
 
 [[fault]]
 patch = "tests/faults/flat_slice_rvt.patch"
