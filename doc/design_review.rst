@@ -379,3 +379,94 @@ that is to cover it.
        L6 or L7 is reviewed again.
      - not yet run: the plan's sizes against the cell counts of the next
        sign-off run
+
+Review of the skid level change for change A
+--------------------------------------------
+
+Run 021 showed that change A, applied to the frozen RTL, costs a cycle at
+every page edge (257.97 and 258.00 cycles a block), so the base's skid
+now reports a beat that closes in a cycle as assembler words while the
+level is at most ``HW_HOLD_LEVEL``, and the slice carries the flops that
+the change reads. A reviewer with no part in the design read the
+requirements, the plan and a description of this change, and nothing
+else. The findings and what was done with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - #
+     - finding
+     - severity
+     - disposition
+     - covered by
+   * - R-A1
+     - At ``SKID_DEPTH`` 2 the reported level in a cycle where a beat
+       closes is 0 to 3 or at least 8, so change A fires only after a
+       gap in the output stream. A skid entry held by a W stall that
+       starts as the sampled beat closes is read as none. Meeting 257
+       this way rests on reading "holds one entry" as an entry that
+       still waits a cycle after it closed.
+     - high
+     - Open. The reading needs the customer's and the DMA team's
+       agreement, which this project cannot give. The interface
+       document states the new level, and change A is written against
+       it (``eco/change_a``).
+     - run 021 (throughput only)
+   * - R-A2
+     - The new level must be tested on the full count, with the closing
+       beat, before the 4 words come off, or a true 8 could read 4 and
+       the hold be missed.
+     - medium
+     - Done that way in ``rxe_skid``: the condition reads the full
+       count, and the saturated and forced 31 apply after the
+       reduction. The white-box level check models the same rule.
+     - ``make check-checkers`` (22 of 22 in run 021)
+   * - R-A3
+     - Every figure holds at ``SKID_DEPTH`` 2 only.
+     - medium
+     - ``SKID_DEPTH`` is 2 and frozen with the RTL.
+     - run 001, run 021
+   * - R-A4
+     - Mutants of the carried flops, or of the level reduction, change
+       no port of A0 and will survive.
+     - medium
+     - Open. The white-box level check sees the reduction; the carried
+       flops are seen only by change A's directed runs.
+     - not yet run
+   * - R-A5
+     - Moving the level flops beside the ready flop breaks the rule that
+       a slice port is received by a flop at its edge.
+     - low
+     - The level flops stay at their pins; only ``edge_seen`` and a spare
+       group stand beside the ready flop (``spare_anchors``).
+     - not yet run
+   * - R-A6
+     - Two gates depend on the netlist's ready logic.
+     - low
+     - The gate list was taken from run 020's routed slice
+       (``eco/change_a/gates.rst``). A trial ECO is still to run.
+     - not yet run
+   * - R-A7
+     - A carried flop without a reset could start unknown.
+     - low
+     - Both carried flops take the synchronous core reset.
+     - four-state reset bench
+   * - R-A8
+     - The reduction should come from the merge's registered state.
+     - low
+     - It reads the skid's own state (``placed``, ``candidate_closes``).
+     - RTL
+   * - R-A9
+     - With four slices on one W channel a closed beat can wait up to
+       three cycles for its grant.
+     - low
+     - The workload runs all four slices at once, with the host buffers
+       aligned and not. Staggered starts are not run.
+     - run 021
+   * - R-A10
+     - A0 is reopened and every level must be rebuilt and signed off.
+     - low
+     - Yes: the next whole ``make signoff`` builds both levels from this
+       RTL.
+     - not yet run

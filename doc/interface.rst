@@ -664,7 +664,9 @@ driven or received by a flop at the slice edge.
      - in
      - 5
      - words held for this slice in the merge (4 per skid entry plus the
-       words in the beat assembler)
+       words in the beat assembler). A beat that closes in a cycle still
+       counts as assembler words in that cycle while the level is at most
+       ``HW_HOLD_LEVEL``, since it can leave in the next one
    * - ``done_valid``
      - out
      - 1

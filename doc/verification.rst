@@ -166,10 +166,13 @@ the four slices.
        Type 1, Type 2 and Type 3 escapes, an escape with ``prchk`` 0, the
        Type 3 near miss, an error in the first PDU of a clean command, two
        failing blocks in one PDU, a block failing two checks, and failing
-       blocks that span two PDUs.
-     - 4,186
-     - 4,108
-     - 19 (10)
+       blocks that span two PDUs. Each slice then takes an escaped block
+       of each type in 512+8, 4096+8 and 4096+64 with the PI first and
+       last, over a broken guard, some of them in PDUs that end between
+       the PI and the block's end.
+     - 12,162
+     - 11,968
+     - 35 (10)
      - 0.6 MB
    * - ``invalid``
      - Type 3 with ``prchk`` bit 0, a context entry with ``valid`` 0, the
@@ -1196,7 +1199,10 @@ whose ``write_error`` failed writes on slice 0 alone. The run now answers
 ``SLVERR`` in the first page frame of every slice's first command, and run
 011 replaced that logic.
 
-The four survivors of the top on the RTL of 39710f4 are below. A reading
+The four survivors of the top on the RTL of 39710f4 are below, with a
+fifth from the draw on the RTL of run 021, which caught 28 of 30 and 17
+of 20 (one equivalent and two hung runs counted as the sign-off counts
+them). A reading
 of the RTL, which is not a proof, finds no behaviour at the top's ports
 that they change, and the check's proofs did not show them equivalent.
 Each now has a white-box checker, which is described after the list.
@@ -1221,16 +1227,28 @@ the new draw, and its note is kept for that commit.
   so the merge never overfills.
 * ``rxe_late_select`` line 12, bit 1 of the level that slice 3's skid
   reports after a pop, inverted. The slice compares ``hw_skid_level`` with
-  ``HW_HOLD_LEVEL`` (7), which reads bits 4 and 3 alone, and nothing else
-  reads the level.
+  ``HW_HOLD_LEVEL`` (7), which reads bits 4 and 3 alone. The slice keeps
+  the lower bits as flops for the respin's change A, but nothing in A0
+  reads them, so this note holds until the change is applied.
 * ``rxe_compactor`` line 128, ``page_edge`` of slice 2 stuck at 0, which
   drops ``hw_end`` from word 255 of a page. In the top, ``hw_end`` only
   closes the open beat of the slice's skid, and word 255 sits in lane 3,
   which closes the beat anyway. The slice bench compares ``hw_end`` at the
   slice's own ports.
+* ``rxe_skid`` line 299 (RTL of run 021), bit 3 of the saturated level
+  inverted, so that a held or full skid reports 23 instead of 31. Both
+  are above ``HW_HOLD_LEVEL``, and bits 4 and 3 are all that A0's slice
+  reads, so the hold is the same in every cycle. Change A's rule reads
+  bits 4 to 2, which are 101 and 111, so it does not fire for either.
+  The white-box level check compares the level with its own count and
+  would see the difference; it was not run with this mutant.
 * ``rxe_tagcheck`` line 197, the result history of slice 2 written while
   the stage is held. The value written then is the one that the next
-  active cycle writes, because every input of it is held as well.
+  active cycle writes, because every input of it is held as well. The
+  escape cases added to ``checks`` on every slice and format did not
+  change this: the draw's bench passes 12 of 12 runs with the mutant in.
+  The white-box history checker sees it in the slice bench's ``hold`` run,
+  and in the top bench only with some seeds (2, 11 and 12 of 1 to 12).
 
 A testbench that reaches inside the design fails the sign-off design
 check (``bench/inside``), so the checkers are kept in

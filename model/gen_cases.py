@@ -399,6 +399,44 @@ def case_checks():
     spanning_pi_first = case.command(0x055, 2, format=2, pi_last=0, pi_type=1, prchk=7, strip=1)
     spanning_pi_first.break_apptag(0)
     case.send_all(3, 9, [spanning_pi_first.pdu(0, 4120), spanning_pi_first.pdu(4120, 8320, last=True)])
+
+    # Take an escape in every format on every slice
+    for slice_number in range(4):
+        conn = 10 + 2 * slice_number
+        tag = 0x070 + 4 * slice_number
+        types = [1 + (slice_number + offset) % 3 for offset in range(4)]
+
+        def escape_command(number, blocks, **fields):
+            pi_type = types[number]
+            command = case.command(tag + number, blocks, pi_type=pi_type, prchk=6 if pi_type == 3 else 7,
+                                   strip=(slice_number + number) % 2, **fields)
+            return command
+
+        def take_escape(command, index):
+            command.escape(index, reftag=0xFFFFFFFF if command.ctx.pi_type == 3 else 0x0BADF00D)
+            command.break_guard(index)
+
+        # 512+8 in PDUs that cut blocks
+        short = escape_command(0, 5, format=0)
+        take_escape(short, 0)
+        take_escape(short, 3)
+        case.send_all(slice_number, conn, short.pdus([700, 1900]))
+
+        # 4096+8, the escape in the last block
+        wide = escape_command(1, 2, format=1)
+        take_escape(wide, 1)
+        case.send_all(slice_number, conn, wide.pdus([4104, 4104], hdgst=True))
+
+        # 4096+64 with the PI first, PDUs ending between the PI and the block end
+        first = escape_command(2, 3, format=2, pi_last=0)
+        take_escape(first, 0)
+        take_escape(first, 2)
+        last = escape_command(3, 2, format=2, pi_last=1)
+        take_escape(last, 0)
+        case.send_all(slice_number, conn + 1, [first.pdu(0, 4120), first.pdu(4120, 12430)])
+        case.send_all(slice_number, conn, [last.pdu(0, 4000)])
+        case.send_all(slice_number, conn + 1, [first.pdu(12430, 12480, last=True)])
+        case.send_all(slice_number, conn, [last.pdu(4000, 8320, last=True, ddgst=True)])
     return case
 
 

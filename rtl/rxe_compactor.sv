@@ -29,7 +29,9 @@ module rxe_compactor
   output logic [8:0]    done_tag,
   output logic [3:0]    done_status,
   output logic          done_last,
-  output logic          done_success
+  output logic          done_success,
+
+  output logic          page_edge
 );
 
   logic active;
@@ -113,7 +115,6 @@ module rxe_compactor
   logic emit;
   logic [3:0] align_next;
   logic residual;
-  logic page_edge;
   logic [127:0] rotated;
   logic [15:0] rotated_lanes;
 

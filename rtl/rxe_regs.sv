@@ -61,6 +61,7 @@ module rxe_regs
   // Word addresses
   localparam logic [9:0] ADDRESS_ID = 10'h000;
   localparam logic [9:0] ADDRESS_CONTROL = 10'h001;
+  localparam logic [9:0] ADDRESS_STATUS = 10'h002;
   localparam logic [9:0] ADDRESS_ADDR_HI = 10'h003;
   localparam logic [9:0] ADDRESS_COUNTERS = 10'h004;
   localparam logic [9:0] ADDRESS_CTX_INDEX = 10'h040;
@@ -84,7 +85,8 @@ module rxe_regs
   localparam int READ_PFL_COMMAND = 6;
   localparam int READ_PFL_DATA_LO = 7;
   localparam int READ_PFL_DATA_HI = 8;
-  localparam int READ_COUNTER = 9;
+  localparam int READ_STATUS = 9;
+  localparam int READ_COUNTER = 10;
   localparam int READ_CTX_DATA = READ_COUNTER + COUNTERS;
   localparam int READ_SOURCES = READ_CTX_DATA + 8;
 
@@ -123,6 +125,9 @@ module rxe_regs
   logic [31:0] ctx_byte_write;
   logic [4:0] pfl_byte_write;
   logic [SLICES-1:0] esc_seen;
+  logic status_write;
+  logic [SLICES-1:0] status_clear;
+  logic [SLICES-1:0] escape_flag;
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_parked;
   logic [31:0] counter [COUNTERS];
@@ -318,13 +323,13 @@ module rxe_regs
     end
 
   // Decode the read address as it is taken, so that the data is chosen by a one-hot AND-OR
-  // STATUS (0x008) has no select, because its escape bits are reserved in this stepping and read 0.
   always_comb begin
     logic [9:0] word;
     word = s_axil_araddr[11:2];
     read_decoded = '0;
     read_decoded[READ_ID] = word == ADDRESS_ID;
     read_decoded[READ_CONTROL] = word == ADDRESS_CONTROL;
+    read_decoded[READ_STATUS] = word == ADDRESS_STATUS;
     read_decoded[READ_ADDR_HI] = word == ADDRESS_ADDR_HI;
     read_decoded[READ_CTX_INDEX] = word == ADDRESS_CTX_INDEX;
     read_decoded[READ_CTX_COMMAND] = word == ADDRESS_CTX_COMMAND;
@@ -350,6 +355,7 @@ module rxe_regs
     read_value = '0;
     read_value |= {32{read_select[READ_ID]}} & IDENTITY;
     read_value[SLICES-1:0] |= {SLICES{read_select[READ_CONTROL]}} & enable_setting;
+    read_value[SLICES-1:0] |= {SLICES{read_select[READ_STATUS]}} & escape_flag;
     read_value[12:0] |= {13{read_select[READ_ADDR_HI]}} & addr_hi_setting;
     read_value[8:0] |= {9{read_select[READ_CTX_INDEX]}} & ctx_index;
     read_value[31] |= read_select[READ_CTX_COMMAND] & ctx_busy;
@@ -383,5 +389,20 @@ module rxe_regs
         else
           counter[index] <= counter[index] + 32'(counter_event[index]) + 32'(counter_parked[index]);
       end
+
+  // Keep the escape flags of STATUS, cleared by writing 1
+  // They change on the counters' edges. Nothing sets them in this stepping, so they read 0 from the register
+  // reset on. The flags, their clear and their read select are built now so that a metal change can add the
+  // set term with a few spare gates.
+  assign status_write = write_now && write_address == ADDRESS_STATUS && write_strobe[0];
+  assign status_clear = {SLICES{status_write}} & write_data[SLICES-1:0];
+
+  always_ff @(posedge clk_core)
+    if (!cfg_phase) begin
+      if (cfg_reset)
+        escape_flag <= '0;
+      else
+        escape_flag <= escape_flag & ~status_clear;
+    end
 
 endmodule

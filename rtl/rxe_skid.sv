@@ -130,6 +130,9 @@ module rxe_skid
   logic [SLOT_BITS:0] closed_assumed;
   logic [5:0] level_stay;
   logic [5:0] level_popped;
+  logic closing;
+  logic [5:0] shown_stay;
+  logic [5:0] shown_popped;
   logic [4:0] report_stay;
   logic [4:0] report_popped;
   logic [4:0] report_next;
@@ -284,8 +287,16 @@ module rxe_skid
   assign level_stay = 6'(4 * int'(closed_stay)) + 6'(4 * int'(wait_count_next))
                       + (open_valid_next ? 6'(open_words_next) : 6'd0);
   assign level_popped = level_stay - 6'd4;
-  assign report_stay = done_hold || level_stay > 6'd31 ? 5'd31 : level_stay[4:0];
-  assign report_popped = done_hold || level_popped > 6'd31 ? 5'd31 : level_popped[4:0];
+
+  // Show a beat that closes in this cycle as assembler words while the level stays at or below the hold
+  // level. The beat can leave in the next cycle, so it is a skid entry only from then on, and the respin's
+  // ready rule sees no entry at the page edges of a steady stream. The hold itself reads the same.
+  assign closing = placed && candidate_closes;
+  assign shown_stay = closing && level_stay >= 6'd4 && level_stay <= 6'(HW_HOLD_LEVEL) ? level_stay - 6'd4 : level_stay;
+  assign shown_popped = closing && level_popped >= 6'd4 && level_popped <= 6'(HW_HOLD_LEVEL) ? level_popped - 6'd4
+                        : level_popped;
+  assign report_stay = done_hold || shown_stay > 6'd31 ? 5'd31 : shown_stay[4:0];
+  assign report_popped = done_hold || shown_popped > 6'd31 ? 5'd31 : shown_popped[4:0];
 
   // Select the head, count, room and level by the head pop in a module of their own
   // The pop follows m_axi_wready, which arrives late in the cycle. Synthesis keeps the module, so the

@@ -51,8 +51,11 @@ module rxe_slice
 
   logic reset_n;
   logic reset;
-  logic [4:0] level;
   logic enable;
+
+  // Keep every level bit as a flop, although only bits 4 and 3 are read here. The respin's ready rule
+  // reads bit 2 and must find it in the routed database.
+  (* keep *) logic [4:0] level;
 
   always_ff @(posedge clk_core) begin
     reset_n <= rst_core_n;
@@ -134,7 +137,19 @@ module rxe_slice
   logic fresh;
   logic pdu_open;
   logic pdu_open_now;
+  logic page_edge;
   logic ready_next;
+
+  // Register the page edge of the word that leaves the first compact stage. Nothing reads it here, and
+  // it is kept for the respin's ready rule, which stops the input at a page edge.
+  (* keep *) logic edge_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (reset)
+      edge_seen <= 1'b0;
+    else
+      edge_seen <= !hold_back && page_edge;
+  end
 
   assign pdu_open_now = (fresh && in_word.valid) ? !in_word.last : pdu_open;
   assign ready_next = rst_core_n && swept && !hold_front_next && (enable || (pdu_open_now && !pay_ready));
@@ -419,7 +434,8 @@ module rxe_slice
     .done_tag     (done_tag),
     .done_status  (done_status),
     .done_last    (done_last),
-    .done_success (done_success)
+    .done_success (done_success),
+    .page_edge    (page_edge)
   );
 
   // Arm the checks after a full reset

@@ -69,3 +69,5 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 020_clean_signoff,2026-12-21,rxe_top,global route,16.4,0.0,-5.7,0,,10647,57119,"SS and FF together, clk_core to clk_cfg hold left out"
 020_clean_signoff,2026-12-21,rxe_top,"detailed route, one pass, no repair",34.5,0.0,-12.5,,26934,10647,57119,"SS and FF together, clk_core to clk_cfg hold left out"
 020_clean_signoff,2026-12-21,rxe_top,sign-off of the final database (SIGNOFF FAIL),19.7,0.0,-212.1,,1814,10647,57119,one corner a session (sign-off)
+021_change_a_throughput,2026-12-21,rxe_slice,"synthesis (RTL of e889030 with the skid level and the carried respin flops)",,,,,,3815,31531,
+021_change_a_throughput,2026-12-21,rxe_slice,"placement (RTL of e889030 with the skid level and the carried respin flops)",69.1,0.0,-6.7,,,4074,30483,SS and FF together

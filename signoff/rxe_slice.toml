@@ -51,11 +51,6 @@ reason = "the parser finds each word's data bytes from the PDU header (PDO, DATA
 
 [[allow]]
 what = "unread_input"
-names = ["hw_skid_level[0]", "hw_skid_level[1]", "hw_skid_level[2]"]
-reason = "the hold compares hw_skid_level with HW_HOLD_LEVEL, which is 7 at SKID_DEPTH 2, so only bits 4 and 3 decide it"
-
-[[allow]]
-what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no clock gate or test mux, and it keeps the port because every level declares the same scan ports"
 

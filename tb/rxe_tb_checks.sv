@@ -118,10 +118,13 @@ endmodule
 // Skid level reported to a slice
 // The slice reads only bits 4 and 3 of the level, so the top's ports do not
 // show the lower bits.
-module rxe_tb_level_check (
+module rxe_tb_level_check
+  import rxe_pkg::*;
+(
   input logic       clk,
   input logic       core_reset,
   input logic       done_hold,
+  input logic       closing,
   input logic [7:0] slot_count,
   input logic       open_valid,
   input logic [7:0] open_words,
@@ -132,11 +135,16 @@ module rxe_tb_level_check (
   logic armed = 1'b0;
   logic reset_q;
   logic hold_q;
+  logic closing_q;
   int words;
 
   always @(posedge clk) begin
     // Count four words a closed beat or a waiting word, and the words of the open beat
     words = 4 * (int'(slot_count) - int'(open_valid)) + 4 * int'(wait_count) + (open_valid ? int'(open_words) : 0);
+
+    // Show a beat that closed in the last cycle as assembler words, up to the hold level
+    if (closing_q && words >= 4 && words <= HW_HOLD_LEVEL)
+      words = words - 4;
     if (reset_q)
       words = 0;
     else if (hold_q || words > 31)
@@ -148,6 +156,7 @@ module rxe_tb_level_check (
     armed <= armed || core_reset;
     reset_q <= core_reset;
     hold_q <= done_hold;
+    closing_q <= closing;
   end
 
 endmodule
@@ -187,6 +196,7 @@ bind rxe_skid rxe_tb_level_check u_level_check (
   .clk           (clk_core),
   .core_reset    (core_reset),
   .done_hold     (done_hold),
+  .closing       (placed && candidate_closes),
   .slot_count    (slot_count),
   .open_valid    (open_valid),
   .open_words    (open_words),

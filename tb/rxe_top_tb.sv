@@ -714,11 +714,22 @@ module rxe_top_tb;
     for (int slice = 0; slice < 4; slice++)
       cpl_seen[slice] = 0;
     cpl_checking = 1;
+    reg_write(REG_STATUS, 32'hF);
     read_counters(counter_base);
+  endtask
+
+  // Check STATUS after a case
+  // No escape sets a STATUS bit in this stepping, and writing 1 to the reserved bits changes nothing.
+  task automatic check_status(input bit exact);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the case's escapes");
+    reg_write(REG_STATUS, 32'hF);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after writing 1 to its bits");
+    registers_done();
   endtask
 
   task automatic check_case(input bit exact_counters);
     check_counters(exact_counters);
+    check_status(exact_counters);
     check_host();
   endtask
 
@@ -1382,11 +1393,14 @@ module rxe_top_tb;
         set_payload(0, 0);
         set_axi(100, 0, 0, 16, 100);
       end
-      "formats", "checks", "invalid", "b2b", "pages", "write_error": begin
+      "formats", "invalid", "b2b", "pages", "write_error": begin
         set_payload(20, 2);
         set_axi(70, 2, 100, 40, 70);
       end
-      "stalls": begin
+
+      // Stall the write channel in checks too, so that the merge holds the slices at PDU ends with a block
+      // result pending
+      "checks", "stalls": begin
         set_payload(5, 0);
         set_axi(60, 6, 400, 120, 50);
       end
