@@ -113,7 +113,7 @@ include flow/scan_flush.mk
 CHECK_PYTHON := openroad -python -threads 2
 CHECK_OPENROAD := openroad -exit -no_init -threads 2
 
-.PHONY: check-floorplan check-xreset check-faults check-supply check-done check-checkers
+.PHONY: check-floorplan check-xreset check-faults check-supply check-done check-checkers check-sta-corners
 
 # Check the supply connections of any database, the placed slice by default
 SUPPLY_DB ?= $(FLOW)/rxe_slice/5_place.odb
@@ -136,6 +136,10 @@ check-done:
 # Run both benches with the white-box checkers bound into the design
 check-checkers:
 	THREADS=$(THREADS) tb/run_checkers.sh
+
+# Time the divided-clock case with each corner alone and both together
+check-sta-corners:
+	OUT=$(FLOW)/sta_corners tests/sta_corners/run.sh
 
 # Plant each fault of tests/faults in a copy and expect its check to fail
 check-faults: $(FLOW)/rxe_slice/3_scan.odb

@@ -12,16 +12,6 @@ create_generated_clock -name clk_cfg -source [get_ports clk_core] -edges {1 2 5}
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Leave hold between the two clocks to sessions of one corner
-# With the slow and the fast corner loaded together, OpenSTA gives clk_cfg the slow corner's latency up to
-# the divider gate at the fast corner too, which showed hold misses of up to 231 ps that neither corner
-# alone has. The flow's repair sessions load both corners and would chase them. Sign-off and the flat
-# timing load one corner a session, so these exceptions never apply there.
-if {![catch {llength [sta::scenes]} scenes] && $scenes > 1} {
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-  set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-}
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -16,6 +16,13 @@ close $handle
 if {[regsub -all -line {^set_driving_cell .*$} $text {} text] != 1} {
   error "Expected one set_driving_cell in the functional constraints"
 }
+
+# Leave the scan enable and test mode free, so that the views carry the shift arcs too
+# Sign-off and the top read one view a corner in both modes, and a view written with the scan
+# enable held low has no arc at the scan input, so the top's shift mode could not time it.
+if {[regsub -all -line {^set_case_analysis 0 \[get_ports (scan_en|test_mode)\]$} $text {} text] != 2} {
+  error "Expected the scan enable and test mode held low in the functional constraints"
+}
 set sdc_file $out_dir/15_views_$corner.sdc
 set handle [open $sdc_file w]
 puts -nonewline $handle $text

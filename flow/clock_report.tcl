@@ -30,6 +30,14 @@ foreach corner [dict keys $means] {
     $corner [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$mean * 1e12}] [expr {$port_offset * 1e12}]]
 }
 
+# Compare the divided clock with the core clock at the slow corner, against the skew budget
+if {[info exists divided_clock_gate] && [dict exists $means ss]} {
+  set divided_means [lindex [::clock_arrival::measure clk_cfg] 2]
+  lappend lines [format "Divided clock at ss: clk_cfg mean %.1f ps, %.1f ps from clk_core's mean, budget %.0f ps" \
+    [expr {[dict get $divided_means ss] * 1e12}] [expr {([dict get $divided_means ss] - [dict get $means ss]) * 1e12}] \
+    $divided_clock_skew]
+}
+
 # Find the slowest clock pin slew at the slow corner
 set worst_slew 0.0
 set worst_pin ""
@@ -40,10 +48,11 @@ foreach pin [sta::all_registers -clock_pins] {
     set worst_pin [get_full_name $pin]
   }
 }
-lappend lines [format "Clock pin slew at the slow corner at most %.1f ps (%s)" $worst_slew $worst_pin]
+set slew_corner [expr {[lindex $corners 0] eq "ss" ? "the slow corner" : [lindex $corners 0]}]
+lappend lines [format "Clock pin slew at %s at most %.1f ps (%s)" $slew_corner $worst_slew $worst_pin]
 
 # Time hold at each corner
-foreach corner {ss ff} {
+foreach corner $corners {
   lappend lines [format "Hold at %s: worst %.1f ps, total %.1f ps" $corner \
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
@@ -61,7 +70,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 lappend lines [format "Spare cells %d, %.2f%% of %d instances" $spares [expr {100.0 * $spares / $instances}] $instances]
 
-report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 1 \
+report_checks -path_delay min -scenes [lindex $corners end] -group_path_count 5 -format full_clock_expanded -digits 1 \
   > $out_dir/${stage}_hold.rpt
 
 set summary [open $out_dir/$stage.txt a]

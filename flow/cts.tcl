@@ -1,6 +1,13 @@
 # Clock tree
 
 set stage_in 8_stitch
+source flow/settings/$::env(LEVEL).tcl
+# Time the corners that the level's sessions take, one at a time at the top
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} elseif {[info exists session_corners]} {
+  set corners $session_corners
+}
 source flow/load.tcl
 read_sdc constraints/$::env(LEVEL)_func.sdc
 set_dont_use $dont_use_cells
@@ -286,6 +293,11 @@ set_propagated_clock [all_clocks]
 # Free the scan enable and test mode, so that shift paths get hold repair too
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+
+# Bring the divided clock's registers within the skew budget of the core clock's
+if {[info exists divided_clock_gate]} {
+  source flow/clock_balance.tcl
+}
 report_clock_skew -setup -digits 1
 puts "Tree built: WNS [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 

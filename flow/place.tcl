@@ -13,8 +13,27 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Buffer the ports, so that each port drives or loads one cell
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
+# Spread the cells of the units that the settings name
+# The completion unit's first-error table, 64 rows of flops behind a 64-to-1 select, packed
+# to the global density under the page-frame list, and most of the router's violations lay
+# around it (run 020).
+if {[info exists place_spread]} {
+  foreach {unit sites} $place_spread {
+    set_placement_padding -instances [get_cells -hierarchical $unit/*] -left $sites -right $sites
+  }
+}
+
+# Let the placer see routing congestion on the layers as global route will
+set place_options {}
+if {[info exists place_layer_adjustments]} {
+  foreach {layers adjustment} $place_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  lappend place_options -routability_driven
+}
+
 # Place globally, driven by timing
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven {*}$place_options -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 puts "Global placement: WNS [format %.1f [sta::worst_slack -max -corner ss]] ps"
 write_db $out_dir/5_1_global_place.odb

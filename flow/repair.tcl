@@ -1,6 +1,14 @@
 # Repair on extracted parasitics
 
-set stage_in 11_route
+set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "11_route"}]
+set stage_out [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "12_repair"}]
+source flow/settings/$::env(LEVEL).tcl
+# Time the corners that the level's sessions take, one at a time at the top
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} elseif {[info exists session_corners]} {
+  set corners $session_corners
+}
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_func.sdc
@@ -8,16 +16,26 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Read the router's extraction, or extract again after an earlier repair
+if {$stage_in eq "11_route"} {
+  set spef $out_dir/11_route.spef
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $out_dir/${stage_in}.spef
+  write_spef $spef
+}
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/11_route.spef
+  read_spef -corner $corner $spef
 }
 set block [ord::get_db_block]
-puts "Routed: WNS [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps at ff"
+foreach corner $corners {
+  puts [format "Routed, %s: WNS %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
 
 # Hand a first pass's routing on unchanged, since each repair reroutes the whole block
 if {[info exists ::env(ROUTE_PASSES)]} {
   puts "Repair left out after a detailed route of $::env(ROUTE_PASSES) passes"
-  write_db $out_dir/12_repair.odb
+  write_db $out_dir/$stage_out.odb
   exit
 }
 
@@ -73,9 +91,26 @@ dict for {name net} $touched {
 puts "Repair touched [dict size $touched] nets"
 
 # Route the touched nets again
-global_route -end_incremental -congestion_report_file $out_dir/12_congestion.rpt
+global_route -end_incremental -congestion_report_file $out_dir/${stage_out}_congestion.rpt
 if {[dict size $touched]} {
-  detailed_route -output_drc $out_dir/12_route_drc.rpt -verbose 1
+  detailed_route -output_drc $out_dir/${stage_out}_route_drc.rpt -verbose 1
 }
 
-write_db $out_dir/12_repair.odb
+# Time the repaired block again on its new wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$stage_out.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/$stage_out.spef
+}
+set summary [open $out_dir/$stage_out.txt w]
+foreach corner $corners {
+  set line [format "Repaired, %s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, hold TNS %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  puts $line
+  puts $summary $line
+}
+close $summary
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/${stage_out}_hold.rpt
+
+write_db $out_dir/$stage_out.odb

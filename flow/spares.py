@@ -57,6 +57,37 @@ while True:
     columns += 1
 print(f"Spare grid {columns} x {rows}, {len(points)} points clear of the SRAMs")
 
+# Add a group beside each cell that a respin change rewires, and move the flops it reads there
+# A respin may use only the spares and the flops that the base carries for it, so both stand
+# by the logic that the change touches. A group can clock its flops from another clock's net.
+clocks = {}
+entries = tcl(design, """
+  set lines {}
+  foreach entry [expr {[info exists spare_anchors] ? $spare_anchors : {}}] {
+    set carried [expr {[dict exists $entry carried] ? [dict get $entry carried] : {}}]
+    set clock [expr {[dict exists $entry clock] ? [dict get $entry clock] : {}}]
+    lappend lines [join [list [dict get $entry anchor] [join $carried " "] $clock] "|"]
+  }
+  join $lines "\n"
+""")
+for entry in filter(None, entries.splitlines()):
+    anchor_name, carried, clock = entry.split("|")
+    anchor = block.findInst(anchor_name)
+    if anchor is None:
+        raise SystemExit(f"Spare anchor not found: {anchor_name}")
+    x, y = anchor.getLocation()
+    points.append((x, y))
+    for name in carried.split():
+        flop = block.findInst(name)
+        if flop is None:
+            raise SystemExit(f"Carried flop not found: {name}")
+        flop.setLocation(x, y)
+        print(f"Moved {name} beside {anchor_name}")
+    if clock:
+        inst_name, _, pin_name = clock.rpartition("/")
+        clocks[len(points) - 1] = block.findInst(inst_name).findITerm(pin_name).getNet()
+    print(f"Spare group {len(points) - 1} beside {anchor_name}")
+
 # Find the clock and the scan enable nets that the spare flops join
 clock_net = block.findBTerm("clk_core").getNet()
 scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
@@ -95,7 +126,7 @@ for index, (x, y) in enumerate(points):
                     continue
                 pin = iterm.getMTerm().getName()
                 if pin == "CLK":
-                    iterm.connect(clock_net)
+                    iterm.connect(clocks.get(index, clock_net))
                 elif pin == "SE":
                     iterm.connect(nearest_scan_enable(x, y))
                 elif pin != "SI":

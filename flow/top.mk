@@ -46,29 +46,47 @@ $(TOP_DIR)/8_stitch.odb: $(TOP_DIR)/8_stitch.key | $(TOP_DIR)/7_spares.odb
 # Clock tree, with the slices as sinks at their own insertion delay
 $(TOP_DIR)/9_cts.key: $(TOP_DIR)/8_stitch.key $(ROUTED_VIEWS)/rxe_slice/rxe_slice_ss.lib FORCE
 	@$(STAMP) $@ $< $(ROUTED_TIMING) flow/cts.tcl flow/gate_clones.tcl flow/late_gates.tcl flow/late_flops.tcl \
-	  flow/clock_offsets.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	  flow/clock_offsets.tcl flow/clock_balance.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Clock\ tree constraints/rxe_top_func.sdc
 
 $(TOP_DIR)/9_cts.odb: $(TOP_DIR)/9_cts.key | $(TOP_DIR)/8_stitch.odb
 	$(call rxe_top_STAGE,9_cts) $(OPENROAD) flow/cts.tcl > $(@D)/logs/9_cts.log 2>&1
 	@cat $(@D)/9_cts.txt
 
-# Global route and repair on its parasitics
-$(TOP_DIR)/10_grt.key: $(TOP_DIR)/9_cts.key FORCE
+# Hold at the fast corner and in shift, one session a corner and mode
+# With both corners loaded, OpenSTA gives clk_cfg the other corner's latency up to the divider
+# gate (tests/sta_corners), so each corner is timed and repaired alone. The tree's own session
+# repaired the functional mode at the slow corner.
+TOP_HOLD_STEPS := func:ff shift:ss shift:ff
+
+$(TOP_DIR)/9_hold.key: $(TOP_DIR)/9_cts.key FORCE
+	@TOP_HOLD_STEPS="$(TOP_HOLD_STEPS)" $(STAMP) $@ $< flow/hold.tcl flow/load.tcl flow/clock_report.tcl \
+	  flow/settings/rxe_top.tcl:Clock\ tree constraints/rxe_top_func.sdc constraints/rxe_top_shift.sdc env:TOP_HOLD_STEPS
+
+$(TOP_DIR)/9_hold.odb: $(TOP_DIR)/9_hold.key | $(TOP_DIR)/9_cts.odb
+	stage_in=9_cts; for step in $(TOP_HOLD_STEPS); do \
+	  stage=9_hold_$${step/:/_}; \
+	  STAGE_IN=$$stage_in STAGE=$$stage MODE=$${step%:*} CORNER=$${step#*:} $(call rxe_top_STAGE,$$stage) \
+	    $(OPENROAD) flow/hold.tcl > $(@D)/logs/$$stage.log 2>&1; \
+	  grep -h '^After repair' $(@D)/$$stage.txt; \
+	  stage_in=$$stage; \
+	done; \
+	cp $(@D)/$$stage_in.odb $@
+
+# Global route and repair on its parasitics, at the slow corner
+$(TOP_DIR)/10_grt.key: $(TOP_DIR)/9_hold.key FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Routing
 
-$(TOP_DIR)/10_grt.odb: $(TOP_DIR)/10_grt.key | $(TOP_DIR)/9_cts.odb
-	$(call rxe_top_STAGE,10_grt) $(OPENROAD) flow/global_route.tcl > $(@D)/logs/10_grt.log 2>&1
+$(TOP_DIR)/10_grt.odb: $(TOP_DIR)/10_grt.key | $(TOP_DIR)/9_hold.odb
+	STAGE_IN=9_hold $(call rxe_top_STAGE,10_grt) $(OPENROAD) flow/global_route.tcl > $(@D)/logs/10_grt.log 2>&1
 	@grep -A9 'Final congestion report' $(@D)/logs/10_grt.log | tail -n 3
 	@cat $(@D)/10_grt.txt
 
 # Detailed route, repair and fill
-# The top's router stops after TOP_ROUTE_PASSES passes, and the repair after routing, which routes
-# the whole block again, is then left out: one pass took 89 to 104 minutes at 8 to 10 threads and
-# left 24,000 to 30,000 violations (run 018), so the router's own count of passes does not fit a
-# run with sign-off. An empty TOP_ROUTE_PASSES routes and repairs in full.
-TOP_ROUTE_PASSES ?= $(or $(ROUTE_PASSES),1)
+# The router runs its passes until the violations are gone, then the repair after routing. A run
+# may still cap the passes with ROUTE_PASSES for a quick look, and the repair is then left out.
+TOP_ROUTE_PASSES ?= $(ROUTE_PASSES)
 TOP_ROUTE_ENV := $(if $(TOP_ROUTE_PASSES),ROUTE_PASSES=$(TOP_ROUTE_PASSES))
 
 $(TOP_DIR)/11_route.key: $(TOP_DIR)/10_grt.key FORCE
@@ -85,12 +103,20 @@ $(TOP_DIR)/12_repair.key: $(TOP_DIR)/11_route.key FORCE
 $(TOP_DIR)/12_repair.odb: $(TOP_DIR)/12_repair.key | $(TOP_DIR)/11_route.odb
 	$(TOP_ROUTE_ENV) $(call rxe_top_STAGE,12_repair) $(OPENROAD) flow/repair.tcl > $(@D)/logs/12_repair.log 2>&1
 
-$(TOP_DIR)/13_final.key: $(TOP_DIR)/12_repair.key FORCE
+# Hold at the fast corner on the repaired routing
+$(TOP_DIR)/12_hold.key: $(TOP_DIR)/12_repair.key FORCE
+	@$(STAMP) $@ $< flow/repair.tcl flow/load.tcl flow/settings/rxe_top.tcl:Repair
+
+$(TOP_DIR)/12_hold.odb: $(TOP_DIR)/12_hold.key | $(TOP_DIR)/12_repair.odb
+	$(TOP_ROUTE_ENV) STAGE_IN=12_repair STAGE=12_hold CORNER=ff $(call rxe_top_STAGE,12_hold) $(OPENROAD) flow/repair.tcl \
+	  > $(@D)/logs/12_hold.log 2>&1
+
+$(TOP_DIR)/13_final.key: $(TOP_DIR)/12_hold.key FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Finish
 
-$(TOP_DIR)/13_final.odb: $(TOP_DIR)/13_final.key | $(TOP_DIR)/12_repair.odb
-	$(call rxe_top_STAGE,13_final) $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1
+$(TOP_DIR)/13_final.odb: $(TOP_DIR)/13_final.key | $(TOP_DIR)/12_hold.odb
+	STAGE_IN=12_hold $(call rxe_top_STAGE,13_final) $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1
 	@cat $(@D)/13_final.txt
 
 # GDS with the routed slice's stream

@@ -62,6 +62,7 @@ step xreset make check-xreset
 step done make check-done
 step checkers make check-checkers
 step faults make check-faults
+step sta_corners make check-sta-corners
 wait "$function_checks"
 
 # Summarize

@@ -5,7 +5,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(__file__))
-from layout import (open_design, tcl, number, ports, macros, cell_area_um2, scan_twin,
+from layout import (open_design, tcl, number, setting, ports, macros, cell_area_um2, scan_twin,
                     place_pin_row, pins_inside_die, snap, snap_up)
 
 out_dir = os.environ["OUT_DIR"]
@@ -67,8 +67,13 @@ def place(inst, x, y, orientation="R0"):
 # Stack slices 0 and 1 against the notch's west edge, slices 2 and 3 under its south edge
 by_name = {inst.getName(): inst for inst in slices}
 west_arm_x = half_width - margin - gap - slice_width
-place(by_name["u_slice0"], west_arm_x, height - margin - gap - slice_height)
-place(by_name["u_slice1"], west_arm_x, height - margin - 2 * gap - 2 * slice_height)
+# Slice 0 stands half a channel from the core edge, and the channel under it holds rows for the
+# buffer that drives slice 0's clock pin on its south edge. With the 4.32 um channel less two
+# 2.0 um halos, legalization put that buffer 68 um from the pin (run 020).
+west_channel = number(design, "west_channel")
+slice0_y = height - margin - gap / 2 - slice_height
+place(by_name["u_slice0"], west_arm_x, slice0_y)
+place(by_name["u_slice1"], west_arm_x, slice0_y - west_channel - slice_height)
 # Spread the rows that the height added over the east arm's three gaps while each stays a
 # channel, so that no strip between 12 and 24 um opens under slice 3.
 east_arm_x = width - margin - gap - slice_width
@@ -107,12 +112,29 @@ west = (ports(block, r"s_axil_(aw|w|b|ar|r)valid") + ports(block, r"s_axil_.*rea
 west_start = snap(half_height / 2 + pitch * len(west) / 2, 0.048) + 0.016
 place_pin_row(design, west, "M4", "y", 0, west_start, -pitch)
 
-# Place the AXI4 write master and completion pins on the south edge of the south-west quadrant
+# Place the AXI4 write master and completion pins along the south edge of the south-west quadrant
+# They alternate between the two vertical pin layers, on tracks clear of each layer's supply
+# straps. On M5 alone at 0.144 um, their wires crowded the logic above them (run 020).
 south = (ports(block, r"m_axi_aw.*") + ports(block, r"m_axi_w(valid|ready|last)") + ports(block, r"m_axi_wstrb.*")
          + ports(block, r"m_axi_wdata.*") + ports(block, r"m_axi_b.*") + ports(block, r"cpl_.*"))
-south_pitch = min(pitch, int((half_width - 2 * margin) / len(south) / 0.048) * 0.048)
-south_start = snap(half_width / 2 - south_pitch * len(south) / 2, 0.048) + 0.012
-place_pin_row(design, south, "M5", "x", 0, south_start, south_pitch)
+south_layers = setting(design, "south_pin_layers").split()
+first = margin + halo
+last = half_width - margin - halo
+tracks = {}
+for index, layer_name in enumerate(south_layers):
+    layer = block.getTech().findLayer(layer_name)
+    strap_offset, strap_pitch, strap_span = (float(value) for value in
+                                             tcl(design, f"dict get $pin_layer_straps {layer_name}").split())
+    count = (len(south) + len(south_layers) - 1 - index) // len(south_layers)
+    free = [x / dbu for x in block.findTrackGrid(layer).getGridX()
+            if first <= x / dbu <= last
+            and not (x / dbu - margin - strap_offset + 0.15) % strap_pitch <= strap_span + 0.3]
+    step = len(free) / count
+    tracks[layer_name] = [free[int(slot * step)] for slot in range(count)]
+slots = sorted((x, layer_name) for layer_name, xs in tracks.items() for x in xs)
+for name, (x, layer_name) in zip(south, slots):
+    tcl(design, f"place_pin -pin_name {{{name}}} -layer {layer_name} -location {{{x:.3f} 0.000}} "
+                f"-pin_size {{{0.024 if layer_name == 'M5' else 0.032:.3f} 0.240}}")
 
 # Place each payload stream beside its slice's payload pins: 0 and 1 on the notch's west edge
 for index in (0, 1):

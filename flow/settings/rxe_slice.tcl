@@ -35,6 +35,11 @@ set spare_group {
   AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
   BUFx2_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_L 1
 }
+# One more group beside the payload ready flop, with the registered page edge that the respin's
+# ready rule reads (change A). The skid level flops stay at their pins, as port registers.
+set spare_anchors {
+  {anchor {pay_ready$_SDFF_PN0_} carried {{edge_seen$_SDFF_PN0_}}}
+}
 
 # Scan chains
 # One chain at 100 MHz shift. Flops are taken in horizontal bands, west half upwards and

@@ -20,6 +20,12 @@ set target_utilization 0.55
 set pin_pitch 0.144
 # Room for the context arbiter between the page-frame list and the context banks
 set context_lane 10.8
+# Channel between slices 0 and 1, wide enough for rows between the halos
+set west_channel 10.8
+# AXI4 write and completion pins on both vertical pin layers, clear of each layer's supply straps
+# (offset from the core edge, pitch and width of a strap pair, as the power grid builds them)
+set south_pin_layers {M5 M7}
+set pin_layer_straps {M5 {1.5 5.4 0.312} M7 {1.5 10.8 0.672}}
 
 # Power grid
 set strap_pitch 5.4
@@ -31,6 +37,10 @@ set place_density 0.55
 set detail_padding 1
 set setup_margin 10
 set max_utilization 70
+# Layer adjustments of global route, so that the placer spreads where routing crowds
+set place_layer_adjustments {M2 0.5 M3 0.45 M4 0.25 M5 0.15 M6-M7 0}
+# Extra sites each side of the cells of these units
+set place_spread {u_cpl 2}
 # Inputs whose buffer stands at the pin
 set pin_buffer_ports {m_axi_wready m_axi_awready}
 
@@ -53,10 +63,18 @@ set scan_group_gates {u_clkrst/u_cfg_gate.u_icg}
 set scan_chain_end u_slice0/scan_in
 
 # Clock tree
+# Every session from the tree on loads one corner: the tree, global route and the repairs the slow
+# one, and the hold repairs each corner of each mode in turn
+set session_corners {ss}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_tree_options {-sink_clustering_enable}
 set clock_unchain_gates {u_clkrst/u_cfg_gate.u_icg}
+# The divider gate moves up the core tree, or takes delay buffers, until the mean arrival of the
+# clk_cfg registers lies within this budget of clk_core's (ps)
+set divided_clock_gate u_clkrst/u_cfg_gate.u_icg
+set divided_clock_skew 12
+set divided_clock_delays 12
 set clock_wire_layer M5
 set block_clock_buffer BUFx12_ASAP7_75t_L
 set cts_setup_margin 10
