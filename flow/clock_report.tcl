@@ -18,8 +18,8 @@ foreach corner [dict keys $means] {
   set low ""
   set high ""
   set port_offset 0.0
-  dict for {pin corners} $arrivals {
-    set time [dict get $corners $corner]
+  dict for {pin pin_times} $arrivals {
+    set time [dict get $pin_times $corner]
     if {$low eq "" || $time < $low} { set low $time }
     if {$high eq "" || $time > $high} { set high $time }
     if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
