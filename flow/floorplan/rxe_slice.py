@@ -18,11 +18,15 @@ sram_area = macro_area_um2(block, dbu)
 utilization = number(design, "target_utilization")
 core_height = number(design, "core_height")
 margin = number(design, "core_margin")
-core_width = snap_up((cell_area + sram_area) / utilization / core_height, 0.432)
+# Keep the outline fixed at RTL freeze, where the settings give its width
+if tcl(design, "info exists core_width") == "1":
+    core_width = number(design, "core_width")
+else:
+    core_width = snap_up((cell_area + sram_area) / utilization / core_height, 0.432)
 die_width = round(core_width + 2 * margin, 3)
 die_height = round(core_height + 2 * margin, 3)
 print(f"Cells {cell_area:.0f} um2 with scan flops, SRAMs {sram_area:.0f} um2, "
-      f"core {core_width:.2f} x {core_height:.2f} um at {100 * utilization:.0f}%")
+      f"core {core_width:.2f} x {core_height:.2f} um at {100 * (cell_area + sram_area) / core_width / core_height:.1f}%")
 
 # Create the outline and rows
 tcl(design, f"initialize_floorplan -site $site "

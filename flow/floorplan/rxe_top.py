@@ -42,6 +42,10 @@ half_width = snap_up(2 * margin + gap + slice_width, 1.08)
 half_height = snap_up(2 * margin + 3 * gap + 2 * slice_height, 1.08)
 while own_area(half_width, half_height) * utilization < top_area:
     half_height += 1.08
+
+# Keep the outline fixed at RTL freeze, where the settings give its height
+if tcl(design, "info exists outline_height") == "1":
+    half_height = number(design, "outline_height") / 2
 half_width = round(half_width, 3)
 half_height = round(half_height, 3)
 width = 2 * half_width

@@ -10,6 +10,8 @@ set block_macros {}
 # Floorplan
 # The carry SRAM (84 um) and a 7.8 um band of rows below it set the core height (340 rows).
 set core_height 91.80
+# The outline was fixed at RTL freeze (132.62 x 93.96 um, run 020), so later netlists keep its width
+set core_width 130.464
 set core_margin 1.08
 set target_utilization 0.52
 set macro_halo 2.0

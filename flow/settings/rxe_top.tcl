@@ -17,6 +17,8 @@ set core_margin 2.16
 set block_gap 4.32
 set macro_halo 2.0
 set target_utilization 0.55
+# The L's height was fixed at RTL freeze (282.96 x 434.16 um, run 020)
+set outline_height 434.16
 set pin_pitch 0.144
 # Room for the context arbiter between the page-frame list and the context banks
 set context_lane 10.8
