@@ -31,7 +31,7 @@ foreach corner [dict keys $means] {
 }
 
 # Compare the divided clock with the core clock at the slow corner, against the skew budget
-if {[info exists divided_clock_gate] && [dict exists $means ss]} {
+if {[info exists divided_clock_gate] && [dict exists $means ss] && [llength [get_clocks -quiet clk_cfg]]} {
   set divided_means [lindex [::clock_arrival::measure clk_cfg] 2]
   lappend lines [format "Divided clock at ss: clk_cfg mean %.1f ps, %.1f ps from clk_core's mean, budget %.0f ps" \
     [expr {[dict get $divided_means ss] * 1e12}] [expr {([dict get $divided_means ss] - [dict get $means ss]) * 1e12}] \
