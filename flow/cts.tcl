@@ -280,6 +280,11 @@ if {[info exists clock_leaf_distance]} {
   puts "Moved $moved leaf clock buffers beside their flops"
 }
 
+# Split leaf nets whose loads spread wider than the settings allow
+if {[info exists clock_leaf_span]} {
+  source flow/clock_split.tcl
+}
+
 # Legalize the tree's buffers
 detailed_placement
 estimate_parasitics -placement

@@ -46,7 +46,7 @@ $(TOP_DIR)/8_stitch.odb: $(TOP_DIR)/8_stitch.key | $(TOP_DIR)/7_spares.odb
 # Clock tree, with the slices as sinks at their own insertion delay
 $(TOP_DIR)/9_cts.key: $(TOP_DIR)/8_stitch.key $(ROUTED_VIEWS)/rxe_slice/rxe_slice_ss.lib FORCE
 	@$(STAMP) $@ $< $(ROUTED_TIMING) flow/cts.tcl flow/gate_clones.tcl flow/late_gates.tcl flow/late_flops.tcl \
-	  flow/clock_offsets.tcl flow/clock_balance.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	  flow/clock_offsets.tcl flow/clock_balance.tcl flow/clock_split.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Clock\ tree constraints/rxe_top_func.sdc
 
 $(TOP_DIR)/9_cts.odb: $(TOP_DIR)/9_cts.key | $(TOP_DIR)/8_stitch.odb

@@ -95,6 +95,9 @@ set late_clock_limit 40
 set clock_buffer_delay 20
 # Leaf buffers farther than this from their flops' centroid move beside them (um)
 set clock_leaf_distance 15
+# Leaf nets whose loads span more than this (um) are split, a buffer to each part
+set clock_leaf_span 40
+set clock_split_buffer BUFx8_ASAP7_75t_L
 
 # Routing
 # A quarter of each layer held back overflowed 185 times beside the context banks (run 015).
