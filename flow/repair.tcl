@@ -92,8 +92,27 @@ puts "Repair touched [dict size $touched] nets"
 
 # Route the touched nets again
 global_route -end_incremental -congestion_report_file $out_dir/${stage_out}_congestion.rpt
-if {[dict size $touched]} {
-  detailed_route -output_drc $out_dir/${stage_out}_route_drc.rpt -verbose 1
+# A pin that the router finds without an access point stops it, on a net that the repair did
+# not touch (DRT-1231 on the slice of run 023). Its net loses its wires too, and the router
+# runs again, at most five times.
+set attempts 0
+while {[dict size $touched]} {
+  log_begin $out_dir/${stage_out}_route.log
+  set failed [catch {detailed_route -output_drc $out_dir/${stage_out}_route_drc.rpt -verbose 1} message]
+  log_end
+  if {!$failed} break
+  set handle [open $out_dir/${stage_out}_route.log]
+  set text [read $handle]
+  close $handle
+  incr attempts
+  if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    error $message
+  }
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "Routing again without the wires of [$net getName], whose pin $pin_name had no access point"
 }
 
 # Time the repaired block again on its new wires
