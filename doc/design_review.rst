@@ -285,12 +285,13 @@ that is to cover it.
        flow read hold -3.1 ps where sign-off read -177.5 ps (325
        endpoints), so the flow's hold repair never saw these paths.
      - high
-     - Open. The exception is to be removed so that every session reads
-       the same constraints. If the timer's two-corner figure is shown
-       wrong on a small case, that becomes a ``tool:`` row and the flow
-       times one corner a session.
-     - not yet run: the flow and sign-off reading the same hold on one
-       database
+     - Done in the flow. The exception is removed. The two-corner
+       figure is shown wrong on six cells (``tests/sta_corners``), which is
+       a ``tool:`` row, and from the tree on each of the top's sessions
+       loads one corner, with setup at SS repaired again in the global
+       route stage after the FF and shift hold sessions.
+     - run 022 (stages to global route); sign-off of a routed top not yet
+       run
    * - L2
      - ``clk_cfg``'s tree starts at about 538 ps at SS, and its registers
        average 712.6 ps against 480.8 ps for ``clk_core``'s (run 020),
@@ -300,19 +301,22 @@ that is to cover it.
        the clocks and -105.0 ps of output hold on the AXI4-Lite
        handshakes.
      - high
-     - Open. The plan now derives the budget (plan, "Clock skew between
-       clk_core and clk_cfg": 12 ps at FF without hold buffers). Both
-       trees are to be built to it and the skew reported at each stage.
-     - not yet run: clock report of the tree and final stages, sign-off
-       ``slack``
+     - Done in the flow. The plan derives the budget (12 ps at FF
+       without hold buffers). The tree stage raises the divider gate up
+       the core tree until clk_cfg's mean is within 12 ps of clk_core's
+       at SS, and every stage reports the offset. Run 022 moved it from
+       219.9 ps to 7.9 ps, and global route read 5.0 ps.
+     - run 022; sign-off ``slack`` not yet run
    * - L3
      - Scan shift is neither timed nor repaired in the flow, which reads
        the functional constraints only and makes the slice's views from
        them alone. Shift hold is -212.1 ps at SS on 410 endpoints.
      - high
-     - Open. Both modes are to be timed and repaired, the slice given
-       views for shift, and the chain ordered to limit crossings between
-       clock branches.
+     - Partly done. The top's flow repairs shift hold at SS and FF in
+       sessions of their own, and the slice's views keep the scan enable
+       free so that they carry the shift arcs. The chain already crosses
+       between the clocks only where the clk_cfg registers, which shift
+       first, hand over to clk_core's; it was not reordered.
      - not yet run: sign-off ``slack`` in shift, flat timing in shift at
        both corners
    * - L4
@@ -320,9 +324,11 @@ that is to cover it.
        halos and holds no rows, so slice 0's clock buffer is legalized
        68 um from its pin, with 79.6 ps of slew at TT against 60 ps.
      - medium
-     - Open. The channel is to be widened within 12 um so that it holds
-       rows, and each slice's clock buffer placed by its pin.
-     - not yet run: sign-off ``clocks``
+     - Done. The channel is 10.8 um and slice 0 stands half a channel
+       from the core edge. Slice 0's clock buffer is 2.5 um from its pin
+       (67.6 um in run 020). The top's clock pin slew is still over the
+       limit elsewhere (run 022, 271 ps at SS in the completion unit).
+     - run 022; sign-off ``clocks`` not yet run
    * - L5
      - About 740 AXI4 write and completion pins stand on M5 alone at
        0.144 um under the routing hot spot, the top's units have no
@@ -341,12 +347,14 @@ that is to cover it.
        exists only in the compactor. S6 (change A's throughput) was not
        run before the RTL freeze.
      - high
-     - Open. Change A's workload is to run before the base's sign-off,
-       with a gate list for the ECO, and the base is to carry what keeps
-       the change within 30 spare gates. An architecture change made for
-       it is reviewed again.
-     - not yet run: top workload with change A applied, ECO dry run on
-       the routed slice
+     - Partly done. Change A's workload ran in run 021 (258.00 cycles a
+       block on the frozen RTL). The skid level changed so that A1 meets
+       257 with the change and A0 without it, and the slice carries the
+       five level flops and ``edge_seen``. The gate list is two spare
+       gates (``eco/change_a/gates.rst``), taken from run 020's routed
+       slice. The skid change was reviewed again (R-A1 to R-A10 below).
+     - run 021; the ECO dry run on a routed slice of this RTL is not yet
+       run
    * - L7
      - Change B needs a STATUS read select that does not exist, set and
        clear logic and four sticky flops, and every spare flop is on
@@ -354,29 +362,32 @@ that is to cover it.
        mutant 105 survives, and slice 2's 4096+64 PI-first command has
        no escape.
      - high
-     - Open. A gate list for the ECO is planned, the base is to carry
-       what keeps the change within 30 spare gates, and escape cases are
-       to be added on every slice and format. An architecture change
-       made for it is reviewed again.
-     - not yet run: ECO dry run on the routed top, mutant 105 killed
+     - Partly done. ``rxe_regs`` carries the STATUS read select and four
+       write-1-to-clear escape flags that nothing sets in A0, so STATUS
+       still reads 0 and change B is 12 spare gates and no flop
+       (``eco/change_b/gates.rst``). The ``checks`` case adds an escaped
+       block of each type on every slice in every format. Mutant 105 still
+       survives: the history write that it moves changes no port, and
+       the white-box history checker sees it only in some seeds.
+     - benches and mutants of b8ea490; the ECO dry run and a port-level
+       kill of mutant 105 are not done
    * - L8
      - Stage figures in the runs table and the README come from the
        two-corner sessions of L1 (setup +6.8 ps at the tree stage, where
        one corner reads -91.8 ps).
      - medium
-     - Open. The runs table now names the timing session of every row,
-       and the records of runs 015 to 020 say which of their figures
-       come from two-corner sessions. Figures that time as sign-off does
-       are to replace them once L1 is fixed.
-     - not yet run: runs table after the fix of L1
+     - Done. The runs table names the timing session of every row, and
+       the records of runs 015 to 020 say which of their figures come
+       from two-corner sessions. Run 022's figures come from sessions of
+       one corner.
+     - runs table, run 022
    * - L9
      - The placed total is about 192,000 cells against the estimate of
        110,000, and the plan still gave 24,000 and 14,000.
      - medium
-     - Open. The plan now gives the measured counts of run 020 with the
-       reason (the merge's four 512-bit beat assemblers and skids), with
-       no padding and no function cut. Any architecture change made for
-       L6 or L7 is reviewed again.
+     - Done in the plan, which gives the measured counts of run 020 with
+       the reason (the merge's four 512-bit beat assemblers and skids),
+       with no padding and no function cut.
      - not yet run: the plan's sizes against the cell counts of the next
        sign-off run
 

@@ -97,15 +97,10 @@ global_route -end_incremental -congestion_report_file $out_dir/${stage_out}_cong
 # runs again, at most five times.
 set attempts 0
 while {[dict size $touched]} {
-  log_begin $out_dir/${stage_out}_route.log
-  set failed [catch {detailed_route -output_drc $out_dir/${stage_out}_route_drc.rpt -verbose 1} message]
-  log_end
-  if {!$failed} break
-  set handle [open $out_dir/${stage_out}_route.log]
-  set text [read $handle]
-  close $handle
+  set route_command [list detailed_route -output_drc $out_dir/${stage_out}_route_drc.rpt -verbose 1]
+  if {![catch {tee -variable route_log $route_command} message]} break
   incr attempts
-  if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+  if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
     error $message
   }
   set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]

@@ -160,7 +160,7 @@ This checks the model (pytest), runs `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, places the slice,
 synthesizes the top, runs `signoff run --early` on both levels, and runs
 the project's floorplan, four-state reset, done queue, white-box checker
-(`make check-checkers`) and planted-fault checks. It
+(`make check-checkers`), planted-fault and two-corner timing checks. It
 prints `ci: N passed, N failed` at the end. A verdict of `SIGNOFF OPEN`
 passes there, since it leaves only items of `signoff/pending` failing.
 
@@ -169,12 +169,16 @@ its GDS and views with `make slice-hardened`, and the top's back end as
 far as it goes with `make top-route`. `make signoff` rebuilds every level
 and runs the sign-off and the project's own checks; it takes hours.
 `ROUTE_PASSES=N` in the environment stops each detailed route after N
-passes and leaves out the repair after routing, for a first pass whose
+passes and leaves out the repair after routing, for a quick look whose
 violations go to sign-off. The variable counts in the route stage's key,
-so a later run without it routes again. The top's route stops after
-`TOP_ROUTE_PASSES` passes (1 unless set, or `ROUTE_PASSES` where that is
-set), since one pass takes about 90 minutes there; `TOP_ROUTE_PASSES=`
-(empty) routes and repairs it in full. In `make signoff` the slice's
+so a later run without it routes again. Without it, both levels route
+until the router has no violations left and then repair. From the clock
+tree on, each of the top's sessions loads one corner, since OpenSTA mixes
+the corners of clk_cfg with two loaded (`make check-sta-corners` shows it
+on six cells): the tree, global route and repair time the slow corner, `9_hold`
+repairs hold at the fast corner and in shift at both corners, and
+`12_hold` repairs hold at the fast corner after routing.
+In `make signoff` the slice's
 sign-off runs beside the top's back end and the own checks beside the
 top's sign-off; `THREADS` sets each stage's threads and `SIGNOFF_JOBS`
 (default `THREADS`) the jobs of each `signoff run`. The stages keep
