@@ -25,9 +25,24 @@ puts [format "Before repair, $mode %s: hold %.1f ps, hold TNS %.1f ps, WNS %.1f 
   [sta::worst_slack -max -corner $corner]]
 
 # Repair hold at this corner alone
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization
 
-# Legalize
+# Legalize, the new buffers without the gap that other cells keep
+# After some 4,000 hold buffers at FF, legalization found no place for 15 of the shift repair's
+# buffers within its search window (run 023).
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+if {[llength $added]} {
+  set_placement_padding -instances [lmap inst $added {get_cells [$inst getName]}] -left 0 -right 0
+}
 detailed_placement
 optimize_mirroring
 check_placement
