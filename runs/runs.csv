@@ -71,3 +71,14 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 020_clean_signoff,2026-12-21,rxe_top,sign-off of the final database (SIGNOFF FAIL),19.7,0.0,-212.1,,1814,10647,57119,one corner a session (sign-off)
 021_change_a_throughput,2026-12-21,rxe_slice,"synthesis (RTL of e889030 with the skid level and the carried respin flops)",,,,,,3815,31531,
 021_change_a_throughput,2026-12-21,rxe_slice,"placement (RTL of e889030 with the skid level and the carried respin flops)",69.1,0.0,-6.7,,,4074,30483,SS and FF together
+022_top_flow_trial,2026-12-21,rxe_top,placement (routability-driven),13.5,0.0,8.4,,,9478,48210,SS and FF together (ideal clocks)
+022_top_flow_trial,2026-12-21,rxe_top,clock tree and SS hold repair,-20.5,-27.9,-7.0,,,10656,56655,one corner a session (SS)
+022_top_flow_trial,2026-12-21,rxe_top,"hold repair at FF, shift SS and FF",,,10.0,,,,,one corner a session
+022_top_flow_trial,2026-12-21,rxe_top,global route,20.0,0.0,-6.6,0,,11031,61626,one corner a session (SS)
+022_top_flow_trial,2026-12-22,rxe_top,"detailed route, first pass (stopped in the second)",,,,,28215,11031,61626,
+023_respin_base,2026-12-21,rxe_slice,placement,105.1,0.0,-6.8,,,4073,30471,SS and FF together
+023_respin_base,2026-12-21,rxe_slice,clock tree,84.1,0.0,9.1,,,4414,33552,SS and FF together (no generated clock)
+023_respin_base,2026-12-21,rxe_slice,global route,61.4,0.0,11.6,0,,4427,33723,SS and FF together (no generated clock)
+023_respin_base,2026-12-22,rxe_slice,detailed route,98.3,0.0,7.2,,0,4427,33723,SS and FF together (no generated clock)
+023_respin_base,2026-12-21,rxe_top,placement (routability-driven),8.2,0.0,-8.0,,,9472,48316,SS and FF together (ideal clocks)
+023_respin_base,2026-12-22,rxe_top,clock tree and SS hold repair,8.8,0.0,-0.2,,,10610,56204,one corner a session (SS)

@@ -1,0 +1,127 @@
+The base of the respin through the back end
+===========================================
+
+The RTL of b8ea490 changes the skid level and carries the respin's flops
+and select (run 021), so both levels have to be built and signed off
+again. This run built them from that RTL with the flow of 8f62a04 to
+0a3936e in a clone of main, the slice with ``make slice-hardened
+THREADS=6`` from an empty build folder, and the top from its placement
+on by hand at 4 threads. The top's tree and global route read the routed
+slice views of run 020, because the new slice was not yet hardened; its
+ports and boundary timing are the same but for a few picoseconds.
+
+Outlines
+--------
+
+The first floorplan of the slice came out 133.06 um wide, since the
+floorplan sized the core from the netlist's area and the new netlist has
+about 200 more cells (31,531 against 31,333; the carried flops are 9 of
+them and the rest is a different ABC result in units whose RTL did not
+change). That broke the outline goal (12,502 um2 against 12,470), so the
+run was stopped there. Both floorplans now take the outline of RTL freeze
+from their settings: the slice's core is 130.464 um wide, 52.1% of it at
+the floorplan, and the top's L is 434.16 um high.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS at SS (ps)
+     - hold SS / FF (ps)
+     - cells
+     - utilization
+     - time
+   * - placement
+     - +105.1
+     - 
+     - 30,471
+     - 51.9%
+     - 
+   * - spares
+     - 
+     - 
+     - 976 spares, 2.98%
+     - 
+     - 6 s
+   * - clock tree
+     - +84.1
+     - +9.1 (FF)
+     - 33,552
+     - 54.8%
+     - 2.3 min
+   * - global route
+     - +61.4
+     - +11.6 (FF)
+     - 33,723
+     - 54.9%
+     - 7.4 min
+   * - detailed route
+     - +98.3
+     - +31.4 / +7.2
+     - 33,723
+     - 54.9%
+     - 52.3 min at 6 threads, 0 violations
+
+The spare group beside the payload ready flop was placed with the carried
+page-edge flop::
+
+  Moved edge_seen$_SDFF_PN0_ beside pay_ready$_SDFF_PN0_
+  Spare group 60 beside pay_ready$_SDFF_PN0_
+  Spare cells 976 (2.98% of 32806 instances)
+
+The slice's sessions load both corners, which is safe at this level, as
+it has no generated clock; its routed figures match sign-off's within
+0.1 ps in runs 019 and 020.
+
+The repair after routing stopped twice in its ECO route with DRT-1231
+(``Pin u_position.base_word\[88\]$_DFFE_PN_/SE does not have access
+point``), on a net that the repair had not touched. The repair now reads
+the router's messages and routes again without that net's wires.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS at SS (ps)
+     - hold (ps)
+     - cells
+     - time
+   * - placement
+     - +8.2
+     - 
+     - 48,316
+     - 27 min
+   * - clock tree, SS session
+     - +8.8
+     - SS -0.2
+     - 56,204
+     - 25.5 min
+   * - hold, FF session
+     - 
+     - FF -49.7 to +0.6
+     - 
+     - 3.3 min
+   * - hold, shift SS and FF
+     - 
+     - shift SS +27.9, shift FF +2.3 to +10.0 (147 buffers)
+     - 
+     - 3 min
+
+From the tree stage::
+
+  Divided clock: clk_cfg -5.6 ps from clk_core's mean at ss, 119.5 ps before, divider gate 4 levels up, 0 delay buffers; budget 12 ps
+  Clock at ss: latency 493.5 to 733.0 ps, mean 577.0 ps; port registers within 45.5 ps of the mean
+  Clock pin slew at the slow corner at most 133.7 ps (u_ctx/response_valid[0]$_SDFF_PP0_/CLK)
+
+With the leaf split (``flow/clock_split.tcl``), the worst clock pin slew
+after the tree is 133.7 ps against 271.2 ps in run 022, the mean arrival
+577.0 ps against 673.6 ps, and the port registers lie within sign-off's
+50 ps. The first shift session at FF stopped when legalization found no
+place for 15 of its 147 buffers (DPL-0036); the hold sessions now give
+their new buffers no placement gap.

@@ -17,42 +17,46 @@ page-frame list. The design is SystemVerilog, implemented on ASAP7 at
 ## Targets and results
 
 Figures come from the runs named in `runs/`, whose records quote the
-tools' lines. Both levels' figures come from run 020: one `make
-signoff THREADS=9 SIGNOFF_JOBS=6` in an empty build folder on a clean
-clone of 180c328 (RTL of 9bfa8b2, synthesis of 816df67), which built
-both levels to GDS and views and ran both sign-offs and the project's
-own checks. The commits after 180c328 change a planted fault's expected
-line, `scripts/check_faults.sh`, the documents and the run records, and
-no stage's inputs. Timing is at the slow corner (SS, 0.63 V, 100 C)
-with 5% derates and the 30 ps setup uncertainty, and hold is also taken
-at the fast corner. The slice is routed and signed off. The top is
-routed with one pass of detailed routing and no repair after it,
-streamed and run through sign-off, which it fails.
+tools' lines. The last whole `make signoff` is run 020 (`make signoff
+THREADS=9 SIGNOFF_JOBS=6` in an empty build folder on a clean clone of
+180c328, RTL of 9bfa8b2): the slice passed sign-off there and the top
+failed it after one routing pass. Since then the RTL has changed for the
+respin (b8ea490, run 021) and the flow for the top's closure (commits
+1362bbe to 0a3936e). Run 022 ran the new stages of the top on run 020's
+RTL up to global route and into detailed routing, and run 023 built the
+slice of the current RTL through detailed routing and the top through
+its tree and hold sessions. Neither level of the current RTL has been
+signed off. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates and the 30 ps setup uncertainty, and hold is also taken at the
+fast corner. From run 022 on, every top figure comes from a session with
+one corner loaded, as sign-off times.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed, planted faults 8 of 8 | run 020, `make signoff` |
-| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +95.0 ps, TNS 0, hold +31.5 ps (SS) and +8.6 ps (FF) | run 020 |
-| slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.7 ps (SS) and 4.2 ps (FF) of the mean; clock pin slew at most 28.7 ps at SS | run 020, final stage |
-| top sign-off | `SIGNOFF PASS` | fails (`SIGNOFF FAIL`, 16 checks passed): routing, drc, lvs, slack (hold), clocks, electrical and record are open, each listed in `signoff/pending`; eight more failed only on stale rows of `signoff/pending`, since removed | run 020, `make signoff` |
-| top clock, routed (one pass, no repair) | 1.0 GHz, hold at SS and FF | setup met in both modes at every corner; hold -177.5 ps (func SS, 325 endpoints), -96.2 ps (func FF), -212.1 ps (shift SS) | run 020 sign-off |
-| top clock, global route | 1.0 GHz | WNS +16.4 ps, TNS 0, no overflow | run 020 |
-| top detailed route | no violations | one pass, 82 minutes in the router at 9 threads, 26,934 violations; sign-off's routing check 16,444 markers, LVS 1,077 shorts | run 020 |
-| top port skew | 50 ps | passes in sign-off; 39.7 ps (SS), 27.5 ps (FF) from the mean in the final stage | run 020 |
-| top clock pin slew | 60 ps at TT | 112.6 ps at TT, 9 of 16,528 pins over | run 020 sign-off |
-| flat timing, top with slices | met in both modes | func: setup +3.3 ps (SS), hold -170.0 ps (SS) and -96.2 ps (FF); shift: hold +15.9 ps (SS), -6.5 ps (FF) | run 020, `make check-flat` |
-| throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 | top bench `workload`, sign-off bench check |
-| slice latency, uncontended | at most 12 cycles | 11 | slice bench, sign-off of run 020 |
-| slice utilization | 52% | 51.8% placed, 54.8% final | run 020 |
-| top channels | at most 12 um | widest 10.80 um (context bank 0 to the page-frame SRAM) | run 020, `make check-final` |
-| SLVT share | at most 25% of cells | slice 14.5%; top 9.0% | run 020, `make check-final` |
-| spare cells | at least 2% of instances | slice 960 cells, 2.75%; top 1,488 cells, 2.26% | run 020, `make check-final` |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.17% (VDD) and 0.13% (VSS); top 1.07% and 1.04% | run 020 sign-off, `ir` |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed, planted faults 8 of 8, on the RTL of 9bfa8b2; the current RTL's slice is routed (WNS +98.3 ps, hold +31.4 / +7.2 ps, 0 violations) but its repair and sign-off have not finished | run 020; run 023 |
+| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +95.0 ps, hold +31.5 ps (SS) and +8.6 ps (FF) | run 020 |
+| slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.7 ps (SS) of the mean; clock pin slew at most 28.7 ps at SS | run 020 |
+| slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
+| slice utilization, spares placed, before the tree | 52% | 52.7% (run 020), 52.1% at the floorplan of the current RTL; 54.9% after routing | `make check-final`, run 023 |
+| top sign-off | `SIGNOFF PASS` | fails (run 020): routing, drc, lvs, slack (hold), clocks, electrical and record, each listed in `signoff/pending` | run 020 |
+| top detailed route | no violations | first pass 28,215 violations in 91 minutes at 8 threads with the new stages (26,934 in 82 minutes in run 020); the second pass was stopped after 29 minutes with no fewer | run 022 |
+| top clock, global route | 1.0 GHz, hold at SS and FF | WNS +20.0 ps at SS, hold -6.6 ps (SS), no overflow, after hold repair at FF (+9.0 ps) and in shift (+10.0 ps) | run 022 |
+| clk_cfg against clk_core | within 12 ps (plan) | 5.0 ps after global route (run 022), -7.1 ps after the tree (run 023); 237.8 ps in run 020's tree | runs 022, 023 |
+| top port skew | 50 ps | 45.5 ps from the mean at SS after the tree (run 023), 53.3 ps in run 022 | run 023 |
+| top clock pin slew | 60 ps at TT | 133.7 ps at SS after the tree (run 023), 271.2 ps before the leaf split (run 022); 112.6 ps at TT in run 020's sign-off | runs 020, 022, 023 |
+| flat timing, top with slices | met in both modes | run 020: func hold -170.0 ps (SS) and -96.2 ps (FF); not run since | run 020, `make check-flat` |
+| throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 with and without change A, host buffers aligned and not | run 021, top bench `workload` |
+| slice latency, uncontended | at most 12 cycles | 11 | slice bench |
+| top outline | bounding box at most 122,860 um2 | 282.96 x 434.16 um (122,849 um2), now a setting of the floorplan | runs 020 to 023 |
+| top channels | at most 12 um | widest 10.80 um; the channel between slices 0 and 1 is now 10.8 um and holds rows | run 020, run 022 |
+| SLVT share | at most 25% of cells | slice 14.4%; top 9.0% | runs 022, 023 |
+| spare cells | at least 2% of instances | slice 976 cells, 2.79%; top 1,488 cells, 2.12% after global route | runs 022, 023 |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.17%; top 1.07% | run 020 sign-off |
 | routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top on M2 to M7 | run 020 |
-| top's own synthesized cells | ceiling 42,000 (1.5 x 28,000) | passes sign-off's `size` check; 45,444 cells with buffers, ties and 16,435 flops | run 020 |
-| cells, 4 x slice + top | about 110,000 | about 192,000 (4 x 33,665 + 57,119) | run 020 |
-| mutants | 26 of 30 and 14 of 20 | pass at both levels in sign-off; survivors named in its notes | run 020 |
-| coverage | 90% of lines and branches | passes at both levels in sign-off | run 020 |
+| top's own cells | ceiling 42,000 logic cells (1.5 x 28,000), buffers and ties aside | 41,599 logic cells of 45,315 synthesized (16,440 flops) on the current RTL | sign-off `size` on b8ea490's synthesis |
+| cells, 4 x slice + top | about 110,000 | about 192,000 routed in run 020 (4 x 33,665 + 57,119); the top reached 61,626 cells at global route in run 022 | runs 020, 022 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | `signoff run --only mutants` on b8ea490 |
+| coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` on b8ea490 |
 
 ![The top after one pass of detailed routing (run 020), 283 x 434 um: slices 0 and 1 in the north-west arm, 2 and 3 in the south-east arm, and the context banks and page-frame SRAM between them](doc/rxe_top_layout.png)
 
@@ -63,67 +67,56 @@ model and its vectors, the full-size RTL of both levels, the slice
 testbench (10 runs) and the top testbench (12 runs), white-box checkers
 for the surviving mutants, coverage, mutants, the SDC of both modes and
 levels, and the whole flow of both levels from synthesis to GDS and
-views. The slice is signed off (`SIGNOFF PASS`, run 020), and the
-routed scan chains of the slice and of the top with its four slices
-flush (run 020). One `make signoff` from an empty build folder has
-carried both levels to GDS and through both sign-offs and the project's
-own checks (run 020). The project's own checks (supply connections,
-floorplan and scan targets, four-state reset, done queue, white-box
-checkers, final databases, flat timing, scan flush) run and each has
-been seen to fail on a planted fault. CI (`make ci`) runs all that it
-can in about 25 minutes; it passed in a clean clone on 00b7066 (12 passed,
-0 failed), and the commits after it change the README, the run records
-and the wording of `signoff/pending` rows only.
+views. The slice of run 020's RTL is signed off (`SIGNOFF PASS`), and the
+routed scan chains of that slice and of the top with its four slices
+flush (run 020). The base now carries what the respin's changes need
+(run 021): change A is two spare gates and change B twelve, by their gate
+lists in `eco/`, and change A keeps the 257-cycle target. The project's
+own checks (supply connections, floorplan and scan targets, four-state
+reset, done queue, white-box checkers, final databases, flat timing, scan
+flush, two-corner timing) run and each has been seen to fail on a
+planted fault. CI (`make ci`) runs all that it can in about 25 minutes;
+it passed in a clean clone on 8f62a04 (13 passed, 0 failed).
 
-RTL freeze was declared at commit 39710f4 (run 017). Commit 9bfa8b2
-changed the RTL after it, for the reason written in its commit: the top
-bench and sign-off's gate-level check failed from random power-up
-states. From then on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit. The frozen RTL
-measures as follows in run 020:
+The RTL freeze of 39710f4 (run 017) was reopened once more at b8ea490,
+for the respin's changes, with the reasons of run 021 and the design
+review (L6, L7, R-A1 to R-A10) in its commit. An RTL change still needs a
+reason from a report, a review or a failing test, written in its commit.
 
 | level | cells | `SKID_DEPTH` | area | utilization |
 |---|---|---|---|---|
-| slice | 31,333 synthesized (4,308 flops), 33,665 routed | 2 | die 132.62 x 93.96 um (12,461 um2), 4,421 um2 of cells | 51.8% placed, 54.8% final |
-| top | 45,444 synthesized (16,435 flops), 57,119 routed | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch, 10,647 um2 of own cells | 78.3% of the core, 50.7% outside the slices |
+| slice | 31,531 synthesized (4,312 flops), 33,723 routed (run 023) | 2 | die 132.62 x 93.96 um (12,461 um2), 4,427 um2 of cells | 52.1% at the floorplan, 54.9% routed |
+| top | 45,315 synthesized (16,440 flops); 56,204 after the tree (run 023) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 78.2% of the core, 50.6% outside the slices, after the tree |
 
 Open, each listed in `signoff/pending` or below:
 
-- The top's routed database of run 020 has had one routing pass and no
-  repair after it. It fails sign-off in routing, LVS, DRC, slack (hold),
-  electrical and clocks, and in the record of a passing run; each failure
-  is a row of `signoff/pending` with its figure and cause. Setup is met
-  in both modes at every corner.
-- Detailed routing of the top does not converge in one pass: 82 minutes
-  at 9 threads leave 26,934 violations, 87% of them in the top's own logic
-  south-west of the notch and the densest where the completion unit's
-  register file and its gated trees stand. Further passes have not been run.
-- Hold into the clk_cfg registers: the flow's stages load the slow and
-  fast corners in one session, where clk_cfg's latency up to its gate
-  mixes the corners, so the flow read hold as -3.1 ps (SS) on the routed
-  top while sign-off and the same scripts with one corner loaded read
-  -177.5 ps. The flow's hold repair therefore leaves these misses. A
-  trial outside the flow that repaired hold one corner a session on the
-  tree database met hold at SS with 530 buffers and then at FF with 1,960
-  more, but the FF session, which sees no slow corner, cost the slow
-  corner's setup (run 020's record); the flow has not been changed yet.
-- Clock pin slew at the top (112.6 ps at TT, 9 pins) is over the 60 ps
-  limit: long nets in the merge unit's gated trees, and slice 0's clock
-  buffer, which legalization puts 68 um from its pin because the channel
-  between slices 0 and 1 has no rows.
-- The project's own port register check allows 10 ps and the top's port
-  registers lie 39.7 ps (clk_core) and 41.5 ps (clk_cfg) from the mean at
-  SS.
-- Flat timing misses hold in the functional mode (-170.0 ps at SS) and,
-  by 6.5 ps, in shift at FF.
-- The slice's final utilization is 54.8% against the 52% it is sized for
-  at placement. The clock tree, hold buffers and spares add the
-  difference.
-- The total of about 192,000 cells is far above the requirement's
-  estimate of 110,000, since the plan's 14,000-cell top did not count four
-  512-bit beat paths.
-- The metal-only respin (changes A and B) has not started, and the
-  throughput of change A is an open review item (S6 in the design review).
+- Neither level of the current RTL is signed off. The slice is routed
+  with no violations (run 023); its repair after routing stopped twice on
+  a pin without access point, which the repair now works round, and it
+  had not finished when these figures were written.
+- The top's detailed route does not converge. With the south pins on two
+  layers, routability-driven placement and the completion unit padded,
+  the first pass still leaves 28,215 violations (run 022), mostly M2
+  end-of-line keep-outs and rechecks at pin access beside the rails, and
+  the second pass is too slow to finish in a session. The cause is not
+  settled.
+- Hold repair at the top takes about 7,300 buffers (run 022): the tree
+  spreads clk_core over about 240 ps at SS (gated trees of up to five
+  levels, the builder's delay buffers, the late gates of the W enables),
+  and most misses at FF are short paths inside the merge unit.
+- The top's clock pin slew is 133.7 ps at SS after the tree (run 023)
+  against 60 ps at TT; the leaf split halved the worst case, but long
+  gated leaves remain.
+- Flat timing and the top's sign-off have not run since run 020.
+- OpenSTA mixes the corners of a generated clock when two are loaded; the
+  flow works round it with one corner a session (a `tool:` row in
+  `signoff/pending`).
+- Review item R-A1: the skid level that lets change A meet 257 cycles is
+  a reading of "holds one entry" that needs the customer's agreement.
+- Mutants 105 (top, `rxe_tagcheck` line 197) and 106 (top, the skid's
+  saturated level) survive; neither changes a port of A0.
+- The metal-only respin's ECO scripts, A1's sign-off and the hand-off
+  views have not been written.
 
 ## Layout of the repository
 
