@@ -4,7 +4,7 @@ The base of the respin through the back end
 The RTL of b8ea490 changes the skid level and carries the respin's flops
 and select (run 021), so both levels have to be built and signed off
 again. This run built them from that RTL with the flow of 8f62a04 to
-0a3936e in a clone of main, the slice with ``make slice-hardened
+2b6f8b9 in a clone of main, the slice with ``make slice-hardened
 THREADS=6`` from an empty build folder, and the top from its placement
 on by hand at 4 threads. The top's tree and global route read the routed
 slice views of run 020, because the new slice was not yet hardened; its

@@ -22,7 +22,7 @@ THREADS=9 SIGNOFF_JOBS=6` in an empty build folder on a clean clone of
 180c328, RTL of 9bfa8b2): the slice passed sign-off there and the top
 failed it after one routing pass. Since then the RTL has changed for the
 respin (b8ea490, run 021) and the flow for the top's closure (commits
-1362bbe to 0a3936e). Run 022 ran the new stages of the top on run 020's
+1362bbe to 2b6f8b9). Run 022 ran the new stages of the top on run 020's
 RTL up to global route and into detailed routing, and run 023 built the
 slice of the current RTL through detailed routing and the top through
 its tree and hold sessions. Neither level of the current RTL has been
