@@ -1,13 +1,6 @@
 # Clock tree
 
 set stage_in 8_stitch
-source flow/settings/$::env(LEVEL).tcl
-# Time the corners that the level's sessions take, one at a time at the top
-if {[info exists ::env(CORNER)]} {
-  set corners [list $::env(CORNER)]
-} elseif {[info exists session_corners]} {
-  set corners $session_corners
-}
 source flow/load.tcl
 read_sdc constraints/$::env(LEVEL)_func.sdc
 set_dont_use $dont_use_cells

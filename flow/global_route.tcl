@@ -1,13 +1,6 @@
 # Global route
 
 set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "9_cts"}]
-source flow/settings/$::env(LEVEL).tcl
-# Time the corners that the level's sessions take, one at a time at the top
-if {[info exists ::env(CORNER)]} {
-  set corners [list $::env(CORNER)]
-} elseif {[info exists session_corners]} {
-  set corners $session_corners
-}
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_func.sdc

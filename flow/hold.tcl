@@ -2,8 +2,6 @@
 
 set stage_in $::env(STAGE_IN)
 set stage $::env(STAGE)
-source flow/settings/$::env(LEVEL).tcl
-set corners [list $::env(CORNER)]
 source flow/load.tcl
 set ::clock_tree_built 1
 set mode $::env(MODE)

@@ -7,10 +7,17 @@ set block_dir $::env(BLOCK_DIR)
 
 source $platform_dir/liberty_suppressions.tcl
 
-# Read Liberty for the slow and fast corners, or for the one that a stage names
-# The standard cells go first, so that the session's units are theirs (ps, fF).
+# Read Liberty for the slow and fast corners, or for those that the stage or the level names
+# The standard cells go first, so that the session's units are theirs (ps, fF). The top loads
+# one corner a session, since OpenSTA mixes the corners of clk_cfg with two loaded.
 if {![info exists corners]} {
-  set corners {ss ff}
+  if {[info exists ::env(CORNER)]} {
+    set corners [list $::env(CORNER)]
+  } elseif {[info exists session_corners]} {
+    set corners $session_corners
+  } else {
+    set corners {ss ff}
+  }
 }
 define_corners {*}$corners
 foreach corner $corners {

@@ -33,6 +33,9 @@ set pin_layer_straps {M5 {1.5 5.4 0.312} M7 {1.5 10.8 0.672}}
 set strap_pitch 5.4
 
 # Placement
+# Every session loads one corner: placement, the tree, global route and the repairs the slow one,
+# and the hold repairs each corner of each mode in turn
+set session_corners {ss}
 set top_routing_layer M7
 set place_density 0.55
 # Sites left free on each side of a cell in legalization
@@ -65,9 +68,6 @@ set scan_group_gates {u_clkrst/u_cfg_gate.u_icg}
 set scan_chain_end u_slice0/scan_in
 
 # Clock tree
-# Every session from the tree on loads one corner: the tree, global route and the repairs the slow
-# one, and the hold repairs each corner of each mode in turn
-set session_corners {ss}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_tree_options {-sink_clustering_enable}
