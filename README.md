@@ -165,10 +165,10 @@ and runs the sign-off and the project's own checks; it takes hours.
 passes and leaves out the repair after routing, for a quick look whose
 violations go to sign-off. The variable counts in the route stage's key,
 so a later run without it routes again. Without it, both levels route
-until the router has no violations left and then repair. From the clock
-tree on, each of the top's sessions loads one corner, since OpenSTA mixes
-the corners of clk_cfg with two loaded (`make check-sta-corners` shows it
-on six cells): the tree, global route and repair time the slow corner, `9_hold`
+until the router has no violations left and then repair. Each of the
+top's sessions loads one corner, since OpenSTA mixes the corners of
+clk_cfg with two loaded (`make check-sta-corners` shows it on six cells):
+placement, the tree, global route and repair time the slow corner, `9_hold`
 repairs hold at the fast corner and in shift at both corners, and
 `12_hold` repairs hold at the fast corner after routing.
 In `make signoff` the slice's
