@@ -125,3 +125,20 @@ after the tree is 133.7 ps against 271.2 ps in run 022, the mean arrival
 50 ps. The first shift session at FF stopped when legalization found no
 place for 15 of its 147 buffers (DPL-0036); the hold sessions now give
 their new buffers no placement gap.
+
+The top's global route stage did not finish. Global route read WNS
+-400.0 ps and hold -53.3 ps before repair; the setup repair left -22.9 ps
+on five of slice 1's payload inputs (``u_slice1/pay_data[68]``), and the
+legalization after the hold repair found no place for 27 cells, hold
+buffers and spare buffers among them::
+
+  Global route: WNS -400.0 ps, hold -53.3 ps
+  Total Placement Failures:         27
+  [ERROR DPL-0036] Detailed placement failed.
+
+Run 022, with the same flow on run 020's RTL, read -50.5 ps there and
+legalized. Where the 27 cells were meant to go was not looked into; the
+payload inputs of slices 0 and 1 pass through the 4.3 um strip between
+the slices and the notch's west edge, which is one candidate. Not run:
+the top's detailed route and everything after it, and the slice's
+sign-off.

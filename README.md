@@ -107,6 +107,9 @@ Open, each listed in `signoff/pending` or below:
 - The top's clock pin slew is 133.7 ps at SS after the tree (run 023)
   against 60 ps at TT; the leaf split halved the worst case, but long
   gated leaves remain.
+- On the current RTL the top's global route stage stopped at
+  legalization: 27 hold and spare buffers found no place, after setup
+  repair left -22.9 ps on slice 1's payload inputs (run 023).
 - Flat timing and the top's sign-off have not run since run 020.
 - OpenSTA mixes the corners of a generated clock when two are loaded; the
   flow works round it with one corner a session (a `tool:` row in
