@@ -336,11 +336,14 @@ that is to cover it.
        64-to-1 select sits in the same place. One routing pass left
        26,934 violations, 87% of them south-west of the notch.
      - high
-     - Open. The pins are to be spread over two layers and more of the
-       south edge, the units given regions from the data flow, and the
-       table spread and kept off the pin field.
-     - not yet run: the top's detailed route to zero violations, sign-off
-       ``routing``, ``drc`` and ``lvs``
+     - Open. The south pins now alternate over M5 and M7 along the whole
+       edge of the quadrant, the placement is routability-driven with
+       global route's layer adjustments, and the completion unit's cells
+       take two more sites each side. No unit has a region. The first
+       routing pass still left 28,215 violations, mostly M2 end-of-line
+       keep-outs and rechecks at pin access, so these were not the cause.
+     - run 022 (first pass only); the top's route to zero violations and
+       sign-off ``routing``, ``drc`` and ``lvs`` not yet run
    * - L6
      - Change A cannot be built from what the base holds. No flop in the
        slice samples bits 2 to 0 of ``hw_skid_level``, and the page edge
