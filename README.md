@@ -25,8 +25,10 @@ respin (b8ea490, run 021) and the flow for the top's closure (commits
 1362bbe to 2b6f8b9). Run 022 ran the new stages of the top on run 020's
 RTL up to global route and into detailed routing, and run 023 built the
 slice of the current RTL through detailed routing and the top through
-its tree and hold sessions. Neither level of the current RTL has been
-signed off. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+its tree and hold sessions into global route. Commit 865bc22, after
+these runs, moved the choice of corners into `flow/load.tcl`, so that
+the top's placement also times the slow corner alone; no run has used
+it yet. Neither level of the current RTL has been signed off. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 derates and the 30 ps setup uncertainty, and hold is also taken at the
 fast corner. From run 022 on, every top figure comes from a session with
 one corner loaded, as sign-off times.
