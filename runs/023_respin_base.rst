@@ -79,7 +79,18 @@ it has no generated clock; its routed figures match sign-off's within
 The repair after routing stopped twice in its ECO route with DRT-1231
 (``Pin u_position.base_word\[88\]$_DFFE_PN_/SE does not have access
 point``), on a net that the repair had not touched. The repair now reads
-the router's messages and routes again without that net's wires.
+the router's messages and routes again without that net's wires, and
+the third attempt (repair.tcl of 4f10e99) finished::
+
+  Repair touched 6 nets
+  Routing again without the wires of net2098, whose pin u_position.base_word\[88\]$_DFFE_PN_/SE had no access point
+  Repaired, ss: WNS 98.2 ps, TNS 0.0 ps, hold 31.5 ps, hold TNS 0.0 ps
+  Repaired, ff: WNS 228.6 ps, TNS 0.0 ps, hold 8.5 ps, hold TNS 0.0 ps
+
+The final stage read 33,726 cells, 54.9% utilization, port registers
+within 4.9 ps of the mean at SS and clock pin slew at most 29.3 ps, and
+the GDS was written. The slice's views and sign-off were started and had
+not finished when this record was written.
 
 Top
 ---

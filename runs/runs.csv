@@ -83,3 +83,4 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 023_respin_base,2026-12-21,rxe_top,placement (routability-driven),8.2,0.0,-8.0,,,9472,48316,SS and FF together (ideal clocks)
 023_respin_base,2026-12-22,rxe_top,clock tree and SS hold repair,8.8,0.0,-0.2,,,10610,56204,one corner a session (SS)
 023_respin_base,2026-12-22,rxe_top,"global route, stopped at legalization after repair (27 cells unplaced)",-22.9,,,0,,,,one corner a session (SS)
+023_respin_base,2026-12-22,rxe_slice,"repair after routing, final and GDS",98.2,0.0,8.5,,,4427,33726,SS and FF together (no generated clock)
