@@ -103,6 +103,11 @@ while {[dict size $touched]} {
   puts "Routing again without the wires of [$net getName], whose pin $pin_name had no access point"
 }
 
+# Write the database before extraction, which drops the router's patches
+# The slice of run 023, written after it, had four M2 shapes of its database missing from
+# the GDS in sign-off's LVS.
+write_db $out_dir/$stage_out.odb
+
 # Time the repaired block again on its new wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$stage_out.spef
@@ -119,5 +124,3 @@ foreach corner $corners {
 }
 close $summary
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/${stage_out}_hold.rpt
-
-write_db $out_dir/$stage_out.odb

@@ -78,9 +78,9 @@ own checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing, scan
 flush, two-corner timing) run and each has been seen to fail on a
 planted fault. CI (`make ci`) runs all that it can in about 25 minutes;
-it passed in a clean clone on 91f122a (13 passed, 0 failed), and the
-commits after it change the run records, the README and the design
-review only.
+it passed in a clean clone on 91f122a (13 passed, 0 failed). The
+commits after it change the run records, the README, the design review
+and `flow/repair.tcl`, a back-end stage that CI does not run.
 
 The RTL freeze of 39710f4 (run 017) was reopened once more at b8ea490,
 for the respin's changes, with the reasons of run 021 and the design
