@@ -89,8 +89,23 @@ the third attempt (repair.tcl of 4f10e99) finished::
 
 The final stage read 33,726 cells, 54.9% utilization, port registers
 within 4.9 ps of the mean at SS and clock pin slew at most 29.3 ps, and
-the GDS was written. The slice's views and sign-off were started and had
-not finished when this record was written.
+the GDS was written. The slice's sign-off (``signoff run
+signoff/rxe_slice.toml -j 6``) was still running when this record was
+written. Of the checks that had ended, slack, clocks, electrical,
+corners, equiv, structure, crossings, gatesim, ir, power, coverage and
+bench passed, and two failed::
+
+  FAIL  lvs          6 of 7 items passed, 214 s
+          fail gds/wires: 4 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 10.143 um, ...
+  FAIL  routing      5 of 14 items passed, 706 s
+          fail rules/Corner_Spacing/M3: 2249 in .../routing/violations.txt: ...
+
+The repair of 1362bbe extracted parasitics before it wrote its database,
+and the route stage's own note says that extraction drops the router's
+patches; 273, 2,249 and 199 corner-spacing markers on M2 to M4 and the
+missing M2 shapes fit that. Commit b94b3be writes the database first.
+The slice has to be repaired and signed off again from its routed
+database.
 
 Top
 ---

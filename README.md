@@ -35,7 +35,7 @@ one corner loaded, as sign-off times.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed, planted faults 8 of 8, on the RTL of 9bfa8b2; the current RTL's slice is routed, repaired and streamed (WNS +98.2 ps, hold +31.5 / +8.5 ps) but its sign-off has not finished | run 020; run 023 |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed, planted faults 8 of 8, on the RTL of 9bfa8b2; the current RTL's slice is routed, repaired and streamed (WNS +98.2 ps, hold +31.5 / +8.5 ps) but fails sign-off's routing and LVS checks, from a repair stage that lost the router's patches (fixed in b94b3be, not rerun) | run 020; run 023 |
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +95.0 ps, hold +31.5 ps (SS) and +8.6 ps (FF) | run 020 |
 | slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.7 ps (SS) of the mean; clock pin slew at most 28.7 ps at SS | run 020 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
@@ -96,8 +96,11 @@ Open, each listed in `signoff/pending` or below:
 
 - Neither level of the current RTL is signed off. The slice is routed,
   repaired and streamed (run 023; the repair now works round a pin
-  without access point, which stopped it twice), and its sign-off had not
-  finished when these figures were written.
+  without access point, which stopped it twice), but its sign-off fails
+  routing (corner spacing on M2 to M4) and LVS (four M2 shapes missing
+  from the GDS): the repair wrote its database after an extraction that
+  drops the router's patches. Commit b94b3be writes it first; the slice
+  has not been repaired and signed off again.
 - The top's detailed route does not converge. With the south pins on two
   layers, routability-driven placement and the completion unit padded,
   the first pass still leaves 28,215 violations (run 022), mostly M2
