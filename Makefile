@@ -106,8 +106,10 @@ FORCE:
 
 include flow/backend.mk
 include flow/top.mk
+include flow/handoff.mk
 include flow/scan_flush.mk
 -include flow/signoff.mk
+include flow/respin.mk
 
 # Own checks
 CHECK_PYTHON := openroad -python -threads 2

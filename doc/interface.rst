@@ -530,7 +530,7 @@ bytes. An unmapped address reads 0 and returns ``OKAY``.
      - ``STATUS``
      - RO
      - 0
-     - bits 3:0 reserved, read 0
+     - bits 3:0 reserved, read 0 (escape flags in A1, see Revision A1)
    * - 0x00C
      - ``ADDR_HI``
      - RW
@@ -712,3 +712,101 @@ ordered after the lookup.
 The slice emits no host-write word while ``hw_skid_level`` is above
 ``HW_HOLD_LEVEL`` (``rxe_pkg``), and the merge always has room for the
 words that the slice emits under that rule.
+
+Revision A1
+-----------
+
+A1 is a metal-only respin of A0. It changes two things that you can see:
+a slice's payload ready at a host page edge (change A), and escape flags
+in ``STATUS`` (change B). Everything else in this document holds for A1
+as written. ``ID`` reads 0x52584500 in A1 as in A0, because neither change
+touches it, so the stepping field does not tell the two apart.
+
+Payload ready at a page edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In A1 a slice also drops ``pay_ready`` (``payN_ready`` at the top) for one
+cycle at each host page edge that it emits while the merge holds one skid
+entry for it. Two terms are used:
+
+* A page edge is a host-write word that completes a page: ``hw_word`` 255
+  with bit 15 of ``hw_strb`` set. A word at word 255 that ends a PDU short
+  of lane 15 is not a page edge. The word of the next PDU that fills the
+  rest of it is.
+* The merge holds one skid entry while ``hw_skid_level`` reads 4 to 7
+  (bits 4:2 equal to 1). A beat that closes in a cycle counts as
+  assembler words in that cycle, as the slice port table says, so the
+  level reads one entry only when a closed beat has waited at least one
+  cycle for the write channel.
+
+When the slice presents a page edge on ``hw_valid`` in cycle *c*, and
+``hw_skid_level`` read 4 to 7 in cycle *c* - 2, ``pay_ready`` is low in
+cycle *c*. Otherwise the slice gives ``pay_ready`` as in A0. A dropped
+cycle delays the words behind it by exactly one cycle. Note that a stall
+of the aligner close to the pause can then fall on a neighbouring word,
+so the delay is exact over a PDU, not word by word.
+
+The rule above assumes that the output was not held in the two cycles
+before the page edge, that is, ``hw_skid_level`` was at most
+``HW_HOLD_LEVEL`` in cycles *c* - 4 and *c* - 3. A hold delays the word
+but not the pause. In general, let *k* be the last cycle before *c* - 3
+in which ``hw_skid_level`` was at most ``HW_HOLD_LEVEL``. Then
+``pay_ready`` is low in cycle *k* + 4 if ``hw_skid_level`` read 4 to 7 in
+cycle *k* + 2. Without a hold *k* is *c* - 4, which gives the rule above.
+
+At the ports of ``rxe_top`` the level is not visible. You see single low
+cycles of ``payN_ready`` while a beat of slice *N* waits in the merge, for
+example behind a stall of ``m_axi_wready`` or another slice's burst.
+
+Escape flags in STATUS
+~~~~~~~~~~~~~~~~~~~~~~
+
+In A1 ``STATUS`` (0x008) holds a sticky escape flag for each slice. In A0
+the register reads 0 and a write to it changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - access
+     - reset
+     - description
+   * - 3:0
+     - ``ESCAPED``
+     - RW1C
+     - 0
+     - bit *N* is set when slice *N* takes an escape
+   * - 31:4
+     - reserved
+     - RO
+     - 0
+     - read 0
+
+A flag is set by every pulse of its slice's ``esc_valid``, at the same
+``clk_core`` edge at which ``ESC_COUNT[N]`` counts that escape. Writing 1
+to bit *N* with ``wstrb`` bit 0 set clears the flag. Writing 0, or writing
+without ``wstrb`` bit 0, leaves it as it is. The register reset clears
+all four flags and drops any escape taken while it is in effect, as it
+does for the counters. A core reset leaves the flags as they are.
+
+When an escape and a write that clears its flag act in the same
+``clk_cfg`` cycle, the flag stays set, so no escape is lost to a clear.
+A ``clk_cfg`` cycle spans two ``clk_core`` cycles, from one rising edge
+of ``clk_cfg`` to the next, and ``cfg_phase`` is high in the second. Each
+event acts in the ``clk_cfg`` cycle given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``clk_cfg`` cycle in which it acts
+   * - escape, ``esc_valid`` of slice *N* high in ``clk_core`` cycle *e*
+     - the cycle that begins at the first rising edge of ``clk_cfg`` at or
+       after the end of cycle *e*
+   * - write to ``STATUS``
+     - the cycle that ends with the edge at which ``s_axil_bvalid`` is
+       raised
+   * - read of ``STATUS``
+     - returns the flags after the escapes and clears of the cycle that
+       ends with the edge at which ``s_axil_rvalid`` is raised

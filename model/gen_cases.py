@@ -1,6 +1,7 @@
 # Padauk-RXE test vectors
 
 import argparse
+import os
 import pathlib
 import random
 import sys
@@ -28,6 +29,9 @@ SEED = 0x52584500
 IC_RESP = 0x01
 C2H_TERM_REQ = 0x03
 CAPSULE_RESP = 0x05
+
+# Stepping whose STATUS the cases expect, A0 unless the environment's REVISION names another
+REVISION = os.environ.get("REVISION", "A0")
 
 
 class Command:
@@ -173,6 +177,7 @@ class Case:
         self.streams = [[] for _ in range(4)]
         self.commands = []
         self.sent_whole = True
+        self.revision = REVISION
 
     def command(self, tag, blocks, page_ptr=None, **fields):
         if tag in self.contexts:
@@ -216,7 +221,7 @@ class Case:
             self.send(slice_number, conn, pdu)
 
     def run(self):
-        return Top(self.contexts, self.pfl, self.addr_hi, self.control).run(self.streams)
+        return Top(self.contexts, self.pfl, self.addr_hi, self.control, self.revision).run(self.streams)
 
     def write(self, root):
         top = self.run()
@@ -252,6 +257,10 @@ class Case:
         meta += [unit.other_count & 0xFFFFFFFF for unit in top.slices]
         meta += [unit.error_count & 0xFFFFFFFF for unit in top.slices]
         meta += [len(files.get(f"blocks{n}.hex", [])) for n in range(4)]
+
+        # Add STATUS after the case. A0's always reads 0, so its files keep their 39 lines.
+        if top.revision != "A0":
+            meta.append(top.status)
         files["meta.hex"] = [f"{value:08x}" for value in meta]
 
         total = 0

@@ -38,6 +38,9 @@ FORMATS = {0: (512, 8), 1: (4096, 8), 2: (4096, 64)}
 PAGE_FRAMES = 2048
 WORD_BYTES = 16
 
+# Steppings: A1 sets a STATUS flag for each slice that took an escape
+REVISIONS = ("A0", "A1")
+
 
 # CRC-16 T10-DIF
 def _crc_table():
@@ -416,11 +419,15 @@ class Slice:
 
 
 class Top:
-    def __init__(self, contexts, pfl, addr_hi=0, control=0xF):
+    def __init__(self, contexts, pfl, addr_hi=0, control=0xF, revision="A0"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
         self.contexts = contexts
         self.pfl = pfl
         self.addr_hi = addr_hi & 0x1FFF
         self.control = control
+        self.revision = revision
+        self.status = 0
         self.slices = []
         self.completions = []
         self.host = {}
@@ -432,7 +439,20 @@ class Top:
         for unit in self.slices:
             self.completions.append(self.complete(unit))
             self.write_host(unit)
+            self.take_escapes(unit)
         return self
+
+    # STATUS escape flags, bits 3:0
+    def take_escapes(self, unit):
+        if self.revision == "A1" and unit.esc_count:
+            self.status |= 1 << unit.number
+
+    def write_status(self, value):
+        if self.revision == "A1":
+            self.status &= ~value & 0xF
+
+    def reset_registers(self):
+        self.status = 0
 
     def complete(self, unit):
         first_error = {}

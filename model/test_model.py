@@ -1,6 +1,7 @@
 # Padauk-RXE reference model tests
 
 import filecmp
+import os
 import pathlib
 import random
 import subprocess
@@ -419,11 +420,61 @@ def test_host_image_matches_the_transfers(name):
     assert found == sum(bin(strb).count("1") for strb, _ in image.values())
 
 
+# STATUS escape flags by stepping
+def test_status_follows_the_revision():
+    for revision, flags in (("A0", 0x0), ("A1", 0xB)):
+        case = gen_cases.CASES["random"]()
+        case.revision = revision
+        top = case.run()
+        print(f"{revision}: escapes {[unit.esc_count for unit in top.slices]}, STATUS {top.status:#x}")
+        assert [unit.esc_count > 0 for unit in top.slices] == [True, True, False, True]
+        assert top.status == flags
+
+        # Clear by writing 1, keep under 0
+        top.write_status(0x0)
+        assert top.status == flags
+        top.write_status(0x5)
+        assert top.status == flags & 0xA
+        top.reset_registers()
+        assert top.status == 0
+
+
+def test_unknown_revision_is_refused():
+    case = make_case()
+    case.revision = "B0"
+    with pytest.raises(ValueError):
+        case.run()
+
+
+def write_cases(out, revision, names):
+    environment = dict(os.environ, REVISION=revision)
+    subprocess.run([sys.executable, str(HERE / "gen_cases.py"), "--out", str(out)] + names, check=True,
+                   env=environment)
+
+
+def test_a1_cases_add_status_alone(tmp_path):
+    print("writing checks and random for A0 and A1")
+    names = ["checks", "random"]
+    write_cases(tmp_path / "A0", "A0", names)
+    write_cases(tmp_path / "A1", "A1", names)
+    for name, flags in zip(names, (0xF, 0xB)):
+        files = sorted(path.name for path in (tmp_path / "A0" / name).iterdir())
+        assert files == sorted(path.name for path in (tmp_path / "A1" / name).iterdir())
+        others = [file for file in files if file != "meta.hex"]
+        match, mismatch, errors = filecmp.cmpfiles(tmp_path / "A0" / name, tmp_path / "A1" / name, others,
+                                                   shallow=False)
+        assert mismatch == [] and errors == []
+        base = (tmp_path / "A0" / name / "meta.hex").read_text().splitlines()
+        respin = (tmp_path / "A1" / name / "meta.hex").read_text().splitlines()
+        assert respin[:-1] == base
+        assert int(respin[-1], 16) == flags
+
+
 # Generated vectors
 def test_generation_is_reproducible(tmp_path):
     print("regenerating every case twice")
     for run in ("first", "second"):
-        subprocess.run([sys.executable, str(HERE / "gen_cases.py"), "--out", str(tmp_path / run)], check=True)
+        write_cases(tmp_path / run, "A0", [])
     committed = HERE.parent / "tests" / "cases"
     for folder in sorted((tmp_path / "first").iterdir()):
         names = sorted(path.name for path in folder.iterdir())
