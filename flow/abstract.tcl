@@ -37,6 +37,51 @@ write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) 
 puts "Wrote $views_dir/$::env(LEVEL)_$corner.lib"
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$::env(LEVEL).lef
-  puts "Wrote $views_dir/$::env(LEVEL).lef"
+  set lef_file $views_dir/$::env(LEVEL).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # Fit the obstructions to the outline and to the level's own layers
+  # The writer covers the bounding box on every layer up to Pad, which would close the top's
+  # notch to the engine beside it and the layers above M7 to the chip's grid.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set points [[$block getDieAreaPolygon] getPoints]
+  set outline {}
+  for {set index 0} {$index < [$points size] - 1} {incr index} {
+    set point [$points get $index]
+    lappend outline [format %.3f [expr {double([$point getX]) / $dbu}]] [format %.3f [expr {double([$point getY]) / $dbu}]]
+  }
+  set die [$block getDieArea]
+  set box [format "RECT  0 0 %s %s ;" [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set top_level [[[ord::get_db_tech] findLayer $top_routing_layer] getRoutingLevel]
+  set handle [open $lef_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set dropped {}
+  set in_obs 0
+  set skip 0
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer [[ord::get_db_tech] findLayer $name]
+      set skip [expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level}]
+      if {$skip} {
+        lappend dropped $name
+      }
+    } elseif {$in_obs && [string trim $line] eq $box && [llength $outline] > 8} {
+      set line "     POLYGON  $outline ;"
+    }
+    if {!$skip} {
+      lappend kept $line
+    }
+  }
+  set handle [open $lef_file w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  puts "Wrote $lef_file, obstructions on the outline, none on [join $dropped {, }]"
 }
