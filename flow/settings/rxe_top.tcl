@@ -38,8 +38,6 @@ set strap_pitch 5.4
 set session_corners {ss}
 set top_routing_layer M7
 set place_density 0.55
-# Sites left free on each side of a cell in legalization
-set detail_padding 1
 set setup_margin 10
 set max_utilization 70
 # Layer adjustments of global route, so that the placer spreads where routing crowds
