@@ -110,6 +110,7 @@ include flow/handoff.mk
 include flow/scan_flush.mk
 -include flow/signoff.mk
 include flow/respin.mk
+include flow/eco.mk
 
 # Own checks
 CHECK_PYTHON := openroad -python -threads 2
