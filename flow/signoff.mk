@@ -42,8 +42,9 @@ top-backend:
 
 # Build every level, sign each off, then run the own checks
 # The top's front end, which needs only the placed slice, runs beside the slice's back end, the
-# slice's sign-off beside the top's back end, which needs only the slice's GDS and views, and the
-# own checks beside the top's sign-off.
+# slice's sign-off and its A1 beside the top's back end, which needs only the slice's GDS and
+# views, and the own checks beside the top's sign-off and its A1. The top's detailed route peaks
+# at 28 GB, so no more than one slice route may run beside it on a 48 GB machine.
 .PHONY: signoff-slice-level signoff-top-build signoff-top-level signoff-own
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -54,14 +55,19 @@ signoff:
 	@echo "signoff: $$(grep -c '^PASS' $(SIGNOFF_SUMMARY)) passed, $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
+# Each level's A1 is built by ECO from its signed-off A0 and signed off after it
 signoff-slice-level:
 	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_slice.signoff,$(call signoff_level,rxe_slice))
+	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_slice_a1.build,$(MAKE) --no-print-directory slice-a1)
+	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_slice_a1.signoff,$(call signoff_level,rxe_slice_a1))
 
 signoff-top-build:
 	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_top.build,$(MAKE) --no-print-directory top-backend)
 
 signoff-top-level:
 	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_top.signoff,$(call signoff_level,rxe_top))
+	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_top_a1.build,$(MAKE) --no-print-directory top-a1)
+	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),rxe_top_a1.signoff,$(call signoff_level,rxe_top_a1))
 
 signoff-own:
 	$(call step,$(SIGNOFF_SUMMARY),$(SIGNOFF_DIR),own-checks,$(MAKE) --no-print-directory own-checks)
@@ -78,6 +84,10 @@ own-checks:
 	  -o $(FLOW)/rxe_top/5_place.odb check-floorplan)
 	$(call step,$(OWN_SUMMARY),$(OWN_DIR),final,$(MAKE) --no-print-directory check-final)
 	$(call step,$(OWN_SUMMARY),$(OWN_DIR),flat,$(MAKE) --no-print-directory check-flat)
+	$(call step,$(OWN_SUMMARY),$(OWN_DIR),xor,$(MAKE) --no-print-directory xor)
+	$(call step,$(OWN_SUMMARY),$(OWN_DIR),xor-fault,$(MAKE) --no-print-directory check-xor-fault)
+	$(call step,$(OWN_SUMMARY),$(OWN_DIR),test-a1,$(MAKE) --no-print-directory test-a1)
+	$(call step,$(OWN_SUMMARY),$(OWN_DIR),handoff,$(MAKE) --no-print-directory handoff)
 	@echo "own-checks: $$(grep -c '^PASS' $(OWN_SUMMARY)) passed, $$(grep -c '^FAIL' $(OWN_SUMMARY)) failed"
 	@! grep -q '^FAIL' $(OWN_SUMMARY)
 
