@@ -16,6 +16,8 @@ rxe_top_a1_RUN = LEVEL=rxe_top TOP=rxe_top OUT_DIR=$(TOP_A1_DIR) BLOCK_DIR=$(ROU
 # Design file of an A1 level, with its paths moved into the patched copy
 # Synthesis and sign-off read a design file's paths from the project's root, and the copy names
 # them from its own root. Every RTL file must come from the copy, or synthesis would quietly read A0's.
+# The bench also runs from the project's root there, where tests/cases holds A0's cases, so CASE_ROOT
+# points it at the copy's, whose meta.hex files end with A1's STATUS line.
 define a1_design_script
 import json, os, sys
 source, root, target = sys.argv[1:]
@@ -30,6 +32,10 @@ design["model"] = moved(design["model"])
 stray = [path for path in design["files"] if not path.startswith(root + "/")]
 if stray:
     sys.exit(f"{source} lists {stray[0]}, which the copy lacks")
+cases = os.path.join(root, "tests", "cases")
+if not os.path.exists(os.path.join(cases, "checks", "meta.hex")):
+    sys.exit(f"{cases} holds no cases; make a1-src writes them")
+design["bench"]["defines"] = {"CASE_ROOT": f'"{cases}/"'}
 json.dump(design, open(target, "w"), indent=2)
 print(f"Wrote {target} from {source}")
 endef

@@ -12,7 +12,20 @@
    "spec": "doc/plan.rst",
 --- a/tb/rxe_slice_tb.sv
 +++ b/tb/rxe_slice_tb.sv
-@@ -145,6 +145,20 @@
+@@ -103,6 +103,12 @@
+   int errors = 0;
+   longint watchdog_cycles = 300000;
+ 
++  // Case folder, which sign-off points at A1's cases
++`ifndef CASE_ROOT
++`define CASE_ROOT "tests/cases/"
++`endif
++  string case_root = `CASE_ROOT;
++
+   // Case contents for the stream under test
+   string case_name;
+   logic [31:0] meta [64];
+@@ -145,6 +151,20 @@
    int latency_word = 0;
    longint last_output = 0;
  
@@ -33,7 +46,7 @@
    // Reset tracking
    int reset_edges = 0;
    longint released_at = 0;
-@@ -217,6 +231,37 @@
+@@ -217,6 +237,37 @@
      end
    end
  
@@ -71,7 +84,29 @@
    // Nothing taken or given from a reset reaching the ports to the end of the sweep
    always @(posedge clk_core) begin
      reset_edges = rst_core_n ? 0 : reset_edges + 1;
-@@ -411,22 +456,69 @@
+@@ -253,10 +304,10 @@
+ 
+   // Read the case and its context entries
+   task automatic load_case(input string name);
+-    string folder = {"tests/cases/", name, "/"};
++    string folder = {case_root, name, "/"};
+     case_name = name;
+     if (!readable({folder, "meta.hex"})) begin
+-      error($sformatf("case %s not found under tests/cases", name));
++      error($sformatf("case %s not found under %s", name, case_root));
+       return;
+     end
+     $readmemh({folder, "meta.hex"}, meta, 0, 38);
+@@ -268,7 +319,7 @@
+ 
+   // Read one slice's stream and attribute the done events to its PDUs
+   task automatic load_stream(input int slice);
+-    string folder = {"tests/cases/", case_name, "/"};
++    string folder = {case_root, case_name, "/"};
+     int pdu;
+     int done_index;
+     int request;
+@@ -411,22 +462,69 @@
               int'(hw_expected[latency_word][179:164]), hw_pdu[latency_word]);
    endtask
  
@@ -150,7 +185,26 @@
      end
    endtask
  
-@@ -529,6 +621,17 @@
+@@ -463,7 +561,7 @@
+       reset_slice(12);
+       checking = 0;
+       arm_stream();
+-      u_pay.load($sformatf("tests/cases/%s/pay%0d.hex", case_name, slice), pay_lines);
++      u_pay.load($sformatf("%s%s/pay%0d.hex", case_root, case_name, slice), pay_lines);
+       @(negedge clk_core);
+       u_pay.enabled = 1;
+       wait_stream(watchdog_cycles / 2);
+@@ -476,7 +574,8 @@
+     void'($value$plusargs("test=%s", test));
+     void'($value$plusargs("seed=%d", seed));
+     void'($urandom(seed));
+-    $display("test %s, seed %0d, HW_HOLD_LEVEL %0d, HW_ROOM %0d", test, seed, HW_HOLD_LEVEL, HW_ROOM);
++    $display("test %s, seed %0d, HW_HOLD_LEVEL %0d, HW_ROOM %0d, cases in %s", test, seed, HW_HOLD_LEVEL, HW_ROOM,
++             case_root);
+ 
+     // Apply the settings after the models' own initial values
+     @(negedge clk_core);
+@@ -529,6 +628,17 @@
          set_traffic(15, 2, 0, 60, 3, 3, 20);
          run_case("random");
        end

@@ -1,109 +1,68 @@
---- a/designs/rxe_top.json
-+++ b/designs/rxe_top.json
-@@ -80,7 +80,8 @@
-       "+test=reset_cfg",
-       "+test=reset_both",
-       "+test=random",
--      "+test=write_error"
-+      "+test=write_error",
-+      "+test=status"
-     ]
-   },
-   "spec": "doc/plan.rst",
 --- a/tb/rxe_top_tb.sv
 +++ b/tb/rxe_top_tb.sv
-@@ -304,6 +304,81 @@
+@@ -204,6 +204,12 @@
+   int errors = 0;
+   longint watchdog_cycles = 1000000;
+ 
++  // Case folder, which sign-off points at A1's cases
++`ifndef CASE_ROOT
++`define CASE_ROOT "tests/cases/"
++`endif
++  string case_root = `CASE_ROOT;
++
+   // Case contents
+   string case_name;
+   logic [31:0] meta [64];
+@@ -304,6 +310,23 @@
                 u_host.bursts_taken);
    end
  
-+  // STATUS flags as the interface defines them, kept from the slices' esc_valid and the register ports
-+  // An escape acts at the middle clk_core edge of the clk_cfg cycle that begins at the first clk_cfg edge at or
-+  // after the edge that samples esc_valid. A write of 1 clears at the middle edge of the cycle at whose end
-+  // bvalid rises, and loses to an escape at the same edge. A read returns the flags as they stand after the
-+  // middle edge of the cycle at whose end rvalid rises.
-+  bit status_watch = 0;
-+  logic [3:0] status_model = '0;
-+  logic [3:0] status_met = '0;
-+  logic [3:0] escape_last [2] = '{'0, '0};
-+  logic [3:0] set_last = '0;
-+  bit phase_last = 0;
++  // Edges at which the register slave raised its write and read responses
++  // A write and a read answered at one edge act in one clk_cfg cycle, so a read paired with a clear of STATUS
++  // returns the flags or ESC_COUNT[N] as that cycle's escapes and the clear left them.
++  longint write_answered_at = -1;
++  longint read_answered_at = -1;
 +  bit bvalid_last = 0;
 +  bit rvalid_last = 0;
-+  logic [11:0] watch_awaddr;
-+  logic [31:0] watch_wdata;
-+  logic [3:0] watch_wstrb;
-+  logic [11:0] watch_araddr;
-+  int status_escapes = 0;
-+  int status_clears = 0;
-+  int status_reads = 0;
-+  int status_meetings = 0;
-+  int status_meetings_read = 0;
 +
 +  always @(posedge clk_core) begin
-+    automatic logic [3:0] escape = {dut.u_slice3.esc_valid, dut.u_slice2.esc_valid, dut.u_slice1.esc_valid,
-+                                    dut.u_slice0.esc_valid};
-+    automatic logic [3:0] set;
-+    automatic logic [3:0] cleared;
-+
-+    // Take the write and the read at their clk_cfg edges
-+    if (cfg_phase) begin
-+      if (s_axil_awvalid && s_axil_awready)
-+        watch_awaddr = s_axil_awaddr;
-+      if (s_axil_wvalid && s_axil_wready) begin
-+        watch_wdata = s_axil_wdata;
-+        watch_wstrb = s_axil_wstrb;
-+      end
-+      if (s_axil_arvalid && s_axil_arready)
-+        watch_araddr = s_axil_araddr;
-+    end
-+
-+    // Clear, compare and set at each middle edge
-+    if (!cfg_phase) begin
-+      if (!status_watch) begin
-+        status_model = '0;
-+        status_met = '0;
-+      end
-+      if (status_watch && s_axil_bvalid && !bvalid_last && watch_awaddr == REG_STATUS && watch_wstrb[0]) begin
-+        cleared = watch_wdata[3:0];
-+        status_clears++;
-+        status_meetings += $countones(cleared & set_last);
-+        status_met = (status_met & ~cleared) | (cleared & set_last);
-+        status_model &= ~cleared | set_last;
-+      end
-+      if (status_watch && s_axil_rvalid && !rvalid_last && watch_araddr == REG_STATUS) begin
-+        status_reads++;
-+        if (s_axil_rdata !== {28'd0, status_model})
-+          error($sformatf("STATUS read returns %h, expected %h (flags whose escape met their clear %b)",
-+                          s_axil_rdata, status_model, status_met));
-+        status_meetings_read += $countones(status_met);
-+        status_met = '0;
-+      end
-+      set = escape_last[0] | (escape_last[1] & {4{phase_last}});
-+      status_model |= set;
-+      set_last = set;
-+      bvalid_last = s_axil_bvalid;
-+      rvalid_last = s_axil_rvalid;
-+    end
-+    if (status_watch)
-+      status_escapes += $countones(escape);
-+    escape_last[1] = escape_last[0];
-+    escape_last[0] = escape;
-+    phase_last = cfg_phase;
++    if (s_axil_bvalid && !bvalid_last)
++      write_answered_at = cycle;
++    if (s_axil_rvalid && !rvalid_last)
++      read_answered_at = cycle;
++    bvalid_last = s_axil_bvalid;
++    rvalid_last = s_axil_rvalid;
 +  end
 +
    // Register operations
    typedef enum int {OP_WRITE, OP_EXPECT, OP_READ, OP_WAIT_IDLE} operation_kind_t;
  
-@@ -427,7 +502,7 @@
-       error($sformatf("case %s not found under tests/cases", name));
+@@ -419,15 +442,21 @@
+   endfunction
+ 
+   task automatic load_case(input string name);
+-    string folder = {"tests/cases/", name, "/"};
++    string folder = {case_root, name, "/"};
+     logic [255:0] ctx_other [512];
+     logic [38:0] pfl_other [2048];
+     case_name = name;
+     if (!readable({folder, "meta.hex"})) begin
+-      error($sformatf("case %s not found under tests/cases", name));
++      error($sformatf("case %s not found under %s", name, case_root));
        return;
      end
 -    $readmemh({folder, "meta.hex"}, meta, 0, 38);
++
++    // Count list, with STATUS after the case at index 39
++    // A0's cases hold 39 values, so index 39 is preset to a value that no STATUS can read.
++    meta[39] = '1;
 +    $readmemh({folder, "meta.hex"}, meta, 0, 39);
++    if (meta[39] > 32'hF)
++      error($sformatf("case %s has no STATUS line in %smeta.hex, so it was written for A0", name, folder));
  
      // Payload streams
      for (int slice = 0; slice < 4; slice++) begin
-@@ -718,12 +793,42 @@
+@@ -718,12 +747,42 @@
      read_counters(counter_base);
    endtask
  
@@ -151,21 +110,68 @@
      registers_done();
    endtask
  
-@@ -1273,6 +1378,82 @@
+@@ -979,7 +1038,7 @@
+       int pdu_of_previous = -1;
+       if (count < 2)
+         continue;
+-      $readmemh($sformatf("tests/cases/workload/blocks%0d.hex", slice), blocks, 0, count - 1);
++      $readmemh($sformatf("%sworkload/blocks%0d.hex", case_root, slice), blocks, 0, count - 1);
+       for (int index = 0; index <= count; index++) begin
+         int pdu = -1;
+         if (index < count)
+@@ -1024,10 +1083,10 @@
+       set_payload(0, 0);
+       set_axi(100, 0, 0, 20, 100);
+       if (round != 0) begin
+-        u_pay0.load({"tests/cases/", name, "/pay0.hex"}, pay_lines[0]);
+-        u_pay1.load({"tests/cases/", name, "/pay1.hex"}, pay_lines[1]);
+-        u_pay2.load({"tests/cases/", name, "/pay2.hex"}, pay_lines[2]);
+-        u_pay3.load({"tests/cases/", name, "/pay3.hex"}, pay_lines[3]);
++        u_pay0.load({case_root, name, "/pay0.hex"}, pay_lines[0]);
++        u_pay1.load({case_root, name, "/pay1.hex"}, pay_lines[1]);
++        u_pay2.load({case_root, name, "/pay2.hex"}, pay_lines[2]);
++        u_pay3.load({case_root, name, "/pay3.hex"}, pay_lines[3]);
+       end
+       arm_case();
+       enable_payload(1);
+@@ -1110,10 +1169,10 @@
+       repeat (8) @(negedge clk_core);
+       rst_core_n = 1;
+       $display("cycle %0d: core reset released with write responses held", cycle);
+-      u_pay0.load({"tests/cases/", name, "/pay0.hex"}, pay_lines[0]);
+-      u_pay1.load({"tests/cases/", name, "/pay1.hex"}, pay_lines[1]);
+-      u_pay2.load({"tests/cases/", name, "/pay2.hex"}, pay_lines[2]);
+-      u_pay3.load({"tests/cases/", name, "/pay3.hex"}, pay_lines[3]);
++      u_pay0.load({case_root, name, "/pay0.hex"}, pay_lines[0]);
++      u_pay1.load({case_root, name, "/pay1.hex"}, pay_lines[1]);
++      u_pay2.load({case_root, name, "/pay2.hex"}, pay_lines[2]);
++      u_pay3.load({case_root, name, "/pay3.hex"}, pay_lines[3]);
+       u_pay0.enabled = round != 2;
+       u_pay1.enabled = round != 2;
+       u_pay2.enabled = round != 2;
+@@ -1263,16 +1322,154 @@
+     // Run the case again to count exactly
+     $display("cycle %0d: second pass", cycle);
+     arm_case();
+-    u_pay0.load({"tests/cases/", name, "/pay0.hex"}, pay_lines[0]);
+-    u_pay1.load({"tests/cases/", name, "/pay1.hex"}, pay_lines[1]);
+-    u_pay2.load({"tests/cases/", name, "/pay2.hex"}, pay_lines[2]);
+-    u_pay3.load({"tests/cases/", name, "/pay3.hex"}, pay_lines[3]);
++    u_pay0.load({case_root, name, "/pay0.hex"}, pay_lines[0]);
++    u_pay1.load({case_root, name, "/pay1.hex"}, pay_lines[1]);
++    u_pay2.load({case_root, name, "/pay2.hex"}, pay_lines[2]);
++    u_pay3.load({case_root, name, "/pay3.hex"}, pay_lines[3]);
+     enable_payload(1);
+     wait_case_done(case_budget());
+     enable_payload(0);
      check_case(1);
    endtask
  
-+  // STATUS through a core reset and a register reset, then with clears and reads during escapes
-+  task automatic test_status();
-+    logic [1:0] write_resp;
-+    logic [1:0] read_resp;
-+    bit write_aborted;
-+    bit read_aborted;
-+    logic [31:0] value;
-+    bit stop;
-+
-+    // Set flags on slices 0, 1 and 3, keep them through a core reset, lose them in a register reset
++  // Keep the escape flags through a core reset and lose them in a register reset
++  task automatic check_status_resets();
 +    load_case("random");
++    if (meta[39] == 0)
++      error("case random sets no STATUS flag");
 +    program_case(0);
 +    arm_case();
 +    enable_payload(1);
@@ -175,83 +181,144 @@
 +    check_host();
 +    reg_expect(REG_STATUS, meta[39], "STATUS after the case");
 +    registers_done();
++
 +    assert_core_reset();
 +    repeat (12) @(negedge clk_core);
 +    rst_core_n = 1;
 +    end_drain();
 +    reg_expect(REG_STATUS, meta[39], "STATUS after a core reset");
 +    registers_done();
++
 +    rst_cfg_n = 0;
 +    repeat (12) @(negedge clk_core);
 +    rst_cfg_n = 1;
 +    first_access("after a register reset with STATUS flags set");
 +    reg_expect(REG_STATUS, 32'h0, "STATUS after a register reset");
 +    registers_done();
++  endtask
 +
-+    // Clear and read all along the checks case, with a wider spread of clear timing each pass
++  int probe_reads = 0;
++  int probe_quiet = 0;
++  int probe_meetings = 0;
++
++  // Run a case with each write to STATUS paired with a read, of ESC_COUNT[slice] or of STATUS
++  // A paired read sees its own write, so a flag reads 1 at its clear only when an escape met that clear. Every
++  // fourth read is of the count, whose rise bounds those reads of the slice's flag in between. The case's
++  // escapes bound them for every slice.
++  task automatic probe_status(input int slice, input bit random_writes);
++    logic [3:0] cleared [$];
++    logic [31:0] answers [$];
++    logic [3:0] held = '0;
++    int met [4] = '{0, 0, 0, 0};
++    bit stop = 0;
++
++    // Clear and read until the case is done
++    arm_case();
++    enable_payload(1);
++    fork
++      for (int step = 0; !stop; step++) begin
++        logic [31:0] value = random_writes ? 32'($urandom_range(15)) : 32'hF;
++        logic [3:0] strobes = random_writes ? 4'($urandom_range(15)) : 4'hF;
++        logic [11:0] address = step % 4 == 0 ? REG_COUNTERS + 12'(4 * slice) : REG_STATUS;
++        logic [31:0] data;
++        logic [1:0] write_resp;
++        logic [1:0] read_resp;
++        bit write_aborted;
++        bit read_aborted;
++        fork
++          u_lite.write(REG_STATUS, value, strobes, write_resp, write_aborted);
++          u_lite.read(address, data, read_resp, read_aborted);
++        join
++        if (write_aborted || read_aborted || write_resp != 2'b00 || read_resp != 2'b00)
++          error($sformatf("write to STATUS or read of %h failed", address));
++        if (write_answered_at != read_answered_at)
++          error($sformatf("write to STATUS answered at cycle %0d, read of %h at cycle %0d", write_answered_at,
++                          address, read_answered_at));
++        cleared.push_back(strobes[0] ? value[3:0] : 4'h0);
++        answers.push_back(data);
++      end
++      begin
++        wait_case_done(case_budget());
++        stop = 1;
++      end
++    join
++    enable_payload(0);
++    check_counters(1);
++    check_host();
++
++    // Judge the STATUS reads between each two count reads
++    // With no rise of the count, the flag must read 0 from its first clear on.
++    for (int first = 0; first + 4 < answers.size(); first += 4) begin
++      logic [31:0] escaped = answers[first + 4] - answers[first];
++      int shown = 0;
++      bit zeroed = 0;
++      held &= ~cleared[first];
++      for (int step = first + 1; step < first + 4; step++) begin
++        logic [31:0] flags = answers[step];
++        held &= ~cleared[step];
++        probe_reads++;
++        if (flags[31:4] != 0)
++          error($sformatf("STATUS reads %h, with reserved bits set", flags));
++        if ((held & ~flags[3:0]) != 0)
++          error($sformatf("STATUS reads %h, flags %b lost without a write of 1", flags, held & ~flags[3:0]));
++        held |= flags[3:0];
++        for (int other = 0; other < 4; other++)
++          if (cleared[step][other] && flags[other])
++            met[other]++;
++        if (cleared[step][slice]) begin
++          zeroed |= escaped == 0;
++          probe_quiet += escaped == 0;
++          shown += flags[slice];
++        end
++        if (zeroed && flags[slice])
++          error($sformatf("STATUS bit %0d reads 1 after its clear, with ESC_COUNT[%0d] at %0d throughout", slice,
++                          slice, answers[first]));
++      end
++      if (shown > escaped)
++        error($sformatf("STATUS bit %0d reads 1 at %0d of its clears, with ESC_COUNT[%0d] up by %0d", slice, shown,
++                        slice, escaped));
++    end
++    for (int other = 0; other < 4; other++) begin
++      if (met[other] > meta[19 + other])
++        error($sformatf("STATUS bit %0d reads 1 at %0d of its clears, with %0d escapes in the case", other,
++                        met[other], meta[19 + other]));
++      probe_meetings += met[other];
++    end
++    $display("cycle %0d: slice %0d counted, %0d paired accesses, escapes met a clear %0d %0d %0d %0d", cycle, slice,
++             answers.size(), met[0], met[1], met[2], met[3]);
++  endtask
++
++  // Probe each slice with clears of every flag, then with random values and strobes
++  task automatic test_status_traffic();
++    set_payload(5, 0);
++    set_axi(100, 0, 0, 16, 100);
 +    load_case("checks");
 +    program_case(0);
-+    for (int pass = 0; pass < 4; pass++) begin
-+      if (pass > 0) begin
-+        u_pay0.load({"tests/cases/", case_name, "/pay0.hex"}, pay_lines[0]);
-+        u_pay1.load({"tests/cases/", case_name, "/pay1.hex"}, pay_lines[1]);
-+        u_pay2.load({"tests/cases/", case_name, "/pay2.hex"}, pay_lines[2]);
-+        u_pay3.load({"tests/cases/", case_name, "/pay3.hex"}, pay_lines[3]);
-+      end
-+      arm_case();
-+      status_watch = 1;
-+      stop = 0;
-+      enable_payload(1);
-+      fork
-+        while (!stop) begin
-+          u_lite.write(REG_STATUS, pass == 3 ? 32'($urandom_range(15)) : 32'hF, 4'hF, write_resp, write_aborted);
-+          if (write_aborted || write_resp != 2'b00)
-+            error("write to STATUS failed");
-+          repeat ($urandom_range(pass)) @(negedge clk_core);
-+        end
-+        while (!stop) begin
-+          u_lite.read(REG_STATUS, value, read_resp, read_aborted);
-+          if (read_aborted || read_resp != 2'b00)
-+            error("read of STATUS failed");
-+          repeat ($urandom_range(3)) @(negedge clk_core);
-+        end
-+        begin
-+          wait_case_done(case_budget());
-+          stop = 1;
-+        end
-+      join
-+      enable_payload(0);
-+      status_watch = 0;
-+      check_counters(1);
-+      check_host();
++    for (int pass = 0; pass < 8; pass++) begin
++      if (pass > 0)
++        load_case("checks");
++      probe_status(pass % 4, pass >= 4);
 +    end
-+    $display("cycle %0d: %0d escapes, %0d clears, %0d reads of STATUS; %0d escapes met a clear of their flag, %0d of them read back",
-+             cycle, status_escapes, status_clears, status_reads, status_meetings, status_meetings_read);
-+    if (status_meetings_read == 0)
-+      error("no escape met a clear of its flag in one clk_cfg cycle and was read back");
++    $display("cycle %0d: %0d STATUS reads paired with a write, %0d clears with no escape near, %0d escapes met a clear",
++             cycle, probe_reads, probe_quiet, probe_meetings);
++    if (probe_meetings == 0)
++      error("no escape met a clear of its flag in one clk_cfg cycle");
 +  endtask
 +
    // Data registers with their writable bits
    localparam int DATA_REGS = 13;
    localparam logic [11:0] DATA_ADDRESS [DATA_REGS] = '{
-@@ -1410,6 +1591,11 @@
-       end
-       "reset_core": test_reset_core();
-       "reset_cfg": test_reset_cfg();
-+      "status": begin
-+        set_payload(5, 0);
-+        set_axi(100, 0, 0, 16, 100);
-+        test_status();
-+      end
-       "reset_both": begin
-         test_reset_both();
-         set_payload(10, 1);
-@@ -1419,11 +1605,13 @@
-     endcase
+@@ -1384,7 +1581,7 @@
+     void'($value$plusargs("test=%s", test));
+     void'($value$plusargs("seed=%d", seed));
+     void'($urandom(seed));
+-    $display("test %s, seed %0d, SKID_DEPTH %0d", test, seed, SKID_DEPTH);
++    $display("test %s, seed %0d, SKID_DEPTH %0d, cases in %s", test, seed, SKID_DEPTH, case_root);
+     power_up();
  
-     // Whole case with every check
--    if (test != "reset_core" && test != "reset_cfg" && total_errors() == 0)
-+    if (test != "reset_core" && test != "reset_cfg" && test != "status" && total_errors() == 0)
+     // Set each run's traffic
+@@ -1422,8 +1619,14 @@
+     if (test != "reset_core" && test != "reset_cfg" && total_errors() == 0)
        run_case(test == "stalls" ? "workload" : test == "reset_both" || test == "write_error" ? "formats" : test,
                 test == "formats" || test == "pages");
 -    if (test == "checks" && total_errors() == 0)
@@ -259,6 +326,10 @@
 +      check_status_clear("STATUS 2000 cycles after its clear");
        run_case("errors", 1);
 +    end
++    if (test == "checks" && total_errors() == 0)
++      test_status_traffic();
++    if (test == "random" && total_errors() == 0)
++      check_status_resets();
      if (test == "invalid" && total_errors() == 0)
        run_case("connections", 0);
      if (test == "write_error") begin
