@@ -1028,6 +1028,44 @@ check.
      - ``random``
      - gaps, context delays up to 20 cycles, merge stalls and raised levels
 
+Revision A1
+~~~~~~~~~~~
+
+``make test-a1`` copies the RTL, benches, model and design files into
+``build/a1/src``, applies the respin's RTL and bench patches
+(``eco/change_a`` and ``eco/change_b``), writes A1's cases with
+``REVISION=A1``, and runs every run of both benches on the copy, then the
+workload with every host buffer on a page edge. It fails on any failed run
+and on a ``block_cycles`` over 257 for either workload. The benches read
+their cases from ``CASE_ROOT``, which A1's design files set to A1's cases,
+so that ``signoff run signoff/rxe_top_a1.toml`` and
+``signoff/rxe_slice_a1.toml`` simulate the same runs.
+
+The slice gains the run ``edge_pause``. It checks ``pay_ready`` at every
+page edge that the slice emits, with skid levels from 0 to 7 and, in a
+third pass, levels up to 11 that hold the output, and it checks that each
+stream is delayed by exactly the number of pauses. The top keeps its 12
+runs and checks change B from its ports. Every case ends with a read of
+``STATUS`` against the model's flags, a write of 0, a write without the
+byte-0 strobe and a clear. ``random`` runs its case again to show the
+flags through a core reset and their clear by the register reset, and
+``checks`` runs its case eight times while it clears and reads ``STATUS``
+and ``ESC_COUNT`` continuously, so that escapes meet clears in one
+``clk_cfg`` cycle.
+
+On the A0 RTL the A1 runs fail, for example::
+
+  ERROR at cycle 18790: STATUS reads 00000000 after the case, expected 0000000f
+  ERROR at cycle 1176: page edge of page 19: pay_ready high in cycle 1176, hw_skid_level 4 two cycles before
+
+On the A1 RTL of 9a142e6 ``make test-a1`` passed 26 of 26 with
+``block_cycles`` 256.98 for both workloads. The same-cycle meeting of an
+escape and a clear is checked from the ports, so a read is not pinned to
+the cycle of each escape, and how often an escape meets a clear depends
+on the seed (17 times in eight passes of ``checks`` with seed 1, none in
+the first pass). Coverage, mutants and gate simulation of A1 have not been
+run on their own.
+
 Figures
 ~~~~~~~
 
