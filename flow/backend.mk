@@ -59,7 +59,7 @@ $(SLICE_DIR)/11_route.odb: $(SLICE_DIR)/11_route.key | $(SLICE_DIR)/10_grt.odb
 
 # Repair on the extracted route, and the touched nets routed again
 $(SLICE_DIR)/12_repair.key: $(SLICE_DIR)/11_route.key FORCE
-	@$(STAMP) $@ $< flow/repair.tcl flow/settings/rxe_slice.tcl:Repair
+	@$(STAMP) $@ $< flow/repair.tcl flow/route_retry.tcl flow/settings/rxe_slice.tcl:Repair
 
 $(SLICE_DIR)/12_repair.odb: $(SLICE_DIR)/12_repair.key | $(SLICE_DIR)/11_route.odb
 	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/12_repair.log $(OPENROAD) flow/repair.tcl > $(@D)/logs/12_repair.log 2>&1
@@ -67,7 +67,7 @@ $(SLICE_DIR)/12_repair.odb: $(SLICE_DIR)/12_repair.key | $(SLICE_DIR)/11_route.o
 
 # Fill, final database, netlist and parasitics
 $(SLICE_DIR)/13_final.key: $(SLICE_DIR)/12_repair.key FORCE
-	@$(STAMP) $@ $< flow/finish.tcl flow/settings/rxe_slice.tcl:Finish
+	@$(STAMP) $@ $< flow/finish.tcl flow/final_write.tcl flow/settings/rxe_slice.tcl:Finish
 
 $(SLICE_DIR)/13_final.odb: $(SLICE_DIR)/13_final.key | $(SLICE_DIR)/12_repair.odb
 	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/13_final.log $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1

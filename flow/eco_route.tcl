@@ -35,22 +35,8 @@ foreach name $eco_nets {
 }
 
 # Route in detail
-# A pin that the router finds without an access point stops it (DRT-1231 on the slice of run
-# 023). Its net loses its wires too, and the router runs again, at most five times.
-set attempts 0
-while 1 {
-  set route_command [list detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1]
-  if {![catch {tee -variable route_log $route_command} message]} break
-  incr attempts
-  if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error $message
-  }
-  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "Routing again without the wires of [$net getName], whose pin $pin_name had no access point"
-}
+source flow/route_retry.tcl
+route_retrying $out_dir/eco_route_drc.rpt
 
 # Count what the router left
 set handle [open $out_dir/eco_route_drc.rpt]
@@ -68,39 +54,9 @@ if {[llength $unrouted]} {
   error "Nets without wires: [lrange $unrouted 0 9]"
 }
 
-# Write the database, DEF and netlist before extraction, which drops the router's patches
-write_db $out_dir/13_final.odb
-write_def $out_dir/13_final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $out_dir/13_final.v
-
-# Note the files that the stream reads
-set handle [open $out_dir/13_final.lefs w]
-puts $handle $tech_lef
-foreach lef $stdcell_lefs {
-  puts $handle $lef
-}
-foreach macro $macros {
-  puts $handle [macro_lef $macro]
-}
-foreach hardened $hardened_blocks {
-  puts $handle [file normalize $block_dir/$hardened/$hardened.lef]
-}
-close $handle
-
-# Time the new wires
+# Write the final database and time the new wires
 # Only the report is taken. A metal-only change allows no repair, which would add or move cells.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/13_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/13_final.spef
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    odb::dbInst_destroy $inst
-  }
-}
-set stage 13_final
-source flow/report.tcl
+source flow/final_write.tcl
 
 set summary [open $out_dir/13_final.txt a]
 foreach corner $corners {

@@ -85,22 +85,9 @@ puts "Repair touched [dict size $touched] nets"
 
 # Route the touched nets again
 global_route -end_incremental -congestion_report_file $out_dir/${stage_out}_congestion.rpt
-# A pin that the router finds without an access point stops it, on a net that the repair did
-# not touch (DRT-1231 on the slice of run 023). Its net loses its wires too, and the router
-# runs again, at most five times.
-set attempts 0
-while {[dict size $touched]} {
-  set route_command [list detailed_route -output_drc $out_dir/${stage_out}_route_drc.rpt -verbose 1]
-  if {![catch {tee -variable route_log $route_command} message]} break
-  incr attempts
-  if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error $message
-  }
-  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "Routing again without the wires of [$net getName], whose pin $pin_name had no access point"
+source flow/route_retry.tcl
+if {[dict size $touched]} {
+  route_retrying $out_dir/${stage_out}_route_drc.rpt
 }
 
 # Write the database before extraction, which drops the router's patches

@@ -98,21 +98,21 @@ $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.key | $(TOP_DIR)/10_grt.odb
 	@cat $(@D)/11_route.txt
 
 $(TOP_DIR)/12_repair.key: $(TOP_DIR)/11_route.key FORCE
-	@$(STAMP) $@ $< flow/repair.tcl flow/load.tcl flow/settings/rxe_top.tcl:Repair
+	@$(STAMP) $@ $< flow/repair.tcl flow/route_retry.tcl flow/load.tcl flow/settings/rxe_top.tcl:Repair
 
 $(TOP_DIR)/12_repair.odb: $(TOP_DIR)/12_repair.key | $(TOP_DIR)/11_route.odb
 	$(TOP_ROUTE_ENV) $(call rxe_top_STAGE,12_repair) $(OPENROAD) flow/repair.tcl > $(@D)/logs/12_repair.log 2>&1
 
 # Hold at the fast corner on the repaired routing
 $(TOP_DIR)/12_hold.key: $(TOP_DIR)/12_repair.key FORCE
-	@$(STAMP) $@ $< flow/repair.tcl flow/load.tcl flow/settings/rxe_top.tcl:Repair
+	@$(STAMP) $@ $< flow/repair.tcl flow/route_retry.tcl flow/load.tcl flow/settings/rxe_top.tcl:Repair
 
 $(TOP_DIR)/12_hold.odb: $(TOP_DIR)/12_hold.key | $(TOP_DIR)/12_repair.odb
 	$(TOP_ROUTE_ENV) STAGE_IN=12_repair STAGE=12_hold CORNER=ff $(call rxe_top_STAGE,12_hold) $(OPENROAD) flow/repair.tcl \
 	  > $(@D)/logs/12_hold.log 2>&1
 
 $(TOP_DIR)/13_final.key: $(TOP_DIR)/12_hold.key FORCE
-	@$(STAMP) $@ $< flow/finish.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	@$(STAMP) $@ $< flow/finish.tcl flow/final_write.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Finish
 
 $(TOP_DIR)/13_final.odb: $(TOP_DIR)/13_final.key | $(TOP_DIR)/12_hold.odb

@@ -1,54 +1,18 @@
 # Change A on the routed slice
 
+import os
 import re
 import sys
 
 import odb
-from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from edit import Edit, driver, signal_pins
 
 base_path, out_path = sys.argv[1:3]
-nets_path = re.sub(r"\.odb$", "", out_path) + ".nets"
-
-tech = Tech()
-design = Design(tech)
-design.readDb(base_path)
-block = design.getBlock()
-dbu = block.getDbUnitsPerMicron()
-print(f"Read {base_path}")
-
-
-def placed(inst):
-    return inst.getMaster().getName(), inst.getLocation(), inst.getOrient(), inst.getPlacementStatus()
-
-
-before = {inst.getName(): placed(inst) for inst in block.getInsts()}
-
-
-def find(name):
-    inst = block.findInst(name)
-    if inst is None:
-        raise SystemExit(f"Instance not found: {name}")
-    return inst
-
-
-def centre(inst):
-    box = inst.getBBox()
-    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
-
-
-def distance(first, second):
-    (x0, y0), (x1, y1) = centre(first), centre(second)
-    return abs(x0 - x1) + abs(y0 - y1)
-
-
-def driver(net):
-    outputs = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
-    return outputs[0] if outputs else None
-
-
-def signal_pins(inst, io_type):
-    return [iterm for iterm in inst.getITerms()
-            if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getIoType() == io_type]
+edit = Edit(base_path)
+block = edit.block
+find, centre, distance = edit.find, edit.centre, edit.distance
 
 
 # Trace the ready flop's D pin to the AND of the ready terms
@@ -109,28 +73,11 @@ edge_n = inverted_output("edge_seen$_SDFF_PN0_")
 
 
 # Pick the nearest spare group with a free OAI21 and a free INV
-# A spare is free while every input sits on its group's tie net and its output drives nothing.
-groups = {}
-for inst in block.getInsts():
-    match = re.fullmatch(r"spare_(\d+)_([a-z]+\d*)_(\d+)", inst.getName())
-    if match:
-        groups.setdefault(int(match.group(1)), {}).setdefault(match.group(2), []).append(inst)
-
-
-def free(inst, group):
-    low = f"spare_{group}_low"
-    inputs = signal_pins(inst, "INPUT")
-    outputs = signal_pins(inst, "OUTPUT")
-    return (all(iterm.getNet() is not None and iterm.getNet().getName() == low for iterm in inputs)
-            and all(iterm.getNet() is None for iterm in outputs))
-
-
 choices = []
-for group, kinds in groups.items():
-    oai = [inst for inst in sorted(kinds.get("oai21", []), key=lambda inst: inst.getName()) if free(inst, group)]
-    inv = [inst for inst in sorted(kinds.get("inv", []), key=lambda inst: inst.getName()) if free(inst, group)]
+for group in edit.groups:
+    oai, inv = edit.free_cell(group, "oai21"), edit.free_cell(group, "inv")
     if oai and inv:
-        choices.append((distance(ready_and, oai[0]) + distance(ready_and, inv[0]), group, oai[0], inv[0]))
+        choices.append((distance(ready_and, oai) + distance(ready_and, inv), group, oai, inv))
 if not choices:
     raise SystemExit("No spare group has a free OAI21 and INV")
 _, group, oai, inv = min(choices, key=lambda choice: choice[0])
@@ -140,65 +87,22 @@ print(f"Spare group {group}: {oai.getName()} {distance(ready_and, oai):.1f} um a
 # Rewire
 # The spares are dont_touch, which OpenDB enforces on every connection, so it is lifted for
 # the edit and set again.
-touched = {}
-cuts = 0
-joins = 0
-
-
-def cut(iterm):
-    global cuts
-    net = iterm.getNet()
-    iterm.disconnect()
-    touched[net.getName()] = net
-    cuts += 1
-    print(f"Cut {iterm.getInst().getName()}/{iterm.getMTerm().getName()} off {net.getName()}")
-
-
-def join(iterm, net):
-    global joins
-    iterm.connect(net)
-    touched[net.getName()] = net
-    joins += 1
-    print(f"Joined {iterm.getInst().getName()}/{iterm.getMTerm().getName()} to {net.getName()}")
-
-
-def new_net(name, output):
-    if block.findNet(name) is not None:
-        raise SystemExit(f"Net {name} exists already")
-    net = odb.dbNet_create(block, name)
-    output.connect(net)
-    touched[name] = net
-    print(f"Drove new net {name} from {output.getInst().getName()}/{output.getMTerm().getName()}")
-    return net
-
-
 for inst in (oai, inv):
     inst.setDoNotTouch(False)
 
-cut(reset_pin)
+edit.cut(reset_pin)
 for iterm in signal_pins(oai, "INPUT") + signal_pins(inv, "INPUT"):
-    cut(iterm)
+    edit.cut(iterm)
 
-join(oai.findITerm("A1"), level_n)
-join(oai.findITerm("A2"), edge_n)
-join(oai.findITerm("B"), reset_net)
-pause_or_reset = new_net("edge_pause_or_reset", oai.findITerm("Y"))
-join(inv.findITerm("A"), pause_or_reset)
-ready_allowed = new_net("edge_pause_or_reset_n", inv.findITerm("Y"))
-join(reset_pin, ready_allowed)
+edit.join(oai.findITerm("A1"), level_n)
+edit.join(oai.findITerm("A2"), edge_n)
+edit.join(oai.findITerm("B"), reset_net)
+pause_or_reset = edit.new_net("edge_pause_or_reset", oai.findITerm("Y"))
+edit.join(inv.findITerm("A"), pause_or_reset)
+ready_allowed = edit.new_net("edge_pause_or_reset_n", inv.findITerm("Y"))
+edit.join(reset_pin, ready_allowed)
 
 for inst in (oai, inv):
     inst.setDoNotTouch(True)
 
-# Check that no cell was added, removed, resized or moved
-after = {inst.getName(): placed(inst) for inst in block.getInsts()}
-changed = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
-if changed:
-    raise SystemExit(f"{len(changed)} cells changed, first {changed[0]}")
-print(f"Change A: 2 spare gates, {cuts} cuts, {joins} joins, {len(touched)} nets to route, "
-      f"{len(after)} instances as before")
-
-design.writeDb(out_path)
-with open(nets_path, "w") as handle:
-    handle.write("".join(f"{name}\n" for name in sorted(touched)))
-print(f"Wrote {out_path} and {nets_path}")
+edit.write(out_path, "Change A: 2 spare gates")
