@@ -342,22 +342,28 @@ that is to cover it.
        take two more sites each side. No unit has a region. The first
        routing pass still left 28,215 violations, mostly M2 end-of-line
        keep-outs and rechecks at pin access, so these were not the cause.
-     - run 022 (first pass only); the top's route to zero violations and
-       sign-off ``routing``, ``drc`` and ``lvs`` not yet run
+       Run 024 left 26,245 after its first pass. Its router time follows
+       the top's wire (1.17 m against the slice's 0.22 m), and the merge
+       stands 110 to 170 um from the write pins of slices 2 and 3.
+     - runs 022 and 024 (first pass only); the top's route to zero
+       violations and sign-off ``routing``, ``drc`` and ``lvs`` not yet run
    * - L6
      - Change A cannot be built from what the base holds. No flop in the
        slice samples bits 2 to 0 of ``hw_skid_level``, and the page edge
        exists only in the compactor. S6 (change A's throughput) was not
        run before the RTL freeze.
      - high
-     - Partly done. Change A's workload ran in run 021 (258.00 cycles a
+     - Done. Change A's workload ran in run 021 (258.00 cycles a
        block on the frozen RTL). The skid level changed so that A1 meets
        257 with the change and A0 without it, and the slice carries the
        five level flops and ``edge_seen``. The gate list is two spare
        gates (``eco/change_a/gates.rst``), taken from run 020's routed
        slice. The skid change was reviewed again (R-A1 to R-A10 below).
-     - run 021; the ECO dry run on a routed slice of this RTL is not yet
-       run
+       ``eco/change_a/eco.py`` applies it to the signed-off slice of
+       run 024 (spare group 60), and the A1 slice is routed by
+       ``flow/eco_route.tcl`` with placement and the layers through V0
+       unchanged. A1's slice passed sign-off at 45bdf66.
+     - runs 021 and 024
    * - L7
      - Change B needs a STATUS read select that does not exist, set and
        clear logic and four sticky flops, and every spare flop is on
@@ -372,8 +378,10 @@ that is to cover it.
        block of each type on every slice in every format. Mutant 105 still
        survives: the history write that it moves changes no port, and
        the white-box history checker sees it only in some seeds.
-     - benches and mutants of b8ea490; the ECO dry run and a port-level
-       kill of mutant 105 are not done
+     - benches and mutants of b8ea490; ``eco/change_b/eco.py`` has run on
+       the unrouted top of run 023 (12 spare gates, equivalent to A1's
+       netlist) but not on a routed top; a port-level kill of mutant 105
+       is not done
    * - L8
      - Stage figures in the runs table and the README come from the
        two-corner sessions of L1 (setup +6.8 ps at the tree stage, where

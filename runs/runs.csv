@@ -84,3 +84,8 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 023_respin_base,2026-12-22,rxe_top,clock tree and SS hold repair,8.8,0.0,-0.2,,,10610,56204,one corner a session (SS)
 023_respin_base,2026-12-22,rxe_top,"global route, stopped at legalization after repair (27 cells unplaced)",-22.9,,,0,,,,one corner a session (SS)
 023_respin_base,2026-12-22,rxe_slice,"repair after routing, final and GDS",98.2,0.0,8.5,,,4427,33726,SS and FF together (no generated clock)
+024_slice_signoff_top_route,2026-12-22,rxe_slice,"sign-off, SIGNOFF PASS (39bc021)",98.2,0.0,8.5,,0,4427,33726,sign-off (one corner at a time)
+024_slice_signoff_top_route,2026-12-22,rxe_top,clock tree and SS hold repair,7.2,0.0,-0.2,,,10612,56229,one corner a session (SS)
+024_slice_signoff_top_route,2026-12-22,rxe_top,global route after hold repair at FF and in shift,31.6,0.0,-3.6,0,,10940,60646,one corner a session (SS)
+024_slice_signoff_top_route,2026-12-22,rxe_top,"detailed route, first pass (26,245 violations)",,,,,26245,,,
+024_slice_signoff_top_route,2026-12-22,rxe_slice_a1,"ECO of change A and sign-off, SIGNOFF PASS (45bdf66)",98.3,0.0,8.5,,0,4427,33726,sign-off (one corner at a time)

@@ -12,3 +12,16 @@ rxe_slice,setup_slack_ns,0.095002
 rxe_slice,synth_cells,31333
 rxe_slice,timed_endpoints,18150
 rxe_slice,wire_length_um,164711
+rxe_slice_a1,bench_latency_cycles,11
+rxe_slice_a1,cell_area_um2,4426.84
+rxe_slice_a1,core_area_um2,11976.6
+rxe_slice_a1,die_area_um2,12461.4
+rxe_slice_a1,excepted_endpoints,0
+rxe_slice_a1,exceptions,4
+rxe_slice_a1,hold_slack_ns,0.008464
+rxe_slice_a1,period_ns,1
+rxe_slice_a1,power_mw,30.6164
+rxe_slice_a1,setup_slack_ns,0.098343
+rxe_slice_a1,synth_cells,31492
+rxe_slice_a1,timed_endpoints,18168
+rxe_slice_a1,wire_length_um,166146

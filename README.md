@@ -20,32 +20,36 @@ Figures come from the runs named in `runs/`, whose records quote the
 tools' lines. The last whole `make signoff` is run 020 (`make signoff
 THREADS=9 SIGNOFF_JOBS=6` in an empty build folder on a clean clone of
 180c328, RTL of 9bfa8b2): the slice passed sign-off there and the top
-failed it after one routing pass. Since then the RTL has changed for the
-respin (b8ea490, run 021) and the flow for the top's closure (commits
-1362bbe to 2b6f8b9). Run 022 ran the new stages of the top on run 020's
-RTL up to global route and into detailed routing, and run 023 built the
-slice of the current RTL through detailed routing and the top through
-its tree and hold sessions into global route. Commit 865bc22, after
-these runs, moved the choice of corners into `flow/load.tcl`, so that
-the top's placement also times the slow corner alone; no run has used
-it yet. Neither level of the current RTL has been signed off. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
-derates and the 30 ps setup uncertainty, and hold is also taken at the
-fast corner. From run 022 on, every top figure comes from a session with
-one corner loaded, as sign-off times.
+failed it after one routing pass. The RTL then changed for the respin
+(b8ea490, run 021). Run 024 rebuilt the slice of the current RTL with
+`make slice-hardened` and signed it off at 39bc021, built its A1 revision
+by ECO with `make slice-a1` and signed it off at 45bdf66, and took the top of the current
+RTL from run 023's placement through its tree, hold sessions and global
+route into an uncapped detailed route, which had not ended when this
+README was written. The top is not signed off. The later commits move
+the A1 benches to port-level checks of change B (9a142e6) and share code
+between the ECO scripts and the final stages (41060ba); the shared code
+gave the same edits, netlist, DEF and report on run 024's databases, and
+neither level was built or signed off again after them. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and the 30 ps setup
+uncertainty, and hold is also taken at the fast corner. From run 022 on,
+every top figure comes from a session with one corner loaded, as
+sign-off times.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed, planted faults 8 of 8, on the RTL of 9bfa8b2; the current RTL's slice is routed, repaired and streamed (WNS +98.2 ps, hold +31.5 / +8.5 ps) but fails sign-off's routing and LVS checks, from a repair stage that lost the router's patches (fixed in b94b3be, not rerun) | run 020; run 023 |
-| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +95.0 ps, hold +31.5 ps (SS) and +8.6 ps (FF) | run 020 |
-| slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.7 ps (SS) of the mean; clock pin slew at most 28.7 ps at SS | run 020 |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL at 39bc021: 30 checks passed, planted faults 8 of 8 (run 020 passed on the RTL of 9bfa8b2) | run 024 |
+| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +98.2 ps, hold +31.5 ps (SS) and +8.5 ps (FF) | run 024 |
+| slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.9 ps (SS) of the mean; clock skew 12.1 ps; clock pin slew at most 29.3 ps at SS | run 024 |
+| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` at 45bdf66, 29 checks: 2 spare gates (group 60), 5 cuts and 5 joins, no cell added, moved or resized, 18 nets rerouted, WNS +98.3 ps, hold +8.5 ps (FF); GDS XOR through V0 against A0: 33 layers identical | run 024 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 52.7% (run 020), 52.1% at the floorplan of the current RTL; 54.9% after routing | `make check-final`, run 023 |
 | top sign-off | `SIGNOFF PASS` | fails (run 020): routing, drc, lvs, slack (hold), clocks, electrical and record, each listed in `signoff/pending` | run 020 |
-| top detailed route | no violations | first pass 28,215 violations in 91 minutes at 8 threads with the new stages (26,934 in 82 minutes in run 020); the second pass was stopped after 29 minutes with no fewer | run 022 |
-| top clock, global route | 1.0 GHz, hold at SS and FF | WNS +20.0 ps at SS, hold -6.6 ps (SS), no overflow, after hold repair at FF (+9.0 ps) and in shift (+10.0 ps) | run 022 |
-| clk_cfg against clk_core | within 12 ps (plan) | 5.0 ps after global route (run 022), -7.1 ps after the tree (run 023); 237.8 ps in run 020's tree | runs 022, 023 |
-| top port skew | 50 ps | 45.5 ps from the mean at SS after the tree (run 023), 53.3 ps in run 022 | run 023 |
-| top clock pin slew | 60 ps at TT | 133.7 ps at SS after the tree (run 023), 271.2 ps before the leaf split (run 022); 112.6 ps at TT in run 020's sign-off | runs 020, 022, 023 |
+| top detailed route | no violations | first pass 26,245 violations in 92 minutes at 8 threads, 27.8 GB at its peak (run 024; 28,215 in run 022); the route was still in its second pass when this README was written | run 024 |
+| top clock, global route | 1.0 GHz, hold at SS and FF | WNS +31.6 ps at SS, hold -3.6 ps (SS), no overflow, after hold repair at FF (-0.7 ps) and in shift (+10.0 ps); 5,164 hold buffers | run 024 |
+| clk_cfg against clk_core | within 12 ps (plan) | -8.7 ps after global route (run 024), -7.5 ps after the tree; 237.8 ps in run 020's tree | runs 020, 024 |
+| top port skew | 50 ps | 52.7 ps from the mean at SS after global route, 45.8 ps after the tree (run 024) | run 024 |
+| top clock pin slew | 60 ps at TT | 173.4 ps at SS after global route, 143.0 ps after the tree (run 024), on the completion unit's done queue of slice 2; 112.6 ps at TT in run 020's sign-off | runs 020, 024 |
 | flat timing, top with slices | met in both modes | run 020: func hold -170.0 ps (SS) and -96.2 ps (FF); not run since | run 020, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 with and without change A, host buffers aligned and not | run 021, top bench `workload` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
@@ -69,18 +73,26 @@ model and its vectors, the full-size RTL of both levels, the slice
 testbench (10 runs) and the top testbench (12 runs), white-box checkers
 for the surviving mutants, coverage, mutants, the SDC of both modes and
 levels, and the whole flow of both levels from synthesis to GDS and
-views. The slice of run 020's RTL is signed off (`SIGNOFF PASS`), and the
-routed scan chains of that slice and of the top with its four slices
-flush (run 020). The base now carries what the respin's changes need
-(run 021): change A is two spare gates and change B twelve, by their gate
-lists in `eco/`, and change A keeps the 257-cycle target. The project's
-own checks (supply connections, floorplan and scan targets, four-state
+views. The slice of the current RTL is signed off (`SIGNOFF PASS` at
+39bc021, run 024), its A1 too (`SIGNOFF PASS` at 45bdf66), and the
+routed scan chains of run 020's slice and of its top with four slices
+flush. The respin A1 is specified (interface document, section
+Revision A1), its benches pass (`make test-a1`, 26
+runs, `block_cycles` 256.98), and its ECO scripts, ECO route, A1
+synthesis and sign-off configurations are written (`make slice-a1
+top-a1`); change A on the signed-off slice takes 2 spare gates and leaves
+every layer through V0 as it was (`scripts/gds_xor.py`, 33 layers
+identical). `make handoff` gathers GDS, LEF, Liberty at three corners,
+netlist, SPEF and SDC by mode per revision and level, and `make signoff`
+now builds and signs off A1 after A0 at each level; neither target has
+run on run 024's databases. The project's own
+checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing, scan
-flush, two-corner timing) run and each has been seen to fail on a
-planted fault. CI (`make ci`) runs all that it can in about 25 minutes;
-it passed in a clean clone on 91f122a (13 passed, 0 failed). The
-commits after it change the run records, the README, the design review
-and `flow/repair.tcl`, a back-end stage that CI does not run.
+flush, two-corner timing, GDS XOR) run and each has been seen to fail on
+a planted fault. CI (`make ci`) runs all that it can in about 25 minutes;
+it passed in a clean clone on 41060ba (13 passed, 0 failed). The
+commits after it change the run records, the README and the design
+review.
 
 The RTL freeze of 39710f4 (run 017) was reopened once more at b8ea490,
 for the respin's changes, with the reasons of run 021 and the design
@@ -89,44 +101,51 @@ reason from a report, a review or a failing test, written in its commit.
 
 | level | cells | `SKID_DEPTH` | area | utilization |
 |---|---|---|---|---|
-| slice | 31,531 synthesized (4,312 flops), 33,723 routed (run 023) | 2 | die 132.62 x 93.96 um (12,461 um2), 4,427 um2 of cells | 52.1% at the floorplan, 54.9% routed |
-| top | 45,315 synthesized (16,440 flops); 56,204 after the tree (run 023) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 78.2% of the core, 50.6% outside the slices, after the tree |
+| slice | 31,531 synthesized (4,312 flops), 33,726 routed (run 024) | 2 | die 132.62 x 93.96 um (12,461 um2), 4,427 um2 of cells | 52.1% at the floorplan, 54.9% routed |
+| top | 45,315 synthesized (16,440 flops); 60,646 after global route (run 024) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 78.6% of the core, 51.4% outside the slices, after global route |
 
 Open, each listed in `signoff/pending` or below:
 
-- Neither level of the current RTL is signed off. The slice is routed,
-  repaired and streamed (run 023; the repair now works round a pin
-  without access point, which stopped it twice), but its sign-off fails
-  routing (corner spacing on M2 to M4) and LVS (four M2 shapes missing
-  from the GDS): the repair wrote its database after an extraction that
-  drops the router's patches. Commit b94b3be writes it first; the slice
-  has not been repaired and signed off again.
-- The top's detailed route does not converge. With the south pins on two
-  layers, routability-driven placement and the completion unit padded,
-  the first pass still leaves 28,215 violations (run 022), mostly M2
-  end-of-line keep-outs and rechecks at pin access beside the rails, and
-  the second pass is too slow to finish in a session. The cause is not
-  settled.
-- Hold repair at the top takes about 7,300 buffers (run 022): the tree
-  spreads clk_core over about 240 ps at SS (gated trees of up to five
-  levels, the builder's delay buffers, the late gates of the W enables),
-  and most misses at FF are short paths inside the merge unit.
-- The top's clock pin slew is 133.7 ps at SS after the tree (run 023)
-  against 60 ps at TT; the leaf split halved the worst case, but long
-  gated leaves remain.
-- On the current RTL the top's global route stage stopped at
-  legalization: 27 hold and spare buffers found no place, after setup
-  repair left -22.9 ps on slice 1's payload inputs (run 023).
+- The top is not signed off, and its A1 is not built, since change B's
+  ECO needs the routed A0 top. Change B's script has run on an unrouted
+  top only (12 spare gates, equivalent to A1's netlist).
+- The top's detailed route has not been seen to converge. Its first pass
+  leaves 26,245 violations after 92 minutes at 8 threads (run 024), and
+  its router takes about seven times the slice's time for five times the
+  wire. The merge stands in the west strip of the south-west quadrant,
+  110 to 170 um from the write pins of slices 2 and 3 with the SRAMs in
+  between, and the merge's selects bring `OA33x2` and `AO221x1` cells that
+  carry five to ten times their share of the first pass's markers. A
+  placement that follows the data flow, and a route time that fits one
+  session, are the next work.
+- The top's detailed route peaks at 27.8 GB. The kernel killed it once
+  with two slice routes beside it, so `make signoff` runs at most one
+  slice route beside it.
+- Hold repair at the top takes 5,164 buffers (run 024): the tree spreads
+  clk_core from 495.7 to 741.0 ps at SS, with the completion unit's done
+  queues, spread along the channels, at both ends. The tree builder's
+  `-balance_levels` is obsolete in this OpenROAD and changed nothing.
+- The top's clock pin slew is 173.4 ps at SS after global route against
+  60 ps at TT, and its port registers stand 52.7 ps from the mean against
+  50 ps (run 024).
+- The repair after routing starts an incremental global route on a
+  database routed in an earlier session, which reroutes no net (found by
+  the ECO route, which now routes its nets without wires in a plain
+  global route). The slice's repair has met DRT-1231 on a net it did not
+  touch in runs 023 and 024, and works round it; whether the two are
+  linked is not settled.
 - Flat timing and the top's sign-off have not run since run 020.
 - OpenSTA mixes the corners of a generated clock when two are loaded; the
   flow works round it with one corner a session (a `tool:` row in
-  `signoff/pending`).
+  `signoff/pending`; `make check-sta-corners` still shows it).
 - Review item R-A1: the skid level that lets change A meet 257 cycles is
   a reading of "holds one entry" that needs the customer's agreement.
+- `ID` reads the same in A0 and A1, since neither change touches it.
 - Mutants 105 (top, `rxe_tagcheck` line 197) and 106 (top, the skid's
   saturated level) survive; neither changes a port of A0.
-- The metal-only respin's ECO scripts, A1's sign-off and the hand-off
-  views have not been written.
+- A1's equivalence check compares against A1's synthesis of the changed
+  modules beside A0's synthesis of the rest, since a full resynthesis of
+  the slice left 16 of 4,371 registers (`u_guard.chunk_crc`) undecided.
 
 ## Layout of the repository
 
@@ -139,7 +158,8 @@ Open, each listed in `signoff/pending` or below:
 | `tests/faults/` | deliberate faults that the project's own checks must catch |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `designs/` | the design descriptions that sign-off reads |
-| `flow/` | synthesis, floorplan, scan, power grid, placement and back-end stages |
+| `flow/` | synthesis, floorplan, scan, power grid, placement and back-end stages, the ECO route and the hand-off |
+| `eco/` | the respin's changes: RTL and bench patches, gate lists and the ECO scripts on OpenDB |
 | `scripts/` | the project's own checks and the CI script |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | plan, interface, integration notes, verification guide, design review |
@@ -169,7 +189,11 @@ passes there, since it leaves only items of `signoff/pending` failing.
 
 Build the levels through placement with `make slice top`, the slice to
 its GDS and views with `make slice-hardened`, and the top's back end as
-far as it goes with `make top-route`. `make signoff` rebuilds every level
+far as it goes with `make top-route`. `make slice-a1` and `make top-a1`
+build the respin from the routed A0 of each level by its ECO script,
+`make test-a1` runs the benches on A1's RTL, `make xor` compares each
+level's A1 GDS with A0's through V0, and `make handoff` copies the views
+of both revisions into `build/handoff/`. `make signoff` rebuilds every level
 and runs the sign-off and the project's own checks; it takes hours.
 `ROUTE_PASSES=N` in the environment stops each detailed route after N
 passes and leaves out the repair after routing, for a quick look whose
