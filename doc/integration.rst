@@ -273,7 +273,7 @@ built, and lists the A1 views that are not. Each level's folder holds a
      - constraints of the functional and the scan shift mode
      - constraints stage (``16_sdc``)
 
-The constraints in the repository measure the clock tree through a helper
+The constraints in the repository measure the clock tree through a procedure
 of the sign-off tools, so the constraints stage reads them on the final
 database, with propagated clocks and the parasitics, and writes them back
 with every object resolved. Port delays then refer to the clock pin of

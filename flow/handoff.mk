@@ -23,7 +23,7 @@ handoff_views = \
   $(foreach mode,$(HANDOFF_MODES),$(call level_dir,$(1),$(2))/hardened/$(2)_$(mode).sdc:$(2)_$(mode).sdc)
 
 # Constraints by mode, written from the final database
-# The constraints in constraints/ measure the clock tree through the sign-off tools' helper, so no
+# The constraints in constraints/ measure the clock tree through a sign-off tools' procedure, so no
 # stage wrote a file that integration can read. This stage is keyed on the content of the final
 # database itself, and never asks make to rebuild the flow behind it. The top reads the timing
 # views of its own revision's slice.

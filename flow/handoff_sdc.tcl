@@ -7,7 +7,7 @@ source flow/load.tcl
 read_spef $out_dir/13_final.spef
 
 # Read the mode's constraints on the routed tree
-# The port delays count from a register near the mean clock arrival, which a helper of the
+# The port delays count from a register near the mean clock arrival, which a procedure of the
 # sign-off tools finds. The written file names that register instead, so that it reads without them.
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_$::env(MODE).sdc
