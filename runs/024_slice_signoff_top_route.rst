@@ -222,7 +222,7 @@ limit::
   [INFO DRT-0199]   Number of violations = 26245.
   [INFO DRT-0267] cpu time = 11:10:51, elapsed time = 01:32:25, memory = 25858.47 (MB), peak = 27849.71 (MB)
 
-The second pass had reached 30% when this record was written::
+The second pass had reached 50% when this record was written::
 
   Completing 10% with 26245 violations.
   elapsed time = 00:23:30, memory = 27924.08 (MB).
@@ -230,12 +230,15 @@ The second pass had reached 30% when this record was written::
   elapsed time = 00:33:43, memory = 27745.82 (MB).
   Completing 30% with 19366 violations.
   elapsed time = 00:47:26, memory = 28520.29 (MB).
+  Completing 50% with 14381 violations.
+  elapsed time = 01:04:05, memory = 27234.14 (MB).
 
 Run 022's second pass was stopped at 10% after 29 minutes, where this one
 stood at 23.5 minutes, so this is the first view of a second pass at the
 top. It fell by 6,879 violations over its first 30%, about as fast in
 proportion as the slice's second pass at that point (10,170 to 7,512),
-but at this pace the pass alone takes about two and a half hours, and
+and to 14,381 at 50% (the slice's stood at 7,512 there). At this pace
+the pass alone takes about two hours, and
 the session's end stops it before the later passes can show whether the
 route converges.
 

@@ -45,7 +45,7 @@ sign-off times.
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 52.7% (run 020), 52.1% at the floorplan of the current RTL; 54.9% after routing | `make check-final`, run 023 |
 | top sign-off | `SIGNOFF PASS` | fails (run 020): routing, drc, lvs, slack (hold), clocks, electrical and record, each listed in `signoff/pending` | run 020 |
-| top detailed route | no violations | first pass 26,245 violations in 92 minutes at 8 threads, 27.8 GB at its peak (run 024; 28,215 in run 022); the route was still in its second pass when this README was written | run 024 |
+| top detailed route | no violations | first pass 26,245 violations in 92 minutes at 8 threads, 27.8 GB at its peak (run 024; 28,215 in run 022); 19,366 at 30% and 14,381 at 50% of the second pass (64 minutes in), which was still running when this README was written | run 024 |
 | top clock, global route | 1.0 GHz, hold at SS and FF | WNS +31.6 ps at SS, hold -3.6 ps (SS), no overflow, after hold repair at FF (-0.7 ps) and in shift (+10.0 ps); 5,164 hold buffers | run 024 |
 | clk_cfg against clk_core | within 12 ps (plan) | -8.7 ps after global route (run 024), -7.5 ps after the tree; 237.8 ps in run 020's tree | runs 020, 024 |
 | top port skew | 50 ps | 52.7 ps from the mean at SS after global route, 45.8 ps after the tree (run 024) | run 024 |
@@ -90,9 +90,8 @@ checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing, scan
 flush, two-corner timing, GDS XOR) run and each has been seen to fail on
 a planted fault. CI (`make ci`) runs all that it can in about 25 minutes;
-it passed in a clean clone on 41060ba (13 passed, 0 failed). The
-commits after it change the run records, the README and the design
-review.
+it passed in a clean clone on ae525c9 (13 passed, 0 failed). The
+commits after it change comments, the run record and the README.
 
 The RTL freeze of 39710f4 (run 017) was reopened once more at b8ea490,
 for the respin's changes, with the reasons of run 021 and the design
