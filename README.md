@@ -26,6 +26,10 @@ failed it after one routing pass. The RTL then changed for the respin
 by ECO with `make slice-a1` and signed it off at 45bdf66, and took the top of the current
 RTL from run 023's placement through its tree, hold sessions and global
 route into an uncapped detailed route, which had not ended when this
+README was written. Run 025 rebuilt both levels on a replaced machine
+from an empty build folder at 6125ebc: the slice gave `SIGNOFF PASS`
+again, and the top's detailed route ended its second pass with 3,285
+violations (26,378 after the first) and was still running when this
 README was written. The top is not signed off. The later commits move
 the A1 benches to port-level checks of change B (9a142e6) and share code
 between the ECO scripts and the final stages (41060ba); the shared code
@@ -38,18 +42,18 @@ sign-off times.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL at 39bc021: 30 checks passed, planted faults 8 of 8 (run 020 passed on the RTL of 9bfa8b2) | run 024 |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL at 6125ebc, rebuilt on a new machine: 29 checks passed, planted faults 8 of 8, WNS +83.5 ps, hold +8.3 ps (FF); at 39bc021 in run 024 | run 025 |
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +98.2 ps, hold +31.5 ps (SS) and +8.5 ps (FF) | run 024 |
 | slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.9 ps (SS) of the mean; clock skew 12.1 ps; clock pin slew at most 29.3 ps at SS | run 024 |
 | slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` at 45bdf66, 29 checks: 2 spare gates (group 60), 5 cuts and 5 joins, no cell added, moved or resized, 18 nets rerouted, WNS +98.3 ps, hold +8.5 ps (FF); GDS XOR through V0 against A0: 33 layers identical | run 024 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 52.7% (run 020), 52.1% at the floorplan of the current RTL; 54.9% after routing | `make check-final`, run 023 |
 | top sign-off | `SIGNOFF PASS` | fails (run 020): routing, drc, lvs, slack (hold), clocks, electrical and record, each listed in `signoff/pending` | run 020 |
-| top detailed route | no violations | first pass 26,245 violations in 92 minutes at 8 threads, 27.8 GB at its peak (run 024; 28,215 in run 022); 19,366 at 30% and 14,381 at 50% of the second pass (64 minutes in), which was still running when this README was written | run 024 |
+| top detailed route | no violations | run 025 at 10 threads: first pass 26,378 violations in 48 minutes, second pass 3,285 in 81 minutes (30.9 GB peak), later passes still running when this README was written. Run 024: first pass 26,245 violations in 92 minutes at 8 threads, 27.8 GB at its peak (run 024; 28,215 in run 022); 19,366 at 30% and 14,381 at 50% of the second pass (64 minutes in), which was still running when this README was written | run 024 |
 | top clock, global route | 1.0 GHz, hold at SS and FF | WNS +31.6 ps at SS, hold -3.6 ps (SS), no overflow, after hold repair at FF (-0.7 ps) and in shift (+10.0 ps); 5,164 hold buffers | run 024 |
 | clk_cfg against clk_core | within 12 ps (plan) | -8.7 ps after global route (run 024), -7.5 ps after the tree; 237.8 ps in run 020's tree | runs 020, 024 |
-| top port skew | 50 ps | 52.7 ps from the mean at SS after global route, 45.8 ps after the tree (run 024) | run 024 |
-| top clock pin slew | 60 ps at TT | 173.4 ps at SS after global route, 143.0 ps after the tree (run 024), on the completion unit's done queue of slice 2; 112.6 ps at TT in run 020's sign-off | runs 020, 024 |
+| top port skew | 50 ps | 52.4 ps from the mean at SS after global route (run 025), 52.7 ps in run 024 | runs 024, 025 |
+| top clock pin slew | 60 ps at TT | 84.1 ps at SS after global route and 154.8 ps after the tree in run 025, on a context-unit flop hung on a trunk net; 173.4 ps at SS after global route, 143.0 ps after the tree (run 024), on the completion unit's done queue of slice 2; 112.6 ps at TT in run 020's sign-off | runs 020, 024, 025 |
 | flat timing, top with slices | met in both modes | run 020: func hold -170.0 ps (SS) and -96.2 ps (FF); not run since | run 020, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 with and without change A, host buffers aligned and not | run 021, top bench `workload` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
