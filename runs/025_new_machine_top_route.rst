@@ -56,9 +56,19 @@ second 81 minutes::
   [INFO DRT-0199]   Number of violations = 3285.
   [INFO DRT-0267] cpu time = 11:28:16, elapsed time = 01:21:01, memory = 28160.90 (MB), peak = 30872.40 (MB)
 
-This is the first time a second pass at the top has ended. It took the count from 26,378 to
-3,285, close to the slice's share. Whether later passes converge was not known when this
-record was written, and no repair, GDS or sign-off of the top has run.
+This is the first time a second pass at the top has ended. The later passes went on
+converging::
+
+  [INFO DRT-0199]   Number of violations = 2015.
+  [INFO DRT-0267] cpu time = 06:44:34, elapsed time = 00:58:43, memory = 27974.59 (MB), peak = 31239.25 (MB)
+  [INFO DRT-0199]   Number of violations = 61.
+  [INFO DRT-0267] cpu time = 03:44:06, elapsed time = 00:37:14, memory = 27857.30 (MB), peak = 31239.25 (MB)
+      Completing 90% with 26 violations.
+
+The fifth pass stood at 26 violations at 90%, about 4 hours 25 minutes after the route
+started, when this record was written. The route had not ended, and no repair, GDS or
+sign-off of the top has run. At this pace the route alone takes most of a session, so
+one ``make signoff`` cannot fit a session until the top's route is shorter.
 
 Trials on the side
 ------------------
