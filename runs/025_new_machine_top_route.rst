@@ -63,10 +63,13 @@ converging::
   [INFO DRT-0267] cpu time = 06:44:34, elapsed time = 00:58:43, memory = 27974.59 (MB), peak = 31239.25 (MB)
   [INFO DRT-0199]   Number of violations = 61.
   [INFO DRT-0267] cpu time = 03:44:06, elapsed time = 00:37:14, memory = 27857.30 (MB), peak = 31239.25 (MB)
-      Completing 90% with 26 violations.
+  [INFO DRT-0199]   Number of violations = 15.
+  [INFO DRT-0267] cpu time = 00:37:49, elapsed time = 00:30:40, memory = 27857.30 (MB), peak = 31239.25 (MB)
+  [INFO DRT-0199]   Number of violations = 10.
+  [INFO DRT-0267] cpu time = 00:14:06, elapsed time = 00:12:18, memory = 27857.34 (MB), peak = 31239.25 (MB)
 
-The fifth pass stood at 26 violations at 90%, about 4 hours 25 minutes after the route
-started, when this record was written. The route had not ended, and no repair, GDS or
+Ten violations were left after the sixth pass, about 4 hours 35 minutes after the route
+started, and the seventh pass was running when this record was written. The route had not ended, and no repair, GDS or
 sign-off of the top has run. At this pace the route alone takes most of a session, so
 one ``make signoff`` cannot fit a session until the top's route is shorter.
 

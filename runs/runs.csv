@@ -92,4 +92,4 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 025_new_machine_top_route,2026-12-22,rxe_slice,"rebuilt from an empty build folder and signed off, SIGNOFF PASS (6125ebc)",83.5,0.0,8.3,,0,4430,33783,sign-off (one corner at a time)
 025_new_machine_top_route,2026-12-22,rxe_top,tree (SS session),6.8,0.0,-0.4,,,10640,56637,one corner a session (SS)
 025_new_machine_top_route,2026-12-22,rxe_top,global route after hold repair at FF and in shift,32.5,0.0,-2.4,0,,10994,61416,one corner a session (SS)
-025_new_machine_top_route,2026-12-22,rxe_top,"detailed route, fourth pass (61 violations; 26 at 90% of the fifth)",,,,,61,,,
+025_new_machine_top_route,2026-12-22,rxe_top,"detailed route, sixth pass (10 violations), still running",,,,,10,,,

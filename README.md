@@ -29,7 +29,7 @@ route into an uncapped detailed route, which had not ended when this
 README was written. Run 025 rebuilt both levels on a replaced machine
 from an empty build folder at 6125ebc: the slice gave `SIGNOFF PASS`
 again, and the top's detailed route converged from 26,378 violations
-after its first pass to 61 after its fourth, and was still running
+after its first pass to 10 after its sixth, and was still running
 when this README was written. The top is not signed off. The later commits move
 the A1 benches to port-level checks of change B (9a142e6) and share code
 between the ECO scripts and the final stages (41060ba); the shared code
@@ -49,7 +49,7 @@ sign-off times.
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 52.7% (run 020), 52.1% at the floorplan of the current RTL; 54.9% after routing | `make check-final`, run 023 |
 | top sign-off | `SIGNOFF PASS` | fails (run 020): routing, drc, lvs, slack (hold), clocks, electrical and record, each listed in `signoff/pending` | run 020 |
-| top detailed route | no violations | run 025 at 10 threads: first pass 26,378 violations in 48 minutes, second pass 3,285 in 81 minutes (30.9 GB peak), third 2,015 in 59, fourth 61 in 37, fifth at 26 violations at 90% when this README was written. Run 024: first pass 26,245 violations in 92 minutes at 8 threads, 27.8 GB at its peak (run 024; 28,215 in run 022); 19,366 at 30% and 14,381 at 50% of the second pass (64 minutes in), which was still running when this README was written | run 024 |
+| top detailed route | no violations | run 025 at 10 threads: first pass 26,378 violations in 48 minutes, second pass 3,285 in 81 minutes (30.9 GB peak), third 2,015 in 59, fourth 61 in 37, then 15 and 10 after the fifth and sixth; the seventh was running when this README was written. Run 024: first pass 26,245 violations in 92 minutes at 8 threads, 27.8 GB at its peak (run 024; 28,215 in run 022); 19,366 at 30% and 14,381 at 50% of the second pass (64 minutes in), which was still running when this README was written | run 024 |
 | top clock, global route | 1.0 GHz, hold at SS and FF | WNS +31.6 ps at SS, hold -3.6 ps (SS), no overflow, after hold repair at FF (-0.7 ps) and in shift (+10.0 ps); 5,164 hold buffers | run 024 |
 | clk_cfg against clk_core | within 12 ps (plan) | -8.7 ps after global route (run 024), -7.5 ps after the tree; 237.8 ps in run 020's tree | runs 020, 024 |
 | top port skew | 50 ps | 52.4 ps from the mean at SS after global route (run 025), 52.7 ps in run 024 | runs 024, 025 |
