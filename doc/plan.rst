@@ -289,10 +289,13 @@ west edge and slices 2 and 3 under its south edge, all in R0, 4.32 um
 from each other and from the core edge. The payload pins of slices 0 and
 1 are on the notch's west edge and those of slices 2 and 3 on its south
 edge, each beside its slice's own payload pins. The two context banks
-are stacked under slice 1 with their pins facing west, and the
-page-frame list stands west of them beyond a 10.8 um lane for the
-context arbiter. The AXI4-Lite, clock, reset and scan pins are on the
-west edge and the AXI4 write and completion pins on the south edge.
+stand side by side under slice 1, bank 0 mirrored, so that both face a
+10.8 um lane for the context arbiter. The page-frame list stands against
+the west edge with its pins facing east. This leaves the quadrant below
+the banks open for the merge and the completion unit, between the write
+pins of all four slices and the AXI4 write pins. The AXI4-Lite, clock,
+reset and scan pins are on the west edge below the page-frame list, and
+the AXI4 write and completion pins on the south edge.
 
 The width is the smallest that holds one slice and its channels in each
 arm. The height then grows in steps of 1.08 um until the area left for

@@ -90,21 +90,24 @@ place(by_name["u_slice2"], east_arm_x, slice2_y)
 place(by_name["u_slice3"], east_arm_x, slice2_y - gap - share - slice_height)
 print(f"Slices 2 and 3 moved {share:.2f} um apart and from the notch, {east_extra - 2 * share:.2f} um added under slice 3")
 
-# Stack the context banks under slice 1, pins facing west, one channel from slice 1
+# Put the context banks side by side under slice 1, one channel from it, pins facing the context lane
+# Stacked, they and the page-frame list walled off the middle of the quadrant, and the write
+# streams of slices 2 and 3 ran round them to the merge.
 banks = macros(block, "fakeram7_256x256")
 bank_width = banks[0].getMaster().getWidth() / dbu
 bank_height = banks[0].getMaster().getHeight() / dbu
+lane = number(design, "context_lane")
 bank_x = half_width - margin - gap - bank_width
 bank_top = by_name["u_slice1"].getBBox().yMin() / dbu - gap
-for index, bank in enumerate(banks):
-    place(bank, bank_x, bank_top - (index + 1) * bank_height - index * 2 * halo)
+bank_y = bank_top - bank_height
+place(banks[1], bank_x, bank_y)
+place(banks[0], bank_x - lane - bank_width, bank_y, "MY")
 
-# Put the page-frame list west of the context lane, pins facing west towards the merge and registers
+# Stand the page-frame list against the west edge, pins facing east
 frames = macros(block, "fakeram7_2048x39")[0]
-frames_width = frames.getMaster().getWidth() / dbu
 frames_height = frames.getMaster().getHeight() / dbu
-lane = number(design, "context_lane")
-place(frames, bank_x - lane - frames_width, bank_top - frames_height)
+frames_y = bank_top - frames_height
+place(frames, snap_up(margin + 0.2, 0.054), frames_y, "MY")
 
 # Place the AXI4-Lite, clock, reset and scan pins on the west edge of the south-west quadrant
 pitch = number(design, "pin_pitch")
@@ -113,7 +116,8 @@ west = (ports(block, r"s_axil_(aw|w|b|ar|r)valid") + ports(block, r"s_axil_.*rea
         + ports(block, r"s_axil_rdata.*") + ports(block, r"s_axil_.resp.*")
         + ports(block, r"clk_core|rst_core_n|rst_cfg_n|rst_dma_n|cfg_phase")
         + ports(block, r"scan_in|scan_en|test_mode|scan_out"))
-west_start = snap(half_height / 2 + pitch * len(west) / 2, 0.048) + 0.016
+# Keep the row under the page-frame list
+west_start = snap(min(half_height / 2, frames_y - 30.0) + pitch * len(west) / 2, 0.048) + 0.016
 place_pin_row(design, west, "M4", "y", 0, west_start, -pitch)
 
 # Place the AXI4 write master and completion pins along the south edge of the south-west quadrant
