@@ -1,4 +1,4 @@
-# Divided clock balance
+# Clock balance
 
 # Offset of the divided clock's mean register arrival from the core clock's, at the slow corner (ps)
 # Only the slow corner is read: with both corners loaded, the fast corner's divided clock takes
@@ -9,6 +9,112 @@ proc divided_clock_offset {} {
   return [expr {([dict get $divided ss] - [dict get $core ss]) * 1e12}]
 }
 
+# Branch balance
+
+# Find the register clock pins behind a clock net, through the tree's buffers
+proc branch_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} continue
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set pins [concat $pins [branch_clock_pins [[$inst findITerm Y] getNet]]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Collect the branches, each gate and each leaf buffer of the ungated trees, by their clock
+# The divider's gate is balanced below, and a gate or leaf behind it serves clk_cfg. A leaf
+# behind another gate moves with that gate.
+set divider_net [[[$block findInst $divided_clock_gate] findITerm GCLK] getNet]
+set clock_port_net [[$block findBTerm clk_core] getNet]
+set branch_pins {}
+set branch_clock {}
+set branch_input {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] && [$inst getName] ni $clock_unchain_gates} {
+    set input CLK
+    set output_net [[$inst findITerm GCLK] getNet]
+  } elseif {[string match BUF* $master] && ![string match clkload* [$inst getName]]} {
+    set input A
+    set output_net [[$inst findITerm Y] getNet]
+    if {$output_net eq "NULL" || [$output_net getSigType] ne "CLOCK"} continue
+    set leaf 1
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [string match clkload* [[$iterm getInst] getName]]} continue
+      set load [[$iterm getInst] getMaster]
+      if {[$load isBlock] || ![$load isSequential] || [string match ICG* [$load getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} continue
+  } else {
+    continue
+  }
+  if {$output_net eq "NULL"} continue
+  set source [clock_source_net [[$inst findITerm $input] getNet]]
+  if {$source eq $clock_port_net} {
+    dict set branch_clock $inst clk_core
+  } elseif {$source eq $divider_net} {
+    dict set branch_clock $inst clk_cfg
+  } else {
+    continue
+  }
+  dict set branch_input $inst $input
+  dict set branch_pins $inst [branch_clock_pins $output_net]
+}
+
+# Delay each branch whose registers arrive early, one clock buffer a round
+# The builder balances a gate as a sink of the macro tree, not by its registers, and at the top
+# the registers' latency at SS spread over 239 ps. With buffers ahead of the early gates alone it
+# was 167 ps, but the mean then moved later and the merge's ungated registers, 23 ps ahead of
+# it at FF, launched 1,960 of the hold misses there. A branch whose registers arrive late is
+# left alone.
+source flow/clock_offsets.tcl
+set branch_buffer [lindex $clock_buffers 0]
+set branch_delays {}
+set rounds 0
+for {set round 1} {$round <= $clock_gate_rounds} {incr round} {
+  set offsets [dict create clk_core [clock_offsets clk_core] clk_cfg [clock_offsets clk_cfg]]
+  set early {}
+  dict for {branch pins} $branch_pins {
+    set register_offsets [dict get $offsets [dict get $branch_clock $branch]]
+    set sum 0.0
+    set count 0
+    foreach iterm $pins {
+      if {[dict exists $register_offsets $iterm]} {
+        set sum [expr {$sum + [dict get $register_offsets $iterm]}]
+        incr count
+      }
+    }
+    if {$count == 0 || $sum / $count >= -$clock_gate_skew} continue
+    if {[dict exists $branch_delays $branch] && [dict get $branch_delays $branch] >= $clock_gate_delays} continue
+    lappend early $branch
+  }
+  if {![llength $early]} break
+  foreach branch $early {
+    dict incr branch_delays $branch
+    set input_pin [$branch findITerm [dict get $branch_input $branch]]
+    set box [$input_pin getBBox]
+    insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins [$branch getName]/[dict get $branch_input $branch]] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name [string map {/ _ \\ {}} [$branch getName]]_balance_[dict get $branch_delays $branch]
+    [$input_pin getNet] setSigType CLOCK
+  }
+  estimate_parasitics -placement
+  set rounds $round
+  puts "Clock branches, round $round: [llength $early] early branches delayed"
+}
+set delay_count [tcl::mathop::+ 0 {*}[dict values $branch_delays]]
+puts "Clock branches: [dict size $branch_delays] of [dict size $branch_pins] gates and leaves took $delay_count clock buffers in $rounds rounds; skew budget $clock_gate_skew ps"
+
+# Divided clock balance
 set divider [$block findInst $divided_clock_gate]
 set divider_clock [$divider findITerm CLK]
 set offset [divided_clock_offset]

@@ -96,6 +96,11 @@ set clock_leaf_distance 15
 # Leaf nets whose loads span more than this (um) are split, a buffer to each part
 set clock_leaf_span 40
 set clock_split_buffer BUFx8_ASAP7_75t_L
+# Gates and ungated leaf buffers whose registers arrive earlier than this from their clock's
+# mean (ps) take clock buffers ahead of them, one a round, up to the given count each
+set clock_gate_skew 15
+set clock_gate_delays 6
+set clock_gate_rounds 8
 
 # Routing
 # A quarter of each layer held back overflowed 185 times beside the context banks (run 015).
