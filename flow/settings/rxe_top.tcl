@@ -83,7 +83,9 @@ set cts_hold_margin 10
 set gate_delay_buffers 8
 set gate_delay_reserve 50
 # Gates of port registers split into clones of this many flops at most
-set gate_clone_flops 20
+# A clone of 16 write-data registers strung 28 um along the south pin row had 91 ps of clock
+# slew at SS after global route.
+set gate_clone_flops 10
 set gate_clone_cell ICGx4_ASAP7_75t_SL
 # Clock buffers at most ahead of a register whose input misses, while its outputs keep this much
 set flop_delay_buffers 3
