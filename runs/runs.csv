@@ -93,3 +93,9 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 025_new_machine_top_route,2026-12-22,rxe_top,tree (SS session),6.8,0.0,-0.4,,,10640,56637,one corner a session (SS)
 025_new_machine_top_route,2026-12-22,rxe_top,global route after hold repair at FF and in shift,32.5,0.0,-2.4,0,,10994,61416,one corner a session (SS)
 025_new_machine_top_route,2026-12-22,rxe_top,"detailed route, sixth pass (10 violations), still running",,,,,10,,,
+026_banks_side_by_side,2026-12-22,rxe_slice,"rebuilt from an empty build folder and signed off, SIGNOFF PASS (28937d6)",83.5,0.0,8.3,,0,4430,33783,sign-off (one corner at a time)
+026_banks_side_by_side,2026-12-22,rxe_top,"placement, banks side by side (f8504b2)",46.4,0.0,30.0,,,9376,47442,one corner a session (SS)
+026_banks_side_by_side,2026-12-22,rxe_top,tree (SS session),10.4,0.0,3.5,,,10401,53971,one corner a session (SS)
+026_banks_side_by_side,2026-12-22,rxe_top,global route after hold repair at FF and in shift,28.9,0.0,-3.4,0,,10642,57223,one corner a session (SS)
+026_banks_side_by_side,2026-12-22,rxe_top,"detailed route, no violations after nine passes",34.7,0.0,-14.7,,0,10642,57223,one corner a session (SS)
+026_banks_side_by_side,2026-12-22,rxe_top,"global route with the tree of a548b17 (trial at 4 threads, not routed)",36.4,0.0,-0.1,0,,10670,57288,one corner a session (SS)

@@ -1,0 +1,215 @@
+Run 026: the context banks side by side, a balanced top tree, and the top routed
+=================================================================================
+
+The machine was replaced again, so every stage ran from an empty build
+folder. The slice was rebuilt at 28937d6 and the top at f8504b2, which
+puts the context banks side by side under slice 1 and the page-frame list
+against the west edge. The top's route was uncapped. Two changes to the
+top's clock tree (806d60d, a548b17) were judged at global route beside it
+and landed after the route had started, so the routed top below does not
+have them.
+
+Slice
+-----
+
+``make -j2 slice-hardened build/flow/rxe_top/8_stitch.odb THREADS=6`` took
+48 minutes (detailed route 21.3 minutes, repair 15.3 minutes). The repair
+met DRT-1231 on ``u_position.base_word[105]`` SE again and routed again
+without that net's wires. Its router then kept 22 spacing violations
+between two clock nets and the M1 and M2 rails through all of its passes.
+Sign-off's routing check, which reads the database, passed all six items,
+so these are the router's own reading of the wires it loaded, but the
+cause is not settled.
+
+``signoff run signoff/rxe_slice.toml -j 3 --record`` gave the same
+figures as run 025 to 0.1 ps (WNS +83.5 ps, hold +8.3 ps at FF, 33,783
+cells), so two machines of this kind rebuild the slice alike::
+
+  SIGNOFF PASS rxe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Floorplan of the top
+--------------------
+
+With the banks stacked under slice 1 and the page-frame list west of
+them, the SRAMs walled off the middle of the south-west quadrant from
+y 55 to 227 um, and the write streams of slices 2 and 3 ran round them to
+the merge in the west strip. The banks now stand side by side under
+slice 1 (bank 0 mirrored, both facing a 10.8 um lane), and the
+page-frame list stands against the west edge with the AXI4-Lite pins
+below it. The quadrant under the banks is open for the merge and the
+completion unit.
+
+Both floorplans were placed from the same synthesis and routed globally
+without a tree (placement at 4 threads, global route with the flow's
+layer adjustments). The hot gcells are counted from the guides, against
+the tracks of each layer in 5.4 um gcells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - banks stacked (28937d6)
+     - side by side (f8504b2)
+   * - setup slack at placement
+     - +22.2 ps
+     - +46.4 ps
+   * - global route wire
+     - 933,675 um
+     - 798,278 um
+   * - setup slack on global route
+     - +4.6 ps
+     - +39.0 ps
+   * - gcells at or over their tracks, M4 / M5 / M6
+     - 73 / 50 / 29
+     - 48 / 14 / 4
+
+``scripts/check_floorplan.py`` passes on it (8 passed, the scan chain
+skipped before stitching; widest channel 10.82 um). The scan chain's wire
+fell from 136,318 um to 113,035 um.
+
+Top to global route
+-------------------
+
+``make top-grt THREADS=8`` on f8504b2 took 13 minutes, the tree 3.4 of
+them (24 to 42 minutes on earlier machines).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 025 (banks stacked)
+     - this run (f8504b2)
+   * - tree: WNS, hold at SS
+     - +6.8 ps, -0.4 ps
+     - +10.4 ps, +3.5 ps
+   * - hold at FF after its session
+     - not recorded
+     - -6.0 ps (TNS -6.8 ps)
+   * - global route: WNS, hold at SS
+     - +32.5 ps, -2.4 ps
+     - +28.9 ps, -3.4 ps
+   * - cells after global route
+     - 61,416
+     - 57,223
+   * - wire, overflow
+     - not recorded, 0
+     - 992,234 um, 0
+   * - clock pin slew at SS
+     - 84.1 ps
+     - 95.7 ps
+   * - port registers from the mean
+     - 52.4 ps
+     - 69.3 ps
+
+Detailed route of the top
+-------------------------
+
+``make build/flow/rxe_top/11_route.odb THREADS=10`` started at 20:38 UTC
+and ended with no violations after nine passes and 2 hours 42 minutes of
+routing, 30.1 GB at its peak. This is the first detailed route of the top
+to converge within a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations left
+     - time
+   * - 1
+     - 26,344
+     - 28.8 min
+   * - 2
+     - 3,599
+     - 42.0 min
+   * - 3
+     - 2,218
+     - 32.4 min
+   * - 4
+     - 153
+     - 22.0 min
+   * - 5
+     - 75
+     - 13.1 min
+   * - 6
+     - 20
+     - 15.4 min
+   * - 7 to 9
+     - 1, 1, 0
+     - 8.4 min
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 17:38:05, elapsed time = 02:42:14, memory = 25494.86 (MB), peak = 30084.18 (MB)
+  Detailed route: 0 nets without wires
+
+On its own extraction at SS the routed top has WNS +34.7 ps and hold
+-14.7 ps (TNS -987.5 ps), 73 slew, capacitance and fanout violations,
+clock pin slew up to 78.5 ps, port registers within 62.8 ps of the mean
+and clk_cfg 16.4 ps ahead of clk_core. These are for the repair after
+routing.
+
+The first pass left as many violations as with the banks stacked
+(26,378 in run 025), although global route laid 15% less wire. The
+router's first-pass violations at the top therefore follow the cells and
+their pins more than the wire between them.
+
+Clock tree
+----------
+
+Two changes to the top's tree were judged at global route, each from the
+same scan-stitched top and routed slice views at 4 threads.
+
+- Registers that hang on a trunk net, which the leaf move and split pass
+  by, move to the nearest leaf buffer of the same source. Each gate, and
+  each leaf buffer of the ungated trees, whose registers arrive more than
+  15 ps ahead of their clock's mean at SS takes a clock buffer ahead of
+  it, one a round, for at most 8 rounds and 6 buffers (806d60d). On the
+  stacked floorplan this took the worst clock pin slew after the tree
+  from 154.8 ps to 55.9 ps, the port registers after global route from
+  53.7 ps to 23.3 ps from the mean, and the hold buffers from 6,099 to
+  3,920 in total.
+- On the new floorplan the worst clock pin was then a gate clone driving
+  16 write-data registers strung 28 x 28 um along the south pin row. The
+  clones now take at most 10 registers (a548b17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global route (side by side)
+     - f8504b2
+     - branch balance (806d60d)
+     - and clones of 10 (a548b17)
+   * - clock pin slew at SS
+     - 95.7 ps
+     - 91.1 ps
+     - 54.7 ps
+   * - port registers from the mean
+     - 69.3 ps
+     - 24.5 ps
+     - 21.8 ps
+   * - latency span at SS
+     - 149.8 ps
+     - 85.5 ps
+     - 98.8 ps
+   * - WNS, hold at SS
+     - +28.9 ps, -3.4 ps
+     - +36.6 ps, -4.1 ps
+     - +36.4 ps, -0.1 ps
+   * - cells
+     - 57,223
+     - 57,018
+     - 57,288
+
+Neither change has been through detailed route or sign-off.
+
+Other checks
+------------
+
+``make check-sta-corners`` ran again with OpenROAD 26Q2 and still gives
+the mixed figures, so the ``tool:`` row stays. CI (``.ci/run`` in a clean
+clone with an empty HOME) passed on a548b17 with 13 passed and 0 failed.
+
+Not run when this record was first written: the repair after routing,
+which had started, GDS, views, the top's sign-off, flat timing, the top's
+A1 and the own checks on the routed top.

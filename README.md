@@ -27,10 +27,14 @@ by ECO with `make slice-a1` and signed it off at 45bdf66, and took the top of th
 RTL from run 023's placement through its tree, hold sessions and global
 route into an uncapped detailed route, which had not ended when this
 README was written. Run 025 rebuilt both levels on a replaced machine
-from an empty build folder at 6125ebc: the slice gave `SIGNOFF PASS`
-again, and the top's detailed route converged from 26,378 violations
-after its first pass to 10 after its sixth, and was still running
-when this README was written. The top is not signed off. The later commits move
+from an empty build folder at 6125ebc, and the slice gave `SIGNOFF PASS`
+again. Run 026 rebuilt both levels on another replaced machine: the
+slice at 28937d6 with the same sign-off figures, and the top at f8504b2,
+whose floorplan puts the context banks side by side, through an uncapped
+detailed route that ended with no violations after nine passes and 2 hours
+42 minutes at 10 threads. The top's tree changes of 806d60d and a548b17
+were judged at global route only, after that route had started.
+The top is not signed off. The later commits move
 the A1 benches to port-level checks of change B (9a142e6) and share code
 between the ECO scripts and the final stages (41060ba); the shared code
 gave the same edits, netlist, DEF and report on run 024's databases, and
@@ -42,18 +46,18 @@ sign-off times.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL at 6125ebc, rebuilt on a new machine: 29 checks passed, planted faults 8 of 8, WNS +83.5 ps, hold +8.3 ps (FF); at 39bc021 in run 024 | run 025 |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL, rebuilt at 28937d6 on a new machine: 29 checks passed, planted faults 8 of 8, WNS +83.5 ps, hold +8.3 ps (FF), the same figures as run 025 at 6125ebc | runs 025, 026 |
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +98.2 ps, hold +31.5 ps (SS) and +8.5 ps (FF) | run 024 |
 | slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.9 ps (SS) of the mean; clock skew 12.1 ps; clock pin slew at most 29.3 ps at SS | run 024 |
 | slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` at 45bdf66, 29 checks: 2 spare gates (group 60), 5 cuts and 5 joins, no cell added, moved or resized, 18 nets rerouted, WNS +98.3 ps, hold +8.5 ps (FF); GDS XOR through V0 against A0: 33 layers identical | run 024 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 52.7% (run 020), 52.1% at the floorplan of the current RTL; 54.9% after routing | `make check-final`, run 023 |
 | top sign-off | `SIGNOFF PASS` | fails (run 020): routing, drc, lvs, slack (hold), clocks, electrical and record, each listed in `signoff/pending` | run 020 |
-| top detailed route | no violations | run 025 at 10 threads: first pass 26,378 violations in 48 minutes, second pass 3,285 in 81 minutes (30.9 GB peak), third 2,015 in 59, fourth 61 in 37, then 15 and 10 after the fifth and sixth; the seventh was running when this README was written. Run 024: first pass 26,245 violations in 92 minutes at 8 threads, 27.8 GB at its peak (run 024; 28,215 in run 022); 19,366 at 30% and 14,381 at 50% of the second pass (64 minutes in), which was still running when this README was written | run 024 |
-| top clock, global route | 1.0 GHz, hold at SS and FF | WNS +31.6 ps at SS, hold -3.6 ps (SS), no overflow, after hold repair at FF (-0.7 ps) and in shift (+10.0 ps); 5,164 hold buffers | run 024 |
-| clk_cfg against clk_core | within 12 ps (plan) | -8.7 ps after global route (run 024), -7.5 ps after the tree; 237.8 ps in run 020's tree | runs 020, 024 |
-| top port skew | 50 ps | 52.4 ps from the mean at SS after global route (run 025), 52.7 ps in run 024 | runs 024, 025 |
-| top clock pin slew | 60 ps at TT | 84.1 ps at SS after global route and 154.8 ps after the tree in run 025, on a context-unit flop hung on a trunk net; 173.4 ps at SS after global route, 143.0 ps after the tree (run 024), on the completion unit's done queue of slice 2; 112.6 ps at TT in run 020's sign-off | runs 020, 024, 025 |
+| top detailed route | no violations | no violations after nine passes in 2 hours 42 minutes at 10 threads, 30.1 GB at its peak; 26,344 after the first pass, 3,599 after the second, 153 after the fourth (f8504b2, banks side by side). Run 025 with the banks stacked left 26,378 after the first pass and had not ended after seven | run 026 |
+| top clock, global route | 1.0 GHz, hold at SS and FF | WNS +28.9 ps at SS, hold -3.4 ps (SS), no overflow, 992,234 um of wire, 57,223 cells (f8504b2); with the tree changes of a548b17, WNS +36.4 ps, hold -0.1 ps, 57,288 cells | run 026 |
+| clk_cfg against clk_core | within 12 ps (plan) | -11.4 ps after global route (f8504b2), +5.9 ps with a548b17's tree; -16.4 ps on the routed top's extraction | runs 020, 024, 026 |
+| top port skew | 50 ps | 21.8 ps from the mean at SS after global route with a548b17's tree; 69.3 ps with f8504b2's (62.8 ps on its routed extraction), 52.4 ps in run 025 | runs 025, 026 |
+| top clock pin slew | 60 ps at TT | 54.7 ps at SS after global route with a548b17's tree, where a write-data gate clone drives at most 10 registers; 95.7 ps with f8504b2's (78.5 ps on its routed extraction); 112.6 ps at TT in run 020's sign-off | runs 020, 026 |
 | flat timing, top with slices | met in both modes | run 020: func hold -170.0 ps (SS) and -96.2 ps (FF); not run since | run 020, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 with and without change A, host buffers aligned and not | run 021, top bench `workload` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
@@ -112,25 +116,23 @@ Open, each listed in `signoff/pending` or below:
 - The top is not signed off, and its A1 is not built, since change B's
   ECO needs the routed A0 top. Change B's script has run on an unrouted
   top only (12 spare gates, equivalent to A1's netlist).
-- The top's detailed route has not been seen to converge. Its first pass
-  leaves 26,245 violations after 92 minutes at 8 threads (run 024), and
-  its router takes about seven times the slice's time for five times the
-  wire. The merge stands in the west strip of the south-west quadrant,
-  110 to 170 um from the write pins of slices 2 and 3 with the SRAMs in
-  between, and the merge's selects bring `OA33x2` and `AO221x1` cells that
-  carry five to ten times their share of the first pass's markers. A
-  placement that follows the data flow, and a route time that fits one
-  session, are the next work.
-- The top's detailed route peaks at 27.8 GB. The kernel killed it once
+- The top's detailed route converges (run 026: no violations after nine
+  passes, 2 hours 42 minutes at 10 threads). Its first pass still leaves
+  about 26,000 violations with 15% less wire than before, so the router's
+  time follows the top's cells and their pins more than the wire between
+  them. Both repair sessions after routing then run the router over the
+  whole top again, and each has met DRT-1231 on a scan-enable pin that
+  it did not touch, which costs another full pass.
+- The top's detailed route peaks at 30.1 GB (run 026). The kernel killed it once
   with two slice routes beside it, so `make signoff` runs at most one
   slice route beside it.
-- Hold repair at the top takes 5,164 buffers (run 024): the tree spreads
-  clk_core from 495.7 to 741.0 ps at SS, with the completion unit's done
-  queues, spread along the channels, at both ends. The tree builder's
-  `-balance_levels` is obsolete in this OpenROAD and changed nothing.
-- The top's clock pin slew is 173.4 ps at SS after global route against
-  60 ps at TT, and its port registers stand 52.7 ps from the mean against
-  50 ps (run 024).
+- The top's tree is balanced by branch since a548b17: registers on trunk
+  nets move to leaves, early gates and ungated leaves take clock buffers,
+  and write-data gate clones drive at most 10 registers. At global route
+  this gives 54.7 ps of clock pin slew at SS and port registers within
+  21.8 ps of the mean, against 95.7 ps and 69.3 ps without it (run 026).
+  It has not been through detailed route or sign-off; the routed top of
+  run 026 was built before it.
 - The repair after routing starts an incremental global route on a
   database routed in an earlier session, which reroutes no net (found by
   the ECO route, which now routes its nets without wires in a plain
