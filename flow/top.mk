@@ -143,3 +143,13 @@ $(TOP_DIR)/15_views.done: $(TOP_DIR)/15_views.key | $(TOP_DIR)/13_final.odb $(RO
 # Picture of the routed top
 doc/rxe_top_layout.png: $(TOP_HARDENED)/rxe_top.gds
 	klayout -zz -r flow/picture.py -rd gds=$< -rd png=$@ -rd width=700 -rd height=1000
+
+# Picture of the top after detailed route, before its repair
+# It is drawn as the final picture is, from a stream of the route database.
+ROUTE_PICTURE_DIR := $(TOP_DIR)/route_picture
+doc/rxe_top_route.png: $(TOP_DIR)/11_route.odb $(SLICE_HARDENED)/rxe_slice.gds
+	LEVEL=rxe_top DB=$< OUT_DIR=$(ROUTE_PICTURE_DIR) BLOCK_DIR=$(ROUTED_VIEWS) $(OPENROAD) scripts/route_def.tcl \
+	  > $(TOP_DIR)/logs/route_picture.log 2>&1
+	OUT_DIR=$(ROUTE_PICTURE_DIR) TOP=rxe_top $(KLAYOUT_PYTHON) flow/gds.py $(ROUTE_PICTURE_DIR)/rxe_top.gds \
+	  $(SLICE_HARDENED)/rxe_slice.gds >> $(TOP_DIR)/logs/route_picture.log 2>&1
+	klayout -zz -r flow/picture.py -rd gds=$(ROUTE_PICTURE_DIR)/rxe_top.gds -rd png=$@ -rd width=700 -rd height=1000

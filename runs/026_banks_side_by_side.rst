@@ -210,6 +210,60 @@ Other checks
 the mixed figures, so the ``tool:`` row stays. CI (``.ci/run`` in a clean
 clone with an empty HOME) passed on a548b17 with 13 passed and 0 failed.
 
-Not run when this record was first written: the repair after routing,
-which had started, GDS, views, the top's sign-off, flat timing, the top's
-A1 and the own checks on the routed top.
+Repair after routing
+--------------------
+
+``make -o build/flow/rxe_top/11_route.odb top-hardened THREADS=12`` started
+the repair on the converged route at 23:25 UTC. The ``-o`` keeps make from
+routing again for the tree changes of a548b17, which had landed by then,
+so the repair runs on f8504b2's route with f8504b2's repair scripts. At
+SS on the route's extraction it found 112 slew violations and 1,024
+endpoints under its 8 ps hold margin, inserted 39 buffers and 555 hold
+buffers, resized 22 cells and took the wires off 1,066 nets::
+
+  Routed, ss: WNS 34.7 ps, hold -14.7 ps
+  Repair touched 1066 nets
+
+The router met DRT-1231 on a scan-enable pin in the merge at the start of
+its first pass and ran again without that net's wires. The reroute left
+5,040 violations after its first pass and 3,397 after its second, about
+20 minutes a pass, so the repair after routing costs nearly as much as
+the route.
+
+Global route had read hold at SS as -3.4 ps on its own parasitics, 11 ps
+better than the route's extraction. Its hold repair runs on placement
+parasitics with a 12 ps margin. Two settings were tried from the
+hold-repaired top of a548b17's tree (3 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold repair at global route
+     - hold at SS after it
+     - cells
+     - slew, capacitance and fanout violations
+     - time
+   * - placement parasitics, 12 ps (a548b17)
+     - -0.1 ps
+     - 57,288
+     - 15
+     - not timed alone
+   * - global route parasitics, 12 ps
+     - +11.4 ps
+     - 57,454
+     - 52
+     - 9.8 min
+   * - placement parasitics, 30 ps
+     - +18.1 ps
+     - 57,714
+     - 15
+     - 8.7 min
+
+The third is now the setting, so that the repair after routing should
+find few hold endpoints. It has not been through a route yet.
+
+Not run when this record was written: the end of the repair at SS, the
+hold repair at FF after routing, GDS, views, the top's sign-off, flat
+timing, the top's A1 and the own checks on the routed top. ``make
+slice-a1`` was started beside the repair and stopped when the machine
+had 3 GB of memory left, to keep the top's repair alive.

@@ -113,8 +113,12 @@ set clock_gate_rounds 8
 set layer_adjustments {M2 0.5 M3 0.45 M4 0.25 M5 0.15 M6-M7 0}
 set antenna_iterations 5
 set global_route_setup_margin 40
-set global_route_hold_margin 12
-# Hold repair on global route parasitics stalled at the top (run 016)
+# Hold is repaired on placement parasitics, and the routed top of f8504b2 read its worst hold
+# 11 ps below global route's figure and 1,024 endpoints under the route's margin, so that the
+# repair after routing touched 1,066 nets and routed for over an hour (run 026).
+set global_route_hold_margin 30
+# Hold repair on global route parasitics stalled at the top in run 016. In run 026 it ended in
+# 10 minutes but left 52 slew violations where placement parasitics left 15.
 set global_route_hold_parasitics placement
 
 # Repair

@@ -72,7 +72,7 @@ sign-off times.
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | `signoff run --only mutants` on b8ea490 |
 | coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` on b8ea490 |
 
-![The top after one pass of detailed routing (run 020), 283 x 434 um: slices 0 and 1 in the north-west arm, 2 and 3 in the south-east arm, and the context banks and page-frame SRAM between them](doc/rxe_top_layout.png)
+![The top after its detailed route converged (run 026, before the repair after routing), 283 x 434 um: slices 0 and 1 in the north-west arm, 2 and 3 in the south-east arm, the context banks side by side under slice 1 and the page-frame list on the west edge; drawn by make doc/rxe_top_route.png from the route database, M4 blue, M5 red, M6 orange, M7 purple](doc/rxe_top_route.png)
 
 ## What is closed and what is open
 
@@ -133,6 +133,11 @@ Open, each listed in `signoff/pending` or below:
   21.8 ps of the mean, against 95.7 ps and 69.3 ps without it (run 026).
   It has not been through detailed route or sign-off; the routed top of
   run 026 was built before it.
+- The repair after routing of run 026 found 1,024 hold endpoints at SS
+  under its margin and took the wires off 1,066 nets, and its reroute
+  runs about 20 minutes a pass. Global route now repairs hold with a
+  30 ps margin on placement parasitics (+18.1 ps on its own parasitics
+  against -0.1 ps, 426 more cells), not yet through a route.
 - The repair after routing starts an incremental global route on a
   database routed in an earlier session, which reroutes no net (found by
   the ECO route, which now routes its nets without wires in a plain
