@@ -67,7 +67,7 @@ $(SLICE_DIR)/12_repair.odb: $(SLICE_DIR)/12_repair.key | $(SLICE_DIR)/11_route.o
 
 # Fill, final database, netlist and parasitics
 $(SLICE_DIR)/13_final.key: $(SLICE_DIR)/12_repair.key FORCE
-	@$(STAMP) $@ $< flow/finish.tcl flow/final_write.tcl flow/settings/rxe_slice.tcl:Finish
+	@$(STAMP) $@ $< flow/finish.tcl flow/final_write.tcl flow/stream_lefs.tcl flow/settings/rxe_slice.tcl:Finish
 
 $(SLICE_DIR)/13_final.odb: $(SLICE_DIR)/13_final.key | $(SLICE_DIR)/12_repair.odb
 	$(rxe_slice_RUN) $(TIMED) $(@D)/logs/13_final.log $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1

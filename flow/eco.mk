@@ -145,7 +145,7 @@ $(SLICE_A1_DIR)/eco.odb: $(SLICE_A1_DIR)/eco.key | $(SLICE_DIR)/13_final.odb
 
 # Route the changed nets, and write the final database, netlist and parasitics
 $(SLICE_A1_DIR)/13_final.key: $(SLICE_A1_DIR)/eco.key FORCE
-	@$(STAMP) $@ $< flow/eco_route.tcl flow/route_retry.tcl flow/final_write.tcl flow/load.tcl flow/report.tcl constraints/rxe_slice_func.sdc \
+	@$(STAMP) $@ $< flow/eco_route.tcl flow/route_retry.tcl flow/final_write.tcl flow/stream_lefs.tcl flow/load.tcl flow/report.tcl constraints/rxe_slice_func.sdc \
 	  flow/settings/rxe_slice.tcl:Placement flow/settings/rxe_slice.tcl:Finish
 
 $(SLICE_A1_DIR)/13_final.odb: $(SLICE_A1_DIR)/13_final.key | $(SLICE_A1_DIR)/eco.odb
@@ -195,7 +195,7 @@ $(TOP_A1_DIR)/eco.odb: $(TOP_A1_DIR)/eco.key | $(TOP_DIR)/13_final.odb
 	@grep -E '^(Slice .: spare group|Change B)' $(@D)/logs/eco.log
 
 $(TOP_A1_DIR)/13_final.key: $(TOP_A1_DIR)/eco.key $(ROUTED_VIEWS_A1)/rxe_slice/rxe_slice_ss.lib FORCE
-	@$(STAMP) $@ $< $(SLICE_A1_TIMING) flow/eco_route.tcl flow/route_retry.tcl flow/final_write.tcl flow/load.tcl flow/report.tcl \
+	@$(STAMP) $@ $< $(SLICE_A1_TIMING) flow/eco_route.tcl flow/route_retry.tcl flow/final_write.tcl flow/stream_lefs.tcl flow/load.tcl flow/report.tcl \
 	  constraints/rxe_top_func.sdc flow/settings/rxe_top.tcl:Placement flow/settings/rxe_top.tcl:Finish
 
 $(TOP_A1_DIR)/13_final.odb: $(TOP_A1_DIR)/13_final.key | $(TOP_A1_DIR)/eco.odb

@@ -5,19 +5,7 @@ write_db $out_dir/13_final.odb
 write_def $out_dir/13_final.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $out_dir/13_final.v
 
-# Note the files that the stream reads
-set handle [open $out_dir/13_final.lefs w]
-puts $handle $tech_lef
-foreach lef $stdcell_lefs {
-  puts $handle $lef
-}
-foreach macro $macros {
-  puts $handle [macro_lef $macro]
-}
-foreach hardened $hardened_blocks {
-  puts $handle [file normalize $block_dir/$hardened/$hardened.lef]
-}
-close $handle
+source flow/stream_lefs.tcl
 
 # Extract, and read the parasitics back into each corner, since extraction annotates only the first
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -112,7 +112,7 @@ $(TOP_DIR)/12_hold.odb: $(TOP_DIR)/12_hold.key | $(TOP_DIR)/12_repair.odb
 	  > $(@D)/logs/12_hold.log 2>&1
 
 $(TOP_DIR)/13_final.key: $(TOP_DIR)/12_hold.key FORCE
-	@$(STAMP) $@ $< flow/finish.tcl flow/final_write.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	@$(STAMP) $@ $< flow/finish.tcl flow/final_write.tcl flow/stream_lefs.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Finish
 
 $(TOP_DIR)/13_final.odb: $(TOP_DIR)/13_final.key | $(TOP_DIR)/12_hold.odb
@@ -147,7 +147,7 @@ doc/rxe_top_layout.png: $(TOP_HARDENED)/rxe_top.gds
 # Picture of the top after detailed route, before its repair
 # It is drawn as the final picture is, from a stream of the route database.
 ROUTE_PICTURE_DIR := $(TOP_DIR)/route_picture
-doc/rxe_top_route.png: $(TOP_DIR)/11_route.odb $(SLICE_HARDENED)/rxe_slice.gds
+doc/rxe_top_route.png: $(TOP_DIR)/11_route.odb $(SLICE_HARDENED)/rxe_slice.gds scripts/route_def.tcl flow/stream_lefs.tcl
 	LEVEL=rxe_top DB=$< OUT_DIR=$(ROUTE_PICTURE_DIR) BLOCK_DIR=$(ROUTED_VIEWS) $(OPENROAD) scripts/route_def.tcl \
 	  > $(TOP_DIR)/logs/route_picture.log 2>&1
 	OUT_DIR=$(ROUTE_PICTURE_DIR) TOP=rxe_top $(KLAYOUT_PYTHON) flow/gds.py $(ROUTE_PICTURE_DIR)/rxe_top.gds \
