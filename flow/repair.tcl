@@ -76,12 +76,27 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+
+# Take the wires off the scan-enable nets too, when any net is routed again
+# Routed again after a repair, the router found no access point on untouched scan-enable pins
+# (DRT-1231) and stopped, at the top once in its third pass, and each retry started the route
+# over. With these nets routed again as well, the slice's repair met no such pin.
+set repaired [dict size $touched]
+if {$repaired} {
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "Repair touched [dict size $touched] nets"
+puts "Repair touched $repaired nets, routed again with [expr {[dict size $touched] - $repaired}] scan-enable nets"
 
 # Route the touched nets again
 global_route -end_incremental -congestion_report_file $out_dir/${stage_out}_congestion.rpt

@@ -225,10 +225,42 @@ buffers, resized 22 cells and took the wires off 1,066 nets::
   Repair touched 1066 nets
 
 The router met DRT-1231 on a scan-enable pin in the merge at the start of
-its first pass and ran again without that net's wires. The reroute left
+its first pass and ran again without that net's wires. That route left
 5,040 violations after its first pass and 3,397 after its second, about
-20 minutes a pass, so the repair after routing costs nearly as much as
-the route.
+20 minutes a pass, and then met DRT-1231 again, on another scan-enable
+pin, 40% into its third pass. The retry starts the route over, and it
+left 8,471 violations after its first pass. The run was stopped there at
+01:02 UTC, since it was not converging within the session.
+
+Every DRT-1231 so far (slice runs 023 to 026, the top here) has been on
+the scan-enable pin of a scan flop whose net the repair did not touch. The
+repair now takes the wires off every scan-enable net as well whenever it
+routes again. From the slice's route of this run, in a scratch folder at
+8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice repair
+     - make run (6 threads)
+     - scan-enable nets routed again (8 threads)
+   * - nets routed again
+     - 4, then one more after DRT-1231
+     - 4 and 106 scan-enable nets
+   * - DRT-1231
+     - once, route started over
+     - none
+   * - router violations at the end
+     - 22 (clock nets to the rails)
+     - 0
+   * - stage time
+     - 917 s
+     - 598 s
+   * - WNS at SS, hold at FF
+     - +83.5 ps, +8.3 ps
+     - +84.0 ps, +8.3 ps
+
+It has not run on the top.
 
 Global route had read hold at SS as -3.4 ps on its own parasitics, 11 ps
 better than the route's extraction. Its hold repair runs on placement
@@ -262,8 +294,9 @@ hold-repaired top of a548b17's tree (3 threads each):
 The third is now the setting, so that the repair after routing should
 find few hold endpoints. It has not been through a route yet.
 
-Not run when this record was written: the end of the repair at SS, the
-hold repair at FF after routing, GDS, views, the top's sign-off, flat
+Not run when this record was written: the end of the top's repair at SS,
+the hold repair at FF after routing, GDS, views, the top's sign-off, flat
 timing, the top's A1 and the own checks on the routed top. ``make
 slice-a1`` was started beside the repair and stopped when the machine
-had 3 GB of memory left, to keep the top's repair alive.
+had 3 GB of memory left, to keep the top's repair alive, and ran again
+after the repair was stopped.

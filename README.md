@@ -121,8 +121,12 @@ Open, each listed in `signoff/pending` or below:
   about 26,000 violations with 15% less wire than before, so the router's
   time follows the top's cells and their pins more than the wire between
   them. Both repair sessions after routing then run the router over the
-  whole top again, and each has met DRT-1231 on a scan-enable pin that
-  it did not touch, which costs another full pass.
+  whole top again. In run 026 the first met DRT-1231 twice on scan-enable
+  pins that it did not touch, the second time in its third pass, and each
+  retry started the route over, so it was stopped. The repair now routes
+  every scan-enable net again with the nets it touched; on the slice this
+  met no DRT-1231 and ended with no router violations, and it has not run
+  on the top.
 - The top's detailed route peaks at 30.1 GB (run 026). The kernel killed it once
   with two slice routes beside it, so `make signoff` runs at most one
   slice route beside it.
