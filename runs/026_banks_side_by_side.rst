@@ -294,9 +294,23 @@ hold-repaired top of a548b17's tree (3 threads each):
 The third is now the setting, so that the repair after routing should
 find few hold endpoints. It has not been through a route yet.
 
+Slice A1
+--------
+
+After the top's repair was stopped, ``make slice-a1 THREADS=4`` built
+change A by its ECO script from this run's slice at 87aa148, and
+``signoff run signoff/rxe_slice_a1.toml -j 4`` passed::
+
+  Change A: 2 spare gates, 5 cuts, 5 joins, 6 nets to route, 214862 instances as before
+  SIGNOFF PASS rxe_slice_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+WNS is +84.0 ps and hold +8.3 ps at FF. ``make xor HANDOFF_LEVELS=rxe_slice``
+found the A1 stream identical to A0's through V0 (33 layers). This is the
+first build of A1 since the ECO scripts began to share code with the
+final stages (41060ba).
+
 Not run when this record was written: the end of the top's repair at SS,
 the hold repair at FF after routing, GDS, views, the top's sign-off, flat
-timing, the top's A1 and the own checks on the routed top. ``make
-slice-a1`` was started beside the repair and stopped when the machine
-had 3 GB of memory left, to keep the top's repair alive, and ran again
-after the repair was stopped.
+timing, the top's A1 and the own checks on the routed top. A first
+``make slice-a1`` beside the repair was stopped when the machine had
+3 GB of memory left, to keep the top's repair alive.

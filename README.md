@@ -38,7 +38,7 @@ The top is not signed off. The later commits move
 the A1 benches to port-level checks of change B (9a142e6) and share code
 between the ECO scripts and the final stages (41060ba); the shared code
 gave the same edits, netlist, DEF and report on run 024's databases, and
-neither level was built or signed off again after them. Timing is at the slow
+run 026 built the slice's A1 after them and signed it off again. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and the 30 ps setup
 uncertainty, and hold is also taken at the fast corner. From run 022 on,
 every top figure comes from a session with one corner loaded, as
@@ -49,7 +49,7 @@ sign-off times.
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL, rebuilt at 28937d6 on a new machine: 29 checks passed, planted faults 8 of 8, WNS +83.5 ps, hold +8.3 ps (FF), the same figures as run 025 at 6125ebc | runs 025, 026 |
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +98.2 ps, hold +31.5 ps (SS) and +8.5 ps (FF) | run 024 |
 | slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.9 ps (SS) of the mean; clock skew 12.1 ps; clock pin slew at most 29.3 ps at SS | run 024 |
-| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` at 45bdf66, 29 checks: 2 spare gates (group 60), 5 cuts and 5 joins, no cell added, moved or resized, 18 nets rerouted, WNS +98.3 ps, hold +8.5 ps (FF); GDS XOR through V0 against A0: 33 layers identical | run 024 |
+| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` again in run 026, built by `make slice-a1` at 87aa148 from that run's slice: 30 checks, 2 spare gates (group 60), 5 cuts and 5 joins, no cell added, moved or resized, WNS +84.0 ps, hold +8.3 ps (FF); `make xor` on the slice: 33 layers identical through V0. First passed at 45bdf66 (run 024) | runs 024, 026 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 52.7% (run 020), 52.1% at the floorplan of the current RTL; 54.9% after routing | `make check-final`, run 023 |
 | top sign-off | `SIGNOFF PASS` | fails (run 020): routing, drc, lvs, slack (hold), clocks, electrical and record, each listed in `signoff/pending` | run 020 |
