@@ -107,7 +107,7 @@ Detailed route of the top
 ``make build/flow/rxe_top/11_route.odb THREADS=10`` started at 20:38 UTC
 and ended with no violations after nine passes and 2 hours 42 minutes of
 routing, 30.1 GB at its peak. This is the first detailed route of the top
-to converge within a session.
+to converge.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,7 @@ its first pass and ran again without that net's wires. That route left
 20 minutes a pass, and then met DRT-1231 again, on another scan-enable
 pin, 40% into its third pass. The retry starts the route over, and it
 left 8,471 violations after its first pass. The run was stopped there at
-01:02 UTC, since it was not converging within the session.
+01:02 UTC, since it was not converging.
 
 Every DRT-1231 so far (slice runs 023 to 026, the top here) has been on
 the scan-enable pin of a scan flop whose net the repair did not touch. The
