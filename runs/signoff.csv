@@ -5,13 +5,13 @@ rxe_slice,core_area_um2,11976.6
 rxe_slice,die_area_um2,12461.4
 rxe_slice,excepted_endpoints,0
 rxe_slice,exceptions,4
-rxe_slice,hold_slack_ns,0.008313
+rxe_slice,hold_slack_ns,0.008312
 rxe_slice,period_ns,1
-rxe_slice,power_mw,30.6106
-rxe_slice,setup_slack_ns,0.083486
+rxe_slice,power_mw,30.6103
+rxe_slice,setup_slack_ns,0.084038
 rxe_slice,synth_cells,31531
 rxe_slice,timed_endpoints,18168
-rxe_slice,wire_length_um,166362
+rxe_slice,wire_length_um,166304
 rxe_slice_a1,bench_latency_cycles,11
 rxe_slice_a1,cell_area_um2,4426.84
 rxe_slice_a1,core_area_um2,11976.6
