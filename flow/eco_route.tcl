@@ -23,27 +23,6 @@ foreach name $eco_nets {
 }
 puts "ECO nets unrouted: [llength $eco_nets]"
 
-# Take the wires off the scan-enable nets too, where the level's settings ask for it
-# On run 026's routed top, change B's route stopped after 18 minutes at an untouched scan-enable
-# pin without an access point (DRT-1231), and each retry starts the whole route over. The repair
-# after routing meets the same pins and routes these nets again for the same reason; the loop is
-# repeated here rather than shared, since moving it out of the repair would rebuild A0. The
-# slice's ECO never met DRT-1231 (runs 024 and 026) and leaves these nets as they are.
-set scan_enable_nets {}
-if {[info exists eco_route_scan_enable] && $eco_route_scan_enable} {
-  foreach inst [$block getInsts] {
-    set iterm [$inst findITerm SE]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $scan_enable_nets [$net getName]]} continue
-    dict set scan_enable_nets [$net getName] $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-puts "Scan-enable nets routed again: [dict size $scan_enable_nets]"
-
 # Global route the nets without wires, which are the ECO's alone
 # An incremental global route (-start_incremental, then -end_incremental) on a database routed in
 # an earlier session reroutes nothing (GRT-0009, rerouting 0 nets), which leaves the changed nets

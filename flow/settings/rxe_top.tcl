@@ -126,8 +126,6 @@ set route_hold_margin 8
 set route_slew_margin 5
 
 # Finish
-# The ECO route of A1 routes every scan-enable net again with the changed nets (see eco_route.tcl)
-set eco_route_scan_enable 1
 set fill_cells {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
