@@ -100,3 +100,7 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 026_banks_side_by_side,2026-12-22,rxe_top,"detailed route, no violations after nine passes",34.7,0.0,-14.7,,0,10642,57223,one corner a session (SS)
 026_banks_side_by_side,2026-12-22,rxe_top,"global route with the tree of a548b17 (trial at 4 threads, not routed)",36.4,0.0,-0.1,0,,10670,57288,one corner a session (SS)
 026_banks_side_by_side,2026-12-23,rxe_slice_a1,"ECO of change A and sign-off, SIGNOFF PASS (87aa148)",84.0,0.0,8.3,,0,4430,33783,sign-off (one corner at a time)
+027_top_routed_with_tree,2026-12-23,rxe_slice,"repair after routing, final, GDS, views and sign-off, SIGNOFF PASS (e977e2b)",84.0,0.0,8.3,,0,4430,33783,sign-off (one corner at a time)
+027_top_routed_with_tree,2026-12-23,rxe_top,tree (SS session),11.9,0.0,-0.2,,,10458,54459,one corner a session (SS)
+027_top_routed_with_tree,2026-12-23,rxe_top,global route after hold repair at FF and in shift,30.9,0.0,13.6,0,,10689,57568,one corner a session (SS)
+027_top_routed_with_tree,2026-12-23,rxe_top,"detailed route, no violations after eight passes",22.7,0.0,5.1,,0,10689,57568,one corner a session (SS)

@@ -32,9 +32,12 @@ again. Run 026 rebuilt both levels on another replaced machine: the
 slice at 28937d6 with the same sign-off figures, and the top at f8504b2,
 whose floorplan puts the context banks side by side, through an uncapped
 detailed route that ended with no violations after nine passes and 2 hours
-42 minutes at 10 threads. The top's tree changes of 806d60d and a548b17
-were judged at global route only, after that route had started.
-The top is not signed off. The later commits move
+42 minutes at 10 threads. Run 027 (e977e2b, the same machine) signed the
+slice off again after the new repair script and routed the top with the
+tree changes of 806d60d and a548b17 and the 30 ps hold margin of global
+route: no violations after eight passes in 3 hours 6 minutes at 12
+threads. Its repair after routing did not finish (DRT-1231 in its third
+pass), so the top is not signed off. The later commits move
 the A1 benches to port-level checks of change B (9a142e6) and share code
 between the ECO scripts and the final stages (41060ba); the shared code
 gave the same edits, netlist, DEF and report on run 024's databases, and
@@ -46,18 +49,18 @@ sign-off times.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL, rebuilt at 28937d6 on a new machine: 29 checks passed, planted faults 8 of 8, WNS +83.5 ps, hold +8.3 ps (FF), the same figures as run 025 at 6125ebc | runs 025, 026 |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL at e977e2b, with the repair script of 9308dfb: 29 checks passed, planted faults 8 of 8, WNS +84.0 ps, hold +8.3 ps (FF); run 026 at 28937d6 gave +83.5 ps | runs 026, 027 |
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +98.2 ps, hold +31.5 ps (SS) and +8.5 ps (FF) | run 024 |
 | slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.9 ps (SS) of the mean; clock skew 12.1 ps; clock pin slew at most 29.3 ps at SS | run 024 |
-| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` again in run 026, built by `make slice-a1` at 87aa148 from that run's slice: 30 checks, 2 spare gates (group 60), 5 cuts and 5 joins, no cell added, moved or resized, WNS +84.0 ps, hold +8.3 ps (FF); `make xor` on the slice: 33 layers identical through V0. First passed at 45bdf66 (run 024) | runs 024, 026 |
+| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` again in run 026, built by `make slice-a1` at 87aa148 from that run's slice: 30 checks, 2 spare gates (group 60), 5 cuts and 5 joins, no cell added, moved or resized, WNS +84.0 ps, hold +8.3 ps (FF); `make xor` on the slice: 33 layers identical through V0. First passed at 45bdf66 (run 024). Not built again on run 027's slice, whose repair changed | runs 024, 026 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 52.7% (run 020), 52.1% at the floorplan of the current RTL; 54.9% after routing | `make check-final`, run 023 |
 | top sign-off | `SIGNOFF PASS` | fails (run 020): routing, drc, lvs, slack (hold), clocks, electrical and record, each listed in `signoff/pending` | run 020 |
-| top detailed route | no violations | no violations after nine passes in 2 hours 42 minutes at 10 threads, 30.1 GB at its peak; 26,344 after the first pass, 3,599 after the second, 153 after the fourth (f8504b2, banks side by side). Run 025 with the banks stacked left 26,378 after the first pass and had not ended after seven | run 026 |
-| top clock, global route | 1.0 GHz, hold at SS and FF | WNS +28.9 ps at SS, hold -3.4 ps (SS), no overflow, 992,234 um of wire, 57,223 cells (f8504b2); with the tree changes of a548b17, WNS +36.4 ps, hold -0.1 ps, 57,288 cells | run 026 |
-| clk_cfg against clk_core | within 12 ps (plan) | -11.4 ps after global route (f8504b2), +5.9 ps with a548b17's tree; -16.4 ps on the routed top's extraction | runs 020, 024, 026 |
-| top port skew | 50 ps | 21.8 ps from the mean at SS after global route with a548b17's tree; 69.3 ps with f8504b2's (62.8 ps on its routed extraction), 52.4 ps in run 025 | runs 025, 026 |
-| top clock pin slew | 60 ps at TT | 54.7 ps at SS after global route with a548b17's tree, where a write-data gate clone drives at most 10 registers; 95.7 ps with f8504b2's (78.5 ps on its routed extraction); 112.6 ps at TT in run 020's sign-off | runs 020, 026 |
+| top detailed route | no violations | no violations after eight passes in 3 hours 6 minutes at 12 threads, 31.8 GB at its peak, with a548b17's tree (e977e2b); 25,852 after the first pass, 155 after the fourth, the last four passes 68 minutes on about one core. Run 026 (f8504b2): nine passes in 2 hours 42 minutes at 10 threads | runs 026, 027 |
+| top clock, global route and routed | 1.0 GHz, hold at SS and FF | global route: WNS +30.9 ps, hold +13.6 ps (SS), no overflow, 991,220 um of wire, 57,568 cells; routed, on its own extraction: WNS +22.7 ps, hold +5.1 ps (SS), FF not timed after routing (e977e2b) | run 027 |
+| clk_cfg against clk_core | within 12 ps (plan) | +4.3 ps after global route and -3.1 ps on the routed top's extraction (e977e2b); -16.4 ps on run 026's routed top | runs 026, 027 |
+| top port skew | 50 ps | 20.2 ps from the mean at SS after global route, 26.8 ps on the routed top's extraction (e977e2b); 62.8 ps on run 026's routed top | runs 026, 027 |
+| top clock pin slew | 60 ps at TT | 54.2 ps at SS after global route, 52.4 ps on the routed top's extraction (e977e2b); 78.5 ps on run 026's routed top; 112.6 ps at TT in run 020's sign-off | runs 020, 026, 027 |
 | flat timing, top with slices | met in both modes | run 020: func hold -170.0 ps (SS) and -96.2 ps (FF); not run since | run 020, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 with and without change A, host buffers aligned and not | run 021, top bench `workload` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
@@ -114,34 +117,31 @@ reason from a report, a review or a failing test, written in its commit.
 Open, each listed in `signoff/pending` or below:
 
 - The top is not signed off, and its A1 is not built, since change B's
-  ECO needs the routed A0 top. Change B's script has run on an unrouted
-  top only (12 spare gates, equivalent to A1's netlist).
-- The top's detailed route converges (run 026: no violations after nine
-  passes, 2 hours 42 minutes at 10 threads). Its first pass still leaves
-  about 26,000 violations with 15% less wire than before, so the router's
-  time follows the top's cells and their pins more than the wire between
-  them. Both repair sessions after routing then run the router over the
-  whole top again. In run 026 the first met DRT-1231 twice on scan-enable
-  pins that it did not touch, the second time in its third pass, and each
-  retry started the route over, so it was stopped. The repair now routes
-  every scan-enable net again with the nets it touched; on the slice this
-  met no DRT-1231 and ended with no router violations, and it has not run
-  on the top.
-- The top's detailed route peaks at 30.1 GB (run 026). The kernel killed it once
-  with two slice routes beside it, so `make signoff` runs at most one
-  slice route beside it.
-- The top's tree is balanced by branch since a548b17: registers on trunk
-  nets move to leaves, early gates and ungated leaves take clock buffers,
-  and write-data gate clones drive at most 10 registers. At global route
-  this gives 54.7 ps of clock pin slew at SS and port registers within
-  21.8 ps of the mean, against 95.7 ps and 69.3 ps without it (run 026).
-  It has not been through detailed route or sign-off; the routed top of
-  run 026 was built before it.
-- The repair after routing of run 026 found 1,024 hold endpoints at SS
-  under its margin and took the wires off 1,066 nets, and its reroute
-  runs about 20 minutes a pass. Global route now repairs hold with a
-  30 ps margin on placement parasitics (+18.1 ps on its own parasitics
-  against -0.1 ps, 426 more cells), not yet through a route.
+  ECO needs the final A0 top. Change B's script has run on an unrouted
+  top (equivalent to A1's netlist) and on a copy of run 026's routed top
+  (12 spare gates, 30 nets); the ECO route on the latter met DRT-1231 on
+  an untouched scan-enable pin after 18 minutes and was then killed for
+  memory beside the top's route (run 027). An ECO route of the top takes
+  about 21 GB.
+- The top's detailed route converges with the balanced tree and the
+  30 ps hold margin (run 027: no violations after eight passes, 3 hours
+  6 minutes at 12 threads, 31.8 GB). The repair after routing then needs
+  little: 107 slew violations and one hold endpoint, 65 cells added or
+  resized, 116 nets touched (run 026: 1,066). Its reroute, which also
+  routes all 371 scan-enable nets again since 9308dfb, left 11,363 and
+  4,188 violations after two passes of about 28 minutes, then met
+  DRT-1231 on the D pin of an untouched u_merge skid flop and started
+  over; it was stopped. Routing the scan-enable nets again therefore does
+  not keep DRT-1231 off the top, and its cause is not found.
+- One `make signoff` does not fit in a session yet: slice 48 minutes,
+  top to global route 12, detailed route 3 hours 6 minutes, a repair
+  after routing over 1 hour 20 minutes unfinished, a hold session at FF
+  that routes again if it touches a net, and the top's DRC deck alone 90
+  to 120 minutes (run 027 record, section Time of a whole build).
+- The top's detailed route peaks at 31.8 GB and its repair at 33.5 GB
+  (run 027). The kernel killed a run once with two slice routes beside
+  it, and a slice ECO route takes about 12 GB, so `make signoff` runs at
+  most one slice route beside the top's.
 - The repair after routing starts an incremental global route on a
   database routed in an earlier session, which reroutes no net (found by
   the ECO route, which now routes its nets without wires in a plain
