@@ -225,6 +225,66 @@ at 33.5 GB, and was stopped at 06:42 UTC, since it could not end before
 the work had to land. No repaired, hold-repaired or final top database,
 GDS or views came out of this run, and the top was not signed off.
 
+Sign-off's reading of the routed top
+------------------------------------
+
+With the repair stopped, ``signoff run`` read the route database in a
+partial run, from a copy of ``signoff/rxe_top.toml`` in the build folder
+whose ``odb`` names ``11_route.odb`` (``--only
+routing,slack,clocks,electrical -j 12``, 25 minutes). A partial run is no
+sign-off, and its name (``rxe_top_route``) keeps the pending list off it::
+
+  SIGNOFF FAIL rxe_top_route (not signed off): 2 passed; failed: slack, electrical; not run: ...
+
+It is the top's first pass of sign-off's routing and clocks checks:
+
+- routing: 6 of 6 items pass (no opens in 57,204 signal nets, no shorts,
+  no rule violations).
+- clocks: 13 of 13 pass. Clock pin slew 46.5 ps at TT (limit 60); port
+  registers of clk_core within 26.8 ps of the mean at SS, 13.0 ps at TT
+  and 14.4 ps at FF (limit 50), of clk_cfg within 32.6 ps at SS (limit
+  100).
+- slack: setup passes in both modes at every corner (func +16.2 ps at SS,
+  m_axi_bvalid to u_merge/response_valid). Hold passes at func SS
+  (+5.1 ps) and misses elsewhere:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - mode, corner
+       - worst hold
+       - endpoints missing
+       - worst path
+     * - func TT
+       - -3.2 ps
+       - 1
+       - u_slice0/ctx_req_valid to u_ctx/pending_tag[0]
+     * - func FF
+       - -24.3 ps
+       - 25
+       - u_slice0/ctx_req_valid to u_ctx/pending_tag[0]
+     * - shift SS
+       - -12.8 ps
+       - 10
+       - s_axil_awaddr[8] to u_regs/write_address[6]
+     * - shift TT
+       - -10.7 ps
+       - 12
+       - s_axil_awaddr[8] to u_regs/write_address[6]
+     * - shift FF
+       - -24.3 ps
+       - 71
+       - u_slice0/ctx_req_valid to u_ctx/pending_tag[0]
+
+- electrical: 113 pins over the 0.32 ns slew limit at SS in both modes
+  (worst u_ctx/_1686_/Y 0.504 ns); none at TT or FF, and no capacitance
+  violation.
+
+The repair after routing covers func at SS (``12_repair``) and func at FF
+(``12_hold``). Shift is repaired for hold only before routing, in the
+``9_hold`` sessions, so the routed top's shift misses at SS and TT would
+stay after both repairs: the flow has no shift session after routing.
+
 Time of a whole build
 ---------------------
 

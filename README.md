@@ -133,6 +133,13 @@ Open, each listed in `signoff/pending` or below:
   DRT-1231 on the D pin of an untouched u_merge skid flop and started
   over; it was stopped. Routing the scan-enable nets again therefore does
   not keep DRT-1231 off the top, and its cause is not found.
+- Sign-off read run 027's route database in a partial run (not the
+  final top): routing 6 of 6 and clocks 13 of 13 pass for the first time
+  at the top, setup passes in both modes at every corner (+16.2 ps func
+  SS), and hold misses at func FF by 24.3 ps (25 endpoints), at shift SS
+  by 12.8 ps (10) and at shift FF by 24.3 ps (71), with 113 slew
+  violations at SS. The flow repairs shift hold only before routing, so
+  shift misses after routing have no session that repairs them.
 - One `make signoff` does not fit in a session yet: slice 48 minutes,
   top to global route 12, detailed route 3 hours 6 minutes, a repair
   after routing over 1 hour 20 minutes unfinished, a hold session at FF
