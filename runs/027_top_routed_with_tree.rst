@@ -22,6 +22,19 @@ with WNS +84.0 ps, hold +8.3 ps at FF and 33,783 cells (run 026: WNS
 +83.5 ps, with the old repair script). ``runs/signoff.csv`` holds these
 figures.
 
+Slice A1
+--------
+
+``make slice-a1 THREADS=3`` built change A again from this slice (2 spare
+gates in group 60, 5 cuts, 5 joins, 6 nets; the ECO route ended with no
+violations in 23 minutes beside the top's partial sign-off and CI).
+``signoff run signoff/rxe_slice_a1.toml -j 3`` gave::
+
+  SIGNOFF PASS rxe_slice_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with WNS +84.7 ps and hold +8.3 ps at FF, and ``make xor
+HANDOFF_LEVELS=rxe_slice`` gave ``XOR PASS: 33 layers identical``.
+
 Top to global route
 -------------------
 

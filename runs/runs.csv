@@ -104,3 +104,4 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 027_top_routed_with_tree,2026-12-23,rxe_top,tree (SS session),11.9,0.0,-0.2,,,10458,54459,one corner a session (SS)
 027_top_routed_with_tree,2026-12-23,rxe_top,global route after hold repair at FF and in shift,30.9,0.0,13.6,0,,10689,57568,one corner a session (SS)
 027_top_routed_with_tree,2026-12-23,rxe_top,"detailed route, no violations after eight passes",22.7,0.0,5.1,,0,10689,57568,one corner a session (SS)
+027_top_routed_with_tree,2026-12-23,rxe_slice_a1,"ECO of change A and sign-off, SIGNOFF PASS (6ec3a1b)",84.7,0.0,8.3,,0,4430,33783,sign-off (one corner at a time)

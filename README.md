@@ -52,7 +52,7 @@ sign-off times.
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL at e977e2b, with the repair script of 9308dfb: 29 checks passed, planted faults 8 of 8, WNS +84.0 ps, hold +8.3 ps (FF); run 026 at 28937d6 gave +83.5 ps | runs 026, 027 |
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +98.2 ps, hold +31.5 ps (SS) and +8.5 ps (FF) | run 024 |
 | slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.9 ps (SS) of the mean; clock skew 12.1 ps; clock pin slew at most 29.3 ps at SS | run 024 |
-| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` again in run 026, built by `make slice-a1` at 87aa148 from that run's slice: 30 checks, 2 spare gates (group 60), 5 cuts and 5 joins, no cell added, moved or resized, WNS +84.0 ps, hold +8.3 ps (FF); `make xor` on the slice: 33 layers identical through V0. First passed at 45bdf66 (run 024). Not built again on run 027's slice, whose repair changed | runs 024, 026 |
+| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` again in run 027, built by `make slice-a1` at 6ec3a1b from that run's slice: 30 checks, 2 spare gates (group 60), 5 cuts and 5 joins, no cell added, moved or resized, WNS +84.7 ps, hold +8.3 ps (FF); `make xor` on the slice: 33 layers identical through V0. First passed at 45bdf66 (run 024) | runs 024, 026, 027 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 52.7% (run 020), 52.1% at the floorplan of the current RTL; 54.9% after routing | `make check-final`, run 023 |
 | top sign-off | `SIGNOFF PASS` | fails (run 020): routing, drc, lvs, slack (hold), clocks, electrical and record, each listed in `signoff/pending` | run 020 |
