@@ -101,8 +101,8 @@ checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing, scan
 flush, two-corner timing, GDS XOR) run and each has been seen to fail on
 a planted fault. CI (`make ci`) runs all that it can in about 25 minutes;
-it passed in a clean clone on ae525c9 (13 passed, 0 failed). The
-commits after it change comments, the run record and the README.
+it passed in a clean clone on 6ec3a1b (13 passed, 0 failed). The
+commits after it change the run record, runs.csv and the README.
 
 The RTL freeze of 39710f4 (run 017) was reopened once more at b8ea490,
 for the respin's changes, with the reasons of run 021 and the design
