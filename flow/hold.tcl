@@ -2,6 +2,7 @@
 
 set stage_in $::env(STAGE_IN)
 set stage $::env(STAGE)
+source flow/gate_arcs.tcl
 source flow/load.tcl
 set ::clock_tree_built 1
 set mode $::env(MODE)

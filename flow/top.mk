@@ -7,7 +7,17 @@ ROUTED_TIMING := $(SLICE_HARDENED)/rxe_slice_ss.lib $(SLICE_HARDENED)/rxe_slice_
 # From the clock tree on, the top times the slices by the views of the routed slice
 # load.tcl finds a block's views under BLOCK_DIR, so that folder holds links to them.
 rxe_top_STAGE = LEVEL=rxe_top TOP=rxe_top OUT_DIR=$(TOP_DIR) BLOCK_DIR=$(ROUTED_VIEWS) \
-  DESIGN_JSON=designs/rxe_top.json $(TIMED) $(TOP_DIR)/logs/$(1).log
+  DESIGN_JSON=designs/rxe_top.json GATE_LIB_DIR=$(GATE_LIB_DIR) $(TIMED) $(TOP_DIR)/logs/$(1).log
+
+# The kit's SEQ views with the clock gates' conditioned fall arc made plain (flow/gate_arcs.tcl)
+GATE_LIB_DIR := $(FLOW)/gate_liberty
+$(GATE_LIB_DIR)/gate.key: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/gate_liberty.py
+
+$(GATE_LIB_DIR)/views.done: $(GATE_LIB_DIR)/gate.key
+	python3 flow/gate_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $(@D) > $(@D)/gate_liberty.log
+	touch $@
 
 $(ROUTED_VIEWS)/rxe_slice/rxe_slice_ss.lib: $(SLICE_DIR)/15_views.done
 	mkdir -p $(@D)
@@ -60,10 +70,11 @@ $(TOP_DIR)/9_cts.odb: $(TOP_DIR)/9_cts.key | $(TOP_DIR)/8_stitch.odb
 TOP_HOLD_STEPS := func:ff shift:ss shift:ff
 
 $(TOP_DIR)/9_hold.key: $(TOP_DIR)/9_cts.key FORCE
-	@TOP_HOLD_STEPS="$(TOP_HOLD_STEPS)" $(STAMP) $@ $< flow/hold.tcl flow/load.tcl flow/clock_report.tcl \
+	@TOP_HOLD_STEPS="$(TOP_HOLD_STEPS)" $(STAMP) $@ $< flow/hold.tcl flow/gate_arcs.tcl flow/gate_liberty.py \
+	  flow/load.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Clock\ tree constraints/rxe_top_func.sdc constraints/rxe_top_shift.sdc env:TOP_HOLD_STEPS
 
-$(TOP_DIR)/9_hold.odb: $(TOP_DIR)/9_hold.key | $(TOP_DIR)/9_cts.odb
+$(TOP_DIR)/9_hold.odb: $(TOP_DIR)/9_hold.key $(GATE_LIB_DIR)/views.done | $(TOP_DIR)/9_cts.odb
 	stage_in=9_cts; for step in $(TOP_HOLD_STEPS); do \
 	  stage=9_hold_$${step/:/_}; \
 	  STAGE_IN=$$stage_in STAGE=$$stage MODE=$${step%:*} CORNER=$${step#*:} $(call rxe_top_STAGE,$$stage) \
@@ -73,14 +84,28 @@ $(TOP_DIR)/9_hold.odb: $(TOP_DIR)/9_hold.key | $(TOP_DIR)/9_cts.odb
 	done; \
 	cp $(@D)/$$stage_in.odb $@
 
-# Global route and repair on its parasitics, at the slow corner
-$(TOP_DIR)/10_grt.key: $(TOP_DIR)/9_hold.key FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
-	  flow/settings/rxe_top.tcl:Routing
+# Global route and repair on its parasitics, at the slow corner, then one session a corner and mode
+# on global route parasitics (flow/grt_repair.tcl): slew at the slow corner, hold at the fast
+# corner in both modes and in shift at the slow corner, and last setup at the slow corner.
+TOP_GRT_STEPS := func:ss func:ff shift:ff shift:ss
 
-$(TOP_DIR)/10_grt.odb: $(TOP_DIR)/10_grt.key | $(TOP_DIR)/9_hold.odb
+$(TOP_DIR)/10_grt.key: $(TOP_DIR)/9_hold.key FORCE
+	@TOP_GRT_STEPS="$(TOP_GRT_STEPS)" $(STAMP) $@ $< flow/global_route.tcl flow/grt_repair.tcl flow/gate_arcs.tcl \
+	  flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	  flow/settings/rxe_top.tcl:Routing constraints/rxe_top_func.sdc constraints/rxe_top_shift.sdc env:TOP_GRT_STEPS
+
+$(TOP_DIR)/10_grt.odb: $(TOP_DIR)/10_grt.key $(GATE_LIB_DIR)/views.done | $(TOP_DIR)/9_hold.odb
 	STAGE_IN=9_hold $(call rxe_top_STAGE,10_grt) $(OPENROAD) flow/global_route.tcl > $(@D)/logs/10_grt.log 2>&1
 	@grep -A9 'Final congestion report' $(@D)/logs/10_grt.log | tail -n 3
+	@cat $(@D)/10_grt.txt
+	mv $@ $(@D)/10_grt_first.odb
+	stage_in=10_grt_first; for step in $(TOP_GRT_STEPS) last; do \
+	  if [ $$step = last ]; then stage=10_grt; step=func:ss; else stage=10_grt_$${step/:/_}; fi; \
+	  STAGE_IN=$$stage_in STAGE=$$stage MODE=$${step%:*} CORNER=$${step#*:} $(call rxe_top_STAGE,$$stage) \
+	    $(OPENROAD) flow/grt_repair.tcl > $(@D)/logs/$$stage.log 2>&1 || exit 1; \
+	  cat $(@D)/$$stage.repair.txt; \
+	  stage_in=$$stage; \
+	done
 	@cat $(@D)/10_grt.txt
 
 # Detailed route, repair and fill
@@ -97,26 +122,32 @@ $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.key | $(TOP_DIR)/10_grt.odb
 	$(TOP_ROUTE_ENV) $(call rxe_top_STAGE,11_route) $(OPENROAD) flow/route.tcl > $(@D)/logs/11_route.log 2>&1
 	@cat $(@D)/11_route.txt
 
+# Repair after the route by threshold swaps, one session a corner and mode (flow/swap.tcl)
+# The first session swaps for slew at the slow corner and reads the setup slack that guards the
+# hold sessions' swaps.
+TOP_SWAP_STEPS := func:ss func:ff shift:ff func:tt shift:tt shift:ss
+
 $(TOP_DIR)/12_repair.key: $(TOP_DIR)/11_route.key FORCE
-	@$(STAMP) $@ $< flow/repair.tcl flow/route_retry.tcl flow/load.tcl flow/settings/rxe_top.tcl:Repair
+	@TOP_SWAP_STEPS="$(TOP_SWAP_STEPS)" $(STAMP) $@ $< flow/swap.tcl flow/gate_arcs.tcl flow/load.tcl \
+	  flow/settings/rxe_top.tcl:Repair constraints/rxe_top_func.sdc constraints/rxe_top_shift.sdc env:TOP_SWAP_STEPS
 
-$(TOP_DIR)/12_repair.odb: $(TOP_DIR)/12_repair.key | $(TOP_DIR)/11_route.odb
-	$(TOP_ROUTE_ENV) $(call rxe_top_STAGE,12_repair) $(OPENROAD) flow/repair.tcl > $(@D)/logs/12_repair.log 2>&1
+$(TOP_DIR)/12_repair.odb: $(TOP_DIR)/12_repair.key $(GATE_LIB_DIR)/views.done | $(TOP_DIR)/11_route.odb \
+  $(ROUTED_VIEWS)/rxe_slice/rxe_slice_tt.lib
+	stage_in=11_route; rm -f $(@D)/12_repair.txt; for step in $(TOP_SWAP_STEPS); do \
+	  stage=12_swap_$${step/:/_}; \
+	  STAGE_IN=$$stage_in STAGE=$$stage MODE=$${step%:*} CORNER=$${step#*:} $(call rxe_top_STAGE,$$stage) \
+	    $(OPENROAD) flow/swap.tcl > $(@D)/logs/$$stage.log 2>&1 || exit 1; \
+	  cat $(@D)/$$stage.txt | tee -a $(@D)/12_repair.txt; \
+	  stage_in=$$stage; \
+	done; \
+	cp $(@D)/$$stage_in.odb $@
 
-# Hold at the fast corner on the repaired routing
-$(TOP_DIR)/12_hold.key: $(TOP_DIR)/12_repair.key FORCE
-	@$(STAMP) $@ $< flow/repair.tcl flow/route_retry.tcl flow/load.tcl flow/settings/rxe_top.tcl:Repair
-
-$(TOP_DIR)/12_hold.odb: $(TOP_DIR)/12_hold.key | $(TOP_DIR)/12_repair.odb
-	$(TOP_ROUTE_ENV) STAGE_IN=12_repair STAGE=12_hold CORNER=ff $(call rxe_top_STAGE,12_hold) $(OPENROAD) flow/repair.tcl \
-	  > $(@D)/logs/12_hold.log 2>&1
-
-$(TOP_DIR)/13_final.key: $(TOP_DIR)/12_hold.key FORCE
+$(TOP_DIR)/13_final.key: $(TOP_DIR)/12_repair.key FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/final_write.tcl flow/stream_lefs.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Finish
 
-$(TOP_DIR)/13_final.odb: $(TOP_DIR)/13_final.key | $(TOP_DIR)/12_hold.odb
-	STAGE_IN=12_hold $(call rxe_top_STAGE,13_final) $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1
+$(TOP_DIR)/13_final.odb: $(TOP_DIR)/13_final.key | $(TOP_DIR)/12_repair.odb
+	STAGE_IN=12_repair $(call rxe_top_STAGE,13_final) $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1
 	@cat $(@D)/13_final.txt
 
 # GDS with the routed slice's stream

@@ -120,10 +120,23 @@ set global_route_hold_margin 30
 # Hold repair on global route parasitics stalled at the top in run 016. In run 026 it ended in
 # 10 minutes but left 52 slew violations where placement parasitics left 15.
 set global_route_hold_parasitics placement
+# Sessions on global route parasitics before the detailed route (flow/grt_repair.tcl)
+# Run 027's routed extraction against global route's parasitics: slews over the 320 ps limit at
+# SS on nets estimated at 201 to 327 ps; hold at FF lower by 13 ps or more at 1% of 31,686
+# endpoints and by 23 ps or more at 0.1%, by 31 ps behind a 148 um clock leaf wire
+# (u_ctx/pending_tag[0]). Of run 027's endpoints, 2,421 lay under 15 ps at FF on global route
+# parasitics and one at or over 15 ps failed after the route; a 20 ps margin put 12,700
+# endpoints under it and took 11,680 hold buffers in a trial.
+set grt_slew_margin 30
+set grt_hold_margins {func:ss 10 func:ff 15 shift:ff 15 shift:ss 10}
 
 # Repair
 set route_hold_margin 8
 set route_slew_margin 5
+# Threshold swaps after the detailed route (flow/swap.tcl): the hold each session aims at, and
+# the setup slack at the slow corner that a swapped cell keeps
+set route_hold_targets {func:ff 2 func:tt 2 shift:ff 2 shift:tt 2 shift:ss 2}
+set route_swap_setup_guard 15
 
 # Finish
 set fill_cells {
