@@ -100,9 +100,9 @@ $(TOP_DIR)/10_grt.odb: $(TOP_DIR)/10_grt.key $(GATE_LIB_DIR)/views.done | $(TOP_
 	@cat $(@D)/10_grt.txt
 	mv $@ $(@D)/10_grt_first.odb
 	stage_in=10_grt_first; for step in $(TOP_GRT_STEPS) last; do \
-	  if [ $$step = last ]; then stage=10_grt; step=func:ss; else stage=10_grt_$${step/:/_}; fi; \
-	  STAGE_IN=$$stage_in STAGE=$$stage MODE=$${step%:*} CORNER=$${step#*:} $(call rxe_top_STAGE,$$stage) \
-	    $(OPENROAD) flow/grt_repair.tcl > $(@D)/logs/$$stage.log 2>&1 || exit 1; \
+	  if [ $$step = last ]; then stage=10_grt; log=10_grt_last; step=func:ss; else stage=10_grt_$${step/:/_}; log=$$stage; fi; \
+	  STAGE_IN=$$stage_in STAGE=$$stage MODE=$${step%:*} CORNER=$${step#*:} $(call rxe_top_STAGE,$$log) \
+	    $(OPENROAD) flow/grt_repair.tcl > $(@D)/logs/$$log.log 2>&1 || exit 1; \
 	  cat $(@D)/$$stage.repair.txt; \
 	  stage_in=$$stage; \
 	done
