@@ -6,7 +6,7 @@
 # and only the threshold implant differs, so every wire still meets its pins and the router's
 # extraction stays valid.
 #   - slew, at the slow corner of the functional mode: the driver takes a faster flavour;
-#   - hold, at the other corners and modes: cells of the path take a slower flavour, while the
+#   - hold, at each corner and mode: cells of the path take a slower flavour, while the
 #     worst setup slack through them at the slow corner, read in the first session, keeps a
 #     guard that grows with the delay that the swap adds.
 # Clock-tree cells, flops, spares and the hardened slices keep their cells.
@@ -153,7 +153,8 @@ if {$mode eq "func" && $corner eq "ss"} {
     puts $handle "$name\t$slack"
   }
   close $handle
-} else {
+}
+if {[dict exists $route_hold_targets $mode:$corner]} {
   # Hold: slower flavours along each failing path, worst endpoint first
   set setup [dict create]
   set handle [open $setup_file]

@@ -135,7 +135,7 @@ set route_hold_margin 8
 set route_slew_margin 5
 # Threshold swaps after the detailed route (flow/swap.tcl): the hold each session aims at, and
 # the setup slack at the slow corner that a swapped cell keeps
-set route_hold_targets {func:ff 2 func:tt 2 shift:ff 2 shift:tt 2 shift:ss 2}
+set route_hold_targets {func:ss 2 func:ff 2 func:tt 2 shift:ff 2 shift:tt 2 shift:ss 2}
 set route_swap_setup_guard 15
 
 # Finish

@@ -217,15 +217,24 @@ level's A1 GDS with A0's through V0, and `make handoff` copies the views
 of both revisions into `build/handoff/`. `make signoff` rebuilds every level
 and runs the sign-off and the project's own checks; it takes hours.
 `ROUTE_PASSES=N` in the environment stops each detailed route after N
-passes and leaves out the repair after routing, for a quick look whose
-violations go to sign-off. The variable counts in the route stage's key,
-so a later run without it routes again. Without it, both levels route
-until the router has no violations left and then repair. Each of the
-top's sessions loads one corner, since OpenSTA mixes the corners of
-clk_cfg with two loaded (`make check-sta-corners` shows it on six cells):
-placement, the tree, global route and repair time the slow corner, `9_hold`
-repairs hold at the fast corner and in shift at both corners, and
-`12_hold` repairs hold at the fast corner after routing.
+passes and leaves out the slice's repair after routing, for a quick look
+whose violations go to sign-off. The variable counts in the route stage's
+key, so a later run without it routes again. Without it, both levels route
+until the router has no violations left. The slice then repairs and routes
+the touched nets again. The top does not: the router passes over the whole
+die after any change (run 027), so the top repairs before its one detailed
+route and only swaps threshold flavours after it, which keeps every cell's
+outline and pins. Each of the top's sessions loads one corner, since
+OpenSTA mixes the corners of clk_cfg with two loaded (`make
+check-sta-corners` shows it on six cells): placement and the tree time the
+slow corner, `9_hold` repairs hold at the fast corner and in shift at both
+corners on placement parasitics, `10_grt` runs sessions on global route
+parasitics (slew and hold at SS, hold at FF in both modes and in shift at
+SS, setup at SS last), and `12_repair` swaps thresholds for slew at SS and
+for hold at FF, TT and in shift. The top's hold, repair and swap sessions
+read the kit's SEQ views with the clock gates' conditioned fall arc made
+plain (`flow/gate_liberty.py`), since with it OpenSTA leaves D pins behind
+some gates unchecked in shift mode.
 In `make signoff` the slice's
 sign-off runs beside the top's back end and the own checks beside the
 top's sign-off; `THREADS` sets each stage's threads and `SIGNOFF_JOBS`
