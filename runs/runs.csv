@@ -105,3 +105,6 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 027_top_routed_with_tree,2026-12-23,rxe_top,global route after hold repair at FF and in shift,30.9,0.0,13.6,0,,10689,57568,one corner a session (SS)
 027_top_routed_with_tree,2026-12-23,rxe_top,"detailed route, no violations after eight passes",22.7,0.0,5.1,,0,10689,57568,one corner a session (SS)
 027_top_routed_with_tree,2026-12-23,rxe_slice_a1,"ECO of change A and sign-off, SIGNOFF PASS (6ec3a1b)",84.7,0.0,8.3,,0,4430,33783,sign-off (one corner at a time)
+028_one_route,2026-12-23,rxe_top,global route after the sessions on global route parasitics (b797934),28.7,0.0,18.6,0,,10994,61205,one corner a session (SS)
+028_one_route,2026-12-23,rxe_top,"detailed route, no violations after seven passes (b797934)",12.7,0.0,-4.4,,0,10994,61205,one corner a session (SS)
+028_one_route,2026-12-23,rxe_top,"threshold swaps after the route (99c9216); FF hold -4.3 ps at 2 endpoints",12.7,0.0,7.2,,0,10994,61205,one corner a session (SS)

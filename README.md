@@ -37,7 +37,13 @@ slice off again after the new repair script and routed the top with the
 tree changes of 806d60d and a548b17 and the 30 ps hold margin of global
 route: no violations after eight passes in 3 hours 6 minutes at 12
 threads. Its repair after routing did not finish (DRT-1231 in its third
-pass), so the top is not signed off. The later commits move
+pass). Run 028 moved every repair that adds a cell before the top's one
+detailed route (075effb: sessions on global route parasitics at each
+corner and mode) and left threshold swaps after it (99c9216): the route
+of b797934 ended with no violations after seven passes in 2 hours 44
+minutes, and after the swaps sign-off's partial run passed routing,
+electrical and setup and missed hold at FF by 4.3 ps at 2 of 35,024
+endpoints. The top is therefore not signed off yet. The later commits move
 the A1 benches to port-level checks of change B (9a142e6) and share code
 between the ECO scripts and the final stages (41060ba); the shared code
 gave the same edits, netlist, DEF and report on run 024's databases, and
@@ -55,12 +61,12 @@ sign-off times.
 | slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` again in run 027, built by `make slice-a1` at 6ec3a1b from that run's slice: 30 checks, 2 spare gates (group 60), 5 cuts and 5 joins, no cell added, moved or resized, WNS +84.7 ps, hold +8.3 ps (FF); `make xor` on the slice: 33 layers identical through V0. First passed at 45bdf66 (run 024) | runs 024, 026, 027 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 52.7% (run 020), 52.1% at the floorplan of the current RTL; 54.9% after routing | `make check-final`, run 023 |
-| top sign-off | `SIGNOFF PASS` | fails (run 020): routing, drc, lvs, slack (hold), clocks, electrical and record, each listed in `signoff/pending` | run 020 |
-| top detailed route | no violations | no violations after eight passes in 3 hours 6 minutes at 12 threads, 31.8 GB at its peak, with a548b17's tree (e977e2b); 25,852 after the first pass, 155 after the fourth, the last four passes 68 minutes on about one core. Run 026 (f8504b2): nine passes in 2 hours 42 minutes at 10 threads | runs 026, 027 |
-| top clock, global route and routed | 1.0 GHz, hold at SS and FF | global route: WNS +30.9 ps, hold +13.6 ps (SS), no overflow, 991,220 um of wire, 57,568 cells; routed, on its own extraction: WNS +22.7 ps, hold +5.1 ps (SS), FF not timed after routing (e977e2b) | run 027 |
-| clk_cfg against clk_core | within 12 ps (plan) | +4.3 ps after global route and -3.1 ps on the routed top's extraction (e977e2b); -16.4 ps on run 026's routed top | runs 026, 027 |
-| top port skew | 50 ps | 20.2 ps from the mean at SS after global route, 26.8 ps on the routed top's extraction (e977e2b); 62.8 ps on run 026's routed top | runs 026, 027 |
-| top clock pin slew | 60 ps at TT | 54.2 ps at SS after global route, 52.4 ps on the routed top's extraction (e977e2b); 78.5 ps on run 026's routed top; 112.6 ps at TT in run 020's sign-off | runs 020, 026, 027 |
+| top sign-off | `SIGNOFF PASS` | not yet: sign-off's partial run on run 028's top after its swaps (99c9216) passes routing 6 of 6 and electrical 13 of 13 and misses hold at FF in both modes by 4.3 ps at 2 of 35,024 endpoints; drc, lvs, clocks, slack and record stay listed in `signoff/pending`; the last whole run is run 020's | runs 020, 028 |
+| top detailed route | no violations | no violations after seven passes in 2 hours 44 minutes at 12 threads, 32.1 GB at its peak (b797934); 25,315 after the first pass, 180 after the fourth. Run 027 (e977e2b): eight passes in 3 hours 2 minutes | runs 027, 028 |
+| top clock, global route and routed | 1.0 GHz, hold at SS and FF | global route: WNS +28.7 ps, hold +18.6 ps (SS), 61,205 cells; routed, on its own extraction: WNS +12.7 ps, hold -4.4 ps (SS); after the swaps: hold +7.2 ps (SS), -4.3 ps (FF, 2 endpoints), no slew, capacitance or fanout violation (b797934, 99c9216) | run 028 |
+| clk_cfg against clk_core | within 12 ps (plan) | +4.8 ps after global route and -2.8 ps on the routed top's extraction (b797934) | runs 027, 028 |
+| top port skew | 50 ps | 19.1 ps from the mean at SS after global route, 33.6 ps on the routed top's extraction (b797934) | runs 027, 028 |
+| top clock pin slew | 60 ps at TT | 55.2 ps at SS after global route, 50.7 ps on the routed top's extraction (b797934); sign-off's clocks group passed on run 027's route (46.5 ps at TT) | runs 027, 028 |
 | flat timing, top with slices | met in both modes | run 020: func hold -170.0 ps (SS) and -96.2 ps (FF); not run since | run 020, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.98 with and without change A, host buffers aligned and not | run 021, top bench `workload` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
@@ -75,7 +81,7 @@ sign-off times.
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | `signoff run --only mutants` on b8ea490 |
 | coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` on b8ea490 |
 
-![The top after its detailed route converged (run 026, before the repair after routing), 283 x 434 um: slices 0 and 1 in the north-west arm, 2 and 3 in the south-east arm, the context banks side by side under slice 1 and the page-frame list on the west edge; drawn by make doc/rxe_top_route.png from the route database, M4 blue, M5 red, M6 orange, M7 purple](doc/rxe_top_route.png)
+![The final top of run 028 after its threshold swaps, 283 x 434 um, drawn by make doc/rxe_top_layout.png from its GDS: slices 0 and 1 in the north-west arm, 2 and 3 in the south-east arm](doc/rxe_top_layout.png)
 
 ## What is closed and what is open
 
@@ -101,8 +107,10 @@ checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing, scan
 flush, two-corner timing, GDS XOR) run and each has been seen to fail on
 a planted fault. CI (`make ci`) runs all that it can in about 25 minutes;
-it passed in a clean clone on 6ec3a1b (13 passed, 0 failed). The
-commits after it change the run record, runs.csv and the README.
+it passed in a clean clone on b797934 (14 passed, 0 failed, with the
+new step that writes the clock-gate views). The commits after it change
+the threshold swaps, which CI does not run, the run record, runs.csv,
+the pending list and the README.
 
 The RTL freeze of 39710f4 (run 017) was reopened once more at b8ea490,
 for the respin's changes, with the reasons of run 021 and the design
@@ -123,39 +131,39 @@ Open, each listed in `signoff/pending` or below:
   an untouched scan-enable pin after 18 minutes and was then killed for
   memory beside the top's route (run 027). An ECO route of the top takes
   about 21 GB.
-- The top's detailed route converges with the balanced tree and the
-  30 ps hold margin (run 027: no violations after eight passes, 3 hours
-  6 minutes at 12 threads, 31.8 GB). The repair after routing then needs
-  little: 107 slew violations and one hold endpoint, 65 cells added or
-  resized, 116 nets touched (run 026: 1,066). Its reroute, which also
-  routes all 371 scan-enable nets again since 9308dfb, left 11,363 and
-  4,188 violations after two passes of about 28 minutes, then met
-  DRT-1231 on the D pin of an untouched u_merge skid flop and started
-  over; it was stopped. Routing the scan-enable nets again therefore does
-  not keep DRT-1231 off the top, and its cause is not found.
-- Sign-off read run 027's route database in a partial run (not the
-  final top): routing 6 of 6 and clocks 13 of 13 pass for the first time
-  at the top, setup passes in both modes at every corner (+16.2 ps func
-  SS), and hold misses at func FF by 24.3 ps (25 endpoints), at shift SS
-  by 12.8 ps (10) and at shift FF by 24.3 ps (71), with 113 slew
-  violations at SS. The flow repairs shift hold only before routing, so
-  shift misses after routing have no session that repairs them.
-- One `make signoff` does not fit in a session yet: slice 48 minutes,
-  top to global route 12, detailed route 3 hours 6 minutes, a repair
-  after routing over 1 hour 20 minutes unfinished, a hold session at FF
-  that routes again if it touches a net, and the top's DRC deck alone 90
-  to 120 minutes (run 027 record, section Time of a whole build).
+- The top's hold at FF misses by 4.3 ps at two endpoints of u_ctx in
+  both modes after run 028's route and swaps (sign-off's partial run on
+  `12_repair.odb`). Both capture flops hang on a clock leaf buffer 148 um
+  from its driver (`clkbuf_leaf_93_clk_core_regs`), whose wire global
+  route's parasitics underestimate by some 30 ps at FF; the data cells
+  are already RVT, so no threshold swap reaches them. The cure is the
+  leaf's place in the tree and another route.
+- The top's whole sign-off (DRC, LVS and the rest) of run 028's final top
+  was started after the partial run; its result is in run 028's record
+  when it has ended.
+- The router passes over the whole die after any change, so the top has
+  no repair that routes again; what the swaps cannot reach needs another
+  route (2 h 44 min in run 028). DRT-1231 on untouched pins, met in every
+  reroute of a routed top so far, still threatens change B's ECO route,
+  which must route new wires; its cause is not found.
+- One `make signoff` still takes about 5 hours of stages before sign-off
+  (slice 48 minutes, top to global route about 35 minutes, detailed route
+  2 hours 44 minutes, swaps 6 minutes, final stages 10 minutes) and the
+  top's DRC deck 90 to 120 minutes (runs 027, 028).
 - The top's detailed route peaks at 31.8 GB and its repair at 33.5 GB
   (run 027). The kernel killed a run once with two slice routes beside
   it, and a slice ECO route takes about 12 GB, so `make signoff` runs at
   most one slice route beside the top's.
-- The repair after routing starts an incremental global route on a
-  database routed in an earlier session, which reroutes no net (found by
-  the ECO route, which now routes its nets without wires in a plain
-  global route). The slice's repair has met DRT-1231 on a net it did not
-  touch in runs 023 and 024, and works round it; whether the two are
-  linked is not settled.
-- Flat timing and the top's sign-off have not run since run 020.
+- An incremental global route on a database routed in an earlier
+  session reroutes no net (found by the ECO route, which routes its nets
+  without wires in a plain global route). The slice's repair met
+  DRT-1231 on a net it did not touch in runs 023 and 024 and works round
+  it.
+- `flow/grt_repair.tcl` repeats the session preamble and the legalization
+  block of `flow/hold.tcl` (`duplicates`); a shared file would change the
+  keys of the top's hold and global route stages, so it waits for the
+  next rebuild of the top.
+- Flat timing has not run since run 020.
 - OpenSTA mixes the corners of a generated clock when two are loaded; the
   flow works round it with one corner a session (a `tool:` row in
   `signoff/pending`; `make check-sta-corners` still shows it).
