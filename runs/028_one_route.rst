@@ -357,14 +357,29 @@ clock buffers left out)::
 The capture clock gains 79 ps between ``wire12734`` and the flop, most of
 it on the 148 um leaf wire.
 
+Whole sign-off of the final top
+-------------------------------
+
+``signoff run signoff/rxe_top.toml -j 12`` at 2bb20a8 on the final top
+(``13_final.odb`` and its GDS), 21 minutes (DRC 1,252 s)::
+
+  SIGNOFF FAIL rxe_top (not signed off): 24 passed; failed: routing, drc, lvs, clocks, electrical; open: slack, record; not applicable: frozen, antenna, rebuilt
+
+Routing, DRC, LVS, clocks and electrical failed on one item each, the
+same one: ``nothing fails under the pending row rxe_top:NAME: remove the
+row``. Every check of those groups passed on the top for the first time
+(run 020: 16,444 routing markers, 1,814 DRC markers, 1,077 LVS shorts).
+The rows went, and the slack row now holds the two FF hold endpoints
+above (-4.254 ps, 8.16 ps in all, the same in both modes). The figures
+line::
+
+  figures: ... die_area_um2=1.2285e+05 core_area_um2=1.1977e+05 cell_area_um2=10994 wire_length_um=8.6372e+05 power_mw=178.69 period_ns=1 setup_slack_ns=0.009882 hold_slack_ns=-0.004254 timed_endpoints=71454
+
 What is open
 ------------
 
 - Hold at FF, 2 endpoints, 4.3 ps: the clock leaf above, before the next
   route.
-- The whole sign-off of this final top (``signoff run
-  signoff/rxe_top.toml -j 12``) was started at 12:46 UTC after the
-  partial run; its result is not in this record yet.
 - Not run: flat timing, the top's A1, ``make xor`` and ``make handoff``
   on this top.
 - ``flow/grt_repair.tcl`` repeats ``flow/hold.tcl``'s session preamble

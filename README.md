@@ -41,9 +41,10 @@ pass). Run 028 moved every repair that adds a cell before the top's one
 detailed route (075effb: sessions on global route parasitics at each
 corner and mode) and left threshold swaps after it (99c9216): the route
 of b797934 ended with no violations after seven passes in 2 hours 44
-minutes, and after the swaps sign-off's partial run passed routing,
-electrical and setup and missed hold at FF by 4.3 ps at 2 of 35,024
-endpoints. The top is therefore not signed off yet. The later commits move
+minutes, and the whole sign-off run of the final top passed routing,
+DRC, LVS, clocks, electrical and setup for the first time and missed
+hold at FF by 4.3 ps at 2 of 35,024 endpoints. The top is therefore not
+signed off yet. The later commits move
 the A1 benches to port-level checks of change B (9a142e6) and share code
 between the ECO scripts and the final stages (41060ba); the shared code
 gave the same edits, netlist, DEF and report on run 024's databases, and
@@ -61,7 +62,7 @@ sign-off times.
 | slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` again in run 027, built by `make slice-a1` at 6ec3a1b from that run's slice: 30 checks, 2 spare gates (group 60), 5 cuts and 5 joins, no cell added, moved or resized, WNS +84.7 ps, hold +8.3 ps (FF); `make xor` on the slice: 33 layers identical through V0. First passed at 45bdf66 (run 024) | runs 024, 026, 027 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 52.7% (run 020), 52.1% at the floorplan of the current RTL; 54.9% after routing | `make check-final`, run 023 |
-| top sign-off | `SIGNOFF PASS` | not yet: sign-off's partial run on run 028's top after its swaps (99c9216) passes routing 6 of 6 and electrical 13 of 13 and misses hold at FF in both modes by 4.3 ps at 2 of 35,024 endpoints; drc, lvs, clocks, slack and record stay listed in `signoff/pending`; the last whole run is run 020's | runs 020, 028 |
+| top sign-off | `SIGNOFF PASS` | not yet: `signoff run signoff/rxe_top.toml -j 12` on run 028's final top (route at b797934, swaps at 99c9216) passes 24 checks, routing, DRC, LVS, clocks and electrical among them, and misses only hold at FF in both modes by 4.3 ps at 2 of 35,024 endpoints (slack) and the record; both stay in `signoff/pending` | run 028 |
 | top detailed route | no violations | no violations after seven passes in 2 hours 44 minutes at 12 threads, 32.1 GB at its peak (b797934); 25,315 after the first pass, 180 after the fourth. Run 027 (e977e2b): eight passes in 3 hours 2 minutes | runs 027, 028 |
 | top clock, global route and routed | 1.0 GHz, hold at SS and FF | global route: WNS +28.7 ps, hold +18.6 ps (SS), 61,205 cells; routed, on its own extraction: WNS +12.7 ps, hold -4.4 ps (SS); after the swaps: hold +7.2 ps (SS), -4.3 ps (FF, 2 endpoints), no slew, capacitance or fanout violation (b797934, 99c9216) | run 028 |
 | clk_cfg against clk_core | within 12 ps (plan) | +4.8 ps after global route and -2.8 ps on the routed top's extraction (b797934) | runs 027, 028 |
@@ -138,9 +139,6 @@ Open, each listed in `signoff/pending` or below:
   route's parasitics underestimate by some 30 ps at FF; the data cells
   are already RVT, so no threshold swap reaches them. The cure is the
   leaf's place in the tree and another route.
-- The top's whole sign-off (DRC, LVS and the rest) of run 028's final top
-  was started after the partial run; its result is in run 028's record
-  when it has ended.
 - The router passes over the whole die after any change, so the top has
   no repair that routes again; what the swaps cannot reach needs another
   route (2 h 44 min in run 028). DRT-1231 on untouched pins, met in every
