@@ -108,10 +108,8 @@ checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing, scan
 flush, two-corner timing, GDS XOR) run and each has been seen to fail on
 a planted fault. CI (`make ci`) runs all that it can in about 25 minutes;
-it passed in a clean clone on b797934 (14 passed, 0 failed, with the
-new step that writes the clock-gate views). The commits after it change
-the threshold swaps, which CI does not run, the run record, runs.csv,
-the pending list and the README.
+it passed in a clean clone on d7a9562 (14 passed, 0 failed, with the
+step that writes the clock-gate views).
 
 The RTL freeze of 39710f4 (run 017) was reopened once more at b8ea490,
 for the respin's changes, with the reasons of run 021 and the design
