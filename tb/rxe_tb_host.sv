@@ -6,6 +6,7 @@ module rxe_tb_host
   input  logic         clk,
   input  longint       cycle,
   input  logic         rst_core_n,
+  input  logic         rst_dma_n,
   input  logic         awvalid,
   output logic         awready,
   input  logic [1:0]   awid,
@@ -84,6 +85,11 @@ module rxe_tb_host
   bit draining = 0;
   int reset_edges = 0;
   int drain_zero_beats = 0;
+
+  // DMA reset, which resets this host's own write channel as well
+  int dma_reset_edges = 0;
+  int dma_resets = 0;
+  int dropped_at_reset = 0;
 
   initial begin
     awready = 0;
@@ -260,6 +266,30 @@ module rxe_tb_host
       stall_left = $urandom_range(stall_max, 20);
     awready <= !hold_aw && stall_left == 0 && $urandom_range(99) < aw_ready_percent;
     wready <= !hold_w && stall_left == 0 && $urandom_range(99) < w_ready_percent;
+
+    // Check that the DMA reset has cleared the port
+    dma_reset_edges = rst_dma_n ? 0 : dma_reset_edges + 1;
+    if (armed && dma_reset_edges > RESET_REACH && (awvalid || wvalid || bready))
+      error($sformatf("awvalid %0d, wvalid %0d, bready %0d, %0d cycles into the DMA reset", awvalid, wvalid, bready,
+                      dma_reset_edges));
+
+    // Drop every open burst and unanswered write in the DMA reset, and take nothing
+    if (!rst_dma_n) begin
+      if (dma_reset_edges == 1) begin
+        dma_resets++;
+        dropped_at_reset = outstanding;
+      end
+      bursts.delete();
+      beats_waiting.delete();
+      for (int id = 0; id < 4; id++)
+        responses[id].delete();
+      outstanding = 0;
+      bvalid <= 0;
+      awready <= 0;
+      wready <= 0;
+      aw_waiting_q <= 0;
+      w_waiting_q <= 0;
+    end
   end
 
 endmodule

@@ -183,7 +183,7 @@ module rxe_top_tb;
 
   // Host memory on the AXI4 write master
   rxe_tb_host u_host (
-    .clk(clk_core), .cycle(cycle), .rst_core_n(rst_core_n),
+    .clk(clk_core), .cycle(cycle), .rst_core_n(rst_core_n), .rst_dma_n(rst_dma_n),
     .awvalid(m_axi_awvalid), .awready(m_axi_awready), .awid(m_axi_awid), .awaddr(m_axi_awaddr),
     .awlen(m_axi_awlen), .awsize(m_axi_awsize), .awburst(m_axi_awburst),
     .wvalid(m_axi_wvalid), .wready(m_axi_wready), .wdata(m_axi_wdata), .wstrb(m_axi_wstrb), .wlast(m_axi_wlast),
@@ -218,6 +218,7 @@ module rxe_top_tb;
   int pay_lines [4];
   int cpl_lines [4];
   int host_lines = 0;
+  string case_folder;
 
   // Completion and reset state
   int cpl_seen [4] = '{0, 0, 0, 0};
@@ -258,13 +259,14 @@ module rxe_top_tb;
   end
 
   // Core reset, drain and sweep
+  // The DMA reset holds the core in reset as well, so both inputs count.
   always @(posedge clk_core) begin
-    automatic bit in_reset = !rst_core_n;
+    automatic bit in_reset = !rst_core_n || !rst_dma_n;
     automatic bit quiet;
     reset_edges = in_reset ? reset_edges + 1 : 0;
     if (in_reset)
       core_held = 1;
-    if (core_held && rst_core_n && cfg_phase) begin
+    if (core_held && !in_reset && cfg_phase) begin
       core_held = 0;
       core_out_at = cycle;
       if (!u_host.idle())
@@ -440,6 +442,7 @@ module rxe_top_tb;
     u_pay1.load({folder, "pay1.hex"}, pay_lines[1]);
     u_pay2.load({folder, "pay2.hex"}, pay_lines[2]);
     u_pay3.load({folder, "pay3.hex"}, pay_lines[3]);
+    case_folder = folder;
 
     // Completions per slice
     for (int slice = 0; slice < 4; slice++) begin
@@ -1380,6 +1383,453 @@ module rxe_top_tb;
         error($sformatf("counter %0d reads %0d after the register reset", index, values[index]));
   endtask
 
+  // Restart the loaded case's payload streams
+  task automatic reload_payload();
+    u_pay0.load({case_folder, "pay0.hex"}, pay_lines[0]);
+    u_pay1.load({case_folder, "pay1.hex"}, pay_lines[1]);
+    u_pay2.load({case_folder, "pay2.hex"}, pay_lines[2]);
+    u_pay3.load({case_folder, "pay3.hex"}, pay_lines[3]);
+  endtask
+
+  // Tag and page-frame index that the loaded case leaves unused
+  function automatic int free_tag();
+    bit used [512];
+    for (int tag = 0; tag < 512; tag++)
+      used[tag] = ctx_listed[tag];
+    for (int slice = 0; slice < 4; slice++)
+      for (int line = 0; line < pay_lines[slice]; line++) begin
+        logic [142:0] word = pay_word(slice, line);
+        if (word[142] && word[7:0] == PDU_C2H_DATA)
+          used[int'(word[72:64])] = 1;
+      end
+    for (int tag = 511; tag >= 0; tag--)
+      if (!used[tag])
+        return tag;
+    error("the case leaves no context entry unused");
+    return 0;
+  endfunction
+
+  function automatic int free_frame();
+    for (int index = 2047; index >= 0; index--)
+      if (!pfl_listed[index])
+        return index;
+    error("the case leaves no page frame unused");
+    return 0;
+  endfunction
+
+  function automatic string window_name(input bit pfl);
+    return pfl ? "page frame" : "context entry";
+  endfunction
+
+  function automatic logic [255:0] window_value(input bit pfl);
+    logic [255:0] value;
+    for (int part = 0; part < 8; part++)
+      value[32 * part +: 32] = $urandom();
+    return pfl ? 256'(value[38:0]) : value;
+  endfunction
+
+  // Write one entry through its window and wait for the command to end
+  task automatic window_write(input bit pfl, input int index, input logic [255:0] value);
+    if (pfl)
+      pfl_write(index, value[38:0]);
+    else
+      ctx_write(index, value);
+    wait_window(pfl ? REG_PFL_COMMAND : REG_CTX_COMMAND);
+    registers_done();
+  endtask
+
+  // Read the window's data registers
+  task automatic window_data(input bit pfl, output logic [255:0] value);
+    readings.delete();
+    if (pfl) begin
+      reg_read(REG_PFL_DATA_LO);
+      reg_read(REG_PFL_DATA_HI);
+    end else begin
+      for (int part = 0; part < 8; part++)
+        reg_read(REG_CTX_DATA + 12'(4 * part));
+    end
+    registers_done();
+    value = '0;
+    if (pfl) begin
+      value[31:0] = readings.pop_front();
+      value[38:32] = readings.pop_front()[6:0];
+    end else begin
+      for (int part = 0; part < 8; part++)
+        value[32 * part +: 32] = readings.pop_front();
+    end
+  endtask
+
+  // Read one entry through its window
+  task automatic window_read(input bit pfl, input int index, output logic [255:0] value);
+    if (pfl)
+      pfl_read(index);
+    else
+      ctx_read(index);
+    registers_done();
+    window_data(pfl, value);
+  endtask
+
+  // Load the data registers and the index of a window write, without its command
+  task automatic window_stage(input bit pfl, input int index, input logic [255:0] value);
+    if (pfl) begin
+      reg_write(REG_PFL_DATA_LO, value[31:0]);
+      reg_write(REG_PFL_DATA_HI, {25'd0, value[38:32]});
+      reg_write(REG_PFL_INDEX, 32'(index));
+    end else begin
+      for (int part = 0; part < 8; part++)
+        reg_write(REG_CTX_DATA + 12'(4 * part), value[32 * part +: 32]);
+      reg_write(REG_CTX_INDEX, 32'(index));
+    end
+    registers_done();
+  endtask
+
+  // Window command offered on its own, with its answer kept for later
+  logic [1:0] command_resp;
+  bit command_aborted;
+  bit command_answered = 1;
+
+  typedef enum int {RESET_CORE, RESET_DMA, RESET_CFG} reset_kind_t;
+
+  task automatic drop_reset(input reset_kind_t kind);
+    case (kind)
+      RESET_CORE: rst_core_n = 0;
+      RESET_DMA: rst_dma_n = 0;
+      default: begin
+        rst_cfg_n = 0;
+        u_lite.abort = 1;
+      end
+    endcase
+  endtask
+
+  // Offer a window command with a reset falling 3 cycles before the offer or later
+  // The command is queued just after a clk_cfg edge, so that the master offers it at the next edge, two cycles
+  // later.
+  task automatic offer_command(input bit pfl, input logic [31:0] command, input reset_kind_t kind, input int fall);
+    registers_done();
+    do
+      @(posedge clk_core);
+    while (!cfg_phase);
+    repeat (2)
+      @(negedge clk_core);
+    if (fall < -2)
+      drop_reset(kind);
+    @(negedge clk_core);
+    command_answered = 0;
+    fork
+      begin
+        u_lite.write(pfl ? REG_PFL_COMMAND : REG_CTX_COMMAND, command, 4'hF, command_resp, command_aborted);
+        command_answered = 1;
+      end
+    join_none
+    if (fall >= -2) begin
+      repeat (fall + 2)
+        @(negedge clk_core);
+      drop_reset(kind);
+    end
+  endtask
+
+  // Record where the master raised awvalid
+  longint awvalid_rose_at = 0;
+
+  always @(posedge s_axil_awvalid)
+    awvalid_rose_at = cycle;
+
+  task automatic wait_command(input string what);
+    for (int wait_cycles = 0; wait_cycles < 400 && !command_answered; wait_cycles++)
+      @(negedge clk_core);
+    if (!command_answered)
+      error($sformatf("%s: window command not answered", what));
+    else if (command_aborted || command_resp != 2'b00)
+      error($sformatf("%s: window command answered %0d, aborted %0d", what, command_resp, command_aborted));
+  endtask
+
+  // Busy of both windows, clear 40 cycles after the core left reset
+  task automatic check_not_busy(input string what);
+    while (cycle < core_out_at + 40)
+      @(negedge clk_core);
+    readings.delete();
+    reg_read(REG_CTX_COMMAND);
+    reg_read(REG_PFL_COMMAND);
+    registers_done();
+    if (readings[0][31])
+      error($sformatf("%s: CTX_COMMAND reads %h, busy 40 cycles after the core left reset", what, readings[0]));
+    if (readings[1][31])
+      error($sformatf("%s: PFL_COMMAND reads %h, busy 40 cycles after the core left reset", what, readings[1]));
+  endtask
+
+  // Entry old or new after a cut write, then a later write read back through the window
+  // An old value that an earlier failure left unknown lets the entry read anything.
+  task automatic check_cut_entry(input bit pfl, input int index, input logic [255:0] old_value, input bit old_known,
+                                 input logic [255:0] new_value, input string what, output logic [255:0] later);
+    logic [255:0] value;
+    later = window_value(pfl);
+    window_read(pfl, index, value);
+    if (old_known && value !== old_value && value !== new_value)
+      error($sformatf("%s: %s %0d reads %h, neither old %h nor new %h", what, window_name(pfl), index, value,
+                      old_value, new_value));
+    window_write(pfl, index, later);
+    window_read(pfl, index, value);
+    if (value !== later)
+      error($sformatf("%s: %s %0d reads %h after a later window write of %h", what, window_name(pfl), index, value,
+                      later));
+    later = value;
+  endtask
+
+  // Read from the first clk_cfg edge after the core leaves reset, accepted at the end of that clk_cfg cycle
+  task automatic first_access_at_once(input string what);
+    first_access(what);
+    if (u_lite.first_accept_after_reset < 0 || u_lite.first_accept_after_reset > core_out_at + 2)
+      error($sformatf("%s: first register read accepted at cycle %0d, core out of reset at cycle %0d", what,
+                      u_lite.first_accept_after_reset, core_out_at));
+  endtask
+
+  // Window command around the fall of a core or DMA reset, from 3 cycles before its offer to 2 cycles after
+  task automatic test_window_resets();
+    int index [2] = '{198, 1252};
+    logic [255:0] held [2];
+    bit known [2] = '{1, 1};
+    for (int pfl = 0; pfl < 2; pfl++) begin
+      held[pfl] = window_value(pfl);
+      window_write(pfl, index[pfl], held[pfl]);
+    end
+    for (int round = 0; round < 48; round++) begin
+      bit dma = round >= 24;
+      bit pfl = round % 24 >= 12;
+      logic [31:0] command = round % 12 < 6 ? 32'd2 : 32'd1;
+      int fall = round % 6 - 3;
+      logic [255:0] new_value = window_value(pfl);
+      logic [255:0] value;
+      string what = $sformatf("%s_COMMAND %0d, %s falling %0d cycles after the offer", pfl ? "PFL" : "CTX", command,
+                              dma ? "rst_dma_n" : "rst_core_n", fall);
+      int errors_before = errors;
+      window_stage(pfl, index[pfl], new_value);
+      offer_command(pfl, command, dma ? RESET_DMA : RESET_CORE, fall);
+      repeat (10)
+        @(negedge clk_core);
+      rst_dma_n = 1;
+      rst_core_n = 1;
+      wait_core_out();
+      $display("cycle %0d: %s, offered at cycle %0d, core out of reset at cycle %0d", cycle, what, awvalid_rose_at,
+               core_out_at);
+      check_not_busy(what);
+      wait_command(what);
+
+      // A read leaves the entry and fills the data registers, or is dropped
+      window_data(pfl, value);
+      if (command == 2 && value !== new_value)
+        error($sformatf("%s: data registers read %h, written %h", what, value, new_value));
+      if (command == 1 && known[pfl] && value !== new_value && value !== held[pfl])
+        error($sformatf("%s: data registers read %h, neither written %h nor entry %h", what, value, new_value,
+                        held[pfl]));
+      check_cut_entry(pfl, index[pfl], held[pfl], known[pfl], command == 2 ? new_value : held[pfl], what, held[pfl]);
+      known[pfl] = errors == errors_before;
+    end
+    $display("cycle %0d: window commands at 48 core and DMA resets", cycle);
+  endtask
+
+  // Register reset from 3 cycles before a window write is offered to 5 cycles after
+  task automatic test_cfg_window();
+    int index [2] = '{198, 1252};
+    logic [255:0] first [2];
+    logic [255:0] held [2];
+    bit known [2] = '{1, 1};
+    for (int pfl = 0; pfl < 2; pfl++) begin
+      first[pfl] = window_value(pfl);
+      held[pfl] = window_value(pfl);
+      window_write(pfl, 0, first[pfl]);
+      window_write(pfl, index[pfl], held[pfl]);
+    end
+    for (int round = 0; round < 18; round++) begin
+      bit pfl = round >= 9;
+      int fall = round % 9 - 3;
+      logic [255:0] new_value = window_value(pfl);
+      logic [255:0] value;
+      string what = $sformatf("%s_COMMAND 2, rst_cfg_n falling %0d cycles after the offer", pfl ? "PFL" : "CTX",
+                              fall);
+      int errors_before = errors;
+      window_stage(pfl, index[pfl], new_value);
+      offer_command(pfl, 2, RESET_CFG, fall);
+      repeat (10)
+        @(negedge clk_core);
+      rst_cfg_n = 1;
+      for (int wait_cycles = 0; wait_cycles < 400 && !command_answered; wait_cycles++)
+        @(negedge clk_core);
+      u_lite.abort = 0;
+      if (!command_answered)
+        error($sformatf("%s: window command still waiting after the register reset", what));
+      $display("cycle %0d: %s, command %s", cycle, what, command_aborted ? "abandoned" : "answered");
+
+      // Entry 0 kept, the written entry old or new
+      repeat (40)
+        @(negedge clk_core);
+      window_read(pfl, 0, value);
+      if (value !== first[pfl]) begin
+        error($sformatf("%s: %s 0 reads %h, held %h", what, window_name(pfl), value, first[pfl]));
+        window_write(pfl, 0, first[pfl]);
+      end
+      check_cut_entry(pfl, index[pfl], held[pfl], known[pfl], new_value, what, held[pfl]);
+      known[pfl] = errors == errors_before;
+    end
+    $display("cycle %0d: window writes at 18 register resets", cycle);
+  endtask
+
+  // DMA reset in mid-traffic with a burst open, responses held and a window write offered
+  // Rounds 0 and 3 hold rst_dma_n alone; 1 and 4 add a core reset released after it, 2 and 5 one released
+  // ahead of it. Rounds 0 to 2 cut a context write, 3 to 5 a page-frame write. Even rounds stop W after the
+  // first beat of a burst, odd rounds before it.
+  task automatic test_reset_dma();
+    int index [2];
+    logic [31:0] kept [RESET_REGS];
+    logic [31:0] values [16];
+    load_case("formats");
+    program_case(0);
+    index[0] = free_tag();
+    index[1] = free_frame();
+    $display("cycle %0d: window writes at the DMA resets go to context entry %0d and page frame %0d", cycle,
+             index[0], index[1]);
+
+    for (int round = 0; round < 6; round++) begin
+      int order = round % 3;
+      bit pfl = round >= 3;
+      longint released_at;
+      logic [255:0] old_value = window_value(pfl);
+      logic [255:0] new_value = window_value(pfl);
+      string what = order == 0 ? "DMA reset alone"
+                  : order == 1 ? "DMA reset released ahead of a core reset"
+                  : "DMA reset released after a core reset";
+
+      // Known entry, staged write, registers to keep
+      // STATUS is left out, since escapes of the traffic before the reset can set its flags. Busy is checked
+      // on its own.
+      int errors_before = errors;
+      int errors_written;
+      window_write(pfl, index[pfl], old_value);
+      errors_written = errors;
+      window_stage(pfl, index[pfl], new_value);
+      reg_write(REG_ADDR_HI, meta[17]);
+      reg_write(REG_CONTROL, meta[18]);
+      registers_done();
+      for (int reg_index = 0; reg_index < RESET_REGS; reg_index++)
+        reg_read(RESET_ADDRESS[reg_index]);
+      registers_done();
+      for (int reg_index = 0; reg_index < RESET_REGS; reg_index++)
+        kept[reg_index] = readings.pop_front();
+
+      // Traffic with responses held
+      set_payload(0, 0);
+      set_axi(100, 0, 0, 20, 100);
+      reload_payload();
+      arm_case();
+      enable_payload(1);
+      for (int wait_cycles = 0; wait_cycles < 20000 && u_host.bursts_taken < 8; wait_cycles++)
+        @(negedge clk_core);
+      u_host.hold_b = 1;
+      repeat (20)
+        @(negedge clk_core);
+      u_host.w_ready_percent = 40;
+
+      // Stop W after the first beat of a burst of two or more beats
+      if (round % 2 == 0) begin
+        u_host.trapped = 0;
+        u_host.trap_armed = 1;
+        for (int wait_cycles = 0; !u_host.trapped && wait_cycles < 20000; wait_cycles++)
+          @(negedge clk_core);
+        if (!u_host.trapped)
+          error($sformatf("%s: no burst of two or more beats to stop in the middle", what));
+      end
+
+      // Stop W before the first beat of such a burst whose address has been taken
+      if (round % 2 == 1) begin
+        bit found = 0;
+        for (int tries = 0; tries < 100 && !found; tries++) begin
+          u_host.hold_w = 0;
+          for (int wait_cycles = 0; wait_cycles < 2000 && !(u_host.bursts.size() > 0 && u_host.bursts[0].beats > 1
+               && u_host.bursts[0].received == 0 && m_axi_wvalid); wait_cycles++)
+            @(negedge clk_core);
+          u_host.hold_w = 1;
+          repeat (2)
+            @(negedge clk_core);
+          found = u_host.bursts.size() > 0 && u_host.bursts[0].beats > 1 && u_host.bursts[0].received == 0;
+        end
+        if (!found)
+          error($sformatf("%s: no burst of two or more beats stopped before its first beat", what));
+      end
+      repeat (4)
+        @(negedge clk_core);
+      if (u_host.bursts.size() == 0)
+        error($sformatf("%s: no burst open at the reset", what));
+      if (u_host.outstanding < 2)
+        error($sformatf("%s: only %0d writes outstanding at the reset", what, u_host.outstanding));
+
+      // Assert the DMA reset two cycles before the master offers a window write
+      // The slave then takes the write on the last clk_cfg edge before the reset stops clk_cfg.
+      offer_command(pfl, 2, RESET_DMA, -2);
+      u_pay0.enabled = 0;
+      u_pay1.enabled = 0;
+      u_pay2.enabled = 0;
+      u_pay3.enabled = 0;
+      cpl_checking = 0;
+      $display("cycle %0d: %s asserted with a write to %s_COMMAND queued, %0d writes outstanding, beat %0d of %0d of a burst sent",
+               cycle, what, pfl ? "PFL" : "CTX", u_host.outstanding, u_host.bursts[0].received,
+               u_host.bursts[0].beats);
+
+      // Release in the round's order
+      repeat (4)
+        @(negedge clk_core);
+      if (order != 0)
+        rst_core_n = 0;
+      repeat (10)
+        @(negedge clk_core);
+      if (order == 2)
+        rst_core_n = 1;
+      else
+        rst_dma_n = 1;
+      if (order != 0) begin
+        repeat (10)
+          @(negedge clk_core);
+        rst_dma_n = 1;
+        rst_core_n = 1;
+      end
+      released_at = cycle;
+      u_host.trap_armed = 0;
+      u_host.hold_aw = 0;
+      u_host.hold_w = 0;
+      u_host.hold_b = 0;
+      u_host.w_ready_percent = 100;
+
+      // Access from the first clk_cfg edge, no drain, busy clear, registers kept
+      first_access_at_once({"after the ", what});
+      end_drain();
+      if (core_out_at > released_at + 16)
+        error($sformatf("%s: core out of reset %0d cycles after the release", what, core_out_at - released_at));
+      check_not_busy(what);
+      wait_command(what);
+      for (int reg_index = 0; reg_index < RESET_REGS; reg_index++)
+        if (!(RESET_ADDRESS[reg_index] inside {REG_STATUS, REG_CTX_COMMAND, REG_PFL_COMMAND}))
+          reg_expect(RESET_ADDRESS[reg_index], kept[reg_index], {"after the ", what});
+      registers_done();
+      read_counters(values);
+      foreach (values[counter])
+        if (values[counter] < counter_base[counter])
+          error($sformatf("%s: counter %0d reads %0d, %0d before the reset", what, counter, values[counter],
+                          counter_base[counter]));
+      check_cut_entry(pfl, index[pfl], old_value, errors_before == errors_written, new_value, what, old_value);
+      $display("cycle %0d: %s, %0d writes dropped, core out %0d cycles after the release", cycle, what,
+               u_host.dropped_at_reset, core_out_at - released_at);
+
+      // Run the case again on the kept memories
+      reload_payload();
+      set_payload(10, 1);
+      set_axi(70, 2, 100, 40, 70);
+      arm_case();
+      enable_payload(1);
+      wait_case_done(case_budget());
+      enable_payload(0);
+      check_case(1);
+    end
+    $display("cycle %0d: DMA reset rounds done, %0d DMA resets with the power-up", cycle, u_host.dma_resets);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1408,8 +1858,15 @@ module rxe_top_tb;
         set_payload(15, 2);
         set_axi(60, 4, 200, 60, 60);
       end
-      "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_dma();
+        test_window_resets();
+      end
+      "reset_cfg": begin
+        test_reset_cfg();
+        test_cfg_window();
+      end
       "reset_both": begin
         test_reset_both();
         set_payload(10, 1);
