@@ -241,7 +241,7 @@ cycle model of four slices on one W channel.
      - medium
      - It acts as a core reset without drain, and the core leaves reset
        after both inputs are released.
-     - ``bench:reset_core``
+     - ``bench:reset_core`` (DMA rounds)
    * - T10
      - Order not stated for a write error against a later PDU error, a
        page-frame write against a lookup, and a register reset during a

@@ -800,7 +800,9 @@ Top bench
        stalls of up to 400 cycles, and B responses after a random delay,
        in order within an ID and in random order across IDs; answers
        ``SLVERR`` to bursts into a chosen set of page frames; merges every
-       beat into a memory of 16-byte words
+       beat into a memory of 16-byte words; acts as the DMA, so
+       ``rst_dma_n`` also resets it, and it then drops every open burst
+       and unanswered write and takes nothing until the reset ends
    * - register master
      - ``tb/rxe_tb_lite.sv``
      - AXI4-Lite master that finds the ``clk_cfg`` edges from
@@ -821,9 +823,11 @@ every top run:
 * Completions are compared in order for each slice with ``cplN.hex`` and
   are held until ``cpl_ready``.
 * ``payN_ready`` and ``cpl_valid`` stay low from 6 cycles after
-  ``rst_core_n`` falls until 252 cycles after ``cfg_phase`` resumes, which
-  allows for the two cycles between the core's release and its first
-  ``cfg_phase``.
+  ``rst_core_n`` or ``rst_dma_n`` falls until 252 cycles after
+  ``cfg_phase`` resumes, which allows for the two cycles between the
+  core's release and its first ``cfg_phase``.
+* ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` stay low from
+  6 cycles after ``rst_dma_n`` falls until it rises.
 * The AXI4-Lite slave gives a response only for an accepted request and
   holds it until it is taken. Its outputs change only on ``clk_cfg``
   edges, and it accepts nothing before two ``clk_cfg`` edges have passed
@@ -893,6 +897,27 @@ every top run:
        reset; after the fourth, ``errors_end`` with the contexts left as
        they are, so that each command completes with the status of its
        closing PDU alone
+   * - ``reset_core``, DMA rounds
+     - ``formats``
+     - six DMA resets with B responses held and W stopped after the first
+       beat of a two-beat burst or before it with the address taken;
+       ``rst_dma_n`` alone, released ahead of a core reset, and released
+       after one; a write of 2 to ``CTX_COMMAND`` or ``PFL_COMMAND`` is
+       offered two cycles after ``rst_dma_n`` falls
+     - the write port cleared, the core out of reset within 16 cycles of
+       the last release although the dropped writes are never answered, a
+       read accepted at the end of the first ``clk_cfg`` cycle, both busy
+       bits clear 40 cycles after the core left reset, the command
+       answered, every RW register and counter kept, the entry old or new,
+       a later window write read back, then the whole case
+   * - ``reset_core``, window rounds
+     - none
+     - 48 window commands (read and write, both windows, ``rst_core_n``
+       and ``rst_dma_n``), the reset falling from 3 cycles before the
+       master's offer to 2 cycles after
+     - busy clear 40 cycles after the core left reset, the data registers
+       written or loaded from the entry, the entry old or new, and a later
+       window write read back
    * - ``reset_cfg``
      - ``formats``
      - register reset at a third of the payload, cutting a register write,
@@ -900,6 +925,13 @@ every top run:
      - the read accepted after the reset, every register at its default,
        writes in flight with the default high address bits, all traffic
        correct; a second pass checks the counters exactly
+   * - ``reset_cfg``, window rounds
+     - none
+     - 18 window writes to context entry 198 and page frame 1252, with
+       ``rst_cfg_n`` falling from 3 cycles before the master's offer to 5
+       cycles after
+     - entry 0 of each window unchanged, the written entry old or new, and
+       a later window write read back
    * - ``reset_both``
      - ``formats``
      - the data registers written in increasing and in decreasing address
@@ -940,6 +972,13 @@ response and the streams have been quiet for 400 cycles. It then plays
 ``errors_end`` without writing the context entries, because a window
 write clears the stored first error of its tag and would hide a row that
 the sweep missed.
+
+The DMA and window rounds run inside ``reset_core`` and ``reset_cfg``,
+because the sign-off takes at most twelve bench runs. The window rounds
+step the reset's fall one cycle at a time, so that the slave takes the
+command before, on and after the last ``clk_cfg`` edge that the reset
+lets through. The DMA rounds offer the command where it is taken on that
+last edge.
 
 In ``b2b``, commands 0x090 to 0x092 send their PDUs alternately with
 the short PDUs of commands 0x0A0 to 0x0A2 on slices 0 to 2, and each
