@@ -5,6 +5,7 @@ module rxe_pfl
 (
   input  logic                    clk_core,
   input  logic                    core_reset,
+  input  logic                    cfg_reset,
   input  logic                    cfg_phase,
   input  logic                    core_restarted,
 
@@ -80,8 +81,9 @@ module rxe_pfl
       lookup_response <= lookup_grant;
 
   // Note the lookups that are pending when the window command comes
+  // A register reset drops the access, since it reads its index and data live from the registers being cleared.
   always_ff @(posedge clk_core)
-    if (core_reset) begin
+    if (core_reset || cfg_reset) begin
       window_pending <= 1'b0;
       window_blockers <= '0;
     end else if (window_take) begin

@@ -266,11 +266,13 @@ module rxe_regs
   end
 
   // Start window commands
+  // A write held while clk_cfg was stopped by a core reset completes on the first clk_cfg edge after it. The window
+  // units ignore commands on that edge, so such a command is dropped here, or busy would never clear.
   assign command_code = write_data[7:0];
   assign ctx_start = write_now && write_address == ADDRESS_CTX_COMMAND && write_strobe[0] && !ctx_busy
-                     && (command_code == 8'd1 || command_code == 8'd2);
+                     && !core_restarted && (command_code == 8'd1 || command_code == 8'd2);
   assign pfl_start = write_now && write_address == ADDRESS_PFL_COMMAND && write_strobe[0] && !pfl_busy
-                     && (command_code == 8'd1 || command_code == 8'd2);
+                     && !core_restarted && (command_code == 8'd1 || command_code == 8'd2);
 
   always_ff @(posedge clk_cfg)
     if (cfg_reset) begin

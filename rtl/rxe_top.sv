@@ -388,6 +388,7 @@ module rxe_top
   rxe_ctx u_ctx (
     .clk_core          (clk_core),
     .core_reset        (core_reset),
+    .cfg_reset         (cfg_reset),
     .cfg_phase         (cfg_phase),
     .core_restarted    (core_restarted),
     .request_valid     (ctx_req_valid),
@@ -409,6 +410,7 @@ module rxe_top
   rxe_pfl u_pfl (
     .clk_core          (clk_core),
     .core_reset        (core_reset),
+    .cfg_reset         (cfg_reset),
     .cfg_phase         (cfg_phase),
     .core_restarted    (core_restarted),
     .lookup_valid      (lookup_valid),
