@@ -11,17 +11,8 @@
 # slow corner before its hold, routes globally once more for the detailed router's guides, and
 # reports.
 
-set stage_in $::env(STAGE_IN)
-set stage $::env(STAGE)
-source flow/gate_arcs.tcl
-source flow/load.tcl
-set ::clock_tree_built 1
-set mode $::env(MODE)
-read_sdc constraints/$::env(LEVEL)_$mode.sdc
-set_propagated_clock [all_clocks]
+source flow/mode_session.tcl
 set_dont_use $dont_use_cells
-set block [ord::get_db_block]
-set corner [lindex $corners 0]
 
 # Free the scan enable and test mode in the functional mode, so that shift paths get repaired too
 if {$mode eq "func"} {
@@ -36,12 +27,6 @@ proc route_globally {} {
   }
   global_route -congestion_report_file $out_dir/${stage}_congestion.rpt
   estimate_parasitics -global_routing
-}
-proc figures {when} {
-  global mode corner
-  return [format "%s, %s %s: hold %.1f ps, hold TNS %.1f ps, WNS %.1f ps, TNS %.1f ps" $when $mode $corner \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner] \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner]]
 }
 
 pin_access
@@ -77,20 +62,7 @@ if {$stage eq "10_grt"} {
 est::set_parasitics_src placement
 repair_timing -hold -hold_margin [dict get $grt_hold_margins $mode:$corner] -max_utilization $max_utilization
 
-# Legalize the new cells without the gap that other cells keep
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
-  }
-}
-if {[llength $added]} {
-  set_placement_padding -instances [lmap inst $added {get_cells [$inst getName]}] -left 0 -right 0
-}
-detailed_placement
-optimize_mirroring
-check_placement
-global_connect
+source flow/legalize_added.tcl
 
 # Route globally again on the legal placement and time it
 route_globally

@@ -11,27 +11,12 @@
 #     guard that grows with the delay that the swap adds.
 # Clock-tree cells, flops, spares and the hardened slices keep their cells.
 
-set stage_in $::env(STAGE_IN)
-set stage $::env(STAGE)
-source flow/gate_arcs.tcl
-source flow/load.tcl
-set ::clock_tree_built 1
-set mode $::env(MODE)
-read_sdc constraints/$::env(LEVEL)_$mode.sdc
-set_propagated_clock [all_clocks]
-set corner [lindex $corners 0]
+source flow/mode_session.tcl
 read_spef -corner $corner $out_dir/11_route.spef
-set block [ord::get_db_block]
 set db [ord::get_db]
 set swaps_file $out_dir/12_swaps.tsv
 set setup_file $out_dir/12_setup_ss.tsv
 
-proc figures {when} {
-  global mode corner
-  return [format "%s, %s %s: hold %.1f ps, hold TNS %.1f ps, WNS %.1f ps, TNS %.1f ps" $when $mode $corner \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner] \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner]]
-}
 
 # Flavours from slowest to fastest, and the cell of another flavour with the same footprint
 set flavours {R L SL}

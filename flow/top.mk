@@ -70,8 +70,8 @@ $(TOP_DIR)/9_cts.odb: $(TOP_DIR)/9_cts.key | $(TOP_DIR)/8_stitch.odb
 TOP_HOLD_STEPS := func:ff shift:ss shift:ff
 
 $(TOP_DIR)/9_hold.key: $(TOP_DIR)/9_cts.key FORCE
-	@TOP_HOLD_STEPS="$(TOP_HOLD_STEPS)" $(STAMP) $@ $< flow/hold.tcl flow/gate_arcs.tcl flow/gate_liberty.py \
-	  flow/load.tcl flow/clock_report.tcl \
+	@TOP_HOLD_STEPS="$(TOP_HOLD_STEPS)" $(STAMP) $@ $< flow/hold.tcl flow/mode_session.tcl flow/legalize_added.tcl \
+	  flow/gate_arcs.tcl flow/gate_liberty.py flow/load.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Clock\ tree constraints/rxe_top_func.sdc constraints/rxe_top_shift.sdc env:TOP_HOLD_STEPS
 
 $(TOP_DIR)/9_hold.odb: $(TOP_DIR)/9_hold.key $(GATE_LIB_DIR)/views.done | $(TOP_DIR)/9_cts.odb
@@ -90,8 +90,8 @@ $(TOP_DIR)/9_hold.odb: $(TOP_DIR)/9_hold.key $(GATE_LIB_DIR)/views.done | $(TOP_
 TOP_GRT_STEPS := func:ss func:ff shift:ff shift:ss
 
 $(TOP_DIR)/10_grt.key: $(TOP_DIR)/9_hold.key FORCE
-	@TOP_GRT_STEPS="$(TOP_GRT_STEPS)" $(STAMP) $@ $< flow/global_route.tcl flow/grt_repair.tcl flow/gate_arcs.tcl \
-	  flow/load.tcl flow/report.tcl flow/clock_report.tcl \
+	@TOP_GRT_STEPS="$(TOP_GRT_STEPS)" $(STAMP) $@ $< flow/global_route.tcl flow/grt_repair.tcl flow/mode_session.tcl \
+	  flow/legalize_added.tcl flow/gate_arcs.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Routing constraints/rxe_top_func.sdc constraints/rxe_top_shift.sdc env:TOP_GRT_STEPS
 
 $(TOP_DIR)/10_grt.odb: $(TOP_DIR)/10_grt.key $(GATE_LIB_DIR)/views.done | $(TOP_DIR)/9_hold.odb
@@ -128,7 +128,7 @@ $(TOP_DIR)/11_route.odb: $(TOP_DIR)/11_route.key | $(TOP_DIR)/10_grt.odb
 TOP_SWAP_STEPS := func:ss func:ff shift:ff func:tt shift:tt shift:ss
 
 $(TOP_DIR)/12_repair.key: $(TOP_DIR)/11_route.key FORCE
-	@TOP_SWAP_STEPS="$(TOP_SWAP_STEPS)" $(STAMP) $@ $< flow/swap.tcl flow/gate_arcs.tcl flow/load.tcl \
+	@TOP_SWAP_STEPS="$(TOP_SWAP_STEPS)" $(STAMP) $@ $< flow/swap.tcl flow/mode_session.tcl flow/gate_arcs.tcl flow/load.tcl \
 	  flow/settings/rxe_top.tcl:Repair constraints/rxe_top_func.sdc constraints/rxe_top_shift.sdc env:TOP_SWAP_STEPS
 
 $(TOP_DIR)/12_repair.odb: $(TOP_DIR)/12_repair.key $(GATE_LIB_DIR)/views.done | $(TOP_DIR)/11_route.odb \
