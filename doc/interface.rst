@@ -36,7 +36,8 @@ Clocks and resets
    * - ``rst_cfg_n``
      - in
      - Register reset, asynchronous assertion, active low. Resets the
-       AXI4-Lite slave and every register to its default.
+       AXI4-Lite slave and every register to its default. Assert it
+       together with the reset of the AXI4-Lite master.
    * - ``rst_dma_n``
      - in
      - Reset of the AXI4 write channel, asynchronous assertion, active low.
@@ -63,14 +64,18 @@ What a reset does
 Core reset alone
   The datapath stops. ``payN_ready`` and ``cpl_valid`` are low until the
   per-connection state sweep after the reset has ended (256 cycles after
-  the release). On the AXI4 write channel no new AW is issued. An AW or W
-  that is offered and not yet accepted stays offered, unchanged, until
-  accepted. Beats of an accepted burst that have not been offered are sent
-  with all strobes 0. B responses are accepted until no write is
-  outstanding. The core leaves reset only after that drain, so the
-  release can come later than ``rst_core_n``. Every PDU in flight, every
-  held partial block, every pending completion and every stored first
-  error is lost. The clock
+  the release). On the AXI4 write channel no new burst starts. A burst
+  whose first W beat was offered before the reset acted is still
+  finished. Its AW is offered if it has not been, and its beats that have
+  not been offered are sent with all strobes 0. An AW or W that is offered
+  and not yet accepted stays offered, unchanged, until accepted. B
+  responses are accepted until no write is outstanding. The core leaves
+  reset only after that drain, so the release can come later than
+  ``rst_core_n``. On an enabled slice ``payN_ready`` rises at most 262
+  ``clk_core`` cycles after ``rst_core_n`` rises or the drain ends,
+  whichever is later. Every PDU in flight, every held partial block, every
+  pending completion and every stored first error is lost. After the
+  reset, start each stream at the first word of a PDU. The clock
   divider is in the core domain, so ``clk_cfg`` stops and ``cfg_phase``
   stays low until the core leaves reset. The AXI4-Lite slave then takes
   no transfer, and a response that is pending is given after the reset.
@@ -84,10 +89,13 @@ Register reset alone
   accepts nothing until the reset has ended and two ``clk_cfg`` edges have
   passed. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
   ``s_axil_arready`` and ``s_axil_rvalid`` are low until then. The
-  datapath runs on with the default ``CONTROL`` and ``ADDR_HI``, so
-  writes still in flight go to the default high address bits. A window
+  datapath runs on with the default ``CONTROL`` and ``ADDR_HI``. Bursts
+  whose first W beat is offered from 6 ``clk_core`` cycles after
+  ``rst_cfg_n`` falls go to the default high address bits. An earlier
+  burst keeps the old bits, also when its AW is offered later. A window
   write in progress leaves the entry with either its old or its new
-  value. The context and page-frame memories keep their contents.
+  value. A window read in progress is lost, and the data registers read
+  0. The context and page-frame memories keep their contents.
 
 Both resets
   Both of the above. A register reset that falls inside a core reset, or
@@ -186,7 +194,7 @@ bytes:
        bytes of extended blocks (data and metadata)
    * - 16 to 19
      - DATAL
-     - data bytes in this PDU
+     - data bytes in this PDU, at least 1
 
 The data occupies bytes PDO to PDO+DATAL-1 of the PDU. The header digest,
 the padding before PDO and the data digest are skipped. A C2HData PDU
@@ -290,7 +298,10 @@ written at position ``p = page_offset + h``. Its address is
 
 ``{ADDR_HI[12:0], PFL[(page_ptr + p[31:12]) mod 2048][38:0], p[11:0]}``
 
-where ``PFL`` is the page-frame list and ``ADDR_HI`` a register.
+where ``PFL`` is the page-frame list and ``ADDR_HI`` a register. A frame
+may be rewritten while PDUs use it. Each write then goes to the old or the
+new frame, and PDUs that start after the busy bit of ``PFL_COMMAND`` has
+cleared use the new one.
 
 Command context
 ---------------
@@ -485,8 +496,9 @@ Completion stream
    * - 11
      - SUCCESS flag of the command's last PDU
    * - 15:12
-     - status: the first error that reached the completion unit, a PDU's
-       at its done event and ``WRITE`` at the B response
+     - status: the first error of the command's PDUs, or ``WRITE`` if one
+       of its writes failed. When a command has both a PDU error and a
+       ``WRITE`` error, its completion carries either.
    * - 63:16
      - reserved, 0
 
@@ -503,8 +515,12 @@ AXI4-Lite slave
 ``arvalid``, ``arready``, ``araddr[11:0]``, ``rvalid``, ``rready``,
 ``rdata[31:0]``, ``rresp[1:0]``, all on ``clk_cfg``. One read and one
 write can be in progress at once. Addresses are byte addresses of 32-bit
-registers. A write with ``wstrb`` other than 0xF writes only the strobed
-bytes. An unmapped address reads 0 and returns ``OKAY``.
+registers, and the two low address bits are ignored. A write with
+``wstrb`` other than 0xF writes only the strobed bytes. Bits outside a
+register's fields read 0, and writes to them have no effect. An unmapped
+address reads 0. A write to a read-only or unmapped address changes
+nothing. Every response is ``OKAY``. A write acts no later than one
+``clk_core`` cycle after its response is raised.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +551,8 @@ bytes. An unmapped address reads 0 and returns ``OKAY``.
      - ``ADDR_HI``
      - RW
      - 0
-     - bits 12:0 are AXI address bits 63:51
+     - bits 12:0 are AXI address bits 63:51. A burst keeps the value that
+       it started with, taken when its first W beat is offered.
    * - 0x010 + 4N
      - ``ESC_COUNT[N]``
      - RO
@@ -567,8 +584,9 @@ bytes. An unmapped address reads 0 and returns ``OKAY``.
      - ``CTX_COMMAND``
      - RW
      - 0
-     - write 1: read the entry into ``CTX_DATA``; write 2: write
-       ``CTX_DATA`` into the entry. Reads bit 31 busy.
+     - write 1 to bits 7:0 to read the entry into ``CTX_DATA``, or 2 to
+       write ``CTX_DATA`` into the entry. Bits 7:0 read 0, bit 31 reads
+       busy.
    * - 0x120 + 4K
      - ``CTX_DATA[K]``
      - RW
@@ -583,7 +601,8 @@ bytes. An unmapped address reads 0 and returns ``OKAY``.
      - ``PFL_COMMAND``
      - RW
      - 0
-     - write 1: read; write 2: write. Reads bit 31 busy.
+     - write 1 to bits 7:0 to read the frame into the data registers, or
+       2 to write them into the frame. Bits 7:0 read 0, bit 31 reads busy.
    * - 0x208
      - ``PFL_DATA_LO``
      - RW
@@ -596,7 +615,10 @@ bytes. An unmapped address reads 0 and returns ``OKAY``.
      - frame bits 38:32 in bits 6:0
 
 Counters are cleared by the register reset and count on through a core
-reset. A command write while busy is ignored. Busy clears at most 16
+reset. A command write while busy does nothing, and neither do other
+command values and a command write without ``wstrb`` bit 0. Do not write
+a window's index or data registers while it is busy, because the pending
+command reads them when it reaches the memory. Busy clears at most 16
 ``clk_cfg`` cycles after the command, or when the core leaves reset.
 
 Slice ports
