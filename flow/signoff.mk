@@ -95,17 +95,26 @@ own-checks:
 check-final:
 	BLOCK_DIR=$(FLOW) openroad -python -threads 2 scripts/check_final.py $(SLICE_FINAL) $(TOP_FINAL)
 
-# Setup and hold of the whole hierarchy, one mode and corner a session
-check-flat:
+# Setup, hold and check coverage of the whole hierarchy, one mode and corner a session
+# Each session reads the clock-gate views that the top's timing sessions read.
+check-flat: $(GATE_LIB_DIR)/views.done
 	@mkdir -p $(OWN_DIR)/flat
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(OWN_DIR)/flat/$(FLAT_LEVEL)_$${mode}_$${corner}.log; \
 	    echo "Flat timing, $$mode at $$corner"; \
-	    FLOW=$(FLOW) LEVEL=$(FLAT_LEVEL) MODE=$$mode CORNER=$$corner OUT=$(OWN_DIR)/flat \
-	      timeout 3600 sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	    grep -E '^(Flat|Loaded|PASS|FAIL)' $$log || { echo "FAIL flat $$mode $$corner: no result, see $$log"; status=1; }; \
+	    session=0; \
+	    FLOW=$(FLOW) LEVEL=$(FLAT_LEVEL) MODE=$$mode CORNER=$$corner OUT=$(OWN_DIR)/flat GATE_LIB_DIR=$(GATE_LIB_DIR) \
+	      timeout 3600 sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $$log 2>&1 || session=1; \
+	    grep -E '^(Flat|Loaded|Register|Timing check|PASS|FAIL)' $$log || true; \
+	    if [[ $$session -ne 0 ]]; then \
+	      status=1; \
+	      grep -q '^FAIL flat' $$log || echo "FAIL flat $$mode $$corner: the session stopped, see $$log: $$(grep -m 1 '^Error' $$log)"; \
+	    elif ! grep -q "^PASS flat $(FLAT_LEVEL) $$mode $$corner$$" $$log; then \
+	      status=1; \
+	      echo "FAIL flat $$mode $$corner: no result, see $$log"; \
+	    fi; \
 	  done; \
 	done; \
 	exit $$status

@@ -54,7 +54,11 @@ if {[llength $problems]} {
 }
 
 # Read the libraries of this corner alone
+# The clock gates come from the views that the flow's own timing sessions read, because with the
+# kit's views a gate whose SE pin is held at 1 passes no rising clock edge, and the flops behind it
+# get no check at all.
 source flow/platform.tcl
+source flow/gate_arcs.tcl
 foreach lib [stdcell_libs [string toupper $corner]] {
   read_liberty $lib
 }
