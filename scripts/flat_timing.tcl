@@ -130,6 +130,108 @@ set hold_tns [sta::total_negative_slack -min]
 puts [format "Flat %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
   $label $setup_wns $setup_tns $hold_wns $hold_tns]
 
+# Count register clock pins without a clock, by pin and by check_setup
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  if {![llength [get_property $pin clocks]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+with_output_to_variable clock_report {
+  check_setup -verbose -no_clock
+}
+set stated 0
+set listed 0
+foreach line [split $clock_report "\n"] {
+  if {$line eq ""} continue
+  if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> stated]} continue
+  if {[regexp {^  \S+$} $line]} {
+    incr listed
+    continue
+  }
+  lappend problems "check_setup line not understood: $line"
+}
+puts "Register clock pins: [llength $clock_pins], [llength $unclocked] without a clock, check_setup lists $listed unclocked"
+if {![llength $clock_pins]} {
+  lappend problems "no register clock pins found"
+}
+if {[llength $unclocked]} {
+  lappend problems "[llength $unclocked] register clock pins without a clock, first [lindex $unclocked 0]"
+}
+if {$stated != $listed || $listed != [llength $unclocked]} {
+  lappend problems "check_setup states $stated and lists $listed unclocked pins, the pins show [llength $unclocked]"
+}
+
+# Find the side of each cell pin's timing checks that no path reaches
+# A side with infinite slack is looked up once more: an unconstrained path end means that data
+# arrives and nothing checks it, and no path end means that an exception or a constant removed it.
+proc check_side {pin side} {
+  if {[get_property $pin slack_$side] ne "INF"} {
+    return checked
+  }
+  set state none
+  foreach end [find_timing_paths -to $pin -unconstrained -path_delay $side] {
+    if {[$end is_unconstrained]} {
+      set state unchecked
+    } else {
+      return checked
+    }
+  }
+  return $state
+}
+
+# Gather the register data pins and every other cell pin that ends a path
+# The timer drops pins held constant from its endpoints, so the registers' own list brings them back.
+set check_pins [dict create]
+foreach pin [all_registers -data_pins] {
+  dict set check_pins [get_full_name $pin] $pin
+}
+foreach pin [sta::endpoints] {
+  if {![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
+    dict set check_pins [get_full_name $pin] $pin
+  }
+}
+
+# Sort them by what times each side
+set constant 0
+set one_sided {}
+set unchecked [dict create max {} min {}]
+set untimed {}
+dict for {name pin} $check_pins {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr constant
+    continue
+  }
+  set states {}
+  foreach side {max min} {
+    set state [check_side $pin $side]
+    if {$state eq "unchecked"} {
+      dict lappend unchecked $side $name
+    }
+    lappend states $state
+  }
+  if {$states eq {none none}} {
+    lappend untimed $name
+  } elseif {"none" in $states} {
+    lappend one_sided $name
+  }
+}
+set no_setup [dict get $unchecked max]
+set no_hold [dict get $unchecked min]
+puts [format "Timing check pins: %d, %d constant, %d without a setup check, %d without a hold check,\
+  %d reached by no path, %d reached on one side only" [dict size $check_pins] $constant [llength $no_setup] \
+  [llength $no_hold] [llength $untimed] [llength $one_sided]]
+if {![dict size $check_pins]} {
+  lappend problems "no pin with a timing check found"
+}
+foreach {pins what} [list $no_setup "without a setup check" $no_hold "without a hold check" \
+                       $untimed "reached by no path"] {
+  if {[llength $pins]} {
+    lappend problems "[llength $pins] register data pins $what, first [lindex $pins 0]"
+  }
+}
+
 # Keep the worst paths of a failing side
 if {[info exists ::env(OUT)]} {
   file mkdir $::env(OUT)
@@ -137,6 +239,14 @@ if {[info exists ::env(OUT)]} {
     > $::env(OUT)/${level}_${mode}_${corner}_setup.rpt
   report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 \
     > $::env(OUT)/${level}_${mode}_${corner}_hold.rpt
+  set listing [open $::env(OUT)/${level}_${mode}_${corner}_unchecked.txt w]
+  foreach {what pins} [list unclocked $unclocked no_setup $no_setup no_hold $no_hold no_path $untimed \
+                         one_side $one_sided] {
+    foreach name $pins {
+      puts $listing "$what $name"
+    }
+  }
+  close $listing
 }
 
 if {$setup_wns < 0} {
