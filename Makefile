@@ -116,7 +116,8 @@ include flow/eco.mk
 CHECK_PYTHON := openroad -python -threads 2
 CHECK_OPENROAD := openroad -exit -no_init -threads 2
 
-.PHONY: check-floorplan check-xreset check-faults check-supply check-done check-checkers check-sta-corners
+.PHONY: check-floorplan check-xreset check-faults check-supply check-done check-checkers check-sta-corners \
+  check-flat-gate
 
 # Check the supply connections of any database, the placed slice by default
 SUPPLY_DB ?= $(FLOW)/rxe_slice/5_place.odb
@@ -143,6 +144,10 @@ check-checkers:
 # Time the divided-clock case with each corner alone and both together
 check-sta-corners:
 	OUT=$(FLOW)/sta_corners tests/sta_corners/run.sh
+
+# Time a scan flop behind a clock gate held in shift with the flat check
+check-flat-gate:
+	FLAT_GATE_DIR=$(FLOW)/flat_gate tests/flat_gate/run.sh
 
 # Plant each fault of tests/faults in a copy and expect its check to fail
 check-faults: $(FLOW)/rxe_slice/3_scan.odb

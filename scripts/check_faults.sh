@@ -129,5 +129,13 @@ tree_fault done_settle_by_count "answered but not released" DONE_DIR done script
 # Aligner flag set in every cycle, seen only by the white-box checkers
 tree_fault aligner_second_always "second_seen is 1, expected 0" CHECKERS_DIR checkers tb/run_checkers.sh
 
+# Flat timing with the kit's clock-gate views, seen on the gated pair in shift
+tree_fault flat_gate_kit_views "FAIL flat gated_pair shift ff: 2 register data pins without a setup check" \
+  FLAT_GATE_DIR flat_gate "$root/tests/flat_gate/run.sh"
+
+# Flat timing without the mode's constraints, seen as registers without a clock
+tree_fault flat_constraints_unread "FAIL flat gated_pair shift ff: 2 register clock pins without a clock" \
+  FLAT_GATE_DIR flat_gate "$root/tests/flat_gate/run.sh"
+
 echo "faults: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]

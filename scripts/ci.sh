@@ -63,6 +63,7 @@ step done make check-done
 step checkers make check-checkers
 step faults make check-faults
 step sta_corners make check-sta-corners
+step flat_gate make check-flat-gate
 step gate_liberty python3 flow/gate_liberty.py "$FLOW_HOME/platforms/asap7/lib/NLDM" "$out/gate_liberty"
 wait "$function_checks"
 

@@ -4,8 +4,10 @@ set flow_dir [expr {[info exists ::env(FLOW)] ? $::env(FLOW) : "build/flow"}]
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "rxe_top"}]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "13_final"}]
 set block_stage [expr {[info exists ::env(BLOCK_STAGE)] ? $::env(BLOCK_STAGE) : "13_final"}]
+set settings_dir [expr {[info exists ::env(SETTINGS_DIR)] ? $::env(SETTINGS_DIR) : "flow/settings"}]
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${level}_$mode.sdc"}]
 set label "$level $mode $corner"
 set problems {}
 
@@ -14,7 +16,7 @@ puts "Flat timing of $level, mode $mode, corner $corner"
 # Read the level's settings in an interpreter of their own
 proc settings_of {name} {
   set settings [interp create]
-  $settings eval [list source flow/settings/$name.tcl]
+  $settings eval [list source $::settings_dir/$name.tcl]
   set values {}
   foreach variable {hardened_blocks macros} {
     dict set values $variable [expr {[$settings eval [list info exists $variable]] ? [$settings eval [list set $variable]] : {}}]
@@ -91,7 +93,7 @@ foreach block $blocks {
 
 # Constrain the mode on the built tree
 set ::clock_tree_built 1
-read_sdc constraints/${level}_$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Count loaded nets left without parasitics

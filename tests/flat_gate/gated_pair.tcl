@@ -1,0 +1,4 @@
+# Gated pair settings
+
+set hardened_blocks {}
+set macros {}
