@@ -568,15 +568,77 @@ To run one session by hand:
 
 .. code-block:: sh
 
-   FLOW=build/flow MODE=func CORNER=ss sta -no_init -exit scripts/flat_timing.tcl
+   make build/flow/gate_liberty/views.done
+   FLOW=build/flow MODE=func CORNER=ss GATE_LIB_DIR=build/flow/gate_liberty \
+     sta -no_init -exit scripts/flat_timing.tcl
+
+The standard cells are read with the clock gates' SEQ views that
+``flow/gate_liberty.py`` writes to ``build/flow/gate_liberty``, the views
+that the top's hold, repair and swap sessions read through
+``flow/gate_arcs.tcl``. With the kit's own views, a clock gate whose ``SE``
+pin is held at 1 passes no rising edge. In scan shift, ``scan_en`` holds
+the ``SE`` pin of every gate that synthesis made and ``test_mode`` that of
+the divider's gate, so the flops behind them would have no check at all
+while the worst slack still looks met. ``make check-flat`` writes the
+views first. A session without ``GATE_LIB_DIR``, or with a view missing,
+stops with an error and fails.
+
+Slack cannot show a pin that no check reaches, so each session also
+counts the pins that its checks must cover and prints the counts. The
+pins checked are the register data pins (``D``, ``SI`` and ``SE``) and
+every other cell input that ends a path, such as a clock gate's enable or
+an SRAM input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - how it is found
+     - fails the session
+   * - register clock pins without a clock
+     - each pin's clocks, and ``check_setup -verbose -no_clock``, whose
+       report must parse line by line and agree with the pins
+     - when not zero
+   * - pins held constant
+     - a constant value at the pin, as on ``SE`` in both modes and on the
+       spare flops' tied inputs
+     - never
+   * - pins without a setup check, without a hold check
+     - infinite slack on that side, and an unconstrained path end at the
+       pin from ``find_timing_paths -unconstrained`` (data arrives and
+       nothing checks it)
+     - when not zero
+   * - pins reached by no path
+     - infinite slack and no path end on either side
+     - when not zero
+   * - pins reached on one side only
+     - one side checked, no path end on the other, which only an
+       exception or a constant can cause (the hold false path from the
+       reset inputs is one)
+     - never
 
 A session fails when a level has no final netlist or parasitics, when a
-loaded net has no parasitics, or when setup or hold slack is negative.
-Nets without a load, such as the outputs of spare cells and of the tree's
-dummy loads, are not counted. ``LEVEL``, ``STAGE`` and ``BLOCK_STAGE``
-select another level or stage. ``make check-flat FLAT_LEVEL=rxe_slice``
-times the slice alone. On the placed top with four slices a session takes
-about six minutes.
+loaded net has no parasitics, when setup or hold slack is negative, when
+one of the counts above fails, or when it finds no register clock pin or
+no checked pin. Nets without a load, such as the outputs of spare cells
+and of the tree's dummy loads, are not counted. With ``OUT`` set, the
+worst paths of each side and the pins of every count but the constant
+one are written there. ``LEVEL``, ``STAGE`` and ``BLOCK_STAGE`` select
+another level or stage, and ``SETTINGS_DIR`` and ``SDC`` another settings
+folder and constraints file. ``make check-flat FLAT_LEVEL=rxe_slice``
+times the slice alone. On the placed top with four slices a session took
+about six minutes before the counts were added, and the counts have not
+run on the top.
+
+``make check-flat-gate`` (``tests/flat_gate/run.sh``) runs the script on
+a netlist of two scan flops, the second behind an ``ICGx1_ASAP7_75t_R``
+whose ``SE`` pin its shift constraints hold at 1, at FF, with views that
+the tree's own ``flow/gate_liberty.py`` writes. It passes with every
+pin checked (setup +4918.6 ps, hold +19.7 ps). The faults
+``flat_gate_kit_views`` and ``flat_constraints_unread`` below run it on a
+copy that reads the kit's views or no constraints. With the kit's views
+the slack still reads met (hold +32.9 ps), and the session fails on the
+``D`` and ``SI`` pins of the gated flop.
 
 Scan flush
 ~~~~~~~~~~
@@ -697,8 +759,19 @@ check (run 019).
        instead of its settled flag
      - ``scripts/check_done.sh``
      - ``answered but not released``
+   * - ``flat_gate_kit_views``
+     - flat timing reads the kit's SEQ views in place of the clock-gate
+       views
+     - ``tests/flat_gate/run.sh``
+     - ``FAIL flat gated_pair shift ff: 2 register data pins without a
+       setup check`` (and 2 without a hold check)
+   * - ``flat_constraints_unread``
+     - flat timing reads no constraints, so slack is infinite everywhere
+     - ``tests/flat_gate/run.sh``
+     - ``FAIL flat gated_pair shift ff: 2 register clock pins without a
+       clock``
 
-The faults of the final-database checks and of flat timing patch the
+The faults of the final-database checks and ``flat_slice_rvt`` patch the
 finish stage, or the spare settings before the spare and stitch stages
 are run again, so they need a routed slice and are not part of
 ``check-faults``. ``signoff/rxe_slice.toml`` lists them, with the
@@ -739,6 +812,9 @@ without the patch passed.
 ``check-floorplan`` takes a few seconds for each level once the database is
 built. ``check-xreset`` takes about 25 seconds, most of it in yosys and the
 Icarus compile, and ``check-faults`` about a minute and a half.
+``check-flat-gate`` takes about 18 seconds, most of it reading the
+Liberty files, and adds as much to ``check-faults`` for each of its two
+faults.
 
 Testbenches
 -----------

@@ -208,7 +208,8 @@ This checks the model (pytest), runs `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, places the slice,
 synthesizes the top, runs `signoff run --early` on both levels, and runs
 the project's floorplan, four-state reset, done queue, white-box checker
-(`make check-checkers`), planted-fault and two-corner timing checks. It
+(`make check-checkers`), planted-fault, two-corner timing and gated-flop
+flat timing (`make check-flat-gate`) checks. It
 prints `ci: N passed, N failed` at the end. A verdict of `SIGNOFF OPEN`
 passes there, since it leaves only items of `signoff/pending` failing.
 
