@@ -282,6 +282,14 @@ def case_workload():
         # number of the aligner's two-block stall period.
         half = 33 * command.size
         case.send_all(slice_number, 8 + slice_number, command.pdus([half, half], hdgst=True, ddgst=True))
+
+    # Add two commands a slice for the bench to start together, all in context bank 0, one PDU each
+    for number in range(2):
+        for slice_number in range(4):
+            command = case.command(0x60 + 8 * number + 2 * slice_number, 33, strip=(slice_number + number) % 2,
+                                   format=1, pi_type=1, prchk=7, lbatm=0xFFFF,
+                                   page_offset=0x0F4 + 0x2C8 * slice_number + 0x10C * number)
+            case.send_all(slice_number, 12 + slice_number, command.pdus([33 * command.size], hdgst=True, ddgst=True))
     return case
 
 

@@ -742,10 +742,14 @@ module rxe_top_tb;
       fail_first_frames();
     program_case(read_back);
     arm_case();
+    if (test == "workload")
+      hold_second_commands();
     enable_payload(1);
     if (test == "b2b")
       for (int slice = 0; slice < 4; slice++)
         pause_slices(slice);
+    if (test == "workload")
+      start_together();
     wait_case_done(case_budget());
     enable_payload(0);
     check_case(1);
@@ -811,6 +815,52 @@ module rxe_top_tb;
     registers_done();
     $display("cycle %0d: slices enabled again at words %0d %0d %0d %0d", cycle, pay_next(0), pay_next(1), pay_next(2),
              pay_next(3));
+  endtask
+
+  // Line of the first PDU of the stream's second command
+  function automatic int second_command_line(input int slice);
+    logic [8:0] first_tag;
+    bit seen = 0;
+    for (int line = 0; line < pay_lines[slice]; line++) begin
+      logic [142:0] word = pay_word(slice, line);
+      if (word[142] && word[7:0] == PDU_C2H_DATA) begin
+        if (seen && word[72:64] != first_tag)
+          return line;
+        first_tag = word[72:64];
+        seen = 1;
+      end
+    end
+    return pay_lines[slice];
+  endfunction
+
+  // Stop each workload stream ahead of its second command
+  task automatic hold_second_commands();
+    u_pay0.stop_at = second_command_line(0);
+    u_pay1.stop_at = second_command_line(1);
+    u_pay2.stop_at = second_command_line(2);
+    u_pay3.stop_at = second_command_line(3);
+  endtask
+
+  // Start the four streams' second commands in one cycle, once the first commands are written
+  task automatic start_together();
+    longint quiet_from = cycle;
+    for (int wait_cycles = 0; wait_cycles < 40000 && cycle - quiet_from < 100; wait_cycles++) begin
+      @(negedge clk_core);
+      if (!(u_pay0.next == u_pay0.stop_at && u_pay1.next == u_pay1.stop_at && u_pay2.next == u_pay2.stop_at
+            && u_pay3.next == u_pay3.stop_at && u_host.idle() && !m_axi_wvalid))
+        quiet_from = cycle;
+    end
+    if (cycle - quiet_from < 100)
+      error("first commands of the workload not taken and written");
+    for (int slice = 0; slice < 4; slice++)
+      if (!pay_ready[slice])
+        error($sformatf("slice %0d not ready for the second command", slice));
+    $display("cycle %0d: streams start their second commands together at words %0d %0d %0d %0d", cycle,
+             u_pay0.stop_at, u_pay1.stop_at, u_pay2.stop_at, u_pay3.stop_at);
+    u_pay0.stop_at = pay_lines[0];
+    u_pay1.stop_at = pay_lines[1];
+    u_pay2.stop_at = pay_lines[2];
+    u_pay3.stop_at = pay_lines[3];
   endtask
 
   // Answer SLVERR for every write into a page frame of a command, which then completes with WRITE
@@ -992,7 +1042,7 @@ module rxe_top_tb;
           int last = index - 1;
           if (last > group_start) begin
             longint group_span = pay_accepted(slice, int'(blocks[last])) - pay_accepted(slice, int'(blocks[group_start]));
-            $display("slice %0d PDU at word %0d: %0d blocks, %.2f cycles a block", slice, pdu_of_previous,
+            $display("slice %0d PDU at word %0d: %0d blocks, %.3f cycles a block", slice, pdu_of_previous,
                      last - group_start + 1, real'(group_span) / real'(last - group_start));
             span += group_span;
             steps += last - group_start;
@@ -1001,12 +1051,15 @@ module rxe_top_tb;
         end
         pdu_of_previous = pdu;
       end
-      if (steps > 0 && real'(span) / real'(steps) > worst)
-        worst = real'(span) / real'(steps);
+      if (steps > 0) begin
+        $display("slice %0d: %0d block intervals, %.3f cycles a block", slice, steps, real'(span) / real'(steps));
+        if (real'(span) / real'(steps) > worst)
+          worst = real'(span) / real'(steps);
+      end
     end
     if (worst == 0)
       error("no block spans to measure");
-    $display("FIGURE block_cycles %.2f", worst);
+    $display("FIGURE block_cycles %.3f", worst);
   endtask
 
   // Core reset with a burst open, writes outstanding and offers waiting
