@@ -1020,11 +1020,13 @@ module rxe_top_tb;
   task automatic report_block_cycles();
     real worst = 0;
 
-    // Mean cycles between first words of blocks, per slice over its long PDUs
+    // Mean cycles between first words of blocks, per slice and phase over its long PDUs
+    // Phase 0 holds the first commands and phase 1 the commands that the streams start together.
     for (int slice = 0; slice < 4; slice++) begin
       int count = int'(meta[35 + slice]);
-      longint span = 0;
-      longint steps = 0;
+      int together_from = second_command_line(slice);
+      longint span [2] = '{0, 0};
+      longint steps [2] = '{0, 0};
       int group_start = 0;
       int pdu_of_previous = -1;
       if (count < 2)
@@ -1040,22 +1042,26 @@ module rxe_top_tb;
             end
         if (index == count || (index > 0 && pdu != pdu_of_previous)) begin
           int last = index - 1;
+          int phase = pdu_of_previous >= together_from;
           if (last > group_start) begin
             longint group_span = pay_accepted(slice, int'(blocks[last])) - pay_accepted(slice, int'(blocks[group_start]));
             $display("slice %0d PDU at word %0d: %0d blocks, %.3f cycles a block", slice, pdu_of_previous,
                      last - group_start + 1, real'(group_span) / real'(last - group_start));
-            span += group_span;
-            steps += last - group_start;
+            span[phase] += group_span;
+            steps[phase] += last - group_start;
           end
           group_start = index;
         end
         pdu_of_previous = pdu;
       end
-      if (steps > 0) begin
-        $display("slice %0d: %0d block intervals, %.3f cycles a block", slice, steps, real'(span) / real'(steps));
-        if (real'(span) / real'(steps) > worst)
-          worst = real'(span) / real'(steps);
-      end
+      for (int phase = 0; phase < 2; phase++)
+        if (steps[phase] > 0) begin
+          $display("slice %0d, %0s: %0d block intervals, %.3f cycles a block", slice,
+                   phase == 0 ? "first commands" : "started together", steps[phase],
+                   real'(span[phase]) / real'(steps[phase]));
+          if (real'(span[phase]) / real'(steps[phase]) > worst)
+            worst = real'(span[phase]) / real'(steps[phase]);
+        end
     end
     if (worst == 0)
       error("no block spans to measure");
