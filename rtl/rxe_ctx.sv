@@ -30,6 +30,8 @@ module rxe_ctx
 
   logic [SLICES-1:0] pending;
   logic [SLICES-1:0][8:0] pending_tag;
+  logic [SLICES-1:0] lookup;
+  logic [SLICES-1:0][8:0] lookup_tag;
   logic [SLICES-1:0] pending_next;
   logic [SLICES-1:0][8:0] pending_tag_next;
   logic [SLICES-1:0] granted;
@@ -48,9 +50,6 @@ module rxe_ctx
   logic [BANKS-1:0] bank_enable;
   logic [BANKS-1:0][7:0] bank_address;
   logic [BANKS-1:0][255:0] bank_data;
-  logic [BANKS-1:0] read_valid;
-  logic [BANKS-1:0][1:0] read_slice;
-  logic [BANKS-1:0][127:0] answer;
   logic [SLICES-1:0][BANKS-1:0] answer_from;
   logic window_read_bank;
 
@@ -68,11 +67,19 @@ module rxe_ctx
     for (int bank = 0; bank < BANKS; bank++)
       window_go[bank] = window_pending && window_bank == 1'(bank) && window_blockers == '0 && !cfg_phase;
 
+  // Offer a lookup to its bank in the cycle it arrives, and keep it pending until granted
+  // A slice has at most one lookup open, so a new request never meets a pending one of the same slice.
+  always_comb
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lookup[slice] = pending[slice] || request_valid[slice];
+      lookup_tag[slice] = pending[slice] ? pending_tag[slice] : request_tag[slice];
+    end
+
   // Arbitrate each bank among the slices
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     always_comb
       for (int slice = 0; slice < SLICES; slice++)
-        bank_requests[bank][slice] = pending[slice] && pending_tag[slice][0] == 1'(bank) && !window_access[bank];
+        bank_requests[bank][slice] = lookup[slice] && lookup_tag[slice][0] == 1'(bank) && !window_access[bank];
 
     rxe_arbiter u_arbiter (
       .clk         (clk_core),
@@ -87,7 +94,7 @@ module rxe_ctx
     assign window_access[bank] = window_go[bank] || window_again[bank];
     assign bank_enable[bank] = window_access[bank] || bank_read[bank];
     assign bank_address[bank] = window_go[bank] ? window_index[8:1]
-                                : window_again[bank] ? clear_tag[8:1] : pending_tag[bank_slice[bank]][8:1];
+                                : window_again[bank] ? clear_tag[8:1] : lookup_tag[bank_slice[bank]][8:1];
 
     rxe_sram_context u_bank (
       .clk        (clk_core),
@@ -104,8 +111,8 @@ module rxe_ctx
 
   always_comb
     for (int slice = 0; slice < SLICES; slice++) begin
-      pending_next[slice] = (pending[slice] && !granted[slice]) || request_valid[slice];
-      pending_tag_next[slice] = request_valid[slice] ? request_tag[slice] : pending_tag[slice];
+      pending_next[slice] = lookup[slice] && !granted[slice];
+      pending_tag_next[slice] = lookup_tag[slice];
     end
 
   always_ff @(posedge clk_core)
@@ -171,40 +178,18 @@ module rxe_ctx
 
   assign window_read_data = bank_data[window_read_bank];
 
-  // Register each bank's answer
-  always_ff @(posedge clk_core)
-    if (core_reset)
-      read_valid <= '0;
-    else
-      read_valid <= bank_read;
-
-  always_ff @(posedge clk_core)
-    read_slice <= bank_slice;
-
-  always_ff @(posedge clk_core)
-    for (int bank = 0; bank < BANKS; bank++)
-      if (read_valid[bank])
-        answer[bank] <= bank_data[bank][127:0];
-
-  // Hand each slice its bank's answer
-  always_ff @(posedge clk_core)
-    for (int slice = 0; slice < SLICES; slice++)
-      if (core_reset)
-        response_valid[slice] <= 1'b0;
-      else
-        response_valid[slice] <= (read_valid[0] && read_slice[0] == 2'(slice))
-                                 || (read_valid[1] && read_slice[1] == 2'(slice));
-
-  // Choose each slice's bank by one-hot AND-OR
+  // Hand each slice its bank's word straight from the memory
   // A slice without an answer in this cycle sees zeros, which it does not take because its valid is low.
   always_ff @(posedge clk_core)
     for (int slice = 0; slice < SLICES; slice++)
       for (int bank = 0; bank < BANKS; bank++)
-        answer_from[slice][bank] <= read_valid[bank] && read_slice[bank] == 2'(slice);
+        answer_from[slice][bank] <= !core_reset && bank_read[bank] && bank_slice[bank] == 2'(slice);
 
   always_comb
-    for (int slice = 0; slice < SLICES; slice++)
-      response_data[slice] = ({128{answer_from[slice][0]}} & answer[0])
-                             | ({128{answer_from[slice][1]}} & answer[1]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      response_valid[slice] = answer_from[slice] != '0;
+      response_data[slice] = ({128{answer_from[slice][0]}} & bank_data[0][127:0])
+                             | ({128{answer_from[slice][1]}} & bank_data[1][127:0]);
+    end
 
 endmodule

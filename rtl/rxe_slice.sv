@@ -226,7 +226,11 @@ module rxe_slice
   );
 
   // Context requests, one in flight, issued in header order
+  // A header is counted as it is taken from the payload port, a cycle before the parser sees it, so that the
+  // context can arrive before the header reaches the aligner even when the bank serves three other slices first.
 
+  logic arrive_push;
+  logic [8:0] arrive_tag;
   logic [8:0] request_queue [4];
   logic [1:0] request_head;
   logic [2:0] request_count;
@@ -242,10 +246,12 @@ module rxe_slice
   logic request_store;
   logic request_take;
 
-  assign request_issue = (request_count != 3'd0 || table_push) && (!request_busy || join_now);
-  assign request_tag = request_count != 3'd0 ? request_queue[request_head] : table_tag;
+  assign arrive_push = pay_valid && pay_ready && pay_first && pay_data[7:0] == PDU_C2H_DATA && !pay_last;
+  assign arrive_tag = pay_data[72:64];
+  assign request_issue = (request_count != 3'd0 || arrive_push) && (!request_busy || join_now);
+  assign request_tag = request_count != 3'd0 ? request_queue[request_head] : arrive_tag;
   assign request_take = request_issue && request_count != 3'd0;
-  assign request_store = table_push && (request_count != 3'd0 || !request_issue);
+  assign request_store = arrive_push && (request_count != 3'd0 || !request_issue);
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
@@ -266,7 +272,7 @@ module rxe_slice
 
   always_ff @(posedge clk_core) begin
     if (request_store)
-      request_queue[request_head + request_count[1:0]] <= table_tag;
+      request_queue[request_head + request_count[1:0]] <= arrive_tag;
   end
 
   // The response register takes a response whenever one arrives
