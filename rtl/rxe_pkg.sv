@@ -9,14 +9,17 @@ package rxe_pkg;
   localparam int COMMANDS = 512;
   localparam int PAGE_FRAMES = 2048;
 
-  // Merge room per slice, in 16-byte words
-  localparam int HW_ROOM = 4 * SKID_DEPTH + 4;
-
   // Words that can still reach the merge after it registers its level:
   // level flop at the slice edge, hold flop, compact stage, output flop
   // and the merge's input flop.
   localparam int HW_IN_FLIGHT = 5;
-  localparam int HW_HOLD_LEVEL = HW_ROOM - HW_IN_FLIGHT;
+
+  // Hold level and merge room per slice, in 16-byte words
+  // The merge keeps SKID_DEPTH + 1 beat slots and HW_IN_FLIGHT - 1 waiting words for a slice, and each word
+  // in flight can take one of them. A level of at most 4 * SKID_DEPTH means that at most SKID_DEPTH are
+  // taken, so every word still in flight finds its own.
+  localparam int HW_HOLD_LEVEL = 4 * SKID_DEPTH;
+  localparam int HW_ROOM = HW_HOLD_LEVEL + HW_IN_FLIGHT;
 
   // Status codes
   localparam logic [3:0] ST_OK = 4'd0;

@@ -470,4 +470,18 @@ module rxe_skid
     for (int slot = 0; slot < SLOTS; slot++)
       head_select[slot] = slot_head == SLOT_BITS'(slot);
 
+  // Arm the check after a full reset
+  // The reset flop itself powers up unknown, so the check waits until it has been high for eight cycles, the
+  // shortest reset that the interface allows.
+  bit [3:0] reset_cycles = '0;
+
+  always_ff @(posedge clk_core)
+    if (core_reset && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+
+  // The hold level leaves a slot or a waiting entry for every word that the slice still sends
+  always_ff @(posedge clk_core)
+    if (!core_reset && reset_cycles == 4'd8)
+      assert (!(wait_push && !wait_pop && wait_count == (WAIT_BITS + 1)'(WAITING)));
+
 endmodule

@@ -53,8 +53,8 @@ module rxe_slice
   logic reset;
   logic enable;
 
-  // Keep every level bit as a flop, although only bits 4 and 3 are read here. The respin's ready rule
-  // reads bit 2 and must find it in the routed database.
+  // Keep every level bit as a flop. The respin's ready rule reads bits 4 to 2 and must find them in the
+  // routed database.
   (* keep *) logic [4:0] level;
 
   always_ff @(posedge clk_core) begin
