@@ -711,7 +711,11 @@ ordered after the lookup.
 
 The slice emits no host-write word while ``hw_skid_level`` is above
 ``HW_HOLD_LEVEL`` (``rxe_pkg``), and the merge always has room for the
-words that the slice emits under that rule.
+words that the slice emits under that rule. ``HW_HOLD_LEVEL`` is 4 x
+``SKID_DEPTH``, 8 in this design. The merge keeps ``SKID_DEPTH`` + 1 beat
+slots and ``HW_IN_FLIGHT`` - 1 waiting words for each slice, and a level
+of at most 8 means that at most ``SKID_DEPTH`` of them are taken, so each
+of the ``HW_IN_FLIGHT`` words that can still arrive finds one.
 
 Revision A1
 -----------

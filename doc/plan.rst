@@ -60,6 +60,13 @@ bytes, 257 cycles. The input carries 256.5 words a block, so the aligner
 drops ``pay_ready`` for one cycle every second block of 4104 bytes. The
 512+8 format takes 33 cycles a block and the 4096+64 format 260.
 
+A PDU start costs no cycle when the four slices start PDUs together. A
+slice requests a header's context as it takes the header from its port,
+and a context bank answers a cycle after the request when it is free, so
+the answer is in time even when the bank serves the other three slices
+first. The merge holds a slice only when its skid could run out of room
+(``HW_HOLD_LEVEL`` is 4 x ``SKID_DEPTH``).
+
 Slice pipeline
 --------------
 
@@ -81,7 +88,7 @@ word or response in flight is lost.
      - work
    * - 1
      - edge
-     - input register
+     - input register, context request of a C2HData header
    * - 2 to 3
      - parser
      - header fields, data byte range of each word, connection table
@@ -91,7 +98,8 @@ word or response in flight is lost.
      - DATAO and DATAO + DATAL divided by the block size
    * - 6
      - state, context
-     - SRAM data captured, context joined (3 cycles after the request)
+     - SRAM data captured, context joined (in time for an answer up to
+       4 cycles after the request)
    * - 7
      - aligner
      - carry merge, 16-byte rotation, block-aligned words
@@ -364,7 +372,12 @@ Every slice port is driven or received by a flop at the slice edge. The
 slice's first boundary budget gives 550 ps outside to its inputs and
 600 ps outside to its outputs, so a top wire between a slice and the
 merge or the context banks has at least 400 ps after the clock-to-output
-delay. These budgets are refined from the placed top.
+delay. The context answer is the exception on the top's side: it leaves
+the bank without a register, so its select and wire have the 550 ps less
+the bank's clock-to-output of 218 ps (240 ps with the 10% derate). A
+lookup's tag passes the bank arbiter on its way to the bank's address
+pins within the 600 ps share. These budgets are refined from the placed
+top.
 
 A port register clocked away from the mean takes its offset out of its
 own level's share, because the budget counts from the mean and the

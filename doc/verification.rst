@@ -144,12 +144,17 @@ the four slices.
    * - ``workload``
      - Each slice receives one command of 66 blocks of 4096+8 (Type 1,
        ``prchk`` 7, ``strip``) in two PDUs of 33 blocks with both digests.
-       The page offsets are 0x1A4, 0x58C, 0x974 and 0xD5C. All PI is
-       correct, and ``blocksN.hex`` is written.
-     - 67,736
-     - 67,592
-     - 4 (0)
-     - 9.2 MB
+       The page offsets are 0x1A4, 0x58C, 0x974 and 0xD5C. Two commands
+       of 33 blocks a slice follow, one PDU each, with even tags 0x060 to
+       0x06E, so that all eight use context bank 0. ``strip`` is off on
+       slices 0 and 2 and on on slices 1 and 3 in the first of them, and
+       the other way round in the second. Their page offsets are not
+       page-aligned either. All PI is correct, and ``blocksN.hex`` is
+       written.
+     - 135,472
+     - 135,246
+     - 12 (0)
+     - 18.4 MB
    * - ``formats``
      - Sixteen commands cover 512+8, 4096+8 and 4096+64 with the PI first
        and last, each with Types 0 to 3, ``strip`` on and off, several
@@ -255,9 +260,9 @@ the four slices.
 The workload's size follows from the case itself. Each PDU holds 33
 blocks, so that its span covers 32 block intervals. The aligner drops
 ``pay_ready`` once every second 4104-byte block, and an odd number of
-intervals would count one stall more or less than the mean. Eight PDUs of
-33 blocks carry 1.08 MB of payload, and each byte appears in hex in the payload
-file, the host-write file and the host image.
+intervals would count one stall more or less than the mean. Sixteen PDUs
+of 33 blocks carry 2.17 MB of payload, and each byte appears in hex in the
+payload file, the host-write file and the host image.
 
 Vector format
 ~~~~~~~~~~~~~
@@ -845,7 +850,10 @@ every top run:
      - checks beyond those above
    * - ``workload``
      - ``workload``
-     - no payload gaps, write channel and completions always ready
+     - no payload gaps, write channel and completions always ready; each
+       stream stops before its second command until the first commands
+       are written and the write channel has been idle for 100 cycles,
+       then all four start again in the same cycle
      - prints ``FIGURE block_cycles`` and the write channel's beats,
        partial beats and bursts
    * - ``formats``, ``invalid``, ``pages``
@@ -1035,7 +1043,10 @@ Revision A1
 ``build/a1/src``, applies the respin's RTL and bench patches
 (``eco/change_a`` and ``eco/change_b``), writes A1's cases with
 ``REVISION=A1``, and runs every run of both benches on the copy, then the
-workload with every host buffer on a page edge. It fails on any failed run
+workload with the first commands' host buffers on a page edge. The
+commands started together keep their offsets in that run, because
+``eco/change_a/aligned_workload.patch`` moves only the first ones. It
+fails on any failed run
 and on a ``block_cycles`` over 257 for either workload. The benches read
 their cases from ``CASE_ROOT``, which A1's design files set to A1's cases,
 so that ``signoff run signoff/rxe_top_a1.toml`` and
@@ -1073,8 +1084,14 @@ Figures
 at least 32 blocks it takes the cycles between the acceptance of the input
 words that carry the first bytes of the PDU's first and last blocks
 (``blocksN.hex``), and divides them by the number of blocks between. Each
-slice's spans and block counts are summed, and the worst slice is
-reported.
+slice's spans and block counts are summed over each of the run's two
+starts, the first commands and the commands started together, and the
+worst slice and start is reported with three decimals. A cycle lost at a
+PDU start lies inside the PDU's span, because the aligner needs all of
+its 257 cycles a block and cannot make it up. Note that a span without
+a lost cycle reads 256.969 (8,223 cycles for 32 blocks), because it holds
+15 of the aligner's stalls and not 16, so a start of two PDUs can lose
+two cycles and still read 257.000.
 
 ``latency_cycles`` comes from the slice's ``latency`` run. A host-write
 word's latency is the cycle in which it leaves the slice less the cycle in
@@ -1260,14 +1277,15 @@ the new draw, and its note is kept for that commit.
   66,122 cycles against 63,714, ``random`` 9,067 against 8,495, measured
   on an earlier commit), but the interface document bounds no throughput
   there, and the data and completions stay the same. The count can also
-  wrap and report too little, but a true level above ``HW_HOLD_LEVEL``
-  needs at least two closed beats or waiting words, which alone report 8,
-  so the merge never overfills.
+  wrap and report too little, but with ``HW_HOLD_LEVEL`` 7 at that commit
+  a true level above it needs at least two closed beats or waiting words,
+  which alone report 8, so the merge never overfills.
 * ``rxe_late_select`` line 12, bit 1 of the level that slice 3's skid
-  reports after a pop, inverted. The slice compares ``hw_skid_level`` with
-  ``HW_HOLD_LEVEL`` (7), which reads bits 4 and 3 alone. The slice keeps
-  the lower bits as flops for the respin's change A, but nothing in A0
-  reads them, so this note holds until the change is applied.
+  reports after a pop, inverted. At that RTL the slice compared
+  ``hw_skid_level`` with ``HW_HOLD_LEVEL`` 7, which reads bits 4 and 3
+  alone, and nothing else in A0 read the lower bits. ``HW_HOLD_LEVEL`` is
+  now 8, whose compare reads every bit, and the mutant has not been drawn
+  on the new RTL.
 * ``rxe_compactor`` line 128, ``page_edge`` of slice 2 stuck at 0, which
   drops ``hw_end`` from word 255 of a page. In the top, ``hw_end`` only
   closes the open beat of the slice's skid, and word 255 sits in lane 3,
@@ -1275,8 +1293,8 @@ the new draw, and its note is kept for that commit.
   slice's own ports.
 * ``rxe_skid`` line 299 (RTL of run 021), bit 3 of the saturated level
   inverted, so that a held or full skid reports 23 instead of 31. Both
-  are above ``HW_HOLD_LEVEL``, and bits 4 and 3 are all that A0's slice
-  reads, so the hold is the same in every cycle. Change A's rule reads
+  are above ``HW_HOLD_LEVEL``, and bits 4 and 3 were all that A0's slice
+  read at that RTL, so the hold is the same in every cycle. Change A's rule reads
   bits 4 to 2, which are 101 and 111, so it does not fire for either.
   The white-box level check compares the level with its own count and
   would see the difference; it was not run with this mutant.
