@@ -835,6 +835,9 @@ module rxe_top_tb;
 
   // Stop each workload stream ahead of its second command
   task automatic hold_second_commands();
+    for (int slice = 0; slice < 4; slice++)
+      if (second_command_line(slice) == pay_lines[slice])
+        error($sformatf("workload stream %0d has no second command to start together", slice));
     u_pay0.stop_at = second_command_line(0);
     u_pay1.stop_at = second_command_line(1);
     u_pay2.stop_at = second_command_line(2);
@@ -1055,7 +1058,10 @@ module rxe_top_tb;
         pdu_of_previous = pdu;
       end
       for (int phase = 0; phase < 2; phase++)
-        if (steps[phase] > 0) begin
+        if (steps[phase] == 0) begin
+          error($sformatf("slice %0d has no long PDU %0s", slice,
+                          phase == 0 ? "among its first commands" : "started together"));
+        end else begin
           $display("slice %0d, %0s: %0d block intervals, %.3f cycles a block", slice,
                    phase == 0 ? "first commands" : "started together", steps[phase],
                    real'(span[phase]) / real'(steps[phase]));
@@ -1063,6 +1069,9 @@ module rxe_top_tb;
             worst = real'(span[phase]) / real'(steps[phase]);
         end
     end
+    for (int slice = 0; slice < 4; slice++)
+      if (meta[35 + slice] < 2)
+        error($sformatf("slice %0d has no block starts to measure", slice));
     if (worst == 0)
       error("no block spans to measure");
     $display("FIGURE block_cycles %.3f", worst);
