@@ -480,6 +480,7 @@ def case_invalid():
     unaligned = case.command(0x066, 2, **plain)
     case.send_all(2, 5, [unaligned.pdu(64, 1040, last=True)])
 
+    # Start the tag again at DATAO 0 over its own held block
     restart = case.command(0x067, 2, **plain)
     case.send_all(2, 4, [restart.pdu(0, 600), restart.pdu(0, 1040, last=True)])
 
@@ -766,6 +767,34 @@ def case_errors_end():
     return error_rows("errors_end", first_pdus=False)
 
 
+# Commands given up with a partial block held, each followed by a new command of the same tag. Slices 0 and 2
+# run the new command on another connection, slices 1 and 3 on the given-up command's own. On slices 2 and 3
+# the connection table has lost the given-up PDU when the held block is ended.
+def case_given_up():
+    case = Case("given_up")
+    plain = dict(format=0, pi_type=0, prchk=0, strip=0)
+    for slice_number, (same, length, between) in enumerate([(False, 300, 0), (True, 519, 0), (False, 1, 3),
+                                                            (True, 200, 4)]):
+        given_up = case.command(0x1D0 + slice_number, 2, **plain)
+        case.send_all(slice_number, 1, [given_up.pdu(0, length)])
+
+        # Reuse the tag, its context and its host buffer
+        again = Command(case, given_up.tag, given_up.ctx, 2)
+        case.commands[case.commands.index(given_up)] = again
+        first, second = again.pdus([520, 520])
+        spacer = case.command(0x1F0 + slice_number, between, **plain).pdus([520] * between) if between else []
+        if same:
+            case.send_all(slice_number, 3, spacer)
+            case.send_all(slice_number, 1, [first, second])
+        else:
+            other = case.command(0x1E0 + slice_number, 1, **plain)
+            case.send_all(slice_number, 2, [first])
+            case.send_all(slice_number, 3, spacer)
+            case.send_all(slice_number, 1, other.pdus([520]))
+            case.send_all(slice_number, 2, [second])
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "formats": case_formats,
@@ -777,6 +806,7 @@ CASES = {
     "connections": case_connections,
     "errors": case_errors,
     "errors_end": case_errors_end,
+    "given_up": case_given_up,
 }
 
 

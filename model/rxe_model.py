@@ -11,6 +11,7 @@ INVALID_PI = 4
 INVALID_CTX = 5
 OFFSET = 6
 WRITE = 7
+LOST = 8
 OTHER = 15
 
 STATUS_NAMES = {
@@ -22,6 +23,7 @@ STATUS_NAMES = {
     INVALID_CTX: "INVALID_CTX",
     OFFSET: "OFFSET",
     WRITE: "WRITE",
+    LOST: "LOST",
     OTHER: "OTHER",
 }
 
@@ -304,10 +306,11 @@ class Slice:
             self.report(0, OTHER, 0, 0)
             return
 
-        # Drop another command's partial block
+        # Drop another command's partial block. A PDU at DATAO 0 starts a command, so a block of its own tag
+        # was left by an earlier command of that tag.
         held = self.held.get(pdu.conn)
-        if held is not None and held.tag != pdu.tag:
-            self.report(held.tag, OFFSET, 0, 0)
+        if held is not None and (held.tag != pdu.tag or pdu.datao == 0):
+            self.report(held.tag, LOST, 0, 0)
             del self.held[pdu.conn]
             held = None
 
@@ -460,7 +463,7 @@ class Top:
         for event in unit.done:
             if event.status == OTHER:
                 continue
-            if event.status != OK:
+            if event.status not in (OK, LOST):
                 first_error.setdefault(event.tag, event.status)
             if event.last:
                 status = first_error.pop(event.tag, OK)

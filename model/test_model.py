@@ -19,6 +19,7 @@ from rxe_model import (  # noqa: E402
     GUARD,
     INVALID_CTX,
     INVALID_PI,
+    LOST,
     OFFSET,
     OK,
     OTHER,
@@ -240,9 +241,34 @@ def test_other_command_takes_over_a_partial_block():
     case.send_all(0, 2, second.pdus([520]))
     case.send_all(0, 2, [first.pdu(600, 1040, last=True)])
     top, unit = run_slice(case)
-    assert statuses(unit) == [(7, OK, 0, 0), (7, OFFSET, 0, 0), (8, OK, 1, 1), (7, OFFSET, 1, 1)]
+    assert statuses(unit) == [(7, OK, 0, 0), (7, LOST, 0, 0), (8, OK, 1, 1), (7, OFFSET, 1, 1)]
     assert [(c.tag, c.status) for c in top.completions[0]] == [(8, OK), (7, OFFSET)]
     assert unit.error_count == 2 and unit.pdu_count == 4
+
+
+def test_given_up_block_is_not_charged_to_the_next_command_of_its_tag():
+    for same in (False, True):
+        case = make_case()
+        given_up = case.command(7, 2, format=0, pi_type=0, prchk=0, strip=0)
+        other = case.command(8, 1, format=0, pi_type=0, prchk=0, strip=0)
+        again = gen_cases.Command(case, 7, given_up.ctx, 2)
+        first, second = again.pdus([520, 520])
+        case.send_all(0, 1, [given_up.pdu(0, 300)])
+        if same:
+            case.send_all(0, 1, [first, second])
+        else:
+            case.send_all(0, 2, [first])
+            case.send_all(0, 1, other.pdus([520]))
+            case.send_all(0, 2, [second])
+        top, unit = run_slice(case)
+        print(f"{'same' if same else 'another'} connection: {statuses(unit)}")
+        lost = [event for event in unit.done if event.status == LOST]
+        assert [(event.tag, event.last) for event in lost] == [(7, 0)]
+        assert [(c.tag, c.status) for c in top.completions[0] if c.tag == 7] == [(7, OK)]
+        assert unit.error_count == 1 and unit.pdu_count == (4 if same else 5)
+
+        # Write all of the new command's bytes
+        assert sum(bin(w.strb).count("1") for w in unit.host_writes) == 288 + 1040 + (0 if same else 520)
 
 
 def test_last_pdu_leaving_a_partial_block_writes_nothing():

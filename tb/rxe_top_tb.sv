@@ -879,6 +879,58 @@ module rxe_top_tb;
     $display("cycle %0d: %0d bursts answered SLVERR in both cases", cycle, u_host.errors_answered);
   endtask
 
+  // Line after the first PDU of a slice's stream
+  function automatic int first_pdu_end(input int slice);
+    for (int line = 0; line < pay_lines[slice]; line++)
+      if (pay_word(slice, line)[141])
+        return line + 1;
+    return pay_lines[slice];
+  endfunction
+
+  // Give up a command on each slice with a partial block held, write its context entry again, then run the
+  // next command of the tag
+  task automatic test_given_up();
+    longint quiet_from;
+    load_case("given_up");
+    if (total_errors() > 0)
+      return;
+    set_payload(20, 2);
+    set_axi(70, 2, 100, 40, 70);
+    program_case(0);
+    arm_case();
+    u_pay0.stop_at = first_pdu_end(0);
+    u_pay1.stop_at = first_pdu_end(1);
+    u_pay2.stop_at = first_pdu_end(2);
+    u_pay3.stop_at = first_pdu_end(3);
+    enable_payload(1);
+
+    // Wait for the given-up PDUs and their writes
+    quiet_from = cycle;
+    for (int wait_cycles = 0; wait_cycles < 20000 && cycle - quiet_from < 400; wait_cycles++) begin
+      @(negedge clk_core);
+      if (!(u_pay0.next == u_pay0.stop_at && u_pay1.next == u_pay1.stop_at && u_pay2.next == u_pay2.stop_at
+            && u_pay3.next == u_pay3.stop_at && u_host.idle()))
+        quiet_from = cycle;
+    end
+    if (cycle - quiet_from < 400)
+      error("given-up PDUs not taken and written");
+
+    // Write the entries again for the next commands, then send the rest
+    for (int slice = 0; slice < 4; slice++) begin
+      int tag = int'(pay_word(slice, 0)[72:64]);
+      ctx_write(tag, ctx_image[tag]);
+    end
+    registers_done();
+    $display("cycle %0d: given-up PDUs written, context entries written again", cycle);
+    u_pay0.stop_at = pay_lines[0];
+    u_pay1.stop_at = pay_lines[1];
+    u_pay2.stop_at = pay_lines[2];
+    u_pay3.stop_at = pay_lines[3];
+    wait_case_done(case_budget());
+    enable_payload(0);
+    check_case(1);
+  endtask
+
   // Allow six cycles a word
   function automatic longint case_budget();
     return longint'(words_total()) * 6 + 30000;
@@ -1410,6 +1462,7 @@ module rxe_top_tb;
       end
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
+      "given_up": test_given_up();
       "reset_both": begin
         test_reset_both();
         set_payload(10, 1);
@@ -1419,13 +1472,15 @@ module rxe_top_tb;
     endcase
 
     // Whole case with every check
-    if (test != "reset_core" && test != "reset_cfg" && total_errors() == 0)
+    if (test != "reset_core" && test != "reset_cfg" && test != "given_up" && total_errors() == 0)
       run_case(test == "stalls" ? "workload" : test == "reset_both" || test == "write_error" ? "formats" : test,
                test == "formats" || test == "pages");
     if (test == "checks" && total_errors() == 0)
       run_case("errors", 1);
     if (test == "invalid" && total_errors() == 0)
       run_case("connections", 0);
+    if (test == "invalid" && total_errors() == 0)
+      test_given_up();
     if (test == "write_error") begin
       $display("cycle %0d: %0d bursts answered SLVERR", cycle, u_host.errors_answered);
       if (total_errors() == 0)
