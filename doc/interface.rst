@@ -205,9 +205,10 @@ the owning command) until the next PDU of the connection.
   equal the position after the held bytes, else the PDU ends with status
   ``OFFSET``.
 * A PDU of another command on a connection that holds a partial block
-  ends the held block: the owning command gets status ``OFFSET`` in a
+  ends the held block: the owning command gets status ``LOST`` in a
   done event of its own, and the new PDU is processed as if nothing were
-  held.
+  held. A PDU with DATAO 0 starts a command, so it ends a held block of
+  its own tag in the same way.
 * A PDU that finds no partial block held must start on a block boundary
   (DATAO a multiple of the extended block size), else it ends with status
   ``OFFSET``.
@@ -219,9 +220,13 @@ nothing to the host and leaves no partial block held on its connection.
 A PDU of another type leaves the held block as it is. Data written before
 a PI error is found stays written. The completion reports the error. A
 command that ends without a PDU with LAST_PDU can leave a partial block,
-which the connection's next PDU then ends with an ``OFFSET`` done event
-for the old tag. Writing a context entry through the window clears the
-stored first error of that tag.
+which the connection's next PDU then ends with a ``LOST`` done event for
+the old tag. ``PDU_COUNT`` and ``ERROR_COUNT`` count it like every lost
+block, but the completion unit keeps no first error for it, so the next
+command of the tag is not charged with it. A command that is still
+running when its block is lost fails through its own next PDU, whose
+DATAO then finds no held block and gives ``OFFSET``. Writing a context
+entry through the window clears the stored first error of that tag.
 
 Checks at a PDU's start are made in this order: the takeover of another
 command's held block, then ``INVALID_CTX``, then ``INVALID_PI``, then
@@ -230,9 +235,10 @@ command's held block, then ``INVALID_CTX``, then ``INVALID_PI``, then
 * A PDU that ends with ``OFFSET``, ``INVALID_CTX`` or ``INVALID_PI``
   reports its own LAST_PDU and SUCCESS flags, so that the command still
   completes.
-* Any C2HData PDU with another tag takes over a held block, even one
-  whose context is not valid. The owner's done event is (owner tag,
-  ``OFFSET``, last 0, success 0) and comes before the new PDU's.
+* Any C2HData PDU with another tag, or with the owner's tag and DATAO 0,
+  takes over a held block, even one whose context is not valid. The
+  owner's done event is (owner tag, ``LOST``, last 0, success 0) and
+  comes before the new PDU's.
 * A wrong DATAO from the owning command gives a single ``OFFSET`` done
   event and drops the held block.
 * A PDU with LAST_PDU that would leave a partial block is found from
@@ -374,10 +380,14 @@ Status codes
      - context entry not valid, or reserved format
    * - 6
      - ``OFFSET``
-     - DATAO does not continue the command, or its partial block was lost
+     - DATAO does not continue the command
    * - 7
      - ``WRITE``
      - an AXI4 write of the command returned SLVERR or DECERR
+   * - 8
+     - ``LOST``
+     - a partial block of the command was ended by another PDU (slice
+       done events only, never a completion's status)
    * - 15
      - ``OTHER``
      - a PDU that is not C2HData (slice done events only)

@@ -59,8 +59,8 @@ straddles two input words, and it lies in the later PDU when the host word
 holds only bytes carried from an earlier one.
 
 The top collects the done events of each slice in order. A done event with
-a status other than ``OK`` and ``OTHER`` records the first error of its
-tag, and a done
+a status other than ``OK``, ``LOST`` and ``OTHER`` records the first error
+of its tag, and a done
 event with ``last`` set produces a completion with that status and the
 event's ``success`` flag, and clears the tag. The host image is built from
 every host-write word through the page-frame list and ``ADDR_HI``. The
@@ -94,10 +94,11 @@ therefore every vector, follows these rules.
        with it, without a separate done event.
    * - Takeover of a partial block
      - Any C2HData PDU with another tag ends the held block, also one whose
-       context is invalid. The owner's done event carries the owner's tag,
-       ``OFFSET``, ``last`` 0 and ``success`` 0 and comes before the new
-       PDU's done event. The owner's command reports ``OFFSET`` when its
-       last PDU arrives.
+       context is invalid, and so does a PDU of the owner's tag with DATAO
+       0. The owner's done event carries the owner's tag, ``LOST``,
+       ``last`` 0 and ``success`` 0 and comes before the new PDU's done
+       event. A command that goes on reports ``OFFSET`` through its next
+       PDU, which finds no held block.
    * - PDU of another type
      - Its done event carries tag 0, ``OTHER``, ``last`` 0 and ``success``
        0. The completion unit ignores ``OTHER`` events, so they never mark
@@ -129,8 +130,10 @@ Case list
 
 Every case programs ``CONTROL`` to 0xF. ``ADDR_HI`` is 0x0A5, and 0x1ABC in
 ``random``. Each command has a tag of its own and its own page frames, so
-no two commands write the same host byte. The counts below are summed over
-the four slices.
+no two commands write the same host byte, except in ``given_up``, where a
+given-up command and the next command of its tag share the tag, the
+context entry and the host buffer. The counts below are summed over the
+four slices.
 
 .. list-table::
    :header-rows: 1
@@ -178,11 +181,12 @@ the four slices.
      - Type 3 with ``prchk`` bit 0, a context entry with ``valid`` 0, the
        reserved format, two PDUs of another type passing through a partial
        block of command 0, a skipped DATAO, an unaligned first DATAO, a
-       restart at DATAO 0, a LAST_PDU that leaves a partial block, and an
-       invalid context taking over a partial block.
+       tag that starts again at DATAO 0 over its own partial block, a
+       LAST_PDU that leaves a partial block, and an invalid context taking
+       over a partial block.
      - 1,543
-     - 508
-     - 12 (9)
+     - 572
+     - 12 (8)
      - 0.1 MB
    * - ``b2b``
      - In each of the three formats, one connection receives back-to-back
@@ -251,6 +255,19 @@ the four slices.
      - 4,247
      - 128 (37)
      - 0.6 MB
+   * - ``given_up``
+     - On each slice a command of 512+8 without PI sends one PDU at DATAO
+       0 of 300, 519, 1 or 200 bytes without LAST_PDU and is given up. A
+       command of the same tag, context and host buffer then sends two
+       PDUs of 520 bytes, on another connection while a third command
+       takes over the held block (slices 0 and 2), or on the given-up
+       command's own connection (slices 1 and 3). On slices 2 and 3 three
+       or four PDUs of another connection come first, so that the held
+       block is read from the state SRAM.
+     - 649
+     - 623
+     - 8 (0)
+     - 0.08 MB
 
 The workload's size follows from the case itself. Each PDU holds 33
 blocks, so that its span covers 32 block intervals. The aligner drops
@@ -336,7 +353,8 @@ generated vectors against the plain transfer data.
        8-byte block-end word, page edges and the ``page_ptr`` wrap,
        contiguous strobes and ``hw_end`` at word 255 in every case
    * - command rules
-     - wrong DATAO, takeover, LAST_PDU with a partial block, interleaving
+     - wrong DATAO, takeover, a given-up command's block charged to no
+       later command of its tag, LAST_PDU with a partial block, interleaving
        at block boundaries, connections holding their own blocks, a block
        reported by the PDU that completes it, invalid contexts that still
        complete, another PDU type next to command 0, PDUs of other types
@@ -355,7 +373,7 @@ so differs from the completion of the same tag in ``errors_end``. The host
 image test takes the commands of ``errors_end`` as partly written, since
 their opening PDUs are not sent.
 
-With Python 3.11 and pytest 9, the 38 tests pass in about 18 seconds.
+With Python 3.11 and pytest 9, the 43 tests pass in about 16 seconds.
 
 Project checks
 --------------
@@ -849,7 +867,7 @@ every top run:
      - prints ``FIGURE block_cycles`` and the write channel's beats,
        partial beats and bursts
    * - ``formats``, ``invalid``, ``pages``
-     - same name, and ``connections`` after ``invalid``
+     - same name, and ``connections`` and ``given_up`` after ``invalid``
      - gaps, 70% ready on AW, W and completions, stalls up to 100 cycles,
        B delay up to 40 cycles
      - ``formats`` and ``pages`` read every context entry and page frame
@@ -925,6 +943,19 @@ every top run:
        cycles
      - the commands with failing writes complete with ``WRITE`` and every
        other completion is unchanged
+   * - ``given_up``
+     - ``given_up``
+     - as ``formats``; the whole case, then the case again with each
+       stream stopped after its first PDU until every write has its
+       response and the streams have been quiet for 400 cycles, the
+       given-up tags' context entries written again, and the rest sent
+     - the new command of each given-up tag completes with ``OK`` and is
+       written whole
+
+``designs/rxe_top.json`` already lists twelve runs, the most that
+sign-off takes, so the ``invalid`` run ends with the second part of
+``given_up``, the one with the context write. Name ``+test=given_up`` to
+run both parts alone.
 
 The first ``reset_core`` round prints a note when the design never takes
 an address ahead of its data or never offers AW while W is stopped,
@@ -975,7 +1006,8 @@ word, strobes and the strobed bytes), the done events in order, and the
 number of ``esc_valid`` pulses against ``ESC_COUNT`` of the stream. Each
 PDU's done event must come no earlier than its last host-write word and
 before the next PDU's first one. Done events that are not a PDU's own are
-taken as ownership losses and must carry ``OFFSET``. The merge model fails
+taken as ownership losses and must carry ``LOST``, and a done event with
+``LOST`` is never a PDU's own. The merge model fails
 a run when it holds more than ``HW_ROOM`` words, or when the slice gives
 more than ``HW_IN_FLIGHT`` - 1 words while the level it shows stays above
 ``HW_HOLD_LEVEL``. The slice may request a new context only after the
@@ -1007,7 +1039,7 @@ check.
      - no gaps, ``hw_skid_level`` 0, context 3 cycles after the request;
        prints ``FIGURE latency_cycles`` and checks the input pace
    * - ``formats``, ``checks``, ``invalid``, ``b2b``, ``pages``
-     - same name
+     - same name, and ``given_up`` after ``invalid``
      - gaps, merge draining at 70% with stalls up to 100 cycles
    * - ``hold``
      - ``formats``, then ``connections`` and ``checks``
@@ -1451,7 +1483,7 @@ not visible at the slice's ports.
      - Connections *c* and *c* + 128 share one state entry, and no slice
        case used a connection above 127. In ``connections`` a PDU start on
        one connection of a pair finds the partial block of the other, so
-       that done events carry ``OFFSET`` where the commands have none.
+       that done events carry ``LOST`` where the commands have none.
      - ``hold`` and ``ctx_slow``, done events
    * - ``rxe_aligner`` line 110
      - ``last`` inverted in ``other_now``

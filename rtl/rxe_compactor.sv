@@ -206,7 +206,7 @@ module rxe_compactor
     if (beat.valid && beat.head && head_lost) begin
       event_valid = 1'b1;
       event_done.tag = head_lost_tag;
-      event_done.status = ST_OFFSET;
+      event_done.status = ST_LOST;
       event_done.last = 1'b0;
       event_done.success = 1'b0;
     end else if (beat.valid && beat.other) begin

@@ -263,7 +263,7 @@ module rxe_connstate
     if (read_done) begin
       stored_carry <= carry_word_t'(carry_read);
       stored_state <= state_found;
-      stored_tag_match <= state_found.tag == key_tag;
+      stored_tag_match <= state_found.tag == key_tag && key_datao != '0;
       stored_datao_match <= state_found.datao == key_datao;
     end
   end

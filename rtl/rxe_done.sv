@@ -183,6 +183,8 @@ module rxe_done
     end
 
   // Queue the events
+  // An entry keeps the low three bits of the status. Those of LOST are 0, so a lost block counts as an error
+  // event but leaves the first error of its tag as it is.
   assign entry_tail = EVENT_BITS'(entry_head + EVENT_BITS'(entry_count));
   assign entry_count_next = entry_count + (EVENT_BITS + 1)'(event_push) - (EVENT_BITS + 1)'(queue_pop);
 

@@ -175,7 +175,10 @@ module rxe_parser
     parsed.fields.slot = found.slot;
     parsed.fields.hit = found.hit;
     parsed.fields.source = found.source;
-    parsed.fields.tag_match = found.tag == found.source_tag;
+
+    // Take a block of the PDU's own tag as lost at DATAO 0, where a command starts. An earlier command of the
+    // tag, given up, left it.
+    parsed.fields.tag_match = found.tag == found.source_tag && found.datao != '0;
     parsed.fields.datao_match = found.datao == found.source_datao;
     parsed.datao = found.datao;
   end

@@ -27,6 +27,7 @@ package rxe_pkg;
   localparam logic [3:0] ST_INVALID_CTX = 4'd5;
   localparam logic [3:0] ST_OFFSET = 4'd6;
   localparam logic [3:0] ST_WRITE = 4'd7;
+  localparam logic [3:0] ST_LOST = 4'd8;
   localparam logic [3:0] ST_OTHER = 4'd15;
 
   // Block formats

@@ -153,7 +153,7 @@ module rxe_done_tb;
       end
     if (failed_ahead)
       return int'(ST_WRITE);
-    if (item.status != 0)
+    if ((item.status & 7) != 0)
       return item.status & 7;
     return failed ? int'(ST_WRITE) : 0;
   endfunction
@@ -748,7 +748,8 @@ module rxe_done_tb;
           pdu_left = shape < 12 ? 0 : shape < 17 ? 129 + random_below(300) : 1 + random_below(24);
           gap = random_below(8) == 0 ? random_below(200) : random_below(3);
           tag = 9'(random_below(512));
-          status = random_below(100) < 5 ? ST_OTHER : random_below(100) < 75 ? ST_OK : 4'(1 + random_below(6));
+          status = random_below(100) < 5 ? ST_OTHER : random_below(100) < 75 ? ST_OK : random_below(7) == 0 ? ST_LOST
+                   : 4'(1 + random_below(6));
           if (status == ST_OTHER)
             pdu_left = 0;
         end

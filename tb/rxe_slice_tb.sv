@@ -311,7 +311,8 @@ module rxe_slice_tb;
     for (done_index = 0; done_index < done_lines && pdu < pdu_count; done_index++) begin
       logic [142:0] head = u_pay.words[pdu_first_line[pdu]];
       if (head[7:0] != PDU_C2H_DATA ? done_expected[done_index][5:2] == ST_OTHER
-                                    : done_expected[done_index][14:6] == head[72:64]) begin
+                                    : done_expected[done_index][14:6] == head[72:64]
+                                      && done_expected[done_index][5:2] != ST_LOST) begin
         pdu_done[pdu] = done_index;
         done_pdu[done_index] = pdu;
         pdu++;
@@ -500,6 +501,8 @@ module rxe_slice_tb;
       "formats", "checks", "invalid", "b2b", "pages": begin
         set_traffic(20, 2, 0, 70, 2, 0, 3);
         run_case(test);
+        if (test == "invalid")
+          run_case("given_up");
       end
       "hold": begin
         set_traffic(5, 0, 0, 35, 6, 6, 3);

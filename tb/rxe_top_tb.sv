@@ -894,8 +894,6 @@ module rxe_top_tb;
     load_case("given_up");
     if (total_errors() > 0)
       return;
-    set_payload(20, 2);
-    set_axi(70, 2, 100, 40, 70);
     program_case(0);
     arm_case();
     u_pay0.stop_at = first_pdu_end(0);
@@ -1462,7 +1460,10 @@ module rxe_top_tb;
       end
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
-      "given_up": test_given_up();
+      "given_up": begin
+        set_payload(20, 2);
+        set_axi(70, 2, 100, 40, 70);
+      end
       "reset_both": begin
         test_reset_both();
         set_payload(10, 1);
@@ -1472,20 +1473,20 @@ module rxe_top_tb;
     endcase
 
     // Whole case with every check
-    if (test != "reset_core" && test != "reset_cfg" && test != "given_up" && total_errors() == 0)
+    if (test != "reset_core" && test != "reset_cfg" && total_errors() == 0)
       run_case(test == "stalls" ? "workload" : test == "reset_both" || test == "write_error" ? "formats" : test,
                test == "formats" || test == "pages");
     if (test == "checks" && total_errors() == 0)
       run_case("errors", 1);
     if (test == "invalid" && total_errors() == 0)
       run_case("connections", 0);
-    if (test == "invalid" && total_errors() == 0)
-      test_given_up();
     if (test == "write_error") begin
       $display("cycle %0d: %0d bursts answered SLVERR", cycle, u_host.errors_answered);
       if (total_errors() == 0)
         test_held_errors();
     end
+    if ((test == "invalid" || test == "given_up") && total_errors() == 0)
+      test_given_up();
     if (test == "workload") begin
       $display("write channel: %0d beats (%0d partial) in %0d bursts, W offered in %0d cycles, AW in %0d",
                u_host.beats_taken, u_host.partial_beats, u_host.bursts_taken, u_host.w_offered_cycles,
