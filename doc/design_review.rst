@@ -85,7 +85,7 @@ First review
        could not be detected.
      - medium
      - The owning tag and a valid bit are kept with the partial block;
-       the owner gets ``OFFSET`` in a done event of its own.
+       the owner gets ``LOST`` in a done event of its own.
      - ``bench:b2b``, ``slice:b2b``
    * - R11
      - The locked ``cells`` settings are twice the planned sizes.
@@ -221,8 +221,10 @@ cycle model of four slices on one W channel.
        a later reuse of the tag met a stale owner.
      - medium
      - LAST_PDU with a partial block ends with ``OFFSET`` and clears it;
-       every owner error clears it; other PDU types leave it.
-     - ``bench:invalid``
+       every owner error clears it; other PDU types leave it. A PDU at
+       DATAO 0 ends a block of its own tag as ``LOST``, which no
+       completion reports.
+     - ``bench:invalid``, ``bench:given_up``
    * - T7
      - The done port has no ready, so completions held back by
        ``cpl_ready`` can overflow any queue.
