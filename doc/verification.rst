@@ -59,8 +59,8 @@ straddles two input words, and it lies in the later PDU when the host word
 holds only bytes carried from an earlier one.
 
 The top collects the done events of each slice in order. A done event with
-a status other than ``OK`` and ``OTHER`` records the first error of its
-tag, and a done
+a status other than ``OK``, ``LOST`` and ``OTHER`` records the first error
+of its tag, and a done
 event with ``last`` set produces a completion with that status and the
 event's ``success`` flag, and clears the tag. The host image is built from
 every host-write word through the page-frame list and ``ADDR_HI``. The
@@ -94,10 +94,11 @@ therefore every vector, follows these rules.
        with it, without a separate done event.
    * - Takeover of a partial block
      - Any C2HData PDU with another tag ends the held block, also one whose
-       context is invalid. The owner's done event carries the owner's tag,
-       ``OFFSET``, ``last`` 0 and ``success`` 0 and comes before the new
-       PDU's done event. The owner's command reports ``OFFSET`` when its
-       last PDU arrives.
+       context is invalid, and so does a PDU of the owner's tag with DATAO
+       0. The owner's done event carries the owner's tag, ``LOST``,
+       ``last`` 0 and ``success`` 0 and comes before the new PDU's done
+       event. A command that goes on reports ``OFFSET`` through its next
+       PDU, which finds no held block.
    * - PDU of another type
      - Its done event carries tag 0, ``OTHER``, ``last`` 0 and ``success``
        0. The completion unit ignores ``OTHER`` events, so they never mark
@@ -129,8 +130,10 @@ Case list
 
 Every case programs ``CONTROL`` to 0xF. ``ADDR_HI`` is 0x0A5, and 0x1ABC in
 ``random``. Each command has a tag of its own and its own page frames, so
-no two commands write the same host byte. The counts below are summed over
-the four slices.
+no two commands write the same host byte, except in ``given_up``, where a
+given-up command and the next command of its tag share the tag, the
+context entry and the host buffer. The counts below are summed over the
+four slices.
 
 .. list-table::
    :header-rows: 1
@@ -144,12 +147,17 @@ the four slices.
    * - ``workload``
      - Each slice receives one command of 66 blocks of 4096+8 (Type 1,
        ``prchk`` 7, ``strip``) in two PDUs of 33 blocks with both digests.
-       The page offsets are 0x1A4, 0x58C, 0x974 and 0xD5C. All PI is
-       correct, and ``blocksN.hex`` is written.
-     - 67,736
-     - 67,592
-     - 4 (0)
-     - 9.2 MB
+       The page offsets are 0x1A4, 0x58C, 0x974 and 0xD5C. Two commands
+       of 33 blocks a slice follow, one PDU each, with even tags 0x060 to
+       0x06E, so that all eight use context bank 0. ``strip`` is off on
+       slices 0 and 2 and on on slices 1 and 3 in the first of them, and
+       the other way round in the second. Their page offsets are not
+       page-aligned either. All PI is correct, and ``blocksN.hex`` is
+       written.
+     - 135,472
+     - 135,246
+     - 12 (0)
+     - 18.4 MB
    * - ``formats``
      - Sixteen commands cover 512+8, 4096+8 and 4096+64 with the PI first
        and last, each with Types 0 to 3, ``strip`` on and off, several
@@ -178,11 +186,12 @@ the four slices.
      - Type 3 with ``prchk`` bit 0, a context entry with ``valid`` 0, the
        reserved format, two PDUs of another type passing through a partial
        block of command 0, a skipped DATAO, an unaligned first DATAO, a
-       restart at DATAO 0, a LAST_PDU that leaves a partial block, and an
-       invalid context taking over a partial block.
+       tag that starts again at DATAO 0 over its own partial block, a
+       LAST_PDU that leaves a partial block, and an invalid context taking
+       over a partial block.
      - 1,543
-     - 508
-     - 12 (9)
+     - 572
+     - 12 (8)
      - 0.1 MB
    * - ``b2b``
      - In each of the three formats, one connection receives back-to-back
@@ -251,13 +260,26 @@ the four slices.
      - 4,247
      - 128 (37)
      - 0.6 MB
+   * - ``given_up``
+     - On each slice a command of 512+8 without PI sends one PDU at DATAO
+       0 of 300, 519, 1 or 200 bytes without LAST_PDU and is given up. A
+       command of the same tag, context and host buffer then sends two
+       PDUs of 520 bytes, on another connection while a third command
+       takes over the held block (slices 0 and 2), or on the given-up
+       command's own connection (slices 1 and 3). On slices 2 and 3 three
+       or four PDUs of another connection come first, so that the held
+       block is read from the state SRAM.
+     - 649
+     - 623
+     - 8 (0)
+     - 0.08 MB
 
 The workload's size follows from the case itself. Each PDU holds 33
 blocks, so that its span covers 32 block intervals. The aligner drops
 ``pay_ready`` once every second 4104-byte block, and an odd number of
-intervals would count one stall more or less than the mean. Eight PDUs of
-33 blocks carry 1.08 MB of payload, and each byte appears in hex in the payload
-file, the host-write file and the host image.
+intervals would count one stall more or less than the mean. Sixteen PDUs
+of 33 blocks carry 2.17 MB of payload, and each byte appears in hex in the
+payload file, the host-write file and the host image.
 
 Vector format
 ~~~~~~~~~~~~~
@@ -336,7 +358,8 @@ generated vectors against the plain transfer data.
        8-byte block-end word, page edges and the ``page_ptr`` wrap,
        contiguous strobes and ``hw_end`` at word 255 in every case
    * - command rules
-     - wrong DATAO, takeover, LAST_PDU with a partial block, interleaving
+     - wrong DATAO, takeover, a given-up command's block charged to no
+       later command of its tag, LAST_PDU with a partial block, interleaving
        at block boundaries, connections holding their own blocks, a block
        reported by the PDU that completes it, invalid contexts that still
        complete, another PDU type next to command 0, PDUs of other types
@@ -355,7 +378,7 @@ so differs from the completion of the same tag in ``errors_end``. The host
 image test takes the commands of ``errors_end`` as partly written, since
 their opening PDUs are not sent.
 
-With Python 3.11 and pytest 9, the 38 tests pass in about 18 seconds.
+With Python 3.11 and pytest 9, the 43 tests pass in about 16 seconds.
 
 Project checks
 --------------
@@ -568,15 +591,77 @@ To run one session by hand:
 
 .. code-block:: sh
 
-   FLOW=build/flow MODE=func CORNER=ss sta -no_init -exit scripts/flat_timing.tcl
+   make build/flow/gate_liberty/views.done
+   FLOW=build/flow MODE=func CORNER=ss GATE_LIB_DIR=build/flow/gate_liberty \
+     sta -no_init -exit scripts/flat_timing.tcl
+
+The standard cells are read with the clock gates' SEQ views that
+``flow/gate_liberty.py`` writes to ``build/flow/gate_liberty``, the views
+that the top's hold, repair and swap sessions read through
+``flow/gate_arcs.tcl``. With the kit's own views, a clock gate whose ``SE``
+pin is held at 1 passes no rising edge. In scan shift, ``scan_en`` holds
+the ``SE`` pin of every gate that synthesis made and ``test_mode`` that of
+the divider's gate, so the flops behind them would have no check at all
+while the worst slack still looks met. ``make check-flat`` writes the
+views first. A session without ``GATE_LIB_DIR``, or with a view missing,
+stops with an error and fails.
+
+Slack cannot show a pin that no check reaches, so each session also
+counts the pins that its checks must cover and prints the counts. The
+pins checked are the register data pins (``D``, ``SI`` and ``SE``) and
+every other cell input that ends a path, such as a clock gate's enable or
+an SRAM input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - how it is found
+     - fails the session
+   * - register clock pins without a clock
+     - each pin's clocks, and ``check_setup -verbose -no_clock``, whose
+       report must parse line by line and agree with the pins
+     - when not zero
+   * - pins held constant
+     - a constant value at the pin, as on ``SE`` in both modes and on the
+       spare flops' tied inputs
+     - never
+   * - pins without a setup check, without a hold check
+     - infinite slack on that side, and an unconstrained path end at the
+       pin from ``find_timing_paths -unconstrained`` (data arrives and
+       nothing checks it)
+     - when not zero
+   * - pins reached by no path
+     - infinite slack and no path end on either side
+     - when not zero
+   * - pins reached on one side only
+     - one side checked, no path end on the other, which only an
+       exception or a constant can cause (the hold false path from the
+       reset inputs is one)
+     - never
 
 A session fails when a level has no final netlist or parasitics, when a
-loaded net has no parasitics, or when setup or hold slack is negative.
-Nets without a load, such as the outputs of spare cells and of the tree's
-dummy loads, are not counted. ``LEVEL``, ``STAGE`` and ``BLOCK_STAGE``
-select another level or stage. ``make check-flat FLAT_LEVEL=rxe_slice``
-times the slice alone. On the placed top with four slices a session takes
-about six minutes.
+loaded net has no parasitics, when setup or hold slack is negative, when
+one of the counts above fails, or when it finds no register clock pin or
+no checked pin. Nets without a load, such as the outputs of spare cells
+and of the tree's dummy loads, are not counted. With ``OUT`` set, the
+worst paths of each side and the pins of every count but the constant
+one are written there. ``LEVEL``, ``STAGE`` and ``BLOCK_STAGE`` select
+another level or stage, and ``SETTINGS_DIR`` and ``SDC`` another settings
+folder and constraints file. ``make check-flat FLAT_LEVEL=rxe_slice``
+times the slice alone. On the placed top with four slices a session took
+about six minutes before the counts were added, and the counts have not
+run on the top.
+
+``make check-flat-gate`` (``tests/flat_gate/run.sh``) runs the script on
+a netlist of two scan flops, the second behind an ``ICGx1_ASAP7_75t_R``
+whose ``SE`` pin its shift constraints hold at 1, at FF, with views that
+the tree's own ``flow/gate_liberty.py`` writes. It passes with every
+pin checked (setup +4918.6 ps, hold +19.7 ps). The faults
+``flat_gate_kit_views`` and ``flat_constraints_unread`` below run it on a
+copy that reads the kit's views or no constraints. With the kit's views
+the slack still reads met (hold +32.9 ps), and the session fails on the
+``D`` and ``SI`` pins of the gated flop.
 
 Scan flush
 ~~~~~~~~~~
@@ -697,8 +782,19 @@ check (run 019).
        instead of its settled flag
      - ``scripts/check_done.sh``
      - ``answered but not released``
+   * - ``flat_gate_kit_views``
+     - flat timing reads the kit's SEQ views in place of the clock-gate
+       views
+     - ``tests/flat_gate/run.sh``
+     - ``FAIL flat gated_pair shift ff: 2 register data pins without a
+       setup check`` (and 2 without a hold check)
+   * - ``flat_constraints_unread``
+     - flat timing reads no constraints, so slack is infinite everywhere
+     - ``tests/flat_gate/run.sh``
+     - ``FAIL flat gated_pair shift ff: 2 register clock pins without a
+       clock``
 
-The faults of the final-database checks and of flat timing patch the
+The faults of the final-database checks and ``flat_slice_rvt`` patch the
 finish stage, or the spare settings before the spare and stitch stages
 are run again, so they need a routed slice and are not part of
 ``check-faults``. ``signoff/rxe_slice.toml`` lists them, with the
@@ -739,6 +835,9 @@ without the patch passed.
 ``check-floorplan`` takes a few seconds for each level once the database is
 built. ``check-xreset`` takes about 25 seconds, most of it in yosys and the
 Icarus compile, and ``check-faults`` about a minute and a half.
+``check-flat-gate`` takes about 18 seconds, most of it reading the
+Liberty files, and adds as much to ``check-faults`` for each of its two
+faults.
 
 Testbenches
 -----------
@@ -849,11 +948,14 @@ every top run:
      - checks beyond those above
    * - ``workload``
      - ``workload``
-     - no payload gaps, write channel and completions always ready
+     - no payload gaps, write channel and completions always ready; each
+       stream stops before its second command until the first commands
+       are written and the write channel has been idle for 100 cycles,
+       then all four start again in the same cycle
      - prints ``FIGURE block_cycles`` and the write channel's beats,
        partial beats and bursts
    * - ``formats``, ``invalid``, ``pages``
-     - same name, and ``connections`` after ``invalid``
+     - same name, and ``connections`` and ``given_up`` after ``invalid``
      - gaps, 70% ready on AW, W and completions, stalls up to 100 cycles,
        B delay up to 40 cycles
      - ``formats`` and ``pages`` read every context entry and page frame
@@ -957,6 +1059,19 @@ every top run:
        cycles
      - the commands with failing writes complete with ``WRITE`` and every
        other completion is unchanged
+   * - ``given_up``
+     - ``given_up``
+     - as ``formats``; the whole case, then the case again with each
+       stream stopped after its first PDU until every write has its
+       response and the streams have been quiet for 400 cycles, the
+       given-up tags' context entries written again, and the rest sent
+     - the new command of each given-up tag completes with ``OK`` and is
+       written whole
+
+``designs/rxe_top.json`` already lists twelve runs, the most that
+sign-off takes, so the ``invalid`` run ends with the second part of
+``given_up``, the one with the context write. Name ``+test=given_up`` to
+run both parts alone.
 
 The first ``reset_core`` round prints a note when the design never takes
 an address ahead of its data or never offers AW while W is stopped,
@@ -1014,7 +1129,8 @@ word, strobes and the strobed bytes), the done events in order, and the
 number of ``esc_valid`` pulses against ``ESC_COUNT`` of the stream. Each
 PDU's done event must come no earlier than its last host-write word and
 before the next PDU's first one. Done events that are not a PDU's own are
-taken as ownership losses and must carry ``OFFSET``. The merge model fails
+taken as ownership losses and must carry ``LOST``, and a done event with
+``LOST`` is never a PDU's own. The merge model fails
 a run when it holds more than ``HW_ROOM`` words, or when the slice gives
 more than ``HW_IN_FLIGHT`` - 1 words while the level it shows stays above
 ``HW_HOLD_LEVEL``. The slice may request a new context only after the
@@ -1046,7 +1162,7 @@ check.
      - no gaps, ``hw_skid_level`` 0, context 3 cycles after the request;
        prints ``FIGURE latency_cycles`` and checks the input pace
    * - ``formats``, ``checks``, ``invalid``, ``b2b``, ``pages``
-     - same name
+     - same name, and ``given_up`` after ``invalid``
      - gaps, merge draining at 70% with stalls up to 100 cycles
    * - ``hold``
      - ``formats``, then ``connections`` and ``checks``
@@ -1074,7 +1190,10 @@ Revision A1
 ``build/a1/src``, applies the respin's RTL and bench patches
 (``eco/change_a`` and ``eco/change_b``), writes A1's cases with
 ``REVISION=A1``, and runs every run of both benches on the copy, then the
-workload with every host buffer on a page edge. It fails on any failed run
+workload with the first commands' host buffers on a page edge. The
+commands started together keep their offsets in that run, because
+``eco/change_a/aligned_workload.patch`` moves only the first ones. It
+fails on any failed run
 and on a ``block_cycles`` over 257 for either workload. The benches read
 their cases from ``CASE_ROOT``, which A1's design files set to A1's cases,
 so that ``signoff run signoff/rxe_top_a1.toml`` and
@@ -1112,8 +1231,14 @@ Figures
 at least 32 blocks it takes the cycles between the acceptance of the input
 words that carry the first bytes of the PDU's first and last blocks
 (``blocksN.hex``), and divides them by the number of blocks between. Each
-slice's spans and block counts are summed, and the worst slice is
-reported.
+slice's spans and block counts are summed over each of the run's two
+starts, the first commands and the commands started together, and the
+worst slice and start is reported with three decimals. A cycle lost at a
+PDU start lies inside the PDU's span, because the aligner needs all of
+its 257 cycles a block and cannot make it up. Note that a span without
+a lost cycle reads 256.969 (8,223 cycles for 32 blocks), because it holds
+15 of the aligner's stalls and not 16, so a start of two PDUs can lose
+two cycles and still read 257.000.
 
 ``latency_cycles`` comes from the slice's ``latency`` run. A host-write
 word's latency is the cycle in which it leaves the slice less the cycle in
@@ -1299,14 +1424,15 @@ the new draw, and its note is kept for that commit.
   66,122 cycles against 63,714, ``random`` 9,067 against 8,495, measured
   on an earlier commit), but the interface document bounds no throughput
   there, and the data and completions stay the same. The count can also
-  wrap and report too little, but a true level above ``HW_HOLD_LEVEL``
-  needs at least two closed beats or waiting words, which alone report 8,
-  so the merge never overfills.
+  wrap and report too little, but with ``HW_HOLD_LEVEL`` 7 at that commit
+  a true level above it needs at least two closed beats or waiting words,
+  which alone report 8, so the merge never overfills.
 * ``rxe_late_select`` line 12, bit 1 of the level that slice 3's skid
-  reports after a pop, inverted. The slice compares ``hw_skid_level`` with
-  ``HW_HOLD_LEVEL`` (7), which reads bits 4 and 3 alone. The slice keeps
-  the lower bits as flops for the respin's change A, but nothing in A0
-  reads them, so this note holds until the change is applied.
+  reports after a pop, inverted. At that RTL the slice compared
+  ``hw_skid_level`` with ``HW_HOLD_LEVEL`` 7, which reads bits 4 and 3
+  alone, and nothing else in A0 read the lower bits. ``HW_HOLD_LEVEL`` is
+  now 8, whose compare reads every bit, and the mutant has not been drawn
+  on the new RTL.
 * ``rxe_compactor`` line 128, ``page_edge`` of slice 2 stuck at 0, which
   drops ``hw_end`` from word 255 of a page. In the top, ``hw_end`` only
   closes the open beat of the slice's skid, and word 255 sits in lane 3,
@@ -1314,8 +1440,8 @@ the new draw, and its note is kept for that commit.
   slice's own ports.
 * ``rxe_skid`` line 299 (RTL of run 021), bit 3 of the saturated level
   inverted, so that a held or full skid reports 23 instead of 31. Both
-  are above ``HW_HOLD_LEVEL``, and bits 4 and 3 are all that A0's slice
-  reads, so the hold is the same in every cycle. Change A's rule reads
+  are above ``HW_HOLD_LEVEL``, and bits 4 and 3 were all that A0's slice
+  read at that RTL, so the hold is the same in every cycle. Change A's rule reads
   bits 4 to 2, which are 101 and 111, so it does not fire for either.
   The white-box level check compares the level with its own count and
   would see the difference; it was not run with this mutant.
@@ -1490,7 +1616,7 @@ not visible at the slice's ports.
      - Connections *c* and *c* + 128 share one state entry, and no slice
        case used a connection above 127. In ``connections`` a PDU start on
        one connection of a pair finds the partial block of the other, so
-       that done events carry ``OFFSET`` where the commands have none.
+       that done events carry ``LOST`` where the commands have none.
      - ``hold`` and ``ctx_slow``, done events
    * - ``rxe_aligner`` line 110
      - ``last`` inverted in ``other_now``

@@ -745,10 +745,14 @@ module rxe_top_tb;
       fail_first_frames();
     program_case(read_back);
     arm_case();
+    if (test == "workload")
+      hold_second_commands();
     enable_payload(1);
     if (test == "b2b")
       for (int slice = 0; slice < 4; slice++)
         pause_slices(slice);
+    if (test == "workload")
+      start_together();
     wait_case_done(case_budget());
     enable_payload(0);
     check_case(1);
@@ -816,6 +820,55 @@ module rxe_top_tb;
              pay_next(3));
   endtask
 
+  // Line of the first PDU of the stream's second command
+  function automatic int second_command_line(input int slice);
+    logic [8:0] first_tag;
+    bit seen = 0;
+    for (int line = 0; line < pay_lines[slice]; line++) begin
+      logic [142:0] word = pay_word(slice, line);
+      if (word[142] && word[7:0] == PDU_C2H_DATA) begin
+        if (seen && word[72:64] != first_tag)
+          return line;
+        first_tag = word[72:64];
+        seen = 1;
+      end
+    end
+    return pay_lines[slice];
+  endfunction
+
+  // Stop each workload stream ahead of its second command
+  task automatic hold_second_commands();
+    for (int slice = 0; slice < 4; slice++)
+      if (second_command_line(slice) == pay_lines[slice])
+        error($sformatf("workload stream %0d has no second command to start together", slice));
+    u_pay0.stop_at = second_command_line(0);
+    u_pay1.stop_at = second_command_line(1);
+    u_pay2.stop_at = second_command_line(2);
+    u_pay3.stop_at = second_command_line(3);
+  endtask
+
+  // Start the four streams' second commands in one cycle, once the first commands are written
+  task automatic start_together();
+    longint quiet_from = cycle;
+    for (int wait_cycles = 0; wait_cycles < 40000 && cycle - quiet_from < 100; wait_cycles++) begin
+      @(negedge clk_core);
+      if (!(u_pay0.next == u_pay0.stop_at && u_pay1.next == u_pay1.stop_at && u_pay2.next == u_pay2.stop_at
+            && u_pay3.next == u_pay3.stop_at && u_host.idle() && !m_axi_wvalid))
+        quiet_from = cycle;
+    end
+    if (cycle - quiet_from < 100)
+      error("first commands of the workload not taken and written");
+    for (int slice = 0; slice < 4; slice++)
+      if (!pay_ready[slice])
+        error($sformatf("slice %0d not ready for the second command", slice));
+    $display("cycle %0d: streams start their second commands together at words %0d %0d %0d %0d", cycle,
+             u_pay0.stop_at, u_pay1.stop_at, u_pay2.stop_at, u_pay3.stop_at);
+    u_pay0.stop_at = pay_lines[0];
+    u_pay1.stop_at = pay_lines[1];
+    u_pay2.stop_at = pay_lines[2];
+    u_pay3.stop_at = pay_lines[3];
+  endtask
+
   // Answer SLVERR for every write into a page frame of a command, which then completes with WRITE
   function automatic void fail_frames(input int tag, input bit every_page);
     int index = int'(ctx_image[tag][90:80]);
@@ -880,6 +933,56 @@ module rxe_top_tb;
     enable_payload(0);
     check_case(1);
     $display("cycle %0d: %0d bursts answered SLVERR in both cases", cycle, u_host.errors_answered);
+  endtask
+
+  // Line after the first PDU of a slice's stream
+  function automatic int first_pdu_end(input int slice);
+    for (int line = 0; line < pay_lines[slice]; line++)
+      if (pay_word(slice, line)[141])
+        return line + 1;
+    return pay_lines[slice];
+  endfunction
+
+  // Give up a command on each slice with a partial block held, write its context entry again, then run the
+  // next command of the tag
+  task automatic test_given_up();
+    longint quiet_from;
+    load_case("given_up");
+    if (total_errors() > 0)
+      return;
+    program_case(0);
+    arm_case();
+    u_pay0.stop_at = first_pdu_end(0);
+    u_pay1.stop_at = first_pdu_end(1);
+    u_pay2.stop_at = first_pdu_end(2);
+    u_pay3.stop_at = first_pdu_end(3);
+    enable_payload(1);
+
+    // Wait for the given-up PDUs and their writes
+    quiet_from = cycle;
+    for (int wait_cycles = 0; wait_cycles < 20000 && cycle - quiet_from < 400; wait_cycles++) begin
+      @(negedge clk_core);
+      if (!(u_pay0.next == u_pay0.stop_at && u_pay1.next == u_pay1.stop_at && u_pay2.next == u_pay2.stop_at
+            && u_pay3.next == u_pay3.stop_at && u_host.idle()))
+        quiet_from = cycle;
+    end
+    if (cycle - quiet_from < 400)
+      error("given-up PDUs not taken and written");
+
+    // Write the entries again for the next commands, then send the rest
+    for (int slice = 0; slice < 4; slice++) begin
+      int tag = int'(pay_word(slice, 0)[72:64]);
+      ctx_write(tag, ctx_image[tag]);
+    end
+    registers_done();
+    $display("cycle %0d: given-up PDUs written, context entries written again", cycle);
+    u_pay0.stop_at = pay_lines[0];
+    u_pay1.stop_at = pay_lines[1];
+    u_pay2.stop_at = pay_lines[2];
+    u_pay3.stop_at = pay_lines[3];
+    wait_case_done(case_budget());
+    enable_payload(0);
+    check_case(1);
   endtask
 
   // Allow six cycles a word
@@ -973,11 +1076,13 @@ module rxe_top_tb;
   task automatic report_block_cycles();
     real worst = 0;
 
-    // Mean cycles between first words of blocks, per slice over its long PDUs
+    // Mean cycles between first words of blocks, per slice and phase over its long PDUs
+    // Phase 0 holds the first commands and phase 1 the commands that the streams start together.
     for (int slice = 0; slice < 4; slice++) begin
       int count = int'(meta[35 + slice]);
-      longint span = 0;
-      longint steps = 0;
+      int together_from = second_command_line(slice);
+      longint span [2] = '{0, 0};
+      longint steps [2] = '{0, 0};
       int group_start = 0;
       int pdu_of_previous = -1;
       if (count < 2)
@@ -993,23 +1098,36 @@ module rxe_top_tb;
             end
         if (index == count || (index > 0 && pdu != pdu_of_previous)) begin
           int last = index - 1;
+          int phase = pdu_of_previous >= together_from;
           if (last > group_start) begin
             longint group_span = pay_accepted(slice, int'(blocks[last])) - pay_accepted(slice, int'(blocks[group_start]));
-            $display("slice %0d PDU at word %0d: %0d blocks, %.2f cycles a block", slice, pdu_of_previous,
+            $display("slice %0d PDU at word %0d: %0d blocks, %.3f cycles a block", slice, pdu_of_previous,
                      last - group_start + 1, real'(group_span) / real'(last - group_start));
-            span += group_span;
-            steps += last - group_start;
+            span[phase] += group_span;
+            steps[phase] += last - group_start;
           end
           group_start = index;
         end
         pdu_of_previous = pdu;
       end
-      if (steps > 0 && real'(span) / real'(steps) > worst)
-        worst = real'(span) / real'(steps);
+      for (int phase = 0; phase < 2; phase++)
+        if (steps[phase] == 0) begin
+          error($sformatf("slice %0d has no long PDU %0s", slice,
+                          phase == 0 ? "among its first commands" : "started together"));
+        end else begin
+          $display("slice %0d, %0s: %0d block intervals, %.3f cycles a block", slice,
+                   phase == 0 ? "first commands" : "started together", steps[phase],
+                   real'(span[phase]) / real'(steps[phase]));
+          if (real'(span[phase]) / real'(steps[phase]) > worst)
+            worst = real'(span[phase]) / real'(steps[phase]);
+        end
     end
+    for (int slice = 0; slice < 4; slice++)
+      if (meta[35 + slice] < 2)
+        error($sformatf("slice %0d has no block starts to measure", slice));
     if (worst == 0)
       error("no block spans to measure");
-    $display("FIGURE block_cycles %.2f", worst);
+    $display("FIGURE block_cycles %.3f", worst);
   endtask
 
   // Core reset with a burst open, writes outstanding and offers waiting
@@ -1867,6 +1985,10 @@ module rxe_top_tb;
         test_reset_cfg();
         test_cfg_window();
       end
+      "given_up": begin
+        set_payload(20, 2);
+        set_axi(70, 2, 100, 40, 70);
+      end
       "reset_both": begin
         test_reset_both();
         set_payload(10, 1);
@@ -1888,6 +2010,8 @@ module rxe_top_tb;
       if (total_errors() == 0)
         test_held_errors();
     end
+    if ((test == "invalid" || test == "given_up") && total_errors() == 0)
+      test_given_up();
     if (test == "workload") begin
       $display("write channel: %0d beats (%0d partial) in %0d bursts, W offered in %0d cycles, AW in %0d",
                u_host.beats_taken, u_host.partial_beats, u_host.bursts_taken, u_host.w_offered_cycles,
