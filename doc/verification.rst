@@ -1428,12 +1428,16 @@ the new draw, and its note is kept for that commit.
   a true level above it needs at least two closed beats or waiting words,
   which alone report 8, so the merge never overfills.
 * ``rxe_late_select`` line 12, bit 1 of the level that slice 3's skid
-  reports after a pop, inverted. At that RTL the slice compared
-  ``hw_skid_level`` with ``HW_HOLD_LEVEL`` 7, which reads bits 4 and 3
-  alone, and nothing else in A0 read the lower bits. ``HW_HOLD_LEVEL`` is
-  now 8, whose compare reads every bit, and the mutant has not been drawn
-  on the new RTL.
-* ``rxe_compactor`` line 128, ``page_edge`` of slice 2 stuck at 0, which
+  reports after a pop, inverted. The slice holds its output while the
+  level is above ``HW_HOLD_LEVEL`` 8, so the inverted bit changes the
+  hold only where a reported level of 8 reads 10 or one of 10 reads 8.
+  The first adds a hold cycle. The second leaves out one, at a level
+  where every word still in flight finds a slot or a waiting entry
+  (interface document, section Slice ports), and the skid's
+  assertion that no word finds the waiting entries full did not fire in
+  the draw's runs. Data, completions and counters stay the same, and the
+  white-box level check fails on it.
+* ``rxe_compactor`` line 129, ``page_edge`` of slice 2 stuck at 0, which
   drops ``hw_end`` from word 255 of a page. In the top, ``hw_end`` only
   closes the open beat of the slice's skid, and word 255 sits in lane 3,
   which closes the beat anyway. The slice bench compares ``hw_end`` at the
@@ -1480,7 +1484,7 @@ signal with its meaning in the design documents.
    * - ``rxe_tb_page_end_check``
      - ``rxe_slice``, ports only
      - every host-write word 255 of a page carries ``hw_end``
-     - ``rxe_compactor`` line 128
+     - ``rxe_compactor`` line 129
    * - ``rxe_tb_history_check``
      - ``rxe_tagcheck``
      - a result history entry changes only at a PDU's tail in a cycle
@@ -1512,7 +1516,7 @@ as follows.
      - all 12 top runs
      - the first pop of slice 3's skid (level 1 where 3 is due in
        ``workload``)
-   * - ``rxe_compactor`` line 128
+   * - ``rxe_compactor`` line 129
      - all 12 top runs
      - word 255 of slice 2's first page edge
    * - ``rxe_tagcheck`` line 133 (slice)
