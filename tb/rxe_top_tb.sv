@@ -514,24 +514,30 @@ module rxe_top_tb;
     endcase
   endfunction
 
+  // Note the tags that the loaded case's PDUs name
+  bit pdu_tag [512];
+
+  function automatic void find_pdu_tags();
+    for (int tag = 0; tag < 512; tag++)
+      pdu_tag[tag] = 0;
+    for (int slice = 0; slice < 4; slice++)
+      for (int line = 0; line < pay_lines[slice]; line++) begin
+        logic [142:0] word = pay_word(slice, line);
+        if (word[142] && word[7:0] == PDU_C2H_DATA)
+          pdu_tag[int'(word[72:64])] = 1;
+      end
+  endfunction
+
   // Program registers, context entries and page frames of the case
   task automatic program_case(input bit read_back);
-    bit used [512];
     int entries = 0;
     reg_write(REG_ADDR_HI, meta[17]);
     reg_write(REG_CONTROL, meta[18]);
 
     // Clear the entries that PDUs name and the case leaves out, since the memory starts unknown
+    find_pdu_tags();
     for (int tag = 0; tag < 512; tag++)
-      used[tag] = 0;
-    for (int slice = 0; slice < 4; slice++)
-      for (int line = 0; line < pay_lines[slice]; line++) begin
-        logic [142:0] word = pay_word(slice, line);
-        if (word[142] && word[7:0] == PDU_C2H_DATA)
-          used[int'(word[72:64])] = 1;
-      end
-    for (int tag = 0; tag < 512; tag++)
-      if (ctx_listed[tag] || used[tag]) begin
+      if (ctx_listed[tag] || pdu_tag[tag]) begin
         ctx_write(tag, ctx_listed[tag] ? ctx_image[tag] : '0);
         entries++;
       end
@@ -841,32 +847,39 @@ module rxe_top_tb;
     for (int slice = 0; slice < 4; slice++)
       if (second_command_line(slice) == pay_lines[slice])
         error($sformatf("workload stream %0d has no second command to start together", slice));
-    u_pay0.stop_at = second_command_line(0);
-    u_pay1.stop_at = second_command_line(1);
-    u_pay2.stop_at = second_command_line(2);
-    u_pay3.stop_at = second_command_line(3);
+    set_stops(second_command_line(0), second_command_line(1), second_command_line(2), second_command_line(3));
   endtask
 
-  // Start the four streams' second commands in one cycle, once the first commands are written
-  task automatic start_together();
+  // Stop each stream before the given line
+  task automatic set_stops(input int line0, input int line1, input int line2, input int line3);
+    u_pay0.stop_at = line0;
+    u_pay1.stop_at = line1;
+    u_pay2.stop_at = line2;
+    u_pay3.stop_at = line3;
+  endtask
+
+  // Wait until every stream stands at its stop line and the write port has been idle for a while
+  task automatic wait_streams_stopped(input int quiet_cycles, input int budget, input string what);
     longint quiet_from = cycle;
-    for (int wait_cycles = 0; wait_cycles < 40000 && cycle - quiet_from < 100; wait_cycles++) begin
+    for (int wait_cycles = 0; wait_cycles < budget && cycle - quiet_from < quiet_cycles; wait_cycles++) begin
       @(negedge clk_core);
       if (!(u_pay0.next == u_pay0.stop_at && u_pay1.next == u_pay1.stop_at && u_pay2.next == u_pay2.stop_at
             && u_pay3.next == u_pay3.stop_at && u_host.idle() && !m_axi_wvalid))
         quiet_from = cycle;
     end
-    if (cycle - quiet_from < 100)
-      error("first commands of the workload not taken and written");
+    if (cycle - quiet_from < quiet_cycles)
+      error(what);
+  endtask
+
+  // Start the four streams' second commands in one cycle, once the first commands are written
+  task automatic start_together();
+    wait_streams_stopped(100, 40000, "first commands of the workload not taken and written");
     for (int slice = 0; slice < 4; slice++)
       if (!pay_ready[slice])
         error($sformatf("slice %0d not ready for the second command", slice));
     $display("cycle %0d: streams start their second commands together at words %0d %0d %0d %0d", cycle,
              u_pay0.stop_at, u_pay1.stop_at, u_pay2.stop_at, u_pay3.stop_at);
-    u_pay0.stop_at = pay_lines[0];
-    u_pay1.stop_at = pay_lines[1];
-    u_pay2.stop_at = pay_lines[2];
-    u_pay3.stop_at = pay_lines[3];
+    set_stops(pay_lines[0], pay_lines[1], pay_lines[2], pay_lines[3]);
   endtask
 
   // Answer SLVERR for every write into a page frame of a command, which then completes with WRITE
@@ -946,28 +959,16 @@ module rxe_top_tb;
   // Give up a command on each slice with a partial block held, write its context entry again, then run the
   // next command of the tag
   task automatic test_given_up();
-    longint quiet_from;
     load_case("given_up");
     if (total_errors() > 0)
       return;
     program_case(0);
     arm_case();
-    u_pay0.stop_at = first_pdu_end(0);
-    u_pay1.stop_at = first_pdu_end(1);
-    u_pay2.stop_at = first_pdu_end(2);
-    u_pay3.stop_at = first_pdu_end(3);
+    set_stops(first_pdu_end(0), first_pdu_end(1), first_pdu_end(2), first_pdu_end(3));
     enable_payload(1);
 
     // Wait for the given-up PDUs and their writes
-    quiet_from = cycle;
-    for (int wait_cycles = 0; wait_cycles < 20000 && cycle - quiet_from < 400; wait_cycles++) begin
-      @(negedge clk_core);
-      if (!(u_pay0.next == u_pay0.stop_at && u_pay1.next == u_pay1.stop_at && u_pay2.next == u_pay2.stop_at
-            && u_pay3.next == u_pay3.stop_at && u_host.idle()))
-        quiet_from = cycle;
-    end
-    if (cycle - quiet_from < 400)
-      error("given-up PDUs not taken and written");
+    wait_streams_stopped(400, 20000, "given-up PDUs not taken and written");
 
     // Write the entries again for the next commands, then send the rest
     for (int slice = 0; slice < 4; slice++) begin
@@ -976,10 +977,7 @@ module rxe_top_tb;
     end
     registers_done();
     $display("cycle %0d: given-up PDUs written, context entries written again", cycle);
-    u_pay0.stop_at = pay_lines[0];
-    u_pay1.stop_at = pay_lines[1];
-    u_pay2.stop_at = pay_lines[2];
-    u_pay3.stop_at = pay_lines[3];
+    set_stops(pay_lines[0], pay_lines[1], pay_lines[2], pay_lines[3]);
     wait_case_done(case_budget());
     enable_payload(0);
     check_case(1);
@@ -1292,28 +1290,16 @@ module rxe_top_tb;
 
   // Store a first error in every row, reset the core, then end the commands with their clean PDUs
   task automatic sweep_errors();
-    longint quiet_from;
     load_case("errors");
     program_case(0);
     arm_case();
-    u_pay0.stop_at = closing_line(0);
-    u_pay1.stop_at = closing_line(1);
-    u_pay2.stop_at = closing_line(2);
-    u_pay3.stop_at = closing_line(3);
+    set_stops(closing_line(0), closing_line(1), closing_line(2), closing_line(3));
     set_payload(10, 1);
     set_axi(70, 2, 100, 40, 70);
     enable_payload(1);
 
     // Wait for the opening PDUs and their write responses
-    quiet_from = cycle;
-    for (int wait_cycles = 0; wait_cycles < 60000 && cycle - quiet_from < 400; wait_cycles++) begin
-      @(negedge clk_core);
-      if (!(u_pay0.next == u_pay0.stop_at && u_pay1.next == u_pay1.stop_at && u_pay2.next == u_pay2.stop_at
-            && u_pay3.next == u_pay3.stop_at && u_host.idle()))
-        quiet_from = cycle;
-    end
-    if (cycle - quiet_from < 400)
-      error("opening PDUs of the errors case not taken and written");
+    wait_streams_stopped(400, 60000, "opening PDUs of the errors case not taken and written");
     if (cpl_seen[0] + cpl_seen[1] + cpl_seen[2] + cpl_seen[3] != 0)
       error("completion given before any PDU with LAST_PDU");
     $display("cycle %0d: first errors stored, words %0d %0d %0d %0d", cycle, u_pay0.next, u_pay1.next, u_pay2.next,
@@ -1511,17 +1497,9 @@ module rxe_top_tb;
 
   // Tag and page-frame index that the loaded case leaves unused
   function automatic int free_tag();
-    bit used [512];
-    for (int tag = 0; tag < 512; tag++)
-      used[tag] = ctx_listed[tag];
-    for (int slice = 0; slice < 4; slice++)
-      for (int line = 0; line < pay_lines[slice]; line++) begin
-        logic [142:0] word = pay_word(slice, line);
-        if (word[142] && word[7:0] == PDU_C2H_DATA)
-          used[int'(word[72:64])] = 1;
-      end
+    find_pdu_tags();
     for (int tag = 511; tag >= 0; tag--)
-      if (!used[tag])
+      if (!ctx_listed[tag] && !pdu_tag[tag])
         return tag;
     error("the case leaves no context entry unused");
     return 0;
