@@ -189,10 +189,31 @@ set check_pins [dict create]
 foreach pin [all_registers -data_pins] {
   dict set check_pins [get_full_name $pin] $pin
 }
-foreach pin [sta::endpoints] {
-  if {![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
-    dict set check_pins [get_full_name $pin] $pin
+# A combinational input whose arcs constants on the other inputs switch off also ends paths, but its cell
+# has no check there, so only pins that a setup or hold arc of their cell ends at are kept.
+proc checked_ports {cell} {
+  global checked_port_cache
+  set name [get_name $cell]
+  if {![info exists checked_port_cache($name)]} {
+    set ports {}
+    foreach arc_set [$cell timing_arc_sets] {
+      if {[$arc_set role] in {setup hold}} {
+        lappend ports [[$arc_set to] name]
+      }
+    }
+    set checked_port_cache($name) $ports
   }
+  return $checked_port_cache($name)
+}
+set blocked 0
+foreach pin [sta::endpoints] {
+  if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+  set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  if {[get_property $pin lib_pin_name] ni [checked_ports $cell]} {
+    incr blocked
+    continue
+  }
+  dict set check_pins [get_full_name $pin] $pin
 }
 
 # Sort them by what times each side
@@ -222,8 +243,9 @@ dict for {name pin} $check_pins {
 set no_setup [dict get $unchecked max]
 set no_hold [dict get $unchecked min]
 puts [format "Timing check pins: %d, %d constant, %d without a setup check, %d without a hold check,\
-  %d reached by no path, %d reached on one side only" [dict size $check_pins] $constant [llength $no_setup] \
-  [llength $no_hold] [llength $untimed] [llength $one_sided]]
+  %d reached by no path, %d reached on one side only; %d path ends on inputs without a check left out" \
+  [dict size $check_pins] $constant [llength $no_setup] [llength $no_hold] [llength $untimed] [llength $one_sided] \
+  $blocked]
 if {![dict size $check_pins]} {
   lappend problems "no pin with a timing check found"
 }

@@ -15,9 +15,11 @@ block = edit.block
 find, centre, distance = edit.find, edit.centre, edit.distance
 
 
-# Trace the ready flop's D pin to the AND of the ready terms
+# Trace the ready flop's D pin to the AND of the ready terms, through any buffers that placement put there
 ready_flop = find("pay_ready$_SDFF_PN0_")
 ready_and = driver(ready_flop.findITerm("D").getNet())
+while ready_and is not None and ready_and.getMaster().getName().startswith("BUF"):
+    ready_and = driver(signal_pins(ready_and, "INPUT")[0].getNet())
 if ready_and is None or not ready_and.getMaster().getName().startswith("AND"):
     raise SystemExit("The D pin of pay_ready is not driven by an AND")
 print(f"Ready AND {ready_and.getName()} ({ready_and.getMaster().getName()}) at {centre(ready_and)[0]:.2f}, "

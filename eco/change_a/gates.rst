@@ -10,9 +10,10 @@ in ``rxe_slice`` (``rtl.patch`` beside this file)::
 
 ``level`` is the registered ``hw_skid_level``, and ``edge_seen`` is the
 registered page edge of the word that leaves the compactor's first stage.
-While ``level[4]`` or ``level[3]`` is set, ``hold_front_next`` already
-holds ``ready_next`` low, so the ECO gates with ``level[2]`` alone and
-stays equivalent to the patched RTL at the D pin of ``pay_ready``.
+A level with ``level[2]`` set and ``level[4]`` or ``level[3]`` set is
+above ``HW_HOLD_LEVEL`` (8), where ``hold_front_next`` already holds
+``ready_next`` low, so the ECO gates with ``level[2]`` alone and stays
+equivalent to the patched RTL at the D pin of ``pay_ready``.
 
 The A0 slice carries both inputs as kept flops (``level[2:0]`` and
 ``edge_seen``), so the ECO needs two spare gates and no spare flop. The
