@@ -1,27 +1,27 @@
 name,figure,value
 rxe_slice,bench_latency_cycles,11
-rxe_slice,cell_area_um2,4430
+rxe_slice,cell_area_um2,4424.26
 rxe_slice,core_area_um2,11976.6
 rxe_slice,die_area_um2,12461.4
 rxe_slice,excepted_endpoints,0
 rxe_slice,exceptions,4
-rxe_slice,hold_slack_ns,0.008312
+rxe_slice,hold_slack_ns,0.008249
 rxe_slice,period_ns,1
-rxe_slice,power_mw,30.6103
-rxe_slice,setup_slack_ns,0.084038
-rxe_slice,synth_cells,31531
+rxe_slice,power_mw,30.6958
+rxe_slice,setup_slack_ns,0.036813
+rxe_slice,synth_cells,31354
 rxe_slice,timed_endpoints,18168
-rxe_slice,wire_length_um,166304
+rxe_slice,wire_length_um,164721
 rxe_slice_a1,bench_latency_cycles,11
-rxe_slice_a1,cell_area_um2,4426.84
+rxe_slice_a1,cell_area_um2,4424.26
 rxe_slice_a1,core_area_um2,11976.6
 rxe_slice_a1,die_area_um2,12461.4
 rxe_slice_a1,excepted_endpoints,0
 rxe_slice_a1,exceptions,4
-rxe_slice_a1,hold_slack_ns,0.008464
+rxe_slice_a1,hold_slack_ns,0.008251
 rxe_slice_a1,period_ns,1
-rxe_slice_a1,power_mw,30.6164
-rxe_slice_a1,setup_slack_ns,0.098343
-rxe_slice_a1,synth_cells,31492
+rxe_slice_a1,power_mw,30.6956
+rxe_slice_a1,setup_slack_ns,0.036666
+rxe_slice_a1,synth_cells,31374
 rxe_slice_a1,timed_endpoints,18168
-rxe_slice_a1,wire_length_um,166146
+rxe_slice_a1,wire_length_um,164813
