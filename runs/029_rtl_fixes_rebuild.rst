@@ -142,7 +142,20 @@ met: slice 3's ``ctx_req_tag[0]`` to the address of context bank 0 has
 merge clock gate's enable (+22.6 ps).
 
 The detailed route started at 04:25 with ``make
-build/flow/rxe_top/11_route.odb THREADS=12``.
+build/flow/rxe_top/11_route.odb THREADS=12``. Its first pass took 57
+minutes and left 17,395 violations (28.3 GB at its peak); the second pass
+stood at 40% with 13,816 violations after 39 minutes. Run 028's whole
+route took 2 hours 44 minutes, so this one could not be followed by the
+repair, final stages and sign-off before the machine's session ended.
+
+Leaf clock buffers far from their drivers
+-----------------------------------------
+
+Run 028's two hold misses at FF sat behind a leaf buffer 148 um from its
+driver. In run 029's ``10_grt.odb``, 49 of the 499 leaf buffers stand
+more than 50 um (Manhattan) from their driver and 8 more than 100 um,
+the farthest 138.6 um (``wire11535`` to ``clkbuf_leaf_89_clk_core_regs``).
+They are the first places to read after this top's route.
 
 Slice A1
 --------

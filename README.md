@@ -82,7 +82,7 @@ own checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing,
 scan flush, two-corner timing, GDS XOR) run and each has been seen to
 fail on a planted fault. CI (`make ci`) runs all that it can in about 25
-minutes; it passed in a clean clone on 74b2858 (15 passed, 0 failed, at
+minutes; it passed in a clean clone on 2704b46 (15 passed, 0 failed, at
 `THREADS=3` beside the top's route).
 
 The RTL freeze of 39710f4 (run 017) was reopened at b8ea490 for the
