@@ -60,6 +60,7 @@ if {$stage eq "10_grt"} {
 # repair leaves alone keep their global route parasitics and its new nets take placement
 # estimates: the same repair ended in 57 s.
 est::set_parasitics_src placement
+source flow/far_leaves.tcl
 repair_timing -hold -hold_margin [dict get $grt_hold_margins $mode:$corner] -max_utilization $max_utilization
 
 source flow/legalize_added.tcl

@@ -90,7 +90,7 @@ $(TOP_DIR)/9_hold.odb: $(TOP_DIR)/9_hold.key $(GATE_LIB_DIR)/views.done | $(TOP_
 TOP_GRT_STEPS := func:ss func:ff shift:ff shift:ss
 
 $(TOP_DIR)/10_grt.key: $(TOP_DIR)/9_hold.key FORCE
-	@TOP_GRT_STEPS="$(TOP_GRT_STEPS)" $(STAMP) $@ $< flow/global_route.tcl flow/grt_repair.tcl flow/mode_session.tcl \
+	@TOP_GRT_STEPS="$(TOP_GRT_STEPS)" $(STAMP) $@ $< flow/global_route.tcl flow/grt_repair.tcl flow/far_leaves.tcl flow/mode_session.tcl \
 	  flow/legalize_added.tcl flow/gate_arcs.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Routing constraints/rxe_top_func.sdc constraints/rxe_top_shift.sdc env:TOP_GRT_STEPS
 

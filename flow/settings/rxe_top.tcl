@@ -129,6 +129,13 @@ set global_route_hold_parasitics placement
 # endpoints under it and took 11,680 hold buffers in a trial.
 set grt_slew_margin 30
 set grt_hold_margins {func:ss 10 func:ff 15 shift:ff 15 shift:ss 10}
+# Leaf clock buffers farther than this from their driver (Manhattan, um) give their registers this
+# much more hold uncertainty (ps) in those sessions (flow/far_leaves.tcl). Behind run 027's leaf
+# 148 um from its driver, FF hold fell by 31 ps from global route to the routed extraction, and
+# run 028 missed by 4.3 ps there with the 15 ps margin. Run 029's global route had 8 leaves over
+# 100 um from their drivers.
+set grt_far_leaf_distance 100
+set grt_far_leaf_hold 20
 
 # Repair
 set route_hold_margin 8
