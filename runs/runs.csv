@@ -110,3 +110,5 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 028_one_route,2026-12-23,rxe_top,"threshold swaps after the route (99c9216); FF hold -4.3 ps at 2 endpoints",12.7,0.0,7.2,,0,10994,61205,one corner a session (SS)
 029_rtl_fixes_rebuild,2026-12-24,rxe_slice,"repair after routing, no violations (4008946)",36.8,0.0,8.2,,0,4424,33659,sign-off's corners one at a time (SS; hold FF)
 029_rtl_fixes_rebuild,2026-12-24,rxe_top,global route after the sessions on global route parasitics (4008946),22.6,0.0,25.3,0,,10707,59065,one corner a session (SS)
+030_far_leaf_margin_route,2026-12-24,rxe_slice,"repair after routing, no violations (6bf701c)",36.8,0.0,8.2,,0,4424,33659,sign-off's corners one at a time (SS; hold FF)
+030_far_leaf_margin_route,2026-12-24,rxe_top,global route with far-leaf hold margin (6bf701c); detailed route not ended,23.2,0.0,23.4,0,,10715,59159,one corner a session (SS)

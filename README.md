@@ -26,38 +26,41 @@ The RTL changed after run 028 to mend four faults seen at the top's
 ports (549b01c, 9b28929, 37a9896, 0d43db0; run 029 lists them with the
 bench runs that failed before each fix). Run 029 rebuilt both levels of
 that RTL on a replaced machine from an empty build folder with `make
-top-grt THREADS=12` at 4008946, then routed the top. Rows that name run
-029 are of the current RTL. Rows that name earlier runs are of the RTL
-of c4cb1b9 and are kept until run 029 replaces them. On that RTL, run
+top-grt THREADS=12` at 4008946, then routed the top. Run 030 did the
+same at 6bf701c, which adds hold margin behind leaf clock buffers far
+from their drivers, with the same slice and a top whose detailed route
+had not ended when this was written (12 violations left after eight
+passes). Rows that name run 029 or 030 are of the current RTL. Rows that name earlier runs are of the RTL
+of c4cb1b9 and are kept until a run of the current RTL replaces them. On that RTL, run
 028's final top passed every sign-off check but hold at FF (4.3 ps at 2
 of 35,024 endpoints) and the record. The last whole `make signoff` is
 run 020.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL, run 029's slice at 74b2858: 29 checks passed, planted faults 8 of 8, WNS +36.8 ps, hold +8.2 ps (FF), IR drop 0.17%, DRC clean | run 029 |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL, run 029's slice at 74b2858 and run 030's at 6bf701c, the same figures: 29 checks passed, planted faults 8 of 8, WNS +36.8 ps, hold +8.2 ps (FF), IR drop 0.17%, DRC clean | runs 029, 030 |
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +36.8 ps, hold +31.8 ps (SS) and +8.2 ps (FF) after the repair; the worst paths start at `pay_data`, whose header test now starts the context request | run 029 |
 | slice port skew and clock slew | 50 ps, 60 ps | port registers within 5.8 ps (SS) of the mean; latencies 172.4 to 183.4 ps; clock pin slew at most 28.5 ps at SS | run 029 |
-| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` in run 029, built by `make slice-a1` at 74b2858 from run 029's slice: 29 checks, 2 spare gates (group 47), 5 cuts and 5 joins, no cell added, moved or resized, WNS +36.7 ps, hold +8.3 ps (FF); `make xor` on the slice: 33 layers identical through V0 | run 029 |
+| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` in run 029, built by `make slice-a1` at 74b2858 from run 029's slice: 29 checks, 2 spare gates (group 47), 5 cuts and 5 joins, no cell added, moved or resized, WNS +36.7 ps, hold +8.3 ps (FF); `make xor` on the slice: 33 layers identical through V0; run 030 rebuilt and signed it off again at 6bf701c with the same result | runs 029, 030 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 51.9% at the floorplan, 51.8% placed, 54.8% routed | run 029 |
 | top sign-off | `SIGNOFF PASS` | not yet on the current RTL. On the RTL of c4cb1b9, run 028's final top passed 24 checks, routing, DRC, LVS, clocks and electrical among them, and missed hold at FF by 4.3 ps at 2 of 35,024 endpoints | runs 028, 029 |
-| top detailed route | no violations | run 029: running when this was written. Run 028 (RTL of c4cb1b9): no violations after seven passes in 2 hours 44 minutes at 12 threads, 32.1 GB at its peak | runs 028, 029 |
-| top clock, global route and routed | 1.0 GHz, hold at SS and FF | global route: WNS +22.6 ps, hold +25.3 ps (SS), 59,065 cells, after hold repair at FF and in shift (4008946) | run 029 |
-| clk_cfg against clk_core | within 12 ps (plan) | 8.9 ps after global route | run 029 |
-| top port skew | 50 ps | port registers within 21.6 ps of the mean at SS after global route | run 029 |
-| top clock pin slew | 60 ps at TT | 54.4 ps at SS after global route | run 029 |
-| flat timing, top with slices | met in both modes | the slice alone: met in both modes at SS and FF, every register clocked and every check pin timed (run 029); the top with its slices: not run on the current RTL | run 029, `make check-flat` |
+| top detailed route | no violations | not ended on the current RTL: run 030 had 12 violations left after eight passes and 3 hours 42 minutes at 12 threads (31.2 GB at its peak) when the session closed. Run 028 (RTL of c4cb1b9): no violations after seven passes in 2 hours 44 minutes | runs 028, 030 |
+| top clock, global route and routed | 1.0 GHz, hold at SS and FF | global route: WNS +23.2 ps, hold +23.4 ps (SS), 59,159 cells, after hold repair at FF and in shift with 20 ps more margin at the 33 flops behind the 8 leaves over 100 um from their drivers; FF hold on its own global route +5.3 ps, 2 endpoints under 10 ps (6bf701c) | run 030 |
+| clk_cfg against clk_core | within 12 ps (plan) | 9.9 ps after global route | run 030 |
+| top port skew | 50 ps | port registers within 22.3 ps of the mean at SS after global route | run 030 |
+| top clock pin slew | 60 ps at TT | 54.8 ps at SS after global route | run 030 |
+| flat timing, top with slices | met in both modes | the slice alone: met in both modes at SS and FF, every register clocked and every check pin timed (run 029); the top with its slices: not run on the current RTL, whose top has not finished routing | runs 029, 030, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 256.984 with the four streams' second commands started in one cycle, tags in one context bank, strip on and off; A1 256.984 | top bench `workload` on 4dace2a, `make test-a1` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
 | top outline | bounding box at most 122,860 um2 | 282.96 x 434.16 um (122,849 um2), now a setting of the floorplan | runs 020 to 023 |
 | top channels | at most 12 um | widest 10.80 um; the channel between slices 0 and 1 is now 10.8 um and holds rows | run 020, run 022 |
-| SLVT share | at most 25% of cells | slice 14.6%; top 8.5% after global route | run 029 |
-| spare cells | at least 2% of instances | slice 976 cells, 2.79%; top 1,408 cells, 2.11% after global route | run 029 |
+| SLVT share | at most 25% of cells | slice 14.6%; top 8.5% after global route | runs 029, 030 |
+| spare cells | at least 2% of instances | slice 976 cells, 2.79%; top 1,408 cells, 2.11% of 66,672 instances after global route | runs 029, 030 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.17% (run 029); top 1.07% (run 020) | sign-off `ir` |
 | routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top on M2 to M7 | run 020 |
 | top's own cells | ceiling 42,000 logic cells (1.5 x 28,000), buffers and ties aside | 41,599 logic cells of 45,315 synthesized (16,440 flops) on the current RTL | sign-off `size` on b8ea490's synthesis |
-| cells, 4 x slice + top | about 110,000 | about 194,000 (4 x 33,659 routed + 59,065 at global route) | run 029 |
+| cells, 4 x slice + top | about 110,000 | about 194,000 (4 x 33,659 routed + 59,159 at global route) | run 030 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | `signoff run --only mutants,coverage` on 4dace2a |
 | coverage | 90% of lines and branches | passes at both levels (slice 99.3% of lines, 99.1% of branches) | `signoff run --only mutants,coverage` on 4dace2a |
 
@@ -82,8 +85,8 @@ own checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing,
 scan flush, two-corner timing, GDS XOR) run and each has been seen to
 fail on a planted fault. CI (`make ci`) runs all that it can in about 25
-minutes; it passed in a clean clone on 2704b46 (15 passed, 0 failed, at
-`THREADS=3` beside the top's route).
+minutes; it passed in a clean clone on 6bf701c (15 passed, 0 failed, at
+`THREADS=3` beside the top's route, run 030).
 
 The RTL freeze of 39710f4 (run 017) was reopened at b8ea490 for the
 respin's changes (run 021, design review L6, L7, R-A1 to R-A10) and for
@@ -94,13 +97,16 @@ test, written in its commit.
 | level | cells | `SKID_DEPTH` | area | utilization |
 |---|---|---|---|---|
 | slice | 31,354 synthesized (4,312 flops), 33,659 routed (run 029) | 2 | die 132.62 x 93.96 um (12,461 um2), 4,424 um2 of cells | 51.8% placed, 54.8% routed |
-| top | 44,901 synthesized (16,174 flops); 59,065 after global route (run 029) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 78.3% of the core, 50.7% outside the slices, after global route |
+| top | 44,901 synthesized (16,174 flops); 59,159 after global route (run 030) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 78.3% of the core, 50.7% outside the slices, after global route |
 
 Open, each listed in `signoff/pending` or below:
 
-- The top of the current RTL is not signed off. Run 029 took it through
-  global route (WNS +22.6 ps, hold +25.3 ps at SS) and into its detailed
-  route; the figures after that are in run 029's record when it has them.
+- The top of the current RTL is not signed off. Runs 029 and 030 took it
+  through global route (run 030: WNS +23.2 ps, hold +23.4 ps at SS) and
+  into its detailed route, which neither session could finish together
+  with the repair, final stages and sign-off. Run 030's route had 12
+  violations left after eight passes (3 hours 42 minutes); from its sixth
+  pass on, a few workers held each pass on one thread.
 - The top's A1 is not built, since change B's ECO needs the final A0 top.
   Change B's script has run on an unrouted top and on a copy of run 026's
   routed top (12 spare gates, 30 nets); the ECO route on the latter met
@@ -114,11 +120,15 @@ Open, each listed in `signoff/pending` or below:
 - The tree moves a leaf buffer beside its flops, away from its parent. On
   run 028's top such a leaf 148 um from its driver cost 31 ps of hold at
   FF between global route and the route, which no swap could reach. The
-  flow has no cure for it yet.
-- One `make signoff` takes about 5 hours of stages before sign-off (run
-  029: slice 70 minutes at 12 threads with its repair after routing, top
-  to global route 95 minutes, then the top's detailed route) and the
-  top's sign-off about 21 minutes at 12 jobs.
+  hold repairs on global route parasitics now give the flops behind
+  leaves over 100 um from their drivers 20 ps more hold uncertainty
+  (`flow/far_leaves.tcl`, 33 flops behind 8 leaves in run 030); no
+  routed top has yet shown whether that is enough.
+- One `make signoff` takes about 5 to 6 hours of stages before sign-off
+  (run 030: slice 39 minutes at 12 threads with its repair after
+  routing, top to global route 43 minutes, then the top's detailed route,
+  over 3 hours 42 minutes) and the top's sign-off about 21 minutes at 12
+  jobs.
 - The top's detailed route peaks at about 32 GB and a slice ECO route
   takes about 12 GB, so `make signoff` runs at most one slice route
   beside the top's.
@@ -128,7 +138,8 @@ Open, each listed in `signoff/pending` or below:
   DRT-1231 on a net it did not touch in runs 023 and 024 and works round
   it.
 - Flat timing of the top with its slices has not run on the current RTL;
-  the slice alone passes it in both modes at both corners (run 029).
+  the slice alone passes it in both modes at both corners (runs 029 and
+  030).
 - The context banks now hand their word to the slices without a register,
   and a slice's request reaches the bank's address in the cycle it is
   made. At global route the request path from slice 3 has +29.2 ps
@@ -143,7 +154,7 @@ Open, each listed in `signoff/pending` or below:
   lost cycles in the workload's two starts.
 - OpenSTA mixes the corners of a generated clock when two are loaded; the
   flow works round it with one corner a session (a `tool:` row in
-  `signoff/pending`; `make check-sta-corners` still shows it).
+  `signoff/pending`; `make check-sta-corners` still shows it in run 030).
 - Review item R-A1: the skid level that lets change A meet 257 cycles is
   a reading of "holds one entry" that needs the customer's agreement.
 - `ID` reads the same in A0 and A1, since neither change touches it.
