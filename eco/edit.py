@@ -64,8 +64,8 @@ class Edit:
 
     # A spare is free while every input sits on its group's tie net and its output drives nothing
     def free(self, inst, group):
-        low = f"spare_{group}_low"
-        return (all(iterm.getNet() is not None and iterm.getNet().getName() == low
+        low = rf"spare_{group}_low(_\d+)?"
+        return (all(iterm.getNet() is not None and re.fullmatch(low, iterm.getNet().getName())
                     for iterm in signal_pins(inst, "INPUT"))
                 and all(iterm.getNet() is None for iterm in signal_pins(inst, "OUTPUT")))
 

@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
 # Run 027's route read 113 slews over 320 ps at SS on nets that global route's parasitics put at
 # 201 to 327 ps (median ratio 1.24, up to 1.79 on 200 um two-pin nets and on the 95 um response
 # lines from the context unit to slice 1, among wide buses whose coupling the estimate leaves out).
-if {$corner eq "ss" && $mode eq "func"} {
+# The fast corner is repaired too. Its views' larger input capacitances gave the loads of a
+# 108-load net in u_regs 334 ps after run 030's route, where SS read 310 ps and the driver 20 ps.
+if {$mode eq "func"} {
   repair_design -slew_margin $grt_slew_margin
 }
 

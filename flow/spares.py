@@ -152,6 +152,53 @@ tcl(design, "global_connect")
 
 # Legalize
 tcl(design, "detailed_placement")
+
+# Tie each spare that the legalizer moved away from its group to a tie cell of its own
+# Where a group's point falls among dense logic, the legalizer can move a gate a long way: in the
+# top a NAND2 landed 263 um from its tie cell, and the routed tie net gave its inputs 428 ps of
+# slew at SS. The net keeps the group's name with a suffix, which the respin's edit reads.
+tie_distance = int(number(design, "spare_tie_distance") * dbu)
+retied = 0
+for index in range(len(points)):
+    tie = block.findInst(f"spare_{index}_tie")
+    tie_x, tie_y = tie.getLocation()
+    sinks = [iterm for iterm in block.findNet(f"spare_{index}_low").getITerms() if iterm.getInst() != tie]
+    for inst in dict.fromkeys(iterm.getInst() for iterm in sinks):
+        x, y = inst.getLocation()
+        if abs(x - tie_x) + abs(y - tie_y) <= tie_distance:
+            continue
+        retied += 1
+        low = odb.dbNet_create(block, f"spare_{index}_low_{retied}")
+        own_tie = odb.dbInst_create(block, tie_master, f"spare_{index}_tie_{retied}")
+        own_tie.findITerm("L").connect(low)
+        own_tie.findITerm("VDD").connect(supplies["POWER"])
+        own_tie.findITerm("VSS").connect(supplies["GROUND"])
+        own_tie.setDoNotTouch(True)
+        own_tie.setLocation(x, y)
+        own_tie.setPlacementStatus("PLACED")
+        touch = inst.isDoNotTouch()
+        inst.setDoNotTouch(False)
+        for iterm in sinks:
+            if iterm.getInst() == inst:
+                iterm.disconnect()
+                iterm.connect(low)
+        inst.setDoNotTouch(touch)
+        print(f"Tied {inst.getName()} to {own_tie.getName()}, {(abs(x - tie_x) + abs(y - tie_y)) / dbu:.1f} um from its group's tie")
+print(f"Tied {retied} spare cells to tie cells of their own")
+if retied:
+    tcl(design, "detailed_placement")
+
+# Report the farthest spare from the tie cell that drives it
+farthest = 0
+for net in block.getNets():
+    if not re.fullmatch(r"spare_\d+_low(_\d+)?", net.getName()):
+        continue
+    driver = next(iterm.getInst() for iterm in net.getITerms() if iterm.getInst().getMaster() == tie_master)
+    tie_x, tie_y = driver.getLocation()
+    for iterm in net.getITerms():
+        x, y = iterm.getInst().getLocation()
+        farthest = max(farthest, abs(x - tie_x) + abs(y - tie_y))
+print(f"Farthest spare input from its tie cell: {farthest / dbu:.1f} um")
 tcl(design, "optimize_mirroring")
 tcl(design, "check_placement")
 

@@ -6,10 +6,11 @@
 # and only the threshold implant differs, so every wire still meets its pins and the router's
 # extraction stays valid.
 #   - slew, at the slow corner of the functional mode: the driver takes a faster flavour;
-#   - hold, at each corner and mode: cells of the path take a slower flavour, while the
-#     worst setup slack through them at the slow corner, read in the first session, keeps a
-#     guard that grows with the delay that the swap adds.
-# Clock-tree cells, flops, spares and the hardened slices keep their cells.
+#   - hold, at each corner and mode: cells of the path, its launching flop included, take a
+#     slower flavour, while the worst setup slack through them at the slow corner, read in the
+#     first session, keeps a guard that grows with the delay that the swap adds.
+# Clock-tree cells, clock gates, spares and the hardened slices keep their cells, and flops
+# change only for hold.
 
 source flow/mode_session.tcl
 read_spef -corner $corner $out_dir/11_route.spef
@@ -26,7 +27,7 @@ proc flavour_of {master_name} {
   }
   return {}
 }
-proc other_flavour {inst step} {
+proc other_flavour {inst step {flop 0}} {
   global flavours db dont_use_cells
   set parts [flavour_of [[$inst getMaster] getName]]
   if {$parts eq ""} { return "" }
@@ -34,8 +35,9 @@ proc other_flavour {inst step} {
   set index [expr {[lsearch $flavours $flavour] + $step}]
   if {$index < 0 || $index >= [llength $flavours]} { return "" }
   set name ${base}_ASAP7_75t_[lindex $flavours $index]
+  # Scan flops are kept from synthesis alone, so a flop's swap skips the list
   foreach pattern $dont_use_cells {
-    if {[string match $pattern $name]} { return "" }
+    if {[string match $pattern $name] && !($flop && [regexp {^(SDF|DFF)} $name])} { return "" }
   }
   set master [$db findMaster $name]
   if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} { return "" }
@@ -43,7 +45,11 @@ proc other_flavour {inst step} {
 }
 
 # Cells that no swap may touch: the clock network, flops, spares and blocks
+# A hold miss between two flops with only fast gates between can be mended only at its launching
+# flop (run 030: u_regs/counter_parked[15], -2.0 ps at FF behind two RVT gates), so flops may take
+# a slower flavour for hold, guarded by the setup slack at their data inputs and outputs.
 set fixed [dict create]
+set flops [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isDoNotTouch] || [string match spare* [$inst getName]]} {
@@ -52,6 +58,9 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
     dict set fixed [$inst getName] 1
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      dict set flops [$inst getName] 1
+    }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -91,8 +100,10 @@ set before_line [figures "Before swaps"]
 puts $before_line
 set count 0
 
-if {$mode eq "func" && $corner eq "ss"} {
+if {$mode eq "func" && $corner in {ss ff}} {
   # Slew: a faster flavour for each driver over the limit, as long as it lowers the slew
+  # The fast corner is read too, since the fast views' larger input capacitances give some long
+  # nets more slew at their loads than the slow ones (run 030: a 108-load net in u_regs).
   sta::with_output_to_variable text {report_check_types -max_slew -violators}
   set drivers {}
   foreach line [split $text "\n"] {
@@ -119,13 +130,28 @@ if {$mode eq "func" && $corner eq "ss"} {
       set slew $now
     }
   }
+}
+if {$mode eq "func" && $corner eq "ss"} {
   # Setup slack through each cell's outputs, for the hold sessions' guard
   set worst [dict create]
   foreach pin [get_pins -hierarchical -filter "direction==output"] {
     set instance [$pin instance]
     if {$instance eq "NULL"} continue
     set inst [sta::sta_to_db_inst $instance]
-    if {$inst eq "NULL" || [dict exists $fixed [$inst getName]]} continue
+    if {$inst eq "NULL"} continue
+    if {[dict exists $fixed [$inst getName]] && ![dict exists $flops [$inst getName]]} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} continue
+    set name [$inst getName]
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+      dict set worst $name $slack
+    }
+  }
+  # Flops take the worse of their outputs' and data inputs' slack
+  foreach pin [all_registers -data_pins] {
+    if {![regexp {/D$} [get_full_name $pin]]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || ![dict exists $flops [$inst getName]]} continue
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack]} continue
     set name [$inst getName]
@@ -161,19 +187,26 @@ if {[dict exists $route_hold_targets $mode:$corner]} {
       if {[get_property $end_pin slack_min] >= $target} continue
       set path_end [find_timing_paths -path_delay min -to $end_pin]
       if {$path_end eq ""} continue
+      # Try the gates before the launching flop, whose swap slows every path it starts
       set outputs {}
+      set flop_outputs {}
       foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] eq "output" && [$pin instance] ne "NULL"} {
+        if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} continue
+        if {[dict exists $flops [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+          lappend flop_outputs $pin
+        } else {
           lappend outputs $pin
         }
       }
+      lappend outputs {*}$flop_outputs
       foreach pin $outputs {
         if {[get_property $end_pin slack_min] >= $target} break
         set inst [sta::sta_to_db_inst [$pin instance]]
         set name [$inst getName]
-        if {[dict exists $fixed $name] || ![dict exists $setup $name]} continue
+        set flop [dict exists $flops $name]
+        if {([dict exists $fixed $name] && !$flop) || ![dict exists $setup $name]} continue
         if {[dict exists $swapped $name] && [dict get $swapped $name] ne "hold"} continue
-        set slower [other_flavour $inst -1]
+        set slower [other_flavour $inst -1 $flop]
         if {$slower eq ""} continue
         # The hold slack through the cell's output grows by about the delay that the swap adds
         set hold_before [get_property $pin slack_min]

@@ -32,6 +32,8 @@ set max_utilization 70
 # The share counts every instance of the placed slice and leaves room for the tree and hold
 # buffers that come later, since the specification's 2% holds for the final count.
 set spare_share 0.025
+# Spares farther than this from their group's tie cell (um) take a tie cell of their own
+set spare_tie_distance 20
 set spare_group {
   NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 INVx1_ASAP7_75t_R 3
   AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1

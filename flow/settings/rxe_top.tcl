@@ -50,6 +50,8 @@ set pin_buffer_ports {m_axi_wready m_axi_awready}
 # Spare cells
 # The same group as the slice's, on a grid over the L's core clear of the slices and SRAMs
 set spare_share 0.025
+# Spares farther than this from their group's tie cell (um) take a tie cell of their own
+set spare_tie_distance 20
 set spare_group {
   NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 INVx1_ASAP7_75t_R 3
   AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1
@@ -127,7 +129,11 @@ set global_route_hold_parasitics placement
 # (u_ctx/pending_tag[0]). Of run 027's endpoints, 2,421 lay under 15 ps at FF on global route
 # parasitics and one at or over 15 ps failed after the route; a 20 ps margin put 12,700
 # endpoints under it and took 11,680 hold buffers in a trial.
-set grt_slew_margin 30
+# Run 030's route read up to 373 ps at SS on eight context response nets to slices 0 and 2 that
+# a global route of its 10_grt database put at 215 to 263 ps, over the 224 ps that 30 aims at.
+# A margin of 45 aims at 176 ps, which the worst ratio seen (1.79) keeps under 320 ps, and added
+# 498 cells to run 030's global route in a trial.
+set grt_slew_margin 45
 set grt_hold_margins {func:ss 10 func:ff 15 shift:ff 15 shift:ss 10}
 # Leaf clock buffers farther than this from their driver (Manhattan, um) give their registers this
 # much more hold uncertainty (ps) in those sessions (flow/far_leaves.tcl). Behind run 027's leaf
