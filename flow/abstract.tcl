@@ -32,9 +32,89 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Write this corner's timing, alone in the session so that no other corner leaks into it
+# The writer gives each input check one value, at the input slew of the session, and leaves out
+# the derates. Run 030's flat top read 76.5 ps less setup slack than the view at slice 3's
+# payload valid, which the top drove at 254 ps against the view's 0 ps (65 ps) and whose 5%
+# derates the view lacked (21 ps). So the model is written once for each slew of a table, and
+# each input's setup and hold values then take the slack that the derates cost at that slew.
 file mkdir $views_dir
-write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $views_dir/$::env(LEVEL)_$corner.lib
-puts "Wrote $views_dir/$::env(LEVEL)_$corner.lib"
+set view_file $views_dir/$::env(LEVEL)_$corner.lib
+set data_inputs [all_inputs -no_clocks]
+set_input_transition $view_clock_slew [get_ports clk_core]
+set derated [dict create]
+foreach slew $view_input_slews {
+  set_input_transition $slew $data_inputs
+  write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $view_file.$slew
+  foreach port $data_inputs {
+    dict set derated $slew [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+}
+
+# Measure what the derates cost at each input and slew
+unset_timing_derate
+set derate_cost [dict create]
+foreach slew $view_input_slews {
+  set_input_transition $slew $data_inputs
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    lassign [dict get $derated $slew $name] setup hold
+    set costs {}
+    # An input with no check reads an infinite slack, which costs nothing
+    foreach plain [list [get_property $port slack_max] [get_property $port slack_min]] with [list $setup $hold] {
+      set timed [expr {[string is double -strict $plain] && [string is double -strict $with]}]
+      if {$timed} {
+        set timed [expr {abs($plain) < 1e6 && abs($with) < 1e6}]
+      }
+      lappend costs [expr {$timed ? $plain - $with : 0.0}]
+    }
+    dict set derate_cost $slew $name $costs
+  }
+}
+
+# Join the models into one view whose input checks are tables over the input slew
+set models {}
+foreach slew $view_input_slews {
+  set handle [open $view_file.$slew]
+  lappend models [split [read $handle] "\n"]
+  close $handle
+  file delete $view_file.$slew
+}
+set slew_index [join $view_input_slews ", "]
+set lines {}
+set pin ""
+set check ""
+set kind ""
+set worst_cost 0.0
+foreach line [lindex $models 0] number [lsearch -all -glob [lindex $models 0] *] {
+  if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
+    lappend lines "  lu_table_template(input_slew) \{" "    variable_1 : constrained_pin_transition;" \
+      "    index_1(\"$slew_index\");" "  \}"
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+  } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent kind]} {
+    set line "$indent${kind}_constraint(input_slew) \{"
+  } elseif {$check ne "" && $kind ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent value]} {
+    set values {}
+    foreach slew $view_input_slews model $models {
+      if {![regexp {values\("([^"]+)"\)} [lindex $model $number] -> value] || [lindex $model [expr {$number - 1}]] ne [lindex $models 0 [expr {$number - 1}]]} {
+        error "The models at the slews of the table differ in shape at line $number"
+      }
+      set cost [lindex [dict get $derate_cost $slew $pin] [expr {$check eq "setup" ? 0 : 1}]]
+      set worst_cost [expr {max($worst_cost, $cost)}]
+      lappend values [format %.5f [expr {$value + $cost}]]
+    }
+    lappend lines "${indent}index_1(\"$slew_index\");"
+    set line "${indent}values(\"[join $values {, }]\");"
+    set kind ""
+  }
+  lappend lines $line
+}
+set handle [open $view_file w]
+puts -nonewline $handle [join $lines "\n"]
+close $handle
+puts "Wrote $view_file, input checks over slews of $slew_index ps, derates adding up to [format %.1f $worst_cost] ps"
 
 if {$corner eq "ss"} {
   set lef_file $views_dir/$::env(LEVEL).lef

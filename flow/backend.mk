@@ -84,7 +84,7 @@ $(SLICE_HARDENED)/rxe_slice.gds: $(SLICE_DIR)/14_gds.key | $(SLICE_DIR)/13_final
 
 # Abstract and timing views, one session a corner
 $(SLICE_DIR)/15_views.key: $(SLICE_DIR)/13_final.key FORCE
-	@$(STAMP) $@ $< flow/abstract.tcl flow/load.tcl constraints/rxe_slice_func.sdc
+	@$(STAMP) $@ $< flow/abstract.tcl flow/load.tcl constraints/rxe_slice_func.sdc flow/settings/rxe_slice.tcl:Views
 
 $(SLICE_DIR)/15_views.done: $(SLICE_DIR)/15_views.key | $(SLICE_DIR)/13_final.odb
 	for corner in ss tt ff; do \

@@ -83,3 +83,10 @@ set fill_cells {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# Views
+# Input checks are tables over these input slews (ps), which span what the top delivers up to the
+# kit's 320 ps limit. The clock pin takes the slew that the top's tree gives it (18 to 21 ps in
+# run 030).
+set view_input_slews {0 50 100 200 320}
+set view_clock_slew 20
