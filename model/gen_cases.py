@@ -178,6 +178,7 @@ class Case:
         self.commands = []
         self.sent_whole = True
         self.revision = REVISION
+        self.rounds = []
 
     def command(self, tag, blocks, page_ptr=None, **fields):
         if tag in self.contexts:
@@ -220,6 +221,11 @@ class Case:
         for pdu in pdus:
             self.send(slice_number, conn, pdu)
 
+    def start_round(self, delays):
+        """Mark the words sent from here on as a round that the bench starts after a quiet spell,
+        each stream the given number of cycles after the round begins."""
+        self.rounds.append([(len(stream), delay) for stream, delay in zip(self.streams, delays)])
+
     def run(self):
         return Top(self.contexts, self.pfl, self.addr_hi, self.control, self.revision).run(self.streams)
 
@@ -238,6 +244,9 @@ class Case:
             files[f"cpl{number}.hex"] = [f"{entry.bits():016x}" for entry in top.completions[number]]
             if self.blocks:
                 files[f"blocks{number}.hex"] = [f"{line:08x}" for line in unit.blocks]
+        if self.rounds:
+            files["starts.hex"] = [f"{len(self.rounds):012x}"] + [f"{line:08x}{delay:04x}" for starts in self.rounds
+                                                                  for line, delay in starts]
         files["host.hex"] = [f"{address:016x}{strb:04x}{int.from_bytes(data, 'little'):032x}"
                              for address, strb, data in top.host_image()]
         files["ctx.hex"] = [line for tag, ctx in sorted(self.contexts.items())
@@ -272,24 +281,42 @@ class Case:
 
 
 # Workload
+# Each round is two 32-block commands a slice with one PDU each, written in full before the next round
+# starts. A span of 31 block intervals holds no spare cycle, so one lost input cycle shows in the figure.
 def case_workload():
     case = Case("workload", blocks=True)
+
+    # Start the four streams in one cycle, strip off, host buffers off page edges
+    case.start_round([0, 0, 0, 0])
     for slice_number in range(4):
-        command = case.command(0x40 + 5 * slice_number, 66, strip=1, format=1, pi_type=1, prchk=7,
-                               lbatm=0xFFFF, page_offset=0x1A4 + 0x3E8 * slice_number)
+        for number in range(2):
+            command = case.command(0x40 + 4 * slice_number + number, 32, strip=0, format=1, pi_type=1, prchk=7,
+                                   lbatm=0xFFFF, page_offset=8 + 16 * slice_number)
+            case.send_all(slice_number, 8 + slice_number, command.pdus([32 * command.size]))
 
-        # Use 33 blocks a PDU, so that each span covers 32 block intervals, a whole
-        # number of the aligner's two-block stall period.
-        half = 33 * command.size
-        case.send_all(slice_number, 8 + slice_number, command.pdus([half, half], hdgst=True, ddgst=True))
-
-    # Add two commands a slice for the bench to start together, all in context bank 0, one PDU each
-    for number in range(2):
-        for slice_number in range(4):
-            command = case.command(0x60 + 8 * number + 2 * slice_number, 33, strip=(slice_number + number) % 2,
+    # Start them together again with all tags in context bank 0, the first buffers on page edges
+    case.start_round([0, 0, 0, 0])
+    for slice_number in range(4):
+        for number in range(2):
+            command = case.command(0x60 + 8 * number + 2 * slice_number, 32, strip=(slice_number + number) % 2,
                                    format=1, pi_type=1, prchk=7, lbatm=0xFFFF,
-                                   page_offset=0x0F4 + 0x2C8 * slice_number + 0x10C * number)
-            case.send_all(slice_number, 12 + slice_number, command.pdus([33 * command.size], hdgst=True, ddgst=True))
+                                   page_offset=number * (0x0F4 + 0x2C8 * slice_number))
+            case.send_all(slice_number, 12 + slice_number, command.pdus([32 * command.size]))
+
+    # Start the streams 107 cycles apart, strip on
+    case.start_round([0, 107, 214, 321])
+    for slice_number in range(4):
+        for number in range(2):
+            command = case.command(0x80 + 4 * slice_number + number, 32, strip=1, format=1, pi_type=1, prchk=7,
+                                   lbatm=0xFFFF, page_offset=8 + 16 * slice_number)
+            case.send_all(slice_number, 16 + slice_number, command.pdus([32 * command.size]))
+
+    # Start them 60, 200 and 130 cycles apart, one command a slice
+    case.start_round([0, 60, 260, 390])
+    for slice_number in range(4):
+        command = case.command(0xA0 + slice_number, 32, strip=slice_number % 2, format=1, pi_type=1, prchk=7,
+                               lbatm=0xFFFF, page_offset=0 if slice_number % 2 else 0x1A4 + 0x3E8 * slice_number)
+        case.send_all(slice_number, 20 + slice_number, command.pdus([32 * command.size]))
     return case
 
 

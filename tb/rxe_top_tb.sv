@@ -7,6 +7,7 @@ module rxe_top_tb;
   localparam int CPL_MAX = 4096;
   localparam int HOST_MAX = 1 << 18;
   localparam int BLOCKS_MAX = 4096;
+  localparam int ROUNDS_MAX = 16;
   localparam int SWEEP_CYCLES = 256;
   localparam int RESET_REACH = 6;
 
@@ -214,6 +215,8 @@ module rxe_top_tb;
   logic [38:0] pfl_image [2048];
   bit pfl_listed [2048];
   logic [31:0] blocks [BLOCKS_MAX];
+  logic [47:0] starts [1 + 4 * ROUNDS_MAX];
+  int rounds = 0;
   logic [31:0] counter_base [16];
   int pay_lines [4];
   int cpl_lines [4];
@@ -443,6 +446,17 @@ module rxe_top_tb;
     u_pay2.load({folder, "pay2.hex"}, pay_lines[2]);
     u_pay3.load({folder, "pay3.hex"}, pay_lines[3]);
     case_folder = folder;
+
+    // Rounds of the workload
+    rounds = 0;
+    if (readable({folder, "starts.hex"})) begin
+      $readmemh({folder, "starts.hex"}, starts, 0, 0);
+      rounds = int'(starts[0]);
+      if (rounds < 1 || rounds > ROUNDS_MAX)
+        error($sformatf("%sstarts.hex lists %0d rounds, the bench takes 1 to %0d", folder, rounds, ROUNDS_MAX));
+      else
+        $readmemh({folder, "starts.hex"}, starts, 0, 4 * rounds);
+    end
 
     // Completions per slice
     for (int slice = 0; slice < 4; slice++) begin
@@ -752,13 +766,13 @@ module rxe_top_tb;
     program_case(read_back);
     arm_case();
     if (test == "workload")
-      hold_second_commands();
+      set_stops(0, 0, 0, 0);
     enable_payload(1);
     if (test == "b2b")
       for (int slice = 0; slice < 4; slice++)
         pause_slices(slice);
     if (test == "workload")
-      start_together();
+      play_rounds();
     wait_case_done(case_budget());
     enable_payload(0);
     check_case(1);
@@ -826,30 +840,22 @@ module rxe_top_tb;
              pay_next(3));
   endtask
 
-  // Line of the first PDU of the stream's second command
-  function automatic int second_command_line(input int slice);
-    logic [8:0] first_tag;
-    bit seen = 0;
-    for (int line = 0; line < pay_lines[slice]; line++) begin
-      logic [142:0] word = pay_word(slice, line);
-      if (word[142] && word[7:0] == PDU_C2H_DATA) begin
-        if (seen && word[72:64] != first_tag)
-          return line;
-        first_tag = word[72:64];
-        seen = 1;
-      end
-    end
-    return pay_lines[slice];
+  // First line and start delay of a slice in a round
+  function automatic int round_line(input int round, input int slice);
+    return round < rounds ? int'(starts[1 + 4 * round + slice][47:16]) : pay_lines[slice];
   endfunction
 
-  // Stop each workload stream ahead of its second command
-  task automatic hold_second_commands();
-    for (int slice = 0; slice < 4; slice++)
-      if (second_command_line(slice) == pay_lines[slice])
-        error($sformatf("workload stream %0d has no second command to start together", slice));
-    set_stops(second_command_line(0), second_command_line(1), second_command_line(2), second_command_line(3));
-  endtask
+  function automatic int round_delay(input int round, input int slice);
+    return int'(starts[1 + 4 * round + slice][15:0]);
+  endfunction
 
+  // Round of the PDU that starts at a line
+  function automatic int round_of(input int slice, input int line);
+    int round = 0;
+    while (round + 1 < rounds && line >= round_line(round + 1, slice))
+      round++;
+    return round;
+  endfunction
   // Stop each stream before the given line
   task automatic set_stops(input int line0, input int line1, input int line2, input int line3);
     u_pay0.stop_at = line0;
@@ -871,15 +877,35 @@ module rxe_top_tb;
       error(what);
   endtask
 
-  // Start the four streams' second commands in one cycle, once the first commands are written
-  task automatic start_together();
-    wait_streams_stopped(100, 40000, "first commands of the workload not taken and written");
-    for (int slice = 0; slice < 4; slice++)
-      if (!pay_ready[slice])
-        error($sformatf("slice %0d not ready for the second command", slice));
-    $display("cycle %0d: streams start their second commands together at words %0d %0d %0d %0d", cycle,
-             u_pay0.stop_at, u_pay1.stop_at, u_pay2.stop_at, u_pay3.stop_at);
-    set_stops(pay_lines[0], pay_lines[1], pay_lines[2], pay_lines[3]);
+  // Start each round once the previous one is written, every stream after its own delay
+  task automatic play_rounds();
+    if (rounds == 0)
+      error("the workload lists no rounds");
+    for (int round = 0; round < rounds; round++) begin
+      int latest = 0;
+      wait_streams_stopped(100, 40000, $sformatf("workload not taken, written and quiet before round %0d", round));
+      for (int slice = 0; slice < 4; slice++) begin
+        if (!pay_ready[slice])
+          error($sformatf("slice %0d not ready for round %0d", slice, round));
+        if (round_delay(round, slice) > latest)
+          latest = round_delay(round, slice);
+      end
+      $display("cycle %0d: round %0d starts at words %0d %0d %0d %0d after %0d %0d %0d %0d cycles", cycle, round,
+               round_line(round, 0), round_line(round, 1), round_line(round, 2), round_line(round, 3),
+               round_delay(round, 0), round_delay(round, 1), round_delay(round, 2), round_delay(round, 3));
+      for (int elapsed = 0; elapsed <= latest; elapsed++) begin
+        if (round_delay(round, 0) == elapsed)
+          u_pay0.stop_at = round_line(round + 1, 0);
+        if (round_delay(round, 1) == elapsed)
+          u_pay1.stop_at = round_line(round + 1, 1);
+        if (round_delay(round, 2) == elapsed)
+          u_pay2.stop_at = round_line(round + 1, 2);
+        if (round_delay(round, 3) == elapsed)
+          u_pay3.stop_at = round_line(round + 1, 3);
+        if (elapsed < latest)
+          @(negedge clk_core);
+      end
+    end
   endtask
 
   // Answer SLVERR for every write into a page frame of a command, which then completes with WRITE
@@ -1074,13 +1100,11 @@ module rxe_top_tb;
   task automatic report_block_cycles();
     real worst = 0;
 
-    // Mean cycles between first words of blocks, per slice and phase over its long PDUs
-    // Phase 0 holds the first commands and phase 1 the commands that the streams start together.
+    // Mean cycles between first words of blocks, per slice and round over its long PDUs
     for (int slice = 0; slice < 4; slice++) begin
       int count = int'(meta[35 + slice]);
-      int together_from = second_command_line(slice);
-      longint span [2] = '{0, 0};
-      longint steps [2] = '{0, 0};
+      longint span [ROUNDS_MAX] = '{default: 0};
+      longint steps [ROUNDS_MAX] = '{default: 0};
       int group_start = 0;
       int pdu_of_previous = -1;
       if (count < 2)
@@ -1096,28 +1120,26 @@ module rxe_top_tb;
             end
         if (index == count || (index > 0 && pdu != pdu_of_previous)) begin
           int last = index - 1;
-          int phase = pdu_of_previous >= together_from;
+          int round = round_of(slice, pdu_of_previous);
           if (last > group_start) begin
             longint group_span = pay_accepted(slice, int'(blocks[last])) - pay_accepted(slice, int'(blocks[group_start]));
             $display("slice %0d PDU at word %0d: %0d blocks, %.3f cycles a block", slice, pdu_of_previous,
                      last - group_start + 1, real'(group_span) / real'(last - group_start));
-            span[phase] += group_span;
-            steps[phase] += last - group_start;
+            span[round] += group_span;
+            steps[round] += last - group_start;
           end
           group_start = index;
         end
         pdu_of_previous = pdu;
       end
-      for (int phase = 0; phase < 2; phase++)
-        if (steps[phase] == 0) begin
-          error($sformatf("slice %0d has no long PDU %0s", slice,
-                          phase == 0 ? "among its first commands" : "started together"));
+      for (int round = 0; round < rounds; round++)
+        if (steps[round] == 0) begin
+          error($sformatf("slice %0d has no long PDU in round %0d", slice, round));
         end else begin
-          $display("slice %0d, %0s: %0d block intervals, %.3f cycles a block", slice,
-                   phase == 0 ? "first commands" : "started together", steps[phase],
-                   real'(span[phase]) / real'(steps[phase]));
-          if (real'(span[phase]) / real'(steps[phase]) > worst)
-            worst = real'(span[phase]) / real'(steps[phase]);
+          $display("slice %0d, round %0d: %0d block intervals, %.3f cycles a block", slice, round, steps[round],
+                   real'(span[round]) / real'(steps[round]));
+          if (real'(span[round]) / real'(steps[round]) > worst)
+            worst = real'(span[round]) / real'(steps[round]);
         end
     end
     for (int slice = 0; slice < 4; slice++)

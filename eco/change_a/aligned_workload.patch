@@ -1,26 +1,28 @@
-diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -263,11 +263,12 @@
- 
- 
+@@ -283,7 +283,7 @@
  # Workload
+ # Each round is two 32-block commands a slice with one PDU each, written in full before the next round
+ # starts. A span of 31 block intervals holds no spare cycle, so one lost input cycle shows in the figure.
 -def case_workload():
 +def case_workload(aligned=False):
      case = Case("workload", blocks=True)
-     for slice_number in range(4):
-+        offset = 0 if aligned else 0x1A4 + 0x3E8 * slice_number
-         command = case.command(0x40 + 5 * slice_number, 66, strip=1, format=1, pi_type=1, prchk=7,
--                               lbatm=0xFFFF, page_offset=0x1A4 + 0x3E8 * slice_number)
-+                               lbatm=0xFFFF, page_offset=offset)
  
-         # Use 33 blocks a PDU, so that each span covers 32 block intervals, a whole
-         # number of the aligner's two-block stall period.
-@@ -737,13 +738,14 @@
+     # Start the four streams in one cycle, strip off, host buffers off page edges
+@@ -291,7 +291,7 @@
+     for slice_number in range(4):
+         for number in range(2):
+             command = case.command(0x40 + 4 * slice_number + number, 32, strip=0, format=1, pi_type=1, prchk=7,
+-                                   lbatm=0xFFFF, page_offset=8 + 16 * slice_number)
++                                   lbatm=0xFFFF, page_offset=0 if aligned else 8 + 16 * slice_number)
+             case.send_all(slice_number, 8 + slice_number, command.pdus([32 * command.size]))
+ 
+     # Start them together again with all tags in context bank 0, the first buffers on page edges
+@@ -849,13 +849,14 @@
      parser = argparse.ArgumentParser(description="Write the Padauk-RXE test vectors.")
      parser.add_argument("names", nargs="*", help="cases to write (default: all)")
      parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
-+    parser.add_argument("--aligned", action="store_true", help="start every workload host buffer on a page edge")
++    parser.add_argument("--aligned", action="store_true", help="start the first round's host buffers on page edges")
      arguments = parser.parse_args()
  
      root = pathlib.Path(arguments.out)
