@@ -15,10 +15,10 @@ package rxe_pkg;
   localparam int HW_IN_FLIGHT = 5;
 
   // Hold level and merge room per slice, in 16-byte words
-  // The merge keeps SKID_DEPTH + 1 beat slots and HW_IN_FLIGHT - 1 waiting words for a slice, and each word
-  // in flight can take one of them. A level of at most 4 * SKID_DEPTH means that at most SKID_DEPTH are
-  // taken, so every word still in flight finds its own.
-  localparam int HW_HOLD_LEVEL = 4 * SKID_DEPTH;
+  // The merge keeps SKID_DEPTH + 1 beat slots and HW_IN_FLIGHT waiting words for a slice, and each word
+  // in flight can take one of them. A level of at most 4 * (SKID_DEPTH + 1) means that at most SKID_DEPTH + 1
+  // are taken, so every word still in flight finds its own.
+  localparam int HW_HOLD_LEVEL = 4 * (SKID_DEPTH + 1);
   localparam int HW_ROOM = HW_HOLD_LEVEL + HW_IN_FLIGHT;
 
   // Status codes

@@ -43,8 +43,8 @@ module rxe_skid
   localparam int SLOT_BITS = $clog2(SLOTS);
 
   // Words that find no free slot wait here. Every word still in flight after a level report can open a
-  // beat of its own, and one of them always finds the last free slot.
-  localparam int WAITING = HW_IN_FLIGHT - 1;
+  // beat of its own while every slot is taken.
+  localparam int WAITING = HW_IN_FLIGHT;
   localparam int WAIT_BITS = $clog2(WAITING);
 
   localparam logic [2 * SLOT_BITS + 6:0] RING_RESET = {(2 * SLOT_BITS + 1)'(0), 1'b1, 5'd0};
@@ -288,12 +288,14 @@ module rxe_skid
                       + (open_valid_next ? 6'(open_words_next) : 6'd0);
   assign level_popped = level_stay - 6'd4;
 
-  // Show a beat that closes in this cycle as assembler words while the level stays at or below the hold
-  // level. The beat can leave in the next cycle, so it is a skid entry only from then on, and the respin's
-  // ready rule sees no entry at the page edges of a steady stream. The hold itself reads the same.
+  // Show a beat that closes in this cycle as assembler words while the level stays at or below
+  // 4 * SKID_DEPTH. The beat can leave in the next cycle, so it is a skid entry only from then on, and the
+  // respin's ready rule sees no entry at the page edges of a steady stream. The hold itself reads the same,
+  // since the bound lies below the hold level.
   assign closing = placed && candidate_closes;
-  assign shown_stay = closing && level_stay >= 6'd4 && level_stay <= 6'(HW_HOLD_LEVEL) ? level_stay - 6'd4 : level_stay;
-  assign shown_popped = closing && level_popped >= 6'd4 && level_popped <= 6'(HW_HOLD_LEVEL) ? level_popped - 6'd4
+  assign shown_stay = closing && level_stay >= 6'd4 && level_stay <= 6'(4 * SKID_DEPTH) ? level_stay - 6'd4
+                      : level_stay;
+  assign shown_popped = closing && level_popped >= 6'd4 && level_popped <= 6'(4 * SKID_DEPTH) ? level_popped - 6'd4
                         : level_popped;
   assign report_stay = done_hold || shown_stay > 6'd31 ? 5'd31 : shown_stay[4:0];
   assign report_popped = done_hold || shown_popped > 6'd31 ? 5'd31 : shown_popped[4:0];

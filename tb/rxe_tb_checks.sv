@@ -142,8 +142,8 @@ module rxe_tb_level_check
     // Count four words a closed beat or a waiting word, and the words of the open beat
     words = 4 * (int'(slot_count) - int'(open_valid)) + 4 * int'(wait_count) + (open_valid ? int'(open_words) : 0);
 
-    // Show a beat that closed in the last cycle as assembler words, up to the hold level
-    if (closing_q && words >= 4 && words <= HW_HOLD_LEVEL)
+    // Show a beat that closed in the last cycle as assembler words, up to 4 * SKID_DEPTH
+    if (closing_q && words >= 4 && words <= 4 * SKID_DEPTH)
       words = words - 4;
     if (reset_q)
       words = 0;
