@@ -698,7 +698,7 @@ driven or received by a flop at the slice edge.
      - words held for this slice in the merge (4 per skid entry plus the
        words in the beat assembler). A beat that closes in a cycle still
        counts as assembler words in that cycle while the level is at most
-       ``HW_HOLD_LEVEL``, since it can leave in the next one
+       4 x ``SKID_DEPTH``, since it can leave in the next one
    * - ``done_valid``
      - out
      - 1
@@ -744,10 +744,10 @@ ordered after the lookup.
 The slice emits no host-write word while ``hw_skid_level`` is above
 ``HW_HOLD_LEVEL`` (``rxe_pkg``), and the merge always has room for the
 words that the slice emits under that rule. ``HW_HOLD_LEVEL`` is 4 x
-``SKID_DEPTH``, 8 in this design. The merge keeps ``SKID_DEPTH`` + 1 beat
-slots and ``HW_IN_FLIGHT`` - 1 waiting words for each slice, and a level
-of at most 8 means that at most ``SKID_DEPTH`` of them are taken, so each
-of the ``HW_IN_FLIGHT`` words that can still arrive finds one.
+(``SKID_DEPTH`` + 1), 12 in this design. The merge keeps ``SKID_DEPTH`` + 1
+beat slots and ``HW_IN_FLIGHT`` waiting words for each slice, and a level
+of at most 12 means that at most ``SKID_DEPTH`` + 1 of them are taken, so
+each of the ``HW_IN_FLIGHT`` words that can still arrive finds one.
 
 Revision A1
 -----------

@@ -60,12 +60,18 @@ bytes, 257 cycles. The input carries 256.5 words a block, so the aligner
 drops ``pay_ready`` for one cycle every second block of 4104 bytes. The
 512+8 format takes 33 cycles a block and the 4096+64 format 260.
 
-A PDU start costs no cycle when the four slices start PDUs together. A
-slice requests a header's context as it takes the header from its port,
-and a context bank answers a cycle after the request when it is free, so
-the answer is in time even when the bank serves the other three slices
-first. The merge holds a slice only when its skid could run out of room
-(``HW_HOLD_LEVEL`` is 4 x ``SKID_DEPTH``).
+A PDU start costs no cycle when the four slices start PDUs together or
+close together. A slice requests a header's context as it takes the header
+from its port, and a context bank answers a cycle after the request when
+it is free, so the answer is in time even when the bank serves the other
+three slices first. With the four slices at full rate the write channel
+has almost no free slot (256.5 beats in 257 cycles with ``strip`` off),
+so the few cycles in which the page-frame lookups of a start are served
+one slice at a time leave a backlog that takes hundreds of cycles to
+drain. The merge holds a slice only when its skid could run out of room
+(``HW_HOLD_LEVEL`` is 4 x (``SKID_DEPTH`` + 1)), which lets each slice wait
+for a second beat's slot, so that backlog is held without a lost input
+cycle.
 
 Slice pipeline
 --------------

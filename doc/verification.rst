@@ -948,10 +948,13 @@ every top run:
      - checks beyond those above
    * - ``workload``
      - ``workload``
-     - no payload gaps, write channel and completions always ready; each
-       stream stops before its second command until the first commands
-       are written and the write channel has been idle for 100 cycles,
-       then all four start again in the same cycle
+     - no payload gaps, write channel and completions always ready; four
+       rounds of two 32-block commands a slice (one in the last round),
+       each started once the previous round is written and the write
+       channel has been idle for 100 cycles: streams started in one cycle
+       with ``strip`` off, in one cycle with all tags in one context bank,
+       107 cycles apart with ``strip`` on, and 60, 200 and 130 cycles apart
+       with host buffers on page edges and off them
      - prints ``FIGURE block_cycles`` and the write channel's beats,
        partial beats and bursts
    * - ``formats``, ``invalid``, ``pages``
@@ -1201,7 +1204,7 @@ so that ``signoff run signoff/rxe_top_a1.toml`` and
 
 The slice gains the run ``edge_pause``. It checks ``pay_ready`` at every
 page edge that the slice emits, with skid levels from 0 to 7 and, in a
-third pass, levels up to 11 that hold the output, and it checks that each
+third pass, levels up to 15 that hold the output, and it checks that each
 stream is delayed by exactly the number of pauses. The top keeps its 12
 runs and checks change B from its ports. Every case ends with a read of
 ``STATUS`` against the model's flags, a write of 0, a write without the
@@ -1231,14 +1234,13 @@ Figures
 at least 32 blocks it takes the cycles between the acceptance of the input
 words that carry the first bytes of the PDU's first and last blocks
 (``blocksN.hex``), and divides them by the number of blocks between. Each
-slice's spans and block counts are summed over each of the run's two
-starts, the first commands and the commands started together, and the
-worst slice and start is reported with three decimals. A cycle lost at a
-PDU start lies inside the PDU's span, because the aligner needs all of
-its 257 cycles a block and cannot make it up. Note that a span without
-a lost cycle reads 256.969 (8,223 cycles for 32 blocks), because it holds
-15 of the aligner's stalls and not 16, so a start of two PDUs can lose
-two cycles and still read 257.000.
+slice's spans and block counts are summed over each of the case's rounds
+(``starts.hex``), and the worst slice and round is reported with three
+decimals. A cycle lost at a PDU start lies inside the PDU's span, because
+the aligner needs all of its 257 cycles a block and cannot make it up.
+The workload's PDUs hold 32 blocks of 4096+8 without digests, and a span
+without a lost cycle reads 257.000 (7,967 cycles for 31 intervals), so a
+single lost cycle shows.
 
 ``latency_cycles`` comes from the slice's ``latency`` run. A host-write
 word's latency is the cycle in which it leaves the slice less the cycle in

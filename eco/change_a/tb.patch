@@ -176,8 +176,8 @@
 +      $display("case %s stream %0d: %0d page edges, %0d with one skid entry, %0d pauses met an offered word",
 +               name, slice, edge_count - edges_before, edge_paused - paused_before, paused);
 +
-+      // Add holds with levels up to 11, checking the pauses alone
-+      u_merge.free_high = 11;
++      // Add holds with levels up to three above the hold level, checking the pauses alone
++      u_merge.free_high = HW_HOLD_LEVEL + 3;
 +      edge_watch = 1;
 +      run_stream(slice);
 +      edge_watch = 0;
