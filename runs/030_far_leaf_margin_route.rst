@@ -170,9 +170,76 @@ beside the top's route: 15 passed, 0 failed.
 the mixed figures of the ``flow_two_corner_timing`` row (1 passed, the
 expected mixed lines).
 
+The end of the route
+--------------------
+
+The route ended with no violations at 12:31 after a ninth pass, 4 hours
+23 minutes of router time in all::
+
+   [INFO DRT-0195] Start 9th stubborn tiles iteration.
+       Completing 100% with 0 violations.
+   [INFO DRT-0267] cpu time = 23:46:24, elapsed time = 04:22:53, memory = 26309.82 (MB), peak = 31215.52 (MB)
+
+The report of the fifth pass puts 35 of its 39 violations between
+y = 80 and 110 um, most beside the clock nets of the completion unit's
+gates near x = 111 um. The seventh and eighth passes ("guides tiles")
+each spent 12 to 15 minutes between 30% and 50% of their workers.
+
+The swaps (``12_repair``, 11 swaps), the final stages, the views and a
+sign-off then ran on this route at 0a74b6f::
+
+   SIGNOFF FAIL rxe_top: 28 passed; failed: electrical, record; open: slack
+
+============================  ==========================================
+check                         result
+============================  ==========================================
+setup (SS, func)              +6.0 ps, ``m_axi_wready`` to a skid level flop
+hold (FF, func and shift)     -2.0 ps, 1 of 34,486 endpoints,
+                              ``u_regs/counter_parked[15]`` to ``counter[15][0]``
+slew (SS, TT, FF)             8, 4 and 25 pins over 320 ps: two spare NAND2s
+                              260 um from their tie cell (428 ps), context
+                              responses to slices 0 and 2 (up to 362 ps at SS),
+                              a 108-load net in ``u_regs`` (337 ps at FF)
+record                        the pending row ``rxe_top:record`` had nothing
+                              left to hold
+============================  ==========================================
+
+``runs/signoff.csv`` was not kept from this run, since the top failed.
+
+Flat timing of this routed top (``make check-flat``, the slices'
+netlists and parasitics read with the top's):
+
+=========  ==============  ==============  ======
+session    setup WNS (ps)  hold WNS (ps)   result
+=========  ==============  ==============  ======
+func SS    -51.8           +2.1            FAIL
+func FF    +160.6          -2.0            FAIL
+shift SS   +931.3          +2.1            PASS
+shift FF   +964.8          -2.0            FAIL
+=========  ==============  ==============  ======
+
+The ten setup misses at func SS all start at ``pay3_valid`` and end in
+slice 3, where the hierarchical sign-off read +24.7 ps on the same path.
+The slice's view had been written with 0 ps of input slew and without the
+5% derates, while the top drove ``u_slice3/pay_valid`` at 254 ps over
+about 140 um past slice 2 with no buffer: 65 ps of the 76.5 ps come from
+the slew and 21 ps from the derates. The stream 3 pins stand on the
+notch's south edge above slice 2, so its payload crosses slice 2 to reach
+slice 3's east edge. The flat sessions also list three synchronizer
+first stages as timed on one side only
+(``u_clkrst/u_*_sync.first``), as every run has.
+
+The fixes, all put into the flow for the next rebuild (9365272,
+88954e4): a tie cell of its own for every spare more than 20 um from its
+group's tie, flops swapped to a slower flavour for hold after the route
+(a trial on this route: func FF -2.0 to +2.1 ps, 8 swaps), slew repair
+on global route parasitics at FF too and with a margin of 45 (498 cells
+in a trial on this global route), and slice views whose input checks are
+tables over the input slew with the derates' cost added.
+
 Not run
 -------
 
-The top's repair after the route, its final stages and views, its
-sign-off, its flat timing in both modes, the top's A1 (change B's ECO)
-and the hand-off did not run in this session.
+The top's A1 (change B's ECO) and the hand-off did not run on this
+route. Its figures are of an RTL that has since changed again, so they
+stay in this record only.
