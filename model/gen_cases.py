@@ -177,6 +177,7 @@ class Case:
         self.streams = [[] for _ in range(4)]
         self.commands = []
         self.sent_whole = True
+        self.stops = None
         self.revision = REVISION
 
     def command(self, tag, blocks, page_ptr=None, **fields):
@@ -221,7 +222,7 @@ class Case:
             self.send(slice_number, conn, pdu)
 
     def run(self):
-        return Top(self.contexts, self.pfl, self.addr_hi, self.control, self.revision).run(self.streams)
+        return Top(self.contexts, self.pfl, self.addr_hi, self.control, self.revision, self.stops).run(self.streams)
 
     def write(self, root):
         top = self.run()
@@ -244,6 +245,8 @@ class Case:
                             for line in (f"@{tag:x}", f"{ctx.bits():064x}")]
         files["pfl.hex"] = [line for index, frame in sorted(self.pfl.items())
                             for line in (f"@{index:x}", f"{frame:010x}")]
+        if self.stops is not None:
+            files["stops.hex"] = [f"{line:08x}" for line in self.stops]
 
         # Build the count list
         meta = []
@@ -803,6 +806,31 @@ def case_given_up():
     return case
 
 
+# Commands given up with writes still unanswered. On each of slices 0 to 2 a command sends one whole 512+8
+# block at DATAO 0 without LAST_PDU and is given up. The streams stop there, at the lines in stops.hex, and the
+# bench holds the write responses back, writes the page frames and context entries again and only then answers.
+# The given-up block of slices 0 and 2 fails its guard, and the bench answers the writes of slices 1 and 2 with
+# SLVERR. The next command of the tag runs on the same slice, or for slice 2's tag on slice 3.
+def case_given_up_late():
+    case = Case("given_up_late")
+    rng = case.rng
+    stops = []
+    for slice_number in range(3):
+        given_up = case.command(0x1C0 + slice_number, 2, format=0, pi_type=1, prchk=4, strip=0, lbatm=0xFFFF,
+                                page_offset=rng.randrange(1, 3000))
+        if slice_number != 1:
+            given_up.break_guard(0)
+        case.send_all(slice_number, 1, [given_up.pdu(0, 520)])
+        stops.append(len(case.streams[slice_number]))
+
+        # Reuse the tag, its context and its host buffer
+        again = Command(case, given_up.tag, given_up.ctx, 2)
+        case.commands[case.commands.index(given_up)] = again
+        case.send_all(3 if slice_number == 2 else slice_number, 2, again.pdus([520, 520]))
+    case.stops = stops + [0]
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "formats": case_formats,
@@ -815,6 +843,7 @@ CASES = {
     "errors": case_errors,
     "errors_end": case_errors_end,
     "given_up": case_given_up,
+    "given_up_late": case_given_up_late,
 }
 
 

@@ -284,12 +284,18 @@ class Slice:
         self.pdu_count = 0
         self.other_count = 0
         self.error_count = 0
+        self.rewrite_at = None
 
-    def run(self, words):
+    # Note which done events come before the context entries are written again at line stop
+    def run(self, words, stop=None):
         if not self.enabled:
             return self
         for pdu in split_pdus(words):
+            if stop is not None and self.rewrite_at is None and pdu.lines[0] >= stop:
+                self.rewrite_at = len(self.done)
             self.process(pdu.parse())
+        if stop is not None and self.rewrite_at is None:
+            self.rewrite_at = len(self.done)
         return self
 
     def report(self, tag, status, last, success):
@@ -422,7 +428,7 @@ class Slice:
 
 
 class Top:
-    def __init__(self, contexts, pfl, addr_hi=0, control=0xF, revision="A0"):
+    def __init__(self, contexts, pfl, addr_hi=0, control=0xF, revision="A0", stops=None):
         if revision not in REVISIONS:
             raise ValueError(f"unknown revision {revision}")
         self.contexts = contexts
@@ -430,6 +436,7 @@ class Top:
         self.addr_hi = addr_hi & 0x1FFF
         self.control = control
         self.revision = revision
+        self.stops = stops
         self.status = 0
         self.slices = []
         self.completions = []
@@ -438,7 +445,8 @@ class Top:
     def run(self, streams):
         for number, words in enumerate(streams):
             enabled = bool(self.control >> number & 1)
-            self.slices.append(Slice(number, self.contexts, enabled).run(words))
+            stop = None if self.stops is None else self.stops[number]
+            self.slices.append(Slice(number, self.contexts, enabled).run(words, stop))
         for unit in self.slices:
             self.completions.append(self.complete(unit))
             self.write_host(unit)
@@ -457,10 +465,16 @@ class Top:
     def reset_registers(self):
         self.status = 0
 
+    # Charge the events in the order that the slice gives them out. Writing the context entries clears their
+    # tags' first errors, and an event given out before that write never marks the command that follows, also
+    # when its own writes are answered after the write.
     def complete(self, unit):
         first_error = {}
         completions = []
-        for event in unit.done:
+        for index, event in enumerate(unit.done):
+            if index == unit.rewrite_at:
+                for tag in self.contexts:
+                    first_error.pop(tag, None)
             if event.status == OTHER:
                 continue
             if event.status not in (OK, LOST):

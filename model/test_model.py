@@ -271,6 +271,20 @@ def test_given_up_block_is_not_charged_to_the_next_command_of_its_tag():
         assert sum(bin(w.strb).count("1") for w in unit.host_writes) == 288 + 1040 + (0 if same else 520)
 
 
+def test_given_up_event_does_not_mark_the_next_command_of_its_tag():
+    case = gen_cases.CASES["given_up_late"]()
+    top = case.run()
+    for unit in top.slices:
+        print(f"slice {unit.number}: events {statuses(unit)}, context written again after {unit.rewrite_at}")
+    assert [statuses(unit)[0][1] for unit in top.slices[:3]] == [GUARD, OK, GUARD]
+    assert [(c.tag, c.status) for cpls in top.completions for c in cpls] == [(0x1C0, OK), (0x1C1, OK), (0x1C2, OK)]
+
+    # Without the context write the given-up guard error is the next command's first error
+    case.stops = None
+    top = case.run()
+    assert [(c.tag, c.status) for c in top.completions[0]] == [(0x1C0, GUARD)]
+
+
 def test_last_pdu_leaving_a_partial_block_writes_nothing():
     case = make_case()
     command = case.command(7, 2, format=0, pi_type=1, prchk=7, strip=1)

@@ -58,6 +58,7 @@ module rxe_tb_host
   bit trapped = 0;
   bit armed = 0;
   bit error_frames [logic [38:0]];
+  logic [3:0] error_ids = '0;
   int errors_answered = 0;
 
   // Channel state
@@ -232,7 +233,7 @@ module rxe_tb_host
         hold_aw = 1;
       end
       if (final_beat) begin
-        automatic bit failing = error_frames.exists(bursts[0].addr[50:12]);
+        automatic bit failing = error_frames.exists(bursts[0].addr[50:12]) || error_ids[bursts[0].id];
         errors_answered += failing;
         responses[bursts[0].id].push_back('{failing ? 2'd2 : 2'd0,
                                             cycle + longint'($urandom_range(b_delay_max, b_delay_min))});

@@ -216,6 +216,7 @@ module rxe_top_tb;
   logic [31:0] blocks [BLOCKS_MAX];
   logic [31:0] counter_base [16];
   int pay_lines [4];
+  logic [31:0] stop_lines [4];
   int cpl_lines [4];
   int host_lines = 0;
   string case_folder;
@@ -443,6 +444,11 @@ module rxe_top_tb;
     u_pay2.load({folder, "pay2.hex"}, pay_lines[2]);
     u_pay3.load({folder, "pay3.hex"}, pay_lines[3]);
     case_folder = folder;
+
+    // Lines where the streams wait for the entries to be written again
+    stop_lines = '{0, 0, 0, 0};
+    if (readable({folder, "stops.hex"}))
+      $readmemh({folder, "stops.hex"}, stop_lines);
 
     // Completions per slice
     for (int slice = 0; slice < 4; slice++) begin
@@ -981,6 +987,67 @@ module rxe_top_tb;
     wait_case_done(case_budget());
     enable_payload(0);
     check_case(1);
+  endtask
+
+  // Give up a command on each of slices 0 to 2 with its writes unanswered, write the page frames and context
+  // entries again for the next commands of the tags, and only then answer the writes
+  // The writes of slices 1 and 2 fail, and the given-up blocks of slices 0 and 2 fail their guards. Neither
+  // error may reach the completion of the next command of the tag.
+  localparam logic [3:0] LATE_FAILING_IDS = 4'b0110;
+
+  task automatic test_given_up_late();
+    longint quiet_from;
+    int held;
+    int answered_before = u_host.errors_answered;
+    load_case("given_up_late");
+    if (total_errors() > 0)
+      return;
+    u_host.error_frames.delete();
+    program_case(0);
+    arm_case();
+    u_host.hold_b = 1;
+    u_host.error_ids = LATE_FAILING_IDS;
+    set_stops(int'(stop_lines[0]), int'(stop_lines[1]), int'(stop_lines[2]), int'(stop_lines[3]));
+    enable_payload(1);
+
+    // Wait until every given-up word is taken and every beat written
+    quiet_from = cycle;
+    for (int wait_cycles = 0; wait_cycles < 20000 && cycle - quiet_from < 300; wait_cycles++) begin
+      @(negedge clk_core);
+      if (!(u_pay0.next == u_pay0.stop_at && u_pay1.next == u_pay1.stop_at && u_pay2.next == u_pay2.stop_at
+            && u_pay3.next == u_pay3.stop_at && u_host.bursts.size() == 0 && !m_axi_awvalid && !m_axi_wvalid))
+        quiet_from = cycle;
+    end
+    if (cycle - quiet_from < 300)
+      error("given-up PDUs not taken and written");
+    held = u_host.outstanding;
+    if (held == 0 || u_host.responses_queued() != held)
+      error($sformatf("%0d writes outstanding, %0d responses held back", held, u_host.responses_queued()));
+    $display("cycle %0d: given-up PDUs written, %0d write responses held back", cycle, held);
+
+    // Write the page frames, then the context entries
+    for (int index = 0; index < 2048; index++)
+      if (pfl_listed[index])
+        pfl_write(index, pfl_image[index]);
+    for (int tag = 0; tag < 512; tag++)
+      if (ctx_listed[tag])
+        ctx_write(tag, ctx_image[tag]);
+    registers_done();
+    if (u_host.outstanding != held)
+      error($sformatf("%0d of %0d held writes answered before the context writes ended", held - u_host.outstanding,
+                      held));
+    $display("cycle %0d: page frames and context entries written again", cycle);
+
+    // Answer the held writes and run the next commands
+    u_host.error_ids = '0;
+    u_host.hold_b = 0;
+    set_stops(pay_lines[0], pay_lines[1], pay_lines[2], pay_lines[3]);
+    wait_case_done(case_budget());
+    enable_payload(0);
+    check_case(1);
+    if (u_host.errors_answered == answered_before)
+      error("no given-up write was answered SLVERR");
+    $display("cycle %0d: %0d given-up bursts answered SLVERR", cycle, u_host.errors_answered - answered_before);
   endtask
 
   // Allow six cycles a word
@@ -1963,7 +2030,7 @@ module rxe_top_tb;
         test_reset_cfg();
         test_cfg_window();
       end
-      "given_up": begin
+      "given_up", "given_up_late": begin
         set_payload(20, 2);
         set_axi(70, 2, 100, 40, 70);
       end
@@ -1976,7 +2043,7 @@ module rxe_top_tb;
     endcase
 
     // Whole case with every check
-    if (test != "reset_core" && test != "reset_cfg" && total_errors() == 0)
+    if (test != "reset_core" && test != "reset_cfg" && test != "given_up_late" && total_errors() == 0)
       run_case(test == "stalls" ? "workload" : test == "reset_both" || test == "write_error" ? "formats" : test,
                test == "formats" || test == "pages");
     if (test == "checks" && total_errors() == 0)
@@ -1988,6 +2055,8 @@ module rxe_top_tb;
       if (total_errors() == 0)
         test_held_errors();
     end
+    if ((test == "write_error" || test == "given_up_late") && total_errors() == 0)
+      test_given_up_late();
     if ((test == "invalid" || test == "given_up") && total_errors() == 0)
       test_given_up();
     if (test == "workload") begin
