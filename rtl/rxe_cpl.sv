@@ -48,6 +48,7 @@ module rxe_cpl
   typedef struct packed {
     logic       valid;
     logic       clear;
+    logic       stale;
     logic       last;
     logic       success;
     logic [1:0] slice;
@@ -63,6 +64,7 @@ module rxe_cpl
   logic [SLICES-1:0][2:0] head_code;
   logic [SLICES-1:0] head_last;
   logic [SLICES-1:0] head_success;
+  logic [SLICES-1:0] head_stale;
   logic [SLICES-1:0] head_pop;
 
   logic [SLICES-1:0] release_requests;
@@ -121,7 +123,10 @@ module rxe_cpl
       .head_code      (head_code[slice]),
       .head_last      (head_last[slice]),
       .head_success   (head_success[slice]),
-      .head_pop       (head_pop[slice])
+      .head_stale     (head_stale[slice]),
+      .head_pop       (head_pop[slice]),
+      .clear_valid    (clear_valid),
+      .clear_tag      (clear_tag)
     );
   end
 
@@ -155,6 +160,7 @@ module rxe_cpl
       update_write <= '0;
     end else begin
       update_read <= '{valid: release_valid || clear_valid, clear: clear_valid,
+                       stale: release_valid && head_stale[release_slice],
                        last: release_valid && head_last[release_slice], success: head_success[release_slice],
                        slice: release_slice, tag: update_tag, code: head_code[release_slice]};
       update_write <= update_read;
@@ -179,14 +185,17 @@ module rxe_cpl
     row_held <= row_read;
 
   // Keep the first error of every command
+  // A stale event, one of a command whose context entry has been written since, neither reads nor changes its
+  // tag's entry, which now belongs to the next command. Its completion, if any, carries its own code.
   assign stored_code = row_held[3 * update_write.tag[2:0] +: 3];
-  assign first_code = stored_code != '0 ? stored_code : update_write.code;
+  assign first_code = stored_code != '0 && !update_write.stale ? stored_code : update_write.code;
 
   always_comb
     for (int entry = 0; entry < ROW_ENTRIES; entry++)
-      if (sweeping || (update_write.tag[2:0] == 3'(entry) && (update_write.clear || update_write.last)))
+      if (sweeping || (update_write.tag[2:0] == 3'(entry)
+                       && (update_write.clear || (update_write.last && !update_write.stale))))
         row_write[3 * entry +: 3] = '0;
-      else if (update_write.tag[2:0] == 3'(entry))
+      else if (update_write.tag[2:0] == 3'(entry) && !update_write.stale)
         row_write[3 * entry +: 3] = first_code;
       else
         row_write[3 * entry +: 3] = row_held[3 * entry +: 3];

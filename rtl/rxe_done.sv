@@ -31,7 +31,12 @@ module rxe_done
   output logic [2:0] head_code,
   output logic       head_last,
   output logic       head_success,
-  input  logic       head_pop
+  output logic       head_stale,
+  input  logic       head_pop,
+
+  // Context write of a tag
+  input  logic       clear_valid,
+  input  logic [8:0] clear_tag
 );
 
   localparam int EVENTS = 8;
@@ -91,6 +96,10 @@ module rxe_done
   logic [EVENTS-1:0] response_beyond;
   logic [EVENTS-1:0] response_hits;
   logic [EVENTS-1:0] entry_write;
+  logic [EVENTS-1:0] entry_stale;
+  logic [EVENTS-1:0] entry_cleared;
+  logic event_cleared;
+  logic oldest_stale;
   event_t oldest;
   logic oldest_ready;
   logic oldest_failed;
@@ -280,6 +289,19 @@ module rxe_done
         entry_failed[index] <= 1'b1;
       end
 
+  // Mark the events of a tag whose context entry is written
+  // An event of the tag that is already here belongs to a command that is over, so it must leave the tag's
+  // first error to the next command. The mark is taken at the event register, in the queue and at the head.
+  assign event_cleared = clear_valid && event_tag == clear_tag;
+
+  always_comb
+    for (int index = 0; index < EVENTS; index++)
+      entry_cleared[index] = clear_valid && entry[index].tag == clear_tag;
+
+  always_ff @(posedge clk_core)
+    for (int index = 0; index < EVENTS; index++)
+      entry_stale[index] <= entry_write[index] ? event_cleared : entry_stale[index] || entry_cleared[index];
+
   // Hold the slice while the done events that can still arrive would not fit
   // The count leaves this cycle's pop out, so the hold can start a cycle early but never late.
   assign done_hold = int'(entry_count) + int'(event_push) > EVENTS - HW_IN_FLIGHT;
@@ -293,6 +315,7 @@ module rxe_done
   end
   assign oldest_ready = entry_count != '0 && (head_onehot & entry_settled) != '0;
   assign oldest_failed = (head_onehot & entry_failed) != '0;
+  assign oldest_stale = (head_onehot & (entry_stale | entry_cleared)) != '0;
 
   // A failed write whose response came before the event counts ahead of the event's own status.
   always_comb
@@ -325,5 +348,11 @@ module rxe_done
       head_last <= oldest.last;
       head_success <= oldest.success;
     end
+
+  always_ff @(posedge clk_core)
+    if (queue_pop)
+      head_stale <= oldest_stale;
+    else if (clear_valid && head_tag == clear_tag)
+      head_stale <= 1'b1;
 
 endmodule
