@@ -47,7 +47,10 @@ module rxe_done_tb;
   logic [2:0] head_code;
   logic       head_last;
   logic       head_success;
+  logic       head_stale;
   logic       head_pop = 0;
+  logic       clear_valid = 0;
+  logic [8:0] clear_tag = 0;
 
   rxe_done dut (.*);
 
@@ -63,6 +66,8 @@ module rxe_done_tb;
     int       length;
     bit       response;
     bit       error;
+    bit       clear;
+    bit [8:0] clear_tag;
   } stimulus_t;
 
   // A done event and the beats that it owns
@@ -74,6 +79,7 @@ module rxe_done_tb;
     int       first_beat;
     int       finish;
     longint   push_cycle;
+    bit       stale;
   } event_t;
 
   stimulus_t next;
@@ -99,6 +105,7 @@ module rxe_done_tb;
   logic [2:0] held_code;
   logic held_last;
   logic held_success;
+  bit held_stale = 0;
   int stuck = 0;
 
   // Controls and history
@@ -116,6 +123,7 @@ module rxe_done_tb;
   int released_write = 0;
   int pushes_with_error_response = 0;
   int long_holds = 0;
+  int released_stale = 0;
   int cases = 0;
 
   // Random numbers, the same in every simulator
@@ -214,6 +222,7 @@ module rxe_done_tb;
             || head_success !== item.success)
           error($sformatf("released tag %h code %0d last %b success %b, expected tag %h code %0d last %b success %b",
                           head_tag, head_code, head_last, head_success, 9'(item.tag), code, item.last, item.success));
+        held_stale = item.stale;
         if (expected_code.exists(item.tag)) begin
           if (code != expected_code[item.tag])
             error($sformatf("model gives tag %h code %0d, the case expects %0d", 9'(item.tag), code,
@@ -227,6 +236,8 @@ module rxe_done_tb;
           released_write++;
       end
     end
+    if (head_ready && head_stale !== held_stale)
+      error($sformatf("head_stale is %b for tag %h, expected %b", head_stale, head_tag, held_stale));
     head_seen = head_ready;
     {held_tag, held_code, held_last, held_success} = {head_tag, head_code, head_last, head_success};
 
@@ -287,9 +298,18 @@ module rxe_done_tb;
       issued += next.length;
     end
 
+    // Mark the events of a tag whose context is written, the one pushed in this cycle too
+    if (next.clear) begin
+      foreach (queued[index])
+        if (queued[index].tag == int'(next.clear_tag))
+          queued[index].stale = 1;
+      if (head_seen && !head_pop && held_tag == next.clear_tag)
+        held_stale = 1;
+    end
+
     registered_valid = next.done;
     registered = '{tag: int'(next.tag), status: int'(next.status), last: next.last, success: next.success,
-                   first_beat: 0, finish: 0, push_cycle: 0};
+                   first_beat: 0, finish: 0, push_cycle: 0, stale: 0};
     popped = head_pop;
   endtask
 
@@ -312,7 +332,11 @@ module rxe_done_tb;
     issue_length = 2'(next.length - 1);
     response_valid = next.response;
     response_error = next.error;
+    clear_valid = next.clear;
+    clear_tag = next.clear_tag;
     head_pop = pops_enabled && head_ready && chance(pop_percent);
+    if (head_pop && held_stale)
+      released_stale++;
     model_cycle();
 
     @(negedge clk_core);
@@ -390,6 +414,12 @@ module rxe_done_tb;
     line.response = 1;
     line.error = failed;
     script.push_back(line);
+  endfunction
+
+  // Add a context write of a tag to the last line
+  function automatic void with_clear(input int tag);
+    script[script.size() - 1].clear = 1;
+    script[script.size() - 1].clear_tag = 9'(tag);
   endfunction
 
   // Add a response to the last line
@@ -598,6 +628,73 @@ module rxe_done_tb;
     $display("cycle %0d: case %s %s", cycle, name, errors == errors_before ? "passed" : "FAILED");
   endtask
 
+  // Write the context of a tag while its event waits for its responses
+  task automatic cleared_while_waiting(input int variant);
+    string name = $sformatf("cleared_while_waiting %0d", variant);
+    int errors_before = errors;
+    int stale_before;
+    int stale_expected;
+    reset_all();
+    stale_before = released_stale;
+    pops_enabled = variant != 3;
+    open_beats(2);
+    send_done(9'h1a0, 1, 1);
+    case (variant)
+
+      // In the queue, with a clean event of another tag behind it
+      0: begin
+        issue_burst(2);
+        idle(2);
+        with_clear(9'h1a0);
+        open_beats(1);
+        send_done(9'h1b0, 0, 0);
+        idle(1);
+        respond(0);
+        stale_expected = 1;
+      end
+
+      // In the event register, as it is pushed
+      1: begin
+        issue_burst(2);
+        with_clear(9'h1a0);
+        idle(2);
+        respond(0);
+        stale_expected = 1;
+      end
+
+      // On the slice port, a cycle before its push, so it is the next command's
+      2: begin
+        with_clear(9'h1a0);
+        issue_burst(2);
+        idle(2);
+        respond(0);
+        stale_expected = 0;
+      end
+
+      // In the head register, and a write of another tag's context
+      3: begin
+        issue_burst(2);
+        idle(2);
+        respond(0);
+        idle(3);
+        with_clear(9'h1a1);
+        idle(1);
+        with_clear(9'h1a0);
+        stale_expected = 1;
+      end
+
+      default: error($sformatf("no variant %0d", variant));
+    endcase
+    idle(3);
+    play();
+    drain(name);
+    if (released_stale - stale_before != stale_expected)
+      error($sformatf("%s: %0d stale events released, expected %0d", name, released_stale - stale_before,
+                      stale_expected));
+    cases++;
+    $display("cycle %0d: case %s %s", cycle, name, errors == errors_before ? "passed" : "FAILED");
+  endtask
+
   // Stream beats of one PDU through bursts and responses
   task automatic stream_beats(input int count, input int error_every);
     int left = count;
@@ -790,6 +887,13 @@ module rxe_done_tb;
         next.error = chance(error_percent);
       end
 
+      // Write a context now and then, mostly of a tag that waits
+      if (random_below(150) == 0) begin
+        next.clear = 1;
+        next.clear_tag = queued.size() > 0 && random_below(4) != 0 ? 9'(queued[random_below(queued.size())].tag)
+                         : head_ready && random_below(2) == 0 ? head_tag : 9'(random_below(512));
+      end
+
       tick();
       if (sent == report_at) begin
         $display("cycle %0d: seed %0d, %0d events sent, %0d released, %0d beats answered", cycle, seed, sent,
@@ -806,8 +910,8 @@ module rxe_done_tb;
 
   task automatic finish_run();
     if (errors == 0 && cases > 0)
-      $display("PASS rxe_done: %0d cases, %0d events released (%0d WRITE), %0d pushes beside an error response, %0d releases after more than 128 beats, %0d cycles",
-               cases, released, released_write, pushes_with_error_response, long_holds, cycle);
+      $display("PASS rxe_done: %0d cases, %0d events released (%0d WRITE, %0d stale), %0d pushes beside an error response, %0d releases after more than 128 beats, %0d cycles",
+               cases, released, released_write, released_stale, pushes_with_error_response, long_holds, cycle);
     else
       $display("FAIL rxe_done: %0d errors, first at %s", errors, first_error);
     $finish;
@@ -831,6 +935,9 @@ module rxe_done_tb;
       for (int variant = 0; variant <= 11; variant++)
         for (int shift = 0; shift < QUEUE_DEPTH; shift++)
           push_beside_response(variant, shift);
+      $display("cycle %0d: context writes while an event waits", cycle);
+      for (int variant = 0; variant <= 3; variant++)
+        cleared_while_waiting(variant);
       $display("cycle %0d: events held while more than 128 beats pass", cycle);
       for (int variant = 0; variant <= 2; variant++)
         foreach (hold_counts[index])
