@@ -223,8 +223,9 @@ cycle model of four slices on one W channel.
      - LAST_PDU with a partial block ends with ``OFFSET`` and clears it;
        every owner error clears it; other PDU types leave it. A PDU at
        DATAO 0 ends a block of its own tag as ``LOST``, which no
-       completion reports.
-     - ``bench:invalid``, ``bench:given_up``
+       completion reports. A done event that waits for its writes while
+       its tag's context is written leaves the tag's first error alone.
+     - ``bench:invalid``, ``bench:given_up``, ``bench:write_error``
    * - T7
      - The done port has no ready, so completions held back by
        ``cpl_ready`` can overflow any queue.

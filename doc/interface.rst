@@ -234,7 +234,14 @@ block, but the completion unit keeps no first error for it, so the next
 command of the tag is not charged with it. A command that is still
 running when its block is lost fails through its own next PDU, whose
 DATAO then finds no held block and gives ``OFFSET``. Writing a context
-entry through the window clears the stored first error of that tag.
+entry through the window clears the stored first error of that tag. A
+done event of the tag that its slice gave out before the write (the
+event is then counted in ``PDU_COUNT``) no longer changes that first
+error, also when its writes are answered after the write. A given-up
+command whose writes are still unanswered is therefore not charged to
+the next command of its tag, and you can write the entry once
+``PDU_COUNT`` of its slice has counted the given-up PDUs. A completion
+that such an event still gives carries the status of that event alone.
 
 Checks at a PDU's start are made in this order: the takeover of another
 command's held block, then ``INVALID_CTX``, then ``INVALID_PI``, then

@@ -62,7 +62,12 @@ The top collects the done events of each slice in order. A done event with
 a status other than ``OK``, ``LOST`` and ``OTHER`` records the first error
 of its tag, and a done
 event with ``last`` set produces a completion with that status and the
-event's ``success`` flag, and clears the tag. The host image is built from
+event's ``success`` flag, and clears the tag. A case can name a stop line
+in each stream (``stops.hex``), at which the bench writes the page frames
+and context entries again. The model clears the first errors of the
+case's tags at that point of each slice's events, so an event given out
+before the write never marks the command that follows, however late its
+writes are answered. The host image is built from
 every host-write word through the page-frame list and ``ADDR_HI``. The
 model assumes that every AXI4 write returns ``OKAY``, so it never reports
 ``WRITE``.
@@ -130,8 +135,9 @@ Case list
 
 Every case programs ``CONTROL`` to 0xF. ``ADDR_HI`` is 0x0A5, and 0x1ABC in
 ``random``. Each command has a tag of its own and its own page frames, so
-no two commands write the same host byte, except in ``given_up``, where a
-given-up command and the next command of its tag share the tag, the
+no two commands write the same host byte, except in ``given_up`` and
+``given_up_late``, where a given-up command and the next command of its
+tag share the tag, the
 context entry and the host buffer. The counts below are summed over the
 four slices.
 
@@ -273,6 +279,17 @@ four slices.
      - 623
      - 8 (0)
      - 0.08 MB
+   * - ``given_up_late``
+     - On each of slices 0 to 2 a command of tag 0x1C0 to 0x1C2 (512+8,
+       Type 1, ``prchk`` 4) sends one whole block at DATAO 0 without
+       LAST_PDU and is given up. The blocks of slices 0 and 2 fail their
+       guards. ``stops.hex`` stops the streams there. A command of the
+       same tag, context and host buffer then sends two PDUs of 520 bytes
+       with correct PI, on the same slice, or for tag 0x1C2 on slice 3.
+     - 306
+     - 300
+     - 3 (0)
+     - 0.04 MB
 
 The workload's size follows from the case itself. Each PDU holds 33
 blocks, so that its span covers 32 block intervals. The aligner drops
@@ -358,8 +375,8 @@ generated vectors against the plain transfer data.
        8-byte block-end word, page edges and the ``page_ptr`` wrap,
        contiguous strobes and ``hw_end`` at word 255 in every case
    * - command rules
-     - wrong DATAO, takeover, a given-up command's block charged to no
-       later command of its tag, LAST_PDU with a partial block, interleaving
+     - wrong DATAO, takeover, a given-up command's block and its late done
+       events charged to no later command of its tag, LAST_PDU with a partial block, interleaving
        at block boundaries, connections holding their own blocks, a block
        reported by the PDU that completes it, invalid contexts that still
        complete, another PDU type next to command 0, PDUs of other types
@@ -714,9 +731,13 @@ previous event to the event's push cycle, and the write responses that
 answer them. The bench checks the released tag, code, last and success
 flags, the release order, that no event leaves before its beats are
 answered, and ``done_hold`` and ``issue_room``. Directed cases place a
-push in the same cycle as an error response (96 cases) and hold an event
-while 129 to 600 beats pass (21 cases). Four random seeds of 3,000 events
-each follow. The bench ends with ``PASS rxe_done`` or ``FAIL rxe_done`` and
+push in the same cycle as an error response (96 cases), write the
+context of an event's tag while the event waits in the queue, is pushed,
+sits in the head register or is still on the slice port (4 cases), and
+hold an event while 129 to 600 beats pass (21 cases). The bench checks
+that every event whose tag's context was written from its push cycle on
+is released stale. Four random seeds of 3,000 events each follow, with a
+context write about every 150 cycles. The bench ends with ``PASS rxe_done`` or ``FAIL rxe_done`` and
 takes under a minute with its build.
 
 Sign-off run
@@ -1051,12 +1072,12 @@ every top run:
      - gaps, 60% ready, stalls up to 200 cycles, B delay up to 60 cycles
      - every check with ``+seed`` drawing the timing
    * - ``write_error``
-     - ``formats``, then ``b2b``
+     - ``formats``, then ``b2b`` and ``given_up_late``
      - as ``formats``, with ``SLVERR`` on every write into the first page
        frame of each slice's first command. Then ``b2b`` with ``SLVERR``
        on every page frame of commands 0x090 to 0x092 and ``cpl_ready``
        held low until words, beats and responses have stopped for 500
-       cycles
+       cycles. Then ``given_up_late`` as below
      - the commands with failing writes complete with ``WRITE`` and every
        other completion is unchanged
    * - ``given_up``
@@ -1067,11 +1088,23 @@ every top run:
        given-up tags' context entries written again, and the rest sent
      - the new command of each given-up tag completes with ``OK`` and is
        written whole
+   * - ``given_up_late``
+     - ``given_up_late``
+     - as ``formats``, with every B response held back and ``SLVERR`` on
+       the writes of slices 1 and 2; the streams stop at their stop lines
+       until every beat is written, the page frames and context entries
+       are written again, and only then are the responses given and the
+       rest sent
+     - the next command of each given-up tag completes with ``OK``,
+       although the given-up block failed its guard or its writes failed
 
 ``designs/rxe_top.json`` already lists twelve runs, the most that
 sign-off takes, so the ``invalid`` run ends with the second part of
-``given_up``, the one with the context write. Name ``+test=given_up`` to
-run both parts alone.
+``given_up``, the one with the context write, and the ``write_error`` run
+ends with ``given_up_late``. Name ``+test=given_up`` to run both parts of
+``given_up`` alone, and ``+test=given_up_late`` for ``given_up_late``
+alone. ``given_up_late`` is never played whole, because without the
+context write its given-up errors are the next commands' first errors.
 
 The first ``reset_core`` round prints a note when the design never takes
 an address ahead of its data or never offers AW while W is stopped,

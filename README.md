@@ -30,7 +30,10 @@ top-grt THREADS=12` at 4008946, then routed the top. Run 030 did the
 same at 6bf701c, which adds hold margin behind leaf clock buffers far
 from their drivers, with the same slice and a top whose detailed route
 had not ended when this was written (12 violations left after eight
-passes). Rows that name run 029 or 030 are of the current RTL. Rows that name earlier runs are of the RTL
+passes). Rows that name run 029 or 030 are of that RTL. The completion
+unit has changed since (82aead3), so that a given-up command's done event
+released after its tag's context write leaves the next command of the
+tag alone, and no run has laid out that change yet. Rows that name earlier runs are of the RTL
 of c4cb1b9 and are kept until a run of the current RTL replaces them. On that RTL, run
 028's final top passed every sign-off check but hold at FF (4.3 ps at 2
 of 35,024 endpoints) and the record. The last whole `make signoff` is
