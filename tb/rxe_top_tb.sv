@@ -753,6 +753,12 @@ module rxe_top_tb;
     load_case(name);
     if (total_errors() > 0)
       return;
+
+    // Leave a case with stop lines to its own task, since its expected results need the writes at the stops
+    if (stop_lines.or() != 0) begin
+      $display("case %s has stop lines and is not played whole", name);
+      return;
+    end
     if (test == "write_error")
       fail_first_frames();
     program_case(read_back);
@@ -2043,7 +2049,7 @@ module rxe_top_tb;
     endcase
 
     // Whole case with every check
-    if (test != "reset_core" && test != "reset_cfg" && test != "given_up_late" && total_errors() == 0)
+    if (test != "reset_core" && test != "reset_cfg" && total_errors() == 0)
       run_case(test == "stalls" ? "workload" : test == "reset_both" || test == "write_error" ? "formats" : test,
                test == "formats" || test == "pages");
     if (test == "checks" && total_errors() == 0)
