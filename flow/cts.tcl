@@ -33,6 +33,28 @@ if {[info exists gate_clone_flops]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 repair_clock_nets
 
+# Drive the registers' part of each unchained gate's net from a buffer behind the gate
+# The builder splits a gated net into its gates and its registers and can drive the registers'
+# part from a clone of the gate (clone_1_u_clkrst/u_cfg_gate.u_icg at the top of 1cd47ab), which
+# the SDC then takes as a second source of clk_cfg with no path from clk_core.
+foreach gate_name $clock_unchain_gates {
+  set gate [$block findInst $gate_name]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  foreach inst [$block getInsts] {
+    if {![string match clone_*$gate_name [$inst getName]]} continue
+    set clone_net [[$inst findITerm GCLK] getNet]
+    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] \
+      clkbuf_regs_[llength [$block getInsts]]]
+    odb::dbInst_destroy $inst
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $clone_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Drove [$clone_net getName] from a buffer behind $gate_name in place of its clone"
+  }
+}
+
 # Drive the flops of each gate clone straight from the clone
 # The builder still put a buffer level and dummy loads behind each clone, and clocked the clone
 # about 70 ps ahead of the mean to make up for them, which took that much from its enable. A
