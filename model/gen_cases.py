@@ -297,22 +297,24 @@ def case_workload():
                                    lbatm=0xFFFF, page_offset=8 + 16 * slice_number)
             case.send_all(slice_number, 8 + slice_number, command.pdus([32 * command.size]))
 
-    # Start them together again with all tags in context bank 0, the first buffers on page edges
+    # Start them together again with all tags in context bank 0, the first buffers on page edges, both digests
     case.start_round([0, 0, 0, 0])
     for slice_number in range(4):
         for number in range(2):
             command = case.command(0x60 + 8 * number + 2 * slice_number, 32, strip=(slice_number + number) % 2,
                                    format=1, pi_type=1, prchk=7, lbatm=0xFFFF,
                                    page_offset=number * (0x0F4 + 0x2C8 * slice_number))
-            case.send_all(slice_number, 12 + slice_number, command.pdus([32 * command.size]))
+            case.send_all(slice_number, 12 + slice_number,
+                          command.pdus([32 * command.size], hdgst=True, ddgst=True))
 
-    # Start the streams 107 cycles apart, strip on
+    # Start the streams 107 cycles apart, strip on, the header digest alone on even slices, the data digest on odd
     case.start_round([0, 107, 214, 321])
     for slice_number in range(4):
         for number in range(2):
             command = case.command(0x80 + 4 * slice_number + number, 32, strip=1, format=1, pi_type=1, prchk=7,
                                    lbatm=0xFFFF, page_offset=8 + 16 * slice_number)
-            case.send_all(slice_number, 16 + slice_number, command.pdus([32 * command.size]))
+            case.send_all(slice_number, 16 + slice_number,
+                          command.pdus([32 * command.size], hdgst=slice_number % 2 == 0, ddgst=slice_number % 2 == 1))
 
     # Start them 60, 200 and 130 cycles apart, one command a slice
     case.start_round([0, 60, 260, 390])
