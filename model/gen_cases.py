@@ -297,7 +297,8 @@ def case_workload():
                                    lbatm=0xFFFF, page_offset=8 + 16 * slice_number)
             case.send_all(slice_number, 8 + slice_number, command.pdus([32 * command.size]))
 
-    # Start them together again with all tags in context bank 0, the first buffers on page edges, both digests
+    # Start them together again with all tags in context bank 0, the first buffers on page edges
+    # and both digests on every PDU
     case.start_round([0, 0, 0, 0])
     for slice_number in range(4):
         for number in range(2):
