@@ -151,19 +151,21 @@ four slices.
      - completions (with error)
      - size
    * - ``workload``
-     - Each slice receives one command of 66 blocks of 4096+8 (Type 1,
-       ``prchk`` 7, ``strip``) in two PDUs of 33 blocks with both digests.
-       The page offsets are 0x1A4, 0x58C, 0x974 and 0xD5C. Two commands
-       of 33 blocks a slice follow, one PDU each, with even tags 0x060 to
-       0x06E, so that all eight use context bank 0. ``strip`` is off on
-       slices 0 and 2 and on on slices 1 and 3 in the first of them, and
-       the other way round in the second. Their page offsets are not
-       page-aligned either. All PI is correct, and ``blocksN.hex`` is
-       written.
-     - 135,472
-     - 135,246
-     - 12 (0)
-     - 18.4 MB
+     - Four rounds of commands of 32 blocks of 4096+8 (Type 1, ``prchk``
+       7), one PDU each, two a slice in rounds 0 to 2 and one in round 3.
+       Round 0 starts the four streams in one cycle with ``strip`` off and
+       the host buffers off page edges. Round 1 starts them together with
+       all tags in context bank 0, ``strip`` on and off, the first buffers
+       on page edges and both digests. Round 2 starts them 107 cycles
+       apart with ``strip`` on, the header digest alone on slices 0 and 2
+       and the data digest alone on slices 1 and 3. Round 3 starts them
+       60 to 200 cycles apart with ``strip`` on and off and buffers on
+       page edges and off them. All PI is correct, and ``blocksN.hex`` and
+       ``starts.hex`` are written.
+     - 229,880
+     - 229,622
+     - 28 (0)
+     - 31.3 MB
    * - ``formats``
      - Sixteen commands cover 512+8, 4096+8 and 4096+64 with the PI first
        and last, each with Types 0 to 3, ``strip`` on and off, several
@@ -291,12 +293,11 @@ four slices.
      - 3 (0)
      - 0.04 MB
 
-The workload's size follows from the case itself. Each PDU holds 33
-blocks, so that its span covers 32 block intervals. The aligner drops
-``pay_ready`` once every second 4104-byte block, and an odd number of
-intervals would count one stall more or less than the mean. Sixteen PDUs
-of 33 blocks carry 2.17 MB of payload, and each byte appears in hex in the
-payload file, the host-write file and the host image.
+The workload's size follows from the 16-bit field of ``hw.hex`` that names
+a host-write word's payload line, so a stream holds at most 65,536 lines.
+A 32-block PDU of 4096+8 takes 8,210 words with or without digests, so
+the seven PDUs of a stream take 57,470 lines and leave no room for
+another round.
 
 Vector format
 ~~~~~~~~~~~~~
@@ -1271,7 +1272,7 @@ slice's spans and block counts are summed over each of the case's rounds
 (``starts.hex``), and the worst slice and round is reported with three
 decimals. A cycle lost at a PDU start lies inside the PDU's span, because
 the aligner needs all of its 257 cycles a block and cannot make it up.
-The workload's PDUs hold 32 blocks of 4096+8 without digests, and a span
+The workload's PDUs hold 32 blocks of 4096+8, and a span
 without a lost cycle reads 257.000 (7,967 cycles for 31 intervals), so a
 single lost cycle shows.
 
