@@ -9,8 +9,9 @@ module rxe_aligner
   input  logic          hold_back,
   input  logic          hold_front,
 
-  // Last front stage
+  // Last front stage, and whether the stage ahead of it holds a word
   input  front_word_t   word,
+  input  logic          next_valid,
 
   // Context of the oldest header that has not joined
   input  logic          ctx_avail,
@@ -35,6 +36,7 @@ module rxe_aligner
   output head_control_t control,
 
   output logic          input_hold_next,
+  output logic          ends_block,
   output logic          join_now,
   output logic          park_now,
   output logic          park_join
@@ -302,7 +304,9 @@ module rxe_aligner
     park_valid_next = (park_valid && !park_take) || park_now;
   end
 
-  assign input_hold_next = active ? stall_next || park_valid_next : stall || park_valid;
+  // Hold the input for a stall only when a word would reach the aligner during it. A gap that the input
+  // leaves behind a PDU's long last data word then takes the stall at its last PI.
+  assign input_hold_next = active ? (stall_next && next_valid) || park_valid_next : stall || park_valid;
 
   // Chunk flags from the block position
 
@@ -466,6 +470,14 @@ module rxe_aligner
     end
   end
 
+  // Flag a PDU whose data ends on a block boundary in a format with a PI stall
+  always_ff @(posedge clk) begin
+    if (reset)
+      ends_block <= 1'b0;
+    else if (active)
+      ends_block <= pdu_active && !drop && meta8 && divisible;
+  end
+
   // Record the PDU end for later PDUs of the connection and the write-back
   held_t ending;
 
@@ -494,10 +506,10 @@ module rxe_aligner
     if (reset && reset_cycles != 4'd8)
       reset_cycles <= reset_cycles + 4'd1;
 
-  // The input hold covers every cycle in which the aligner takes no word
+  // The input hold covers every cycle in which a word waits and the aligner takes none
   always_ff @(posedge clk) begin
     if (!reset && reset_cycles == 4'd8) begin
-      assert (!(stall && !hold_front));
+      assert (!(stall && !hold_front && word.valid));
       assert (!(park_valid && !hold_front));
       assert (!(join_now && pdu_active));
       assert (!(join_now && at_pi_next && fill_next[3]));

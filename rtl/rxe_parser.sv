@@ -26,6 +26,9 @@ module rxe_parser
   output slot_t         end_slot,
   output logic [32:0]   end_datao,
 
+  // The word at the port is the PDU's last data word, with more than 8 data bytes
+  output logic          tail_long,
+
   output front_word_t   out_word
 );
 
@@ -116,6 +119,10 @@ module rxe_parser
       end_distance <= end_next;
     end
   end
+
+  // Find a long last data word at the port from the distance two words back
+  assign tail_long = in_word.valid && !in_word.first && !second && pdu_c2h
+                     && end_distance > 35'd40 && end_distance <= 35'd48;
 
   // First stage register
 

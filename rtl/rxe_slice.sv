@@ -138,6 +138,9 @@ module rxe_slice
   logic pdu_open;
   logic pdu_open_now;
   logic page_edge;
+  logic tail_long;
+  logic ends_block;
+  logic tail_gap;
   logic ready_next;
 
   // Register the page edge of the word that leaves the first compact stage. Nothing reads it here, and
@@ -151,8 +154,12 @@ module rxe_slice
       edge_seen <= !hold_back && page_edge;
   end
 
+  // Leave a gap behind a PDU's last data word when its last PI will stall the aligner, so that the
+  // stall's input hold falls before the next PDU rather than inside it
+  assign tail_gap = pay_valid && pay_ready && tail_long && ends_block;
+
   assign pdu_open_now = (fresh && in_word.valid) ? !in_word.last : pdu_open;
-  assign ready_next = rst_core_n && swept && !hold_front_next && (enable || (pdu_open_now && !pay_ready));
+  assign ready_next = rst_core_n && swept && !hold_front_next && !tail_gap && (enable || (pdu_open_now && !pay_ready));
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
@@ -197,6 +204,7 @@ module rxe_slice
     .end_valid     (end_valid),
     .end_slot      (end_slot),
     .end_datao     (end_datao),
+    .tail_long     (tail_long),
     .out_word      (parsed_word)
   );
 
@@ -359,6 +367,7 @@ module rxe_slice
     .hold_back          (hold_back),
     .hold_front         (hold_front),
     .word               (aligner_word),
+    .next_valid         (base_word.valid),
     .ctx_avail          (ctx_avail),
     .ctx                (response),
     .stored_carry       (stored_carry),
@@ -373,6 +382,7 @@ module rxe_slice
     .beat               (aligned),
     .control            (aligned_control),
     .input_hold_next    (input_hold_next),
+    .ends_block         (ends_block),
     .join_now           (join_now),
     .park_now           (park_now),
     .park_join          (park_join)

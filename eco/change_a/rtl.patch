@@ -1,24 +1,27 @@
 diff -ruN a/rtl/rxe_slice.sv b/rtl/rxe_slice.sv
 --- a/rtl/rxe_slice.sv
 +++ b/rtl/rxe_slice.sv
-@@ -138,6 +138,7 @@
-   logic pdu_open;
-   logic pdu_open_now;
-   logic page_edge;
+   logic tail_long;
+   logic ends_block;
+   logic tail_gap;
 +  logic edge_pause;
    logic ready_next;
  
    // Register the page edge of the word that leaves the first compact stage. Nothing reads it here, and
-@@ -151,8 +152,11 @@
+@@ -154,12 +155,15 @@
        edge_seen <= !hold_back && page_edge;
    end
  
 +  // Drop ready for one cycle at a page edge while the merge holds one skid entry
 +  assign edge_pause = level[4:2] == 3'd1 && edge_seen;
 +
+   // Leave a gap behind a PDU's last data word when its last PI will stall the aligner, so that the
+   // stall's input hold falls before the next PDU rather than inside it
+   assign tail_gap = pay_valid && pay_ready && tail_long && ends_block;
+ 
    assign pdu_open_now = (fresh && in_word.valid) ? !in_word.last : pdu_open;
--  assign ready_next = rst_core_n && swept && !hold_front_next && (enable || (pdu_open_now && !pay_ready));
-+  assign ready_next = rst_core_n && swept && !hold_front_next && !edge_pause && (enable || (pdu_open_now && !pay_ready));
+-  assign ready_next = rst_core_n && swept && !hold_front_next && !tail_gap && (enable || (pdu_open_now && !pay_ready));
++  assign ready_next = rst_core_n && swept && !hold_front_next && !tail_gap && !edge_pause && (enable || (pdu_open_now && !pay_ready));
  
    always_ff @(posedge clk_core) begin
      if (reset) begin
