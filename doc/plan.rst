@@ -82,7 +82,11 @@ stops every stage. The input hold comes from a PDU start that waits for
 its context and from the aligner when its carry is full, and stops only
 the stages ahead of the aligner. The aligner predicts its own stall one
 cycle early from the carry count, so that it keeps emitting while its
-input is held. The SRAM read and context response registers always
+input is held. A PDU of 512+8 or 4096+8 blocks that ends a block with more
+than 8 data bytes in its last data word stalls the aligner for its last PI
+after that word. The slice leaves one input cycle free behind that word,
+and the stall takes that gap without an input hold, so that it costs no
+cycle inside the next PDU. The SRAM read and context response registers always
 capture what arrives and only stop handing it on while held, so that no
 word or response in flight is lost.
 

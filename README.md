@@ -54,7 +54,7 @@ run 020.
 | top port skew | 50 ps | port registers within 22.3 ps of the mean at SS after global route | run 030 |
 | top clock pin slew | 60 ps at TT | 54.8 ps at SS after global route | run 030 |
 | flat timing, top with slices | met in both modes | the slice alone: met in both modes at SS and FF, every register clocked and every check pin timed (run 029); the top with its slices: not run on the current RTL, whose top has not finished routing | runs 029, 030, `make check-flat` |
-| throughput, worst slice | at most 257 cycles a 4104-byte block | 257.016 at `SKID_DEPTH` 2 and 4 (every slice in round 1, both digests, and slices 0 and 2 in round 2, header digest alone), from the stall at the last PI of a PDU with a header digest; 257.000 in rounds 0 and 3 without digests, started in one cycle and 60 to 200 cycles apart, strip on and off, host buffers on page edges and off them; A1 257.032 (slice 1 in rounds 0 and 1, where change A's pauses at page edges add to the digest stall) and 257.016 with round 0's buffers on page edges; both over the limit and listed in `signoff/pending` | top bench `workload`, `make test-a1` |
+| throughput, worst slice | at most 257 cycles a 4104-byte block | 257.000 at `SKID_DEPTH` 2 and 4 over 32-block PDUs started in one cycle and 60 to 200 cycles apart, strip on and off, host buffers on page edges and off them, without digests, with both and with each alone; A1 257.032 (slice 1 in the round started together with strip off and buffers off page edges, from change A's pauses at page edges), over the limit and listed in `signoff/pending`, and 257.000 with that round's buffers on page edges | top bench `workload`, `make test-a1` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
 | top outline | bounding box at most 122,860 um2 | 282.96 x 434.16 um (122,849 um2), now a setting of the floorplan | runs 020 to 023 |
 | top channels | at most 12 um | widest 10.80 um; the channel between slices 0 and 1 is now 10.8 um and holds rows | run 020, run 022 |
@@ -151,21 +151,14 @@ Open, each listed in `signoff/pending` or below:
   `OK` with its data written, since without per-tag state it cannot be
   told from a new command of the same tag (the `invalid` case's tag
   0x067 used to complete with `OFFSET`).
-- The workload reads 257.016 at `SKID_DEPTH` 2, over the limit and
-  listed in `signoff/pending`. Its PDUs with a header digest (PDO 28) end
-  with 12 data bytes in their last word, so the aligner stalls for the
-  last block's PI after that word. The next PDU's header and first data
-  words are then in the six registers ahead of the aligner, and the
-  stall's input hold falls in that PDU's span, which reads 257.032 also
-  on a slice alone. The same holds for any PDU of 512+8 or 4096+8 blocks
-  that ends a block with more than 8 data bytes in its last data word.
-  The slice still takes 8,226 cycles for each 32-block PDU of 8,210
-  words, with or without digests. A mend must leave a gap in the input
-  behind such a PDU's last word, which changes the ready logic that
-  change A's ECO rewires.
 - OpenSTA mixes the corners of a generated clock when two are loaded; the
   flow works round it with one corner a session (a `tool:` row in
   `signoff/pending`; `make check-sta-corners` still shows it in run 030).
+- The slice's ready logic has gained the gap behind a PDU's long last data
+  word (`tail_gap` in `rxe_slice`), and change A's ECO script finds the
+  AND at the D pin of `pay_ready` by its reset input. No database of this
+  RTL has been built, so it is not yet shown that the script still finds
+  that AND.
 - Review item R-A1: the skid level that lets change A meet 257 cycles is
   a reading of "holds one entry" that needs the customer's agreement.
 - `ID` reads the same in A0 and A1, since neither change touches it.
