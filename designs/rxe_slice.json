@@ -3,6 +3,7 @@
   "files": [
     "rtl/rxe_pkg.sv",
     "rtl/rxe_slice_pkg.sv",
+    "rtl/rxe_ready_gate.sv",
     "rtl/rxe_slice.sv",
     "rtl/rxe_parser.sv",
     "rtl/rxe_position.sv",

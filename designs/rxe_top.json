@@ -18,6 +18,7 @@
     "rtl/rxe_late_select.sv",
     "rtl/rxe_cpl.sv",
     "rtl/rxe_done.sv",
+    "rtl/rxe_ready_gate.sv",
     "rtl/rxe_slice.sv",
     "rtl/rxe_parser.sv",
     "rtl/rxe_position.sv",

@@ -97,7 +97,7 @@ xor:
 # Plant a moved cell in a copy of A0's slice GDS and expect the XOR to find it
 # An identical copy must pass, and a cut-off copy must fail as unreadable.
 XOR_FAULT_GDS ?= $(SLICE_HARDENED)/rxe_slice.gds
-XOR_FAULT_INSTANCE ?= pay_ready$$_SDFF_PN0_
+XOR_FAULT_INSTANCE ?= pay_ready$$_DFF_P_
 XOR_FAULT_DIR := build/checks/xor_fault
 
 # Run the XOR on one copy and compare its exit status and message with those expected

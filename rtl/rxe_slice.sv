@@ -142,6 +142,7 @@ module rxe_slice
   logic ends_block;
   logic tail_gap;
   logic ready_next;
+  logic ready_gated;
 
   // Register the page edge of the word that leaves the first compact stage. Nothing reads it here, and
   // it is kept for the respin's ready rule, which stops the input at a page edge.
@@ -165,13 +166,23 @@ module rxe_slice
     if (reset) begin
       fresh <= 1'b0;
       pdu_open <= 1'b0;
-      pay_ready <= 1'b0;
     end else begin
       fresh <= pay_ready;
       pdu_open <= pdu_open_now;
-      pay_ready <= ready_next;
     end
   end
+
+  // Reset the ready flop through a gate of its own
+  // The respin's ECO rewires the reset input of the last AND ahead of the flop, so synthesis
+  // must not fold the reset into the ready terms.
+  rxe_ready_gate u_ready_gate (
+    .reset_n (reset_n),
+    .ready   (ready_next),
+    .gated   (ready_gated)
+  );
+
+  always_ff @(posedge clk_core)
+    pay_ready <= ready_gated;
 
   // Parser and connection table
 

@@ -16,7 +16,7 @@ find, centre, distance = edit.find, edit.centre, edit.distance
 
 
 # Trace the ready flop's D pin to the AND of the ready terms, through any buffers that placement put there
-ready_flop = find("pay_ready$_SDFF_PN0_")
+ready_flop = find("pay_ready$_DFF_P_")
 ready_and = driver(ready_flop.findITerm("D").getNet())
 while ready_and is not None and ready_and.getMaster().getName().startswith("BUF"):
     ready_and = driver(signal_pins(ready_and, "INPUT")[0].getNet())

@@ -63,7 +63,7 @@ These are cell centres in run 020's routed slice
      - instance
      - x, y (um)
    * - payload ready flop
-     - ``pay_ready$_SDFF_PN0_``
+     - ``pay_ready$_DFF_P_``
      - 92.47, 48.20
    * - AND of the ready terms, drives its D pin
      - ``_11560_`` (``AND5x1``)
@@ -100,7 +100,7 @@ Gate list on the changed base
 -----------------------------
 
 Net names are those of the RTL. Find the AND by tracing the D pin of
-``pay_ready$_SDFF_PN0_``, and its inverted-reset input by tracing to
+``pay_ready$_DFF_P_``, and its inverted-reset input by tracing to
 ``reset_n$_DFF_P_``. Both carried flops are ``SDFHx1`` cells with a QN
 output only, which gives the inverted values that the OAI wants. G is the
 spare group nearest the AND: group 29 in run 020's database, group 47 in
@@ -146,7 +146,7 @@ by their drivers, and the ready logic moved as well:
 
    * - object
      - x, y (um)
-   * - ``pay_ready$_SDFF_PN0_``
+   * - ``pay_ready$_DFF_P_``
      - 86.81, 78.44
    * - ready AND (``_11528_``, ``AND5x1``)
      - 86.13, 77.89
@@ -215,6 +215,6 @@ build has a group close enough. The grid does not follow the logic,
 though: between the two builds the ready flop moved from 92.47, 48.20 to
 86.81, 78.44. To keep a group beside the ready logic on every build,
 ``flow/spares.py`` can add one point at the AND that drives the D pin of
-``pay_ready$_SDFF_PN0_``, found after global placement (86.1, 77.9 in the
+``pay_ready$_DFF_P_``, found after global placement (86.1, 77.9 in the
 changed base). The same step can move the flops ``level\[2\]`` and
 ``edge_seen`` beside it, since nothing else in A0 sets their place.

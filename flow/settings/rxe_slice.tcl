@@ -2,7 +2,7 @@
 
 # Synthesis
 set clock_period_ps 1000
-set synth_keep_modules {rxe_parser rxe_connstate rxe_aligner rxe_guard rxe_tagcheck rxe_compactor}
+set synth_keep_modules {rxe_parser rxe_connstate rxe_aligner rxe_guard rxe_tagcheck rxe_compactor rxe_ready_gate}
 set hardened_blocks {}
 set macros {fakeram_256x128 fakeram_256x64}
 set block_macros {}
@@ -42,7 +42,7 @@ set spare_group {
 # One more group beside the payload ready flop, with the registered page edge that the respin's
 # ready rule reads (change A). The skid level flops stay at their pins, as port registers.
 set spare_anchors {
-  {anchor {pay_ready$_SDFF_PN0_} carried {{edge_seen$_SDFF_PN0_}}}
+  {anchor {pay_ready$_DFF_P_} carried {{edge_seen$_SDFF_PN0_}}}
 }
 
 # Scan chains
