@@ -43,8 +43,8 @@ module rxe_skid
   localparam int SLOT_BITS = $clog2(SLOTS);
 
   // Words that find no free slot wait here. Every word still in flight after a level report can open a
-  // beat of its own while every slot is taken.
-  localparam int WAITING = HW_IN_FLIGHT;
+  // beat of its own while every slot is taken. The newest entry serves as the merge's input register.
+  localparam int WAITING = HW_IN_FLIGHT + 1;
   localparam int WAIT_BITS = $clog2(WAITING);
 
   localparam logic [2 * SLOT_BITS + 6:0] RING_RESET = {(2 * SLOT_BITS + 1)'(0), 1'b1, 5'd0};
@@ -74,34 +74,20 @@ module rxe_skid
     return (SLOT_BITS + 1)'(difference);
   endfunction
 
-  function automatic logic [WAIT_BITS-1:0] wait_step(input logic [WAIT_BITS-1:0] index, input int step);
-    int sum;
-    sum = int'(index) + step;
-    if (sum >= WAITING)
-      sum = sum - WAITING;
-    return WAIT_BITS'(sum);
-  endfunction
-
-  logic incoming_valid;
-  word_t incoming;
   logic received_open;
   logic [10:0] received_page;
   logic [5:0] received_beat;
 
   word_t waiting [WAITING];
-  word_t waiting_inverted [WAITING];
   logic [WAITING-1:0] wait_select;
-  logic [WAIT_BITS-1:0] wait_head;
+  logic [WAITING-1:0] wait_write;
   logic [WAIT_BITS:0] wait_count;
   logic [WAIT_BITS:0] wait_count_next;
-  logic [WAIT_BITS-1:0] wait_tail;
-  logic wait_push;
-  logic wait_pop;
+  logic [WAIT_BITS:0] wait_count_left;
   logic wait_any;
 
   word_t candidate;
   logic candidate_valid;
-  logic candidate_waited;
   logic [1:0] candidate_lane;
   logic candidate_closes;
 
@@ -162,43 +148,30 @@ module rxe_skid
   logic [10:0] missing_page;
   logic [SKID_DEPTH-1:0] joined;
 
-  // Register the slice's words
-  always_ff @(posedge clk_core)
-    if (core_reset)
-      incoming_valid <= 1'b0;
-    else
-      incoming_valid <= hw_valid;
-
-  always_ff @(posedge clk_core)
-    incoming <= {hw_data, hw_strb, hw_page, hw_word, hw_end};
-
   // Count beats in arrival order for the completion unit
-  assign beat_opened = incoming_valid && !(received_open && incoming.page == received_page
-                                          && incoming.word[7:2] == received_beat);
-
+  // Each word is compared as it arrives, so that the count's select comes straight from a flop.
   always_ff @(posedge clk_core)
-    if (core_reset)
+    if (core_reset) begin
+      beat_opened <= 1'b0;
       received_open <= 1'b0;
-    else if (incoming_valid)
-      received_open <= incoming.word[1:0] != 2'd3 && !incoming.last;
-
-  always_ff @(posedge clk_core)
-    if (incoming_valid) begin
-      received_page <= incoming.page;
-      received_beat <= incoming.word[7:2];
+    end else begin
+      beat_opened <= hw_valid && !(received_open && hw_page == received_page && hw_word[7:2] == received_beat);
+      if (hw_valid)
+        received_open <= hw_word[1:0] != 2'd3 && !hw_end;
     end
 
-  // Take the oldest word, from the waiting words first
-  assign candidate_waited = wait_any;
-  assign candidate_valid = candidate_waited || incoming_valid;
+  always_ff @(posedge clk_core)
+    if (hw_valid) begin
+      received_page <= hw_page;
+      received_beat <= hw_word[7:2];
+    end
 
-  // The waiting words are held inverted, so that they load from the inverted outputs of the input flops.
-  always_comb
-    for (int entry = 0; entry < WAITING; entry++)
-      waiting[entry] = ~waiting_inverted[entry];
+  // Take the oldest word
+  // The head and tail are one-hot registers, so that the select is an AND-OR of flops.
+  assign candidate_valid = wait_any;
 
   always_comb begin
-    candidate = candidate_waited ? '0 : incoming;
+    candidate = '0;
     for (int entry = 0; entry < WAITING; entry++)
       candidate = candidate | ({$bits(word_t){wait_select[entry]}} & waiting[entry]);
   end
@@ -221,34 +194,30 @@ module rxe_skid
   assign place_new = candidate_valid && !same_beat && has_room;
   assign placed = place_same || place_new;
 
-  // Queue the word that could not be placed, or that arrived behind waiting words
-  assign wait_pop = candidate_waited && placed;
-  assign wait_push = incoming_valid && (candidate_waited || !placed);
-  assign wait_tail = wait_step(wait_head, int'(wait_count));
+  // Queue every word as it arrives and remove it when it is placed
+  // The count left after the placement leaves out the word arriving now, as the level counts it.
+  assign wait_count_left = wait_count - (WAIT_BITS + 1)'(placed);
+  assign wait_count_next = wait_count_left + (WAIT_BITS + 1)'(hw_valid);
 
-  always_comb
-    for (int entry = 0; entry < WAITING; entry++)
-      wait_select[entry] = candidate_waited && wait_head == WAIT_BITS'(entry);
-
-  assign wait_count_next = wait_count + (WAIT_BITS + 1)'(wait_push) - (WAIT_BITS + 1)'(wait_pop);
-
-  // Write every incoming word into the tail entry
-  // Only a pushed word is counted, and the tail entry is free unless the queue is full, when the word is pushed
-  // in any case. The entries' clock gates then need not wait for the placement.
-  always_ff @(posedge clk_core)
-    if (incoming_valid)
-      waiting_inverted[wait_tail] <= ~incoming;
+  for (genvar entry = 0; entry < WAITING; entry++) begin : g_wait
+    always_ff @(posedge clk_core)
+      if (hw_valid && wait_write[entry])
+        waiting[entry] <= {hw_data, hw_strb, hw_page, hw_word, hw_end};
+  end
 
   always_ff @(posedge clk_core)
     if (core_reset) begin
-      wait_head <= '0;
+      wait_select <= WAITING'(1);
+      wait_write <= WAITING'(1);
       wait_count <= '0;
       wait_any <= 1'b0;
     end else begin
       wait_count <= wait_count_next;
       wait_any <= wait_count_next != '0;
-      if (wait_pop)
-        wait_head <= wait_step(wait_head, 1);
+      if (placed)
+        wait_select <= {wait_select[WAITING-2:0], wait_select[WAITING-1]};
+      if (hw_valid)
+        wait_write <= {wait_write[WAITING-2:0], wait_write[WAITING-1]};
     end
 
   // Track the ring of slots and its open beat
@@ -284,7 +253,7 @@ module rxe_skid
   // Report four words a closed beat or a waiting word, and the words of the open beat
   // The head pop follows wready, so it selects between two levels at the end.
   assign closed_stay = slot_count_stay - (SLOT_BITS + 1)'(open_valid_next);
-  assign level_stay = 6'(4 * int'(closed_stay)) + 6'(4 * int'(wait_count_next))
+  assign level_stay = 6'(4 * int'(closed_stay)) + 6'(4 * int'(wait_count_left))
                       + (open_valid_next ? 6'(open_words_next) : 6'd0);
   assign level_popped = level_stay - 6'd4;
 
@@ -482,8 +451,9 @@ module rxe_skid
       reset_cycles <= reset_cycles + 4'd1;
 
   // The hold level leaves a slot or a waiting entry for every word that the slice still sends
+  // A full queue must place its oldest word, since the newest one can be followed by another.
   always_ff @(posedge clk_core)
     if (!core_reset && reset_cycles == 4'd8)
-      assert (!(wait_push && !wait_pop && wait_count == (WAIT_BITS + 1)'(WAITING)));
+      assert (!(wait_count == (WAIT_BITS + 1)'(WAITING) && !placed));
 
 endmodule

@@ -128,19 +128,23 @@ module rxe_tb_level_check
   input logic [7:0] slot_count,
   input logic       open_valid,
   input logic [7:0] open_words,
+  input logic       hw_valid,
   input logic [7:0] wait_count,
   input logic [4:0] hw_skid_level
 );
 
   logic armed = 1'b0;
   logic reset_q;
+  logic arrived_q;
   logic hold_q;
   logic closing_q;
   int words;
 
   always @(posedge clk) begin
     // Count four words a closed beat or a waiting word, and the words of the open beat
-    words = 4 * (int'(slot_count) - int'(open_valid)) + 4 * int'(wait_count) + (open_valid ? int'(open_words) : 0);
+    // The queue also holds the word that arrived in the last cycle, which the level leaves out.
+    words = 4 * (int'(slot_count) - int'(open_valid)) + 4 * (int'(wait_count) - int'(arrived_q))
+            + (open_valid ? int'(open_words) : 0);
 
     // Show a beat that closed in the last cycle as assembler words, up to 4 * SKID_DEPTH
     if (closing_q && words >= 4 && words <= 4 * SKID_DEPTH)
@@ -155,6 +159,7 @@ module rxe_tb_level_check
     // Keep the reset and the completion hold that the level registered
     armed <= armed || core_reset;
     reset_q <= core_reset;
+    arrived_q <= hw_valid && !core_reset;
     hold_q <= done_hold;
     closing_q <= closing;
   end
@@ -200,6 +205,7 @@ bind rxe_skid rxe_tb_level_check u_level_check (
   .slot_count    (slot_count),
   .open_valid    (open_valid),
   .open_words    (open_words),
+  .hw_valid      (hw_valid),
   .wait_count    (wait_count),
   .hw_skid_level (hw_skid_level)
 );
