@@ -62,7 +62,7 @@ run 020.
 | spare cells | at least 2% of instances | slice 976 cells, 2.79%; top 1,408 cells, 2.11% of 66,672 instances after global route | runs 029, 030 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.17% (run 029); top 1.07% (run 020) | sign-off `ir` |
 | routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top on M2 to M7 | run 020 |
-| top's own cells | ceiling 42,000 logic cells (1.5 x 28,000), buffers and ties aside | 41,599 logic cells of 45,315 synthesized (16,440 flops) on the current RTL | sign-off `size` on b8ea490's synthesis |
+| top's own cells | ceiling 42,000 logic cells (1.5 x 28,000), buffers and ties aside | 41,440 logic cells of 45,019 synthesized (16,912 flops) on the current RTL | sign-off `size` on 6b4e712's synthesis |
 | cells, 4 x slice + top | about 110,000 | about 194,000 (4 x 33,659 routed + 59,159 at global route) | run 030 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | `signoff run --only mutants,coverage` on 4dace2a |
 | coverage | 90% of lines and branches | passes at both levels (slice 99.3% of lines, 99.1% of branches) | `signoff run --only mutants,coverage` on 4dace2a |
