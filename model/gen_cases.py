@@ -596,6 +596,51 @@ def case_b2b():
     return case
 
 
+# Long last data words
+# PDUs of 512+8 and 4096+8 blocks that end a block with 9 to 16 data bytes in their last data word, each
+# followed at once by a PDU of several block starts. The slice's latency run takes every stream once with idle
+# cycles ahead of each PDU and once back to back, and each PDU must space its block starts alike in both.
+def case_tails():
+    case = Case("tails")
+
+    # Header digests on 4096+8 PDUs, each its own command, then a 4096+64 command
+    for number in range(3):
+        command = case.command(0x1C0 + number, 4, format=1, pi_type=1, prchk=7, strip=number % 2,
+                               page_offset=0x100 * number)
+        case.send_all(0, 40 + number, command.pdus([4 * command.size], hdgst=True))
+    after = case.command(0x1C3, 3, format=2, pi_last=1, pi_type=1, prchk=7, strip=1)
+    case.send_all(0, 43, after.pdus([3 * after.size], hdgst=True))
+
+    # Pads of 1 to 8 bytes give 9 to 16 data bytes in the last word, with the data digest on some
+    for slice_number, block_format in ((1, 0), (2, 1)):
+        for number in range(2):
+            command = case.command(0x1C8 + 8 * slice_number + number, 16, format=block_format, pi_type=1 + number,
+                                   prchk=7, strip=number)
+            for part in range(4):
+                pad = 1 + 4 * number + part
+                begin = 4 * part * command.size
+                case.send(slice_number, 44 + number, command.pdu(begin, begin + 4 * command.size, last=part == 3,
+                                                                 pad=pad, ddgst=part % 2 == 1))
+
+    # Block ends with short and long last words, mid-block ends, another PDU type and 4096+64 blocks between
+    rng = case.rng
+    mixed = case.command(0x1E0, 12, format=0, pi_type=1, prchk=7, strip=1, page_offset=0x7F0)
+    large = case.command(0x1E1, 6, format=1, pi_type=3, prchk=6, strip=0)
+    wide = case.command(0x1E2, 4, format=2, pi_last=0, pi_type=1, prchk=7, strip=1)
+    case.send(3, 50, mixed.pdu(0, 4 * 520, pad=4))
+    case.send(3, 51, large.pdu(0, 3 * 4104, hdgst=True))
+    case.send(3, 52, wide.pdu(0, 2 * 4160))
+    case.send(3, 50, mixed.pdu(4 * 520, 8 * 520, pad=12))
+    # The PDU that closes the block must be long enough for the aligner to have joined it when its last
+    # word reaches the port. A PDU of a few words can miss the gap and lose a cycle in the PDU behind it.
+    case.send(3, 51, large.pdu(3 * 4104, 6 * 4104 - 1000, pad=6))
+    case.send(3, 53, capsule_resp(rng))
+    case.send(3, 51, large.pdu(6 * 4104 - 1000, 6 * 4104, last=True))
+    case.send(3, 50, mixed.pdu(8 * 520, 12 * 520, last=True, hdgst=True, pad=4))
+    case.send(3, 52, wide.pdu(2 * 4160, 4 * 4160, last=True, hdgst=True))
+    return case
+
+
 # Page edges
 def case_pages():
     case = Case("pages")
@@ -868,6 +913,7 @@ CASES = {
     "invalid": case_invalid,
     "b2b": case_b2b,
     "pages": case_pages,
+    "tails": case_tails,
     "random": case_random,
     "connections": case_connections,
     "errors": case_errors,

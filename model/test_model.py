@@ -395,7 +395,7 @@ def test_connections_case_pairs_every_connection_with_its_bit_7_twin():
 
 
 def test_host_words_follow_the_emission_rules():
-    for name in ("formats", "pages", "b2b", "random", "connections"):
+    for name in ("formats", "pages", "b2b", "tails", "random", "connections"):
         if name not in gen_cases.CASES:
             continue
         case = gen_cases.CASES[name]()
