@@ -135,6 +135,10 @@ module rxe_slice_tb;
   int pace_spans = 0;
   longint pace_excess = 0;
 
+  // Cycles from each PDU's first block start to its later ones, taken with idle cycles ahead of every PDU
+  longint spaced_taken [WORDS_MAX];
+  int spacing_spans = 0;
+
   // Progress of the stream
   bit checking = 0;
   int hw_seen = 0;
@@ -431,6 +435,51 @@ module rxe_slice_tb;
     end
   endtask
 
+  // Run each stream with idle cycles ahead of every PDU, then back to back. Neither a PDU's own start nor
+  // the end of the PDU ahead of it may cost a cycle between its block starts, so both passes must take them
+  // at the same spacing.
+  task automatic run_spacing(input string name);
+    load_case(name);
+    if (total_errors() > 0)
+      return;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (meta[slice] == 0)
+        continue;
+      for (int pass = 0; pass < 2; pass++) begin
+        u_pay.enabled = 0;
+        checking = 0;
+        reset_slice(10);
+        load_stream(slice);
+        u_pay.head_gap = pass == 0 ? 40 : 0;
+        arm_stream();
+        @(negedge clk_core);
+        u_pay.enabled = 1;
+        wait_stream(watchdog_cycles / 2);
+
+        // Compare every block start with the PDU's first
+        for (int pdu = 0; pdu < pdu_count && pdu < PDU_MAX; pdu++) begin
+          automatic int first_line = pdu_first_line[pdu] + span_offset[pdu] / 16;
+          for (int block = 1; block <= span_blocks[pdu]; block++) begin
+            automatic int line = pdu_first_line[pdu] + (span_offset[pdu] + block * span_size[pdu]) / 16;
+            automatic longint taken = u_pay.accepted_at[line] - u_pay.accepted_at[first_line];
+            if (pass == 0) begin
+              spaced_taken[line] = taken;
+            end else if (taken != spaced_taken[line]) begin
+              error($sformatf("PDU %0d took %0d cycles from its first block start to block %0d back to back, %0d with idle cycles ahead",
+                              pdu, taken, block, spaced_taken[line]));
+              break;
+            end
+          end
+          if (pass == 1 && span_blocks[pdu] > 0)
+            spacing_spans++;
+        end
+      end
+      u_pay.head_gap = 0;
+    end
+    if (spacing_spans == 0)
+      error($sformatf("case %s has no PDU with two block starts", name));
+  endtask
+
   task automatic set_traffic(input int gap_percent, input int long_gap_per_mille, input bit free, input int drain_percent,
                              input int stall_per_mille, input int raise_per_mille, input int delay_max);
     u_pay.gap_percent = gap_percent;
@@ -493,9 +542,13 @@ module rxe_slice_tb;
 
         // PDUs shorter than the context round trip wait for each other's lookups, so they stay out of the figure
         run_case("b2b");
+
+        // End blocks with long last data words ahead of PDUs that must lose no cycle
+        run_spacing("tails");
         $display("latency with back-to-back PDUs shorter than the context round trip included: %0d", latency_max);
         $display("%0d PDU spans taken at one word a cycle, at most %0d cycles over the block allowance", pace_spans,
                  pace_excess);
+        $display("%0d PDUs compared back to back and with idle cycles ahead", spacing_spans);
         $display("FIGURE latency_cycles %0d", uncontended);
       end
       "formats", "checks", "invalid", "b2b", "pages": begin

@@ -26,7 +26,9 @@ module rxe_tb_payload (
   int long_gap_per_mille = 0;
   int long_gap_max = 200;
   int stop_at = WORDS_MAX;
+  int head_gap = 0;
   int gap_left = 0;
+  int spaced = -1;
 
   initial begin
     valid = 0;
@@ -46,6 +48,7 @@ module rxe_tb_payload (
     count = lines;
     next = 0;
     gap_left = 0;
+    spaced = -1;
     stop_at = WORDS_MAX;
   endtask
 
@@ -77,6 +80,12 @@ module rxe_tb_payload (
       valid <= 0;
     end else if (upcoming < count && upcoming < stop_at) begin
       automatic int gap = draw_gap();
+
+      // Keep head_gap idle cycles ahead of every PDU but the first, once for each
+      if (head_gap > 0 && upcoming > 0 && words[upcoming][142] && spaced != upcoming) begin
+        gap = head_gap;
+        spaced <= upcoming;
+      end
       if (gap > 0) begin
         gap_left <= gap - 1;
         valid <= 0;
