@@ -220,6 +220,17 @@ four slices.
      - 3,393
      - 10 (0)
      - 0.5 MB
+   * - ``tails``
+     - PDUs of 512+8 and 4096+8 blocks that end a block with 9 to 16 data
+       bytes in their last data word, from header digests, PDO padding of
+       1 to 8 bytes and data digests, each followed at once by a PDU of
+       two to four block starts in 512+8, 4096+8 or 4096+64. Slice 3
+       mixes them with short last words, a PDU that ends inside a block
+       and a CapsuleResp. All PI is correct.
+     - 16,138
+     - 16,025
+     - 11 (0)
+     - 2.2 MB
    * - ``random``
      - Ten commands a slice with random formats, flags, masks, offsets,
        PDU cuts and framing, nonzero reserved context bits, interleaved by
@@ -1188,6 +1199,20 @@ over *N* block times. An aligner that holds its input for a second cycle
 at each PI stall (the mutant of ``rxe_aligner`` line 294 below) fails the
 check.
 
+The ``latency`` run ends with the ``tails`` case. Its PDUs of 512+8 and
+4096+8 blocks end a block with 9 to 16 data bytes in their last data word,
+and each is followed at once by a PDU of several block starts. The slice
+leaves one input cycle free behind such a word (plan, section Slice
+pipeline), so that the stall of the last PI costs no cycle inside the next
+PDU. Each stream of the case runs twice, first with 40 idle cycles ahead of
+every PDU and then back to back, and every PDU must take each of its block
+starts as many cycles after its first one in both passes. The run prints
+the number of PDUs compared and fails if there are none. Without the free
+cycle (the mutant of ``rxe_aligner`` line 478 below) each PDU behind such a
+word takes one cycle more between its first two block starts, which the
+pace check allows. A PDU of a few words that closes a block can miss the
+free cycle, and ``tails`` has no such PDU.
+
 .. list-table::
    :header-rows: 1
 
@@ -1195,9 +1220,10 @@ check.
      - cases
      - stimulus
    * - ``latency``
-     - ``formats``, ``pages``, then ``b2b``
+     - ``formats``, ``pages`` and ``b2b``, then ``tails`` twice a stream
      - no gaps, ``hw_skid_level`` 0, context 3 cycles after the request;
-       prints ``FIGURE latency_cycles`` and checks the input pace
+       prints ``FIGURE latency_cycles`` and checks the input pace. In the
+       first pass of ``tails`` 40 idle cycles go ahead of every PDU
    * - ``formats``, ``checks``, ``invalid``, ``b2b``, ``pages``
      - same name, and ``given_up`` after ``invalid``
      - gaps, merge draining at 70% with stalls up to 100 cycles
@@ -1422,8 +1448,14 @@ of the 20 drawn in control logic. A run that hangs counts as caught.
      - 18 of 20 (1 of them hung)
      - 3
 
-The slice's draw is the same as at commit c5be62a, where the benches
-caught 26 of 30 and 18 of 20. The draw of the top moved with each change
+The slice's figures come from ``signoff run signoff/rxe_slice.toml --only
+design,bench,mutants`` on the RTL of 998cf0f, which ended with ``SIGNOFF
+PARTIAL`` and every check that ran passing. Its one survivor is the
+mutant of ``rxe_tagcheck`` line 133, described at the end of this section.
+The mutant of ``rxe_aligner`` line 478 (``!drop`` stuck at 0 where
+``ends_block`` is formed) keeps the flag low, so that the slice leaves no
+free cycle behind a long last data word. It fails the ``latency`` run's
+comparison of ``tails``. The draw of the top moved with each change
 of ``rxe_late_select`` and its users. At commit 213655e the top caught 27
 of 30 and 18 of 20, and run 011 caught 28 of 30 and 18 of 20. The top's
 figures of commits e2701bb and 39710f4 come from ``signoff run

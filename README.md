@@ -64,7 +64,7 @@ run 020.
 | routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top on M2 to M7 | run 020 |
 | top's own cells | ceiling 42,000 logic cells (1.5 x 28,000), buffers and ties aside | 41,440 logic cells of 45,019 synthesized (16,912 flops) on the current RTL | sign-off `size` on 6b4e712's synthesis |
 | cells, 4 x slice + top | about 110,000 | about 194,000 (4 x 33,659 routed + 59,159 at global route) | run 030 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | `signoff run --only mutants,coverage` on 4dace2a |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | top: `signoff run --only mutants,coverage` on 4dace2a; slice: `signoff run --only design,bench,mutants` on 998cf0f |
 | coverage | 90% of lines and branches | passes at both levels (slice 99.3% of lines, 99.1% of branches) | `signoff run --only mutants,coverage` on 4dace2a |
 
 ![The final top of run 028 after its threshold swaps, 283 x 434 um, drawn by make doc/rxe_top_layout.png from its GDS: slices 0 and 1 in the north-west arm, 2 and 3 in the south-east arm](doc/rxe_top_layout.png)
