@@ -22,50 +22,49 @@ derates and the 30 ps setup uncertainty, and hold is also taken at the
 fast corner. Every top figure comes from a session with one corner
 loaded, as sign-off times.
 
-The RTL changed after run 028 to mend four faults seen at the top's
-ports (549b01c, 9b28929, 37a9896, 0d43db0; run 029 lists them with the
-bench runs that failed before each fix). Run 029 rebuilt both levels of
-that RTL on a replaced machine from an empty build folder with `make
-top-grt THREADS=12` at 4008946, then routed the top. Run 030 did the
-same at 6bf701c, which adds hold margin behind leaf clock buffers far
-from their drivers, with the same slice and a top whose detailed route
-had not ended when this was written (12 violations left after eight
-passes). Rows that name run 029 or 030 are of that RTL. The completion
-unit has changed since (82aead3), so that a given-up command's done event
+The RTL changed again after run 030 (runs/031 lists each change with
+the bench run that failed before it): the skid's hold level is one beat
+higher with a fifth waiting word a slice, a given-up command's done event
 released after its tag's context write leaves the next command of the
-tag alone, and no run has laid out that change yet. Rows that name earlier runs are of the RTL
-of c4cb1b9 and are kept until a run of the current RTL replaces them. On that RTL, run
-028's final top passed every sign-off check but hold at FF (4.3 ps at 2
-of 35,024 endpoints) and the record. The last whole `make signoff` is
-run 020.
+tag alone, a gap behind a PDU's long last data word keeps back-to-back
+PDUs with digests at 257 cycles a block, and the ready flop is reset
+through a gate of its own for change A's ECO. Run 031 rebuilt the slice
+of this RTL at df23d20 and signed it off, and took the top of 998cf0f
+through global route; the top was not routed in that session. Rows that
+name run 031 are of the current RTL. Rows that name runs 028 to 030 are
+of earlier RTL and are kept until a run of the current RTL replaces
+them: run 030's routed top (0a74b6f) failed sign-off on electrical
+(slews) and hold at FF (-2.0 ps at 1 of 34,486 endpoints), and run 028's
+top missed hold at FF by 4.3 ps. The last whole `make signoff` is run
+020.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL, run 029's slice at 74b2858 and run 030's at 6bf701c, the same figures: 29 checks passed, planted faults 8 of 8, WNS +36.8 ps, hold +8.2 ps (FF), IR drop 0.17%, DRC clean | runs 029, 030 |
-| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +36.8 ps, hold +31.8 ps (SS) and +8.2 ps (FF) after the repair; the worst paths start at `pay_data`, whose header test now starts the context request | run 029 |
-| slice port skew and clock slew | 50 ps, 60 ps | port registers within 5.8 ps (SS) of the mean; latencies 172.4 to 183.4 ps; clock pin slew at most 28.5 ps at SS | run 029 |
-| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` in run 029, built by `make slice-a1` at 74b2858 from run 029's slice: 29 checks, 2 spare gates (group 47), 5 cuts and 5 joins, no cell added, moved or resized, WNS +36.7 ps, hold +8.3 ps (FF); `make xor` on the slice: 33 layers identical through V0; run 030 rebuilt and signed it off again at 6bf701c with the same result | runs 029, 030 |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL (df23d20): 29 checks passed, planted faults 8 of 8, WNS +26.8 ps, hold +8.7 ps (FF), DRC clean | run 031 |
+| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +26.8 ps, hold +32.1 ps (SS) and +8.7 ps (FF) after the repair; the worst paths start at `pay_data` and end at the context request | run 031 |
+| slice port skew and clock slew | 50 ps, 60 ps | port registers within 5.0 ps (SS) of the mean; latencies 172.5 to 183.5 ps; clock pin slew at most 28.7 ps at SS | run 031 |
+| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | not on the current RTL: run 031's `make slice-a1` built it from run 031's slice (2 spare gates of group 60, 5 cuts and 5 joins, no cell added, moved or resized, WNS +26.5 ps, hold +8.7 ps at FF), and sign-off failed `equiv` and `rtl` on `pay_ready` (27 of 29 checks passed); `make xor` on the slice: 33 layers identical through V0. Run 030 signed off the A1 of the earlier RTL | runs 030, 031 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
-| slice utilization, spares placed, before the tree | 52% | 51.9% at the floorplan, 51.8% placed, 54.8% routed | run 029 |
-| top sign-off | `SIGNOFF PASS` | not yet on the current RTL. On the RTL of c4cb1b9, run 028's final top passed 24 checks, routing, DRC, LVS, clocks and electrical among them, and missed hold at FF by 4.3 ps at 2 of 35,024 endpoints | runs 028, 029 |
-| top detailed route | no violations | not ended on the current RTL: run 030 had 12 violations left after eight passes and 3 hours 42 minutes at 12 threads (31.2 GB at its peak) when the session closed. Run 028 (RTL of c4cb1b9): no violations after seven passes in 2 hours 44 minutes | runs 028, 030 |
-| top clock, global route and routed | 1.0 GHz, hold at SS and FF | global route: WNS +23.2 ps, hold +23.4 ps (SS), 59,159 cells, after hold repair at FF and in shift with 20 ps more margin at the 33 flops behind the 8 leaves over 100 um from their drivers; FF hold on its own global route +5.3 ps, 2 endpoints under 10 ps (6bf701c) | run 030 |
-| clk_cfg against clk_core | within 12 ps (plan) | 9.9 ps after global route | run 030 |
-| top port skew | 50 ps | port registers within 22.3 ps of the mean at SS after global route | run 030 |
-| top clock pin slew | 60 ps at TT | 54.8 ps at SS after global route | run 030 |
-| flat timing, top with slices | met in both modes | the slice alone: met in both modes at SS and FF, every register clocked and every check pin timed (run 029); the top with its slices: not run on the current RTL, whose top has not finished routing | runs 029, 030, `make check-flat` |
+| slice utilization, spares placed, before the tree | 52% | 51.6% at the floorplan, 51.4% placed, 54.4% routed | run 031 |
+| top sign-off | `SIGNOFF PASS` | not yet on the current RTL, whose top is not routed. Run 030's routed top (0a74b6f, earlier RTL) failed electrical (two spare inputs at 428 ps, context responses at up to 362 ps at SS, a 108-load net at 337 ps at FF) and hold at FF (-2.0 ps, 1 endpoint), with setup +6.0 ps; the flow now mends each of those (runs/031) | runs 030, 031 |
+| top detailed route | no violations | not run on the current RTL. Run 030 (earlier RTL): no violations after nine passes in 4 hours 23 minutes at 12 threads, 31.2 GB at its peak | run 030 |
+| top clock, global route and routed | 1.0 GHz, hold at SS and FF | global route: WNS -1.3 ps (1 endpoint, `pay3_data[3]` into slice 3), hold +28.7 ps (SS), FF hold +7.6 ps after its session, 59,913 cells, no slew violations | run 031 |
+| clk_cfg against clk_core | within 12 ps (plan) | 9.2 ps after global route | run 031 |
+| top port skew | 50 ps | port registers within 13.1 ps of the mean at SS after global route | run 031 |
+| top clock pin slew | 60 ps at TT | 50.3 ps at SS after global route | run 031 |
+| flat timing, top with slices | met in both modes | not met on run 030's routed top (earlier RTL): func SS setup -51.8 ps (10 endpoints from `pay3_valid` into slice 3, which the old slice view hid), func FF and shift FF hold -2.0 ps, shift SS met; not run on the current RTL, whose top is not routed | run 030, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 257.000 at `SKID_DEPTH` 2 and 4 over 32-block PDUs started in one cycle and 60 to 200 cycles apart, strip on and off, host buffers on page edges and off them, without digests, with both and with each alone; A1 257.032 (slice 1 in the round started together with strip off and buffers off page edges, from change A's pauses at page edges), over the limit and listed in `signoff/pending`, and 257.000 with that round's buffers on page edges | top bench `workload`, `make test-a1` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
 | top outline | bounding box at most 122,860 um2 | 282.96 x 434.16 um (122,849 um2), now a setting of the floorplan | runs 020 to 023 |
 | top channels | at most 12 um | widest 10.80 um; the channel between slices 0 and 1 is now 10.8 um and holds rows | run 020, run 022 |
-| SLVT share | at most 25% of cells | slice 14.6%; top 8.5% after global route | runs 029, 030 |
-| spare cells | at least 2% of instances | slice 976 cells, 2.79%; top 1,408 cells, 2.11% of 66,672 instances after global route | runs 029, 030 |
+| SLVT share | at most 25% of cells | slice 17.4% routed; top 8.6% after global route | run 031 |
+| spare cells | at least 2% of instances | slice 976 cells, 2.81%; top 1,408 cells, 2.10% of 67,426 instances after global route, 10 of them on tie cells of their own | run 031 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.17% (run 029); top 1.07% (run 020) | sign-off `ir` |
 | routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top on M2 to M7 | run 020 |
 | top's own cells | ceiling 42,000 logic cells (1.5 x 28,000), buffers and ties aside | 41,440 logic cells of 45,019 synthesized (16,912 flops) on the current RTL | sign-off `size` on 6b4e712's synthesis |
-| cells, 4 x slice + top | about 110,000 | about 194,000 (4 x 33,659 routed + 59,159 at global route) | run 030 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | top: `signoff run --only mutants,coverage` on 4dace2a; slice: `signoff run --only design,bench,mutants` on 998cf0f |
-| coverage | 90% of lines and branches | passes at both levels (slice 99.3% of lines, 99.1% of branches) | `signoff run --only mutants,coverage` on 4dace2a |
+| cells, 4 x slice + top | about 110,000 | about 193,000 (4 x 33,381 routed + 59,913 at global route) | run 031 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 16 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | top: `signoff run --only design,bench,coverage,mutants` on 6b4e712; slice: `signoff run --only design,bench,mutants` on 998cf0f |
+| coverage | 90% of lines and branches | passes at both levels: slice 99.3% of lines and 99.1% of branches (run 031's sign-off), top 99.8% and 99.9% | slice: run 031; top: `signoff run --only design,bench,coverage,mutants` on 6b4e712 |
 
 ![The final top of run 028 after its threshold swaps, 283 x 434 um, drawn by make doc/rxe_top_layout.png from its GDS: slices 0 and 1 in the north-west arm, 2 and 3 in the south-east arm](doc/rxe_top_layout.png)
 
@@ -99,71 +98,86 @@ test, written in its commit.
 
 | level | cells | `SKID_DEPTH` | area | utilization |
 |---|---|---|---|---|
-| slice | 31,354 synthesized (4,312 flops), 33,659 routed (run 029) | 2 | die 132.62 x 93.96 um (12,461 um2), 4,424 um2 of cells | 51.8% placed, 54.8% routed |
-| top | 44,901 synthesized (16,174 flops); 59,159 after global route (run 030) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 78.3% of the core, 50.7% outside the slices, after global route |
+| slice | 31,149 synthesized (4,313 flops), 33,381 routed (run 031) | 2 | die 132.62 x 93.96 um (12,461 um2), 4,375 um2 of cells | 51.4% placed, 54.4% routed |
+| top | 45,017 synthesized (16,912 flops); 59,913 after global route (run 031) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 79.0% of the core, 52.4% outside the slices, after global route |
 
 Open, each listed in `signoff/pending` or below:
 
-- The top of the current RTL is not signed off. Runs 029 and 030 took it
-  through global route (run 030: WNS +23.2 ps, hold +23.4 ps at SS) and
-  into its detailed route, which neither session could finish together
-  with the repair, final stages and sign-off. Run 030's route had 12
-  violations left after eight passes (3 hours 42 minutes); from its sixth
-  pass on, a few workers held each pass on one thread.
+- The top of the current RTL is not routed or signed off. Run 031 took
+  it through global route (WNS -1.3 ps at SS at one endpoint, hold +28.7
+  ps at SS and +7.6 ps at FF, no slew violations) and stopped there,
+  since the route alone took 4 hours 23 minutes in run 030. The next run
+  starts the route from `build/flow/rxe_top/10_grt.odb`, or rebuilds it
+  with `make top-grt THREADS=12` (about 95 minutes in run 031, slice
+  included).
+- Stream 3's payload pins stand on the notch's south edge above slice
+  2, so the payload crosses slice 2 to reach slice 3's east edge. With
+  the slice views now tables over the input slew, `pay3_data` into
+  slice 3 is the worst path at global route (-1.3 ps); run 030's flat
+  check read -51.8 ps there against the old view's +24.7 ps.
+- The slice's A1 of the current RTL is not signed off. Its ECO found the
+  ready gate and built (`make slice-a1`), but sign-off failed `equiv` and
+  `rtl` on `pay_ready` (and `u_aligner.beat[132]` in `rtl`): the ECO
+  gates ready with `level[2]` alone, which matched change A's
+  `level[4:2] == 1` only while the hold level was 8. Its ECO route also
+  left 10 metal-spacing violations beside clock nets that it did not
+  touch.
 - The top's A1 is not built, since change B's ECO needs the final A0 top.
   Change B's script has run on an unrouted top and on a copy of run 026's
   routed top (12 spare gates, 30 nets); the ECO route on the latter met
   DRT-1231 on an untouched scan-enable pin after 18 minutes (run 027). An
   ECO route of the top takes about 21 GB.
 - The router passes over the whole die after any change, so the top has
-  no repair that routes again; what the threshold swaps cannot reach
-  needs another route (2 h 44 min in run 028). DRT-1231 on untouched
-  pins, met in every reroute of a routed top so far, still threatens
-  change B's ECO route; its cause is not found.
-- The tree moves a leaf buffer beside its flops, away from its parent. On
-  run 028's top such a leaf 148 um from its driver cost 31 ps of hold at
-  FF between global route and the route, which no swap could reach. The
-  hold repairs on global route parasitics now give the flops behind
+  no repair that routes again. After the route the swap stage can now
+  also give a launching flop a slower flavour for hold; what the swaps
+  cannot reach needs another route. DRT-1231 on untouched pins, met in
+  every reroute of a routed top so far, still threatens change B's ECO
+  route; its cause is not found.
+- The tree moves a leaf buffer beside its flops, away from its parent,
+  and the hold repairs on global route parasitics give the flops behind
   leaves over 100 um from their drivers 20 ps more hold uncertainty
-  (`flow/far_leaves.tcl`, 33 flops behind 8 leaves in run 030); no
-  routed top has yet shown whether that is enough.
-- One `make signoff` takes about 5 to 6 hours of stages before sign-off
-  (run 030: slice 39 minutes at 12 threads with its repair after
-  routing, top to global route 43 minutes, then the top's detailed route,
-  over 3 hours 42 minutes) and the top's sign-off about 21 minutes at 12
-  jobs.
+  (`flow/far_leaves.tcl`; 12 flops behind 2 leaves in run 031). Run
+  030's routed top missed hold at FF on a path that was not behind such
+  a leaf.
+- The slew repair on global route parasitics now aims at 176 ps and
+  added 1,914 buffers at SS in run 031; whether the routed top keeps
+  every slew under 320 ps is not yet shown.
+- A PDU too short for the aligner to have joined it when its last data
+  word reaches the port can miss the gap behind that word, and the next
+  PDU then loses one cycle inside its span (seen with a 100-byte PDU
+  ahead of a 4096+8 PDU: 33 cycles between its first two block starts
+  against 32). The workload's PDUs are long enough not to meet it.
+- One `make signoff` takes about 6.5 hours of stages before sign-off
+  (slice about 35 minutes at 12 threads, top to global route about 60
+  minutes, the top's route over 4 hours) and the top's sign-off about 21
+  minutes at 12 jobs.
 - The top's detailed route peaks at about 32 GB and a slice ECO route
   takes about 12 GB, so `make signoff` runs at most one slice route
-  beside the top's.
+  beside the top's. The sign-off's fault check copies the project and
+  leaves out built files over 1 MB once it is over 3 GB, so old routed
+  tops must be cleared from the build folder before a slice sign-off.
 - An incremental global route on a database routed in an earlier
   session reroutes no net (found by the ECO route, which routes its nets
   without wires in a plain global route). The slice's repair met
   DRT-1231 on a net it did not touch in runs 023 and 024 and works round
   it.
-- Flat timing of the top with its slices has not run on the current RTL;
-  the slice alone passes it in both modes at both corners (runs 029 and
-  030).
-- The context banks now hand their word to the slices without a register,
+- The context banks hand their word to the slices without a register,
   and a slice's request reaches the bank's address in the cycle it is
-  made. At global route the request path from slice 3 has +29.2 ps
-  (run 029).
-- A command that restarts at DATAO 0 on its own connection now completes
+  made.
+- A command that restarts at DATAO 0 on its own connection completes
   `OK` with its data written, since without per-tag state it cannot be
-  told from a new command of the same tag (the `invalid` case's tag
-  0x067 used to complete with `OFFSET`).
+  told from a new command of the same tag.
+- A given-up command's done event still inside its slice when its tag's
+  context entry is written counts as the next command's; the interface
+  document asks software to wait for `PDU_COUNT` before rewriting it.
 - OpenSTA mixes the corners of a generated clock when two are loaded; the
   flow works round it with one corner a session (a `tool:` row in
-  `signoff/pending`; `make check-sta-corners` still shows it in run 030).
-- The slice's ready logic has gained the gap behind a PDU's long last data
-  word (`tail_gap` in `rxe_slice`), and change A's ECO script finds the
-  AND at the D pin of `pay_ready` by its reset input. No database of this
-  RTL has been built, so it is not yet shown that the script still finds
-  that AND.
+  `signoff/pending`; `make check-sta-corners` still showed it in run 030).
 - Review item R-A1: the skid level that lets change A meet 257 cycles is
   a reading of "holds one entry" that needs the customer's agreement.
 - `ID` reads the same in A0 and A1, since neither change touches it.
-- Mutants 105 (top, `rxe_tagcheck` line 197) and 106 (top, the skid's
-  saturated level) survive; neither changes a port of A0.
+- The surviving mutants are listed in `doc/verification.rst`; none
+  changes a port of A0.
 - A1's equivalence check compares against A1's synthesis of the changed
   modules beside A0's synthesis of the rest, since a full resynthesis of
   the slice left 16 of 4,371 registers (`u_guard.chunk_crc`) undecided.
