@@ -72,6 +72,14 @@ built files over 1 MB once the project is over 3 GB. Run 030's routed
 top was deleted (its figures stay in run 030's record), and the check
 passed.
 
+``make check-flat FLAT_LEVEL=rxe_slice`` on the routed slice passed in
+both modes at both corners::
+
+  Flat rxe_slice func ss: setup WNS 26.8 ps, TNS 0.0 ps; hold WNS 32.1 ps, TNS 0.0 ps
+  Flat rxe_slice func ff: setup WNS 199.1 ps, TNS 0.0 ps; hold WNS 8.7 ps, TNS 0.0 ps
+  Flat rxe_slice shift ss: setup WNS 4800.8 ps, TNS 0.0 ps; hold WNS 32.1 ps, TNS 0.0 ps
+  Flat rxe_slice shift ff: setup WNS 4887.0 ps, TNS 0.0 ps; hold WNS 8.7 ps, TNS 0.0 ps
+
 Slice A1
 --------
 
@@ -144,5 +152,10 @@ Not run in this session
 -----------------------
 
 The top's detailed route, its repair, final stages, sign-off and flat
-timing, the top's A1, the slice's flat timing and a whole `make
-signoff`.
+timing, the top's A1 and a whole `make signoff`.
+
+CI
+--
+
+``.ci/run`` in a clean clone of a6d8d17, empty HOME, ``THREADS=3``: 15
+passed, 0 failed (about 24 minutes).

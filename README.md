@@ -52,7 +52,7 @@ top missed hold at FF by 4.3 ps. The last whole `make signoff` is run
 | clk_cfg against clk_core | within 12 ps (plan) | 9.2 ps after global route | run 031 |
 | top port skew | 50 ps | port registers within 13.1 ps of the mean at SS after global route | run 031 |
 | top clock pin slew | 60 ps at TT | 50.3 ps at SS after global route | run 031 |
-| flat timing, top with slices | met in both modes | not met on run 030's routed top (earlier RTL): func SS setup -51.8 ps (10 endpoints from `pay3_valid` into slice 3, which the old slice view hid), func FF and shift FF hold -2.0 ps, shift SS met; not run on the current RTL, whose top is not routed | run 030, `make check-flat` |
+| flat timing, top with slices | met in both modes | not met on run 030's routed top (earlier RTL): func SS setup -51.8 ps (10 endpoints from `pay3_valid` into slice 3, which the old slice view hid), func FF and shift FF hold -2.0 ps, shift SS met; not run on the current RTL, whose top is not routed. The slice alone meets it in both modes at SS and FF (func SS setup +26.8 ps, FF hold +8.7 ps) | runs 030, 031, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 257.000 at `SKID_DEPTH` 2 and 4 over 32-block PDUs started in one cycle and 60 to 200 cycles apart, strip on and off, host buffers on page edges and off them, without digests, with both and with each alone; A1 257.032 (slice 1 in the round started together with strip off and buffers off page edges, from change A's pauses at page edges), over the limit and listed in `signoff/pending`, and 257.000 with that round's buffers on page edges | top bench `workload`, `make test-a1` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
 | top outline | bounding box at most 122,860 um2 | 282.96 x 434.16 um (122,849 um2), now a setting of the floorplan | runs 020 to 023 |
@@ -87,8 +87,8 @@ own checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing,
 scan flush, two-corner timing, GDS XOR) run and each has been seen to
 fail on a planted fault. CI (`make ci`) runs all that it can in about 25
-minutes; it passed in a clean clone on 6bf701c (15 passed, 0 failed, at
-`THREADS=3` beside the top's route, run 030).
+minutes; it passed in a clean clone on a6d8d17 (15 passed, 0 failed, at
+`THREADS=3`, run 031).
 
 The RTL freeze of 39710f4 (run 017) was reopened at b8ea490 for the
 respin's changes (run 021, design review L6, L7, R-A1 to R-A10) and for
