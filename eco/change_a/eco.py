@@ -57,7 +57,15 @@ reset_net = reset_pin.getNet()
 print(f"Inverted reset {reset_net.getName()} on pin {reset_pin.getMTerm().getName()}, {inversions} inverters from the flop")
 
 
-# Take the inverted outputs of the carried flops, adding a net where QN has none
+# Take the active-high reset from the input of the inverter that drives the AND's reset pin
+reset_inverter = driver(reset_net)
+if not reset_inverter.getMaster().getName().startswith("INV"):
+    raise SystemExit(f"{reset_net.getName()} is driven by {reset_inverter.getName()}, not an inverter")
+reset_high = signal_pins(reset_inverter, "INPUT")[0].getNet()
+print(f"Reset {reset_high.getName()} at the input of {reset_inverter.getName()}")
+
+
+# Take the inverted outputs of the carried and kept flops, adding a net where QN has none
 def inverted_output(name):
     flop = find(name)
     pin = flop.findITerm("QN")
@@ -66,45 +74,59 @@ def inverted_output(name):
         net = odb.dbNet_create(block, re.sub(r"\W+", "_", name.split("$")[0]).strip("_") + "_n")
         pin.connect(net)
         print(f"Joined {name}/QN to new net {net.getName()}")
-    print(f"Carried flop {name} at {centre(flop)[0]:.2f}, {centre(flop)[1]:.2f} um, QN on {net.getName()}")
+    print(f"Flop {name} at {centre(flop)[0]:.2f}, {centre(flop)[1]:.2f} um, QN on {net.getName()}")
     return net
 
 
-level_n = inverted_output("level\\[2\\]$_SDFF_PN0_")
+level2_n = inverted_output("level\\[2\\]$_SDFF_PN0_")
+level3_n = inverted_output("level\\[3\\]$_SDFF_PN0_")
+level4_n = inverted_output("level\\[4\\]$_SDFF_PN0_")
 edge_n = inverted_output("edge_seen$_SDFF_PN0_")
 
 
-# Pick the nearest spare group with a free OAI21 and a free INV
+# Pick the nearest spare group with a free NOR2, NAND2, INV and AOI21
+kinds = ("nor2", "nand2", "inv", "aoi21")
 choices = []
 for group in edit.groups:
-    oai, inv = edit.free_cell(group, "oai21"), edit.free_cell(group, "inv")
-    if oai and inv:
-        choices.append((distance(ready_and, oai) + distance(ready_and, inv), group, oai, inv))
+    cells = [edit.free_cell(group, kind) for kind in kinds]
+    if all(cells):
+        choices.append((sum(distance(ready_and, cell) for cell in cells), group, cells))
 if not choices:
-    raise SystemExit("No spare group has a free OAI21 and INV")
-_, group, oai, inv = min(choices, key=lambda choice: choice[0])
-print(f"Spare group {group}: {oai.getName()} {distance(ready_and, oai):.1f} um and "
-      f"{inv.getName()} {distance(ready_and, inv):.1f} um from the AND")
+    raise SystemExit("No spare group has a free NOR2, NAND2, INV and AOI21")
+_, group, cells = min(choices, key=lambda choice: choice[0])
+nor, nand, inv, aoi = cells
+print(f"Spare group {group}: " + ", ".join(f"{cell.getName()} {distance(ready_and, cell):.1f} um" for cell in cells)
+      + " from the AND")
 
 # Rewire
 # The spares are dont_touch, which OpenDB enforces on every connection, so it is lifted for
 # the edit and set again.
-for inst in (oai, inv):
+for inst in cells:
     inst.setDoNotTouch(False)
 
 edit.cut(reset_pin)
-for iterm in signal_pins(oai, "INPUT") + signal_pins(inv, "INPUT"):
-    edit.cut(iterm)
+for inst in cells:
+    for iterm in signal_pins(inst, "INPUT"):
+        edit.cut(iterm)
 
-edit.join(oai.findITerm("A1"), level_n)
-edit.join(oai.findITerm("A2"), edge_n)
-edit.join(oai.findITerm("B"), reset_net)
-pause_or_reset = edit.new_net("edge_pause_or_reset", oai.findITerm("Y"))
-edit.join(inv.findITerm("A"), pause_or_reset)
-ready_allowed = edit.new_net("edge_pause_or_reset_n", inv.findITerm("Y"))
+# Decode level[4:2] == 1 at a page edge
+edit.join(nor.findITerm("A"), level2_n)
+edit.join(nor.findITerm("B"), edge_n)
+edge_and_level2 = edit.new_net("edge_pause_edge", nor.findITerm("Y"))
+edit.join(nand.findITerm("A"), level4_n)
+edit.join(nand.findITerm("B"), level3_n)
+above = edit.new_net("edge_pause_above", nand.findITerm("Y"))
+edit.join(inv.findITerm("A"), above)
+below = edit.new_net("edge_pause_below", inv.findITerm("Y"))
+
+# Drop the ready AND's reset input in reset or in the pause
+edit.join(aoi.findITerm("A1"), edge_and_level2)
+edit.join(aoi.findITerm("A2"), below)
+edit.join(aoi.findITerm("B"), reset_high)
+ready_allowed = edit.new_net("edge_pause_or_reset_n", aoi.findITerm("Y"))
 edit.join(reset_pin, ready_allowed)
 
-for inst in (oai, inv):
+for inst in cells:
     inst.setDoNotTouch(True)
 
-edit.write(out_path, "Change A: 2 spare gates")
+edit.write(out_path, "Change A: 4 spare gates")

@@ -10,15 +10,17 @@ in ``rxe_slice`` (``rtl.patch`` beside this file)::
 
 ``level`` is the registered ``hw_skid_level``, and ``edge_seen`` is the
 registered page edge of the word that leaves the compactor's first stage.
-A level with ``level[2]`` set and ``level[4]`` or ``level[3]`` set is
-above ``HW_HOLD_LEVEL`` (8), where ``hold_front_next`` already holds
-``ready_next`` low, so the ECO gates with ``level[2]`` alone and stays
-equivalent to the patched RTL at the D pin of ``pay_ready``.
+``hold_front_next`` holds ``ready_next`` low only above ``HW_HOLD_LEVEL``,
+which is 12 at ``SKID_DEPTH`` 2, and level 12 has ``level[3]`` and
+``level[2]`` set. The ECO must therefore decode ``level[4:2]`` in full,
+because a gate on ``level[2]`` alone would drop ready at level 12 where
+the RTL keeps it.
 
-The A0 slice carries both inputs as kept flops (``level[2:0]`` and
-``edge_seen``), so the ECO needs two spare gates and no spare flop. The
-list for the database built before that change follows as a comparison,
-because it shows what the base change saves.
+The A0 slice carries ``level[2:0]`` and ``edge_seen`` as kept flops, and
+``level[3]`` and ``level[4]`` are flops of its own logic, so the ECO needs
+four spare gates and no spare flop. The list for the database built before
+the carried flops follows as a comparison, because it shows what they
+save.
 
 Spare groups
 ------------
@@ -99,12 +101,15 @@ comes from a flop 0.4 um away.
 Gate list on the changed base
 -----------------------------
 
-Net names are those of the RTL. Find the AND by tracing the D pin of
-``pay_ready$_DFF_P_``, and its inverted-reset input by tracing to
-``reset_n$_DFF_P_``. Both carried flops are ``SDFHx1`` cells with a QN
-output only, which gives the inverted values that the OAI wants. G is the
-spare group nearest the AND: group 29 in run 020's database, group 47 in
-the placed changed base.
+Net names are those of the RTL. The ready flop is reset through the kept
+AND2 of ``u_ready_gate``, whose pin A carries ``reset_n`` (an inverter of
+the QN of ``reset_n$_DFF_P_``) and pin B the other ready terms. Find the
+AND by tracing the D pin of ``pay_ready$_DFF_P_``, and its reset pin by
+tracing to ``reset_n$_DFF_P_``. The active-high ``reset`` is the input of
+the inverter that drives that pin. The flops are ``SDFHx1`` cells with a
+QN output only, which gives the inverted values that the gates take. G is
+the spare group nearest the AND with a free ``NOR2``, ``NAND2``, ``INV``
+and ``AOI21``: group 60 in the slice of run 031.
 
 .. list-table::
    :header-rows: 1
@@ -113,29 +118,41 @@ the placed changed base.
      - cell
      - connection
    * - cut
-     - ready AND, inverted-reset pin
-     - off the inverted-reset net
+     - ready AND, pin A
+     - off ``reset_n``
    * - cut
-     - ``spare_G_oai21_0`` A1, A2, B and ``spare_G_inv_0`` A
+     - every input of ``spare_G_nor2_0``, ``spare_G_nand2_0``, ``spare_G_inv_0`` and ``spare_G_aoi21_0``
      - off ``spare_G_low``
    * - join
-     - ``spare_G_oai21_0`` A1
-     - QN of ``level\[2\]$_SDFF_PN0_`` (``!level[2]``)
+     - ``spare_G_nor2_0`` A, B
+     - QN of ``level\[2\]$_SDFF_PN0_`` and of ``edge_seen$_SDFF_PN0_``
    * - join
-     - ``spare_G_oai21_0`` A2
-     - QN of ``edge_seen$_SDFF_PN0_`` (``!edge_seen``)
-   * - join
-     - ``spare_G_oai21_0`` B
-     - inverted-reset net
+     - ``spare_G_nand2_0`` A, B
+     - QN of ``level\[4\]$_SDFF_PN0_`` and of ``level\[3\]$_SDFF_PN0_``
    * - join
      - ``spare_G_inv_0`` A
-     - ``spare_G_oai21_0`` Y
+     - ``spare_G_nand2_0`` Y (``edge_pause_above``)
    * - join
-     - ready AND, inverted-reset pin
-     - ``spare_G_inv_0`` Y
+     - ``spare_G_aoi21_0`` A1, A2, B
+     - ``spare_G_nor2_0`` Y (``edge_pause_edge``), ``spare_G_inv_0`` Y (``edge_pause_below``), ``reset``
+   * - join
+     - ready AND, pin A
+     - ``spare_G_aoi21_0`` Y (``edge_pause_or_reset_n``)
 
-The new input of the AND is ``!reset && !(level[2] && edge_seen)``. The
-ECO takes 2 spare gates, no spare flop, 5 cuts and 5 joins.
+The NOR gives ``level[2] && edge_seen``, the inverted NAND gives
+``!level[4] && !level[3]``, and the AOI gives the new pin A::
+
+  !(level[2] && edge_seen && !level[4] && !level[3] || reset)
+    = reset_n && !edge_pause
+
+The ECO takes 4 spare gates, no spare flop, 9 cuts and 9 joins, and 11
+nets are routed again. ``check.py`` beside this file reads an ECO database
+and compares pin A with the RTL term over every value of ``level[4:0]``,
+``edge_seen`` and ``reset_n``. With the QN outputs alone no exact form has
+fewer than four gates of a group. Three would do (two ``NOR2`` and the
+``AOI21``) if the true ``level[3]`` and ``level[4]`` were taken from
+inverters of the synthesized logic, whose names the next synthesis
+changes.
 
 The changed base has been placed once (``5_place.odb`` of run 021, not
 routed). The carried flops have no load in A0, so the placer leaves them
@@ -202,12 +219,13 @@ Spare cell types and placement
 ------------------------------
 
 No cell type is missing for the ECO on the changed base: it needs one
-``OAI21x1`` and one ``INVx1``, and every group has both. Note that a group
-has one ``OAI21x1`` and one ``AOI21x1`` only, so a second attempt in the
-same group (after a failed timing check, for example) must use a
-``NAND2``/``NOR2``/``INV`` form of three gates. On the database without the
-carried flops, the missing pieces are a spare flop with a synchronous
-reset and a second spare flop in the same group.
+``NOR2x1``, one ``NAND2x1``, one ``INVx1`` and one ``AOI21x1``, and every
+group has them. Note that a group has one ``AOI21x1`` only, so a second
+attempt in the same group (after a failed timing check, for example) must
+use the ``OAI22x1`` form, with ``reset`` on A1 and B1, ``edge_pause_edge``
+on A2 and ``edge_pause_below`` on B2. On the
+database without the carried flops, the missing pieces are a spare flop
+with a synchronous reset and a second spare flop in the same group.
 
 Group 29 stands 5.0 um from the ready AND in run 020's database, and
 group 47 stands 5.2 um from it in the placed changed base, so either
