@@ -107,8 +107,30 @@ equals change A's ``level[4:2] == 1`` only while every level with
 level at 12, level 12 is not. The 10 violations of the ECO route are
 metal spacing between the clock tree's nets and VDD or signal nets on
 M1 and M2, none of them on the ECO's six nets; the router kept all 10
-through its passes. ``runs/signoff.csv`` keeps run 031's slice row.
-``make xor`` on the slice gave ``XOR PASS: 33 layers identical``.
+through its passes. The ECO now decodes ``level[4:2] == 1`` in full with four spares of
+group 60 (5a7cb01), and ``eco/change_a/check.py`` compares the ready
+AND's reset input with the RTL over every value of ``level[4:0]``,
+``edge_seen`` and ``reset_n``: ``FAIL u_ready_gate/_0_/A: 116 of 128
+states match the RTL`` on the first ECO, ``PASS ... 128 of 128`` on the
+new one. ``make slice-a1 THREADS=10`` at 639444f (22 minutes)::
+
+  Spare group 60: spare_60_nor2_0 1.6 um, spare_60_nand2_0 1.0 um, spare_60_inv_0 1.9 um, spare_60_aoi21_0 1.9 um from the AND
+  Change A: 4 spare gates, 9 cuts, 9 joins, 11 nets to route, 216230 instances as before
+  ECO, ss: WNS 26.5 ps, TNS 0.0 ps, hold 32.2 ps, hold TNS 0.0 ps
+  ECO, ff: WNS 199.3 ps, TNS 0.0 ps, hold 8.7 ps, hold TNS 0.0 ps
+  ECO route: 11 violations, 11 nets changed
+
+``signoff run signoff/rxe_slice_a1.toml --record -j 10``::
+
+  PASS  equiv        6 of 6 items passed, 81 s
+  PASS  rtl          7 of 7 items passed, 465 s
+  SIGNOFF PASS rxe_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The router's 11 markers stay as the first ECO's did, beside clock nets;
+the sign-off's DRC and routing checks pass. ``u_aligner.beat[132]``
+cleared with ``pay_ready``. ``make xor HANDOFF_LEVELS=rxe_slice``:
+``XOR PASS: 33 layers identical``. ``runs/signoff.csv`` holds both
+slice rows.
 
 Top to global route
 -------------------

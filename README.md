@@ -30,7 +30,8 @@ tag alone, a gap behind a PDU's long last data word keeps back-to-back
 PDUs with digests at 257 cycles a block, and the ready flop is reset
 through a gate of its own for change A's ECO. Run 031 rebuilt the slice
 of this RTL at df23d20 and signed it off, and took the top of 998cf0f
-through global route; the top was not routed in that session. Rows that
+through global route; the top was not routed in that session. The slice's
+A1 of 639444f is signed off too. Rows that
 name run 031 are of the current RTL. Rows that name runs 028 to 030 are
 of earlier RTL and are kept until a run of the current RTL replaces
 them: run 030's routed top (0a74b6f) failed sign-off on electrical
@@ -43,7 +44,7 @@ top missed hold at FF by 4.3 ps. The last whole `make signoff` is run
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL (df23d20): 29 checks passed, planted faults 8 of 8, WNS +26.8 ps, hold +8.7 ps (FF), DRC clean | run 031 |
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +26.8 ps, hold +32.1 ps (SS) and +8.7 ps (FF) after the repair; the worst paths start at `pay_data` and end at the context request | run 031 |
 | slice port skew and clock slew | 50 ps, 60 ps | port registers within 5.0 ps (SS) of the mean; latencies 172.5 to 183.5 ps; clock pin slew at most 28.7 ps at SS | run 031 |
-| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | not on the current RTL: run 031's `make slice-a1` built it from run 031's slice (2 spare gates of group 60, 5 cuts and 5 joins, no cell added, moved or resized, WNS +26.5 ps, hold +8.7 ps at FF), and sign-off failed `equiv` and `rtl` on `pay_ready` (27 of 29 checks passed); `make xor` on the slice: 33 layers identical through V0. Run 030 signed off the A1 of the earlier RTL | runs 030, 031 |
+| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` on the current RTL, built by `make slice-a1` at 639444f from run 031's slice: 29 checks, 4 spare gates of group 60, 9 cuts and 9 joins, no cell added, moved or resized, WNS +26.5 ps, hold +8.7 ps (FF); `eco/change_a/check.py` reads the ready AND's reset input equal to change A's RTL in 128 of 128 states; `make xor` on the slice: 33 layers identical through V0 | run 031 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 51.6% at the floorplan, 51.4% placed, 54.4% routed | run 031 |
 | top sign-off | `SIGNOFF PASS` | not yet on the current RTL, whose top is not routed. Run 030's routed top (0a74b6f, earlier RTL) failed electrical (two spare inputs at 428 ps, context responses at up to 362 ps at SS, a 108-load net at 337 ps at FF) and hold at FF (-2.0 ps, 1 endpoint), with setup +6.0 ps; the flow now mends each of those (runs/031) | runs 030, 031 |
@@ -115,13 +116,9 @@ Open, each listed in `signoff/pending` or below:
   the slice views now tables over the input slew, `pay3_data` into
   slice 3 is the worst path at global route (-1.3 ps); run 030's flat
   check read -51.8 ps there against the old view's +24.7 ps.
-- The slice's A1 of the current RTL is not signed off. Its ECO found the
-  ready gate and built (`make slice-a1`), but sign-off failed `equiv` and
-  `rtl` on `pay_ready` (and `u_aligner.beat[132]` in `rtl`): the ECO
-  gates ready with `level[2]` alone, which matched change A's
-  `level[4:2] == 1` only while the hold level was 8. Its ECO route also
-  left 10 metal-spacing violations beside clock nets that it did not
-  touch.
+- The slice's A1 ECO route leaves 11 metal-spacing markers of the
+  router's own check beside clock nets that the ECO did not touch; the
+  sign-off's DRC and routing checks pass on it (run 031).
 - The top's A1 is not built, since change B's ECO needs the final A0 top.
   Change B's script has run on an unrouted top and on a copy of run 026's
   routed top (12 spare gates, 30 nets); the ECO route on the latter met
