@@ -215,7 +215,7 @@ $(TOP_A1_HARDENED)/rxe_top.gds: $(TOP_A1_DIR)/14_gds.key | $(TOP_A1_DIR)/13_fina
 	@grep -E '^(Merged|Wrote)' $(TOP_A1_DIR)/logs/14_gds.log
 
 $(TOP_A1_DIR)/15_views.key: $(TOP_A1_DIR)/13_final.key FORCE
-	@$(STAMP) $@ $< flow/abstract.tcl flow/load.tcl constraints/rxe_top_func.sdc
+	@$(STAMP) $@ $< flow/abstract.tcl flow/load.tcl constraints/rxe_top_func.sdc flow/settings/rxe_top.tcl:Views
 
 $(TOP_A1_DIR)/15_views.done: $(TOP_A1_DIR)/15_views.key | $(TOP_A1_DIR)/13_final.odb
 	for corner in ss tt ff; do \

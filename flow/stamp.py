@@ -6,7 +6,7 @@ import sys
 
 
 SECTIONS = ("Synthesis", "Floorplan", "Scan", "Power grid", "Placement", "Views",
-            "Spare cells", "Scan chains", "Clock tree", "Routing", "Repair", "Finish")
+            "Spare cells", "Scan chains", "Clock tree", "Routing", "Repair", "Timing ECO", "Finish")
 
 
 def section(path, title):

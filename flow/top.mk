@@ -142,12 +142,34 @@ $(TOP_DIR)/12_repair.odb: $(TOP_DIR)/12_repair.key $(GATE_LIB_DIR)/views.done | 
 	done; \
 	cp $(@D)/$$stage_in.odb $@
 
-$(TOP_DIR)/13_final.key: $(TOP_DIR)/12_repair.key FORCE
+# Timing ECO on the routed top (flow/timing_eco.tcl): repeaters on long nets into the slices that
+# miss setup at the slow corner, delay buffers where hold misses at the fast corner, and a route of
+# the changed nets alone
+$(TOP_DIR)/12_eco.key: $(TOP_DIR)/12_repair.key FORCE
+	@$(STAMP) $@ $< flow/timing_eco.tcl flow/timing_eco_midpoints.py flow/route_retry.tcl flow/mode_session.tcl \
+	  flow/gate_arcs.tcl flow/load.tcl flow/settings/rxe_top.tcl:"Timing ECO" constraints/rxe_top_func.sdc
+
+$(TOP_DIR)/12_eco.odb: $(TOP_DIR)/12_eco.key $(GATE_LIB_DIR)/views.done | $(TOP_DIR)/12_repair.odb
+	rm -f $(@D)/12_eco_places.tsv
+	ECO_STEP=long STAGE_IN=12_repair STAGE=12_eco_long MODE=func CORNER=ss $(call rxe_top_STAGE,12_eco_long) \
+	  $(OPENROAD) flow/timing_eco.tcl > $(@D)/logs/12_eco_long.log 2>&1
+	@cat $(@D)/12_eco_long.txt
+	STAGE_IN=12_repair $(call rxe_top_STAGE,12_eco_places) $(OPENROAD_PYTHON) flow/timing_eco_midpoints.py \
+	  > $(@D)/logs/12_eco_places.log 2>&1
+	@grep -E '^Repeater' $(@D)/logs/12_eco_places.log
+	ECO_STEP=insert STAGE_IN=12_repair STAGE=12_eco_insert MODE=func CORNER=ff $(call rxe_top_STAGE,12_eco_insert) \
+	  $(OPENROAD) flow/timing_eco.tcl > $(@D)/logs/12_eco_insert.log 2>&1
+	@cat $(@D)/12_eco_insert.txt
+	ECO_STEP=route STAGE_IN=12_eco_insert STAGE=12_eco MODE=func CORNER=ss $(call rxe_top_STAGE,12_eco) \
+	  $(OPENROAD) flow/timing_eco.tcl > $(@D)/logs/12_eco.log 2>&1
+	@cat $(@D)/12_eco.txt
+
+$(TOP_DIR)/13_final.key: $(TOP_DIR)/12_eco.key FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/final_write.tcl flow/stream_lefs.tcl flow/load.tcl flow/report.tcl flow/clock_report.tcl \
 	  flow/settings/rxe_top.tcl:Finish
 
-$(TOP_DIR)/13_final.odb: $(TOP_DIR)/13_final.key | $(TOP_DIR)/12_repair.odb
-	STAGE_IN=12_repair $(call rxe_top_STAGE,13_final) $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1
+$(TOP_DIR)/13_final.odb: $(TOP_DIR)/13_final.key | $(TOP_DIR)/12_eco.odb
+	STAGE_IN=12_eco $(call rxe_top_STAGE,13_final) $(OPENROAD) flow/finish.tcl > $(@D)/logs/13_final.log 2>&1
 	@cat $(@D)/13_final.txt
 
 # GDS with the routed slice's stream
@@ -162,7 +184,7 @@ $(TOP_HARDENED)/rxe_top.gds: $(TOP_DIR)/14_gds.key | $(TOP_DIR)/13_final.odb
 
 # Abstract and timing views for integration, one session a corner
 $(TOP_DIR)/15_views.key: $(TOP_DIR)/13_final.key FORCE
-	@$(STAMP) $@ $< flow/abstract.tcl flow/load.tcl constraints/rxe_top_func.sdc
+	@$(STAMP) $@ $< flow/abstract.tcl flow/load.tcl constraints/rxe_top_func.sdc flow/settings/rxe_top.tcl:Views
 
 $(TOP_DIR)/15_views.done: $(TOP_DIR)/15_views.key | $(TOP_DIR)/13_final.odb $(ROUTED_VIEWS)/rxe_slice/rxe_slice_tt.lib
 	for corner in ss tt ff; do \

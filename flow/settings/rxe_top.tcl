@@ -151,8 +151,29 @@ set route_slew_margin 5
 set route_hold_targets {func:ss 2 func:ff 2 func:tt 2 shift:ff 2 shift:tt 2 shift:ss 2}
 set route_swap_setup_guard 15
 
+# Timing ECO
+# After the swaps, on the routed top (flow/timing_eco.tcl): the setup slack at the slow corner
+# under which a two-pin net into a slice takes a repeater half-way along its wire, and the hold
+# slack at the fast corner that each endpoint's delay buffers aim at, one buffer a round, where
+# the endpoint's setup slack at the fast corner is above the guard (ps). Run 032's misses: FF hold
+# -22.2 ps at slice 0's payload pins (setup there +325 ps at FF), SS setup -35.5 ps at slice 3's.
+set eco_setup_target 5
+set eco_hold_target 5
+set eco_hold_rounds 6
+set eco_hold_setup_guard 150
+set eco_repeater_cell BUFx12f_ASAP7_75t_SL
+set eco_hold_cell BUFx2_ASAP7_75t_R
+# How far (um, x and y) the legalizer may take a new cell from where it was inserted
+set eco_legalize_displacement {80 80}
+
 # Finish
 set fill_cells {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# Views
+# The top's timing views for the chip, written as the slice's are (flow/abstract.tcl): input
+# checks as tables over these input slews (ps), the clock port at the slew given
+set view_input_slews {0 50 100 200 320}
+set view_clock_slew 20
