@@ -4,7 +4,9 @@
 #           (flow/timing_eco_midpoints.py finds the place);
 #   insert: at the fast corner, insert those repeaters, then delay buffers at each hold miss's
 #           endpoint until its slack reaches the target, and legalize the new cells alone;
-#   route:  take the wires off every net that the insertions changed and route those nets again.
+#   route:  take the wires off every net that the insertions changed, and off every net whose M1
+#           or M2 wires cross a new cell (flow/timing_eco_clear.py lists them), and route those
+#           nets again.
 # The routed top misses where the detailed route's clock and payload wires differ from global
 # route's estimate: slice 0's clock input behind a 147 um leaf net (FF hold at its payload pins)
 # and stream 3's payload over slice 2 (SS setup at slice 3's pins), runs/032.

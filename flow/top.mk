@@ -144,9 +144,9 @@ $(TOP_DIR)/12_repair.odb: $(TOP_DIR)/12_repair.key $(GATE_LIB_DIR)/views.done | 
 
 # Timing ECO on the routed top (flow/timing_eco.tcl): repeaters on long nets into the slices that
 # miss setup at the slow corner, delay buffers where hold misses at the fast corner, and a route of
-# the changed nets alone
+# the changed nets and of the nets whose M1 or M2 wires cross a new cell
 $(TOP_DIR)/12_eco.key: $(TOP_DIR)/12_repair.key FORCE
-	@$(STAMP) $@ $< flow/timing_eco.tcl flow/timing_eco_midpoints.py flow/route_retry.tcl flow/mode_session.tcl \
+	@$(STAMP) $@ $< flow/timing_eco.tcl flow/timing_eco_midpoints.py flow/timing_eco_clear.py flow/route_retry.tcl flow/mode_session.tcl \
 	  flow/gate_arcs.tcl flow/load.tcl flow/settings/rxe_top.tcl:"Timing ECO" constraints/rxe_top_func.sdc
 
 $(TOP_DIR)/12_eco.odb: $(TOP_DIR)/12_eco.key $(GATE_LIB_DIR)/views.done | $(TOP_DIR)/12_repair.odb
@@ -160,6 +160,9 @@ $(TOP_DIR)/12_eco.odb: $(TOP_DIR)/12_eco.key $(GATE_LIB_DIR)/views.done | $(TOP_
 	ECO_STEP=insert STAGE_IN=12_repair STAGE=12_eco_insert MODE=func CORNER=ff $(call rxe_top_STAGE,12_eco_insert) \
 	  $(OPENROAD) flow/timing_eco.tcl > $(@D)/logs/12_eco_insert.log 2>&1
 	@cat $(@D)/12_eco_insert.txt
+	STAGE_IN=12_eco_insert $(call rxe_top_STAGE,12_eco_clear) $(OPENROAD_PYTHON) flow/timing_eco_clear.py \
+	  > $(@D)/logs/12_eco_clear.log 2>&1
+	@grep -E '^Nets whose' $(@D)/logs/12_eco_clear.log
 	ECO_STEP=route STAGE_IN=12_eco_insert STAGE=12_eco MODE=func CORNER=ss $(call rxe_top_STAGE,12_eco) \
 	  $(OPENROAD) flow/timing_eco.tcl > $(@D)/logs/12_eco.log 2>&1
 	@cat $(@D)/12_eco.txt

@@ -30,14 +30,17 @@ tag alone, a gap behind a PDU's long last data word keeps back-to-back
 PDUs with digests at 257 cycles a block, and the ready flop is reset
 through a gate of its own for change A's ECO. Run 031 rebuilt the slice
 of this RTL at df23d20 and signed it off, and took the top of 998cf0f
-through global route; the top was not routed in that session. The slice's
-A1 of 639444f is signed off too. Rows that
-name run 031 are of the current RTL. Rows that name runs 028 to 030 are
-of earlier RTL and are kept until a run of the current RTL replaces
-them: run 030's routed top (0a74b6f) failed sign-off on electrical
-(slews) and hold at FF (-2.0 ps at 1 of 34,486 endpoints), and run 028's
-top missed hold at FF by 4.3 ps. The last whole `make signoff` is run
-020.
+through global route. The slice's A1 of 639444f is signed off too. Run
+032 routed that top with no violations, and the routed top misses setup
+at SS (-35.5 ps at five of slice 3's payload pins) and hold at FF (-22.2
+ps after the swaps, at slice 0's payload pins), from wires that the
+detailed route made slower than global route's estimate. A timing ECO
+stage after the swaps (`12_eco`, f196a08) inserts repeaters and hold
+buffers for them and routes the changed nets again; its first route of the changed nets did not converge (3,383 violations after two passes), and a second, which also reroutes the 90 nets whose wires cross the new cells, had not ended its first pass when the session ended: half-way through its first pass it read 2,162 violations, where the first attempt read 2,203. The top
+of the current RTL is not signed off. Rows that name runs 031 and 032
+are of the current RTL. Rows that name runs 028 to 030 are of earlier
+RTL and are kept until a run of the current RTL replaces them. The last
+whole `make signoff` is run 020.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -47,23 +50,23 @@ top missed hold at FF by 4.3 ps. The last whole `make signoff` is run
 | slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` on the current RTL, built by `make slice-a1` at 639444f from run 031's slice: 29 checks, 4 spare gates of group 60, 9 cuts and 9 joins, no cell added, moved or resized, WNS +26.5 ps, hold +8.7 ps (FF); `eco/change_a/check.py` reads the ready AND's reset input equal to change A's RTL in 128 of 128 states; `make xor` on the slice: 33 layers identical through V0 | run 031 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 51.6% at the floorplan, 51.4% placed, 54.4% routed | run 031 |
-| top sign-off | `SIGNOFF PASS` | not yet on the current RTL, whose top is not routed. Run 030's routed top (0a74b6f, earlier RTL) failed electrical (two spare inputs at 428 ps, context responses at up to 362 ps at SS, a 108-load net at 337 ps at FF) and hold at FF (-2.0 ps, 1 endpoint), with setup +6.0 ps; the flow now mends each of those (runs/031) | runs 030, 031 |
-| top detailed route | no violations | not run on the current RTL. Run 030 (earlier RTL): no violations after nine passes in 4 hours 23 minutes at 12 threads, 31.2 GB at its peak | run 030 |
-| top clock, global route and routed | 1.0 GHz, hold at SS and FF | global route: WNS -1.3 ps (1 endpoint, `pay3_data[3]` into slice 3), hold +28.7 ps (SS), FF hold +7.6 ps after its session, 59,913 cells, no slew violations | run 031 |
-| clk_cfg against clk_core | within 12 ps (plan) | 9.2 ps after global route | run 031 |
-| top port skew | 50 ps | port registers within 13.1 ps of the mean at SS after global route | run 031 |
-| top clock pin slew | 60 ps at TT | 50.3 ps at SS after global route | run 031 |
+| top sign-off | `SIGNOFF PASS` | not yet on the current RTL. Run 032's routed top (998cf0f, flow f196a08) misses setup at SS (-35.5 ps, 5 endpoints), hold at FF (-22.2 ps after the swaps) and max slew at SS (2 pins, 353 ps against 320); its timing ECO (5 repeaters, 287 hold buffers: FF hold +5.3 ps before their wires) is not routed yet. Run 030's routed top (0a74b6f, earlier RTL) failed electrical and hold at FF (-2.0 ps) | runs 030, 032 |
+| top detailed route | no violations | no violations after eight passes in 3 hours 19 minutes at 14 threads, 34.0 GB at its peak; the timing ECO's route of the changed nets has not converged (first attempt 3,706 and 3,383 violations after two passes) | run 032 |
+| top clock, global route and routed | 1.0 GHz, hold at SS and FF | routed, after the swaps: WNS -35.5 ps (5 endpoints, stream 3's payload into slice 3), hold +15.7 ps (SS) and -22.2 ps (FF, slice 0's payload pins); global route (run 031): WNS -1.3 ps, hold +28.7 ps (SS), FF hold +7.6 ps after its session | runs 031, 032 |
+| clk_cfg against clk_core | within 12 ps (plan) | -1.2 ps routed (run 032), 9.2 ps after global route (run 031) | runs 031, 032 |
+| top port skew | 50 ps | port registers within 26.0 ps of the mean at SS routed (run 032), 13.1 ps after global route | runs 031, 032 |
+| top clock pin slew | 60 ps at TT | 53.6 ps at SS routed (run 032), 50.3 ps after global route | runs 031, 032 |
 | flat timing, top with slices | met in both modes | not met on run 030's routed top (earlier RTL): func SS setup -51.8 ps (10 endpoints from `pay3_valid` into slice 3, which the old slice view hid), func FF and shift FF hold -2.0 ps, shift SS met; not run on the current RTL, whose top is not routed. The slice alone meets it in both modes at SS and FF (func SS setup +26.8 ps, FF hold +8.7 ps) | runs 030, 031, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 257.000 at `SKID_DEPTH` 2 and 4 over 32-block PDUs started in one cycle and 60 to 200 cycles apart, strip on and off, host buffers on page edges and off them, without digests, with both and with each alone; A1 257.032 (slice 1 in the round started together with strip off and buffers off page edges, from change A's pauses at page edges), over the limit and listed in `signoff/pending`, and 257.000 with that round's buffers on page edges | top bench `workload`, `make test-a1` |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
 | top outline | bounding box at most 122,860 um2 | 282.96 x 434.16 um (122,849 um2), now a setting of the floorplan | runs 020 to 023 |
 | top channels | at most 12 um | widest 10.80 um; the channel between slices 0 and 1 is now 10.8 um and holds rows | run 020, run 022 |
-| SLVT share | at most 25% of cells | slice 17.4% routed; top 8.6% after global route | run 031 |
-| spare cells | at least 2% of instances | slice 976 cells, 2.81%; top 1,408 cells, 2.10% of 67,426 instances after global route, 10 of them on tie cells of their own | run 031 |
+| SLVT share | at most 25% of cells | slice 17.4% routed; top 8.6% routed | runs 031, 032 |
+| spare cells | at least 2% of instances | slice 976 cells, 2.81%; top 1,418 cells, 2.10% of 67,426 instances routed, 10 of them on tie cells of their own | runs 031, 032 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.17% (run 029); top 1.07% (run 020) | sign-off `ir` |
 | routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top on M2 to M7 | run 020 |
 | top's own cells | ceiling 42,000 logic cells (1.5 x 28,000), buffers and ties aside | 41,440 logic cells of 45,019 synthesized (16,912 flops) on the current RTL | sign-off `size` on 6b4e712's synthesis |
-| cells, 4 x slice + top | about 110,000 | about 193,000 (4 x 33,381 routed + 59,913 at global route) | run 031 |
+| cells, 4 x slice + top | about 110,000 | about 193,000 (4 x 33,381 routed + 59,913 routed, before the timing ECO) | runs 031, 032 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 16 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | top: `signoff run --only design,bench,coverage,mutants` on 6b4e712; slice: `signoff run --only design,bench,mutants` on 998cf0f |
 | coverage | 90% of lines and branches | passes at both levels: slice 99.3% of lines and 99.1% of branches (run 031's sign-off), top 99.8% and 99.9% | slice: run 031; top: `signoff run --only design,bench,coverage,mutants` on 6b4e712 |
 
@@ -88,8 +91,8 @@ own checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing,
 scan flush, two-corner timing, GDS XOR) run and each has been seen to
 fail on a planted fault. CI (`make ci`) runs all that it can in about 25
-minutes; it passed in a clean clone on a6d8d17 (15 passed, 0 failed, at
-`THREADS=3`, run 031).
+minutes; it passed in a clean clone on f196a08 (15 passed, 0 failed, at
+`THREADS=3`, run 032).
 
 The RTL freeze of 39710f4 (run 017) was reopened at b8ea490 for the
 respin's changes (run 021, design review L6, L7, R-A1 to R-A10) and for
@@ -100,55 +103,60 @@ test, written in its commit.
 | level | cells | `SKID_DEPTH` | area | utilization |
 |---|---|---|---|---|
 | slice | 31,149 synthesized (4,313 flops), 33,381 routed (run 031) | 2 | die 132.62 x 93.96 um (12,461 um2), 4,375 um2 of cells | 51.4% placed, 54.4% routed |
-| top | 45,017 synthesized (16,912 flops); 59,913 after global route (run 031) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 79.0% of the core, 52.4% outside the slices, after global route |
+| top | 45,017 synthesized (16,912 flops); 59,913 routed (run 032) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 79.0% of the core, 52.4% outside the slices, routed |
 
 Open, each listed in `signoff/pending` or below:
 
-- The top of the current RTL is not routed or signed off. Run 031 took
-  it through global route (WNS -1.3 ps at SS at one endpoint, hold +28.7
-  ps at SS and +7.6 ps at FF, no slew violations) and stopped there,
-  since the route alone took 4 hours 23 minutes in run 030. The next run
-  starts the route from `build/flow/rxe_top/10_grt.odb`, or rebuilds it
-  with `make top-grt THREADS=12` (about 95 minutes in run 031, slice
-  included).
+- The top of the current RTL is not signed off. Run 032 routed it with
+  no violations (3 hours 19 minutes at 14 threads); after the swaps it
+  misses setup at SS at five of slice 3's payload pins (-35.5 ps), hold
+  at FF at slice 0's payload pins (-22.2 ps) and max slew at SS at two
+  pins (353 and 339 ps against 320). The timing ECO (`12_eco`) inserts 5 repeaters and 287 hold buffers; its route has not converged (half-way through its first pass it read 2,162 violations, where the first attempt read 2,203 in the second attempt), so the final stages, GDS, views, sign-off and flat timing of this top did not run.
+- Slice 0's clock input hangs behind a leaf buffer whose net runs 147 um
+  to the slice's clock buffer. Global route's estimate of that net left
+  the slice's payload inputs with +7.6 ps of FF hold; the routed net
+  makes them miss by 26.8 ps. The far-leaf hold uncertainty of the
+  sessions on global route parasitics (`flow/far_leaves.tcl`) covers
+  flops behind far leaves, not the slices' clock pins.
 - Stream 3's payload pins stand on the notch's south edge above slice
-  2, so the payload crosses slice 2 to reach slice 3's east edge. With
-  the slice views now tables over the input slew, `pay3_data` into
-  slice 3 is the worst path at global route (-1.3 ps); run 030's flat
-  check read -51.8 ps there against the old view's +24.7 ps.
+  2, so the payload crosses slice 2 to reach slice 3's east edge: 160 um
+  of wire a bit, most of it on M5 in the channel east of slice 2. Routed,
+  five of those nets miss setup by up to 35.5 ps (-1.3 ps at global
+  route), with a 198 ps slew at the slice's pin.
 - The slice's A1 ECO route leaves 11 metal-spacing markers of the
   router's own check beside clock nets that the ECO did not touch; the
   sign-off's DRC and routing checks pass on it (run 031).
 - The top's A1 is not built, since change B's ECO needs the final A0 top.
-  Change B's script has run on an unrouted top and on a copy of run 026's
-  routed top (12 spare gates, 30 nets); the ECO route on the latter met
-  DRT-1231 on an untouched scan-enable pin after 18 minutes (run 027). An
-  ECO route of the top takes about 21 GB.
-- The router passes over the whole die after any change, so the top has
-  no repair that routes again. After the route the swap stage can now
-  also give a launching flop a slower flavour for hold; what the swaps
-  cannot reach needs another route. DRT-1231 on untouched pins, met in
-  every reroute of a routed top so far, still threatens change B's ECO
-  route; its cause is not found.
+  Change B's script ran on run 031's top at global route (12 spare gates
+  in 4 groups, 28 cuts, 28 joins, 30 nets to route; run 032) and on a
+  copy of run 026's routed top, whose ECO route met DRT-1231 on an
+  untouched scan-enable pin (run 027). An ECO route of the top takes
+  about 21 to 33 GB.
+- The router passes over the whole die after any change: the timing
+  ECO's route of 584 nets spent 28.5 minutes in its first pass and left
+  3,706 violations there (run 032). DRT-1231 on an untouched scan-enable
+  pin stopped its first attempt, and the retry without that net's wires
+  went on.
 - The tree moves a leaf buffer beside its flops, away from its parent,
   and the hold repairs on global route parasitics give the flops behind
   leaves over 100 um from their drivers 20 ps more hold uncertainty
   (`flow/far_leaves.tcl`; 12 flops behind 2 leaves in run 031). Run
   030's routed top missed hold at FF on a path that was not behind such
   a leaf.
-- The slew repair on global route parasitics now aims at 176 ps and
-  added 1,914 buffers at SS in run 031; whether the routed top keeps
-  every slew under 320 ps is not yet shown.
+- The slew repair on global route parasitics aims at 176 ps and added
+  1,914 buffers at SS in run 031; the routed top of run 032 keeps two
+  pins over 320 ps at SS (`place12462/A` 353 ps, `place12394/A` 339 ps),
+  which the swaps could not mend and the timing ECO does not treat.
 - A PDU too short for the aligner to have joined it when its last data
   word reaches the port can miss the gap behind that word, and the next
   PDU then loses one cycle inside its span (seen with a 100-byte PDU
   ahead of a 4096+8 PDU: 33 cycles between its first two block starts
   against 32). The workload's PDUs are long enough not to meet it.
-- One `make signoff` takes about 6.5 hours of stages before sign-off
+- One `make signoff` takes about 6 hours of stages before sign-off
   (slice about 35 minutes at 12 threads, top to global route about 60
-  minutes, the top's route over 4 hours) and the top's sign-off about 21
+  minutes, the top's route 3 to 4.5 hours, and the timing ECO's route) and the top's sign-off about 21
   minutes at 12 jobs.
-- The top's detailed route peaks at about 32 GB and a slice ECO route
+- The top's detailed route peaks at about 34 GB and a slice ECO route
   takes about 12 GB, so `make signoff` runs at most one slice route
   beside the top's. The sign-off's fault check copies the project and
   leaves out built files over 1 MB once it is over 3 GB, so old routed
@@ -233,10 +241,12 @@ passes and leaves out the slice's repair after routing, for a quick look
 whose violations go to sign-off. The variable counts in the route stage's
 key, so a later run without it routes again. Without it, both levels route
 until the router has no violations left. The slice then repairs and routes
-the touched nets again. The top does not: the router passes over the whole
-die after any change (run 027), so the top repairs before its one detailed
-route and only swaps threshold flavours after it, which keeps every cell's
-outline and pins. Each of the top's sessions loads one corner, since
+the touched nets again. The router passes over the whole die after any
+change (run 027), so the top repairs before its detailed route and swaps
+threshold flavours after it, which keeps every cell's outline and pins;
+then `12_eco` (`flow/timing_eco.tcl`) puts repeaters on long two-pin nets
+into the slices that miss setup at SS and delay buffers at the endpoints
+that miss hold at FF, and routes the changed nets again. Each of the top's sessions loads one corner, since
 OpenSTA mixes the corners of clk_cfg with two loaded (`make
 check-sta-corners` shows it on six cells): placement and the tree time the
 slow corner, `9_hold` repairs hold at the fast corner and in shift at both
