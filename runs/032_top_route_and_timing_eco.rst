@@ -105,7 +105,7 @@ Neither can be mended by a threshold swap, which keeps every outline.
 Timing ECO after the swaps
 --------------------------
 
-``flow/timing_eco.tcl`` (stage ``12_eco``, f196a08) runs in three
+``flow/timing_eco.tcl`` (stage ``12_eco``, 4a497fa) runs in three
 one-corner sessions and a Python step:
 
 - at SS, it lists the setup misses at a slice input on a two-pin net (5);
@@ -189,5 +189,5 @@ flat timing, the top's A1 and a whole ``make signoff``.
 CI
 --
 
-``.ci/run`` in a clean clone of f196a08, empty HOME, ``THREADS=3``: 15
+``.ci/run`` in a clean clone of 4a497fa, empty HOME, ``THREADS=3``: 15
 passed, 0 failed (about 17 minutes).

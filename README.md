@@ -35,7 +35,7 @@ through global route. The slice's A1 of 639444f is signed off too. Run
 at SS (-35.5 ps at five of slice 3's payload pins) and hold at FF (-22.2
 ps after the swaps, at slice 0's payload pins), from wires that the
 detailed route made slower than global route's estimate. A timing ECO
-stage after the swaps (`12_eco`, f196a08) inserts repeaters and hold
+stage after the swaps (`12_eco`, 4a497fa) inserts repeaters and hold
 buffers for them and routes the changed nets again; its first route of the changed nets did not converge (3,383 violations after two passes), and a second, which also reroutes the 90 nets whose wires cross the new cells, had not ended its first pass when the session ended: half-way through its first pass it read 2,162 violations, where the first attempt read 2,203. The top
 of the current RTL is not signed off. Rows that name runs 031 and 032
 are of the current RTL. Rows that name runs 028 to 030 are of earlier
@@ -50,7 +50,7 @@ whole `make signoff` is run 020.
 | slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` on the current RTL, built by `make slice-a1` at 639444f from run 031's slice: 29 checks, 4 spare gates of group 60, 9 cuts and 9 joins, no cell added, moved or resized, WNS +26.5 ps, hold +8.7 ps (FF); `eco/change_a/check.py` reads the ready AND's reset input equal to change A's RTL in 128 of 128 states; `make xor` on the slice: 33 layers identical through V0 | run 031 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 51.6% at the floorplan, 51.4% placed, 54.4% routed | run 031 |
-| top sign-off | `SIGNOFF PASS` | not yet on the current RTL. Run 032's routed top (998cf0f, flow f196a08) misses setup at SS (-35.5 ps, 5 endpoints), hold at FF (-22.2 ps after the swaps) and max slew at SS (2 pins, 353 ps against 320); its timing ECO (5 repeaters, 287 hold buffers: FF hold +5.3 ps before their wires) is not routed yet. Run 030's routed top (0a74b6f, earlier RTL) failed electrical and hold at FF (-2.0 ps) | runs 030, 032 |
+| top sign-off | `SIGNOFF PASS` | not yet on the current RTL. Run 032's routed top (998cf0f, flow 4a497fa) misses setup at SS (-35.5 ps, 5 endpoints), hold at FF (-22.2 ps after the swaps) and max slew at SS (2 pins, 353 ps against 320); its timing ECO (5 repeaters, 287 hold buffers: FF hold +5.3 ps before their wires) is not routed yet. Run 030's routed top (0a74b6f, earlier RTL) failed electrical and hold at FF (-2.0 ps) | runs 030, 032 |
 | top detailed route | no violations | no violations after eight passes in 3 hours 19 minutes at 14 threads, 34.0 GB at its peak; the timing ECO's route of the changed nets has not converged (first attempt 3,706 and 3,383 violations after two passes) | run 032 |
 | top clock, global route and routed | 1.0 GHz, hold at SS and FF | routed, after the swaps: WNS -35.5 ps (5 endpoints, stream 3's payload into slice 3), hold +15.7 ps (SS) and -22.2 ps (FF, slice 0's payload pins); global route (run 031): WNS -1.3 ps, hold +28.7 ps (SS), FF hold +7.6 ps after its session | runs 031, 032 |
 | clk_cfg against clk_core | within 12 ps (plan) | -1.2 ps routed (run 032), 9.2 ps after global route (run 031) | runs 031, 032 |
@@ -91,7 +91,7 @@ own checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing,
 scan flush, two-corner timing, GDS XOR) run and each has been seen to
 fail on a planted fault. CI (`make ci`) runs all that it can in about 25
-minutes; it passed in a clean clone on f196a08 (15 passed, 0 failed, at
+minutes; it passed in a clean clone on 4a497fa (15 passed, 0 failed, at
 `THREADS=3`, run 032).
 
 The RTL freeze of 39710f4 (run 017) was reopened at b8ea490 for the
