@@ -155,7 +155,7 @@ again::
 
   Nets whose M1 or M2 wires cross the 292 new cells: 90, 291 pieces; nets to route again: 534
 
-The second attempt (``make build/flow/rxe_top/12_eco.odb THREADS=14``) met the same DRT-1231 and retried; it had not ended its first pass when the session ended: half-way through its first pass it read 2,162 violations, where the first attempt read 2,203, so the crossing nets are not the main cause of the violations, whose cause is not found. No final database, GDS, views or sign-off of the ECO top exist.
+The second attempt (``make build/flow/rxe_top/12_eco.odb THREADS=14``) met the same DRT-1231 and retried; half-way through its first pass it read 2,162 violations and at 60% 2,220, where the first attempt read 2,203 and 2,254, so the crossing nets are not the main cause of the violations, whose cause is not found. It was stopped there. No final database, GDS, views or sign-off of the ECO top exist.
 
 Picture
 -------

@@ -36,7 +36,7 @@ at SS (-35.5 ps at five of slice 3's payload pins) and hold at FF (-22.2
 ps after the swaps, at slice 0's payload pins), from wires that the
 detailed route made slower than global route's estimate. A timing ECO
 stage after the swaps (`12_eco`, 4a497fa) inserts repeaters and hold
-buffers for them and routes the changed nets again; its first route of the changed nets did not converge (3,383 violations after two passes), and a second, which also reroutes the 90 nets whose wires cross the new cells, had not ended its first pass when the session ended: half-way through its first pass it read 2,162 violations, where the first attempt read 2,203. The top
+buffers for them and routes the changed nets again; its first route of the changed nets did not converge (3,383 violations after two passes), and a second, which also reroutes the 90 nets whose wires cross the new cells, was stopped at 60% of its first pass with 2,220 violations, where the first attempt read 2,254. The top
 of the current RTL is not signed off. Rows that name runs 031 and 032
 are of the current RTL. Rows that name runs 028 to 030 are of earlier
 RTL and are kept until a run of the current RTL replaces them. The last
