@@ -26,15 +26,20 @@ if {[info exists grt_far_leaf_distance]} {
   proc far_is_gate {inst} {
     return [string match ICG* [[$inst getMaster] getName]]
   }
-  # Clock pins of the registers on a clock net, and behind the clock gates on it
-  # SRAMs and slices are left out: each has a clock buffer of its own placed at its pin, whose
-  # wire from its driver is long by design, and the misses seen were at flops.
+  # Clock pins of the registers and slices on a clock net, and behind the clock gates on it
+  # A slice's clock buffer stands at its pin, so the far wire is the one into that buffer: run
+  # 032's slice 0 buffer hung 140 um from its leaf, and the slice's payload inputs read FF hold
+  # +7.6 ps on global route parasitics and -26.8 ps routed. SRAMs are left out, since no hold
+  # miss was seen at them.
   proc far_sinks {net} {
+    global hardened_blocks
     set pins {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set sink [$iterm getInst]
-      if {[string match clkload* [$sink getName]] || [far_is_buffer $sink] || [[$sink getMaster] isBlock]} continue
+      if {[string match clkload* [$sink getName]] || [far_is_buffer $sink]} continue
+      set master [$sink getMaster]
+      if {[$master isBlock] && [$master getName] ni $hardened_blocks} continue
       if {[far_is_gate $sink]} {
         set gated [[$sink findITerm GCLK] getNet]
         if {$gated ne "NULL"} {

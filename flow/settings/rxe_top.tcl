@@ -139,9 +139,11 @@ set grt_hold_margins {func:ss 10 func:ff 15 shift:ff 15 shift:ss 10}
 # much more hold uncertainty (ps) in those sessions (flow/far_leaves.tcl). Behind run 027's leaf
 # 148 um from its driver, FF hold fell by 31 ps from global route to the routed extraction, and
 # run 028 missed by 4.3 ps there with the 15 ps margin. Run 029's global route had 8 leaves over
-# 100 um from their drivers.
+# 100 um from their drivers. Run 032's slice 0 clock buffer stood 140 um from its leaf, itself 149 um
+# from its driver, and FF hold at the slice's payload inputs fell by 34 ps after the route: the
+# slice's clock came 15 ps later and the port reference 22 ps earlier.
 set grt_far_leaf_distance 100
-set grt_far_leaf_hold 20
+set grt_far_leaf_hold 30
 
 # Repair
 set route_hold_margin 8
