@@ -59,7 +59,7 @@ Pins
      - 290
    * - notch, south edge
      - M5
-     - ``pay2_*``, ``pay3_*``, stream 2 nearest the east
+     - ``pay2_*``, ``pay3_*``, stream 3 nearest the east
      - 290
    * - south edge of the south arm
      - M5 and M7, alternating

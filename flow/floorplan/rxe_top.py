@@ -151,9 +151,11 @@ for index in (0, 1):
              + ports(block, rf"pay{index}_conn.*") + ports(block, rf"pay{index}_data.*"))
     place_pin_row(design, names, "M4", "y", half_width, snap(slice_top - 2.0, 0.048) + 0.012, -pitch)
 
-# Streams 2 and 3 on the notch's south edge, 2 nearest the east
+# Streams 2 and 3 on the notch's south edge, 3 nearest the east
+# Stream 3's wires run past slice 2 to slice 3's pins at the arm's east edge. With stream 2 nearest
+# the east they were 166 um long, and run 032's route missed setup by 35.5 ps at slice 3's pins.
 stream_length = 146 * pitch
-for index, offset in ((2, 1), (3, 2)):
+for index, offset in ((3, 1), (2, 2)):
     names = (ports(block, rf"pay{index}_(valid|ready|first|last)") + ports(block, rf"pay{index}_bytes.*")
              + ports(block, rf"pay{index}_conn.*") + ports(block, rf"pay{index}_data.*"))
     start = snap(width - margin - gap - offset * (stream_length + 2.0), 0.048) + 0.012
