@@ -631,13 +631,50 @@ def case_tails():
     case.send(3, 51, large.pdu(0, 3 * 4104, hdgst=True))
     case.send(3, 52, wide.pdu(0, 2 * 4160))
     case.send(3, 50, mixed.pdu(4 * 520, 8 * 520, pad=12))
-    # The PDU that closes the block must be long enough for the aligner to have joined it when its last
-    # word reaches the port. A PDU of a few words can miss the gap and lose a cycle in the PDU behind it.
     case.send(3, 51, large.pdu(3 * 4104, 6 * 4104 - 1000, pad=6))
     case.send(3, 53, capsule_resp(rng))
     case.send(3, 51, large.pdu(6 * 4104 - 1000, 6 * 4104, last=True))
     case.send(3, 50, mixed.pdu(8 * 520, 12 * 520, last=True, hdgst=True, pad=4))
     case.send(3, 52, wide.pdu(2 * 4160, 4 * 4160, last=True, hdgst=True))
+
+    # Close a held block with a short PDU whose data ends in its input word 3 to 12 with 9 to 16 data bytes
+    # there, then send at once a PDU of 32 blocks. Each row gives the slice, the formats of the two commands,
+    # the short PDU's data bytes, PDO pad and digests, and the data bytes of a PDU of another command sent
+    # just ahead of it, whose lookup makes the short PDU's header wait for its context.
+    closers = [
+        (0, 1, 1, 98, 0, False, True, 0),
+        (0, 0, 0, 23, 0, False, True, 0),
+        (0, 1, 0, 60, 8, False, True, 0),
+        (0, 1, 0, 82, 0, False, False, 8),
+        (1, 0, 1, 45, 0, True, False, 0),
+        (1, 0, 0, 9, 8, True, True, 0),
+        (1, 1, 0, 34, 0, False, True, 0),
+        (1, 0, 0, 118, 0, False, False, 0),
+        (1, 1, 0, 66, 0, False, False, 40),
+        (2, 0, 0, 105, 8, True, True, 0),
+        (2, 0, 0, 120, 0, False, True, 0),
+        (2, 1, 0, 130, 4, False, False, 0),
+        (2, 0, 0, 160, 8, False, False, 0),
+        (2, 1, 0, 66, 0, False, False, 24),
+        (3, 1, 1, 150, 0, False, False, 0),
+        (3, 1, 0, 88, 8, True, True, 0),
+        (3, 0, 0, 112, 4, False, False, 0),
+        (3, 1, 0, 23, 0, False, True, 0),
+        (3, 0, 0, 82, 0, False, False, 8),
+    ]
+    for number, (slice_number, held_format, next_format, size, pad, hdgst, ddgst, ahead) in enumerate(closers):
+        tag = 0x180 + 3 * number
+        conn = 60 + 3 * number
+        held = case.command(tag, 1, format=held_format, pi_type=1, prchk=7, strip=number % 2)
+        after = case.command(tag + 1, 32, format=next_format, pi_type=1, prchk=7, strip=1,
+                             page_offset=0x10 * number + 0x208 * (number % 3))
+        case.send(slice_number, conn, held.pdu(0, held.size - size))
+        if ahead:
+            other = case.command(tag + 2, 1, format=0, pi_type=1, prchk=7, strip=1)
+            case.send(slice_number, conn + 2, other.pdu(0, ahead))
+        case.send(slice_number, conn, held.pdu(held.size - size, held.size, last=True, pad=pad, hdgst=hdgst,
+                                               ddgst=ddgst))
+        case.send(slice_number, conn + 1, after.pdu(0, 32 * after.size, last=True))
     return case
 
 

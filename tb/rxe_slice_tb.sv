@@ -139,6 +139,10 @@ module rxe_slice_tb;
   longint spaced_taken [WORDS_MAX];
   int spacing_spans = 0;
 
+  // Back-to-back PDUs of at least 32 blocks and their slowest pace
+  int long_spans = 0;
+  real long_block_max = 0.0;
+
   // Progress of the stream
   bit checking = 0;
   int hw_seen = 0;
@@ -472,6 +476,19 @@ module rxe_slice_tb;
           end
           if (pass == 1 && span_blocks[pdu] > 0)
             spacing_spans++;
+
+          // Hold a PDU of at least 32 blocks to whole words a block
+          if (pass == 1 && span_blocks[pdu] >= 31) begin
+            automatic int last_line = pdu_first_line[pdu] + (span_offset[pdu] + span_blocks[pdu] * span_size[pdu]) / 16;
+            automatic longint taken = u_pay.accepted_at[last_line] - u_pay.accepted_at[first_line];
+            automatic longint allowed = longint'(span_blocks[pdu]) * ((span_size[pdu] + 15) / 16);
+            long_spans++;
+            if (real'(taken) / span_blocks[pdu] > long_block_max)
+              long_block_max = real'(taken) / span_blocks[pdu];
+            if (taken > allowed)
+              error($sformatf("PDU %0d took %0d cycles for %0d block intervals of %0d bytes, allowed %0d", pdu, taken,
+                              span_blocks[pdu], span_size[pdu], allowed));
+          end
         end
       end
       u_pay.head_gap = 0;
@@ -549,6 +566,8 @@ module rxe_slice_tb;
         $display("%0d PDU spans taken at one word a cycle, at most %0d cycles over the block allowance", pace_spans,
                  pace_excess);
         $display("%0d PDUs compared back to back and with idle cycles ahead", spacing_spans);
+        $display("%0d PDUs of at least 32 blocks back to back, at most %.3f cycles a block interval", long_spans,
+                 long_block_max);
         $display("FIGURE latency_cycles %0d", uncontended);
       end
       "formats", "checks", "invalid", "b2b", "pages": begin
