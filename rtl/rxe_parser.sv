@@ -120,9 +120,15 @@ module rxe_parser
     end
   end
 
-  // Find a long last data word at the port from the distance two words back
-  assign tail_long = in_word.valid && !in_word.first && !second && pdu_c2h
-                     && end_distance > 35'd40 && end_distance <= 35'd48;
+  // Find a long last data word at the port from the distance two words back, or for the third word from
+  // the second word's own distance. That distance is formed from the low DATAL bits alone to keep the
+  // adder off the path to the ready flop.
+  logic [8:0] third_end;
+
+  assign third_end = {1'b0, pdo_rest} + {3'b0, datal[5:0]};
+  assign tail_long = in_word.valid && !in_word.first && pdu_c2h
+                     && (second ? datal[31:6] == '0 && third_end > 9'd24 && third_end <= 9'd32
+                                : end_distance > 35'd40 && end_distance <= 35'd48);
 
   // First stage register
 

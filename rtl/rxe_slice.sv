@@ -140,6 +140,7 @@ module rxe_slice
   logic page_edge;
   logic tail_long;
   logic ends_block;
+  logic ends_unknown;
   logic tail_gap;
   logic ready_next;
   logic ready_gated;
@@ -156,8 +157,18 @@ module rxe_slice
   end
 
   // Leave a gap behind a PDU's last data word when its last PI will stall the aligner, so that the
-  // stall's input hold falls before the next PDU rather than inside it
-  assign tail_gap = pay_valid && pay_ready && tail_long && ends_block;
+  // stall's input hold falls before the next PDU rather than inside it. A front hold in the gap's cycle
+  // would close it, so the input stays stopped until the input register has taken the gap.
+  logic gap_owed;
+
+  assign tail_gap = (pay_valid && pay_ready && tail_long && (ends_block || ends_unknown)) || (gap_owed && hold_front);
+
+  always_ff @(posedge clk_core) begin
+    if (reset)
+      gap_owed <= 1'b0;
+    else
+      gap_owed <= tail_gap;
+  end
 
   assign pdu_open_now = (fresh && in_word.valid) ? !in_word.last : pdu_open;
   assign ready_next = rst_core_n && swept && !hold_front_next && !tail_gap && (enable || (pdu_open_now && !pay_ready));
@@ -311,6 +322,20 @@ module rxe_slice
   end
 
   assign ctx_avail = response_valid || response_full;
+
+  // Leave the gap while the aligner has not yet flagged the PDU of the word at the port
+  // A PDU of a few words reaches its last data word before its header joins, and ends_block describes the
+  // PDU ahead until the aligner has run one cycle after the join.
+  logic join_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (reset)
+      join_seen <= 1'b0;
+    else
+      join_seen <= join_now || (join_seen && hold_back);
+  end
+
+  assign ends_unknown = request_busy || join_seen;
 
   // Connection state
 
