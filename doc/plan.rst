@@ -86,7 +86,12 @@ input is held. A PDU of 512+8 or 4096+8 blocks that ends a block with more
 than 8 data bytes in its last data word stalls the aligner for its last PI
 after that word. The slice leaves one input cycle free behind that word,
 and the stall takes that gap without an input hold, so that it costs no
-cycle inside the next PDU. The SRAM read and context response registers always
+cycle inside the next PDU. When such a word reaches the port before the
+aligner has joined its PDU, whether the PDU ends a block is not known yet,
+and the slice leaves the free cycle behind any last data word with more
+than 8 data bytes. A hold of the input in the free cycle would close it, so
+the input stays stopped until the free cycle has entered the input
+register. The SRAM read and context response registers always
 capture what arrives and only stop handing it on while held, so that no
 word or response in flight is lost.
 

@@ -226,11 +226,17 @@ four slices.
        1 to 8 bytes and data digests, each followed at once by a PDU of
        two to four block starts in 512+8, 4096+8 or 4096+64. Slice 3
        mixes them with short last words, a PDU that ends inside a block
-       and a CapsuleResp. All PI is correct.
-     - 16,138
-     - 16,025
-     - 11 (0)
-     - 2.2 MB
+       and a CapsuleResp. Then 19 PDUs of 9 to 160 data bytes close a
+       held block of either format, with their data ending in input word
+       3 to 12 and 9 to 16 data bytes there, PDO 24 to 36 and every mix
+       of digests, each followed at once by a PDU of 32 blocks of 512+8
+       or 4096+8. Four of them come just behind a 2- to 4-word PDU of
+       another command, so that their header waits for its context while
+       their last data word reaches the port. All PI is correct.
+     - 60,385
+     - 59,852
+     - 49 (0)
+     - 8.2 MB
    * - ``random``
      - Ten commands a slice with random formats, flags, masks, offsets,
        PDU cuts and framing, nonzero reserved context bits, interleaved by
@@ -1210,8 +1216,14 @@ starts as many cycles after its first one in both passes. The run prints
 the number of PDUs compared and fails if there are none. Without the free
 cycle (the mutant of ``rxe_aligner`` line 478 below) each PDU behind such a
 word takes one cycle more between its first two block starts, which the
-pace check allows. A PDU of a few words that closes a block can miss the
-free cycle, and ``tails`` has no such PDU.
+pace check allows. In the back-to-back pass every PDU of at least 32 blocks
+must also take no more cycles between its first and last block starts than
+the input words of its blocks rounded up (33 a block for 512+8, 257 for
+4096+8), and the run prints how many it held to that and their slowest pace
+in cycles a block interval. The short PDUs that close a block ahead of such
+a PDU reach their last data word at the port before the aligner has joined
+them, and some do so in the cycle in which their header starts to wait for
+its context, which holds the input.
 
 .. list-table::
    :header-rows: 1

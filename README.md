@@ -40,7 +40,11 @@ buffers for them and routes the changed nets again; its first route of the chang
 of the current RTL is not signed off. Rows that name runs 031 and 032
 are of the current RTL. Rows that name runs 028 to 030 are of earlier
 RTL and are kept until a run of the current RTL replaces them. The last
-whole `make signoff` is run 020.
+whole `make signoff` is run 020. The slice's RTL changed once more at
+b9589b7, which leaves the free cycle behind the long last data word of a
+PDU that the aligner has not joined yet. Its benches pass and its
+synthesis reads 31,320 cells (4,315 flops), but no layout has been built
+from it, so "the current RTL" in the rows below is the RTL before it.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -147,11 +151,16 @@ Open, each listed in `signoff/pending` or below:
   1,914 buffers at SS in run 031; the routed top of run 032 keeps two
   pins over 320 ps at SS (`place12462/A` 353 ps, `place12394/A` 339 ps),
   which the swaps could not mend and the timing ECO does not treat.
-- A PDU too short for the aligner to have joined it when its last data
-  word reaches the port can miss the gap behind that word, and the next
-  PDU then loses one cycle inside its span (seen with a 100-byte PDU
-  ahead of a 4096+8 PDU: 33 cycles between its first two block starts
-  against 32). The workload's PDUs are long enough not to meet it.
+- A PDU that follows at once a PDU of fewer than five input cycles (its
+  words and the free cycle behind a long last data word) waits for its
+  context inside its span, since the slice issues the next context
+  request only when the aligner joins the PDU ahead. With the slice
+  bench's context answer 3 cycles after the request, a 32-block PDU
+  behind a PDU of 2 words lost 3 cycles, and behind one of 3 words with
+  the free cycle or 4 without it lost 1 (`latency` run on b9589b7 with
+  such PDUs added to `tails`, which the committed case leaves out). The
+  top was not run with such PDUs, and the workload's PDUs are long enough
+  not to meet it.
 - One `make signoff` takes about 6 hours of stages before sign-off
   (slice about 35 minutes at 12 threads, top to global route about 60
   minutes, the top's route 3 to 4.5 hours, and the timing ECO's route) and the top's sign-off about 21
