@@ -1,7 +1,7 @@
 # Timing ECO on the routed top, one corner a session (ECO_STEP)
-#   long:   at the slow corner, list the setup misses at a hardened block's input whose net has
-#           one driver and one load, for a repeater half-way along the routed wire
-#           (flow/timing_eco_midpoints.py finds the place);
+#   long:   at the slow corner, list the setup misses at a hardened block's input and the slew
+#           misses at any load, on nets of one driver and one load, for a repeater half-way along
+#           the routed wire (flow/timing_eco_midpoints.py finds the place);
 #   insert: at the fast corner, insert those repeaters, then delay buffers at each hold miss's
 #           endpoint until its slack reaches the target, and legalize the new cells alone;
 #   route:  take the wires off every net that the insertions changed, and off every net whose M1
@@ -30,6 +30,7 @@ if {$step eq "long"} {
   # Setup misses at block inputs on nets of one driver and one load
   set handle [open $long_file w]
   set count 0
+  set listed [dict create]
   # Path objects do not outlive a further timing query, so only their pins are kept (flow/swap.tcl)
   set end_pins [lmap path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $eco_setup_target -sort_by_slack] {$path_end pin}]
@@ -39,10 +40,28 @@ if {$step eq "long"} {
     set net [sta::sta_to_db_net [get_nets -of_objects $end_pin]]
     if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
     puts $handle [join [list [$net getName] [get_full_name $end_pin] [format %.1f [get_property $end_pin slack_max]]] "\t"]
+    dict set listed [$net getName] 1
     incr count
   }
-  close $handle
   say "Setup misses at block inputs on two-pin nets: $count"
+
+  # Slew over the limit at the load of a two-pin net
+  # Run 032's two slew misses were slice 0's outputs, 187 um to a buffer south of slice 1.
+  set slews 0
+  sta::with_output_to_variable text {report_check_types -max_slew -violators}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> pin_name slack]} continue
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "input"} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[dict exists $listed [$net getName]]} continue
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+    puts $handle [join [list [$net getName] [get_full_name $pin] "slew $slack"] "\t"]
+    dict set listed [$net getName] 1
+    incr slews
+  }
+  close $handle
+  say "Slew misses at loads of two-pin nets: $slews"
 }
 
 if {$step eq "insert"} {
