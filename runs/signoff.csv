@@ -1,17 +1,17 @@
 name,figure,value
 rxe_slice,bench_latency_cycles,11
-rxe_slice,cell_area_um2,4375.05
+rxe_slice,cell_area_um2,4384.51
 rxe_slice,core_area_um2,11976.6
 rxe_slice,die_area_um2,12461.4
 rxe_slice,excepted_endpoints,0
 rxe_slice,exceptions,4
-rxe_slice,hold_slack_ns,0.008699
+rxe_slice,hold_slack_ns,0.008361
 rxe_slice,period_ns,1
-rxe_slice,power_mw,30.7459
-rxe_slice,setup_slack_ns,0.026795
-rxe_slice,synth_cells,31149
-rxe_slice,timed_endpoints,18172
-rxe_slice,wire_length_um,160744
+rxe_slice,power_mw,31.821
+rxe_slice,setup_slack_ns,0.022614
+rxe_slice,synth_cells,31320
+rxe_slice,timed_endpoints,18180
+rxe_slice,wire_length_um,161234
 rxe_slice_a1,bench_latency_cycles,11
 rxe_slice_a1,cell_area_um2,4375.05
 rxe_slice_a1,core_area_um2,11976.6
