@@ -65,7 +65,16 @@ est::set_parasitics_src placement
 source flow/far_leaves.tcl
 repair_timing -hold -hold_margin [dict get $grt_hold_margins $mode:$corner] -max_utilization $max_utilization
 
-source flow/legalize_added.tcl
+# Legalize the added cells, and again with a wider search where the default window finds no site
+# Run 033's FF session put 2,516 hold buffers in, many of them in the 6.5 um channel between slice
+# 0's payload pins and the notch, and the default window (27 um) found no site for 7 of them.
+if {[catch {source flow/legalize_added.tcl} message]} {
+  puts "Legalizing again with a search of $grt_legalize_displacement um: $message"
+  detailed_placement -max_displacement $grt_legalize_displacement
+  optimize_mirroring
+  check_placement
+  global_connect
+}
 
 # Route globally again on the legal placement and time it
 route_globally
