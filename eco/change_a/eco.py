@@ -58,7 +58,10 @@ print(f"Inverted reset {reset_net.getName()} on pin {reset_pin.getMTerm().getNam
 
 
 # Take the active-high reset from the input of the inverter that drives the AND's reset pin
+# Placement may buffer the inverted reset on its way to the AND (place1474 in run 033's slice).
 reset_inverter = driver(reset_net)
+while reset_inverter.getMaster().getName().startswith("BUF"):
+    reset_inverter = driver(signal_pins(reset_inverter, "INPUT")[0].getNet())
 if not reset_inverter.getMaster().getName().startswith("INV"):
     raise SystemExit(f"{reset_net.getName()} is driven by {reset_inverter.getName()}, not an inverter")
 reset_high = signal_pins(reset_inverter, "INPUT")[0].getNet()
