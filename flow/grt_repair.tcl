@@ -19,13 +19,21 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
+# The last session, whose guides the detailed router follows, puts the most critical nets on the
+# layers of least resistance. Stream 3's nets run 130 um past slice 2 to slice 3's pins, and run
+# 033's last session left pay3_data[7] at -27.4 ps there with 155 ps of slew at the pin; the same
+# session with the critical tenth of the nets on low-resistance layers read +5.7 ps there.
 proc route_globally {} {
-  global top_routing_layer layer_adjustments out_dir stage
+  global top_routing_layer layer_adjustments out_dir stage grt_critical_nets
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
   foreach {layers adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
   }
-  global_route -congestion_report_file $out_dir/${stage}_congestion.rpt
+  set critical {}
+  if {$stage eq "10_grt"} {
+    set critical [list -critical_nets_percentage $grt_critical_nets -resistance_aware]
+  }
+  global_route -congestion_report_file $out_dir/${stage}_congestion.rpt {*}$critical
   estimate_parasitics -global_routing
 }
 

@@ -144,6 +144,8 @@ set grt_hold_margins {func:ss 10 func:ff 15 shift:ff 15 shift:ss 10}
 # slice's clock came 15 ps later and the port reference 22 ps earlier.
 set grt_far_leaf_distance 100
 set grt_far_leaf_hold 30
+# Share of nets (%) that the last session routes first on low-resistance layers
+set grt_critical_nets 10
 # Search of the second legalization in those sessions (um, x and y)
 set grt_legalize_displacement {80 80}
 
