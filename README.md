@@ -28,51 +28,48 @@ higher with a fifth waiting word a slice, a given-up command's done event
 released after its tag's context write leaves the next command of the
 tag alone, a gap behind a PDU's long last data word keeps back-to-back
 PDUs with digests at 257 cycles a block, and the ready flop is reset
-through a gate of its own for change A's ECO. Run 031 rebuilt the slice
-of this RTL at df23d20 and signed it off, and took the top of 998cf0f
-through global route. The slice's A1 of 639444f is signed off too. Run
-032 routed that top with no violations, and the routed top misses setup
-at SS (-35.5 ps at five of slice 3's payload pins) and hold at FF (-22.2
-ps after the swaps, at slice 0's payload pins), from wires that the
-detailed route made slower than global route's estimate. A timing ECO
-stage after the swaps (`12_eco`, 4a497fa) inserts repeaters and hold
-buffers for them and routes the changed nets again; its first route of the changed nets did not converge (3,383 violations after two passes), and a second, which also reroutes the 90 nets whose wires cross the new cells, was stopped at 60% of its first pass with 2,220 violations, where the first attempt read 2,254. The top
-of the current RTL is not signed off. Rows that name runs 031 and 032
-are of the current RTL. Rows that name runs 028 to 030 are of earlier
-RTL and are kept until a run of the current RTL replaces them. The last
-whole `make signoff` is run 020. The slice's RTL changed once more at
-b9589b7, which leaves the free cycle behind the long last data word of a
-PDU that the aligner has not joined yet. Its benches pass and its
-synthesis reads 31,320 cells (4,315 flops), but no layout has been built
-from it, so "the current RTL" in the rows below is the RTL before it.
+through a gate of its own for change A's ECO. At b9589b7 (run 033) the
+slice also leaves that free cycle behind the long last data word of a
+short PDU that the aligner has not joined yet. This is the current RTL.
+
+Run 033 rebuilt the slice of the current RTL, signed it off, and built
+and signed off its A1. It took the top of the current RTL through global
+route with the far-leaf hold margin at the slices' clock pins and stream
+3's pins moved nearer slice 3. The top of the current RTL is not routed
+or signed off, and its A1 is not built. Run 032's routed top (998cf0f,
+the RTL before b9589b7) missed setup at SS (-35.5 ps at five of slice 3's
+payload pins) and hold at FF (-22.2 ps after the swaps, at slice 0's
+payload pins), and its timing ECO's route did not converge. Rows that
+name runs 032 and earlier are of earlier RTL and are kept until a run of
+the current RTL replaces them. The last whole `make signoff` is run 020.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL (df23d20): 29 checks passed, planted faults 8 of 8, WNS +26.8 ps, hold +8.7 ps (FF), DRC clean | run 031 |
-| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +26.8 ps, hold +32.1 ps (SS) and +8.7 ps (FF) after the repair; the worst paths start at `pay_data` and end at the context request | run 031 |
-| slice port skew and clock slew | 50 ps, 60 ps | port registers within 5.0 ps (SS) of the mean; latencies 172.5 to 183.5 ps; clock pin slew at most 28.7 ps at SS | run 031 |
-| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` on the current RTL, built by `make slice-a1` at 639444f from run 031's slice: 29 checks, 4 spare gates of group 60, 9 cuts and 9 joins, no cell added, moved or resized, WNS +26.5 ps, hold +8.7 ps (FF); `eco/change_a/check.py` reads the ready AND's reset input equal to change A's RTL in 128 of 128 states; `make xor` on the slice: 33 layers identical through V0 | run 031 |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL (b9589b7, flow of 0198622): 29 checks passed, planted faults 8 of 8, WNS +22.6 ps, hold +8.4 ps (FF), DRC clean | run 033 |
+| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +23.2 ps, hold +32.0 ps (SS) and +8.4 ps (FF) after the repair; the worst paths start at `pay_data` and end at the context request | run 033 |
+| slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.2 ps (SS) of the mean; latencies 172.8 to 184.9 ps; clock pin slew at most 28.5 ps at SS | run 033 |
+| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` on the current RTL, built by `make slice-a1` at 8b7526a from run 033's slice: 29 checks, 4 spare gates of group 48, 9 cuts and 9 joins, no cell added, moved or resized, ECO route with no violations, WNS +23.7 ps, hold +8.4 ps (FF); `eco/change_a/check.py` reads the ready AND's reset input equal to change A's RTL in 128 of 128 states; `make xor` on the slice: 33 layers identical through V0 | run 033 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
-| slice utilization, spares placed, before the tree | 52% | 51.6% at the floorplan, 51.4% placed, 54.4% routed | run 031 |
-| top sign-off | `SIGNOFF PASS` | not yet on the current RTL. Run 032's routed top (998cf0f, flow 4a497fa) misses setup at SS (-35.5 ps, 5 endpoints), hold at FF (-22.2 ps after the swaps) and max slew at SS (2 pins, 353 ps against 320); its timing ECO (5 repeaters, 287 hold buffers: FF hold +5.3 ps before their wires) is not routed yet. Run 030's routed top (0a74b6f, earlier RTL) failed electrical and hold at FF (-2.0 ps) | runs 030, 032 |
-| top detailed route | no violations | no violations after eight passes in 3 hours 19 minutes at 14 threads, 34.0 GB at its peak; the timing ECO's route of the changed nets has not converged (first attempt 3,706 and 3,383 violations after two passes) | run 032 |
-| top clock, global route and routed | 1.0 GHz, hold at SS and FF | routed, after the swaps: WNS -35.5 ps (5 endpoints, stream 3's payload into slice 3), hold +15.7 ps (SS) and -22.2 ps (FF, slice 0's payload pins); global route (run 031): WNS -1.3 ps, hold +28.7 ps (SS), FF hold +7.6 ps after its session | runs 031, 032 |
-| clk_cfg against clk_core | within 12 ps (plan) | -1.2 ps routed (run 032), 9.2 ps after global route (run 031) | runs 031, 032 |
-| top port skew | 50 ps | port registers within 26.0 ps of the mean at SS routed (run 032), 13.1 ps after global route | runs 031, 032 |
-| top clock pin slew | 60 ps at TT | 53.6 ps at SS routed (run 032), 50.3 ps after global route | runs 031, 032 |
-| flat timing, top with slices | met in both modes | not met on run 030's routed top (earlier RTL): func SS setup -51.8 ps (10 endpoints from `pay3_valid` into slice 3, which the old slice view hid), func FF and shift FF hold -2.0 ps, shift SS met; not run on the current RTL, whose top is not routed. The slice alone meets it in both modes at SS and FF (func SS setup +26.8 ps, FF hold +8.7 ps) | runs 030, 031, `make check-flat` |
-| throughput, worst slice | at most 257 cycles a 4104-byte block | 257.000 at `SKID_DEPTH` 2 and 4 over 32-block PDUs started in one cycle and 60 to 200 cycles apart, strip on and off, host buffers on page edges and off them, without digests, with both and with each alone; A1 257.032 (slice 1 in the round started together with strip off and buffers off page edges, from change A's pauses at page edges), over the limit and listed in `signoff/pending`, and 257.000 with that round's buffers on page edges | top bench `workload`, `make test-a1` |
+| slice utilization, spares placed, before the tree | 52% | 51.5% placed, 54.5% routed | run 033 |
+| top sign-off | `SIGNOFF PASS` | not yet on the current RTL, whose top is not routed (run 033 reached global route). Run 032's routed top (998cf0f, earlier RTL) missed setup at SS (-35.5 ps, 5 endpoints), hold at FF (-22.2 ps after the swaps) and max slew at SS (2 pins, 353 ps against 320), and its timing ECO was not routed | runs 032, 033 |
+| top detailed route | no violations | not run on the current RTL. Run 032 (earlier RTL): no violations after eight passes in 3 hours 19 minutes at 14 threads, 34.0 GB at its peak; its timing ECO's route passes over the whole die again and was stopped | runs 032, 033 |
+| top clock, global route and routed | 1.0 GHz, hold at SS and FF | global route of the current RTL: WNS -0.9 ps at one endpoint (a merge path; stream 3's worst pin +5.7 ps), hold +20.2 ps (SS), FF hold +1.2 ps after its session with slice 0's clock pin at 38 ps of hold uncertainty; run 032 routed (earlier RTL): WNS -35.5 ps, FF hold -22.2 ps | runs 032, 033 |
+| clk_cfg against clk_core | within 12 ps (plan) | 10.4 ps after global route (run 033); -1.2 ps routed (run 032, earlier RTL) | runs 032, 033 |
+| top port skew | 50 ps | port registers within 33.6 ps of the mean at SS after global route (run 033); 26.0 ps routed (run 032, earlier RTL) | runs 032, 033 |
+| top clock pin slew | 60 ps at TT | 37.5 ps at SS after global route (run 033); 53.6 ps routed (run 032, earlier RTL) | runs 032, 033 |
+| flat timing, top with slices | met in both modes | not met on run 030's routed top (earlier RTL): func SS setup -51.8 ps (10 endpoints from `pay3_valid` into slice 3, which the old slice view hid), func FF and shift FF hold -2.0 ps, shift SS met; not run on the current RTL, whose top is not routed. The slice alone meets it in both modes at SS and FF (func SS setup +22.7 ps, FF hold +8.4 ps, run 033) | runs 030, 033, `make check-flat` |
+| throughput, worst slice | at most 257 cycles a 4104-byte block | 257.000 at `SKID_DEPTH` 2 and 4 over 32-block PDUs started in one cycle and 60 to 200 cycles apart, strip on and off, host buffers on page edges and off them, without digests, with both and with each alone; A1 257.032 (slice 1 in the round started together with strip off and buffers off page edges, from change A's pauses at page edges), over the limit and listed in `signoff/pending`, and 257.000 with that round's buffers on page edges | top bench `workload` and `make test-a1` on b9589b7 |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
 | top outline | bounding box at most 122,860 um2 | 282.96 x 434.16 um (122,849 um2), now a setting of the floorplan | runs 020 to 023 |
 | top channels | at most 12 um | widest 10.80 um; the channel between slices 0 and 1 is now 10.8 um and holds rows | run 020, run 022 |
-| SLVT share | at most 25% of cells | slice 17.4% routed; top 8.6% routed | runs 031, 032 |
-| spare cells | at least 2% of instances | slice 976 cells, 2.81%; top 1,418 cells, 2.10% of 67,426 instances routed, 10 of them on tie cells of their own | runs 031, 032 |
+| SLVT share | at most 25% of cells | slice 18.5% routed (run 033); top 8.5% after global route (run 033) | run 033 |
+| spare cells | at least 2% of instances | slice 976 cells, 2.81% of 34,725 routed; top 1,418 cells, 2.09% of 67,954 instances after global route | run 033 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.17% (run 029); top 1.07% (run 020) | sign-off `ir` |
 | routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top on M2 to M7 | run 020 |
 | top's own cells | ceiling 42,000 logic cells (1.5 x 28,000), buffers and ties aside | 41,440 logic cells of 45,019 synthesized (16,912 flops) on the current RTL | sign-off `size` on 6b4e712's synthesis |
-| cells, 4 x slice + top | about 110,000 | about 193,000 (4 x 33,381 routed + 59,913 routed, before the timing ECO) | runs 031, 032 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 16 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | top: `signoff run --only design,bench,coverage,mutants` on 6b4e712; slice: `signoff run --only design,bench,mutants` on 998cf0f |
-| coverage | 90% of lines and branches | passes at both levels: slice 99.3% of lines and 99.1% of branches (run 031's sign-off), top 99.8% and 99.9% | slice: run 031; top: `signoff run --only design,bench,coverage,mutants` on 6b4e712 |
+| cells, 4 x slice + top | about 110,000 | about 194,000 (4 x 33,427 routed + 60,441 after global route) | run 033 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 16 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | top: `signoff run --only design,bench,coverage,mutants` on 6b4e712; slice: run 033's sign-off |
+| coverage | 90% of lines and branches | passes at both levels: slice 99.3% of lines and 99.1% of branches (run 033's sign-off), top 99.8% and 99.9% | slice: run 033; top: `signoff run --only design,bench,coverage,mutants` on 6b4e712 |
 
 ![The final top of run 028 after its threshold swaps, 283 x 434 um, drawn by make doc/rxe_top_layout.png from its GDS: slices 0 and 1 in the north-west arm, 2 and 3 in the south-east arm](doc/rxe_top_layout.png)
 
@@ -95,8 +92,8 @@ own checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing,
 scan flush, two-corner timing, GDS XOR) run and each has been seen to
 fail on a planted fault. CI (`make ci`) runs all that it can in about 25
-minutes; it passed in a clean clone on 4a497fa (15 passed, 0 failed, at
-`THREADS=3`, run 032).
+minutes; it passed in a clean clone on b5f901e (15 passed, 0 failed, at
+`THREADS=2`, run 033).
 
 The RTL freeze of 39710f4 (run 017) was reopened at b8ea490 for the
 respin's changes (run 021, design review L6, L7, R-A1 to R-A10) and for
@@ -106,51 +103,61 @@ test, written in its commit.
 
 | level | cells | `SKID_DEPTH` | area | utilization |
 |---|---|---|---|---|
-| slice | 31,149 synthesized (4,313 flops), 33,381 routed (run 031) | 2 | die 132.62 x 93.96 um (12,461 um2), 4,375 um2 of cells | 51.4% placed, 54.4% routed |
-| top | 45,017 synthesized (16,912 flops); 59,913 routed (run 032) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 79.0% of the core, 52.4% outside the slices, routed |
+| slice | 31,320 synthesized (4,315 flops), 33,427 routed (run 033) | 2 | die 132.62 x 93.96 um (12,461 um2), 4,385 um2 of cells | 51.5% placed, 54.5% routed |
+| top | 45,017 synthesized (16,912 flops); 60,441 after global route (run 033) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 79.1% of the core, 52.5% outside the slices, after global route |
 
 Open, each listed in `signoff/pending` or below:
 
-- The top of the current RTL is not signed off. Run 032 routed it with
-  no violations (3 hours 19 minutes at 14 threads); after the swaps it
-  misses setup at SS at five of slice 3's payload pins (-35.5 ps), hold
-  at FF at slice 0's payload pins (-22.2 ps) and max slew at SS at two
-  pins (353 and 339 ps against 320). The timing ECO (`12_eco`) inserts 5 repeaters and 287 hold buffers; its route has not converged (half-way through its first pass it read 2,162 violations, where the first attempt read 2,203 in the second attempt), so the final stages, GDS, views, sign-off and flat timing of this top did not run.
-- Slice 0's clock input hangs behind a leaf buffer whose net runs 147 um
-  to the slice's clock buffer. Global route's estimate of that net left
-  the slice's payload inputs with +7.6 ps of FF hold; the routed net
-  makes them miss by 26.8 ps. The far-leaf hold uncertainty of the
-  sessions on global route parasitics (`flow/far_leaves.tcl`) covers
-  flops behind far leaves, not the slices' clock pins.
+- The top of the current RTL is not routed or signed off, and its A1 is
+  not built. Run 033 took it through global route (WNS -0.9 ps at one
+  merge path, the only endpoint under zero). Its detailed route
+  takes 3 to 4.5 hours and did not fit in the run. Run 032's routed top
+  of the RTL before b9589b7 missed setup at SS at five of slice 3's
+  payload pins (-35.5 ps), hold at FF at slice 0's payload pins (-22.2
+  ps) and max slew at SS at two pins (353 and 339 ps against 320).
+- Slice 0's clock buffer hung 140 um from its leaf in run 032, and
+  global route's estimate left the slice's payload inputs with +7.6 ps
+  of FF hold where the routed net made them miss by 26.8 ps. Since run
+  033 a slice whose clock buffer stands over 100 um from its driver takes
+  the far-leaf hold margin at its clock pin (`flow/far_leaves.tcl`; slice
+  0 at 38 ps of hold uncertainty in run 033). No route has shown yet that
+  the margin is enough.
 - Stream 3's payload pins stand on the notch's south edge above slice
-  2, so the payload crosses slice 2 to reach slice 3's east edge: 160 um
-  of wire a bit, most of it on M5 in the channel east of slice 2. Routed,
-  five of those nets miss setup by up to 35.5 ps (-1.3 ps at global
-  route), with a 198 ps slew at the slice's pin.
-- The slice's A1 ECO route leaves 11 metal-spacing markers of the
-  router's own check beside clock nets that the ECO did not touch; the
-  sign-off's DRC and routing checks pass on it (run 031).
+  2, so the payload runs past slice 2 to slice 3's east edge, about 130
+  um a bit since run 033 moved stream 3 nearest the east (166 um
+  before). The last global route session now routes the critical tenth
+  of the nets on low-resistance layers, which took stream 3's worst pin
+  from -27.4 ps (`pay3_data[7]`) to +5.7 ps and the top's WNS to -0.9 ps, but also widened the
+  spread of the port registers from 15.8 to 33.6 ps of the clock mean
+  and lowered SS hold from +28.4 to +20.2 ps (run 033). In run 032 such
+  nets lost 34 ps of setup from global route to the routed extraction.
 - The top's A1 is not built, since change B's ECO needs the final A0 top.
   Change B's script ran on run 031's top at global route (12 spare gates
   in 4 groups, 28 cuts, 28 joins, 30 nets to route; run 032) and on a
   copy of run 026's routed top, whose ECO route met DRT-1231 on an
   untouched scan-enable pin (run 027). An ECO route of the top takes
   about 21 to 33 GB.
-- The router passes over the whole die after any change: the timing
-  ECO's route of 584 nets spent 28.5 minutes in its first pass and left
-  3,706 violations there (run 032). DRT-1231 on an untouched scan-enable
-  pin stopped its first attempt, and the retry without that net's wires
-  went on.
+- The router passes over the whole die after any change, so a route of
+  the top after an ECO costs about as much as its first route. Run 032's
+  timing ECO route left 3,706 violations after its first pass (28.5
+  minutes), and in run 033 the same route with only its 5 repeaters read
+  2,040 half-way through that pass. Run 032's routed database read back
+  and routed again with no change at all met DRT-1231 on the same
+  untouched scan-enable pin, with and without `-no_pin_access`, and the
+  router assigned tracks to all of its 580,000 wires again. Change B's
+  ECO on the top will meet the same cost.
 - The tree moves a leaf buffer beside its flops, away from its parent,
   and the hold repairs on global route parasitics give the flops behind
-  leaves over 100 um from their drivers 20 ps more hold uncertainty
-  (`flow/far_leaves.tcl`; 12 flops behind 2 leaves in run 031). Run
-  030's routed top missed hold at FF on a path that was not behind such
-  a leaf.
+  leaves over 100 um from their drivers 30 ps more hold uncertainty
+  (`flow/far_leaves.tcl`; 12 flops behind 2 leaves and slice 0 in run
+  033). Run 030's routed top missed hold at FF on a path that was not
+  behind such a leaf.
 - The slew repair on global route parasitics aims at 176 ps and added
   1,914 buffers at SS in run 031; the routed top of run 032 keeps two
   pins over 320 ps at SS (`place12462/A` 353 ps, `place12394/A` 339 ps),
-  which the swaps could not mend and the timing ECO does not treat.
+  slice 0's outputs 189 and 195 um from those buffers, which the swaps
+  could not mend. The timing ECO's long step lists them for repeaters
+  since run 033, and its route has the cost above.
 - A PDU that follows at once a PDU of fewer than five input cycles (its
   words and the free cycle behind a long last data word) waits for its
   context inside its span, since the slice issues the next context
@@ -254,14 +261,16 @@ the touched nets again. The router passes over the whole die after any
 change (run 027), so the top repairs before its detailed route and swaps
 threshold flavours after it, which keeps every cell's outline and pins;
 then `12_eco` (`flow/timing_eco.tcl`) puts repeaters on long two-pin nets
-into the slices that miss setup at SS and delay buffers at the endpoints
-that miss hold at FF, and routes the changed nets again. Each of the top's sessions loads one corner, since
+into the slices that miss setup at SS or on which slew misses, and delay
+buffers at the endpoints that miss hold at FF, and routes the changed nets
+again, which costs about as much as the first route. Each of the top's sessions loads one corner, since
 OpenSTA mixes the corners of clk_cfg with two loaded (`make
 check-sta-corners` shows it on six cells): placement and the tree time the
 slow corner, `9_hold` repairs hold at the fast corner and in shift at both
 corners on placement parasitics, `10_grt` runs sessions on global route
 parasitics (slew and hold at SS, hold at FF in both modes and in shift at
-SS, setup at SS last), and `12_repair` swaps thresholds for slew at SS and
+SS, setup at SS last, whose global route puts the critical tenth of the
+nets on low-resistance layers for the detailed router's guides), and `12_repair` swaps thresholds for slew at SS and
 for hold at FF, TT and in shift. The top's hold, repair and swap sessions
 read the kit's SEQ views with the clock gates' conditioned fall arc made
 plain (`flow/gate_liberty.py`), since with it OpenSTA leaves D pins behind
