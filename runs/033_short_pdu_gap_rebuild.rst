@@ -210,3 +210,61 @@ folder of its own, to read the routed timing of the new margins. A first
 variable caps both levels' routes, and was stopped within a minute. The
 slice's keys were stamped again with unchanged contents and dated back
 before their outputs.
+
+The three passes took 1 hour 37 minutes (``Stage took 5838.24 s``),
+34.5 GB at the peak:
+
+=====  ===============  ========  ==============================
+pass   violations left  time      run 032's pass (earlier RTL)
+=====  ===============  ========  ==============================
+1      25,251           27.3 min  24,541 in 32.0 min
+2      4,357            38.8 min  3,422 in 46.6 min
+3      2,820            28.2 min  2,089 in 32.7 min
+=====  ===============  ========  ==============================
+
+``11_route.txt`` of the three passes, at SS, with 2,820 markers still
+open (most of them eolKeepOut, recheck and spacing on M2 to M4)::
+
+  Slow corner: WNS -29.2 ps, TNS -41.1 ps; worst hold 5.1 ps
+  Slew, capacitance and fanout violations: 1
+  Clock at ss: latency 505.4 to 608.4 ps, mean 545.1 ps; port registers within 34.0 ps of the mean
+  Divided clock at ss: clk_cfg mean 551.2 ps, 6.1 ps from clk_core's mean, budget 12 ps
+  Clock pin slew at the slow corner at most 44.8 ps (u_cpl/g_row[0].stored[1]$_DFFE_PP_/CLK)
+
+A session at FF on the same extraction::
+
+  Routed after three passes, func ff: hold 0.8 ps, hold TNS 0.0 ps, WNS 164.0 ps, TNS 0.0 ps
+  u_slice0/pay_data[4] (rxe_slice)      312.0  331.6   19.6 (MET)
+
+=================================  ==================  ==================================
+figure                             run 032, routed     run 033, three passes
+=================================  ==================  ==================================
+FF hold, worst                     -26.8 ps            +0.8 ps (``u_cpl`` done queue)
+FF hold at slice 0's payload       -26.8 ps            +19.6 ps
+SS setup, worst                    -35.5 ps            -29.2 ps (``pay3_data[0]``)
+SS setup misses                    5 (stream 3)        3 (stream 3 twice, ``pay0_first``)
+port registers from the mean       26.0 ps             34.0 ps
+max slew misses at SS              2                   1 (``place12392/A``, 340 ps)
+=================================  ==================  ==================================
+
+The far-leaf margin at slice 0's clock pin holds: its payload inputs keep
+19.6 ps of FF hold where run 032's route missed by 26.8 ps. Stream 3
+still loses setup from global route to the route. ``pay3_data[0]`` read
++12.1 ps on global route parasitics and -29.2 ps here, so the
+low-resistance layers of the last session did not keep that net fast.
+The port registers stay under the 50 ps limit. These figures are of an
+unfinished route, whose open markers include shorts on the nets they
+time.
+
+Not run in this session
+-----------------------
+
+The top's full detailed route, swaps, final stages, GDS, views,
+sign-off and flat timing, the top's A1 and a whole ``make signoff``.
+
+CI
+--
+
+``.ci/run`` in a clean clone of b5f901e, empty HOME, ``THREADS=2``: 15
+passed, 0 failed (about 25 minutes). Later commits change documents and
+records only.

@@ -116,3 +116,5 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 031_late_events_and_slew_views,2026-12-24,rxe_top,global route after the sessions on global route parasitics (998cf0f),-1.3,-1.3,28.7,0,,11349,59913,one corner a session (SS)
 032_top_route_and_timing_eco,2026-12-25,rxe_top,"detailed route, no violations, and swaps (998cf0f)",-35.5,-83.8,-22.2,,0,11349,59913,"one corner a session (SS; hold FF)"
 033_short_pdu_gap_rebuild,2026-12-25,rxe_slice,"repair after routing, no violations (b9589b7)",23.2,0.0,8.4,,0,4385,33427,sign-off's corners one at a time (SS; hold FF)
+033_short_pdu_gap_rebuild,2026-12-25,rxe_top,global route after the sessions on global route parasitics (b9589b7),-0.9,-0.9,20.2,0,,11403,60441,one corner a session (SS)
+033_short_pdu_gap_rebuild,2026-12-25,rxe_top,"detailed route stopped after three passes (b9589b7), 2,820 markers",-29.2,-41.1,5.1,,2820,11403,60441,one corner a session (SS)

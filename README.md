@@ -35,8 +35,9 @@ short PDU that the aligner has not joined yet. This is the current RTL.
 Run 033 rebuilt the slice of the current RTL, signed it off, and built
 and signed off its A1. It took the top of the current RTL through global
 route with the far-leaf hold margin at the slices' clock pins and stream
-3's pins moved nearer slice 3. The top of the current RTL is not routed
-or signed off, and its A1 is not built. Run 032's routed top (998cf0f,
+3's pins moved nearer slice 3, and through three passes of its detailed
+route. The top of the current RTL is not routed to the end or signed
+off, and its A1 is not built. Run 032's routed top (998cf0f,
 the RTL before b9589b7) missed setup at SS (-35.5 ps at five of slice 3's
 payload pins) and hold at FF (-22.2 ps after the swaps, at slice 0's
 payload pins), and its timing ECO's route did not converge. Rows that
@@ -52,11 +53,11 @@ the current RTL replaces them. The last whole `make signoff` is run 020.
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 51.5% placed, 54.5% routed | run 033 |
 | top sign-off | `SIGNOFF PASS` | not yet on the current RTL, whose top is not routed (run 033 reached global route). Run 032's routed top (998cf0f, earlier RTL) missed setup at SS (-35.5 ps, 5 endpoints), hold at FF (-22.2 ps after the swaps) and max slew at SS (2 pins, 353 ps against 320), and its timing ECO was not routed | runs 032, 033 |
-| top detailed route | no violations | not run on the current RTL. Run 032 (earlier RTL): no violations after eight passes in 3 hours 19 minutes at 14 threads, 34.0 GB at its peak; its timing ECO's route passes over the whole die again and was stopped | runs 032, 033 |
-| top clock, global route and routed | 1.0 GHz, hold at SS and FF | global route of the current RTL: WNS -0.9 ps at one endpoint (a merge path; stream 3's worst pin +5.7 ps), hold +20.2 ps (SS), FF hold +1.2 ps after its session with slice 0's clock pin at 38 ps of hold uncertainty; run 032 routed (earlier RTL): WNS -35.5 ps, FF hold -22.2 ps | runs 032, 033 |
-| clk_cfg against clk_core | within 12 ps (plan) | 10.4 ps after global route (run 033); -1.2 ps routed (run 032, earlier RTL) | runs 032, 033 |
-| top port skew | 50 ps | port registers within 33.6 ps of the mean at SS after global route (run 033); 26.0 ps routed (run 032, earlier RTL) | runs 032, 033 |
-| top clock pin slew | 60 ps at TT | 37.5 ps at SS after global route (run 033); 53.6 ps routed (run 032, earlier RTL) | runs 032, 033 |
+| top detailed route | no violations | not ended on the current RTL: a route of three passes (run 033, 1 hour 37 minutes at 14 threads, 34.5 GB at its peak) left 2,820 markers. Run 032 (earlier RTL): no violations after eight passes in 3 hours 19 minutes at 14 threads | runs 032, 033 |
+| top clock, global route and routed | 1.0 GHz, hold at SS and FF | current RTL after three route passes: WNS -29.2 ps (3 endpoints, `pay3_data[0]` into slice 3 the worst), hold +5.1 ps (SS) and +0.8 ps (FF), slice 0's payload pins +19.6 ps at FF; global route: WNS -0.9 ps, hold +20.2 ps (SS), FF hold +1.2 ps after its session; run 032 routed (earlier RTL): WNS -35.5 ps, FF hold -22.2 ps | runs 032, 033 |
+| clk_cfg against clk_core | within 12 ps (plan) | 6.1 ps after three route passes, 10.4 ps after global route (run 033) | run 033 |
+| top port skew | 50 ps | port registers within 34.0 ps of the mean at SS after three route passes and 33.6 ps after global route (run 033); 26.0 ps routed (run 032, earlier RTL) | runs 032, 033 |
+| top clock pin slew | 60 ps at TT | 44.8 ps at SS after three route passes, 37.5 ps after global route (run 033) | run 033 |
 | flat timing, top with slices | met in both modes | not met on run 030's routed top (earlier RTL): func SS setup -51.8 ps (10 endpoints from `pay3_valid` into slice 3, which the old slice view hid), func FF and shift FF hold -2.0 ps, shift SS met; not run on the current RTL, whose top is not routed. The slice alone meets it in both modes at SS and FF (func SS setup +22.7 ps, FF hold +8.4 ps, run 033) | runs 030, 033, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 257.000 at `SKID_DEPTH` 2 and 4 over 32-block PDUs started in one cycle and 60 to 200 cycles apart, strip on and off, host buffers on page edges and off them, without digests, with both and with each alone; A1 257.032 (slice 1 in the round started together with strip off and buffers off page edges, from change A's pauses at page edges), over the limit and listed in `signoff/pending`, and 257.000 with that round's buffers on page edges | top bench `workload` and `make test-a1` on b9589b7 |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
@@ -110,8 +111,10 @@ Open, each listed in `signoff/pending` or below:
 
 - The top of the current RTL is not routed or signed off, and its A1 is
   not built. Run 033 took it through global route (WNS -0.9 ps at one
-  merge path, the only endpoint under zero). Its detailed route
-  takes 3 to 4.5 hours and did not fit in the run. Run 032's routed top
+  merge path, the only endpoint under zero) and through three passes of
+  its detailed route, which left 2,820 markers and missed setup at SS at
+  three payload pins (-29.2 ps at `pay3_data[0]`). A full route takes 3
+  to 4.5 hours and did not fit in the run. Run 032's routed top
   of the RTL before b9589b7 missed setup at SS at five of slice 3's
   payload pins (-35.5 ps), hold at FF at slice 0's payload pins (-22.2
   ps) and max slew at SS at two pins (353 and 339 ps against 320).
@@ -120,8 +123,9 @@ Open, each listed in `signoff/pending` or below:
   of FF hold where the routed net made them miss by 26.8 ps. Since run
   033 a slice whose clock buffer stands over 100 um from its driver takes
   the far-leaf hold margin at its clock pin (`flow/far_leaves.tcl`; slice
-  0 at 38 ps of hold uncertainty in run 033). No route has shown yet that
-  the margin is enough.
+  0 at 38 ps of hold uncertainty in run 033). After three route passes
+  the slice's payload inputs kept +19.6 ps of FF hold; a full route has
+  not confirmed it yet.
 - Stream 3's payload pins stand on the notch's south edge above slice
   2, so the payload runs past slice 2 to slice 3's east edge, about 130
   um a bit since run 033 moved stream 3 nearest the east (166 um
@@ -129,8 +133,12 @@ Open, each listed in `signoff/pending` or below:
   of the nets on low-resistance layers, which took stream 3's worst pin
   from -27.4 ps (`pay3_data[7]`) to +5.7 ps and the top's WNS to -0.9 ps, but also widened the
   spread of the port registers from 15.8 to 33.6 ps of the clock mean
-  and lowered SS hold from +28.4 to +20.2 ps (run 033). In run 032 such
-  nets lost 34 ps of setup from global route to the routed extraction.
+  and lowered SS hold from +28.4 to +20.2 ps (run 033). The route still
+  slows these nets: after three passes `pay3_data[0]` read -29.2 ps,
+  against +12.1 ps on global route parasitics, and in run 032 such nets
+  lost 34 ps. Neither a later ECO, whose route costs as much as the first
+  route, nor a midpoint repeater at global route (-14.6 ps in a trial)
+  mends it yet.
 - The top's A1 is not built, since change B's ECO needs the final A0 top.
   Change B's script ran on run 031's top at global route (12 spare gates
   in 4 groups, 28 cuts, 28 joins, 30 nets to route; run 032) and on a
@@ -156,7 +164,8 @@ Open, each listed in `signoff/pending` or below:
   1,914 buffers at SS in run 031; the routed top of run 032 keeps two
   pins over 320 ps at SS (`place12462/A` 353 ps, `place12394/A` 339 ps),
   slice 0's outputs 189 and 195 um from those buffers, which the swaps
-  could not mend. The timing ECO's long step lists them for repeaters
+  could not mend, and run 033's three route passes keep one
+  (`place12392/A`, 340 ps). The timing ECO's long step lists them for repeaters
   since run 033, and its route has the cost above.
 - A PDU that follows at once a PDU of fewer than five input cycles (its
   words and the free cycle behind a long last data word) waits for its
