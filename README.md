@@ -12,7 +12,7 @@ and has AXI4-Lite registers with windows into the command context and the
 page-frame list. The design is SystemVerilog, implemented on ASAP7 at
 1.0 GHz with the project's own OpenROAD stages under make.
 
-![The routed slice, 132 x 94 um, with the carry SRAM on the west edge and the state SRAM in the south-east corner](doc/rxe_slice_layout.png)
+![The routed slice of run 033, 132 x 94 um, drawn by make doc/rxe_slice_layout.png from its GDS, with the carry SRAM on the west edge and the state SRAM in the south-east corner](doc/rxe_slice_layout.png)
 
 ## Targets and results
 
