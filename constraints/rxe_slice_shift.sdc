@@ -33,11 +33,15 @@ set_output_delay {*}$outside -max 5000 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # Functional ports keep their functional budgets
-set slice_inputs [get_ports {rst_core_n pay_valid pay_data* pay_conn* pay_first pay_last pay_bytes*
-  ctx_rsp_valid ctx_rsp_data* hw_skid_level* cfg_enable}]
+set slice_inputs [get_ports {rst_core_n ctx_rsp_valid ctx_rsp_data* hw_skid_level* cfg_enable}]
 set slice_outputs [get_ports {pay_ready ctx_req_valid ctx_req_tag* hw_valid hw_data* hw_strb*
   hw_page* hw_word* hw_end done_valid done_tag* done_status* done_last done_success esc_valid}]
 set_input_delay {*}$outside -max 550 $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
 set_output_delay {*}$outside -max 600 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs
+
+# The payload's wires cross a slice to the farthest slice's pins, so the top keeps 50 ps more
+set payload_inputs [get_ports {pay_valid pay_data* pay_conn* pay_first pay_last pay_bytes*}]
+set_input_delay {*}$outside -max 600 $payload_inputs
+set_input_delay {*}$outside -min 0 $payload_inputs

@@ -44,13 +44,24 @@ write_db $out_dir/5_1_global_place.odb
 set block [ord::get_db_block]
 if {[info exists pin_buffer_ports]} {
   set core [$block getCoreArea]
-  foreach port_name $pin_buffer_ports {
-    set port [$block findBTerm $port_name]
+  set buffered_ports {}
+  foreach pattern $pin_buffer_ports {
+    foreach port [$block getBTerms] {
+      if {[string match $pattern [$port getName]]} {
+        lappend buffered_ports $port
+      }
+    }
+  }
+  foreach port $buffered_ports {
+    set port_name [$port getName]
     set pin [lindex [$port getBPins] 0]
     set box [$pin getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
     foreach iterm [[$port getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        error "$port_name has no input buffer"
+      }
       [$iterm getInst] setLocation $x $y
       puts "Moved [[$iterm getInst] getName] beside $port_name"
     }

@@ -37,6 +37,11 @@ output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The payload keeps 50 ps more outside, for the wires to the farthest slice
+[[timing.port]]
+name = ["pay_valid", "pay_data*", "pay_conn*", "pay_first", "pay_last", "pay_bytes*"]
+input_ns = [0.0, 0.6]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]

@@ -44,8 +44,9 @@ set max_utilization 70
 set place_layer_adjustments {M2 0.5 M3 0.45 M4 0.25 M5 0.15 M6-M7 0}
 # Extra sites each side of the cells of these units
 set place_spread {u_cpl 2}
-# Inputs whose buffer stands at the pin
-set pin_buffer_ports {m_axi_wready m_axi_awready}
+# Inputs whose buffer stands at the pin (patterns)
+# Stream 3's wires run past slice 2, and its buffers drive them from the notch's edge.
+set pin_buffer_ports {m_axi_wready m_axi_awready pay3_valid pay3_first pay3_last pay3_data* pay3_conn* pay3_bytes*}
 
 # Spare cells
 # The same group as the slice's, on a grid over the L's core clear of the slices and SRAMs
