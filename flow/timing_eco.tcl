@@ -169,21 +169,26 @@ if {$step eq "route"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # A plain global route routes only the nets without wires (flow/eco_route.tcl)
-  global_route -congestion_report_file $out_dir/${stage}_congestion.rpt
-  foreach name $eco_nets {
-    if {[llength [[$block findNet $name] getGuides]] == 0} {
-      error "ECO net $name has no route guides"
+  # Skip the route when nothing changed, since the router passes over the whole die
+  if {[llength $eco_nets] == 0} {
+    say "ECO route: no net changed, the routed database is kept"
+  } else {
+    # A plain global route routes only the nets without wires (flow/eco_route.tcl)
+    global_route -congestion_report_file $out_dir/${stage}_congestion.rpt
+    foreach name $eco_nets {
+      if {[llength [[$block findNet $name] getGuides]] == 0} {
+        error "ECO net $name has no route guides"
+      }
     }
-  }
-  source flow/route_retry.tcl
-  route_retrying $out_dir/${stage}_drc.rpt
-  set handle [open $out_dir/${stage}_drc.rpt]
-  set violations [regexp -all {violation type} [read $handle]]
-  close $handle
-  say "ECO route: $violations violations, [llength $eco_nets] nets routed again"
-  if {$violations} {
-    error "The ECO route left $violations violations"
+    source flow/route_retry.tcl
+    route_retrying $out_dir/${stage}_drc.rpt
+    set handle [open $out_dir/${stage}_drc.rpt]
+    set violations [regexp -all {violation type} [read $handle]]
+    close $handle
+    say "ECO route: $violations violations, [llength $eco_nets] nets routed again"
+    if {$violations} {
+      error "The ECO route left $violations violations"
+    }
   }
   write_db $out_dir/$stage.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
