@@ -192,8 +192,8 @@ so drive each input at least that strongly and load each output with at
 most that. Each reset input has 1000 ps to its synchronizer and no hold
 check.
 
-Inside the top, a slice gives 550 ps to the logic outside its inputs and
-600 ps outside its outputs. These budgets matter only if you rebuild the
+Inside the top, a slice gives 550 ps to the logic outside its inputs
+(600 ps outside its payload inputs) and 600 ps outside its outputs. These budgets matter only if you rebuild the
 top around the slice views.
 
 Revisions

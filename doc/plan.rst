@@ -394,6 +394,14 @@ lookup's tag passes the bank arbiter on its way to the bank's address
 pins within the 600 ps share. These budgets are refined from the placed
 top.
 
+The payload inputs are the exception inside the slice. A header's context
+request is decided from ``pay_data`` and ``pay_last`` in the cycle in
+which the header is taken, so those inputs pass the request logic before
+a flop. Stream 3's wires also pass slice 2 on their way to slice 3's
+pins, and run 033's partial route missed setup there by 29.2 ps. The
+payload inputs therefore have 600 ps outside since run 034, and the
+slice's request logic met that budget after placement repair.
+
 A port register clocked away from the mean takes its offset out of its
 own level's share, because the budget counts from the mean and the
 level's timing counts the path from the register's real arrival. The
