@@ -317,11 +317,24 @@ def case_workload():
             case.send_all(slice_number, 16 + slice_number,
                           command.pdus([32 * command.size], hdgst=slice_number % 2 == 0, ddgst=slice_number % 2 == 1))
 
-    # Start them 60, 200 and 130 cycles apart, one command a slice
+    # Open a 512+8 block for each short PDU of the last round, which closes it
+    shorts = [[1], [3, 8], [20], [12, 36]]
+    closers = [[] for _ in range(4)]
+    for slice_number in range(4):
+        for number, size in enumerate(shorts[slice_number]):
+            held = case.command(0xB0 + 4 * slice_number + number, 1, format=0, pi_type=1, prchk=7,
+                                strip=number % 2)
+            case.send(slice_number, 24 + 4 * slice_number + number, held.pdu(0, held.size - size))
+            closers[slice_number].append(held.pdu(held.size - size, held.size, last=True))
+
+    # Start them 60, 200 and 130 cycles apart, one command a slice, each right behind one or two PDUs of 2 to
+    # 4 words
     case.start_round([0, 60, 260, 390])
     for slice_number in range(4):
         command = case.command(0xA0 + slice_number, 32, strip=slice_number % 2, format=1, pi_type=1, prchk=7,
                                lbatm=0xFFFF, page_offset=0 if slice_number % 2 else 0x1A4 + 0x3E8 * slice_number)
+        for number, pdu in enumerate(closers[slice_number]):
+            case.send(slice_number, 24 + 4 * slice_number + number, pdu)
         case.send_all(slice_number, 20 + slice_number, command.pdus([32 * command.size]))
     return case
 
@@ -675,6 +688,44 @@ def case_tails():
         case.send(slice_number, conn, held.pdu(held.size - size, held.size, last=True, pad=pad, hdgst=hdgst,
                                                ddgst=ddgst))
         case.send(slice_number, conn + 1, after.pdu(0, 32 * after.size, last=True))
+
+    # Put PDUs of 2, 3 and 4 words, alone and up to three in a row, right ahead of a PDU of 32 blocks. Each
+    # short PDU closes a 512+8 block that its command opened earlier in the stream, so all of them are sent
+    # first. A row gives the slice, the next command's format and each short PDU's data bytes and digests.
+    rows = [
+        (0, 1, [(1, False, False)]),
+        (0, 0, [(8, False, False)]),
+        (0, 0, [(5, False, False), (3, False, False)]),
+        (0, 0, [(2, False, False), (6, False, False), (1, False, False)]),
+        (1, 0, [(12, False, False)]),
+        (1, 0, [(20, False, False)]),
+        (1, 0, [(24, False, False), (10, False, False)]),
+        (1, 0, [(4, True, False), (16, False, True)]),
+        (2, 0, [(30, False, False)]),
+        (2, 1, [(36, False, False)]),
+        (2, 0, [(28, False, False), (40, False, False)]),
+        (2, 0, [(20, True, True), (1, False, False)]),
+        (3, 0, [(2, False, False), (18, False, False)]),
+        (3, 0, [(16, False, False), (7, False, False), (33, False, False)]),
+        (3, 0, [(4, False, True), (25, False, False)]),
+        (3, 0, [(26, False, False), (1, False, False)]),
+    ]
+    closers = {}
+    for number, (slice_number, next_format, shorts) in enumerate(rows):
+        closers[number] = []
+        for part, (size, hdgst, ddgst) in enumerate(shorts):
+            tag = 0x010 + 4 * number + part
+            conn = 120 + 4 * number + part
+            held = case.command(tag, 1, format=0, pi_type=1, prchk=7, strip=(number + part) % 2)
+            case.send(slice_number, conn, held.pdu(0, held.size - size))
+            closers[number].append((conn, held.pdu(held.size - size, held.size, last=True, hdgst=hdgst,
+                                                   ddgst=ddgst)))
+    for number, (slice_number, next_format, shorts) in enumerate(rows):
+        after = case.command(0x010 + 4 * number + 3, 32, format=next_format, pi_type=1, prchk=7, strip=number % 2,
+                             page_offset=(0x18 + 0x130 * number) % 4096)
+        for conn, pdu in closers[number]:
+            case.send(slice_number, conn, pdu)
+        case.send(slice_number, 120 + 4 * number + 3, after.pdu(0, 32 * after.size, last=True))
     return case
 
 

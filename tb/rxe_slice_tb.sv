@@ -141,7 +141,7 @@ module rxe_slice_tb;
 
   // Back-to-back PDUs of at least 32 blocks and their slowest pace
   int long_spans = 0;
-  real long_block_max = 0.0;
+  real long_block_max [int];
 
   // Progress of the stream
   bit checking = 0;
@@ -285,7 +285,7 @@ module rxe_slice_tb;
     hw_lines = int'(meta[4 + slice]);
     done_lines = int'(meta[8 + slice]);
     esc_expected = int'(meta[19 + slice]);
-    if (hw_lines > WORDS_MAX || done_lines > DONE_MAX || pay_lines / 2 > PDU_MAX)
+    if (hw_lines > WORDS_MAX || done_lines > DONE_MAX || pay_lines > WORDS_MAX)
       error($sformatf("stream %0d is larger than the bench holds", slice));
     u_pay.load($sformatf("%spay%0d.hex", folder, slice), pay_lines);
     if (hw_lines > 0)
@@ -303,6 +303,8 @@ module rxe_slice_tb;
       end
       pdu_of_line[line] = pdu_count - 1;
     end
+    if (pdu_count > PDU_MAX)
+      error($sformatf("stream %0d has %0d PDUs, the bench holds %0d", slice, pdu_count, PDU_MAX));
     for (pdu = 0; pdu < pdu_count && pdu < PDU_MAX; pdu++) begin
       pdu_done[pdu] = -1;
       pdu_last_hw[pdu] = -1;
@@ -483,8 +485,9 @@ module rxe_slice_tb;
             automatic longint taken = u_pay.accepted_at[last_line] - u_pay.accepted_at[first_line];
             automatic longint allowed = longint'(span_blocks[pdu]) * ((span_size[pdu] + 15) / 16);
             long_spans++;
-            if (real'(taken) / span_blocks[pdu] > long_block_max)
-              long_block_max = real'(taken) / span_blocks[pdu];
+            if (!long_block_max.exists(span_size[pdu])
+                || real'(taken) / span_blocks[pdu] > long_block_max[span_size[pdu]])
+              long_block_max[span_size[pdu]] = real'(taken) / span_blocks[pdu];
             if (taken > allowed)
               error($sformatf("PDU %0d took %0d cycles for %0d block intervals of %0d bytes, allowed %0d", pdu, taken,
                               span_blocks[pdu], span_size[pdu], allowed));
@@ -566,8 +569,9 @@ module rxe_slice_tb;
         $display("%0d PDU spans taken at one word a cycle, at most %0d cycles over the block allowance", pace_spans,
                  pace_excess);
         $display("%0d PDUs compared back to back and with idle cycles ahead", spacing_spans);
-        $display("%0d PDUs of at least 32 blocks back to back, at most %.3f cycles a block interval", long_spans,
-                 long_block_max);
+        $display("%0d PDUs of at least 32 blocks back to back", long_spans);
+        foreach (long_block_max[size])
+          $display("  blocks of %0d bytes: at most %.3f cycles a block interval", size, long_block_max[size]);
         $display("FIGURE latency_cycles %0d", uncontended);
       end
       "formats", "checks", "invalid", "b2b", "pages": begin
