@@ -689,7 +689,7 @@ def case_tails():
                                                ddgst=ddgst))
         case.send(slice_number, conn + 1, after.pdu(0, 32 * after.size, last=True))
 
-    # Put PDUs of 2, 3 and 4 words, alone and up to three in a row, right ahead of a PDU of 32 blocks. Each
+    # Put PDUs of 2, 3 and 4 words, alone and up to six in a row, right ahead of a PDU of 32 blocks. Each
     # short PDU closes a 512+8 block that its command opened earlier in the stream, so all of them are sent
     # first. A row gives the slice, the next command's format and each short PDU's data bytes and digests.
     rows = [
@@ -697,6 +697,8 @@ def case_tails():
         (0, 0, [(8, False, False)]),
         (0, 0, [(5, False, False), (3, False, False)]),
         (0, 0, [(2, False, False), (6, False, False), (1, False, False)]),
+        (0, 0, [(3, False, False), (8, False, False), (4, True, False), (1, False, True), (7, False, False),
+                (2, False, False)]),
         (1, 0, [(12, False, False)]),
         (1, 0, [(20, False, False)]),
         (1, 0, [(24, False, False), (10, False, False)]),
@@ -711,21 +713,25 @@ def case_tails():
         (3, 0, [(26, False, False), (1, False, False)]),
     ]
     closers = {}
+    tag = 0x010
+    conn = 120
     for number, (slice_number, next_format, shorts) in enumerate(rows):
         closers[number] = []
         for part, (size, hdgst, ddgst) in enumerate(shorts):
-            tag = 0x010 + 4 * number + part
-            conn = 120 + 4 * number + part
             held = case.command(tag, 1, format=0, pi_type=1, prchk=7, strip=(number + part) % 2)
             case.send(slice_number, conn, held.pdu(0, held.size - size))
             closers[number].append((conn, held.pdu(held.size - size, held.size, last=True, hdgst=hdgst,
                                                    ddgst=ddgst)))
+            tag += 1
+            conn += 1
     for number, (slice_number, next_format, shorts) in enumerate(rows):
-        after = case.command(0x010 + 4 * number + 3, 32, format=next_format, pi_type=1, prchk=7, strip=number % 2,
+        after = case.command(tag, 32, format=next_format, pi_type=1, prchk=7, strip=number % 2,
                              page_offset=(0x18 + 0x130 * number) % 4096)
-        for conn, pdu in closers[number]:
-            case.send(slice_number, conn, pdu)
-        case.send(slice_number, 120 + 4 * number + 3, after.pdu(0, 32 * after.size, last=True))
+        for held_conn, pdu in closers[number]:
+            case.send(slice_number, held_conn, pdu)
+        case.send(slice_number, conn, after.pdu(0, 32 * after.size, last=True))
+        tag += 1
+        conn += 1
     return case
 
 
