@@ -556,6 +556,13 @@ def case_invalid():
 # Back-to-back PDUs
 def case_b2b():
     case = Case("b2b")
+
+    # Open each stream with a 512+8 block in 65 PDUs of 8 bytes, 2 words each, with every tag in context bank 0,
+    # so that the four slices' lookups queue at the bank
+    for slice_number in range(4):
+        burst = case.command(0x0D0 + 2 * slice_number, 1, format=0, pi_type=1, prchk=7, strip=slice_number % 2)
+        case.send_all(slice_number, 40 + slice_number, burst.pdus([8] * 65))
+
     variants = [dict(format=0), dict(format=1), dict(format=2, pi_last=1)]
     splits = {0: [700, 333, 5, 1100, 16, 1486], 1: [4000, 104, 4111, 1, 4088, 8], 2: [4150, 10, 4170, 8, 4142]}
 
