@@ -557,11 +557,18 @@ def case_invalid():
 def case_b2b():
     case = Case("b2b")
 
-    # Open each stream with a 512+8 block in 65 PDUs of 8 bytes, 2 words each, with every tag in context bank 0,
-    # so that the four slices' lookups queue at the bank
+    # Open each stream with four 512+8 blocks of four commands in PDUs of 8 bytes, 2 words each, taken in turn
+    # over four connections and with every tag in context bank 0, so that the four slices' lookups queue at the
+    # bank and each slice keeps several contexts of different commands
     for slice_number in range(4):
-        burst = case.command(0x0D0 + 2 * slice_number, 1, format=0, pi_type=1, prchk=7, strip=slice_number % 2)
-        case.send_all(slice_number, 40 + slice_number, burst.pdus([8] * 65))
+        bursts = []
+        for number in range(4):
+            command = case.command(0x0D0 + 8 * slice_number + 2 * number, 1, format=0, pi_type=1 + number % 2,
+                                   prchk=7, strip=(slice_number + number) % 2, page_offset=0x208 * number)
+            bursts.append(command.pdus([8] * 65))
+        for pdus in zip(*bursts):
+            for number, pdu in enumerate(pdus):
+                case.send(slice_number, 40 + 4 * slice_number + number, pdu)
 
     variants = [dict(format=0), dict(format=1), dict(format=2, pi_last=1)]
     splits = {0: [700, 333, 5, 1100, 16, 1486], 1: [4000, 104, 4111, 1, 4088, 8], 2: [4150, 10, 4170, 8, 4142]}
