@@ -31,16 +31,20 @@ module rxe_ctx
 
   logic [SLICES-1:0] pending;
   logic [SLICES-1:0][8:0] pending_tag;
+  logic [SLICES-1:0][CTX_COUNT_BITS-1:0] waiting;
+  logic [SLICES-1:0][CTX_OPEN-1:1][8:0] waiting_tag;
   logic [SLICES-1:0] lookup;
   logic [SLICES-1:0][8:0] lookup_tag;
-  logic [SLICES-1:0] pending_next;
-  logic [SLICES-1:0][8:0] pending_tag_next;
+  logic [SLICES-1:0] store;
+  logic [SLICES-1:0] advance;
+  logic [SLICES-1:0][CTX_COUNT_BITS-1:0] place;
+  logic [SLICES-1:0][CTX_COUNT_BITS-1:0] waiting_next;
   logic [SLICES-1:0] granted;
   logic window_pending;
   logic window_write;
   logic window_take;
   logic window_bank;
-  logic [SLICES-1:0] window_blockers;
+  logic [SLICES-1:0][CTX_COUNT_BITS-1:0] window_blockers;
   logic [BANKS-1:0] window_go;
   logic [BANKS-1:0] window_again;
   logic [BANKS-1:0] window_access;
@@ -68,8 +72,9 @@ module rxe_ctx
     for (int bank = 0; bank < BANKS; bank++)
       window_go[bank] = window_pending && window_bank == 1'(bank) && window_blockers == '0 && !cfg_phase;
 
-  // Offer a lookup to its bank in the cycle it arrives, and keep it pending until granted
-  // A slice has at most one lookup open, so a new request never meets a pending one of the same slice.
+  // Offer a slice's oldest lookup to its bank, a new one in the cycle it arrives
+  // A slice has up to CTX_OPEN lookups open, and those not granted wait in request order. Only the oldest is
+  // offered, so that each slice gets its answers in the order of its requests, also across the banks.
   always_comb
     for (int slice = 0; slice < SLICES; slice++) begin
       lookup[slice] = pending[slice] || request_valid[slice];
@@ -107,38 +112,61 @@ module rxe_ctx
     );
   end
 
-  // Keep one request per slice
+  // Queue the lookups that are not granted, the oldest in the pending register
   assign granted = bank_grant[0] | bank_grant[1];
 
   always_comb
     for (int slice = 0; slice < SLICES; slice++) begin
-      pending_next[slice] = lookup[slice] && !granted[slice];
-      pending_tag_next[slice] = lookup_tag[slice];
+      store[slice] = request_valid[slice] && (pending[slice] || !granted[slice]);
+      advance[slice] = pending[slice] && granted[slice];
+      place[slice] = waiting[slice] - CTX_COUNT_BITS'(advance[slice]);
+      waiting_next[slice] = place[slice] + CTX_COUNT_BITS'(store[slice]);
     end
 
   always_ff @(posedge clk_core)
-    if (core_reset)
+    if (core_reset) begin
       pending <= '0;
-    else
-      pending <= pending_next;
+      waiting <= '0;
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        pending[slice] <= waiting_next[slice] != '0;
+        waiting[slice] <= waiting_next[slice];
+      end
+    end
 
+  // Move the queue up at a grant, and put a new lookup behind the waiting ones
   always_ff @(posedge clk_core)
-    pending_tag <= pending_tag_next;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (store[slice] && place[slice] == '0)
+        pending_tag[slice] <= request_tag[slice];
+      else if (advance[slice])
+        pending_tag[slice] <= waiting_tag[slice][1];
+      for (int entry = 1; entry < CTX_OPEN - 1; entry++)
+        if (store[slice] && place[slice] == CTX_COUNT_BITS'(entry))
+          waiting_tag[slice][entry] <= request_tag[slice];
+        else if (advance[slice])
+          waiting_tag[slice][entry] <= waiting_tag[slice][entry + 1];
+      if (store[slice] && place[slice] == CTX_COUNT_BITS'(CTX_OPEN - 1))
+        waiting_tag[slice][CTX_OPEN - 1] <= request_tag[slice];
+    end
 
-  // Note the lookups of the window's bank that are pending or arrive with it
-  // A register reset drops the access, since it reads its index and data live from the registers being cleared.
+  // Count the lookups of each slice that wait or arrive with a window command
+  // The window goes once they are all granted. Lookups of the other bank are counted too, because a slice's
+  // lookups are granted in order. A register reset drops the access, since it reads its index and data live from
+  // the registers being cleared.
   always_ff @(posedge clk_core)
     if (core_reset || cfg_reset) begin
       window_pending <= 1'b0;
       window_blockers <= '0;
     end else if (window_take) begin
       window_pending <= 1'b1;
-      for (int slice = 0; slice < SLICES; slice++)
-        window_blockers[slice] <= pending_next[slice] && pending_tag_next[slice][0] == window_bank;
+      window_blockers <= waiting_next;
     end else begin
       if (window_go != '0)
         window_pending <= 1'b0;
-      window_blockers <= window_blockers & ~granted;
+      for (int slice = 0; slice < SLICES; slice++)
+        if (granted[slice] && window_blockers[slice] != '0)
+          window_blockers[slice] <= window_blockers[slice] - 1'b1;
     end
 
   always_ff @(posedge clk_core)
@@ -193,5 +221,20 @@ module rxe_ctx
       response_data[slice] = ({128{answer_from[slice][0]}} & bank_data[0][127:0])
                              | ({128{answer_from[slice][1]}} & bank_data[1][127:0]);
     end
+
+  // Arm the check after a full reset
+  // The reset flop itself powers up unknown, so the check waits until it has been high for eight cycles, the
+  // shortest reset that the interface allows.
+  bit [3:0] reset_cycles = '0;
+
+  always_ff @(posedge clk_core)
+    if (core_reset && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+
+  // No slice has more lookups open than its queue holds
+  always_ff @(posedge clk_core)
+    if (!core_reset && reset_cycles == 4'd8)
+      for (int slice = 0; slice < SLICES; slice++)
+        assert (!(store[slice] && place[slice] == CTX_COUNT_BITS'(CTX_OPEN)));
 
 endmodule

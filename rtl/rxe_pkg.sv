@@ -9,6 +9,11 @@ package rxe_pkg;
   localparam int COMMANDS = 512;
   localparam int PAGE_FRAMES = 2048;
 
+  // Context requests that a slice may have open, issued and not yet joined by their headers, and the width of
+  // a count of them
+  localparam int CTX_OPEN = 3;
+  localparam int CTX_COUNT_BITS = $clog2(CTX_OPEN + 1);
+
   // Words that can still reach the merge after it registers its level:
   // level flop at the slice edge, hold flop, compact stage, output flop
   // and the merge's input flop.

@@ -255,45 +255,35 @@ module rxe_slice
     .divisible       (divisible)
   );
 
-  // Context requests, one in flight, issued in header order
+  // Context requests, in header order
   // A header is counted as it is taken from the payload port, a cycle before the parser sees it, so that the
   // context can arrive before the header reaches the aligner even when the bank serves three other slices first.
+  // A request stays open until its header joins, and CTX_OPEN may be open, so that the header behind a PDU of two
+  // words does not wait for the join ahead. With the header at the port, the six front registers and the park
+  // register hold at most four headers, because a C2HData PDU has at least two words, so at most one waits.
 
-  logic arrive_push;
-  logic [8:0] arrive_tag;
-  logic [8:0] request_queue [4];
-  logic [1:0] request_head;
-  logic [2:0] request_count;
-  logic request_busy;
+  logic arrive;
   logic request_issue;
   logic [8:0] request_tag;
+  logic [CTX_COUNT_BITS-1:0] request_open;
+  logic waiting;
+  logic [8:0] waiting_tag;
   logic join_now;
-  logic response_valid;
-  logic response_full;
-  ctx_entry_t response;
   logic ctx_avail;
 
-  logic request_store;
-  logic request_take;
-
-  assign arrive_push = pay_valid && pay_ready && pay_first && pay_data[7:0] == PDU_C2H_DATA && !pay_last;
-  assign arrive_tag = pay_data[72:64];
-  assign request_issue = (request_count != 3'd0 || arrive_push) && (!request_busy || join_now);
-  assign request_tag = request_count != 3'd0 ? request_queue[request_head] : arrive_tag;
-  assign request_take = request_issue && request_count != 3'd0;
-  assign request_store = arrive_push && (request_count != 3'd0 || !request_issue);
+  assign arrive = pay_valid && pay_ready && pay_first && pay_data[7:0] == PDU_C2H_DATA && !pay_last;
+  assign request_issue = (waiting || arrive) && request_open != CTX_COUNT_BITS'(CTX_OPEN);
+  assign request_tag = waiting ? waiting_tag : pay_data[72:64];
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      request_head <= '0;
-      request_count <= '0;
-      request_busy <= 1'b0;
+      request_open <= '0;
+      waiting <= 1'b0;
       ctx_req_valid <= 1'b0;
       ctx_req_tag <= '0;
     end else begin
-      request_count <= request_count + {2'b0, request_store} - {2'b0, request_take};
-      request_head <= request_head + {1'b0, request_take};
-      request_busy <= request_issue || (request_busy && !join_now);
+      request_open <= request_open + CTX_COUNT_BITS'(request_issue) - CTX_COUNT_BITS'(join_now);
+      waiting <= (waiting && !request_issue) || (arrive && (waiting || !request_issue));
       ctx_req_valid <= request_issue;
       if (request_issue)
         ctx_req_tag <= request_tag;
@@ -301,27 +291,46 @@ module rxe_slice
   end
 
   always_ff @(posedge clk_core) begin
-    if (request_store)
-      request_queue[request_head + request_count[1:0]] <= arrive_tag;
+    if (arrive)
+      waiting_tag <= pay_data[72:64];
   end
 
-  // The response register takes a response whenever one arrives
+  // Keep the responses in request order until their headers join
+  // Each response is written straight into its place, and a join moves the others up, so the aligner always
+  // reads the oldest from a register of its own. The reserved bits are dropped, because the aligner's port would
+  // keep their flops.
+  ctx_entry_t response [CTX_OPEN];
+  ctx_entry_t arriving;
+  logic [CTX_COUNT_BITS-1:0] response_count;
+  logic [CTX_COUNT_BITS-1:0] response_place;
+
+  always_comb begin
+    arriving = ctx_entry_t'(ctx_rsp_data);
+    arriving.reserved_127 = '0;
+    arriving.reserved_95 = '0;
+    arriving.reserved_15 = '0;
+  end
+
+  assign response_place = response_count - CTX_COUNT_BITS'(join_now);
+
   always_ff @(posedge clk_core) begin
-    if (reset) begin
-      response_valid <= 1'b0;
-      response_full <= 1'b0;
-    end else begin
-      response_valid <= ctx_rsp_valid;
-      response_full <= !join_now && (response_full || response_valid);
-    end
+    if (reset)
+      response_count <= '0;
+    else
+      response_count <= response_place + CTX_COUNT_BITS'(ctx_rsp_valid);
   end
 
   always_ff @(posedge clk_core) begin
-    if (ctx_rsp_valid)
-      response <= ctx_entry_t'(ctx_rsp_data);
+    for (int place = 0; place < CTX_OPEN - 1; place++)
+      if (ctx_rsp_valid && response_place == CTX_COUNT_BITS'(place))
+        response[place] <= arriving;
+      else if (join_now)
+        response[place] <= response[place + 1];
+    if (ctx_rsp_valid && response_place == CTX_COUNT_BITS'(CTX_OPEN - 1))
+      response[CTX_OPEN - 1] <= arriving;
   end
 
-  assign ctx_avail = response_valid || response_full;
+  assign ctx_avail = response_count != '0;
 
   // Leave the gap while the aligner has not yet flagged the PDU of the word at the port
   // A PDU of a few words reaches its last data word before its header joins, and ends_block describes the
@@ -335,7 +344,7 @@ module rxe_slice
       join_seen <= join_now || (join_seen && hold_back);
   end
 
-  assign ends_unknown = request_busy || join_seen;
+  assign ends_unknown = waiting || request_open != '0 || join_seen;
 
   // Connection state
 
@@ -405,7 +414,7 @@ module rxe_slice
     .word               (aligner_word),
     .next_valid         (base_word.valid),
     .ctx_avail          (ctx_avail),
-    .ctx                (response),
+    .ctx                (response[0]),
     .stored_carry       (stored_carry),
     .stored_state       (stored_state),
     .stored_tag_match   (stored_tag_match),
@@ -499,11 +508,12 @@ module rxe_slice
     if (reset && reset_cycles != 4'd8)
       reset_cycles <= reset_cycles + 4'd1;
 
-  // The request queue holds every header that waits for its request
+  // At most one header waits for its request, and no response finds its places taken
   always_ff @(posedge clk_core) begin
     if (!reset && reset_cycles == 4'd8) begin
-      assert (!(request_store && request_count == 3'd4));
+      assert (!(arrive && waiting && !request_issue));
       assert (!(join_now && !ctx_avail));
+      assert (!(ctx_rsp_valid && response_place == CTX_COUNT_BITS'(CTX_OPEN)));
     end
   end
 

@@ -611,8 +611,8 @@ module rxe_slice_tb;
       default: error($sformatf("unknown test %s", test));
     endcase
 
-    $display("cycle %0d: %0d errors (bench %0d, context %0d, merge %0d), %0d context requests", cycle, total_errors(),
-             errors, u_context.errors, u_merge.errors, u_context.requests);
+    $display("cycle %0d: %0d errors (bench %0d, context %0d, merge %0d), %0d context requests, at most %0d open",
+             cycle, total_errors(), errors, u_context.errors, u_merge.errors, u_context.requests, u_context.open_most);
     if (total_errors() == 0)
       $display("BENCH PASS");
     else

@@ -16,10 +16,12 @@ module rxe_tb_context (
   int delay_min = 3;
   int delay_max = 3;
 
-  bit pending = 0;
-  longint due = 0;
-  logic [8:0] tag;
+  // Requests without a response, in request order
+  localparam int OPEN_MAX = rxe_pkg::CTX_OPEN;
+  logic [8:0] open_tag [$];
+  longint open_due [$];
   int requests = 0;
+  int open_most = 0;
   int errors = 0;
 
   initial begin
@@ -33,23 +35,31 @@ module rxe_tb_context (
       $display("ERROR context at cycle %0d: %s", cycle, text);
   endfunction
 
-  // Answer a request in the cycle that lies the drawn delay after it
+  // Answer each request in the cycle that lies the drawn delay after it, and never ahead of an older one
   always @(posedge clk) begin
     rsp_valid <= 0;
-    if (!rst_n)
-      pending = 0;
-    if (req_valid && rst_n) begin
-      if (pending)
-        error($sformatf("request for tag %0d before the response for tag %0d", req_tag, tag));
-      pending = 1;
-      tag = req_tag;
-      due = cycle + longint'($urandom_range(delay_max, delay_min)) - 1;
-      requests++;
+    if (!rst_n) begin
+      open_tag.delete();
+      open_due.delete();
     end
-    if (pending && cycle >= due) begin
+    if (req_valid && rst_n) begin
+      automatic longint due = cycle + longint'($urandom_range(delay_max, delay_min)) - 1;
+      if (open_due.size() > 0 && due <= open_due[$])
+        due = open_due[$] + 1;
+      open_tag.push_back(req_tag);
+      open_due.push_back(due);
+      requests++;
+      if (open_tag.size() > open_most)
+        open_most = open_tag.size();
+      if (open_tag.size() > OPEN_MAX)
+        error($sformatf("request for tag %0d with %0d requests open, at most %0d", req_tag, open_tag.size() - 1,
+                        OPEN_MAX));
+    end
+    if (open_due.size() > 0 && cycle >= open_due[0]) begin
       rsp_valid <= 1;
-      rsp_data <= entries[tag][127:0];
-      pending = 0;
+      rsp_data <= entries[open_tag[0]][127:0];
+      void'(open_tag.pop_front());
+      void'(open_due.pop_front());
     end
   end
 
