@@ -344,7 +344,8 @@ module rxe_slice
       join_seen <= join_now || (join_seen && hold_back);
   end
 
-  assign ends_unknown = waiting || request_open != '0 || join_seen;
+  // Leave the waiting header out, since one waits only while requests are open
+  assign ends_unknown = request_open != '0 || join_seen;
 
   // Connection state
 
@@ -508,10 +509,11 @@ module rxe_slice
     if (reset && reset_cycles != 4'd8)
       reset_cycles <= reset_cycles + 4'd1;
 
-  // At most one header waits for its request, and no response finds its places taken
+  // At most one header waits for its request, only while requests are open, and no response finds its places taken
   always_ff @(posedge clk_core) begin
     if (!reset && reset_cycles == 4'd8) begin
       assert (!(arrive && waiting && !request_issue));
+      assert (!(waiting && request_open == '0));
       assert (!(join_now && !ctx_avail));
       assert (!(ctx_rsp_valid && response_place == CTX_COUNT_BITS'(CTX_OPEN)));
     end

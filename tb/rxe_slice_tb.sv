@@ -560,12 +560,12 @@ module rxe_slice_tb;
         run_case("pages");
         uncontended = latency_max;
 
-        // PDUs shorter than the context round trip wait for each other's lookups, so they stay out of the figure
+        // Run back-to-back PDUs outside the figure
         run_case("b2b");
 
-        // End blocks with long last data words ahead of PDUs that must lose no cycle
+        // End blocks with long last data words and short PDUs ahead of PDUs that must lose no cycle
         run_spacing("tails");
-        $display("latency with back-to-back PDUs shorter than the context round trip included: %0d", latency_max);
+        $display("latency with the b2b and tails streams included: %0d", latency_max);
         $display("%0d PDU spans taken at one word a cycle, at most %0d cycles over the block allowance", pace_spans,
                  pace_excess);
         $display("%0d PDUs compared back to back and with idle cycles ahead", spacing_spans);
