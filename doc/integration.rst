@@ -311,7 +311,8 @@ These were not checked or are known to be wrong in the current views:
 * The top has not passed sign-off. The last whole sign-off (run 020)
   failed on routing, DRC, LVS, hold, clock slew and slew, and the top of
   the current RTL has not been routed. The slice of the current RTL is
-  routed (run 023) but not signed off again.
+  placed but not routed, and the last slice signed off is that of run
+  033, one RTL change earlier.
 * ``make xor`` has not been run between real A0 and A1 layouts, and A1
   has no sign-off yet.
 * The supply was checked with the block fed over whole M7 straps, not

@@ -662,7 +662,8 @@ driven or received by a flop at the slice edge.
    * - ``ctx_req_valid``
      - out
      - 1
-     - context lookup, one cycle; no new request before the response
+     - context lookup, one cycle; at most ``CTX_OPEN`` (3) without a
+       response
    * - ``ctx_req_tag``
      - out
      - 9
@@ -670,7 +671,7 @@ driven or received by a flop at the slice edge.
    * - ``ctx_rsp_valid``
      - in
      - 1
-     - response, one cycle
+     - response, one cycle, in the order of the requests
    * - ``ctx_rsp_data``
      - in
      - 128

@@ -61,14 +61,15 @@ drops ``pay_ready`` for one cycle every second block of 4104 bytes. The
 512+8 format takes 33 cycles a block and the 4096+64 format 260.
 
 A PDU start costs no cycle when the four slices start PDUs together or
-close together. A slice requests a header's context as it takes the header
-from its port, and a context bank answers a cycle after the request when
-it is free, so the answer is in time even when the bank serves the other
-three slices first. With the four slices at full rate the write channel
-has almost no free slot (256.5 beats in 257 cycles with ``strip`` off),
-so the few cycles in which the page-frame lookups of a start are served
-one slice at a time leave a backlog that takes hundreds of cycles to
-drain. The merge holds a slice only when its skid could run out of room
+close together, nor right behind PDUs of two to four words. A slice
+requests a header's context as it takes the header from its port,
+whatever PDUs lie ahead of it, and a context bank answers a cycle after
+the request when it is free, so the answer is in time even when the bank
+serves the other three slices first. With the four slices at full rate
+the write channel has almost no free slot (256.5 beats in 257 cycles with
+``strip`` off), so the few cycles in which the page-frame lookups of a
+start are served one slice at a time leave a backlog that takes hundreds
+of cycles to drain. The merge holds a slice only when its skid could run out of room
 (``HW_HOLD_LEVEL`` is 4 x (``SKID_DEPTH`` + 1)), which lets each slice wait
 for a second beat's slot, so that backlog is held without a lost input
 cycle.
@@ -132,6 +133,40 @@ completed the newest aligned block word that it takes bytes from, because
 an aligned word leaves the aligner only when it is whole. It is at most 12
 cycles without contention: 10 normally, 11 after an aligner stall and 12
 for a PDU's last partial word right after a stalled PI.
+
+Context lookups
+~~~~~~~~~~~~~~~
+
+A slice sends one context request for each C2HData header, in the cycle
+in which it takes the header from its port, and the request stays open
+until the header joins at the aligner. Up to ``CTX_OPEN`` requests (3, in
+``rxe_pkg``) are open at a time, so the header behind a PDU of two words
+is requested before the header ahead joins. With the header at the port,
+the six front registers (input, two parser and three position registers)
+and the aligner's park register hold at most four headers, because a
+C2HData PDU has at least two words. At most one header therefore waits
+for its request, in a tag register of its own. The slice keeps the
+responses in request order in three registers. A response is written
+straight into its place and moves up at each join, so the aligner reads
+its context from a register and the response port drives only those
+registers.
+
+A PDU right behind PDUs of two words loses no cycle when each answer
+comes at most 3 cycles after its request, and a PDU behind longer PDUs
+when it comes at most 4. Four open requests would also give 4 cycles
+behind PDUs of two words, but their fourth response register brings the
+slice's cells and SRAMs to 53.3% of its core at the floorplan, outside
+the 52% target's tolerance of 1 point. With three they take 52.8% there
+and 52.6% placed.
+
+``rxe_ctx`` serves each slice's lookups in request order. It keeps those
+that are not yet granted in a queue of ``CTX_OPEN`` tags a slice and
+offers only the oldest to its bank, so that a slice whose lookups go to
+both banks still gets its answers in order. A window command waits until
+the lookups that were queued when it came have been granted. Each bank
+serves one lookup a cycle, so when the four slices take PDUs of two words
+with tags of one bank at once, their lookups come at up to two a cycle
+and queue, and a PDU start can then wait for its context.
 
 Position of a PDU
 ~~~~~~~~~~~~~~~~~

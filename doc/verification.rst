@@ -160,11 +160,15 @@ four slices.
        apart with ``strip`` on, the header digest alone on slices 0 and 2
        and the data digest alone on slices 1 and 3. Round 3 starts them
        60 to 200 cycles apart with ``strip`` on and off and buffers on
-       page edges and off them. All PI is correct, and ``blocksN.hex`` and
-       ``starts.hex`` are written.
-     - 229,880
-     - 229,622
-     - 28 (0)
+       page edges and off them, each PDU right behind one or two PDUs of 2
+       to 4 words (one of 2 words on slice 0, two of 2 words on slice 1,
+       one of 3 words with the free cycle on slice 2, and one of 3 and one
+       of 4 words on slice 3). These short PDUs close 512+8 blocks that
+       their commands open at the end of round 2. All PI is correct, and
+       ``blocksN.hex`` and ``starts.hex`` are written.
+     - 230,097
+     - 229,818
+     - 34 (0)
      - 31.3 MB
    * - ``formats``
      - Sixteen commands cover 512+8, 4096+8 and 4096+64 with the PI first
@@ -202,16 +206,19 @@ four slices.
      - 12 (8)
      - 0.1 MB
    * - ``b2b``
-     - In each of the three formats, one connection receives back-to-back
-       PDUs that split blocks down to 1 byte, then the same with a 3-word
-       PDU (24-byte header, 16 data bytes) of another connection between
-       them. Slice 3 interleaves two commands at block boundaries (8, 8
-       and 8 blocks), takes over a partial block, and mixes 60 short PDUs
-       of four connections.
-     - 5,473
-     - 4,870
-     - 17 (1)
-     - 0.7 MB
+     - Each stream opens with four 512+8 blocks of four commands, sent in
+       turn as 65 PDUs of 8 bytes (2 words) each on four connections, with
+       every tag in context bank 0, so that the four slices' lookups queue
+       at the bank. In each of the three formats, one connection then
+       receives back-to-back PDUs that split blocks down to 1 byte, then
+       the same with a 3-word PDU (24-byte header, 16 data bytes) of
+       another connection between them. Slice 3 interleaves two commands
+       at block boundaries (8, 8 and 8 blocks), takes over a partial
+       block, and mixes 60 short PDUs of four connections.
+     - 7,549
+     - 5,649
+     - 33 (1)
+     - 0.8 MB
    * - ``pages``
      - Buffers that start 16, 4, 24 and 7 bytes before a page end, PDUs
        that end exactly on a page edge, 512+8 without ``strip`` across
@@ -232,11 +239,16 @@ four slices.
        of digests, each followed at once by a PDU of 32 blocks of 512+8
        or 4096+8. Four of them come just behind a 2- to 4-word PDU of
        another command, so that their header waits for its context while
-       their last data word reaches the port. All PI is correct.
-     - 60,385
-     - 59,852
-     - 49 (0)
-     - 8.2 MB
+       their last data word reaches the port. Last, 17 rows put C2HData
+       PDUs of 2, 3 and 4 words (DATAL 1 to 40 at PDO 24 or 28, some with
+       digests, some with the free cycle), alone and two, three or six in
+       a row, right ahead of a PDU of 32 blocks (two of 4096+8, the rest
+       512+8). Each short PDU closes a 512+8 block that its command opened
+       earlier in the stream. All PI is correct.
+     - 93,666
+     - 92,862
+     - 100 (0)
+     - 12.7 MB
    * - ``random``
      - Ten commands a slice with random formats, flags, masks, offsets,
        PDU cuts and framing, nonzero reserved context bits, interleaved by
@@ -1171,9 +1183,9 @@ Slice bench
 The slice bench runs each of a case's four streams through the slice in
 turn, with a core reset and its sweep between them. Its parts are the
 payload driver of the top bench, a context responder
-(``tb/rxe_tb_context.sv``) that answers from ``ctx.hex`` 3 cycles after a
-request by default, and a merge model (``tb/rxe_tb_merge.sv``). The merge
-model takes each host-write word into an input register and then into
+(``tb/rxe_tb_context.sv``) that answers each request from ``ctx.hex``, in
+request order, 3 cycles after it by default, and a merge model
+(``tb/rxe_tb_merge.sv``). The merge model takes each host-write word into an input register and then into
 64-byte lines, drains a whole line at a time at a random rate with random
 stalls, reports the words held on ``hw_skid_level``, and now and then
 reports more than it holds.
@@ -1187,9 +1199,10 @@ taken as ownership losses and must carry ``LOST``, and a done event with
 ``LOST`` is never a PDU's own. The merge model fails
 a run when it holds more than ``HW_ROOM`` words, or when the slice gives
 more than ``HW_IN_FLIGHT`` - 1 words while the level it shows stays above
-``HW_HOLD_LEVEL``. The slice may request a new context only after the
-previous response. ``pay_ready`` must stay low during a reset and for 256
-cycles after its release, and no output may be valid during a reset.
+``HW_HOLD_LEVEL``. The slice may have at most ``CTX_OPEN`` (3) context
+requests without a response. ``pay_ready`` must stay low during a reset
+and for 256 cycles after its release, and no output may be valid during a
+reset.
 
 The ``latency`` run also holds the slice to the input pace of the
 specification, one 16-byte word a cycle, which is 33 cycles a 512+8 block,
@@ -1220,10 +1233,17 @@ pace check allows. In the back-to-back pass every PDU of at least 32 blocks
 must also take no more cycles between its first and last block starts than
 the input words of its blocks rounded up (33 a block for 512+8, 257 for
 4096+8), and the run prints how many it held to that and their slowest pace
-in cycles a block interval. The short PDUs that close a block ahead of such
-a PDU reach their last data word at the port before the aligner has joined
-them, and some do so in the cycle in which their header starts to wait for
-its context, which holds the input.
+in cycles a block interval for each block size. The short PDUs that close
+a block ahead of such a PDU reach their last data word at the port before
+the aligner has joined them, and some do so in the cycle in which their
+header starts to wait for its context, which holds the input. The last
+rows of the case put PDUs of 2 to 4 words, alone and up to six in a row,
+right ahead of PDUs of 32 blocks. The slice requests each header's context
+as it takes the header (plan, section Context lookups), so with answers 3
+cycles after the request these PDUs cost the PDU behind them no cycle. A
+slice that requests the next context only when the aligner joins the
+header ahead fails the run, because a PDU of 2 words ahead then costs the
+PDU behind it 3 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1312,32 +1332,29 @@ decimals. A cycle lost at a PDU start lies inside the PDU's span, because
 the aligner needs all of its 257 cycles a block and cannot make it up.
 The workload's PDUs hold 32 blocks of 4096+8, and a span
 without a lost cycle reads 257.000 (7,967 cycles for 31 intervals), so a
-single lost cycle shows.
+single lost cycle shows. In the last round every PDU follows at once one
+or two PDUs of 2 to 4 words, so a cycle that they cost the PDU behind them
+shows as well.
 
 ``latency_cycles`` comes from the slice's ``latency`` run. A host-write
 word's latency is the cycle in which it leaves the slice less the cycle in
 which the slice accepted its ``src`` input word, and the figure is the
-largest over the ``formats`` and ``pages`` streams. The ``b2b`` streams are
-run after them, and the largest latency over all three cases is printed
-beside the figure but is not part of it. A PDU start waits for its context,
-and the slice may have one request outstanding, so a PDU that follows
-PDUs shorter than the context round trip waits for their lookups.
+largest over the ``formats`` and ``pages`` streams. The ``b2b`` and
+``tails`` streams are run after them, and the largest latency over all
+four cases is printed beside the figure but is not part of it.
 
 Results
 ~~~~~~~
 
-The bench figures in this section, and the slice's coverage and mutant
-figures below, come from two sign-off runs on the RTL of commit c5be62a
-with the ``connections`` case, the input pace check and the new parts of
-the ``hold``, ``ctx_slow`` and top ``invalid`` runs in place:
-``signoff run signoff/rxe_slice.toml --only
-lock,design,bench,mutants,coverage`` and ``signoff run
-signoff/rxe_top.toml --only lock,design,bench``. Both end with ``SIGNOFF
-PARTIAL``, because the other checks were left out, and every check that
-ran passed. The top's coverage and mutant figures were not repeated with
-the new case and come from the run at commit 213655e. A failing run stays
-in the benches and is listed with its cause in ``signoff/pending``, which
-holds no bench row. The CPU time is Verilator's own count for one run.
+The bench figures in this section, and the coverage and mutant figures
+below, come from two sign-off runs on the RTL of commit 60f7a5f with the
+short PDUs of ``tails``, ``b2b`` and ``workload`` in place: ``signoff run
+signoff/rxe_slice.toml --only lock,design,bench,mutants,coverage`` and the
+same for ``signoff/rxe_top.toml``. Both end with ``SIGNOFF PARTIAL``,
+because the other checks were left out, and every check that ran passed.
+A failing run stays in the benches and is listed with its cause in
+``signoff/pending``, which holds no bench row. The CPU time is Verilator's
+own count for one run.
 
 .. list-table::
    :header-rows: 1
@@ -1350,39 +1367,46 @@ holds no bench row. The CPU time is Verilator's own count for one run.
    * - top
      - ``workload``
      - pass
-     - 1.48
-     - ``block_cycles`` 256.98; 16,904 beats in 16,904 bursts, 16 of
+     - 1.80
+     - ``block_cycles`` 257.000; 57,477 beats in 57,104 bursts, 54 of
        them partial
    * - top
      - ``stalls``, ``reset_core``
      - pass
-     - 2.07, 1.37
+     - 3.07, 1.36
      -
    * - top
      - ``checks``
      - pass
-     - 1.04
+     - 0.60
      -
    * - top
      - ``write_error``
      - pass (failed on bbd5d52, see below)
-     - 0.48
-     - 585 bursts answered ``SLVERR``
+     - 0.23
+     - 112, 536 and 15 bursts answered ``SLVERR`` in its three parts
    * - top
      - ``formats``, ``invalid``, ``b2b``, ``pages``, ``reset_cfg``,
        ``reset_both``, ``random``
      - pass
-     - 0.18 to 0.45
+     - 0.05 to 0.20
      -
    * - slice
-     - all ten runs
+     - ``latency``
      - pass
-     - 0.02 to 0.23
-     - ``latency_cycles`` 11; 17 with the ``b2b`` streams included; 21
-       PDU spans within their block times
+     - 1.06
+     - ``latency_cycles`` 11; 12 with the ``b2b`` and ``tails`` streams
+       included; 143 PDU spans within their block times; 36 PDUs of 32
+       blocks back to back at 33.000 cycles a 520-byte block and 257.000
+       a 4104-byte block
+   * - slice
+     - the other nine runs
+     - pass
+     - 0.02 to 0.15
+     -
 
-The top runs take 8.7 seconds of CPU time together and the slice runs
-1.2 seconds. On commit 213655e ``make check-done`` passed with 121 cases
+The top runs take 8.0 seconds of CPU time together and the slice runs
+1.6 seconds. On commit 213655e ``make check-done`` passed with 121 cases
 and 12,105 released events, and ``make check-xreset`` passed 23 of 23.
 Neither unit bench is an extra bench of a sign-off configuration, so the
 done queue testbench counts for neither coverage nor mutants.
@@ -1422,21 +1446,21 @@ branches. Both levels pass with a wide margin.
      - branches
      - not reached
    * - slice
-     - 968 of 975 (99.3%)
-     - 418 of 422 (99.1%)
-     - ``rxe_compactor`` lines 319 to 338, its done queue holding an
+     - 1,008 of 1,015 (99.3%)
+     - 438 of 442 (99.1%)
+     - ``rxe_compactor`` lines 320 to 339, its done queue holding an
        event
    * - top
-     - 1,709 of 1,712 (99.8%)
-     - 742 of 743 (99.9%)
-     - ``rxe_compactor`` lines 336 to 341, the done queue holding two
-       events
+     - 1,793 of 1,800 (99.6%)
+     - 788 of 791 (99.6%)
+     - ``rxe_compactor`` lines 337 to 342, the done queue holding two
+       events; ``rxe_ctx`` line 149, a third lookup of one slice waiting
+       at its bank, and line 168, a window command waiting for a slice's
+       queued lookups
 
 Seven points of the slice and three of the top lie in constant functions
 or in code that parameters switch off, and are not counted. No exclusion
-is used. The top's figures come from commit e2701bb, with the
-``connections`` case in its ``invalid`` run, and equal those of commit
-213655e.
+is used.
 
 Mutants
 ~~~~~~~
@@ -1455,25 +1479,28 @@ of the 20 drawn in control logic. A run that hangs counts as caught.
      - 30 of 30
      - 19 of 20
      - 1
-   * - top (commits e2701bb and 39710f4)
-     - 28 of 30 (2 of them hung)
-     - 18 of 20 (1 of them hung)
-     - 3
+   * - top
+     - 28 of 30
+     - 16 of 20
+     - 2
 
-The slice's figures come from ``signoff run signoff/rxe_slice.toml --only
-design,bench,mutants`` on the RTL of 998cf0f, which ended with ``SIGNOFF
-PARTIAL`` and every check that ran passing. Its one survivor is the
-mutant of ``rxe_tagcheck`` line 133, described at the end of this section.
+The figures come from the sign-off runs named under Results. The slice's
+one survivor is the mutant of ``rxe_tagcheck`` line 133, described at the
+end of this section. Five of the top's six survivors are described below:
+``rxe_aligner`` line 421 (``second_seen``, line 417 in the list),
+``rxe_late_select`` line 12, ``rxe_compactor`` line 129, ``rxe_tagcheck``
+line 197, and ``rxe_skid`` line 270, which is the mutant of line 299 in
+the list. The sixth, ``rxe_skid`` line 267 (the upper bound of
+``level_popped`` stuck at 1 where ``shown_popped`` is formed for slice 1),
+has not been analysed.
 The mutant of ``rxe_aligner`` line 478 (``!drop`` stuck at 0 where
 ``ends_block`` is formed) keeps the flag low, so that the slice leaves no
 free cycle behind a long last data word. It fails the ``latency`` run's
 comparison of ``tails``. The draw of the top moved with each change
 of ``rxe_late_select`` and its users. At commit 213655e the top caught 27
-of 30 and 18 of 20, and run 011 caught 28 of 30 and 18 of 20. The top's
-figures of commits e2701bb and 39710f4 come from ``signoff run
-signoff/rxe_top.toml --only lock,design,bench,mutants,coverage`` on each
-RTL, which ended with ``SIGNOFF PARTIAL`` and every check that ran
-passing. Both draws left the same four survivors.
+of 30 and 18 of 20, run 011 caught 28 of 30 and 18 of 20, and the draws
+of commits e2701bb and 39710f4 caught 28 of 30 and 18 of 20 with four
+survivors.
 
 On the RTL of bbd5d52, the mutant of ``rxe_done`` line 171 (``queue_pop``
 of slice 1 stuck at 1 where ``kept_from`` was formed) survived a bench

@@ -30,36 +30,42 @@ tag alone, a gap behind a PDU's long last data word keeps back-to-back
 PDUs with digests at 257 cycles a block, and the ready flop is reset
 through a gate of its own for change A's ECO. At b9589b7 (run 033) the
 slice also leaves that free cycle behind the long last data word of a
-short PDU that the aligner has not joined yet. This is the current RTL.
+short PDU that the aligner has not joined yet. Since adfda0a a slice
+requests each header's context as it takes the header, with up to three
+requests open, and the context unit answers each slice in request order,
+so that PDUs of 2 to 4 words cost the PDU behind them no cycle (plan,
+section Context lookups). This is the current RTL. Its slice has been
+placed (52.6% utilization, WNS +23.9 ps) and its top synthesized, and
+neither has been routed or signed off.
 
-Run 033 rebuilt the slice of the current RTL, signed it off, and built
-and signed off its A1. It took the top of the current RTL through global
-route with the far-leaf hold margin at the slices' clock pins and stream
-3's pins moved nearer slice 3, and through three passes of its detailed
-route. The top of the current RTL is not routed to the end or signed
-off, and its A1 is not built. Run 032's routed top (998cf0f,
-the RTL before b9589b7) missed setup at SS (-35.5 ps at five of slice 3's
-payload pins) and hold at FF (-22.2 ps after the swaps, at slice 0's
-payload pins), and its timing ECO's route did not converge. Rows that
-name runs 032 and earlier are of earlier RTL and are kept until a run of
-the current RTL replaces them. The last whole `make signoff` is run 020.
+Run 033 rebuilt the slice of b9589b7, signed it off, and built and
+signed off its A1. It took the top of b9589b7 through global route with
+the far-leaf hold margin at the slices' clock pins and stream 3's pins
+moved nearer slice 3, and through three passes of its detailed route.
+That top is not routed to the end or signed off, and its A1 is not
+built. Run 032's routed top (998cf0f, the RTL before b9589b7) missed
+setup at SS (-35.5 ps at five of slice 3's payload pins) and hold at FF
+(-22.2 ps after the swaps, at slice 0's payload pins), and its timing
+ECO's route did not converge. Rows that name runs 033 and earlier are of
+earlier RTL and are kept until a run of the current RTL replaces them.
+The last whole `make signoff` is run 020.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on the current RTL (b9589b7, flow of 0198622): 29 checks passed, planted faults 8 of 8, WNS +22.6 ps, hold +8.4 ps (FF), DRC clean | run 033 |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on b9589b7 (flow of 0198622): 29 checks passed, planted faults 8 of 8, WNS +22.6 ps, hold +8.4 ps (FF), DRC clean | run 033 |
 | slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +23.2 ps, hold +32.0 ps (SS) and +8.4 ps (FF) after the repair; the worst paths start at `pay_data` and end at the context request | run 033 |
 | slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.2 ps (SS) of the mean; latencies 172.8 to 184.9 ps; clock pin slew at most 28.5 ps at SS | run 033 |
-| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` on the current RTL, built by `make slice-a1` at 8b7526a from run 033's slice: 29 checks, 4 spare gates of group 48, 9 cuts and 9 joins, no cell added, moved or resized, ECO route with no violations, WNS +23.7 ps, hold +8.4 ps (FF); `eco/change_a/check.py` reads the ready AND's reset input equal to change A's RTL in 128 of 128 states; `make xor` on the slice: 33 layers identical through V0 | run 033 |
+| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` on b9589b7, built by `make slice-a1` at 8b7526a from run 033's slice: 29 checks, 4 spare gates of group 48, 9 cuts and 9 joins, no cell added, moved or resized, ECO route with no violations, WNS +23.7 ps, hold +8.4 ps (FF); `eco/change_a/check.py` reads the ready AND's reset input equal to change A's RTL in 128 of 128 states; `make xor` on the slice: 33 layers identical through V0 | run 033 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | 51.5% placed, 54.5% routed | run 033 |
-| top sign-off | `SIGNOFF PASS` | not yet on the current RTL, whose top is not routed (run 033 reached global route). Run 032's routed top (998cf0f, earlier RTL) missed setup at SS (-35.5 ps, 5 endpoints), hold at FF (-22.2 ps after the swaps) and max slew at SS (2 pins, 353 ps against 320), and its timing ECO was not routed | runs 032, 033 |
-| top detailed route | no violations | not ended on the current RTL: a route of three passes (run 033, 1 hour 37 minutes at 14 threads, 34.5 GB at its peak) left 2,820 markers. Run 032 (earlier RTL): no violations after eight passes in 3 hours 19 minutes at 14 threads | runs 032, 033 |
-| top clock, global route and routed | 1.0 GHz, hold at SS and FF | current RTL after three route passes: WNS -29.2 ps (3 endpoints, `pay3_data[0]` into slice 3 the worst), hold +5.1 ps (SS) and +0.8 ps (FF), slice 0's payload pins +19.6 ps at FF; global route: WNS -0.9 ps, hold +20.2 ps (SS), FF hold +1.2 ps after its session; run 032 routed (earlier RTL): WNS -35.5 ps, FF hold -22.2 ps | runs 032, 033 |
+| top sign-off | `SIGNOFF PASS` | not yet on the current RTL, whose top is not routed (run 033 reached global route on b9589b7). Run 032's routed top (998cf0f, earlier RTL) missed setup at SS (-35.5 ps, 5 endpoints), hold at FF (-22.2 ps after the swaps) and max slew at SS (2 pins, 353 ps against 320), and its timing ECO was not routed | runs 032, 033 |
+| top detailed route | no violations | not ended on b9589b7: a route of three passes (run 033, 1 hour 37 minutes at 14 threads, 34.5 GB at its peak) left 2,820 markers. Run 032 (earlier RTL): no violations after eight passes in 3 hours 19 minutes at 14 threads | runs 032, 033 |
+| top clock, global route and routed | 1.0 GHz, hold at SS and FF | b9589b7 after three route passes: WNS -29.2 ps (3 endpoints, `pay3_data[0]` into slice 3 the worst), hold +5.1 ps (SS) and +0.8 ps (FF), slice 0's payload pins +19.6 ps at FF; global route: WNS -0.9 ps, hold +20.2 ps (SS), FF hold +1.2 ps after its session; run 032 routed (earlier RTL): WNS -35.5 ps, FF hold -22.2 ps | runs 032, 033 |
 | clk_cfg against clk_core | within 12 ps (plan) | 6.1 ps after three route passes, 10.4 ps after global route (run 033) | run 033 |
 | top port skew | 50 ps | port registers within 34.0 ps of the mean at SS after three route passes and 33.6 ps after global route (run 033); 26.0 ps routed (run 032, earlier RTL) | runs 032, 033 |
 | top clock pin slew | 60 ps at TT | 44.8 ps at SS after three route passes, 37.5 ps after global route (run 033) | run 033 |
 | flat timing, top with slices | met in both modes | not met on run 030's routed top (earlier RTL): func SS setup -51.8 ps (10 endpoints from `pay3_valid` into slice 3, which the old slice view hid), func FF and shift FF hold -2.0 ps, shift SS met; not run on the current RTL, whose top is not routed. The slice alone meets it in both modes at SS and FF (func SS setup +22.7 ps, FF hold +8.4 ps, run 033) | runs 030, 033, `make check-flat` |
-| throughput, worst slice | at most 257 cycles a 4104-byte block | 257.000 at `SKID_DEPTH` 2 and 4 over 32-block PDUs started in one cycle and 60 to 200 cycles apart, strip on and off, host buffers on page edges and off them, without digests, with both and with each alone; A1 257.032 (slice 1 in the round started together with strip off and buffers off page edges, from change A's pauses at page edges), over the limit and listed in `signoff/pending`, and 257.000 with that round's buffers on page edges | top bench `workload` and `make test-a1` on b9589b7 |
+| throughput, worst slice | at most 257 cycles a 4104-byte block | 257.000 at `SKID_DEPTH` 2 and 4 over 32-block PDUs started in one cycle and 60 to 200 cycles apart, strip on and off, host buffers on page edges and off them, without digests, with both and with each alone, and right behind PDUs of 2 to 4 words; A1 257.032 (slice 1 in the round started together with strip off and buffers off page edges, from change A's pauses at page edges), over the limit and listed in `signoff/pending`, and 257.000 with that round's buffers on page edges | top bench `workload` and `make test-a1` on 60f7a5f |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
 | top outline | bounding box at most 122,860 um2 | 282.96 x 434.16 um (122,849 um2), now a setting of the floorplan | runs 020 to 023 |
 | top channels | at most 12 um | widest 10.80 um; the channel between slices 0 and 1 is now 10.8 um and holds rows | run 020, run 022 |
@@ -67,10 +73,10 @@ the current RTL replaces them. The last whole `make signoff` is run 020.
 | spare cells | at least 2% of instances | slice 976 cells, 2.81% of 34,725 routed; top 1,418 cells, 2.09% of 67,954 instances after global route | run 033 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.17% (run 029); top 1.07% (run 020) | sign-off `ir` |
 | routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top on M2 to M7 | run 020 |
-| top's own cells | ceiling 42,000 logic cells (1.5 x 28,000), buffers and ties aside | 41,440 logic cells of 45,019 synthesized (16,912 flops) on the current RTL | sign-off `size` on 6b4e712's synthesis |
+| top's own cells | ceiling 42,000 logic cells (1.5 x 28,000), buffers and ties aside | 41,440 logic cells of 45,019 synthesized (16,912 flops) on 6b4e712; the current RTL synthesizes to 45,149 cells (16,996 flops), which `size` has not counted | sign-off `size` on 6b4e712's synthesis |
 | cells, 4 x slice + top | about 110,000 | about 194,000 (4 x 33,427 routed + 60,441 after global route) | run 033 |
-| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 16 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | top: `signoff run --only design,bench,coverage,mutants` on 6b4e712; slice: run 033's sign-off |
-| coverage | 90% of lines and branches | passes at both levels: slice 99.3% of lines and 99.1% of branches (run 033's sign-off), top 99.8% and 99.9% | slice: run 033; top: `signoff run --only design,bench,coverage,mutants` on 6b4e712 |
+| mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 16 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | `signoff run --only lock,design,bench,mutants,coverage` on 60f7a5f, both levels |
+| coverage | 90% of lines and branches | passes at both levels: slice 99.3% of lines and 99.1% of branches, top 99.6% and 99.6% | `signoff run --only lock,design,bench,mutants,coverage` on 60f7a5f, both levels |
 
 ![The final top of run 028 after its threshold swaps, 283 x 434 um, drawn by make doc/rxe_top_layout.png from its GDS: slices 0 and 1 in the north-west arm, 2 and 3 in the south-east arm](doc/rxe_top_layout.png)
 
@@ -110,8 +116,8 @@ test, written in its commit.
 Open, each listed in `signoff/pending` or below:
 
 - The top of the current RTL is not routed or signed off, and its A1 is
-  not built. Run 033 took it through global route (WNS -0.9 ps at one
-  merge path, the only endpoint under zero) and through three passes of
+  not built. Run 033 took the top of b9589b7 through global route (WNS
+  -0.9 ps at one merge path, the only endpoint under zero) and through three passes of
   its detailed route, which left 2,820 markers and missed setup at SS at
   three payload pins (-29.2 ps at `pay3_data[0]`). A full route takes 3
   to 4.5 hours and did not fit in the run. Run 032's routed top
@@ -167,16 +173,19 @@ Open, each listed in `signoff/pending` or below:
   could not mend, and run 033's three route passes keep one
   (`place12392/A`, 340 ps). The timing ECO's long step lists them for repeaters
   since run 033, and its route has the cost above.
-- A PDU that follows at once a PDU of fewer than five input cycles (its
-  words and the free cycle behind a long last data word) waits for its
-  context inside its span, since the slice issues the next context
-  request only when the aligner joins the PDU ahead. With the slice
-  bench's context answer 3 cycles after the request, a 32-block PDU
-  behind a PDU of 2 words lost 3 cycles, and behind one of 3 words with
-  the free cycle or 4 without it lost 1 (`latency` run on b9589b7 with
-  such PDUs added to `tails`, which the committed case leaves out). The
-  top was not run with such PDUs, and the workload's PDUs are long enough
-  not to meet it.
+- A PDU right behind PDUs of 2 words gets its context in time only when
+  each answer comes at most 3 cycles after its request (4 behind longer
+  PDUs), since a slice keeps at most three requests open. A fourth
+  response register would give 4 cycles, but it brings the slice to
+  53.3% of its core at the floorplan against 52% within 1 point. A bank serves one
+  lookup a cycle, so when the four slices take PDUs of 2 words with tags
+  of one bank at once, their answers come later and a PDU start inside
+  such traffic can wait for its context. The `b2b` case opens with such
+  traffic but takes no figure from it.
+- No bench offers a window command while lookups wait in `rxe_ctx`'s
+  queues, so the rule that it waits for the lookups queued when it came
+  is not exercised, and no top run fills a slice's queue to its third
+  place (`rxe_ctx` lines 149 and 168 are the top's uncovered lines).
 - One `make signoff` takes about 6 hours of stages before sign-off
   (slice about 35 minutes at 12 threads, top to global route about 60
   minutes, the top's route 3 to 4.5 hours, and the timing ECO's route) and the top's sign-off about 21
