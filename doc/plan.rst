@@ -156,8 +156,8 @@ comes at most 3 cycles after its request, and a PDU behind longer PDUs
 when it comes at most 4. Four open requests would also give 4 cycles
 behind PDUs of two words, but their fourth response register brings the
 slice's cells and SRAMs to 53.3% of its core at the floorplan, outside
-the 52% target's tolerance of 1 point. With three they take 52.8% there
-and 52.6% placed.
+the 52% target's tolerance of 1 point. With three they take 52.6% there
+and 52.4% placed.
 
 ``rxe_ctx`` serves each slice's lookups in request order. It keeps those
 that are not yet granted in a queue of ``CTX_OPEN`` tags a slice and

@@ -35,8 +35,9 @@ requests each header's context as it takes the header, with up to three
 requests open, and the context unit answers each slice in request order,
 so that PDUs of 2 to 4 words cost the PDU behind them no cycle (plan,
 section Context lookups). This is the current RTL. Its slice has been
-placed (52.6% utilization, WNS +23.9 ps) and its top synthesized, and
-neither has been routed or signed off.
+placed (52.4% utilization, WNS +12.8 ps at `pay_last` into the request
+count, against +13.1 ps on b9589b7's placement) and its top synthesized,
+and neither has been routed or signed off.
 
 Run 033 rebuilt the slice of b9589b7, signed it off, and built and
 signed off its A1. It took the top of b9589b7 through global route with
