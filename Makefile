@@ -117,7 +117,7 @@ CHECK_PYTHON := openroad -python -threads 2
 CHECK_OPENROAD := openroad -exit -no_init -threads 2
 
 .PHONY: check-floorplan check-xreset check-faults check-supply check-done check-checkers check-sta-corners \
-  check-flat-gate
+  check-flat-gate check-bank-rate
 
 # Check the supply connections of any database, the placed slice by default
 SUPPLY_DB ?= $(FLOW)/rxe_slice/5_place.odb
@@ -148,6 +148,10 @@ check-sta-corners:
 # Time a scan flop behind a clock gate held in shift with the flat check
 check-flat-gate:
 	FLAT_GATE_DIR=$(FLOW)/flat_gate tests/flat_gate/run.sh
+
+# Start the four slices together on one context bank and hold each PDU to 257 cycles a block
+check-bank-rate:
+	BANK_RATE_DIR=$(FLOW)/bank_rate THREADS=$(THREADS) tests/bank_rate/run.sh
 
 # Plant each fault of tests/faults in a copy and expect its check to fail
 check-faults: $(FLOW)/rxe_slice/3_scan.odb

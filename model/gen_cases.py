@@ -339,6 +339,46 @@ def case_workload():
     return case
 
 
+# One context bank under starts of four slices
+# Every round starts the four streams in one cycle. Each slice sends one PDU of 32 blocks of 4096+8, in rounds 1
+# to 3 right behind a short PDU that closes a 512+8 block opened in round 0. Every tag of a round's short and
+# long PDUs is even, so all their lookups go to context bank 0, except slice 3's long PDU in round 2, whose tag
+# is odd. Round 0 sends the long PDUs alone, their tags odd.
+def case_bank_rate():
+    case = Case("bank_rate", blocks=True)
+    shorts = {1: [8, 8, 8, 8], 2: [8, 8, 8, None], 3: [24, 20, 16, 9]}
+
+    # Send a long PDU in bank 1 and open the held blocks for the later rounds
+    case.start_round([0, 0, 0, 0])
+    closers = {round_number: [None] * 4 for round_number in shorts}
+    for slice_number in range(4):
+        command = case.command(0x101 + 2 * slice_number, 32, strip=slice_number % 2, format=1, pi_type=1, prchk=7,
+                               lbatm=0xFFFF, page_offset=8 + 16 * slice_number)
+        case.send_all(slice_number, 8 + slice_number, command.pdus([32 * command.size]))
+        for round_number, sizes in shorts.items():
+            size = sizes[slice_number]
+            if size is None:
+                continue
+            held = case.command(0x120 + 0x10 * round_number + 2 * slice_number, 1, format=0, pi_type=1, prchk=7,
+                                strip=(slice_number + round_number) % 2)
+            conn = 16 + 4 * round_number + slice_number
+            case.send(slice_number, conn, held.pdu(0, held.size - size))
+            closers[round_number][slice_number] = (conn, held.pdu(held.size - size, held.size, last=True))
+
+    # Close each held block right ahead of a long PDU, all four slices in one cycle
+    for round_number in shorts:
+        case.start_round([0, 0, 0, 0])
+        for slice_number in range(4):
+            odd = closers[round_number][slice_number] is None
+            command = case.command(0x160 + 0x10 * round_number + 2 * slice_number + odd, 32,
+                                   strip=(slice_number + round_number) % 2, format=1, pi_type=1, prchk=7,
+                                   lbatm=0xFFFF, page_offset=0x40 * slice_number + 0x100 * round_number)
+            if not odd:
+                case.send(slice_number, *closers[round_number][slice_number])
+            case.send_all(slice_number, 32 + 4 * round_number + slice_number, command.pdus([32 * command.size]))
+    return case
+
+
 # Formats
 def case_formats():
     case = Case("formats")
@@ -1022,6 +1062,7 @@ CASES = {
     "b2b": case_b2b,
     "pages": case_pages,
     "tails": case_tails,
+    "bank_rate": case_bank_rate,
     "random": case_random,
     "connections": case_connections,
     "errors": case_errors,

@@ -777,13 +777,13 @@ module rxe_top_tb;
       fail_first_frames();
     program_case(read_back);
     arm_case();
-    if (test == "workload")
+    if (test == "workload" || test == "bank_rate")
       set_stops(0, 0, 0, 0);
     enable_payload(1);
     if (test == "b2b")
       for (int slice = 0; slice < 4; slice++)
         pause_slices(slice);
-    if (test == "workload")
+    if (test == "workload" || test == "bank_rate")
       play_rounds();
     wait_case_done(case_budget());
     enable_payload(0);
@@ -1170,8 +1170,8 @@ module rxe_top_tb;
   endtask
 
   // Sustained throughput with the write channel always ready
-  task automatic report_block_cycles();
-    real worst = 0;
+  task automatic report_block_cycles(input string name, output real worst);
+    worst = 0;
 
     // Mean cycles between first words of blocks, per slice and round over its long PDUs
     for (int slice = 0; slice < 4; slice++) begin
@@ -1182,7 +1182,7 @@ module rxe_top_tb;
       int pdu_of_previous = -1;
       if (count < 2)
         continue;
-      $readmemh($sformatf("tests/cases/workload/blocks%0d.hex", slice), blocks, 0, count - 1);
+      $readmemh($sformatf("tests/cases/%s/blocks%0d.hex", name, slice), blocks, 0, count - 1);
       for (int index = 0; index <= count; index++) begin
         int pdu = -1;
         if (index < count)
@@ -2030,7 +2030,7 @@ module rxe_top_tb;
 
     // Set each run's traffic
     case (test)
-      "workload": begin
+      "workload", "bank_rate": begin
         set_payload(0, 0);
         set_axi(100, 0, 0, 16, 100);
       end
@@ -2087,11 +2087,16 @@ module rxe_top_tb;
       test_given_up_late();
     if ((test == "invalid" || test == "given_up") && total_errors() == 0)
       test_given_up();
-    if (test == "workload") begin
+    if (test == "workload" || test == "bank_rate") begin
+      real worst;
       $display("write channel: %0d beats (%0d partial) in %0d bursts, W offered in %0d cycles, AW in %0d",
                u_host.beats_taken, u_host.partial_beats, u_host.bursts_taken, u_host.w_offered_cycles,
                u_host.aw_offered_cycles);
-      report_block_cycles();
+      report_block_cycles(test, worst);
+
+      // Hold every round of the shared-bank starts to the 4096+8 block interval at full rate
+      if (test == "bank_rate" && worst > 257.0)
+        error($sformatf("a PDU of the shared-bank starts takes %.3f cycles a block, more than 257", worst));
     end
     if (test == "stalls")
       $display("cycle %0d: %0d bursts, %0d beats", cycle, u_host.bursts_taken, u_host.beats_taken);
