@@ -495,3 +495,71 @@ else. The findings and what was done with them:
      - Yes: the next whole ``make signoff`` builds both levels from this
        RTL.
      - not yet run
+
+Review of the context-lookup change
+-----------------------------------
+
+The change that keeps up to ``CTX_OPEN`` (3) context requests open a
+slice was reviewed against the requirements and the text of the plan and
+the interface document alone. The findings and what was done with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - #
+     - finding
+     - severity
+     - disposition
+     - covered by
+   * - R-C1
+     - The four slices start together, each with a 2-word C2HData PDU
+       followed at once by a PDU of 32 blocks of 4096+8, all tags in
+       bank 0. Eight lookups reach the bank in two cycles and two slices
+       get their answers 1 and 2 cycles late, inside block 0's span.
+       Three slices on 2-word PDUs or four on 3-word PDUs into one bank
+       can lose cycles too, and a window command taking the bank adds
+       one.
+     - high
+     - Open. The plan now states the rule (an answer within 4 cycles of
+       its request, 3 for a header that waited for its request, else the
+       difference) and a bank's rate of one lookup a cycle, and names the
+       traffic that exceeds it. The case fails at 257.032 and 257.065
+       cycles a block on slices 1 and 2, and at 257.032 with 3-word
+       PDUs. Three slices on 2-word PDUs read 257.000. The RTL is not
+       changed.
+     - ``make check-bank-rate`` (failing, open item ``bank_rate``)
+   * - R-C2
+     - The utilization behind ``CTX_OPEN`` 3 is not taken where the plan
+       defines its 52% target, after the spares and before the clock
+       tree.
+     - high
+     - Open. After the scan stitch the slice is at 53.3%, over the
+       tolerance of 1 point. The plan's Floorplan table gives the figure
+       and ``CTX_OPEN`` stays 3.
+     - ``scripts/check_floorplan.py`` on ``8_stitch.odb``
+   * - R-C3
+     - The bank arbiter's policy is not stated, and a window command
+       could be starved by newer lookups or keep busy past the
+       interface's 16 ``clk_cfg`` cycles.
+     - medium
+     - Each bank grants round robin among the slices. A window command
+       waits only for the lookups queued when it is taken, at most 12
+       ``clk_core`` cycles, so busy clears within 10 ``clk_cfg`` cycles
+       (plan, section Context lookups).
+     - not checked, no bench offers a window command while lookups wait
+   * - R-C4
+     - The interface does not say what happens to a waiting window
+       command at a register reset.
+     - low
+     - The register reset drops it: the entry is neither read nor
+       written, and busy clears (interface, section What a reset does).
+     - RTL, not run with lookups queued
+   * - R-C5
+     - The rule that a register write to an entry read by a slice in the
+       same cycle is ordered after the read no longer holds with queued
+       lookups.
+     - low
+     - Restated: a lookup requested by the cycle the window command is
+       taken sees the old entry, and one requested later sees either.
+     - RTL, not run with lookups queued

@@ -93,9 +93,12 @@ Register reset alone
   whose first W beat is offered from 6 ``clk_core`` cycles after
   ``rst_cfg_n`` falls go to the default high address bits. An earlier
   burst keeps the old bits, also when its AW is offered later. A window
-  write in progress leaves the entry with either its old or its new
-  value. A window read in progress is lost, and the data registers read
-  0. The context and page-frame memories keep their contents.
+  command that is still waiting for its memory, for example behind
+  queued context lookups, is dropped: the entry is neither read nor
+  written, and busy clears. A window write in progress leaves the entry
+  with either its old or its new value. A window read in progress is
+  lost, and the data registers read 0. The context and page-frame
+  memories keep their contents.
 
 Both resets
   Both of the above. A register reset that falls inside a core reset, or
@@ -323,8 +326,11 @@ The context holds 512 entries of 256 bits, one for each command tag.
 Entries with an even tag are in bank 0 and those with an odd tag in
 bank 1. Software writes an entry before the command's first PDU can
 arrive and must not write it while PDUs of the command can arrive. A
-register write to an entry that a slice is reading in the same cycle is
-ordered after the read: the slice sees the old entry.
+window command is taken in the first ``clk_core`` cycle after the
+command write. A context lookup that a slice has requested by that cycle
+is served before the window access and sees the old entry. A lookup
+requested later can be served before or after the access, so it sees
+either the old or the new entry.
 
 .. list-table::
    :header-rows: 1

@@ -60,12 +60,22 @@ bytes, 257 cycles. The input carries 256.5 words a block, so the aligner
 drops ``pay_ready`` for one cycle every second block of 4104 bytes. The
 512+8 format takes 33 cycles a block and the 4096+64 format 260.
 
-A PDU start costs no cycle when the four slices start PDUs together or
-close together, nor right behind PDUs of two to four words. A slice
-requests a header's context as it takes the header from its port,
-whatever PDUs lie ahead of it, and a context bank answers a cycle after
-the request when it is free, so the answer is in time even when the bank
-serves the other three slices first. With the four slices at full rate
+A slice requests a header's context as it takes the header from its
+port, whatever PDUs lie ahead of it. A PDU start loses no cycle when the
+answer comes at most 4 cycles after the request, or at most 3 for a header
+that waited for its request behind a PDU of two words. A later answer
+costs the difference, inside the PDU's first block. Each context bank
+serves one lookup a cycle and answers in the cycle after the grant, so
+four slices that start PDUs together with tags in one bank get their
+answers in time. Traffic that brings more than one lookup a cycle to one
+bank for several cycles can miss the rule. When the four slices start
+together, each with a PDU of two words right ahead of a long PDU and all
+tags in one bank, eight lookups reach the bank in two cycles, and the
+top bench's ``bank_rate`` case reads 257.032 and 257.065 cycles a
+4104-byte block on two of the slices. With PDUs of three words one slice
+reads 257.032, and three slices on PDUs of two words read 257.000. A
+window command holds its bank for one cycle (two for a read), which
+delays every waiting lookup by as much. With the four slices at full rate
 the write channel has almost no free slot (256.5 beats in 257 cycles with
 ``strip`` off), so the few cycles in which the page-frame lookups of a
 start are served one slice at a time leave a backlog that takes hundreds
@@ -115,7 +125,8 @@ word or response in flight is lost.
    * - 6
      - state, context
      - SRAM data captured, context joined (in time for an answer up to
-       4 cycles after the request)
+       4 cycles after the request, 3 for a header that waited for its
+       request)
    * - 7
      - aligner
      - carry merge, 16-byte rotation, block-aligned words
@@ -154,19 +165,30 @@ registers.
 A PDU right behind PDUs of two words loses no cycle when each answer
 comes at most 3 cycles after its request, and a PDU behind longer PDUs
 when it comes at most 4. Four open requests would also give 4 cycles
-behind PDUs of two words, but their fourth response register brings the
-slice's cells and SRAMs to 53.3% of its core at the floorplan, outside
-the 52% target's tolerance of 1 point. With three they take 52.6% there
-and 52.4% placed.
+behind PDUs of two words, but their fourth response register adds 0.7
+points of utilization at the floorplan. Note that with three the slice
+is already over the 52% target's tolerance of 1 point where the target
+is measured, after the spares are placed (see Floorplan).
 
 ``rxe_ctx`` serves each slice's lookups in request order. It keeps those
 that are not yet granted in a queue of ``CTX_OPEN`` tags a slice and
 offers only the oldest to its bank, so that a slice whose lookups go to
-both banks still gets its answers in order. A window command waits until
-the lookups that were queued when it came have been granted. Each bank
-serves one lookup a cycle, so when the four slices take PDUs of two words
-with tags of one bank at once, their lookups come at up to two a cycle
-and queue, and a PDU start can then wait for its context.
+both banks still gets its answers in order. Each bank grants one lookup a
+cycle, round robin among the slices that offer one to it. The pointer
+moves past the slice just served, so an offered lookup waits for at most
+three grants to other slices.
+
+A window command counts each slice's queued lookups, in both banks, in
+the cycle in which it is taken, and reaches its bank once that many have
+been granted to every slice. Lookups requested later are not counted, so
+a stream of new lookups cannot hold it back. At most 12 lookups are
+counted and each is granted within 4 cycles of reaching the head of its
+queue, so the wait is at most 12 ``clk_core`` cycles (6 ``clk_cfg``
+cycles). With a ``clk_cfg`` cycle to take the command, one to align the
+access to ``cfg_phase`` and one each to report it and clear busy, busy
+clears within 10 ``clk_cfg`` cycles, inside the 16 that the interface
+allows. No bench offers a window command while lookups are queued, so
+neither the wait nor this bound is checked.
 
 Position of a PDU
 ~~~~~~~~~~~~~~~~~
@@ -326,11 +348,12 @@ slice's supply pins.
      - 132.62 x 93.96 um, 12,461 um2 (core 11,977 um2)
      - run 020
    * - utilization with the spares, before the tree
-     - 52.7% (cells and taps 4,205 um2, SRAMs 2,107 um2)
-     - run 020
+     - 53.3% (cells and taps 4,275 um2, SRAMs 2,107 um2), over the
+       target's tolerance of 1 point
+     - RTL of 60f7a5f
    * - utilization placed, without the spares
-     - 51.8%
-     - run 020
+     - 52.4%
+     - RTL of 60f7a5f
    * - utilization final
      - 54.8%
      - run 020

@@ -249,6 +249,18 @@ four slices.
      - 92,862
      - 100 (0)
      - 12.7 MB
+   * - ``bank_rate``
+     - Four rounds, each starting the four streams in one cycle with one
+       PDU of 32 blocks of 4096+8 a slice (Type 1, ``prchk`` 7). In round 0
+       the long PDUs come alone with odd tags, and each stream then opens
+       three 512+8 blocks. In rounds 1 to 3 a short PDU closes one of them
+       right ahead of each long PDU, every tag even: 2 words on every slice
+       in round 1, 2 words on slices 0 to 2 with slice 3's long PDU alone
+       in bank 1 in round 2, and 3 words on every slice in round 3.
+     - 131,757
+     - 131,562
+     - 27 (0)
+     - 17.9 MB
    * - ``random``
      - Ten commands a slice with random formats, flags, masks, offsets,
        PDU cuts and framing, nonzero reserved context bits, interleaved by
@@ -769,6 +781,48 @@ that every event whose tag's context was written from its push cycle on
 is released stale. Four random seeds of 3,000 events each follow, with a
 context write about every 150 cycles. The bench ends with ``PASS rxe_done`` or ``FAIL rxe_done`` and
 takes under a minute with its build.
+
+Shared context bank
+~~~~~~~~~~~~~~~~~~~
+
+``make check-bank-rate`` (``tests/bank_rate/run.sh``) builds the top
+bench as the sign-off bench check does and runs it with
+``+test=bank_rate``, which plays the ``bank_rate`` case in its rounds
+with the write channel always ready. The run checks every write and
+completion as the other runs do, prints each slice's cycles a block for
+each round over its 31 block intervals, and fails when any of them is
+over 257. It stands outside the top bench's list in
+``designs/rxe_top.json``, which already holds the twelve runs that
+sign-off allows, and outside ``make ci``. On the RTL of 60f7a5f it fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - slice 0
+     - slice 1
+     - slice 2
+     - slice 3
+   * - 0, long PDUs alone
+     - 257.000
+     - 257.000
+     - 257.000
+     - 257.000
+   * - 1, 2 words on four slices
+     - 257.000
+     - 257.032
+     - 257.065
+     - 257.000
+   * - 2, 2 words on three slices
+     - 257.000
+     - 257.000
+     - 257.000
+     - 257.000
+   * - 3, 3 words on four slices
+     - 257.000
+     - 257.000
+     - 257.032
+     - 257.000
 
 Sign-off run
 ~~~~~~~~~~~~

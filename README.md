@@ -33,11 +33,13 @@ slice also leaves that free cycle behind the long last data word of a
 short PDU that the aligner has not joined yet. Since adfda0a a slice
 requests each header's context as it takes the header, with up to three
 requests open, and the context unit answers each slice in request order,
-so that PDUs of 2 to 4 words cost the PDU behind them no cycle (plan,
-section Context lookups). This is the current RTL. Its slice has been
-placed (52.4% utilization, WNS +12.8 ps at `pay_last` into the request
-count, against +13.1 ps on b9589b7's placement) and its top synthesized,
-and neither has been routed or signed off.
+so that PDUs of 2 to 4 words cost the PDU behind them no cycle unless
+their lookups crowd one context bank (plan, section Context lookups).
+This is the current RTL. Its slice has been placed (52.4% utilization,
+WNS +12.8 ps at `pay_last` into the request count, against +13.1 ps on
+b9589b7's placement) and taken through the scan stitch (53.3% with the
+spares, over the target's tolerance), and its top synthesized. Neither
+has been routed or signed off.
 
 Run 033 rebuilt the slice of b9589b7, signed it off, and built and
 signed off its A1. It took the top of b9589b7 through global route with
@@ -174,18 +176,28 @@ Open, each listed in `signoff/pending` or below:
   could not mend, and run 033's three route passes keep one
   (`place12392/A`, 340 ps). The timing ECO's long step lists them for repeaters
   since run 033, and its route has the cost above.
-- A PDU right behind PDUs of 2 words gets its context in time only when
+- `make check-bank-rate` fails (row `bank_rate` in `signoff/pending`).
+  A PDU right behind PDUs of 2 words gets its context in time only when
   each answer comes at most 3 cycles after its request (4 behind longer
-  PDUs), since a slice keeps at most three requests open. A fourth
-  response register would give 4 cycles, but it brings the slice to
-  53.3% of its core at the floorplan against 52% within 1 point. A bank serves one
-  lookup a cycle, so when the four slices take PDUs of 2 words with tags
-  of one bank at once, their answers come later and a PDU start inside
-  such traffic can wait for its context. The `b2b` case opens with such
-  traffic but takes no figure from it.
+  PDUs), and a bank serves one lookup a cycle. With the four slices
+  started together, each on a PDU of 2 words right ahead of a PDU of 32
+  blocks of 4096+8 and all tags in bank 0, slices 1 and 2 read 257.032
+  and 257.065 cycles a block. With PDUs of 3 words slice 2 reads
+  257.032. The run stands outside the top bench's list, which holds the
+  twelve runs that sign-off allows, and outside `make ci`. A possible fix
+  is for a slice to reuse a held response when the next header has the
+  same tag, which saves a lookup wherever a short PDU and the PDU behind
+  it belong to one command. In the `bank_rate` case they belong to
+  different commands, so that fix alone would not pass it.
+- The slice of the current RTL (60f7a5f, `CTX_OPEN` 3) is at 53.3% of
+  its core after the spares are placed (`8_stitch.odb`, cells and taps
+  4,275 um2, SRAMs 2,107 um2), where the plan measures its 52% target,
+  so it is over the tolerance of 1 point. `make check-floorplan` reads
+  the placed database (52.4%) and passes.
 - No bench offers a window command while lookups wait in `rxe_ctx`'s
-  queues, so the rule that it waits for the lookups queued when it came
-  is not exercised, and no top run fills a slice's queue to its third
+  queues, so the rule that it waits for the lookups queued when it came,
+  and the plan's bound of 10 `clk_cfg` cycles for busy, are not checked.
+  The `b2b` case's opening does not fill a slice's queue to its third
   place (`rxe_ctx` lines 149 and 168 are the top's uncovered lines).
 - One `make signoff` takes about 6 hours of stages before sign-off
   (slice about 35 minutes at 12 threads, top to global route about 60
