@@ -317,12 +317,65 @@ def case_workload():
             case.send_all(slice_number, 16 + slice_number,
                           command.pdus([32 * command.size], hdgst=slice_number % 2 == 0, ddgst=slice_number % 2 == 1))
 
-    # Start them 60, 200 and 130 cycles apart, one command a slice
+    # Open a 512+8 block for each short PDU of the last round, which closes it
+    shorts = [[1], [3, 8], [20], [12, 36]]
+    closers = [[] for _ in range(4)]
+    for slice_number in range(4):
+        for number, size in enumerate(shorts[slice_number]):
+            held = case.command(0xB0 + 4 * slice_number + number, 1, format=0, pi_type=1, prchk=7,
+                                strip=number % 2)
+            case.send(slice_number, 24 + 4 * slice_number + number, held.pdu(0, held.size - size))
+            closers[slice_number].append(held.pdu(held.size - size, held.size, last=True))
+
+    # Start them 60, 200 and 130 cycles apart, one command a slice, each right behind one or two PDUs of 2 to
+    # 4 words
     case.start_round([0, 60, 260, 390])
     for slice_number in range(4):
         command = case.command(0xA0 + slice_number, 32, strip=slice_number % 2, format=1, pi_type=1, prchk=7,
                                lbatm=0xFFFF, page_offset=0 if slice_number % 2 else 0x1A4 + 0x3E8 * slice_number)
+        for number, pdu in enumerate(closers[slice_number]):
+            case.send(slice_number, 24 + 4 * slice_number + number, pdu)
         case.send_all(slice_number, 20 + slice_number, command.pdus([32 * command.size]))
+    return case
+
+
+# One context bank under starts of four slices
+# Every round starts the four streams in one cycle. Each slice sends one PDU of 32 blocks of 4096+8, in rounds 1
+# to 3 right behind a short PDU that closes a 512+8 block opened in round 0. Every tag of a round's short and
+# long PDUs is even, so all their lookups go to context bank 0, except slice 3's long PDU in round 2, whose tag
+# is odd. Round 0 sends the long PDUs alone, their tags odd.
+def case_bank_rate():
+    case = Case("bank_rate", blocks=True)
+    shorts = {1: [8, 8, 8, 8], 2: [8, 8, 8, None], 3: [24, 20, 16, 9]}
+
+    # Send a long PDU in bank 1 and open the held blocks for the later rounds
+    case.start_round([0, 0, 0, 0])
+    closers = {round_number: [None] * 4 for round_number in shorts}
+    for slice_number in range(4):
+        command = case.command(0x101 + 2 * slice_number, 32, strip=slice_number % 2, format=1, pi_type=1, prchk=7,
+                               lbatm=0xFFFF, page_offset=8 + 16 * slice_number)
+        case.send_all(slice_number, 8 + slice_number, command.pdus([32 * command.size]))
+        for round_number, sizes in shorts.items():
+            size = sizes[slice_number]
+            if size is None:
+                continue
+            held = case.command(0x120 + 0x10 * round_number + 2 * slice_number, 1, format=0, pi_type=1, prchk=7,
+                                strip=(slice_number + round_number) % 2)
+            conn = 16 + 4 * round_number + slice_number
+            case.send(slice_number, conn, held.pdu(0, held.size - size))
+            closers[round_number][slice_number] = (conn, held.pdu(held.size - size, held.size, last=True))
+
+    # Close each held block right ahead of a long PDU, all four slices in one cycle
+    for round_number in shorts:
+        case.start_round([0, 0, 0, 0])
+        for slice_number in range(4):
+            odd = closers[round_number][slice_number] is None
+            command = case.command(0x160 + 0x10 * round_number + 2 * slice_number + odd, 32,
+                                   strip=(slice_number + round_number) % 2, format=1, pi_type=1, prchk=7,
+                                   lbatm=0xFFFF, page_offset=0x40 * slice_number + 0x100 * round_number)
+            if not odd:
+                case.send(slice_number, *closers[round_number][slice_number])
+            case.send_all(slice_number, 32 + 4 * round_number + slice_number, command.pdus([32 * command.size]))
     return case
 
 
@@ -543,6 +596,20 @@ def case_invalid():
 # Back-to-back PDUs
 def case_b2b():
     case = Case("b2b")
+
+    # Open each stream with four 512+8 blocks of four commands in PDUs of 8 bytes, 2 words each, taken in turn
+    # over four connections and with every tag in context bank 0, so that the four slices' lookups queue at the
+    # bank and each slice keeps several contexts of different commands
+    for slice_number in range(4):
+        bursts = []
+        for number in range(4):
+            command = case.command(0x0D0 + 8 * slice_number + 2 * number, 1, format=0, pi_type=1 + number % 2,
+                                   prchk=7, strip=(slice_number + number) % 2, page_offset=0x208 * number)
+            bursts.append(command.pdus([8] * 65))
+        for pdus in zip(*bursts):
+            for number, pdu in enumerate(pdus):
+                case.send(slice_number, 40 + 4 * slice_number + number, pdu)
+
     variants = [dict(format=0), dict(format=1), dict(format=2, pi_last=1)]
     splits = {0: [700, 333, 5, 1100, 16, 1486], 1: [4000, 104, 4111, 1, 4088, 8], 2: [4150, 10, 4170, 8, 4142]}
 
@@ -675,6 +742,50 @@ def case_tails():
         case.send(slice_number, conn, held.pdu(held.size - size, held.size, last=True, pad=pad, hdgst=hdgst,
                                                ddgst=ddgst))
         case.send(slice_number, conn + 1, after.pdu(0, 32 * after.size, last=True))
+
+    # Put PDUs of 2, 3 and 4 words, alone and up to six in a row, right ahead of a PDU of 32 blocks. Each
+    # short PDU closes a 512+8 block that its command opened earlier in the stream, so all of them are sent
+    # first. A row gives the slice, the next command's format and each short PDU's data bytes and digests.
+    rows = [
+        (0, 1, [(1, False, False)]),
+        (0, 0, [(8, False, False)]),
+        (0, 0, [(5, False, False), (3, False, False)]),
+        (0, 0, [(2, False, False), (6, False, False), (1, False, False)]),
+        (0, 0, [(3, False, False), (8, False, False), (4, True, False), (1, False, True), (7, False, False),
+                (2, False, False)]),
+        (1, 0, [(12, False, False)]),
+        (1, 0, [(20, False, False)]),
+        (1, 0, [(24, False, False), (10, False, False)]),
+        (1, 0, [(4, True, False), (16, False, True)]),
+        (2, 0, [(30, False, False)]),
+        (2, 1, [(36, False, False)]),
+        (2, 0, [(28, False, False), (40, False, False)]),
+        (2, 0, [(20, True, True), (1, False, False)]),
+        (3, 0, [(2, False, False), (18, False, False)]),
+        (3, 0, [(16, False, False), (7, False, False), (33, False, False)]),
+        (3, 0, [(4, False, True), (25, False, False)]),
+        (3, 0, [(26, False, False), (1, False, False)]),
+    ]
+    closers = {}
+    tag = 0x010
+    conn = 120
+    for number, (slice_number, next_format, shorts) in enumerate(rows):
+        closers[number] = []
+        for part, (size, hdgst, ddgst) in enumerate(shorts):
+            held = case.command(tag, 1, format=0, pi_type=1, prchk=7, strip=(number + part) % 2)
+            case.send(slice_number, conn, held.pdu(0, held.size - size))
+            closers[number].append((conn, held.pdu(held.size - size, held.size, last=True, hdgst=hdgst,
+                                                   ddgst=ddgst)))
+            tag += 1
+            conn += 1
+    for number, (slice_number, next_format, shorts) in enumerate(rows):
+        after = case.command(tag, 32, format=next_format, pi_type=1, prchk=7, strip=number % 2,
+                             page_offset=(0x18 + 0x130 * number) % 4096)
+        for held_conn, pdu in closers[number]:
+            case.send(slice_number, held_conn, pdu)
+        case.send(slice_number, conn, after.pdu(0, 32 * after.size, last=True))
+        tag += 1
+        conn += 1
     return case
 
 
@@ -951,6 +1062,7 @@ CASES = {
     "b2b": case_b2b,
     "pages": case_pages,
     "tails": case_tails,
+    "bank_rate": case_bank_rate,
     "random": case_random,
     "connections": case_connections,
     "errors": case_errors,
