@@ -118,3 +118,5 @@ run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area
 033_short_pdu_gap_rebuild,2026-12-25,rxe_slice,"repair after routing, no violations (b9589b7)",23.2,0.0,8.4,,0,4385,33427,sign-off's corners one at a time (SS; hold FF)
 033_short_pdu_gap_rebuild,2026-12-25,rxe_top,global route after the sessions on global route parasitics (b9589b7),-0.9,-0.9,20.2,0,,11403,60441,one corner a session (SS)
 033_short_pdu_gap_rebuild,2026-12-25,rxe_top,"detailed route stopped after three passes (b9589b7), 2,820 markers",-29.2,-41.1,5.1,,2820,11403,60441,one corner a session (SS)
+034_payload_budget_and_open_lookups,2026-12-26,rxe_slice,"repair after routing, no violations (fc7d49a)",27.5,0.0,9.5,,0,4389,33502,sign-off's corners one at a time (SS; hold FF)
+034_payload_budget_and_open_lookups,2026-12-26,rxe_top,global route after the sessions on global route parasitics (22a1014),-28.1,-41.5,17.7,0,,11308,59815,one corner a session (SS)

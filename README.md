@@ -12,7 +12,7 @@ and has AXI4-Lite registers with windows into the command context and the
 page-frame list. The design is SystemVerilog, implemented on ASAP7 at
 1.0 GHz with the project's own OpenROAD stages under make.
 
-![The routed slice of run 033, 132 x 94 um, drawn by make doc/rxe_slice_layout.png from its GDS, with the carry SRAM on the west edge and the state SRAM in the south-east corner](doc/rxe_slice_layout.png)
+![The routed slice of run 034, 132 x 94 um, drawn by make doc/rxe_slice_layout.png from its GDS, with the carry SRAM on the west edge and the state SRAM in the south-east corner](doc/rxe_slice_layout.png)
 
 ## Targets and results
 
@@ -41,43 +41,42 @@ b9589b7's placement) and taken through the scan stitch (53.3% with the
 spares, over the target's tolerance), and its top synthesized. Neither
 has been routed or signed off.
 
-Run 033 rebuilt the slice of b9589b7, signed it off, and built and
-signed off its A1. It took the top of b9589b7 through global route with
-the far-leaf hold margin at the slices' clock pins and stream 3's pins
-moved nearer slice 3, and through three passes of its detailed route.
-That top is not routed to the end or signed off, and its A1 is not
-built. Run 032's routed top (998cf0f, the RTL before b9589b7) missed
-setup at SS (-35.5 ps at five of slice 3's payload pins) and hold at FF
-(-22.2 ps after the swaps, at slice 0's payload pins), and its timing
-ECO's route did not converge. Rows that name runs 033 and earlier are of
-earlier RTL and are kept until a run of the current RTL replaces them.
+Run 034 rebuilt every level on a new machine from fc7d49a and 22a1014,
+whose RTL is b9589b7's with the slice's payload inputs given 600 ps
+outside (plan, section Budgets). It signed off that slice and its A1, and
+took the top through global route and its detailed route. Its detailed route had run two passes (27,290 markers after the first, 4,681 after the second) when this was written, so that top is not routed to the end or signed off.
+The top's A1 is not built. Run 032's routed top (998cf0f, the RTL before
+b9589b7) missed setup at SS (-35.5 ps at five of slice 3's payload pins)
+and hold at FF (-22.2 ps at slice 0's payload pins). Rows that name runs
+034 and earlier are of earlier RTL than the current one and are kept
+until a run of the current RTL replaces them.
 The last whole `make signoff` is run 020.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on b9589b7 (flow of 0198622): 29 checks passed, planted faults 8 of 8, WNS +22.6 ps, hold +8.4 ps (FF), DRC clean | run 033 |
-| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +23.2 ps, hold +32.0 ps (SS) and +8.4 ps (FF) after the repair; the worst paths start at `pay_data` and end at the context request | run 033 |
-| slice port skew and clock slew | 50 ps, 60 ps | port registers within 4.2 ps (SS) of the mean; latencies 172.8 to 184.9 ps; clock pin slew at most 28.5 ps at SS | run 033 |
-| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` on b9589b7, built by `make slice-a1` at 8b7526a from run 033's slice: 29 checks, 4 spare gates of group 48, 9 cuts and 9 joins, no cell added, moved or resized, ECO route with no violations, WNS +23.7 ps, hold +8.4 ps (FF); `eco/change_a/check.py` reads the ready AND's reset input equal to change A's RTL in 128 of 128 states; `make xor` on the slice: 33 layers identical through V0 | run 033 |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` on fc7d49a (RTL of b9589b7): 29 checks passed, planted faults 8 of 8, setup +32.5 ps, hold +7.2 ps (FF), DRC clean; not yet on the current RTL | run 034 |
+| slice clock, routed | 1.0 GHz, hold at SS and FF | WNS +27.5 ps, hold +29.3 ps (SS) and +9.5 ps (FF) after the repair, with the payload inputs at 600 ps outside | run 034 |
+| slice port skew and clock slew | 50 ps, 60 ps | port registers within 5.3 ps (SS) of the mean; latencies 172.0 to 185.9 ps; clock pin slew at most 28.4 ps at SS | run 034 |
+| slice A1 (change A by ECO) | `SIGNOFF PASS`, metal-only | `SIGNOFF PASS` on fc7d49a, built by `make slice-a1` from run 034's slice: 29 checks, 4 spare gates of group 60, 9 cuts and 9 joins, no cell added, moved or resized, ECO route with no violations, WNS +27.5 ps, hold +9.5 ps (FF); `eco/change_a/check.py` reads the ready AND's reset input equal to change A's RTL in 128 of 128 states; `make xor` on the slice: 33 layers identical through V0 | run 034 |
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
-| slice utilization, spares placed, before the tree | 52% | 51.5% placed, 54.5% routed | run 033 |
-| top sign-off | `SIGNOFF PASS` | not yet on the current RTL, whose top is not routed (run 033 reached global route on b9589b7). Run 032's routed top (998cf0f, earlier RTL) missed setup at SS (-35.5 ps, 5 endpoints), hold at FF (-22.2 ps after the swaps) and max slew at SS (2 pins, 353 ps against 320), and its timing ECO was not routed | runs 032, 033 |
-| top detailed route | no violations | not ended on b9589b7: a route of three passes (run 033, 1 hour 37 minutes at 14 threads, 34.5 GB at its peak) left 2,820 markers. Run 032 (earlier RTL): no violations after eight passes in 3 hours 19 minutes at 14 threads | runs 032, 033 |
-| top clock, global route and routed | 1.0 GHz, hold at SS and FF | b9589b7 after three route passes: WNS -29.2 ps (3 endpoints, `pay3_data[0]` into slice 3 the worst), hold +5.1 ps (SS) and +0.8 ps (FF), slice 0's payload pins +19.6 ps at FF; global route: WNS -0.9 ps, hold +20.2 ps (SS), FF hold +1.2 ps after its session; run 032 routed (earlier RTL): WNS -35.5 ps, FF hold -22.2 ps | runs 032, 033 |
-| clk_cfg against clk_core | within 12 ps (plan) | 6.1 ps after three route passes, 10.4 ps after global route (run 033) | run 033 |
-| top port skew | 50 ps | port registers within 34.0 ps of the mean at SS after three route passes and 33.6 ps after global route (run 033); 26.0 ps routed (run 032, earlier RTL) | runs 032, 033 |
-| top clock pin slew | 60 ps at TT | 44.8 ps at SS after three route passes, 37.5 ps after global route (run 033) | run 033 |
-| flat timing, top with slices | met in both modes | not met on run 030's routed top (earlier RTL): func SS setup -51.8 ps (10 endpoints from `pay3_valid` into slice 3, which the old slice view hid), func FF and shift FF hold -2.0 ps, shift SS met; not run on the current RTL, whose top is not routed. The slice alone meets it in both modes at SS and FF (func SS setup +22.7 ps, FF hold +8.4 ps, run 033) | runs 030, 033, `make check-flat` |
+| slice utilization, spares placed, before the tree | 52% | fc7d49a: 51.5% placed, 54.6% routed (run 034); the current RTL: 53.3% with the spares, over the tolerance of 1 point (open below) | runs 034 |
+| top sign-off | `SIGNOFF PASS` | not yet: the top of fc7d49a's RTL is in its detailed route (run 034), and the current RTL's top is not laid out. Run 032's routed top (998cf0f, earlier RTL) missed setup at SS (-35.5 ps, 5 endpoints), hold at FF (-22.2 ps after the swaps) and max slew at SS (2 pins, 353 ps against 320), and its timing ECO was not routed | runs 032, 034 |
+| top detailed route | no violations | not ended on 22a1014 when this was written: 27,290 markers after the first pass and 4,681 after the second (run 034, 14 threads). Run 032 (earlier RTL): no violations after eight passes in 3 hours 19 minutes at 14 threads | runs 032, 034 |
+| top clock, global route and routed | 1.0 GHz, hold at SS and FF | 22a1014 after global route: WNS -28.1 ps at `pay0_valid` (three FF hold buffers between the pin and slice 0), -6.3 ps at `pay0_data[7]`, stream 3 above +9.7 ps; hold +17.7 ps (SS), FF hold +2.0 ps after its session; run 032 routed (earlier RTL): WNS -35.5 ps, FF hold -22.2 ps | runs 032, 034 |
+| clk_cfg against clk_core | within 12 ps (plan) | 2.7 ps after global route | run 034 |
+| top port skew | 50 ps | port registers within 26.1 ps of the mean at SS after global route (run 034); 26.0 ps routed (run 032, earlier RTL) | runs 032, 034 |
+| top clock pin slew | 60 ps at TT | 39.5 ps at SS after global route | run 034 |
+| flat timing, top with slices | met in both modes | not met on run 030's routed top (earlier RTL): func SS setup -51.8 ps (10 endpoints from `pay3_valid` into slice 3, which the old slice view hid), func FF and shift FF hold -2.0 ps, shift SS met; not run on a later top, since none is routed to the end. The slice of fc7d49a alone meets it in both modes at SS and FF (func SS setup +32.3 ps, FF hold +7.2 ps, run 034) | runs 030, 034, `make check-flat` |
 | throughput, worst slice | at most 257 cycles a 4104-byte block | 257.000 at `SKID_DEPTH` 2 and 4 over 32-block PDUs started in one cycle and 60 to 200 cycles apart, strip on and off, host buffers on page edges and off them, without digests, with both and with each alone, and right behind PDUs of 2 to 4 words; A1 257.032 (slice 1 in the round started together with strip off and buffers off page edges, from change A's pauses at page edges), over the limit and listed in `signoff/pending`, and 257.000 with that round's buffers on page edges | top bench `workload` and `make test-a1` on 60f7a5f |
 | slice latency, uncontended | at most 12 cycles | 11 | slice bench |
 | top outline | bounding box at most 122,860 um2 | 282.96 x 434.16 um (122,849 um2), now a setting of the floorplan | runs 020 to 023 |
 | top channels | at most 12 um | widest 10.80 um; the channel between slices 0 and 1 is now 10.8 um and holds rows | run 020, run 022 |
-| SLVT share | at most 25% of cells | slice 18.5% routed (run 033); top 8.5% after global route (run 033) | run 033 |
-| spare cells | at least 2% of instances | slice 976 cells, 2.81% of 34,725 routed; top 1,418 cells, 2.09% of 67,954 instances after global route | run 033 |
+| SLVT share | at most 25% of cells | slice 18.7% routed; top 8.7% after global route | run 034 |
+| spare cells | at least 2% of instances | slice 976 cells, 2.80% of 34,800 routed; top 1,418 cells, 2.11% of 67,328 instances after global route | run 034 |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.17% (run 029); top 1.07% (run 020) | sign-off `ir` |
 | routing layers | slice M1 to M5, top M1 to M7 | slice on M2 to M5; top on M2 to M7 | run 020 |
 | top's own cells | ceiling 42,000 logic cells (1.5 x 28,000), buffers and ties aside | 41,440 logic cells of 45,019 synthesized (16,912 flops) on 6b4e712; the current RTL synthesizes to 45,149 cells (16,996 flops), which `size` has not counted | sign-off `size` on 6b4e712's synthesis |
-| cells, 4 x slice + top | about 110,000 | about 194,000 (4 x 33,427 routed + 60,441 after global route) | run 033 |
+| cells, 4 x slice + top | about 110,000 | about 194,000 (4 x 33,502 routed + 59,815 after global route, fc7d49a) | run 034 |
 | mutants | 26 of 30 and 14 of 20 | top 28 of 30 and 16 of 20, slice 30 of 30 and 19 of 20, survivors listed in `doc/verification.rst` | `signoff run --only lock,design,bench,mutants,coverage` on 60f7a5f, both levels |
 | coverage | 90% of lines and branches | passes at both levels: slice 99.3% of lines and 99.1% of branches, top 99.6% and 99.6% | `signoff run --only lock,design,bench,mutants,coverage` on 60f7a5f, both levels |
 
@@ -102,8 +101,8 @@ own checks (supply connections, floorplan and scan targets, four-state
 reset, done queue, white-box checkers, final databases, flat timing,
 scan flush, two-corner timing, GDS XOR) run and each has been seen to
 fail on a planted fault. CI (`make ci`) runs all that it can in about 25
-minutes; it passed in a clean clone on b5f901e (15 passed, 0 failed, at
-`THREADS=2`, run 033).
+minutes; it passed in a clean clone on b93cec3 (15 passed, 0 failed, at
+`THREADS=2` beside the top's route, run 034).
 
 The RTL freeze of 39710f4 (run 017) was reopened at b8ea490 for the
 respin's changes (run 021, design review L6, L7, R-A1 to R-A10) and for
@@ -113,20 +112,26 @@ test, written in its commit.
 
 | level | cells | `SKID_DEPTH` | area | utilization |
 |---|---|---|---|---|
-| slice | 31,320 synthesized (4,315 flops), 33,427 routed (run 033) | 2 | die 132.62 x 93.96 um (12,461 um2), 4,385 um2 of cells | 51.5% placed, 54.5% routed |
-| top | 45,017 synthesized (16,912 flops); 60,441 after global route (run 033) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 79.1% of the core, 52.5% outside the slices, after global route |
+| slice | 32,028 synthesized on the current RTL; 31,320 synthesized (4,315 flops) and 33,502 routed on fc7d49a (run 034) | 2 | die 132.62 x 93.96 um (12,461 um2), 4,389 um2 of cells (fc7d49a) | fc7d49a: 51.5% placed, 54.6% routed; current RTL: 52.4% placed, 53.3% with the spares |
+| top | 45,017 synthesized (16,912 flops) on fc7d49a, 45,149 on the current RTL; 59,815 after global route (run 034) | 2 | L outline 282.96 x 434.16 um with a 141.48 x 217.08 um notch | 79.0% of the core, 52.3% outside the slices, after global route |
 
 Open, each listed in `signoff/pending` or below:
 
-- The top of the current RTL is not routed or signed off, and its A1 is
-  not built. Run 033 took the top of b9589b7 through global route (WNS
-  -0.9 ps at one merge path, the only endpoint under zero) and through three passes of
-  its detailed route, which left 2,820 markers and missed setup at SS at
-  three payload pins (-29.2 ps at `pay3_data[0]`). A full route takes 3
-  to 4.5 hours and did not fit in the run. Run 032's routed top
-  of the RTL before b9589b7 missed setup at SS at five of slice 3's
-  payload pins (-35.5 ps), hold at FF at slice 0's payload pins (-22.2
-  ps) and max slew at SS at two pins (353 and 339 ps against 320).
+- The top of the current RTL is not laid out, and no top is signed off.
+  Run 034 took the top of 22a1014 (RTL of b9589b7) through global route,
+  where it read WNS -28.1 ps at `pay0_valid` into slice 0, and into its
+  detailed route, which a full run takes 3 to 4.5 hours to end. The top's
+  A1 is not built. Run 032's routed top of the RTL before b9589b7 missed
+  setup at SS at five of slice 3's payload pins (-35.5 ps), hold at FF at
+  slice 0's payload pins (-22.2 ps) and max slew at SS at two pins (353
+  and 339 ps against 320).
+- Slice 0's payload inputs pay for its far-leaf hold margin in setup.
+  After run 034's FF session three hold buffers (about 160 ps at SS)
+  stand between `pay0_valid` and slice 0, and the last session's setup
+  repair does not take them out, so the input misses setup by 28.1 ps
+  at SS on global route parasitics. Run 033's three route passes had
+  left those pins 19.6 ps above the far-leaf margin's need at FF, so a
+  smaller margin there may serve both; it has not been tried.
 - Slice 0's clock buffer hung 140 um from its leaf in run 032, and
   global route's estimate left the slice's payload inputs with +7.6 ps
   of FF hold where the routed net made them miss by 26.8 ps. Since run
@@ -145,9 +150,11 @@ Open, each listed in `signoff/pending` or below:
   and lowered SS hold from +28.4 to +20.2 ps (run 033). The route still
   slows these nets: after three passes `pay3_data[0]` read -29.2 ps,
   against +12.1 ps on global route parasitics, and in run 032 such nets
-  lost 34 ps. Neither a later ECO, whose route costs as much as the first
-  route, nor a midpoint repeater at global route (-14.6 ps in a trial)
-  mends it yet.
+  lost 34 ps. Since run 034 the slice's payload inputs have 600 ps
+  outside, which left the slice's request logic 30 ps shorter, and stream
+  3's input buffers stand at their pins. Stream 3's worst pin then read
+  above +9.7 ps after global route. Whether that holds through the route
+  had not been read when this was written.
 - The top's A1 is not built, since change B's ECO needs the final A0 top.
   Change B's script ran on run 031's top at global route (12 spare gates
   in 4 groups, 28 cuts, 28 joins, 30 nets to route; run 032) and on a
