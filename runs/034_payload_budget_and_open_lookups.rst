@@ -114,6 +114,21 @@ these are the price of the 30 ps far-leaf margin at slice 0's clock pin,
 which run 033's three route passes showed 19.6 ps above need at those
 pins. The route was started on this database.
 
+A trial of the sessions after func SS with ``grt_far_leaf_hold`` at 15 ps
+in place of 30 (3 threads, in a work tree and build folder of its own,
+beside the route) read:
+
+==========================  ==========================  ==========================
+figure                      margin 30 ps (as run)       margin 15 ps (trial)
+==========================  ==========================  ==========================
+FF session buffers          2,805                       2,566
+WNS after the last session  -28.1 ps (``pay0_valid``)   +5.4 ps (``m_axi_wready``)
+SS hold                     +17.7 ps                    +17.2 ps
+cells                       59,815                      59,582
+==========================  ==========================  ==========================
+
+Its hold at FF after a route is not known, so the setting is unchanged.
+
 Top detailed route
 ------------------
 
@@ -167,8 +182,7 @@ Not run
 
 - The end of the top's route, its swaps, timing ECO, final stages, GDS,
   views, sign-off and flat timing, and the top's A1.
-- A smaller far-leaf margin at slice 0's clock pin, which might give
-  ``pay0_valid`` back the setup that its hold buffers take.
+- A route of the trial with the smaller far-leaf margin.
 - The slice and top of the current RTL (b93cec3), with the open context
   lookups, in any layout stage beyond the slice's placement and stitch.
 

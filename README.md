@@ -130,8 +130,11 @@ Open, each listed in `signoff/pending` or below:
   stand between `pay0_valid` and slice 0, and the last session's setup
   repair does not take them out, so the input misses setup by 28.1 ps
   at SS on global route parasitics. Run 033's three route passes had
-  left those pins 19.6 ps above the far-leaf margin's need at FF, so a
-  smaller margin there may serve both; it has not been tried.
+  left those pins 19.6 ps above the far-leaf margin's need at FF. A trial
+  of the sessions after func SS with a margin of 15 ps (a work tree of its
+  own, not committed) read WNS +5.4 ps and SS hold +17.2 ps after global
+  route, with 2,566 buffers in the FF session in place of 2,805, but its
+  FF hold after a route is not known, so the setting stays at 30 ps.
 - Slice 0's clock buffer hung 140 um from its leaf in run 032, and
   global route's estimate left the slice's payload inputs with +7.6 ps
   of FF hold where the routed net made them miss by 26.8 ps. Since run
