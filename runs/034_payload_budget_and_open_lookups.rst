@@ -133,10 +133,29 @@ Top detailed route
 ------------------
 
 ``make build/flow/rxe_top/11_route.odb THREADS=14`` started on that
-database. Its first pass left 27,290 markers in about 29 minutes and its
-second 4,681 in about 45 (run 033: 25,251 and 4,357). The route was still
-running when this record was written, so no routed figure of this top is
-quoted here.
+database at 23:57 UTC. Its passes, from the route log (elapsed time of
+each, 34.5 GB at the peak):
+
+=====  ===============  ========  ===============================
+pass   violations left  time      run 033's pass (three passes)
+=====  ===============  ========  ===============================
+1      27,290           23.7 min  25,251 in 27.3 min
+2      4,681            44.7 min  4,357 in 38.8 min
+3      3,692            32.2 min  2,820 in 28.2 min
+4      543              36.7 min
+5      327              24.9 min
+6      285              26.1 min
+7      257              21.6 min
+8      158              21.2 min
+=====  ===============  ========  ===============================
+
+The ninth pass stood at 70% with 100 markers at 04:08 UTC, after 4 hours
+11 minutes, when this record was written, most of the late markers
+metal spacing and end-of-line keep-outs on M3 and M4. Run 032's route of
+the earlier RTL ended after eight passes. No routed timing of this top
+is quoted, since the route had not ended. The swaps, the final stage
+without the timing ECO, the timing items of the sign-off and flat timing
+were queued to follow it.
 
 Context lookups (RTL after the layout)
 --------------------------------------
@@ -180,8 +199,9 @@ machine (``1 passed``, the expected figures being the wrong ones), so the
 Not run
 -------
 
-- The end of the top's route, its swaps, timing ECO, final stages, GDS,
-  views, sign-off and flat timing, and the top's A1.
+- The end of the top's route (it was in its ninth pass), its swaps,
+  timing ECO, final stages, GDS, views, sign-off and flat timing, and the
+  top's A1.
 - A route of the trial with the smaller far-leaf margin.
 - The slice and top of the current RTL (b93cec3), with the open context
   lookups, in any layout stage beyond the slice's placement and stitch.

@@ -44,7 +44,7 @@ has been routed or signed off.
 Run 034 rebuilt every level on a new machine from fc7d49a and 22a1014,
 whose RTL is b9589b7's with the slice's payload inputs given 600 ps
 outside (plan, section Budgets). It signed off that slice and its A1, and
-took the top through global route and its detailed route. Its detailed route had run two passes (27,290 markers after the first, 4,681 after the second) when this was written, so that top is not routed to the end or signed off.
+took the top through global route and its detailed route. Its detailed route was in its ninth pass after 4 hours 11 minutes (158 markers after the eighth) when this was written, so that top is not routed to the end or signed off.
 The top's A1 is not built. Run 032's routed top (998cf0f, the RTL before
 b9589b7) missed setup at SS (-35.5 ps at five of slice 3's payload pins)
 and hold at FF (-22.2 ps at slice 0's payload pins). Rows that name runs
@@ -61,7 +61,7 @@ The last whole `make signoff` is run 020.
 | slice outline | at most 12,470 um2 | 132.62 x 93.96 um, 12,461 um2, now a setting of the floorplan | run 020, run 023 |
 | slice utilization, spares placed, before the tree | 52% | fc7d49a: 51.5% placed, 54.6% routed (run 034); the current RTL: 53.3% with the spares, over the tolerance of 1 point (open below) | runs 034 |
 | top sign-off | `SIGNOFF PASS` | not yet: the top of fc7d49a's RTL is in its detailed route (run 034), and the current RTL's top is not laid out. Run 032's routed top (998cf0f, earlier RTL) missed setup at SS (-35.5 ps, 5 endpoints), hold at FF (-22.2 ps after the swaps) and max slew at SS (2 pins, 353 ps against 320), and its timing ECO was not routed | runs 032, 034 |
-| top detailed route | no violations | not ended on 22a1014 when this was written: 27,290 markers after the first pass and 4,681 after the second (run 034, 14 threads). Run 032 (earlier RTL): no violations after eight passes in 3 hours 19 minutes at 14 threads | runs 032, 034 |
+| top detailed route | no violations | not ended on 22a1014 when this was written: 27,290 markers after the first pass, 543 after the fourth, 158 after the eighth, the ninth under way after 4 hours 11 minutes at 14 threads (run 034). Run 032 (earlier RTL): no violations after eight passes in 3 hours 19 minutes at 14 threads | runs 032, 034 |
 | top clock, global route and routed | 1.0 GHz, hold at SS and FF | 22a1014 after global route: WNS -28.1 ps at `pay0_valid` (three FF hold buffers between the pin and slice 0), -6.3 ps at `pay0_data[7]`, stream 3 above +9.7 ps; hold +17.7 ps (SS), FF hold +2.0 ps after its session; run 032 routed (earlier RTL): WNS -35.5 ps, FF hold -22.2 ps | runs 032, 034 |
 | clk_cfg against clk_core | within 12 ps (plan) | 2.7 ps after global route | run 034 |
 | top port skew | 50 ps | port registers within 26.1 ps of the mean at SS after global route (run 034); 26.0 ps routed (run 032, earlier RTL) | runs 032, 034 |
@@ -120,7 +120,8 @@ Open, each listed in `signoff/pending` or below:
 - The top of the current RTL is not laid out, and no top is signed off.
   Run 034 took the top of 22a1014 (RTL of b9589b7) through global route,
   where it read WNS -28.1 ps at `pay0_valid` into slice 0, and into its
-  detailed route, which a full run takes 3 to 4.5 hours to end. The top's
+  detailed route, which had not ended after 4 hours 11 minutes and eight
+  passes (158 markers). The top's
   A1 is not built. Run 032's routed top of the RTL before b9589b7 missed
   setup at SS at five of slice 3's payload pins (-35.5 ps), hold at FF at
   slice 0's payload pins (-22.2 ps) and max slew at SS at two pins (353
